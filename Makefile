@@ -1,6 +1,7 @@
 PYTHON ?= python3
 IMAGE ?= PHI
 SEED ?= 1
+PNR_FLAGS ?=
 
 .PHONY: test tables cases model figures pnr release clean
 
@@ -24,7 +25,7 @@ figures:
 	$(PYTHON) scripts/update_figures.py
 
 pnr:
-	bash scripts/pnr.sh $(IMAGE) $(SEED)
+	bash scripts/pnr.sh $(IMAGE) $(SEED) $(PNR_FLAGS)
 
 release:
 	bash scripts/release.sh

@@ -79,21 +79,27 @@ module dttp_top #(
     );
 
     // RESETS
+    // The core reset, phase and BX count come in identical copies: 0 to 17
+    // for the trigger core's units, 18 to 21 for the link-to-core buffers
+    // and 22 to 25 for the core-to-link buffers.
+    localparam integer CORE_COPIES = 26;
+
     wire sys_reset;
     wire rx_reset_request;
     wire core_reset_request;
     wire tx_reset_request;
     wire rx_rst;
     wire rx_gear_rst;
-    wire core_rst;
-    wire tx_rst;
+    wire [CORE_COPIES-1:0] core_rst_copy;
+    wire [3:0] tx_rst;                     // one copy per output group
     wire tx_gear_rst;
 
     reset_sync sys_reset_sync (.clk(sys_clk), .reset_in(~pll_sys_lock), .reset_out(sys_reset));
     reset_sync rx_reset_sync (.clk(rx_clk), .reset_in(rx_reset_request), .reset_out(rx_rst));
     reset_sync rx_gear_reset_sync (.clk(rx_clk), .reset_in(rx_reset_request), .reset_out(rx_gear_rst));
-    reset_sync core_reset_sync (.clk(core_clk), .reset_in(core_reset_request), .reset_out(core_rst));
-    reset_sync tx_reset_sync (.clk(tx_clk), .reset_in(tx_reset_request), .reset_out(tx_rst));
+    reset_sync #(.COPIES(CORE_COPIES)) core_reset_sync (
+        .clk(core_clk), .reset_in(core_reset_request), .reset_out(core_rst_copy));
+    reset_sync #(.COPIES(4)) tx_reset_sync (.clk(tx_clk), .reset_in(tx_reset_request), .reset_out(tx_rst));
     reset_sync tx_gear_reset_sync (.clk(tx_clk), .reset_in(tx_reset_request), .reset_out(tx_gear_rst));
 
     // LINK OFFSETS
@@ -105,12 +111,12 @@ module dttp_top #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire [11:0] bx_count;                  // status for the register bus
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [11:0] core_bx;
-    wire        core_phase;
+    wire [12*CORE_COPIES-1:0] core_bx_copy;
+    wire [CORE_COPIES-1:0]    core_phase_copy;
     wire [11:0] rx_bx;
     wire [1:0]  rx_phase;
-    wire [11:0] tx_bx;
-    wire [1:0]  tx_phase;
+    wire [47:0] tx_bx;                     // output group g on [12g+11:12g]
+    wire [7:0]  tx_phase;                  // output group g on [2g+1:2g]
     wire        rx_div_ok;
     wire        tx_div_ok;
     wire        align_request;
@@ -121,7 +127,10 @@ module dttp_top #(
     wire [11:0] frame_phase;               // group g on [3g+2:3g]
     /* verilator lint_on UNUSEDSIGNAL */
 
-    bx_counter time_base (
+    bx_counter #(
+        .CORE_COPIES(CORE_COPIES),
+        .TX_COPIES(4)
+    ) time_base (
         .bx_ref        (bx_ref),
         .core_clk      (core_clk),
         .rx_clk        (rx_clk),
@@ -135,8 +144,8 @@ module dttp_top #(
         .frame_valid   (frame_valid[0]),
         .frame_phase   (frame_phase[2:0]),
         .bx_count      (bx_count),
-        .core_bx       (core_bx),
-        .core_phase    (core_phase),
+        .core_bx       (core_bx_copy),
+        .core_phase    (core_phase_copy),
         .rx_bx         (rx_bx),
         .rx_phase      (rx_phase),
         .tx_bx         (tx_bx),
@@ -270,9 +279,9 @@ module dttp_top #(
                 .wr_data  ({link_hit1[24 * g +: 24], link_hit0[24 * g +: 24]}),
                 .wr_late  (late),
                 .rd_clk   (core_clk),
-                .rd_rst   (core_rst),
-                .rd_phase ({1'b0, !core_phase}),
-                .rd_now   (core_bx),
+                .rd_rst   (core_rst_copy[18 + g]),
+                .rd_phase ({1'b0, !core_phase_copy[18 + g]}),
+                .rd_now   (core_bx_copy[12 * (18 + g) +: 12]),
                 .rd_valid (core_valid),
                 .rd_bx    (core_frame_bx),
                 .rd_data  (core_hits)
@@ -282,8 +291,8 @@ module dttp_top #(
             // written at the end of rx phase 0 of rx BX A+3, 4.17 ns after
             // the bx_ref edge, and read at the end of core phase 1 of core
             // BX A+2, 8.33 ns later. Its hits enter at phase 0 of BX A+3.
-            assign hit_valid[2 * g] = core_valid && !core_phase;
-            assign hit_valid[2 * g + 1] = core_valid && !core_phase;
+            assign hit_valid[2 * g] = core_valid && !core_phase_copy[18 + g];
+            assign hit_valid[2 * g + 1] = core_valid && !core_phase_copy[18 + g];
             assign hit[48 * g +: 24] = core_hits[23:0];
             assign hit[48 * g + 24 +: 24] = core_hits[47:24];
             assign hit_tag[12 * g +: 6] = core_frame_bx[5:0];
@@ -300,9 +309,9 @@ module dttp_top #(
         .IMAGE(IMAGE)
     ) core (
         .core_clk   (core_clk),
-        .core_rst   (core_rst),
-        .core_phase (core_phase),
-        .core_bx    (core_bx),
+        .core_rst   (core_rst_copy[17:0]),
+        .core_phase (core_phase_copy[17:0]),
+        .core_bx    (core_bx_copy[215:0]),
         .hit_valid  (hit_valid),
         .hit        (hit),
         .hit_tag    (hit_tag),
@@ -326,7 +335,8 @@ module dttp_top #(
             // n-1. The reader and the framer therefore run one tx cycle
             // late, on the rotated phase, so the capture has 8.33 ns. The
             // frame starts to leave the pins at the end of tx phase 0 of BX n.
-            wire [1:0] late_phase = (tx_phase == 2'd0) ? 2'd2 : tx_phase - 2'd1;
+            wire [1:0] phase = tx_phase[2 * g +: 2];
+            wire [1:0] late_phase = (phase == 2'd0) ? 2'd2 : phase - 2'd1;
 
             bx_buffer #(
                 .WIDTH(40),
@@ -335,17 +345,17 @@ module dttp_top #(
                 .LATE_AGE(-1)
             ) core_to_link (
                 .wr_clk   (core_clk),
-                .wr_rst   (core_rst),
-                .wr_phase ({1'b0, !core_phase}),
-                .wr_now   (core_bx),
+                .wr_rst   (core_rst_copy[22 + g]),
+                .wr_phase ({1'b0, !core_phase_copy[22 + g]}),
+                .wr_now   (core_bx_copy[12 * (22 + g) +: 12]),
                 .wr_valid (slot_valid[g]),
                 .wr_bx    (slot_bx[12 * g +: 12]),
                 .wr_data  (slot[40 * g +: 40]),
                 .wr_late  (late),
                 .rd_clk   (tx_clk),
-                .rd_rst   (tx_rst),
+                .rd_rst   (tx_rst[g]),
                 .rd_phase (late_phase),
-                .rd_now   (tx_bx),
+                .rd_now   (tx_bx[12 * g +: 12]),
                 .rd_valid (tx_valid),
                 .rd_bx    (tx_slot_bx),
                 .rd_data  (tx_slot)
@@ -354,7 +364,7 @@ module dttp_top #(
             link_tx framer (
                 .tx_clk     (tx_clk),
                 .link_eclk  (tx_eclk),
-                .tx_rst     (tx_rst),
+                .tx_rst     (tx_rst[g]),
                 .gear_rst   (tx_gear_rst),
                 .tx_phase   (late_phase),
                 .slot       (tx_slot),

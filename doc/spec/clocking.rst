@@ -105,6 +105,17 @@ receiver then assembles the word that holds the last bits of a pin BX one
 cycle earlier, which the link-to-core buffer needs (see the links chapter's
 section Why the read is safe). No domain counts BX on its own.
 
+The core and tx copies are kept several times over, because one register
+that feeds every unit of the device puts a long route into each unit's
+worst path (the first theta place and route lost 5.9 ns there). The core
+has 26 identical copies of its phase and count, one per SL front pair,
+ghost filter, chamber pair, back end and BX-indexed buffer, and the core
+reset synchronizer has its last stage copied the same way. The tx domain
+has one copy of its phase finder, count and reset per output group. Copies
+share their inputs and are loaded on the same edge, so they never differ.
+They carry the synthesis attribute ``keep``, which stops Yosys from merging
+them back into one register.
+
 .. list-table:: BX phases
    :header-rows: 1
 

@@ -2,10 +2,15 @@
 module dttp_core #(
     parameter IMAGE = "PHI"
 ) (
+    // Identical copies of the reset, phase and BX count, one per unit:
+    // fronts on 0 to 3, ghost filters on 4 to 11, chamber pairs on 12 and 13,
+    // back ends on 14 to 17.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire          core_clk,
-    input  wire          core_rst,
-    input  wire          core_phase,
-    input  wire [11:0]   core_bx,
+    input  wire [17:0]   core_rst,
+    input  wire [17:0]   core_phase,
+    input  wire [215:0]  core_bx,       // copy c on [12c+11:12c]
+    /* verilator lint_on UNUSEDSIGNAL */
 
     input  wire [7:0]    hit_valid,     // SL s on bit s
     input  wire [191:0]  hit,           // SL s on [24s+23:24s]
@@ -37,9 +42,9 @@ module dttp_core #(
 
             sl_front_pair front (
                 .clk                  (core_clk),
-                .rst                  (core_rst),
-                .phase                (core_phase),
-                .core_bx              (core_bx),
+                .rst                  (core_rst[p]),
+                .phase                (core_phase[p]),
+                .core_bx              (core_bx[12 * p +: 12]),
                 .hit_valid            (hit_valid[2 * p +: 2]),
                 .hit                  (hit[48 * p +: 48]),
                 .hit_tag              (hit_tag[12 * p +: 12]),
@@ -66,9 +71,9 @@ module dttp_core #(
 
             sl_ghost_filter filter (
                 .clk                   (core_clk),
-                .rst                   (core_rst),
-                .phase                 (core_phase),
-                .core_bx               (core_bx[5:0]),
+                .rst                   (core_rst[4 + s]),
+                .phase                 (core_phase[4 + s]),
+                .core_bx               (core_bx[12 * (4 + s) +: 6]),
                 .in_valid              (segment_valid[s]),
                 .in_segment            (segment[96 * s +: 96]),
                 .out_valid             (released_valid[s]),
@@ -99,9 +104,9 @@ module dttp_core #(
 
                 chamber_pair_phi match_refit (
                     .clk            (core_clk),
-                    .rst            (core_rst),
-                    .phase          (core_phase),
-                    .core_bx        (core_bx[5:0]),
+                    .rst            (core_rst[12 + p]),
+                    .phase          (core_phase[12 + p]),
+                    .core_bx        (core_bx[12 * (12 + p) +: 6]),
                     .seg_valid      (released_valid[4 * p +: 4]),
                     .seg            (released[412 * p +: 412]),
                     .late_kill_mask (late_kill_mask[128 * p +: 128]),
@@ -124,9 +129,9 @@ module dttp_core #(
                     .GROUP(g)
                 ) back (
                     .clk             (core_clk),
-                    .rst             (core_rst),
-                    .phase           (core_phase),
-                    .core_bx         (core_bx[5:0]),
+                    .rst             (core_rst[14 + g]),
+                    .phase           (core_phase[14 + g]),
+                    .core_bx         (core_bx[12 * (14 + g) +: 6]),
                     .cand_valid      (cand_valid[g]),
                     .cand            (cand[81 * g +: 81]),
                     .late_kill_mask0 (late_kill_mask[64 * g +: 32]),
@@ -149,9 +154,9 @@ module dttp_core #(
                     .GROUP(g)
                 ) back (
                     .clk             (core_clk),
-                    .rst             (core_rst),
-                    .phase           (core_phase),
-                    .core_bx         (core_bx[5:0]),
+                    .rst             (core_rst[14 + g]),
+                    .phase           (core_phase[14 + g]),
+                    .core_bx         (core_bx[12 * (14 + g) +: 6]),
                     .seg_valid       (released_valid[2 * g +: 2]),
                     .seg0            (released[206 * g +: 103]),
                     .seg1            (released[206 * g + 103 +: 103]),
@@ -173,8 +178,10 @@ module dttp_core #(
     // present one, so the full count is rebuilt from the core's count.
     generate
         for (g = 0; g < 4; g = g + 1) begin : slot_count
-            wire [5:0] ahead = group_slot_bx[6 * g +: 6] - core_bx[5:0];
-            assign slot_bx[12 * g +: 12] = core_bx + {6'd0, ahead};
+            wire [11:0] now = core_bx[12 * (14 + g) +: 12];
+            wire [5:0]  ahead = group_slot_bx[6 * g +: 6] - now[5:0];
+
+            assign slot_bx[12 * g +: 12] = now + {6'd0, ahead};
         end
     endgenerate
 

@@ -1,6 +1,8 @@
 // BX counter on bx_ref and the BX phase, count and divider check of the rx, tx and core domains.
 module bx_counter #(
-    parameter integer RX_LATENCY = 3     // BX from the input pins to a presented frame
+    parameter integer RX_LATENCY = 3,    // BX from the input pins to a presented frame
+    parameter integer CORE_COPIES = 1,   // identical core count registers, one per load group
+    parameter integer TX_COPIES = 1      // identical tx count registers, one per output group
 ) (
     input  wire        bx_ref,
     input  wire        core_clk,
@@ -20,12 +22,12 @@ module bx_counter #(
     input  wire [2:0]  frame_phase,
 
     output reg  [11:0] bx_count,
-    output reg  [11:0] core_bx,
-    output reg         core_phase,
+    output wire [12*CORE_COPIES-1:0] core_bx,
+    output wire [CORE_COPIES-1:0]    core_phase,
     output reg  [11:0] rx_bx,
     output reg  [1:0]  rx_phase,
-    output reg  [11:0] tx_bx,
-    output reg  [1:0]  tx_phase,
+    output wire [12*TX_COPIES-1:0] tx_bx,
+    output wire [2*TX_COPIES-1:0]  tx_phase,
     output reg         rx_div_ok,
     output reg         tx_div_ok
 );
@@ -108,28 +110,48 @@ module bx_counter #(
     reg core_sample;
     reg core_mark;
 
+    wire core_load = bx_toggle != core_sample;
+
     always @(posedge core_clk or posedge core_reset) begin
-        if (core_reset) begin
+        if (core_reset)
             core_sample <= 1'b0;
-            core_phase <= 1'b1;
-            core_bx <= 12'd0;
-        end else begin
+        else
             core_sample <= bx_toggle;
-            if (bx_toggle != core_sample) begin
-                core_phase <= 1'b0;
-                core_bx <= bx_count;
-            end else begin
-                core_phase <= 1'b1;
-            end
-        end
     end
+
+    // Each copy feeds one group of units, so that no single register drives
+    // the whole core. The copies share their inputs, so keep stops synthesis
+    // from merging them.
+    genvar copy;
+    generate
+        for (copy = 0; copy < CORE_COPIES; copy = copy + 1) begin : core_count
+            reg [11:0] count;
+            reg        phase;
+
+            (* keep *)
+            always @(posedge core_clk or posedge core_reset) begin
+                if (core_reset) begin
+                    phase <= 1'b1;
+                    count <= 12'd0;
+                end else if (core_load) begin
+                    phase <= 1'b0;
+                    count <= bx_count;
+                end else begin
+                    phase <= 1'b1;
+                end
+            end
+
+            assign core_bx[12 * copy +: 12] = count;
+            assign core_phase[copy] = phase;
+        end
+    endgenerate
 
     // The falling core edge in phase 0 lies half an edge clock period from
     // every edge of rx_clk and tx_clk, whichever way their dividers started.
     always @(negedge core_clk or posedge core_reset) begin
         if (core_reset)
             core_mark <= 1'b0;
-        else if (!core_phase)
+        else if (!core_phase[0])
             core_mark <= ~core_mark;
     end
 
@@ -201,25 +223,38 @@ module bx_counter #(
     end
 
     // TX DOMAIN
-    reg       tx_sample;
+    // One copy per output group, kept apart as in the core domain. Every
+    // copy samples bx_toggle on the same edge.
     reg       tx_mark_fall;
     reg       tx_mark_rise, tx_mark_prev, tx_fall_before;
 
-    always @(posedge tx_clk or posedge tx_reset) begin
-        if (tx_reset) begin
-            tx_sample <= 1'b0;
-            tx_phase <= 2'd2;
-            tx_bx <= 12'd0;
-        end else begin
-            tx_sample <= bx_toggle;
-            if (bx_toggle != tx_sample) begin
-                tx_phase <= 2'd0;
-                tx_bx <= bx_count;
-            end else if (tx_phase != 2'd2) begin
-                tx_phase <= tx_phase + 2'd1;
+    generate
+        for (copy = 0; copy < TX_COPIES; copy = copy + 1) begin : tx_count
+            reg        sample;
+            reg [1:0]  phase;
+            reg [11:0] count;
+
+            (* keep *)
+            always @(posedge tx_clk or posedge tx_reset) begin
+                if (tx_reset) begin
+                    sample <= 1'b0;
+                    phase <= 2'd2;
+                    count <= 12'd0;
+                end else begin
+                    sample <= bx_toggle;
+                    if (bx_toggle != sample) begin
+                        phase <= 2'd0;
+                        count <= bx_count;
+                    end else if (phase != 2'd2) begin
+                        phase <= phase + 2'd1;
+                    end
+                end
             end
+
+            assign tx_bx[12 * copy +: 12] = count;
+            assign tx_phase[2 * copy +: 2] = phase;
         end
-    end
+    endgenerate
 
     always @(negedge tx_clk or posedge tx_reset) begin
         if (tx_reset)

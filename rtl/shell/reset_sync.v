@@ -1,19 +1,31 @@
 // Reset synchronizer: asserted asynchronously, released after two clock edges.
-module reset_sync (
-    input  wire clk,
-    input  wire reset_in,     // active high, any domain
-    output wire reset_out     // active high, released on clk
+module reset_sync #(
+    parameter integer COPIES = 1          // identical outputs, one per load group
+) (
+    input  wire              clk,
+    input  wire              reset_in,    // active high, any domain
+    output wire [COPIES-1:0] reset_out    // active high, released on clk
 );
 
-    reg [1:0] stages;
+    reg              first;
+    reg [COPIES-1:0] last;
 
     always @(posedge clk or posedge reset_in) begin
         if (reset_in)
-            stages <= 2'b11;
+            first <= 1'b1;
         else
-            stages <= {stages[0], 1'b0};
+            first <= 1'b0;
     end
 
-    assign reset_out = stages[1];
+    // The copies share one input, so keep stops synthesis from merging them.
+    (* keep *)
+    always @(posedge clk or posedge reset_in) begin
+        if (reset_in)
+            last <= {COPIES{1'b1}};
+        else
+            last <= {COPIES{first}};
+    end
+
+    assign reset_out = last;
 
 endmodule

@@ -3,6 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
+top_build=${TOP_BUILD:-build/top}
 quick=0
 jobs=4
 images=(PHI THETA)
@@ -59,7 +60,7 @@ fi
 # and the runs are no slower.
 build_image() {
     local image=$1
-    local dir=build/top/$image
+    local dir=$top_build/$image
     local flags=(--binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps
                  --x-assign unique --x-initial unique
                  -Irtl -Irtl/rom --top-module tb_top -GIMAGE="\"$image\""
@@ -89,7 +90,7 @@ for image in "${images[@]}"; do
 done
 for index in "${!pids[@]}"; do
     if ! wait "${pids[$index]}"; then
-        echo "FAIL build ${images[$index]} (build/top/${images[$index]}/build.log)"
+        echo "FAIL build ${images[$index]} ($top_build/${images[$index]}/build.log)"
         failed=1
     fi
 done
@@ -102,7 +103,7 @@ done
 make_selftest() {
     local image=$1
     local lower=${image,,}
-    python3 - "tests/cases/${lower}_clean" "build/top/$image/selftest" "$lower" <<'EOF'
+    python3 - "tests/cases/${lower}_clean" "$top_build/$image/selftest" "$lower" <<'EOF'
 import pathlib, sys
 
 source, target, image = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2]), sys.argv[3]
@@ -172,8 +173,8 @@ for image in "${images[@]}"; do
         found=1
     done
     [ $found -eq 1 ] || { echo "FAIL: no $lower cases"; failed=1; }
-    add_run "$image" "${lower}_selftest_empty" case "build/top/$image/selftest/${lower}_empty"
-    add_run "$image" "${lower}_selftest_planted" planted "build/top/$image/selftest/${lower}_planted"
+    add_run "$image" "${lower}_selftest_empty" case "$top_build/$image/selftest/${lower}_empty"
+    add_run "$image" "${lower}_selftest_planted" planted "$top_build/$image/selftest/${lower}_planted"
     for mode in reset_rx reset_core reset_tx reset_sys bx_loss; do
         add_run "$image" "${lower}_$mode" $mode "tests/cases/${lower}_clean"
     done
@@ -185,12 +186,12 @@ fi
 
 run_one() {
     IFS='|' read -r image name mode case_dir options <<<"$1"
-    local log=build/top/$image/$name.log
+    local log=$top_build/$image/$name.log
     local start=$SECONDS
     local tb_mode=$mode
     [ "$mode" = planted ] && tb_mode=case
     # shellcheck disable=SC2086
-    timeout 900 build/top/$image/obj/tb_top +case="$case_dir" +mode=$tb_mode \
+    timeout 900 $top_build/$image/obj/tb_top +case="$case_dir" +mode=$tb_mode \
         $options >"$log" 2>&1
     local status=$?
     local summary
@@ -210,12 +211,13 @@ run_one() {
     [ $verdict = pass ]
 }
 export -f run_one
+export top_build
 
 printf '%s\n' "${runs[@]}" | xargs -d '\n' -P "$jobs" -I{} bash -c 'run_one "$1"' _ {} \
-    > build/top/results.txt
+    > $top_build/results.txt
 status=$?
-sort -k3 build/top/results.txt
-passed=$(grep -c '^pass' build/top/results.txt)
+sort -k3 $top_build/results.txt
+passed=$(grep -c '^pass' $top_build/results.txt)
 echo "$passed of ${#runs[@]} runs passed"
 if [ $status -ne 0 ] || [ $failed -ne 0 ] || [ "$passed" -ne ${#runs[@]} ]; then
     exit 1

@@ -436,8 +436,8 @@ module tb_top #(
     wire        probe_pll_bx_lock = dut.pll_bx_lock;
     wire        probe_sys_reset = dut.sys_reset;
     wire        probe_rx_rst = dut.rx_rst;
-    wire        probe_core_rst = dut.core_rst;
-    wire        probe_tx_rst = dut.tx_rst;
+    wire        probe_core_rst = dut.core_rst_copy[0];
+    wire        probe_tx_rst = dut.tx_rst[0];
     wire        probe_sys_clk = dut.sys_clk;
     wire        probe_bx_ref = dut.bx_ref;
     wire [11:0] probe_bx_count = dut.bx_count;
@@ -1127,7 +1127,7 @@ module tb_top #(
         @(posedge dut.core_clk);
         #1;
         note($sformatf("first core cycle after reset: phase %0d, hit_valid %02h",
-                       dut.core_phase, dut.hit_valid));
+                       dut.core_phase_copy[0], dut.hit_valid));
         for (cycles = 1; cycles < 64 && dut.hit_valid == 8'd0; cycles = cycles + 1) begin
             @(posedge dut.core_clk);
             #1;
