@@ -77,16 +77,21 @@ module bx_counter #(
     // The alignment moves only the low three bits, so that from then on the
     // pattern phase received on group 0 plus its offset equals them at the
     // input pins.
+    wire        align_next = request_sync[0] & ~request_sync[1];
+    wire [11:0] count_next = align_now ? {bx_count[11:3], bx_count[2:0] + 3'd1 + lead_sync + offset_sync}
+                                       : bx_count + 12'd1;
+    reg  [11:0] bx_ahead;                // what bx_count becomes on the next edge
+
     always @(posedge bx_ref or posedge bx_reset) begin
         if (bx_reset) begin
             bx_count <= 12'd0;
+            bx_ahead <= 12'd1;
             bx_toggle <= 1'b0;
         end else begin
             bx_toggle <= ~bx_toggle;
-            if (align_now)
-                bx_count <= {bx_count[11:3], bx_count[2:0] + 3'd1 + lead_sync + offset_sync};
-            else
-                bx_count <= bx_count + 12'd1;
+            bx_count <= count_next;
+            bx_ahead <= align_next ? {count_next[11:3], count_next[2:0] + 3'd1 + lead_meta + offset_meta}
+                                   : count_next + 12'd1;
         end
     end
 
@@ -176,8 +181,7 @@ module bx_counter #(
             rx_sample <= bx_toggle;
             if (bx_toggle != rx_sample) begin
                 rx_phase <= 2'd1;
-                rx_next <= align_now ? {bx_count[11:3], bx_count[2:0] + 3'd1 + lead_sync + offset_sync}
-                                     : bx_count + 12'd1;
+                rx_next <= bx_ahead;
             end else if (rx_phase == 2'd1) begin
                 rx_phase <= 2'd2;
             end else if (rx_phase == 2'd2) begin
