@@ -45,6 +45,10 @@ input pin and makes the clocks that must survive a lost BX clock.
      - 125 MHz, 126 degrees late
      - ``PLL_SYS`` CLKOS
      - SDRAM read capture
+   * - ``eth_rx_clk``
+     - 125 MHz
+     - pin ``rgmii_rxc``
+     - RGMII receive
 
 PLL settings
 ~~~~~~~~~~~~
@@ -157,9 +161,9 @@ falling edge in phase 0. That edge lies half a link period (2.08 ns) from
 every edge of the divided clock. In the wanted phase the rising edge of the
 divided clock sees the mark change before its falling edge does, and in the
 other phase the falling edge sees it first. The result (``rx_div_ok``,
-``tx_div_ok``) is therefore decided with 2.08 ns of margin either way,
-whatever the routed skew between the edge clock and the primary clock, as
-long as it stays below that.
+``tx_div_ok``) is decided correctly as long as the mark's clock-to-out and
+route plus the skew between the edge clock and the primary clock stay below
+2.08 ns. The routed crossing check bounds that sum.
 
 After every start the supervisor stops the edge clock with ECLKSYNCB, resets
 the divider, releases it, restarts the edge clock and reads the check 20 BX
