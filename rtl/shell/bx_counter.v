@@ -113,7 +113,7 @@ module bx_counter #(
     // core edge on that same edge does not see. The first core edge after it
     // starts phase 0 and takes the count.
     reg core_sample;
-    reg core_mark;
+    reg core_mark_rx, core_mark_tx;
 
     wire core_load = bx_toggle != core_sample;
 
@@ -153,11 +153,17 @@ module bx_counter #(
 
     // The falling core edge in phase 0 lies half an edge clock period from
     // every edge of rx_clk and tx_clk, whichever way their dividers started.
+    // The rx and tx edges get a copy each, placed near their samplers, since
+    // the mark's route counts against that half period.
+    (* keep *)
     always @(negedge core_clk or posedge core_reset) begin
-        if (core_reset)
-            core_mark <= 1'b0;
-        else if (!core_phase[0])
-            core_mark <= ~core_mark;
+        if (core_reset) begin
+            core_mark_rx <= 1'b0;
+            core_mark_tx <= 1'b0;
+        end else if (!core_phase[0]) begin
+            core_mark_rx <= ~core_mark_rx;
+            core_mark_tx <= ~core_mark_tx;
+        end
     end
 
     // RX DOMAIN
@@ -197,7 +203,7 @@ module bx_counter #(
         if (rx_reset)
             rx_mark_fall <= 1'b0;
         else
-            rx_mark_fall <= core_mark;
+            rx_mark_fall <= core_mark_rx;
     end
 
     always @(posedge rx_clk or posedge rx_reset) begin
@@ -207,7 +213,7 @@ module bx_counter #(
             rx_fall_before <= 1'b0;
             rx_div_ok <= 1'b0;
         end else begin
-            rx_mark_rise <= core_mark;
+            rx_mark_rise <= core_mark_rx;
             rx_mark_prev <= rx_mark_rise;
             rx_fall_before <= rx_mark_fall;
             if (rx_mark_rise != rx_mark_prev)
@@ -264,7 +270,7 @@ module bx_counter #(
         if (tx_reset)
             tx_mark_fall <= 1'b0;
         else
-            tx_mark_fall <= core_mark;
+            tx_mark_fall <= core_mark_tx;
     end
 
     always @(posedge tx_clk or posedge tx_reset) begin
@@ -274,7 +280,7 @@ module bx_counter #(
             tx_fall_before <= 1'b0;
             tx_div_ok <= 1'b0;
         end else begin
-            tx_mark_rise <= core_mark;
+            tx_mark_rise <= core_mark_tx;
             tx_mark_prev <= tx_mark_rise;
             tx_fall_before <= tx_mark_fall;
             if (tx_mark_rise != tx_mark_prev)
