@@ -10,6 +10,8 @@ only in the verdict stage, which handles one segment per cycle in entry
 order and writes its verdict straight back into the valid bits it reads. A
 segment therefore sees the verdicts of every segment ahead of it, including
 the one decided in the previous cycle, without separate forwarding paths.
+The expiry sweep clears the same valid bits one cycle earlier, in the
+compare stage.
 
 Pipeline
 ~~~~~~~~
@@ -29,12 +31,15 @@ For a segment entering in cycle ``m``:
    * - m+1
      - compare
      - tag match per layer, key compare, stamp window and the expiry sweep
-       of cycle ``m`` against all history slots, duel fields written to
-       slot ``id[4:0]``
+       of cycle ``m`` against all history slots, sweep applied to the valid
+       bits, duel fields written to slot ``id[4:0]``
    * - m+2
      - verdict
-     - alive if no valid candidate beats it, valid bits, kills, release
-       status and late kills updated
+     - alive if no valid candidate beats it, valid bits, kills, late kills
+       and release bookkeeping updated
+   * - m+3
+     - status
+     - release status and generation of the new entry written
    * - m+4
      - effect
      - ``late_kill_mask``, ``late_kill_gen``
@@ -49,22 +54,36 @@ the segment it displaces from slot ``id[4:0]``. In cycle ``m+1`` the table
 holds exactly the entries that entered before cycle ``m``, which are the
 entries the expiry sweep of cycle ``m`` covers, so the sweep runs there with
 the ``phase`` and ``core_bx`` of cycle ``m`` and needs no copy of the stamps.
+Its result clears the valid bits at the end of cycle ``m+1``. The verdict of
+the segment ahead reads them in cycle ``m+1``, before the sweep, and the
+segment itself reads them in cycle ``m+2``, after it, which is the order of
+the rules. A candidate therefore needs no expiry term of its own.
 
 The verdict is decided two cycles before it takes effect on the ports. The
 release of the segment that entered in cycle ``n`` is decided in cycle
 ``n+11`` from its status bit alone, because the last verdict that may stop
 it (that of segment ``n+8``) was decided in cycle ``n+10``. A kill decided in
 cycle ``n+11`` or later is a late kill. The verdict loop is the valid
-register, an AND-OR over the 32 slots that gives ``alive``, and one or two
-LUT levels per slot for the new valid bit.
+register, an AND-OR over the 32 slots that gives ``alive``, and one LUT per
+slot that drives the synchronous clear of the valid flip-flop (reset, sweep,
+or a kill of any slot but the own one). The own slot loads ``alive`` through
+the flip-flop's enable.
 
 Release bookkeeping is kept per ``id[4:0]`` (32 entries), independent of
-the history size. ``status`` is set by a segment's own verdict and cleared
-by a kill, and ``released`` is set in the cycle the segment is released. A
-kill of an entry that is released, or leaves in the cycle of the kill, is a
-late kill. Segments leave in entry order, so the ``id`` of the next segment
-to leave comes from a counter, and only the valid bits travel down the
-release line.
+the history size:
+
+- ``status`` is written one cycle after a segment's own verdict and cleared
+  by a kill, which takes priority. Writing it late keeps the kills of the
+  own verdict, which may hit the displaced segment at the same index, from
+  needing an exception.
+- ``gone`` is set in the cycle before the segment leaves and cleared by the
+  own verdict. A kill of an entry whose ``gone`` bit is set is a late kill,
+  which covers an entry that leaves in the cycle of the kill.
+
+Segments leave in entry order, so the ``id`` of the next segment to leave
+comes from a counter, and a one-hot copy of it one cycle ahead
+(``release_next``) sets the ``gone`` bits. Only the valid bits travel down
+the release line.
 
 Ports
 ~~~~~
@@ -124,10 +143,12 @@ readings:
   cycles of the rules. A verdict clears the valid bits of its victims only
   when it takes effect, so an entry whose killer entered before the sweep
   but whose kill takes effect after it counts as expired and as killed.
-  The valid bits of the pipeline run ahead of the rules by up to three
-  verdicts, so every slot keeps a two-bit countdown of the verdicts that
-  cleared it (or gave it a new segment) in the last three cycles, and the
-  count takes a slot as valid while its countdown runs.
+  At the sweep the valid bits of the pipeline run ahead of the rules by two
+  verdicts, and the segment whose verdict runs in the sweep's cycle is not
+  in them yet. Every slot therefore keeps two held bits, set by the
+  verdicts one and two cycles ago (kill or new segment) and by the table
+  write, and the count takes a slot as valid while either is set. A sweep
+  that counts a slot clears them.
 - The key is the hit count less one over inverted ``chi2``, 14 bits. A
   segment without hits never shares a hit, so its key is never compared.
 - ``late_kill_gen`` is zero in every position whose mask bit is clear, and
@@ -138,7 +159,10 @@ readings:
   add several.
 - Reset clears the history, the pipeline, the release line and the
   counters, and the next segment gets ``id`` 0. No segment is accepted in a
-  cycle with ``rst`` high.
+  cycle with ``rst`` high. Reset also clears the masks and keys of the
+  compare table. No result depends on them while every valid bit is clear,
+  but the key chains would otherwise carry unknown values through every
+  field in four-state simulation.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -150,6 +174,20 @@ written is at most eleven ahead of the ``id`` leaving, so the RAM is marked
 ``no_rw_check`` and synthesis adds no bypass. Zeroing ``out_segment`` while
 nothing leaves uses the RAM's own output reset. The compare table, the duel
 logic and the release bookkeeping are in LUTs and flip-flops.
+
+The key compares of four slots share one carry chain. Each slot takes a
+15-bit field, ``{victim, key}`` against ``{1, new key}``, so the chain also
+forms the AND with the victim term. A guard position above each field
+reads the field's carry on its sum output and passes a carry of one to the
+next field. nextpnr adds a feed-in and a feed-out CCU2C to every chain
+whose carry enters or leaves through the fabric, four LUTs per chain, which
+a chain per slot pays 32 times. The guard operand is ``s1_valid`` rather
+than a constant, because synthesis cuts an adder at constant bits. Without
+a valid segment the fields compare strictly (no carry in), and no verdict
+reads them then. Chains of eight slots save only a few LUTs (2,423 against
+2,429 with the same logic) and reach 103.5 MHz, because the timing analysis
+follows the carry of the lowest victim through the guards to the top of
+the chain.
 
 We time the filter alone with ``scripts/ooc.sh``::
 
@@ -204,46 +242,76 @@ Each row adds the changes it names to the row above it (seed 1).
      - 2,334
      - 3
      - 138.3
+   * - sweep applied to the valid bits in the compare cycle, valid and
+       status bits as flip-flops with synchronous clear and enable,
+       ``gone`` set from a one-hot release index, masks of the new segment
+       joined two layers at a time, held bits for the expired count
+     - 2,480
+     - 2,341
+     - 3
+     - 139.9
+   * - key compares of four slots in one carry chain, victim term in the
+       chain, status written one cycle after the verdict, held bits set by
+       the table write, masks and keys cleared by reset
+     - 2,426
+     - 2,342
+     - 3
+     - 121.4
+   * - window borrow left to the mapper, expiry borrow in two steps
+     - 2,383
+     - 2,342
+     - 3
+     - 128.3
 
-Seeds 2 and 3 of the last row reach 131.2 and 135.0 MHz with the same
-cell counts.
+Seed 2 of the last row reaches 123.8 MHz with the same cell counts.
 
 The counters are not read in the images, so synthesis removes them there.
 With the counter ports left open (a wrapper around the filter, the same
-command) the filter takes 2,286 LUTs and 2,085 FFs at 149.3 MHz, against
-3,130 LUTs and 2,734 FFs before these changes.
+command) the filter takes 1,978 LUTs and 2,086 FFs at 127.8 MHz, against
+2,286 LUTs and 2,085 FFs before the last three rows.
 
-Most of what is left is the duel against 32 slots. Synthesized alone and
-placed, the three per-slot tests for 32 slots take:
+Forms that came out larger, placed:
+
+- the expiry test on a carry chain per slot, 2,520 LUTs against 2,480,
+  because of the feed-in and feed-out of each chain
+- the five counters in one carry chain with ``rst`` as the guard, 2,463
+  against 2,426
+- the population counts taken straight from the kill and expiry vectors,
+  without their event registers, 2,445 LUTs and 2,292 FFs but 88.6 MHz
+- the window borrow in kept 1-bit steps, or the expiry result chosen
+  between two top-bit tests by the borrow, 2,384 to 2,464 LUTs
+
+Most of what is left is the duel against 32 slots. Taking one part out of
+the last row and placing the rest gives its share:
 
 .. list-table::
    :header-rows: 1
 
-   * - Test
+   * - Part
      - LUT for 32 slots
-   * - shared hit (four 6-bit tags and the masks)
-     - 673
-   * - key compare (14 bits, carry chain)
-     - 577
-   * - stamp window and expiry
-     - 450
+   * - tag compare of the shared hit (four 6-bit tags)
+     - 474
+   * - key compare (eight chains, victim term included)
+     - 585
+   * - stamp window
+     - 107
+   * - counters, their population counts, held and event bits
+     - 405
 
-Forms that came out larger, for 32 slots synthesized alone:
+The other 812 LUTs hold the expiry test, the masks and the victim (about 11
+per slot), the verdict, the release bookkeeping and the late kills (about 8
+per slot), and the write decoder. The duel alone thus needs about 1,500
+LUTs for 32 slots while every rule is kept exactly, so the filter stays
+well above its share of the customer's estimate (1,200 LUTs). The payload
+takes three EBRs against two in the architecture's budget. The critical
+path runs from the new segment's tags through the tag compare and the
+victim into a key chain.
 
-- key compare as the sign of a 15-bit difference, 674 LUTs, or as ``>``
-  against the key less one, 984 LUTs (``>=`` gives 577)
-- stamp tests as carry chains, 706 LUTs, or with the whole borrow ripple
-  in gates, 544 LUTs (450 with only the borrow of the low bits in gates)
-- tag compare with the layer results also kept, 776 LUTs in synthesis (672
-  with the pairs alone kept, 867 with neither)
-
-The compare table takes 1,536 of the FFs (48 bits per slot). The verdict,
-release bookkeeping and late kills take about 590 LUTs, and the counters
-with their population counts about 370. The filter stays well above its
-share of the customer's estimate (1,200 LUTs), because the shared-hit and
-key tests alone need about 1,250 LUTs for 32 slots, and the payload takes
-three EBRs against two in the architecture's budget. The critical path
-now runs through the population count of the late kills into its counter.
+The flip-flop count has not moved. The compare table holds 1,536 of them
+(48 bits per slot), and every bit is read in every cycle, so it cannot move
+to RAM. The ring of release indexes and the held bits take the place of the
+release decoder and the countdowns, and the event registers in front of the
+population counts keep the count paths short.
 
 Verification
 ~~~~~~~~~~~~
@@ -267,9 +335,12 @@ A check that times out (600 s) leaves no verdict and fails.
   decided by a segment entering in cycles 10 to 12 is a late kill of that
   first segment (visible from cycle 14) and reaches the late-kill counter
   in cycle 16. Expiry is covered at every sweep, because the stamps and
-  ``core_bx`` are free. Not covered: a second release after the wrap of
-  the 32 release indexes and the wrap of the 7-bit ``id``, which need 33
-  and 129 segments.
+  ``core_bx`` are free. The four slots make one key chain, so the guards
+  between fields are covered. Not covered: a second release after the wrap
+  of the 32 release indexes and the wrap of the 7-bit ``id``, which need 33
+  and 129 segments, and the shortcuts taken at 32 slots, where a slot is
+  its own release index (``shared`` branches), which only the random
+  traffic and the unit testbench reach.
 - Random traffic in Icarus, compared every cycle: 200,000 cycles at the
   full size and 100,000 cycles at ``HISTORY`` 8. Tags are drawn from four
   values, so most segments duel, stamps lie within 15 BX of ``core_bx``
@@ -282,7 +353,7 @@ A check that times out (600 s) leaves no verdict and fails.
    * - Check
      - Result
    * - bounded check, 17 cycles
-     - pass in about 2 minutes
+     - pass in about 3 minutes
    * - full size, 200,000 cycles
      - no mismatch
    * - ``HISTORY`` 8, 100,000 cycles
@@ -292,17 +363,18 @@ A check that times out (600 s) leaves no verdict and fails.
    * - planted late fault, bounded check
      - counterexample at step 14 (``late_kill_mask``)
    * - planted late fault, 20,000 cycles
-     - mismatch from cycle 23 (``late_kill_mask``)
+     - mismatch from cycle 71 (``late_kill_mask``)
 
-The whole script takes about 2 minutes on four cores.
+The whole script takes about 3 minutes on two cores.
 
 Each check is shown to fail on a planted fault. The bounded check catches
 an entering segment that is blind to the segment one cycle ahead of it, and
-both checks catch a kill decided in the cycle its victim leaves that is no
-longer reported as a late kill. That fault first shows at step 14, beyond
-the reach of a 14-cycle check. A release that ignores the status bit makes
-the script fail as well (bounded check at step 13, random traffic), and so
-does a bounded check cut short by its time-out.
+both checks catch a ``gone`` bit set one cycle late, so that a kill decided
+in the cycle its victim leaves is no longer reported as a late kill. That
+fault first shows at step 14, beyond the reach of a 14-cycle check. A
+release that ignores the status bit makes the bounded check fail as well
+(counterexample at step 13, ``out_valid``), and so does a bounded check
+cut short by its time-out.
 
 A complete proof is still open. A bounded check 18 cycles deep passes but
 takes close to six minutes. PDR (``abc pdr``) at ``HISTORY`` 4 did not

@@ -14,9 +14,8 @@ import sys
 source, out = sys.argv[1], sys.argv[2]
 text = open(source).read()
 faults = {
-    "planted_share.v": ("&& !expire[s];", "&& !expire[s] && !s2_own[s];"),
-    "planted_late.v": ("assign gone = released | ({INDEXES{line_valid[LAST]}} & release_index);",
-                       "assign gone = released;"),
+    "planted_share.v": ("&& |window_top;", "&& |window_top && !s2_own[s];"),
+    "planted_late.v": ("line_valid[LAST-1] & release_next[k]", "line_valid[LAST] & release_id[4:0] == k"),
 }
 for name, (site, fault) in faults.items():
     if text.count(site) != 1:

@@ -29,7 +29,7 @@ module sl_ghost_filter #(
     localparam KEY_BITS  = 2 + CHI2_BITS;
     localparam INDEXES   = 32;          // release bookkeeping by id[4:0]
 
-    integer i, j;
+    integer i;
     genvar  s, layer, k;
 
     // INPUT STAGE
@@ -71,20 +71,25 @@ module sl_ghost_filter #(
 
     // RELEASE LINE
     // Stage j holds the segment that entered j cycles ago. Segments leave in
-    // entry order, so a counter gives the id of the next one to leave.
+    // entry order, so a counter gives the id of the next one to leave, and a
+    // one-hot ring gives it one cycle ahead for the bookkeeping.
     localparam LAST = RELEASE - 1;
 
-    reg  [LAST:1] line_valid;
-    reg  [6:0]    release_id;
+    reg  [LAST:1]      line_valid;
+    reg  [6:0]         release_id;
+    reg  [INDEXES-1:0] release_next;   // release_id of the next cycle, one-hot
 
     always @(posedge clk)
         if (rst) begin
-            line_valid <= {LAST{1'b0}};
-            release_id <= 7'd0;
+            line_valid   <= {LAST{1'b0}};
+            release_id   <= 7'd0;
+            release_next <= {{INDEXES-1{1'b0}}, 1'b1};
         end else begin
             line_valid <= {line_valid[LAST-1:1], in_valid};
             if (line_valid[LAST])
                 release_id <= release_id + 7'd1;
+            if (line_valid[LAST-1])
+                release_next <= {release_next[INDEXES-2:0], release_next[INDEXES-1]};
         end
 
     // COMPARE TABLE
@@ -100,18 +105,20 @@ module sl_ghost_filter #(
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [6:0]             s2_id;       // low bits only decoded below 32 slots
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [H-1:0]           s2_own, s2_victim, s2_beats, s2_expire;
+    reg  [H-1:0]           s2_own, s2_victim, s2_beats;
 
-    wire [H-1:0] victim, beats, expire;
+    wire [H-1:0] victim, beats, expire, write_slot;
 
     generate
         for (s = 0; s < H; s = s + 1) begin : duel
             wire [TAG_FIELD-1:0] tags  = table_tags[s*TAG_FIELD +: TAG_FIELD];
             wire [3:0]           mask  = table_mask[s*4 +: 4];
             wire [5:0]           stamp = table_stamp[s*6 +: 6];
-            wire [3:0]           layer_shared;
+            (* keep *)
+            wire [3:0]           layer_match;
 
-            // Tag bits are compared in pairs, one LUT each, because the
+            // Tag bits are compared in pairs, one LUT each, and the masks of
+            // the new segment join the layers two at a time, because the
             // mapper otherwise merges the masks in early and needs more LUTs.
             for (layer = 0; layer < 4; layer = layer + 1) begin : hit
                 wire [TAG_BITS-1:0] differ = tags[layer*TAG_BITS +: TAG_BITS] ^ s1_tags[layer*TAG_BITS +: TAG_BITS];
@@ -121,116 +128,162 @@ module sl_ghost_filter #(
                 for (k = 0; k < TAG_BITS; k = k + 2) begin : pair
                     assign pair_equal[k/2] = ~|differ[k +: ((TAG_BITS - k) < 2 ? 1 : 2)];
                 end
-                assign layer_shared[layer] = mask[layer] & s1_mask[layer] & &pair_equal;
+                assign layer_match[layer] = mask[layer] & &pair_equal;
             end
 
+            (* keep *)
+            wire [1:0] half_shared = {layer_match[3] & s1_mask[3] | layer_match[2] & s1_mask[2],
+                                      layer_match[1] & s1_mask[1] | layer_match[0] & s1_mask[0]};
+
             // Both stamp tests need only the top bits of a difference, so
-            // the borrow from the low bits is formed in LUTs. A carry chain
-            // per slot and test costs half as much again.
-            (* keep *)
+            // the borrow from the low bits is formed in LUTs. The expiry
+            // borrow is kept in two steps, which the mapper does not find by
+            // itself. A carry chain per slot and test costs more, with its
+            // feed-in and feed-out.
             wire       window_low    = window_base[1:0] < stamp[1:0];
-            (* keep *)
             wire       window_borrow = window_base[3:2] < stamp[3:2]
                                        || (window_base[3:2] == stamp[3:2] && window_low);
             wire [1:0] window_top    = window_base[5:4] - stamp[5:4] - {1'b0, window_borrow};
             (* keep *)
-            wire       expiry_borrow = expiry_base[2:0] < stamp[2:0];
+            wire       expiry_low    = expiry_base[1:0] < stamp[1:0];
+            (* keep *)
+            wire       expiry_borrow = expiry_base[2] < stamp[2] || (expiry_base[2] == stamp[2] && expiry_low);
             wire [2:0] expiry_top    = expiry_base[5:3] - stamp[5:3] - {2'b0, expiry_borrow};
 
             assign expire[s] = ~phase_d1 && expiry_top < 3'd3;
-            assign victim[s] = |layer_shared && |window_top && !expire[s];
-            assign beats[s]  = table_key[s*KEY_BITS +: KEY_BITS] >= s1_key;
+            assign victim[s] = |half_shared && |window_top;
+
+            assign write_slot[s] = s1_valid && !rst && s1_id[SLOT_BITS-1:0] == s;
+
+            // Masks and keys are reset only to keep unknown values out of
+            // the key chains in four-state simulation, where one unknown bit
+            // makes the whole sum unknown. A zero mask clears the victim.
+            always @(posedge clk)
+                if (rst) begin
+                    table_mask[s*4 +: 4]                 <= 4'd0;
+                    table_key[s*KEY_BITS +: KEY_BITS]    <= {KEY_BITS{1'b0}};
+                end else if (write_slot[s]) begin
+                    table_tags[s*TAG_FIELD +: TAG_FIELD] <= s1_tags;
+                    table_mask[s*4 +: 4]                 <= s1_mask;
+                    table_key[s*KEY_BITS +: KEY_BITS]    <= s1_key;
+                    table_stamp[s*6 +: 6]                <= s1_stamp;
+                end
         end
     endgenerate
 
-    wire [H-1:0] write_slot;
+    // KEY COMPARE
+    // The keys of four slots are compared in one carry chain, which
+    // pays the feed-in and feed-out once. Each slot takes a 15-bit field
+    // ({victim, key} against {1, new key}, so the victim term comes free)
+    // and a guard bit above it that reads the field's carry and starts the
+    // next field with a carry of one. The guard is s1_valid, which keeps
+    // synthesis from cutting the chain at constant bits. Without a valid
+    // segment the fields compare strictly, which no verdict reads.
+    localparam GROUP = H < 4 ? H : 4;
+    localparam FIELD = KEY_BITS + 2;
 
     generate
-        for (s = 0; s < H; s = s + 1) begin : write
-            assign write_slot[s] = s1_valid && s1_id[SLOT_BITS-1:0] == s;
+        for (s = 0; s < H; s = s + GROUP) begin : chain
+            wire [GROUP*FIELD-1:0] entry_side, new_side;
+            wire [GROUP*FIELD:0]   sum;
+
+            for (k = 0; k < GROUP; k = k + 1) begin : field
+                assign entry_side[k*FIELD +: FIELD] = {s1_valid, victim[s+k], table_key[(s+k)*KEY_BITS +: KEY_BITS]};
+                assign new_side[k*FIELD +: FIELD]   = {s1_valid, 1'b0, ~s1_key};
+                assign beats[s+k] = sum[k*FIELD + FIELD];
+            end
+            assign sum = {entry_side, s1_valid} + {new_side, s1_valid};
         end
     endgenerate
 
     always @(posedge clk) begin
-        for (j = 0; j < H; j = j + 1)
-            if (write_slot[j]) begin
-                table_tags[j*TAG_FIELD +: TAG_FIELD] <= s1_tags;
-                table_mask[j*4 +: 4]                 <= s1_mask;
-                table_key[j*KEY_BITS +: KEY_BITS]    <= s1_key;
-                table_stamp[j*6 +: 6]                <= s1_stamp;
-            end
         s2_valid  <= s1_valid & ~rst;
         s2_id     <= s1_id;
         s2_own    <= write_slot;
         s2_victim <= {H{s1_valid}} & victim;
-        s2_beats  <= victim & beats;
-        s2_expire <= expire;
+        s2_beats  <= beats;
     end
 
     // VERDICT
     // The verdict is decided two cycles after entry and takes effect on
-    // the ports two cycles later. A kill decided here is a late kill if its
-    // victim has left or leaves in this cycle.
+    // the ports two cycles later. The expiry sweep reaches the valid bits in
+    // the compare cycle, after the verdict ahead has read them and before
+    // the segment in compare reads them, so a victim needs no expiry term.
     reg  [H-1:0]          valid;
     reg  [H*GEN_BITS-1:0] entry_gen;    // written one cycle after the verdict
     reg  [INDEXES-1:0]    status;       // alive and never killed, by id[4:0]
-    reg  [INDEXES-1:0]    released;     // left on the output, by id[4:0]
-    reg                   after_valid;
-    reg  [GEN_BITS-1:0]   after_gen;
+    reg  [INDEXES-1:0]    gone;         // left on the output or leaving now, by id[4:0]
+    reg                   after_valid, after_alive;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [6:0]            after_id;     // low bits only decoded below 32 slots
+    /* verilator lint_on UNUSEDSIGNAL */
     reg  [H-1:0]          after_own;
     reg  [H-1:0]          after_late;
 
     wire         alive = s2_valid & ~|(valid & s2_beats);
     wire [H-1:0] kill  = {H{alive}} & s2_victim & valid;
-    wire [H-1:0] keep  = ~s2_own & ~s2_expire;
-    wire [H-1:0] valid_next = alive ? (s2_own | (keep & valid & ~s2_victim))
-                                    : (keep & valid);
 
     wire [H-1:0]       late;
-    wire [INDEXES-1:0] kill_index, release_index, own_index, gone;
-
-    assign gone = released | ({INDEXES{line_valid[LAST]}} & release_index);
+    wire [INDEXES-1:0] kill_index, own_index, after_index;
 
     generate
         for (s = 0; s < H; s = s + 1) begin : entry
             wire [SLOT_BITS-1:0] slot = s;
-            wire [GEN_BITS-1:0]  gen  = after_valid && after_own[s] ? after_gen
+            wire [GEN_BITS-1:0]  gen  = after_valid && after_own[s] ? after_id[6:SLOT_BITS]
                                                                     : entry_gen[s*GEN_BITS +: GEN_BITS];
             /* verilator lint_off UNUSEDSIGNAL */
             wire [6:0]           id   = {gen, slot};
             /* verilator lint_on UNUSEDSIGNAL */
             assign late[s] = kill[s] & gone[id[4:0]];
+
+            always @(posedge clk)
+                if (rst | expire[s] | kill[s] & ~s2_own[s])
+                    valid[s] <= 1'b0;
+                else if (s2_own[s])
+                    valid[s] <= alive;
         end
+
         for (k = 0; k < INDEXES; k = k + 1) begin : index
             localparam integer   SLOT  = k % H;
             localparam [4:0]     INDEX = k;
-            wire [GEN_BITS-1:0]  gen   = after_valid && after_own[SLOT] ? after_gen
+            wire [GEN_BITS-1:0]  gen   = after_valid && after_own[SLOT] ? after_id[6:SLOT_BITS]
                                                                         : entry_gen[SLOT*GEN_BITS +: GEN_BITS];
             /* verilator lint_off UNUSEDSIGNAL */
             wire [6:0]           id    = {gen, SLOT[SLOT_BITS-1:0]};
             /* verilator lint_on UNUSEDSIGNAL */
-            assign kill_index[k]    = kill[SLOT] & (id[4:0] == INDEX);
-            assign release_index[k] = release_id[4:0] == INDEX;
+            assign kill_index[k] = kill[SLOT] & (id[4:0] == INDEX);
             if (H == INDEXES) begin : shared
-                assign own_index[k] = s2_own[k];
+                assign own_index[k]   = s2_own[k];
+                assign after_index[k] = after_own[k];
             end else begin : decoded
-                assign own_index[k] = s2_id[4:0] == INDEX;
+                assign own_index[k]   = s2_valid && s2_id[4:0] == INDEX;
+                assign after_index[k] = after_valid && after_id[4:0] == INDEX;
+            end
+
+            // The status of a new entry is written one cycle after its
+            // verdict, so that the kills of that verdict, which may hit the
+            // displaced segment, need no exception for the own index. A kill
+            // by the next verdict has the priority.
+            always @(posedge clk) begin
+                if (kill_index[k])
+                    status[k] <= 1'b0;
+                else if (after_index[k])
+                    status[k] <= after_alive;
+                gone[k] <= gone[k] & ~own_index[k] | line_valid[LAST-1] & release_next[k];
             end
         end
     endgenerate
 
-    wire release_now = ~rst & line_valid[LAST] & |(status & release_index);
+    wire release_now = ~rst & line_valid[LAST] & status[release_id[4:0]];
 
     always @(posedge clk) begin
         if (rst) begin
-            valid          <= {H{1'b0}};
             after_valid    <= 1'b0;
             after_late     <= {H{1'b0}};
             out_valid      <= 1'b0;
             late_kill_mask <= {H{1'b0}};
             late_kill_gen  <= {H*GEN_BITS{1'b0}};
         end else begin
-            valid          <= valid_next;
             after_valid    <= s2_valid;
             after_late     <= late;
             out_valid      <= release_now;
@@ -239,22 +292,13 @@ module sl_ghost_filter #(
                 late_kill_gen[i*GEN_BITS +: GEN_BITS] <= after_late[i] ? entry_gen[i*GEN_BITS +: GEN_BITS]
                                                                        : {GEN_BITS{1'b0}};
         end
-        after_gen <= s2_id[6:SLOT_BITS];
-        after_own <= s2_own;
-
-        for (i = 0; i < INDEXES; i = i + 1) begin
-            if (s2_valid && own_index[i]) begin
-                status[i]   <= alive;
-                released[i] <= 1'b0;
-            end else begin
-                status[i]   <= status[i] & ~kill_index[i];
-                released[i] <= gone[i];
-            end
-        end
+        after_alive <= alive;
+        after_id    <= s2_id;
+        after_own   <= s2_own;
 
         for (i = 0; i < H; i = i + 1)
             if (after_own[i])
-                entry_gen[i*GEN_BITS +: GEN_BITS] <= after_gen;
+                entry_gen[i*GEN_BITS +: GEN_BITS] <= after_id[6:SLOT_BITS];
     end
 
     // PAYLOAD RAM
@@ -282,18 +326,31 @@ module sl_ghost_filter #(
     assign out_segment = {out_id, payload_out};
 
     // COUNTERS
-    // An entry killed by one of the three verdicts after a sweep still
-    // counts as expired by that sweep, so the kills and own slots of the
-    // last three verdicts are held for the count (two-bit countdown).
-    reg  [H-1:0] recent_high, recent_low;
-    wire [H-1:0] recent  = recent_high | recent_low;
-    wire [H-1:0] taken   = {H{s2_valid}} & s2_own;
-    wire [H-1:0] cleared = kill | taken;
+    // An entry cleared by one of the two verdicts before a sweep still
+    // counts as expired by that sweep, and so does the segment written to
+    // the table in the cycle before the sweep reaches the valid bits. Both
+    // are held per slot until a sweep takes them.
+    reg  [H-1:0] held, held_more;       // cleared one and two verdicts ago
+    wire [H-1:0] expired = expire & (valid | held | held_more);
+
+    generate
+        for (s = 0; s < H; s = s + 1) begin : hold
+            always @(posedge clk)
+                if (rst | expire[s] & ~write_slot[s]) begin
+                    held[s]      <= 1'b0;
+                    held_more[s] <= 1'b0;
+                end else begin
+                    held[s]      <= kill[s] | s2_own[s] | write_slot[s];
+                    held_more[s] <= held[s];
+                end
+        end
+    endgenerate
 
     reg          event_entered, event_died;
-    reg  [H-1:0] event_killed, event_expired;
     reg          sum_entered, sum_died, total_entered, total_died;
-    reg  [6:0]   sum_killed, sum_expired, total_killed, total_expired, sum_late;
+    reg  [H-1:0] event_killed, event_expired;
+    reg  [6:0]   sum_killed, total_killed, sum_late;
+    reg  [6:0]   sum_expired, total_expired, last_expired;
 
     function [6:0] ones;
         input [H-1:0] bits;
@@ -307,12 +364,8 @@ module sl_ghost_filter #(
 
     always @(posedge clk) begin
         if (rst) begin
-            recent_high           <= {H{1'b0}};
-            recent_low            <= {H{1'b0}};
             event_entered         <= 1'b0;
             event_died            <= 1'b0;
-            event_killed          <= {H{1'b0}};
-            event_expired         <= {H{1'b0}};
             sum_entered           <= 1'b0;
             sum_died              <= 1'b0;
             sum_killed            <= 7'd0;
@@ -321,6 +374,9 @@ module sl_ghost_filter #(
             total_died            <= 1'b0;
             total_killed          <= 7'd0;
             total_expired         <= 7'd0;
+            event_killed          <= {H{1'b0}};
+            event_expired         <= {H{1'b0}};
+            last_expired          <= 7'd0;
             sum_late              <= 7'd0;
             count_entered         <= 16'd0;
             count_killed_on_entry <= 16'd0;
@@ -328,26 +384,25 @@ module sl_ghost_filter #(
             count_late_kills      <= 16'd0;
             count_expired         <= 16'd0;
         end else begin
-            recent_high           <= taken | (~s2_expire & (cleared | (recent_high & recent_low)));
-            recent_low            <= taken | (~s2_expire & (cleared | (recent_high & ~recent_low)));
             event_entered         <= s2_valid;
             event_died            <= s2_valid & ~alive;
-            event_killed          <= kill;
-            event_expired         <= (valid | recent) & s2_expire;
             sum_entered           <= event_entered;
             sum_died              <= event_died;
+            event_killed          <= kill;
+            event_expired         <= expired;
             sum_killed            <= ones(event_killed);
             sum_expired           <= ones(event_expired);
             total_entered         <= sum_entered;
             total_died            <= sum_died;
             total_killed          <= sum_killed;
             total_expired         <= sum_expired;
+            last_expired          <= total_expired;
             sum_late              <= ones(late_kill_mask);
             count_entered         <= count_entered + {15'd0, total_entered};
             count_killed_on_entry <= count_killed_on_entry + {15'd0, total_died};
             count_entries_killed  <= count_entries_killed + {9'd0, total_killed};
             count_late_kills      <= count_late_kills + {9'd0, sum_late};
-            count_expired         <= count_expired + {9'd0, total_expired};
+            count_expired         <= count_expired + {9'd0, last_expired};
         end
     end
 
