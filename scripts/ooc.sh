@@ -16,6 +16,10 @@ mkdir -p "$out"
 rm -f "$out/$top.json" "$out/report.json"
 
 # SYNTHESIS
+# Yosys 0.69 runs opt_clean on several threads for modules of over about
+# 20,000 cells, and crashed there on the flattened phi image. One thread
+# avoids it.
+export YOSYS_MAX_THREADS=1
 yosys -q -l "$out/yosys.log" -p "
     read_verilog -sv $*
     synth_ecp5 -nowidelut -top $top -json $out/$top.json

@@ -15,6 +15,10 @@ synth=build/pnr/$image-$key
 mkdir -p "$synth"
 
 # SYNTHESIS
+# Yosys 0.69 runs opt_clean on several threads for modules of over about
+# 20,000 cells, and crashed there on the flattened phi image. One thread
+# avoids it.
+export YOSYS_MAX_THREADS=1
 if [ ! -s "$synth/dttp_top.json" ]; then
     yosys -q -l "$synth/yosys.log" -p "
         read_verilog -sv -Irtl -Irtl/rom ${sources[*]}

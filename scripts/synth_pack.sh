@@ -8,6 +8,10 @@ mkdir -p "$out"
 mapfile -t sources < <(python3 scripts/sources.py rtl)
 
 # SYNTHESIS
+# Yosys 0.69 runs opt_clean on several threads for modules of over about
+# 20,000 cells, and crashed there on the flattened phi image. One thread
+# avoids it.
+export YOSYS_MAX_THREADS=1
 yosys -q -l "$out/yosys.log" -p "
     read_verilog -sv -Irtl -Irtl/rom ${sources[*]}
     chparam -set IMAGE \"$image\" dttp_top

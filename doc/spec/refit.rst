@@ -111,7 +111,7 @@ issue. The stages are:
    * - r + 6
      - residuals
    * - r + 7
-     - squares in LUTs
+     - squares from a block RAM table
    * - r + 8
      - chi-square sum, quality and output register
 

@@ -27,8 +27,15 @@ module chamber_refit (
     localparam [33:0] ROUND_POSITION = 34'd2048;   // round(S1, 12)
     localparam [33:0] ROUND_SLOPE    = 34'd1024;   // round(S2, 11)
 
+    // Carry chain functions, see chamber_refit_chain
+    localparam [15:0] CHAIN_SELECT_MINUS = 16'hA695;   // ~a + (b ? c : d)
+    localparam [15:0] CHAIN_PLUS_SELECT  = 16'h596A;   // a + (b ? c : d)
+    localparam [15:0] CHAIN_PLUS_XOR     = 16'hA55A;   // a + (c ^ d)
+    localparam [15:0] CHAIN_PLUS_FLIP    = 16'h96AA;   // a + (c ^ b), d high
+    localparam [15:0] CHAIN_BOTH_FLIP    = 16'h5A66;   // (a ^ b) + (c ^ b), d high
+
     integer k;
-    genvar  h, m;
+    genvar  h, m, n;
 
     // KILLS OF THE PREVIOUS CYCLE
     reg [63:0]  kill_mask;
@@ -43,18 +50,6 @@ module chamber_refit (
             kill_gen  <= {late_kill_gen1, late_kill_gen0};
         end
     end
-
-    // The kill vectors are arguments, so a continuous assignment that calls
-    // this follows them in simulation.
-    function killed;
-        input [63:0]  mask;
-        input [127:0] gen;
-        input [13:0]  ids;                 // {sl3_id, sl1_id}
-        begin
-            killed = (mask[{1'b0, ids[4:0]}] && gen[{1'b0, ids[4:0], 1'b0} +: 2] == ids[6:5])
-                  || (mask[{1'b1, ids[11:7]}] && gen[{1'b1, ids[11:7], 1'b0} +: 2] == ids[13:12]);
-        end
-    endfunction
 
     // Lat bits of a four-layer SL with one layer missing, in layer order.
     function [2:0] squeeze;
@@ -123,7 +118,7 @@ module chamber_refit (
     reg  [14:0]  t_ref1;
     reg  [17:0]  x_ref1;
     reg  [8:0]   x_low1;                   // -x_ref mod 512
-    reg          x_borrow1;                // x_ref[8:0] != 0
+    reg          x_exact1;                 // x_ref[8:0] == 0
 
     always @(posedge clk) begin
         occupied1 <= !rst && rec_valid;
@@ -133,7 +128,7 @@ module chamber_refit (
             t_ref1    <= rec[206:192];
             x_ref1    <= rec[224:207];
             x_low1    <= 9'd0 - rec[215:207];
-            x_borrow1 <= |rec[215:207];
+            x_exact1  <= rec[215:207] == 9'd0;
         end
     end
 
@@ -143,23 +138,46 @@ module chamber_refit (
     // Records are at least two cycles apart, so of each pair of neighbouring
     // stages at most one holds an item, and one lookup serves the pair.
     reg  [8:1]   valid;
-    reg  [111:0] ids;                      // stage n at [14n-1:14n-14]
+    reg  [69:0]  ids;                      // group g at [14g+13:14g]
     reg  [71:0]  tags;                     // stage n at [9n-1:9n-9], {quality, stamp}
-    reg  [6:1]   mirror;
-    reg  [103:0] lat_mask;                 // stage n at [16n-1:16n-16], {lat, mask}
+    reg  [5:1]   mirror;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [79:0]  lat_mask;                 // stage n at [16n-1:16n-16], {lat, mask}
+    /* verilator lint_on UNUSEDSIGNAL */
 
     wire [13:0]  group_ids [0:4];
     wire [4:0]   group_killed;
 
     assign group_ids[0] = rec_valid ? in_ids : ids[13:0];
-    assign group_ids[1] = valid[2] ? ids[27:14] : ids[41:28];
-    assign group_ids[2] = valid[4] ? ids[55:42] : ids[69:56];
-    assign group_ids[3] = valid[6] ? ids[83:70] : ids[97:84];
-    assign group_ids[4] = ids[111:98];
+    assign group_ids[1] = ids[27:14];
+    assign group_ids[2] = ids[41:28];
+    assign group_ids[3] = ids[55:42];
+    assign group_ids[4] = ids[69:56];
 
+    // Each lookup selects the mask bit and the two generation bits of the
+    // item's slot in both SLs.
     generate
         for (h = 0; h < 5; h = h + 1) begin : lookup
-            assign group_killed[h] = killed(kill_mask, kill_gen, group_ids[h]);
+            wire [5:0] picked;             // {gen1, gen0, mask} of SL1, then SL3
+
+            for (m = 0; m < 6; m = m + 1) begin : column
+                wire [31:0] bits;
+
+                for (n = 0; n < 32; n = n + 1) begin : slot
+                    if (m % 3 == 0) begin : mask_bit
+                        assign bits[n] = kill_mask[32*(m/3) + n];
+                    end else begin : gen_bit
+                        assign bits[n] = kill_gen[64*(m/3) + 2*n + (m%3) - 1];
+                    end
+                end
+
+                chamber_refit_select32 selection (
+                    .data(bits), .select(m < 3 ? group_ids[h][4:0] : group_ids[h][11:7]),
+                    .picked(picked[m]));
+            end
+
+            assign group_killed[h] = picked[0] && picked[2:1] == group_ids[h][6:5]
+                                  || picked[3] && picked[5:4] == group_ids[h][13:12];
         end
     endgenerate
 
@@ -167,15 +185,23 @@ module chamber_refit (
                                  {2{group_killed[1]}}, group_killed[0]};
     wire         in_take = rec_valid && !group_killed[0] && !singular;
 
+    // The ids of a group move on when its item leaves, and are held otherwise.
+    always @(posedge clk) begin
+        ids[13:0] <= in_ids;
+        if (valid[1]) ids[27:14] <= ids[13:0];
+        if (valid[3]) ids[41:28] <= ids[27:14];
+        if (valid[5]) ids[55:42] <= ids[41:28];
+        if (valid[7]) ids[69:56] <= ids[55:42];
+    end
+
     always @(posedge clk) begin
         if (rst)
             valid <= 8'd0;
         else
             valid <= {valid[7:1] & ~stage_killed[7:1], in_take};
-        ids        <= {ids[97:0], in_ids};
         tags       <= {tags[62:0], in_quality, rec[231:226]};
-        mirror     <= {mirror[5:1], mirrored};
-        lat_mask   <= {lat_mask[87:0], in_lat, in_mask};
+        mirror     <= {mirror[4:1], mirrored};
+        lat_mask   <= {lat_mask[63:0], in_lat, in_mask};
     end
 
     // STAGES 2 AND 3: HIT VALUES
@@ -186,33 +212,37 @@ module chamber_refit (
     wire [3:0]  lat1 = lat_mask[11:8];     // SL1 lat bits in stage 1
     wire [3:0]  lat2 = lat_mask[31:28];    // SL3 lat bits in stage 2
 
+    // The SL selection and the drift sign are taken by the carry cells.
     generate
         for (h = 0; h < 4; h = h + 1) begin : values
-            wire [21:0] hit        = occupied1 ? hits1[22*h +: 22] : hits1[22*(h+4) +: 22];
-            wire        lat        = occupied1 ? lat1[h] : lat2[h];
+            wire [21:0] hit1   = hits1[22*h +: 22];
+            wire [21:0] hit3   = hits1[22*(h+4) +: 22];
+            wire        parity = h % 2 == 1;
+            wire        lat    = occupied1 ? lat1[h] : lat2[h];
             wire [14:0] drift;
             wire [8:0]  wire_high;
-            wire [17:0] drift_signed = {{3{drift[14]}}, drift} ^ {18{!lat}};
             wire [17:0] y;
 
-            chamber_refit_adder #(.WIDTH(15), .SUBTRACT(1)) drift_sum (
-                .a(hit[14:0]), .b(t_ref1), .carry(1'b0), .sum(drift));
-            chamber_refit_adder #(.WIDTH(9), .SUBTRACT(1)) wire_sum (
-                .a({1'b0, hit[21:15], h % 2 == 1 ? 1'b1 : 1'b0}), .b(x_ref1[17:9]),
-                .carry(x_borrow1), .sum(wire_high));
-            chamber_refit_adder #(.WIDTH(18)) value_sum (
-                .a({wire_high, x_low1}), .b(drift_signed), .carry(!lat), .sum(y));
+            chamber_refit_chain #(.WIDTH(15), .FUNCTION(CHAIN_SELECT_MINUS)) drift_sum (
+                .a(t_ref1), .b({15{occupied1}}), .c(hit1[14:0]), .d(hit3[14:0]), .carry(1'b1),
+                .sum(drift));
+            chamber_refit_chain #(.WIDTH(9), .FUNCTION(CHAIN_SELECT_MINUS)) wire_sum (
+                .a(x_ref1[17:9]), .b({9{occupied1}}), .c({1'b0, hit1[21:15], parity}),
+                .d({1'b0, hit3[21:15], parity}), .carry(x_exact1), .sum(wire_high));
+            chamber_refit_chain #(.WIDTH(18), .FUNCTION(CHAIN_PLUS_XOR)) value_sum (
+                .a({wire_high, x_low1}), .b(18'd0), .c({{3{drift[14]}}, drift}), .d({18{!lat}}),
+                .carry(!lat), .sum(y));
 
             assign value_next[18*h +: 18] = y;
         end
     endgenerate
 
-    // y of the SL1 layers leaves the delay at stage 6 and of the SL3 layers at stage 5.
-    reg  [287:0] value_delay;              // delay n at [72n-1:72n-72]
+    // y of the SL1 layers leaves the delay at stage 4 and of the SL3 layers at stage 5.
+    reg  [143:0] value_delay;              // delay n at [72n-1:72n-72]
 
     always @(posedge clk) begin
         value       <= value_next;
-        value_delay <= {value_delay[215:0], value};
+        value_delay <= {value_delay[71:0], value};
     end
 
     // STAGES 3 AND 4: PRODUCTS
@@ -235,16 +265,17 @@ module chamber_refit (
     endgenerate
 
     // STAGES 4 AND 5: SUMS
-    // Each accumulator is loaded with its rounding term while no half row 0
-    // arrives, adds half row 0 in stage 3 and gives the full sum in stage 4.
-    // A mirrored pattern starts the t0 sum at -513 and inverts it, because
+    // The last adder of each row takes the rounding term with half row 0 in
+    // stage 3 and the registered half sum with half row 1 in stage 4. A
+    // mirrored pattern starts the t0 sum at -513 and inverts it, because
     // ~(P - 513) = 512 - P rounds the negated sum.
-    reg  [3:2]  occupied;
+    reg  [5:2]  occupied;
     wire [101:0] sums;                     // row p at [34p+33:34p]
     reg  [101:0] accumulator;
+    wire [101:0] rounding = {ROUND_SLOPE, ROUND_POSITION, ROUND_T0 ^ {34{mirror[3]}}};
 
     always @(posedge clk)
-        occupied <= {occupied[2], occupied1 && !rst};
+        occupied <= {occupied[4:2], occupied1 && !rst};
 
     generate
         for (m = 0; m < 3; m = m + 1) begin : row
@@ -259,69 +290,73 @@ module chamber_refit (
                 .sum(pair1));
             chamber_refit_adder #(.WIDTH(33)) sum2 (
                 .a({pair0[31], pair0}), .b({pair1[31], pair1}), .carry(1'b0), .sum(half));
-            chamber_refit_adder #(.WIDTH(34)) sum3 (
-                .a(accumulator[34*m +: 34]), .b({half[32], half}), .carry(1'b0),
-                .sum(sums[34*m +: 34]));
+            chamber_refit_chain #(.WIDTH(34), .FUNCTION(CHAIN_PLUS_SELECT)) sum3 (
+                .a({half[32], half}), .b({34{occupied[4]}}), .c(accumulator[34*m +: 34]),
+                .d(rounding[34*m +: 34]), .carry(1'b0), .sum(sums[34*m +: 34]));
         end
     endgenerate
 
-    wire [33:0] round_t0 = ROUND_T0 ^ {34{mirror[2]}};
+    always @(posedge clk)
+        accumulator <= sums;
 
-    always @(posedge clk) begin
-        if (occupied[3])
-            accumulator <= sums;
-        else
-            accumulator <= {ROUND_SLOPE, ROUND_POSITION, round_t0};
-    end
-
+    // The sums are held for the two cycles of the residual lanes.
     reg  [23:0] t0_sum;                    // t0q, inverted for a mirrored pattern
     reg  [20:0] position_q;                // quarter counts
     reg  [22:0] slope_f;                   // 2^-13
 
     always @(posedge clk) begin
-        t0_sum     <= sums[33:10];
-        position_q <= sums[66:46];
-        slope_f    <= sums[101:79];
+        if (occupied[4]) begin
+            t0_sum     <= sums[33:10];
+            position_q <= sums[66:46];
+            slope_f    <= sums[101:79];
+        end
     end
 
-    // STAGE 6: SLOPE TERMS, FIT OFFSETS AND OUTPUT FIELDS
-    // B_k = (4779 + 634 k) slope_f is the slope term of SL3 layer k, and of
-    // SL1 layer 3 - k with the opposite sign. It is built from 191 and 317
-    // times slope_f with shifts and adds.
-    wire [24:0] slope3;
-    wire [25:0] slope5;
-    wire [30:0] slope191;
-    wire [31:0] slope317;
-    wire [35:0] slope5730;
-    wire [33:0] slope951;
+    // STAGES 6 AND 7: SLOPE TERMS AND RESIDUALS
+    // B_k = (4779 + 634 k) slopef is the slope term of SL3 layer k, and of SL1
+    // layer 3 - k with the opposite sign. Lane k takes SL1 layer 3 - k in
+    // stage 5 and SL3 layer k in stage 6, with the same adders.
+    // B_k is built from 3 and 9 times slopef in three adder levels. In stage
+    // 5 the first level takes ~slopef, every adder takes a carry of 1 and
+    // every shift fills with ones, so each node gives ~(c slopef) exactly.
+    wire         invert = occupied[5];
+    wire [34:0]  slope_wide = {{12{slope_f[22]}}, slope_f};
+    wire [24:0]  slope3;
+    wire [26:0]  slope9;
+    wire [29:0]  slope99;
+    wire [31:0]  slope381;
+    wire [32:0]  slope585;
+    wire [34:0]  slope3073;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [143:0] slope_terms;              // B_k at [36k+35:36k]
+    wire [143:0] slope_terms;              // B_k, or ~B_k in stage 5, at [36k+35:36k]
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [30:0] slope_wide = {{8{slope_f[22]}}, slope_f};
-
-    chamber_refit_adder #(.WIDTH(25)) times3 (
-        .a(slope_wide[24:0]), .b({slope_wide[23:0], 1'b0}), .carry(1'b0), .sum(slope3));
-    chamber_refit_adder #(.WIDTH(26)) times5 (
-        .a(slope_wide[25:0]), .b({slope_wide[23:0], 2'b0}), .carry(1'b0), .sum(slope5));
-    chamber_refit_adder #(.WIDTH(31), .SUBTRACT(1)) times191 (
-        .a({slope3, 6'd0}), .b(slope_wide[30:0]), .carry(1'b0), .sum(slope191));
-    chamber_refit_adder #(.WIDTH(32), .SUBTRACT(1)) times317 (
-        .a({slope5, 6'd0}), .b({{7{slope3[24]}}, slope3}), .carry(1'b0), .sum(slope317));
-    chamber_refit_adder #(.WIDTH(36), .SUBTRACT(1)) times5730 (
-        .a({slope191, 5'd0}), .b({{4{slope191[30]}}, slope191, 1'b0}), .carry(1'b0),
-        .sum(slope5730));
-    chamber_refit_adder #(.WIDTH(34)) times951 (
-        .a({slope317[31], slope317, 1'b0}), .b({{2{slope317[31]}}, slope317}), .carry(1'b0),
-        .sum(slope951));
-    chamber_refit_adder #(.WIDTH(36), .SUBTRACT(1)) slope_term0 (
-        .a(slope5730), .b({{2{slope951[33]}}, slope951}), .carry(1'b0), .sum(slope_terms[35:0]));
-    chamber_refit_adder #(.WIDTH(36), .SUBTRACT(1)) slope_term1 (
-        .a(slope5730), .b({{4{slope317[31]}}, slope317}), .carry(1'b0), .sum(slope_terms[71:36]));
-    chamber_refit_adder #(.WIDTH(36)) slope_term2 (
-        .a(slope5730), .b({{4{slope317[31]}}, slope317}), .carry(1'b0), .sum(slope_terms[107:72]));
+    chamber_refit_chain #(.WIDTH(25), .FUNCTION(CHAIN_BOTH_FLIP)) times3 (
+        .a(slope_wide[24:0]), .b({25{invert}}), .c({slope_wide[23:0], 1'b0}), .d({25{1'b1}}),
+        .carry(invert), .sum(slope3));
+    chamber_refit_chain #(.WIDTH(27), .FUNCTION(CHAIN_BOTH_FLIP)) times9 (
+        .a(slope_wide[26:0]), .b({27{invert}}), .c({slope_wide[23:0], 3'b000}), .d({27{1'b1}}),
+        .carry(invert), .sum(slope9));
+    chamber_refit_adder #(.WIDTH(30)) times99 (
+        .a({slope3, {5{invert}}}), .b({{5{slope3[24]}}, slope3}), .carry(invert), .sum(slope99));
+    chamber_refit_adder #(.WIDTH(32), .SUBTRACT(1)) times381 (
+        .a({slope3, {7{invert}}}), .b({{7{slope3[24]}}, slope3}), .carry(invert), .sum(slope381));
+    chamber_refit_adder #(.WIDTH(33)) times585 (
+        .a({slope9, {6{invert}}}), .b({{6{slope9[26]}}, slope9}), .carry(invert), .sum(slope585));
+    chamber_refit_chain #(.WIDTH(35), .FUNCTION(CHAIN_PLUS_FLIP)) times3073 (
+        .a({slope3, {10{invert}}}), .b({35{invert}}), .c(slope_wide), .d({35{1'b1}}),
+        .carry(invert), .sum(slope3073));
+    chamber_refit_adder #(.WIDTH(36)) slope_term0 (
+        .a({slope585, {3{invert}}}), .b({{6{slope99[29]}}, slope99}), .carry(invert),
+        .sum(slope_terms[35:0]));
+    chamber_refit_adder #(.WIDTH(36)) slope_term1 (
+        .a({slope585[32], slope585, {2{invert}}}), .b({slope3073[34], slope3073}), .carry(invert),
+        .sum(slope_terms[71:36]));
+    chamber_refit_adder #(.WIDTH(36), .SUBTRACT(1)) slope_term2 (
+        .a({slope3073, invert}), .b({{6{slope99[29]}}, slope99}), .carry(invert),
+        .sum(slope_terms[107:72]));
     chamber_refit_adder #(.WIDTH(36)) slope_term3 (
-        .a(slope5730), .b({{2{slope951[33]}}, slope951}), .carry(1'b0),
+        .a({slope381, {4{invert}}}), .b({{3{slope585[32]}}, slope585}), .carry(invert),
         .sum(slope_terms[143:108]));
 
     // With X the registered t0 sum, posq + X and posq - X - 1 give posq +- t0q
@@ -345,167 +380,167 @@ module chamber_refit (
         x_ref_t0_5 <= x_ref_t0_4;
     end
 
-    wire [15:0] t0_q  = t0_sum[16:1] ^ {16{mirror[5]}};
-    wire [19:0] slope_rounded = slope_f[22:3] + {19'd0, slope_f[2]};
-    reg  [95:0] slope_high;                // floor(B_k / 4096) at [24k+23:24k]
-    reg         slope_inexact;             // B_k mod 4096 != 0
-    reg  [24:0] offset_a, offset_b;
+    // OUTPUT FIELDS
+    wire [14:0] t0_out;
+    wire [17:0] position_out;
+    wire [12:0] slope_rounded;
+    wire        slope_high = !slope_f[22] && (|slope_f[21:15] || &slope_f[14:2]);
+    wire        slope_low  = slope_f[22] && !(&slope_f[21:15]);
     reg  [14:0] t0_6, t0_7, t0_8;
     reg  [17:0] position_6, position_7, position_8;
-    reg  [12:0] slope_6, slope_7, slope_8;
+    reg  [12:0] slope_7, slope_8;
 
-    generate
-        for (h = 0; h < 4; h = h + 1) begin : slope_split
-            always @(posedge clk)
-                slope_high[24*h +: 24] <= slope_terms[36*h+12 +: 24];
-        end
-    endgenerate
+    chamber_refit_chain #(.WIDTH(15), .FUNCTION(CHAIN_PLUS_XOR)) t0_round (
+        .a(x_ref_t0_5[14:0]), .b(15'd0), .c(t0_sum[16:2]), .d({15{mirror[5]}}),
+        .carry(t0_sum[1] ^ mirror[5]), .sum(t0_out));
+    chamber_refit_adder #(.WIDTH(18)) position_round (
+        .a(x_ref_t0_5[32:15]), .b(position_q[19:2]), .carry(position_q[1]), .sum(position_out));
+    chamber_refit_adder #(.WIDTH(13)) slope_round (
+        .a(slope_f[15:3]), .b(13'd0), .carry(slope_f[2]), .sum(slope_rounded));
 
-    // Every factor 4779 + 634 k is odd, so B_k is a multiple of 4096 exactly
-    // when slope_f is.
     always @(posedge clk) begin
-        slope_inexact <= |slope_f[11:0];
-        offset_a   <= offset_plus;
-        offset_b   <= offset_minus;
-        t0_6       <= x_ref_t0_5[14:0] + t0_q[15:1] + {14'd0, t0_q[0]};
-        position_6 <= x_ref_t0_5[32:15] + position_q[19:2] + {17'd0, position_q[1]};
-        slope_6    <= $signed(slope_rounded) > 20'sd4095 ? 13'h0FFF
-                    : $signed(slope_rounded) < -20'sd4096 ? 13'h1000 : slope_rounded[12:0];
+        t0_6       <= t0_out;
+        position_6 <= position_out;
+        slope_7    <= slope_high ? 13'h0FFF : slope_low ? 13'h1000 : slope_rounded;
         t0_7 <= t0_6;             t0_8 <= t0_7;
         position_7 <= position_6; position_8 <= position_7;
-        slope_7 <= slope_6;       slope_8 <= slope_7;
+        slope_8 <= slope_7;
     end
 
-    // STAGE 7: RESIDUALS
+    // Lane inputs of SL1 from stage 4 and of SL3 from stage 5.
+    wire [71:0] y_delay = value_delay[143:72];
+    wire [3:0]  lat4  = lat_mask[59:56];   // SL1
+    wire [3:0]  mask4 = lat_mask[51:48];
+    wire [3:0]  lat5  = lat_mask[79:76];   // SL3
+    wire [3:0]  mask5 = lat_mask[71:68];
+    reg  [71:0] lane_y;                    // lane k at [18k+17:18k]
+    reg  [3:0]  lane_lat, lane_pick, lane_present;
+
     // q = 4y - (s t0q + posq) - floor(A / 4096) in quarter counts, where A is
-    // +B_l for SL3 layer l and -B_(3-l) for SL1 layer l.
-    reg  [199:0] residual;                 // hit h at [25h+24:25h]
-    wire [7:0]   lat6 = lat_mask[95:88];
+    // +B_k for SL3 layer k and -B_k for SL1 layer 3 - k. In stage 5 the term
+    // is ~B_k, and floor(-B_k / 4096) is floor(~B_k / 4096) + 1 when slopef
+    // is a multiple of 4096 (every factor 4779 + 634 k is odd) and
+    // floor(~B_k / 4096) otherwise.
+    wire         exact   = slope_f[11:0] == 12'd0;
+    wire         correct = invert && exact;
+    wire [39:0]  square_addr;              // lane k at [10k+9:10k], {present, ~q[8:0]}
+    reg  [67:0]  residual_high;            // lane k at [17k+16:17k], ~q[24:8]
+    reg  [31:0]  residual_low;             // lane k at [8k+7:8k], ~q[7:0]
+    reg  [3:0]   residual_present;
 
     generate
-        for (h = 0; h < 8; h = h + 1) begin : residuals
-            wire [17:0] y;
-            wire [23:0] slope_z;
-            wire        slope_carry;
-            wire [24:0] four_y   = {{5{y[17]}}, y, 2'b00};
-            wire [24:0] offset   = lat6[h] ^ mirror[6] ? offset_a : offset_b;
-            wire [24:0] line;
-            wire [24:0] q;
-
-            chamber_refit_adder #(.WIDTH(25), .SUBTRACT(1)) fit_offset (
-                .a(four_y), .b(offset), .carry(!lat6[h]), .sum(line));
-            if (h < 4) begin : sl1
-                assign y           = value_delay[216 + 18*h +: 18];
-                assign slope_z     = slope_high[24*(3-h) +: 24];
-                assign slope_carry = slope_inexact;
-
-                chamber_refit_adder #(.WIDTH(25)) fit_slope (
-                    .a(line), .b({slope_z[23], slope_z}), .carry(slope_carry), .sum(q));
-            end else begin : sl3
-                assign y           = value_delay[144 + 18*(h-4) +: 18];
-                assign slope_z     = slope_high[24*(h-4) +: 24];
-                assign slope_carry = 1'b0;
-
-                chamber_refit_adder #(.WIDTH(25), .SUBTRACT(1)) fit_slope (
-                    .a(line), .b({slope_z[23], slope_z}), .carry(slope_carry), .sum(q));
-            end
-
-            always @(posedge clk)
-                residual[25*h +: 25] <= q;
-        end
-    endgenerate
-
-    // STAGE 8: SQUARES
-    // A residual of 256 or more saturates the chi-square on its own, so only
-    // eight magnitude bits are squared. A negative residual is squared as
-    // u^2 + 2u + 1 with u = ~q, which keeps the negation carry out of the
-    // path, and u^2 = {a^2, b^2} + 32ab for u = 16a + b.
-    // Written as a table so synthesis keeps it out of the multipliers.
-    function [7:0] nibble_square;
-        input [3:0] v;
-        begin
-            case (v)
-                4'd0:  nibble_square = 8'd0;    4'd1:  nibble_square = 8'd1;
-                4'd2:  nibble_square = 8'd4;    4'd3:  nibble_square = 8'd9;
-                4'd4:  nibble_square = 8'd16;   4'd5:  nibble_square = 8'd25;
-                4'd6:  nibble_square = 8'd36;   4'd7:  nibble_square = 8'd49;
-                4'd8:  nibble_square = 8'd64;   4'd9:  nibble_square = 8'd81;
-                4'd10: nibble_square = 8'd100;  4'd11: nibble_square = 8'd121;
-                4'd12: nibble_square = 8'd144;  4'd13: nibble_square = 8'd169;
-                4'd14: nibble_square = 8'd196;  default: nibble_square = 8'd225;
-            endcase
-        end
-    endfunction
-
-    reg  [127:0] square;                   // hit h at [16h+15:16h]
-    reg  [7:0]   oversize;
-    wire [7:0]   mask7 = lat_mask[103:96];
-
-    generate
-        for (h = 0; h < 8; h = h + 1) begin : squares
-            wire [24:0] q        = residual[25*h +: 25];
-            wire        negative = q[24];
-            wire        above    = negative ? !(&q[24:8]) || q[7:0] == 8'd0 : |q[23:8];
-            wire        flip     = negative && mask7[h];
-            wire [7:0]  u        = (q[7:0] ^ {8{negative}}) & {8{mask7[h]}};
-            wire [3:0]  a        = u[7:4];
-            wire [3:0]  b        = u[3:0];
-            wire [7:0]  square_a = nibble_square(a);
-            wire [7:0]  square_b = nibble_square(b);
-            wire [15:0] tables;
-            wire [5:0]  low_rows, high_rows;
-            wire [7:0]  cross_term;
-            wire [10:0] top;
-
-            chamber_refit_adder #(.WIDTH(16)) linear (
-                .a({square_a, square_b}), .b({7'd0, u & {8{flip}}, flip}), .carry(1'b0),
-                .sum(tables));
-            chamber_refit_adder #(.WIDTH(6)) cross_low (
-                .a({2'b0, a & {4{b[0]}}}), .b({1'b0, a & {4{b[1]}}, 1'b0}), .carry(1'b0),
-                .sum(low_rows));
-            chamber_refit_adder #(.WIDTH(6)) cross_high (
-                .a({2'b0, a & {4{b[2]}}}), .b({1'b0, a & {4{b[3]}}, 1'b0}), .carry(1'b0),
-                .sum(high_rows));
-            chamber_refit_adder #(.WIDTH(8)) cross_sum (
-                .a({2'd0, low_rows}), .b({high_rows, 2'b00}), .carry(1'b0), .sum(cross_term));
-            chamber_refit_adder #(.WIDTH(11)) square_sum (
-                .a(tables[15:5]), .b({3'd0, cross_term}), .carry(1'b0), .sum(top));
+        for (h = 0; h < 4; h = h + 1) begin : residuals
+            wire [24:0] four_y  = {{5{lane_y[18*h+17]}}, lane_y[18*h +: 18], 2'b00};
+            wire [23:0] slope_z = slope_terms[36*h+12 +: 24];
+            wire [24:0] line_inverted;
+            wire [24:0] q_inverted;
 
             always @(posedge clk) begin
-                square[16*h +: 16] <= {top, tables[4:0]};
-                oversize[h]        <= mask7[h] && above;
+                if (occupied[4]) begin
+                    lane_y[18*h +: 18] <= y_delay[18*(3-h) +: 18];
+                    lane_lat[h]        <= lat4[3-h];
+                    lane_pick[h]       <= lat4[3-h] ^ mirror[4];
+                    lane_present[h]    <= mask4[3-h];
+                end else begin
+                    lane_y[18*h +: 18] <= y_delay[18*h +: 18];
+                    lane_lat[h]        <= lat5[h];
+                    lane_pick[h]       <= lat5[h] ^ mirror[5];
+                    lane_present[h]    <= mask5[h];
+                end
+            end
+
+            // The lane works on ~q = ~line + slope term + correction, which
+            // lets the offset selection go into the carry cells.
+            chamber_refit_chain #(.WIDTH(25), .FUNCTION(CHAIN_SELECT_MINUS)) fit_offset (
+                .a(four_y), .b({25{lane_pick[h]}}), .c(offset_plus), .d(offset_minus),
+                .carry(!lane_lat[h]), .sum(line_inverted));
+            chamber_refit_adder #(.WIDTH(25)) fit_slope (
+                .a(line_inverted), .b({slope_z[23], slope_z}), .carry(correct), .sum(q_inverted));
+
+            assign square_addr[10*h +: 10] = {lane_present[h], q_inverted[8:0]};
+
+            always @(posedge clk) begin
+                residual_high[17*h +: 17] <= q_inverted[24:8];
+                residual_low[8*h +: 8]    <= q_inverted[7:0];
+                residual_present[h]       <= lane_present[h];
             end
         end
     endgenerate
 
-    // STAGE 9: CHI-SQUARE AND CANDIDATE
-    wire [67:0] chi2_pairs;                // pair n at [17n+16:17n]
-    wire [35:0] chi2_quads;
+    // STAGES 7 AND 8: SQUARES
+    // The squares come from two block RAM tables of 1K x 16 with two read
+    // ports each. Entry {1, ~q[8:0]} holds q^2, and an absent layer reads the
+    // zero half. The table output is registered in the fabric.
+    reg  [15:0] square_table_a [0:1023];
+    reg  [15:0] square_table_b [0:1023];
+    reg  [63:0] square_read;
+    reg  [63:0] square;                    // lane k at [16k+15:16k]
+    reg  [3:0]  oversize, oversize_first;
+    reg  [8:0]  magnitude;
+    integer     entry;
+    wire [3:0]  above;
+
+    // A residual of 256 or more saturates the chi-square on its own.
+    generate
+        for (h = 0; h < 4; h = h + 1) begin : range
+            wire [16:0] high = ~residual_high[17*h +: 17];
+            wire [7:0]  low  = ~residual_low[8*h +: 8];
+
+            assign above[h] = residual_present[h]
+                           && (high[16] ? !(&high) || low == 8'd0 : |high[15:0]);
+        end
+    endgenerate
+
+    initial begin
+        for (entry = 0; entry < 1024; entry = entry + 1) begin
+            magnitude = entry[8] ? ~entry[8:0] : entry[8:0] + 9'd1;
+            square_table_a[entry] = entry[9] ? magnitude * magnitude : 16'd0;
+            square_table_b[entry] = entry[9] ? magnitude * magnitude : 16'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        square_read[15:0]  <= square_table_a[square_addr[9:0]];
+        square_read[31:16] <= square_table_a[square_addr[19:10]];
+        square_read[47:32] <= square_table_b[square_addr[29:20]];
+        square_read[63:48] <= square_table_b[square_addr[39:30]];
+        square             <= square_read;
+        oversize           <= above;
+    end
+
+    // STAGES 8 AND 9: CHI-SQUARE AND CANDIDATE
+    // One adder tree sums the SL1 squares in stage 8 and the SL3 squares in
+    // stage 9, and the SL1 sum is kept for the total.
+    wire [33:0] chi2_pairs;                // pair n at [17n+16:17n]
+    wire [17:0] chi2_half;
+    reg  [17:0] chi2_first;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [18:0] chi2_sum;
     /* verilator lint_on UNUSEDSIGNAL */
 
     generate
-        for (h = 0; h < 4; h = h + 1) begin : chi2_pair
+        for (h = 0; h < 2; h = h + 1) begin : chi2_pair
             chamber_refit_adder #(.WIDTH(17)) pair (
                 .a({1'b0, square[32*h +: 16]}), .b({1'b0, square[32*h+16 +: 16]}), .carry(1'b0),
                 .sum(chi2_pairs[17*h +: 17]));
         end
-        for (h = 0; h < 2; h = h + 1) begin : chi2_quad
-            chamber_refit_adder #(.WIDTH(18)) quad (
-                .a({1'b0, chi2_pairs[34*h +: 17]}), .b({1'b0, chi2_pairs[34*h+17 +: 17]}),
-                .carry(1'b0), .sum(chi2_quads[18*h +: 18]));
-        end
     endgenerate
 
+    chamber_refit_adder #(.WIDTH(18)) chi2_quad (
+        .a({1'b0, chi2_pairs[16:0]}), .b({1'b0, chi2_pairs[33:17]}), .carry(1'b0), .sum(chi2_half));
     chamber_refit_adder #(.WIDTH(19)) chi2_total (
-        .a({1'b0, chi2_quads[17:0]}), .b({1'b0, chi2_quads[35:18]}), .carry(1'b0), .sum(chi2_sum));
+        .a({1'b0, chi2_first}), .b({1'b0, chi2_half}), .carry(1'b0), .sum(chi2_sum));
 
-    wire [11:0] chi2 = |oversize || |chi2_sum[18:16] ? 12'hFFF : chi2_sum[15:4];
+    always @(posedge clk) begin
+        chi2_first     <= chi2_half;
+        oversize_first <= oversize;
+    end
+
+    wire [11:0] chi2 = |oversize || |oversize_first || |chi2_sum[18:16] ? 12'hFFF : chi2_sum[15:4];
 
     always @(posedge clk) begin
         cand_valid <= !rst && valid[8] && !stage_killed[8];
-        cand       <= {ids[111:98], tags[68:63], tags[71:69], chi2, slope_8, position_8, t0_8};
+        cand       <= {ids[69:56], tags[68:63], tags[71:69], chi2, slope_8, position_8, t0_8};
     end
 
     // COUNTERS
@@ -548,9 +583,7 @@ module chamber_refit (
 
 endmodule
 
-// Two-operand adder, kept as its own cell so that synthesis builds one carry
-// chain per adder rather than a carry-save tree in LUTs.
-(* keep_hierarchy *)
+// Two-operand adder with a carry input, as one carry chain.
 module chamber_refit_adder #(
     parameter WIDTH    = 8,
     parameter SUBTRACT = 0                 // a - b - carry instead of a + b + carry
@@ -561,15 +594,134 @@ module chamber_refit_adder #(
     output wire [WIDTH-1:0] sum
 );
 
+    localparam [15:0] PLUS_XOR = 16'hA55A;   // a + (c ^ d)
+
+    // a - b - carry = a + ~b + !carry
+    chamber_refit_chain #(.WIDTH(WIDTH), .FUNCTION(PLUS_XOR)) carry_chain (
+        .a(a), .b({WIDTH{1'b0}}), .c(b), .d({WIDTH{SUBTRACT != 0}}),
+        .carry(carry ^ (SUBTRACT != 0)), .sum(sum));
+
+endmodule
+
+// 32-way selection in 4-way steps.
+module chamber_refit_select32 (
+    input  wire [31:0] data,
+    input  wire [4:0]  select,
+    output wire        picked
+);
+
+    wire [7:0] first;
+    wire [1:0] second;
+
+    genvar n;
     generate
-        if (SUBTRACT) begin : difference
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [WIDTH:0] shifted = {a, 1'b0} - {b, carry};
-            /* verilator lint_on UNUSEDSIGNAL */
-            assign sum = shifted[WIDTH:1];
-        end else begin : total
-            assign sum = a + b + {{(WIDTH-1){1'b0}}, carry};
+        for (n = 0; n < 8; n = n + 1) begin : level1
+            chamber_refit_select4 step (.data(data[4*n +: 4]), .select(select[1:0]), .picked(first[n]));
+        end
+        for (n = 0; n < 2; n = n + 1) begin : level2
+            chamber_refit_select4 step (.data(first[4*n +: 4]), .select(select[3:2]), .picked(second[n]));
         end
     endgenerate
+
+    assign picked = select[4] ? second[1] : second[0];
+
+endmodule
+
+// 4-way selection in two LUTs. The first passes select[0] on when select[1]
+// is set, so the second needs only four inputs.
+(* keep_hierarchy *)
+module chamber_refit_select4 (
+    input  wire [3:0] data,
+    input  wire [1:0] select,
+    output wire       picked
+);
+
+    wire low;
+
+    chamber_refit_select_low first (.data(data[1:0]), .select(select), .low(low));
+
+    assign picked = select[1] ? (low ? data[3] : data[2]) : low;
+
+endmodule
+
+(* keep_hierarchy *)
+module chamber_refit_select_low (
+    input  wire [1:0] data,
+    input  wire [1:0] select,
+    output wire       low
+);
+
+    assign low = select[1] ? select[0] : (select[0] ? data[1] : data[0]);
+
+endmodule
+
+// Carry chain of ECP5 carry cells with a four-input function per bit. Bit n
+// propagates the carry when FUNCTION[{d, c, b, a}] is set and otherwise
+// passes on FUNCTION[{b, a}], the value with c and d low, as the cell does.
+// Simulation uses the same rule, so a testbench checks the function.
+module chamber_refit_chain #(
+    parameter WIDTH = 8,
+    parameter [15:0] FUNCTION = 16'hA55A
+) (
+    input  wire [WIDTH-1:0] a,
+    input  wire [WIDTH-1:0] b,
+    input  wire [WIDTH-1:0] c,
+    input  wire [WIDTH-1:0] d,
+    input  wire             carry,
+    output wire [WIDTH-1:0] sum
+);
+
+    genvar n;
+
+`ifdef SYNTHESIS
+    localparam CELLS = (WIDTH + 1) / 2;
+
+    wire [2*CELLS-1:0] pad_a = {{(2*CELLS-WIDTH){1'b0}}, a};
+    wire [2*CELLS-1:0] pad_b = {{(2*CELLS-WIDTH){1'b0}}, b};
+    wire [2*CELLS-1:0] pad_c = {{(2*CELLS-WIDTH){1'b0}}, c};
+    wire [2*CELLS-1:0] pad_d = {{(2*CELLS-WIDTH){1'b0}}, d};
+    wire [2*CELLS-1:0] pad_sum;
+    wire [CELLS:0]     chain;
+
+    assign chain[0] = carry;
+
+    generate
+        for (n = 0; n < CELLS; n = n + 1) begin : link
+            CCU2C #(.INIT0(FUNCTION), .INIT1(FUNCTION), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+                .CIN(chain[n]),
+                .A0(pad_a[2*n]), .B0(pad_b[2*n]), .C0(pad_c[2*n]), .D0(pad_d[2*n]),
+                .A1(pad_a[2*n+1]), .B1(pad_b[2*n+1]), .C1(pad_c[2*n+1]), .D1(pad_d[2*n+1]),
+                .S0(pad_sum[2*n]), .S1(pad_sum[2*n+1]), .COUT(chain[n+1]));
+        end
+    endgenerate
+
+    assign sum = pad_sum[WIDTH-1:0];
+`else
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [WIDTH:0] chain;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign chain[0] = carry;
+
+    generate
+        for (n = 0; n < WIDTH; n = n + 1) begin : link
+            // Written as selections, so an input that does not matter can be
+            // unknown in four-state simulation.
+            wire propagate = b[n] ? (c[n] ? (d[n] ? (a[n] ? FUNCTION[15] : FUNCTION[14])
+                                                  : (a[n] ? FUNCTION[7] : FUNCTION[6]))
+                                          : (d[n] ? (a[n] ? FUNCTION[11] : FUNCTION[10])
+                                                  : (a[n] ? FUNCTION[3] : FUNCTION[2])))
+                                  : (c[n] ? (d[n] ? (a[n] ? FUNCTION[13] : FUNCTION[12])
+                                                  : (a[n] ? FUNCTION[5] : FUNCTION[4]))
+                                          : (d[n] ? (a[n] ? FUNCTION[9] : FUNCTION[8])
+                                                  : (a[n] ? FUNCTION[1] : FUNCTION[0])));
+            wire direct    = b[n] ? (a[n] ? FUNCTION[3] : FUNCTION[2])
+                                  : (a[n] ? FUNCTION[1] : FUNCTION[0]);
+
+            assign sum[n]     = propagate ^ chain[n];
+            assign chain[n+1] = propagate ? chain[n] : direct;
+        end
+    endgenerate
+`endif
 
 endmodule
