@@ -16,6 +16,8 @@ module sl_front #(
 
     output wire [10:0]           lat_addr,       // registered by the table
     input  wire [15:0]           lat_word,       // one cycle after lat_addr
+    output wire [9:0]            chi2_addr,      // registered by the table
+    input  wire [10:0]           chi2_word,      // one cycle after chi2_addr
 
     output wire [COUNT_BITS-1:0] count_hits_in,
     output wire [COUNT_BITS-1:0] count_groups_formed,
@@ -79,7 +81,7 @@ module sl_front #(
     wire [23:0] cand_tag;
     wire [14:0] cand_time;
     wire [7:0]  cand_half;
-    wire [10:0] cand_drift_min, cand_drift_max;
+    wire [9:0]  cand_drift_min, cand_drift_max;
 
     sl_laterality #(
         .COUNT_BITS(COUNT_BITS)
@@ -134,6 +136,8 @@ module sl_front #(
         .cand_half            (cand_half),
         .cand_drift_min       (cand_drift_min),
         .cand_drift_max       (cand_drift_max),
+        .chi2_addr            (chi2_addr),
+        .chi2_word            (chi2_word),
         .segment_valid        (segment_valid),
         .segment              (segment),
         .count_fits_rejected  (count_fits_rejected),

@@ -1,4 +1,4 @@
-// Two SL fronts sharing one laterality table, SL 2g on port A and 2g + 1 on port B.
+// Two SL fronts sharing the laterality and chi-square tables, SL 2g on port A and 2g + 1 on port B.
 module sl_front_pair #(
     parameter COUNT_BITS = 32,
     parameter LAT_TABLE  = "rtl/rom/lat_table.hex",
@@ -27,6 +27,7 @@ module sl_front_pair #(
     output wire [2*COUNT_BITS-1:0] count_segments_out
 );
 
+    // TABLES
     wire [21:0] lat_addr;
     wire [31:0] lat_word;
 
@@ -40,6 +41,45 @@ module sl_front_pair #(
         .word_b (lat_word[31:16])
     );
 
+    // Chi-square of a 4-hit fit by class and |e|, {reject, chi2}. Classes 2
+    // and 3 are addressed with e / 2, so their gains are doubled.
+    function [10:0] chi2_entry(input [9:0] address);
+        integer gain, width;
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg [31:0] square;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            case (address[9:8])
+                2'd0:    gain = 1024;
+                2'd1:    gain = 458;
+                2'd2:    gain = 2 * 418;
+                default: gain = 2 * 274;
+            endcase
+            width = (address[7:0] * gain + 128) >> 8;
+            if (width >= 256)
+                chi2_entry = 11'h400;
+            else begin
+                square     = (width * width + 32) >> 6;
+                chi2_entry = square[10:0];
+            end
+        end
+    endfunction
+
+    reg  [10:0] chi2_rom [0:1023];
+    wire [19:0] chi2_addr;
+    reg  [21:0] chi2_word;
+    integer     n;
+
+    initial
+        for (n = 0; n < 1024; n = n + 1)
+            chi2_rom[n] = chi2_entry(n[9:0]);
+
+    always @(posedge clk) begin
+        chi2_word[10:0]  <= chi2_rom[chi2_addr[9:0]];
+        chi2_word[21:11] <= chi2_rom[chi2_addr[19:10]];
+    end
+
+    // FRONTS
     genvar s;
     generate
         for (s = 0; s < 2; s = s + 1) begin : sl
@@ -58,6 +98,8 @@ module sl_front_pair #(
                 .segment              (segment[96*s +: 96]),
                 .lat_addr             (lat_addr[11*s +: 11]),
                 .lat_word             (lat_word[16*s +: 16]),
+                .chi2_addr            (chi2_addr[10*s +: 10]),
+                .chi2_word            (chi2_word[11*s +: 11]),
                 .count_hits_in        (count_hits_in[COUNT_BITS*s +: COUNT_BITS]),
                 .count_groups_formed  (count_groups_formed[COUNT_BITS*s +: COUNT_BITS]),
                 .count_groups_sent    (count_groups_sent[COUNT_BITS*s +: COUNT_BITS]),

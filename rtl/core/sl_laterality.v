@@ -18,18 +18,20 @@ module sl_laterality #(
     output wire [10:0]           lat_addr,       // registered by the table
     input  wire [15:0]           lat_word,       // one cycle after lat_addr
 
+    // The candidate fields other than valid, mask and lat come straight from
+    // the queue's block RAM and LUT RAM.
     output wire [7:0]            fit_addr,       // {mask, lat} of the next candidate
     output reg                   cand_valid,
     output reg  [3:0]            cand_mask,
     output reg  [3:0]            cand_lat,
-    output reg  [1:0]            cand_ref,
-    output reg  [43:0]           cand_drift,     // d_k, 11 bits signed per layer
-    output reg  [11:0]           cand_step,      // h_k - h_ref, 3 bits signed per layer
-    output reg  [23:0]           cand_tag,
-    output reg  [14:0]           cand_time,      // time of the new hit
-    output reg  [7:0]            cand_half,      // half cell of the new hit
-    output reg  [10:0]           cand_drift_min,
-    output reg  [10:0]           cand_drift_max,
+    output wire [1:0]            cand_ref,
+    output wire [43:0]           cand_drift,     // d_k, 11 bits signed per layer
+    output wire [11:0]           cand_step,      // h_k - h_ref, 3 bits signed per layer
+    output wire [23:0]           cand_tag,
+    output wire [14:0]           cand_time,      // time of the new hit
+    output wire [7:0]            cand_half,      // half cell of the new hit
+    output wire [9:0]            cand_drift_min, // -512 to 0
+    output wire [9:0]            cand_drift_max, // 0 to 512
 
     output reg  [COUNT_BITS-1:0] count_groups_empty,
     output reg  [COUNT_BITS-1:0] count_fits_requested,
@@ -37,11 +39,12 @@ module sl_laterality #(
     output reg  [COUNT_BITS-1:0] count_fits_done
 );
 
-    localparam PAYLOAD = 4 + 2 + 44 + 12 + 24 + 15 + 8 + 11 + 11;
+    // {ref, drift, step, tag, time, cell} in block RAM, {min, max} in LUT RAM
+    localparam PAYLOAD = 2 + 44 + 12 + 24 + 15 + 7;
 
     genvar  i, j;
 
-    // PAIR DIFFERENCES
+    // DIFFERENCES AND TIME ORDER
     // Every member lies within 512 counts and 3 half cells of the new hit,
     // so 12-bit time and 4-bit half-cell differences between two members
     // are exact, and 11 and 3 bits hold a member's offset from the new hit.
@@ -55,114 +58,150 @@ module sl_laterality #(
         end
     endgenerate
 
-    // pair (j, k), j < k: layer k minus layer j, pairs (0,1)=0 (0,2)=1 (0,3)=2 (1,2)=3 (1,3)=4 (2,3)=5
-    wire [71:0] pair_time;
+    // pair (j, k), j < k: layer k minus layer j, pairs (0,1)=0 (0,2)=1 (0,3)=2 (1,2)=3 (1,3)=4 (2,3)=5;
+    // later[P] is set when layer k is earlier than layer j
     wire [23:0] pair_half;
-    wire [5:0]  pair_both;
+    wire [5:0]  pair_both, later;
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : first
             for (j = i + 1; j < 4; j = j + 1) begin : second
                 localparam integer P = (i == 0) ? j - 1 : (i == 1) ? j + 1 : 5;
-                assign pair_time[12*P +: 12] = time_of[j] - time_of[i];
-                assign pair_half[4*P +: 4]   = half[j] - half[i];
-                assign pair_both[P]          = group_mask[i] & group_mask[j];
+                /* verilator lint_off UNUSEDSIGNAL */
+                wire [11:0] dt = time_of[j] - time_of[i];
+                /* verilator lint_on UNUSEDSIGNAL */
+                assign later[P]            = dt[11];
+                assign pair_half[4*P +: 4] = half[j] - half[i];
+                assign pair_both[P]        = group_mask[i] & group_mask[j];
             end
         end
     endgenerate
 
     wire [14:0] ref_time = group_ref_time;
-    wire [7:0]  ref_half = {group_ref_cell, group_ref[0]};
+    wire [2:0]  ref_half = {group_ref_cell[1:0], group_ref[0]};
     wire [43:0] drift;
     wire [11:0] step_of;
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : relative
             wire [10:0] d  = time_of[i][10:0] - ref_time[10:0];
-            wire [2:0]  dh = half[i][2:0] - ref_half[2:0];
+            wire [2:0]  dh = half[i][2:0] - ref_half;
             assign drift[11*i +: 11]  = group_mask[i] ? d : 11'd0;
             assign step_of[3*i +: 3]  = group_mask[i] ? dh : 3'd0;
         end
     endgenerate
 
+    // EARLIEST AND LATEST HIT
+    // Layer m precedes layer k when its time is lower, or equal with m < k.
+    // The new hit is present with d = 0, so absent layers never set a limit.
+    function precedes(input [5:0] order, input integer m, input integer k);
+        reg [2:0] p;
+        begin
+            p = (m < k) ? ((m == 0) ? k[2:0] - 3'd1 : (m == 1) ? k[2:0] + 3'd1 : 3'd5)
+                        : ((k == 0) ? m[2:0] - 3'd1 : (k == 1) ? m[2:0] + 3'd1 : 3'd5);
+            precedes = (m < k) ? !order[p] : order[p];
+        end
+    endfunction
+
+    wire [3:0]  first_hit, last_hit;
+    wire [10:0] earliest;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [10:0] latest;                     // 0 to 512
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : order
+            wire [3:0] leads, trails;
+            for (j = 0; j < 4; j = j + 1) begin : other
+                if (j == i) begin : self
+                    assign leads[j]  = 1'b1;
+                    assign trails[j] = 1'b1;
+                end else begin : pair
+                    assign leads[j]  = !group_mask[j] || precedes(later, i, j);
+                    assign trails[j] = !group_mask[j] || precedes(later, j, i);
+                end
+            end
+            assign first_hit[i] = group_mask[i] && &leads;
+            assign last_hit[i]  = group_mask[i] && &trails;
+        end
+    endgenerate
+
+    assign earliest = ({11{first_hit[0]}} & drift[10:0]) | ({11{first_hit[1]}} & drift[21:11])
+                    | ({11{first_hit[2]}} & drift[32:22]) | ({11{first_hit[3]}} & drift[43:33]);
+    assign latest   = ({11{last_hit[0]}} & drift[10:0]) | ({11{last_hit[1]}} & drift[21:11])
+                    | ({11{last_hit[2]}} & drift[32:22]) | ({11{last_hit[3]}} & drift[43:33]);
+
     reg                look_valid;
     reg  [3:0]         look_mask;
     reg  [1:0]         look_ref;
-    reg  [71:0]        look_pair_time;
     reg  [23:0]        look_pair_half;
     reg  [5:0]         look_both;
     reg  [43:0]        look_drift;
     reg  [11:0]        look_step;
     reg  [23:0]        look_tag;
     reg  [14:0]        look_time;
-    reg  [7:0]         look_half;
+    reg  [6:0]         look_cell;
     reg  [2:0]         look_age;
+    reg  [10:0]        look_min;
+    reg  [9:0]         look_max;
 
     always @(posedge clk) begin
         look_valid     <= group_valid && !rst;
         look_mask      <= group_mask;
         look_ref       <= group_ref;
-        look_pair_time <= pair_time;
         look_pair_half <= pair_half;
         look_both      <= pair_both;
         look_drift     <= drift;
         look_step      <= step_of;
         look_tag       <= group_tag;
         look_time      <= ref_time;
-        look_half      <= ref_half;
+        look_cell      <= group_ref_cell;
         look_age       <= group_age;
+        look_min       <= earliest;
+        look_max       <= latest[9:0];
     end
 
     // ADDRESS AND PAIR CHECK
-    // x < limit for signed x, written as logic so that the compares with
-    // constants do not take a carry chain each
-    function below(input [11:0] x, input [11:0] limit);
+    // Each coarse code compares tau = d - min(d) with the two limits, and the
+    // pairwise time window holds when no tau exceeds 512. The compares with
+    // constants are written as logic so that they take no carry chain.
+    function under(input [10:0] x, input [10:0] limit);
         integer k;
         reg less, equal;
         begin
             less  = 1'b0;
             equal = 1'b1;
-            for (k = 11; k >= 0; k = k - 1) begin
-                if (k == 11) begin
-                    less  = x[k] & ~limit[k];
-                    equal = x[k] == limit[k];
-                end else begin
-                    less  = less | (equal & ~x[k] & limit[k]);
-                    equal = equal & (x[k] == limit[k]);
-                end
+            for (k = 10; k >= 0; k = k - 1) begin
+                less  = less | (equal & ~x[k] & limit[k]);
+                equal = equal & (x[k] == limit[k]);
             end
-            below = less;
+            under = less;
         end
     endfunction
 
-    wire [5:0] pair_ok, up171, up341, down171, down341;
+    wire [5:0]  pair_ok;
+    wire [3:0]  in_window;
+
+    // a half-cell difference of at most 1, 2 or 3 in size, indexed by its 4 bits
+    localparam [15:0] NEAR1 = 16'b1000_0000_0000_0011;
+    localparam [15:0] NEAR2 = 16'b1100_0000_0000_0111;
+    localparam [15:0] NEAR3 = 16'b1110_0000_0000_1111;
 
     generate
         for (i = 0; i < 6; i = i + 1) begin : pair
-            localparam [11:0] SPAN = (i == 2) ? 12'd3 : (i == 1 || i == 4) ? 12'd2 : 12'd1;
-            wire [11:0] dt   = look_pair_time[12*i +: 12];
-            wire [11:0] dh   = {{8{look_pair_half[4*i+3]}}, look_pair_half[4*i +: 4]};
-            wire        both = look_both[i];
-            wire        near = below(dh, SPAN + 12'd1) && !below(dh, -SPAN);
-            wire        window = below(dt, 12'd513) && !below(dt, -12'd512);
-            assign pair_ok[i] = !both || (near && window);
-            assign up171[i]   = !both || below(dt, 12'd171);
-            assign up341[i]   = !both || below(dt, 12'd341);
-            assign down171[i] = !both || !below(dt, -12'd170);
-            assign down341[i] = !both || !below(dt, -12'd340);
+            localparam [15:0] NEAR = (i == 2) ? NEAR3 : (i == 1 || i == 4) ? NEAR2 : NEAR1;
+            assign pair_ok[i] = !look_both[i] || NEAR[look_pair_half[4*i +: 4]];
         end
     endgenerate
 
-    // layer k is at most tau behind every other layer
-    wire [3:0] near171 = {up171[2] & up171[4] & up171[5], up171[1] & up171[3] & down171[5],
-                          up171[0] & down171[3] & down171[4], down171[0] & down171[1] & down171[2]};
-    wire [3:0] near341 = {up341[2] & up341[4] & up341[5], up341[1] & up341[3] & down341[5],
-                          up341[0] & down341[3] & down341[4], down341[0] & down341[1] & down341[2]};
     wire [7:0] codes;
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : code
-            assign codes[2*i +: 2] = !look_mask[i] ? 2'd3 : near171[i] ? 2'd0 : near341[i] ? 2'd1 : 2'd2;
+            wire [10:0] tau = look_drift[11*i +: 11] - look_min;
+            assign codes[2*i +: 2] = !look_mask[i] ? 2'd3 : under(tau, 11'd171) ? 2'd0
+                                   : under(tau, 11'd341) ? 2'd1 : 2'd2;
+            assign in_window[i] = !look_mask[i] || under(tau, 11'd513);
         end
     endgenerate
 
@@ -181,46 +220,37 @@ module sl_laterality #(
 
     assign lat_addr = {steps, codes};
 
-    // TABLE WORD AND DRIFT LIMITS
-    // Absent layers and the new hit have d = 0, which the limits include anyway.
-    function [10:0] lower(input [10:0] p, input [10:0] q);
-        lower = ($signed(p) < $signed(q)) ? p : q;
-    endfunction
-
-    function [10:0] higher(input [10:0] p, input [10:0] q);
-        higher = ($signed(p) > $signed(q)) ? p : q;
-    endfunction
-
-    wire [10:0] low_drift  = lower(lower(look_drift[10:0], look_drift[21:11]),
-                                   lower(look_drift[32:22], look_drift[43:33]));
-    wire [10:0] high_drift = higher(higher(look_drift[10:0], look_drift[21:11]),
-                                    higher(look_drift[32:22], look_drift[43:33]));
-
+    // TABLE WORD
     // The table word is registered before admission, because the EBR's
     // clock-to-output leaves too little of the cycle for the queue write.
+    // The earliest d lies in -512 to 0 and the latest in 0 to 512, so each
+    // is kept in 10 bits.
     reg                table_valid, table_ok;
+    reg  [3:0]         table_mask;
     reg  [3:0]         table_slack;
     reg  [PAYLOAD-1:0] table_payload;
+    reg  [19:0]        table_limits;
 
     always @(posedge clk) begin
         table_valid   <= look_valid && !rst;
-        table_ok      <= &pair_ok;
+        table_ok      <= &pair_ok && &in_window;
+        table_mask    <= look_mask;
         table_slack   <= 4'd10 - {1'b0, look_age};
-        table_payload <= {look_mask, look_ref, look_drift, look_step, look_tag, look_time, look_half,
-                          low_drift, high_drift};
+        table_payload <= {look_ref, look_drift, look_step, look_tag, look_time, look_cell};
+        table_limits  <= {look_min[9:0], look_max};
     end
 
     reg                admit_valid, admit_ok;
+    reg  [3:0]         admit_mask;
     reg  [15:0]        admit_word;
     reg  [3:0]         admit_slack;
-    reg  [PAYLOAD-1:0] admit_payload;
 
     always @(posedge clk) begin
         admit_valid   <= table_valid && !rst;
         admit_ok      <= table_ok;
+        admit_mask    <= table_mask;
         admit_word    <= lat_word;
         admit_slack   <= table_slack;
-        admit_payload <= table_payload;
     end
 
     // ADMISSION
@@ -251,33 +281,48 @@ module sl_laterality #(
     wire [2:0] kept_count = length(kept);
 
     // QUEUE
-    reg  [PAYLOAD+17:0] queue [0:15];   // {payload, word, last rank}
-    reg  [3:0]          write_ptr, read_ptr;
-    reg  [1:0]          head_rank;
+    // A group's entry is written in its table cycle, one cycle before its
+    // admission, because the block RAM is read with a registered address. It
+    // goes to the free slot after the group being admitted, and is simply
+    // written over if the group is not admitted. The list RAM is written at
+    // admission and read at the head, the entry at the candidate.
+    (* ram_style = "block", no_rw_check *)
+    reg  [PAYLOAD-1:0] entry_ram [0:15];
+    reg  [19:0]        limit_ram [0:15];    // {min, max}
+    reg  [21:0]        list_ram [0:15];     // {mask, word, last rank}
+    reg  [PAYLOAD-1:0] entry;
+    reg  [3:0]         write_ptr, read_ptr, cand_index;
+    reg  [1:0]         head_rank;
 
-    wire [PAYLOAD+17:0] head = queue[read_ptr];
-    wire [1:0]          head_last = head[1:0];
-    wire [3:0]          head_lat = head[2 + 4*head_rank +: 4];
-    wire                waiting = pending != 4'd0;
-    wire                bypass = !waiting && kept[0];
-    wire                push = kept[0] && (waiting || kept[1]);
+    wire [21:0]        head = list_ram[read_ptr];
+    wire [3:0]         head_mask = head[21:18];
+    wire [1:0]         head_last = head[1:0];
+    wire [3:0]         head_lat = head[2 + 4*head_rank +: 4];
+    wire               waiting = pending != 4'd0;
+    wire               push = kept[0];
 
-    wire                next_valid = waiting || kept[0];
-    wire [PAYLOAD-1:0]  next_payload = waiting ? head[PAYLOAD+17:18] : admit_payload;
-    wire [3:0]          next_lat = waiting ? head_lat : admit_word[3:0];
+    wire               next_valid = waiting || kept[0];
+    wire [3:0]         next_mask = waiting ? head_mask : admit_mask;
+    wire [3:0]         next_lat = waiting ? head_lat : admit_word[3:0];
     // Every cycle with a candidate uses one slot. The sums are formed from
     // registers and chosen by the table word, which arrives late.
-    wire [3:0]          pending_base = waiting ? pending - 4'd1 : 4'd0;
-    wire [3:0]          pending_one  = waiting ? pending : 4'd0;
-    wire [3:0]          pending_next = kept[3] ? pending_one + 4'd3 : kept[2] ? pending_one + 4'd2
-                                     : kept[1] ? pending_one + 4'd1 : kept[0] ? pending_one
-                                     : pending_base;
+    wire [3:0]         pending_base = waiting ? pending - 4'd1 : 4'd0;
+    wire [3:0]         pending_one  = waiting ? pending : 4'd0;
+    wire [3:0]         pending_next = kept[3] ? pending_one + 4'd3 : kept[2] ? pending_one + 4'd2
+                                    : kept[1] ? pending_one + 4'd1 : kept[0] ? pending_one
+                                    : pending_base;
 
-    assign fit_addr = {next_payload[PAYLOAD-1 -: 4], next_lat};
+    assign fit_addr = {next_mask, next_lat};
+
+    wire [3:0]         entry_slot = write_ptr + {3'd0, push};
 
     always @(posedge clk) begin
+        if (table_valid) begin
+            entry_ram[entry_slot] <= table_payload;
+            limit_ram[entry_slot] <= table_limits;
+        end
         if (push && !rst)
-            queue[write_ptr] <= {admit_payload, admit_word, kept_count[1:0] - 2'd1};
+            list_ram[write_ptr] <= {admit_mask, admit_word, kept_count[1:0] - 2'd1};
     end
 
     always @(posedge clk) begin
@@ -296,18 +341,28 @@ module sl_laterality #(
                     head_rank <= 2'd0;
                 end else
                     head_rank <= head_rank + 2'd1;
-            end else if (bypass && kept[1])
+            end else if (kept[1])
                 head_rank <= 2'd1;
+            else if (kept[0])
+                read_ptr <= read_ptr + 4'd1;
         end
     end
 
     // CANDIDATE
+    wire [3:0]         next_index = waiting ? read_ptr : write_ptr;
+    wire [6:0]         cand_cell;
+
     always @(posedge clk) begin
         cand_valid <= next_valid && !rst;
+        cand_mask  <= next_mask;
         cand_lat   <= next_lat;
-        {cand_mask, cand_ref, cand_drift, cand_step, cand_tag, cand_time, cand_half,
-         cand_drift_min, cand_drift_max} <= next_payload;
+        cand_index <= next_index;
+        entry      <= entry_ram[next_index];
     end
+
+    assign {cand_ref, cand_drift, cand_step, cand_tag, cand_time, cand_cell} = entry;
+    assign {cand_drift_min, cand_drift_max} = limit_ram[cand_index];
+    assign cand_half      = {cand_cell, cand_ref[0]};
 
     // COUNTERS
     reg       tally_lookup, tally_empty, tally_start;
