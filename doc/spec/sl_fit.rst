@@ -214,8 +214,8 @@ independent of the reference), the hypothesis selects ``e`` and ``d``:
      - 274
 
 Then ``w = (|e| G + 128) >> 8`` is the residual norm in 1/8 counts. If
-``w >= 512`` the ``chi2`` is 4095, otherwise ``chi2 = (w^2 + 32) >> 6``,
-one 9-bit square in LUTs. Over random inputs it stays within 1.5% plus
+``w >= 512`` the ``chi2`` is 4095, otherwise ``chi2 = (w^2 + 32) >> 6``.
+Over random inputs it stays within 1.5% plus
 1.5 of the floating-point value. A 4-hit fit with ``chi2`` above 1023 (a
 residual of about 32 counts, 1.3 mm) is rejected.
 
