@@ -10,7 +10,7 @@ extra=("$@")
 mapfile -t sources < <(python3 scripts/sources.py rtl)
 
 # Stages are keyed on the content of their inputs.
-key=$(cat "${sources[@]}" rtl/rom/*.hex scripts/pnr.sh scripts/sources.py | sha256sum | cut -c1-16)
+key=$(cat "${sources[@]}" rtl/rom/*.hex scripts/pnr.sh scripts/sources.py scripts/trim_carry_outputs.py | sha256sum | cut -c1-16)
 synth=build/pnr/$image-$key
 mkdir -p "$synth"
 
@@ -23,8 +23,9 @@ if [ ! -s "$synth/dttp_top.json" ]; then
     yosys -q -l "$synth/yosys.log" -p "
         read_verilog -sv -Irtl -Irtl/rom ${sources[*]}
         chparam -set IMAGE \"$image\" dttp_top
-        synth_ecp5 -nowidelut -top dttp_top -json $synth/dttp_top.json
+        synth_ecp5 -nowidelut -top dttp_top -json $synth/synth.json
         tee -o $synth/stat.txt stat"
+    python3 scripts/trim_carry_outputs.py "$synth/synth.json" "$synth/dttp_top.json"
 fi
 
 # PLACE AND ROUTE
@@ -36,7 +37,7 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --lpf constraints/dttp.lpf --json "$synth/dttp_top.json" \
     --placer static --seed "$seed" "${extra[@]}" \
     --report "$run/report.json" --detailed-timing-report \
-    --write "$run/routed.json" --textcfg "$run/dttp_top.config" \
+    --write "$run/routed.json" --sdf "$run/routed.sdf" --textcfg "$run/dttp_top.config" \
     --log "$run/nextpnr.log" || status=$?
 
 # PACK
@@ -45,4 +46,8 @@ if [ "${status:-0}" -eq 0 ]; then
 fi
 
 python3 scripts/pnr_report.py "$run" --image "$image" --seed "$seed"
+
+# CROSSINGS AND HOLD
+python3 scripts/routed_check.py "$run" > "$run/routed_check.txt" 2>&1 || status=$((${status:-0} | 2))
+tail -3 "$run/routed_check.txt"
 exit "${status:-0}"
