@@ -82,8 +82,10 @@ A hit is taken in cycle ``E`` when ``hit_valid`` is high, ``phase`` is 0,
 its cell is not 127 and ``rst`` is low. Hits offered in phase 1 are
 ignored, as the model ignores them. The unit takes ``hit_tag`` as the tag,
 which must equal ``(core_bx - 3) mod 64`` of cycle ``E`` to match the
-model, which derives the tag from the core BX. The snapshot place and the
-store slot are chosen by ``core_bx`` of cycle ``E`` modulo 4 and 32.
+model, which derives the tag from the core BX. The tag of every other
+member of a group is formed as the new hit's tag minus the member's age, so
+it follows the same rule. The snapshot place is chosen by ``core_bx`` of
+cycle ``E`` modulo 4, and the store slot by ``hit_tag`` modulo 32.
 
 The segments of a hit entering in cycle ``E`` leave between ``E + 14`` and
 ``E + 21``, one per cycle at most, in exactly the cycles the model gives.
@@ -115,9 +117,13 @@ the model starts it.
    * - ``E``
      - snapshot compare against the 24 ages, match vectors registered
    * - ``E + 1``
-     - first entry of each list, list sizes, the snapshot's first group
+     - first entry of each list found, list sizes, the snapshot's first
+       group and its first two group counts
    * - ``E + 2``
-     - second entry of each list
+     - tags of the first entries formed and written, second entry found,
+       the remaining group counts
+   * - ``E + 3``
+     - tags of the second entries formed and written
    * - ``s`` (``E + 2`` to ``E + 7``)
      - step, store read, group registered
    * - ``s + 1``
@@ -135,35 +141,52 @@ the model starts it.
    * - ``F + 7``
      - segment out
 
-The grouping keeps two stores. A 24-deep shift register (valid, layer, half
-cell, time) shifts at every phase 0 edge and holds ages 1 to 24 for the
-compare. Four LUT RAMs of 32 slots, one per layer, are written at slot
-``core_bx mod 32`` with cell, time and tag, and each is read at the slot of
-the group's hit in its layer, so the hits are never copied.
+The grouping keeps two stores. A 24-deep shift register (valid, layer,
+cell and time plus 512) shifts at every phase 0 edge and holds ages 1 to
+24 for the compare. Four LUT RAMs of 32 slots, one per layer, are written at
+slot ``hit_tag mod 32`` with bits 2 to 0 of the cell and bits 11 to 0 of
+the time, and each is read at the slot of the group's hit in its layer, so
+the hits are never copied. Every member lies within 512 counts and three
+half cells of the new hit, so these bits give its differences to the other
+members exactly. The whole cell and time of the new hit are kept per
+snapshot place in a LUT RAM of four words and sent with the group.
 
-The lists are found nibble by nibble: a lowest set bit of a match vector is
-the lowest non-empty nibble and its lowest bit. The stage after the compare
-takes the lowest bit and clears it, the next stage takes the lowest bit of
-what is left. The entries are kept as store slots, placed by layer with the
-new hit's own slot in its layer, in two small LUT RAMs of four places.
+Each age of the compare is one subtraction of 26 bits. Its low field gives
+``f = h_slot - h_new + 3`` in 9 bits and its upper field the time
+difference plus 512 in 15 bits, and the time rule holds when that is at
+most 1024. A half cell has the parity of its layer, so a half-cell
+difference of up to 2 always fits the span and one of 3 fits only between
+layers 0 and 3. The cell rule is therefore ``f`` from 1 to 5, or 0 and 6
+when the two layers are 0 and 3. Three ages share one carry chain. A guard
+bit pair (valid, not valid) at each field boundary stops the borrow at
+every valid position, and the result of an empty position is masked, so
+the borrow that passes there does no harm.
 
-Each snapshot place holds the groups it has sent and left and its whole
-group sequence (layers present and which list entry each uses), at most
-seven groups of 8 bits. The sequence comes from a constant table indexed by
-the list sizes and the group number. The first group is looked up when the
-place is loaded in ``E + 1``, the others from registered sizes in
-``E + 2``, which keeps the table out of the list path. The sequence shifts
-by one group at every step, so the next group is always a register. The place that steps in a cycle is chosen in the cycle
+The match vectors are registered per list at the entry. The first entry of
+a list is its lowest set bit, found in ``E + 1``, and the vector loses that
+bit at the phase 1 edge, so the same logic finds the second entry in
+``E + 2``. The search ends in a register, and the entries are turned into
+hit tags (the new hit's tag minus the age) a cycle later, the first in
+``E + 2`` and the second in ``E + 3``. The ages are placed by layer ahead of
+the four tag adders, the new hit's own layer with age 0. One LUT RAM of
+eight words per layer holds the first and the second entry of each place.
+A step of the new place in ``E + 2``, or in ``E + 3`` for a second entry,
+takes the tag from the adders instead of the LUT RAM.
+
+Each snapshot place holds its list sizes (one flag for a first and one for
+a second entry, per list), the groups it has sent, the groups it has left
+as a thermometer code, and its next group, both by list and by layer. The
+next group of the place that steps is formed from its current group and
+sizes as an odometer step (4-hit groups with list 2 fastest, then the pairs
+(0, 1), (0, 2) and (1, 2)) and written back, so no group sequence is
+stored. The place is loaded in ``E + 1`` with the first two bits of the
+groups left (one group or more, two or more), which the next choice needs,
+and the other bits follow in ``E + 2`` from the registered sizes through a
+constant table. The place that steps in a cycle is chosen in the cycle
 before, oldest first, from registered flags and the snapshot sizes of the
 previous cycle, so a step only reads registers and LUT RAM: the chosen
-place selects its slots, the slots address the store, and the store words
-are registered as the group.
-
-The store copies hold only bits 2 to 0 of the cell, bits 11 to 0 of the
-time and the tag. Every member lies within 512 counts and three half cells
-of the new hit, so these bits give its differences to the other members
-exactly. The whole cell and time of the new hit are kept per snapshot
-place in a LUT RAM of four words and sent with the group.
+place selects its entries, the entries address the store, and the store
+words are registered as the group.
 
 The group carries the cell and time bits read for an absent layer, which
 nothing uses, and a zero tag there. The laterality unit forms the 12-bit
@@ -267,8 +290,9 @@ distributed RAM included (7,247 LUT4, 1,914 CCU2C and 208 DPR16X4 for the
 pair). The EBRs are two for the shared table and three per fit ROM, the 24
 multipliers are exactly the 12 products per SL. At about 6,700 per SL the
 LUT figure is still above the estimate for these units (2,600 per SL).
-Synthesized alone, the grouping takes about 3,000, the laterality unit
-about 1,100 and the fit about 1,900. The largest parts are the 24 compares
+Synthesized alone, the grouping took about 3,000 (2,533 after the area
+round below), the laterality unit about 1,100 and the fit about 1,900.
+The largest parts are the 24 compares
 of the snapshot (a 15-bit time and a 9-bit half-cell difference each,
 about 900), the ten 32-bit counters (about 320) and the count of formed
 groups (about 150). The counters and the formed count are removed in the
@@ -373,3 +397,98 @@ copies and their read multiplexers about 370, the list extraction and the
 formed count), 1,100 in the laterality unit (the queue LUT RAM alone about
 230) and 1,800 in the fit (three four-operand sums, the scaling and the
 chi-square square).
+
+Area round, grouping
+~~~~~~~~~~~~~~~~~~~~
+
+The grouping alone took 3,354 LUTs and 1,358 FFs against the estimate of
+1,400 per SL. The model was left as it was, so every change below is bit
+for bit at the ports, checked by the unit testbench. Out of context with
+``scripts/ooc.sh sl_grouping``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - LUT
+     - FF
+     - Fmax seed 1 (MHz)
+   * - match-list design
+     - 3,354
+     - 1,358
+     - 117.48
+   * - one subtraction per age on shared carry chains, cell rule from the
+       parity, tags instead of slots, store copies without the tag, one
+       search for both entries, odometer instead of the stored group
+       sequence, six ages per chain
+     - 2,497
+     - 1,140
+     - 93.14
+   * - three ages per chain
+     - 2,528
+     - 1,140
+     - 104.98
+   * - ages placed by layer ahead of the tag adders
+     - 2,524
+     - 1,140
+     - 112.45
+   * - search registered, tags formed a cycle later with a bypass to the
+       step, one list LUT RAM per layer
+     - 2,501
+     - 1,165
+     - 107.37
+   * - groups left as a thermometer code, the first two counts loaded in
+       ``E + 1`` and the rest in ``E + 2``, list sizes from kept nibble flags
+     - 2,533
+     - 1,187
+     - 112.71
+
+Seed 2 of the last row gives 110.83 MHz. Without the counters and the
+formed count the grouping takes 1,998 LUTs and 956 FFs (2,793 and 1,128
+before), which is closer to what the image keeps.
+
+Six ages per chain saved 30 LUTs of chain ends but put the carry of 78
+cells (4.8 ns) on the worst path. With three ages per chain the list search
+of ``E + 1`` became the limit: lowest set bit, layer placement, tag adder
+and LUT RAM write in one cycle. It met 107 MHz for the grouping alone, but
+not in the SL front pair, where it ran at 97.91 MHz::
+
+    clk-to-q  0.40  0.40  Source sl[0].front.grouping.snap0_TRELLIS_FF_Q_4.Q
+    ...
+    setup     0.00 10.21  Sink sl[0].front.grouping.list_first.0.2$DPRAM_COMB3.WD
+
+The search now ends in a register, and a step that needs a tag before it is
+in the LUT RAM takes it from the adders. The next limit was the load of the
+groups left, from the match vectors through the list sizes and the table
+(9.91 ns in the pair), which is now split over two cycles. The worst paths
+left are the first two counts of that load, from the match vectors through
+the list sizes (8.87 ns on seed 1, 10 LUT levels), and the compare, from
+the store through a chain of 39 carry cells to the snapshot register (about
+8.5 ns).
+
+Tried and dropped:
+
+- one match vector per layer, with the new hit as age 0 in its own layer,
+  which removes the layer placement but costs 206 LUTs more
+- nibble flags registered with the match vectors, which costs 100 LUTs and
+  puts the compare at 10.1 ns
+- one shared product unit for the formed count, which needs two more
+  pipeline stages and then costs 48 LUTs more
+- killing empty positions through a stored cell value instead of the valid
+  bit, which is not safe after a reset because the cells of the emptied
+  positions stay
+
+The SL front pair with this grouping and the laterality unit and fit of
+the previous round takes 10,924 LUTs at 110.45 MHz (seed 1) and 110.22 MHz
+(seed 2), where the worst path is the step, from the place choice through
+the list and store LUT RAMs to the group register (9.05 ns).
+
+The estimate of 1,400 LUTs per SL is not met. What is left is about 1,060
+LUTs in the compare (26 carry bits and about 17 LUTs per age, 24 ages), 540
+in the counters and the formed count, 340 in LUT RAM (four store copies,
+the lists and the new hits) and their read multiplexers, and about 600 in
+the search, the places and the choice. The compare needs all 24 ages in the
+entry cycle, because the first group steps in ``E + 2``. Sharing 12
+comparators over the two phases of a BX would save about 450 LUTs but
+finds the ages 13 to 24 a cycle later, which the model's first step in
+``E + 2`` does not allow.

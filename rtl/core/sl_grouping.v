@@ -5,7 +5,9 @@ module sl_grouping #(
     input  wire                  clk,
     input  wire                  rst,
     input  wire                  phase,
-    input  wire [4:0]            bx,             // core BX, low bits
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [4:0]            bx,             // core BX, bits 1:0 used
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire                  hit_valid,
     input  wire [23:0]           hit,
     input  wire [5:0]            hit_tag,
@@ -26,16 +28,16 @@ module sl_grouping #(
     output reg  [COUNT_BITS-1:0] count_groups_dropped
 );
 
-    localparam AGES = 24;               // store ages 1 to 24 at the entry cycle
+    localparam AGES  = 24;              // store ages 1 to 24 at the entry cycle
+    localparam CHAIN = 3;               // ages per carry chain of the compare
 
     integer f, x;
-    genvar  a, g, l;
+    genvar  a, b, g, l;
 
     // HIT ENTRY
     wire [1:0]  hit_layer = hit[23:22];
     wire [6:0]  hit_cell  = hit[21:15];
     wire [14:0] hit_time  = hit[14:0];
-    wire [7:0]  hit_half  = {hit_cell, hit_layer[0]};
     wire        accept    = hit_valid && !phase && hit_cell != 7'd127 && !rst;
 
     // layers of lists 0 to 2, the other layers in ascending order
@@ -47,7 +49,7 @@ module sl_grouping #(
     // Position i holds the hit of age i + 1 in a phase 0 cycle.
     reg  [AGES-1:0]    store_valid;
     reg  [2*AGES-1:0]  store_layer;
-    reg  [8*AGES-1:0]  store_half;
+    reg  [7*AGES-1:0]  store_cell;
     reg  [15*AGES-1:0] store_time;         // time + 512, so the window is one compare
 
     always @(posedge clk) begin
@@ -57,52 +59,65 @@ module sl_grouping #(
             store_valid <= {store_valid[AGES-2:0], accept};
         if (!phase) begin
             store_layer <= {store_layer[2*AGES-3:0], hit_layer};
-            store_half  <= {store_half[8*AGES-9:0], hit_half};
+            store_cell  <= {store_cell[7*AGES-8:0], hit_cell};
             store_time  <= {store_time[15*AGES-16:0], hit_time + 15'd512};
         end
     end
 
     // SNAPSHOT COMPARE
+    // Per age one subtraction gives f = half_slot - half_new + 3 in its low
+    // 9 bits and the time difference + 512 in its upper 15 bits. The ages
+    // share carry chains. A guard bit pair of (valid, !valid) at each field
+    // boundary stops the borrow for every valid position, and the result of
+    // an empty position is never used.
+    wire [8:0]  half_low = {1'b0, hit_cell, hit_layer[0]} - 9'd3;
+    wire        new_layer0 = hit_layer == 2'd0;
+    wire        new_layer3 = hit_layer == 2'd3;
     wire [AGES-1:0] match0, match1, match2;
 
     generate
-        for (a = 0; a < AGES; a = a + 1) begin : compare
-            wire [1:0]  layer  = store_layer[2*a +: 2];
-            wire [1:0]  span   = (layer > hit_layer) ? layer - hit_layer : hit_layer - layer;
-            wire [8:0]  dh     = {1'b0, store_half[8*a +: 8]} - {1'b0, hit_half};
-            wire [14:0] dt     = store_time[15*a +: 15] - hit_time;    // difference + 512
-            wire        up     = dh[8:2] == 7'd0 && dh[1:0] <= span;
-            wire        down   = dh[8:2] == 7'h7f && {1'b0, dh[1:0]} + {1'b0, span} >= 3'd4;
-            wire        near   = up || down;
-            wire        window = dt[14:11] == 4'd0 && (!dt[10] || dt[9:0] == 10'd0);
-            wire        match  = store_valid[a] && near && window;
+        for (a = 0; a < AGES; a = a + CHAIN) begin : compare
+            wire [26*CHAIN-1:0] minuend, subtrahend;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [26*CHAIN-1:0] difference;         // guard bits unused
+            /* verilator lint_on UNUSEDSIGNAL */
 
-            assign match0[a] = match && layer == list_layer0;
-            assign match1[a] = match && layer == list_layer1;
-            assign match2[a] = match && layer == list_layer2;
+            for (b = 0; b < CHAIN; b = b + 1) begin : operand
+                assign minuend[26*b +: 26]    = {store_time[15*(a+b) +: 15], store_valid[a+b], 1'b0,
+                                                 store_cell[7*(a+b) +: 7], store_layer[2*(a+b)], store_valid[a+b]};
+                assign subtrahend[26*b +: 26] = {hit_time, ~store_valid[a+b], half_low, ~store_valid[a+b]};
+            end
+            assign difference = minuend - subtrahend;
+
+            // Half cells and layers have the same parity, so a difference of
+            // up to 2 always passes and one of 3 needs layers 0 and 3.
+            for (b = 0; b < CHAIN; b = b + 1) begin : check
+                wire [8:0]  near   = difference[26*b+1 +: 9];
+                wire [14:0] dt     = difference[26*b+11 +: 15];
+                wire [1:0]  layer  = store_layer[2*(a+b) +: 2];
+                wire        wide   = (new_layer0 && layer == 2'd3) || (new_layer3 && layer == 2'd0);
+                wire        cells  = near[8:3] == 6'd0 && near[2:0] != 3'd7
+                                     && (wide || (near[2:0] != 3'd0 && near[2:0] != 3'd6));
+                wire        window = dt[14:11] == 4'd0 && (!dt[10] || dt[9:0] == 10'd0);
+                wire        match  = store_valid[a+b] && cells && window;
+
+                assign match0[a+b] = match && layer == list_layer0;
+                assign match1[a+b] = match && layer == list_layer1;
+                assign match2[a+b] = match && layer == list_layer2;
+            end
         end
     endgenerate
 
     // SNAPSHOT
-    reg             snap_valid;
+    // The match vectors are taken at the entry and lose their lowest bit in
+    // the next cycle, so one extraction gives the first entries in E + 1 and
+    // the second entries in E + 2.
+    reg             snap_valid, second_valid;
     reg  [AGES-1:0] snap0, snap1, snap2;
     reg  [1:0]      snap_slot;
-    reg  [4:0]      snap_base;
     reg  [1:0]      snap_layer;
+    reg  [5:0]      snap_tag;
 
-    always @(posedge clk) begin
-        snap_valid <= accept;
-        if (accept) begin
-            snap0      <= match0;
-            snap1      <= match1;
-            snap2      <= match2;
-            snap_slot  <= bx[1:0];
-            snap_base  <= bx;
-            snap_layer <= hit_layer;
-        end
-    end
-
-    // LIST EXTRACTION
     // index of the lowest set bit, found nibble by nibble
     function [4:0] lowest(input [AGES-1:0] v);
         reg [4:0] any;
@@ -140,172 +155,191 @@ module sl_grouping #(
         end
     endfunction
 
-    // at least two bits set, without a carry chain
-    function two_or_more(input [AGES-1:0] v);
-        reg [5:0] any;
-        reg       pair;
-        integer k, i, j;
-        begin
-            pair = 1'b0;
-            for (k = 0; k < 6; k = k + 1) begin
-                any[k] = |v[4*k +: 4];
-                pair = pair | (v[4*k] & v[4*k+1]) | (v[4*k] & v[4*k+2]) | (v[4*k] & v[4*k+3])
-                            | (v[4*k+1] & v[4*k+2]) | (v[4*k+1] & v[4*k+3]) | (v[4*k+2] & v[4*k+3]);
-            end
-            for (i = 0; i < 6; i = i + 1)
-                for (j = i + 1; j < 6; j = j + 1)
-                    pair = pair | (any[i] & any[j]);
-            two_or_more = pair;
-        end
-    endfunction
-
-    // Group n of a snapshot with list sizes 0 to 2, in path finder order:
-    // {lists used, second entry per list}, no list where n is beyond the groups.
-    function [5:0] pick(input [5:0] size, input [2:0] n);
-        integer i0, i1, i2;
-        reg [1:0] s0, s1, s2;
-        reg [4:0] count;
-        begin
-            s0 = size[1:0];
-            s1 = size[3:2];
-            s2 = size[5:4];
-            pick = 6'd0;
-            count = 5'd0;
-            for (i0 = 0; i0 < 2; i0 = i0 + 1)
-                for (i1 = 0; i1 < 2; i1 = i1 + 1)
-                    for (i2 = 0; i2 < 2; i2 = i2 + 1)
-                        if (i0 < s0 && i1 < s1 && i2 < s2) begin
-                            if (count == {2'd0, n})
-                                pick = {3'b111, i2[0], i1[0], i0[0]};
-                            count = count + 5'd1;
-                        end
-            for (i0 = 0; i0 < 2; i0 = i0 + 1)
-                for (i1 = 0; i1 < 2; i1 = i1 + 1)
-                    if (i0 < s0 && i1 < s1) begin
-                        if (count == {2'd0, n})
-                            pick = {3'b011, 1'b0, i1[0], i0[0]};
-                        count = count + 5'd1;
-                    end
-            for (i0 = 0; i0 < 2; i0 = i0 + 1)
-                for (i2 = 0; i2 < 2; i2 = i2 + 1)
-                    if (i0 < s0 && i2 < s2) begin
-                        if (count == {2'd0, n})
-                            pick = {3'b101, i2[0], 1'b0, i0[0]};
-                        count = count + 5'd1;
-                    end
-            for (i1 = 0; i1 < 2; i1 = i1 + 1)
-                for (i2 = 0; i2 < 2; i2 = i2 + 1)
-                    if (i1 < s1 && i2 < s2) begin
-                        if (count == {2'd0, n})
-                            pick = {3'b110, i2[0], i1[0], 1'b0};
-                        count = count + 5'd1;
-                    end
-        end
-    endfunction
-
-    // The path finder order is read from constant tables, so that no count
-    // of it is built in logic: group n of sizes s at {s, n}, and the number
-    // of groups, at most 7, at s.
-    wire [5:0] pick_table [0:511];
-    wire [2:0] total_table [0:63];
-
-    generate
-        for (g = 0; g < 512; g = g + 1) begin : pick_row
-            assign pick_table[g] = pick(g[8:3], g[2:0]);
-        end
-        for (g = 0; g < 64; g = g + 1) begin : total_row
-            assign total_table[g] = (pick(g[5:0], 3'd6) != 6'd0) ? 3'd7 : (pick(g[5:0], 3'd5) != 6'd0) ? 3'd6
-                                  : (pick(g[5:0], 3'd4) != 6'd0) ? 3'd5 : (pick(g[5:0], 3'd3) != 6'd0) ? 3'd4
-                                  : (pick(g[5:0], 3'd2) != 6'd0) ? 3'd3 : (pick(g[5:0], 3'd1) != 6'd0) ? 3'd2
-                                  : (pick(g[5:0], 3'd0) != 6'd0) ? 3'd1 : 3'd0;
-        end
-    endgenerate
-
-    // lists of the group and their entries, placed by layer: {present, second}
-    function [7:0] by_layer(input [5:0] choice, input [1:0] own);
-        begin
-            by_layer[4] = (own == 2'd0) | choice[3];
-            by_layer[5] = (own == 2'd1) | ((own == 2'd0) ? choice[3] : choice[4]);
-            by_layer[6] = (own == 2'd2) | ((own == 2'd3) ? choice[5] : choice[4]);
-            by_layer[7] = (own == 2'd3) | choice[5];
-            by_layer[0] = (own != 2'd0) & choice[0];
-            by_layer[1] = (own != 2'd1) & ((own == 2'd0) ? choice[0] : choice[1]);
-            by_layer[2] = (own != 2'd2) & ((own == 2'd3) ? choice[2] : choice[1]);
-            by_layer[3] = (own != 2'd3) & choice[2];
-        end
-    endfunction
-
-    // stage A, the entry cycle + 1: first entries, sizes and the snapshot's start
-    wire [4:0]      first0 = lowest(snap0);
-    wire [4:0]      first1 = lowest(snap1);
-    wire [4:0]      first2 = lowest(snap2);
-    wire [5:0]      snap_size = {two_or_more(snap2), |snap2, two_or_more(snap1), |snap1,
-                                 two_or_more(snap0), |snap0};
-    wire [5:0]      snap_count = {snap_size[5], snap_size[4] & ~snap_size[5], snap_size[3],
-                                  snap_size[2] & ~snap_size[3], snap_size[1], snap_size[0] & ~snap_size[1]};
-    wire [7:0]      snap_first = by_layer(pick_table[{snap_count, 3'd0}], snap_layer);
-    wire [2:0]      snap_any = {|snap2, |snap1, |snap0};
-    wire            snap_has = (snap_any[0] & snap_any[1]) | (snap_any[0] & snap_any[2]) | (snap_any[1] & snap_any[2]);
-
-    reg             second_valid;
-    reg  [1:0]      second_slot;
-    reg  [4:0]      second_base;
-    reg  [1:0]      second_layer;
-    reg  [AGES-1:0] rest0, rest1, rest2;
-    reg  [5:0]      second_count;
-
     always @(posedge clk) begin
+        snap_valid   <= accept;
         second_valid <= snap_valid && !rst;
-        second_slot  <= snap_slot;
-        second_base  <= snap_base;
-        second_layer <= snap_layer;
-        second_count <= snap_count;
-        rest0        <= without_lowest(snap0);
-        rest1        <= without_lowest(snap1);
-        rest2        <= without_lowest(snap2);
+        if (accept) begin
+            snap0      <= match0;
+            snap1      <= match1;
+            snap2      <= match2;
+            snap_slot  <= bx[1:0];
+            snap_layer <= hit_layer;
+            snap_tag   <= hit_tag;
+        end else if (phase) begin
+            snap0 <= without_lowest(snap0);
+            snap1 <= without_lowest(snap1);
+            snap2 <= without_lowest(snap2);
+        end
     end
 
-    // stage B, the entry cycle + 2: second entries and the later groups,
-    // looked up a cycle after the load to keep the list path short
-    wire [47:0]     second_groups;
+    // LIST EXTRACTION
+    // The search ends in a register, and the tags are formed a cycle later,
+    // the first entries in E + 2 and the second in E + 3. A step in those
+    // cycles takes the new tags straight from the adders. The lists keep hit
+    // tags. A member of age n has the new hit's tag minus n, and its store
+    // slot is its tag modulo 32.
+    reg  [4:0] index0, index1, index2;
+    reg        third_valid;
+    reg  [1:0] forming_slot;
+    reg  [1:0] forming_layer;
+    reg  [5:0] forming_tag;
+
+    always @(posedge clk) begin
+        index0      <= lowest(snap0);
+        index1      <= lowest(snap1);
+        index2      <= lowest(snap2);
+        third_valid <= second_valid && !rst;
+        if (snap_valid) begin
+            forming_slot  <= snap_slot;
+            forming_layer <= snap_layer;
+            forming_tag   <= snap_tag;
+        end
+    end
+
+    // the ages by layer, {1, ~index} for a member and 0 for the new hit
+    wire [5:0] minus0 = {1'b1, ~index0};
+    wire [5:0] minus1 = {1'b1, ~index1};
+    wire [5:0] minus2 = {1'b1, ~index2};
+    wire [5:0] minus_by_layer [0:3];
+
+    assign minus_by_layer[0] = (forming_layer == 2'd0) ? 6'd0 : minus0;
+    assign minus_by_layer[1] = (forming_layer == 2'd1) ? 6'd0 : (forming_layer == 2'd0) ? minus0 : minus1;
+    assign minus_by_layer[2] = (forming_layer == 2'd2) ? 6'd0 : (forming_layer == 2'd3) ? minus2 : minus1;
+    assign minus_by_layer[3] = (forming_layer == 2'd3) ? 6'd0 : minus2;
+
+    wire [23:0] tags_by_layer;
 
     generate
-        for (g = 1; g < 7; g = g + 1) begin : later_group
-            assign second_groups[8*g-8 +: 8] = by_layer(pick_table[{second_count, g[2:0]}], second_layer);
+        for (l = 0; l < 4; l = l + 1) begin : member_tag
+            assign tags_by_layer[6*l +: 6] = forming_tag + minus_by_layer[l];
         end
     endgenerate
 
-    wire [4:0] second0 = lowest(rest0);
-    wire [4:0] second1 = lowest(rest1);
-    wire [4:0] second2 = lowest(rest2);
+    // List sizes, from a flag per nibble for a bit and for two bits. The
+    // flags are kept so that the sizes stay three LUTs deep.
+    wire [2:0] snap_one, snap_two;
 
-    // store slots per layer; the new hit's own slot stands in its layer
-    function [19:0] slots_by_layer(input [4:0] base, input [1:0] own,
-                                   input [4:0] age0, input [4:0] age1, input [4:0] age2);
-        reg [4:0] slot0, slot1, slot2;
-        begin
-            slot0 = base + ~age0;
-            slot1 = base + ~age1;
-            slot2 = base + ~age2;
-            slots_by_layer[4:0]   = (own == 2'd0) ? base : slot0;
-            slots_by_layer[9:5]   = (own == 2'd1) ? base : (own == 2'd0) ? slot0 : slot1;
-            slots_by_layer[14:10] = (own == 2'd2) ? base : (own == 2'd3) ? slot2 : slot1;
-            slots_by_layer[19:15] = (own == 2'd3) ? base : slot2;
+    generate
+        for (l = 0; l < 3; l = l + 1) begin : size
+            wire [AGES-1:0] vector = (l == 0) ? snap0 : (l == 1) ? snap1 : snap2;
+            (* keep *) wire [5:0] any, pair;
+
+            for (g = 0; g < 6; g = g + 1) begin : nibble
+                wire [3:0] bits = vector[4*g +: 4];
+
+                assign any[g]  = |bits;
+                assign pair[g] = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[0] & bits[3])
+                               | (bits[1] & bits[2]) | (bits[1] & bits[3]) | (bits[2] & bits[3]);
+            end
+
+            wire low_one  = |any[2:0];
+            wire high_one = |any[5:3];
+            wire low_two  = (any[0] & any[1]) | (any[0] & any[2]) | (any[1] & any[2]);
+            wire high_two = (any[3] & any[4]) | (any[3] & any[5]) | (any[4] & any[5]);
+
+            assign snap_one[l] = low_one | high_one;
+            assign snap_two[l] = (|pair) | low_two | high_two | (low_one & high_one);
         end
-    endfunction
+    endgenerate
+
+    wire       snap_has = (snap_one[0] & snap_one[1]) | (snap_one[0] & snap_one[2]) | (snap_one[1] & snap_one[2]);
+    wire       snap_many = (snap_one[0] & snap_one[1] & (snap_one[2] | snap_two[0] | snap_two[1]))
+                         | (snap_one[0] & snap_one[2] & (snap_two[0] | snap_two[2]))
+                         | (snap_one[1] & snap_one[2] & (snap_two[1] | snap_two[2]));
 
     // MATCH LISTS
-    // Per snapshot and layer the store slots of the first and second entry.
-    reg  [19:0] list_first  [0:3];
-    reg  [19:0] list_second [0:3];
+    // One LUT RAM per layer, the first entry of snapshot place p at 2p and
+    // the second at 2p + 1.
+    reg  [5:0] list0 [0:7];
+    reg  [5:0] list1 [0:7];
+    reg  [5:0] list2 [0:7];
+    reg  [5:0] list3 [0:7];
 
     always @(posedge clk) begin
-        if (snap_valid)
-            list_first[snap_slot] <= slots_by_layer(snap_base, snap_layer, first0, first1, first2);
-        if (second_valid)
-            list_second[second_slot] <= slots_by_layer(second_base, second_layer, second0, second1,
-                                                       second2);
+        if (second_valid || third_valid) begin
+            list0[{forming_slot, third_valid}] <= tags_by_layer[5:0];
+            list1[{forming_slot, third_valid}] <= tags_by_layer[11:6];
+            list2[{forming_slot, third_valid}] <= tags_by_layer[17:12];
+            list3[{forming_slot, third_valid}] <= tags_by_layer[23:18];
+        end
     end
+
+    // GROUP ORDER
+    // A group is {second entry per list, lists used}. The 4-hit groups come
+    // first as an odometer with list 2 fastest, then the pairs (0, 1),
+    // (0, 2) and (1, 2).
+    function [5:0] first_group(input [2:0] one);
+        begin
+            if (one == 3'b111)
+                first_group = {3'b000, 3'b111};
+            else if (one[0] && one[1])
+                first_group = {3'b000, 3'b011};
+            else if (one[0] && one[2])
+                first_group = {3'b000, 3'b101};
+            else
+                first_group = {3'b000, 3'b110};
+        end
+    endfunction
+
+    function [5:0] next_group(input [5:0] group, input [2:0] one, input [2:0] two);
+        reg [2:0] used, second, step;
+        begin
+            used   = group[2:0];
+            second = group[5:3];
+            step   = used & two & ~second;
+            if (step[2])
+                next_group = {1'b1, second[1:0], used};
+            else if (step[1])
+                next_group = {2'b01, second[0], used};
+            else if (step[0])
+                next_group = {3'b001, used};
+            else if (used == 3'b111 && one[0] && one[1])
+                next_group = {3'b000, 3'b011};
+            else if ((used == 3'b111 || used == 3'b011) && one[0] && one[2])
+                next_group = {3'b000, 3'b101};
+            else
+                next_group = {3'b000, 3'b110};
+        end
+    endfunction
+
+    // Groups of a snapshot, at most 7, as a thermometer code: bit k is set
+    // when there are more than k, so a step shifts it right.
+    function [6:0] group_total(input [2:0] one, input [2:0] two);
+        integer n0, n1, n2, total;
+        begin
+            n0 = (one[0] ? 1 : 0) + (two[0] ? 1 : 0);
+            n1 = (one[1] ? 1 : 0) + (two[1] ? 1 : 0);
+            n2 = (one[2] ? 1 : 0) + (two[2] ? 1 : 0);
+            total = n0 * n1 * n2 + n0 * n1 + n0 * n2 + n1 * n2;
+            group_total = (total > 7) ? 7'h7f : (7'd1 << total) - 7'd1;
+        end
+    endfunction
+
+    // a constant table, so that no arithmetic is built for it
+    wire [6:0] total_table [0:63];
+
+    generate
+        for (g = 0; g < 64; g = g + 1) begin : total_row
+            assign total_table[g] = group_total(g[2:0], g[5:3]);
+        end
+    endgenerate
+
+    // {present, second} by layer of a group of the lists of the own layer
+    function [7:0] by_layer(input [5:0] group, input [1:0] own);
+        reg [2:0] used, second;
+        begin
+            used   = group[2:0];
+            second = group[5:3];
+            by_layer[4] = (own == 2'd0) | used[0];
+            by_layer[5] = (own == 2'd1) | ((own == 2'd0) ? used[0] : used[1]);
+            by_layer[6] = (own == 2'd2) | ((own == 2'd3) ? used[2] : used[1]);
+            by_layer[7] = (own == 2'd3) | used[2];
+            by_layer[0] = (own != 2'd0) & second[0];
+            by_layer[1] = (own != 2'd1) & ((own == 2'd0) ? second[0] : second[1]);
+            by_layer[2] = (own != 2'd2) & ((own == 2'd3) ? second[2] : second[1]);
+            by_layer[3] = (own != 2'd3) & second[2];
+        end
+    endfunction
 
     // PATH FINDER
     // Snapshot bx mod 4 takes the hit of that BX and steps in the three
@@ -314,12 +348,16 @@ module sl_grouping #(
     // cycle earlier, oldest first. Each snapshot keeps its next group ready.
     reg  [3:0]      snapshot_valid;
     reg  [1:0]      snapshot_ref  [0:3];
-    reg  [2:0]      snapshot_left [0:3];    // groups left, at most 7
+    reg  [6:0]      snapshot_left [0:3];    // groups left, thermometer code
     reg  [2:0]      snapshot_sent [0:3];
-    reg  [7:0]      snapshot_next [0:3];    // {present, second} by layer
-    reg  [47:0]     snapshot_later [0:3];   // the groups after it, next first
+    reg  [2:0]      snapshot_one  [0:3];
+    reg  [2:0]      snapshot_two  [0:3];
+    reg  [5:0]      snapshot_group [0:3];   // next group by list
+    reg  [7:0]      snapshot_next [0:3];    // next group by layer, {present, second}
     reg  [9:0]      snapshot_formed [0:3];
     reg  [3:0]      select;
+    reg  [2:0]      fresh_one, fresh_two;   // list sizes of the snapshot loaded in the cycle before
+    wire [6:0]      fresh_total = total_table[{fresh_two, fresh_one}];
 
     wire [1:0] ptr = bx[1:0];
     wire [1:0] ptr_next = phase ? ptr + 2'd1 : ptr;
@@ -328,8 +366,8 @@ module sl_grouping #(
     generate
         for (g = 0; g < 4; g = g + 1) begin : snapshot
             wire loading = snap_valid && snap_slot == g[1:0];
-            wire left_two = snapshot_left[g] > 3'd1;
-            wire left_one = snapshot_left[g] != 3'd0;
+            wire left_two = snapshot_left[g][1];
+            wire left_one = snapshot_left[g][0];
             wire has = loading ? snap_has : select[g] ? left_two : left_one;
             assign eligible[g] = snapshot_valid[g] && has && ptr_next != g[1:0];
         end
@@ -353,31 +391,46 @@ module sl_grouping #(
     wire [1:0] chosen = {select[3] | select[2], select[3] | select[1]};
     wire       step = |select;
 
+    // the stepping snapshot's group after this one
+    wire [5:0] load_group  = first_group(snap_one);
+    wire [5:0] later_group = next_group(snapshot_group[chosen], snapshot_one[chosen], snapshot_two[chosen]);
+    wire [7:0] later_next  = by_layer(later_group, snapshot_ref[chosen]);
+
     // formed-count pipeline result
     reg         formed_valid;
     reg  [1:0]  formed_slot;
     reg  [9:0]  formed_count;
 
     always @(posedge clk) begin
-        select <= rst ? 4'd0 : choice;
+        select    <= rst ? 4'd0 : choice;
+        fresh_one <= snap_one;
+        fresh_two <= snap_two;
         for (f = 0; f < 4; f = f + 1) begin
             if (!phase && ptr == f[1:0])
                 snapshot_valid[f] <= accept;
             if (snap_valid && snap_slot == f[1:0]) begin
-                snapshot_ref[f]  <= snap_layer;
-                snapshot_left[f] <= total_table[snap_count];
-                snapshot_sent[f] <= 3'd0;
-                snapshot_next[f] <= snap_first;
+                snapshot_ref[f]   <= snap_layer;
+                snapshot_sent[f]  <= 3'd0;
+                snapshot_one[f]   <= snap_one;
+                snapshot_two[f]   <= snap_two;
+                snapshot_group[f] <= load_group;
+                snapshot_next[f]  <= by_layer(load_group, snap_layer);
             end else if (select[f]) begin
-                snapshot_left[f] <= snapshot_left[f] - 3'd1;
-                snapshot_sent[f] <= snapshot_sent[f] + 3'd1;
-                snapshot_next[f] <= (second_valid && second_slot == f[1:0]) ? second_groups[7:0]
-                                                                              : snapshot_later[f][7:0];
+                snapshot_sent[f]  <= snapshot_sent[f] + 3'd1;
+                snapshot_group[f] <= later_group;
+                snapshot_next[f]  <= later_next;
             end
-            if (second_valid && second_slot == f[1:0])
-                snapshot_later[f] <= select[f] ? {8'd0, second_groups[47:8]} : second_groups;
+
+            // The place is loaded with its first two counts, which the next
+            // choice needs, and the rest follows from the registered sizes
+            // a cycle later, which keeps the table off the path from the
+            // match vectors.
+            if (snap_valid && snap_slot == f[1:0])
+                snapshot_left[f] <= {5'd0, snap_many, snap_has};
+            else if (second_valid && forming_slot == f[1:0])
+                snapshot_left[f] <= select[f] ? {1'b0, fresh_total[6:1]} : fresh_total;
             else if (select[f])
-                snapshot_later[f] <= {8'd0, snapshot_later[f][47:8]};
+                snapshot_left[f] <= {1'b0, snapshot_left[f][6:1]};
             if (formed_valid && formed_slot == f[1:0])
                 snapshot_formed[f] <= formed_count;
         end
@@ -386,56 +439,62 @@ module sl_grouping #(
     end
 
     // READOUT STORE
-    // One copy per layer, written with every entering hit at slot bx, read
-    // at the slot of the group's hit in that layer. Every member lies within
-    // 512 counts and 3 half cells of the new hit, so the copies keep only the
-    // low cell and time bits, and the new hit's whole cell and time are kept
-    // per snapshot place.
-    reg  [20:0] readout0 [0:31];
-    reg  [20:0] readout1 [0:31];
-    reg  [20:0] readout2 [0:31];
-    reg  [20:0] readout3 [0:31];
+    // One copy per layer, written with every entering hit at slot tag mod 32,
+    // read at the slot of the group's hit in that layer. Every member lies
+    // within 512 counts and 3 half cells of the new hit, so the copies keep
+    // only the low cell and time bits, and the new hit's whole cell and time
+    // are kept per snapshot place.
+    reg  [14:0] readout0 [0:31];
+    reg  [14:0] readout1 [0:31];
+    reg  [14:0] readout2 [0:31];
+    reg  [14:0] readout3 [0:31];
     reg  [21:0] own_hit [0:3];
 
     always @(posedge clk) begin
         if (accept) begin
-            readout0[bx] <= {hit_cell[2:0], hit_time[11:0], hit_tag};
-            readout1[bx] <= {hit_cell[2:0], hit_time[11:0], hit_tag};
-            readout2[bx] <= {hit_cell[2:0], hit_time[11:0], hit_tag};
-            readout3[bx] <= {hit_cell[2:0], hit_time[11:0], hit_tag};
+            readout0[hit_tag[4:0]] <= {hit_cell[2:0], hit_time[11:0]};
+            readout1[hit_tag[4:0]] <= {hit_cell[2:0], hit_time[11:0]};
+            readout2[hit_tag[4:0]] <= {hit_cell[2:0], hit_time[11:0]};
+            readout3[hit_tag[4:0]] <= {hit_cell[2:0], hit_time[11:0]};
             own_hit[bx[1:0]] <= {hit_cell, hit_time};
         end
     end
 
-    wire [19:0] first_slots  = list_first[chosen];
-    wire [19:0] second_slots = list_second[chosen];
-    wire [7:0]  next_group   = snapshot_next[chosen];
-    wire [4:0]  slot [0:3];
+    wire [7:0]  next = snapshot_next[chosen];
+    wire [5:0]  listed [0:3];
+    wire [5:0]  member [0:3];
+
+    assign listed[0] = list0[{chosen, next[0]}];
+    assign listed[1] = list1[{chosen, next[1]}];
+    assign listed[2] = list2[{chosen, next[2]}];
+    assign listed[3] = list3[{chosen, next[3]}];
 
     generate
         for (l = 0; l < 4; l = l + 1) begin : address
-            assign slot[l] = next_group[l] ? second_slots[5*l +: 5] : first_slots[5*l +: 5];
+            wire bypass = chosen == forming_slot && (second_valid || (third_valid && next[l]));
+
+            assign member[l] = bypass ? tags_by_layer[6*l +: 6] : listed[l];
         end
     endgenerate
 
-    wire [20:0] layer_word [0:3];
-    assign layer_word[0] = readout0[slot[0]];
-    assign layer_word[1] = readout1[slot[1]];
-    assign layer_word[2] = readout2[slot[2]];
-    assign layer_word[3] = readout3[slot[3]];
+    wire [14:0] layer_word [0:3];
+    assign layer_word[0] = readout0[member[0][4:0]];
+    assign layer_word[1] = readout1[member[1][4:0]];
+    assign layer_word[2] = readout2[member[2][4:0]];
+    assign layer_word[3] = readout3[member[3][4:0]];
 
     // STEP OUTPUT
     always @(posedge clk) begin
         group_valid <= step && !rst;
         group_ref   <= snapshot_ref[chosen];
-        group_mask  <= next_group[7:4];
+        group_mask  <= next[7:4];
         group_age   <= {ptr - chosen, phase};
         {group_ref_cell, group_ref_time} <= own_hit[chosen];
         // cell and time of an absent layer are left as read, only its tag is cleared
         for (x = 0; x < 4; x = x + 1) begin
-            group_cell[3*x +: 3]   <= layer_word[x][20:18];
-            group_time[12*x +: 12] <= layer_word[x][17:6];
-            group_tag[6*x +: 6]    <= next_group[4 + x] ? layer_word[x][5:0] : 6'd0;
+            group_cell[3*x +: 3]   <= layer_word[x][14:12];
+            group_time[12*x +: 12] <= layer_word[x][11:0];
+            group_tag[6*x +: 6]    <= next[4 + x] ? member[x] : 6'd0;
         end
     end
 
