@@ -33,24 +33,26 @@ one cycle before the age reaches 48. A set bit therefore means that the
 record still names its segment, and a lookup is a bit and a generation
 selected by ``id[4:0]`` and compared with ``id[6:5]``.
 
-A query is made for an item's ``{id1, id0}`` and ``uses``. A same-cycle
-query answers in its own cycle on the records written before it and costs
-two 32-way selections of three bits, so we keep their number low:
+The clearing compares every record's BX in the phase 1 cycle with
+``core_bx - 47``, registered in the phase 0 cycle before. A record written
+in that phase 0 cycle already holds the new BX, so it needs no exception.
+The BX registers are written without reset, because a record whose set bit
+is clear is never read.
 
-- phi: the filter entry and the scheduler's next handoff or last look,
-- theta: the selection entry of each stream (one stream each) and the next
-  handoff or last look.
+A query is made for an item's ``{id1, id0}`` and ``uses``. Every query
+answers in its own cycle on the records written before it and costs two
+32-way selections of three bits:
+
+- phi: the filter entry, the scheduler's next handoff or last look, and the
+  scheduler input,
+- theta: the selection entry of each stream (one stream each), the next
+  handoff or last look, and the scheduler input.
 
 The scheduler registers the handoff answer for the next cycle, so the
-handoff and the last look see the records of the cycle before.
-
-The scheduler input is asked one cycle ahead by the early query, with the
-ids of the item that reaches the input in the next cycle. It is answered on
-the records as they will stand in that cycle, that is with this cycle's
-late-kill vectors and clearing applied, and registered. The registered
-answer therefore equals a same-cycle query in the item's own cycle. Each
-record's next set bit and generation are formed once and feed both the
-flip-flops and the early query.
+handoff and the last look see the records of the cycle before. The input
+query reads ``out_query`` of the global coordinates, a copy of the ids and
+``uses`` of ``out_item`` in its own flip-flops, so the wide selection does
+not load the item register.
 
 .. list-table:: ``late_kill_table`` ports
    :header-rows: 1
@@ -73,12 +75,6 @@ flip-flops and the early query.
    * - ``query_killed``
      - QUERIES
      - same cycle
-   * - ``early_ids``, ``early_uses``
-     - 14, 2
-     - early query, same layout
-   * - ``early_killed``
-     - 1
-     - registered, answer for the next cycle
    * - ``count_recorded``, ``count_overwrites``
      - 16, 16
      - counters of the output section
@@ -97,26 +93,37 @@ For a candidate on ``cand`` in cycle c:
      - entry checks on the late-kill query and the deadline, ``cid``
        assigned, coordinate item registered
    * - c + 1
-     - ``item_valid`` and ``item``; compare with the 16 history slots, the
-       slot of the candidate in the verdict stage taken from that stage
+     - ``item_valid`` and ``item``; SL1 and SL3 ids compared with the 16
+       history slots, ids written to slot ``cid[3:0]``
    * - c + 2
-     - verdict on the valid bits, slot ``cid[3:0]`` written, expiry at
-       phase 0
+     - verdict on the valid bits, record of slot ``cid[3:0]`` written,
+       expiry at phase 0
    * - c + 3
      - ``kill_valid``, ``kill_stamp``, ``kill_cid``
 
-The compare stage registers separate SL1 and SL3 match vectors and the
-rank comparison for every slot. The slot of the candidate in the verdict
-stage takes the result of one more comparison with that stage, so no slot's
-fields are multiplexed. Valid entries never share an SL1 id or an SL3 id
-with each other, so each vector has at most one valid bit, and the victims'
-fields are selected by AND-OR. The kills leave in the model's history order,
-the lower slot on port 0. A candidate that loses is named on port 0 alone.
+Only the ids, a valid bit and the low five bits of the stamp of every slot
+are flip-flops. The compare stage registers separate SL1 and SL3 match
+vectors. It writes the candidate's ids into its slot at the end of the
+cycle, so the candidate behind compares with them without a bypass. The old
+entry of that slot was compared in the same cycle, and its record and valid
+bit stay until the verdict.
 
-Every candidate enters less than 28 BX after its stamp and every entry is
-checked at each phase 0, so an entry expires when ``stamp`` equals
-``core_bx`` with bit 5 inverted. This equality gives the same result as the
-age comparison of the chamber filter section.
+Valid entries never share an SL1 id or an SL3 id with each other, so each
+match vector has at most one valid bit, and its slot is encoded from the
+one-hot vector. The record of each slot (``cid[4]``, stamp and the key
+``{quality, ~chi2}``) is held in distributed RAM, one copy per sharer, and
+read at the sharer's slot. The key orders candidates as the duel does, so
+one magnitude comparison per sharer decides the duel. An entry that shares
+both segments is named once, as the SL1 sharer. The next valid bits are
+formed for both outcomes ahead of the duel, which then only selects. The
+kills leave in the model's history order, the lower slot on port 0. A
+candidate that loses is named on port 0 alone.
+
+Every candidate enters at most 28 BX after its stamp, and every entry is
+checked at each phase 0 from the BX after its verdict on. Its age at a
+check is therefore 1 to 32, and an entry expires when ``stamp[4:0]`` equals
+``core_bx[4:0]``. This gives the same result as the age comparison of the
+chamber filter section.
 
 .. list-table:: ``chamber_filter`` ports
    :header-rows: 1
@@ -152,11 +159,23 @@ relative to the tool's working folder. The products are registered at the
 multiplier inputs and outputs and map to two MULT18X18D. Yosys keeps those
 registers in fabric flip-flops rather than inside the DSP.
 
-``next_address``, ``next_ids`` and ``next_uses`` are combinational copies
-of ``stamp[4:0]``, ``{id1, id0}`` and ``uses`` of the item in the last stage
-before the output register, that is of the item on ``out_item`` in the next
-cycle. They feed the scheduler's entry selection and the early late-kill
-query.
+``next_address`` is a combinational copy of ``stamp[4:0]`` of the item in
+the last stage before the output register, that is of the item on
+``out_item`` in the next cycle. It feeds the scheduler's entry selection.
+
+A filter kill is matched on ``cid`` alone. The items in the pipeline and
+the filter's victims were all accepted within 20 candidates of each other,
+and ``cid`` counts accepted candidates modulo 32, so two of them share a
+``cid`` only if they are the same candidate. In theta the kill ports are
+tied off.
+
+The output register is loaded only when the last stage holds an item, and
+``out_item`` is meaningful with ``out_valid`` only. Its flip-flops then
+differ from the address register that synthesis builds for the scheduler's
+tag read at ``next_address``, so that read gets its own register near the
+RAM instead of sharing the item flip-flops, which drive most of the
+scheduler's input logic. ``out_query`` is loaded in every cycle for the same
+reason.
 
 .. list-table:: ``global_coords`` ports
    :header-rows: 1
@@ -179,9 +198,9 @@ query.
    * - ``next_address``
      - 5
      - ``stamp[4:0]`` of the next cycle's ``out_item``
-   * - ``next_ids``, ``next_uses``
-     - 14, 2
-     - ``{id1, id0}`` and ``uses`` of the next cycle's ``out_item``
+   * - ``out_query``
+     - 16
+     - ``{uses, id1, id0}`` of ``out_item``, for the late-kill query
    * - ``count_converted``, ``count_filter_kills``
      - 16, 16
      - counters
@@ -189,16 +208,22 @@ query.
 Two-chamber selection
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each stream writes its own bank of distributed RAM, in which every category
-has ``DEPTH`` words, so both streams can push in the same cycle and neither
-the other stream nor the late kill steers the data. The order of a
-category's items over the two banks is kept as a list of stream bits, oldest
-first, and each bank has a read and a write pointer per category. A segment
-is written at its stream's pointer before its room is known, because a
-refused push only writes outside the live items. The one exception is a
-full category that keeps its head, which blocks the write. The head's stamp
-is kept in a register for the deadline test and is reloaded from a copy of
-the stamps when the head leaves.
+Each stream writes its own bank, so both streams can push in the same
+cycle and neither the other stream nor the late kill steers the data. The
+order of a category's items over the two banks is kept as a list of stream
+bits, oldest first, and each bank has a read and a write pointer per
+category. A segment is written at its stream's pointer before its room is
+known, because a refused push only writes outside the live items. The one
+exception is a full category that keeps its head, which blocks the write.
+
+The banks are block RAM (two DP16KD of 512 × 36 each), read with the pop
+decision as the address, so the RAM's output is the item register. Every
+category has a ring of ``2 * DEPTH`` words per bank. A bank holds at most
+``DEPTH`` live items of a category, so the word written in a cycle is never
+the word that the pop of that cycle reads, and the result of a read and a
+write of one word on the two ports never matters. The head's stamp is kept
+in a register for the deadline test and is reloaded, when the head leaves,
+from a copy of the stamps in distributed RAM with a ring of ``DEPTH`` words.
 
 .. list-table:: ``theta_select`` ports
    :header-rows: 1
@@ -263,8 +288,7 @@ records at the input, so it counts as not killed.
      - ``stamp[4:0]`` of the next cycle's item
    * - ``input_killed``
      - 1
-     - late-kill answer for the item on the input in this cycle, from the
-       table's early query
+     - late-kill answer for the item on the input in this cycle
    * - ``look_ids``, ``look_uses``
      - 14, 2
      - query for the entry of the next cycle's handoff or last look
@@ -332,6 +356,17 @@ order, the early query made on the records of its own cycle or without
 this cycle's generations, and the handoff ids read without the forward of
 the write) each made the comparison fail.
 
+The area round's version was compared in the same way with the filter and
+the selection units (with their table) and with both wrappers in all four
+groups, 18 streams of 20,000 cycles, and passed the unit testbench in
+Icarus and Verilator and the quick top-level run of both images. Three
+planted faults made the comparison fail: a record memory of 49 BX, a duel
+that lets a candidate win a tie of quality and chi-square, and a selection
+ring of ``DEPTH`` words with a read of the word written in the same cycle
+returning all ones, since the block RAM does not guarantee that read. The
+same read model passes with the ring of ``2 * DEPTH`` words, which shows
+that the present ring never reads the word being written.
+
 Icarus once disagreed with Verilator on the phi back end. The kill compare
 was a function that read the kill ports as module signals, and a
 continuous assignment calling it was not re-evaluated when only the kill
@@ -345,48 +380,7 @@ Out-of-context figures from
 then ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context
 --freq 107 --placer static``, ``OOC_SEED`` 1 to 3). LUT4 is nextpnr's count
 of ``TRELLIS_COMB`` cells, which includes carry and distributed RAM cells.
-The wrappers were run with their five source files each, for example::
-
-    OOC_SEED=1 bash scripts/ooc.sh chamber_back_phi build/ooc/phi 107 \
-        rtl/core/chamber_back_phi.v rtl/core/chamber_filter.v \
-        rtl/core/global_coords.v rtl/core/late_kill_table.v \
-        rtl/core/output_scheduler.v
-
-.. list-table:: Back ends before and after the reduction
-   :header-rows: 1
-
-   * - Wrapper
-     - LUT4 before
-     - LUT4 after
-     - FF before
-     - FF after
-     - Fmax after, seeds 1, 2, 3 (MHz)
-   * - ``chamber_back_phi``
-     - 6,856
-     - 3,947
-     - 2,626
-     - 2,267
-     - 108.8, 104.2, 105.3
-   * - ``chamber_back_theta``
-     - 5,128
-     - 2,907
-     - 1,623
-     - 1,584
-     - 110.4, 115.2, 111.8
-   * - ``chamber_back_phi``, early input query
-     - 3,947
-     - 4,102
-     - 2,267
-     - 2,290
-     - 120.7, 118.5, 116.9
-   * - ``chamber_back_theta``, early input query
-     - 2,907
-     - 3,021
-     - 1,584
-     - 1,591
-     - 111.6 (seed 1 only)
-
-The early-query rows were taken with::
+The wrappers were run with their five source files each::
 
     for n in 1 2 3; do
         OOC_SEED=$n bash scripts/ooc.sh chamber_back_phi build/ooc/phi_s$n 107 \
@@ -394,66 +388,177 @@ The early-query rows were taken with::
             rtl/core/global_coords.v rtl/core/late_kill_table.v \
             rtl/core/output_scheduler.v
     done
-    OOC_SEED=1 bash scripts/ooc.sh chamber_back_theta build/ooc/theta_s1 107 \
-        rtl/core/chamber_back_theta.v rtl/core/theta_select.v \
-        rtl/core/global_coords.v rtl/core/late_kill_table.v \
-        rtl/core/output_scheduler.v
+    for n in 1 2; do
+        OOC_SEED=$n bash scripts/ooc.sh chamber_back_theta build/ooc/theta_s$n 107 \
+            rtl/core/chamber_back_theta.v rtl/core/theta_select.v \
+            rtl/core/global_coords.v rtl/core/late_kill_table.v \
+            rtl/core/output_scheduler.v
+    done
 
-Both still take 2 EBR and 2 MULT18X18D. The targets are 3,000 LUT4 for the
-phi back end and 2,500 for the theta back end, and 107 MHz on seed 1 and on
-one of seeds 2 and 3. Neither LUT target is met. Both back ends meet
-107 MHz on every seed that was run.
+.. list-table:: Back ends, out of context
+   :header-rows: 1
 
-The reduction came from these changes:
+   * - Version
+     - Phi LUT4
+     - Phi FF
+     - Theta LUT4
+     - Theta FF
+   * - first version
+     - 6,856
+     - 2,626
+     - 5,128
+     - 1,623
+   * - reduction
+     - 3,947
+     - 2,267
+     - 2,907
+     - 1,584
+   * - early input query
+     - 4,102
+     - 2,290
+     - 3,021
+     - 1,591
+   * - area round (present)
+     - 3,371
+     - 1,974
+     - 2,574
+     - 1,484
+
+The present version reaches 117.7, 113.5 and 115.3 MHz in phi (seeds 1, 2
+and 3) and 114.2 and 117.4 MHz in theta (seeds 1 and 2). The phi back end
+takes 2 EBR and the theta back end 6, both 2 MULT18X18D. The targets are
+3,000 LUT4 for the phi back end and 2,500 for the theta back end, and
+107 MHz on seed 1 and on one of seeds 2 and 3. The timing target is met,
+and neither LUT target is.
+
+The reduction from the first version came from these changes:
 
 - The late-kill table answers every query in its own cycle from the
-  records, with no early queries that also decode the vectors of the
-  query's cycle. The scheduler asks once for its input item and once for
-  the entry of the next handoff or last look, instead of three times, and
-  the counters count streams per cycle instead of bits.
+  records, with no queries that also decode the vectors of the query's
+  cycle. The scheduler asks once for its input item and once for the entry
+  of the next handoff or last look, instead of three times, and the
+  counters count streams per cycle instead of bits.
 - The scheduler keeps only an occupied bit per entry in flip-flops. A
   filter kill reads the tag of its stamp's entry instead of being compared
   with all 32 entries.
-- The chamber filter compares the candidate ahead in a separate lane
-  instead of multiplexing its fields into the slot's compare, and tests
-  expiry by equality.
 - The theta selection writes each stream into its own bank, shared by the
-  categories, which halves the distributed RAM and removes the data
+  categories, which halves the queue memory and removes the data
   multiplexers and the late kill's survivor multiplexer.
 
-What remains, from ``yosys stat`` of each unit alone: the late-kill table
-of the phi back end takes 1,269 LUT4 and 19 CCU2C. A same-cycle query costs
-187 LUT4 of that, the early query about 320 and the ageing compares of the
-64 records about 256. The
-scheduler takes about 1,000 cells, of which 52 DPR16X4 hold the entries. The
-chamber filter takes about 1,100, mostly the 16 rank comparisons on carry
-chains and the 16 id comparisons. The 20 counters of the phi wrapper take
-about 320 cells out of context, and they are trimmed in the image because
-nothing reads them.
+An early query for the scheduler input, answered on the next cycle's
+records, was then added for timing. The area round below removed it again.
 
-Before the early input query, the phi back end's worst path on seeds 2
-and 3 ran from the primitive item's ids through the late-kill lookup of the
-scheduler's input to the write enable of the entry RAMs, 9.6 ns (104.2 and
-105.3 MHz). The lookup is a 32-way selection on the item's registered ids,
-and its answer gates the write of the same cycle. The item's ids are in the
-last coordinate stage one cycle earlier, so the table now answers for them
-there on the records as they will stand at the input, and the scheduler
-sees a register.
+Area round
+^^^^^^^^^^
 
-That exposed the handoff query at 9.38 ns (106.7 MHz on seed 2), from the
-look address through the asynchronous id RAM read and the table's lookup.
-The ids are now read one cycle earlier into a register with a forward of
-that cycle's write, so the lookup starts from a flip-flop.
+Each step was measured on seed 1, and every step kept the cycle-by-cycle
+comparison with the model.
 
-The worst path is now the write decision of the scheduler input, from the
-item's stamp through the tag RAM read, the kill compare of the holder and
-the take gate to the enables of the occupied bits, 8.4 ns on seed 2, of
-which about three quarters is routing. The two changes cost 155 LUT4 and 23
-flip-flops in the phi back end and 114 LUT4 in the theta back end, almost
-all of it in the early query's next-state decode of the late-kill vectors.
-In the image, those vectors come from the ghost filters' output registers,
-so the early query adds a path from another unit's registers to the
-back end's lookup.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Phi LUT4
+     - Phi FF
+     - Phi MHz
+     - Theta LUT4
+     - Theta MHz
+   * - start
+     - 4,102
+     - 2,290
+     - 120.7
+     - 3,021
+     - 111.6
+   * - filter records in distributed RAM
+     - 3,705
+     - 2,030
+     - 116.4
+     - 3,021
+     - 111.6
+   * - selection payload in block RAM, small trims
+     - 3,631
+     - 1,956
+     - 108.3
+     - 2,736
+     - 109.9
+   * - coordinates: kill on ``cid``, output loaded with valid
+     - 3,560
+     - 1,961
+     - 119.4
+     - 2,741
+     - 109.2
+   * - coordinates: saturation on the sign bits
+     - 3,519
+     - 1,961
+     - 109.0
+     - 2,708
+     - 113.1
+   * - same-cycle input query on its own id copy
+     - 3,371
+     - 1,974
+     - 117.7
+     - 2,574
+     - 114.2
+
+The chamber filter spent about 270 LUT4 on 16 rank comparisons on carry
+chains and about 240 on selecting the victims' stamps and ``cid`` by
+AND-OR. It now encodes the sharer's slot and reads the rank and the kill
+fields from distributed RAM, with one comparison per sharer. The first
+version of this put the encoding, the RAM read and the comparison in front
+of the valid-bit update, seven LUT levels and a carry chain, 9.2 ns::
+
+    filter.valid_TRELLIS_FF_Q_14.Q -> index0 -> record0 DPRAM
+        -> CCU2C chain -> dies -> expire -> filter.valid_TRELLIS_FF_Q_12.DI
+
+Comparing one key as a subtraction, and selecting between valid bits formed
+for both outcomes of the duel, brought it to 116 MHz. The compare stage
+also writes the ids a cycle early, which removed the bypass lane of the
+candidate ahead.
+
+The selection's two banks took 44 DPR16X4, 264 LUT4. They moved to four
+DP16KD read with the pop decision as the address. Without the
+``no_rw_check`` attribute Yosys adds bypass registers for a read and a
+write of one word in the same cycle (226 flip-flops), which the ring of
+``2 * DEPTH`` words makes impossible.
+
+Matching the coordinates' kills on ``cid`` saved about 60 LUT4, but the
+phi back end fell to 102.6 MHz on seed 1 (104.6 and 107.2 on seeds 2 and
+3). The worst path ran from the coordinates' output register through the
+scheduler's tag RAM, which synthesis reads with a registered address for
+``in_tag``, and the kill compare of the holder to the RAM write enables::
+
+    coords.out_item_TRELLIS_FF_Q_75.Q -> scheduler.tag_ram DPRAM
+        -> kill_holder -> in_held -> take_unless_killed
+        -> scheduler.id_ram.0.0 WRE                       9.74 ns
+
+Synthesis had taken the item's stamp flip-flops as that address register.
+Loading the output register only with a valid item gave the read its own
+register and brought the phi back end to 119.4 MHz.
+
+The early query cost about 190 LUT4 per stream against 88 for a same-cycle
+query, because it forms the next set bit and generation of all 32 records.
+It was added when the worst path ran through the input lookup. With the
+scheduler's tag read in its own register, a same-cycle query on the
+output item's ids reached 103.6, 113.3 and 110.9 MHz, still with the tag
+path worst, and the same query on a separate copy of the ids
+(``out_query``) 117.7, 113.5 and 115.3 MHz.
+
+What remains in the phi back end, from ``yosys stat`` with the hierarchy
+kept (LUT4 and carry cells, distributed RAM at six cells each): the
+late-kill table about 1,060, the scheduler about 1,140, the filter about
+740 and the coordinates about 270. The table's ageing compares take about
+380 of its LUT4 and its three same-cycle queries about 530.
+
+The counters and the event logic that feeds only them are a large share
+out of context. With the ``counters`` port tied off in a copy of each
+wrapper, the phi back end takes 2,674 LUT4 and 1,610 flip-flops
+(114.4 MHz) and the theta back end 2,140 and 1,173 (115.3 MHz), seed 1.
+The image leaves the port open, so these are the figures that the image
+sees.
+
+Reaching 2,000 LUT4 as built would need changes of the model, such as a
+record memory that may end anywhere between 46 and 54 BX, which would let
+the table keep three BX bits instead of six.
 
 The first version's timing fixes are kept below.
 
@@ -509,8 +614,8 @@ The causes and fixes, in the order they were found:
 - In the theta selection the head's deadline test waited for the queue
   RAM, and the late kill of stream 0 steered 432 data multiplexers. The
   head stamp register and the shared survivor multiplexer removed both.
-- The late-kill table's age compare sat in front of every lookup. The
-  clearing condition is now registered one cycle ahead.
+- The late-kill table's age compare sat in front of every lookup. It now
+  feeds only the set bits' flip-flops, from a BX registered one cycle ahead.
 
 Disagreements with the specification text
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -528,5 +633,12 @@ The RTL follows the model where the text is silent or differs:
   as a sent one. A primitive always has a quality of 1 or more, so this
   does not occur, but the RTL counts it in the same way.
 - The port lists of the global coordinates and the scheduler name only the
-  items and kills. The RTL adds ``next_address``, the late-kill queries
-  described above and a 16-bit ``count_*`` output per counter.
+  items and kills. The RTL adds ``next_address``, ``out_query``, the
+  late-kill queries described above and a 16-bit ``count_*`` output per
+  counter.
+- The chamber filter section says that the global coordinates cancel an
+  item whose ``stamp`` and ``cid`` match a kill. The RTL matches ``cid``
+  alone, which names the same item in both back ends (see the global
+  coordinates above). Fed alone with kills whose ``cid`` belongs to
+  another item in flight, as no back end produces, the unit differs from
+  the model's.

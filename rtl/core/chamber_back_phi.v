@@ -26,29 +26,26 @@ module chamber_back_phi #(
     wire [13:0] entry_ids;
     wire        entry_killed, input_killed, look_killed;
     wire [4:0]  next_address;
-    wire [13:0] next_ids;
-    wire [1:0]  next_uses;
     wire [13:0] look_ids;
     wire [1:0]  look_uses;
 
     wire        item_valid, primitive_valid;
     wire [88:0] item;
     wire [78:0] primitive_item;
+    wire [15:0] primitive_query;
     wire [1:0]  kill_valid;
     wire [11:0] kill_stamp;
     wire [9:0]  kill_cid;
 
     // LATE KILLS
-    // Queries: filter entry, next handoff or last look, and the scheduler
-    // input one cycle ahead
-    late_kill_table #(.QUERIES(2)) table_of_kills (
+    // Queries: filter entry, next handoff or last look, scheduler input
+    late_kill_table #(.QUERIES(3)) table_of_kills (
         .clk(clk), .rst(rst), .phase(phase), .core_bx(core_bx),
         .late_kill_mask0(late_kill_mask0), .late_kill_gen0(late_kill_gen0),
         .late_kill_mask1(late_kill_mask1), .late_kill_gen1(late_kill_gen1),
-        .query_ids({look_ids, entry_ids}),
-        .query_uses({look_uses, 2'b11}),
-        .query_killed({look_killed, entry_killed}),
-        .early_ids(next_ids), .early_uses(next_uses), .early_killed(input_killed),
+        .query_ids({primitive_query[13:0], look_ids, entry_ids}),
+        .query_uses({primitive_query[15:14], look_uses, 2'b11}),
+        .query_killed({input_killed, look_killed, entry_killed}),
         .count_recorded(counters[18*16 +: 16]), .count_overwrites(counters[19*16 +: 16])
     );
 
@@ -71,7 +68,7 @@ module chamber_back_phi #(
         .in_valid(item_valid), .in_item(item),
         .kill_valid(kill_valid), .kill_stamp(kill_stamp), .kill_cid(kill_cid),
         .out_valid(primitive_valid), .out_item(primitive_item),
-        .next_address(next_address), .next_ids(next_ids), .next_uses(next_uses),
+        .next_address(next_address), .out_query(primitive_query),
         .count_converted(counters[7*16 +: 16]), .count_filter_kills(counters[8*16 +: 16])
     );
 

@@ -29,26 +29,24 @@ module chamber_back_theta #(
     wire [1:0]  entry_killed;
     wire        input_killed, look_killed;
     wire [4:0]  next_address;
-    wire [13:0] next_ids;
-    wire [1:0]  next_uses;
     wire [13:0] look_ids;
     wire [1:0]  look_uses;
 
     wire        item_valid, primitive_valid;
     wire [88:0] item;
     wire [78:0] primitive_item;
+    wire [15:0] primitive_query;
 
     // LATE KILLS
     // Queries: stream 0 and stream 1 at the selection, next handoff or last
-    // look, and the scheduler input one cycle ahead
-    late_kill_table #(.QUERIES(3)) table_of_kills (
+    // look, scheduler input
+    late_kill_table #(.QUERIES(4)) table_of_kills (
         .clk(clk), .rst(rst), .phase(phase), .core_bx(core_bx),
         .late_kill_mask0(late_kill_mask0), .late_kill_gen0(late_kill_gen0),
         .late_kill_mask1(late_kill_mask1), .late_kill_gen1(late_kill_gen1),
-        .query_ids({look_ids, entry_ids[13:7], 7'd0, 7'd0, entry_ids[6:0]}),
-        .query_uses({look_uses, 2'b10, 2'b01}),
-        .query_killed({look_killed, entry_killed}),
-        .early_ids(next_ids), .early_uses(next_uses), .early_killed(input_killed),
+        .query_ids({primitive_query[13:0], look_ids, entry_ids[13:7], 7'd0, 7'd0, entry_ids[6:0]}),
+        .query_uses({primitive_query[15:14], look_uses, 2'b10, 2'b01}),
+        .query_killed({input_killed, look_killed, entry_killed}),
         .count_recorded(counters[17*16 +: 16]), .count_overwrites(counters[18*16 +: 16])
     );
 
@@ -69,7 +67,7 @@ module chamber_back_theta #(
         .in_valid(item_valid), .in_item(item),
         .kill_valid(2'b00), .kill_stamp(12'd0), .kill_cid(10'd0),
         .out_valid(primitive_valid), .out_item(primitive_item),
-        .next_address(next_address), .next_ids(next_ids), .next_uses(next_uses),
+        .next_address(next_address), .out_query(primitive_query),
         .count_converted(counters[6*16 +: 16]), .count_filter_kills(counters[7*16 +: 16])
     );
 

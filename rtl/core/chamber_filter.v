@@ -29,9 +29,8 @@ module chamber_filter (
 
     localparam H = 16;
     localparam [6:0] LAST_ENTRY_AGE = 7'd54;   // last arrival 59 less 5 cycles to the scheduler
-    localparam [5:0] EXPIRY_BX = 6'd32;
 
-    integer i, n;
+    integer i, j, k, n;
     genvar  e;
 
     // ENTRY
@@ -52,166 +51,157 @@ module chamber_filter (
 
     reg  [4:0] next_cid;
 
-    reg        s1_valid;                 // compare stage
-    reg  [6:0] s1_id0, s1_id1;
-    reg  [2:0] s1_quality;
-    reg  [11:0] s1_chi2;
-    reg  [5:0] s1_stamp;
-    reg  [4:0] s1_cid;
-
     always @(posedge clk) begin
         if (rst) begin
             next_cid   <= 5'd0;
             item_valid <= 1'b0;
-            s1_valid   <= 1'b0;
         end else begin
             next_cid   <= next_cid + {4'd0, accept};
             item_valid <= accept;
-            s1_valid   <= accept;
         end
-        item       <= {next_cid, 2'b11, cand_sl3, cand_sl1, cand_stamp, cand_chi2, cand_slope,
-                       cand_position, cand_t0, 1'b0, cand_quality};
-        s1_id0     <= cand_sl1;
-        s1_id1     <= cand_sl3;
-        s1_quality <= cand_quality;
-        s1_chi2    <= cand_chi2;
-        s1_stamp   <= cand_stamp;
-        s1_cid     <= next_cid;
+        item <= {next_cid, 2'b11, cand_sl3, cand_sl1, cand_stamp, cand_chi2, cand_slope,
+                 cand_position, cand_t0, 1'b0, cand_quality};
     end
 
+    // Compare stage, the registered item
+    wire [6:0]  s1_id0     = item[74:68];
+    wire [6:0]  s1_id1     = item[81:75];
+    wire [14:0] s1_key     = {item[2:0], ~item[61:50]};    // {quality, ~chi2}
+    wire [5:0]  s1_stamp   = item[67:62];
+    wire [4:0]  s1_cid     = item[88:84];
+
     // HISTORY
+    // The ids of slot cid[3:0] are written in the compare stage, one cycle
+    // before the verdict, so the candidate behind compares with them without
+    // a bypass. The old entry's match was registered in the same cycle, and
+    // its rank, stamp and valid bit stay until the verdict.
     reg  [H-1:0]   valid;
     reg  [H*7-1:0] history_id0, history_id1;
-    reg  [H*3-1:0] history_quality;
-    reg  [H*12-1:0] history_chi2;
-    reg  [H*6-1:0] history_stamp;
-    reg  [H-1:0]   history_cid4;         // cid[4], cid[3:0] is the slot
+    reg  [H*5-1:0] history_stamp;            // stamp[4:0], for the expiry check
 
-    reg            s2_valid;             // verdict stage
-    reg  [6:0]     s2_id0, s2_id1;
-    reg  [2:0]     s2_quality;
-    reg  [11:0]    s2_chi2;
+    // {cid[4], stamp, key} by slot, one copy per victim port
+    reg  [21:0]    record0 [0:H-1];
+    reg  [21:0]    record1 [0:H-1];
+
+    initial
+        for (k = 0; k < H; k = k + 1) begin
+            record0[k] = 22'd0;
+            record1[k] = 22'd0;
+        end
+
+    reg            s2_valid;                 // verdict stage
+    reg  [14:0]    s2_key;
     reg  [5:0]     s2_stamp;
     reg  [4:0]     s2_cid;
-    reg  [H-1:0]   s2_match0, s2_match1, s2_not_better;
+    reg  [H-1:0]   s2_match0, s2_match1;
 
     // COMPARE
-    // The candidate in the verdict stage writes its slot at the end of this
-    // cycle, so that slot takes the result of a separate compare with the
-    // verdict stage.
-    wire [H-1:0] match0, match1, not_better;
-
-    function worse_or_equal;
-        input [2:0]  quality;
-        input [11:0] chi2;
-        input [2:0]  other_quality;
-        input [11:0] other_chi2;
-        begin
-            worse_or_equal = !(quality > other_quality || (quality == other_quality && chi2 < other_chi2));
-        end
-    endfunction
-
-    wire ahead_match0     = s2_id0 == s1_id0;
-    wire ahead_match1     = s2_id1 == s1_id1;
-    wire ahead_not_better = worse_or_equal(s1_quality, s1_chi2, s2_quality, s2_chi2);
+    wire [H-1:0] match0, match1;
 
     generate
         for (e = 0; e < H; e = e + 1) begin : compare
-            wire ahead = s2_valid && s2_cid[3:0] == e;
-
-            assign match0[e]     = ahead ? ahead_match0 : history_id0[7*e +: 7] == s1_id0;
-            assign match1[e]     = ahead ? ahead_match1 : history_id1[7*e +: 7] == s1_id1;
-            assign not_better[e] = ahead ? ahead_not_better
-                                         : worse_or_equal(s1_quality, s1_chi2, history_quality[3*e +: 3],
-                                                          history_chi2[12*e +: 12]);
+            assign match0[e] = history_id0[7*e +: 7] == s1_id0;
+            assign match1[e] = history_id1[7*e +: 7] == s1_id1;
         end
     endgenerate
 
     always @(posedge clk) begin
-        s2_valid      <= s1_valid && !rst;
-        s2_id0        <= s1_id0;
-        s2_id1        <= s1_id1;
-        s2_quality    <= s1_quality;
-        s2_chi2       <= s1_chi2;
-        s2_stamp      <= s1_stamp;
-        s2_cid        <= s1_cid;
-        s2_match0     <= match0;
-        s2_match1     <= match1;
-        s2_not_better <= not_better;
+        s2_valid  <= item_valid && !rst;
+        s2_key    <= s1_key;
+        s2_stamp  <= s1_stamp;
+        s2_cid    <= s1_cid;
+        s2_match0 <= match0;
+        s2_match1 <= match1;
+
+        for (j = 0; j < H; j = j + 1)
+            if (item_valid && s1_cid[3:0] == j[3:0]) begin
+                history_id0[7*j +: 7] <= s1_id0;
+                history_id1[7*j +: 7] <= s1_id1;
+            end
     end
 
     // VERDICT
     // Valid entries never share an SL1 id or an SL3 id with each other, so at
-    // most one entry shares each of the candidate's segments.
+    // most one entry shares each of the candidate's segments, and its slot is
+    // encoded from the one-hot vector.
     wire [H-1:0] own    = s2_valid ? (16'd1 << s2_cid[3:0]) : 16'd0;
-    wire [H-1:0] share0 = {H{s2_valid}} & s2_match0 & valid;
-    wire [H-1:0] share1 = {H{s2_valid}} & s2_match1 & valid & ~share0;
-    wire         dies   = |((share0 | share1) & s2_not_better);
-    wire [H-1:0] victims = dies ? 16'd0 : share0 | share1;
-    wire [H-1:0] verdict_valid = (valid & ~victims & ~own) | (dies ? 16'd0 : own);
+    wire [H-1:0] share0 = s2_match0 & valid;
+    wire [H-1:0] share1 = s2_match1 & valid;
 
-    // Every entry is written at most 28 BX after its stamp and checked at
-    // every phase 0, so its age reaches exactly 32 at one check, and the entry
-    // written in this cycle is never old.
-    wire [5:0]   expiry_stamp = core_bx ^ EXPIRY_BX;
-    wire [H-1:0] expire;
-
-    generate
-        for (e = 0; e < H; e = e + 1) begin : age
-            assign expire[e] = !phase && verdict_valid[e] && !own[e]
-                               && history_stamp[6*e +: 6] == expiry_stamp;
-        end
-    endgenerate
-
-    // Victim fields by one-hot selection
     reg  [3:0] index0, index1;
-    reg  [5:0] stamp0, stamp1;
-    reg        cid4_0, cid4_1;
 
     always @(*) begin
         index0 = 4'd0;
         index1 = 4'd0;
-        stamp0 = 6'd0;
-        stamp1 = 6'd0;
-        cid4_0 = 1'b0;
-        cid4_1 = 1'b0;
         for (n = 0; n < H; n = n + 1) begin
             index0 = index0 | ({4{share0[n]}} & n[3:0]);
             index1 = index1 | ({4{share1[n]}} & n[3:0]);
-            stamp0 = stamp0 | ({6{share0[n]}} & history_stamp[6*n +: 6]);
-            stamp1 = stamp1 | ({6{share1[n]}} & history_stamp[6*n +: 6]);
-            cid4_0 = cid4_0 | (share0[n] & history_cid4[n]);
-            cid4_1 = cid4_1 | (share1[n] & history_cid4[n]);
         end
     end
 
+    // An entry that shares both segments is named once, as the SL1 sharer.
+    wire        victim0 = s2_valid && |share0;
+    wire        victim1 = s2_valid && |share1 && !(victim0 && index0 == index1);
+    wire [21:0] sharer0 = record0[index0];
+    wire [21:0] sharer1 = record1[index1];
+
+    // The key {quality, ~chi2} orders candidates as the duel does, so the
+    // candidate is not better when its key is not above the sharer's.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] margin0     = {1'b0, sharer0[14:0]} - {1'b0, s2_key};
+    wire [15:0] margin1     = {1'b0, sharer1[14:0]} - {1'b0, s2_key};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        not_better0 = !margin0[15];
+    wire        not_better1 = !margin1[15];
+    // Kept as one signal, so that synthesis does not fold the duel into the
+    // valid-bit logic behind it.
+    (* keep *) wire dies = (victim0 && not_better0) || (victim1 && not_better1);
+
+    // Both outcomes of the valid bits are formed ahead of the duel, which
+    // then only selects.
+    wire [H-1:0] expiring;                   // stamp 32 BX old at this phase 0
+    wire [H-1:0] left_if_dies  = valid & ~own;
+    wire [H-1:0] left_if_lives = valid & ~own & ~({H{s2_valid}} & (share0 | share1));
+    wire [H-1:0] expire        = (dies ? left_if_dies : left_if_lives) & expiring;
+    wire [H-1:0] next_valid    = dies ? left_if_dies & ~expiring : (left_if_lives & ~expiring) | own;
+
+    // Every entry is written at most 28 BX after its stamp and checked at
+    // every phase 0 from the next BX on, so its age at a check is 1 to 32 and
+    // the low five bits of the stamp tell an age of 32.
+    generate
+        for (e = 0; e < H; e = e + 1) begin : age
+            assign expiring[e] = !phase && history_stamp[5*e +: 5] == core_bx[4:0];
+        end
+    endgenerate
+
     // Kills leave in the model's history order, lowest slot first.
-    wire victim0 = |share0;
-    wire victim1 = |share1;
-    wire first0  = !victim1 || (victim0 && index0 < index1);
+    wire       first0 = !victim1 || (victim0 && index0 < index1);
+    wire [5:0] stamp0 = sharer0[20:15];
+    wire [5:0] stamp1 = sharer1[20:15];
+    wire [4:0] cid0   = {sharer0[21], index0};
+    wire [4:0] cid1   = {sharer1[21], index1};
 
     always @(posedge clk) begin
         if (rst) begin
             valid      <= {H{1'b0}};
             kill_valid <= 2'b00;
         end else begin
-            valid      <= verdict_valid & ~expire;
+            valid      <= next_valid;
             kill_valid <= {!dies && victim0 && victim1, dies || victim0 || victim1};
         end
         kill_stamp[5:0]  <= dies ? s2_stamp : first0 ? stamp0 : stamp1;
-        kill_cid[4:0]    <= dies ? s2_cid : first0 ? {cid4_0, index0} : {cid4_1, index1};
+        kill_cid[4:0]    <= dies ? s2_cid : first0 ? cid0 : cid1;
         kill_stamp[11:6] <= first0 ? stamp1 : stamp0;
-        kill_cid[9:5]    <= first0 ? {cid4_1, index1} : {cid4_0, index0};
+        kill_cid[9:5]    <= first0 ? cid1 : cid0;
+
+        if (s2_valid) begin
+            record0[s2_cid[3:0]] <= {s2_cid[4], s2_stamp, s2_key};
+            record1[s2_cid[3:0]] <= {s2_cid[4], s2_stamp, s2_key};
+        end
 
         for (i = 0; i < H; i = i + 1)
-            if (own[i]) begin
-                history_id0[7*i +: 7]      <= s2_id0;
-                history_id1[7*i +: 7]      <= s2_id1;
-                history_quality[3*i +: 3]  <= s2_quality;
-                history_chi2[12*i +: 12]   <= s2_chi2;
-                history_stamp[6*i +: 6]    <= s2_stamp;
-                history_cid4[i]            <= s2_cid[4];
-            end
+            if (own[i])
+                history_stamp[5*i +: 5] <= s2_stamp[4:0];
     end
 
     // COUNTERS

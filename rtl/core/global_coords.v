@@ -11,14 +11,15 @@ module global_coords #(
     input  wire [88:0] in_item,          // coordinate item
 
     input  wire [1:0]  kill_valid,
-    input  wire [11:0] kill_stamp,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [11:0] kill_stamp,       // not needed to tell the items apart
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [9:0]  kill_cid,
 
     output reg         out_valid,
     output reg  [78:0] out_item,         // primitive item
     output wire [4:0]  next_address,     // stamp[4:0] of the item due on the output in the next cycle
-    output wire [13:0] next_ids,         // and its ids and uses
-    output wire [1:0]  next_uses,
+    output reg  [15:0] out_query,        // {uses, id1, id0} of out_item, for the late-kill query
 
     output reg  [15:0] count_converted,
     output reg  [15:0] count_filter_kills
@@ -34,18 +35,17 @@ module global_coords #(
     /* verilator lint_on WIDTHEXPAND */
     localparam SLOPE_ROM    = {ROM_DIR, "atan_slope.hex"};
 
-    // Kill match on {stamp, cid} of a coordinate or primitive item. The kill
-    // ports are arguments, so a continuous assignment that calls the function
-    // is sensitive to them in every simulator.
+    // Kill match on the cid alone. The items in flight and the filter's
+    // victims were all accepted within 20 candidates of each other, so their
+    // cids differ unless they are the same candidate. The kill ports are
+    // arguments, so a continuous assignment that calls the function is
+    // sensitive to them in every simulator.
     function killed;
         input [1:0]  valid;
-        input [11:0] stamps;
         input [9:0]  cids;
-        input [5:0]  stamp;
         input [4:0]  cid;
         begin
-            killed = (valid[0] && stamps[5:0] == stamp && cids[4:0] == cid)
-                  || (valid[1] && stamps[11:6] == stamp && cids[9:5] == cid);
+            killed = (valid[0] && cids[4:0] == cid) || (valid[1] && cids[9:5] == cid);
         end
     endfunction
 
@@ -84,7 +84,7 @@ module global_coords #(
     reg  [9:0]       d_position0;
     reg  [4:0]       d_slope0;
 
-    wire in_killed = killed(kill_valid, kill_stamp, kill_cid, in_item[67:62], in_item[88:84]);
+    wire in_killed = killed(kill_valid, kill_cid, in_item[88:84]);
 
     always @(posedge clk) begin
         v0          <= in_valid && !in_killed && !rst;
@@ -101,7 +101,7 @@ module global_coords #(
     reg  signed [5:0]  d_slope1;
 
     always @(posedge clk) begin
-        v1          <= v0 && !killed(kill_valid, kill_stamp, kill_cid, carry0[17:12], carry0[38:34])
+        v1          <= v0 && !killed(kill_valid, kill_cid, carry0[38:34])
                        && !rst;
         carry1      <= carry0;
         head1       <= head0;
@@ -126,7 +126,7 @@ module global_coords #(
     reg  signed [19:0] base_bending2;          // A_slope - A_position + 64
 
     always @(posedge clk) begin
-        v2                <= v1 && !killed(kill_valid, kill_stamp, kill_cid, carry1[17:12], carry1[38:34])
+        v2                <= v1 && !killed(kill_valid, kill_cid, carry1[38:34])
                              && !rst;
         carry2            <= carry1;
         head2             <= head1;
@@ -138,8 +138,6 @@ module global_coords #(
 
     // STAGE 3, SUMS AND CLAMPS
     assign next_address = carry2[16:12];
-    assign next_ids     = carry2[31:18];
-    assign next_uses    = carry2[33:32];
 
     wire signed [11:0] step_position = step_position2;
     wire signed [13:0] step_slope    = step_slope2;
@@ -152,23 +150,26 @@ module global_coords #(
     wire signed [17:0] phi_wide     = phi_sum[20:3];
     wire signed [13:0] bending_wide = bending_sum[20:7];
 
-    wire [12:0] phi = phi_wide > 18'sd4095 ? 13'h0fff
-                    : phi_wide < -18'sd4096 ? 13'h1000 : phi_wide[12:0];
-    wire [10:0] bending = bending_wide > 14'sd1023 ? 11'h3ff
-                        : bending_wide < -14'sd1024 ? 11'h400 : bending_wide[10:0];
+    // Saturation on overflow
+    wire        phi_over     = phi_wide[17:12] != {6{phi_wide[17]}};
+    wire        bending_over = bending_wide[13:10] != {4{bending_wide[13]}};
+    wire [12:0] phi          = phi_over ? {phi_wide[17], {12{!phi_wide[17]}}} : phi_wide[12:0];
+    wire [10:0] bending      = bending_over ? {bending_wide[13], {10{!bending_wide[13]}}} : bending_wide[10:0];
 
     always @(posedge clk) begin
         if (rst)
             out_valid <= 1'b0;
         else
-            out_valid <= v2 && !killed(kill_valid, kill_stamp, kill_cid, carry2[17:12], carry2[38:34]);
-        out_item <= {carry2, head2, phi, bending};
+            out_valid <= v2 && !killed(kill_valid, kill_cid, carry2[38:34]);
+        if (v2)
+            out_item <= {carry2, head2, phi, bending};
+        out_query <= carry2[33:18];
     end
 
     // COUNTERS
-    wire [3:0] kill_events = {v2 && killed(kill_valid, kill_stamp, kill_cid, carry2[17:12], carry2[38:34]),
-                              v1 && killed(kill_valid, kill_stamp, kill_cid, carry1[17:12], carry1[38:34]),
-                              v0 && killed(kill_valid, kill_stamp, kill_cid, carry0[17:12], carry0[38:34]),
+    wire [3:0] kill_events = {v2 && killed(kill_valid, kill_cid, carry2[38:34]),
+                              v1 && killed(kill_valid, kill_cid, carry1[38:34]),
+                              v0 && killed(kill_valid, kill_cid, carry0[38:34]),
                               in_valid && in_killed};
 
     reg  [4:0] events;               // {kills, converted}

@@ -16,10 +16,6 @@ module late_kill_table #(
     input  wire [QUERIES*2-1:0]   query_uses,
     output wire [QUERIES-1:0]     query_killed,
 
-    input  wire [13:0]            early_ids,         // answered in the next cycle
-    input  wire [1:0]             early_uses,
-    output reg                    early_killed,
-
     output reg  [15:0]            count_recorded,
     output reg  [15:0]            count_overwrites
 );
@@ -32,7 +28,14 @@ module late_kill_table #(
     wire [63:0]  fresh;              // stream s at [32s+31:32s]
     wire [127:0] record_gen;
     wire [1:0]   overwrite;
-    wire [1:0]   early_hit;
+
+    // A record is cleared at the end of the phase 1 cycle in which its age is
+    // 47, so its set bit alone says that it names its segment. A record
+    // written in the phase 0 cycle already holds the new BX by then.
+    reg  [5:0]   ageing_bx;
+
+    always @(posedge clk)
+        ageing_bx <= core_bx - (MEMORY_BX - 6'd1);
 
     generate
         for (s = 0; s < 2; s = s + 1) begin : stream
@@ -41,30 +44,12 @@ module late_kill_table #(
             reg  [31:0]  set;
             reg  [63:0]  generation;
             reg  [191:0] written_bx;
-            reg  [31:0]  ageing;         // age 47 in a phase 1 cycle, set one cycle ahead
-            wire [5:0]   ageing_bx = core_bx - (MEMORY_BX - 6'd1);
-            wire [31:0]  next_set = (set & ~ageing) | mask;
-            wire [31:0]  next_named;     // the record as it stands in the next cycle names the early id
-            wire [6:0]   early_id = early_ids[7*s +: 7];
+            wire [31:0]  ageing;
             integer      i;
             genvar       k;
 
-            for (k = 0; k < 32; k = k + 1) begin : slot
-                // A record is cleared at the end of the phase 1 cycle in which its
-                // age is 47, so its set bit alone says that it names its segment.
-                // That cycle follows a phase 0 cycle of the same BX.
-                always @(posedge clk)
-                    ageing[k] <= !phase && written_bx[6*k +: 6] == ageing_bx && !mask[k];
-
-                wire [1:0] next_gen = mask[k] ? gen[2*k +: 2] : generation[2*k +: 2];
-
-                always @(posedge clk)
-                    generation[2*k +: 2] <= next_gen;
-
-                assign next_named[k] = next_set[k] && next_gen == early_id[6:5];
-            end
-
-            assign early_hit[s] = next_named[early_id[4:0]];
+            for (k = 0; k < 32; k = k + 1)
+                assign ageing[k] = phase && written_bx[6*k +: 6] == ageing_bx;
 
             assign fresh[32*s +: 32]      = set;
             assign record_gen[64*s +: 64] = generation;
@@ -72,14 +57,15 @@ module late_kill_table #(
             assign overwrite[s]           = |(mask & set);
 
             always @(posedge clk) begin
-                if (rst) begin
+                if (rst)
                     set <= 32'd0;
-                end else begin
-                    set <= next_set;
-                    for (i = 0; i < 32; i = i + 1)
-                        if (mask[i])
-                            written_bx[6*i +: 6] <= core_bx;
-                end
+                else
+                    set <= (set & ~ageing) | mask;
+                for (i = 0; i < 32; i = i + 1)
+                    if (mask[i]) begin
+                        generation[2*i +: 2] <= gen[2*i +: 2];
+                        written_bx[6*i +: 6] <= core_bx;
+                    end
             end
         end
     endgenerate
@@ -100,15 +86,9 @@ module late_kill_table #(
         for (r = 0; r < QUERIES; r = r + 1) begin : query
             wire hit0 = named(fresh[31:0], record_gen[63:0], query_ids[14*r +: 7]);
             wire hit1 = named(fresh[63:32], record_gen[127:64], query_ids[14*r+7 +: 7]);
-
             assign query_killed[r] = (query_uses[2*r] && hit0) || (query_uses[2*r+1] && hit1);
         end
     endgenerate
-
-    // The early query is answered on the records of the next cycle, so the
-    // registered answer equals a query made in that cycle.
-    always @(posedge clk)
-        early_killed <= !rst && ((early_uses[0] && early_hit[0]) || (early_uses[1] && early_hit[1]));
 
     // COUNTERS
     // Each stream counts once per cycle in which it raises a vector.

@@ -33,6 +33,8 @@ module theta_select #(
     localparam PTR_BITS   = $clog2(DEPTH);
     localparam COUNT_BITS = PTR_BITS + 1;
     localparam WORDS      = CATEGORIES << PTR_BITS;
+    localparam RING_BITS  = PTR_BITS + 1;            // payload ring of 2 DEPTH words
+    localparam RING_WORDS = CATEGORIES << RING_BITS;
     localparam [6:0] LAST_POP_AGE = 7'd54;   // last arrival 59 less 5 cycles to the scheduler
     localparam WIDTH      = 71;              // {id, stamp, chi2, slope, position, t0}
 
@@ -73,15 +75,20 @@ module theta_select #(
     // Each stream writes its own bank, in which every category has DEPTH
     // words, so neither the other stream nor the late kill steers the data.
     // The order of a category's items over the two banks is kept as a list
-    // of stream bits.
-    reg  [WIDTH-1:0] bank0 [0:WORDS-1];
-    reg  [WIDTH-1:0] bank1 [0:WORDS-1];
-    reg  [5:0]       stamp0 [0:WORDS-1];     // stamps again, for the next head
+    // of stream bits. The payload sits in block RAM, read at the pop, in a
+    // ring of 2 DEPTH words per category, so a push never writes the word
+    // that the pop of the same cycle reads. The stamps are kept again in a
+    // ring of DEPTH words with an asynchronous read for the next head.
+    (* ram_style = "block", no_rw_check *)
+    reg  [WIDTH-1:0] bank0 [0:RING_WORDS-1];
+    (* ram_style = "block", no_rw_check *)
+    reg  [WIDTH-1:0] bank1 [0:RING_WORDS-1];
+    reg  [5:0]       stamp0 [0:WORDS-1];
     reg  [5:0]       stamp1 [0:WORDS-1];
 
     wire [CATEGORIES-1:0] head_late, head_ready, leaving, head_stream, full;
     wire [CATEGORIES-1:0] overflow0, overflow1, pushed0, pushed1;
-    wire [CATEGORIES*PTR_BITS-1:0] read0, read1, write0, write1;
+    wire [CATEGORIES*RING_BITS-1:0] read0, read1, write0, write1;
 
     // Lowest ready queue pops.
     reg  [CATEGORIES-1:0] pop;
@@ -103,7 +110,7 @@ module theta_select #(
 
     generate
         for (q = 0; q < CATEGORIES; q = q + 1) begin : queue
-            reg  [PTR_BITS-1:0]   read_ptr0, read_ptr1, write_ptr0, write_ptr1;
+            reg  [RING_BITS-1:0]  read_ptr0, read_ptr1, write_ptr0, write_ptr1;
             reg  [COUNT_BITS-1:0] count;
             reg  [DEPTH-1:0]      order;         // stream of each item, oldest at bit 0
             reg  [5:0]            head_stamp;
@@ -129,10 +136,10 @@ module theta_select #(
             assign pushed1[q]   = want1 && room1;
             assign overflow1[q] = want1 && !room1;
 
-            assign read0[PTR_BITS*q +: PTR_BITS]  = read_ptr0;
-            assign read1[PTR_BITS*q +: PTR_BITS]  = read_ptr1;
-            assign write0[PTR_BITS*q +: PTR_BITS] = write_ptr0;
-            assign write1[PTR_BITS*q +: PTR_BITS] = write_ptr1;
+            assign read0[RING_BITS*q +: RING_BITS]  = read_ptr0;
+            assign read1[RING_BITS*q +: RING_BITS]  = read_ptr1;
+            assign write0[RING_BITS*q +: RING_BITS] = write_ptr0;
+            assign write1[RING_BITS*q +: RING_BITS] = write_ptr1;
 
             // Order after the head leaves, then the pushes of the cycle
             wire [COUNT_BITS-1:0] kept    = count - {{(COUNT_BITS-1){1'b0}}, leaving[q]};
@@ -152,17 +159,17 @@ module theta_select #(
 
             always @(posedge clk) begin
                 if (rst) begin
-                    read_ptr0  <= {PTR_BITS{1'b0}};
-                    read_ptr1  <= {PTR_BITS{1'b0}};
-                    write_ptr0 <= {PTR_BITS{1'b0}};
-                    write_ptr1 <= {PTR_BITS{1'b0}};
+                    read_ptr0  <= {RING_BITS{1'b0}};
+                    read_ptr1  <= {RING_BITS{1'b0}};
+                    write_ptr0 <= {RING_BITS{1'b0}};
+                    write_ptr1 <= {RING_BITS{1'b0}};
                     count      <= {COUNT_BITS{1'b0}};
                     order      <= {DEPTH{1'b0}};
                 end else begin
-                    read_ptr0  <= read_ptr0 + {{(PTR_BITS-1){1'b0}}, leaving[q] && !order[0]};
-                    read_ptr1  <= read_ptr1 + {{(PTR_BITS-1){1'b0}}, leaving[q] && order[0]};
-                    write_ptr0 <= write_ptr0 + {{(PTR_BITS-1){1'b0}}, pushed0[q]};
-                    write_ptr1 <= write_ptr1 + {{(PTR_BITS-1){1'b0}}, pushed1[q]};
+                    read_ptr0  <= read_ptr0 + {{(RING_BITS-1){1'b0}}, leaving[q] && !order[0]};
+                    read_ptr1  <= read_ptr1 + {{(RING_BITS-1){1'b0}}, leaving[q] && order[0]};
+                    write_ptr0 <= write_ptr0 + {{(RING_BITS-1){1'b0}}, pushed0[q]};
+                    write_ptr1 <= write_ptr1 + {{(RING_BITS-1){1'b0}}, pushed1[q]};
                     count      <= second + {{(COUNT_BITS-1){1'b0}}, pushed1[q]};
                     order      <= appended;
                 end
@@ -171,8 +178,10 @@ module theta_select #(
             // The head's stamp is kept in a register, so the deadline test of the
             // head does not wait for the queue memory.
             wire                next_same   = order[1] == order[0];
-            wire [PTR_BITS-1:0] next_ptr0   = next_same ? read_ptr0 + {{(PTR_BITS-1){1'b0}}, 1'b1} : read_ptr0;
-            wire [PTR_BITS-1:0] next_ptr1   = next_same ? read_ptr1 + {{(PTR_BITS-1){1'b0}}, 1'b1} : read_ptr1;
+            wire [PTR_BITS-1:0] next_ptr0   = next_same ? read_ptr0[PTR_BITS-1:0] + {{(PTR_BITS-1){1'b0}}, 1'b1}
+                                                        : read_ptr0[PTR_BITS-1:0];
+            wire [PTR_BITS-1:0] next_ptr1   = next_same ? read_ptr1[PTR_BITS-1:0] + {{(PTR_BITS-1){1'b0}}, 1'b1}
+                                                        : read_ptr1[PTR_BITS-1:0];
             wire [5:0]          next_stamp  = order[1] ? stamp1[q * DEPTH + next_ptr1] : stamp0[q * DEPTH + next_ptr0];
             wire [5:0]          push_stamp  = want0 ? payload0[63:58] : payload1[63:58];
 
@@ -189,36 +198,47 @@ module theta_select #(
     // items unless the category is full and keeps its head.
     wire write_bank0 = seg_valid[0] && (!full[category0[CAT_BITS-1:0]] || leaving[category0[CAT_BITS-1:0]]);
     wire write_bank1 = seg_valid[1] && (!full[category1[CAT_BITS-1:0]] || leaving[category1[CAT_BITS-1:0]]);
-    wire [CAT_BITS+PTR_BITS-1:0] word0 = {category0[CAT_BITS-1:0], write0[PTR_BITS*category0 +: PTR_BITS]};
-    wire [CAT_BITS+PTR_BITS-1:0] word1 = {category1[CAT_BITS-1:0], write1[PTR_BITS*category1 +: PTR_BITS]};
+    wire [CAT_BITS+RING_BITS-1:0] word0 = {category0[CAT_BITS-1:0], write0[RING_BITS*category0 +: RING_BITS]};
+    wire [CAT_BITS+RING_BITS-1:0] word1 = {category1[CAT_BITS-1:0], write1[RING_BITS*category1 +: RING_BITS]};
 
     always @(posedge clk) begin
         if (write_bank0) begin
-            bank0[word0]  <= payload0;
-            stamp0[word0] <= payload0[63:58];
+            bank0[word0]                                   <= payload0;
+            stamp0[{category0[CAT_BITS-1:0], word0[PTR_BITS-1:0]}] <= payload0[63:58];
         end
         if (write_bank1) begin
-            bank1[word1]  <= payload1;
-            stamp1[word1] <= payload1[63:58];
+            bank1[word1]                                   <= payload1;
+            stamp1[{category1[CAT_BITS-1:0], word1[PTR_BITS-1:0]}] <= payload1[63:58];
         end
     end
 
     // OUTPUT
     wire [CAT_BITS-1:0] chosen_category = pop_index[CAT_BITS-1:0];
-    wire             chamber = head_stream[chosen_category];
-    wire [WIDTH-1:0] chosen  = chamber ? bank1[{chosen_category, read1[PTR_BITS*chosen_category +: PTR_BITS]}]
-                                       : bank0[{chosen_category, read0[PTR_BITS*chosen_category +: PTR_BITS]}];
-    wire [6:0]       id      = chosen[70:64];
+    reg  [WIDTH-1:0]    head0, head1;
+    reg                 chamber;
+    reg                 quality_high;
+
+    always @(posedge clk) begin
+        head0 <= bank0[{chosen_category, read0[RING_BITS*chosen_category +: RING_BITS]}];
+        head1 <= bank1[{chosen_category, read1[RING_BITS*chosen_category +: RING_BITS]}];
+    end
 
     always @(posedge clk) begin
         if (rst)
             item_valid <= 1'b0;
         else
             item_valid <= popping;
-        item <= {5'd0, chamber, !chamber, chamber ? id : 7'd0, chamber ? 7'd0 : id,
-                 chosen[63:58], chosen[57:46], chosen[45:33], chosen[32:15], chosen[14:0],
-                 chamber, pop_index == 2'd0 ? 3'd2 : 3'd1};
+        chamber      <= head_stream[chosen_category];
+        quality_high <= pop_index == 2'd0;
     end
+
+    wire [WIDTH-1:0] chosen = chamber ? head1 : head0;
+    wire [6:0]       id     = chosen[70:64];
+
+    always @(*)
+        item = {5'd0, chamber, !chamber, chamber ? id : 7'd0, chamber ? 7'd0 : id,
+                chosen[63:58], chosen[57:46], chosen[45:33], chosen[32:15], chosen[14:0],
+                chamber, quality_high ? 3'd2 : 3'd1};
 
     // COUNTERS
     function [2:0] ones;
