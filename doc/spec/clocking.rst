@@ -115,7 +115,9 @@ worst path (the first theta place and route lost 5.9 ns there). The core
 has 26 identical copies of its phase and count, one per SL front pair,
 ghost filter, chamber pair, back end and BX-indexed buffer, and the core
 reset synchronizer has its last stage copied the same way. The tx domain
-has one copy of its phase finder, count and reset per output group. Copies
+has one copy of its phase finder, count and reset per output group, and
+each copy reads its own copy of the toggle and count on ``bx_ref``, so that
+the 4.17 ns crossing stays short at the far edge of the device. Copies
 share their inputs and are loaded on the same edge, so they never differ.
 They carry the synthesis attribute ``keep``, which stops Yosys from merging
 them back into one register.

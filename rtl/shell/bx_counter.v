@@ -233,16 +233,31 @@ module bx_counter #(
     end
 
     // TX DOMAIN
-    // One copy per output group, kept apart as in the core domain. Every
-    // copy samples bx_toggle on the same edge.
+    // One copy per output group, kept apart as in the core domain. The
+    // crossing from bx_ref has only 4.17 ns, so each copy also has its own
+    // toggle and count on bx_ref, loaded like bx_toggle and bx_count, which
+    // can sit beside it at the far edge of the device.
     reg       tx_mark_fall;
     reg       tx_mark_rise, tx_mark_prev, tx_fall_before;
 
     generate
         for (copy = 0; copy < TX_COPIES; copy = copy + 1) begin : tx_count
+            reg        toggle;
+            reg [11:0] source;
             reg        sample;
             reg [1:0]  phase;
             reg [11:0] count;
+
+            (* keep *)
+            always @(posedge bx_ref or posedge bx_reset) begin
+                if (bx_reset) begin
+                    toggle <= 1'b0;
+                    source <= 12'd0;
+                end else begin
+                    toggle <= ~toggle;
+                    source <= count_next;
+                end
+            end
 
             (* keep *)
             always @(posedge tx_clk or posedge tx_reset) begin
@@ -251,10 +266,10 @@ module bx_counter #(
                     phase <= 2'd2;
                     count <= 12'd0;
                 end else begin
-                    sample <= bx_toggle;
-                    if (bx_toggle != sample) begin
+                    sample <= toggle;
+                    if (toggle != sample) begin
                         phase <= 2'd0;
-                        count <= bx_count;
+                        count <= source;
                     end else if (phase != 2'd2) begin
                         phase <= phase + 2'd1;
                     end
