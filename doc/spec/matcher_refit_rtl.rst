@@ -21,44 +21,100 @@ A segment on ``seg`` in cycle ``a`` goes through three stages.
 
 - Cycle ``a``. The centre-plane position ``mid`` and the window bounds
   ``t0 + 32``, ``slope + 64`` and ``mid + 256`` are formed, and the kill
-  ports are tested for the segment.
+  ports are tested for the segment. A segment that is not named takes the
+  generation of its hold slot at the end of the cycle.
 - Cycle ``a + 1`` (lookup). The segment is checked against the four
   entries of the other side's window, and an SL3 segment also against the
   SL1 lookup segment. The checks and the categories of the nine candidates
   are registered, together with the candidates' ``id``. At the end of the
   cycle the segment is written into its hold slot and shifted into its
   window.
-- Cycle ``a + 2`` (push). The lowest category with a candidate and its
-  first candidate are picked, and the pair is pushed, SL1 first.
+- Cycle ``a + 2`` (push). The segment is tested for a candidate, the
+  lowest category with a candidate and its first candidate are picked, and
+  the pair is pushed, SL1 first. At the end of the cycle the segment's
+  record is written to block RAM.
 
 A window is a shift register of compare fields in flip-flops, so the nine
 compare units read it without multiplexers. Each entry keeps its write
-cycle modulo 64 and a valid bit. The entry is held while the free-running
-cycle count minus the write cycle is at most 32, and the valid bit is
-cleared in the cycle where that age is 32, before the count comes round.
+cycle modulo 64 and a valid bit, and a valid entry is always held. The
+valid bit is cleared in the cycle where the free-running cycle count is 32
+past the write cycle, before the count comes round. The compare units take
+the slope difference modulo 2^14 and the ``mid`` difference modulo 2^19.
+This is exact, because two slopes differ by less than 2^13 and two ``mid``
+values by less than 2^19 - 2^18. The three subtractions of a compare unit
+share one carry chain. A separator bit of 1 over 0 between two fields
+passes exactly the carry of a new subtraction to the field above, and the
+valid bits of the two segments serve as separators, because the result of
+an invalid pair is not used. Since every segment has three or four
+hits (see `Input rules`_), a candidate's category needs one bit per
+segment, set when all four layers are present.
 
 Each queue keeps its occupancy as a thermometer code with the head in
-entry 0. An entry is ``{side, id, partner id, stamp}``. The deadline test
-of each head is worked out a cycle early for every source of the next head
-(the kept head, the entry behind it and the two pushes) and registered.
-In phase 0 the lowest queue whose head is full and not late is selected,
-and its two slot numbers address the hold records in distributed RAM. The
-records (``{id, stamp, mid, t0[14:5], tags, lat, mask}``, 74 bits) are
-registered. In the next two cycles their tags address the hit stores, and
-the pair record is registered in phase 0 of the issue BX.
+entry 0. An entry is ``{side, SL1 id, SL3 id, stamp}``, with the side and
+stamp of the segment that found the pair. The deadline test of each head
+is worked out a cycle early for every source of the next head (the kept
+head, the entry behind it and the two pushes) and registered, together
+with a ready bit for a full head that is not late. A head is late when
+``(stamp - (core_bx - 20)) mod 64 > 22``, which is the rule of the matcher
+chapter with one subtraction per stamp. In phase 0 the lowest ready queue
+is selected.
 
-Each SL has two copies of its 64 x 24 hit store, one for layers 0 and 1
-and one for layers 2 and 3, so the four hits of a segment are read in two
-cycles. Both copies take the clear in phase 0 and the registered hit in
-phase 1. A count of phase-0 clears since reset, up to 64, and the tag of
-the first clear tell whether a tag has been cleared since reset, so the
-stores need neither a reset nor valid bits.
+A hold record is split by the cycle in which its fields are needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Fields
+     - Store
+     - Read
+   * - first tags
+     - tags of layers 0 and 2
+     - distributed RAM, 32 x 12 per SL
+     - in the selection cycle, to address the hit stores
+   * - record
+     - ``id[6:5]``, lat, mask, tags of layers 1 and 3, stamp, ``mid``,
+       ``t0[14:5]`` (57 bits)
+     - block RAM, 32 x 57 per SL
+     - at the end of the selection cycle
+
+A record is written to block RAM one cycle after the hold write, from the
+newest window entry and a few registers, so a selection never reads a slot
+in the cycle of its hold write. A block RAM read that meets a write to the
+same address returns undefined data. When the selection reads the slot
+that the delayed write fills in the same cycle, the slot is read again in
+the next cycle. The fields needed in that cycle (mask and the tags of
+layers 1 and 3) are then taken from a copy of the write. This relies on
+the slot rule of `Input rules`_.
+
+Each SL has two copies of its 64 x 24 hit store in block RAM, one for
+layers 0 and 1 and one for layers 2 and 3, so the four hits of a segment
+are read in two cycles. Each read is addressed one cycle ahead, layers 0
+and 2 from the first tags in the selection cycle and layers 1 and 3 from
+the record in the next. Both copies take the clear in phase 0 and the
+registered hit in phase 1, and a clear writes only the empty cell. A read
+that meets a write to its own tag is handled as follows:
+
+- against the phase-0 clear, the read gives no hit;
+- against the phase-1 hit, the hit is taken from its register, which holds
+  it until the record cycle ends.
+
+A count of phase-0 clears since reset, up to 64, and the tag of the first
+clear tell whether a tag has been cleared since reset, so the stores need
+neither a reset nor valid bits. The freshness test of a read works on the
+tag registered in the cycle of its address, to keep it off the block RAM
+output.
 
 Each hold slot has an alive flag and the generation (``id[6:5]``) of its
-segment in flip-flops. The flag is set on a write unless a kill on the
-ports names the new segment, and cleared when a kill names the slot with
-the stored generation. The record cycle reads the two flags and compares
-the ``id`` of both hold records with the queued pair.
+segment in flip-flops. The generation is taken when the segment arrives,
+one cycle before its hold write, so the slot's own kill test serves the
+segment in the lookup stage. The flag is set on the hold write unless a
+kill names the new segment, and cleared when a kill names the slot with
+the stored generation. The segment that the new one replaces is
+overwritten at the end of the lookup cycle, so its kills no longer
+matter. The push stage takes the registered kill test of the written slot.
+The record cycle reads the two flags and compares the generations of both
+block RAM records with the queued pair.
 
 Refit pipeline
 ~~~~~~~~~~~~~~
@@ -223,10 +279,14 @@ The RTL matches the model for any input that keeps these rules:
 - every segment has three or four hits, since the model has no category for fewer;
 - every hit value ``y`` of a pair lies within ``±(2^17 - 1)`` counts, since the
   multipliers take 18 bits;
-- pair records are at least two cycles apart.
+- pair records are at least two cycles apart;
+- two segments of one SL in consecutive cycles never share a hold slot,
+  since a selection that meets the delayed block RAM write reads the slot
+  again in the next cycle.
 
-The ghost filters and the matcher keep the first and third rules by
-construction. The model does not bound ``y``, which stays small for any
+The ghost filters keep the first and the last rule by construction, the
+last because a filter numbers its entering segments in order and so
+reuses a slot only 32 segments later. The matcher keeps the third. The model does not bound ``y``, which stays small for any
 segment whose fitted position agrees with its own hits.
 
 Differences between the chapters and the model
@@ -265,13 +325,37 @@ the testbench in both simulators:
    * - window entry held for 31 cycles instead of 32
      - 22, 10
    * - best pair taken from the highest category
-     - 615, 627
+     - 615, 621
    * - hit-store tags read as cleared since reset
      - 11, 10
    * - push stage not checked against kills
-     - 14, 10
+     - 10, 10
    * - kill of a segment in its write cycle ignored
-     - 9, 6
+     - 12, 8
+
+The testbench never reaches the block RAM collisions of `Matcher
+pipeline`_, because its hits and segments keep the order of a real SL
+pipeline. They were checked with extra random vectors from the model,
+which are not part of the testbench: 6,000 cycles for each of three seeds,
+with hit and segment tags drawn within 2 or 6 BX of the present tag, and
+ids drawn from a pool of 4 or 12 per SL so that a slot is reused while its
+pair waits. The matcher matched the model in every cycle in both
+simulators. Each of these faults passed the testbench and failed the extra
+vectors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Failing runs of 24
+   * - hit written in phase 1 not taken from its register
+     - 24
+   * - read against the phase-0 clear taken as a hit
+     - 24
+   * - slot not read again after the delayed record write
+     - 24
+   * - fields of the delayed write not taken from its copy
+     - 12 (the runs with an id pool)
 
 Refit faults planted in the same testbench before the refit was reworked
 (see `Refit resources`_ for the faults planted after it):
@@ -331,11 +415,11 @@ distributed RAM cells.
      - 12
      - 129.0
    * - ``matcher``
-     - 4,697
-     - 2,056
+     - 3,053
+     - 2,069
+     - 8
      - 0
-     - 0
-     - 111.3
+     - 116.5
    * - ``chamber_pair_phi`` (synthesis only)
      - 14,800 LUT4, 2,554 carry and 344 RAM cells
      - 10,428
@@ -356,7 +440,9 @@ cleaning, pop and push of one cycle, and a chamber pair synthesized to
 42,340 LUT4 and 5,733 carry cells. The present matcher compares each
 segment with the four newest held segments of the other SL, keeps only
 its best pair, queues single pairs, and reads the hits once per issued
-pair from two hit-store copies per SL that clear themselves every BX.
+pair from two hit-store copies per SL that clear themselves every BX. The
+row "after" below is the figure before the block RAM stores of
+`Matcher resources`_.
 
 .. list-table::
    :header-rows: 1
@@ -412,23 +498,153 @@ preceded it:
 
 A window of four gives the same model figures as a window of eight, and a
 window of three or two loses 0.4 and 0.7 points of the phi efficiency with
-pileup of 0.05 per chamber per BX. The matcher stays above the 4,000 LUTs
-set for it. A synthesis with parts removed shows where they go:
+pileup of 0.05 per chamber per BX.
 
-- the four hit-store copies with their read multiplexers, about 1,200
-  LUTs, because a 64-deep distributed RAM costs 24 RAM cells and a 4:1
-  multiplexer per bit for each read port;
-- the hold records, about 600;
-- the nine compare units with their category and best-pair logic, about
-  110 each;
-- the 64 alive flags with their generation tests, about 350;
-- the queues of 12 entries, about 300 more than with two entries per
-  queue.
+Matcher resources
+~~~~~~~~~~~~~~~~~
 
-The hit stores need four read ports because the record must be formed
-within two cycles of the selection to keep the matcher's deadline. Block
-RAM would remove most of their cost, but its registered read would need
-the selection one BX earlier, which the latency allocation does not allow.
+The matcher was reduced from 4,697 to 3,053 LUTs with the same function
+and latency, at the cost of eight EBRs. Both figures come from the same
+command at seed 1::
+
+    bash scripts/ooc.sh matcher build/area-matcher/ooc 107 rtl/core/matcher.v
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - LUT
+     - FF
+     - EBR
+     - Fmax (MHz)
+   * - before
+     - 4,697
+     - 2,056
+     - 0
+     - 111.3
+   * - after
+     - 3,053
+     - 2,069
+     - 8
+     - 116.5 (116.4 on seed 2)
+
+A 16 x 4 distributed RAM takes eight ``TRELLIS_COMB`` cells in nextpnr's
+count, so the hit stores and hold records were 1,376 of the 4,697 LUTs.
+Most of the saving came from moving them into block RAM:
+
+- The four hit-store copies became four EBRs. Their read is registered, so
+  each read is addressed a cycle ahead, from the distributed RAM in the
+  selection cycle and from the block RAM record in the next. A read that
+  meets a write to its own tag is undefined in block RAM, and the two cases
+  are handled from registers (see `Matcher pipeline`_).
+- The hold records became one EBR pair per SL, except the tags of layers 0
+  and 2, which must address the hit stores in the selection cycle. The
+  delayed write and the second read keep the model's order of hold write
+  and selection.
+- The generation of a slot is taken on arrival, so its own kill test
+  replaces the lookup of the written segment and of the push stage.
+- The slot and the category tests were cut to the bits that decide them,
+  and the three subtractions of each compare unit share one carry chain.
+- The presence tests were kept apart from the block RAM output with
+  ``keep`` wires, because ABC otherwise put five or six levels of logic
+  behind the 4.1 ns clock-to-output of the EBR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - LUT
+     - EBR
+     - Fmax (MHz)
+     - Worst path
+   * - hit stores in block RAM
+     - 4,032
+     - 4
+     - 102.4
+     - selection, hold record, collision test of the read tag
+   * - collision tests on registered tags, queue entries as SL1 and SL3
+       ids with a ready bit, narrower compares, slot number dropped from the
+       hold record
+     - 3,860
+     - 4
+     - 101.5
+     - hit-store output, presence test, record
+   * - stamp, ``mid`` and ``t0`` in block RAM with the delayed write,
+       presence test split
+     - 3,628
+     - 6
+     - 117.7
+     -
+   * - generation taken on arrival, category from the four-hit bits
+     - 3,418
+     - 6
+     - 105.4
+     - hit-store output, presence test, record
+   * - rest of the record in block RAM
+     - 3,278
+     - 8
+     - 85.3
+     - record output, tag, freshness test, presence test
+   * - freshness tested on registered tags
+     - 3,277
+     - 8
+     - 112.2
+     -
+   * - clear writes only the cell, decoders, kill tests and queue
+       multiplexers kept apart
+     - 3,145
+     - 8
+     - 114.5
+     -
+   * - partner picked by priority, one subtraction per deadline test
+     - 3,122
+     - 8
+     - 112.7
+     - ``t0`` compare, category, ``found``, push
+   * - unused bits dropped for lint
+     - 3,120
+     - 8
+     - 113.5
+     - ``t0`` compare, category, ``found``, push
+   * - the three subtractions of a compare unit in one carry chain
+     - 3,065
+     - 8
+     - 108.4
+     - window valid bit, compare chain, category, ``found``, push
+   * - ``found`` tested in the push stage
+     - 3,057
+     - 8
+     - 109.4
+     - hit-store output, presence test in five levels, hit register
+   * - presence test in three levels after the block RAM
+     - 3,060
+     - 8
+     - 118.5
+     -
+   * - queue multiplexers left to synthesis
+     - 3,053
+     - 8
+     - 116.5
+     - window valid bit, compare chain, category, ``any``
+
+The target of 2,500 LUTs is not met. A synthesis with parts removed
+(figures before nextpnr's carry cells, which add about a tenth) shows what
+remains:
+
+- the nine compare units with their category logic, about 670, mostly
+  the subtractions of 15, 14 and 19 bits;
+- the queues, about 50 per entry, since every bit of an entry takes the
+  shift from the entry behind or either push;
+- the kill tests on arrival (about 170) and the 64 alive flags with their
+  reads (about 200);
+- the counters, about 150;
+- the freshness tests of the hit stores, about 60.
+
+nextpnr adds a carry-in and a carry-out cell pair to every carry chain,
+224 LUTs over the 56 chains of the matcher. The eight EBRs
+are filled to less than a tenth, but each hit-store copy is read and
+written in every cycle and each record store can be written in every
+cycle, so no two stores can share a block.
 
 Refit resources
 ~~~~~~~~~~~~~~~
