@@ -138,39 +138,84 @@ The stage registers are numbered by the cycle in which they are loaded.
    * - r + 4
      - full sums, ``t0q``, ``posq`` and ``slopef`` by shifting
    * - r + 5
-     - slope terms, ``posq + t0q`` and ``posq - t0q``, output t0, position and slope
+     - slope terms, ``posq + t0q`` and ``posq - t0q``, output t0 and position, SL1 residuals into the square table address
    * - r + 6
-     - residuals
+     - slope terms, SL3 residuals, SL1 squares read, SL1 range test, output slope
    * - r + 7
-     - squares of the residual magnitudes
+     - sum of the SL1 squares, SL3 squares read, SL3 range test
    * - r + 8
-     - chi-square, saturation and the candidate register
+     - sum of the SL3 squares and the SL1 sum, saturation and the candidate register
 
 Four units form the hit values, the SL1 layers in cycle ``r + 1`` and the
 SL3 layers in cycle ``r + 2``, from the record registered in cycle ``r``.
 An absent layer is not zeroed, because its coefficients are zero and its
-square is masked.
+square is read from the zero half of the table.
 
-Each of the three sums has one adder tree and one accumulator. The
-accumulator is loaded with the rounding term in the cycle before half row
-0, so the same adders give the half sum and the full sum. A mirrored
-pattern loads the t0 accumulator with -513 instead of 512 and the result is
-inverted, because ``~(P - 513) = 512 - P``. The two fit offsets absorb the
-inversion, so only the output t0 needs it explicitly.
+Each of the three sums has one adder tree. Its last adder takes the
+rounding term with half row 0 and the registered half sum with half row 1.
+A mirrored pattern takes -513 instead of 512 and the result is inverted,
+because ``~(P - 513) = 512 - P``. The two fit offsets absorb the inversion,
+so only the output t0 needs it explicitly.
 
-The slope term of SL3 layer ``l`` is ``B_l = (4779 + 634 l) slopef`` and
-that of SL1 layer ``l`` is ``-B_(3-l)``. The four ``B_l`` are built from 191
-and 317 times ``slopef`` in four adder levels, and only ``B_l >> 12`` is
-kept. The floor of the SL1 terms needs ``B_l mod 4096 != 0``, which equals
-``slopef mod 4096 != 0`` because every factor is odd. A residual of 256
-quarter counts or more saturates the chi-square by itself, so only eight
-magnitude bits are squared. A negative residual ``q`` is squared as
-``u^2 + 2u + 1`` with ``u = ~q``, and ``u^2 = {a^2, b^2} + 32ab`` with
-``u = 16a + b`` and a 16-entry table for each nibble square.
+Four residual lanes serve both SLs. Lane ``k`` takes SL1 layer ``3 - k`` in
+cycle ``r + 5`` and SL3 layer ``k`` in cycle ``r + 6``, because the slope
+term of SL3 layer ``k`` is ``B_k = (4779 + 634 k) slopef`` and that of SL1
+layer ``3 - k`` is ``-B_k``. The terms are built from 3 and 9 times
+``slopef`` in three adder levels (99, 381, 585 and 3073 times, then
+``B_k``). In cycle ``r + 5`` the first level takes ``~slopef``, every adder
+takes a carry of 1 and every shift fills with ones, so every node gives
+``~(c slopef)`` exactly. ``floor(-B_k / 4096)`` is then
+``floor(~B_k / 4096)``, plus one when ``slopef`` is a multiple of 4096,
+because every factor is odd.
+
+A lane forms ``~q = ~(4y - offset) + slope term``, so that the choice of
+the offset goes into the carry cells. The low nine bits of ``~q`` and the
+presence of the layer address a square table in block RAM. Entry
+``{1, ~q[8:0]}`` holds ``q^2`` and the other half is zero. The two tables
+of 1K x 16 have two read ports each, and their output is registered in the
+fabric. The high bits of ``~q`` are registered, and the next cycle tests
+``|q| >= 256``, which saturates the chi-square by itself.
 
 The multipliers are shared by the two half rows, so records must be at
 least two cycles apart. The matcher issues only in phase 0, which meets
 this.
+
+Every adder of the datapath is a ``chamber_refit_chain`` of carry cells
+(``CCU2C``), instantiated directly for synthesis. A parameter gives the
+four-input function of each bit. A bit propagates the carry where the
+function is set and otherwise passes on its value with inputs c and d low,
+as the cell does. With a suitable function the LUT of the carry cell
+absorbs a selection or an inversion of an operand, which would otherwise
+take one LUT per bit. Simulation uses a model of the same rule, so the
+testbench checks the functions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - ``INIT``
+     - Use
+   * - ``~a + (b ? c : d)``
+     - ``A695``
+     - hit drift and wire position with the SL selection, lane offsets
+   * - ``a + (b ? c : d)``
+     - ``596A``
+     - last adder of each sum, with the rounding term or the half sum
+   * - ``a + (c ^ d)``
+     - ``A55A``
+     - hit value with the drift sign, output t0, every plain adder
+   * - ``a + (c ^ b)``, d high
+     - ``96AA``
+     - 3073 times ``slopef``
+   * - ``(a ^ b) + (c ^ b)``, d high
+     - ``5A66``
+     - 3 and 9 times ``slopef``
+
+Each of the five kill lookups selects the mask bit and the two generation
+bits of the item's slot in both SLs. A 32-way selection is built from
+4-way steps of two LUTs, where the first LUT passes ``select[0]`` on when
+``select[1]`` is set. Each step is kept as its own cell, because synthesis
+otherwise maps a 32-way selection to about 28 LUTs instead of 21.
 
 Ports
 ~~~~~
@@ -409,11 +454,11 @@ distributed RAM cells.
      - MULT18X18D
      - Fmax (MHz)
    * - ``chamber_refit``
-     - 6,644
-     - 3,188
-     - 0
+     - 2,462
+     - 2,256
+     - 2
      - 12
-     - 129.0
+     - 113.7
    * - ``matcher``
      - 3,053
      - 2,069
@@ -649,10 +694,11 @@ cycle, so no two stores can share a block.
 Refit resources
 ~~~~~~~~~~~~~~~
 
-The refit was reduced from 6,651 to 4,373 LUTs with the same function and
-latency. Both figures come from the same command at seed 1::
+The refit was reduced from 6,651 to 4,373 LUTs in a first round and to
+2,462 LUTs in a second, with the same function, latency and ports. Every
+figure comes from the same command at seed 1::
 
-    bash scripts/ooc.sh chamber_refit build/refit2/ooc 107 rtl/core/chamber_refit.v
+    OOC_SEED=1 bash scripts/ooc.sh chamber_refit OUT 107 rtl/core/chamber_refit.v
 
 .. list-table::
    :header-rows: 1
@@ -660,72 +706,148 @@ latency. Both figures come from the same command at seed 1::
    * - Version
      - LUT
      - FF
+     - EBR
      - MULT18X18D
      - Fmax (MHz)
    * - before
      - 6,651
      - 3,188
+     - 0
      - 12
      - 124.7
-   * - after
+   * - first round
      - 4,373
      - 2,695
+     - 0
      - 12
      - 114.7
+   * - second round
+     - 2,462
+     - 2,256
+     - 2
+     - 12
+     - 113.7 (118.3 on seed 2)
 
-Most of the saving came from four changes:
+The first round made every adder a two-operand carry chain, shared the
+kill lookups between neighbouring stages and applied the mirror to the t0
+accumulator. The second round went through the steps below. The first
+step is the shared version that exposed the Yosys crash described further
+down.
 
-- Every sum of more than two operands was written as one expression, which
-  Yosys maps to a carry-save tree in LUTs. Each adder is now its own
-  ``chamber_refit_adder`` cell with ``keep_hierarchy``, so it becomes one
-  carry chain (about one LUT per bit).
-- The nine kill lookups became five, one for each pair of neighbouring
-  stages, since records at least two cycles apart never fill both. The five
-  lookups still take about 480 LUT4s.
-- The mirror is applied to the t0 accumulator and the fit offsets instead
-  of negating four multiplier inputs.
-- Four hit-value units serve both SLs in consecutive cycles, the slope terms
-  take ten two-operand adders and no 38-bit residual sums, and the widths
-  follow the bounds of the table for ``|y| <= 2^17 - 1``.
+.. list-table::
+   :header-rows: 1
 
-The FF count is mostly the pipeline: the hit values to the residual stage
-(360), the coefficient and product registers of the multipliers (564, which
-Yosys keeps in the fabric) and the kill vectors (192).
+   * - Change
+     - LUT
+     - Fmax (MHz)
+   * - residual lanes, squares and chi-square tree shared by the two SLs
+     - 3,477
+     - 117.5
+   * - squares from block RAM, kill selections in 4-way steps
+     - 2,812
+     - 90.4
+   * - range test moved to the cycle after the residual
+     - 2,792
+     - 113.4
+   * - SL selection of the hit values, drift sign, offset choice and output
+       t0 sign in the carry cells
+     - 2,535
+     - 112.1
+   * - rounding term chosen in the last adder of each sum
+     - 2,498
+     - 115.1
+   * - every adder a carry-cell chain, ``slopef`` held and inverted by the
+       first slope level
+     - 2,462
+     - 113.7
 
-The target of 2,500 LUTs is not met. What remains is the exact chi-square
-and the kills:
+With the squares in block RAM the worst path ran from the slope register
+through the slope terms and the residual into the range test of the same
+cycle (11.1 ns). The range test now reads the registered residual. The
+worst path of the final version starts at the inversion flag of the slope
+terms and ends at the address of a square table::
 
-- eight residual lanes of two 25-bit adders and a 25-bit offset multiplexer
-  (about 600 LUTs);
-- eight squares of eight bits with their sum (about 700);
-- the five kill lookups (about 480);
-- the three adder trees and accumulators (about 400), the slope terms (about
-  330) and the hit values (about 300).
+    clk-to-q  0.40  0.40 Source invert_TRELLIS_FF_Q.Q
+    ...
+    setup     0.17  8.80 Source square_table_a.0.0.ADB12
+    3.49 ns logic, 5.31 ns routing
 
-The residual and square lanes could serve the two SLs in consecutive cycles
-if the sums were ready one cycle earlier, for example with the multipliers'
-own input registers and no output register. That saves about 500 LUTs but
-was not tried, because the multiplier delay then adds to the adder tree in
-one cycle.
+The full phi image needs two more EBRs per chamber for the square tables.
 
-The function was checked with the unit testbench of the matcher and the
-refit (Icarus and Verilator) and with a cycle co-simulation of the refit
-alone against the model over four seeds of 8,000 cycles. That run uses
-tracks with one displaced hit, random records and records with hit values
-near the 18-bit limit, plus random and targeted kills. About 1,400
-candidates per seed matched, with saturated, small and zero chi-squares.
+With the matcher the refit is still above the estimate of 2,000 LUTs per
+chamber for both. What remains of the refit is:
+
+- the five kill lookups (about 650 LUTs), six 32-way selections of 21 LUTs
+  each, whose number follows from up to five items in nine stages that
+  must each be checked in every cycle
+- the three adder trees of four 32-bit to 34-bit adders (about 400)
+- the slope terms, ten adders of 25 to 36 bits (about 330)
+- the four residual lanes, two 25-bit chains each with an 18-bit selection
+  of ``y`` (about 270)
+- the four hit-value units, three chains each (about 170)
+- about 220 cells that nextpnr adds to the synthesis count, about four
+  for every carry chain
+
+The selection of ``y`` in each lane (72 LUTs) could go if the table held
+half row 0 with its layers in reverse order. The hit-value units and the
+lanes would then take the SL1 layers in the same order as the slope terms.
+That changes the table format of the refit chapter and its generator.
+
+The FF count is mostly the pipeline: the coefficient and product registers
+of the multipliers (564, which Yosys keeps in the fabric), the kill vectors
+(192), the record (230) and the hit values up to the lanes (216).
+
+Yosys crash on the full image
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Yosys 0.69 runs ``opt_clean`` on several threads for a module of more
+than about 20,000 cells or wires. Only the flattened full image is that
+large, so the unit and chamber-pair syntheses never use the threads. The
+version with the shared lanes crashed in ``OPT_CLEAN`` of the full phi
+synthesis (exit 139). The same sources passed with
+``YOSYS_MAX_THREADS=1`` (115,571 logic cells, 12.5 minutes). A copy without
+any kept hierarchy crashed as well, at an earlier ``OPT_CLEAN``. We found
+no construct in the refit that causes the crash. It is most likely a race
+in the threaded pass that some netlists expose. The present refit passed
+the full phi synthesis with the default threads, with 111,720 logic cells,
+71,264 FFs and 132 of 208 DP16KD for the image with the other units as
+they were at the time.
+
+Refit verification
+^^^^^^^^^^^^^^^^^^
+
+The refit passes the unit testbench of the matcher and the refit in
+Icarus and in Verilator. Three properties that the testbench cannot reach
+were checked on their own, outside the testbench:
+
+- the output slope rounding and saturation over every 23-bit ``slopef``
+- the range test and the square table over every 25-bit residual
+- each carry-chain function, as carry cells with Yosys's cell model and as
+  the simulation model, against its arithmetic at 9 and 25 bits, proved
+  with Yosys ``sat``
+
 Planted faults in a copy of the RTL were caught as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Planted fault
-     - Mismatches in 8,000 cycles
-   * - ceiling of the SL1 slope terms dropped
-     - 306
-   * - kill lookup of stages 2 and 3 selected on stage 3
-     - 8,186
-   * - t0 rounding term not inverted for a mirrored pattern
-     - 323
-   * - ``+1`` missing from the negative square
-     - 82
+     - Caught by
+   * - lane offset chain with ``a + (b ? c : d)`` instead of ``~a + (b ? c : d)``
+     - testbench, 95 mismatches
+   * - absent half of the square table not zero
+     - testbench, 7 mismatches
+   * - data bits swapped in the first LUT of the 4-way kill selection
+     - testbench, 43 mismatches
+   * - first slope level without the inversion in stage 5
+     - testbench, 89 mismatches
+   * - rounding term chosen with the stage 3 flag instead of stage 4
+     - testbench, 1,368 mismatches
+   * - drift sign inverted
+     - testbench, 1,368 mismatches
+   * - all-ones test of the slope saturation over bits 15 to 2
+     - slope check, 4 values
+   * - negative range test without the zero low byte (``q = -256``)
+     - range check, 1 value (the testbench passes)
+   * - one wrong ``INIT`` bit in each carry-chain function
+     - function proof, every function and width

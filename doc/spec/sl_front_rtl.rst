@@ -4,9 +4,10 @@ SL front RTL
 The SL front of one SL pipeline is ``sl_front``. It chains the grouping
 (``sl_grouping``), the laterality lookup and fit admission
 (``sl_laterality``) and the SL fit (``sl_fit``), and reads the laterality
-table through a port. ``sl_front_pair`` holds the two fronts of a link
-group and their shared table ``lat_table_pair``, SL ``2g`` on port A and SL
-``2g + 1`` on port B. The segment stream of every front is identical, cycle
+and chi-square tables through ports. ``sl_front_pair`` holds the two
+fronts of a link group, their shared laterality table ``lat_table_pair``
+and their shared chi-square table, SL ``2g`` on port A and SL ``2g + 1``
+on port B of each. The segment stream of every front is identical, cycle
 by cycle, to what ``SlFront.clock`` of the model returns.
 
 Ports
@@ -63,6 +64,14 @@ Ports
      - 16
      - in
      - table word of the address of the previous cycle
+   * - ``chi2_addr``
+     - 10
+     - out
+     - chi-square table address ``{class, |e|}``, combinational
+   * - ``chi2_word``
+     - 11
+     - in
+     - table word ``{reject, chi2}`` of the address of the previous cycle
    * - ``count_*``
      - 32 each
      - out
@@ -127,17 +136,21 @@ the model starts it.
    * - ``s`` (``E + 2`` to ``E + 7``)
      - step, store read, group registered
    * - ``s + 1``
-     - group on the grouping output, pair differences registered
+     - group on the grouping output, drift, steps, half-cell differences,
+       time order, earliest and latest drift registered
    * - ``s + 2``
-     - pair check, coarse codes, table address
+     - ``tau``, coarse codes and pair check, table address
    * - ``s + 3``
-     - table word registered
+     - table word registered, queue entry written
    * - ``s + 4``
-     - admission, candidate register and fit ROM address
-   * - ``F = s + 5`` and on
-     - candidate, then six fit stages: ``y`` and ROM row, products and
-       residual terms, sums and residual, first scaling and ``|e|``, second
-       scaling and norm, results, chi-square and checks
+     - admission, list entry written, queue read and fit ROM addresses
+   * - ``F = s + 5``
+     - candidate from the queue and fit ROM row, ``y'`` formed
+   * - ``F + 1`` to ``F + 6``
+     - six fit stages: products and residual sums, pair sums and second
+       differences, sums and residual, scaling and chi-square address,
+       results before rounding and table word, rounding with the final adds
+       and the drift check
    * - ``F + 7``
      - segment out
 
@@ -189,44 +202,116 @@ place selects its entries, the entries address the store, and the store
 words are registered as the group.
 
 The group carries the cell and time bits read for an absent layer, which
-nothing uses, and a zero tag there. The laterality unit forms the 12-bit
-time and 4-bit half-cell differences of the six pairs from these bits and
-registers them. The pair check and the coarse-code thresholds
-are compares with constants, written as logic rather than carry chains, and
-the codes give the table address in the next cycle. The table word is
-registered before admission, because the EBR's clock-to-output (4.3 ns)
+nothing uses, and a zero tag there. In its first cycle the laterality unit
+forms the drift ``d`` and the half-cell step of each member relative to the
+new hit, the 4-bit half-cell differences of the six pairs, and the time
+order of the four hits from six 12-bit compares of their time bits. A hit
+goes before another when its time is lower, or equal with the lower layer,
+so exactly one present hit is first and one is last. Their drifts are
+chosen by AND-OR and registered as the earliest and latest ``d``. The new
+hit is present with ``d = 0``, so an absent layer, whose ``d`` is 0, never
+sets a limit.
+
+In the second cycle each layer forms ``tau = d - min(d)``. The coarse code
+compares ``tau`` with 171 and 341, and the time window of the pair check
+holds when no ``tau`` exceeds 512, which is the same as every pair lying
+within 512 counts. These compares with constants and the half-cell check
+of each pair are written as logic rather than carry chains. The table word
+is registered before admission, because the EBR's clock-to-output (4.3 ns)
 leaves too little of the cycle for the admission and the queue write.
 
 Admission keeps the number of hypotheses waiting for a slot. A group's
 hypothesis of rank ``r`` takes slot ``pending + r`` and is dropped when
 that exceeds the slack of its hit (``10`` minus the cycles from entry to
-the step), so the kept ones are a prefix of the list. Groups with kept
-hypotheses wait in a 16-entry LUT RAM queue together with their table word.
-The queue never holds more than 10 because no slot lies more than 10
-cycles ahead. The next pending count is chosen by the table word among sums
-formed from registers.
+the step), so the kept ones are a prefix of the list. Every admitted group
+is written to a 16-entry queue, also when its first hypothesis starts at
+once. The candidate is therefore always read from the queue and has no
+register or bypass multiplexer of its own. The queue never holds more than
+10 groups because no slot lies more than 10 cycles ahead. The next pending
+count is chosen by the table word among sums formed from registers.
 
-The fit takes ``y`` in 13 bits and the ROM numerators into 12 multipliers
-(``MULT18X18D``, 9, 8 and 10 by 13 bits), sums the products and scales them
-with shifts and adds. The fractions below the result are not formed in full
-width. With ``U = 3 S``, the scaled ``t0`` and position are
+The queue keeps one slot per group in three memories:
 
-``(4161 U + 2^(N-1)) >> N = (U + (65 U >> 12) + 2^(N-13)) >> (N - 12)``
+- the entry (``ref``, drift and step of each layer, tags, time and cell of
+  the new hit, 104 bits) in three DP16KD in 512 x 36 mode, read with a
+  registered address
+- the drift limits (earliest and latest ``d``, 10 bits each) in LUT RAM,
+  read at the registered candidate slot
+- the list (mask, table word and last kept rank) in LUT RAM, read at the
+  head
 
-and the slope is ``(129036 S + 2^23) >> 24 = (63 S + (3 S >> 9) + 2^12) >> 13``,
-both exact for every ``S`` because the dropped low bits of a multiple of
-2^6 or 2^11 never carry. The fit ROM is read with the address of the next
-candidate, so its word is there in the candidate's first cycle.
+Because the block RAM is read with a registered address, a group's entry
+is written in its table cycle, one cycle before its admission. It goes to
+the slot after the group being admitted in that cycle and is written over
+by the next group if it is not admitted itself. The candidate's read and
+this write never meet on one slot, because the write lands behind every
+waiting group. The list gives the mask of the next candidate, so the fit
+ROM is still read with the address of the next candidate and its row is
+there in the candidate's first cycle.
 
-The chi-square residual is ``e = p A + q B`` with ``A`` and ``B`` of the
-chi-square chapter, ``p`` of 0, 1 or 3 and ``q`` of 0 or plus or minus 1,
-fixed by ``lat``. ``A`` and ``B`` are formed from ``y`` and from ``3 y`` of
-layers 1 and 2 in one stage, ``e = A + 2 A + q B`` (the middle term only
-for ``p = 3``) in the next and ``|e|`` in the one after. A 4-hit fit
-is kept only if ``w < 256``, which is the same as ``chi2 <= 1023``, so
-``|e|`` is cut to 8 bits and ``w^2`` is an 8-bit square in LUTs, in a stage
-of its own. The rounding constant 128 is folded into the ``2 |e|`` term of
-each gain (458 = 456 + 2, 418 = 416 + 2, 274 = 272 + 2).
+The fit does not form ``y``. In its place it takes
+
+``y'_k = 512 (h_k - h_ref) + (d_k if bit k of lat is set, else NOT d_k)``
+
+which is ``y_k`` for a hit right of its wire and ``y_k - 1`` on the left,
+so the sign needs no adder. Over the present layers the numerators satisfy
+``sum c_t L = 168``, ``sum c_t = 0``, ``sum c_p L = 0`` and ``sum c_m =
+sum c_m L = 0``, so the sums over ``y'`` are ``S_t + 84`` and ``S_m``. The
+position multipliers take ``2 y' + 1`` (a constant low bit) and give
+``2 S_p``. The 12 products come from 12 ``MULT18X18D`` (9, 8 and 10 by 13
+or 14 bits).
+
+Every stage adds two operands at most. Yosys turns a longer sum into a LUT
+compressor tree in front of one chain, which costs about three LUTs per
+bit against two for two chains. Where two adds follow each other in one
+stage, a zero low bit under the first sum keeps them apart. nextpnr adds
+about two CCU2C to every chain, so short chains are avoided as well.
+
+With ``U = 3 (S_t + 84)``, the model's ``(12483 S_t + 2^20) >> 21`` equals
+``(U + ((65 U + 4) >> 12)) >> 9`` for every ``S_t``, and
+``(65 U + 4) >> 12`` is formed as ``(U + (U >> 6) + c) >> 6``, where ``c``
+is the carry of ``U[5:0] + 4`` and enters the sum as the low bit of both
+operands. The position takes ``U = 6 S_p`` the same way without the 4, and
+its rounding bit (bit 8 of the sum) fills the free low bit of the wire
+position ``x_ref``. The slope ``(129036 S_m + 2^23) >> 24`` is formed as
+``(63 S_m + (3 S_m >> 9) + 2^12) >> 13``, with the rounding bit added ahead
+of the saturation. Each identity holds over the whole range of its sum.
+Without the term 4, ``t0`` would differ only for ``S_t`` of -786495,
+-262165 and 524246, which the drift check rejects in any case. The drift
+check of the last stage compares ``t0_rel - max(d)`` with -544 and
+``t0_rel - min(d)`` with 32, again as logic.
+
+The chi-square residual is formed from the second differences
+``P = (y'_0 + y'_2) - 2 y'_1`` and ``Q = (y'_1 + y'_3) - 2 y'_2`` as
+``e = X + Y``, with ``X`` of 0, ``P`` or ``2 P`` and ``Y`` of 0, ``Q``,
+``-Q`` or ``2 Q``, fixed by ``lat``. The residual combination is orthogonal
+to ``L`` and to 1, so it has the same value over ``y'`` as over ``y``.
+Classes 2 and 3 give ``e / 2`` (for example ``A + B = 2 P``).
+
+.. list-table:: Residual by class
+   :header-rows: 1
+
+   * - Class (``d``)
+     - ``e`` of the chi-square chapter
+     - Formed
+   * - 0 (4)
+     - ``A``
+     - ``P + Q``
+   * - 1 (20)
+     - ``B``
+     - ``P - Q``
+   * - 2 (24)
+     - ``A + B`` or ``A - B``
+     - ``P`` or ``Q``, halved
+   * - 3 (56)
+     - ``3 A + B`` or ``3 A - B``
+     - ``2 P + Q`` or ``P + 2 Q``, halved
+
+``|e|`` is cut to 255, because every class rejects a 4-hit fit from
+``|e| = 143`` on. Class and ``|e|`` address a 1024 x 11 table of
+``{reject, chi2}`` in one DP16KD shared by the pair. The table is computed
+at elaboration from the gains of the chi-square chapter, doubled for
+classes 2 and 3, and its address is registered at the end of ``F + 4``.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -284,19 +369,52 @@ Out-of-context run, Yosys ``synth_ecp5 -nowidelut`` and nextpnr-ecp5
      - 8
      - 24
      - 108.70
+   * - laterality and fit reduced, queue entry in block RAM, seed 1
+     - 10,108
+     - 6,784
+     - 15
+     - 24
+     - 108.98
+   * - laterality and fit reduced, queue entry in block RAM, seed 2
+     - 10,108
+     - 6,784
+     - 15
+     - 24
+     - 113.51
+   * - present design (grouping of the area round), seed 1
+     - 8,519
+     - 6,442
+     - 15
+     - 24
+     - 110.41
+   * - present design (grouping of the area round), seed 2
+     - 8,519
+     - 6,442
+     - 15
+     - 24
+     - 112.89
 
 The LUT count is ``TRELLIS_COMB`` as nextpnr reports it, carry cells and
-distributed RAM included (7,247 LUT4, 1,914 CCU2C and 208 DPR16X4 for the
-pair). The EBRs are two for the shared table and three per fit ROM, the 24
-multipliers are exactly the 12 products per SL. At about 6,700 per SL the
-LUT figure is still above the estimate for these units (2,600 per SL).
+distributed RAM included (synthesis gives 3,605 LUT4, 1,806 CCU2C and 114
+DPR16X4 for the present pair). The EBRs are two for the shared laterality
+table, one for the shared chi-square table and, per SL, three for the fit
+ROM and three for the queue entry. The 24 multipliers are exactly the 12
+products per SL. At about 4,260 per SL the LUT figure is still above the
+estimate for these units (2,600 per SL). The worst path of the present
+design on seed 1 lies in the grouping, from the match vectors through the
+list sizes to the load of a snapshot place (9.06 ns).
+
 Synthesized alone, the grouping took about 3,000 (2,533 after the area
-round below), the laterality unit about 1,100 and the fit about 1,900.
-The largest parts are the 24 compares
+round below). The largest parts are the 24 compares
 of the snapshot (a 15-bit time and a 9-bit half-cell difference each,
 about 900), the ten 32-bit counters (about 320) and the count of formed
 groups (about 150). The counters and the formed count are removed in the
 image, where the counter ports are left open.
+
+Synthesized alone with its counters, the laterality unit takes 791 LUTs
+(181.85 MHz) and the fit 982 (152.95 MHz). In the pair with the grouping
+of the second round (3,354 LUTs alone), the two take about 1,700 LUTs per
+SL, against 2,920 before and the estimate of 1,200.
 
 Run record
 ~~~~~~~~~~
@@ -492,3 +610,90 @@ entry cycle, because the first group steps in ``E + 2``. Sharing 12
 comparators over the two phases of a BX would save about 450 LUTs but
 finds the ages 13 to 24 a cycle later, which the model's first step in
 ``E + 2`` does not allow.
+
+Area round, laterality and fit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The laterality unit and the fit were cut with the model left as it was,
+so every step is checked bit for bit by the unit testbench. The fit was
+also compared with the model's fit function on 200,000 random candidates
+(all 38 rows, drifts up to the limits), which reach the chi-square limits
+that the unit testbench does not. This check is not part of the
+testbench. A gain changed from 418 to 417 passed the unit testbench and
+was caught by the random candidates. Out of context, with the grouping of
+the second round in the pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Laterality alone
+     - Fit alone
+     - Pair
+     - Fmax seed 1 (MHz)
+   * - second round
+     - 1,102
+     - 1,807
+     - 12,543
+     - 117.66
+   * - fit over ``y'``, two-operand stages, chi-square from a shared table
+     - 1,102
+     - 1,072
+     - 10,937
+     - 111.99
+   * - candidate read from the queue, limits from the time order
+     - 949
+     - 1,072
+     - 10,584
+     - 108.15
+   * - residual from ``P`` and ``Q``, window from ``tau``, ``|e|`` as logic
+     - 945
+     - 1,037
+     - 10,559
+     - 114.30
+   * - queue entry in block RAM
+     - 795
+     - 1,037
+     - 10,246
+     - 108.14
+   * - shorter scaling chains
+     - 791
+     - 1,032
+     - 10,156
+     - 116.36
+   * - residual from layer sums, drift check as differences
+     - 791
+     - 982
+     - 10,108
+     - 108.98
+
+The fit lost most in the chi-square (the gain and the square moved into a
+table, about 370 LUTs), in the sums (compressor trees replaced by chains)
+and in ``y`` (no negation). The laterality unit lost its candidate register
+and bypass multiplexer (about 130 LUTs and 130 FFs), the pairwise time
+differences and their 30 threshold compares, and the 31 LUT RAMs of the
+queue entry, which now take three EBRs (150 LUTs and 124 FFs less per SL).
+Kept in LUT RAM, as in the run before, the entry costs those 150 LUTs and
+saves the three EBRs per SL.
+
+Every run of this round was limited by the grouping, not by the laterality
+unit or the fit, for example the last one on seed 1::
+
+    clk-to-q  0.40  0.40 Source sl[1].front.grouping.snap2_TRELLIS_FF_Q_6.Q
+    ...
+    setup     0.00  9.18 Source sl[1].front.grouping.list_first.0.2$DPRAM_COMB3.WD
+
+The estimate of 1,200 LUTs per SL for both units is not met. The remaining
+cost is mostly carry chains. The 12 products need nine two-operand adds,
+and the scaling, residual, checks and counters take about 25 more chains
+in the fit and 20 in the laterality unit. What is left per SL is:
+
+- in the fit, the nine chains of the three product sums (about 230 LUTs),
+  the scaling (about 250), the chi-square residual and table address
+  (about 130), the drift check, the final adds and the slope saturation
+  (about 110) and two counters (about 70)
+- in the laterality unit, the time order and limit selection (about 240),
+  the codes and pair check (about 90), four counters (about 160), the
+  admission and the LUT RAMs of the queue (66)
+
+Seed 3 was not run.
