@@ -488,18 +488,18 @@ both clocks at 160 MHz. Commands, for ``TOP`` and its sources::
      - 1,208
      - 1,232
      - 7
-   * - ``link_tx_logic`` in a harness, seed 1
-     - 306.7 MHz
-     - 106
+   * - ``link_tx_logic`` in a harness, seeds 1, 2
+     - 330.5, 323.0 MHz
+     - 79
      - 95
      - 0
-   * - ``bx_buffer`` (48 bits, 8 slots), seed 1, read clock
-     - 185.3 MHz
-     - 228
+   * - ``bx_buffer`` (48 bits, 8 slots) in a harness, seeds 1, 2, read clock
+     - 179.3, 187.1 MHz
+     - 147
      - 62
-     - 16
-   * - ``bx_buffer``, seed 1, write clock
-     - 219.3 MHz
+     - 15
+   * - ``bx_buffer``, seeds 1, 2, write clock
+     - 240.9, 239.9 MHz
      -
      -
      -
@@ -507,7 +507,10 @@ both clocks at 160 MHz. Commands, for ``TOP`` and its sources::
 The framer drives bits 0 to 3 of each pair from its slot input without a
 register, so it was timed between a register on every input and one on
 every output, which stand for the buffer's capture register and the
-ODDRX2F. The FF count includes those 63 harness registers.
+ODDRX2F. The FF count includes those 63 harness registers. The buffer's
+harness registers every input and output in its own domain in the same
+way, with ``READ_DELAY`` 2 and ``LATE_AGE`` 4, and its FF count leaves the
+harness registers out.
 
 The first placement of ``link_rx_logic`` reached 78 MHz, with the deskew
 arithmetic, the CRC-7 check and the frame-bit hunt each in a single cycle.
@@ -630,3 +633,69 @@ multiplexer and 15 to the read address, about 125 in all. The CRC-7 check
 takes 59 cells as parity trees, the four saturating counters 53, the
 scoring unit 45 and the bad-frame window about 40. The receiver uses no
 EBR.
+
+Buffer and framer size
+~~~~~~~~~~~~~~~~~~~~~~
+
+The image holds eight buffers and four framers. In the buffer, 61 of the
+first version's LUT4 cells formed the word written to an empty slot, and
+a second carry chain tested the late age. We changed three things, with
+the same behaviour at the ports:
+
+- A slot stores the valid bit, the BX count above the slot bits and the
+  data as they come. The slot number holds the low BX bits of a valid
+  entry, so only the upper nine bits are compared, and an empty slot is
+  still marked by its valid bit alone.
+- ``rd_data`` of an empty slot is zero through the synchronous reset of
+  its register, which replaces the multiplexer on the write data.
+- The signed age is compared with ``LATE_AGE`` bit by bit, which reduces
+  to a few gates for a constant.
+
+The framer took its CRC-4 and its frame over the slot masked with
+``slot_valid``. It now takes the CRC over the slot as it comes and selects
+the CRC of an empty slot when ``slot_valid`` is low. The slot bits of the
+registered part of the frame are cleared by the synchronous reset of their
+registers, so only the four direct bits of each pair keep a gate.
+
+.. list-table:: Buffer and framer, in their harnesses, seed 1
+   :header-rows: 1
+
+   * - Change
+     - LUT4
+     - Fmax
+   * - ``bx_buffer``, first version
+     - 231
+     - 178.5 MHz (read), 176.5 MHz (write)
+   * - data written unmasked, empty data as reset, nine BX bits
+     - 161
+     - 201.9 MHz (read), 180.0 MHz (write)
+   * - late age without a carry chain
+     - 147
+     - 179.3 MHz (read), 240.9 MHz (write)
+   * - ``link_tx_logic``, first version
+     - 106
+     - 306.7 MHz
+   * - CRC over the unmasked slot, slot bits cleared by reset
+     - 79
+     - 330.5 MHz
+
+The LUT4 figures include no harness cells, since the harness holds
+registers only. Of the buffer's 147 cells, 90 are its 15 LUT-RAM cells
+and 24 the two 12-bit carry chains of the read BX and the write age. The
+LUT-RAM cells hold 58 bits of 8 slots and use only half of their 16
+words. A buffer of two words per slot would need a second write or read
+per BX, and the crossing margins leave no cycle for it.
+
+The core-to-framer buffer, with 40-bit slots, has 13 LUT-RAM cells. In
+Yosys ``stat``, counting a CCU2C as two cells and a DPR16X4 as six, it
+takes 125 cells against 137 for the link-to-core buffer. The four
+framers and their buffers thus take about 820 of the 3,200 LUTs that the
+customer's estimate gives the output framers, the spy buffer and the
+SDRAM controller together.
+
+Both benches of the buffer and the framer's bench pass, and so does the
+full top-level run of both images. A planted fault that tests a negative
+``LATE_AGE`` as a positive one made the slot buffer's bench fail, and a
+framer that cleared the CRC bits of an empty slot, instead of sending the
+CRC of an empty slot, made the framer's bench fail.
+

@@ -189,18 +189,20 @@ module output_scheduler (
     end
 
     // A cleared entry that is written in the same cycle takes the new item.
+    // Each bit is enabled by its set or clear and loads the set, so the
+    // decoded addresses meet only at the flip-flop enables.
+    wire [31:0] set_entry   = {31'd0, take} << in_address;
+    wire [31:0] clear_entry = ({31'd0, kill_match[0]} << kill_stamp[4:0])
+                            | ({31'd0, kill_match[1]} << kill_stamp[10:6])
+                            | ({31'd0, look_clear} << look_address);
     integer e;
 
     always @(posedge clk) begin
         for (e = 0; e < 32; e = e + 1)
             if (rst)
                 occupied[e] <= 1'b0;
-            else if (take && in_address == e[4:0])
-                occupied[e] <= 1'b1;
-            else if ((kill_match[0] && kill_stamp[4:0] == e[4:0])
-                     || (kill_match[1] && kill_stamp[10:6] == e[4:0])
-                     || (look_clear && look_address == e[4:0]))
-                occupied[e] <= 1'b0;
+            else if (set_entry[e] || clear_entry[e])
+                occupied[e] <= set_entry[e];
     end
 
     // OUTPUT
