@@ -330,6 +330,78 @@ def random_traffic(run, source, rng, cycles, rate, reset_at=None):
         run.clock(inputs)
 
 
+# COLLISION TRAFFIC
+
+COLLISION_SETS = ((2, 0), (2, 4), (6, 12))     # tag spread in BX, ids per SL (0 for ids in order)
+COLLISION_CYCLES = 6000
+
+
+def collision_traffic(run, rng, cycles, spread, pool):
+    """Segment and hit tags within ``spread`` BX of the BX three back, so that
+    hit-store reads meet the clear and the hit write of their own tag in the
+    same cycle. With a ``pool``, each SL draws its ids from ``pool`` values and
+    never repeats the slot of its previous cycle, so hold slots are reused
+    soon after their write."""
+    last = [rng.randrange(128), rng.randrange(128)]
+    ids = [rng.sample(range(128), pool) for _ in (0, 1)] if pool else None
+    previous = [None, None]
+    recent = [[], []]
+    for n in range(cycles):
+        if n and n % 2000 == 0:
+            run.reset(rng.randint(3, 9), junk=lambda r: dict(
+                seg_valid=3, seg=rng.getrandbits(206), hit_valid=3,
+                hit_tag=rng.getrandbits(12), hit=rng.getrandbits(48)))
+        inputs = blank()
+        t0 = ((run.bx - CORE_ENTRY_BX) * 32 + rng.randrange(64)) & 0x7FFF
+        for s in (0, 1):
+            slot_before, previous[s] = previous[s], None
+            if rng.random() < 0.5:
+                if ids:
+                    ident = rng.choice([i for i in ids[s] if i % 32 != slot_before])
+                else:
+                    last[s] = (last[s] + 1 + (rng.random() < 0.3)) & 127
+                    ident = last[s]
+                previous[s] = ident % 32
+                slope = rng.randrange(-40, 40)
+                position = 7000 + rng.randrange(-150, 150) + (1 if s else -1) * ((45 * slope) >> 4)
+                mask = rng.choice([15, 15, 7, 11, 13, 14])
+                tags = sum(((run.bx - CORE_ENTRY_BX + rng.randint(-spread, spread)) & 63)
+                           << (6 * layer) for layer in range(4) if mask >> layer & 1)
+                stamp = (run.bx - rng.randint(0, 3)) & 63
+                word = pack_segment(tags=tags, mask=mask, lat=rng.randrange(16) & mask, chi2=9,
+                                    t0=(t0 + rng.randrange(-40, 40)) & 0x7FFF,
+                                    position=position, slope=slope, stamp=stamp)
+                inputs["seg_valid"] |= 1 << s
+                inputs["seg"] |= (word | ident << 96) << (103 * s)
+                recent[s] = (recent[s] + [ident])[-40:]
+            if run.phase == 0 and rng.random() < 0.9:
+                word = formats.pack_hit(rng.randrange(4), rng.choice([rng.randrange(100), 127]),
+                                        rng.randrange(1024), rng.randrange(32))
+                inputs["hit_valid"] |= 1 << s
+                inputs["hit_tag"] |= ((run.bx - CORE_ENTRY_BX + rng.randint(-spread, spread))
+                                      & 63) << (6 * s)
+                inputs["hit"] |= word << (24 * s)
+            if recent[s] and rng.random() < 0.03:
+                for key, value in kill_inputs(s, rng.choice(recent[s])).items():
+                    inputs[key] |= value
+        run.clock(inputs)
+        if n % 500 == 499:
+            run.idle(SETTLE, extra_last=run.idle_compare)
+    run.idle(SETTLE, extra_last=run.idle_compare)
+
+
+def build_collisions(number, seed=SEED):
+    spread, pool = COLLISION_SETS[number]
+    rng = random.Random(seed * len(COLLISION_SETS) + number)
+    vectors = Vectors(INPUTS, OUTPUTS)
+    run = Run(vectors, Matcher, step, bx_at_row0=rng.randrange(4096),
+              compare=("rec_valid", "rec"), bx_bits=6)
+    run.idle_compare = COUNTERS
+    run.reset(6)
+    collision_traffic(run, rng, COLLISION_CYCLES, spread, pool)
+    return vectors, run
+
+
 def build(seed=SEED, unit="matcher"):
     rng = random.Random(seed)
     if unit == "matcher":
@@ -384,10 +456,20 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=SEED)
     parser.add_argument("--unit", choices=("matcher", "refit"), default="matcher",
                         help="expected outputs of the matcher alone or of matcher and refit")
+    parser.add_argument("--collisions", type=int, choices=range(len(COLLISION_SETS)),
+                        help="write collision set N of the matcher instead")
     args = parser.parse_args(argv)
-    vectors, run = build(args.seed, args.unit)
-    vectors.write(args.out, f"{COMMAND} OUT --seed {args.seed} --unit {args.unit}",
-                  f"phi {args.unit} unit vectors")
+    if args.collisions is None:
+        vectors, run = build(args.seed, args.unit)
+        vectors.write(args.out, f"{COMMAND} OUT --seed {args.seed} --unit {args.unit}",
+                      f"phi {args.unit} unit vectors")
+    elif args.unit != "matcher":
+        parser.error("collision sets are written for the matcher only")
+    else:
+        vectors, run = build_collisions(args.collisions, args.seed)
+        spread, pool = COLLISION_SETS[args.collisions]
+        vectors.write(args.out, f"{COMMAND} OUT --seed {args.seed} --collisions {args.collisions}",
+                      f"phi matcher collision vectors, tag spread {spread} BX, id pool {pool}")
     items = sum(row[1] for row in vectors.expected)
     print(f"{len(vectors.stimulus)} cycles, {items} valid outputs; "
           f"comparisons: {vectors.summary()}")
