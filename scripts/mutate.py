@@ -47,10 +47,12 @@ CONSTRAINT_CHECK = "python3 scripts/gen_lpf.py --check"
 # the table keeps the check named at the draw.
 UNIT_CHECKS = [
     ("rtl/core/sl_ghost_filter.v", "bash tb/unit/ghost_filter/run.sh"),
+    ("rtl/core/sl_fit", "bash tb/unit/sl_front/run.sh && bash tb/unit/sl_fit/run.sh"),
+    ("rtl/core/sl_front_pair", "bash tb/unit/sl_front/run.sh && bash tb/unit/sl_fit/run.sh"),
     ("rtl/core/sl_", "bash tb/unit/sl_front/run.sh"),
     ("rtl/core/lat_table", "bash tb/unit/sl_front/run.sh"),
     ("rtl/core/matcher", "bash tb/unit/matcher_refit/run.sh"),
-    ("rtl/core/chamber_refit", "bash tb/unit/matcher_refit/run.sh"),
+    ("rtl/core/chamber_refit", "bash tb/unit/matcher_refit/run.sh && bash tb/unit/refit_checks/run.sh"),
     ("rtl/core/chamber_fit_rom", "bash tb/unit/matcher_refit/run.sh"),
     ("rtl/core/chamber_match_refit", "bash tb/unit/matcher_refit/run.sh"),
     ("rtl/core/chamber_pair_phi", "bash tb/top/run.sh --quick"),

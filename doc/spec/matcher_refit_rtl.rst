@@ -380,8 +380,8 @@ the testbench in both simulators:
 
 The testbench never reaches the block RAM collisions of `Matcher
 pipeline`_, because its hits and segments keep the order of a real SL
-pipeline. They were checked with extra random vectors from the model,
-which are not part of the testbench: 6,000 cycles for each of three seeds,
+pipeline. The testbench therefore also runs three sets of random vectors
+from the model (``model/vectors/matcher.py --collisions``): 6,000 cycles for each of three seeds,
 with hit and segment tags drawn within 2 or 6 BX of the present tag, and
 ids drawn from a pool of 4 or 12 per SL so that a slot is reused while its
 pair waits. The matcher matched the model in every cycle in both
@@ -818,13 +818,13 @@ Refit verification
 
 The refit passes the unit testbench of the matcher and the refit in
 Icarus and in Verilator. Three properties that the testbench cannot reach
-were checked on their own, outside the testbench:
+are proved by the refit checks (``tb/unit/refit_checks/run.sh``) with
+Yosys ``sat`` on the RTL itself:
 
 - the output slope rounding and saturation over every 23-bit ``slopef``
 - the range test and the square table over every 25-bit residual
 - each carry-chain function, as carry cells with Yosys's cell model and as
-  the simulation model, against its arithmetic at 9 and 25 bits, proved
-  with Yosys ``sat``
+  the simulation model, against its arithmetic at 18 and 25 bits
 
 Planted faults in a copy of the RTL were caught as follows:
 

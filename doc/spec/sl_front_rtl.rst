@@ -618,8 +618,8 @@ The laterality unit and the fit were cut with the model left as it was,
 so every step is checked bit for bit by the unit testbench. The fit was
 also compared with the model's fit function on 200,000 random candidates
 (all 38 rows, drifts up to the limits), which reach the chi-square limits
-that the unit testbench does not. This check is not part of the
-testbench. A gain changed from 418 to 417 passed the unit testbench and
+that the unit testbench does not. It is now the SL fit bench
+(``tb/unit/sl_fit/run.sh``). A gain changed from 418 to 417 passed the unit testbench and
 was caught by the random candidates. Out of context, with the grouping of
 the second round in the pair:
 
