@@ -378,15 +378,15 @@ the testbench in both simulators:
    * - kill of a segment in its write cycle ignored
      - 12, 8
 
-The testbench never reaches the block RAM collisions of `Matcher
-pipeline`_, because its hits and segments keep the order of a real SL
-pipeline. The testbench therefore also runs three sets of random vectors
-from the model (``model/vectors/matcher.py --collisions``): 6,000 cycles for each of three seeds,
-with hit and segment tags drawn within 2 or 6 BX of the present tag, and
-ids drawn from a pool of 4 or 12 per SL so that a slot is reused while its
-pair waits. The matcher matched the model in every cycle in both
-simulators. Each of these faults passed the testbench and failed the extra
-vectors:
+The pipeline vectors of the testbench never reach the block RAM
+collisions of `Matcher pipeline`_, because their hits and segments keep the
+order of a real SL pipeline. The testbench therefore also runs three sets
+of random vectors (``model/vectors/matcher.py --collisions``) of 6,000
+cycles each, with hit and segment tags drawn within 2 or 6 BX of the
+present tag, and ids drawn from a pool of 4 or 12 per SL so that a slot is
+reused while its pair waits. Each of these faults passed the pipeline
+vectors and failed an earlier run of twelve such sets in both simulators;
+the three sets of the testbench catch each of them as well:
 
 .. list-table::
    :header-rows: 1
