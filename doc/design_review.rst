@@ -251,3 +251,24 @@ timing. Each is listed with the cost the model measured.
      - The same-cycle lookup limited the unit to 104 MHz on some seeds.
        Costs 155 LUTs.
      - unit testbench; out-of-context timing on three seeds
+   * - The phi back end answers the scheduler's late-kill query in the same
+       cycle again, from a separate copy of the output item's ids
+     - The early query of the row above cost more than the same-cycle one
+       once the scheduler's input query was an ordinary lookup. The back
+       end keeps 107 MHz on three seeds (113.7 MHz on seed 1).
+     - unit testbench; out-of-context timing on three seeds
+   * - Storage moved from LUTs into EBR: matcher hit stores and hold record,
+       SL queue entries, chi-square tables, refit squares, theta queue
+       payloads. The phi image uses 192 EBRs of 208 (estimate 132).
+     - The cheapest logic saving of the third area round, about 4,000 LUTs
+       in the phi image. It leaves 16 EBRs for the spy FIFO. The matcher's
+       EBR read of a slot written in the same cycle is taken from registers.
+     - unit testbenches with collision vectors; top-level bench
+   * - Core BX count, phase and reset in 26 identical copies, tx count and
+       reset in one copy per output group with its own bx_ref toggle and
+       count
+     - The single registers put 5.9 ns of routing into the worst core path
+       of the first theta route, and the tx loop lost 8 ns. With copies the
+       theta route meets every clock. Costs about 400 FFs.
+     - top-level bench; time-base unit testbench; theta place and route and
+       the routed crossing check

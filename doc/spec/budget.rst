@@ -23,16 +23,34 @@ Block RAM and multipliers
      - 8
      - 0
      - 0
+   * - Chi-square gain and square table, 1,024 words, one per SL pair
+     - 4
+     - 1
+     - 4
+     - 0
+     - 0
    * - SL fit C table, 256 rows x 108 bits
      - 8
      - 3
      - 24
      - 12
      - 96
+   * - Laterality queue entry, 104 bits
+     - 8
+     - 3
+     - 24
+     - 0
+     - 0
    * - Ghost filter payload, 32 x 96 bits
      - 8
      - 3
      - 24
+     - 0
+     - 0
+   * - Matcher hit stores and hold record
+     - 4
+     - 8
+     - 32
      - 0
      - 0
    * - Chamber C table, 1,152 folded rows as 2,304 half rows of 180 bits,
@@ -42,10 +60,10 @@ Block RAM and multipliers
      - 60
      - 0
      - 0
-   * - Chamber refit
+   * - Chamber refit, residual squares
      - 4
-     - 0
-     - 0
+     - 2
+     - 8
      - 12
      - 48
    * - Arctangent tables (position and slope), 512 x 36 each
@@ -57,15 +75,20 @@ Block RAM and multipliers
    * - Total
      -
      -
-     - 124 of 208
+     - 192 of 208
      -
      - 152 of 156
 
-The theta image has no matcher and refit and needs 64 EBRs and 104
-multipliers. The synthesized images give exactly these counts (see the
-run records). The link-to-core and core-to-framer buffers
-(8 x 48 and 8 x 40 bits per group) and the matcher's hit stores are
-distributed RAM.
+The theta image has no matcher and refit, and its selection queues keep
+their payload in EBR (six per group with the arctangent tables). It needs
+108 EBRs and 104 multipliers. The synthesized images give exactly these
+counts (see the run records). The link-to-core and core-to-framer buffers
+are distributed RAM.
+
+Moving storage from LUTs into EBR was the cheapest logic saving of the
+third area round, so the EBR count is now well above the customer's
+estimate of 132. The 16 EBRs left in the phi image are the margin for the
+spy buffer's FIFO.
 
 Logic
 ~~~~~
@@ -74,7 +97,8 @@ Each unit is timed alone with ``scripts/ooc.sh`` (``synth_ecp5 -nowidelut``,
 then ``nextpnr-ecp5 --out-of-context --placer static --freq 107``, seed 1 unless
 stated). The LUT column is nextpnr's ``TRELLIS_COMB`` count, which includes
 carry and distributed-RAM cells. The unit sections give the commands and
-the history of each figure.
+the history of each figure. Out of context the units keep their counters,
+which the image trims while the register bus is missing.
 
 .. list-table:: Out-of-context figures of the units as they stand
    :header-rows: 1
@@ -92,48 +116,54 @@ the history of each figure.
      - 4,832
      - 3,200
    * - ``sl_front_pair`` (two SLs)
-     - 12,543
-     - 7,262
-     - 114.5
-     - 50,172
+     - 8,519
+     - 6,442
+     - 110.4
+     - 34,076
      - 20,800
    * - ``sl_ghost_filter``
-     - 2,656
-     - 2,334
-     - 138.3
-     - 21,248
+     - 2,383
+     - 2,342
+     - 128.3
+     - 19,064
      - 9,600
    * - ``matcher``
-     - 4,697
-     - 2,056
-     - 111.3
-     - 18,788
+     - 3,053
+     - 2,069
+     - 116.5
+     - 12,212
      - 8,000 with the refit
    * - ``chamber_refit``
-     - 4,373
-     - 2,695
-     - 114.7
-     - 17,492
+     - 2,462
+     - 2,256
+     - 113.7
+     - 9,848
      -
    * - ``chamber_back_phi``
-     - 4,102
-     - 2,290
-     - 120.7
-     - 16,408
+     - 3,314
+     - 1,974
+     - 113.7
+     - 13,256
      - 4,800
    * - ``chamber_back_theta``
-     - 3,021
-     - 1,591
-     - 111.6
-     - (theta) 12,084
+     - 2,574
+     - 1,484
+     - 114.2
+     - (theta) 10,296
      -
 
-The sum for the phi image is about 129,000 LUTs, 1.5 times the device.
-The full-image synthesis agrees (135,035 logic cells at commit 3b82896,
-before the last refit and SL front reductions, see the run records), so no
-placement has been tried. The SL front is the largest part, followed by the
-ghost filters and the chamber units. Out of context the units keep their
-counters, which the image trims while the register bus is missing.
+The sum for the phi image is about 93,000 LUTs with the counters. The
+image trims the counters and the carry outputs that nothing reads (see
+below), and synthesizes to 80,589 logic cells at commit e286ea4, 96% of
+the device (see the run records). Every unit is still above the
+customer's estimate, the SL front by the most.
+
+nextpnr adds a feed-in cell of two LUTs to every carry chain that starts
+from a constant carry, and a feed-out cell to every chain whose top carry
+output is connected, even to a net that nothing reads. The flow
+disconnects the unread ones (``scripts/trim_carry_outputs.py``), which
+saved about 3,200 cells in the phi image. The out-of-context figures above
+are taken without that step.
 
 Pins
 ~~~~

@@ -271,6 +271,11 @@ in that cycle, and the late-kill query for them is made one cycle ahead. An
 item written into that entry in the query's cycle has passed the same
 records at the input, so it counts as not killed.
 
+An occupied bit is enabled only in a cycle that sets or clears its entry,
+and then loads the set. The four decoded addresses (input, two kill ports
+and look) therefore meet at the flip-flop enables, and a write wins over a
+clear of the same entry as before.
+
 .. list-table:: ``output_scheduler`` ports
    :header-rows: 1
 
@@ -642,3 +647,63 @@ The RTL follows the model where the text is silent or differs:
   coordinates above). Fed alone with kills whose ``cid`` belongs to
   another item in flight, as no back end produces, the unit differs from
   the model's.
+
+Area round, output scheduler
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The scheduler was measured alone with ``scripts/ooc.sh output_scheduler
+OUT 107 rtl/core/output_scheduler.v`` and inside the phi back end with
+the wrapper's five source files, seed 1. Every step kept the unit
+testbench passing in Icarus and Verilator for both images.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Alone LUT4
+     - Alone MHz
+     - Phi back end LUT4
+     - Phi back end MHz
+   * - start
+     - 1,213
+     - 133.2
+     - 3,371
+     - 117.7
+   * - occupied bits loaded through their enables
+     - 1,171
+     - 126.3
+     - 3,314
+     - 113.7
+   * - age limits without carry chains (not kept)
+     - 1,150
+     - 128.1
+     - 3,323
+     - 108.7
+
+On seed 2 the kept version reaches 115.9 MHz alone and 111.9 MHz in the
+phi back end. The FF count stays at 277 alone and 1,974 in the back end. Comparing the
+arrival and held age limits with their constants bit by bit saved 21 LUT4
+alone but cost 9 in the back end and brought its worst path (the tag read
+of the input entry through ``in_held``, the coordinates' valid, ``take`` and
+the holder key forward) to 108.7 MHz, so it was not kept. The kept
+version passed the full top-level run of both images.
+
+In Yosys ``stat`` the scheduler has 52 DPR16X4, 101 CCU2C and 583 LUT4.
+The counters take 72 of the CCU2C, 157 flip-flops and about 70 LUT4 of
+event logic. The distributed RAMs are 312 cells: the tag is read at four
+addresses (two kill ports, the input entry and the look entry), so it is
+held four times, and every 32-entry RAM is two 16-word halves and a
+multiplexer. By the names in the netlist, the occupied bits with their
+four decoders and their selections at the input and look entries take
+about 210 LUT4, and the kill counters' held and sent tests about 85, most
+of it the two 32-way selections of the occupied bit at the kill stamps.
+
+A block RAM for the slot word would save about 120 LUT4 per group. The
+look entry is known three cycles ahead, but an item written one cycle
+before its handoff (phase 1 of BX ``s + 29``) must still be handed off,
+so the block RAM would need a 40-bit bypass register and multiplexer, and
+it would take two of the device's EBR per group. We did not make this
+change.
+
+A planted fault that left the look clear out of the occupied bits made
+the unit testbench fail in both images and both simulators.
