@@ -13,17 +13,25 @@ for file in "$@"; do
     [ -f "$file" ] || { echo "ooc: no such file $file" >&2; exit 2; }
 done
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 rm -f "$out/$top.json" "$out/report.json"
+mapfile -t files < <(realpath "$@")
 
 # SYNTHESIS
 # Yosys 0.69 runs opt_clean on several threads for modules of over about
 # 20,000 cells, and crashed there on the flattened phi image. One thread
 # avoids it.
 export YOSYS_MAX_THREADS=1
-yosys -q -l "$out/yosys.log" -p "
-    read_verilog -sv $*
-    synth_ecp5 -nowidelut -top $top -json $out/$top.json
-    tee -q -o $out/stat.txt stat"
+# The carry map script names its files from the repository root.
+root=$(cd "$(dirname "$0")/.." && pwd)
+(cd "$root" && yosys -q -l "$out/yosys.log" -p "
+    read_verilog -sv ${files[*]}
+    synth_ecp5 -nowidelut -top $top -run begin:map_gates
+    script scripts/ecp5_alu_map.ys
+    synth_ecp5 -nowidelut -top $top -run map_gates: -json $out/synth.json
+    tee -q -o $out/stat.txt stat")
+python3 "$root/scripts/trim_carry_outputs.py" "$out/synth.json" "$out/trimmed.json" > /dev/null
+python3 "$root/scripts/open_carry_inputs.py" "$out/trimmed.json" "$out/$top.json" > /dev/null
 
 # PLACE AND ROUTE
 # A missed target makes nextpnr exit non-zero after writing the report, so

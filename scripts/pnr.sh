@@ -10,7 +10,8 @@ extra=("$@")
 mapfile -t sources < <(python3 scripts/sources.py rtl)
 
 # Stages are keyed on the content of their inputs.
-key=$(cat "${sources[@]}" rtl/rom/*.hex scripts/pnr.sh scripts/sources.py scripts/trim_carry_outputs.py | sha256sum | cut -c1-16)
+key=$(cat "${sources[@]}" rtl/rom/*.hex scripts/pnr.sh scripts/sources.py scripts/trim_carry_outputs.py \
+    scripts/open_carry_inputs.py scripts/ecp5_alu_map.v scripts/ecp5_alu_map.ys | sha256sum | cut -c1-16)
 synth=build/pnr/$image-$key
 mkdir -p "$synth"
 
@@ -23,19 +24,23 @@ if [ ! -s "$synth/dttp_top.json" ]; then
     yosys -q -l "$synth/yosys.log" -p "
         read_verilog -sv -Irtl -Irtl/rom ${sources[*]}
         chparam -set IMAGE \"$image\" dttp_top
-        synth_ecp5 -nowidelut -top dttp_top -json $synth/synth.json
+        synth_ecp5 -nowidelut -top dttp_top -run begin:map_gates
+        script scripts/ecp5_alu_map.ys
+        synth_ecp5 -nowidelut -top dttp_top -run map_gates: -json $synth/synth.json
         tee -o $synth/stat.txt stat"
-    python3 scripts/trim_carry_outputs.py "$synth/synth.json" "$synth/dttp_top.json"
+    python3 scripts/trim_carry_outputs.py "$synth/synth.json" "$synth/trimmed.json"
+    python3 scripts/open_carry_inputs.py "$synth/trimmed.json" "$synth/dttp_top.json"
 fi
 
 # PLACE AND ROUTE
 lpf_key=$(sha256sum constraints/dttp.lpf | cut -c1-8)
-flags_key=$(echo "${extra[*]:-}" | sha256sum | cut -c1-8)
+placer=${PLACER:-static}
+flags_key=$(echo "$placer ${extra[*]:-}" | sha256sum | cut -c1-8)
 run=$synth/seed$seed-$lpf_key-$flags_key
 mkdir -p "$run"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --lpf constraints/dttp.lpf --json "$synth/dttp_top.json" \
-    --placer static --seed "$seed" "${extra[@]}" \
+    --placer "$placer" --seed "$seed" "${extra[@]}" \
     --report "$run/report.json" --detailed-timing-report \
     --write "$run/routed.json" --sdf "$run/routed.sdf" --textcfg "$run/dttp_top.config" \
     --log "$run/nextpnr.log" || status=$?

@@ -15,9 +15,12 @@ export YOSYS_MAX_THREADS=1
 yosys -q -l "$out/yosys.log" -p "
     read_verilog -sv -Irtl -Irtl/rom ${sources[*]}
     chparam -set IMAGE \"$image\" dttp_top
-    synth_ecp5 -nowidelut -top dttp_top -json $out/synth.json
+    synth_ecp5 -nowidelut -top dttp_top -run begin:map_gates
+    script scripts/ecp5_alu_map.ys
+    synth_ecp5 -nowidelut -top dttp_top -run map_gates: -json $out/synth.json
     tee -o $out/stat.txt stat"
-python3 scripts/trim_carry_outputs.py "$out/synth.json" "$out/dttp_top.json"
+python3 scripts/trim_carry_outputs.py "$out/synth.json" "$out/trimmed.json"
+python3 scripts/open_carry_inputs.py "$out/trimmed.json" "$out/dttp_top.json"
 
 # PACK
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/dttp.lpf \

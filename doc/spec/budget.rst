@@ -162,8 +162,9 @@ nextpnr adds a feed-in cell of two LUTs to every carry chain that starts
 from a constant carry, and a feed-out cell to every chain whose top carry
 output is connected, even to a net that nothing reads. The flow
 disconnects the unread ones (``scripts/trim_carry_outputs.py``), which
-saved about 3,200 cells in the phi image. The out-of-context figures above
-are taken without that step.
+saved about 3,200 cells in the phi image, and maps the adders with chains
+that need neither cell (see `Carry-chain map`_), which saves about 1,500
+more. The out-of-context figures above were taken before both steps.
 
 Pins
 ~~~~
