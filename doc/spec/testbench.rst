@@ -255,8 +255,10 @@ bench exits with 1 on any error, a time-out, or when nothing was compared.
 What it does not check
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The SDRAM, Ethernet and register bus. Their outputs are only checked for
-  unknown values, and ``rgmii_rxc`` is driven but not used.
+- The SDRAM, Ethernet and register bus. Their outputs are only checked to
+  be held inactive on every ``xtal_clk`` edge (SDRAM deselected with its
+  clock low and ``dqm`` high, PHY in reset, transmit idle, MDC low), and
+  ``rgmii_rxc`` is driven but not used.
 - That the Ethernet side keeps reporting during a BX clock loss. Only
   ``sys_clk`` and the supervisor's lost-clock report are checked.
 - The recovery time with the data sheet's maximum lock time (15 ms). Runs

@@ -426,6 +426,20 @@ module tb_top #(
         .xtal_clk     (xtal)
     );
 
+    // UNBUILT INTERFACES
+    // The SDRAM and the Ethernet PHY are held inactive until their units
+    // exist: SDRAM deselected with its clock low, PHY in reset, transmit idle.
+    integer idle_errors = 0;
+
+    always @(posedge xtal) begin
+        if ({sdram_cs_n, sdram_cke, sdram_clk, sdram_ras_n, sdram_cas_n, sdram_we_n} != 6'b100111
+            || sdram_dqm != 4'hF || sdram_a != 13'd0 || sdram_ba != 2'd0
+            || {rgmii_txc, rgmii_tx_ctl, rgmii_txd, phy_mdc, phy_reset_n} != 8'd0) begin
+            idle_errors = idle_errors + 1;
+            fail_counted(idle_errors, 3, "SDRAM or Ethernet pins not held inactive");
+        end
+    end
+
     // STATUS PROBES
     // Hierarchical until the register bus exists. Every name inside the
     // design that the bench reads is in this section.
