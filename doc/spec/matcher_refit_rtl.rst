@@ -14,6 +14,14 @@ In every cycle the registered outputs equal what the model's ``Matcher``
 and ``MatcherRefit`` return for that cycle. The counters are the exception
 noted below.
 
+The C table is stored as ten 18-bit columns, each three 1K x 18 EBRs deep,
+and each EBR is read by both chambers of the pair. A block whose number is
+not addressed clears its registered read word through the EBR's
+synchronous output reset, so the column word is the OR of the three block
+words, one LUT4 per bit instead of a 3:1 multiplexer. The read latency is
+one clock. One table takes 30 EBRs, 366 LUT4 and no flip-flops (720 LUT4
+with the multiplexer).
+
 Matcher pipeline
 ~~~~~~~~~~~~~~~~
 
