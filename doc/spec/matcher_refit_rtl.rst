@@ -801,9 +801,19 @@ half row 0 with its layers in reverse order. The hit-value units and the
 lanes would then take the SL1 layers in the same order as the slope terms.
 That changes the table format of the refit chapter and its generator.
 
-The FF count is mostly the pipeline: the coefficient and product registers
-of the multipliers (564, which Yosys keeps in the fabric), the kill vectors
-(192), the record (230) and the hit values up to the lanes (216).
+The FF count is mostly the pipeline: the kill vectors (192), the record
+(230) and the hit values up to the lanes (216). The coefficient and product
+registers of the multipliers (564 FFs) are placed in the ``MULT18X18D``
+blocks, because Yosys maps a product without the block's registers. The
+refit instantiates the block under ``SYNTHESIS`` in
+``chamber_refit_product``, with the input A, input B and output registers
+on ``CLK0``, ``CE0`` held high and ``RST0`` held low. Input B is loaded with
+the hit values in the same cycle as ``value``, which stays in the fabric
+for the lanes. Simulation runs the other branch, plain registers around the
+product, and the unit testbench ``dsp_check`` proves the two branches equal.
+At seed 1 the refit takes 2,355 LUTs and 1,692 FFs (118.32 MHz), against
+2,355 LUTs and 2,256 FFs (113.29 MHz) with the registers in the fabric,
+both with the carry map of ``scripts/ooc.sh``.
 
 Yosys crash on the full image
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

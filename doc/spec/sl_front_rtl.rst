@@ -259,7 +259,8 @@ so the sign needs no adder. Over the present layers the numerators satisfy
 sum c_m L = 0``, so the sums over ``y'`` are ``S_t + 84`` and ``S_m``. The
 position multipliers take ``2 y' + 1`` (a constant low bit) and give
 ``2 S_p``. The 12 products come from 12 ``MULT18X18D`` (9, 8 and 10 by 13
-or 14 bits).
+or 14 bits), which hold the stage 1 operands and the stage 2 products in
+their own registers.
 
 Every stage adds two operands at most. Yosys turns a longer sum into a LUT
 compressor tree in front of one chain, which costs about three LUTs per
@@ -403,6 +404,54 @@ products per SL. At about 4,260 per SL the LUT figure is still above the
 estimate for these units (2,600 per SL). The worst path of the present
 design on seed 1 lies in the grouping, from the match vectors through the
 list sizes to the load of a snapshot place (9.06 ns).
+
+Multiplier registers
+^^^^^^^^^^^^^^^^^^^^
+
+Yosys maps a product to ``MULT18X18D`` without its registers, so the
+coefficients and hit positions of stage 1 and the products of stage 2 took
+352 fabric FFs per SL. The fit now instantiates the block under
+``SYNTHESIS`` in ``sl_fit_product``, with the input A, input B and output
+registers on ``CLK0``, ``CE0`` held high and ``RST0`` held low, and signed
+operands. Simulation runs the other branch, three plain registers around
+the product. The hit positions are kept in the fabric too, because the
+residual sums read them. The unit testbench ``dsp_check`` proves the two
+branches equal for every width set in the file, by temporal induction from
+a free state after the two cycles that fill the registers.
+
+Out-of-context figures from ``scripts/ooc.sh`` at 107 MHz, with the carry
+map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``sl_front_pair``
+     - LUT
+     - FF
+     - MULT18X18D
+     - Fmax (MHz)
+   * - registers in the fabric, seed 1
+     - 7,974
+     - 6,442
+     - 24
+     - 108.25
+   * - registers in the blocks, seed 1
+     - 7,982
+     - 5,748
+     - 24
+     - 104.29
+   * - registers in the blocks, seed 2
+     - 7,982
+     - 5,748
+     - 24
+     - 112.50
+
+The pair saves 694 FFs (two SLs), so the eight SLs of an image save about
+2,800. The worst path at seed 1 lies in the grouping, as before, from the
+match vectors to a snapshot place. nextpnr times a registered block as
+registers: its A and B inputs take the setup and its P outputs the clock to
+output of the block's timing class, and the path inside the block is not
+timed.
 
 Synthesized alone, the grouping took about 3,000 (2,533 after the area
 round below). The largest parts are the 24 compares

@@ -249,18 +249,13 @@ module chamber_refit (
     // The multipliers take half row 0 in stage 2 and half row 1 in stage 3.
     wire [383:0] products;                 // coefficient 4p + layer at [32k+31:32k]
 
+    // The multiplier blocks hold their own copy of the hit values, loaded
+    // with value, so both operands and the product are registered inside.
     generate
         for (m = 0; m < 12; m = m + 1) begin : multiplier
-            reg  signed [14:0] coefficient;
-            wire signed [17:0] operand = value[18*(m % 4) +: 18];
-            reg  signed [31:0] product;
-
-            always @(posedge clk) begin
-                coefficient <= rom_word[15*m +: 15];
-                product     <= coefficient * operand;
-            end
-
-            assign products[32*m +: 32] = product;
+            chamber_refit_product #(.A_WIDTH(15), .B_WIDTH(18), .P_WIDTH(32)) multiply (
+                .clk(clk), .a(rom_word[15*m +: 15]), .b(value_next[18*(m % 4) +: 18]),
+                .p(products[32*m +: 32]));
         end
     endgenerate
 
@@ -722,6 +717,78 @@ module chamber_refit_chain #(
             assign chain[n+1] = propagate ? chain[n] : direct;
         end
     endgenerate
+`endif
+
+endmodule
+
+// Signed product with both operands and the result registered, two cycles
+// from a and b to p. Synthesis places the three registers in a MULT18X18D.
+module chamber_refit_product #(
+    parameter A_WIDTH = 15,
+    parameter B_WIDTH = 18,
+    parameter P_WIDTH = 32
+) (
+    input  wire               clk,
+    input  wire [A_WIDTH-1:0] a,
+    input  wire [B_WIDTH-1:0] b,
+    output wire [P_WIDTH-1:0] p                // low bits of a b
+);
+
+`ifdef SYNTHESIS
+    wire [17:0] a_wide = $signed(a);              // sign extended
+    wire [17:0] b_wide = $signed(b);
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] p_wide;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Every register takes CLK0 with CE0 held high and RST0 held low, so it
+    // loads on every edge like the registers of the other branch.
+    MULT18X18D #(
+        .REG_INPUTA_CLK("CLK0"), .REG_INPUTA_CE("CE0"), .REG_INPUTA_RST("RST0"),
+        .REG_INPUTB_CLK("CLK0"), .REG_INPUTB_CE("CE0"), .REG_INPUTB_RST("RST0"),
+        .REG_PIPELINE_CLK("NONE"),
+        .REG_OUTPUT_CLK("CLK0"), .REG_OUTPUT_CE("CE0"), .REG_OUTPUT_RST("RST0"),
+        .RESETMODE("SYNC")
+    ) block (
+        .A17(a_wide[17]), .A16(a_wide[16]), .A15(a_wide[15]), .A14(a_wide[14]), .A13(a_wide[13]),
+        .A12(a_wide[12]), .A11(a_wide[11]), .A10(a_wide[10]), .A9(a_wide[9]), .A8(a_wide[8]),
+        .A7(a_wide[7]), .A6(a_wide[6]), .A5(a_wide[5]), .A4(a_wide[4]), .A3(a_wide[3]),
+        .A2(a_wide[2]), .A1(a_wide[1]), .A0(a_wide[0]),
+        .B17(b_wide[17]), .B16(b_wide[16]), .B15(b_wide[15]), .B14(b_wide[14]), .B13(b_wide[13]),
+        .B12(b_wide[12]), .B11(b_wide[11]), .B10(b_wide[10]), .B9(b_wide[9]), .B8(b_wide[8]),
+        .B7(b_wide[7]), .B6(b_wide[6]), .B5(b_wide[5]), .B4(b_wide[4]), .B3(b_wide[3]),
+        .B2(b_wide[2]), .B1(b_wide[1]), .B0(b_wide[0]),
+        .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0), .C11(1'b0),
+        .C10(1'b0), .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0), .C5(1'b0), .C4(1'b0), .C3(1'b0),
+        .C2(1'b0), .C1(1'b0), .C0(1'b0),
+        .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+        .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+        .P35(p_wide[35]), .P34(p_wide[34]), .P33(p_wide[33]), .P32(p_wide[32]), .P31(p_wide[31]),
+        .P30(p_wide[30]), .P29(p_wide[29]), .P28(p_wide[28]), .P27(p_wide[27]), .P26(p_wide[26]),
+        .P25(p_wide[25]), .P24(p_wide[24]), .P23(p_wide[23]), .P22(p_wide[22]), .P21(p_wide[21]),
+        .P20(p_wide[20]), .P19(p_wide[19]), .P18(p_wide[18]), .P17(p_wide[17]), .P16(p_wide[16]),
+        .P15(p_wide[15]), .P14(p_wide[14]), .P13(p_wide[13]), .P12(p_wide[12]), .P11(p_wide[11]),
+        .P10(p_wide[10]), .P9(p_wide[9]), .P8(p_wide[8]), .P7(p_wide[7]), .P6(p_wide[6]),
+        .P5(p_wide[5]), .P4(p_wide[4]), .P3(p_wide[3]), .P2(p_wide[2]), .P1(p_wide[1]),
+        .P0(p_wide[0]));
+
+    assign p = p_wide[P_WIDTH-1:0];
+`else
+    reg signed [A_WIDTH-1:0] a_held;
+    reg signed [B_WIDTH-1:0] b_held;
+    reg        [P_WIDTH-1:0] product;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [A_WIDTH+B_WIDTH-1:0] full = a_held * b_held;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk) begin
+        a_held  <= a;
+        b_held  <= b;
+        product <= full[P_WIDTH-1:0];
+    end
+
+    assign p = product;
 `endif
 
 endmodule

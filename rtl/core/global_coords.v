@@ -95,10 +95,7 @@ module global_coords #(
     end
 
     // STAGE 1, MULTIPLIER INPUTS
-    reg  signed [17:0] b_position1, b_slope1;
     reg  signed [17:0] a_position1, a_slope1;
-    reg  signed [10:0] d_position1;
-    reg  signed [5:0]  d_slope1;
 
     always @(posedge clk) begin
         v1          <= v0 && !killed(kill_valid, kill_cid, carry0[38:34])
@@ -106,22 +103,21 @@ module global_coords #(
         carry1      <= carry0;
         head1       <= head0;
         a_position1 <= position_row[35:18];
-        b_position1 <= position_row[17:0];
         a_slope1    <= slope_row[35:18];
-        b_slope1    <= slope_row[17:0];
-        d_position1 <= {1'b0, d_position0};
-        d_slope1    <= {1'b0, d_slope0};
     end
 
     // STAGE 2, PRODUCTS
     // The constant terms are summed here, so the last stage adds only two
-    // products to one register for each angle.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [28:0] product_position = b_position1 * d_position1;
-    wire signed [23:0] product_slope    = b_slope1 * d_slope1;
-    /* verilator lint_on UNUSEDSIGNAL */
-    reg  signed [11:0] step_position2;         // product >>> 17
-    reg  signed [13:0] step_slope2;            // product >>> 10
+    // products to one register for each angle. The multiplier blocks hold
+    // the stage 1 operands and the stage 2 products.
+    wire signed [11:0] step_position2;         // product >>> 17
+    wire signed [13:0] step_slope2;            // product >>> 10
+
+    global_coords_product #(.A_WIDTH(18), .B_WIDTH(11), .P_LOW(17), .P_WIDTH(12)) position_product (
+        .clk(clk), .a(position_row[17:0]), .b({1'b0, d_position0}), .p(step_position2));
+    global_coords_product #(.A_WIDTH(18), .B_WIDTH(6), .P_LOW(10), .P_WIDTH(14)) slope_product (
+        .clk(clk), .a(slope_row[17:0]), .b({1'b0, d_slope0}), .p(step_slope2));
+
     reg  signed [19:0] base_position2;         // A_position + 4
     reg  signed [19:0] base_bending2;          // A_slope - A_position + 64
 
@@ -130,8 +126,6 @@ module global_coords #(
                              && !rst;
         carry2            <= carry1;
         head2             <= head1;
-        step_position2    <= product_position[28:17];
-        step_slope2       <= product_slope[23:10];
         base_position2    <= {{2{a_position1[17]}}, a_position1} + 20'sd4;
         base_bending2     <= {{2{a_slope1[17]}}, a_slope1} - {{2{a_position1[17]}}, a_position1} + 20'sd64;
     end
@@ -186,5 +180,78 @@ module global_coords #(
                                   + {15'd0, events[3]} + {15'd0, events[4]};
         end
     end
+
+endmodule
+
+// Signed product with both operands and the result registered, two cycles
+// from a and b to p. Synthesis places the three registers in a MULT18X18D.
+module global_coords_product #(
+    parameter A_WIDTH = 18,
+    parameter B_WIDTH = 11,
+    parameter P_LOW   = 17,
+    parameter P_WIDTH = 12
+) (
+    input  wire               clk,
+    input  wire [A_WIDTH-1:0] a,
+    input  wire [B_WIDTH-1:0] b,
+    output wire [P_WIDTH-1:0] p                // bits from P_LOW up of a b
+);
+
+`ifdef SYNTHESIS
+    wire [17:0] a_wide = $signed(a);              // sign extended
+    wire [17:0] b_wide = $signed(b);
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] p_wide;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Every register takes CLK0 with CE0 held high and RST0 held low, so it
+    // loads on every edge like the registers of the other branch.
+    MULT18X18D #(
+        .REG_INPUTA_CLK("CLK0"), .REG_INPUTA_CE("CE0"), .REG_INPUTA_RST("RST0"),
+        .REG_INPUTB_CLK("CLK0"), .REG_INPUTB_CE("CE0"), .REG_INPUTB_RST("RST0"),
+        .REG_PIPELINE_CLK("NONE"),
+        .REG_OUTPUT_CLK("CLK0"), .REG_OUTPUT_CE("CE0"), .REG_OUTPUT_RST("RST0"),
+        .RESETMODE("SYNC")
+    ) block (
+        .A17(a_wide[17]), .A16(a_wide[16]), .A15(a_wide[15]), .A14(a_wide[14]), .A13(a_wide[13]),
+        .A12(a_wide[12]), .A11(a_wide[11]), .A10(a_wide[10]), .A9(a_wide[9]), .A8(a_wide[8]),
+        .A7(a_wide[7]), .A6(a_wide[6]), .A5(a_wide[5]), .A4(a_wide[4]), .A3(a_wide[3]),
+        .A2(a_wide[2]), .A1(a_wide[1]), .A0(a_wide[0]),
+        .B17(b_wide[17]), .B16(b_wide[16]), .B15(b_wide[15]), .B14(b_wide[14]), .B13(b_wide[13]),
+        .B12(b_wide[12]), .B11(b_wide[11]), .B10(b_wide[10]), .B9(b_wide[9]), .B8(b_wide[8]),
+        .B7(b_wide[7]), .B6(b_wide[6]), .B5(b_wide[5]), .B4(b_wide[4]), .B3(b_wide[3]),
+        .B2(b_wide[2]), .B1(b_wide[1]), .B0(b_wide[0]),
+        .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0), .C11(1'b0),
+        .C10(1'b0), .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0), .C5(1'b0), .C4(1'b0), .C3(1'b0),
+        .C2(1'b0), .C1(1'b0), .C0(1'b0),
+        .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+        .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+        .P35(p_wide[35]), .P34(p_wide[34]), .P33(p_wide[33]), .P32(p_wide[32]), .P31(p_wide[31]),
+        .P30(p_wide[30]), .P29(p_wide[29]), .P28(p_wide[28]), .P27(p_wide[27]), .P26(p_wide[26]),
+        .P25(p_wide[25]), .P24(p_wide[24]), .P23(p_wide[23]), .P22(p_wide[22]), .P21(p_wide[21]),
+        .P20(p_wide[20]), .P19(p_wide[19]), .P18(p_wide[18]), .P17(p_wide[17]), .P16(p_wide[16]),
+        .P15(p_wide[15]), .P14(p_wide[14]), .P13(p_wide[13]), .P12(p_wide[12]), .P11(p_wide[11]),
+        .P10(p_wide[10]), .P9(p_wide[9]), .P8(p_wide[8]), .P7(p_wide[7]), .P6(p_wide[6]),
+        .P5(p_wide[5]), .P4(p_wide[4]), .P3(p_wide[3]), .P2(p_wide[2]), .P1(p_wide[1]),
+        .P0(p_wide[0]));
+
+    assign p = p_wide[P_LOW +: P_WIDTH];
+`else
+    reg signed [A_WIDTH-1:0] a_held;
+    reg signed [B_WIDTH-1:0] b_held;
+    reg        [P_WIDTH-1:0] product;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [A_WIDTH+B_WIDTH-1:0] full = a_held * b_held;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk) begin
+        a_held  <= a;
+        b_held  <= b;
+        product <= full[P_LOW +: P_WIDTH];
+    end
+
+    assign p = product;
+`endif
 
 endmodule

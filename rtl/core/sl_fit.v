@@ -29,7 +29,7 @@ module sl_fit #(
     output reg  [COUNT_BITS-1:0] count_segments_out
 );
 
-    integer k, m;
+    integer k;
     genvar  i;
 
     // FIT ROM
@@ -73,9 +73,6 @@ module sl_fit #(
     // row (t0 by +84, position by 0 with 2 h + 1, slope by 0), which the
     // scaling below absorbs.
     reg                  s1_valid;
-    reg  signed [8:0]    s1_ct [0:3];
-    reg  signed [7:0]    s1_cp [0:3];
-    reg  signed [9:0]    s1_cm [0:3];
     reg  signed [12:0]   s1_h  [0:3];
     reg  [5:0]           s1_residual;
     reg  [3:0]           s1_mask, s1_lat;
@@ -103,12 +100,8 @@ module sl_fit #(
 
     always @(posedge clk) begin
         s1_valid <= cand_valid && !rst;
-        for (k = 0; k < 4; k = k + 1) begin
-            s1_ct[k] <= rom_row[9*k +: 9];
-            s1_cp[k] <= rom_row[36 + 8*k +: 8];
-            s1_cm[k] <= rom_row[68 + 10*k +: 10];
-            s1_h[k]  <= h_next[k];
-        end
+        for (k = 0; k < 4; k = k + 1)
+            s1_h[k] <= h_next[k];
         s1_residual <= residual_of[cand_lat];
         s1_mask     <= cand_mask;
         s1_lat      <= cand_lat;
@@ -123,9 +116,9 @@ module sl_fit #(
 
     // STAGE 2: PRODUCTS AND RESIDUAL SUMS
     reg                  s2_valid;
-    reg  signed [19:0]   s2_pt [0:3];
-    reg  signed [19:0]   s2_pp [0:3];
-    reg  signed [20:0]   s2_pm [0:3];
+    wire signed [19:0]   s2_pt [0:3];
+    wire signed [19:0]   s2_pp [0:3];
+    wire signed [20:0]   s2_pm [0:3];
     reg  signed [13:0]   s2_s02, s2_s13;     // h0 + h2, h1 + h3
     reg  signed [12:0]   s2_h1, s2_h2;
     reg  [5:0]           s2_residual;
@@ -136,27 +129,21 @@ module sl_fit #(
     reg  [7:0]           s2_half;
     reg  [9:0]           s2_min, s2_max;
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [21:0] product_t [0:3];
-    wire signed [21:0] product_p [0:3];
-    wire signed [22:0] product_m [0:3];
-    /* verilator lint_on UNUSEDSIGNAL */
-
+    // The coefficients and hit positions are registered in stage 1 and the
+    // products in stage 2 inside the multiplier blocks, see sl_fit_product.
     generate
         for (i = 0; i < 4; i = i + 1) begin : product
-            assign product_t[i] = s1_ct[i] * s1_h[i];
-            assign product_p[i] = s1_cp[i] * $signed({s1_h[i], 1'b1});
-            assign product_m[i] = s1_cm[i] * s1_h[i];
+            sl_fit_product #(.A_WIDTH(9), .B_WIDTH(13), .P_WIDTH(20)) time_product (
+                .clk(clk), .a(rom_row[9*i +: 9]), .b(h_next[i]), .p(s2_pt[i]));
+            sl_fit_product #(.A_WIDTH(8), .B_WIDTH(14), .P_WIDTH(20)) position_product (
+                .clk(clk), .a(rom_row[36 + 8*i +: 8]), .b({h_next[i], 1'b1}), .p(s2_pp[i]));
+            sl_fit_product #(.A_WIDTH(10), .B_WIDTH(13), .P_WIDTH(21)) slope_product (
+                .clk(clk), .a(rom_row[68 + 10*i +: 10]), .b(h_next[i]), .p(s2_pm[i]));
         end
     endgenerate
 
     always @(posedge clk) begin
         s2_valid <= s1_valid && !rst;
-        for (m = 0; m < 4; m = m + 1) begin
-            s2_pt[m] <= product_t[m][19:0];
-            s2_pp[m] <= product_p[m][19:0];
-            s2_pm[m] <= product_m[m][20:0];
-        end
         s2_s02      <= {s1_h[0][12], s1_h[0]} + {s1_h[2][12], s1_h[2]};
         s2_s13      <= {s1_h[1][12], s1_h[1]} + {s1_h[3][12], s1_h[3]};
         s2_h1       <= s1_h[1];
@@ -407,5 +394,77 @@ module sl_fit #(
                 count_fits_rejected <= count_fits_rejected + 1'b1;
         end
     end
+
+endmodule
+
+// Signed product with both operands and the result registered, two cycles
+// from a and b to p. Synthesis places the three registers in a MULT18X18D.
+module sl_fit_product #(
+    parameter A_WIDTH = 9,
+    parameter B_WIDTH = 13,
+    parameter P_WIDTH = 20
+) (
+    input  wire               clk,
+    input  wire [A_WIDTH-1:0] a,
+    input  wire [B_WIDTH-1:0] b,
+    output wire [P_WIDTH-1:0] p                // low bits of a b
+);
+
+`ifdef SYNTHESIS
+    wire [17:0] a_wide = $signed(a);              // sign extended
+    wire [17:0] b_wide = $signed(b);
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] p_wide;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Every register takes CLK0 with CE0 held high and RST0 held low, so it
+    // loads on every edge like the registers of the other branch.
+    MULT18X18D #(
+        .REG_INPUTA_CLK("CLK0"), .REG_INPUTA_CE("CE0"), .REG_INPUTA_RST("RST0"),
+        .REG_INPUTB_CLK("CLK0"), .REG_INPUTB_CE("CE0"), .REG_INPUTB_RST("RST0"),
+        .REG_PIPELINE_CLK("NONE"),
+        .REG_OUTPUT_CLK("CLK0"), .REG_OUTPUT_CE("CE0"), .REG_OUTPUT_RST("RST0"),
+        .RESETMODE("SYNC")
+    ) block (
+        .A17(a_wide[17]), .A16(a_wide[16]), .A15(a_wide[15]), .A14(a_wide[14]), .A13(a_wide[13]),
+        .A12(a_wide[12]), .A11(a_wide[11]), .A10(a_wide[10]), .A9(a_wide[9]), .A8(a_wide[8]),
+        .A7(a_wide[7]), .A6(a_wide[6]), .A5(a_wide[5]), .A4(a_wide[4]), .A3(a_wide[3]),
+        .A2(a_wide[2]), .A1(a_wide[1]), .A0(a_wide[0]),
+        .B17(b_wide[17]), .B16(b_wide[16]), .B15(b_wide[15]), .B14(b_wide[14]), .B13(b_wide[13]),
+        .B12(b_wide[12]), .B11(b_wide[11]), .B10(b_wide[10]), .B9(b_wide[9]), .B8(b_wide[8]),
+        .B7(b_wide[7]), .B6(b_wide[6]), .B5(b_wide[5]), .B4(b_wide[4]), .B3(b_wide[3]),
+        .B2(b_wide[2]), .B1(b_wide[1]), .B0(b_wide[0]),
+        .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0), .C11(1'b0),
+        .C10(1'b0), .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0), .C5(1'b0), .C4(1'b0), .C3(1'b0),
+        .C2(1'b0), .C1(1'b0), .C0(1'b0),
+        .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+        .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+        .P35(p_wide[35]), .P34(p_wide[34]), .P33(p_wide[33]), .P32(p_wide[32]), .P31(p_wide[31]),
+        .P30(p_wide[30]), .P29(p_wide[29]), .P28(p_wide[28]), .P27(p_wide[27]), .P26(p_wide[26]),
+        .P25(p_wide[25]), .P24(p_wide[24]), .P23(p_wide[23]), .P22(p_wide[22]), .P21(p_wide[21]),
+        .P20(p_wide[20]), .P19(p_wide[19]), .P18(p_wide[18]), .P17(p_wide[17]), .P16(p_wide[16]),
+        .P15(p_wide[15]), .P14(p_wide[14]), .P13(p_wide[13]), .P12(p_wide[12]), .P11(p_wide[11]),
+        .P10(p_wide[10]), .P9(p_wide[9]), .P8(p_wide[8]), .P7(p_wide[7]), .P6(p_wide[6]),
+        .P5(p_wide[5]), .P4(p_wide[4]), .P3(p_wide[3]), .P2(p_wide[2]), .P1(p_wide[1]),
+        .P0(p_wide[0]));
+
+    assign p = p_wide[P_WIDTH-1:0];
+`else
+    reg signed [A_WIDTH-1:0] a_held;
+    reg signed [B_WIDTH-1:0] b_held;
+    reg        [P_WIDTH-1:0] product;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [A_WIDTH+B_WIDTH-1:0] full = a_held * b_held;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk) begin
+        a_held  <= a;
+        b_held  <= b;
+        product <= full[P_WIDTH-1:0];
+    end
+
+    assign p = product;
+`endif
 
 endmodule
