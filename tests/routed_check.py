@@ -75,8 +75,11 @@ def main():
     row = re.search(r"     - core-to-framer buffer, per group\n.*\n     - 8\.33 ns setup, 150 ns hold\n", base)
     if row is None:
         raise SystemExit("core-to-framer row not found in the crossing tables")
+    # The bound must be below any routed path through the LUT RAM (its write
+    # clock to read data alone is 0.71 ns), since the routes vary from run to
+    # run: a 3 ns bound once passed at 2.93 ns.
     tight_setup = edited_chapter("tight-setup", base, row.group(0),
-                                 row.group(0).replace("8.33 ns setup", "3.00 ns setup"))
+                                 row.group(0).replace("8.33 ns setup", "1.00 ns setup"))
     tight_hold = edited_chapter("tight-hold", base, "   * - one clock\n     - 0.00\n",
                                 "   * - one clock\n     - 1.50\n")
     absent = edited_chapter("absent-crossing", base,
