@@ -154,8 +154,9 @@ which the image trims while the register bus is missing.
 
 The sum for the phi image is about 93,000 LUTs with the counters. The
 image trims the counters and the carry outputs that nothing reads (see
-below), and synthesizes to 80,589 logic cells at commit e286ea4, 96% of
-the device (see the run records). Every unit is still above the
+below), and synthesizes to 78,356 logic cells and 61,805 FFs at commit
+6fbdc96, 93.7% and 74% of the device (see the run records). It cannot be
+placed yet. Every unit is still above the
 customer's estimate, the SL front by the most.
 
 nextpnr adds a feed-in cell of two LUTs to every carry chain that starts

@@ -133,7 +133,7 @@ Saving
      - 703 and 4
 
 The figures come from one Yosys run per image with the flow's own
-commands. The LUT mapping of ``abc9`` varies by some tens of cells between
+commands, on the RTL of commit e286ea4. The LUT mapping of ``abc9`` varies by some tens of cells between
 runs that differ only in how the stages are invoked. Split at
 ``map_gates`` without our map, the images pack to 80,578 and 56,834
 cells, and only their LUT4 counts differ.

@@ -77,26 +77,27 @@ deadline of the SL front, not from the slot count.
 
 ## Status
 
-Synthesis figures below come from the CI run of commit 24ce0a1, unit
-figures from the out-of-context runs named in the specification's budget
-section, and simulation results from the last commit. The run records in
-`runs/` hold the tool output behind them.
+Synthesis figures below come from the runs of commit 6fbdc96 recorded
+in `runs/`, unit figures from the out-of-context runs named in the
+specification's budget section, and simulation results from the last
+commit.
 
 | Requirement or deliverable | State |
 |---|---|
 | Bit-exact model of every unit in both images, ROM generators, stimulus writer | met; 172 model tests pass |
 | Top-level testbench against the model, both images | met; 31 of 31 runs pass, every slot compared bit for bit |
 | Fixed pin-to-pin latency of 32 BX | met in simulation on every case, after each domain's reset and after a BX clock loss |
-| Every unit's unit testbench, written apart from the unit | met for the links, BX buffers, time base, supervisor, SL front, ghost filter, matcher with refit and back ends |
+| Every unit's unit testbench, written apart from the unit | met for the links, BX buffers, time base, supervisor, SL front, SL fit, ghost filter, matcher with refit, refit proofs and back ends |
 | Ghost filter equivalence with a one-segment reference | bounded check to 17 cycles at reduced size passes; unbounded proof open |
 | Register-bus and SDRAM protocols model-checked | met (`make model`, three rumur models, 17 planted faults caught) |
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
-| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seed 1; see the known issues for other seeds |
-| Phi image fits the LFE5U-85F | **open**: 118,541 logic cells, 141% of the device |
-| Theta image fits the LFE5U-85F | placed and routed once at 94% of the logic (exploratory run, `--timing-allow-fail`): `core_clk` 69.9 MHz against 80, `tx_clk` 106.2 against 120, `rx_clk`, `sys_clk` and `bx_ref` met |
-| Place and route of the phi image at 80 MHz | **open**: not attempted until the image fits |
-| CI (`make test`) | 13 checks, about 12 minutes on this machine |
-| SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive |
+| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 |
+| Phi image fits the LFE5U-85F | logic fits: 78,356 logic cells (93.7%), 61,805 FFs, 192 of 208 EBRs, 152 of 156 multipliers; 1.5 times the customer's estimate |
+| Theta image fits the LFE5U-85F | 55,742 logic cells (66.6%); placed and routed at 3fad6a9 (94.8% then) with every clock met, exploratory run with `--timing-allow-fail` |
+| Place and route of the phi image at 80 MHz | **open**: no placer legalises the image yet (static and heap placers, three netlists); see `runs/phi-pnr-1.md` |
+| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`); on the theta route hold is met and one crossing missed, fixed in the RTL since |
+| CI (`make test`) | 15 checks, about 14 minutes on this machine |
+| SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
 | 10 ms recovery after BX clock loss | **open** with the data sheet's maximum PLL lock time |
 
 ## Known issues
@@ -104,101 +105,129 @@ section, and simulation results from the last commit. The run records in
 Each entry names its cause. Entries marked *unit* are out-of-context
 figures of `scripts/ooc.sh`.
 
-1. **The phi image does not fit.** The first full synthesis needed 213,531
-   logic cells (255% of the device) and 98,462 FFs (117%). Two rounds of
-   reductions brought it to 118,541 cells (141%) and 72,500 FFs at commit
-   24ce0a1. The
-   matcher fell from 23,334 to 4,697 LUTs, the SL front pair from 23,526 to
-   12,543, the refit from 6,651 to 4,373, the phi back end from 6,856 to
-   4,102, the ghost filter from 3,350 to 2,656 and the link receiver from
-   2,496 to 1,208, with the model's figures within 0.2 point. The theta
-   image needs 78,818 cells (94%). Remaining excess by unit is in the
-   specification's budget section.
-2. **No place and route of the phi image yet.** It waits for the fit. The
-   theta image was placed and routed once (seed 2, exploratory with
-   `--timing-allow-fail`): `core_clk` reaches 69.91 MHz and `tx_clk` 106.20
-   MHz, both limited by one long route from the shared time base (the
-   core's BX count fans out to every unit; the tx reset logic sits far from
-   its register). Hold was not reported and the BX-buffer crossings were
-   not timed by nextpnr. Seed 1 did not finish routing (about 27,000
-   congested arcs after 30 minutes, stopped), so the theta image too needs
-   to shrink before four seeds can be met.
-3. **Units over their estimate or short of 107 MHz on some seeds** (*unit*):
-   `sl_front_pair` 12,543 LUTs against 5,200 estimated for two SLs, 114.5
-   and 108.7 MHz on seeds 1 and 2, seed 3 not run; `sl_ghost_filter` 2,656
-   against 1,200, a limit of its structure (the 32-slot duel alone takes
-   about 1,700); `matcher` and `chamber_refit` 4,697 and 4,373 against 2,000
-   per chamber for both; `chamber_back_phi` 4,102 against 1,200;
-   `link_rx_logic` 1,208 against 800. The ghost filter keeps its 96-bit
-   payload in three EBRs against two in the architecture.
-4. **Recovery misses 10 ms at the PLL's maximum lock time.** We took the
+1. **The phi image cannot be placed yet.** At 93.7% of the logic, 74% of
+   the FFs, 92% of the EBRs and 97% of the multipliers (commit 6fbdc96)
+   neither nextpnr placer legalises it: the static placer stays in its
+   strict legaliser, and the heap placer finds no legal place for a ghost
+   filter's `valid` FF. The theta image placed at the same logic count
+   with a much lighter FF load. The third area round gave the ghost
+   filters' bookkeeping bits their own clears and enables, so 2,513 FFs of
+   the image sit in control sets of one or two, each needing a slice of
+   its own FF pair. Next steps are in `runs/phi-pnr-1.md`: shared control
+   sets for those bits and further logic cuts. No phi routing, timing or
+   hold figure exists.
+2. **The phi image is 1.5 times the customer's estimate.** Three area
+   rounds brought it from 213,531 logic cells (255% of the device) to
+   78,356 (93.7%) and 61,805 FFs (74%) at commit 6fbdc96, against 52,400
+   LUTs estimated. Every unit is above its estimate; the specification's
+   budget section has the figures and what limits each unit. A cut of the
+   grouping's compares over the two core phases (about 450 LUTs per SL)
+   needs the model's first path-finder step one cycle later, which cost
+   0.64 point of phi efficiency at a pileup of 0.05 per chamber per BX on
+   the specification's seed (0.21 point on average over eight seeds), so
+   it was not made.
+3. **Units over their estimate** (*unit*, seed 1): `sl_front_pair` 8,519
+   LUTs against 5,200 for two SLs (110.4 and 112.9 MHz on seeds 1 and 2);
+   `sl_ghost_filter` 2,383 against 1,200, where the exact 32-slot compare
+   alone needs about 1,500; `matcher` 3,053 and `chamber_refit` 2,462
+   against 2,000 per chamber for both; `chamber_back_phi` 3,314 against
+   1,200; `link_rx_logic` 1,208 against 800. The ghost filter keeps its
+   96-bit payload in three EBRs against two in the architecture.
+4. **EBR use above the estimate.** Storage moved out of LUTs in the third
+   area round, so the phi image uses 192 of 208 EBRs against 132
+   estimated, and 152 of 156 multipliers. 16 EBRs are left for the spy
+   buffer.
+5. **Recovery misses 10 ms at the PLL's maximum lock time.** We took the
    maximum lock time as 15 ms from the ECP5 family data sheet (sysCLOCK PLL
    timing) but could not confirm the figure from a copy of the data sheet, so
    it is marked assumed. The recovery then takes about 15.3 ms. The testbench
    measured 0.30 ms with the PLL model's typical lock time, which is itself
    an assumption. A holdover reference for `PLL_BX` is weighed in the
    specification, not built.
-5. **Ghost filter proof is bounded.** The equivalence check reaches 17 cycles
+6. **Ghost filter proof is bounded.** The equivalence check reaches 17 cycles
    at 4 entries, which covers entry, verdict, release, ring wrap and late
    kills, but not the wrap of the 32 release indexes or the 7-bit id; those
    are covered by random simulation only. An unbounded run (`abc pdr`) gave
    no verdict in 15 minutes.
-6. **Not built:** register bus, UDP engine and RGMII MAC, SDRAM controller,
-   spy buffer, and the routed crossing check. Unit counters therefore have
-   no reader, and synthesis trims them, so the image's figures leave out
-   the counter logic. Link offsets and domain reset commands are tied off in
-   the top level until the register bus exists.
-7. **Release checks not run:** full-length Verilator runs at 40 Mhits/s per
+7. **Not built:** register bus, UDP engine and RGMII MAC, SDRAM controller
+   and spy buffer. Unit counters therefore have no reader, and synthesis
+   trims them, so the image's figures leave out the counter logic. Link
+   offsets and domain reset commands are tied off in the top level until
+   the register bus exists. The top-level bench checks only that the
+   SDRAM and Ethernet outputs hold their inactive levels.
+8. **Release checks not run:** full-length Verilator runs at 40 Mhits/s per
    SL, line coverage, the netlist smoke test, the four-state Icarus run, and
-   place and route on four seeds.
-8. **Assumed device figures:** the DELAYF tap step (25 ps, from the vendor's
-   simulation library), the EHXPLLL phase step and zero-degree setting, the
-   1 ms PLL reset pulse, the loop-filter settings, and the SDRAM timing
-   grade. Each is marked in the specification.
-9. **Receiver eye scan:** the specification's claim that a 128-tap scan
-   always holds a whole eye is wrong for some arrival phases, where a
-   partial eye can win (about 850 ps of margin instead of 1,040 ps). The
-   links chapter also gives two lengths for the scan.
-10. **Verilator and the DELAYF model:** Verilator runs the shared DELAYF
+   place and route on four seeds without `--timing-allow-fail`.
+9. **Routed crossing check on the theta route of 3fad6a9:** hold is met
+   everywhere (worst 0.059 ns) and every related crossing is within its
+   bound except `bx_ref` to `tx_clk` (6.09 ns against 3.17 ns). Commit
+   c1a6ebd gives each tx copy its own `bx_ref` toggle and count to fix it;
+   no routed image has been checked since. The check's clock uncertainty
+   allowances (0.30, 0.50 and 1.00 ns) are assumed, because no skew figure
+   could be read from the data sheet, and the check reports the SDRAM,
+   Ethernet and status crossings of the specification as missing until
+   they are built.
+10. **Assumed device figures:** the DELAYF tap step (25 ps, from the vendor's
+    simulation library), the EHXPLLL phase step and zero-degree setting, the
+    1 ms PLL reset pulse, the loop-filter settings, and the SDRAM timing
+    grade. Each is marked in the specification.
+11. **Receiver eye scan:** the specification's claim that a 128-tap scan
+    always holds a whole eye is wrong for some arrival phases, where a
+    partial eye can win (about 850 ps of margin instead of 1,040 ps). The
+    links chapter also gives two lengths for the scan.
+12. **Verilator and the DELAYF model:** Verilator runs the shared DELAYF
     model's intra-assignment delay as a blocking wait and drops edges once a
     delay exceeds one bit. The top-level bench uses its own model
     (`tb/top/DELAYF.v`); the shared model is still the old one.
-11. **Efficiency limits shown by the model:** with the link full (about one
+13. **Efficiency limits shown by the model:** with the link full (about one
     hit per BX per SL, mostly noise) the phi image finds 31.5% of muons; at
     95% hit efficiency it finds 87.8%, because the phi image sends only
     chamber primitives and a muon with three hits in one SL is often lost;
     overlapping muons lose segments when a mixed four-hit group ties with
     the real one; theta sends an extra three-hit primitive for about one
     muon in eight at 100 kHz of noise per cell.
-12. **Late-kill table:** if the same ghost-filter slot is late-killed twice
+14. **Late-kill table:** if the same ghost-filter slot is late-killed twice
     within about 25 BX, the first record is overwritten and a primitive
     built on that segment is not cancelled. This is counted.
-13. **No spare cycle in the phi latency.** A pair issued at the matcher's
+15. **No spare cycle in the phi latency.** A pair issued at the matcher's
     deadline reaches the output scheduler in its last input cycle (0.5 BX
-    of margin), and the two BX-indexed crossings have 8.33 ns each. Both
-    hold in simulation; neither has been checked on a routed design.
-14. **Model simplifications:** hits carry no time resolution beyond the
+    of margin). The two BX-indexed crossings have 8.33 ns each; on the
+    routed theta image their longest paths are 4.94 ns and 4.81 ns against
+    the check's 7.33 ns bound.
+16. **Model simplifications:** hits carry no time resolution beyond the
     1/32-BX TDC step, the laterality table is built from tracks up to 45
     degrees, and the model does not bound the refit's hit values to the
     18-bit multiplier inputs, which the RTL assumes (no generated case has
     exceeded them).
-15. **The phi image sends chamber primitives only.** A muon that leaves a
+17. **The phi image sends chamber primitives only.** A muon that leaves a
     segment in one SL alone gives no primitive; single-SL primitives would
     need a second path into the back end.
-16. **Alignment time:** the receivers align in about 0.245 ms against the
+18. **Alignment time:** the receivers align in about 0.245 ms against the
     0.22 ms budgeted for the eye scan, hunt and deskew; the recovery total
     is dominated by the PLL lock time in any case.
-17. **Multiplier registers in fabric:** Yosys keeps the pipeline registers
-    around the MULT18X18D cells in fabric flip-flops (564 in each refit).
-18. **One path finder per SL, where the requirements describe parallel path
+19. **Multiplier registers in the DSP blocks rest on our own model.** Yosys
+    has only a black box for MULT18X18D, so the proof that the instantiated
+    blocks equal the plain registers uses a model written from the cell
+    library's parameters (`tb/unit/dsp_check`). nextpnr does not time the
+    path inside the block from its input to its output register.
+20. **One path finder per SL, where the requirements describe parallel path
     finders.** The SL front forms one group per core cycle, which is all
     that laterality and the fit (one start per cycle) can take, and in the
     model only the oldest snapshot with groups left ever stepped, so four
     finders gave exactly the groups of one. We kept one and saved about
     4,000 LUTs per SL pair. Parallel finders would only help with a wider
     fit, so this stays listed until that is decided.
-19. **Yosys crash with a smaller refit.** A refit that shares its residual
-    lanes between the two SLs (3,477 LUTs, bit-exact) made Yosys 0.69 abort
-    in `opt_clean` on the full phi image, with heap corruption. It is
-    reverted; the cause inside Yosys was not traced.
-
+21. **Yosys runs on one thread.** Its threaded `opt_clean` (used for modules
+    of over about 20,000 cells) crashed twice on the flattened phi image,
+    so the flow sets `YOSYS_MAX_THREADS=1`. The crash itself was not traced
+    inside Yosys.
+22. **Carry-chain map configurations.** CI proves the committed list of the
+    images' `$alu` configurations and a sweep of widths 1 to 40. Nothing
+    detects a configuration that a later RTL change adds; the list is
+    refreshed with `python3 tests/alu_map_check.py --collect`, which gave
+    the committed list again for the RTL of 6fbdc96. The refit's
+    hand-built carry chains still get 204 feed-in cells (about 400 logic
+    cells).
+23. **Planted faults:** five of the eleven rows of `tests/planted_faults.tsv`
+    lost their lines in the area rounds. The six live rows, one of them in
+    the pin plan, are all caught.

@@ -35,6 +35,14 @@ Info:         TRELLIS_COMB:   80589/  83640    96%
 | first synthesis | 602a24c | 213,531 (255%) | 98,462 (117%) | 124 |
 | second round | 24ce0a1 | 118,541 (141%) | 72,500 (86%) | 124 |
 | third round | e286ea4 | 80,589 (96%) | 67,139 (80%) | 192 |
+| own carry-chain map | 47e0d95 | 79,053 (94.5%) | 67,139 (80%) | 192 |
+| multiplier registers in the blocks, C table read as an OR | 6fbdc96 | 78,356 (93.7%) | 61,805 (74%) | 192 |
+
+The last row is the CI synthesis of a clean clone of 6fbdc96, which also
+gives the theta image at 55,742 logic cells (66.6%), 45,923 FFs, 108 EBRs
+and 104 multipliers. The carry map (see the specification's carry-chain
+chapter) removes the feed-in and feed-out cells of nextpnr, and the
+multiplier blocks now hold their own operand and product registers.
 
 The logic now fits, but only just. The EBRs went up by 68 to take the
 matcher's hit stores and hold record, the SL queue entries, the chi-square
