@@ -231,3 +231,10 @@ figures of `scripts/ooc.sh`.
 23. **Planted faults:** five of the eleven rows of `tests/planted_faults.tsv`
     lost their lines in the area rounds. The six live rows, one of them in
     the pin plan, are all caught.
+24. **Slow theta routing since the area round.** The theta image of
+    47e0d95 and 6fbdc96 placed in 8 and 6 minutes, but its routing went far
+    slower than at 3fad6a9: after 57 minutes at 6fbdc96 about 204,000 arcs
+    were still queued, where the 3fad6a9 run routed all of its 336,000
+    arcs in 39 minutes. Both runs were stopped at the end of the session. The cause was
+    not traced; the carry map (both runs) and the constant pins of the
+    registered multipliers (6fbdc96) are the suspects.
