@@ -31,6 +31,7 @@ Prediction, Linear regression, Filtering, Matching and Global coordinates).
 .. include:: spec/chamber_back_rtl.rst
 .. include:: spec/budget.rst
 .. include:: spec/carry_map.rst
+.. include:: spec/control_sets.rst
 .. include:: spec/register_bus.rst
 .. include:: spec/sdram.rst
 .. include:: spec/figures.rst

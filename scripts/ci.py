@@ -26,6 +26,7 @@ def checks():
         ("lpf-check", "python3 scripts/gen_lpf.py --check", 120),
         ("routed-check", "python3 tests/routed_check.py", 600),
         ("alu-map", "python3 tests/alu_map_check.py", 600),
+        ("control-sets", "python3 tests/control_sets_check.py", 300),
         ("ghost-formal", "bash formal/ghost/run.sh", 1200),
         ("unit-tests", "bash tb/unit/run.sh", 1200),
         ("top-tests", "bash tb/top/run.sh", 1800),

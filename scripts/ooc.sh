@@ -24,14 +24,12 @@ mapfile -t files < <(realpath "$@")
 export YOSYS_MAX_THREADS=1
 # The carry map script names its files from the repository root.
 root=$(cd "$(dirname "$0")/.." && pwd)
+source "$root/scripts/ecp5_flow.sh"
 (cd "$root" && yosys -q -l "$out/yosys.log" -p "
     read_verilog -sv ${files[*]}
-    synth_ecp5 -nowidelut -top $top -run begin:map_gates
-    script scripts/ecp5_alu_map.ys
-    synth_ecp5 -nowidelut -top $top -run map_gates: -json $out/synth.json
+    $(ecp5_map "$top" "$out/synth.json")
     tee -q -o $out/stat.txt stat")
-python3 "$root/scripts/trim_carry_outputs.py" "$out/synth.json" "$out/trimmed.json" > /dev/null
-python3 "$root/scripts/open_carry_inputs.py" "$out/trimmed.json" "$out/$top.json" > /dev/null
+ecp5_carry_cleanup "$out/synth.json" "$out/$top.json" > /dev/null
 
 # PLACE AND ROUTE
 # A missed target makes nextpnr exit non-zero after writing the report, so

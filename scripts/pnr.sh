@@ -8,9 +8,10 @@ shift 2 || true
 extra=("$@")
 
 mapfile -t sources < <(python3 scripts/sources.py rtl)
+source scripts/ecp5_flow.sh
 
 # Stages are keyed on the content of their inputs.
-key=$(cat "${sources[@]}" rtl/rom/*.hex scripts/pnr.sh scripts/sources.py scripts/trim_carry_outputs.py \
+key=$(cat "${sources[@]}" rtl/rom/*.hex scripts/pnr.sh scripts/sources.py scripts/ecp5_flow.sh scripts/trim_carry_outputs.py \
     scripts/open_carry_inputs.py scripts/ecp5_alu_map.v scripts/ecp5_alu_map.ys | sha256sum | cut -c1-16)
 synth=build/pnr/$image-$key
 mkdir -p "$synth"
@@ -24,12 +25,13 @@ if [ ! -s "$synth/dttp_top.json" ]; then
     yosys -q -l "$synth/yosys.log" -p "
         read_verilog -sv -Irtl -Irtl/rom ${sources[*]}
         chparam -set IMAGE \"$image\" dttp_top
-        synth_ecp5 -nowidelut -top dttp_top -run begin:map_gates
-        script scripts/ecp5_alu_map.ys
-        synth_ecp5 -nowidelut -top dttp_top -run map_gates: -json $synth/synth.json
+        $(ecp5_map dttp_top "$synth/synth.json")
         tee -o $synth/stat.txt stat"
-    python3 scripts/trim_carry_outputs.py "$synth/synth.json" "$synth/trimmed.json"
-    python3 scripts/open_carry_inputs.py "$synth/trimmed.json" "$synth/dttp_top.json"
+    ecp5_carry_cleanup "$synth/synth.json" "$synth/dttp_top.json"
+    # FF CONTROL SETS
+    python3 scripts/control_sets.py "$synth/dttp_top.json" --min-srst "$ECP5_MIN_SRST" > "$synth/control_sets.txt" \
+        || { cat "$synth/control_sets.txt"; rm -f "$synth/dttp_top.json"; exit 1; }
+    head -1 "$synth/control_sets.txt"
 fi
 
 # PLACE AND ROUTE

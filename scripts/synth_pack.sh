@@ -6,6 +6,7 @@ image=${1:?image PHI or THETA}
 out=build/synth/$image
 mkdir -p "$out"
 mapfile -t sources < <(python3 scripts/sources.py rtl)
+source scripts/ecp5_flow.sh
 
 # SYNTHESIS
 # Yosys 0.69 runs opt_clean on several threads for modules of over about
@@ -15,12 +16,13 @@ export YOSYS_MAX_THREADS=1
 yosys -q -l "$out/yosys.log" -p "
     read_verilog -sv -Irtl -Irtl/rom ${sources[*]}
     chparam -set IMAGE \"$image\" dttp_top
-    synth_ecp5 -nowidelut -top dttp_top -run begin:map_gates
-    script scripts/ecp5_alu_map.ys
-    synth_ecp5 -nowidelut -top dttp_top -run map_gates: -json $out/synth.json
+    $(ecp5_map dttp_top "$out/synth.json")
     tee -o $out/stat.txt stat"
-python3 scripts/trim_carry_outputs.py "$out/synth.json" "$out/trimmed.json"
-python3 scripts/open_carry_inputs.py "$out/trimmed.json" "$out/dttp_top.json"
+ecp5_carry_cleanup "$out/synth.json" "$out/dttp_top.json"
+# FF CONTROL SETS
+python3 scripts/control_sets.py "$out/dttp_top.json" --min-srst "$ECP5_MIN_SRST" > "$out/control_sets.txt" \
+    || { cat "$out/control_sets.txt"; exit 1; }
+head -1 "$out/control_sets.txt"
 
 # PACK
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/dttp.lpf \

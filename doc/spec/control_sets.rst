@@ -1,0 +1,74 @@
+FF control sets
+---------------
+
+nextpnr-ecp5 accepts a logic tile (four slices, eight LUTs, eight FFs) only
+if all its FFs share one clock signal and one LSR (set/reset) signal, and
+the two FFs of a slice share one CE signal. A synchronous reset that drives
+only one or two FFs therefore takes a whole tile's FF sites for itself, and
+the placer has to find such a tile next to the FF's logic.
+
+Yosys gives a FF a synchronous reset whenever its next value is a constant
+under some condition, so bookkeeping bits that are cleared one by one (the
+ghost filter's valid, status and gone bits, the aligners' per-lane flags)
+each got an LSR signal of their own. The phi netlist of commit 6fbdc96 had
+1,168 distinct LSR signals, 1,095 of them on 16 FFs or fewer and 936 on one
+or two; 777 of the small groups came from the eight ghost filters. Its
+control sets needed at least 8,720 of the device's 10,455 logic tiles for
+their FFs alone, even packed perfectly, and no placer legalised it
+(run record "Phi image, first placement attempts").
+
+Folding
+~~~~~~~
+
+The flow (``scripts/ecp5_flow.sh``) runs ``dfflegalize -minsrst 8`` between
+the ``map_gates`` and ``map_ffs`` stages of ``synth_ecp5``, with the cell
+list of ``map_ffs``: a synchronous reset signal shared by fewer than eight
+FFs becomes logic in front of D, which ``abc9`` merges into the LUTs that
+feed D where an input is free. The RTL is unchanged. Asynchronous resets
+(the reset synchronisers) are not folded.
+
+.. list-table:: Phi netlist of commit ba7e251, same Yosys run up to ``map_ffs``
+   :header-rows: 1
+
+   * - Minimum FFs per reset signal
+     - ``LUT4``
+     - LSR signals
+     - Logic tiles the FF control sets need, at least
+   * - 1 (no folding)
+     - 47,028
+     - 1,168
+     - 8,720
+   * - 4
+     - 47,685
+     - 198
+     - 7,911
+   * - 8 (the flow)
+     - 47,830
+     - 146
+     - 7,891
+   * - 16
+     - 48,400
+     - 82
+     - 7,844
+   * - 32
+     - 48,733
+     - 34
+     - 7,826
+
+Eight is a tile's FF count. Past it the LUT cost rises faster than the
+tiles fall. The theta netlist goes from 1,130 to 114 LSR signals for 887
+``LUT4`` more.
+
+Check
+~~~~~
+
+``scripts/control_sets.py`` counts the LSR and CE signals of a netlist and
+fails if a synchronous LSR signal drives fewer FFs than the flow's minimum.
+``synth_pack.sh`` and ``pnr.sh`` run it on every image netlist. Its test
+(``tests/control_sets_check.py``) synthesizes a small design with eight
+one-FF clears and one shared 16-FF clear: plain ``synth_ecp5`` fails the
+check, the flow passes it with one LSR signal left, a sequential Yosys
+equivalence proof (``equiv_simple`` and ``equiv_induct``) shows the folded
+netlist equal to its RTL, and the same proof fails on the netlist with one
+LUT bit flipped. The images themselves are not proved equivalent to their
+RTL; the folding there is Yosys's own ``dfflegalize``.
