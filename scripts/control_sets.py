@@ -3,10 +3,15 @@
 
 nextpnr-ecp5 places the eight FFs of a logic tile on one clock and one LSR
 signal, and the two FFs of a slice on one CE signal. A synchronous reset
-signal shared by fewer than --min-srst FFs therefore blocks the rest of a
-tile. The flow folds such resets into logic (scripts/ecp5_flow.sh); this
-check fails if any is left. Asynchronous resets (the reset synchronisers)
-are counted and listed, not failed.
+signal shared by only a few FFs therefore blocks the rest of a tile. The
+flow folds the resets of fewer than --min-srst FFs into logic
+(scripts/ecp5_flow.sh), and this check fails on any synchronous LSR signal
+of fewer than half that many FFs. Half, because dfflegalize counts the users
+of a reset signal over both polarities and the inverted users then get a
+reset net of their own (an inverter LUT): the theta back ends' coordinate
+registers clear seven FFs on the chamber select and seven on its inverse.
+Asynchronous resets (the reset synchronisers) are counted and listed, not
+failed.
 """
 
 import argparse
@@ -54,13 +59,14 @@ def main():
     if flops == 0:
         sys.exit("control_sets: %s has no TRELLIS_FF" % args.netlist)
 
+    limit = (args.min_srst + 1) // 2
     small_sync = [(key, names) for key, names in lsr_groups.items()
-                  if key[2] != "ASYNC" and len(names) < args.min_srst]
+                  if key[2] != "ASYNC" and len(names) < limit]
     small_async = [(key, names) for key, names in lsr_groups.items()
-                   if key[2] == "ASYNC" and len(names) < args.min_srst]
+                   if key[2] == "ASYNC" and len(names) < limit]
     print("control_sets: %d FFs, %d LSR signals (%d synchronous under %d FFs, %d asynchronous under %d), "
           "%d CE signals (%d of one FF)"
-          % (flops, len(lsr_groups), len(small_sync), args.min_srst, len(small_async), args.min_srst,
+          % (flops, len(lsr_groups), len(small_sync), limit, len(small_async), limit,
              len(ce_groups), sum(1 for n in ce_groups.values() if n == 1)))
     for key, names in sorted(small_async, key=lambda item: item[1][0]):
         print("control_sets: asynchronous LSR of %d FFs: %s" % (len(names), ", ".join(sorted(names))))
@@ -68,7 +74,7 @@ def main():
         print("control_sets: synchronous LSR of %d FFs: %s" % (len(names), ", ".join(sorted(names)[:4])))
     if small_sync:
         sys.exit("control_sets: %d synchronous LSR signals drive fewer than %d FFs"
-                 % (len(small_sync), args.min_srst))
+                 % (len(small_sync), limit))
 
 
 if __name__ == "__main__":

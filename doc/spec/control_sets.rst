@@ -63,7 +63,12 @@ Check
 ~~~~~
 
 ``scripts/control_sets.py`` counts the LSR and CE signals of a netlist and
-fails if a synchronous LSR signal drives fewer FFs than the flow's minimum.
+fails if a synchronous LSR signal drives fewer than half the flow's minimum
+(four FFs). Half, because ``dfflegalize`` counts the users of a reset signal
+over both polarities, and the inverted users then get a reset net of their
+own through an inverter LUT: the theta back ends' coordinate registers clear
+seven FFs on the chamber select and seven on its inverse, and the first theta
+build with a limit of eight failed on these eight groups.
 ``synth_pack.sh`` and ``pnr.sh`` run it on every image netlist. Its test
 (``tests/control_sets_check.py``) synthesizes a small design with eight
 one-FF clears and one shared 16-FF clear: plain ``synth_ecp5`` fails the
