@@ -18,13 +18,20 @@ module reset_sync #(
     end
 
     // The copies share one input, so keep stops synthesis from merging them.
-    (* keep *)
-    always @(posedge clk or posedge reset_in) begin
-        if (reset_in)
-            last <= {COPIES{1'b1}};
-        else
-            last <= {COPIES{first}};
-    end
+    // Keep holds only on a process of its own: the copies of one vector
+    // process were merged into a single register driving the whole core.
+    genvar copy;
+    generate
+        for (copy = 0; copy < COPIES; copy = copy + 1) begin : copy_reg
+            (* keep *)
+            always @(posedge clk or posedge reset_in) begin
+                if (reset_in)
+                    last[copy] <= 1'b1;
+                else
+                    last[copy] <= first;
+            end
+        end
+    endgenerate
 
     assign reset_out = last;
 
