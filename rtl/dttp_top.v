@@ -89,18 +89,18 @@ module dttp_top #(
     wire core_reset_request;
     wire tx_reset_request;
     wire rx_rst;
-    wire rx_gear_rst;
+    wire [3:0] rx_gear_rst;                // one copy per input group
     wire [CORE_COPIES-1:0] core_rst_copy;
     wire [3:0] tx_rst;                     // one copy per output group
-    wire tx_gear_rst;
+    wire [3:0] tx_gear_rst;                // one copy per output group
 
     reset_sync sys_reset_sync (.clk(sys_clk), .reset_in(~pll_sys_lock), .reset_out(sys_reset));
     reset_sync rx_reset_sync (.clk(rx_clk), .reset_in(rx_reset_request), .reset_out(rx_rst));
-    reset_sync rx_gear_reset_sync (.clk(rx_clk), .reset_in(rx_reset_request), .reset_out(rx_gear_rst));
+    reset_sync #(.COPIES(4)) rx_gear_reset_sync (.clk(rx_clk), .reset_in(rx_reset_request), .reset_out(rx_gear_rst));
     reset_sync #(.COPIES(CORE_COPIES)) core_reset_sync (
         .clk(core_clk), .reset_in(core_reset_request), .reset_out(core_rst_copy));
     reset_sync #(.COPIES(4)) tx_reset_sync (.clk(tx_clk), .reset_in(tx_reset_request), .reset_out(tx_rst));
-    reset_sync tx_gear_reset_sync (.clk(tx_clk), .reset_in(tx_reset_request), .reset_out(tx_gear_rst));
+    reset_sync #(.COPIES(4)) tx_gear_reset_sync (.clk(tx_clk), .reset_in(tx_reset_request), .reset_out(tx_gear_rst));
 
     // LINK OFFSETS
     // Kept on sys_clk, so a link reset leaves them. Zero until the register
@@ -233,7 +233,7 @@ module dttp_top #(
                 .rx_clk         (rx_clk),
                 .link_eclk      (rx_eclk),
                 .rx_rst         (rx_rst),
-                .gear_rst       (rx_gear_rst),
+                .gear_rst       (rx_gear_rst[g]),
                 .rx_phase       (rx_phase),
                 .rx_bx          (rx_bx),
                 .bx_offset      (group_offset[3 * g +: 3]),
@@ -365,7 +365,7 @@ module dttp_top #(
                 .tx_clk     (tx_clk),
                 .link_eclk  (tx_eclk),
                 .tx_rst     (tx_rst[g]),
-                .gear_rst   (tx_gear_rst),
+                .gear_rst   (tx_gear_rst[g]),
                 .tx_phase   (late_phase),
                 .slot       (tx_slot),
                 .slot_phase (tx_slot_bx[2:0]),
