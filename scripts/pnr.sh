@@ -10,9 +10,19 @@ extra=("$@")
 mapfile -t sources < <(python3 scripts/sources.py rtl)
 source scripts/ecp5_flow.sh
 
-# Stages are keyed on the content of their inputs.
-key=$(cat "${sources[@]}" rtl/rom/*.hex scripts/pnr.sh scripts/sources.py scripts/ecp5_flow.sh scripts/trim_carry_outputs.py \
-    scripts/open_carry_inputs.py scripts/ecp5_alu_map.v scripts/ecp5_alu_map.ys | sha256sum | cut -c1-16)
+# Stages are keyed on the content of their inputs: the Yosys commands, the
+# files they read, and the scripts that rewrite the netlist after them.
+synth_commands() {
+    cat <<YS
+read_verilog -sv -Irtl -Irtl/rom ${sources[*]}
+chparam -set IMAGE "$image" dttp_top
+$(ecp5_map dttp_top "$1/synth.json")
+tee -o $1/stat.txt stat
+YS
+}
+key=$( (synth_commands SYNTH; cat "${sources[@]}" rtl/rom/*.hex scripts/ecp5_alu_map.v scripts/ecp5_alu_map.ys \
+    scripts/trim_carry_outputs.py scripts/open_carry_inputs.py; declare -f ecp5_carry_cleanup) \
+    | sha256sum | cut -c1-16)
 synth=build/pnr/$image-$key
 mkdir -p "$synth"
 
@@ -22,11 +32,7 @@ mkdir -p "$synth"
 # avoids it.
 export YOSYS_MAX_THREADS=1
 if [ ! -s "$synth/dttp_top.json" ]; then
-    yosys -q -l "$synth/yosys.log" -p "
-        read_verilog -sv -Irtl -Irtl/rom ${sources[*]}
-        chparam -set IMAGE \"$image\" dttp_top
-        $(ecp5_map dttp_top "$synth/synth.json")
-        tee -o $synth/stat.txt stat"
+    yosys -q -l "$synth/yosys.log" -p "$(synth_commands "$synth")"
     ecp5_carry_cleanup "$synth/synth.json" "$synth/dttp_top.json"
     # FF CONTROL SETS
     python3 scripts/control_sets.py "$synth/dttp_top.json" --min-srst "$ECP5_MIN_SRST" > "$synth/control_sets.txt" \
@@ -52,7 +58,8 @@ if [ "${status:-0}" -eq 0 ]; then
     ecppack --compress "$run/dttp_top.config" "$run/dttp_top.bit"
 fi
 
-python3 scripts/pnr_report.py "$run" --image "$image" --seed "$seed"
+# A missed clock target does not stop the crossing and hold check.
+python3 scripts/pnr_report.py "$run" --image "$image" --seed "$seed" || status=$((${status:-0} | 4))
 
 # CROSSINGS AND HOLD
 python3 scripts/routed_check.py "$run" > "$run/routed_check.txt" 2>&1 || status=$((${status:-0} | 2))
