@@ -9,12 +9,14 @@
 ECP5_MIN_SRST=8
 
 # The Yosys mapping commands after the design is read: ecp5_map TOP JSON
+# Adders and compares take Yosys's own carry map. Our map
+# (scripts/ecp5_alu_map.v) saves the nextpnr feed-in cells, but router1
+# then routed the theta image about ten times slower and never finished
+# the phi image; see the carry map chapter of the specification.
 ecp5_map() {
     local top=$1 json=$2
     cat <<YS
-synth_ecp5 -nowidelut -top $top -run begin:map_gates
-script scripts/ecp5_alu_map.ys
-synth_ecp5 -nowidelut -top $top -run map_gates:map_ffs
+synth_ecp5 -nowidelut -top $top -run begin:map_ffs
 dfflegalize -minsrst $ECP5_MIN_SRST -cell \$_DFF_?_ 01 -cell \$_DFF_?P?_ r -cell \$_SDFF_?P?_ r -cell \$_DFFE_??_ 01 -cell \$_DFFE_?P??_ r -cell \$_SDFFE_?P??_ r -cell \$_DLATCH_?_ x
 synth_ecp5 -nowidelut -top $top -run map_ffs: -json $json
 YS

@@ -20,7 +20,7 @@ $(ecp5_map dttp_top "$1/synth.json")
 tee -o $1/stat.txt stat
 YS
 }
-key=$( (synth_commands SYNTH; cat "${sources[@]}" rtl/rom/*.hex scripts/ecp5_alu_map.v scripts/ecp5_alu_map.ys \
+key=$( (synth_commands SYNTH; cat "${sources[@]}" rtl/rom/*.hex \
     scripts/trim_carry_outputs.py scripts/open_carry_inputs.py; declare -f ecp5_carry_cleanup) \
     | sha256sum | cut -c1-16)
 synth=build/pnr/$image-$key
