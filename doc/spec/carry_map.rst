@@ -145,3 +145,21 @@ feed-out remains. Against this, our map adds 192 (phi) and 226 (theta)
 ``LUT4`` for bit 0 sums and rebuilt carries, and 81 and 33 ``CCU2C`` where
 Yosys could drop the top cell of a standard chain whose upper sums went
 unread. Both are included in the figures above.
+
+Out of the flow
+~~~~~~~~~~~~~~~
+
+The images are built with Yosys's own carry map again. With our map,
+router1 made almost no progress on either image: on the theta netlist of
+commit ba7e251 (seed 1, static placer) it had routed 14,000 of 272,000 arcs
+after 3.8 minutes, with single batches of 1,000 arcs taking up to four
+minutes, and the phi image stayed above 150,000 arcs to route after 90
+minutes. The same theta RTL with Yosys's map routed 132,000 arcs in the same
+time and all of them in 15.5 minutes; with the carry outputs trimmed and the
+constant carry inputs opened as well it routed 152,000, so those two steps
+(``trim_carry_outputs.py``, ``open_carry_inputs.py``) stay in the flow.
+router2 routed the theta image with our map in 8.5 minutes, so no arc is
+unroutable; why router1 fails on it was not traced. The map and its proof
+stay in the repository, and the proof still runs in CI, so that the map can
+return once the cause is known. Without it the images carry nextpnr's
+feed-in cells again (about 1,500 logic cells in phi).

@@ -27,7 +27,7 @@ FFs becomes logic in front of D, which ``abc9`` merges into the LUTs that
 feed D where an input is free. The RTL is unchanged. Asynchronous resets
 (the reset synchronisers) are not folded.
 
-.. list-table:: Phi netlist of commit ba7e251, same Yosys run up to ``map_ffs``
+.. list-table:: Phi netlist of commit ba7e251 with our carry map, same Yosys run up to ``map_ffs``
    :header-rows: 1
 
    * - Minimum FFs per reset signal
