@@ -93,14 +93,16 @@ spy buffer's FIFO.
 Logic
 ~~~~~
 
-Each unit is timed alone with ``scripts/ooc.sh`` (``synth_ecp5 -nowidelut``,
-then ``nextpnr-ecp5 --out-of-context --placer static --freq 107``, seed 1 unless
-stated). The LUT column is nextpnr's ``TRELLIS_COMB`` count, which includes
-carry and distributed-RAM cells. The unit sections give the commands and
-the history of each figure. Out of context the units keep their counters,
+Each unit is timed alone with ``scripts/ooc.sh`` (the image flow of
+``scripts/ecp5_flow.sh``, then ``nextpnr-ecp5 --out-of-context --placer static
+--freq 107``, seed 1 unless stated). The LUT column is nextpnr's
+``TRELLIS_COMB`` count, which includes carry and distributed-RAM cells. The
+unit sections give the commands and the history of each figure; the table
+holds a newer run of each unit than their last rows, with the flow of commit
+04d5a58 (run record "Units out of context with the image flow"). Out of context the units keep their counters,
 which the image trims while the register bus is missing.
 
-.. list-table:: Out-of-context figures of the units as they stand
+.. list-table:: Out-of-context figures of the units as they stand (RTL of commit bbd6b4d, flow of 04d5a58)
    :header-rows: 1
 
    * - Unit
@@ -110,62 +112,65 @@ which the image trims while the register bus is missing.
      - Per image (phi)
      - Customer estimate (phi)
    * - ``link_rx_logic`` (target 160 MHz)
-     - 1,208
+     - 1,160
      - 1,232
-     - 178.8
-     - 4,832
+     - 176.9
+     - 4,640
      - 3,200
    * - ``sl_front_pair`` (two SLs)
-     - 8,519
-     - 6,442
-     - 110.4
-     - 34,076
+     - 8,237
+     - 5,748
+     - 111.6
+     - 32,948
      - 20,800
    * - ``sl_ghost_filter``
-     - 2,383
+     - 2,444
      - 2,342
-     - 128.3
-     - 19,064
+     - 125.7
+     - 19,552
      - 9,600
    * - ``matcher``
-     - 3,053
+     - 2,968
      - 2,069
-     - 116.5
-     - 12,212
+     - 118.2
+     - 11,872
      - 8,000 with the refit
    * - ``chamber_refit``
-     - 2,462
-     - 2,256
-     - 113.7
-     - 9,848
+     - 2,363
+     - 1,692
+     - 115.6
+     - 9,452
      -
    * - ``chamber_back_phi``
-     - 3,314
-     - 1,974
-     - 113.7
-     - 13,256
+     - 3,241
+     - 1,900
+     - 110.8
+     - 12,964
      - 4,800
    * - ``chamber_back_theta``
-     - 2,574
-     - 1,484
-     - 114.2
-     - (theta) 10,296
+     - 2,518
+     - 1,410
+     - 115.0
+     - (theta) 10,072
      -
 
-The sum for the phi image is about 93,000 LUTs with the counters. The
+The sum for the phi image is about 91,000 LUTs with the counters. The
 image trims the counters and the carry outputs that nothing reads (see
-below), and synthesizes to 78,356 logic cells and 61,805 FFs at commit
-6fbdc96, 93.7% and 74% of the device (see the run records). It cannot be
-placed yet. Every unit is still above the
-customer's estimate, the SL front by the most.
+below), and synthesized to 78,356 logic cells and 61,805 FFs at commit
+6fbdc96, 93.7% and 74% of the device. With the reset folding (see `FF
+control sets`_) and Yosys's own carry map the image of commit bbd6b4d packs
+to 80,610 logic cells and 61,839 FFs (96.4% and 74%). It places but does not
+route yet (see the run records). Every unit is still above the customer's
+estimate, the SL front by the most.
 
 nextpnr adds a feed-in cell of two LUTs to every carry chain that starts
 from a constant carry, and a feed-out cell to every chain whose top carry
 output is connected, even to a net that nothing reads. The flow
 disconnects the unread ones (``scripts/trim_carry_outputs.py``), which
-saved about 3,200 cells in the phi image, and maps the adders with chains
-that need neither cell (see `Carry-chain map`_), which saves about 1,500
-more. The out-of-context figures above were taken before both steps.
+saved about 3,200 cells in the phi image. Our own map of the adders, with
+chains that need neither cell, saved about 1,500 more but is out of the flow
+for now (see `Carry-chain map`_). The out-of-context figures above include the
+trimming and the reset folding and use Yosys's carry map.
 
 Pins
 ~~~~

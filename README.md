@@ -77,10 +77,10 @@ deadline of the SL front, not from the slot count.
 
 ## Status
 
-Synthesis figures below come from the runs of commit 6fbdc96 recorded
-in `runs/`, unit figures from the out-of-context runs named in the
-specification's budget section, and simulation results from the last
-commit.
+Image figures below come from the place-and-route runs of commit bbd6b4d
+with the flow of commit 04d5a58 recorded in `runs/`, unit figures from the
+out-of-context runs named in the specification's budget section, and
+simulation results from the last commit.
 
 | Requirement or deliverable | State |
 |---|---|
@@ -91,12 +91,12 @@ commit.
 | Ghost filter equivalence with a one-segment reference | bounded check to 17 cycles at reduced size passes; unbounded proof open |
 | Register-bus and SDRAM protocols model-checked | met (`make model`, three rumur models, 17 planted faults caught) |
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
-| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 |
-| Phi image fits the LFE5U-85F | logic fits: 78,356 logic cells (93.7%), 61,805 FFs, 192 of 208 EBRs, 152 of 156 multipliers; 1.5 times the customer's estimate |
-| Theta image fits the LFE5U-85F | 55,742 logic cells (66.6%); placed and routed at 3fad6a9 (94.8% then) with every clock met, exploratory run with `--timing-allow-fail` |
-| Place and route of the phi image at 80 MHz | **open**: no placer legalises the image yet (static and heap placers, three netlists); see `runs/phi-pnr-1.md` |
-| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`); on the theta route hold is met and one crossing missed, fixed in the RTL since |
-| CI (`make test`) | 15 checks, about 14 minutes on this machine |
+| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seed 1 with the current flow; other seeds not run with it |
+| Phi image fits the LFE5U-85F | logic fits and places: 80,610 logic cells (96.4%), 61,839 FFs, 192 of 208 EBRs, 152 of 156 multipliers; 1.5 times the customer's estimate |
+| Theta image fits the LFE5U-85F | 57,688 logic cells (69.0%); placed and routed, `tx_clk`, `rx_clk`, `sys_clk` and `bx_ref` met, **`core_clk` 71.86 MHz against 80** (exploratory run with `--timing-allow-fail`, `runs/theta-pnr-3.md`) |
+| Place and route of the phi image at 80 MHz | **open**: the image places since the reset folding of dff1d5f, but neither router finished it (router1 up to 149 minutes, router2 up to 40 minutes); no phi timing, hold or crossing figure exists; see `runs/phi-pnr-2.md` |
+| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`); on the theta route of bbd6b4d hold is met (worst 0.059 ns) and the divider-check marks miss their 1.08 ns bound (1.16 and 1.36 ns) |
+| CI (`make test`) | 16 checks; a clean clone of a8dfab3 passed all 16 in 16.5 minutes on this machine, with place-and-route runs beside it |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
 | 10 ms recovery after BX clock loss | **open** with the data sheet's maximum PLL lock time |
 
@@ -105,34 +105,39 @@ commit.
 Each entry names its cause. Entries marked *unit* are out-of-context
 figures of `scripts/ooc.sh`.
 
-1. **The phi image cannot be placed yet.** At 93.7% of the logic, 74% of
-   the FFs, 92% of the EBRs and 97% of the multipliers (commit 6fbdc96)
-   neither nextpnr placer legalises it: the static placer stays in its
-   strict legaliser, and the heap placer finds no legal place for a ghost
-   filter's `valid` FF. The theta image placed at the same logic count
-   with a much lighter FF load. The third area round gave the ghost
-   filters' bookkeeping bits their own clears and enables, so 2,513 FFs of
-   the image sit in control sets of one or two, each needing a slice of
-   its own FF pair. Next steps are in `runs/phi-pnr-1.md`: shared control
-   sets for those bits and further logic cuts. No phi routing, timing or
-   hold figure exists.
+1. **The phi image places but does not route.** Since commit dff1d5f
+   folds the synchronous resets of fewer than eight FFs into logic, every
+   run places the image (nextpnr lets the eight FFs of a logic tile use
+   only one reset signal, and 936 one- or two-FF resets had blocked the
+   legaliser). Neither router finished it: router1 had 127,690 of 373,826
+   arcs left after 149 minutes and stopped progressing at about 170,000
+   on the other seeds; router2 stayed at about 100,000 to 122,000 overused
+   wires. A router2 congestion map shows the overuse spread over the whole
+   die on the tiles' local and short wires, led by the SL grouping, the
+   chamber matchers and refits, the SL fit and the ghost filters'
+   broadcast (`runs/phi-pnr-2.md`). The image fills 94.7 to 96.4% of the
+   logic; the theta image at 69% routes in 18 minutes. No phi routing,
+   timing, hold or crossing figure exists.
 2. **The phi image is 1.5 times the customer's estimate.** Three area
    rounds brought it from 213,531 logic cells (255% of the device) to
    78,356 (93.7%) and 61,805 FFs (74%) at commit 6fbdc96, against 52,400
-   LUTs estimated. Every unit is above its estimate; the specification's
+   LUTs estimated. The reset folding adds about 800 LUTs and Yosys's
+   carry map (see 22) about 1,400 logic cells, so the image of bbd6b4d
+   packs to 80,610 (96.4%). Every unit is above its estimate; the specification's
    budget section has the figures and what limits each unit. A cut of the
    grouping's compares over the two core phases (about 450 LUTs per SL)
    needs the model's first path-finder step one cycle later, which cost
    0.64 point of phi efficiency at a pileup of 0.05 per chamber per BX on
    the specification's seed (0.21 point on average over eight seeds), so
    it was not made.
-3. **Units over their estimate** (*unit*, seed 1): `sl_front_pair` 8,519
-   LUTs against 5,200 for two SLs (110.4 and 112.9 MHz on seeds 1 and 2);
-   `sl_ghost_filter` 2,383 against 1,200, where the exact 32-slot compare
-   alone needs about 1,500; `matcher` 3,053 and `chamber_refit` 2,462
-   against 2,000 per chamber for both; `chamber_back_phi` 3,314 against
-   1,200; `link_rx_logic` 1,208 against 800. The ghost filter keeps its
-   96-bit payload in three EBRs against two in the architecture.
+3. **Units over their estimate** (*unit*, seed 1, RTL of bbd6b4d with the
+   flow of 04d5a58): `sl_front_pair` 8,237 LUTs against 5,200 for two SLs
+   (111.6 MHz); `sl_ghost_filter` 2,444 against 1,200, where the exact
+   32-slot compare alone needs about 1,500; `matcher` 2,968 and
+   `chamber_refit` 2,363 against 2,000 per chamber for both;
+   `chamber_back_phi` 3,241 against 1,200; `link_rx_logic` 1,160 against
+   800. The ghost filter keeps its 96-bit payload in three EBRs against two
+   in the architecture.
 4. **EBR use above the estimate.** Storage moved out of LUTs in the third
    area round, so the phi image uses 192 of 208 EBRs against 132
    estimated, and 152 of 156 multipliers. 16 EBRs are left for the spy
@@ -158,15 +163,16 @@ figures of `scripts/ooc.sh`.
 8. **Release checks not run:** full-length Verilator runs at 40 Mhits/s per
    SL, line coverage, the netlist smoke test, the four-state Icarus run, and
    place and route on four seeds without `--timing-allow-fail`.
-9. **Routed crossing check on the theta route of 3fad6a9:** hold is met
-   everywhere (worst 0.059 ns) and every related crossing is within its
-   bound except `bx_ref` to `tx_clk` (6.09 ns against 3.17 ns). Commit
-   c1a6ebd gives each tx copy its own `bx_ref` toggle and count to fix it;
-   no routed image has been checked since. The check's clock uncertainty
-   allowances (0.30, 0.50 and 1.00 ns) are assumed, because no skew figure
-   could be read from the data sheet, and the check reports the SDRAM,
-   Ethernet and status crossings of the specification as missing until
-   they are built.
+9. **Routed crossing check on the theta route of bbd6b4d:** hold is met
+   everywhere (worst 0.059 ns after the assumed uncertainty) and every
+   related crossing is within its bound except the divider-check marks
+   (1.16 ns to `rx_clk` and 1.36 ns to `tx_clk` against 1.08 ns). The
+   `bx_ref` to `tx_clk` crossing that missed at 3fad6a9 is within bound
+   (2.87 against 3.17 ns). The check's clock uncertainty allowances (0.30,
+   0.50 and 1.00 ns) are assumed, because no skew figure could be read from
+   the data sheet, and the check reports the SDRAM, Ethernet and status
+   crossings of the specification as missing until they are built. No phi
+   image has been checked.
 10. **Assumed device figures:** the DELAYF tap step (25 ps, from the vendor's
     simulation library), the EHXPLLL phase step and zero-degree setting, the
     1 ms PLL reset pulse, the loop-filter settings, and the SDRAM timing
@@ -192,8 +198,8 @@ figures of `scripts/ooc.sh`.
 15. **No spare cycle in the phi latency.** A pair issued at the matcher's
     deadline reaches the output scheduler in its last input cycle (0.5 BX
     of margin). The two BX-indexed crossings have 8.33 ns each; on the
-    routed theta image their longest paths are 4.94 ns and 4.81 ns against
-    the check's 7.33 ns bound.
+    routed theta image of bbd6b4d their longest paths are 6.20 ns and
+    4.99 ns against the check's 7.33 ns bound.
 16. **Model simplifications:** hits carry no time resolution beyond the
     1/32-BX TDC step, the laterality table is built from tracks up to 45
     degrees, and the model does not bound the refit's hit values to the
@@ -221,20 +227,23 @@ figures of `scripts/ooc.sh`.
     of over about 20,000 cells) crashed twice on the flattened phi image,
     so the flow sets `YOSYS_MAX_THREADS=1`. The crash itself was not traced
     inside Yosys.
-22. **Carry-chain map configurations.** CI proves the committed list of the
-    images' `$alu` configurations and a sweep of widths 1 to 40. Nothing
-    detects a configuration that a later RTL change adds; the list is
-    refreshed with `python3 tests/alu_map_check.py --collect`, which gave
-    the committed list again for the RTL of 6fbdc96. The refit's
-    hand-built carry chains still get 204 feed-in cells (about 400 logic
-    cells).
+22. **Our carry-chain map is out of the flow.** With it, router1 routed
+    the theta image about ten times slower than with Yosys's map and did
+    not finish it in 40 minutes; router2 routed it, so no arc is
+    unroutable. Why router1 fails on it was not traced. The images
+    therefore carry nextpnr's feed-in cells again (about 1,500 logic cells
+    in phi). The map and its proof stay in CI, so that it can return. Its
+    configuration list is not checked for staleness; it was last refreshed
+    for the RTL of 6fbdc96. The refit's hand-built carry chains get 204
+    feed-in cells in any case.
 23. **Planted faults:** five of the eleven rows of `tests/planted_faults.tsv`
     lost their lines in the area rounds. The six live rows, one of them in
     the pin plan, are all caught.
-24. **Slow theta routing since the area round.** The theta image of
-    47e0d95 and 6fbdc96 placed in 8 and 6 minutes, but its routing went far
-    slower than at 3fad6a9: after 57 minutes at 6fbdc96 about 204,000 arcs
-    were still queued, where the 3fad6a9 run routed all of its 336,000
-    arcs in 39 minutes. Both runs were stopped at the end of the session. The cause was
-    not traced; the carry map (both runs) and the constant pins of the
-    registered multipliers (6fbdc96) are the suspects.
+24. **The images are not proven equal to their RTL.** The flow folds small
+    synchronous resets into logic with Yosys's `dfflegalize`; its test
+    proves the folding on a small design only, and no netlist of either
+    image is simulated or proved against the RTL.
+25. **The theta image misses 80 MHz on `core_clk`.** Its route of bbd6b4d
+    reaches 71.86 MHz: the worst path has 3.68 ns of logic and 10.23 ns of
+    routing, led by a 4.14 ns route from a link-to-core buffer to its SL
+    front; the static placer spreads the SL fronts over half the die.
