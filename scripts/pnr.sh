@@ -53,6 +53,17 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --write "$run/routed.json" --sdf "$run/routed.sdf" --textcfg "$run/dttp_top.config" \
     --log "$run/nextpnr.log" || status=$?
 
+# A run with --no-route gives a placement and its picture only: no
+# bitstream, no timing figures, no crossing and hold check.
+placed_only=0
+for flag in "${extra[@]}"; do
+    [ "$flag" = "--no-route" ] && placed_only=1
+done
+if [ "$placed_only" -eq 1 ]; then
+    python3 scripts/pnr_report.py "$run" --image "$image" --seed "$seed" --placed-only
+    exit "${status:-0}"
+fi
+
 # PACK
 if [ "${status:-0}" -eq 0 ]; then
     ecppack --compress "$run/dttp_top.config" "$run/dttp_top.bit"

@@ -70,8 +70,29 @@ def main():
     parser.add_argument("run")
     parser.add_argument("--image", default="PHI")
     parser.add_argument("--seed", default="?")
+    parser.add_argument("--placed-only", action="store_true",
+                        help="the run stopped after placement: utilization and picture only")
     args = parser.parse_args()
     run = pathlib.Path(args.run)
+
+    if args.placed_only:
+        placed = run / "routed.json"
+        if not placed.exists():
+            print("no placed netlist: placement did not finish, see", run / "nextpnr.log")
+            return 1
+        report = json.loads((run / "report.json").read_text()) if (run / "report.json").exists() else {}
+        lines = ["image %s, seed %s, placement only (no routing, no timing)" % (args.image, args.seed), "",
+                 "utilization:"]
+        for bel, use in sorted(report.get("utilization", {}).items()):
+            if use["used"]:
+                lines.append("  %-12s %7d / %7d  %5.1f%%" % (bel, use["used"], use["available"],
+                                                           100.0 * use["used"] / use["available"]))
+        text = "\n".join(lines)
+        (run / "summary.txt").write_text(text + "\n")
+        print(text)
+        picture(placed, run / "placement.png")
+        print("placement picture:", run / "placement.png")
+        return 0
 
     report_path = run / "report.json"
     if not report_path.exists():
