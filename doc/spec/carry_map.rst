@@ -155,11 +155,18 @@ commit ba7e251 (seed 1, static placer) it had routed 14,000 of 272,000 arcs
 after 3.8 minutes, with single batches of 1,000 arcs taking up to four
 minutes, and the phi image stayed above 150,000 arcs to route after 90
 minutes. The same theta RTL with Yosys's map routed 132,000 arcs in the same
-time and all of them in 15.5 minutes; with the carry outputs trimmed and the
-constant carry inputs opened as well it routed 152,000, so those two steps
-(``trim_carry_outputs.py``, ``open_carry_inputs.py``) stay in the flow.
-router2 routed the theta image with our map in 8.5 minutes, so no arc is
-unroutable; why router1 fails on it was not traced. The map and its proof
-stay in the repository, and the proof still runs in CI, so that the map can
-return once the cause is known. Without it the images carry nextpnr's
-feed-in cells again (about 1,500 logic cells in phi).
+time and all of them in 15.5 minutes. With the unread carry outputs trimmed
+as well it routed 152,000, so the trimming stays in the flow.
+``open_carry_inputs.py`` stays too, but opens no input of Yosys's chains
+(none of them starts on a zero ``LUT4``), so it was not tested by this.
+
+The cause is the open first ``CIN``. Our map with that one input tied to a
+constant 0 instead (nextpnr then adds its feed-in cell, as for Yosys's
+chains) routed at the speed of Yosys's map: 121,700 of 271,243 arcs left
+after 4.2 minutes, against 257,900 left after 3.8 minutes with the input
+open. router2 routed the theta image with our map in 8.5 minutes, so no arc
+is unroutable; why router1 stalls on chains that start with an open carry
+input was not traced inside nextpnr. The map and its proof stay in the
+repository and in CI, so that the map can return once router1 copes with
+it. Without it the images carry nextpnr's feed-in cells again (about 1,500
+logic cells in phi).

@@ -229,13 +229,15 @@ figures of `scripts/ooc.sh`.
     inside Yosys.
 22. **Our carry-chain map is out of the flow.** With it, router1 routed
     the theta image about ten times slower than with Yosys's map and did
-    not finish it in 40 minutes; router2 routed it, so no arc is
-    unroutable. Why router1 fails on it was not traced. The images
-    therefore carry nextpnr's feed-in cells again (about 1,500 logic cells
-    in phi). The map and its proof stay in CI, so that it can return. Its
-    configuration list is not checked for staleness; it was last refreshed
-    for the RTL of 6fbdc96. The refit's hand-built carry chains get 204
-    feed-in cells in any case.
+    not finish it in 40 minutes. The open first carry input of its chains
+    is the cause: with that input tied to a constant, router1 ran at the
+    speed of Yosys's map. router2 routed the image with our map, so no arc
+    is unroutable; why router1 stalls was not traced inside nextpnr. The
+    images therefore carry nextpnr's feed-in cells again (about 1,500
+    logic cells in phi). The map and its proof stay in CI, so that it can
+    return. Its configuration list is not checked for staleness; it was
+    last refreshed for the RTL of 6fbdc96. The refit's hand-built carry
+    chains get 204 feed-in cells in any case.
 23. **Planted faults:** five of the eleven rows of `tests/planted_faults.tsv`
     lost their lines in the area rounds. The six live rows, one of them in
     the pin plan, are all caught.
