@@ -94,7 +94,7 @@ simulation results from the last commit.
 | Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seed 1 with the current flow; other seeds not run with it |
 | Phi image fits the LFE5U-85F | logic fits and places: 80,610 logic cells (96.4%), 61,839 FFs, 192 of 208 EBRs, 152 of 156 multipliers; 1.5 times the customer's estimate |
 | Theta image fits the LFE5U-85F | 57,688 logic cells (69.0%); placed and routed, `tx_clk`, `rx_clk`, `sys_clk` and `bx_ref` met, **`core_clk` 71.86 MHz against 80** (exploratory run with `--timing-allow-fail`, `runs/theta-pnr-3.md`) |
-| Place and route of the phi image at 80 MHz | **open**: the image places since the reset folding of dff1d5f, but neither router finished it (router1 up to 149 minutes, router2 up to 40 minutes); no phi timing, hold or crossing figure exists; see `runs/phi-pnr-2.md` |
+| Place and route of the phi image at 80 MHz | **open**: the image places since the reset folding of dff1d5f, but neither router finished it (router1 runs of 40 to 149 minutes, router2 runs of 6 to 10 iterations); no phi timing, hold or crossing figure exists; see `runs/phi-pnr-2.md` |
 | Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`); on the theta route of bbd6b4d hold is met (worst 0.059 ns) and the divider-check marks miss their 1.08 ns bound (1.16 and 1.36 ns) |
 | CI (`make test`) | 16 checks; a clean clone of a8dfab3 passed all 16 in 16.5 minutes on this machine, with place-and-route runs beside it |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
@@ -110,9 +110,9 @@ figures of `scripts/ooc.sh`.
    run places the image (nextpnr lets the eight FFs of a logic tile use
    only one reset signal, and 936 one- or two-FF resets had blocked the
    legaliser). Neither router finished it: router1 had 127,690 of 373,826
-   arcs left after 149 minutes and stopped progressing at about 170,000
-   on the other seeds; router2 stayed at about 100,000 to 122,000 overused
-   wires. A router2 congestion map shows the overuse spread over the whole
+   arcs left after 149 minutes at best and 160,000 to 245,000 on the other
+   static-placer runs of 39 to 98 minutes; router2's overused wires rose from about
+   100,000 to 120,000 to 150,000 over its first iterations. A router2 congestion map shows the overuse spread over the whole
    die on the tiles' local and short wires, led by the SL grouping, the
    chamber matchers and refits, the SL fit and the ghost filters'
    broadcast (`runs/phi-pnr-2.md`). The image fills 94.7 to 96.4% of the
