@@ -12,9 +12,11 @@ the middle, is read by fabric gets a feed-out ``CCU2C`` as well. In the phi
 image these cells made up 1,153 of the 80,589 ``TRELLIS_COMB`` cells
 (2,306 logic cells).
 
-We therefore run our own map for ``$alu`` (``scripts/ecp5_alu_map.v``)
-between the ``coarse`` and ``map_gates`` stages of ``synth_ecp5``. Its
-chains need neither cell.
+We therefore wrote our own map for ``$alu`` (``scripts/ecp5_alu_map.v``),
+run between the ``coarse`` and ``map_gates`` stages of ``synth_ecp5``. Its
+chains need neither cell. The images are no longer built with it, because
+nextpnr's router1 stalls on its chains (see `Out of the flow`_); the map and
+its proof are kept for when that is solved.
 
 Half-cell rule
 ~~~~~~~~~~~~~~
