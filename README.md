@@ -96,7 +96,7 @@ simulation results from the last commit.
 | Theta image fits the LFE5U-85F | 57,688 logic cells (69.0%); placed and routed, `tx_clk`, `rx_clk`, `sys_clk` and `bx_ref` met, **`core_clk` 71.86 MHz against 80** (exploratory run with `--timing-allow-fail`, `runs/theta-pnr-3.md`) |
 | Place and route of the phi image at 80 MHz | **open**: the image places since the reset folding of dff1d5f, but neither router finished it (router1 runs of 40 to 149 minutes, router2 runs of 6 to 10 iterations); no phi timing, hold or crossing figure exists; see `runs/phi-pnr-2.md` |
 | Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`); on the theta route of bbd6b4d hold is met (worst 0.059 ns) and the divider-check marks miss their 1.08 ns bound (1.16 and 1.36 ns) |
-| CI (`make test`) | 16 checks; a clean clone of a8dfab3 passed all 16 in 16.5 minutes on this machine, with place-and-route runs beside it |
+| CI (`make test`) | 16 checks; a clean clone of 41bae81 passed all 16 in 17.5 minutes on this machine (phi synthesis and pack, 16.5 minutes, is the longest) |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
 | 10 ms recovery after BX clock loss | **open** with the data sheet's maximum PLL lock time |
 
