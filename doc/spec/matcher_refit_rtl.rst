@@ -27,45 +27,58 @@ Matcher pipeline
 
 A segment on ``seg`` in cycle ``a`` goes through three stages.
 
-- Cycle ``a``. The centre-plane position ``mid`` and the window bounds
-  ``t0 + 32``, ``slope + 64`` and ``mid + 256`` are formed, and the kill
-  ports are tested for the segment. A segment that is not named takes the
-  generation of its hold slot at the end of the cycle.
-- Cycle ``a + 1`` (lookup). The segment is checked against the four
-  entries of the other side's window, and an SL3 segment also against the
-  SL1 lookup segment. The checks and the categories of the nine candidates
-  are registered, together with the candidates' ``id``. At the end of the
-  cycle the segment is written into its hold slot and shifted into its
-  window.
+- Cycle ``a``. The centre-plane position ``mid`` is formed, for an SL3
+  segment also the moved compare fields ``t0 + 32``, ``slope + 64`` and
+  ``mid + 256``, and the kill ports are tested for the segment. A segment
+  that is not named takes the generation of its hold slot at the end of the
+  cycle.
+- Cycle ``a + 1`` (lookup). The segment is checked against the four entries
+  of the other side's window, and an SL3 segment also against the SL1
+  lookup segment. The checks of the nine candidates are registered, alone
+  and with the four-hit bit of the candidate, together with the candidates'
+  ``id``. At the end of the cycle the segment is written into its hold slot
+  and shifted into its window.
 - Cycle ``a + 2`` (push). The segment is tested for a candidate, the
   lowest category with a candidate and its first candidate are picked, and
   the pair is pushed, SL1 first. At the end of the cycle the segment's
   record is written to block RAM.
 
 A window is a shift register of compare fields in flip-flops, so the nine
-compare units read it without multiplexers. Each entry keeps its write
-cycle modulo 64 and a valid bit, and a valid entry is always held. The
-valid bit is cleared in the cycle where the free-running cycle count is 32
-past the write cycle, before the count comes round. The compare units take
-the slope difference modulo 2^14 and the ``mid`` difference modulo 2^19.
-This is exact, because two slopes differ by less than 2^13 and two ``mid``
-values by less than 2^19 - 2^18. The three subtractions of a compare unit
-share one carry chain. A separator bit of 1 over 0 between two fields
-passes exactly the carry of a new subtraction to the field above, and the
-valid bits of the two segments serve as separators, because the result of
-an invalid pair is not used. Since every segment has three or four
-hits (see `Input rules`_), a candidate's category needs one bit per
-segment, set when all four layers are present.
+compare units read it without multiplexers. A 32-bit shift register per SL
+marks the cycles in which a live segment was written, and a count follows
+its ones. Entry ``k`` is valid while the count exceeds ``k``, so it leaves
+the window 32 cycles after its write. Only the SL3 fields are moved by half
+of each window. An SL3 segment compares its moved fields with the SL1
+window, and an SL1 segment compares the moved fields of the SL3 window with
+its own, so SL1 needs no adders. The compare units take the slope
+difference modulo 2^14 and the ``mid`` difference modulo 2^19. This is
+exact, because two slopes differ by less than 2^13 and two ``mid`` values
+by less than 2^19 - 2^18. The three subtractions of a compare unit share
+one carry chain. A separator bit of 1 over 0 between two fields passes
+exactly the carry of a new subtraction to the field above, and the valid
+bits of the two segments serve as separators, because the result of an
+invalid pair is not used. Since every segment has three or four hits (see
+`Input rules`_), a candidate's category needs one bit per segment, set when
+all four layers are present. With the new segment fixed, a partner with
+four hits always gives the lowest category, so the push stage takes the
+first candidate with four hits and otherwise the first candidate. With four
+categories, partners within the chi-square cut form a further group among
+the six-hit pairs.
 
 Each queue keeps its occupancy as a thermometer code with the head in
-entry 0. An entry is ``{side, SL1 id, SL3 id, stamp}``, with the side and
-stamp of the segment that found the pair. The deadline test of each head
-is worked out a cycle early for every source of the next head (the kept
-head, the entry behind it and the two pushes) and registered, together
-with a ready bit for a full head that is not late. A head is late when
-``(stamp - (core_bx - 20)) mod 64 > 22``, which is the rule of the matcher
-chapter with one subtraction per stamp. In phase 0 the lowest ready queue
-is selected.
+entry 0. An entry holds the side and the stamp of the segment that found the
+pair. The ids of the pair are kept in distributed RAM, one 16 x 14 store
+for the pushes of each side, as a ring per queue with its own write and
+read pointers. A push writes its store at ``{queue, write pointer}``, and a
+pop moves the read pointer of the head's side. Both stores are read at the
+head of the first ready queue in every cycle, and the head's side picks the
+word. The deadline test of each head is worked out a cycle early for every
+source of the next head (the kept head, the entry behind it and the two
+pushes) and registered, together with a ready bit for a full head that is
+not late. A head is late when ``(stamp - (core_bx - 20)) mod 64 > 22``,
+which is the rule of the matcher chapter with one subtraction per stamp.
+The subtraction and the compare are written out bit by bit, so they stay in
+LUTs. In phase 0 the lowest ready queue is selected.
 
 A hold record is split by the cycle in which its fields are needed.
 
@@ -86,9 +99,9 @@ A hold record is split by the cycle in which its fields are needed.
      - block RAM, 32 x 57 per SL
      - at the end of the selection cycle
 
-A record is written to block RAM one cycle after the hold write, from the
-newest window entry and a few registers, so a selection never reads a slot
-in the cycle of its hold write. A block RAM read that meets a write to the
+A record is written to block RAM one cycle after the hold write, from
+registers loaded with the hold write, so a selection never reads a slot in
+the cycle of its hold write. A block RAM read that meets a write to the
 same address returns undefined data. When the selection reads the slot
 that the delayed write fills in the same cycle, the slot is read again in
 the next cycle. The fields needed in that cycle (mask and the tags of
@@ -100,7 +113,9 @@ layers 0 and 1 and one for layers 2 and 3, so the four hits of a segment
 are read in two cycles. Each read is addressed one cycle ahead, layers 0
 and 2 from the first tags in the selection cycle and layers 1 and 3 from
 the record in the next. Both copies take the clear in phase 0 and the
-registered hit in phase 1, and a clear writes only the empty cell. A read
+registered hit in phase 1. A clear writes only the layer field, with a
+layer that the copy never serves (2 in the copy of layers 0 and 1, 0 in
+the other), so a cleared entry fails the layer test. A read
 that meets a write to its own tag is handled as follows:
 
 - against the phase-0 clear, the read gives no hit;
@@ -165,24 +180,37 @@ A mirrored pattern takes -513 instead of 512 and the result is inverted,
 because ``~(P - 513) = 512 - P``. The two fit offsets absorb the inversion,
 so only the output t0 needs it explicitly.
 
-Four residual lanes serve both SLs. Lane ``k`` takes SL1 layer ``3 - k`` in
-cycle ``r + 5`` and SL3 layer ``k`` in cycle ``r + 6``, because the slope
-term of SL3 layer ``k`` is ``B_k = (4779 + 634 k) slopef`` and that of SL1
-layer ``3 - k`` is ``-B_k``. The terms are built from 3 and 9 times
-``slopef`` in three adder levels (99, 381, 585 and 3073 times, then
-``B_k``). In cycle ``r + 5`` the first level takes ``~slopef``, every adder
-takes a carry of 1 and every shift fills with ones, so every node gives
-``~(c slopef)`` exactly. ``floor(-B_k / 4096)`` is then
-``floor(~B_k / 4096)``, plus one when ``slopef`` is a multiple of 4096,
-because every factor is odd.
+Four residual lanes serve both SLs. Lane ``k`` takes SL1 layer ``k`` in
+cycle ``r + 5`` and SL3 layer ``k`` in cycle ``r + 6``, so it reads the same
+hit value register in both cycles. The slope term of SL3 layer ``k`` is
+``B_k = (4779 + 634 k) slopef`` and that of SL1 layer ``k`` is
+``-B_(3-k)``. The terms are built from 3 and 9 times ``slopef`` in three
+adder levels (99, 381, 585 and 3073 times, then ``B_k``). In cycle
+``r + 5`` the first level takes ``~slopef``, every adder takes a carry of 1
+and every shift fills with ones, so every node gives ``~(c slopef)``
+exactly. ``floor(-B / 4096)`` is then ``floor(~B / 4096)``, plus one when
+``slopef`` is a multiple of 4096, because every factor is odd.
 
 A lane forms ``~q = ~(4y - offset) + slope term``, so that the choice of
-the offset goes into the carry cells. The low nine bits of ``~q`` and the
-presence of the layer address a square table in block RAM. Entry
-``{1, ~q[8:0]}`` holds ``q^2`` and the other half is zero. The two tables
-of 1K x 16 have two read ports each, and their output is registered in the
-fabric. The high bits of ``~q`` are registered, and the next cycle tests
-``|q| >= 256``, which saturates the chi-square by itself.
+the offset and of the slope term goes into the carry cells. The low nine
+bits of ``~q`` and the presence of the layer address a square table in
+block RAM. Entry ``{1, ~q[8:0]}`` holds ``q^2`` and the other half is zero.
+The two tables of 1K x 16 have two read ports each, and their output is
+registered in the fabric. The high bits of ``~q`` are registered, and the
+next cycle tests ``|q| >= 256``, which saturates the chi-square by itself.
+
+The residuals are formed modulo 2^21. For every row of the table and
+every present layer ``i``, ``q_i`` is a linear function of the hit values,
+``sum_j M_ij y_j``, plus the rounding of ``t0q``, ``posq``, ``slopef`` and
+the slope term, which stays below 3 quarter counts. The largest
+``sum_j |M_ij|`` over the table is 7.19, so ``|q| < 7.19 (2^17 - 1) + 3``,
+which is below 2^20 for every input that keeps the input rules, and 21 bits
+hold every residual exactly. The datapath behind the lanes then needs
+``t0q`` and ``posq`` modulo 2^21 only, so the t0 sum is formed modulo 2^31
+and the slope terms modulo 2^33. A position half row sums to at most
+9,149 / 2^14 per count, so its half sum fits 32 bits. The low bits of a
+shifted operand pass a slope adder unchanged, so each slope adder starts at
+its shift, with the inversion flag as its carry.
 
 The multipliers are shared by the two half rows, so records must be at
 least two cycles apart. The matcher issues only in phase 0, which meets
@@ -197,6 +225,16 @@ absorbs a selection or an inversion of an operand, which would otherwise
 take one LUT per bit. Simulation uses a model of the same rule, so the
 testbench checks the functions.
 
+Every chain gets a feed-in cell pair from nextpnr, so several adders share
+one chain as fields. A separator bit between two fields never
+propagates and passes its input a on as the carry of the field above. The
+four adders of a sum, the three of a hit-value unit, the two of a lane,
+the two offsets with the three output fields, and the chi-square tree are
+one chain each. The slope terms keep one chain per adder. nextpnr's timing
+analysis carries the arrival time of a lower field on through a separator,
+and with the slope terms in two joined chains the refit reached only
+59.1 MHz.
+
 .. list-table::
    :header-rows: 1
 
@@ -208,7 +246,8 @@ testbench checks the functions.
      - hit drift and wire position with the SL selection, lane offsets
    * - ``a + (b ? c : d)``
      - ``596A``
-     - last adder of each sum, with the rounding term or the half sum
+     - last adder of each sum, with the rounding term or the half sum, and
+       of each lane, with the slope term of the SL
    * - ``a + (c ^ d)``
      - ``A55A``
      - hit value with the drift sign, output t0, every plain adder
@@ -218,12 +257,19 @@ testbench checks the functions.
    * - ``(a ^ b) + (c ^ b)``, d high
      - ``5A66``
      - 3 and 9 times ``slopef``
+   * - carry ``a``, c and d high
+     - ``000A``
+     - separator between two fields
 
 Each of the five kill lookups selects the mask bit and the two generation
-bits of the item's slot in both SLs. A 32-way selection is built from
-4-way steps of two LUTs, where the first LUT passes ``select[0]`` on when
-``select[1]`` is set. Each step is kept as its own cell, because synthesis
-otherwise maps a 32-way selection to about 28 LUTs instead of 21.
+bits of the item's slot in both SLs. Lookup 0 serves the arriving record
+and lookup ``g`` the item in stage ``2g - 1`` or ``2g``, whose ids are
+loaded when the item enters stage ``2g - 1``. A 32-way selection takes two
+16-way groups and a 2-way step, 17 LUTs in all. A group is the eight LUTs
+of a logic tile, each a 2-way selection, with the four ``PFUMX`` and three
+``L6MUX21`` multiplexers of the tile, which nextpnr packs with their LUTs
+and counts as no further logic cells. The flow maps without wide LUTs, so
+the group instantiates them for synthesis.
 
 Ports
 ~~~~~
@@ -462,17 +508,17 @@ distributed RAM cells.
      - MULT18X18D
      - Fmax (MHz)
    * - ``chamber_refit``
-     - 2,462
-     - 2,256
+     - 1,998
+     - 1,654
      - 2
      - 12
-     - 113.7
+     - 110.8
    * - ``matcher``
-     - 3,053
-     - 2,069
+     - 2,520
+     - 1,927
      - 8
      - 0
-     - 116.5
+     - 112.0
    * - ``chamber_pair_phi`` (synthesis only)
      - 14,800 LUT4, 2,554 carry and 344 RAM cells
      - 10,428
@@ -680,31 +726,128 @@ Most of the saving came from moving them into block RAM:
      - 116.5
      - window valid bit, compare chain, category, ``any``
 
-The target of 2,500 LUTs is not met. A synthesis with parts removed
-(figures before nextpnr's carry cells, which add about a tenth) shows what
-remains:
+The eight EBRs are filled to less than a tenth, but each hit-store copy
+is read and written in every cycle and each record store can be written
+in every cycle, so no two stores can share a block.
 
-- the nine compare units with their category logic, about 670, mostly
-  the subtractions of 15, 14 and 19 bits;
-- the queues, about 50 per entry, since every bit of an entry takes the
-  shift from the entry behind or either push;
-- the kill tests on arrival (about 170) and the 64 alive flags with their
-  reads (about 200);
-- the counters, about 150;
-- the freshness tests of the hit stores, about 60.
+A third round cut the matcher from 2,968 to 2,520 logic cells with the
+same ports, latency and function. The first figure is the version above,
+run with the present flow. Every step passed the unit testbench in Icarus and Verilator, and every
+figure comes from::
 
-nextpnr adds a carry-in and a carry-out cell pair to every carry chain,
-224 LUTs over the 56 chains of the matcher. The eight EBRs
-are filled to less than a tenth, but each hit-store copy is read and
-written in every cycle and each record store can be written in every
-cycle, so no two stores can share a block.
+    OOC_SEED=1 bash scripts/ooc.sh matcher OUT 107 rtl/core/matcher.v
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - LUT
+     - FF
+     - Fmax (MHz)
+   * - before
+     - 2,968
+     - 2,069
+     - 118.2
+   * - pair ids in distributed RAM rings
+     - 2,752
+     - 1,925
+     - 112.9
+   * - deadline tests written out in LUTs
+     - 2,675
+     - 1,925
+     - 112.9
+   * - best pair from the four-hit groups, stores read at the first ready
+       head in every cycle
+     - 2,654
+     - 1,918
+     - 117.2
+   * - window validity from a shift register of writes and its count
+     - 2,603
+     - 1,938
+     - 121.0
+   * - clear writes the layer, later stamp without the side multiplexers
+     - 2,593
+     - 1,938
+     - 118.0
+   * - moved compare fields for SL3 only
+     - 2,548
+     - 1,927
+     - 120.3
+   * - freshness compare in LUTs
+     - 2,520
+     - 1,927
+     - 112.0 (114.7 on seed 2)
+
+A queue entry took about 47 cells, because every bit takes the shift from
+the entry behind or either push. The ids are 14 of its 21 bits, and they
+are written once into a ring and read once at the selection, so two
+distributed RAMs of 16 x 14 replace their 168 flip-flops and multiplexers.
+The side and the stamp stay in the entries, because the deadline tests
+read the stamps of the head and of the entry behind it in every cycle.
+With the stores in the selection path the design first reached 105.8 MHz.
+The store address now leaves out the phase, and the path runs::
+
+    clk-to-q  0.40  0.40 Source head_ready_TRELLIS_FF_Q_1.Q
+    ...
+    setup     0.17  8.93 Source hit_store[1].store_b.0.0.ADB7
+    1.83 ns logic, 7.10 ns routing
+
+through the read pointer, both distributed RAMs, the first tags and the
+hit-store address. nextpnr gives every carry chain a feed-in and often a
+feed-out cell pair, so a subtraction of six bits with its compare took 16
+cells. Written out in LUTs, a deadline test takes about 12. The freshness
+test keeps its subtraction on a chain and compares in LUTs. Written out
+entirely in LUTs it took 5 cells more.
+
+These attempts were measured and dropped:
+
+- the groups of the best pair tested in the push stage instead of the
+  lookup (2,693 cells, 109.0 MHz);
+- 32-way selections in kept 4-way steps for the alive flags and the
+  arrival kill tests, which took about 135 LUTs more than synthesis
+  alone;
+- the push-stage kill test read from the alive flag of the written slot,
+  one LUT less on a longer push path;
+- the offset ``45 s / 16`` from narrower adders, 8 LUTs more;
+- one deadline test per queue on the stamp of the next head, 3 LUTs less
+  on the placement path.
+
+The parameter ``CATEGORIES = 4`` has no model vectors. The matcher with
+four categories was compared cycle by cycle with the version before this
+round, on the stimulus of the unit testbench with cuts of 0, 9 and 40 and
+on the same stimulus with the chi-square of every segment drawn from seven
+values and cuts of 9 and 10. All outputs agreed. A fault planted in the
+chi-square group gave 6,479 mismatching cycles.
+
+Faults planted in the new parts failed the unit testbench: a window of 31
+cycles (22 mismatches), the read pointer of the other side moved on a pop
+(1,299 in the pipeline vectors), the clear writing a served layer into the
+second copy (230) and the best pair taken without the four-hit group
+(178). The testbench never gives an SL3 pair stamps 32 apart, so dropping
+that case of the later stamp passes it. The rule was checked instead
+against the model's ``later_stamp`` over all 8,192 stamp pairs and sides,
+where the dropped case gives 64 mismatches.
+
+The target of 2,500 LUTs is still missed by 20. A synthesis with parts
+removed shows what remains:
+
+- the nine compare units, 450 carry cells and about 120 LUTs of range
+  tests;
+- the kill logic, about 255 LUTs (the arrival kill tests, the generation
+  test of the 64 slots and the push-stage kill test), and the alive flags
+  with their reads for the record, about 120;
+- the stamps of the queue entries with their deadline tests, about 200;
+- the presence and collision tests of layers 1 and 3, about 130, and the
+  freshness tests, about 95;
+- the position and slope arithmetic on arrival, 65 carry cells;
+- the counters, about 135, which the phi image leaves open.
 
 Refit resources
 ~~~~~~~~~~~~~~~
 
-The refit was reduced from 6,651 to 4,373 LUTs in a first round and to
-2,462 LUTs in a second, with the same function, latency and ports. Every
-figure comes from the same command at seed 1::
+The refit was reduced from 6,651 to 4,373 LUTs in a first round, to 2,462
+LUTs in a second and to 1,998 in a third, with the same function, latency
+and ports. Every figure comes from the same command at seed 1::
 
     OOC_SEED=1 bash scripts/ooc.sh chamber_refit OUT 107 rtl/core/chamber_refit.v
 
@@ -735,6 +878,12 @@ figure comes from the same command at seed 1::
      - 2
      - 12
      - 113.7 (118.3 on seed 2)
+   * - third round
+     - 1,998
+     - 1,654
+     - 2
+     - 12
+     - 110.8 (108.3 on seed 2)
 
 The first round made every adder a two-operand carry chain, shared the
 kill lookups between neighbouring stages and applied the mirror to the t0
@@ -782,24 +931,73 @@ terms and ends at the address of a square table::
 
 The full phi image needs two more EBRs per chamber for the square tables.
 
+The third round started from 2,363 LUTs, 1,692 FFs and 115.6 MHz
+(113.8 on seed 2), the second-round refit with the multiplier registers in
+the ``MULT18X18D`` blocks and the carry clean-up of the present flow. The
+carry cells were 1,430 of its 2,363 cells and the kill selections 630. The
+steps were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - LUT
+     - Fmax (MHz)
+   * - residuals modulo 2^21, t0 sum modulo 2^31, slope terms modulo 2^33
+       from their shifts, slope term selected in the lane, adders joined as
+       fields of one chain, the slope terms in two chains
+     - 2,126
+     - 59.1
+   * - slope terms in one chain per adder
+     - 2,134
+     - 117.2
+   * - kill lookups on the stage pairs ``2g - 1`` and ``2g``, the arriving
+       record without a selection
+     - 2,120
+     - 117.3
+   * - slope terms from 3, 5 and 4097 times ``slopef`` in nine adders
+     - 2,105
+     - 104.0
+   * - ten slope adders again, 381 times ``slopef`` modulo 2^29
+     - 2,120
+     - 110.0
+   * - kill selections in 16-way groups with the tile multiplexers
+     - 1,998
+     - 110.8
+
+The joined slope chains failed because nextpnr times a chain as one adder,
+so the arrival of the first slope level ran on through every field above
+it. The nine slope adders (317 = 5 * 64 - 3, 4145 = 4097 + 3 * 16, then
+``4145 + 317 * 2^(k+1)`` and ``317 * 32 - 4097``) are the fewest that we
+found for the four factors in three levels, but their 32-bit subtraction
+lengthened the slope path to 9.6 ns. The worst path of the third round is
+still the slope path::
+
+    clk-to-q  0.40  0.40 Source slope_f_TRELLIS_FF_Q_3.Q
+    ...
+    setup     0.20  9.03 Source square_table_b.0.0.ADA11
+    3.48 ns logic, 5.54 ns routing
+
 With the matcher the refit is still above the estimate of 2,000 LUTs per
 chamber for both. What remains of the refit is:
 
-- the five kill lookups (about 650 LUTs), six 32-way selections of 21 LUTs
+- the five kill lookups (about 530 LUTs), six 32-way selections of 17 LUTs
   each, whose number follows from up to five items in nine stages that
   must each be checked in every cycle
-- the three adder trees of four 32-bit to 34-bit adders (about 400)
-- the slope terms, ten adders of 25 to 36 bits (about 330)
-- the four residual lanes, two 25-bit chains each with an 18-bit selection
-  of ``y`` (about 270)
-- the four hit-value units, three chains each (about 170)
-- about 220 cells that nextpnr adds to the synthesis count, about four
-  for every carry chain
+- the three adder trees, one chain of four 31-bit to 34-bit fields each
+  (about 400)
+- the slope terms, ten adders of 25 to 33 bits (about 310)
+- the four residual lanes, one chain of two 21-bit fields each (about 180)
+- the four hit-value units, one chain of three fields each (about 180)
+- the offsets with the output fields and the chi-square tree, one chain
+  each (about 170)
 
-The selection of ``y`` in each lane (72 LUTs) could go if the table held
-half row 0 with its layers in reverse order. The hit-value units and the
-lanes would then take the SL1 layers in the same order as the slope terms.
-That changes the table format of the refit chapter and its generator.
+These figures include the feed-in cell pair of each chain.
+
+The ``ALU54B`` blocks next to the multipliers could take part of the adder
+trees, and were not tried. In the phi image the table's OR of three block words adds 180
+LUT4 per chamber. A column held in 4K x 4 blocks needs no OR, at 4.5
+blocks per 18-bit column instead of 3.
 
 The FF count is mostly the pipeline: the kill vectors (192), the record
 (230) and the hit values up to the lanes (216). The coefficient and product
@@ -869,3 +1067,16 @@ Planted faults in a copy of the RTL were caught as follows:
      - range check, 1 value (the testbench passes)
    * - one wrong ``INIT`` bit in each carry-chain function
      - function proof, every function and width
+   * - separator passing the inverse of its carry (``0005``)
+     - testbench, 1,368 mismatches
+   * - slope terms of the two SLs swapped in the lane
+     - testbench, 87 mismatches
+   * - drift sign inverted at the separator of the hit-value chain
+     - testbench, 1,367 mismatches
+
+The 21-bit width of the lanes and the widths behind them rest on the bound
+given in `Refit pipeline`_, not on the testbench. The testbench runs the
+simulation branch of the 16-way selection. Its synthesis branch, with the
+Yosys models of ``LUT4``, ``PFUMX`` and ``L6MUX21``, was proved equal to it
+once with a Yosys miter and ``sat``, and a wrong LUT ``INIT`` and swapped
+``PFUMX`` inputs each failed that proof. The refit checks do not run it.

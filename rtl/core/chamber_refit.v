@@ -33,6 +33,7 @@ module chamber_refit (
     localparam [15:0] CHAIN_PLUS_XOR     = 16'hA55A;   // a + (c ^ d)
     localparam [15:0] CHAIN_PLUS_FLIP    = 16'h96AA;   // a + (c ^ b), d high
     localparam [15:0] CHAIN_BOTH_FLIP    = 16'h5A66;   // (a ^ b) + (c ^ b), d high
+    localparam [15:0] CHAIN_CARRY        = 16'h000A;   // carry a into the next field, c and d high
 
     integer k;
     genvar  h, m, n;
@@ -119,6 +120,10 @@ module chamber_refit (
     reg  [17:0]  x_ref1;
     reg  [8:0]   x_low1;                   // -x_ref mod 512
     reg          x_exact1;                 // x_ref[8:0] == 0
+    wire [8:0]   x_low;
+
+    chamber_refit_adder #(.WIDTH(9), .SUBTRACT(1)) x_negate (
+        .a(9'd0), .b(rec[215:207]), .carry(1'b0), .sum(x_low));
 
     always @(posedge clk) begin
         occupied1 <= !rst && rec_valid;
@@ -127,7 +132,7 @@ module chamber_refit (
             hits1     <= rec[191:16];
             t_ref1    <= rec[206:192];
             x_ref1    <= rec[224:207];
-            x_low1    <= 9'd0 - rec[215:207];
+            x_low1    <= x_low;
             x_exact1  <= rec[215:207] == 9'd0;
         end
     end
@@ -135,10 +140,11 @@ module chamber_refit (
     assign rom_addr = occupied1 ? {row1, 1'b1} : {in_row, 1'b0};
 
     // LATE KILLS
-    // Records are at least two cycles apart, so of each pair of neighbouring
-    // stages at most one holds an item, and one lookup serves the pair.
+    // Records are at least two cycles apart, so of stages 2g - 1 and 2g at
+    // most one holds an item, and one lookup serves the pair as group g.
+    // Group 0 is the arriving record.
     reg  [8:1]   valid;
-    reg  [69:0]  ids;                      // group g at [14g+13:14g]
+    reg  [55:0]  ids;                      // group g at [14g-1:14g-14]
     reg  [71:0]  tags;                     // stage n at [9n-1:9n-9], {quality, stamp}
     reg  [5:1]   mirror;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -148,11 +154,11 @@ module chamber_refit (
     wire [13:0]  group_ids [0:4];
     wire [4:0]   group_killed;
 
-    assign group_ids[0] = rec_valid ? in_ids : ids[13:0];
-    assign group_ids[1] = ids[27:14];
-    assign group_ids[2] = ids[41:28];
-    assign group_ids[3] = ids[55:42];
-    assign group_ids[4] = ids[69:56];
+    assign group_ids[0] = in_ids;
+    assign group_ids[1] = ids[13:0];
+    assign group_ids[2] = ids[27:14];
+    assign group_ids[3] = ids[41:28];
+    assign group_ids[4] = ids[55:42];
 
     // Each lookup selects the mask bit and the two generation bits of the
     // item's slot in both SLs.
@@ -181,17 +187,16 @@ module chamber_refit (
         end
     endgenerate
 
-    wire [8:1]   stage_killed = {group_killed[4], {2{group_killed[3]}}, {2{group_killed[2]}},
-                                 {2{group_killed[1]}}, group_killed[0]};
+    wire [8:1]   stage_killed = {{2{group_killed[4]}}, {2{group_killed[3]}}, {2{group_killed[2]}},
+                                 {2{group_killed[1]}}};
     wire         in_take = rec_valid && !group_killed[0] && !singular;
 
     // The ids of a group move on when its item leaves, and are held otherwise.
     always @(posedge clk) begin
-        ids[13:0] <= in_ids;
-        if (valid[1]) ids[27:14] <= ids[13:0];
-        if (valid[3]) ids[41:28] <= ids[27:14];
-        if (valid[5]) ids[55:42] <= ids[41:28];
-        if (valid[7]) ids[69:56] <= ids[55:42];
+        if (rec_valid) ids[13:0]  <= in_ids;
+        if (valid[2])  ids[27:14] <= ids[13:0];
+        if (valid[4])  ids[41:28] <= ids[27:14];
+        if (valid[6])  ids[55:42] <= ids[41:28];
     end
 
     always @(posedge clk) begin
@@ -219,21 +224,22 @@ module chamber_refit (
             wire [21:0] hit3   = hits1[22*(h+4) +: 22];
             wire        parity = h % 2 == 1;
             wire        lat    = occupied1 ? lat1[h] : lat2[h];
-            wire [14:0] drift;
-            wire [8:0]  wire_high;
-            wire [17:0] y;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [43:0] sum;                 // separators at 15 and 25
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire [14:0] drift     = sum[14:0];
+            wire [8:0]  wire_high = sum[24:16];
 
-            chamber_refit_chain #(.WIDTH(15), .FUNCTION(CHAIN_SELECT_MINUS)) drift_sum (
-                .a(t_ref1), .b({15{occupied1}}), .c(hit1[14:0]), .d(hit3[14:0]), .carry(1'b1),
-                .sum(drift));
-            chamber_refit_chain #(.WIDTH(9), .FUNCTION(CHAIN_SELECT_MINUS)) wire_sum (
-                .a(x_ref1[17:9]), .b({9{occupied1}}), .c({1'b0, hit1[21:15], parity}),
-                .d({1'b0, hit3[21:15], parity}), .carry(x_exact1), .sum(wire_high));
-            chamber_refit_chain #(.WIDTH(18), .FUNCTION(CHAIN_PLUS_XOR)) value_sum (
-                .a({wire_high, x_low1}), .b(18'd0), .c({{3{drift[14]}}, drift}), .d({18{!lat}}),
-                .carry(!lat), .sum(y));
+            // drift, wire position and value as three fields of one chain
+            chamber_refit_chain #(.WIDTH(44), .FUNCTIONS({{18{CHAIN_PLUS_XOR}}, CHAIN_CARRY,
+                    {9{CHAIN_SELECT_MINUS}}, CHAIN_CARRY, {15{CHAIN_SELECT_MINUS}}})) fields (
+                .a({wire_high, x_low1, !lat, x_ref1[17:9], x_exact1, t_ref1}),
+                .b({19'd0, {9{occupied1}}, 1'b0, {15{occupied1}}}),
+                .c({{3{drift[14]}}, drift, 1'b1, 1'b0, hit1[21:15], parity, 1'b1, hit1[14:0]}),
+                .d({{18{!lat}}, 1'b1, 1'b0, hit3[21:15], parity, 1'b1, hit3[14:0]}),
+                .carry(1'b1), .sum(sum));
 
-            assign value_next[18*h +: 18] = y;
+            assign value_next[18*h +: 18] = sum[43:26];
         end
     endgenerate
 
@@ -264,106 +270,132 @@ module chamber_refit (
     // stage 3 and the registered half sum with half row 1 in stage 4. A
     // mirrored pattern starts the t0 sum at -513 and inverts it, because
     // ~(P - 513) = 512 - P rounds the negated sum.
+    // Each row is one chain of four fields. The residuals are formed modulo
+    // 2^21, so the t0 row is needed modulo 2^31 only. A position half row
+    // sums to less than 0.56 per count and fits 32 bits.
     reg  [5:2]  occupied;
-    wire [101:0] sums;                     // row p at [34p+33:34p]
-    reg  [101:0] accumulator;
-    wire [101:0] rounding = {ROUND_SLOPE, ROUND_POSITION, ROUND_T0 ^ {34{mirror[3]}}};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [30:0] t0_full;
+    wire [32:0] position_full;
+    wire [33:0] slope_full;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk)
         occupied <= {occupied[4:2], occupied1 && !rst};
 
     generate
         for (m = 0; m < 3; m = m + 1) begin : row
-            wire [31:0] pair0, pair1;
-            wire [32:0] half;
+            localparam PAIR  = m == 0 ? 31 : 32;
+            localparam HALF  = m == 0 ? 31 : m == 1 ? 32 : 33;
+            localparam FULL  = m == 0 ? 31 : m == 1 ? 33 : 34;
+            localparam WIDTH = 2*PAIR + HALF + FULL + 3;
 
-            chamber_refit_adder #(.WIDTH(32)) sum0 (
-                .a(products[32*(4*m) +: 32]), .b(products[32*(4*m+1) +: 32]), .carry(1'b0),
-                .sum(pair0));
-            chamber_refit_adder #(.WIDTH(32)) sum1 (
-                .a(products[32*(4*m+2) +: 32]), .b(products[32*(4*m+3) +: 32]), .carry(1'b0),
-                .sum(pair1));
-            chamber_refit_adder #(.WIDTH(33)) sum2 (
-                .a({pair0[31], pair0}), .b({pair1[31], pair1}), .carry(1'b0), .sum(half));
-            chamber_refit_chain #(.WIDTH(34), .FUNCTION(CHAIN_PLUS_SELECT)) sum3 (
-                .a({half[32], half}), .b({34{occupied[4]}}), .c(accumulator[34*m +: 34]),
-                .d(rounding[34*m +: 34]), .carry(1'b0), .sum(sums[34*m +: 34]));
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [31:0]      product0 = products[32*(4*m) +: 32];
+            wire [31:0]      product1 = products[32*(4*m+1) +: 32];
+            wire [31:0]      product2 = products[32*(4*m+2) +: 32];
+            wire [31:0]      product3 = products[32*(4*m+3) +: 32];
+            wire [WIDTH-1:0] sum;
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire [PAIR-1:0]  pair0 = sum[PAIR-1:0];
+            wire [PAIR-1:0]  pair1 = sum[2*PAIR:PAIR+1];
+            wire [HALF-1:0]  half  = sum[2*PAIR+HALF+1:2*PAIR+2];
+            wire [FULL-1:0]  full  = sum[WIDTH-1:WIDTH-FULL];
+            wire [FULL-1:0]  rounding = m == 0 ? ROUND_T0[FULL-1:0] ^ {FULL{mirror[3]}}
+                                      : m == 1 ? ROUND_POSITION[FULL-1:0] : ROUND_SLOPE[FULL-1:0];
+            reg  [FULL-1:0]  accumulator;
+
+            chamber_refit_chain #(.WIDTH(WIDTH), .FUNCTIONS({{FULL{CHAIN_PLUS_SELECT}}, CHAIN_CARRY,
+                    {HALF{CHAIN_PLUS_XOR}}, CHAIN_CARRY, {PAIR{CHAIN_PLUS_XOR}}, CHAIN_CARRY,
+                    {PAIR{CHAIN_PLUS_XOR}}})) tree (
+                .a({{(FULL-HALF){half[HALF-1]}}, half, 1'b0, {(HALF-PAIR){pair0[PAIR-1]}}, pair0,
+                    1'b0, product2[PAIR-1:0], 1'b0, product0[PAIR-1:0]}),
+                .b({{FULL{occupied[4]}}, {(HALF+2*PAIR+3){1'b0}}}),
+                .c({accumulator, 1'b1, {(HALF-PAIR){pair1[PAIR-1]}}, pair1, 1'b1, product3[PAIR-1:0],
+                    1'b1, product1[PAIR-1:0]}),
+                .d({rounding, 1'b1, {HALF{1'b0}}, 1'b1, {PAIR{1'b0}}, 1'b1, {PAIR{1'b0}}}),
+                .carry(1'b0), .sum(sum));
+
+            always @(posedge clk)
+                accumulator <= full;
+
+            if (m == 0) begin : t0
+                assign t0_full = full;
+            end else if (m == 1) begin : position
+                assign position_full = full;
+            end else begin : slope
+                assign slope_full = full;
+            end
         end
     endgenerate
 
-    always @(posedge clk)
-        accumulator <= sums;
-
     // The sums are held for the two cycles of the residual lanes.
-    reg  [23:0] t0_sum;                    // t0q, inverted for a mirrored pattern
-    reg  [20:0] position_q;                // quarter counts
+    reg  [20:0] t0_sum;                    // t0q modulo 2^21, inverted for a mirrored pattern
+    reg  [20:0] position_q;                // quarter counts modulo 2^21
     reg  [22:0] slope_f;                   // 2^-13
 
     always @(posedge clk) begin
         if (occupied[4]) begin
-            t0_sum     <= sums[33:10];
-            position_q <= sums[66:46];
-            slope_f    <= sums[101:79];
+            t0_sum     <= t0_full[30:10];
+            position_q <= position_full[32:12];
+            slope_f    <= slope_full[33:11];
         end
     end
 
     // STAGES 6 AND 7: SLOPE TERMS AND RESIDUALS
     // B_k = (4779 + 634 k) slopef is the slope term of SL3 layer k, and of SL1
-    // layer 3 - k with the opposite sign. Lane k takes SL1 layer 3 - k in
-    // stage 5 and SL3 layer k in stage 6, with the same adders.
+    // layer 3 - k with the opposite sign. Lane k takes SL1 layer k in stage 5
+    // and SL3 layer k in stage 6, and its last adder selects the term.
     // B_k is built from 3 and 9 times slopef in three adder levels. In stage
     // 5 the first level takes ~slopef, every adder takes a carry of 1 and
     // every shift fills with ones, so each node gives ~(c slopef) exactly.
+    // The residuals are formed modulo 2^21, so every node is kept modulo 2^33.
+    // The low bits of a shifted operand pass unchanged, so each adder starts
+    // at its shift, with the carry that the filled bits would give.
     wire         invert = occupied[5];
-    wire [34:0]  slope_wide = {{12{slope_f[22]}}, slope_f};
+    wire [32:0]  slope_wide = {{10{slope_f[22]}}, slope_f};
     wire [24:0]  slope3;
     wire [26:0]  slope9;
+    wire [32:0]  slope3073;
+    wire [28:0]  slope381;                 // modulo 2^29, shifted by 4 in B_3
     wire [29:0]  slope99;
-    wire [31:0]  slope381;
     wire [32:0]  slope585;
-    wire [34:0]  slope3073;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [143:0] slope_terms;              // B_k, or ~B_k in stage 5, at [36k+35:36k]
+    wire [29:0]  term0;                    // B_0[32:3]
+    wire [30:0]  term1;                    // B_1[32:2]
+    wire [32:0]  term2;                    // B_2[32:0]
+    wire [28:0]  term3;                    // B_3[32:4]
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [83:0]  slope_z = {term3[28:8], term2[32:12], term1[30:10], term0[29:9]};    // B_k[32:12]
 
+    // Carry chains are kept apart here, because timing analysis would carry
+    // the arrival of a lower field through the whole chain.
     chamber_refit_chain #(.WIDTH(25), .FUNCTION(CHAIN_BOTH_FLIP)) times3 (
         .a(slope_wide[24:0]), .b({25{invert}}), .c({slope_wide[23:0], 1'b0}), .d({25{1'b1}}),
         .carry(invert), .sum(slope3));
     chamber_refit_chain #(.WIDTH(27), .FUNCTION(CHAIN_BOTH_FLIP)) times9 (
         .a(slope_wide[26:0]), .b({27{invert}}), .c({slope_wide[23:0], 3'b000}), .d({27{1'b1}}),
         .carry(invert), .sum(slope9));
-    chamber_refit_adder #(.WIDTH(30)) times99 (
-        .a({slope3, {5{invert}}}), .b({{5{slope3[24]}}, slope3}), .carry(invert), .sum(slope99));
-    chamber_refit_adder #(.WIDTH(32), .SUBTRACT(1)) times381 (
-        .a({slope3, {7{invert}}}), .b({{7{slope3[24]}}, slope3}), .carry(invert), .sum(slope381));
-    chamber_refit_adder #(.WIDTH(33)) times585 (
-        .a({slope9, {6{invert}}}), .b({{6{slope9[26]}}, slope9}), .carry(invert), .sum(slope585));
-    chamber_refit_chain #(.WIDTH(35), .FUNCTION(CHAIN_PLUS_FLIP)) times3073 (
-        .a({slope3, {10{invert}}}), .b({35{invert}}), .c(slope_wide), .d({35{1'b1}}),
+    chamber_refit_adder #(.WIDTH(25)) times99 (
+        .a(slope3), .b({{5{slope3[24]}}, slope3[24:5]}), .carry(invert), .sum(slope99[29:5]));
+    chamber_refit_adder #(.WIDTH(29), .SUBTRACT(1)) times381 (
+        .a({slope3[21:0], {7{invert}}}), .b({{4{slope3[24]}}, slope3}), .carry(invert), .sum(slope381));
+    chamber_refit_adder #(.WIDTH(27)) times585 (
+        .a(slope9), .b({{6{slope9[26]}}, slope9[26:6]}), .carry(invert), .sum(slope585[32:6]));
+    chamber_refit_chain #(.WIDTH(33), .FUNCTION(CHAIN_PLUS_FLIP)) times3073 (
+        .a({slope3[22:0], {10{invert}}}), .b({33{invert}}), .c(slope_wide), .d({33{1'b1}}),
         .carry(invert), .sum(slope3073));
-    chamber_refit_adder #(.WIDTH(36)) slope_term0 (
-        .a({slope585, {3{invert}}}), .b({{6{slope99[29]}}, slope99}), .carry(invert),
-        .sum(slope_terms[35:0]));
-    chamber_refit_adder #(.WIDTH(36)) slope_term1 (
-        .a({slope585[32], slope585, {2{invert}}}), .b({slope3073[34], slope3073}), .carry(invert),
-        .sum(slope_terms[71:36]));
-    chamber_refit_adder #(.WIDTH(36), .SUBTRACT(1)) slope_term2 (
-        .a({slope3073, invert}), .b({{6{slope99[29]}}, slope99}), .carry(invert),
-        .sum(slope_terms[107:72]));
-    chamber_refit_adder #(.WIDTH(36)) slope_term3 (
-        .a({slope381, {4{invert}}}), .b({{3{slope585[32]}}, slope585}), .carry(invert),
-        .sum(slope_terms[143:108]));
+    chamber_refit_adder #(.WIDTH(30)) slope_term0 (
+        .a(slope585[29:0]), .b({{3{slope99[29]}}, slope99[29:3]}), .carry(invert), .sum(term0));
+    chamber_refit_adder #(.WIDTH(31)) slope_term1 (
+        .a(slope585[30:0]), .b(slope3073[32:2]), .carry(invert), .sum(term1));
+    chamber_refit_adder #(.WIDTH(33), .SUBTRACT(1)) slope_term2 (
+        .a({slope3073[31:0], invert}), .b({{3{slope99[29]}}, slope99}), .carry(invert), .sum(term2));
+    chamber_refit_adder #(.WIDTH(29)) slope_term3 (
+        .a(slope381), .b(slope585[32:4]), .carry(invert), .sum(term3));
 
-    // With X the registered t0 sum, posq + X and posq - X - 1 give posq +- t0q
-    // for either orientation, up to a 1 that the residual takes as its borrow.
-    wire [24:0] t0_wide       = {t0_sum[23], t0_sum};
-    wire [24:0] position_wide = {{4{position_q[20]}}, position_q};
-    wire [24:0] offset_plus, offset_minus;
-
-    chamber_refit_adder #(.WIDTH(25)) offset_add (
-        .a(position_wide), .b(t0_wide), .carry(1'b0), .sum(offset_plus));
-    chamber_refit_adder #(.WIDTH(25), .SUBTRACT(1)) offset_subtract (
-        .a(position_wide), .b(t0_wide), .carry(1'b1), .sum(offset_minus));
+    assign slope99[4:0]  = slope3[4:0];
+    assign slope585[5:0] = slope9[5:0];
 
     // REFERENCES FROM STAGE 2 TO STAGE 5
     reg  [32:0] x_ref_t0_2, x_ref_t0_3, x_ref_t0_4, x_ref_t0_5;    // {x_ref, t_ref}
@@ -375,23 +407,32 @@ module chamber_refit (
         x_ref_t0_5 <= x_ref_t0_4;
     end
 
-    // OUTPUT FIELDS
-    wire [14:0] t0_out;
-    wire [17:0] position_out;
-    wire [12:0] slope_rounded;
+    // OFFSETS AND OUTPUT FIELDS
+    // With X the registered t0 sum, posq + X and posq - X - 1 give posq +- t0q
+    // for either orientation, up to a 1 that the residual takes as its borrow.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [91:0] fields;                    // separators at 21, 43, 59 and 78
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [20:0] offset_plus   = fields[20:0];
+    wire [20:0] offset_minus  = fields[42:22];
+    wire [14:0] t0_out        = fields[58:44];
+    wire [17:0] position_out  = fields[77:60];
+    wire [12:0] slope_rounded = fields[91:79];
     wire        slope_high = !slope_f[22] && (|slope_f[21:15] || &slope_f[14:2]);
     wire        slope_low  = slope_f[22] && !(&slope_f[21:15]);
     reg  [14:0] t0_6, t0_7, t0_8;
     reg  [17:0] position_6, position_7, position_8;
     reg  [12:0] slope_7, slope_8;
 
-    chamber_refit_chain #(.WIDTH(15), .FUNCTION(CHAIN_PLUS_XOR)) t0_round (
-        .a(x_ref_t0_5[14:0]), .b(15'd0), .c(t0_sum[16:2]), .d({15{mirror[5]}}),
-        .carry(t0_sum[1] ^ mirror[5]), .sum(t0_out));
-    chamber_refit_adder #(.WIDTH(18)) position_round (
-        .a(x_ref_t0_5[32:15]), .b(position_q[19:2]), .carry(position_q[1]), .sum(position_out));
-    chamber_refit_adder #(.WIDTH(13)) slope_round (
-        .a(slope_f[15:3]), .b(13'd0), .carry(slope_f[2]), .sum(slope_rounded));
+    chamber_refit_chain #(.WIDTH(92), .FUNCTIONS({{13{CHAIN_PLUS_XOR}}, CHAIN_CARRY,
+            {18{CHAIN_PLUS_XOR}}, CHAIN_CARRY, {15{CHAIN_PLUS_XOR}}, CHAIN_CARRY,
+            {21{CHAIN_PLUS_XOR}}, CHAIN_CARRY, {21{CHAIN_PLUS_XOR}}})) offsets (
+        .a({slope_f[15:3], slope_f[2], x_ref_t0_5[32:15], position_q[1], x_ref_t0_5[14:0],
+            t0_sum[1] ^ mirror[5], position_q, 1'b0, position_q}),
+        .b(92'd0),
+        .c({13'd0, 1'b1, position_q[19:2], 1'b1, t0_sum[16:2], 1'b1, t0_sum, 1'b1, t0_sum}),
+        .d({13'd0, 1'b1, 18'd0, 1'b1, {15{mirror[5]}}, 1'b1, {21{1'b1}}, 1'b1, 21'd0}),
+        .carry(1'b0), .sum(fields));
 
     always @(posedge clk) begin
         t0_6       <= t0_out;
@@ -403,60 +444,65 @@ module chamber_refit (
     end
 
     // Lane inputs of SL1 from stage 4 and of SL3 from stage 5.
-    wire [71:0] y_delay = value_delay[143:72];
     wire [3:0]  lat4  = lat_mask[59:56];   // SL1
     wire [3:0]  mask4 = lat_mask[51:48];
     wire [3:0]  lat5  = lat_mask[79:76];   // SL3
     wire [3:0]  mask5 = lat_mask[71:68];
     reg  [71:0] lane_y;                    // lane k at [18k+17:18k]
-    reg  [3:0]  lane_lat, lane_pick, lane_present;
+    reg  [3:0]  lane_minus, lane_pick, lane_present;
 
     // q = 4y - (s t0q + posq) - floor(A / 4096) in quarter counts, where A is
-    // +B_k for SL3 layer k and -B_k for SL1 layer 3 - k. In stage 5 the term
-    // is ~B_k, and floor(-B_k / 4096) is floor(~B_k / 4096) + 1 when slopef
-    // is a multiple of 4096 (every factor 4779 + 634 k is odd) and
-    // floor(~B_k / 4096) otherwise.
+    // -B_(3-k) for SL1 layer k and +B_k for SL3 layer k. In stage 5 the term
+    // is ~B, and floor(-B / 4096) is floor(~B / 4096) + 1 when slopef is a
+    // multiple of 4096 (every factor 4779 + 634 k is odd) and floor(~B / 4096)
+    // otherwise. Every residual of the table's rows lies within +-2^20 for
+    // hit values within +-2^17, so 21 bits hold it exactly.
     wire         exact   = slope_f[11:0] == 12'd0;
     wire         correct = invert && exact;
     wire [39:0]  square_addr;              // lane k at [10k+9:10k], {present, ~q[8:0]}
-    reg  [67:0]  residual_high;            // lane k at [17k+16:17k], ~q[24:8]
+    reg  [67:0]  residual_high;            // lane k at [17k+16:17k], ~q[20:8] sign extended
     reg  [31:0]  residual_low;             // lane k at [8k+7:8k], ~q[7:0]
     reg  [3:0]   residual_present;
 
+    always @(posedge clk)
+        lane_y <= value_delay[143:72];
+
     generate
         for (h = 0; h < 4; h = h + 1) begin : residuals
-            wire [24:0] four_y  = {{5{lane_y[18*h+17]}}, lane_y[18*h +: 18], 2'b00};
-            wire [23:0] slope_z = slope_terms[36*h+12 +: 24];
-            wire [24:0] line_inverted;
-            wire [24:0] q_inverted;
-
             always @(posedge clk) begin
                 if (occupied[4]) begin
-                    lane_y[18*h +: 18] <= y_delay[18*(3-h) +: 18];
-                    lane_lat[h]        <= lat4[3-h];
-                    lane_pick[h]       <= lat4[3-h] ^ mirror[4];
-                    lane_present[h]    <= mask4[3-h];
+                    lane_minus[h]   <= !lat4[h];
+                    lane_pick[h]    <= lat4[h] ^ mirror[4];
+                    lane_present[h] <= mask4[h];
                 end else begin
-                    lane_y[18*h +: 18] <= y_delay[18*h +: 18];
-                    lane_lat[h]        <= lat5[h];
-                    lane_pick[h]       <= lat5[h] ^ mirror[5];
-                    lane_present[h]    <= mask5[h];
+                    lane_minus[h]   <= !lat5[h];
+                    lane_pick[h]    <= lat5[h] ^ mirror[5];
+                    lane_present[h] <= mask5[h];
                 end
             end
+        end
 
-            // The lane works on ~q = ~line + slope term + correction, which
-            // lets the offset selection go into the carry cells.
-            chamber_refit_chain #(.WIDTH(25), .FUNCTION(CHAIN_SELECT_MINUS)) fit_offset (
-                .a(four_y), .b({25{lane_pick[h]}}), .c(offset_plus), .d(offset_minus),
-                .carry(!lane_lat[h]), .sum(line_inverted));
-            chamber_refit_adder #(.WIDTH(25)) fit_slope (
-                .a(line_inverted), .b({slope_z[23], slope_z}), .carry(correct), .sum(q_inverted));
+        // The lane works on ~q = ~line + slope term + correction, which lets
+        // the offset and the term selections go into the carry cells.
+        for (h = 0; h < 4; h = h + 1) begin : lane
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [42:0] sum;                 // separator at 21
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire [20:0] four_y = {lane_y[18*h+17], lane_y[18*h +: 18], 2'b00};
 
-            assign square_addr[10*h +: 10] = {lane_present[h], q_inverted[8:0]};
+            chamber_refit_chain #(.WIDTH(43), .FUNCTIONS({{21{CHAIN_PLUS_SELECT}}, CHAIN_CARRY,
+                    {21{CHAIN_SELECT_MINUS}}})) fit (
+                .a({sum[20:0], correct, four_y}),
+                .b({{21{invert}}, 1'b0, {21{lane_pick[h]}}}),
+                .c({slope_z[21*(3-h) +: 21], 1'b1, offset_plus}),
+                .d({slope_z[21*h +: 21], 1'b1, offset_minus}),
+                .carry(lane_minus[h]), .sum(sum));
+
+            assign square_addr[10*h +: 10] = {lane_present[h], sum[30:22]};
 
             always @(posedge clk) begin
-                residual_high[17*h +: 17] <= q_inverted[24:8];
-                residual_low[8*h +: 8]    <= q_inverted[7:0];
+                residual_high[17*h +: 17] <= {{4{sum[42]}}, sum[42:30]};
+                residual_low[8*h +: 8]    <= sum[29:22];
                 residual_present[h]       <= lane_present[h];
             end
         end
@@ -506,25 +552,25 @@ module chamber_refit (
     // STAGES 8 AND 9: CHI-SQUARE AND CANDIDATE
     // One adder tree sums the SL1 squares in stage 8 and the SL3 squares in
     // stage 9, and the SL1 sum is kept for the total.
-    wire [33:0] chi2_pairs;                // pair n at [17n+16:17n]
-    wire [17:0] chi2_half;
-    reg  [17:0] chi2_first;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [18:0] chi2_sum;
+    wire [73:0] chi2_chain;                // separators at 17, 35 and 54
+    wire [18:0] chi2_sum   = chi2_chain[73:55];
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [16:0] chi2_pair0 = chi2_chain[16:0];
+    wire [16:0] chi2_pair1 = chi2_chain[34:18];
+    wire [17:0] chi2_half  = chi2_chain[53:36];
+    reg  [17:0] chi2_first;
 
-    generate
-        for (h = 0; h < 2; h = h + 1) begin : chi2_pair
-            chamber_refit_adder #(.WIDTH(17)) pair (
-                .a({1'b0, square[32*h +: 16]}), .b({1'b0, square[32*h+16 +: 16]}), .carry(1'b0),
-                .sum(chi2_pairs[17*h +: 17]));
-        end
-    endgenerate
-
-    chamber_refit_adder #(.WIDTH(18)) chi2_quad (
-        .a({1'b0, chi2_pairs[16:0]}), .b({1'b0, chi2_pairs[33:17]}), .carry(1'b0), .sum(chi2_half));
-    chamber_refit_adder #(.WIDTH(19)) chi2_total (
-        .a({1'b0, chi2_first}), .b({1'b0, chi2_half}), .carry(1'b0), .sum(chi2_sum));
+    chamber_refit_chain #(.WIDTH(74), .FUNCTIONS({{19{CHAIN_PLUS_XOR}}, CHAIN_CARRY,
+            {18{CHAIN_PLUS_XOR}}, CHAIN_CARRY, {17{CHAIN_PLUS_XOR}}, CHAIN_CARRY,
+            {17{CHAIN_PLUS_XOR}}})) chi2_tree (
+        .a({1'b0, chi2_first, 1'b0, 1'b0, chi2_pair0, 1'b0, 1'b0, square[47:32], 1'b0, 1'b0,
+            square[15:0]}),
+        .b(74'd0),
+        .c({1'b0, chi2_half, 1'b1, 1'b0, chi2_pair1, 1'b1, 1'b0, square[63:48], 1'b1, 1'b0,
+            square[31:16]}),
+        .d({19'd0, 1'b1, 18'd0, 1'b1, 17'd0, 1'b1, 17'd0}),
+        .carry(1'b0), .sum(chi2_chain));
 
     always @(posedge clk) begin
         chi2_first     <= chi2_half;
@@ -535,26 +581,25 @@ module chamber_refit (
 
     always @(posedge clk) begin
         cand_valid <= !rst && valid[8] && !stage_killed[8];
-        cand       <= {ids[69:56], tags[68:63], tags[71:69], chi2, slope_8, position_8, t0_8};
+        cand       <= {ids[55:42], tags[68:63], tags[71:69], chi2, slope_8, position_8, t0_8};
     end
 
     // COUNTERS
     // Events are registered and summed in the following cycle, so a counter
     // shows the events of cycle c from cycle c + 2.
-    reg  [5:0] event_drops;
+    reg  [4:0] event_drops;
     reg        event_refit;
     reg  [2:0] drops;
 
     always @(posedge clk) begin
         if (rst) begin
-            event_drops <= 6'd0;
+            event_drops <= 5'd0;
             event_refit <= 1'b0;
         end else begin
-            event_drops <= {valid[8] && group_killed[4],
-                            (valid[6] || valid[7]) && group_killed[3],
-                            (valid[4] || valid[5]) && group_killed[2],
-                            (valid[2] || valid[3]) && group_killed[1],
-                            valid[1] && group_killed[0] && !rec_valid,
+            event_drops <= {(valid[7] || valid[8]) && group_killed[4],
+                            (valid[5] || valid[6]) && group_killed[3],
+                            (valid[3] || valid[4]) && group_killed[2],
+                            (valid[1] || valid[2]) && group_killed[1],
                             rec_valid && !in_take};
             event_refit <= rec_valid;
         end
@@ -562,7 +607,7 @@ module chamber_refit (
 
     always @* begin
         drops = 3'd0;
-        for (k = 0; k < 6; k = k + 1)
+        for (k = 0; k < 5; k = k + 1)
             drops = drops + {2'd0, event_drops[k]};
     end
 
@@ -598,65 +643,71 @@ module chamber_refit_adder #(
 
 endmodule
 
-// 32-way selection in 4-way steps.
+// 32-way selection in two 16-way groups and a 2-way step.
 module chamber_refit_select32 (
     input  wire [31:0] data,
     input  wire [4:0]  select,
     output wire        picked
 );
 
-    wire [7:0] first;
-    wire [1:0] second;
+    wire [1:0] group_picked;
 
     genvar n;
     generate
-        for (n = 0; n < 8; n = n + 1) begin : level1
-            chamber_refit_select4 step (.data(data[4*n +: 4]), .select(select[1:0]), .picked(first[n]));
-        end
-        for (n = 0; n < 2; n = n + 1) begin : level2
-            chamber_refit_select4 step (.data(first[4*n +: 4]), .select(select[3:2]), .picked(second[n]));
+        for (n = 0; n < 2; n = n + 1) begin : group
+            chamber_refit_select16 step (.data(data[16*n +: 16]), .select(select[3:0]),
+                .picked(group_picked[n]));
         end
     endgenerate
 
-    assign picked = select[4] ? second[1] : second[0];
+    assign picked = select[4] ? group_picked[1] : group_picked[0];
 
 endmodule
 
-// 4-way selection in two LUTs. The first passes select[0] on when select[1]
-// is set, so the second needs only four inputs.
-(* keep_hierarchy *)
-module chamber_refit_select4 (
-    input  wire [3:0] data,
-    input  wire [1:0] select,
-    output wire       picked
+// 16-way selection in the eight LUTs of a logic tile and its multiplexers.
+// Synthesis maps without wide LUTs, so the multiplexers are instantiated.
+// nextpnr packs them with their LUTs and counts no further logic cells.
+module chamber_refit_select16 (
+    input  wire [15:0] data,
+    input  wire [3:0]  select,
+    output wire        picked
 );
 
-    wire low;
+`ifdef SYNTHESIS
+    wire [7:0] two;
+    wire [3:0] four;
+    wire [1:0] eight;
 
-    chamber_refit_select_low first (.data(data[1:0]), .select(select), .low(low));
+    genvar n;
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : two_way
+            LUT4 #(.INIT(16'hCACA)) lut (
+                .A(data[2*n]), .B(data[2*n+1]), .C(select[0]), .D(1'b0), .Z(two[n]));
+        end
+        for (n = 0; n < 4; n = n + 1) begin : four_way
+            PFUMX mux (.ALUT(two[2*n+1]), .BLUT(two[2*n]), .C0(select[1]), .Z(four[n]));
+        end
+        for (n = 0; n < 2; n = n + 1) begin : eight_way
+            L6MUX21 mux (.D0(four[2*n]), .D1(four[2*n+1]), .SD(select[2]), .Z(eight[n]));
+        end
+    endgenerate
 
-    assign picked = select[1] ? (low ? data[3] : data[2]) : low;
-
-endmodule
-
-(* keep_hierarchy *)
-module chamber_refit_select_low (
-    input  wire [1:0] data,
-    input  wire [1:0] select,
-    output wire       low
-);
-
-    assign low = select[1] ? select[0] : (select[0] ? data[1] : data[0]);
+    L6MUX21 sixteen_way (.D0(eight[0]), .D1(eight[1]), .SD(select[3]), .Z(picked));
+`else
+    assign picked = data[select];
+`endif
 
 endmodule
 
 // Carry chain of ECP5 carry cells with a four-input function per bit. Bit n
-// propagates the carry when FUNCTION[{d, c, b, a}] is set and otherwise
-// passes on FUNCTION[{b, a}], the value with c and d low, as the cell does.
-// Simulation uses the same rule, so a testbench checks the function.
+// propagates the carry when FUNCTIONS[16n + {d, c, b, a}] is set and
+// otherwise passes on FUNCTIONS[16n + {b, a}], the value with c and d low, as
+// the cell does. Simulation uses the same rule, so a testbench checks the
+// functions.
 module chamber_refit_chain #(
     parameter WIDTH = 8,
-    parameter [15:0] FUNCTION = 16'hA55A
+    parameter [15:0] FUNCTION = 16'hA55A,
+    parameter [16*WIDTH-1:0] FUNCTIONS = {WIDTH{FUNCTION}}    // bit n at [16n+15:16n]
 ) (
     input  wire [WIDTH-1:0] a,
     input  wire [WIDTH-1:0] b,
@@ -678,11 +729,14 @@ module chamber_refit_chain #(
     wire [2*CELLS-1:0] pad_sum;
     wire [CELLS:0]     chain;
 
+    localparam [32*CELLS-1:0] PAD_FUNCTIONS = {{(2*CELLS-WIDTH){FUNCTION}}, FUNCTIONS};
+
     assign chain[0] = carry;
 
     generate
         for (n = 0; n < CELLS; n = n + 1) begin : link
-            CCU2C #(.INIT0(FUNCTION), .INIT1(FUNCTION), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+            CCU2C #(.INIT0(PAD_FUNCTIONS[32*n +: 16]), .INIT1(PAD_FUNCTIONS[32*n+16 +: 16]),
+                    .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
                 .CIN(chain[n]),
                 .A0(pad_a[2*n]), .B0(pad_b[2*n]), .C0(pad_c[2*n]), .D0(pad_d[2*n]),
                 .A1(pad_a[2*n+1]), .B1(pad_b[2*n+1]), .C1(pad_c[2*n+1]), .D1(pad_d[2*n+1]),
@@ -700,18 +754,20 @@ module chamber_refit_chain #(
 
     generate
         for (n = 0; n < WIDTH; n = n + 1) begin : link
+            localparam [15:0] F = FUNCTIONS[16*n +: 16];
+
             // Written as selections, so an input that does not matter can be
             // unknown in four-state simulation.
-            wire propagate = b[n] ? (c[n] ? (d[n] ? (a[n] ? FUNCTION[15] : FUNCTION[14])
-                                                  : (a[n] ? FUNCTION[7] : FUNCTION[6]))
-                                          : (d[n] ? (a[n] ? FUNCTION[11] : FUNCTION[10])
-                                                  : (a[n] ? FUNCTION[3] : FUNCTION[2])))
-                                  : (c[n] ? (d[n] ? (a[n] ? FUNCTION[13] : FUNCTION[12])
-                                                  : (a[n] ? FUNCTION[5] : FUNCTION[4]))
-                                          : (d[n] ? (a[n] ? FUNCTION[9] : FUNCTION[8])
-                                                  : (a[n] ? FUNCTION[1] : FUNCTION[0])));
-            wire direct    = b[n] ? (a[n] ? FUNCTION[3] : FUNCTION[2])
-                                  : (a[n] ? FUNCTION[1] : FUNCTION[0]);
+            wire propagate = b[n] ? (c[n] ? (d[n] ? (a[n] ? F[15] : F[14])
+                                                  : (a[n] ? F[7] : F[6]))
+                                          : (d[n] ? (a[n] ? F[11] : F[10])
+                                                  : (a[n] ? F[3] : F[2])))
+                                  : (c[n] ? (d[n] ? (a[n] ? F[13] : F[12])
+                                                  : (a[n] ? F[5] : F[4]))
+                                          : (d[n] ? (a[n] ? F[9] : F[8])
+                                                  : (a[n] ? F[1] : F[0])));
+            wire direct    = b[n] ? (a[n] ? F[3] : F[2])
+                                  : (a[n] ? F[1] : F[0]);
 
             assign sum[n]     = propagate ^ chain[n];
             assign chain[n+1] = propagate ? chain[n] : direct;

@@ -60,52 +60,47 @@ module matcher #(
         end
     endfunction
 
-    // Each window is moved by its half width, so one unsigned range check
-    // remains. The differences are taken modulo 2^14 and 2^19, which is exact
-    // because the slopes differ by less than 2^13 and the mid positions by
-    // less than 2^19 - 2^18. The three subtractions share one carry chain,
-    // because every chain costs a carry-in and a carry-out cell. A separator
-    // bit of 1 over 0 between two fields passes exactly the carry of a new
-    // subtraction to the field above. The separators are the valid bits of
-    // both segments, since the result of an invalid pair is not used.
+    // The SL3 fields are moved up by half of each window, so one unsigned
+    // range check remains. The differences are taken modulo 2^14 and 2^19,
+    // which is exact because the slopes differ by less than 2^13 and the mid
+    // positions by less than 2^19 - 2^18. The three subtractions share one
+    // carry chain, because every chain costs a carry-in and a carry-out
+    // cell. A separator bit of 1 over 0 between two fields passes exactly
+    // the carry of a new subtraction to the field above. The separators are
+    // the valid bits of both segments, since the result of an invalid pair
+    // is not used.
     function compatible;
         input [14:0] t0_plus;
         input [14:0] t0;
         input [13:0] slope_plus;
-        input [12:0] slope;
+        input [13:0] slope;
         input [18:0] mid_plus;
         input [18:0] mid;
-        input        valid_new;
-        input        valid_partner;
+        input        valid_plus;
+        input        valid;
         /* verilator lint_off UNUSEDSIGNAL */
         reg   [49:0] d;                     // bits 15 and 30 are the separators
         /* verilator lint_on UNUSEDSIGNAL */
         begin
-            d = {mid_plus, valid_new, slope_plus, valid_new, t0_plus}
-              - {mid, !valid_partner, slope[12], slope, !valid_partner, t0};
+            d = {mid_plus, valid_plus, slope_plus, valid_plus, t0_plus}
+              - {mid, !valid, slope, !valid, t0};
             compatible = d[14:7] == 8'd0 && (!d[6] || d[5:0] == 6'd0)
                       && d[29:24] == 6'd0 && (!d[23] || d[22:16] == 7'd0)
                       && d[49:41] == 9'd0 && (!d[40] || d[39:31] == 9'd0);
         end
     endfunction
 
-    // Every segment has three or four hits, so a pair's hit count is 6 plus
-    // the number of its segments with four.
-    function [C-1:0] category;
-        input       four_new;
-        input       four_partner;
-        input       chi2_ok_new;
-        input       chi2_ok_partner;
-        integer     index, b;
+    // A compare written out bit by bit stays in LUTs, where a short carry
+    // chain would take twice the cells.
+    function above;
+        input [5:0] value;
+        input [5:0] limit;
+        integer     b;
         begin
-            if (four_new && four_partner)
-                index = 0;
-            else if (four_new || four_partner)
-                index = 1;
-            else
-                index = C > 3 && !(chi2_ok_new && chi2_ok_partner) ? 3 : 2;
-            for (b = 0; b < C; b = b + 1)
-                category[b] = b == index;
+            above = 1'b0;
+            for (b = 0; b < 6; b = b + 1)
+                if (value[b] != limit[b])
+                    above = value[b];
         end
     endfunction
 
@@ -113,14 +108,20 @@ module matcher #(
     // or the one after) issues in BX core_bx + 2. The test
     // (core_bx + 2 - stamp) mod 64 > 22 is made as
     // (stamp - oldest) mod 64 > 22 with oldest = core_bx - 20, so each stamp
-    // takes one subtraction.
+    // takes one subtraction, written out bit by bit to stay in LUTs.
     function late_next;
         input [5:0] oldest;
         input [5:0] stamp;
         reg   [5:0] margin;
+        reg   [6:0] borrow;
+        integer     b;
         begin
-            margin    = stamp - oldest;
-            late_next = margin > DEADLINE_BX;
+            borrow[0] = 1'b0;
+            for (b = 0; b < 6; b = b + 1) begin
+                margin[b]   = stamp[b] ^ oldest[b] ^ borrow[b];
+                borrow[b+1] = (!stamp[b] && oldest[b]) || (!(stamp[b] ^ oldest[b]) && borrow[b]);
+            end
+            late_next = above(margin, DEADLINE_BX);
         end
     endfunction
 
@@ -143,23 +144,18 @@ module matcher #(
         end
     endfunction
 
-    // FREE-RUNNING COUNT
-    reg  [5:0] cycle_count;
-
-    always @(posedge clk)
-        if (rst)
-            cycle_count <= 6'd0;
-        else
-            cycle_count <= cycle_count + 6'd1;
-
     // ARRIVAL AND LOOKUP STAGE
     reg  [1:0]   look_live;                 // arrived and not named by a kill in its arrival cycle
     reg  [13:0]  look_id;
-    reg  [29:0]  look_t0, look_t0_plus;
-    reg  [25:0]  look_slope;
-    reg  [27:0]  look_slope_plus;
+    reg  [19:0]  look_t0;                   // t0[14:5]
     reg  [37:0]  look_mid;
-    reg  [37:0]  look_mid_plus;
+
+    // Only the SL3 compare fields are moved, and an SL1 segment takes its
+    // SL3 partners as the moved operand, so SL1 needs no adders.
+    reg  [29:0]  key_t0;                    // compare fields
+    reg  [27:0]  key_slope;
+    reg  [37:0]  key_mid;
+
     reg  [1:0]   look_four;                 // all four layers present
     reg  [1:0]   look_chi2_ok;
     reg  [7:0]   look_mask, look_lat;
@@ -187,12 +183,11 @@ module matcher #(
                 look_live[s]              <= seg_valid[s] && !rst
                                            && !named(port_mask, port_gen, s == 1, word[102:96]);
                 look_id[7*s +: 7]         <= word[102:96];
-                look_t0[15*s +: 15]       <= t0;
-                look_t0_plus[15*s +: 15]  <= t0 + 15'd32;
-                look_slope[13*s +: 13]    <= slope;
-                look_slope_plus[14*s +: 14] <= {slope[12], slope} + 14'd64;
+                look_t0[10*s +: 10]       <= t0[14:5];
                 look_mid[19*s +: 19]      <= mid;
-                look_mid_plus[19*s +: 19] <= mid + 19'sd256;
+                key_t0[15*s +: 15]        <= s == 0 ? t0 : t0 + 15'd32;
+                key_slope[14*s +: 14]     <= s == 0 ? {slope[12], slope} : {slope[12], slope} + 14'd64;
+                key_mid[19*s +: 19]       <= s == 0 ? mid : mid + 19'sd256;
                 look_four[s]              <= mask == 4'hF;
                 look_chi2_ok[s]           <= chi2 <= CHI2_CUT;
                 look_mask[4*s +: 4]       <= mask;
@@ -204,46 +199,52 @@ module matcher #(
     endgenerate
 
     // WINDOWS
-    // The newest WINDOW live segments of each side in arrival order, entry 0
-    // the newest, side s at the upper half. An entry pairs for 32 cycles
-    // after its write. Its valid bit is cleared in the cycle where its age is
-    // 32, so a valid entry is always held and the write cycle, kept modulo
-    // 64, never comes round.
-    localparam W = WINDOW;
+    // The compare fields of the newest WINDOW live segments of each side in
+    // arrival order, entry 0 the newest, side s at the upper half. An entry
+    // pairs for 32 cycles after its write. A shift register marks the writes
+    // of the last 32 cycles and a count follows its ones, so entry k is
+    // valid while the count exceeds k.
+    localparam W    = WINDOW;
+    localparam HOLD = 32;
 
     reg  [14*W-1:0] win_id;
-    reg  [30*W-1:0] win_t0;
-    reg  [26*W-1:0] win_slope;
+    reg  [30*W-1:0] win_t0;                 // compare fields
+    reg  [28*W-1:0] win_slope;
     reg  [38*W-1:0] win_mid;
     reg  [2*W-1:0]  win_four;
     reg  [2*W-1:0]  win_chi2_ok;
-    reg  [12*W-1:0] win_written;
+    reg  [2*HOLD-1:0] win_recent;           // side s write in cycle c - 1 - n at [HOLD s + n]
+    reg  [11:0]     win_count;              // ones of win_recent, side s at [6s+5:6s]
     reg  [2*W-1:0]  win_valid;
-    wire [2*W-1:0]  win_held;
-    wire [2*W-1:0]  win_kept;               // still valid in the next cycle
+    wire [2*W-1:0]  win_held = win_valid;
 
     generate
-        for (k = 0; k < 2 * W; k = k + 1) begin : window_age
-            assign win_held[k] = win_valid[k];
-            assign win_kept[k] = win_valid[k] && win_written[6*k +: 6] != {~cycle_count[5], cycle_count[4:0]};
-        end
-
         for (s = 0; s < 2; s = s + 1) begin : window
+            wire       leaving = win_recent[HOLD*s + HOLD-1];
+            wire [5:0] count   = win_count[6*s +: 6] + {{5{leaving && !look_live[s]}}, leaving ^ look_live[s]};
+
+            for (k = 0; k < W; k = k + 1) begin : valid_bit
+                localparam [5:0] HELD = k;
+
+                always @(posedge clk)
+                    win_valid[W*s + k] <= !rst && above(count, HELD);
+            end
+
             always @(posedge clk) begin
-                if (rst)
-                    win_valid[W*s +: W] <= {W{1'b0}};
-                else if (look_live[s])
-                    win_valid[W*s +: W] <= {win_kept[W*s +: W-1], 1'b1};
-                else
-                    win_valid[W*s +: W] <= win_kept[W*s +: W];
+                if (rst) begin
+                    win_recent[HOLD*s +: HOLD] <= {HOLD{1'b0}};
+                    win_count[6*s +: 6]        <= 6'd0;
+                end else begin
+                    win_recent[HOLD*s +: HOLD] <= {win_recent[HOLD*s +: HOLD-1], look_live[s]};
+                    win_count[6*s +: 6]        <= count;
+                end
                 if (look_live[s]) begin
                     win_id[7*W*s +: 7*W]       <= {win_id[7*W*s +: 7*(W-1)], look_id[7*s +: 7]};
-                    win_t0[15*W*s +: 15*W]     <= {win_t0[15*W*s +: 15*(W-1)], look_t0[15*s +: 15]};
-                    win_slope[13*W*s +: 13*W]  <= {win_slope[13*W*s +: 13*(W-1)], look_slope[13*s +: 13]};
-                    win_mid[19*W*s +: 19*W]    <= {win_mid[19*W*s +: 19*(W-1)], look_mid[19*s +: 19]};
+                    win_t0[15*W*s +: 15*W]     <= {win_t0[15*W*s +: 15*(W-1)], key_t0[15*s +: 15]};
+                    win_slope[14*W*s +: 14*W]  <= {win_slope[14*W*s +: 14*(W-1)], key_slope[14*s +: 14]};
+                    win_mid[19*W*s +: 19*W]    <= {win_mid[19*W*s +: 19*(W-1)], key_mid[19*s +: 19]};
                     win_four[W*s +: W]         <= {win_four[W*s +: W-1], look_four[s]};
                     win_chi2_ok[W*s +: W]      <= {win_chi2_ok[W*s +: W-1], look_chi2_ok[s]};
-                    win_written[6*W*s +: 6*W]  <= {win_written[6*W*s +: 6*(W-1)], cycle_count};
                 end
             end
         end
@@ -263,13 +264,24 @@ module matcher #(
     // cycle, ahead of the window. The checks are registered, and the push
     // stage takes the best pair: the lowest category, then the newest
     // partner.
+    //
+    // Every segment has three or four hits, so a pair's hit count is 6 plus
+    // the number of its segments with four. With the new segment fixed, a
+    // partner with four hits always gives the lowest category. Among the
+    // six-hit pairs of four categories, a partner within the chi-square cut
+    // gives category 2 when the new segment is within it too. A candidate
+    // therefore needs only its check and these two bits, and the best pair
+    // is the first candidate of the first of these groups that has one.
     localparam K = W + 1;                   // candidates per segment, 0 is the SL1 bypass
 
     reg  [1:0]     push_valid, push_killed;
+    reg  [1:0]     push_four, push_chi2_ok;
     reg  [13:0]    push_id;
     reg  [11:0]    push_stamp;
-    reg  [2*C*K-1:0] push_members;          // side s category q candidate n at [CKs+Kq+n]
-    reg  [2*C-1:0] push_any;
+    reg  [2*K-1:0] push_usable;             // side s candidate n at [Ks+n]
+    reg  [2*K-1:0] push_usable_four;        // usable and with four hits
+    reg  [2*K-1:0] push_usable_chi2;        // usable and within the chi-square cut
+    reg  [1:0]     push_any, push_any_four, push_any_chi2;
     reg  [14*K-1:0] push_ids;
     wire [1:0]     found;                   // push-stage segment with a pair
     wire [13:0]    push_partner;
@@ -278,66 +290,76 @@ module matcher #(
     generate
         for (s = 0; s < 2; s = s + 1) begin : pairing
             localparam O = 1 - s;
-            wire [K-1:0]   usable;
-            wire [C*K-1:0] kind;            // candidate n category at [Cn+C-1:Cn]
+            wire [K-1:0]   usable, four, chi2_ok;
             wire [7*K-1:0] ids;
-            wire [C*K-1:0] members;         // category q at [Kq+K-1:Kq]
-            wire [C-1:0]   any;
 
             assign usable[0] = s == 1 && look_live[0]
-                            && compatible(look_t0_plus[15 +: 15], look_t0[0 +: 15],
-                                          look_slope_plus[14 +: 14], look_slope[0 +: 13],
-                                          look_mid_plus[19 +: 19], look_mid[0 +: 19],
+                            && compatible(key_t0[15 +: 15], key_t0[0 +: 15],
+                                          key_slope[14 +: 14], key_slope[0 +: 14],
+                                          key_mid[19 +: 19], key_mid[0 +: 19],
                                           look_live[1], look_live[0]);
-            assign kind[0 +: C] = category(look_four[s], look_four[0],
-                                           look_chi2_ok[s], look_chi2_ok[0]);
+            assign four[0]    = look_four[0];
+            assign chi2_ok[0] = look_chi2_ok[0];
             assign ids[0 +: 7] = look_id[0 +: 7];
 
             for (k = 0; k < W; k = k + 1) begin : candidate
                 localparam P = W * O + k;
-                assign usable[k+1] = win_held[P]
-                                  && compatible(look_t0_plus[15*s +: 15], win_t0[15*P +: 15],
-                                                look_slope_plus[14*s +: 14], win_slope[13*P +: 13],
-                                                look_mid_plus[19*s +: 19], win_mid[19*P +: 19],
-                                                look_live[s], win_held[P]);
-                assign kind[C*(k+1) +: C] = category(look_four[s], win_four[P],
-                                                     look_chi2_ok[s], win_chi2_ok[P]);
+                // the moved fields come from the SL3 side
+                if (s == 1) begin : sl3_new
+                    assign usable[k+1] = win_held[P]
+                                      && compatible(key_t0[15 +: 15], win_t0[15*P +: 15],
+                                                    key_slope[14 +: 14], win_slope[14*P +: 14],
+                                                    key_mid[19 +: 19], win_mid[19*P +: 19],
+                                                    look_live[1], win_held[P]);
+                end else begin : sl1_new
+                    assign usable[k+1] = win_held[P]
+                                      && compatible(win_t0[15*P +: 15], key_t0[0 +: 15],
+                                                    win_slope[14*P +: 14], key_slope[0 +: 14],
+                                                    win_mid[19*P +: 19], key_mid[0 +: 19],
+                                                    win_held[P], look_live[0]);
+                end
+                assign four[k+1]    = win_four[P];
+                assign chi2_ok[k+1] = win_chi2_ok[P];
                 assign ids[7*(k+1) +: 7] = win_id[7*P +: 7];
             end
 
-            for (g = 0; g < C; g = g + 1) begin : kinds
-                for (k = 0; k < K; k = k + 1) begin : member
-                    assign members[K*g + k] = usable[k] && kind[C*k + g];
-                end
-                assign any[g] = members[K*g +: K] != {K{1'b0}};
-            end
-
-
             always @(posedge clk) begin
-                push_valid[s]               <= !rst && look_live[s];
-                push_killed[s]              <= (write_slot[32*s +: 32] & slot_killed[32*s +: 32]) != 32'd0;
-                push_id[7*s +: 7]           <= look_id[7*s +: 7];
-                push_stamp[6*s +: 6]        <= look_stamp[6*s +: 6];
-                push_members[C*K*s +: C*K]  <= members;
-                push_any[C*s +: C]          <= any;
-                push_ids[7*K*s +: 7*K]      <= ids;
+                push_valid[s]              <= !rst && look_live[s];
+                push_killed[s]             <= (write_slot[32*s +: 32] & slot_killed[32*s +: 32]) != 32'd0;
+                push_id[7*s +: 7]          <= look_id[7*s +: 7];
+                push_stamp[6*s +: 6]       <= look_stamp[6*s +: 6];
+                push_four[s]               <= look_four[s];
+                push_chi2_ok[s]            <= look_chi2_ok[s];
+                push_usable[K*s +: K]      <= usable;
+                push_usable_four[K*s +: K] <= usable & four;
+                push_usable_chi2[K*s +: K] <= usable & chi2_ok;
+                push_any[s]                <= usable != {K{1'b0}};
+                push_any_four[s]           <= (usable & four) != {K{1'b0}};
+                push_any_chi2[s]           <= (usable & chi2_ok) != {K{1'b0}};
+                push_ids[7*K*s +: 7*K]     <= ids;
             end
 
-            // lowest category with a candidate, then its first candidate
+            // preferred group, then its first candidate
+            wire [K-1:0] with_four = push_usable_four[K*s +: K];
+            wire [K-1:0] with_chi2 = push_usable_chi2[K*s +: K];
+            wire any_four = push_any_four[s];
+            wire any_chi2 = C > 3 && push_chi2_ok[s] && !push_four[s] && push_any_chi2[s];
+            wire [K-1:0] in_best = any_four ? with_four : any_chi2 ? with_chi2 : push_usable[K*s +: K];
+
             reg [C-1:0] best;
-            reg [K-1:0] in_best;
             reg [6:0]   partner;
-            integer     n, q;
+            integer     n;
 
             always @* begin
-                best    = {C{1'b0}};
-                in_best = {K{1'b0}};
-                for (q = C - 1; q >= 0; q = q - 1)
-                    if (push_any[C*s + q]) begin
-                        best    = {C{1'b0}};
-                        best[q] = 1'b1;
-                        in_best = push_members[C*K*s + K*q +: K];
-                    end
+                best = {C{1'b0}};
+                if (push_four[s] && any_four)
+                    best[0] = 1'b1;
+                else if (push_four[s] || any_four)
+                    best[1] = 1'b1;
+                else if (C > 3 && !any_chi2)
+                    best[C-1] = 1'b1;
+                else
+                    best[2] = 1'b1;
                 partner = push_ids[7*K*s + 7*(K-1) +: 7];
                 for (n = K - 2; n >= 0; n = n - 1)
                     if (in_best[n])
@@ -351,8 +373,7 @@ module matcher #(
 
     // The push stage, not the lookup, tests whether a pair was found, which
     // keeps that test off the compare path.
-    assign found[0] = push_valid[0] && push_any[0 +: C] != {C{1'b0}};
-    assign found[1] = push_valid[1] && push_any[C +: C] != {C{1'b0}};
+    assign found = push_valid & push_any;
 
     wire [1:0] push_live = found & ~push_killed;
 
@@ -373,23 +394,28 @@ module matcher #(
     end
 
     // A segment is written to block RAM one cycle after its hold write,
-    // from the newest window entry and these registers, so a selection
-    // never reads a slot in its write cycle. A selection that meets the
+    // from these registers and the generation of the newest window entry,
+    // so a selection never reads a slot in its write cycle. A selection that meets the
     // delayed write reads the slot again in the next cycle and takes the
     // fields needed in that cycle from a copy of the write. This relies on
     // the ghost filter, which never gives one slot to two segments in
     // consecutive cycles.
     reg  [1:0]  pending;
     reg  [51:0] pending_fields;             // side s {lat, mask, layer 3 tag, layer 1 tag, stamp} at [26s+25:26s]
+    reg  [57:0] pending_reference;          // side s {mid, t0[14:5]} at [29s+28:29s]
 
     always @(posedge clk) begin
         pending <= rst ? 2'd0 : look_live;
-        if (look_live[0])
-            pending_fields[25:0] <= {look_lat[3:0], look_mask[3:0], look_tags[23:18],
-                                     look_tags[11:6], look_stamp[5:0]};
-        if (look_live[1])
-            pending_fields[51:26] <= {look_lat[7:4], look_mask[7:4], look_tags[47:42],
-                                      look_tags[35:30], look_stamp[11:6]};
+        if (look_live[0]) begin
+            pending_fields[25:0]    <= {look_lat[3:0], look_mask[3:0], look_tags[23:18],
+                                        look_tags[11:6], look_stamp[5:0]};
+            pending_reference[28:0] <= {look_mid[18:0], look_t0[9:0]};
+        end
+        if (look_live[1]) begin
+            pending_fields[51:26]    <= {look_lat[7:4], look_mask[7:4], look_tags[47:42],
+                                         look_tags[35:30], look_stamp[11:6]};
+            pending_reference[57:29] <= {look_mid[37:19], look_t0[19:10]};
+        end
     end
 
     // The generation of a slot is taken when its segment arrives, a cycle
@@ -435,10 +461,15 @@ module matcher #(
 
     // QUEUES
     // Occupancy is a thermometer code, entry 0 is the head. An entry keeps
-    // the pair as SL1 and SL3 ids, and the side of the segment that found it.
+    // the side of the segment that found the pair and its stamp. The ids of
+    // the pair are kept in distributed RAM, one store for each side's
+    // pushes, as a ring per queue with its own write and read pointers.
+    localparam PB = DEPTH > 1 ? $clog2(DEPTH) : 1;
+
     reg  [QD-1:0]    entry_full, entry_side;
-    reg  [7*QD-1:0]  entry_sl1, entry_sl3;
     reg  [6*QD-1:0]  entry_stamp;
+    reg  [2*C*PB-1:0] write_pointer;        // side s queue g at [PB(Cs+g)+PB-1:PB(Cs+g)]
+    reg  [2*C*PB-1:0] read_pointer;
 
     // Each head's deadline test is worked out a cycle early for every
     // source of the next head and registered.
@@ -473,8 +504,8 @@ module matcher #(
 
     wire [2*C-1:0] accepted, refused;
     wire [5:0]     oldest_stamp = core_bx - (DEADLINE_BX - 6'd2);
-    wire [20:0]    push_word0 = {1'b0, push_id[6:0], push_partner[6:0], push_stamp[5:0]};
-    wire [20:0]    push_word1 = {1'b1, push_partner[13:7], push_id[13:7], push_stamp[11:6]};
+    wire [6:0]     push_word0 = {1'b0, push_stamp[5:0]};
+    wire [6:0]     push_word1 = {1'b1, push_stamp[11:6]};
 
     generate
         for (g = 0; g < C; g = g + 1) begin : queue
@@ -516,40 +547,108 @@ module matcher #(
             for (j = 0; j < DEPTH; j = j + 1) begin : entry
                 localparam NEXT = j + 1 < DEPTH ? B0 + j + 1 : B0 + j;
 
-                wire [20:0] incoming = write1[j] ? push_word1 : push_word0;
+                wire [6:0] incoming = write1[j] ? push_word1 : push_word0;
 
                 always @(posedge clk)
                     if (write0[j] || write1[j])
-                        {entry_side[B0+j], entry_sl1[7*(B0+j) +: 7], entry_sl3[7*(B0+j) +: 7],
-                         entry_stamp[6*(B0+j) +: 6]} <= incoming;
+                        {entry_side[B0+j], entry_stamp[6*(B0+j) +: 6]} <= incoming;
                     else if (pop) begin
                         entry_side[B0+j]           <= entry_side[NEXT];
-                        entry_sl1[7*(B0+j) +: 7]   <= entry_sl1[7*NEXT +: 7];
-                        entry_sl3[7*(B0+j) +: 7]   <= entry_sl3[7*NEXT +: 7];
                         entry_stamp[6*(B0+j) +: 6] <= entry_stamp[6*NEXT +: 6];
+                    end
+            end
+
+            // ring pointers
+            for (s = 0; s < 2; s = s + 1) begin : ring
+                localparam R = PB * (C * s + g);
+
+                always @(posedge clk)
+                    if (rst) begin
+                        write_pointer[R +: PB] <= {PB{1'b0}};
+                        read_pointer[R +: PB]  <= {PB{1'b0}};
+                    end else begin
+                        if (accepted[2*g + s])
+                            write_pointer[R +: PB] <= write_pointer[R +: PB] + 1'b1;
+                        if (pop && entry_side[B0] == s)
+                            read_pointer[R +: PB] <= read_pointer[R +: PB] + 1'b1;
                     end
             end
         end
     endgenerate
 
+    // PAIR STORES
+    // Store s keeps {SL3 id, SL1 id} of the pairs pushed by side s at
+    // {queue, write pointer}.
+    localparam PAIR_WORDS = 4 << PB;
+
+    (* ram_style = "distributed" *)
+    reg  [13:0] pair_store0 [0:PAIR_WORDS-1];
+    (* ram_style = "distributed" *)
+    reg  [13:0] pair_store1 [0:PAIR_WORDS-1];
+
+    // The stores are read at the head of the first ready queue in every
+    // cycle, and phase 0 alone uses the word. Leaving the phase out of the
+    // address shortens the path from the ready bits to the hit stores.
+    reg  [1:0]    push_queue0, push_queue1, head_queue;
+    reg  [PB-1:0] push_place0, push_place1, head_place0, head_place1;
+    reg           chosen_side;
+
+    always @* begin
+        push_queue0 = 2'd0;
+        push_queue1 = 2'd0;
+        push_place0 = {PB{1'b0}};
+        push_place1 = {PB{1'b0}};
+        for (q_chosen = 0; q_chosen < C; q_chosen = q_chosen + 1) begin
+            if (push_category[q_chosen]) begin
+                push_queue0 = q_chosen[1:0];
+                push_place0 = write_pointer[PB*q_chosen +: PB];
+            end
+            if (push_category[C + q_chosen]) begin
+                push_queue1 = q_chosen[1:0];
+                push_place1 = write_pointer[PB*(C + q_chosen) +: PB];
+            end
+        end
+        head_queue  = C - 1;
+        head_place0 = read_pointer[PB*(C-1) +: PB];
+        head_place1 = read_pointer[PB*(2*C-1) +: PB];
+        chosen_side = entry_side[(C-1)*DEPTH];
+        for (q_chosen = C - 2; q_chosen >= 0; q_chosen = q_chosen - 1)
+            if (head_ready[q_chosen]) begin
+                head_queue  = q_chosen[1:0];
+                head_place0 = read_pointer[PB*q_chosen +: PB];
+                head_place1 = read_pointer[PB*(C + q_chosen) +: PB];
+                chosen_side = entry_side[q_chosen*DEPTH];
+            end
+    end
+
+    wire [1:0] push_accepted;
+
+    generate
+        for (s = 0; s < 2; s = s + 1) begin : accepted_side
+            wire [C-1:0] bits;
+
+            for (g = 0; g < C; g = g + 1) begin : queue_bit
+                assign bits[g] = accepted[2*g + s];
+            end
+            assign push_accepted[s] = bits != {C{1'b0}};
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (push_accepted[0])
+            pair_store0[{push_queue0, push_place0}] <= {push_partner[6:0], push_id[6:0]};
+        if (push_accepted[1])
+            pair_store1[{push_queue1, push_place1}] <= {push_id[13:7], push_partner[13:7]};
+    end
+
     // SELECTION
     // The pair selected in phase 0 of BX t - 1 reads both hold records in
     // that cycle, the hits of layers 0 and 2 in phase 1 and those of layers 1
     // and 3 in phase 0 of BX t, which registers the record.
-    reg         chosen_side;
-    reg  [6:0]  chosen_sl1, chosen_sl3;
-
-    always @* begin
-        chosen_side = 1'b0;
-        chosen_sl1  = 7'd0;
-        chosen_sl3  = 7'd0;
-        for (q_chosen = 0; q_chosen < C; q_chosen = q_chosen + 1)
-            if (select_queue[q_chosen]) begin
-                chosen_side = entry_side[q_chosen*DEPTH];
-                chosen_sl1  = entry_sl1[7*q_chosen*DEPTH +: 7];
-                chosen_sl3  = entry_sl3[7*q_chosen*DEPTH +: 7];
-            end
-    end
+    wire [13:0] pair0 = pair_store0[{head_queue, head_place0}];
+    wire [13:0] pair1 = pair_store1[{head_queue, head_place1}];
+    wire [6:0]  chosen_sl1 = chosen_side ? pair1[6:0] : pair0[6:0];
+    wire [6:0]  chosen_sl3 = chosen_side ? pair1[13:7] : pair0[13:7];
 
     reg         issue_valid;
     reg         issue_side;
@@ -589,7 +688,7 @@ module matcher #(
             always @(posedge clk) begin
                 if (pending[s])
                     store[pending_slot] <= {win_id[7*W*s + 5 +: 2], pending_fields[26*s +: 26],
-                                            win_mid[19*W*s +: 19], win_t0[15*W*s + 5 +: 10]};
+                                            pending_reference[29*s +: 29]};
                 if (!phase || again)
                     word <= store[phase ? issue_slot : chosen_slot];
                 if (!phase) begin
@@ -605,9 +704,9 @@ module matcher #(
     endgenerate
 
     // HIT STORES
-    // Every tag is cleared in phase 0 of its BX (cell 127 marks it empty) and
-    // the hit taken in that phase 0 is written in phase 1. A tag reads as
-    // empty until its first clear after reset, so the store needs no reset.
+    // Every tag is cleared in phase 0 of its BX and the hit taken in that
+    // phase 0 is written in phase 1. A tag reads as empty until its first
+    // clear after reset, so the store needs no reset.
     reg  [6:0]  clears;                     // phase-0 clears since reset, up to 64
     reg  [5:0]  first_clear;                // tag of the first of them
     reg  [1:0]  hit_held;
@@ -639,9 +738,13 @@ module matcher #(
         input [5:0] first;
         input [6:0] count;
         reg   [5:0] distance;
+        integer     b;
         begin
             distance = tag - first;
-            fresh = {1'b0, distance} < count;
+            fresh = count[6];
+            for (b = 0; b < 6; b = b + 1)
+                if (distance[b] != count[b])
+                    fresh = count[6] || count[b];
         end
     endfunction
 
@@ -663,11 +766,15 @@ module matcher #(
 
             wire        write = phase == 1'b0 ? !rst : hit_held[s];
             wire [5:0]  write_tag  = phase == 1'b0 ? clear_tag : hit_held_tag[6*s +: 6];
-            // The clear writes only the empty cell, since no other field of
-            // an empty entry is read.
-            wire [23:0] write_word = {hit_held_word[24*s + 22 +: 2],
-                                      hit_held_word[24*s + 15 +: 7] | {7{!phase}},
-                                      hit_held_word[24*s +: 15]};
+            // The clear writes only the layer, as one that the copy never
+            // serves (2 in copy A, 0 in copy B), so a cleared entry fails
+            // the layer test.
+            wire [23:0] write_word_a = {hit_held_word[24*s + 23] || !phase,
+                                        hit_held_word[24*s + 22] && phase,
+                                        hit_held_word[24*s +: 22]};
+            wire [23:0] write_word_b = {hit_held_word[24*s + 23] && phase,
+                                        hit_held_word[24*s + 22] && phase,
+                                        hit_held_word[24*s +: 22]};
 
             wire [11:0] tags_next = first_tags[12*s +: 12];
             wire [11:0] tags_late = second[16*s +: 12];    // layers 1 and 3, from block RAM
@@ -686,8 +793,8 @@ module matcher #(
 
             always @(posedge clk) begin
                 if (write) begin
-                    store_a[write_tag] <= write_word;
-                    store_b[write_tag] <= write_word;
+                    store_a[write_tag] <= write_word_a;
+                    store_b[write_tag] <= write_word_b;
                 end
                 word_a <= store_a[read_a];
                 word_b <= store_b[read_b];
@@ -746,9 +853,13 @@ module matcher #(
 
     // PAIR RECORD
     wire [28:0] own_reference = issue_side ? record[85:57] : record[28:0];   // {mid, t0[14:5]}
-    wire [5:0]  own_stamp     = issue_side ? record[91:86] : record[34:29];
-    wire [5:0]  partner_stamp = issue_side ? record[34:29] : record[91:86];
-    wire [5:0]  stamp_gap     = own_stamp - partner_stamp;
+    // The later stamp is that of SL1 when (SL1 - SL3) mod 64 < 32 for an
+    // SL1 pair and when it lies in 1 to 32 for an SL3 pair. Equal stamps
+    // may take either, so only a gap of 32 tells the sides apart.
+    wire [5:0]  sl1_stamp     = record[34:29];
+    wire [5:0]  sl3_stamp     = record[91:86];
+    wire [5:0]  stamp_gap     = sl1_stamp - sl3_stamp;
+    wire        sl1_later     = !stamp_gap[5] || (issue_side && stamp_gap[4:0] == 5'd0);
     wire        same_segments = record[56:55] == issue_ids[6:5] && record[113:112] == issue_ids[13:12];
     wire        both_alive    = alive_now[{1'b0, issue_ids[4:0]}] && alive_now[{1'b1, issue_ids[11:7]}];
     wire        record_stage  = issue_valid && phase == 1'b0;
@@ -765,7 +876,7 @@ module matcher #(
             rec[125:104] <= issue_hits[65:44];
             rec[206:192] <= {own_reference[9:0], 5'd0};
             rec[225:207] <= own_reference[28:10];
-            rec[231:226] <= stamp_gap < 6'd32 ? own_stamp : partner_stamp;
+            rec[231:226] <= sl1_later ? sl1_stamp : sl3_stamp;
             rec[238:232] <= issue_ids[6:0];
             rec[245:239] <= issue_ids[13:7];
             rec[247:246] <= issue_category;
