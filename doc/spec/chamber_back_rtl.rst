@@ -33,20 +33,44 @@ one cycle before the age reaches 48. A set bit therefore means that the
 record still names its segment, and a lookup is a bit and a generation
 selected by ``id[4:0]`` and compared with ``id[6:5]``.
 
-The clearing compares every record's BX in the phase 1 cycle with
-``core_bx - 47``, registered in the phase 0 cycle before. A record written
-in that phase 0 cycle already holds the new BX, so it needs no exception.
-The BX registers are written without reset, because a record whose set bit
-is clear is never read.
+The clearing compares every record's BX with ``ageing_bx``, which is
+``core_bx - 47`` registered in the cycle before. In a phase 1 cycle this is
+the BX of age 47. A record written in the phase 0 cycle before already holds
+the new BX, so it needs no exception. In a phase 0 cycle ``ageing_bx`` is
+the BX of age 48, which no set record has, so the compare needs no phase
+term and only clears records that are already clear. Each record compares
+its BX in three pairs of bits, and the set bit is a flip-flop with an
+enable (mask bit or all three pairs equal) that loads the mask bit, four
+LUT4 per record. The BX registers are written without reset, because a
+record whose set bit is clear is never read.
 
 A query is made for an item's ``{id1, id0}`` and ``uses``. Every query
 answers in its own cycle on the records written before it and costs two
-32-way selections of three bits:
+32-way selections of three bits (set bit and generation):
 
 - phi: the filter entry, the scheduler's next handoff or last look, and the
   scheduler input,
 - theta: the selection entry of each stream (one stream each), the next
   handoff or last look, and the scheduler input.
+
+Each selection (``late_kill_lookup``) is a tree of 4:1 multiplexers on
+``id[1:0]`` and then ``id[3:2]``, 60 LUT4 for the three bits. The
+generation of each half is then compared with ``id[6:5]`` and combined with
+``id[4]`` and the stream's ``uses`` bit, so the two streams of a query meet
+in one OR. Yosys maps a 32:1 multiplexer to 26 LUT4 and the whole selection
+to about 97, because ABC9 maps for depth. The 4:1 multiplexer
+(``back_mux4``) is therefore built from two LUT4 cells. The first passes
+``select[0]`` on when ``select[1]`` is high, and the second then picks
+``data[3]`` or ``data[2]``. Simulation evaluates the same two tables
+through the tree of the LUT4 model, so the testbench checks the tables and
+an unknown input that a table ignores gives a known output. ``back_mux4``
+and ``back_mux32`` are kept in ``late_kill_table.v``, which both back ends
+read.
+
+The entry queries of the theta back end feed the queue update, and the
+tree is two LUT levels deeper than the selection that Yosys maps. The
+parameter ``DIRECT`` leaves those two queries to synthesis. They use one
+stream each, so this costs little area.
 
 The scheduler registers the handoff answer for the next cycle, so the
 handoff and the last look see the records of the cycle before. The input
@@ -60,9 +84,9 @@ not load the item register.
    * - Port
      - Width
      - Meaning
-   * - ``QUERIES``
-     - parameter
-     - number of queries
+   * - ``QUERIES``, ``DIRECT``
+     - parameters
+     - number of queries, queries q with bit q set left to synthesis
    * - ``late_kill_mask0``, ``late_kill_gen0``
      - 32, 64
      - stream 0 ghost filter (phi SL1, theta chamber 2g)
@@ -116,14 +140,22 @@ read at the sharer's slot. The key orders candidates as the duel does, so
 one magnitude comparison per sharer decides the duel. An entry that shares
 both segments is named once, as the SL1 sharer. The next valid bits are
 formed for both outcomes ahead of the duel, which then only selects. The
-kills leave in the model's history order, the lower slot on port 0. A
-candidate that loses is named on port 0 alone.
+compare stage also registers the candidate's slot as a one-hot vector and
+the OR of the two match vectors, both zero without a valid candidate, so
+each entry's next valid bit takes six LUT4 (two stamp pairs, the expiry,
+one term for each outcome and the selection).
+
+Port 0 names the losing candidate or the SL1 sharer, and port 1 the SL3
+sharer. The global coordinates and the scheduler treat both ports alike, so
+the back end does not depend on the order. The model lists the victims in
+history order, which the filter alone then does not follow.
 
 Every candidate enters at most 28 BX after its stamp, and every entry is
 checked at each phase 0 from the BX after its verdict on. Its age at a
 check is therefore 1 to 32, and an entry expires when ``stamp[4:0]`` equals
 ``core_bx[4:0]``. This gives the same result as the age comparison of the
-chamber filter section.
+chamber filter section. The compare is made in every cycle. In a phase 1
+cycle a valid entry is 1 to 31 BX old, so it never matches.
 
 .. list-table:: ``chamber_filter`` ports
    :header-rows: 1
@@ -158,6 +190,13 @@ inferred as DP16KD (512 × 36) from ``$readmemh`` of
 relative to the tool's working folder. The products are registered at the
 multiplier inputs and outputs and map to two MULT18X18D. Yosys keeps those
 registers in fabric flip-flops rather than inside the DSP.
+
+The constant terms are added to the arctangent coefficients in stage 2
+(``A_position + 4`` and ``A_slope + 68``). The last stage forms the
+position sum and, in parallel, ``A_slope + 68 + step_slope``, and the
+bending sum is the difference of the two. This equals
+``A_slope - A_position + 64 + step_slope - step_position`` and takes five
+carry chains instead of six.
 
 ``next_address`` is a combinational copy of ``stamp[4:0]`` of the item in
 the last stage before the output register, that is of the item on
@@ -262,9 +301,17 @@ the same address, and then takes it as the model does).
 A filter kill can only name the entry of its own stamp, so each kill port
 reads the tag at ``kill_stamp[4:0]`` and clears that entry if the tag
 matches. Whether the victim was held or sent follows from the kill's stamp
-and the BX count. The input entry's rank, tag and occupied bit are selected
-one cycle ahead from ``next_address`` and forwarded from a write to the same
-entry in that cycle. The handoff and last-look address is registered three
+and the BX count. A kill in the cycle of a handoff, a last look or an input
+with a holder is tested with the same match and an equality of
+``kill_stamp[4:0]`` with that entry's address, since the kill then read
+that entry's tag. The input item itself is matched on ``cid`` alone, as in
+the global coordinates. It and every victim of the filter were accepted
+within 17 candidates of each other. Only ``stamp[5]`` of the tag is read at
+the input and look addresses. At the input it is the top bit of the rank
+RAM, which had a free bit in its last DPR16X4. The input entry's rank,
+``stamp[5]`` and occupied bit are selected one cycle ahead from
+``next_address`` and forwarded from a write to the same entry in that
+cycle. The handoff and last-look address is registered three
 cycles ahead from the BX count. The entry's ids are read from the id RAM
 two cycles ahead into a register, forwarded from a write to the same entry
 in that cycle, and the late-kill query for them is made one cycle ahead. An
@@ -274,7 +321,9 @@ records at the input, so it counts as not killed.
 An occupied bit is enabled only in a cycle that sets or clears its entry,
 and then loads the set. The four decoded addresses (input, two kill ports
 and look) therefore meet at the flip-flop enables, and a write wins over a
-clear of the same entry as before.
+clear of the same entry as before. The occupied bits are selected at the
+input and look addresses (and at the kill addresses for the counters)
+through ``back_mux32``, 21 LUT4 each.
 
 .. list-table:: ``output_scheduler`` ports
    :header-rows: 1
@@ -628,8 +677,9 @@ Disagreements with the specification text
 The RTL follows the model where the text is silent or differs:
 
 - The chamber filter section does not say which kill port carries which
-  victim. The model lists the victims in history order, and so does the
-  RTL.
+  victim. The model lists the victims in history order. The RTL puts the
+  losing candidate or the SL1 sharer on port 0 and the SL3 sharer on port
+  1, which gives the same back end.
 - The output section clears a late-kill record's set bit when its age
   reaches 48. The RTL clears it one cycle earlier, at the end of the phase
   1 cycle of age 47, which gives the same answers while ``core_bx`` counts
@@ -646,7 +696,8 @@ The RTL follows the model where the text is silent or differs:
   alone, which names the same item in both back ends (see the global
   coordinates above). Fed alone with kills whose ``cid`` belongs to
   another item in flight, as no back end produces, the unit differs from
-  the model's.
+  the model's. The scheduler matches the kills with its input item in the
+  same way.
 
 Area round, output scheduler
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -707,3 +758,181 @@ change.
 
 A planted fault that left the look clear out of the occupied bits made
 the unit testbench fail in both images and both simulators.
+
+Logic cells
+~~~~~~~~~~~
+
+The phi image packed to 96 % of the device's logic cells and did not
+route, so this round counted only nextpnr's ``TRELLIS_COMB`` cells and let
+the flip-flops grow. Every step kept the unit testbench passing in Icarus
+and Verilator in both images, and each was measured with the out-of-context
+commands above on seed 1.
+
+We first measured the parts alone with their counters left open, as the
+image sees them (Yosys cells, LUT4 plus two per CCU2C and six per
+DPR16X4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Start
+     - Now
+   * - ``late_kill_table``, three queries
+     - 962
+     - 650
+   * - ``output_scheduler``, phi
+     - 841
+     - 763
+   * - ``chamber_filter``
+     - 564
+     - 486
+   * - ``global_coords``
+     - 212
+     - 180
+   * - ``theta_select``
+     - 374
+     - 374
+
+The table was the largest part. Its ageing took six LUT4 per record and
+each of its six selections about 97, where four and 60 are enough. Both
+are now built as described in the late-kill table section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Phi LUT4
+     - Phi FF
+     - Phi MHz
+     - Theta LUT4
+     - Theta MHz
+   * - start
+     - 3,241
+     - 1,900
+     - 110.8
+     - 2,518
+     - 115.0
+   * - table: ageing in pairs without phase, multiplexer trees
+     - 2,949
+     - 1,900
+     - 112.9
+     - 2,180
+     - 103.3
+   * - theta entry queries left to synthesis
+     - 2,949
+     - 1,900
+     - 112.9
+     - 2,231
+     - 112.9
+   * - filter: registered slot and either-match vectors, expiry without phase
+     - 2,912
+     - 1,932
+     - 109.9
+     - 2,231
+     - 112.9
+   * - scheduler: kills at the look and holder through the kill match,
+       input kill on ``cid``, occupied selections as trees
+     - 2,820
+     - 1,928
+     - 116.0
+     - 2,210
+     - 107.1
+   * - table: generation compared per half, ``uses`` inside the lookup
+     - 2,811
+     - 1,928
+     - 109.4
+     - 2,245
+     - 116.5
+   * - coordinates: bending sum from the position sum
+     - 2,775
+     - 1,927
+     - 112.6
+     - 2,204
+     - 112.9
+   * - scheduler: ``stamp[5]`` of the input entry in the rank RAM
+     - 2,773
+     - 1,927
+     - 111.9
+     - 2,199
+     - 111.0
+   * - filter: kill ports by sharer, not in history order
+     - 2,736
+     - 1,926
+     - 110.0
+     - 2,199
+     - 111.0
+   * - lint clean-up, ``cid`` counter with an enable (present)
+     - 2,743
+     - 1,926
+     - 112.0
+     - 2,198
+     - 113.3
+
+On seed 2 the present version reaches 109.8 MHz in phi and 107.2 MHz in
+theta, against 111.8 and 110.3 MHz at the start. Yosys maps every small
+change a little differently, so steps of about ten cells are within its
+noise. With the counters left open, as in the image, the phi back end went
+from 2,647 to 2,138 cells (1,536 to 1,563 flip-flops, 115.4 MHz) and the
+theta back end from 2,145 to 1,803 (114.0 MHz), so the four phi back ends
+should take about 2,000 cells less in the image.
+
+These steps were tried and not kept:
+
+- A register of LUT cells behind the look ids, so that Yosys cannot move
+  the id RAM read into the query's cycle, cost 28 LUT4 and brought phi to
+  106.0 MHz.
+- Decoding the input address apart from ``take``, to shorten the path from
+  the input query to the occupied enables, cost 66 LUT4 and theta reached
+  only 102.9 MHz on seed 2.
+- Tree selections for the theta entry queries gave 2,235 cells and
+  105.9 MHz on seed 2, and a synthesized selection for the phi entry query
+  2,779 cells.
+- Leaving the theta input query to synthesis as well costs 43 cells and
+  gives 112.3 and 118.4 MHz on seeds 1 and 2. It is the first change to
+  make if the theta back end needs margin.
+
+The worst paths on seed 2 now run from the scheduler's input query through
+a selection tree to ``take``, which ends at the occupied bits in phi and at
+the distributed RAM write enables in theta::
+
+    coords.out_query -> lookup0 gen_select.low -> .high -> half_select.low
+        -> .high -> same_generation -> found -> scheduler.in_late_kill
+        -> take_unless_killed -> scheduler.id_ram WRE
+
+What is left in the phi back end, with the counters open, is mainly the
+table's six selections (about 390 LUT4) and 64 ageing compares (256), the
+scheduler's 46 DPR16X4 (276) and its occupied bits with four decoded
+addresses (about 180), and the filter's 32 id compares (160). The counters
+and their event logic take about 600 more cells out of context. Two model
+changes would cut further:
+
+- A record memory that may end anywhere between 46 and 54 BX lets each
+  record keep three BX bits, two LUT4 per record instead of four, about 130
+  cells per back end.
+- Asking the late-kill table only at the scheduler input, and not at the
+  filter entry, removes one query of two selections, about 130 cells per
+  phi back end. The filter would then keep late-killed candidates in its
+  history, which changes its duels.
+
+The area round was verified as follows:
+
+- the unit testbench in Icarus and Verilator, and eight more vector seeds
+  (11 to 18 of ``model/vectors/chamber_back.py --seed``) in Verilator,
+- the quick top-level run of both images, and the Verilator lint of both
+  images,
+- the synthesized phi back end, simulated in Icarus with the Yosys ECP5
+  cell models against the same vectors. The DSP and EBR models give unknown
+  values in the arctangent fields, so those 24 slot bits were not compared,
+  and the start version shows the same. The theta netlist gives the same
+  output, mismatches included, as the start version's netlist, because its
+  queue EBR reads unknown values in that model.
+
+Planted faults, one at a time, each made the unit testbench fail in
+Verilator: the second table of ``back_mux4`` one bit off (also in the phi
+netlist), the record memory one BX short, the generation compared on one
+bit, the filter expiry without stamp bit 4, the kill of the holder, of the
+look entry and of the input item each tested on port 0 only, the constant
+68 of the coordinates as 64, port 1 valid only with both sharers, and the
+holder's ``stamp[5]`` taken from the wrong rank bit. The faults in phi
+logic left the theta testbench passing, as its kill ports are tied off.

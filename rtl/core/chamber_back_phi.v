@@ -40,7 +40,7 @@ module chamber_back_phi #(
     // LATE KILLS
     // Queries: filter entry, next handoff or last look, scheduler input
     late_kill_table #(.QUERIES(3)) table_of_kills (
-        .clk(clk), .rst(rst), .phase(phase), .core_bx(core_bx),
+        .clk(clk), .rst(rst), .core_bx(core_bx),
         .late_kill_mask0(late_kill_mask0), .late_kill_gen0(late_kill_gen0),
         .late_kill_mask1(late_kill_mask1), .late_kill_gen1(late_kill_gen1),
         .query_ids({primitive_query[13:0], look_ids, entry_ids}),

@@ -40,8 +40,8 @@ module chamber_back_theta #(
     // LATE KILLS
     // Queries: stream 0 and stream 1 at the selection, next handoff or last
     // look, scheduler input
-    late_kill_table #(.QUERIES(4)) table_of_kills (
-        .clk(clk), .rst(rst), .phase(phase), .core_bx(core_bx),
+    late_kill_table #(.QUERIES(4), .DIRECT(4'b0011)) table_of_kills (
+        .clk(clk), .rst(rst), .core_bx(core_bx),
         .late_kill_mask0(late_kill_mask0), .late_kill_gen0(late_kill_gen0),
         .late_kill_mask1(late_kill_mask1), .late_kill_gen1(late_kill_gen1),
         .query_ids({primitive_query[13:0], look_ids, entry_ids[13:7], 7'd0, 7'd0, entry_ids[6:0]}),

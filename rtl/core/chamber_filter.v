@@ -56,7 +56,8 @@ module chamber_filter (
             next_cid   <= 5'd0;
             item_valid <= 1'b0;
         end else begin
-            next_cid   <= next_cid + {4'd0, accept};
+            if (accept)
+                next_cid <= next_cid + 5'd1;
             item_valid <= accept;
         end
         item <= {next_cid, 2'b11, cand_sl3, cand_sl1, cand_stamp, cand_chi2, cand_slope,
@@ -94,6 +95,8 @@ module chamber_filter (
     reg  [5:0]     s2_stamp;
     reg  [4:0]     s2_cid;
     reg  [H-1:0]   s2_match0, s2_match1;
+    reg  [H-1:0]   s2_either;                // either segment shared, valid candidate only
+    reg  [H-1:0]   s2_own;                   // slot cid[3:0], valid candidate only
 
     // COMPARE
     wire [H-1:0] match0, match1;
@@ -105,6 +108,9 @@ module chamber_filter (
         end
     endgenerate
 
+    // A candidate in a reset cycle is not written, as it never gets a verdict.
+    wire [H-1:0] slot = item_valid && !rst ? 16'd1 << s1_cid[3:0] : 16'd0;
+
     always @(posedge clk) begin
         s2_valid  <= item_valid && !rst;
         s2_key    <= s1_key;
@@ -112,9 +118,11 @@ module chamber_filter (
         s2_cid    <= s1_cid;
         s2_match0 <= match0;
         s2_match1 <= match1;
+        s2_either <= (match0 | match1) & {H{item_valid && !rst}};
+        s2_own    <= slot;
 
         for (j = 0; j < H; j = j + 1)
-            if (item_valid && s1_cid[3:0] == j[3:0]) begin
+            if (slot[j]) begin
                 history_id0[7*j +: 7] <= s1_id0;
                 history_id1[7*j +: 7] <= s1_id1;
             end
@@ -124,7 +132,7 @@ module chamber_filter (
     // Valid entries never share an SL1 id or an SL3 id with each other, so at
     // most one entry shares each of the candidate's segments, and its slot is
     // encoded from the one-hot vector.
-    wire [H-1:0] own    = s2_valid ? (16'd1 << s2_cid[3:0]) : 16'd0;
+    wire [H-1:0] own    = s2_own;
     wire [H-1:0] share0 = s2_match0 & valid;
     wire [H-1:0] share1 = s2_match1 & valid;
 
@@ -158,41 +166,50 @@ module chamber_filter (
     (* keep *) wire dies = (victim0 && not_better0) || (victim1 && not_better1);
 
     // Both outcomes of the valid bits are formed ahead of the duel, which
-    // then only selects.
-    wire [H-1:0] expiring;                   // stamp 32 BX old at this phase 0
-    wire [H-1:0] left_if_dies  = valid & ~own;
-    wire [H-1:0] left_if_lives = valid & ~own & ~({H{s2_valid}} & (share0 | share1));
-    wire [H-1:0] expire        = (dies ? left_if_dies : left_if_lives) & expiring;
-    wire [H-1:0] next_valid    = dies ? left_if_dies & ~expiring : (left_if_lives & ~expiring) | own;
+    // then only selects. Every entry is written at most 28 BX after its stamp
+    // and checked at every phase 0 from the next BX on, so its age at a check
+    // is 1 to 32 and the low five bits of the stamp tell an age of 32. No
+    // valid entry has those bits in a phase 1 cycle, so the check needs no
+    // phase.
+    wire [H-1:0] expiring;                   // stamp 32 BX old
+    wire [H-1:0] left_if_dies, kept_if_lives, next_valid;
 
-    // Every entry is written at most 28 BX after its stamp and checked at
-    // every phase 0 from the next BX on, so its age at a check is 1 to 32 and
-    // the low five bits of the stamp tell an age of 32.
     generate
         for (e = 0; e < H; e = e + 1) begin : age
-            assign expiring[e] = !phase && history_stamp[5*e +: 5] == core_bx[4:0];
+            (* keep *) wire [1:0] same;
+            (* keep *) wire       old_entry;
+            (* keep *) wire       keep_dies, keep_lives;
+
+            assign same[0]    = history_stamp[5*e +: 2] == core_bx[1:0];
+            assign same[1]    = history_stamp[5*e+2 +: 2] == core_bx[3:2];
+            assign old_entry  = &same && history_stamp[5*e+4] == core_bx[4];
+            assign keep_dies  = valid[e] && !own[e] && !old_entry;
+            assign keep_lives = own[e] || (valid[e] && !s2_either[e] && !old_entry);
+
+            assign expiring[e]      = old_entry;
+            assign left_if_dies[e]  = valid[e] && !own[e];
+            assign kept_if_lives[e] = valid[e] && !own[e] && !s2_either[e];
+            assign next_valid[e]    = dies ? keep_dies : keep_lives;
         end
     endgenerate
 
-    // Kills leave in the model's history order, lowest slot first.
-    wire       first0 = !victim1 || (victim0 && index0 < index1);
-    wire [5:0] stamp0 = sharer0[20:15];
-    wire [5:0] stamp1 = sharer1[20:15];
-    wire [4:0] cid0   = {sharer0[21], index0};
-    wire [4:0] cid1   = {sharer1[21], index1};
+    wire [H-1:0] expire = (dies ? left_if_dies : kept_if_lives) & expiring;
 
+    // Port 0 names the candidate or the SL1 sharer and port 1 the SL3
+    // sharer. Both consumers treat the ports alike, so the model's history
+    // order of the victims is not kept.
     always @(posedge clk) begin
         if (rst) begin
             valid      <= {H{1'b0}};
             kill_valid <= 2'b00;
         end else begin
             valid      <= next_valid;
-            kill_valid <= {!dies && victim0 && victim1, dies || victim0 || victim1};
+            kill_valid <= {!dies && victim1, dies || victim0};
         end
-        kill_stamp[5:0]  <= dies ? s2_stamp : first0 ? stamp0 : stamp1;
-        kill_cid[4:0]    <= dies ? s2_cid : first0 ? cid0 : cid1;
-        kill_stamp[11:6] <= first0 ? stamp1 : stamp0;
-        kill_cid[9:5]    <= first0 ? cid1 : cid0;
+        kill_stamp[5:0]  <= dies ? s2_stamp : sharer0[20:15];
+        kill_cid[4:0]    <= dies ? s2_cid : {sharer0[21], index0};
+        kill_stamp[11:6] <= sharer1[20:15];
+        kill_cid[9:5]    <= {sharer1[21], index1};
 
         if (s2_valid) begin
             record0[s2_cid[3:0]] <= {s2_cid[4], s2_stamp, s2_key};

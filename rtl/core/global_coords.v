@@ -119,7 +119,7 @@ module global_coords #(
         .clk(clk), .a(slope_row[17:0]), .b({1'b0, d_slope0}), .p(step_slope2));
 
     reg  signed [19:0] base_position2;         // A_position + 4
-    reg  signed [19:0] base_bending2;          // A_slope - A_position + 64
+    reg  signed [19:0] base_slope2;            // A_slope + 68
 
     always @(posedge clk) begin
         v2                <= v1 && !killed(kill_valid, kill_cid, carry1[38:34])
@@ -127,7 +127,7 @@ module global_coords #(
         carry2            <= carry1;
         head2             <= head1;
         base_position2    <= {{2{a_position1[17]}}, a_position1} + 20'sd4;
-        base_bending2     <= {{2{a_slope1[17]}}, a_slope1} - {{2{a_position1[17]}}, a_position1} + 20'sd64;
+        base_slope2       <= {{2{a_slope1[17]}}, a_slope1} + 20'sd68;
     end
 
     // STAGE 3, SUMS AND CLAMPS
@@ -136,10 +136,13 @@ module global_coords #(
     wire signed [11:0] step_position = step_position2;
     wire signed [13:0] step_slope    = step_slope2;
 
+    // The bending sum A_slope - A_position + 64 + step_slope - step_position
+    // is formed as A_slope + 68 + step_slope - phi_sum, which takes one
+    // carry chain less than forming the difference of the A terms first.
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [20:0] phi_sum     = {base_position2[19], base_position2} + {{9{step_position[11]}}, step_position};
-    wire signed [20:0] bending_sum = {base_bending2[19], base_bending2} + {{7{step_slope[13]}}, step_slope}
-                                     - {{9{step_position[11]}}, step_position};
+    wire signed [20:0] slope_sum   = {base_slope2[19], base_slope2} + {{7{step_slope[13]}}, step_slope};
+    wire signed [20:0] bending_sum = slope_sum - phi_sum;
     /* verilator lint_on UNUSEDSIGNAL */
     wire signed [17:0] phi_wide     = phi_sum[20:3];
     wire signed [13:0] bending_wide = bending_sum[20:7];

@@ -55,39 +55,10 @@ module output_scheduler (
     // occupied bits are flip-flops.
     reg  [31:0] occupied;
 
-    reg  [14:0] rank_ram [0:31];                 // {quality, chi2}
+    reg  [15:0] rank_ram [0:31];                 // {stamp[5], quality, chi2}
     reg  [39:0] slot_ram [0:31];
     reg  [15:0] id_ram [0:31];                   // {uses, ids}
     reg  [5:0]  tag_ram [0:31];                  // {stamp[5], cid}
-
-    function kill_hit;
-        input [1:0]  valid;
-        input [11:0] stamps;
-        input [9:0]  cids;
-        input [5:0]  stamp;
-        input [4:0]  entry_cid;
-        begin
-            kill_hit = (valid[0] && stamps[5:0] == stamp && cids[4:0] == entry_cid)
-                    || (valid[1] && stamps[11:6] == stamp && cids[9:5] == entry_cid);
-        end
-    endfunction
-
-    // FILTER KILLS
-    // A kill can only name the entry of its stamp, so that entry's tag is read.
-    wire [1:0] kill_match, kill_held, kill_sent;
-    genvar p;
-
-    generate
-        for (p = 0; p < 2; p = p + 1) begin : port
-            wire [5:0] stamp = kill_stamp[6*p +: 6];
-            wire [5:0] tag   = tag_ram[stamp[4:0]];
-            wire [5:0] delay = core_bx - stamp;
-
-            assign kill_match[p] = kill_valid[p] && tag == {stamp[5], kill_cid[5*p +: 5]};
-            assign kill_held[p]  = kill_match[p] && occupied[stamp[4:0]] && {delay, phase} <= LAST_HELD;
-            assign kill_sent[p]  = kill_match[p] && occupied[stamp[4:0]] && {delay, phase} > LAST_HELD;
-        end
-    endgenerate
 
     // ADDRESSES AHEAD
     // The handoff and last-look entry is known three cycles ahead from the BX
@@ -112,14 +83,40 @@ module output_scheduler (
     assign look_ids  = later_look_ids[13:0];
     assign look_uses = later_look_ids[15:14];
 
+    // FILTER KILLS
+    // A kill can only name the entry of its stamp, so that entry's tag is read.
+    wire [1:0] kill_match, kill_held, kill_sent;
+    wire [1:0] kill_at_input, kill_at_look;      // kill address is the input or look entry
+    genvar p;
+
+    generate
+        for (p = 0; p < 2; p = p + 1) begin : port
+            wire [5:0] stamp = kill_stamp[6*p +: 6];
+            wire [5:0] tag   = tag_ram[stamp[4:0]];
+            wire [5:0] delay = core_bx - stamp;
+            wire       victim_occupied;
+
+            back_mux32 occupied_select (.data(occupied), .select(stamp[4:0]), .out(victim_occupied));
+
+            assign kill_match[p]    = kill_valid[p] && tag == {stamp[5], kill_cid[5*p +: 5]};
+            assign kill_held[p]     = kill_match[p] && victim_occupied && {delay, phase} <= LAST_HELD;
+            assign kill_sent[p]     = kill_match[p] && victim_occupied && {delay, phase} > LAST_HELD;
+            assign kill_at_input[p] = stamp[4:0] == in_address;
+            assign kill_at_look[p]  = stamp[4:0] == look_address;
+        end
+    endgenerate
+
     // The input entry's fields are selected one cycle ahead and taken from the
     // write of this cycle where it hits the same entry.
     wire [4:0]  next_in   = next_address;
-    wire [14:0] next_rank = rank_ram[next_in];
-    wire [5:0]  next_tag  = tag_ram[next_in];
+    wire [15:0] next_rank = rank_ram[next_in];
+    wire        next_occupied, look_occupied;
+
+    back_mux32 next_select (.data(occupied), .select(next_in), .out(next_occupied));
+    back_mux32 look_select (.data(occupied), .select(look_address), .out(look_occupied));
 
     reg         in_held;                         // the input entry is occupied
-    reg  [5:0]  in_tag;
+    reg         in_high;                         // stamp[5] of the input entry
     reg  [14:0] holder_key;                      // {quality, ~chi2} of the input entry
     reg         look_late, look_forward;
 
@@ -133,8 +130,8 @@ module output_scheduler (
                         || (look_clear && look_address == next_in);
 
     always @(posedge clk) begin
-        in_held      <= !rst && ((take && in_address == next_in) || (occupied[next_in] && !next_cleared));
-        in_tag       <= take && in_address == next_in ? {in_stamp[5], in_cid} : next_tag;
+        in_held      <= !rst && ((take && in_address == next_in) || (next_occupied && !next_cleared));
+        in_high      <= take && in_address == next_in ? in_stamp[5] : next_rank[15];
         holder_key   <= take && in_address == next_in ? {in_slot[39:37], ~in_chi2}
                                                       : {next_rank[14:12], ~next_rank[11:0]};
         // An item written in this cycle passed the same records at the input.
@@ -143,11 +140,12 @@ module output_scheduler (
     end
 
     // HANDOFF AND LAST LOOK
-    wire [5:0]  look_tag  = tag_ram[look_address];
+    wire        look_high = tag_ram[look_address][5];
     wire [39:0] look_slot = slot_ram[look_address];
-    wire        look_match = occupied[look_address] && look_tag[5] == look_stamp[5];
-    wire        look_live  = look_match && !kill_hit(kill_valid, kill_stamp, kill_cid,
-                                                     look_stamp, look_tag[4:0]);
+    // A kill at the look address has read the look entry's tag, so its match
+    // tells whether it names that entry.
+    wire        look_match = look_occupied && look_high == look_stamp[5];
+    wire        look_live  = look_match && !(|(kill_match & kill_at_look));
     wire        look_kill = look_late && !look_forward;
 
     wire handoff_held = !phase && look_live;
@@ -158,20 +156,25 @@ module output_scheduler (
     assign look_clear = look_match && (phase || look_kill);
 
     // WRITE
+    // The input item is matched on its cid alone, as in the global
+    // coordinates. It and every victim of the filter were accepted within 17
+    // candidates of each other, so their cids differ unless they are the
+    // same candidate. A kill at the input address has read the holder's tag.
+    // Take is written out in its two kill terms, which synthesis otherwise
+    // chains behind the event logic.
+    (* keep *) wire kill_input  = (kill_valid[0] && kill_cid[4:0] == in_cid)
+                                  || (kill_valid[1] && kill_cid[9:5] == in_cid);
+    (* keep *) wire kill_holder = |(kill_match & kill_at_input);
+
     wire [5:0] in_delay  = core_bx - in_stamp;
     wire       in_late   = {in_delay, phase} > LAST_ARRIVAL;
-    wire       in_cancelled = item_valid && kill_hit(kill_valid, kill_stamp, kill_cid, in_stamp, in_cid);
+    wire       in_cancelled = item_valid && kill_input;
     wire       in_late_kill = item_valid && !in_cancelled && input_killed;
     wire       arriving  = item_valid && !in_cancelled && !in_late_kill;
     wire       written   = arriving && !in_late;
     wire       wins      = {in_slot[39:37], ~in_chi2} > holder_key;
 
-    // Take is written out in its two kill terms, which synthesis otherwise
-    // chains behind the event logic.
-    (* keep *) wire kill_input  = kill_hit(kill_valid, kill_stamp, kill_cid, in_stamp, in_cid);
-    (* keep *) wire kill_holder = kill_hit(kill_valid, kill_stamp, kill_cid,
-                                           {in_tag[5], in_address}, in_tag[4:0]);
-    wire       holder     = in_held && in_tag[5] == in_stamp[5];
+    wire       holder     = in_held && in_high == in_stamp[5];
     wire       still_held = holder && !kill_holder;
     // The late-kill answer comes last, so it meets only the final gate.
     (* keep *) wire take_unless_killed = !rst && item_valid && !in_late && !kill_input
@@ -181,7 +184,7 @@ module output_scheduler (
 
     always @(posedge clk) begin
         if (take) begin
-            rank_ram[in_address] <= {in_slot[39:37], in_chi2};
+            rank_ram[in_address] <= {in_stamp[5], in_slot[39:37], in_chi2};
             slot_ram[in_address] <= in_slot;
             id_ram[in_address]   <= {in_uses, in_ids};
             tag_ram[in_address]  <= {in_stamp[5], in_cid};
