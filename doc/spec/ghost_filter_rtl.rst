@@ -64,10 +64,10 @@ release of the segment that entered in cycle ``n`` is decided in cycle
 ``n+11`` from its status bit alone, because the last verdict that may stop
 it (that of segment ``n+8``) was decided in cycle ``n+10``. A kill decided in
 cycle ``n+11`` or later is a late kill. The verdict loop is the valid
-register, an AND-OR over the 32 slots that gives ``alive``, and one LUT per
-slot that drives the synchronous clear of the valid flip-flop (reset, sweep,
-or a kill of any slot but the own one). The own slot loads ``alive`` through
-the flip-flop's enable.
+register, an AND-OR over the 32 slots of valid, victim and key result that
+gives ``alive``, and per slot one LUT for the enable of the valid flip-flop
+(own slot, sweep or kill) and one for its data. Only the shared reset line
+reaches the flip-flop's reset.
 
 Release bookkeeping is kept per ``id[4:0]`` (32 entries), independent of
 the history size:
@@ -175,19 +175,42 @@ written is at most eleven ahead of the ``id`` leaving, so the RAM is marked
 nothing leaves uses the RAM's own output reset. The compare table, the duel
 logic and the release bookkeeping are in LUTs and flip-flops.
 
-The key compares of four slots share one carry chain. Each slot takes a
-15-bit field, ``{victim, key}`` against ``{1, new key}``, so the chain also
-forms the AND with the victim term. A guard position above each field
-reads the field's carry on its sum output and passes a carry of one to the
-next field. nextpnr adds a feed-in and a feed-out CCU2C to every chain
-whose carry enters or leaves through the fabric, four LUTs per chain, which
-a chain per slot pays 32 times. The guard operand is ``s1_valid`` rather
-than a constant, because synthesis cuts an adder at constant bits. Without
-a valid segment the fields compare strictly (no carry in), and no verdict
-reads them then. Chains of eight slots save only a few LUTs (2,423 against
-2,429 with the same logic) and reach 103.5 MHz, because the timing analysis
-follows the carry of the lowest victim through the guards to the top of
-the chain.
+The key compares of eight slots share one carry chain. Each slot takes a
+14-bit field, the entry's key against the inverted key of the new segment,
+which a register of its own holds so that the chain needs no inverters. A
+guard position above each field reads the field's carry on its sum output
+and passes a carry of one to the next field. nextpnr adds a feed-in and a
+feed-out CCU2C to every chain whose carry enters or leaves through the
+fabric, four LUTs per chain, which a chain per slot pays 32 times. The guard
+operand is ``s1_valid`` rather than a constant, because synthesis cuts an
+adder at constant bits. Without a valid segment the fields compare strictly
+(no carry in), and no verdict reads them then. The victim term joins the
+key result in the verdict rather than in the chain. This costs a third input
+per slot in the AND-OR of ``alive``, about 11 LUTs, and saves a chain
+position per slot, 32 cells. The chains then start at flip-flops, so eight
+slots per chain meet timing. Sixteen slots per chain reach only 95.1 MHz.
+
+Both stamp tests need only the top bits of a difference, and neither
+finishes the subtraction. The borrow into the top bits is formed from the
+low bits in LUTs. The window difference is zero in bits 5:4 exactly when
+bit 4 of the stamp plus the borrow matches the base and bit 5 matches
+after the carry out of bit 4, so the window takes five LUTs per slot. The
+expiry difference is 0 to 2 in bits 5:3 exactly when the same bits without
+the borrow are 0 to 3, but not 3 without a borrow or 0 with one, which
+takes seven LUTs per slot with the phase. A search with z3 over networks
+of three LUTs for the top-bit step (the three top stamp bits and the borrow
+as inputs, any shared function of ``core_bx`` and ``phase`` on the other LUT
+inputs, at least two stamp inputs on the first LUT) found none, so with
+this split the test needs at least six LUTs per slot.
+
+Enables take the place of per-slot clears wherever they can. The flow
+builds a synchronous reset shared by fewer than eight flip-flops as logic in
+front of each of them, so a clear of a single valid bit costs as much as a
+LUT of its own. The valid bits, the held bits of the counters and the own
+bits of the compare stage therefore keep only ``rst`` on their reset, and
+the table is written from a one-hot ring of slots (``s1_write``), which needs
+no decoder. The release status is read through a one-hot copy of
+``release_id``.
 
 We time the filter alone with ``scripts/ooc.sh``::
 
@@ -265,10 +288,74 @@ Each row adds the changes it names to the row above it (seed 1).
 
 Seed 2 of the last row reaches 123.8 MHz with the same cell counts.
 
-The counters are not read in the images, so synthesis removes them there.
-With the counter ports left open (a wrapper around the filter, the same
-command) the filter takes 1,978 LUTs and 2,086 FFs at 127.8 MHz, against
-2,286 LUTs and 2,085 FFs before the last three rows.
+Since then the flow builds a synchronous reset shared by fewer than eight
+flip-flops as logic, which took the same RTL to 2,444 LUTs. The counters
+are not read in the images, so synthesis removes them there, and we now
+also place the filter with the counter ports left open (a wrapper around
+the filter, the same command), which is the figure that counts for the
+images. The rows below add the changes that followed, each to the row
+above it (seed 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - LUT
+     - LUT, counters open
+     - FF
+     - Fmax (MHz)
+   * - previous row, present flow
+     - 2,444
+     - 2,066
+     - 2,342
+     - 125.7
+   * - one-hot write ring, victim term out of the key chains
+     - 2,371
+     - 2,040
+     - 2,401
+     - 143.3
+   * - valid bits cleared through their enable
+     - 2,469
+     - 1,984
+     - 2,401
+     - 150.1
+   * - eight slots per key chain
+     - 2,351
+     - 1,942
+     - 2,401
+     - 143.8
+   * - window tested from bit 4 and the borrow
+     - 2,419
+     - 1,912
+     - 2,401
+     - 145.3
+   * - one-hot release index, inverted key register, expiry split at
+       bits 4:3
+     - 2,353
+     - 1,864
+     - 2,447
+     - 143.0
+   * - held bits with the shared reset
+     - 2,348
+     - 1,862
+     - 2,447
+     - 143.6
+
+Seed 2 of the last row gives the same cell counts at 133.1 MHz (155.1 and
+158.4 MHz with the counters open). With the counters open the filter has
+2,191 FFs. The counters take the rest, and their share moves by up to
+about 100 cells between netlists that differ only in the datapath, because
+the mapper splits the expiry test differently where the held bits read it.
+The critical path is now the verdict loop, from ``s2_victim`` through the
+AND-OR of ``alive`` to the enable of a valid flip-flop (6.5 ns). Every row
+passed the random traffic of the ghost check, and the last row passed the
+whole check, the unit testbench and the quick top-level run of both images.
+
+The static placer did not converge on three of the intermediate netlists
+at seed 1 (two of the three payload EBRs stayed on one site, 33% RAM
+overlap, until the run was stopped). Two of them stored the ``id`` with the
+payload, which saves seven LUTs and seven FFs. The cause is not known, so
+we left that change out. The last row places at seeds 1 and 2.
 
 Forms that came out larger, placed:
 
@@ -280,38 +367,56 @@ Forms that came out larger, placed:
   without their event registers, 2,445 LUTs and 2,292 FFs but 88.6 MHz
 - the window borrow in kept 1-bit steps, or the expiry result chosen
   between two top-bit tests by the borrow, 2,384 to 2,464 LUTs
+- the victim term applied to the key result before the verdict register,
+  1,868 LUTs with the counters open against 1,853 without it
+- the expiry test as a plain difference (a carry chain per slot), or as a
+  one-hot look-up of the top bits, 8 to 16 cells per slot against 7
 
-Most of what is left is the duel against 32 slots. Taking one part out of
-the last row and placing the rest gives its share:
+Most of what is left is the duel against 32 slots. The mapped netlist of
+the last row with the counters open (1,862 cells) splits as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - LUT for 32 slots
-   * - tag compare of the shared hit (four 6-bit tags)
-     - 474
-   * - key compare (eight chains, victim term included)
-     - 585
+     - Cells for 32 slots
+     - Per slot
+   * - tag compare, masks and victim (four 6-bit tags)
+     - 608
+     - 19
+   * - key compare (four chains, feed-in cells not counted)
+     - 488
+     - 15.25
+   * - expiry test
+     - 224
+     - 7
    * - stamp window
-     - 107
-   * - counters, their population counts, held and event bits
-     - 405
+     - 160
+     - 5
+   * - valid bits, ``alive``, status, ``gone``, late kills and their
+       generations, release
+     - 314
+     - about 10
+   * - input stage, ``id`` counters, output and chain feed-in cells
+     - 68
+     -
 
-The other 812 LUTs hold the expiry test, the masks and the victim (about 11
-per slot), the verdict, the release bookkeeping and the late kills (about 8
-per slot), and the write decoder. The duel alone thus needs about 1,500
-LUTs for 32 slots while every rule is kept exactly, so the filter stays
-well above its share of the customer's estimate (1,200 LUTs). The payload
-takes three EBRs against two in the architecture's budget. The critical
-path runs from the new segment's tags through the tag compare and the
-victim into a key chain.
+Each part is close to the number of LUTs that its inputs need. A tag
+compare takes two table bits and two bits of the new segment per LUT, the
+key chain one bit per cell, and the stamp tests 12 or 13 inputs each. The
+duel alone thus needs about 1,480 cells for 32 slots while every rule is
+kept exactly, so the filter stays above its share of the customer's
+estimate (1,200 LUTs). The payload takes three EBRs against two in the
+architecture's budget.
 
-The flip-flop count has not moved. The compare table holds 1,536 of them
-(48 bits per slot), and every bit is read in every cycle, so it cannot move
-to RAM. The ring of release indexes and the held bits take the place of the
-release decoder and the countdowns, and the event registers in front of the
-population counts keep the count paths short.
+The compare table holds 1,536 flip-flops (48 bits per slot), and every bit
+is read in every cycle, so it cannot move to RAM. The changes of the
+second table added 105 flip-flops for the write ring and its enables, the
+one-hot release index and the inverted key, which the images have room
+for. The ring of release
+indexes and the held bits take the place of the release decoder and the
+countdowns, and the event registers in front of the population counts keep
+the count paths short.
 
 Verification
 ~~~~~~~~~~~~

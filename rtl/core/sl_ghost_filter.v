@@ -41,23 +41,33 @@ module sl_ghost_filter #(
     reg  [TAG_FIELD-1:0] s1_tags;
     reg  [3:0]           s1_mask;
     reg  [KEY_BITS-1:0]  s1_key;
+    reg  [KEY_BITS-1:0]  s1_key_inverse; // for the key chains
     reg  [5:0]           s1_stamp;
     reg  [5:0]           window_base;  // stamp less 32
     reg  [5:0]           expiry_base;  // core_bx less 40
     reg                  phase_d1;
+    reg  [H-1:0]         write_ring;   // slot of next_id, one-hot
+    reg  [H-1:0]         s1_write;     // slot of s1_id while s1_valid
 
     wire [3:0] in_mask = in_segment[27:24];
     wire [1:0] in_rank = {1'b0, in_mask[0]} + {1'b0, in_mask[1]} + {1'b0, in_mask[2]} + {1'b0, in_mask[3]} - 2'd1;
 
     always @(posedge clk) begin
         if (rst) begin
-            next_id  <= 7'd0;
-            s1_valid <= 1'b0;
+            next_id    <= 7'd0;
+            s1_valid   <= 1'b0;
+            write_ring <= {{H-1{1'b0}}, 1'b1};
         end else begin
-            if (in_valid)
-                next_id <= next_id + 7'd1;
+            if (in_valid) begin
+                next_id    <= next_id + 7'd1;
+                write_ring <= {write_ring[H-2:0], write_ring[H-1]};
+            end
             s1_valid <= in_valid;
         end
+        if (rst | ~in_valid)
+            s1_write <= {H{1'b0}};
+        else
+            s1_write <= write_ring;
         s1_id       <= next_id;
         s1_tags     <= {in_segment[18 +: TAG_BITS], in_segment[12 +: TAG_BITS],
                         in_segment[6 +: TAG_BITS], in_segment[0 +: TAG_BITS]};
@@ -67,6 +77,8 @@ module sl_ghost_filter #(
         window_base <= in_segment[95:90] ^ 6'd32;
         expiry_base <= core_bx - 6'd40;
         phase_d1    <= phase;
+
+        s1_key_inverse <= {~in_rank, in_segment[32 +: CHI2_BITS]};
     end
 
     // RELEASE LINE
@@ -78,14 +90,17 @@ module sl_ghost_filter #(
     reg  [LAST:1]      line_valid;
     reg  [6:0]         release_id;
     reg  [INDEXES-1:0] release_next;   // release_id of the next cycle, one-hot
+    reg  [INDEXES-1:0] release_index;  // release_id, one-hot
 
     always @(posedge clk)
         if (rst) begin
-            line_valid   <= {LAST{1'b0}};
-            release_id   <= 7'd0;
-            release_next <= {{INDEXES-1{1'b0}}, 1'b1};
+            line_valid    <= {LAST{1'b0}};
+            release_id    <= 7'd0;
+            release_next  <= {{INDEXES-1{1'b0}}, 1'b1};
+            release_index <= {{INDEXES-1{1'b0}}, 1'b1};
         end else begin
-            line_valid <= {line_valid[LAST-1:1], in_valid};
+            line_valid    <= {line_valid[LAST-1:1], in_valid};
+            release_index <= release_next;
             if (line_valid[LAST])
                 release_id <= release_id + 7'd1;
             if (line_valid[LAST-1])
@@ -107,7 +122,7 @@ module sl_ghost_filter #(
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [H-1:0]           s2_own, s2_victim, s2_beats;
 
-    wire [H-1:0] victim, beats, expire, write_slot;
+    wire [H-1:0] victim, beats, expire;
 
     generate
         for (s = 0; s < H; s = s + 1) begin : duel
@@ -136,51 +151,79 @@ module sl_ghost_filter #(
                                       layer_match[1] & s1_mask[1] | layer_match[0] & s1_mask[0]};
 
             // Both stamp tests need only the top bits of a difference, so
-            // the borrow from the low bits is formed in LUTs. The expiry
-            // borrow is kept in two steps, which the mapper does not find by
-            // itself. A carry chain per slot and test costs more, with its
-            // feed-in and feed-out.
+            // the borrow from the low bits is formed in LUTs and the top
+            // bits are tested without finishing the subtraction. The kept
+            // steps are the ones the mapper does not find by itself. A carry
+            // chain per slot and test costs more, with its feed-in and
+            // feed-out.
+            //
+            // The window difference is zero in bits 5:4 exactly when bit 4
+            // of the stamp plus the borrow matches the base, and bit 5 then
+            // matches once the carry out of bit 4 is added, which is
+            // stamp[4] & ~base[4] in that case. The expiry difference is 0
+            // to 2 in bits 5:3 exactly when the same bits without the borrow
+            // are 0 to 3, but not 3 without a borrow or 0 with one.
+            (* keep *)
             wire       window_low    = window_base[1:0] < stamp[1:0];
-            wire       window_borrow = window_base[3:2] < stamp[3:2]
-                                       || (window_base[3:2] == stamp[3:2] && window_low);
-            wire [1:0] window_top    = window_base[5:4] - stamp[5:4] - {1'b0, window_borrow};
+            (* keep *)
+            wire       window_b3     = window_base[2] < stamp[2] || (window_base[2] == stamp[2] && window_low);
+            (* keep *)
+            wire       window_borrow = window_base[3] < stamp[3] || (window_base[3] == stamp[3] && window_b3);
+            (* keep *)
+            wire       window_high   = (stamp[5] ^ (stamp[4] & ~window_base[4])) == window_base[5];
+            (* keep *)
+            wire       window_in     = (stamp[4] ^ window_borrow) == window_base[4] && window_high;
+            wire       window_top    = ~window_in;
+
             (* keep *)
             wire       expiry_low    = expiry_base[1:0] < stamp[1:0];
             (* keep *)
             wire       expiry_borrow = expiry_base[2] < stamp[2] || (expiry_base[2] == stamp[2] && expiry_low);
-            wire [2:0] expiry_top    = expiry_base[5:3] - stamp[5:3] - {2'b0, expiry_borrow};
+            wire [1:0] expiry_top    = expiry_base[4:3] - stamp[4:3];
+            (* keep *)
+            wire       expiry_pair   = expiry_top[1] == expiry_top[0];
+            (* keep *)
+            wire       expiry_carry  = expiry_base[4:3] < stamp[4:3];
+            (* keep *)
+            wire       expiry_edge   = expiry_pair && expiry_top[0] != expiry_borrow;
 
-            assign expire[s] = ~phase_d1 && expiry_top < 3'd3;
+            assign expire[s] = ~phase_d1 && (expiry_base[5] ^ stamp[5] ^ expiry_carry) == 1'b0 && !expiry_edge;
             assign victim[s] = |half_shared && |window_top;
 
-            assign write_slot[s] = s1_valid && !rst && s1_id[SLOT_BITS-1:0] == s;
-
-            // Masks and keys are reset only to keep unknown values out of
-            // the key chains in four-state simulation, where one unknown bit
-            // makes the whole sum unknown. A zero mask clears the victim.
-            always @(posedge clk)
+            // The write ring needs no decoder. Tags and stamps are also
+            // written in a cycle with rst high, which no result sees,
+            // because reset clears the mask, valid and held bits of the
+            // slot. Masks and keys are reset only to keep unknown values
+            // out of the key chains in four-state simulation, where one
+            // unknown bit makes the whole sum unknown. A zero mask clears
+            // the victim.
+            always @(posedge clk) begin
+                if (s1_write[s]) begin
+                    table_tags[s*TAG_FIELD +: TAG_FIELD] <= s1_tags;
+                    table_stamp[s*6 +: 6]                <= s1_stamp;
+                end
                 if (rst) begin
                     table_mask[s*4 +: 4]                 <= 4'd0;
                     table_key[s*KEY_BITS +: KEY_BITS]    <= {KEY_BITS{1'b0}};
-                end else if (write_slot[s]) begin
-                    table_tags[s*TAG_FIELD +: TAG_FIELD] <= s1_tags;
+                end else if (s1_write[s]) begin
                     table_mask[s*4 +: 4]                 <= s1_mask;
                     table_key[s*KEY_BITS +: KEY_BITS]    <= s1_key;
-                    table_stamp[s*6 +: 6]                <= s1_stamp;
                 end
+            end
         end
     endgenerate
 
     // KEY COMPARE
-    // The keys of four slots are compared in one carry chain, which
-    // pays the feed-in and feed-out once. Each slot takes a 15-bit field
-    // ({victim, key} against {1, new key}, so the victim term comes free)
-    // and a guard bit above it that reads the field's carry and starts the
-    // next field with a carry of one. The guard is s1_valid, which keeps
-    // synthesis from cutting the chain at constant bits. Without a valid
-    // segment the fields compare strictly, which no verdict reads.
-    localparam GROUP = H < 4 ? H : 4;
-    localparam FIELD = KEY_BITS + 2;
+    // The keys of eight slots are compared in one carry chain, which pays
+    // the feed-in and feed-out once. Each slot takes a 14-bit field (key
+    // against inverted new key) and a guard bit above it that reads the
+    // field's carry and starts the next field with a carry of one. The
+    // guard is s1_valid, which keeps synthesis from cutting the chain at
+    // constant bits. Without a valid segment the fields compare strictly,
+    // which no verdict reads. The victim term joins in the verdict, so the
+    // chains start at flip-flops and eight slots per chain meet timing.
+    localparam GROUP = H < 8 ? H : 8;
+    localparam FIELD = KEY_BITS + 1;
 
     generate
         for (s = 0; s < H; s = s + GROUP) begin : chain
@@ -188,8 +231,8 @@ module sl_ghost_filter #(
             wire [GROUP*FIELD:0]   sum;
 
             for (k = 0; k < GROUP; k = k + 1) begin : field
-                assign entry_side[k*FIELD +: FIELD] = {s1_valid, victim[s+k], table_key[(s+k)*KEY_BITS +: KEY_BITS]};
-                assign new_side[k*FIELD +: FIELD]   = {s1_valid, 1'b0, ~s1_key};
+                assign entry_side[k*FIELD +: FIELD] = {s1_valid, table_key[(s+k)*KEY_BITS +: KEY_BITS]};
+                assign new_side[k*FIELD +: FIELD]   = {s1_valid, s1_key_inverse};
                 assign beats[s+k] = sum[k*FIELD + FIELD];
             end
             assign sum = {entry_side, s1_valid} + {new_side, s1_valid};
@@ -199,9 +242,12 @@ module sl_ghost_filter #(
     always @(posedge clk) begin
         s2_valid  <= s1_valid & ~rst;
         s2_id     <= s1_id;
-        s2_own    <= write_slot;
-        s2_victim <= {H{s1_valid}} & victim;
+        s2_victim <= victim;
         s2_beats  <= beats;
+        if (rst)
+            s2_own <= {H{1'b0}};
+        else
+            s2_own <= s1_write;
     end
 
     // VERDICT
@@ -220,11 +266,19 @@ module sl_ghost_filter #(
     reg  [H-1:0]          after_own;
     reg  [H-1:0]          after_late;
 
-    wire         alive = s2_valid & ~|(valid & s2_beats);
+    wire         alive = s2_valid & ~|(valid & s2_victim & s2_beats);
     wire [H-1:0] kill  = {H{alive}} & s2_victim & valid;
 
     wire [H-1:0]       late;
     wire [INDEXES-1:0] kill_index, own_index, after_index;
+
+    // A valid bit takes the sweep and the kills through its enable, so
+    // that only the shared reset reaches the flip-flop's reset. A clear of
+    // its own would be built as logic in front of every flip-flop.
+    (* keep *)
+    wire [H-1:0] valid_load = expire | s2_own | {H{alive}} & s2_victim;
+    (* keep *)
+    wire [H-1:0] valid_next = ~expire & s2_own & {H{alive}};
 
     generate
         for (s = 0; s < H; s = s + 1) begin : entry
@@ -237,10 +291,10 @@ module sl_ghost_filter #(
             assign late[s] = kill[s] & gone[id[4:0]];
 
             always @(posedge clk)
-                if (rst | expire[s] | kill[s] & ~s2_own[s])
+                if (rst)
                     valid[s] <= 1'b0;
-                else if (s2_own[s])
-                    valid[s] <= alive;
+                else if (valid_load[s])
+                    valid[s] <= valid_next[s];
         end
 
         for (k = 0; k < INDEXES; k = k + 1) begin : index
@@ -274,7 +328,7 @@ module sl_ghost_filter #(
         end
     endgenerate
 
-    wire release_now = ~rst & line_valid[LAST] & status[release_id[4:0]];
+    wire release_now = ~rst & line_valid[LAST] & |(status & release_index);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -329,19 +383,20 @@ module sl_ghost_filter #(
     // An entry cleared by one of the two verdicts before a sweep still
     // counts as expired by that sweep, and so does the segment written to
     // the table in the cycle before the sweep reaches the valid bits. Both
-    // are held per slot until a sweep takes them.
+    // are held per slot until a sweep takes them. The sweep's clear is part
+    // of the data, so that the held bits keep the shared reset.
     reg  [H-1:0] held, held_more;       // cleared one and two verdicts ago
     wire [H-1:0] expired = expire & (valid | held | held_more);
 
     generate
         for (s = 0; s < H; s = s + 1) begin : hold
             always @(posedge clk)
-                if (rst | expire[s] & ~write_slot[s]) begin
+                if (rst) begin
                     held[s]      <= 1'b0;
                     held_more[s] <= 1'b0;
                 end else begin
-                    held[s]      <= kill[s] | s2_own[s] | write_slot[s];
-                    held_more[s] <= held[s];
+                    held[s]      <= s1_write[s] | ~expire[s] & (kill[s] | s2_own[s]);
+                    held_more[s] <= (s1_write[s] | ~expire[s]) & held[s];
                 end
         end
     endgenerate
