@@ -29,6 +29,11 @@ module sl_fit #(
     output reg  [COUNT_BITS-1:0] count_segments_out
 );
 
+    // Carry chain functions, see sl_carry_chain. Two sums of one stage share
+    // a chain where that saves a feed-in cell.
+    localparam [15:0] PLUS_XOR     = 16'hA55A;   // a + (c ^ d)
+    localparam [15:0] SELECT_MINUS = 16'hA695;   // ~a + (b ? c : d)
+
     integer k;
     genvar  i;
 
@@ -98,6 +103,16 @@ module sl_fit #(
         end
     endgenerate
 
+    wire [5:0]  stamp;                       // tag of the new hit
+
+    generate
+        for (i = 0; i < 6; i = i + 1) begin : stamp_bit
+            sl_select4 stamp_select (
+                .data({cand_tag[18+i], cand_tag[12+i], cand_tag[6+i], cand_tag[i]}), .select(cand_ref),
+                .picked(stamp[i]));
+        end
+    endgenerate
+
     always @(posedge clk) begin
         s1_valid <= cand_valid && !rst;
         for (k = 0; k < 4; k = k + 1)
@@ -106,8 +121,7 @@ module sl_fit #(
         s1_mask     <= cand_mask;
         s1_lat      <= cand_lat;
         s1_tag      <= cand_tag;
-        s1_stamp    <= (cand_ref == 2'd0) ? cand_tag[5:0] : (cand_ref == 2'd1) ? cand_tag[11:6]
-                     : (cand_ref == 2'd2) ? cand_tag[17:12] : cand_tag[23:18];
+        s1_stamp    <= stamp;
         s1_time     <= cand_time;
         s1_half     <= cand_half;
         s1_min      <= cand_drift_min;
@@ -165,42 +179,80 @@ module sl_fit #(
     reg                  s3_valid;
     reg  signed [20:0]   s3_t01, s3_t23, s3_p01, s3_p23;
     reg  signed [21:0]   s3_m01, s3_m23;
-    reg  signed [14:0]   s3_p, s3_q, s3_nq;
-    reg  [5:0]           s3_residual;
+    reg  [15:0]          s3_x, s3_y;         // X, and Q or 2 Q
+    reg                  s3_minus;           // Y = -Q
+    reg  [1:0]           s3_class;
     reg  [3:0]           s3_mask, s3_lat;
     reg  [23:0]          s3_tag;
     reg  [5:0]           s3_stamp;
     reg  [14:0]          s3_time;
     reg  [7:0]           s3_half;
-    reg  [9:0]           s3_min, s3_max;
+    reg  [10:0]          s3_early, s3_late;  // min(d) + 33, max(d) - 544
+
+    // pair sums, {m01, t23, t01} and {m23, p23, p01}
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [65:0] time_pairs, position_pairs;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    sl_carry_chain #(.WIDTH(66), .FUNCTION(PLUS_XOR)) time_pair_chain (
+        .a({s2_pm[0][20], s2_pm[0], 1'b0, s2_pt[2][19], s2_pt[2], 1'b0, s2_pt[0][19], s2_pt[0]}), .b(66'd0),
+        .c({s2_pm[1][20], s2_pm[1], 1'b0, s2_pt[3][19], s2_pt[3], 1'b0, s2_pt[1][19], s2_pt[1]}), .d(66'd0),
+        .carry(1'b0), .sum(time_pairs));
+    sl_carry_chain #(.WIDTH(66), .FUNCTION(PLUS_XOR)) position_pair_chain (
+        .a({s2_pm[2][20], s2_pm[2], 1'b0, s2_pp[2][19], s2_pp[2], 1'b0, s2_pp[0][19], s2_pp[0]}), .b(66'd0),
+        .c({s2_pm[3][20], s2_pm[3], 1'b0, s2_pp[3][19], s2_pp[3], 1'b0, s2_pp[1][19], s2_pp[1]}), .d(66'd0),
+        .carry(1'b0), .sum(position_pairs));
+
+    // Y of 0 is taken as Q of 0, and -Q is formed in the next stage. The
+    // drift limits are moved by the constants of the drift check here, so
+    // that the check in the last stage reads two sign bits.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [54:0] second;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    sl_carry_chain #(.WIDTH(55), .FUNCTION(PLUS_XOR)) second_chain (
+        .a({s2_min[9], s2_min, 1'b0, 1'b0, s2_max, 1'b1, s2_s13[13], s2_s13, 1'b1, s2_s02[13], s2_s02}),
+        .b(55'd0),
+        .c({11'd33, 1'b0, 11'd544, 1'b1, s2_h2[12], s2_h2, 1'b0, 1'b1, s2_h1[12], s2_h1, 1'b0}),
+        .d({11'd0, 1'b0, 11'h7ff, 1'b0, 15'h7fff, 1'b0, 15'h7fff}), .carry(1'b1), .sum(second));
+
+    wire [14:0] second_p = second[14:0];
+    wire [14:0] second_q = second[30:16];
+    wire [15:0] part_x   = (s2_residual[3:2] == 2'd1) ? {second_p[14], second_p}
+                         : (s2_residual[3:2] == 2'd2) ? {second_p, 1'b0} : 16'd0;
+    wire [15:0] part_y   = (s2_residual[1:0] == 2'd0) ? 16'd0
+                         : (s2_residual[1:0] == 2'd3) ? {second_q, 1'b0} : {second_q[14], second_q};
 
     always @(posedge clk) begin
         s3_valid    <= s2_valid && !rst;
-        s3_t01      <= {s2_pt[0][19], s2_pt[0]} + {s2_pt[1][19], s2_pt[1]};
-        s3_t23      <= {s2_pt[2][19], s2_pt[2]} + {s2_pt[3][19], s2_pt[3]};
-        s3_p01      <= {s2_pp[0][19], s2_pp[0]} + {s2_pp[1][19], s2_pp[1]};
-        s3_p23      <= {s2_pp[2][19], s2_pp[2]} + {s2_pp[3][19], s2_pp[3]};
-        s3_m01      <= {s2_pm[0][20], s2_pm[0]} + {s2_pm[1][20], s2_pm[1]};
-        s3_m23      <= {s2_pm[2][20], s2_pm[2]} + {s2_pm[3][20], s2_pm[3]};
-        s3_p        <= {s2_s02[13], s2_s02} - {s2_h1[12], s2_h1, 1'b0};
-        s3_q        <= {s2_s13[13], s2_s13} - {s2_h2[12], s2_h2, 1'b0};
-        s3_nq       <= {s2_h2[12], s2_h2, 1'b0} - {s2_s13[13], s2_s13};
-        s3_residual <= s2_residual;
+        s3_t01      <= time_pairs[20:0];
+        s3_t23      <= time_pairs[42:22];
+        s3_p01      <= position_pairs[20:0];
+        s3_p23      <= position_pairs[42:22];
+        s3_m01      <= time_pairs[65:44];
+        s3_m23      <= position_pairs[65:44];
+        s3_x        <= part_x;
+        s3_y        <= part_y;
+        s3_minus    <= s2_residual[1:0] == 2'd2;
+        s3_class    <= s2_residual[5:4];
         s3_mask     <= s2_mask;
         s3_lat      <= s2_lat;
         s3_tag      <= s2_tag;
         s3_stamp    <= s2_stamp;
         s3_time     <= s2_time;
         s3_half     <= s2_half;
-        s3_min      <= s2_min;
-        s3_max      <= s2_max;
+        s3_early    <= second[54:44];
+        s3_late     <= second[42:32];
     end
 
     // STAGE 4: SUMS, TRIPLED, AND RESIDUAL
-    // The zero bit below the first sum keeps Yosys from merging it into the
-    // tripling add as a four-operand tree.
+    // The sums are built from carry cells, so Yosys cannot merge them into the
+    // tripling adds as four-operand trees. Beyond |S_t + 84| of 2^17 the fit
+    // is rejected (|t0_rel| above 780), so the time path keeps 18 bits of the
+    // sum and a flag.
     reg                  s4_valid;
-    reg  signed [22:0]   s4_ut;              // 3 (S_t + 84)
+    reg                  s4_near;            // |S_t + 84| below 2^17
+    reg  signed [19:0]   s4_ut;              // 3 (S_t + 84)
     reg  signed [21:0]   s4_up;              // 3 (2 S_p)
     reg  signed [21:0]   s4_sm;              // S_m
     reg  signed [15:0]   s4_e;
@@ -210,36 +262,48 @@ module sl_fit #(
     reg  [5:0]           s4_stamp;
     reg  [14:0]          s4_time;
     reg  [7:0]           s4_half;
-    reg  [9:0]           s4_min, s4_max;
+    reg  [10:0]          s4_early, s4_late;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [22:0] sum_t2 = {s3_t01[20], s3_t01, 1'b0} + {s3_t23[20], s3_t23, 1'b0};
-    wire [22:0] sum_p2 = {s3_p01[20], s3_p01, 1'b0} + {s3_p23[20], s3_p23, 1'b0};
+    wire [65:0] sums;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [21:0] sum_t  = sum_t2[22:1];
-    wire [21:0] sum_p  = sum_p2[22:1];
 
-    wire [15:0] part_x = (s3_residual[3:2] == 2'd1) ? {s3_p[14], s3_p}
-                       : (s3_residual[3:2] == 2'd2) ? {s3_p, 1'b0} : 16'd0;
-    wire [15:0] part_y = (s3_residual[1:0] == 2'd1) ? {s3_q[14], s3_q}
-                       : (s3_residual[1:0] == 2'd2) ? {s3_nq[14], s3_nq}
-                       : (s3_residual[1:0] == 2'd3) ? {s3_q, 1'b0} : 16'd0;
+    sl_carry_chain #(.WIDTH(66), .FUNCTION(PLUS_XOR)) sum_chain (
+        .a({s3_m01, 1'b0, s3_p01, 1'b0, s3_t01}), .b(66'd0), .c({s3_m23, 1'b0, s3_p23, 1'b0, s3_t23}),
+        .d(66'd0), .carry(1'b0), .sum(sums));
+
+    wire [20:0] sum_t = sums[20:0];
+    wire [20:0] sum_p = sums[42:22];
+
+    wire        near_t = sum_t[20:17] == {4{sum_t[17]}};
+
+    // {3 (2 S_p), 3 (S_t + 84), e}, with e = X + (Y ^ minus) + minus, the
+    // inversion taken by the carry cells
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [59:0] tripled;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    sl_carry_chain #(.WIDTH(60), .FUNCTION(PLUS_XOR)) tripled_chain (
+        .a({sum_p, 1'b0, 1'b0, {2{sum_t[17]}}, sum_t[17:0], 1'b0, s3_x}), .b(60'd0),
+        .c({sum_p[20], sum_p, 1'b0, sum_t[17], sum_t[17:0], 1'b0, 1'b0, s3_y}),
+        .d({22'd0, 1'b0, 20'd0, 1'b0, {16{s3_minus}}}), .carry(s3_minus), .sum(tripled));
 
     always @(posedge clk) begin
         s4_valid <= s3_valid && !rst;
-        s4_ut    <= {sum_t[21], sum_t} + {sum_t, 1'b0};
-        s4_up    <= {sum_p[20:0], 1'b0} + {sum_p[21], sum_p[20:0]};
-        s4_sm    <= s3_m01 + s3_m23;
-        s4_e     <= part_x + part_y;
-        s4_class <= s3_residual[5:4];
+        s4_near  <= near_t;
+        s4_ut    <= tripled[36:17];
+        s4_up    <= tripled[59:38];
+        s4_sm    <= sums[65:44];
+        s4_e     <= tripled[15:0];
+        s4_class <= s3_class;
         s4_mask  <= s3_mask;
         s4_lat   <= s3_lat;
         s4_tag   <= s3_tag;
         s4_stamp <= s3_stamp;
         s4_time  <= s3_time;
         s4_half  <= s3_half;
-        s4_min   <= s3_min;
-        s4_max   <= s3_max;
+        s4_early <= s3_early;
+        s4_late  <= s3_late;
     end
 
     // CHI-SQUARE TABLE ADDRESS
@@ -269,49 +333,68 @@ module sl_fit #(
     // U = 3 (S + 84), and the position takes U = 6 S_p with the rounding bit
     // added at the end. (65 U + 4) >> 12 is formed as (U + (U >> 6) + c) >> 6,
     // c being the carry of U[5:0] + 4, which enters the sum as a low bit of
-    // both operands. The slope is (63 S + (3 S >> 9) + 2^12) >> 13.
+    // both operands. The slope is (63 S + (3 S >> 9) + 2^12) >> 13, whose
+    // sum >> 12 is formed as (S + (r >> 6)) >> 6 with r = (3 S >> 9) - S.
     reg                  s5_valid;
-    reg  signed [22:0]   s5_ut;
-    reg  signed [16:0]   s5_vt;
+    reg                  s5_near;
+    reg  signed [19:0]   s5_ut;
+    reg  signed [13:0]   s5_vt;
     reg  signed [21:0]   s5_up;
     reg  signed [16:0]   s5_vp;
-    reg  signed [27:0]   s5_m63;
-    reg  signed [14:0]   s5_m3;
+    reg  signed [21:0]   s5_sm;
+    reg  signed [15:0]   s5_r;               // r >> 6
     reg  [3:0]           s5_mask, s5_lat;
     reg  [23:0]          s5_tag;
     reg  [5:0]           s5_stamp;
     reg  [14:0]          s5_time;
     reg  [7:0]           s5_half;
-    reg  [9:0]           s5_min, s5_max;
+    reg  [10:0]          s5_early, s5_late;
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire        carry_t  = &s4_ut[5:2];
-    wire [24:0] wide_t   = {s4_ut[22], s4_ut, carry_t} + {{7{s4_ut[22]}}, s4_ut[22:6], carry_t};
-    wire [22:0] wide_p   = {s4_up[21], s4_up} + {{7{s4_up[21]}}, s4_up[21:6]};
-    wire [23:0] triple_m = {s4_sm[21], s4_sm, 1'b0} + {{2{s4_sm[21]}}, s4_sm};
+    // {wide_p, wide_t, 3 S_m}
+    wire [69:0] wide;
+
+    sl_carry_chain #(.WIDTH(70), .FUNCTION(PLUS_XOR)) wide_chain (
+        .a({s4_up[21], s4_up, 1'b0, s4_ut, carry_t, 1'b0, s4_sm[21], s4_sm, 1'b0}), .b(70'd0),
+        .c({{7{s4_up[21]}}, s4_up[21:6], 1'b0, {6{s4_ut[19]}}, s4_ut[19:6], carry_t, 1'b0,
+            {2{s4_sm[21]}}, s4_sm}),
+        .d(70'd0), .carry(1'b0), .sum(wide));
+
+    wire [23:0] triple_m = wide[23:0];
+    wire [20:0] wide_t   = wide[45:25];
+    wire [22:0] wide_p   = wide[69:47];
     /* verilator lint_on UNUSEDSIGNAL */
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [21:0] slope_r;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    sl_carry_chain #(.WIDTH(22), .FUNCTION(SELECT_MINUS)) slope_chain (
+        .a(s4_sm), .b(22'h3fffff), .c({{7{triple_m[23]}}, triple_m[23:9]}), .d(22'd0), .carry(1'b1),
+        .sum(slope_r));
 
     always @(posedge clk) begin
         s5_valid <= s4_valid && !rst;
+        s5_near  <= s4_near;
         s5_ut    <= s4_ut;
-        s5_vt    <= wide_t[23:7];
+        s5_vt    <= wide_t[20:7];
         s5_up    <= s4_up;
         s5_vp    <= wide_p[22:6];
-        s5_m63   <= {s4_sm, 6'd0} - {{6{s4_sm[21]}}, s4_sm};
-        s5_m3    <= triple_m[23:9];
+        s5_sm    <= s4_sm;
+        s5_r     <= slope_r[21:6];
         s5_mask  <= s4_mask;
         s5_lat   <= s4_lat;
         s5_tag   <= s4_tag;
         s5_stamp <= s4_stamp;
         s5_time  <= s4_time;
         s5_half  <= s4_half;
-        s5_min   <= s4_min;
-        s5_max   <= s4_max;
+        s5_early <= s4_early;
+        s5_late  <= s4_late;
     end
 
     // STAGE 6: RESULTS BEFORE ROUNDING AND CHI-SQUARE
-    reg                  s6_valid, s6_reject;
-    reg  [14:0]          s6_t0_rel;
+    reg                  s6_valid, s6_reject, s6_near;
+    reg  [10:0]          s6_t0_rel;          // -1024 to 1023 while near
     reg  [14:0]          s6_wp;              // position sum >> 8
     reg  [15:0]          s6_q;               // slope sum >> 12
     reg  [9:0]           s6_chi2;
@@ -320,20 +403,28 @@ module sl_fit #(
     reg  [5:0]           s6_stamp;
     reg  [14:0]          s6_time;
     reg  [7:0]           s6_half;
-    reg  [9:0]           s6_min, s6_max;
+    reg  [10:0]          s6_early, s6_late;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [23:0] wt = {s5_ut[22], s5_ut} + {{7{s5_vt[16]}}, s5_vt};
-    wire signed [22:0] wp = {s5_up[21], s5_up} + {{6{s5_vp[16]}}, s5_vp};
-    wire signed [27:0] q  = s5_m63 + {{13{s5_m3[14]}}, s5_m3};
+    wire [66:0] results;
+
+    sl_carry_chain #(.WIDTH(67), .FUNCTION(PLUS_XOR)) result_chain (
+        .a({s5_sm, 1'b0, s5_up[21], s5_up, 1'b0, s5_ut}), .b(67'd0),
+        .c({{6{s5_r[15]}}, s5_r, 1'b0, {6{s5_vp[16]}}, s5_vp, 1'b0, {6{s5_vt[13]}}, s5_vt}),
+        .d(67'd0), .carry(1'b0), .sum(results));
+
+    wire [19:0] wt = results[19:0];
+    wire [22:0] wp = results[43:21];
+    wire [21:0] q  = results[66:45];
     /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [14:0] t0_rel = wt[23:9];
+    wire signed [10:0] t0_rel = wt[19:9];
 
     always @(posedge clk) begin
         s6_valid  <= s5_valid && !rst;
+        s6_near   <= s5_near;
         s6_t0_rel <= t0_rel;
         s6_wp     <= wp[22:8];
-        s6_q      <= q[27:12];
+        s6_q      <= q[21:6];
         s6_reject <= chi2_word[10];
         s6_chi2   <= chi2_word[9:0];
         s6_mask   <= s5_mask;
@@ -342,42 +433,50 @@ module sl_fit #(
         s6_stamp  <= s5_stamp;
         s6_time   <= s5_time;
         s6_half   <= s5_half;
-        s6_min    <= s5_min;
-        s6_max    <= s5_max;
+        s6_early  <= s5_early;
+        s6_late   <= s5_late;
     end
 
     // SEGMENT
-    // The drift check compares t0_rel - max(d) with -544 and t0_rel - min(d)
-    // with 32, the compares with constants written as logic. The rounding bit
-    // of the position takes the free low bit of the wire position.
-    function below(input [15:0] x, input [15:0] limit);
-        integer n;
-        reg less, equal;
-        begin
-            less  = x[15] & ~limit[15];
-            equal = x[15] == limit[15];
-            for (n = 14; n >= 0; n = n - 1) begin
-                less  = less | (equal & ~x[n] & limit[n]);
-                equal = equal & (x[n] == limit[n]);
-            end
-            below = less;
-        end
-    endfunction
+    // The drift check requires t0_rel - max(d) of -544 or more and
+    // t0_rel - min(d) below 33, which are the signs of t0_rel less the moved
+    // limits, in 12 bits because an accepted t0_rel lies in -544 to 32. The
+    // rounding bit of the position takes the free low bit of the wire
+    // position.
+    // One chain holds the two drift differences, the rounded slope, the
+    // position and t0, each field started by a guard bit with its carry.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [73:0]        last_sums;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [11:0]        t0_wide = {s6_t0_rel[10], s6_t0_rel};
 
-    wire [15:0]        after_max = {s6_t0_rel[14], s6_t0_rel} - {6'd0, s6_max};
-    wire [15:0]        after_min = {s6_t0_rel[14], s6_t0_rel} - {{6{s6_min[9]}}, s6_min};
-    wire               in_time  = !below(after_max, -16'd544) && below(after_min, 16'd33);
+    sl_carry_chain #(.WIDTH(74), .FUNCTION(PLUS_XOR)) last_chain (
+        .a({s6_time, 1'b0, 1'b0, s6_half, 9'd0, s6_wp[0], 1'b0, s6_q[12:1], s6_q[0], t0_wide, 1'b1,
+            t0_wide}),
+        .b(74'd0),
+        .c({{4{s6_t0_rel[10]}}, s6_t0_rel, 1'b0, {4{s6_wp[14]}}, s6_wp[14:1], s6_wp[0], 13'd0, s6_q[0],
+            s6_early[10], s6_early, 1'b1, s6_late[10], s6_late}),
+        .d({15'd0, 1'b0, 18'd0, 1'b0, 13'd0, 1'b0, 12'hfff, 1'b0, 12'hfff}),
+        .carry(1'b1), .sum(last_sums));
+
+    wire               in_time  = s6_near && !last_sums[11] && last_sums[24];
     wire               four     = s6_mask == 4'hf;
     wire               accepted = in_time && !(four && s6_reject);
-    wire signed [14:0] slope_ff = s6_q[15:1] + {14'd0, s6_q[0]};
-    wire [17:0]        position = {1'b0, s6_half, 8'd0, s6_wp[0]} + {{4{s6_wp[14]}}, s6_wp[14:1]};
+    // The rounded slope x + r is saturated from the top bits of x and the
+    // carry of the low 12 bits, so the add stays 12 bits wide.
+    wire [12:0]        slope_low = last_sums[38:26];
+    wire [2:0]         slope_top = s6_q[15:13] + {2'd0, slope_low[12]};
+    wire               slope_high = !slope_top[2] && slope_top[1:0] != 2'd0;
+    wire               slope_deep = slope_top[2] && slope_top[1:0] != 2'd3;
+    wire [17:0]        position = last_sums[57:40];
+    wire [14:0]        t0       = last_sums[73:59];
 
     always @(posedge clk) begin
         segment_valid <= s6_valid && accepted && !rst;
         segment       <= {s6_stamp,
-                          (slope_ff > 15'sd4095) ? 13'h0fff : (slope_ff < -15'sd4096) ? 13'h1000 : slope_ff[12:0],
+                          slope_high ? 13'h0fff : slope_deep ? 13'h1000 : {slope_top[0], slope_low[11:0]},
                           position,
-                          s6_time + s6_t0_rel,
+                          t0,
                           four ? {2'd0, s6_chi2} : 12'd0,
                           s6_lat, s6_mask, s6_tag};
     end
@@ -466,5 +565,107 @@ module sl_fit_product #(
 
     assign p = product;
 `endif
+
+endmodule
+
+// Carry chain of ECP5 carry cells with a four-input function per bit. Bit n
+// propagates the carry when FUNCTION[{d, c, b, a}] is set and otherwise
+// passes on FUNCTION[{b, a}], the value with c and d low, as the cell does.
+// A guard bit whose inputs make the function zero passes its own carry on,
+// so one chain can hold several sums, each starting with its guard's carry.
+module sl_carry_chain #(
+    parameter WIDTH = 8,
+    parameter [15:0] FUNCTION = 16'hA695
+) (
+    input  wire [WIDTH-1:0] a,
+    input  wire [WIDTH-1:0] b,
+    input  wire [WIDTH-1:0] c,
+    input  wire [WIDTH-1:0] d,
+    input  wire             carry,
+    output wire [WIDTH-1:0] sum
+);
+
+    genvar n;
+
+`ifdef SYNTHESIS
+    localparam CELLS = (WIDTH + 1) / 2;
+
+    wire [2*CELLS-1:0] pad_a = {{(2*CELLS-WIDTH){1'b0}}, a};
+    wire [2*CELLS-1:0] pad_b = {{(2*CELLS-WIDTH){1'b0}}, b};
+    wire [2*CELLS-1:0] pad_c = {{(2*CELLS-WIDTH){1'b0}}, c};
+    wire [2*CELLS-1:0] pad_d = {{(2*CELLS-WIDTH){1'b0}}, d};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [2*CELLS-1:0] pad_sum;
+    wire [CELLS:0]     chain;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign chain[0] = carry;
+
+    generate
+        for (n = 0; n < CELLS; n = n + 1) begin : link
+            CCU2C #(.INIT0(FUNCTION), .INIT1(FUNCTION), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+                .CIN(chain[n]),
+                .A0(pad_a[2*n]), .B0(pad_b[2*n]), .C0(pad_c[2*n]), .D0(pad_d[2*n]),
+                .A1(pad_a[2*n+1]), .B1(pad_b[2*n+1]), .C1(pad_c[2*n+1]), .D1(pad_d[2*n+1]),
+                .S0(pad_sum[2*n]), .S1(pad_sum[2*n+1]), .COUT(chain[n+1]));
+        end
+    endgenerate
+
+    assign sum = pad_sum[WIDTH-1:0];
+`else
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [WIDTH:0] chain;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign chain[0] = carry;
+
+    generate
+        for (n = 0; n < WIDTH; n = n + 1) begin : link
+            // Written as selections, so an input that does not matter can be
+            // unknown in four-state simulation.
+            wire propagate = b[n] ? (c[n] ? (d[n] ? (a[n] ? FUNCTION[15] : FUNCTION[14])
+                                                  : (a[n] ? FUNCTION[7] : FUNCTION[6]))
+                                          : (d[n] ? (a[n] ? FUNCTION[11] : FUNCTION[10])
+                                                  : (a[n] ? FUNCTION[3] : FUNCTION[2])))
+                                  : (c[n] ? (d[n] ? (a[n] ? FUNCTION[13] : FUNCTION[12])
+                                                  : (a[n] ? FUNCTION[5] : FUNCTION[4]))
+                                          : (d[n] ? (a[n] ? FUNCTION[9] : FUNCTION[8])
+                                                  : (a[n] ? FUNCTION[1] : FUNCTION[0])));
+            wire direct    = b[n] ? (a[n] ? FUNCTION[3] : FUNCTION[2])
+                                  : (a[n] ? FUNCTION[1] : FUNCTION[0]);
+
+            assign sum[n]     = propagate ^ chain[n];
+            assign chain[n+1] = propagate ? chain[n] : direct;
+        end
+    endgenerate
+`endif
+
+endmodule
+
+// 4-way selection in two LUTs. The first passes select[0] on when select[1]
+// is set, so the second needs only four inputs.
+(* keep_hierarchy *)
+module sl_select4 (
+    input  wire [3:0] data,
+    input  wire [1:0] select,
+    output wire       picked
+);
+
+    wire low;
+
+    sl_select_low first (.data(data[1:0]), .select(select), .low(low));
+
+    assign picked = select[1] ? (low ? data[3] : data[2]) : low;
+
+endmodule
+
+(* keep_hierarchy *)
+module sl_select_low (
+    input  wire [1:0] data,
+    input  wire [1:0] select,
+    output wire       low
+);
+
+    assign low = select[1] ? select[0] : (select[0] ? data[1] : data[0]);
 
 endmodule

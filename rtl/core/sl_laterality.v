@@ -19,7 +19,7 @@ module sl_laterality #(
     input  wire [15:0]           lat_word,       // one cycle after lat_addr
 
     // The candidate fields other than valid, mask and lat come straight from
-    // the queue's block RAM and LUT RAM.
+    // the queue's block RAM.
     output wire [7:0]            fit_addr,       // {mask, lat} of the next candidate
     output reg                   cand_valid,
     output reg  [3:0]            cand_mask,
@@ -39,57 +39,106 @@ module sl_laterality #(
     output reg  [COUNT_BITS-1:0] count_fits_done
 );
 
-    // {ref, drift, step, tag, time, cell} in block RAM, {min, max} in LUT RAM
-    localparam PAYLOAD = 2 + 44 + 12 + 24 + 15 + 7;
+    // {ref, drift, step, tag, time, cell, min, max} in block RAM
+    localparam PAYLOAD = 2 + 44 + 12 + 24 + 15 + 7 + 20;
 
     genvar  i, j;
 
     // DIFFERENCES AND TIME ORDER
     // Every member lies within 512 counts and 3 half cells of the new hit,
-    // so 12-bit time and 4-bit half-cell differences between two members
-    // are exact, and 11 and 3 bits hold a member's offset from the new hit.
+    // so 4-bit half-cell differences between two members are exact, and 11
+    // and 3 bits hold a member's offset from the new hit.
     wire [3:0]  half [0:3];
-    wire [11:0] time_of [0:3];
+    wire [10:0] time_of [0:3];
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [47:0] time_bits = group_time;     // bit 11 of each layer is not needed
+    /* verilator lint_on UNUSEDSIGNAL */
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : layer
             assign half[i]    = {group_cell[3*i +: 3], i[0]};
-            assign time_of[i] = group_time[12*i +: 12];
+            assign time_of[i] = time_bits[12*i +: 11];
         end
     endgenerate
 
     // pair (j, k), j < k: layer k minus layer j, pairs (0,1)=0 (0,2)=1 (0,3)=2 (1,2)=3 (1,3)=4 (2,3)=5;
     // later[P] is set when layer k is earlier than layer j
+    localparam [15:0] SELECT_MINUS = 16'hA695;     // ~a + (b ? c : d), see sl_carry_chain
+
     wire [23:0] pair_half;
     wire [5:0]  pair_both, later;
+    wire [10:0] pair_first [0:5];
+    wire [10:0] pair_second [0:5];
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : first
             for (j = i + 1; j < 4; j = j + 1) begin : second
                 localparam integer P = (i == 0) ? j - 1 : (i == 1) ? j + 1 : 5;
-                /* verilator lint_off UNUSEDSIGNAL */
-                wire [11:0] dt = time_of[j] - time_of[i];
-                /* verilator lint_on UNUSEDSIGNAL */
-                assign later[P]            = dt[11];
+                assign pair_first[P]       = time_of[i];
+                assign pair_second[P]      = time_of[j];
                 assign pair_half[4*P +: 4] = half[j] - half[i];
                 assign pair_both[P]        = group_mask[i] & group_mask[j];
             end
         end
     endgenerate
 
+    // The six time differences share a chain, a guard bit before each field
+    // restarting the carry at 1. Only their sign bits are used, in 11 bits.
+    // Two members lie within 1024 counts, and a pair 1024 apart, whose sign
+    // is wrong here, fails the time window, which rejects the group whatever
+    // limits the order gives.
+    wire [70:0] order_a, order_b, order_c, order_d;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [70:0] order_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    generate
+        for (i = 0; i < 6; i = i + 1) begin : order_field
+            assign order_a[12*i +: 11] = pair_first[i];
+            assign order_b[12*i +: 11] = 11'h7ff;
+            assign order_c[12*i +: 11] = pair_second[i];
+            assign order_d[12*i +: 11] = 11'd0;
+            assign later[i]            = order_sum[12*i+10];
+            if (i < 5) begin : guard
+                assign order_a[12*i+11] = 1'b0;
+                assign order_b[12*i+11] = 1'b0;
+                assign order_c[12*i+11] = 1'b0;
+                assign order_d[12*i+11] = 1'b1;
+            end
+        end
+    endgenerate
+
+    sl_carry_chain #(.WIDTH(71), .FUNCTION(SELECT_MINUS)) order_chain (
+        .a(order_a), .b(order_b), .c(order_c), .d(order_d), .carry(1'b1), .sum(order_sum));
+
     wire [14:0] ref_time = group_ref_time;
     wire [2:0]  ref_half = {group_ref_cell[1:0], group_ref[0]};
     wire [43:0] drift;
     wire [11:0] step_of;
 
+    // An absent layer subtracts the reference from itself, so its drift and
+    // step are 0 without a mask behind the chain. The four layers share a
+    // chain, the guard bits restarting the carry at 1.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [63:0] drift_a, drift_b, drift_c, drift_d, drift_sum;  // bit 63 is left out
+    /* verilator lint_on UNUSEDSIGNAL */
+
     generate
         for (i = 0; i < 4; i = i + 1) begin : relative
-            wire [10:0] d  = time_of[i][10:0] - ref_time[10:0];
-            wire [2:0]  dh = half[i][2:0] - ref_half;
-            assign drift[11*i +: 11]  = group_mask[i] ? d : 11'd0;
-            assign step_of[3*i +: 3]  = group_mask[i] ? dh : 3'd0;
+            assign drift_a[16*i +: 16]   = {1'b0, ref_half, 1'b0, ref_time[10:0]};
+            assign drift_b[16*i +: 16]   = {1'b0, {3{group_mask[i]}}, 1'b0, {11{group_mask[i]}}};
+            assign drift_c[16*i +: 16]   = {1'b0, half[i][2:0], 1'b0, time_of[i]};
+            assign drift_d[16*i +: 16]   = {1'b1, ref_half, 1'b1, ref_time[10:0]};
+            assign drift[11*i +: 11]     = drift_sum[16*i +: 11];
+            assign step_of[3*i +: 3]     = drift_sum[16*i+12 +: 3];
         end
     endgenerate
+
+    sl_carry_chain #(.WIDTH(63), .FUNCTION(SELECT_MINUS)) drift_chain (
+        .a(drift_a[62:0]), .b(drift_b[62:0]), .c(drift_c[62:0]), .d(drift_d[62:0]), .carry(1'b1),
+        .sum(drift_sum[62:0]));
+
+    assign drift_sum[63] = 1'b0;
 
     // EARLIEST AND LATEST HIT
     // Layer m precedes layer k when its time is lower, or equal with m < k.
@@ -103,11 +152,11 @@ module sl_laterality #(
         end
     endfunction
 
-    wire [3:0]  first_hit, last_hit;
-    wire [10:0] earliest;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [10:0] latest;                     // 0 to 512
+    wire [3:0]  first_hit, last_hit;        // layer 0 is the index left at 0
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [1:0]  first_layer, last_layer;
+    wire [9:0]  earliest, latest;           // -512 to 0, 0 to 512
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : order
@@ -126,10 +175,20 @@ module sl_laterality #(
         end
     endgenerate
 
-    assign earliest = ({11{first_hit[0]}} & drift[10:0]) | ({11{first_hit[1]}} & drift[21:11])
-                    | ({11{first_hit[2]}} & drift[32:22]) | ({11{first_hit[3]}} & drift[43:33]);
-    assign latest   = ({11{last_hit[0]}} & drift[10:0]) | ({11{last_hit[1]}} & drift[21:11])
-                    | ({11{last_hit[2]}} & drift[32:22]) | ({11{last_hit[3]}} & drift[43:33]);
+    assign first_layer = {first_hit[3] | first_hit[2], first_hit[3] | first_hit[1]};
+    assign last_layer  = {last_hit[3] | last_hit[2], last_hit[3] | last_hit[1]};
+
+    // Bit 10 of either limit equals bit 9, so ten bits are chosen.
+    generate
+        for (i = 0; i < 10; i = i + 1) begin : limit_bit
+            sl_select4 earliest_bit (
+                .data({drift[33+i], drift[22+i], drift[11+i], drift[i]}), .select(first_layer),
+                .picked(earliest[i]));
+            sl_select4 latest_bit (
+                .data({drift[33+i], drift[22+i], drift[11+i], drift[i]}), .select(last_layer),
+                .picked(latest[i]));
+        end
+    endgenerate
 
     reg                look_valid;
     reg  [3:0]         look_mask;
@@ -157,8 +216,8 @@ module sl_laterality #(
         look_time      <= ref_time;
         look_cell      <= group_ref_cell;
         look_age       <= group_age;
-        look_min       <= earliest;
-        look_max       <= latest[9:0];
+        look_min       <= {earliest[9], earliest};
+        look_max       <= latest;
     end
 
     // ADDRESS AND PAIR CHECK
@@ -194,11 +253,23 @@ module sl_laterality #(
         end
     endgenerate
 
-    wire [7:0] codes;
+    wire [7:0]  codes;
+    wire [43:0] tau_of;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [46:0] tau_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    sl_carry_chain #(.WIDTH(47), .FUNCTION(SELECT_MINUS)) tau_chain (
+        .a({look_min, 1'b0, look_min, 1'b0, look_min, 1'b0, look_min}),
+        .b({11'h7ff, 1'b0, 11'h7ff, 1'b0, 11'h7ff, 1'b0, 11'h7ff}),
+        .c({look_drift[43:33], 1'b0, look_drift[32:22], 1'b0, look_drift[21:11], 1'b0, look_drift[10:0]}),
+        .d({11'd0, 1'b1, 11'd0, 1'b1, 11'd0, 1'b1, 11'd0}), .carry(1'b1), .sum(tau_sum));
+
+    assign tau_of = {tau_sum[46:36], tau_sum[34:24], tau_sum[22:12], tau_sum[10:0]};
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : code
-            wire [10:0] tau = look_drift[11*i +: 11] - look_min;
+            wire [10:0] tau = tau_of[11*i +: 11];
             assign codes[2*i +: 2] = !look_mask[i] ? 2'd3 : under(tau, 11'd171) ? 2'd0
                                    : under(tau, 11'd341) ? 2'd1 : 2'd2;
             assign in_window[i] = !look_mask[i] || under(tau, 11'd513);
@@ -229,15 +300,14 @@ module sl_laterality #(
     reg  [3:0]         table_mask;
     reg  [3:0]         table_slack;
     reg  [PAYLOAD-1:0] table_payload;
-    reg  [19:0]        table_limits;
 
     always @(posedge clk) begin
         table_valid   <= look_valid && !rst;
         table_ok      <= &pair_ok && &in_window;
         table_mask    <= look_mask;
         table_slack   <= 4'd10 - {1'b0, look_age};
-        table_payload <= {look_ref, look_drift, look_step, look_tag, look_time, look_cell};
-        table_limits  <= {look_min[9:0], look_max};
+        table_payload <= {look_ref, look_drift, look_step, look_tag, look_time, look_cell, look_min[9:0],
+                          look_max};
     end
 
     reg                admit_valid, admit_ok;
@@ -288,10 +358,9 @@ module sl_laterality #(
     // admission and read at the head, the entry at the candidate.
     (* ram_style = "block", no_rw_check *)
     reg  [PAYLOAD-1:0] entry_ram [0:15];
-    reg  [19:0]        limit_ram [0:15];    // {min, max}
     reg  [21:0]        list_ram [0:15];     // {mask, word, last rank}
     reg  [PAYLOAD-1:0] entry;
-    reg  [3:0]         write_ptr, read_ptr, cand_index;
+    reg  [3:0]         write_ptr, read_ptr;
     reg  [1:0]         head_rank;
 
     wire [21:0]        head = list_ram[read_ptr];
@@ -319,7 +388,6 @@ module sl_laterality #(
     always @(posedge clk) begin
         if (table_valid) begin
             entry_ram[entry_slot] <= table_payload;
-            limit_ram[entry_slot] <= table_limits;
         end
         if (push && !rst)
             list_ram[write_ptr] <= {admit_mask, admit_word, kept_count[1:0] - 2'd1};
@@ -356,12 +424,11 @@ module sl_laterality #(
         cand_valid <= next_valid && !rst;
         cand_mask  <= next_mask;
         cand_lat   <= next_lat;
-        cand_index <= next_index;
         entry      <= entry_ram[next_index];
     end
 
-    assign {cand_ref, cand_drift, cand_step, cand_tag, cand_time, cand_cell} = entry;
-    assign {cand_drift_min, cand_drift_max} = limit_ram[cand_index];
+    assign {cand_ref, cand_drift, cand_step, cand_tag, cand_time, cand_cell, cand_drift_min,
+            cand_drift_max} = entry;
     assign cand_half      = {cand_cell, cand_ref[0]};
 
     // COUNTERS
