@@ -127,10 +127,9 @@ the model starts it.
      - snapshot compare against the 24 ages, match vectors registered
    * - ``E + 1``
      - first entry of each list found, list sizes, the snapshot's first
-       group and its first two group counts
+       group and its two group flags
    * - ``E + 2``
-     - tags of the first entries formed and written, second entry found,
-       the remaining group counts
+     - tags of the first entries formed and written, second entry found
    * - ``E + 3``
      - tags of the second entries formed and written
    * - ``s`` (``E + 2`` to ``E + 7``)
@@ -164,16 +163,30 @@ half cells of the new hit, so these bits give its differences to the other
 members exactly. The whole cell and time of the new hit are kept per
 snapshot place in a LUT RAM of four words and sent with the group.
 
-Each age of the compare is one subtraction of 26 bits. Its low field gives
-``f = h_slot - h_new + 3`` in 9 bits and its upper field the time
-difference plus 512 in 15 bits, and the time rule holds when that is at
-most 1024. A half cell has the parity of its layer, so a half-cell
-difference of up to 2 always fits the span and one of 3 fits only between
-layers 0 and 3. The cell rule is therefore ``f`` from 1 to 5, or 0 and 6
-when the two layers are 0 and 3. Three ages share one carry chain. A guard
-bit pair (valid, not valid) at each field boundary stops the borrow at
-every valid position, and the result of an empty position is masked, so
-the borrow that passes there does no harm.
+Each age of the compare is one subtraction of 24 bits,
+``{time + 512, valid, h_slot}`` minus ``{time_new, h_new + 253}``. Its low
+9 bits give ``f = h_slot - h_new + 3`` and its upper 15 bits the time
+difference plus 512, and the time rule holds when that is at most 1024. A
+half cell has the parity of its layer, so a half-cell difference of up to 2
+always fits the span and one of 3 fits only between layers 0 and 3. The
+cell rule is therefore ``f`` from 1 to 5, or 0 and 6 when the two layers
+are 0 and 3. The low field borrows only when ``f`` is negative, so the time
+field is exact whenever the cell rule can hold, and no guard is needed
+between the two fields. An empty position holds cell 64 with its valid bit
+clear, which puts the low field between 134 and 388 for every new hit, so
+the decode has no valid input. The entry position is cleared through its
+FF reset when no hit enters, and the whole store is reset, so no unknown
+value reaches the compare in simulation. Three ages share one carry chain,
+with a guard bit pair (valid, not valid) between two ages that stops the
+borrow at every valid position. The pair must not be constant, because
+Yosys then cuts the chain there and nextpnr adds a feed-in to every piece.
+
+The decode of an age (cell rule, time rule and the split into the three
+lists) is built from 12 ``LUT4`` cells under ``SYNTHESIS``, with the same
+logic written plainly for simulation. The mapper builds about 15 LUTs from
+the plain logic, because it keeps the decode three LUTs deep. List ``k``
+holds layer ``k``, or ``k + 1`` when the new hit's layer is ``k`` or lower,
+so each list LUT reads the match, the stored layer and one shared flag.
 
 The match vectors are registered per list at the entry. The first entry of
 a list is its lowest set bit, found in ``E + 1``, and the vector loses that
@@ -187,17 +200,23 @@ A step of the new place in ``E + 2``, or in ``E + 3`` for a second entry,
 takes the tag from the adders instead of the LUT RAM.
 
 Each snapshot place holds its list sizes (one flag for a first and one for
-a second entry, per list), the groups it has sent, the groups it has left
-as a thermometer code, and its next group, both by list and by layer. The
-next group of the place that steps is formed from its current group and
-sizes as an odometer step (4-hit groups with list 2 fastest, then the pairs
-(0, 1), (0, 2) and (1, 2)) and written back, so no group sequence is
-stored. The place is loaded in ``E + 1`` with the first two bits of the
-groups left (one group or more, two or more), which the next choice needs,
-and the other bits follow in ``E + 2`` from the registered sizes through a
-constant table. The place that steps in a cycle is chosen in the cycle
-before, oldest first, from registered flags and the snapshot sizes of the
-previous cycle, so a step only reads registers and LUT RAM: the chosen
+a second entry, per list) and the new hit's layer in a LUT RAM of four
+words, written at the load. Its next group by layer is kept in two more
+LUT RAMs of four words, one written at the load and one at each step,
+because a load and a step of another place can fall in one cycle, and a
+flag per place tells which of the two is newer. Registers hold the groups
+it has sent and two flags, one set while a group is left and one set when
+the next group is the last. The place that steps turns its next
+group back into lists by the new hit's layer, steps it as an odometer
+(4-hit groups with list 2 fastest, then the pairs (0, 1), (0, 2) and
+(1, 2)) and writes it back by layer, so neither a group sequence nor a
+count of groups is stored. A group is the last when no list can step and
+no later pair has entries in both of its lists. The place is loaded in
+``E + 1`` with the first flag set when the snapshot has a group and the
+second when it has exactly one. The place that steps in a cycle is chosen
+in the cycle before, oldest first, from registered flags and the snapshot
+sizes of the previous cycle, and the choice is registered one-hot and
+encoded. A step therefore only reads registers and LUT RAM: the chosen
 place selects its entries, the entries address the store, and the store
 words are registered as the group.
 
@@ -205,12 +224,17 @@ The group carries the cell and time bits read for an absent layer, which
 nothing uses, and a zero tag there. In its first cycle the laterality unit
 forms the drift ``d`` and the half-cell step of each member relative to the
 new hit, the 4-bit half-cell differences of the six pairs, and the time
-order of the four hits from six 12-bit compares of their time bits. A hit
-goes before another when its time is lower, or equal with the lower layer,
-so exactly one present hit is first and one is last. Their drifts are
-chosen by AND-OR and registered as the earliest and latest ``d``. The new
-hit is present with ``d = 0``, so an absent layer, whose ``d`` is 0, never
-sets a limit.
+order of the four hits from six 11-bit compares of their time bits. Two
+members lie within 1024 counts, and the one pair that 11 bits order wrongly,
+1024 apart, fails the time window, which rejects the group whatever limits
+the order gives. An absent layer subtracts the reference from itself inside the carry cells
+(``(mask ? x : x_ref) - x_ref``), so its ``d`` and step are 0 without a mask
+behind the chain. A hit goes before another when its time is lower, or
+equal with the lower layer, so exactly one present hit is first and one is
+last. Their drifts are chosen by a 2-bit layer index, two LUTs per bit, and
+registered as the earliest and latest ``d``. Bit 10 of either equals bit 9,
+so ten bits are chosen. The new hit is present with ``d = 0``, so an absent
+layer never sets a limit.
 
 In the second cycle each layer forms ``tau = d - min(d)``. The coarse code
 compares ``tau`` with 171 and 341, and the time window of the pair check
@@ -230,13 +254,11 @@ register or bypass multiplexer of its own. The queue never holds more than
 10 groups because no slot lies more than 10 cycles ahead. The next pending
 count is chosen by the table word among sums formed from registers.
 
-The queue keeps one slot per group in three memories:
+The queue keeps one slot per group in two memories:
 
 - the entry (``ref``, drift and step of each layer, tags, time and cell of
-  the new hit, 104 bits) in three DP16KD in 512 x 36 mode, read with a
-  registered address
-- the drift limits (earliest and latest ``d``, 10 bits each) in LUT RAM,
-  read at the registered candidate slot
+  the new hit, and the earliest and latest ``d`` in 10 bits each, 124 bits)
+  in four DP16KD in 512 x 36 mode, read with a registered address
 - the list (mask, table word and last kept rank) in LUT RAM, read at the
   head
 
@@ -264,9 +286,14 @@ their own registers.
 
 Every stage adds two operands at most. Yosys turns a longer sum into a LUT
 compressor tree in front of one chain, which costs about three LUTs per
-bit against two for two chains. Where two adds follow each other in one
-stage, a zero low bit under the first sum keeps them apart. nextpnr adds
-about two CCU2C to every chain, so short chains are avoided as well.
+bit against two for two chains. nextpnr adds a feed-in CCU2C (two logic
+cells) to every chain. Most sums of the laterality unit and the fit are
+therefore built from carry cells directly (``sl_carry_chain``), which
+Yosys cannot merge into a tree. Each bit computes ``a + (c ^ d)`` or
+``~a + (b ? c : d)``, so an inversion or a choice of operand costs no LUT.
+The sums of one stage share a chain. A guard bit between two fields has a
+zero function and passes a carry of 0, 1 or a signal into the next field,
+which costs one half cell against the two cells of a feed-in.
 
 With ``U = 3 (S_t + 84)``, the model's ``(12483 S_t + 2^20) >> 21`` equals
 ``(U + ((65 U + 4) >> 12)) >> 9`` for every ``S_t``, and
@@ -279,13 +306,27 @@ position ``x_ref``. The slope ``(129036 S_m + 2^23) >> 24`` is formed as
 of the saturation. Each identity holds over the whole range of its sum.
 Without the term 4, ``t0`` would differ only for ``S_t`` of -786495,
 -262165 and 524246, which the drift check rejects in any case. The drift
-check of the last stage compares ``t0_rel - max(d)`` with -544 and
-``t0_rel - min(d)`` with 32, again as logic.
+check of the last stage requires ``t0_rel - max(d)`` of -544 or more and
+``t0_rel - min(d)`` of 32 or less.
+
+An accepted ``t0_rel`` lies in -544 to 32, and ``|S_t + 84|`` of ``2^17``
+or more gives ``|t0_rel|`` of 780 or more. The time path therefore keeps
+bits 17 to 0 of the sum and a flag that the sum lies below ``2^17`` in
+size, which the drift check requires. ``U`` then takes 20 bits and
+``t0_rel`` 11. The limits are moved in stage 3 to ``min(d) + 33`` and
+``max(d) - 544``, so the drift check reads the signs of two 12-bit
+differences from ``t0_rel``. The slope sum ``>> 12`` is formed as
+``(S_m + (r >> 6)) >> 6`` with ``r = (3 S_m >> 9) - S_m``, in 22 bits
+instead of 28. The rounded slope ``x + r`` (``x`` the sum ``>> 13``, ``r``
+its bit 12) is saturated from bits 15 to 13 of ``x`` and the carry of the
+low 12 bits, so only those 12 bits are added.
 
 The chi-square residual is formed from the second differences
 ``P = (y'_0 + y'_2) - 2 y'_1`` and ``Q = (y'_1 + y'_3) - 2 y'_2`` as
 ``e = X + Y``, with ``X`` of 0, ``P`` or ``2 P`` and ``Y`` of 0, ``Q``,
-``-Q`` or ``2 Q``, fixed by ``lat``. The residual combination is orthogonal
+``-Q`` or ``2 Q``, fixed by ``lat``. ``X`` and ``Y`` (0, ``Q`` or ``2 Q``)
+are chosen behind the chain of ``P`` and ``Q``, and the carry cells of the
+residual add invert ``Y`` for ``-Q``. The residual combination is orthogonal
 to ``L`` and to 1, so it has the same value over ``y'`` as over ``y``.
 Classes 2 and 3 give ``e / 2`` (for example ``A + B = 2 P``).
 
@@ -660,6 +701,112 @@ comparators over the two phases of a BX would save about 450 LUTs but
 finds the ages 13 to 24 a cycle later, which the model's first step in
 ``E + 2`` does not allow.
 
+Logic-cell round, grouping
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This round counts logic cells (nextpnr ``TRELLIS_COMB``) only. The model
+and the ports were left as they were. Every step passed the unit testbench
+and was also compared with the area-round grouping at all its ports, cycle
+by cycle and counters included, in a random co-simulation outside the
+repository (dense hits at the cell and time limits, resets in mid-traffic,
+three seeds of 120,000 cycles with about 54,000 groups each). Out of
+context with ``scripts/ooc.sh sl_grouping``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - LUT
+     - FF
+     - Fmax seed 1 (MHz)
+   * - area round design
+     - 2,499
+     - 1,187
+     - 118.41
+   * - low field ``{valid, h_slot} - (h_new + 253)`` without a guard below
+       the time field, empty positions at cell 64
+     - 2,447
+     - 1,187
+     - 111.02
+   * - two group flags instead of the thermometer code and its table
+     - 2,379
+     - 1,161
+     - 112.52
+   * - next group by layer only, decode from 12 ``LUT4`` cells per age
+     - 2,357
+     - 1,137
+     - 120.47
+   * - store reset, entry position cleared through its reset
+     - 2,342
+     - 1,137
+     - 115.78
+   * - list sizes and layer of the places in LUT RAM, chosen place
+       registered encoded
+     - 2,325
+     - 1,107
+     - 123.96
+   * - next group of the places in two LUT RAMs
+     - 2,304
+     - 1,079
+     - 125.87
+
+Seed 2 of the last row gives 116.67 MHz. Without its counters (the ports
+the image leaves open) the grouping goes from 1,987 to 1,787 logic cells
+and from 956 to 848 FFs, which is about 1,600 logic cells less for the
+eight SLs of an image. The SL front pair with the laterality unit and fit
+of the area round goes from 8,237 logic cells (111.59 MHz) to 7,850
+(110.88 MHz on seed 1, 113.56 MHz on seed 2).
+
+The first version of the shorter compare had a constant guard pair (1, 0)
+between the ages. Its carry out is constant, so Yosys cut each chain into
+its ages. The 44 chains instead of 28 took 2,491 logic cells against
+2,447 with the guard (valid, not valid), which is kept.
+
+The two group flags put the last-group test behind the odometer step, and
+with the group turned back into lists the pair ran at 107.74 MHz, limited
+by that path (9.28 ns, 10 LUT levels)::
+
+    clk-to-q  0.40  0.40 Source sl[0].front.grouping.select_TRELLIS_FF_Q_2.Q
+    ...
+    setup     0.00  9.28 Source sl[0].front.grouping.snapshot_last_TRELLIS_FF_Q_3.DI
+
+The encoded register of the choice takes one LUT level off it. With the
+next group still in registers, the worst path of the pair on seed 1 was
+the load of the next group, from the match vectors through the list sizes
+(9.33 ns, of which 7.32 ns is routing), which the area-round design had as
+well. The last pair run on seed 1 is limited by the fit of the area round
+(9.02 ns to the enable of a fit counter).
+
+The ``LUT4`` branch was proved equal to the plain branch for the whole
+module with Yosys (``equiv_make``, ``equiv_simple -seq 2``,
+``equiv_induct``, 4,419 equivalence cells), and the proof fails when one
+``INIT`` value is changed. That proof is not part of CI, and the unit and
+top-level testbenches run the plain branch only. With unknown hit words
+offered while ``hit_valid`` is low, the area-round grouping showed an
+unknown ``group_valid`` in Icarus and the new one does not, because an
+empty entry is cleared.
+
+Tried and dropped:
+
+- ``keep`` on the decode nets, which the mapper works around by
+  duplicating logic (17 LUTs per age)
+- the decode in two submodules kept through synthesis, where the mapper
+  still builds 14 LUTs per age
+- the second-entry vectors in their own registers with a second search,
+  which removes the load multiplexer of the vectors but costs 29 LUTs more
+- the nibble flags of the list sizes without ``keep``, 25 LUTs more
+
+Of the 1,787 logic cells that the image keeps per SL, the compare takes
+about 900 (25 carry cells and 12 LUTs per age, 24 ages, and the two shared
+adds), the LUT RAM about 310 (52 ``DPR16X4``) with 60 LUTs of store read
+multiplexers, the list search with its vector updates about 190 and the
+sizes about 30. The rest is the places, the step and the tags. The decode
+already takes the fewest LUT4 cells that its 28 inputs allow, and a carry
+cell holds one bit, so a deeper cut needs fewer compares in the entry
+cycle. Twelve compares shared over the two phases of a BX would save
+about 440 logic cells per SL, but they find the ages 13 to 24 a cycle
+later, which the model's first step in ``E + 2`` does not allow.
+
 Area round, laterality and fit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -746,3 +893,123 @@ in the fit and 20 in the laterality unit. What is left per SL is:
   admission and the LUT RAMs of the queue (66)
 
 Seed 3 was not run.
+
+Logic-cell round, laterality and fit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The laterality unit and the fit were cut for logic cells (nextpnr
+``TRELLIS_COMB``) with the model left as it was, so every step is bit for
+bit at the ports, checked by the SL fit and SL front testbenches. Out of
+context with ``scripts/ooc.sh sl_front_pair`` (two SLs, counters included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - LUT
+     - FF
+     - Fmax seed 1 (MHz)
+   * - area round design
+     - 8,237
+     - 5,748
+     - 111.59
+   * - drift and step masked in the carry cells, order and ``tau``
+       subtractions on shared chains
+     - 8,141
+     - 5,748
+     - 107.72
+   * - ``X`` and ``Y`` chosen in stage 3 and ``-Q`` in the carry cells,
+       slope rounded and saturated with a 12-bit add
+     - 8,079
+     - 5,716
+     - 107.54
+   * - earliest and latest ``d`` chosen by layer index
+     - 8,034
+     - 5,714
+     - 107.46
+   * - time path in 18 bits, drift check in 12 bits
+     - 7,986
+     - 5,694
+     - 103.93
+   * - stamp chosen by layer index
+     - 7,993
+     - 5,694
+     - 111.98
+   * - slope sum as ``(S_m + (r >> 6)) >> 6``, drift limits in the entry
+       block RAM
+     - 7,904
+     - 5,676
+     - 111.82
+   * - sums of one stage on shared chains
+     - 7,868
+     - 5,676
+     - 110.56
+   * - more shared chains in both units
+     - 7,829
+     - 5,676
+     - 108.99
+   * - drift check from two sign bits
+     - 7,894
+     - 5,692
+     - 108.90
+   * - order compares in 11 bits, one drift chain, ``e`` and both ``U``
+       on one chain
+     - 7,863
+     - 5,684
+     - 108.97
+
+Seed 2 of the last row gives 108.60 MHz, and of the area round design
+104.20 MHz. The 103.93 MHz run was limited by the grouping. For eight SLs
+the change is about 1,500 logic cells less, and eight EBRs more, because
+the drift limits left their five DPR16X4 for a fourth DP16KD per SL.
+
+Most of what is left in the two units is carry chains, and much of their
+LUT logic selected or inverted an operand just ahead of a chain or masked
+a result behind it. The sums are therefore built from carry cells
+directly, as described above, and the sums of one stage share a chain
+behind guard bits. ``sl_carry_chain`` has the cell mapping of the refit's
+chain. Its two functions were proved equal to the add at every width used,
+with Yosys ``sat`` on the ``CCU2C`` simulation model and on the
+behavioural branch. That proof is not yet part of CI. The 18-bit time path
+and the slope sum were compared with the model's formulas for every sum of
+their range, and the moved drift limits for every ``t0_rel``, ``min(d)``
+and ``max(d)``.
+
+With the drift check as two 12-bit compares and the limits unmoved, the
+pair met 107 MHz on seed 1 only just (108.99 MHz) and missed it after a
+small clean-up (101.98 and 98.82 MHz on seeds 1 and 2). The worst path ran
+from ``t0_rel`` through the chain, four LUT levels of the compares and a
+long route to the enables of the two fit counters::
+
+    clk-to-q  0.40  0.40 Source sl[1].front.fit.s6_t0_rel_TRELLIS_FF_Q_10.Q
+    ...
+    routing   3.68  9.02 Net sl[1].front.fit.s6_valid_LUT4_C_D[1]
+
+The area round design has the same path on seed 2 (``t0_rel`` to
+``segment_valid``, 9.60 ns). The limits are now moved by the constants of
+the check in stage 3, at about 25 logic cells per SL, and the check reads
+two sign bits. The worst paths of the last run are in the grouping
+(seed 1, 9.18 ns) and from ``look_min`` through the shared ``tau`` chain
+and the coarse codes to the laterality table address (seed 2, 9.21 ns)::
+
+    clk-to-q  0.40  0.40 Source sl[0].front.laterality.look_min_TRELLIS_FF_Q.Q
+    ...
+    setup     0.20  9.21 Source lat_table.table_rom.0.1.ADA10
+
+What is left per SL, synthesized alone with nextpnr's feed-in cells added,
+is about 640 logic cells in the laterality unit and 840 in the fit, of
+which the counters take about 150 and 80:
+
+- the nine sums of the 12 products (about 210) and the three scalings
+  (about 200)
+- the operands of the products (60 LUTs for the inversion by ``lat`` and
+  the top bits of ``y'``), the residual selection (32) and the chi-square
+  address (20)
+- in the laterality unit, the codes and pair check (about 80), the
+  admission and the list (about 100 with its LUT RAM) and the limit
+  selection (about 56)
+
+The pair sums could move into the ``ALU54B`` of each multiplier pair (about
+150 logic cells per SL). Yosys has no simulation model of that block and
+nextpnr places it only next to its multipliers, so it was not tried. Seed 3
+was not run.

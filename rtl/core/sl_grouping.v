@@ -40,70 +40,111 @@ module sl_grouping #(
     wire [14:0] hit_time  = hit[14:0];
     wire        accept    = hit_valid && !phase && hit_cell != 7'd127 && !rst;
 
-    // layers of lists 0 to 2, the other layers in ascending order
-    wire [1:0]  list_layer0 = (hit_layer == 2'd0) ? 2'd1 : 2'd0;
-    wire [1:0]  list_layer1 = (hit_layer <= 2'd1) ? 2'd2 : 2'd1;
-    wire [1:0]  list_layer2 = (hit_layer <= 2'd2) ? 2'd3 : 2'd2;
-
     // COMPARE STORE
-    // Position i holds the hit of age i + 1 in a phase 0 cycle.
+    // Position i holds the hit of age i + 1 in a phase 0 cycle. An empty
+    // position holds cell 64, which no half-cell window reaches while its
+    // valid bit is clear, so the decode needs no valid input. Its other
+    // fields are cleared as well, so that no unknown value enters the
+    // compare in simulation.
     reg  [AGES-1:0]    store_valid;
     reg  [2*AGES-1:0]  store_layer;
     reg  [7*AGES-1:0]  store_cell;
     reg  [15*AGES-1:0] store_time;         // time + 512, so the window is one compare
 
+    // The entry position is cleared through its reset, which costs no logic.
     always @(posedge clk) begin
-        if (rst)
-            store_valid <= {AGES{1'b0}};
-        else if (!phase)
-            store_valid <= {store_valid[AGES-2:0], accept};
-        if (!phase) begin
-            store_layer <= {store_layer[2*AGES-3:0], hit_layer};
-            store_cell  <= {store_cell[7*AGES-8:0], hit_cell};
-            store_time  <= {store_time[15*AGES-16:0], hit_time + 15'd512};
+        if (rst || (!phase && !accept)) begin
+            store_valid[0]    <= 1'b0;
+            store_layer[1:0]  <= 2'd0;
+            store_cell[6:0]   <= 7'd64;
+            store_time[14:0]  <= 15'd0;
+        end else if (!phase) begin
+            store_valid[0]    <= 1'b1;
+            store_layer[1:0]  <= hit_layer;
+            store_cell[6:0]   <= hit_cell;
+            store_time[14:0]  <= hit_time + 15'd512;
+        end
+
+        if (rst) begin
+            store_valid[AGES-1:1]    <= {(AGES-1){1'b0}};
+            store_layer[2*AGES-1:2]  <= {2*(AGES-1){1'b0}};
+            store_cell[7*AGES-1:7]   <= {(AGES-1){7'd64}};
+            store_time[15*AGES-1:15] <= {15*(AGES-1){1'b0}};
+        end else if (!phase) begin
+            store_valid[AGES-1:1]    <= store_valid[AGES-2:0];
+            store_layer[2*AGES-1:2]  <= store_layer[2*AGES-3:0];
+            store_cell[7*AGES-1:7]   <= store_cell[7*AGES-8:0];
+            store_time[15*AGES-1:15] <= store_time[15*AGES-16:0];
         end
     end
 
     // SNAPSHOT COMPARE
     // Per age one subtraction gives f = half_slot - half_new + 3 in its low
-    // 9 bits and the time difference + 512 in its upper 15 bits. The ages
-    // share carry chains. A guard bit pair of (valid, !valid) at each field
-    // boundary stops the borrow for every valid position, and the result of
-    // an empty position is never used.
-    wire [8:0]  half_low = {1'b0, hit_cell, hit_layer[0]} - 9'd3;
+    // 9 bits and the time difference + 512 in its upper 15 bits. The half
+    // cells enter as {valid, half} - (half_new + 253), which borrows only
+    // for f < 0, so the time field is exact whenever the cells match. The
+    // ages share carry chains. A guard bit pair (valid, !valid) between two
+    // ages stops the borrow for every valid position.
+    wire [8:0]  half_low = {1'b0, hit_cell, hit_layer[0]} + 9'd253;
+    wire [2:0]  shift_up = {hit_layer <= 2'd2, hit_layer <= 2'd1, hit_layer == 2'd0};
     wire        new_layer0 = hit_layer == 2'd0;
     wire        new_layer3 = hit_layer == 2'd3;
     wire [AGES-1:0] match0, match1, match2;
 
     generate
         for (a = 0; a < AGES; a = a + CHAIN) begin : compare
-            wire [26*CHAIN-1:0] minuend, subtrahend;
+            wire [25*CHAIN-2:0] minuend, subtrahend;
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [26*CHAIN-1:0] difference;         // guard bits unused
+            wire [25*CHAIN-2:0] difference;         // guard bits unused
             /* verilator lint_on UNUSEDSIGNAL */
 
             for (b = 0; b < CHAIN; b = b + 1) begin : operand
-                assign minuend[26*b +: 26]    = {store_time[15*(a+b) +: 15], store_valid[a+b], 1'b0,
-                                                 store_cell[7*(a+b) +: 7], store_layer[2*(a+b)], store_valid[a+b]};
-                assign subtrahend[26*b +: 26] = {hit_time, ~store_valid[a+b], half_low, ~store_valid[a+b]};
+                assign minuend[25*b +: 24]    = {store_time[15*(a+b) +: 15], store_valid[a+b],
+                                                 store_cell[7*(a+b) +: 7], store_layer[2*(a+b)]};
+                assign subtrahend[25*b +: 24] = {hit_time, half_low};
+                if (b > 0) begin : guard
+                    assign minuend[25*b-1]    = store_valid[a+b];
+                    assign subtrahend[25*b-1] = ~store_valid[a+b];
+                end
             end
             assign difference = minuend - subtrahend;
 
             // Half cells and layers have the same parity, so a difference of
-            // up to 2 always passes and one of 3 needs layers 0 and 3.
+            // up to 2 always passes and one of 3 needs layers 0 and 3. List k
+            // holds layer k, or k + 1 when the new hit's layer is k or lower.
             for (b = 0; b < CHAIN; b = b + 1) begin : check
-                wire [8:0]  near   = difference[26*b+1 +: 9];
-                wire [14:0] dt     = difference[26*b+11 +: 15];
-                wire [1:0]  layer  = store_layer[2*(a+b) +: 2];
+                wire [8:0]  near  = difference[25*b +: 9];
+                wire [14:0] dt    = difference[25*b+9 +: 15];
+                wire [1:0]  layer = store_layer[2*(a+b) +: 2];
+
+`ifdef SYNTHESIS
+                // The decode is placed as 12 LUTs per age, where the mapper
+                // builds about 15 from the same logic.
+                wire time_high, time_low, time_mid, time_edge, wide, cells_low, cells_high, cells, match;
+
+                LUT4 #(.INIT(16'h0001)) time_high_lut (.A(dt[11]), .B(dt[12]), .C(dt[13]), .D(dt[14]), .Z(time_high));
+                LUT4 #(.INIT(16'h0001)) time_low_lut  (.A(dt[0]), .B(dt[1]), .C(dt[2]), .D(dt[3]), .Z(time_low));
+                LUT4 #(.INIT(16'h0001)) time_mid_lut  (.A(dt[4]), .B(dt[5]), .C(dt[6]), .D(dt[7]), .Z(time_mid));
+                LUT4 #(.INIT(16'h0008)) time_edge_lut (.A(time_low), .B(time_mid), .C(dt[8]), .D(dt[9]), .Z(time_edge));
+                LUT4 #(.INIT(16'h9180)) wide_lut      (.A(layer[0]), .B(layer[1]), .C(new_layer0), .D(new_layer3), .Z(wide));
+                LUT4 #(.INIT(16'h7f3e)) cells_low_lut (.A(near[0]), .B(near[1]), .C(near[2]), .D(wide), .Z(cells_low));
+                LUT4 #(.INIT(16'h0001)) cells_high_lut (.A(near[5]), .B(near[6]), .C(near[7]), .D(near[8]), .Z(cells_high));
+                LUT4 #(.INIT(16'h0200)) cells_lut     (.A(cells_high), .B(near[3]), .C(near[4]), .D(cells_low), .Z(cells));
+                LUT4 #(.INIT(16'h8808)) match_lut     (.A(cells), .B(time_high), .C(dt[10]), .D(time_edge), .Z(match));
+                LUT4 #(.INIT(16'h0802)) list0_lut     (.A(match), .B(layer[0]), .C(layer[1]), .D(shift_up[0]), .Z(match0[a+b]));
+                LUT4 #(.INIT(16'h2008)) list1_lut     (.A(match), .B(layer[0]), .C(layer[1]), .D(shift_up[1]), .Z(match1[a+b]));
+                LUT4 #(.INIT(16'h8020)) list2_lut     (.A(match), .B(layer[0]), .C(layer[1]), .D(shift_up[2]), .Z(match2[a+b]));
+`else
                 wire        wide   = (new_layer0 && layer == 2'd3) || (new_layer3 && layer == 2'd0);
                 wire        cells  = near[8:3] == 6'd0 && near[2:0] != 3'd7
                                      && (wide || (near[2:0] != 3'd0 && near[2:0] != 3'd6));
                 wire        window = dt[14:11] == 4'd0 && (!dt[10] || dt[9:0] == 10'd0);
-                wire        match  = store_valid[a+b] && cells && window;
+                wire        match  = cells && window;
 
-                assign match0[a+b] = match && layer == list_layer0;
-                assign match1[a+b] = match && layer == list_layer1;
-                assign match2[a+b] = match && layer == list_layer2;
+                assign match0[a+b] = match && layer == {1'b0, shift_up[0]};
+                assign match1[a+b] = match && layer == {shift_up[1], !shift_up[1]};
+                assign match2[a+b] = match && layer == {1'b1, shift_up[2]};
+`endif
             end
         end
     endgenerate
@@ -302,27 +343,18 @@ module sl_grouping #(
         end
     endfunction
 
-    // Groups of a snapshot, at most 7, as a thermometer code: bit k is set
-    // when there are more than k, so a step shifts it right.
-    function [6:0] group_total(input [2:0] one, input [2:0] two);
-        integer n0, n1, n2, total;
+    // the group is the last of its snapshot
+    function last_group(input [5:0] group, input [2:0] one, input [2:0] two);
+        reg [2:0] used, second;
         begin
-            n0 = (one[0] ? 1 : 0) + (two[0] ? 1 : 0);
-            n1 = (one[1] ? 1 : 0) + (two[1] ? 1 : 0);
-            n2 = (one[2] ? 1 : 0) + (two[2] ? 1 : 0);
-            total = n0 * n1 * n2 + n0 * n1 + n0 * n2 + n1 * n2;
-            group_total = (total > 7) ? 7'h7f : (7'd1 << total) - 7'd1;
+            used   = group[2:0];
+            second = group[5:3];
+            last_group = (used & two & ~second) == 3'b000
+                         && (used == 3'b110
+                             || (used == 3'b101 && !(one[1] && one[2]))
+                             || (used == 3'b011 && !(one[0] && one[2]) && !(one[1] && one[2])));
         end
     endfunction
-
-    // a constant table, so that no arithmetic is built for it
-    wire [6:0] total_table [0:63];
-
-    generate
-        for (g = 0; g < 64; g = g + 1) begin : total_row
-            assign total_table[g] = group_total(g[2:0], g[5:3]);
-        end
-    endgenerate
 
     // {present, second} by layer of a group of the lists of the own layer
     function [7:0] by_layer(input [5:0] group, input [1:0] own);
@@ -341,23 +373,34 @@ module sl_grouping #(
         end
     endfunction
 
+    // the group by list of a group by layer, the inverse of by_layer
+    function [5:0] by_list(input [7:0] next, input [1:0] own);
+        reg [2:0] shift;
+        integer k;
+        begin
+            shift = {own <= 2'd2, own <= 2'd1, own == 2'd0};
+            for (k = 0; k < 3; k = k + 1) begin
+                by_list[k]     = shift[k] ? next[5 + k] : next[4 + k];
+                by_list[3 + k] = shift[k] ? next[1 + k] : next[k];
+            end
+        end
+    endfunction
+
     // PATH FINDER
     // Snapshot bx mod 4 takes the hit of that BX and steps in the three
     // BX after it, so in BX b the snapshot of b + 1 is the oldest and that
     // of b is left out. The snapshot that steps in a cycle is chosen in the
     // cycle earlier, oldest first. Each snapshot keeps its next group ready.
     reg  [3:0]      snapshot_valid;
-    reg  [1:0]      snapshot_ref  [0:3];
-    reg  [6:0]      snapshot_left [0:3];    // groups left, thermometer code
+    reg  [3:0]      snapshot_more;          // a group is left
+    reg  [3:0]      snapshot_last;          // the next group is the last
     reg  [2:0]      snapshot_sent [0:3];
-    reg  [2:0]      snapshot_one  [0:3];
-    reg  [2:0]      snapshot_two  [0:3];
-    reg  [5:0]      snapshot_group [0:3];   // next group by list
-    reg  [7:0]      snapshot_next [0:3];    // next group by layer, {present, second}
+    reg  [7:0]      snapshot_sizes [0:3];   // {ref, two, one}, written at the load only
+    reg  [7:0]      loaded_next [0:3];      // next group by layer, {present, second}, at the load
+    reg  [7:0]      stepped_next [0:3];     // the same after a step
+    reg  [3:0]      snapshot_stepped;       // the place has stepped since its load
     reg  [9:0]      snapshot_formed [0:3];
     reg  [3:0]      select;
-    reg  [2:0]      fresh_one, fresh_two;   // list sizes of the snapshot loaded in the cycle before
-    wire [6:0]      fresh_total = total_table[{fresh_two, fresh_one}];
 
     wire [1:0] ptr = bx[1:0];
     wire [1:0] ptr_next = phase ? ptr + 2'd1 : ptr;
@@ -366,9 +409,7 @@ module sl_grouping #(
     generate
         for (g = 0; g < 4; g = g + 1) begin : snapshot
             wire loading = snap_valid && snap_slot == g[1:0];
-            wire left_two = snapshot_left[g][1];
-            wire left_one = snapshot_left[g][0];
-            wire has = loading ? snap_has : select[g] ? left_two : left_one;
+            wire has = loading ? snap_has : select[g] ? !snapshot_last[g] : snapshot_more[g];
             assign eligible[g] = snapshot_valid[g] && has && ptr_next != g[1:0];
         end
     endgenerate
@@ -388,49 +429,55 @@ module sl_grouping #(
         end
     endgenerate
 
-    wire [1:0] chosen = {select[3] | select[2], select[3] | select[1]};
+    // The chosen place is registered in encoded form as well, which keeps
+    // the encoder off the step paths.
+    reg  [1:0] chosen;
     wire       step = |select;
 
     // the stepping snapshot's group after this one
     wire [5:0] load_group  = first_group(snap_one);
-    wire [5:0] later_group = next_group(snapshot_group[chosen], snapshot_one[chosen], snapshot_two[chosen]);
-    wire [7:0] later_next  = by_layer(later_group, snapshot_ref[chosen]);
+    wire [7:0] sizes       = snapshot_sizes[chosen];
+    wire       stepped     = snapshot_stepped[chosen];
+    wire [7:0] next        = stepped ? stepped_next[chosen] : loaded_next[chosen];
+    wire [5:0] group_now   = by_list(next, sizes[7:6]);
+    wire [5:0] later_group = next_group(group_now, sizes[2:0], sizes[5:3]);
+    wire [7:0] later_next  = by_layer(later_group, sizes[7:6]);
+    wire       later_last  = last_group(later_group, sizes[2:0], sizes[5:3]);
 
     // formed-count pipeline result
     reg         formed_valid;
     reg  [1:0]  formed_slot;
     reg  [9:0]  formed_count;
 
+    // The next group has two LUT RAMs, because a load and a step of another
+    // place can fall in one cycle.
+    always @(posedge clk) begin
+        if (snap_valid) begin
+            snapshot_sizes[snap_slot] <= {snap_layer, snap_two, snap_one};
+            loaded_next[snap_slot]    <= by_layer(load_group, snap_layer);
+        end
+        if (step)
+            stepped_next[chosen] <= later_next;
+    end
+
     always @(posedge clk) begin
         select    <= rst ? 4'd0 : choice;
-        fresh_one <= snap_one;
-        fresh_two <= snap_two;
+        chosen    <= rst ? 2'd0 : {choice[3] | choice[2], choice[3] | choice[1]};
         for (f = 0; f < 4; f = f + 1) begin
             if (!phase && ptr == f[1:0])
                 snapshot_valid[f] <= accept;
             if (snap_valid && snap_slot == f[1:0]) begin
-                snapshot_ref[f]   <= snap_layer;
                 snapshot_sent[f]  <= 3'd0;
-                snapshot_one[f]   <= snap_one;
-                snapshot_two[f]   <= snap_two;
-                snapshot_group[f] <= load_group;
-                snapshot_next[f]  <= by_layer(load_group, snap_layer);
+                snapshot_stepped[f] <= 1'b0;
+                snapshot_more[f]  <= snap_has;
+                snapshot_last[f]  <= !snap_many;
             end else if (select[f]) begin
                 snapshot_sent[f]  <= snapshot_sent[f] + 3'd1;
-                snapshot_group[f] <= later_group;
-                snapshot_next[f]  <= later_next;
+                snapshot_stepped[f] <= 1'b1;
+                snapshot_more[f]  <= !snapshot_last[f];
+                snapshot_last[f]  <= later_last;
             end
 
-            // The place is loaded with its first two counts, which the next
-            // choice needs, and the rest follows from the registered sizes
-            // a cycle later, which keeps the table off the path from the
-            // match vectors.
-            if (snap_valid && snap_slot == f[1:0])
-                snapshot_left[f] <= {5'd0, snap_many, snap_has};
-            else if (second_valid && forming_slot == f[1:0])
-                snapshot_left[f] <= select[f] ? {1'b0, fresh_total[6:1]} : fresh_total;
-            else if (select[f])
-                snapshot_left[f] <= {1'b0, snapshot_left[f][6:1]};
             if (formed_valid && formed_slot == f[1:0])
                 snapshot_formed[f] <= formed_count;
         end
@@ -460,7 +507,6 @@ module sl_grouping #(
         end
     end
 
-    wire [7:0]  next = snapshot_next[chosen];
     wire [5:0]  listed [0:3];
     wire [5:0]  member [0:3];
 
@@ -486,7 +532,7 @@ module sl_grouping #(
     // STEP OUTPUT
     always @(posedge clk) begin
         group_valid <= step && !rst;
-        group_ref   <= snapshot_ref[chosen];
+        group_ref   <= sizes[7:6];
         group_mask  <= next[7:4];
         group_age   <= {ptr - chosen, phase};
         {group_ref_cell, group_ref_time} <= own_hit[chosen];
