@@ -147,3 +147,59 @@ and ``theta_<case>``. The others are phi only.
      - fixed delays of 0 to 23 bits per pair, different in every group
      - that the aligner finds every pair's frame bit and deskews the pairs,
        so the outputs equal those of a case without delays
+
+Grouping decode equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The match decode of ``sl_grouping`` is built from LUT4 cells under
+``SYNTHESIS``, which no simulation runs, so the grouping checks
+(``tb/unit/grouping_checks/run.sh``) prove it equal to the plain branch with
+the Yosys equivalence passes and the Yosys simulation model of the cell. The
+check fails unless every matched signal is proven, and a match LUT with
+``INIT`` ``8888`` instead of ``8808`` leaves 96 of them unproven.
+
+Arithmetic checks of the fits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The narrowed datapaths of the SL fit and the chamber refit depend on
+bounds and cell functions that no case reaches at their limits. The unit
+checks therefore prove or bound them on the RTL itself, reading the widths,
+constants and cell functions from the RTL source and the coefficients from
+the committed tables:
+
+- The refit checks (``tb/unit/refit_checks/run.sh``) bound every residual
+  and every adder-tree sum of the chamber refit over all 1,152 rows of the
+  chamber coefficient table, for hit values within ``±(2^17 - 1)``. The
+  size of every residual stays below 942,221 quarter counts, which 21 bits
+  hold, and the check fails if any bound exceeds the width of its field.
+- The refit checks also prove with a Yosys miter that the LUT and
+  multiplexer cells of the 16-way and 32-way kill selections, taken under
+  ``SYNTHESIS``, equal the indexed read that simulation runs.
+- The fit checks (``tb/unit/fit_checks/run.sh``) prove every width and
+  function of ``sl_carry_chain`` used by the laterality unit and the SL fit
+  against its sum, as carry cells and as the simulation model. They also
+  compare the narrowed t0 path, the slope rounding and saturation and the
+  moved drift limits with the model's formulas, over every value of the
+  21-bit time sum and of the 22-bit slope sum and every drift limit.
+
+Every check failed on a planted input in a copy of the RTL or the table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted input
+     - Caught by
+   * - LUT ``INIT`` of the 2-way step ``CAAC`` instead of ``CACA``
+     - both selection proofs
+   * - residual fields of 20 bits instead of 21
+     - residual bound (942,221 against 524,287)
+   * - slope pair sums of 31 bits instead of 32
+     - sum bound (1,981,924,591 against 2^30)
+   * - one t0 coefficient of row 30 raised by 2,000
+     - residual bound (1,198,219 against 1,048,575)
+   * - ``SELECT_MINUS`` of the laterality unit ``A694`` instead of ``A695``
+     - carry-chain proofs, cells and model
+   * - ``s5_vt`` of 13 bits instead of 14
+     - t0 path, 90,070 of 262,144 near sums
+   * - early drift limit moved by 32 instead of 33
+     - drift limit of ``min(d)``, 513 inputs

@@ -4,7 +4,8 @@ command -v yosys >/dev/null || { echo "FAIL missing tool: yosys"; exit 1; }
 command -v yosys-config >/dev/null || { echo "FAIL missing tool: yosys-config"; exit 1; }
 
 # Exhaustive SAT proofs on the chamber refit: the carry chain functions, the
-# output slope rounding, and the residual range test with its square table.
+# kill selections, the output slope rounding, and the residual range test with
+# its square table. A bound over the coefficient table checks the widths.
 refit=$RTL/core/chamber_refit.v
 status=0
 
@@ -58,4 +59,24 @@ prove "residual range and squares" 1 "$refit_flat;
     expose w:residual_high w:residual_low w:residual_present w:oversize w:square_read;
     read_verilog -sv $TB/residual_check.v; hierarchy -top residual_check; proc; flatten; memory; opt_clean;
     sat -seq 2 -prove-skip 1 -verify -prove ok 1"
+
+# KILL SELECTIONS
+# The LUT and multiplexer cells of the synthesis branch, with the Yosys models
+# of the cells, against the indexed read of the simulation branch.
+for module in chamber_refit_select16 chamber_refit_select32; do
+    prove "$module" 1 "read_verilog -sv $refit; read_verilog $cells/common_sim.vh; hierarchy -top $module;
+        select -assert-min 1 t:L6MUX21; proc; flatten; opt_clean; rename $module gate; design -stash gate;
+        read_verilog -sv -nosynthesis $refit; hierarchy -top $module; proc; flatten; opt_clean;
+        rename $module gold; design -stash gold;
+        design -copy-from gold -as gold gold; design -copy-from gate -as gate gate;
+        miter -equiv -flatten -make_assert gold gate miter; hierarchy -top miter;
+        sat -verify -prove-asserts miter"
+done
+
+# RESIDUAL AND SUM WIDTHS
+# Bound of every residual and adder tree sum over the committed table, for hit
+# values within the input rule, against the widths declared in the refit.
+python3 "$TB/width_bound.py" "$refit" "$RTL/rom/chamber_fit_table.hex" >"$BUILD/width_bound.log" 2>&1 || true
+grep -vE '^(RESULT|ERROR)' "$BUILD/width_bound.log" || true
+check_result "residual and sum widths" "$BUILD/width_bound.log" || status=1
 exit $status
