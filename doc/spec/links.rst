@@ -219,10 +219,9 @@ restarts, in the BX after the sixteenth bad frame is delivered, so that
 frame is the last one with ``valid`` high. The window starts empty at each
 entry to RUN. This is the rule of the model's receiver.
 
-The window is kept as the frame numbers of its bad frames, oldest first. A
-number leaves when the 8-bit count of frames delivered in RUN comes round
-to it again. Sixteen numbers are enough because the sixteenth restarts, and
-the restart decisions are those of the 256 flags.
+The window is a shift register of the 256 flags in FFs, with a count of
+the bad ones among them. Every frame shifts its flag in, and the flag that
+leaves is taken off the count.
 
 Frame to BX
 ^^^^^^^^^^^
@@ -483,11 +482,11 @@ both clocks at 160 MHz. Commands, for ``TOP`` and its sources::
      - LUT4
      - FF
      - LUT-RAM cells
-   * - ``link_rx_logic``, seeds 1, 2, 3
-     - 178.8, 174.5, 174.6 MHz
-     - 1,208
-     - 1,232
-     - 7
+   * - ``link_rx_logic``, seeds 1, 2
+     - 166.4, 175.5 MHz
+     - 931
+     - 1,710
+     - 5
    * - ``link_tx_logic`` in a harness, seeds 1, 2
      - 330.5, 323.0 MHz
      - 79
@@ -580,7 +579,7 @@ The figures are from Yosys ``stat`` after ``synth_ecp5 -nowidelut
 first and last rows, from the out-of-context run above at seed 1::
 
     bash scripts/ooc.sh link_rx_logic OUT 160 rtl/link/link_rx_logic.v \
-        rtl/link/link_lane.v rtl/link/crc7.v
+        rtl/link/link_lane.v
 
 .. list-table:: ``link_rx_logic`` size, one group
    :header-rows: 1
@@ -626,13 +625,91 @@ first and last rows, from the out-of-context run above at seed 1::
      - 1,232
      - 178.8 MHz
 
-The receiver still takes 1,208 TRELLIS_COMB cells per group against the
-800 of the estimate. Per pair, 49 cells go to collecting and matching the column
-of the next hunt position, 16 to the eye measurement, 10 to the realigning
-multiplexer and 15 to the read address, about 125 in all. The CRC-7 check
-takes 59 cells as parity trees, the four saturating counters 53, the
-scoring unit 45 and the bad-frame window about 40. The receiver uses no
-EBR.
+At 1,208 TRELLIS_COMB cells per group the receiver was still over the
+estimate, and the phi image was short of logic cells but not of FFs. We
+therefore cut the logic further and let the FF count grow, again with the
+same behaviour at the ports:
+
+- The hunt counts agreements in a Johnson counter of 16 FFs per pair. Its
+  first and last states are each told by two adjacent bits, so it needs no
+  carry chain. Its clear takes ``agree`` from a register loaded in phase 1,
+  which keeps the reset path short.
+- The scan compares of ``step`` and the increment of ``tap`` are written
+  as gates. Yosys would put them on short carry chains, each with a
+  feed-in cell.
+- The bad-frame window is a shift register of 256 flags. It replaces the
+  two LUT-RAM cells, the 8-bit frame count and both pointers.
+- The CRC-7 syndrome is summed over the three chunks as they leave the
+  lanes, so one set of XOR trees over 20 bits serves all three. A chunk
+  bit weighs x^4 more than the same bit of the chunk before, so the sum is
+  multiplied by x^-4 at every chunk. After phase 1 it equals the syndrome
+  of the whole frame.
+- Each error counter counts its low four bits in gates. The upper twelve
+  load a value plus one that is formed one bit per cycle in a 12-bit shift
+  register after each load. They load at most once in 16 BX and the value
+  is ready within 24 cycles. The carry out of the last bit marks an
+  all-ones value for saturation.
+- Pairs 0 and 1 share one column matcher, and so do pairs 2 and 3. Pair 0
+  is matched at the end of phase 0 and pair 1 at the end of phase 1, from
+  a copy of its column taken at the end of phase 0, because a column of
+  nibble 0 is replaced there. Every hunt step still sees the match of the
+  column collected in the BX before.
+
+The figures are from the out-of-context run at seed 1. The CRC step was
+only counted with Yosys ``stat`` (24 LUT4 fewer) and is merged with the
+counters here.
+
+.. list-table:: ``link_rx_logic`` logic cells, one group
+   :header-rows: 1
+
+   * - Change
+     - TRELLIS_COMB
+     - FF
+     - Fmax (seed 1)
+   * - before
+     - 1,160
+     - 1,232
+     - 176.9 MHz
+   * - Johnson hunt count, compares and ``tap`` as gates, window of flags
+     - 1,023
+     - 1,523
+     - 171.2 MHz
+   * - CRC-7 summed over chunks, counters with a serial upper part
+     - 969
+     - 1,690
+     - 159.5 MHz
+   * - hunt count cleared from a registered ``agree``
+     - 964
+     - 1,695
+     - 185.7 MHz
+   * - matchers shared by two pairs, end of scan step registered
+     - 931
+     - 1,710
+     - 166.4 MHz
+
+The third row missed 160 MHz on the path from ``state`` through
+``hunt_ahead`` and ``agree`` to the reset of the hunt count::
+
+    Info:      setup  0.29  6.27 Source lane[0].unit.lock_count_TRELLIS_FF_Q_12.LSR
+    Info: 1.76 ns logic, 4.51 ns routing
+    ERROR: Max frequency for clock 'rx_clk': 159.46 MHz (FAIL at 160.00 MHz)
+
+The lanes now take the hunt step from ``state`` and the phase alone, and
+``agree`` from its register. The shared matchers alone reached 159.1 MHz,
+limited by the path from ``step`` through the end-of-scan compare to the
+enables of ``eye_width``. That compare is now a register (``scan_last``)
+set with the step. The last version reaches 175.5 MHz at seed 2, and the
+four groups of the phi image shrink by about 920 cells.
+
+The rest is measured by taking parts out of a scratch copy. Each pair
+takes about 95 LUT4 and one LUT-RAM cell: 25 to collect the hunt column
+(eight 4-to-1 multiplexers), 16 to measure the eye, 13 for the read
+address of the delay line and 7 for the realigning multiplexer. Each of
+the three matchers takes about 21. Outside the lanes, the deskew
+arithmetic with the delays it feeds takes about 95 LUT4 and the CENTRE
+moves about 45. The remaining carry chains are the ``step`` and
+``frame_bx`` counts, the scoring unit's run length and centre, and the
+window count. The receiver uses no EBR.
 
 Buffer and framer size
 ~~~~~~~~~~~~~~~~~~~~~~

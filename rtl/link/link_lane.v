@@ -1,7 +1,8 @@
 // One input pair of a link group: nibble history, eye measurement, frame-bit hunt and frame delay line.
 module link_lane #(
     parameter [7:0] PATTERN   = 8'b0010_0111,
-    parameter       HUNT_LOCK = 32              // BX of pattern match to accept a position
+    parameter       HUNT_LOCK = 32,             // BX of pattern match to accept a position
+    parameter       MATCH_PHASE = 0             // phase at whose end the column match is taken
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -16,6 +17,10 @@ module link_lane #(
 
     input  wire        hunt_clear,
     input  wire        hunt_ahead,              // a hunt step ends this BX
+    input  wire        hunt_edge,               // in phase 2 of such a BX
+    output wire [7:0]  match_column,            // to a shared matcher
+    input  wire        matched,
+    input  wire [2:0]  matched_phase,
     output reg         found,
     output reg  [3:0]  position,
     output wire [2:0]  frame_phase,
@@ -25,8 +30,7 @@ module link_lane #(
     output wire [3:0]  chunk                    // frame bits 4i to 4i+3 in the cycle of chunk i
 );
 
-    localparam         LOCK_BITS = $clog2(HUNT_LOCK);
-    localparam integer LOCK_LAST = HUNT_LOCK - 1;
+    localparam integer LOCK_STAGES = HUNT_LOCK / 2;
 
     // NIBBLE HISTORY
 
@@ -94,24 +98,34 @@ module link_lane #(
     reg         any_match;
     reg  [2:0]  match_phase;
     reg         locked_ok;
-    reg  [LOCK_BITS-1:0] lock_count;
     reg  [2:0]  phase_now;                      // phase of the bit at position in the newest word
     wire [2:0]  phase_next = phase_now + 3'd1;
-    wire        fresh = (lock_count == 0);
-    wire        agree = fresh ? any_match : locked_ok;
-    integer     n;
+    wire        hunt_step = !found && hunt_edge;
+    reg         agree;
+
+    // The agreements are counted by a Johnson counter of HUNT_LOCK / 2
+    // stages (HUNT_LOCK must be even). Its all-zero state and its last
+    // state are each told by two adjacent bits, and it needs neither an
+    // adder nor a carry chain.
+    reg  [LOCK_STAGES-1:0] lock_count;
+    wire        fresh = !lock_count[0] && !lock_count[LOCK_STAGES-1];
+    wire        lock_last = lock_count[LOCK_STAGES-1] && !lock_count[LOCK_STAGES-2];
+
+    // The count, any_match and locked_ok hold from phase 1 to the step, so
+    // agree is registered at the end of phase 1. A pair matched in phase 1
+    // takes the matcher output directly.
+    always @(posedge clk)
+        if (phase == 2'd1)
+            agree <= fresh ? ((MATCH_PHASE == 0) ? any_match : matched) : locked_ok;
+
+    always @(posedge clk)
+        if (rst || hunt_clear || (hunt_step && !agree))
+            lock_count <= 0;
+        else if (hunt_step)
+            lock_count <= {lock_count[LOCK_STAGES-2:0], !lock_count[LOCK_STAGES-1]};
 
     assign target[1:0] = bit_now + {1'b0, hunt_ahead};
     assign target[3:2] = !wrap_bit ? nibble_now : (nibble_now == 2'd2) ? 2'd0 : nibble_now + 2'd1;
-
-    function [7:0] rotated;
-        input integer newest_phase;
-        integer k;
-        begin
-            for (k = 0; k < 8; k = k + 1)
-                rotated[k] = PATTERN[(newest_phase - k) & 7];
-        end
-    endfunction
 
     genvar l;
     generate
@@ -131,35 +145,38 @@ module link_lane #(
     always @(posedge clk) begin
         if (phase == nibble_now)
             newest <= q_reg[bit_now];
-        if (phase == 2'd0) begin
-            any_match   <= 1'b0;
-            match_phase <= 3'd0;
-            for (n = 0; n < 8; n = n + 1)
-                if (column == rotated(n)) begin
-                    any_match   <= 1'b1;
-                    match_phase <= n[2:0];
-                end
+        if (phase == 2'd0)
             locked_ok <= (newest == PATTERN[phase_next]);
+        if (phase == MATCH_PHASE) begin
+            any_match   <= matched;
+            match_phase <= matched_phase;
         end
     end
+
+    // A pair matched in phase 1 shows the matcher the column as it was at
+    // the end of phase 0, because a column of nibble 0 is replaced there.
+    reg  [7:0]  column_held;
+
+    always @(posedge clk)
+        if (phase == 2'd0)
+            column_held <= column;
+
+    assign match_column = (MATCH_PHASE == 0) ? column : column_held;
 
     always @(posedge clk) begin
         if (rst || hunt_clear) begin
             found      <= 1'b0;
             position   <= 4'd0;
-            lock_count <= 0;
             phase_now  <= 3'd0;
         end else if (found) begin
             if (phase == 2'd0)
                 phase_now <= phase_next;
-        end else if (hunt_ahead && phase == 2'd2) begin
+        end else if (hunt_step) begin
             if (agree) begin
                 phase_now  <= fresh ? match_phase : phase_next;
-                lock_count <= lock_count + 1'b1;
-                if (lock_count == LOCK_LAST[LOCK_BITS-1:0])
+                if (lock_last)
                     found <= 1'b1;
             end else begin
-                lock_count <= 0;
                 position   <= target;
             end
         end
@@ -188,5 +205,37 @@ module link_lane #(
     end
 
     assign chunk = line[read_address];
+
+endmodule
+
+// Match of a hunt column against the eight phases of the frame pattern.
+module link_pattern_match #(
+    parameter [7:0] PATTERN = 8'b0010_0111
+) (
+    input  wire [7:0]  column,                  // bit 0 newest
+    output reg         matched,
+    output reg  [2:0]  matched_phase            // phase of the newest bit
+);
+
+    function [7:0] rotated;
+        input integer newest_phase;
+        integer k;
+        begin
+            for (k = 0; k < 8; k = k + 1)
+                rotated[k] = PATTERN[(newest_phase - k) & 7];
+        end
+    endfunction
+
+    integer n;
+
+    always @(*) begin
+        matched       = 1'b0;
+        matched_phase = 3'd0;
+        for (n = 0; n < 8; n = n + 1)
+            if (column == rotated(n)) begin
+                matched       = 1'b1;
+                matched_phase = n[2:0];
+            end
+    end
 
 endmodule

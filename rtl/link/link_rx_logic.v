@@ -54,6 +54,39 @@ module link_rx_logic #(
     reg  [9:0]  step;
     reg  [6:0]  tap;
 
+    // Short compares and increments are written as gates, because Yosys
+    // would put them on carry chains, each with a feed-in cell.
+    function at_least;
+        input [9:0] value;
+        input [9:0] limit;
+        integer i;
+        begin
+            at_least = 1'b1;
+            for (i = 0; i < 10; i = i + 1)
+                at_least = limit[i] ? (value[i] & at_least) : (value[i] | at_least);
+        end
+    endfunction
+
+    function [3:0] nibble_next;
+        input [3:0] value;
+        begin
+            nibble_next = value ^ {&value[2:0], &value[1:0], value[0], 1'b1};
+        end
+    endfunction
+
+    function [6:0] tap_next;
+        input [6:0] value;
+        integer i;
+        reg carry;
+        begin
+            carry = 1'b1;
+            for (i = 0; i < 7; i = i + 1) begin
+                tap_next[i] = value[i] ^ carry;
+                carry = carry & value[i];
+            end
+        end
+    endfunction
+
     // LANES
 
     wire        phase0 = (rx_phase == 2'd0);
@@ -63,8 +96,12 @@ module link_rx_logic #(
     // The lanes measure the nibbles of a BX as they arrive, from phase 2
     // of the BX before to phase 1, with the enables of the BX after. In
     // phase 2 state and step already hold the values of that BX.
-    wire        measure_here       = (state == S_SCAN) && (step >= SCAN_FILL) && (step < SCAN_LAST);
-    wire        measure_pairs_here = (state == S_SCAN) && (step > SCAN_FILL) && (step < SCAN_LAST);
+    // scan_last is state == S_SCAN && step == SCAN_LAST, registered as the
+    // step is set, to keep the compare off the scoring path.
+    reg         scan_last;
+    wire        scan_body          = (state == S_SCAN) && !scan_last;
+    wire        measure_here       = scan_body && at_least(step, SCAN_FILL);
+    wire        measure_pairs_here = scan_body && at_least(step, SCAN_FILL + 1);
     reg         measure_held;
     reg         measure_pairs_held;
 
@@ -84,6 +121,8 @@ module link_rx_logic #(
     wire        hunt_ahead = hunt_enable ||
                              (rx_phase != 2'd2 && state == S_CENTRE && step == CENTRE_LAST);
 
+    wire        hunt_edge = hunt_enable && (rx_phase == 2'd2);
+
     reg  [3:0]  write_address;
 
     always @(posedge rx_clk)
@@ -98,18 +137,41 @@ module link_rx_logic #(
     wire [4:0]  stable_now;
     wire [4:0]  stable_held;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire        score_first = (rx_phase == 2'd2) && (state == S_SCAN) && (step == SCAN_LAST);
+    wire        score_first = (rx_phase == 2'd2) && scan_last;
     wire [4:0]  found;
     wire [9:0]  lane_delay;
     wire [14:0] lane_phase;
     wire [19:0] lane_chunk;
 
+    // Pairs 0 and 1 share a matcher, pair 0 in phase 0 and pair 1 in
+    // phase 1, and so do pairs 2 and 3. Pair 4 has its own.
+    wire [39:0] match_column;
+    wire [4:0]  matched;
+    wire [14:0] matched_phase;
+    wire [23:0] shared_column = (rx_phase == 2'd0) ?
+                                {match_column[39:32], match_column[23:16], match_column[7:0]} :
+                                {match_column[39:32], match_column[31:24], match_column[15:8]};
+    wire [2:0]  shared_matched;
+    wire [8:0]  shared_phase;
+
+    assign matched       = {shared_matched[2], {2{shared_matched[1]}}, {2{shared_matched[0]}}};
+    assign matched_phase = {shared_phase[8:6], {2{shared_phase[5:3]}}, {2{shared_phase[2:0]}}};
+
     genvar p;
     generate
+        for (p = 0; p < 3; p = p + 1) begin : matcher
+            link_pattern_match #(.PATTERN (PATTERN)) unit (
+                .column        (shared_column[8 * p +: 8]),
+                .matched       (shared_matched[p]),
+                .matched_phase (shared_phase[3 * p +: 3])
+            );
+        end
+
         for (p = 0; p < 5; p = p + 1) begin : lane
             link_lane #(
-                .PATTERN   (PATTERN),
-                .HUNT_LOCK (HUNT_LOCK)
+                .PATTERN     (PATTERN),
+                .HUNT_LOCK   (HUNT_LOCK),
+                .MATCH_PHASE ((p == 1 || p == 3) ? 1 : 0)
             ) unit (
                 .clk           (rx_clk),
                 .rst           (rx_rst),
@@ -122,6 +184,10 @@ module link_rx_logic #(
                 .stable        (stable_held[p]),
                 .hunt_clear    (eye_clear),
                 .hunt_ahead    (hunt_ahead),
+                .hunt_edge     (hunt_edge),
+                .match_column  (match_column[8 * p +: 8]),
+                .matched       (matched[p]),
+                .matched_phase (matched_phase[3 * p +: 3]),
                 .found         (found[p]),
                 .position      (frame_position[4 * p +: 4]),
                 .frame_phase   (lane_phase[3 * p +: 3]),
@@ -260,7 +326,17 @@ module link_rx_logic #(
         (state == S_RUN && window_count >= BAD_LIMIT);
 
     reg  [2:0]  reference_phase;                // phase of the deskewed frames
-    wire [16:0] restarts_next = {1'b0, restarts} + 17'd1;
+    wire [11:0] restarts_upper;
+    wire        restarts_upper_full;
+    wire        restarts_full = restarts_upper_full && (&restarts[3:0]);
+
+    link_count_upper restarts_count (
+        .clk      (rx_clk),
+        .rst      (rx_rst),
+        .load     (!rx_rst && rx_phase == 2'd1 && restart_now && !restarts_full && (&restarts[3:0])),
+        .plus_one (restarts_upper),
+        .full     (restarts_upper_full)
+    );
 
     always @(posedge rx_clk) begin
         if (rx_rst) begin
@@ -273,8 +349,11 @@ module link_rx_logic #(
             if (restart_now) begin
                 state <= S_LOAD;
                 step  <= 10'd0;
-                if (!restarts_next[16])
-                    restarts <= restarts_next[15:0];
+                if (!restarts_full) begin
+                    restarts[3:0] <= nibble_next(restarts[3:0]);
+                    if (&restarts[3:0])
+                        restarts[15:4] <= restarts_upper;
+                end
             end else begin
                 case (state)
                     S_LOAD: begin
@@ -283,7 +362,7 @@ module link_rx_logic #(
                         tap   <= 7'd0;
                     end
                     S_SCAN: begin
-                        if (step == SCAN_LAST) begin
+                        if (scan_last) begin
                             step <= 10'd0;
                             if (tap == 7'd127)
                                 state <= S_CENTRE;
@@ -291,7 +370,7 @@ module link_rx_logic #(
                             step <= step + 10'd1;
                         end
                         if (step == 10'd0)
-                            tap <= tap + 7'd1;
+                            tap <= tap_next(tap);
                     end
                     S_CENTRE: begin
                         if (step == CENTRE_LAST) begin
@@ -323,6 +402,13 @@ module link_rx_logic #(
         end
     end
 
+    // Neither LOAD nor SCAN can restart.
+    always @(posedge rx_clk)
+        if (rx_rst)
+            scan_last <= 1'b0;
+        else if (rx_phase == 2'd1)
+            scan_last <= (state == S_SCAN && step == SCAN_LAST - 1) || (state == S_LOAD && SCAN_LAST == 1);
+
     always @(posedge rx_clk) begin
         if (rx_rst)
             reference_phase <= 3'd0;
@@ -338,7 +424,11 @@ module link_rx_logic #(
     // phase 1 with its last chunk still at the lane output, and in phase 2
     // from the shift registers alone.
     reg  [11:0] lane_frame [0:4];
+    // Only the frame bits are taken from the whole frame, since the CRC is
+    // summed from the chunks.
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [59:0] check_frame;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     generate
         for (p = 0; p < 5; p = p + 1) begin : frames
@@ -348,13 +438,10 @@ module link_rx_logic #(
         end
     endgenerate
 
-    wire [54:0] payload = {check_frame[59:49], check_frame[47:37], check_frame[35:25],
-                           check_frame[23:13], check_frame[11:1]};
     wire [4:0]  frame_bits = {check_frame[48], check_frame[36], check_frame[24],
                               check_frame[12], check_frame[0]};
     wire [47:0] hits = {lane_frame[4][4:1], lane_frame[3][11:1], lane_frame[2][11:1],
                         lane_frame[1][11:1], lane_frame[0][11:1]};
-    wire [6:0]  crc_expected;
     reg  [2:0]  check_phase;
     reg  [6:0]  syndrome;
     wire        crc_ok = (syndrome == 7'd0);
@@ -370,10 +457,74 @@ module link_rx_logic #(
     wire        frame_earlier = (bx_low < frame_low);
     wire [8:0]  frame_high = rx_bx[11:3] + {{8{frame_earlier && !bx_wraps}}, frame_earlier ^ bx_wraps};
 
-    crc7 frame_crc (
-        .data (payload[47:0]),
-        .crc  (crc_expected)
-    );
+    // CRC-7 SYNDROME
+
+    // The syndrome is summed over the three chunks as they leave the lanes,
+    // so that one set of XOR trees serves all three. A chunk bit weighs x^4
+    // more than the same bit of the chunk before, so the sum is multiplied
+    // by x^-4 (x^123, as x has order 127) at every chunk. Only the frame
+    // bits of chunk 0 and the crc7 bits of pair 4 weigh differently by
+    // chunk. The sum starts from x^60 times the seed, which leaves x^48
+    // times the seed after the three steps.
+    function [6:0] power;                       // x^n mod x^7 + x^3 + 1
+        input integer n;
+        integer i;
+        begin
+            power = 7'd1;
+            for (i = 0; i < n; i = i + 1)
+                power = {power[5:0], 1'b0} ^ (power[6] ? 7'h09 : 7'h00);
+        end
+    endfunction
+
+    function [6:0] weight;
+        input integer pair;
+        input integer bit_index;
+        input integer chunk_index;
+        begin
+            if (chunk_index == 0 && bit_index == 0)
+                weight = 7'd0;
+            else if (pair < 4)
+                weight = power(11 * pair + 14 + bit_index);
+            else if (chunk_index == 0 || (chunk_index == 1 && bit_index == 0))
+                weight = power(58 + bit_index);
+            else
+                weight = power(3 + bit_index);
+        end
+    endfunction
+
+    function [6:0] scaled_seed;
+        input [6:0] seed;
+        integer i;
+        begin
+            scaled_seed = 7'd0;
+            for (i = 0; i < 7; i = i + 1)
+                if (seed[i])
+                    scaled_seed = scaled_seed ^ power(60 + i);
+        end
+    endfunction
+
+    localparam [6:0] CRC_START = scaled_seed(7'h7F);
+
+    reg  [6:0]  crc_sum;
+    reg  [6:0]  crc_part;
+    reg  [6:0]  crc_sum_next;
+    integer     c;
+    integer     t;
+
+    always @(*) begin
+        crc_part = 7'd0;
+        for (c = 0; c < 5; c = c + 1)
+            for (t = 0; t < 4; t = t + 1)
+                if (lane_chunk[4 * c + t])
+                    crc_part = crc_part ^ ((rx_phase == 2'd2) ? weight(c, t, 0) :
+                                           (rx_phase == 2'd0) ? weight(c, t, 1) : weight(c, t, 2));
+        crc_sum_next = crc_part;
+        for (c = 0; c < 7; c = c + 1)
+            crc_sum_next = crc_sum_next ^ (crc_sum[c] ? power(123 + c) : 7'd0);
+    end
+
+    always @(posedge rx_clk)
+        crc_sum <= (rx_phase == 2'd1) ? CRC_START : crc_sum_next;
 
     always @(posedge rx_clk) begin
         if (rx_rst) begin
@@ -382,7 +533,7 @@ module link_rx_logic #(
             pattern_ok  <= 1'b0;
         end else if (rx_phase == 2'd1) begin
             check_phase <= reference_phase;
-            syndrome    <= crc_expected ^ payload[54:48];
+            syndrome    <= crc_sum_next;
             pattern_ok  <= (frame_bits == {5{PATTERN[reference_phase]}});
         end
     end
@@ -406,9 +557,45 @@ module link_rx_logic #(
 
     // ERROR COUNTERS
 
-    wire [16:0] crc_errors_next     = {1'b0, crc_errors} + 17'd1;
-    wire [16:0] pattern_errors_next = {1'b0, pattern_errors} + 17'd1;
-    wire [16:0] bad_frames_next     = {1'b0, bad_frames} + 17'd1;
+    // The low four bits of a counter count by gates, and the upper twelve
+    // load a value plus one that is formed serially after each load. The
+    // upper bits load at most once in 16 BX, and the value is ready within
+    // 24 cycles of the load.
+    wire        crc_counts     = run && !crc_ok;
+    wire        pattern_counts = run && !pattern_ok;
+    wire        bad_counts     = run && !(crc_ok && pattern_ok);
+    wire [11:0] crc_upper;
+    wire [11:0] pattern_upper;
+    wire [11:0] bad_upper;
+    wire [2:0]  upper_full;
+    wire        crc_full     = upper_full[0] && (&crc_errors[3:0]);
+    wire        pattern_full = upper_full[1] && (&pattern_errors[3:0]);
+    wire        bad_full     = upper_full[2] && (&bad_frames[3:0]);
+    wire        count_edge   = !rx_rst && rx_phase == 2'd2;
+
+    link_count_upper crc_count (
+        .clk      (rx_clk),
+        .rst      (rx_rst),
+        .load     (count_edge && crc_counts && !crc_full && (&crc_errors[3:0])),
+        .plus_one (crc_upper),
+        .full     (upper_full[0])
+    );
+
+    link_count_upper pattern_count (
+        .clk      (rx_clk),
+        .rst      (rx_rst),
+        .load     (count_edge && pattern_counts && !pattern_full && (&pattern_errors[3:0])),
+        .plus_one (pattern_upper),
+        .full     (upper_full[1])
+    );
+
+    link_count_upper bad_count (
+        .clk      (rx_clk),
+        .rst      (rx_rst),
+        .load     (count_edge && bad_counts && !bad_full && (&bad_frames[3:0])),
+        .plus_one (bad_upper),
+        .full     (upper_full[2])
+    );
 
     always @(posedge rx_clk) begin
         if (rx_rst) begin
@@ -416,42 +603,38 @@ module link_rx_logic #(
             pattern_errors <= 16'd0;
             bad_frames     <= 16'd0;
         end else if (rx_phase == 2'd2) begin
-            if (run && !crc_ok && !crc_errors_next[16])
-                crc_errors <= crc_errors_next[15:0];
-            if (run && !pattern_ok && !pattern_errors_next[16])
-                pattern_errors <= pattern_errors_next[15:0];
-            if (run && !(crc_ok && pattern_ok) && !bad_frames_next[16])
-                bad_frames <= bad_frames_next[15:0];
+            if (crc_counts && !crc_full) begin
+                crc_errors[3:0] <= nibble_next(crc_errors[3:0]);
+                if (&crc_errors[3:0])
+                    crc_errors[15:4] <= crc_upper;
+            end
+            if (pattern_counts && !pattern_full) begin
+                pattern_errors[3:0] <= nibble_next(pattern_errors[3:0]);
+                if (&pattern_errors[3:0])
+                    pattern_errors[15:4] <= pattern_upper;
+            end
+            if (bad_counts && !bad_full) begin
+                bad_frames[3:0] <= nibble_next(bad_frames[3:0]);
+                if (&bad_frames[3:0])
+                    bad_frames[15:4] <= bad_upper;
+            end
         end
     end
 
-    // The window counts the bad frames among the last 256 BX in RUN. Only
-    // the frame numbers of the bad frames in it are kept, oldest first, and
-    // the oldest leaves when the frame count comes round to its number
-    // again. Sixteen entries are enough because the sixteenth restarts.
-    reg  [7:0]  window_mem [0:15];
-    reg  [7:0]  frame_number;
-    reg  [3:0]  window_head;
-    reg  [3:0]  window_tail;
-    wire        window_expire = (window_count != 5'd0) && (window_mem[window_head] == frame_number);
-
-    always @(posedge rx_clk)
-        if (rx_phase == 2'd0 && window_valid && bad)
-            window_mem[window_tail] <= frame_number;
-
+    // The window holds the bad flags of the last 256 frames in RUN, newest
+    // in bit 0, and counts the bad ones among them. It is a shift register
+    // of FFs without logic in front of them.
+    reg  [255:0] window_flags;
+    wire        window_expire = window_flags[255];
     wire        window_restart = rx_rst || (rx_phase == 2'd0 && !window_valid);
     wire [4:0]  window_step = (window_expire && !bad) ? 5'h1F : {4'd0, bad && !window_expire};
 
     always @(posedge rx_clk) begin
         if (window_restart) begin
-            frame_number <= 8'd0;
-            window_head  <= 4'd0;
-            window_tail  <= 4'd0;
+            window_flags <= 256'd0;
             window_count <= 5'd0;
         end else if (rx_phase == 2'd0) begin
-            frame_number <= frame_number + 8'd1;
-            window_tail  <= window_tail + {3'd0, bad};
-            window_head  <= window_head + {3'd0, window_expire};
+            window_flags <= {window_flags[254:0], bad};
             window_count <= window_count + window_step;
         end
     end
@@ -505,6 +688,54 @@ module link_eye_score #(
             run[PAIRS - 1] <= 8'd0;
         else if (rotate)
             run[PAIRS - 1] <= run_next;
+    end
+
+endmodule
+
+// Upper bits plus one of a saturating counter, formed one bit per cycle after each load.
+module link_count_upper #(
+    parameter WIDTH = 12
+) (
+    input  wire             clk,
+    input  wire             rst,                // with the counter's reset to zero
+    input  wire             load,               // the counter takes plus_one at this edge
+    output reg  [WIDTH-1:0] plus_one,
+    output reg              full                // the counter's upper bits are all ones
+);
+
+    // The sum circulates through a shift register, least significant bit
+    // first from the cycle marked by slot[0], in which it is in order. An
+    // increment is added as a carry that enters at that cycle, and the
+    // carry left after the last bit tells an all-ones value.
+    reg  [WIDTH-1:0] slot;
+    reg  [WIDTH-1:0] sum;
+    reg              pending;
+    reg              adding;
+    reg              carry;
+    wire             aligned  = slot[0];
+    wire             carry_in = aligned ? pending : carry;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            slot     <= 1;
+            sum      <= 1;
+            plus_one <= 1;
+            pending  <= 1'b0;
+            adding   <= 1'b0;
+            carry    <= 1'b0;
+            full     <= 1'b0;
+        end else begin
+            slot    <= {slot[0], slot[WIDTH-1:1]};
+            sum     <= {sum[0] ^ carry_in, sum[WIDTH-1:1]};
+            carry   <= carry_in && sum[0];
+            pending <= load || (pending && !aligned);
+            if (aligned) begin
+                plus_one <= sum;
+                adding   <= pending;
+                if (adding)
+                    full <= carry;
+            end
+        end
     end
 
 endmodule

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/../.."
 
 # unit | receiver cases | file | perl substitution
 faults=(
-    "crc       |        | link/crc7.v          | s/serial = 7'h7F;/serial = 7'h7E;/"
+    "link_rx   | align  | link/link_rx_logic.v | s/CRC_START = scaled_seed\(7'h7F\)/CRC_START = scaled_seed(7'h7E)/"
     "crc       |        | link/crc4.v          | s/\? 4'h3 : 4'h0/? 4'h9 : 4'h0/"
     "link_tx   |        | link/link_tx_logic.v | s/else if \(tx_phase == 2'd1\)/else if (tx_phase == 2'd0)/"
     "link_tx   |        | link/crc4.v          | s/serial = 4'hF;/serial = 4'h0;/"

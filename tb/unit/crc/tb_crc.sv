@@ -1,40 +1,23 @@
 `timescale 1ns / 1ps
 module tb_crc;
 
-    reg  [47:0] data48;
     reg  [39:0] data40;
-    wire [6:0]  crc7_out;
     wire [3:0]  crc4_out;
 
-    crc7 dut7 (.data(data48), .crc(crc7_out));
     crc4 dut4 (.data(data40), .crc(crc4_out));
 
-    reg [47:0] vec7 [0:2047];
     reg [39:0] vec4 [0:2047];
-    reg [31:0] counts [0:1];
+    reg [31:0] counts [0:0];
     integer checks = 0;
     integer errors = 0;
     integer i;
 
     initial begin
         $readmemh("counts.hex", counts);
-        $readmemh("crc7.hex", vec7);
         $readmemh("crc4.hex", vec4);
 
-        // CRC-7, seed 0x7F
-        for (i = 0; i < counts[0]; i = i + 1) begin
-            data48 = vec7[2 * i];
-            #1;
-            checks = checks + 1;
-            if (crc7_out !== vec7[2 * i + 1][6:0]) begin
-                errors = errors + 1;
-                if (errors < 10)
-                    $display("ERROR crc7(%h) = %h, expected %h", data48, crc7_out, vec7[2 * i + 1][6:0]);
-            end
-        end
-
         // CRC-4, seed 0xF
-        for (i = 0; i < counts[1]; i = i + 1) begin
+        for (i = 0; i < counts[0]; i = i + 1) begin
             data40 = vec4[2 * i];
             #1;
             checks = checks + 1;
@@ -45,9 +28,9 @@ module tb_crc;
             end
         end
 
-        if (counts[0] < 100 || counts[1] < 100) begin
+        if (counts[0] < 100) begin
             errors = errors + 1;
-            $display("ERROR too few vectors: %0d, %0d", counts[0], counts[1]);
+            $display("ERROR too few vectors: %0d", counts[0]);
         end
         if (errors == 0)
             $display("RESULT pass checks=%0d", checks);

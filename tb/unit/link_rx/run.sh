@@ -2,7 +2,7 @@
 source "$(dirname "$0")/../common.sh"
 
 cases=(${LINK_RX_CASES:-align reset faults})
-sources=("$RTL/link/link_rx.v" "$RTL/link/link_rx_logic.v" "$RTL/link/link_lane.v" "$RTL/link/crc7.v"
+sources=("$RTL/link/link_rx.v" "$RTL/link/link_rx_logic.v" "$RTL/link/link_lane.v"
          "$RTL/sim/DELAYF.v" "$RTL/sim/IDDRX2F.v")
 
 python3 "$TB/gen.py" "$BUILD"
