@@ -47,7 +47,9 @@ CONSTRAINT_CHECK = "python3 scripts/gen_lpf.py --check"
 # the table keeps the check named at the draw.
 UNIT_CHECKS = [
     ("rtl/core/sl_ghost_filter.v", "bash tb/unit/ghost_filter/run.sh"),
-    ("rtl/core/sl_fit", "bash tb/unit/sl_front/run.sh && bash tb/unit/sl_fit/run.sh"),
+    ("rtl/core/sl_fit", "bash tb/unit/sl_front/run.sh && bash tb/unit/sl_fit/run.sh && bash tb/unit/fit_checks/run.sh"),
+    ("rtl/core/sl_laterality", "bash tb/unit/sl_front/run.sh && bash tb/unit/fit_checks/run.sh"),
+    ("rtl/core/sl_grouping", "bash tb/unit/sl_front/run.sh && bash tb/unit/grouping_checks/run.sh"),
     ("rtl/core/sl_front_pair", "bash tb/unit/sl_front/run.sh && bash tb/unit/sl_fit/run.sh"),
     ("rtl/core/sl_", "bash tb/unit/sl_front/run.sh"),
     ("rtl/core/lat_table", "bash tb/unit/sl_front/run.sh"),

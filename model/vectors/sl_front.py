@@ -52,13 +52,19 @@ def step(model, cycle, inputs):
     return out
 
 
-def hit_inputs(run, pair_words, valid_empty=False):
-    """Inputs of a phase-0 cycle carrying one hit word per SL."""
+def hit_inputs(run, pair_words, valid_empty=False, junk=None):
+    """Inputs of a phase-0 cycle carrying one hit word per SL.
+
+    With junk (a generator), an SL without a valid hit gets a random word,
+    which the front must ignore.
+    """
     valid = 0
     hits = 0
     for s, word in enumerate(pair_words):
         if not formats.is_empty(word) or valid_empty:
             valid |= 1 << s
+        elif junk is not None:
+            word = int(junk.integers(1 << 24))
         hits |= word << (24 * s)
     tag = (run.bx - CORE_ENTRY_BX) & 63
     return dict(hit_valid=valid, hit=hits, hit_tag=tag | tag << 6)
@@ -75,7 +81,7 @@ def play(run, words, streams, rng, reset_at=None, valid_empty=False):
             # a hit in the first cycle after the release
             if all(formats.is_empty(w) for w in pair_words):
                 pair_words = [formats.pack_hit(1, 20, 5, 3), formats.EMPTY_HIT]
-        run.clock(hit_inputs(run, pair_words, valid_empty))
+        run.clock(hit_inputs(run, pair_words, valid_empty, junk=rng))
         # the hit bus carries junk at phase 1 with hit_valid low
         run.clock(dict(hit=int(rng.integers(1 << 48)), hit_tag=int(rng.integers(1 << 12))))
     run.idle(SETTLE, extra_last=COUNTER_PORTS)
