@@ -35,10 +35,10 @@ Block RAM and multipliers
      - 24
      - 12
      - 96
-   * - Laterality queue entry, 104 bits
+   * - Laterality queue entry, 104 bits, and the entry's drift limits
      - 8
-     - 3
-     - 24
+     - 4
+     - 32
      - 0
      - 0
    * - Ghost filter payload, 32 x 96 bits
@@ -75,93 +75,95 @@ Block RAM and multipliers
    * - Total
      -
      -
-     - 192 of 208
+     - 200 of 208
      -
      - 152 of 156
 
 The theta image has no matcher and refit, and its selection queues keep
 their payload in EBR (six per group with the arctangent tables). It needs
-108 EBRs and 104 multipliers. The synthesized images give exactly these
+116 EBRs and 104 multipliers. The synthesized images give exactly these
 counts (see the run records). The link-to-core and core-to-framer buffers
 are distributed RAM.
 
 Moving storage from LUTs into EBR was the cheapest logic saving of the
 third area round, so the EBR count is now well above the customer's
-estimate of 132. The 16 EBRs left in the phi image are the margin for the
-spy buffer's FIFO.
+estimate of 132. The logic-cell round moved the SL entry's drift limits
+from five DPR16X4 into a fourth EBR per SL, which leaves 8 EBRs in the phi
+image for the spy buffer's FIFO.
 
 Logic
 ~~~~~
 
 Each unit is timed alone with ``scripts/ooc.sh`` (the image flow of
 ``scripts/ecp5_flow.sh``, then ``nextpnr-ecp5 --out-of-context --placer static
---freq 107``, seed 1 unless stated). The LUT column is nextpnr's
-``TRELLIS_COMB`` count, which includes carry and distributed-RAM cells. The
-unit sections give the commands and the history of each figure; the table
-holds a newer run of each unit than their last rows, with the flow of commit
-04d5a58 (run record "Units out of context with the image flow"). Out of context the units keep their counters,
-which the image trims while the register bus is missing.
+--freq 107``). The LUT column is nextpnr's ``TRELLIS_COMB`` count, which
+includes carry cells (two each), the feed-in and feed-out cells of the carry
+chains, and distributed RAM (six cells per DPR16X4). The figures are from the
+logic-cell round, whose runs each unit's chapter records with its commands;
+the two SL fronts were timed together on the committed RTL. Out of context
+the units keep their counters, which the image trims while the register bus
+is missing.
 
-.. list-table:: Out-of-context figures of the units as they stand (RTL of commit bbd6b4d, flow of 04d5a58)
+.. list-table:: Out-of-context figures of the units as they stand (RTL of commit 03f900e)
    :header-rows: 1
 
    * - Unit
      - LUT
      - FF
-     - Fmax (MHz)
+     - Fmax seeds 1 and 2 (MHz)
      - Per image (phi)
      - Customer estimate (phi)
    * - ``link_rx_logic`` (target 160 MHz)
-     - 1,160
-     - 1,232
-     - 176.9
-     - 4,640
+     - 931
+     - 1,710
+     - 166.4, 175.5
+     - 3,724
      - 3,200
    * - ``sl_front_pair`` (two SLs)
-     - 8,237
-     - 5,748
-     - 111.6
-     - 32,948
+     - 7,474
+     - 5,468
+     - 112.9, 113.3
+     - 29,896
      - 20,800
    * - ``sl_ghost_filter``
-     - 2,444
-     - 2,342
-     - 125.7
-     - 19,552
+     - 2,348
+     - 2,447
+     - 143.6, 133.1
+     - 18,784
      - 9,600
    * - ``matcher``
-     - 2,968
-     - 2,069
-     - 118.2
-     - 11,872
+     - 2,520
+     - 1,927
+     - 112.0, 114.7
+     - 10,080
      - 8,000 with the refit
    * - ``chamber_refit``
-     - 2,363
-     - 1,692
-     - 115.6
-     - 9,452
+     - 1,998
+     - 1,654
+     - 110.8, 108.3
+     - 7,992
      -
    * - ``chamber_back_phi``
-     - 3,241
-     - 1,900
-     - 110.8
-     - 12,964
+     - 2,743
+     - 1,926
+     - 112.0, 109.8
+     - 10,972
      - 4,800
    * - ``chamber_back_theta``
-     - 2,518
-     - 1,410
-     - 115.0
-     - (theta) 10,072
+     - 2,198
+     - 1,405
+     - 113.3, 107.2
+     - (theta) 8,792
      -
 
-The sum for the phi image is about 91,000 LUTs with the counters. The
-image trims the counters and the carry outputs that nothing reads (see
-below), and synthesized to 78,356 logic cells and 61,805 FFs at commit
-6fbdc96, 93.7% and 74% of the device. With the reset folding (see `FF
-control sets`_) and Yosys's own carry map the image of commit bbd6b4d packs
-to 80,610 logic cells and 61,839 FFs (96.4% and 74%). It places but does not
-route yet (see the run records). Every unit is still above the customer's
-estimate, the SL front by the most.
+The sum for the phi image is about 81,400 LUTs with the counters. The phi
+image of commit f696232 (every unit of the round but the link receiver)
+packs to 71,203 logic cells and 60,983 FFs, 85.1% and 72.9% of the device,
+against 80,610 and 61,839 for bbd6b4d. FFs were allowed to grow where they
+replaced logic, because the image has about 22,000 FF sites free and the
+logic cells are what the router runs short of (run record "Phi image, third
+place-and-route round"). Every unit is still above the customer's estimate,
+the ghost filter and the phi back end by the most.
 
 nextpnr adds a feed-in cell of two LUTs to every carry chain that starts
 from a constant carry, and a feed-out cell to every chain whose top carry
