@@ -91,8 +91,8 @@ simulation results from the last commit.
 | Ghost filter equivalence with a one-segment reference | bounded check to 17 cycles at reduced size passes; unbounded proof open |
 | Register-bus and SDRAM protocols model-checked | met (`make model`, three rumur models, 17 planted faults caught) |
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
-| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seed 1 with the current flow; other seeds not run with it |
-| Phi image fits the LFE5U-85F | logic fits and places: 80,610 logic cells (96.4%), 61,839 FFs, 192 of 208 EBRs, 152 of 156 multipliers; 1.5 times the customer's estimate |
+| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 after the logic-cell round (specification, budget section); the theta back end has 0.2 MHz of margin on seed 2 |
+| Phi image fits the LFE5U-85F | logic fits and places: 71,203 logic cells (85.1%), 60,983 FFs, 200 of 208 EBRs, 152 of 156 multipliers at f696232; 1.36 times the customer's estimate |
 | Theta image fits the LFE5U-85F | 57,688 logic cells (69.0%); placed and routed, `tx_clk`, `rx_clk`, `sys_clk` and `bx_ref` met, **`core_clk` 71.86 MHz against 80** (exploratory run with `--timing-allow-fail`, `runs/theta-pnr-3.md`) |
 | Place and route of the phi image at 80 MHz | **open**: the image places since the reset folding of dff1d5f, but neither router finished it (router1 runs of 40 to 149 minutes, router2 runs of 6 to 10 iterations); no phi timing, hold or crossing figure exists; see `runs/phi-pnr-2.md` |
 | Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`); on the theta route of bbd6b4d hold is met (worst 0.059 ns) and the divider-check marks miss their 1.08 ns bound (1.16 and 1.36 ns) |
@@ -118,30 +118,32 @@ figures of `scripts/ooc.sh`.
    broadcast (`runs/phi-pnr-2.md`). The image fills 94.7 to 96.4% of the
    logic; the theta image at 69% routes in 18 minutes. No phi routing,
    timing, hold or crossing figure exists.
-2. **The phi image is 1.5 times the customer's estimate.** Three area
+2. **The phi image is 1.36 times the customer's estimate.** Three area
    rounds brought it from 213,531 logic cells (255% of the device) to
-   78,356 (93.7%) and 61,805 FFs (74%) at commit 6fbdc96, against 52,400
-   LUTs estimated. The reset folding adds about 800 LUTs and Yosys's
-   carry map (see 22) about 1,400 logic cells, so the image of bbd6b4d
-   packs to 80,610 (96.4%). Every unit is above its estimate; the specification's
-   budget section has the figures and what limits each unit. A cut of the
+   80,610 (96.4%) at bbd6b4d, and a fourth round, which cut logic cells
+   only and let FFs grow, to 71,203 (85.1%) and 60,983 FFs at f696232,
+   against 52,400 LUTs estimated. Every unit is above its estimate; the
+   specification's budget section has the figures and each unit's chapter
+   what limits it. A cut of the
    grouping's compares over the two core phases (about 450 LUTs per SL)
    needs the model's first path-finder step one cycle later, which cost
    0.64 point of phi efficiency at a pileup of 0.05 per chamber per BX on
    the specification's seed (0.21 point on average over eight seeds), so
    it was not made.
-3. **Units over their estimate** (*unit*, seed 1, RTL of bbd6b4d with the
-   flow of 04d5a58): `sl_front_pair` 8,237 LUTs against 5,200 for two SLs
-   (111.6 MHz); `sl_ghost_filter` 2,444 against 1,200, where the exact
-   32-slot compare alone needs about 1,500; `matcher` 2,968 and
-   `chamber_refit` 2,363 against 2,000 per chamber for both;
-   `chamber_back_phi` 3,241 against 1,200; `link_rx_logic` 1,160 against
-   800. The ghost filter keeps its 96-bit payload in three EBRs against two
-   in the architecture.
+3. **Units over their estimate** (*unit*, seed 1, RTL of 03f900e):
+   `sl_front_pair` 7,474 LUTs against 5,200 for two SLs (112.9 MHz);
+   `sl_ghost_filter` 2,348 against 1,200, where the exact 32-slot compare
+   alone needs about 1,500; `matcher` 2,520 and `chamber_refit` 1,998
+   against 2,000 per chamber for both; `chamber_back_phi` 2,743 against
+   1,200; `link_rx_logic` 931 against 800. The ghost filter keeps its
+   96-bit payload in three EBRs against two in the architecture. The units'
+   chapters list further cuts that need model changes, the largest being
+   the grouping's compares shared over the two core phases (about 3,500
+   logic cells in phi, see 2).
 4. **EBR use above the estimate.** Storage moved out of LUTs in the third
-   area round, so the phi image uses 192 of 208 EBRs against 132
-   estimated, and 152 of 156 multipliers. 16 EBRs are left for the spy
-   buffer.
+   and fourth area rounds, so the phi image uses 200 of 208 EBRs against
+   132 estimated, and 152 of 156 multipliers. 8 EBRs are left for the spy
+   buffer, whose FIFO needs two.
 5. **Recovery misses 10 ms at the PLL's maximum lock time.** We took the
    maximum lock time as 15 ms from the ECP5 family data sheet (sysCLOCK PLL
    timing) but could not confirm the figure from a copy of the data sheet, so
@@ -238,9 +240,12 @@ figures of `scripts/ooc.sh`.
     return. Its configuration list is not checked for staleness; it was
     last refreshed for the RTL of 6fbdc96. The refit's hand-built carry
     chains get 204 feed-in cells in any case.
-23. **Planted faults:** five of the eleven rows of `tests/planted_faults.tsv`
-    lost their lines in the area rounds. The six live rows, one of them in
-    the pin plan, are all caught.
+23. **Planted faults:** eight of the sixteen rows of
+    `tests/planted_faults.tsv` lost their lines in the area rounds, and five
+    rows were drawn after the fourth. The eight live rows, one of them in
+    the pin plan, are all caught. One new row (the grouping's entry
+    position kept without a hit) was missed at first and is caught since
+    the SL front vectors put a random word on an SL without a hit.
 24. **The images are not proven equal to their RTL.** The flow folds small
     synchronous resets into logic with Yosys's `dfflegalize`; its test
     proves the folding on a small design only, and no netlist of either
@@ -249,3 +254,22 @@ figures of `scripts/ooc.sh`.
     reaches 71.86 MHz: the worst path has 3.68 ns of logic and 10.23 ns of
     routing, led by a 4.14 ns route from a link-to-core buffer to its SL
     front; the static placer spreads the SL fronts over half the die.
+26. **Logic-cell round, what rests on checks outside simulation.** The
+    refit's 21-bit residual path rests on a bound over the coefficient
+    table for hit values within the input rule, and the SL fit's narrowed
+    sums trust every fit input within about 2,049 counts, which no check
+    derives. The hand-built LUT4 and multiplexer branches (`ifdef
+    SYNTHESIS`) of the grouping, refit and back end are proved equal to the
+    simulated branches with Yosys's cell models, but no simulation runs
+    them. The receiver's new logic was compared with the old by simulation
+    only, and assumes an even `HUNT_LOCK`.
+27. **Thin timing margins out of context.** After the logic-cell round the
+    theta back end reaches 107.2 MHz and the refit 108.3 MHz on seed 2
+    against 107; the ghost filter's static placement failed to converge on
+    three intermediate versions at seed 1 (two payload EBRs kept one site)
+    for a cause not traced, and the final version places on seeds 1 and 2.
+28. **Bench gaps found in the round.** The matcher bench never produces two
+    SL3 stamps exactly 32 apart, so the later-stamp rule is checked
+    exhaustively against the model outside the bench (matcher chapter);
+    the receiver's faults case does not exercise the bad-frame window
+    length (the align case does).
