@@ -477,14 +477,14 @@ module link_rx_logic #(
     endfunction
 
     function [6:0] weight;
-        input integer pair;
+        input integer pair_index;
         input integer bit_index;
         input integer chunk_index;
         begin
             if (chunk_index == 0 && bit_index == 0)
                 weight = 7'd0;
-            else if (pair < 4)
-                weight = power(11 * pair + 14 + bit_index);
+            else if (pair_index < 4)
+                weight = power(11 * pair_index + 14 + bit_index);
             else if (chunk_index == 0 || (chunk_index == 1 && bit_index == 0))
                 weight = power(58 + bit_index);
             else
