@@ -11,7 +11,9 @@ of a reset signal over both polarities and the inverted users then get a
 reset net of their own (an inverter LUT): the theta back ends' coordinate
 registers clear seven FFs on the chamber select and seven on its inverse.
 Asynchronous resets (the reset synchronisers) are counted and listed, not
-failed.
+failed. With --min-ce, the check also fails on any CE signal that drives
+fewer FFs than that: the flow folds such enables into logic, so that the
+two FFs of a slice can share their enable.
 """
 
 import argparse
@@ -24,6 +26,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--min-srst", type=int, required=True)
+    parser.add_argument("--min-ce", type=int, default=1)
     parser.add_argument("--top", default=None)
     args = parser.parse_args()
 
@@ -72,9 +75,16 @@ def main():
         print("control_sets: asynchronous LSR of %d FFs: %s" % (len(names), ", ".join(sorted(names))))
     for key, names in sorted(small_sync, key=lambda item: item[1][0])[:20]:
         print("control_sets: synchronous LSR of %d FFs: %s" % (len(names), ", ".join(sorted(names)[:4])))
+    small_ce = sorted(key[1] for key, count in ce_groups.items() if count < args.min_ce)
+    for net in small_ce[:20]:
+        print("control_sets: CE signal %s drives fewer than %d FFs" % (net, args.min_ce))
+    failures = []
     if small_sync:
-        sys.exit("control_sets: %d synchronous LSR signals drive fewer than %d FFs"
-                 % (len(small_sync), limit))
+        failures.append("%d synchronous LSR signals drive fewer than %d FFs" % (len(small_sync), limit))
+    if small_ce:
+        failures.append("%d CE signals drive fewer than %d FFs" % (len(small_ce), args.min_ce))
+    if failures:
+        sys.exit("control_sets: " + "; ".join(failures))
 
 
 if __name__ == "__main__":

@@ -8,6 +8,13 @@
 # -minsrst). See the chapter FF control sets of the specification.
 ECP5_MIN_SRST=8
 
+# Smallest number of FFs that may share one clock enable. The two FFs of a
+# slice share their enable, and router1 stalled for over an hour on the last
+# few hundred arcs of a theta netlist with 737 enables of a single FF, which
+# routed in 24 minutes with those enables built as logic (run record "Phi
+# image, third place-and-route round").
+ECP5_MIN_CE=2
+
 # The Yosys mapping commands after the design is read: ecp5_map TOP JSON
 # Adders and compares take Yosys's own carry map. Our map
 # (scripts/ecp5_alu_map.v) saves the nextpnr feed-in cells, but router1
@@ -17,7 +24,7 @@ ecp5_map() {
     local top=$1 json=$2
     cat <<YS
 synth_ecp5 -nowidelut -top $top -run begin:map_ffs
-dfflegalize -minsrst $ECP5_MIN_SRST -cell \$_DFF_?_ 01 -cell \$_DFF_?P?_ r -cell \$_SDFF_?P?_ r -cell \$_DFFE_??_ 01 -cell \$_DFFE_?P??_ r -cell \$_SDFFE_?P??_ r -cell \$_DLATCH_?_ x
+dfflegalize -minsrst $ECP5_MIN_SRST -mince $ECP5_MIN_CE -cell \$_DFF_?_ 01 -cell \$_DFF_?P?_ r -cell \$_SDFF_?P?_ r -cell \$_DFFE_??_ 01 -cell \$_DFFE_?P??_ r -cell \$_SDFFE_?P??_ r -cell \$_DLATCH_?_ x
 synth_ecp5 -nowidelut -top $top -run map_ffs: -json $json
 YS
 }

@@ -35,7 +35,7 @@ if [ ! -s "$synth/dttp_top.json" ]; then
     yosys -q -l "$synth/yosys.log" -p "$(synth_commands "$synth")"
     ecp5_carry_cleanup "$synth/synth.json" "$synth/dttp_top.json"
     # FF CONTROL SETS
-    python3 scripts/control_sets.py "$synth/dttp_top.json" --min-srst "$ECP5_MIN_SRST" > "$synth/control_sets.txt" \
+    python3 scripts/control_sets.py "$synth/dttp_top.json" --min-srst "$ECP5_MIN_SRST" --min-ce "$ECP5_MIN_CE" > "$synth/control_sets.txt" \
         || { cat "$synth/control_sets.txt"; rm -f "$synth/dttp_top.json"; exit 1; }
     head -1 "$synth/control_sets.txt"
 fi

@@ -20,7 +20,7 @@ yosys -q -l "$out/yosys.log" -p "
     tee -o $out/stat.txt stat"
 ecp5_carry_cleanup "$out/synth.json" "$out/dttp_top.json"
 # FF CONTROL SETS
-python3 scripts/control_sets.py "$out/dttp_top.json" --min-srst "$ECP5_MIN_SRST" > "$out/control_sets.txt" \
+python3 scripts/control_sets.py "$out/dttp_top.json" --min-srst "$ECP5_MIN_SRST" --min-ce "$ECP5_MIN_CE" > "$out/control_sets.txt" \
     || { cat "$out/control_sets.txt"; exit 1; }
 head -1 "$out/control_sets.txt"
 

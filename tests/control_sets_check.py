@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Show that the FF control-set check fails a netlist with small synchronous
-reset groups, that the flow's reset folding removes them, and that the folded
+reset groups or one-FF clock enables, that the flow's folding removes them, and that the folded
 netlist is sequentially equivalent to its RTL (and a broken one is not)."""
 
 import json
@@ -18,9 +18,10 @@ def sh(command, timeout=300):
     return subprocess.run(["bash", "-c", command], cwd=ROOT, capture_output=True, text=True, timeout=timeout)
 
 
-def check(netlist):
+def check(netlist, min_srst=8, min_ce=2):
     return subprocess.run([sys.executable, str(ROOT / "scripts" / "control_sets.py"), str(netlist),
-                           "--min-srst", "8"], cwd=ROOT, capture_output=True, text=True, timeout=120)
+                           "--min-srst", str(min_srst), "--min-ce", str(min_ce)],
+                          cwd=ROOT, capture_output=True, text=True, timeout=120)
 
 
 def equivalent(netlist):
@@ -57,7 +58,8 @@ def main():
 
     failed = 0
     cases = [
-        ("plain synth_ecp5, 8 one-FF resets", check(plain).returncode, 1),
+        ("plain synth_ecp5, 8 one-FF resets", check(plain, min_ce=1).returncode, 1),
+        ("plain synth_ecp5, 8 one-FF enables", check(plain, min_srst=1).returncode, 1),
         ("flow with reset folding", check(folded).returncode, 0),
         ("folded netlist equivalent to RTL", equivalent(folded)[0], 0),
         ("broken LUT not equivalent", equivalent(broken)[0], 1),

@@ -59,20 +59,40 @@ Eight is a tile's FF count. Past it the LUT cost rises faster than the
 tiles fall. The theta netlist goes from 1,130 to 114 LSR signals for 887
 ``LUT4`` more.
 
+Clock enables
+~~~~~~~~~~~~~
+
+The two FFs of a slice share one CE signal. The logic-cell round turned
+many per-slot clears into enables, and the phi netlist of ed9c657 had 697
+CE signals that drive a single FF (the theta netlist 737, against 153 and
+193 before the round). nextpnr places each of them in a slice of its own,
+and router1 stalled on these netlists: the theta image had a few hundred
+arcs left after 85 minutes of routing, where the earlier theta netlist had
+routed in 18 (run record "Theta image, fourth place and route").
+
+The flow therefore also runs ``dfflegalize -mince 2``: an enable shared by
+fewer than two FFs becomes a multiplexer in front of D, which ``abc9``
+merges into the LUT that feeds D where an input is free. This costs 440
+logic cells in the phi image (70,446 at ed9c657 without it, 70,886 at
+7d91b96 with it; the RTL of the two differs only in a renamed argument) and
+546 in the theta image (51,142 to 51,688), and leaves no CE signal of one
+FF.
+
 Check
 ~~~~~
 
 ``scripts/control_sets.py`` counts the LSR and CE signals of a netlist and
 fails if a synchronous LSR signal drives fewer than half the flow's minimum
-(four FFs). Half, because ``dfflegalize`` counts the users of a reset signal
+(four FFs), or a CE signal fewer than the flow's minimum (two FFs). Half, because ``dfflegalize`` counts the users of a reset signal
 over both polarities, and the inverted users then get a reset net of their
 own through an inverter LUT: the theta back ends' coordinate registers clear
 seven FFs on the chamber select and seven on its inverse, and the first theta
 build with a limit of eight failed on these eight groups.
 ``synth_pack.sh`` and ``pnr.sh`` run it on every image netlist. Its test
 (``tests/control_sets_check.py``) synthesizes a small design with eight
-one-FF clears and one shared 16-FF clear: plain ``synth_ecp5`` fails the
-check, the flow passes it with one LSR signal left, a sequential Yosys
+one-FF set-and-clear flags and one shared 16-FF clear and enable: plain
+``synth_ecp5`` fails the check on the resets and, with the reset limit set
+to one, on its eight one-FF enables alone, the flow passes it with one LSR signal left, a sequential Yosys
 equivalence proof (``equiv_simple`` and ``equiv_induct``) shows the folded
 netlist equal to its RTL, and the same proof fails on the netlist with one
 LUT bit flipped. The images themselves are not proved equivalent to their
