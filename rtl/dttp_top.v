@@ -113,8 +113,8 @@ module dttp_top #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [12*CORE_COPIES-1:0] core_bx_copy;
     wire [CORE_COPIES-1:0]    core_phase_copy;
-    wire [11:0] rx_bx;
-    wire [1:0]  rx_phase;
+    wire [47:0] rx_bx;                     // input group g on [12g+11:12g]
+    wire [7:0]  rx_phase;                  // input group g on [2g+1:2g]
     wire [47:0] tx_bx;                     // output group g on [12g+11:12g]
     wire [7:0]  tx_phase;                  // output group g on [2g+1:2g]
     wire        rx_div_ok;
@@ -129,7 +129,7 @@ module dttp_top #(
 
     bx_counter #(
         .CORE_COPIES(CORE_COPIES),
-        .TX_COPIES(4)
+        .RX_COPIES(4), .TX_COPIES(4)
     ) time_base (
         .bx_ref        (bx_ref),
         .core_clk      (core_clk),
@@ -234,8 +234,8 @@ module dttp_top #(
                 .link_eclk      (rx_eclk),
                 .rx_rst         (rx_rst),
                 .gear_rst       (rx_gear_rst[g]),
-                .rx_phase       (rx_phase),
-                .rx_bx          (rx_bx),
+                .rx_phase       (rx_phase[2 * g +: 2]),
+                .rx_bx          (rx_bx[12 * g +: 12]),
                 .bx_offset      (group_offset[3 * g +: 3]),
                 .pair_in        (link_in_p[5 * g +: 5]),
                 .hit0           (link_hit0[24 * g +: 24]),
@@ -272,8 +272,8 @@ module dttp_top #(
             ) link_to_core (
                 .wr_clk   (rx_clk),
                 .wr_rst   (rx_rst),
-                .wr_phase (rx_phase),
-                .wr_now   (rx_bx),
+                .wr_phase (rx_phase[2 * g +: 2]),
+                .wr_now   (rx_bx[12 * g +: 12]),
                 .wr_valid (frame_valid[g]),
                 .wr_bx    (frame_bx[12 * g +: 12]),
                 .wr_data  ({link_hit1[24 * g +: 24], link_hit0[24 * g +: 24]}),

@@ -144,19 +144,22 @@ is missing.
      - 7,992
      -
    * - ``chamber_back_phi``
-     - 2,743
-     - 1,926
-     - 112.0, 109.8
-     - 10,972
+     - 3,006
+     - 1,913
+     - 115.6, 117.9
+     - 12,024
      - 4,800
    * - ``chamber_back_theta``
-     - 2,198
-     - 1,405
-     - 113.3, 107.2
-     - (theta) 8,792
+     - 2,470
+     - 1,390
+     - 116.8, 122.5
+     - (theta) 9,880
      -
 
-The sum for the phi image is about 81,400 LUTs with the counters. The phi
+The two back-end rows are from the registered input answer (see the
+section Chamber back end RTL), uncommitted work after 3005624, on seeds 1
+and 2. It added about 230 LUT4 to each back end. The sum for the phi image
+is about 82,500 LUTs with the counters. The phi
 image of commit f696232 (every unit of the round but the link receiver)
 packs to 71,203 logic cells and 60,983 FFs, 85.1% and 72.9% of the device,
 against 80,610 and 61,839 for bbd6b4d. FFs were allowed to grow where they

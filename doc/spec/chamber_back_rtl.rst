@@ -73,10 +73,27 @@ parameter ``DIRECT`` leaves those two queries to synthesis. They use one
 stream each, so this costs little area.
 
 The scheduler registers the handoff answer for the next cycle, so the
-handoff and the last look see the records of the cycle before. The input
-query reads ``out_query`` of the global coordinates, a copy of the ids and
-``uses`` of ``out_item`` in its own flip-flops, so the wide selection does
-not load the item register.
+handoff and the last look see the records of the cycle before.
+
+The scheduler input query is asked one cycle ahead (bit q of ``EARLY``)
+and answered from a flip-flop of the table, so the scheduler's write
+decision starts from a register. It reads ``next_query`` of the global
+coordinates, the ids and ``uses`` of the item that will be on ``out_item``
+in the next cycle. The answer must be the one of the records as they stand
+in that cycle, so for each stream the query makes, with the same id, three
+selections:
+
+- ``named``, the selection of the records as above,
+- ``written``, the same selection from ``late_kill_mask`` and
+  ``late_kill_gen``, which write the record at the end of the cycle,
+- ``changed``, the record's set-bit enable (mask bit, or all three BX
+  pairs equal), a 32:1 selection through ``back_mux32``.
+
+The register loads ``!rst && (written || (named && !changed))``, ORed over
+the two streams. A record that is written answers from the vector, and a
+record that ages out or is written with another generation no longer
+names the item, so the register holds exactly the same-cycle answer of the
+next cycle. The two extra selections cost about 115 LUT4 per stream.
 
 .. list-table:: ``late_kill_table`` ports
    :header-rows: 1
@@ -87,6 +104,9 @@ not load the item register.
    * - ``QUERIES``, ``DIRECT``
      - parameters
      - number of queries, queries q with bit q set left to synthesis
+   * - ``EARLY``
+     - parameter
+     - queries q with bit q set asked one cycle ahead
    * - ``late_kill_mask0``, ``late_kill_gen0``
      - 32, 64
      - stream 0 ghost filter (phi SL1, theta chamber 2g)
@@ -98,7 +118,7 @@ not load the item register.
      - query q: ``{id1, id0}`` at ``[14q+13:14q]``, uses at ``[2q+1:2q]``
    * - ``query_killed``
      - QUERIES
-     - same cycle
+     - same cycle, or from a register for an early query
    * - ``count_recorded``, ``count_overwrites``
      - 16, 16
      - counters of the output section
@@ -213,8 +233,10 @@ The output register is loaded only when the last stage holds an item, and
 differ from the address register that synthesis builds for the scheduler's
 tag read at ``next_address``, so that read gets its own register near the
 RAM instead of sharing the item flip-flops, which drive most of the
-scheduler's input logic. ``out_query`` is loaded in every cycle for the same
-reason.
+scheduler's input logic. ``next_query`` is loaded from stage 1 in every
+cycle, so it equals the ids and ``uses`` of the last stage, and carries
+``keep`` so that synthesis does not merge it with the stage register,
+which drives the output register.
 
 .. list-table:: ``global_coords`` ports
    :header-rows: 1
@@ -237,9 +259,10 @@ reason.
    * - ``next_address``
      - 5
      - ``stamp[4:0]`` of the next cycle's ``out_item``
-   * - ``out_query``
+   * - ``next_query``
      - 16
-     - ``{uses, id1, id0}`` of ``out_item``, for the late-kill query
+     - ``{uses, id1, id0}`` of the next cycle's ``out_item``, for the
+       early late-kill query
    * - ``count_converted``, ``count_filter_kills``
      - 16, 16
      - counters
@@ -342,7 +365,8 @@ through ``back_mux32``, 21 LUT4 each.
      - ``stamp[4:0]`` of the next cycle's item
    * - ``input_killed``
      - 1
-     - late-kill answer for the item on the input in this cycle
+     - late-kill answer for the item on the input in this cycle, from
+       the table's register
    * - ``look_ids``, ``look_uses``
      - 14, 2
      - query for the entry of the next cycle's handoff or last look
@@ -688,7 +712,7 @@ The RTL follows the model where the text is silent or differs:
   as a sent one. A primitive always has a quality of 1 or more, so this
   does not occur, but the RTL counts it in the same way.
 - The port lists of the global coordinates and the scheduler name only the
-  items and kills. The RTL adds ``next_address``, ``out_query``, the
+  items and kills. The RTL adds ``next_address``, ``next_query``, the
   late-kill queries described above and a 16-bit ``count_*`` output per
   counter.
 - The chamber filter section says that the global coordinates cancel an
@@ -936,3 +960,80 @@ look entry and of the input item each tested on port 0 only, the constant
 68 of the coordinates as 64, port 1 valid only with both sharers, and the
 holder's ``stamp[5]`` taken from the wrong rank bit. The faults in phi
 logic left the theta testbench passing, as its kill ports are tied off.
+
+Registered input answer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the fourth theta place and route (run record "Theta image, fourth
+place and route") the worst ``core_clk`` path, 14.84 ns against 12.5 ns,
+ran inside the back end of group 3 from ``out_query`` through the input
+lookup of the late-kill table and the scheduler's ``take`` to the write
+enable of the id RAM. The placer had spread the back end over most of the
+die's height, and the path had 12.56 ns of routing in three long hops.
+Out of context on seed 1 the same query was the worst path of both
+images, to the slot RAM's write enable in theta and to the holder key in
+phi. Shaving LUT levels could not remove the hops, so the path was cut
+with a register.
+
+The input query is now asked one cycle ahead and answered from a register
+of the table (see the late-kill table above). The lookup ends at that
+register, and ``take`` starts from it, the item register and the
+registered holder. This differs from the early query of the reduction,
+which formed the next
+set bit and generation of all 32 records at about 190 LUT4 per stream.
+Here only the queried record's change is selected, at about 115 LUT4 per
+stream. Every port of the table's other queries, of the scheduler and of
+both wrappers keeps its cycle, so the output slots do not move.
+
+The new worst path out of context on seed 1 in theta runs inside the
+table, from a record's BX through its ageing compare and the ``changed``
+selection to the answer register, 12 LUT levels. In phi it is the chamber
+filter's sharer record and duel. On the full device the late-kill
+vectors now pass the ``written`` and ``changed`` selections before the
+answer register, so their route from the ghost filters counts against
+that path, where it met only the record enables before.
+
+.. list-table:: Back ends out of context, seeds 1 and 2 (RTL of the
+   registered answer, uncommitted work after 3005624, against its start)
+   :header-rows: 1
+
+   * - Back end
+     - LUT4
+     - FF
+     - EBR
+     - MHz
+   * - phi, start
+     - 2,779
+     - 1,926
+     - 2
+     - 116.85, 113.87
+   * - phi, registered answer
+     - 3,006
+     - 1,913
+     - 2
+     - 115.61, 117.92
+   * - theta, start
+     - 2,242
+     - 1,405
+     - 6
+     - 106.45, 114.81
+   * - theta, registered answer
+     - 2,470
+     - 1,390
+     - 6
+     - 116.78, 122.50
+
+The unit testbench passed in Icarus and Verilator for both images. It
+compares the back ends with the model, but it did not fail when the
+``changed`` term was left out, because its streams seldom change a record
+in the cycle before an item that names it. A second bench
+(``tb_late_kill_early``, run by the same script) therefore drives the
+table with five queries on a pool of four slots and four generations per
+stream, with quiet stretches that let records reach 48 BX, and compares
+every early answer, tree and direct, with the same-cycle answer of the
+next cycle for 20,000 cycles. It requires at least 20 answers that a
+record written in the cycle before turned on and 20 that a record aged
+out or overwritten in the cycle before turned off. Left without
+``changed``, the table failed it in Verilator. Left without ``written``,
+it failed the model comparison of both back ends in Icarus and Verilator.
+The full top-level run of both images passed, with no latency error.

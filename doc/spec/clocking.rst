@@ -109,7 +109,7 @@ receiver then assembles the word that holds the last bits of a pin BX one
 cycle earlier, which the link-to-core buffer needs (see the links chapter's
 section Why the read is safe). No domain counts BX on its own.
 
-The core and tx copies are kept several times over, because one register
+The core, rx and tx copies are kept several times over, because one register
 that feeds every unit of the device puts a long route into each unit's
 worst path (the first theta place and route lost 5.9 ns there). The core
 has 26 identical copies of its phase and count, one per SL front pair,
@@ -117,10 +117,25 @@ ghost filter, chamber pair, back end and BX-indexed buffer, and the core
 reset synchronizer has its last stage copied the same way. The tx domain
 has one copy of its phase finder, count and reset per output group, and
 each copy reads its own copy of the toggle and count on ``bx_ref``, so that
-the 4.17 ns crossing stays short at the far edge of the device. Copies
-share their inputs and are loaded on the same edge, so they never differ.
+the 4.17 ns crossing stays short at the far edge of the device. The rx
+domain has one copy of its phase finder and count per input group, built
+in the same way with its own toggle and count on ``bx_ref``, and group 0's
+copy also samples the pattern phase lead. Copies share their inputs and
+are loaded on the same edge, so they never differ.
 They carry the synthesis attribute ``keep``, which stops Yosys from merging
 them back into one register.
+
+With one rx copy, Yosys merged the phase decodes of the four aligners,
+since they read the same register, and a LUT of group 0's aligner drove
+the lane aligners of group 3 across the left edge. That was the worst
+``rx_clk`` path of the fourth theta place and route (8.87 ns against
+8.33 ns, run record "Theta image, fourth place and route"). The same run
+had the ``bx_ref`` to ``rx_clk`` crossing 0.35 ns over its bound, from the
+single toggle, which also fed the core's sampler, to the enables of the rx
+count. Each rx toggle and count copy on ``bx_ref`` now feeds only its own
+sampler and phase finder, so it can be placed beside its receiver, and
+the crossing path is the toggle's clock to out, the change test in one
+LUT and two local routes. The routed crossing check bounds every copy.
 
 .. list-table:: BX phases
    :header-rows: 1

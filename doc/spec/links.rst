@@ -52,7 +52,7 @@ BX ``s + 1``, whatever the position of its frame bit.
      - ``RST`` of the five IDDRX2F cells, sequenced by the clock supervisor
    * - ``rx_phase``, ``rx_bx``
      - 2, 12
-     - BX phase and BX count of ``rx_clk``
+     - BX phase and BX count of ``rx_clk``, the group's own copy
    * - ``bx_offset``
      - 3
      - programmed offset of the group (see `Frame to BX`_)

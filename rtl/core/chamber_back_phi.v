@@ -38,8 +38,9 @@ module chamber_back_phi #(
     wire [9:0]  kill_cid;
 
     // LATE KILLS
-    // Queries: filter entry, next handoff or last look, scheduler input
-    late_kill_table #(.QUERIES(3)) table_of_kills (
+    // Queries: filter entry, next handoff or last look, scheduler input one
+    // cycle ahead
+    late_kill_table #(.QUERIES(3), .EARLY(3'b100)) table_of_kills (
         .clk(clk), .rst(rst), .core_bx(core_bx),
         .late_kill_mask0(late_kill_mask0), .late_kill_gen0(late_kill_gen0),
         .late_kill_mask1(late_kill_mask1), .late_kill_gen1(late_kill_gen1),
@@ -68,7 +69,7 @@ module chamber_back_phi #(
         .in_valid(item_valid), .in_item(item),
         .kill_valid(kill_valid), .kill_stamp(kill_stamp), .kill_cid(kill_cid),
         .out_valid(primitive_valid), .out_item(primitive_item),
-        .next_address(next_address), .out_query(primitive_query),
+        .next_address(next_address), .next_query(primitive_query),
         .count_converted(counters[7*16 +: 16]), .count_filter_kills(counters[8*16 +: 16])
     );
 

@@ -39,8 +39,8 @@ module chamber_back_theta #(
 
     // LATE KILLS
     // Queries: stream 0 and stream 1 at the selection, next handoff or last
-    // look, scheduler input
-    late_kill_table #(.QUERIES(4), .DIRECT(4'b0011)) table_of_kills (
+    // look, scheduler input one cycle ahead
+    late_kill_table #(.QUERIES(4), .DIRECT(4'b0011), .EARLY(4'b1000)) table_of_kills (
         .clk(clk), .rst(rst), .core_bx(core_bx),
         .late_kill_mask0(late_kill_mask0), .late_kill_gen0(late_kill_gen0),
         .late_kill_mask1(late_kill_mask1), .late_kill_gen1(late_kill_gen1),
@@ -67,7 +67,7 @@ module chamber_back_theta #(
         .in_valid(item_valid), .in_item(item),
         .kill_valid(2'b00), .kill_stamp(12'd0), .kill_cid(10'd0),
         .out_valid(primitive_valid), .out_item(primitive_item),
-        .next_address(next_address), .out_query(primitive_query),
+        .next_address(next_address), .next_query(primitive_query),
         .count_converted(counters[6*16 +: 16]), .count_filter_kills(counters[7*16 +: 16])
     );
 

@@ -19,7 +19,7 @@ module global_coords #(
     output reg         out_valid,
     output reg  [78:0] out_item,         // primitive item
     output wire [4:0]  next_address,     // stamp[4:0] of the item due on the output in the next cycle
-    output reg  [15:0] out_query,        // {uses, id1, id0} of out_item, for the late-kill query
+    output reg  [15:0] next_query,       // {uses, id1, id0} of the next cycle's out_item, for the late-kill query
 
     output reg  [15:0] count_converted,
     output reg  [15:0] count_filter_kills
@@ -160,8 +160,13 @@ module global_coords #(
             out_valid <= v2 && !killed(kill_valid, kill_cid, carry2[38:34]);
         if (v2)
             out_item <= {carry2, head2, phi, bending};
-        out_query <= carry2[33:18];
     end
+
+    // The query copy is kept apart from carry2, which drives the output
+    // register, so that the late-kill selections load only their own flip-flops.
+    (* keep *)
+    always @(posedge clk)
+        next_query <= carry1[33:18];
 
     // COUNTERS
     wire [3:0] kill_events = {v2 && killed(kill_valid, kill_cid, carry2[38:34]),

@@ -1,7 +1,8 @@
 // Late kills of a group's two ghost filters, one record per stream and slot.
 module late_kill_table #(
     parameter QUERIES = 3,
-    parameter [QUERIES-1:0] DIRECT = 0   // queries left to synthesis, which maps them shallower
+    parameter [QUERIES-1:0] DIRECT = 0,  // queries left to synthesis, which maps them shallower
+    parameter [QUERIES-1:0] EARLY  = 0   // queries asked one cycle ahead, answered from a register
 ) (
     input  wire                   clk,
     input  wire                   rst,
@@ -27,6 +28,7 @@ module late_kill_table #(
     // RECORDS
     wire [63:0]  fresh;              // stream s at [32s+31:32s]
     wire [127:0] record_gen;
+    wire [63:0]  change;             // record written or cleared at the end of this cycle
     wire [1:0]   overwrite;
 
     // A record is cleared at the end of the phase 1 cycle in which its age is
@@ -58,10 +60,12 @@ module late_kill_table #(
                 assign same[1] = written_bx[6*k+2 +: 2] == ageing_bx[3:2];
                 assign same[2] = written_bx[6*k+4 +: 2] == ageing_bx[5:4];
 
+                assign change[32*s+k] = mask[k] || &same;
+
                 always @(posedge clk)
                     if (rst)
                         set[k] <= 1'b0;
-                    else if (mask[k] || &same)
+                    else if (change[32*s+k])
                         set[k] <= mask[k];
             end
 
@@ -90,7 +94,33 @@ module late_kill_table #(
             late_kill_lookup #(.DIRECT(DIRECT[r])) lookup1 (
                 .set(fresh[63:32]), .generation(record_gen[127:64]),
                 .id(query_ids[14*r+7 +: 7]), .used(query_uses[2*r+1]), .named(hit1));
-            assign query_killed[r] = hit0 || hit1;
+
+            if (EARLY[r]) begin : early
+                // The answer is registered for the next cycle, so it must see
+                // the records as they stand then. A record that changes at
+                // the end of this cycle is answered from the vector that
+                // writes it, and a record that ages out is not named.
+                wire written0, written1, changed0, changed1;
+                reg  answer;
+
+                late_kill_lookup #(.DIRECT(DIRECT[r])) vector0 (
+                    .set(late_kill_mask0), .generation(late_kill_gen0),
+                    .id(query_ids[14*r +: 7]), .used(query_uses[2*r]), .named(written0));
+                late_kill_lookup #(.DIRECT(DIRECT[r])) vector1 (
+                    .set(late_kill_mask1), .generation(late_kill_gen1),
+                    .id(query_ids[14*r+7 +: 7]), .used(query_uses[2*r+1]), .named(written1));
+                back_mux32 change_select0 (.data(change[31:0]), .select(query_ids[14*r +: 5]),
+                                           .out(changed0));
+                back_mux32 change_select1 (.data(change[63:32]), .select(query_ids[14*r+7 +: 5]),
+                                           .out(changed1));
+
+                always @(posedge clk)
+                    answer <= !rst && (written0 || (hit0 && !changed0) || written1 || (hit1 && !changed1));
+
+                assign query_killed[r] = answer;
+            end else begin : same_cycle
+                assign query_killed[r] = hit0 || hit1;
+            end
         end
     endgenerate
 

@@ -13,7 +13,7 @@ module output_scheduler (
     input  wire [9:0]  kill_cid,
 
     input  wire [4:0]  next_address,     // stamp[4:0] of the item due on the input in the next cycle
-    input  wire        input_killed,     // late-kill answer for the input item, same cycle
+    input  wire        input_killed,     // late-kill answer for the input item, from a register
 
     output wire [13:0] look_ids,         // late-kill query for the next cycle's handoff or last look
     output wire [1:0]  look_uses,
@@ -176,7 +176,8 @@ module output_scheduler (
 
     wire       holder     = in_held && in_high == in_stamp[5];
     wire       still_held = holder && !kill_holder;
-    // The late-kill answer comes last, so it meets only the final gate.
+    // The late-kill answer is a register of the table, placed with the
+    // table, so it meets only the final gate.
     (* keep *) wire take_unless_killed = !rst && item_valid && !in_late && !kill_input
                                          && (!holder || kill_holder || wins);
 

@@ -2,6 +2,7 @@
 module bx_counter #(
     parameter integer RX_LATENCY = 3,    // BX from the input pins to a presented frame
     parameter integer CORE_COPIES = 1,   // identical core count registers, one per load group
+    parameter integer RX_COPIES = 1,     // identical rx count registers, one per input group
     parameter integer TX_COPIES = 1      // identical tx count registers, one per output group
 ) (
     input  wire        bx_ref,
@@ -24,8 +25,8 @@ module bx_counter #(
     output reg  [11:0] bx_count,
     output wire [12*CORE_COPIES-1:0] core_bx,
     output wire [CORE_COPIES-1:0]    core_phase,
-    output reg  [11:0] rx_bx,
-    output reg  [1:0]  rx_phase,
+    output wire [12*RX_COPIES-1:0] rx_bx,
+    output wire [2*RX_COPIES-1:0]  rx_phase,
     output wire [12*TX_COPIES-1:0] tx_bx,
     output wire [2*TX_COPIES-1:0]  tx_phase,
     output reg         rx_div_ok,
@@ -80,18 +81,17 @@ module bx_counter #(
     wire        align_next = request_sync[0] & ~request_sync[1];
     wire [11:0] count_next = align_now ? {bx_count[11:3], bx_count[2:0] + 3'd1 + lead_sync + offset_sync}
                                        : bx_count + 12'd1;
-    reg  [11:0] bx_ahead;                // what bx_count becomes on the next edge
+    // What bx_count becomes on the edge after the next one
+    wire [11:0] ahead_next = align_next ? {count_next[11:3], count_next[2:0] + 3'd1 + lead_meta + offset_meta}
+                                        : count_next + 12'd1;
 
     always @(posedge bx_ref or posedge bx_reset) begin
         if (bx_reset) begin
             bx_count <= 12'd0;
-            bx_ahead <= 12'd1;
             bx_toggle <= 1'b0;
         end else begin
             bx_toggle <= ~bx_toggle;
             bx_count <= count_next;
-            bx_ahead <= align_next ? {count_next[11:3], count_next[2:0] + 3'd1 + lead_meta + offset_meta}
-                                   : count_next + 12'd1;
         end
     end
 
@@ -171,31 +171,57 @@ module bx_counter #(
     // receiver assembles the word with the last bits of a pin BX one cycle
     // earlier, which the link-to-core crossing needs. The edge that sees the
     // toggle starts phase 1, and phase 0 takes the count that bx_ref reaches
-    // 4.17 ns later.
-    reg        rx_sample;
-    reg [11:0] rx_next;
+    // 4.17 ns later. One copy per input group, each with its own toggle and
+    // count on bx_ref, so that no phase decode is shared between groups and
+    // the 4.17 ns crossing stays short beside each receiver.
     reg        rx_mark_fall;
     reg        rx_mark_rise, rx_mark_prev, rx_fall_before;
 
-    always @(posedge rx_clk or posedge rx_reset) begin
-        if (rx_reset) begin
-            rx_sample <= 1'b0;
-            rx_phase <= 2'd0;
-            rx_next <= 12'd0;
-            rx_bx <= 12'd0;
-        end else begin
-            rx_sample <= bx_toggle;
-            if (bx_toggle != rx_sample) begin
-                rx_phase <= 2'd1;
-                rx_next <= bx_ahead;
-            end else if (rx_phase == 2'd1) begin
-                rx_phase <= 2'd2;
-            end else if (rx_phase == 2'd2) begin
-                rx_phase <= 2'd0;
-                rx_bx <= rx_next;
+    generate
+        for (copy = 0; copy < RX_COPIES; copy = copy + 1) begin : rx_count
+            reg        toggle;
+            reg [11:0] source;                 // what bx_count becomes on the next edge
+            reg        sample;
+            reg [1:0]  phase;
+            reg [11:0] next;
+            reg [11:0] count;
+
+            (* keep *)
+            always @(posedge bx_ref or posedge bx_reset) begin
+                if (bx_reset) begin
+                    toggle <= 1'b0;
+                    source <= 12'd1;
+                end else begin
+                    toggle <= ~toggle;
+                    source <= ahead_next;
+                end
             end
+
+            (* keep *)
+            always @(posedge rx_clk or posedge rx_reset) begin
+                if (rx_reset) begin
+                    sample <= 1'b0;
+                    phase <= 2'd0;
+                    next <= 12'd0;
+                    count <= 12'd0;
+                end else begin
+                    sample <= toggle;
+                    if (toggle != sample) begin
+                        phase <= 2'd1;
+                        next <= source;
+                    end else if (phase == 2'd1) begin
+                        phase <= 2'd2;
+                    end else if (phase == 2'd2) begin
+                        phase <= 2'd0;
+                        count <= next;
+                    end
+                end
+            end
+
+            assign rx_bx[12 * copy +: 12] = count;
+            assign rx_phase[2 * copy +: 2] = phase;
         end
-    end
+    endgenerate
 
     // Divider check: in the wanted phase the rising edge of rx_clk sees the
     // core mark change before the falling edge does.
@@ -228,7 +254,7 @@ module bx_counter #(
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset)
             rx_lead <= 3'd0;
-        else if (frame_valid && rx_phase == 2'd1)
+        else if (frame_valid && rx_phase[1:0] == 2'd1)
             rx_lead <= frame_phase + RX_LATENCY[2:0] - rx_bx[2:0];
     end
 

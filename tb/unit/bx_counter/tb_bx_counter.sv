@@ -23,19 +23,26 @@ module tb_bx_counter;
     reg [2:0] frame_phase = 3'd0;
 
     wire        align_done;
+    localparam integer RX_COPIES = 4;
+
     wire [11:0] bx_count, core_bx, rx_bx, tx_bx;
     wire        core_phase;
     wire [1:0]  rx_phase, tx_phase;
+    wire [12*RX_COPIES-1:0] rx_bx_copies;
+    wire [2*RX_COPIES-1:0]  rx_phase_copies;
+
+    assign rx_bx    = rx_bx_copies[11:0];
+    assign rx_phase = rx_phase_copies[1:0];
     wire        rx_div_ok, tx_div_ok;
 
-    bx_counter #(.RX_LATENCY(RX_LATENCY)) dut (
+    bx_counter #(.RX_LATENCY(RX_LATENCY), .RX_COPIES(RX_COPIES)) dut (
         .bx_ref(bx_ref), .core_clk(core_clk), .rx_clk(rx_clk), .tx_clk(tx_clk),
         .bx_lock(bx_lock),
         .sys_clk(sys_clk), .sys_reset(sys_reset),
         .align_request(align_request), .align_done(align_done), .group0_offset(group0_offset),
         .frame_valid(frame_valid), .frame_phase(frame_phase),
         .bx_count(bx_count), .core_bx(core_bx), .core_phase(core_phase),
-        .rx_bx(rx_bx), .rx_phase(rx_phase), .tx_bx(tx_bx), .tx_phase(tx_phase),
+        .rx_bx(rx_bx_copies), .rx_phase(rx_phase_copies), .tx_bx(tx_bx), .tx_phase(tx_phase),
         .rx_div_ok(rx_div_ok), .tx_div_ok(tx_div_ok)
     );
 
@@ -199,6 +206,16 @@ module tb_bx_counter;
                 check(rx_bx == bx_count, $sformatf("rx_bx %0d in phase %0d, counter %0d", rx_bx, rx_phase, bx_count));
             end
         end
+    end
+
+    // Every rx copy equals the first on every edge, locked or not.
+    always @(posedge rx_clk) begin : rx_copy_check
+        integer c;
+        #10;
+        for (c = 1; c < RX_COPIES; c = c + 1)
+            check(rx_bx_copies[12*c +: 12] === rx_bx && rx_phase_copies[2*c +: 2] === rx_phase,
+                  $sformatf("rx copy %0d at %0d/%0d, first at %0d/%0d", c, rx_bx_copies[12*c +: 12],
+                            rx_phase_copies[2*c +: 2], rx_bx, rx_phase));
     end
 
     always @(posedge bx_ref) begin

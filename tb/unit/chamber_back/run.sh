@@ -31,4 +31,23 @@ for image in phi theta; do
     (cd "$out" && ./verilator/V$top) >"$out/verilator.log" 2>&1 || true
     check_result "$image verilator" "$out/verilator.log" || status=1
 done
+
+# Early late-kill queries against same-cycle queries
+out=$BUILD/late_kill_early
+top=tb_late_kill_early
+mkdir -p "$out"
+sources=("$TB/$top.sv" "$RTL/core/late_kill_table.v")
+if iverilog -g2012 -o "$out/tb.vvp" -s $top "${sources[@]}" >"$out/icarus_build.log" 2>&1; then
+    (cd "$out" && vvp -n tb.vvp) >"$out/icarus.log" 2>&1 || true
+else
+    echo "ERROR icarus build" >"$out/icarus.log"
+    head -5 "$out/icarus_build.log"
+fi
+check_result "late-kill early icarus" "$out/icarus.log" || status=1
+
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $top \
+    -Mdir "$out/verilator" "${sources[@]}" >"$out/verilator_build.log" 2>&1 \
+    || { echo "FAIL late-kill early: verilator build"; tail -20 "$out/verilator_build.log"; exit 1; }
+(cd "$out" && ./verilator/V$top) >"$out/verilator.log" 2>&1 || true
+check_result "late-kill early verilator" "$out/verilator.log" || status=1
 exit $status
