@@ -157,8 +157,12 @@ is missing.
      -
 
 The two back-end rows are from the registered input answer (see the
-section Chamber back end RTL), uncommitted work after 3005624, on seeds 1
-and 2. It added about 230 LUT4 to each back end. The sum for the phi image
+section Chamber back end RTL), commit fce6267, on seeds 1
+and 2, with the flow's enable folding (section FF control sets). It added
+about 230 LUT4 to each back end. The other rows were timed at 03f900e
+before the enable folding and were not timed again. The folding alone
+moved the theta back end, at unchanged RTL, from 113.3 to 106.45 MHz on
+seed 1, below the 107 MHz of the rule. The sum for the phi image
 is about 82,500 LUTs with the counters. The phi
 image of commit f696232 (every unit of the round but the link receiver)
 packs to 71,203 logic cells and 60,983 FFs, 85.1% and 72.9% of the device,

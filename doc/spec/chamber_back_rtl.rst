@@ -994,7 +994,7 @@ answer register, so their route from the ghost filters counts against
 that path, where it met only the record enables before.
 
 .. list-table:: Back ends out of context, seeds 1 and 2 (RTL of the
-   registered answer, uncommitted work after 3005624, against its start)
+   registered answer, commit fce6267, against its start)
    :header-rows: 1
 
    * - Back end
