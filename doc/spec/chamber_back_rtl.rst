@@ -1031,7 +1031,7 @@ in the cycle before an item that names it. A second bench
 table with five queries on a pool of four slots and four generations per
 stream, with quiet stretches that let records reach 48 BX, and compares
 every early answer, tree and direct, with the same-cycle answer of the
-next cycle for 20,000 cycles. It requires at least 20 answers that a
+next cycle, for 12,000 cycles in Icarus and 100,000 in Verilator. It requires at least 20 answers that a
 record written in the cycle before turned on and 20 that a record aged
 out or overwritten in the cycle before turned off. Left without
 ``changed``, the table failed it in Verilator. Left without ``written``,

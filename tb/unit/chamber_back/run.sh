@@ -25,7 +25,7 @@ for image in phi theta; do
     fi
     check_result "$image icarus" "$out/icarus.log" || status=1
 
-    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $top \
+    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $top -GCYCLES=100000 \
         -GROM_DIR=\"$RTL/rom/\" -Mdir "$out/verilator" "${sources[@]}" >"$out/verilator_build.log" 2>&1 \
         || { echo "FAIL $image: verilator build"; tail -20 "$out/verilator_build.log"; exit 1; }
     (cd "$out" && ./verilator/V$top) >"$out/verilator.log" 2>&1 || true
@@ -37,7 +37,8 @@ out=$BUILD/late_kill_early
 top=tb_late_kill_early
 mkdir -p "$out"
 sources=("$TB/$top.sv" "$RTL/core/late_kill_table.v")
-if iverilog -g2012 -o "$out/tb.vvp" -s $top "${sources[@]}" >"$out/icarus_build.log" 2>&1; then
+# Icarus takes about 17 ms per cycle here, so it runs a shorter stretch.
+if iverilog -g2012 -o "$out/tb.vvp" -s $top -P $top.CYCLES=12000 "${sources[@]}" >"$out/icarus_build.log" 2>&1; then
     (cd "$out" && vvp -n tb.vvp) >"$out/icarus.log" 2>&1 || true
 else
     echo "ERROR icarus build" >"$out/icarus.log"
@@ -45,7 +46,7 @@ else
 fi
 check_result "late-kill early icarus" "$out/icarus.log" || status=1
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $top \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $top -GCYCLES=100000 \
     -Mdir "$out/verilator" "${sources[@]}" >"$out/verilator_build.log" 2>&1 \
     || { echo "FAIL late-kill early: verilator build"; tail -20 "$out/verilator_build.log"; exit 1; }
 (cd "$out" && ./verilator/V$top) >"$out/verilator.log" 2>&1 || true

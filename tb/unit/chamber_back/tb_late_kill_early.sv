@@ -1,8 +1,8 @@
 `timescale 1ns / 1ps
 // Early late-kill queries against same-cycle queries of the same ids.
-module tb_late_kill_early;
-
-    localparam integer CYCLES = 20000;
+module tb_late_kill_early #(
+    parameter integer CYCLES = 20000
+);
 
     reg clk = 1'b0;
     always #5 clk = ~clk;
