@@ -11,8 +11,8 @@ ECP5_MIN_SRST=8
 # Smallest number of FFs that may share one clock enable. The two FFs of a
 # slice share their enable, and router1 stalled for over an hour on the last
 # few hundred arcs of a theta netlist with 737 enables of a single FF, which
-# routed in 24 minutes with those enables built as logic (run record "Phi
-# image, third place-and-route round").
+# routed in 24 minutes with those enables built as logic (run record "Theta
+# image, fourth place and route").
 ECP5_MIN_CE=2
 
 # The Yosys mapping commands after the design is read: ecp5_map TOP JSON

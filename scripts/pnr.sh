@@ -43,7 +43,8 @@ fi
 # PLACE AND ROUTE
 lpf_key=$(sha256sum constraints/dttp.lpf | cut -c1-8)
 placer=${PLACER:-static}
-flags_key=$(echo "$placer ${extra[*]:-}" | sha256sum | cut -c1-8)
+flags_key=$( (echo "$placer ${extra[*]:-}"; for arg in "${extra[@]}"; do [ ! -f "$arg" ] || cat "$arg"; done) \
+    | sha256sum | cut -c1-8)
 run=$synth/seed$seed-$lpf_key-$flags_key
 mkdir -p "$run"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
