@@ -77,10 +77,11 @@ deadline of the SL front, not from the slot count.
 
 ## Status
 
-Image figures below come from the place-and-route runs of commit bbd6b4d
-with the flow of commit 04d5a58 recorded in `runs/`, unit figures from the
-out-of-context runs named in the specification's budget section, and
-simulation results from the last commit.
+Image figures below come from the place-and-route runs recorded in
+`runs/`, phi from the RTL of 7d91b96 (`runs/phi-pnr-4.md`) and theta from
+fce6267 (`runs/theta-pnr-5.md`), both with the flow of 3005624, unit
+figures from the out-of-context runs named in the specification's budget
+section, and simulation results from the last commit.
 
 | Requirement or deliverable | State |
 |---|---|
@@ -91,11 +92,11 @@ simulation results from the last commit.
 | Ghost filter equivalence with a one-segment reference | bounded check to 17 cycles at reduced size passes; unbounded proof open |
 | Register-bus and SDRAM protocols model-checked | met (`make model`, three rumur models, 17 planted faults caught) |
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
-| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 after the logic-cell round (specification, budget section); the theta back end has 0.2 MHz of margin on seed 2 |
-| Phi image fits the LFE5U-85F | logic fits and places: 71,203 logic cells (85.1%), 60,983 FFs, 200 of 208 EBRs, 152 of 156 multipliers at f696232; 1.36 times the customer's estimate |
-| Theta image fits the LFE5U-85F | 57,688 logic cells (69.0%); placed and routed, `tx_clk`, `rx_clk`, `sys_clk` and `bx_ref` met, **`core_clk` 71.86 MHz against 80** (exploratory run with `--timing-allow-fail`, `runs/theta-pnr-3.md`) |
-| Place and route of the phi image at 80 MHz | **open**: the image places since the reset folding of dff1d5f, but neither router finished it (router1 runs of 40 to 149 minutes, router2 runs of 6 to 10 iterations); no phi timing, hold or crossing figure exists; see `runs/phi-pnr-2.md` |
-| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`); on the theta route of bbd6b4d hold is met (worst 0.059 ns) and the divider-check marks miss their 1.08 ns bound (1.16 and 1.36 ns) |
+| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and at fce6267 the back ends reach 115.6 and 116.8 MHz; the other units were not timed again with the folding |
+| Phi image fits the LFE5U-85F | logic fits and places: 70,886 logic cells (84.75%), 62,255 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 7d91b96 with the flow of 3005624 (`runs/phi-pnr-4.md`), 1.35 times the customer's estimate; 71,870 logic cells (85.9%) and 62,324 FFs at fce6267, whose registered late-kill answer adds about 230 LUT4 per back end (pack of the CI run of a1d33ac) |
+| Theta image fits the LFE5U-85F | 52,739 logic cells (63.1%) at fce6267; placed and routed on seeds 1 and 2, `tx_clk`, `sys_clk` and `bx_ref` met, **`core_clk` 70.12 and 74.05 MHz against 80**, `rx_clk` 123.96 and **116.10** MHz against 120 (exploratory runs with `--timing-allow-fail`, `runs/theta-pnr-5.md`; 67.39 and 112.75 MHz at 7d91b96, `runs/theta-pnr-4.md`) |
+| Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in four rounds: at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
+| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`); on the theta routes of fce6267 hold is met (worst 0.058 ns), and each seed misses some related crossing bounds: seed 1 the `bx_ref` to `rx_clk` count (3.96 against 3.17 ns), the divider-check mark to `rx_clk` (1.11 against 1.08 ns) and the link-to-core buffer (7.38 against 7.33 ns), seed 2 the `bx_ref` to `tx_clk` count (3.74 against 3.17 ns) |
 | CI (`make test`) | 16 checks; a clean clone of 41bae81 passed all 16 in 17.5 minutes on this machine (phi synthesis and pack, 16.5 minutes, is the longest) |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
 | 10 ms recovery after BX clock loss | **open** with the data sheet's maximum PLL lock time |
@@ -105,24 +106,39 @@ simulation results from the last commit.
 Each entry names its cause. Entries marked *unit* are out-of-context
 figures of `scripts/ooc.sh`.
 
-1. **The phi image places but does not route.** Since commit dff1d5f
-   folds the synchronous resets of fewer than eight FFs into logic, every
-   run places the image (nextpnr lets the eight FFs of a logic tile use
-   only one reset signal, and 936 one- or two-FF resets had blocked the
-   legaliser). Neither router finished it: router1 had 127,690 of 373,826
-   arcs left after 149 minutes at best and 160,000 to 245,000 on the other
-   static-placer runs of 39 to 98 minutes; router2's overused wires rose from about
-   100,000 to 120,000 to 150,000 over its first iterations. A router2 congestion map shows the overuse spread over the whole
-   die on the tiles' local and short wires, led by the SL grouping, the
-   chamber matchers and refits, the SL fit and the ghost filters'
-   broadcast (`runs/phi-pnr-2.md`). The image fills 94.7 to 96.4% of the
-   logic; the theta image at 69% routes in 18 minutes. No phi routing,
-   timing, hold or crossing figure exists.
-2. **The phi image is 1.36 times the customer's estimate.** Three area
+1. **The phi image places but does not route.** Four rounds have missed
+   it. The first got no placement (one reset signal per logic tile, fixed
+   by folding small resets into logic). In the second, at 94.7 to 96.4% of
+   the logic, router1 had 127,690 of 373,826 arcs left after 149 minutes
+   at best (`runs/phi-pnr-2.md`). The third cut the image to 85.1% in a
+   round that counted logic cells only, after a probe image at 84.2% had
+   routed in 2 h 6 min, and still had about 250,000 of 361,000 arcs left
+   after 53 minutes (`runs/phi-pnr-3.md`). The fourth folded the 697
+   clock enables of a single FF into logic, which made the theta image
+   route, and ran eight router1 and two router2 runs of the phi image at
+   84.75% (`runs/phi-pnr-4.md`): the best had 266,339 of 361,574 arcs left
+   after 4.0 h, and router2's overuse fell for three iterations and rose
+   in the fourth. Per 1,000 router1 iterations phi gains about a
+   third of the arcs that theta gains, at three to ten times the search
+   time. A wire-demand estimate of the placement (`scripts/wire_demand.py`)
+   puts the phi image at 1.8 times the theta image's demand per tile, with
+   its peak where the static placer mixed the chamber matchers and refits
+   with the SL fronts, and bands along the segment buses between the SL
+   fronts and the ghost filters, which the placer put in opposite halves
+   of the die. Region constraints that keep each chamber pair's units in
+   one half of the die (`constraints/floorplan_phi.py`) helped router1,
+   with 247,941 arcs left after 68 minutes, but its rate was down to 14
+   arcs per second, about five more hours. Not tried: tighter regions
+   (one per SL pair and its ghost filters), and the model-changing area
+   cuts of the units' chapters. No phi routing, timing, hold or crossing
+   figure exists.
+2. **The phi image is 1.35 times the customer's estimate.** Three area
    rounds brought it from 213,531 logic cells (255% of the device) to
    80,610 (96.4%) at bbd6b4d, and a fourth round, which cut logic cells
    only and let FFs grow, to 71,203 (85.1%) and 60,983 FFs at f696232,
-   against 52,400 LUTs estimated. Every unit is above its estimate; the
+   against 52,400 LUTs estimated. With the receiver's round and the
+   enable folding it is 70,886 logic cells (84.75%) at 7d91b96, and the
+   registered late-kill answer of fce6267 adds about 900 LUT4. Every unit is above its estimate; the
    specification's budget section has the figures and each unit's chapter
    what limits it. A cut of the
    grouping's compares over the two core phases (about 450 LUTs per SL)
@@ -165,16 +181,19 @@ figures of `scripts/ooc.sh`.
 8. **Release checks not run:** full-length Verilator runs at 40 Mhits/s per
    SL, line coverage, the netlist smoke test, the four-state Icarus run, and
    place and route on four seeds without `--timing-allow-fail`.
-9. **Routed crossing check on the theta route of bbd6b4d:** hold is met
-   everywhere (worst 0.059 ns after the assumed uncertainty) and every
-   related crossing is within its bound except the divider-check marks
-   (1.16 ns to `rx_clk` and 1.36 ns to `tx_clk` against 1.08 ns). The
-   `bx_ref` to `tx_clk` crossing that missed at 3fad6a9 is within bound
-   (2.87 against 3.17 ns). The check's clock uncertainty allowances (0.30,
-   0.50 and 1.00 ns) are assumed, because no skew figure could be read from
-   the data sheet, and the check reports the SDRAM, Ethernet and status
-   crossings of the specification as missing until they are built. No phi
-   image has been checked.
+9. **Routed crossings miss their bounds by chance of placement.** nextpnr
+   does not time the crossings between the BX clock and the link and core
+   clocks, so each route lands them where the placement puts the
+   registers. On the theta routes of fce6267 hold is met everywhere (worst
+   0.058 ns after the assumed uncertainty), and seed 1 misses the
+   `bx_ref` to `rx_clk` count (3.96 against 3.17 ns), the divider-check
+   mark to `rx_clk` (1.11 against 1.08 ns) and the link-to-core buffer
+   (7.38 against 7.33 ns), seed 2 the `bx_ref` to `tx_clk` count (3.74
+   against 3.17 ns) (`runs/theta-pnr-5.md`). The check's clock uncertainty
+   allowances (0.30, 0.50 and 1.00 ns) are assumed, because no skew figure
+   could be read from the data sheet, and the check reports the SDRAM,
+   Ethernet and status crossings of the specification as missing until
+   they are built.
 10. **Assumed device figures:** the DELAYF tap step (25 ps, from the vendor's
     simulation library), the EHXPLLL phase step and zero-degree setting, the
     1 ms PLL reset pulse, the loop-filter settings, and the SDRAM timing
@@ -247,13 +266,24 @@ figures of `scripts/ooc.sh`.
     position kept without a hit) was missed at first and is caught since
     the SL front vectors put a random word on an SL without a hit.
 24. **The images are not proven equal to their RTL.** The flow folds small
-    synchronous resets into logic with Yosys's `dfflegalize`; its test
-    proves the folding on a small design only, and no netlist of either
+    synchronous resets and one-FF clock enables into logic with Yosys's
+    `dfflegalize`; its test proves the folding on a small design only, and no netlist of either
     image is simulated or proved against the RTL.
-25. **The theta image misses 80 MHz on `core_clk`.** Its route of bbd6b4d
-    reaches 71.86 MHz: the worst path has 3.68 ns of logic and 10.23 ns of
-    routing, led by a 4.14 ns route from a link-to-core buffer to its SL
-    front; the static placer spreads the SL fronts over half the die.
+25. **The theta image misses 80 MHz on `core_clk` and 120 MHz on
+    `rx_clk`.** Its route of 7d91b96 reaches 67.39 and 112.75 MHz
+    (71.86 and 128.42 at bbd6b4d, `runs/theta-pnr-4.md`). The worst
+    `core_clk` path had 2.28 ns of logic and 12.56 ns of routing inside
+    one back end, from its late-kill lookup to the scheduler's identifier
+    RAM, which the placer spread over most of the die's height. The worst
+    `rx_clk` path ran from the rx phase register of the time base through
+    group 0's aligner to the lane aligners of group 3 (7.03 ns of
+    routing). fce6267 answers the scheduler's late-kill query from a
+    register and gives each input group its own rx phase and count. Its
+    routes on seeds 1 and 2 reach 70.12 and 74.05 MHz on `core_clk` and
+    123.96 and 116.10 MHz on `rx_clk` (`runs/theta-pnr-5.md`). The worst
+    `core_clk` path now runs from a link-to-core buffer's hit register
+    through a route of 4.2 to 5.3 ns into an SL front's grouping, as on
+    the route of bbd6b4d.
 26. **Logic-cell round, what rests on checks outside simulation.** The
     refit's 21-bit residual path rests on a bound over the coefficient
     table for hit values within the input rule, and the SL fit's narrowed
@@ -264,8 +294,10 @@ figures of `scripts/ooc.sh`.
     them. The receiver's new logic was compared with the old by simulation
     only, and assumes an even `HUNT_LOCK`.
 27. **Thin timing margins out of context.** After the logic-cell round the
-    theta back end reaches 107.2 MHz and the refit 108.3 MHz on seed 2
-    against 107; the ghost filter's static placement failed to converge on
+    theta back end reached 107.2 MHz and the refit 108.3 MHz on seed 2
+    against 107. The enable folding of 3005624 moved the theta back end to
+    106.45 MHz on seed 1 at unchanged RTL, and only the two back ends were
+    timed again with it (115.6 and 116.8 MHz at fce6267); the ghost filter's static placement failed to converge on
     three intermediate versions at seed 1 (two payload EBRs kept one site)
     for a cause not traced, and the final version places on seeds 1 and 2.
 28. **Bench gaps found in the round.** The matcher bench never produces two
@@ -273,3 +305,15 @@ figures of `scripts/ooc.sh`.
     exhaustively against the model outside the bench (matcher chapter);
     the receiver's faults case does not exercise the bad-frame window
     length (the align case does).
+29. **The registered late-kill answer also costs the phi image.** It adds
+    about 230 LUT4 to each back end of both images (about 900 in phi, at
+    84.75% of the logic). Both images share the code, although no phi
+    route exists to show that phi has the theta path, and out of context
+    it did not raise the phi back end (116.85 and 113.87 MHz before,
+    115.61 and 117.92 after, seeds 1 and 2). The ghost filters' late-kill
+    vectors now pass two selections before the answer register, a path
+    that a routed image still has to show. The bench that compares the
+    early answers with the same-cycle ones, and the copy check of the rx
+    time-base copies, were written with the change rather than apart from
+    it. The copy check failed on a planted difference in the count of
+    copy 2 (run by hand, not in the planted-fault table).
