@@ -25,7 +25,7 @@ for image in phi theta; do
     fi
     check_result "$image icarus" "$out/icarus.log" || status=1
 
-    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $top -GCYCLES=100000 \
+    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $top \
         -GROM_DIR=\"$RTL/rom/\" -Mdir "$out/verilator" "${sources[@]}" >"$out/verilator_build.log" 2>&1 \
         || { echo "FAIL $image: verilator build"; tail -20 "$out/verilator_build.log"; exit 1; }
     (cd "$out" && ./verilator/V$top) >"$out/verilator.log" 2>&1 || true
