@@ -160,7 +160,9 @@ def make_ports_rst(rows):
            "Every top-level port of ``dttp_top`` with its pin in the CABGA756 package.",
            "Banks 3 and 6 run at 2.5 V, banks 0, 1 and 4 at 3.3 V. An LVDS port names",
            "its true pin, and the complement pin of the pair is implied. Clock inputs",
-           "are marked with their frequency.", "",
+           "are marked with their frequency. Pair p of input group g is",
+           "``link_in_p[5g+p]`` and pair q of output group g is ``link_out_p[4g+q]``.",
+           "Output group g carries the primitives of input group g.", "",
            ".. list-table::", "   :header-rows: 1", "",
            "   * - Port", "     - Direction", "     - Pin", "     - Pair", "     - Bank",
            "     - I/O standard"]

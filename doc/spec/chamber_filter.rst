@@ -59,7 +59,8 @@ The kills appear on the kill ports in cycle c + 3.
 At phase 0 of every BX an entry becomes invalid once ``core_bx - stamp``,
 modulo 64, is 32 or more. No entry therefore outlives its slot, and an SL id
 that the ghost filter has reused after 64 BX is never taken for the old
-segment.
+segment. An entry that reaches 32 BX in a phase 0 cycle still takes part in
+a verdict taken in that cycle.
 
 Late kills do not change the history. A candidate whose segment is killed
 after its entry still duels until it expires, and is removed at the

@@ -236,7 +236,8 @@ Loss of the BX clock
 The supervisor divides the raw BX clock by eight and counts its edges on
 ``sys_clk`` over windows of 4,096 cycles (32.8 us, 327.7 edges nominal,
 320 to 336 accepted). A gap of 32 ``sys_clk`` cycles without an edge marks
-the clock lost at once. While the clock is lost the rx, core and tx domains
+the clock lost at once. A window outside that range also marks the clock
+lost, in every state. While the clock is lost the rx, core and tx domains
 are held in reset, both edge clocks are stopped with ECLKSYNCB so the
 outputs stop toggling, and the ``sys_clk`` domain keeps running.
 

@@ -163,8 +163,13 @@ edge.
 Each pair keeps the longest run of consecutive stable taps. The centre is
 the run's first tap plus half its length, rounded down, and the width is
 its length. A later run wins only if it is longer. With 25 ps steps a full
-eye is about 83 taps less the jitter, so the partial eyes at the two ends
-of the range cannot win against it.
+eye is about 83 taps less the jitter.
+
+Alignment at the centre of the eye is guaranteed for up to 45 taps
+(1.1 ns, 0.54 of a bit period) of peak-to-peak jitter at the sampling
+point, an eye of at least 38 taps. The whole eye and both of its edges
+then lie inside the 128 taps, and the partial eyes at the two ends are
+shorter than it.
 
 The positions are measured as their bits arrive, so the result of a tap is
 complete in phase 2 of the BX before its last one. One scoring unit then

@@ -62,6 +62,14 @@ in use, and no row needs more than four hypotheses. Of the enumerated
 3-hit groups with layer 1 or 2 missing, 13.5% have all hits on one side
 and cannot be fitted, so such a track relies on its 4-hit group.
 
+The text above does not fix every detail of the enumeration (the plane at
+which tracks are stepped, the rounding of drift times, the ends of the
+slope grid), and these change which hypotheses a row lists. The generated
+table committed with the RTL (``rtl/rom/lat_table.hex``) is therefore the
+specification of the contents. ``make tables`` writes it from the model
+(``model/gen_sl_tables.py``), and CI checks that the committed file is
+current.
+
 .. list-table:: Table figures over the enumerated tracks
    :header-rows: 1
 
