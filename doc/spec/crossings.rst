@@ -106,7 +106,9 @@ check uses 5.2 ns.
    * - ``rx_clk``
      - ``bx_ref``
      - pattern phase lead of group 0
-     - quasi-static once group 0 is aligned, two-flop synchronizer
+     - quasi-static once group 0 is aligned. The first stages (``lead_meta``,
+       ``offset_meta``, ``request_sync[0]``) also feed the alignment logic, so
+       this is not a two-flop synchronizer, and the path is not bounded yet
 
 Of these, the register bus, the spy FIFO, the Ethernet receive FIFO and the
 status synchronizers are not built yet.
@@ -121,6 +123,12 @@ is the folder that ``scripts/pnr.sh`` writes (``routed.json``,
 results per clock and one line per crossing, and ends with a verdict line.
 It exits non-zero on any miss, and also on a missing or unreadable input, an
 unknown clock or a combinational loop.
+
+For a row marked asynchronous the check only confirms that paths between
+the two clocks exist. It does not look at the path, so a missing or wrong
+synchronizer cannot fail it, and the row ``every domain`` matches every
+clock. Confirming each listed synchronizer (the first stage in the
+destination clock feeding only the second) is not built yet.
 
 We take every delay from an SDF that nextpnr writes from the routed design.
 If the run folder holds no ``routed.sdf``, the check loads ``routed.json``

@@ -87,7 +87,7 @@ section, and simulation results from the last commit.
 |---|---|
 | Bit-exact model of every unit in both images, ROM generators, stimulus writer | met; 172 model tests pass |
 | Top-level testbench against the model, both images | met; 31 of 31 runs pass, every slot compared bit for bit |
-| Fixed pin-to-pin latency of 32 BX | met in simulation on every case, after each domain's reset and after a BX clock loss |
+| Fixed pin-to-pin latency of 32 BX | met in simulation on every case run, after each domain's reset and after a BX clock loss; **open** where group 0 aligns after the supervisor's 2 ms time-out (known issue 33) |
 | Every unit's unit testbench, written apart from the unit | met for the links, BX buffers, time base, supervisor, SL front, SL fit, ghost filter, matcher with refit, refit proofs and back ends |
 | Ghost filter equivalence with a one-segment reference | bounded check to 17 cycles at reduced size passes; unbounded proof open |
 | Register-bus and SDRAM protocols model-checked | met (`make model`, three rumur models, 17 planted faults caught) |
@@ -99,6 +99,8 @@ section, and simulation results from the last commit.
 | Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`); on the theta routes of fce6267 hold is met (worst 0.058 ns), and each seed misses some related crossing bounds: seed 1 the `bx_ref` to `rx_clk` count (3.96 against 3.17 ns), the divider-check mark to `rx_clk` (1.11 against 1.08 ns) and the link-to-core buffer (7.38 against 7.33 ns), seed 2 the `bx_ref` to `tx_clk` count (3.74 against 3.17 ns) |
 | CI (`make test`) | 16 checks; a clean clone of cba715b passed all 16 in 27 min 18 s on this machine, over the twenty minutes aimed at (phi synthesis and pack 1,511 s and planted faults 1,507 s are the longest; a clean clone of 41bae81 took 17.5 minutes on the previous machine) |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
+| Shell in identical fixed regions in both images | **open**: no constraint of the flow places a shell cell (known issue 36) |
+| Full-size runs as one make target | **open**: `make release` calls `scripts/release.sh`, which does not exist (known issue 37) |
 | 10 ms recovery after BX clock loss | **open** with the data sheet's maximum PLL lock time |
 
 ## Known issues
@@ -180,7 +182,8 @@ figures of `scripts/ooc.sh`.
    SDRAM and Ethernet outputs hold their inactive levels.
 8. **Release checks not run:** full-length Verilator runs at 40 Mhits/s per
    SL, line coverage, the netlist smoke test, the four-state Icarus run, and
-   place and route on four seeds without `--timing-allow-fail`.
+   place and route on four seeds without `--timing-allow-fail`. The
+   release target itself is missing (see 37).
 9. **Routed crossings miss their bounds by chance of placement.** nextpnr
    does not time the crossings between the BX clock and the link and core
    clocks, so each route lands them where the placement puts the
@@ -324,3 +327,76 @@ figures of `scripts/ooc.sh`.
     took 2.6 times as long here as on the previous machine, so part of the
     rise is the machine, and part is the larger phi netlist. Neither check
     was shortened.
+31. **The output chapter's second bound on the late-kill record is
+    wrong, though the record life is safe.** It says that the first item
+    built on a segment that reuses an `id` is read at least 54 BX after
+    the last kill of the old segment. Our count from the ghost filter
+    chapter gives 52.5 BX. The killer enters at most 31 entries after its
+    victim (the history holds 32), its kill takes effect 4 cycles later,
+    the `id` comes back 97 entries after the killer, and the new segment
+    leaves 12 cycles after its entry. The record life of 48 BX stays below
+    this. A case where the victim is killed 55 entries after it entered
+    cannot occur, because by then the victim has left the history. This
+    rests on reading the chapter and `sl_ghost_filter.v`. No bench runs
+    the worst case, and the chapter's figure is not corrected yet.
+32. **The scheduler can lose a primitive to a late-killed item, in both
+    images.** At the input the late-kill table is asked about the
+    arriving item only, never about the held one. An entry whose held
+    item's segment has already been late-killed therefore still beats a
+    live item for the same slot, and the held item is cancelled at the
+    handoff, so an empty slot leaves. The same loss follows in the other
+    order, when the live item loses first and the held item's segment is
+    killed later. The phi chamber filter accepts the same kind of loss
+    when a candidate built on a segment that is killed later wins a duel
+    (chamber filter chapter, Duel). In theta this happens when two muons
+    cross the two chambers of a group in the same BX and one of them has a
+    three-hit segment that is released, held and then killed. Found by
+    reasoning through the output chapter's steps. Not mended, and no bench
+    shows it yet.
+33. **A group 0 that aligns after the 2 ms time-out leaves the BX counter
+    unaligned.** When the supervisor's `S_RX_ALIGN` times out before group
+    0 has aligned, the core and the framers are released without the
+    counter alignment, and nothing requests it later. Primitives then
+    leave 33 or 34 BX after their newest hit, or not at all where the
+    frame age at the link-to-core buffer comes out above 3, until the BX
+    clock is next lost. Cables that come up after about 1.9 ms can cause
+    it. Found by reading `supervisor.v` and `bx_counter.v`. Not mended,
+    and no bench shows it yet.
+34. **The first output frame after a `tx_clk` release can carry the
+    wrong frame bit.** The core-to-framer reader and the framer run on the
+    rotated phase. When `tx_rst` is released so that the next phase is 1,
+    the framer builds a frame before the reader's first load, and takes
+    its frame bit from the reset value of the read BX. One empty frame
+    with frame bit 1 then leaves just before the first frame at the time
+    base's pattern phase, and where that phase's frame bit is 0 a
+    receiver counts a pattern error at every release. Found by reading
+    `dttp_top.v`, `bx_buffer.v` and `link_tx_logic.v`. Not mended, and no
+    bench shows it yet.
+35. **A domain reset alone could corrupt a BX buffer write once the
+    reset commands are connected.** Each domain reset is asserted
+    asynchronously and, in the core-to-framer buffer and the
+    link-to-core buffer, reaches the write address and the stored valid
+    bit as a synchronous term without a register of the writer's clock.
+    A reset that rises in a write's setup window could write a slot valid
+    with the tag of another BX. Today every domain reset is asserted
+    together and the commands are tied off, so the images are not hurt.
+    Found by reading `bx_buffer.v` and `reset_sync.v`. No structural check
+    of this exists yet.
+36. **The shell is not placed in fixed regions.** The requirements ask
+    for the shell (links, clocking, SDRAM, Ethernet, register bus) in
+    identical fixed regions in both images. The LPF holds pins only,
+    `scripts/pnr.sh` passes no region for the shell, and
+    `constraints/floorplan_phi.py` covers phi core units only.
+37. **`make release` does not run.** It calls `scripts/release.sh`, which
+    is not in the tree, so none of the full-size runs (four seeds of both
+    images without an allow-fail option, full-length runs, coverage, the
+    netlist smoke test, the four-state run, the crossing and pin checks,
+    the packed bitstream) has one command yet.
+38. **The routed crossing check cannot fail an asynchronous crossing.**
+    `scripts/routed_check.py` only confirms that paths exist between the
+    clocks of an asynchronous row and does not look at them, and the row
+    `every domain` matches every clock, so a missing or wrong synchronizer
+    passes. The row for the pattern phase lead of group 0 (`rx_clk` to
+    `bx_ref`) feeds its first stages `lead_meta`, `offset_meta` and
+    `request_sync[0]` into the alignment logic, so it is not the two-flop
+    synchronizer it was listed as, and its path is not bounded.
