@@ -327,18 +327,16 @@ figures of `scripts/ooc.sh`.
     took 2.6 times as long here as on the previous machine, so part of the
     rise is the machine, and part is the larger phi netlist. Neither check
     was shortened.
-31. **The output chapter's second bound on the late-kill record is
-    wrong, though the record life is safe.** It says that the first item
-    built on a segment that reuses an `id` is read at least 54 BX after
-    the last kill of the old segment. Our count from the ghost filter
-    chapter gives 52.5 BX. The killer enters at most 31 entries after its
-    victim (the history holds 32), its kill takes effect 4 cycles later,
-    the `id` comes back 97 entries after the killer, and the new segment
-    leaves 12 cycles after its entry. The record life of 48 BX stays below
-    this. A case where the victim is killed 55 entries after it entered
-    cannot occur, because by then the victim has left the history. This
-    rests on reading the chapter and `sl_ghost_filter.v`. No bench runs
-    the worst case, and the chapter's figure is not corrected yet.
+31. **The bound on late-kill records against `id` reuse rests on reading
+    only.** The output chapter (Late-kill table) derives that the first
+    item built on a segment that reuses an `id` is read at least 52.5 BX
+    after the last kill of the old segment, above the record life of
+    48 BX. A case where the victim is killed 55 entries after it entered
+    cannot occur, because by then the victim has left the 32-entry
+    history. The derivation rests on the ghost filter chapter, on
+    `sl_ghost_filter.v` (32 slots, release 12 cycles after entry) and on
+    the bounded equivalence check of known issue 6. No bench runs the
+    worst case.
 32. **The scheduler can lose a primitive to a late-killed item, in both
     images.** At the input the late-kill table is asked about the
     arriving item only, never about the held one. An entry whose held
