@@ -97,7 +97,7 @@ section, and simulation results from the last commit.
 | Theta image fits the LFE5U-85F | 52,739 logic cells (63.1%) at fce6267; placed and routed on seeds 1 and 2, `tx_clk`, `sys_clk` and `bx_ref` met, **`core_clk` 70.12 and 74.05 MHz against 80**, `rx_clk` 123.96 and **116.10** MHz against 120 (exploratory runs with `--timing-allow-fail`, `runs/theta-pnr-5.md`; 67.39 and 112.75 MHz at 7d91b96, `runs/theta-pnr-4.md`) |
 | Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in four rounds: at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
 | Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`); on the theta routes of fce6267 hold is met (worst 0.058 ns), and each seed misses some related crossing bounds: seed 1 the `bx_ref` to `rx_clk` count (3.96 against 3.17 ns), the divider-check mark to `rx_clk` (1.11 against 1.08 ns) and the link-to-core buffer (7.38 against 7.33 ns), seed 2 the `bx_ref` to `tx_clk` count (3.74 against 3.17 ns) |
-| CI (`make test`) | 16 checks; a clean clone of cba715b passed all 16 in 27 min 18 s on this machine, over the twenty minutes aimed at (phi synthesis and pack 1,511 s and planted faults 1,507 s are the longest; a clean clone of 41bae81 took 17.5 minutes on the previous machine) |
+| CI (`make test`) | 16 checks; a clean clone of 73fb10b passed all 16 in 13 min 0 s on an idle machine (phi synthesis and pack 743 s, planted faults 573 s); a clean clone of cba715b took 27 min 18 s in an earlier session (known issue 30) |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
 | Shell in identical fixed regions in both images | **open**: no constraint of the flow places a shell cell (known issue 36) |
 | Full-size runs as one make target | **open**: `make release` calls `scripts/release.sh`, which does not exist (known issue 37) |
@@ -320,13 +320,13 @@ figures of `scripts/ooc.sh`.
     time-base copies, were written with the change rather than apart from
     it. The copy check failed on a planted difference in the count of
     copy 2 (run by hand, not in the planted-fault table).
-30. **CI takes 27 minutes on this machine.** A clean clone of cba715b
-    passed all 16 checks in 27 min 18 s against the twenty minutes aimed
-    at. The phi synthesis and pack (1,511 s, Yosys on one thread, see 21)
-    and the planted faults (1,507 s) set the time. The same theta route
-    took 2.6 times as long here as on the previous machine, so part of the
-    rise is the machine, and part is the larger phi netlist. Neither check
-    was shortened.
+30. **CI time varies between runs.** A clean clone of 73fb10b passed
+    all 16 checks in 13 min 0 s on an idle machine. A clean clone of
+    cba715b, on a machine of the same kind in an earlier session, took
+    27 min 18 s against the twenty minutes aimed at, with the phi
+    synthesis and pack (1,511 s, Yosys on one thread, see 21) and the
+    planted faults (1,507 s) the longest checks. The cause of the
+    difference was not traced. Neither check was shortened.
 31. **The bound on late-kill records against `id` reuse rests on reading
     only.** The output chapter (Late-kill table) derives that the first
     item built on a segment that reuses an `id` is read at least 52.5 BX
