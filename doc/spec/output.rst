@@ -119,12 +119,14 @@ The memory of 48 BX is chosen between two bounds:
 - A kill of a segment comes at least 8 BX after the segment's stamp, and an
   item built on it is last looked at 38 BX after the item's stamp, which is
   at most 16 BX after the segment's. A record must therefore last 46 BX.
-- The killer of a segment entered at most 31 entries after it, because the
-  ghost filter's history holds 32, and its kill takes effect 4 cycles after
-  its entry. The ``id`` comes back at least 97 entries after the killer, and
-  the new segment is released 12 cycles after its entry, so the first item
-  built on it is read at least 105 cycles (52.5 BX) after the last kill of
-  the old one. A record must be gone by then.
+- The killer of a segment entered at most 32 entries after it, because the
+  ghost filter's history holds the last 32, and its kill takes effect 4
+  cycles after its entry. The ``id`` comes back at least 96 entries after
+  the killer, one per cycle at most, and the new segment is released 12
+  cycles after its entry, so the first item built on it is read at least
+  104 cycles (52 BX) after the last kill of the old one. A record must be
+  gone by then. The model tests run this case for every killer position
+  and three entry rates.
 
 A record is overwritten when the same ghost-filter slot is killed again with
 the next generation. An item built on the first segment then loses its

@@ -73,7 +73,7 @@ def reference_filter(arrivals, bx_at_release=0):
                     entry["expired"] = True
         expiry_checked = max(expiry_checked, cycle)
 
-        history = records[max(0, number - (SLOTS - 1)):]
+        history = records[max(0, number - SLOTS):]
         rivals = [entry for entry in history
                   if entry["valid"] and not entry["expired"]
                   and in_duel_window(segment["stamp"], entry["stamp"])

@@ -181,3 +181,78 @@ def test_late_kill_names_generation():
     _, late, _ = run_filter(arrivals)
     slot, gen = number % 32, (number >> 5) & 3
     assert late[start + 24] == (1 << slot, gen << (2 * slot))
+
+
+# LATE KILL AGAINST ID REUSE
+
+def id_reuse_arrivals(killer_entry, gap=1):
+    """X, then fillers every ``gap`` cycles, K killing X as entry ``killer_entry``
+    after it, and Y as the 128th entry after X, which gets X's id back."""
+    victim = segment([1, 2, 3, None], chi2=1, stamp=0)
+    killer = segment([1, 4, 5, 6], chi2=1, stamp=1)
+    reuse = segment([7, 8, 9, None], chi2=1, stamp=2)
+    arrivals = [(0, victim)]
+    for entry in range(1, 129):
+        cycle = entry * gap
+        if entry == killer_entry:
+            word = killer
+        elif entry == 128:
+            word = reuse
+        else:
+            tag = 10 + entry % 40
+            word = segment([tag, tag, tag, tag], chi2=5, stamp=cycle // 2)
+        arrivals.append((cycle, word))
+    return arrivals
+
+
+def late_kill_table_after(arrivals):
+    from dttp import scheduler
+    unit = ghost.GhostFilter()
+    table = scheduler.LateKillTable()
+    entries = dict(arrivals)
+    kills, releases = {}, {}
+    for cycle in range(max(entries) + 40):
+        out = unit.clock(cycle, cycle in entries, entries.get(cycle, 0))
+        if out["late_kill_mask"]:
+            kills[cycle] = out["late_kill_mask"]
+        if out["valid"]:
+            releases[unpack_segment(out["segment"])["id"]] = cycle
+        table.update(cycle, [(out["late_kill_mask"], out["late_kill_gen"]), None])
+    return kills, releases, table
+
+
+def test_reused_id_outlives_late_kill_record():
+    # The killer is at most 32 entries after its victim, because the history
+    # holds the last 32. The id comes back 128 entries after the victim, so
+    # its release is at least 96 entries and 12 cycles after the killer's
+    # entry. At a gap of 5 cycles the victim expires after 15 entries.
+    for gap, last in ((1, 32), (2, 32), (5, 15)):
+        for killer_entry in range(1, last + 1):
+            kills, releases, table = late_kill_table_after(id_reuse_arrivals(killer_entry, gap))
+            kill_cycle = killer_entry * gap + ghost.VERDICT_CYCLES
+            if kill_cycle <= ghost.RELEASE_CYCLES:
+                assert not kills
+                continue
+            assert kills == {kill_cycle: 1}
+            release = releases[0]
+            assert release == 128 * gap + ghost.RELEASE_CYCLES
+            assert release // 2 - kill_cycle // 2 >= 52
+            assert not table.killed(release, 0, 0)
+
+
+def test_victim_out_of_history_is_not_killed():
+    # A rival 33 or more entries after a segment no longer finds it.
+    for killer_entry in (33, 55):
+        kills, releases, table = late_kill_table_after(id_reuse_arrivals(killer_entry))
+        assert not kills
+        assert releases[0] == 128 + ghost.RELEASE_CYCLES
+        assert not table.killed(releases[0], 0, 0)
+
+
+def test_reference_history_depth_matches_cycle_model():
+    for killer_entry in (31, 32, 33):
+        arrivals = id_reuse_arrivals(killer_entry)
+        releases, late, _ = run_filter(arrivals)
+        expected_releases, expected_late = ghost.reference_events(ghost.reference_filter(arrivals))
+        assert releases == expected_releases
+        assert late == expected_late

@@ -327,16 +327,16 @@ figures of `scripts/ooc.sh`.
     synthesis and pack (1,511 s, Yosys on one thread, see 21) and the
     planted faults (1,507 s) the longest checks. The cause of the
     difference was not traced. Neither check was shortened.
-31. **The bound on late-kill records against `id` reuse rests on reading
-    only.** The output chapter (Late-kill table) derives that the first
-    item built on a segment that reuses an `id` is read at least 52.5 BX
-    after the last kill of the old segment, above the record life of
-    48 BX. A case where the victim is killed 55 entries after it entered
-    cannot occur, because by then the victim has left the 32-entry
-    history. The derivation rests on the ghost filter chapter, on
-    `sl_ghost_filter.v` (32 slots, release 12 cycles after entry) and on
-    the bounded equivalence check of known issue 6. No bench runs the
-    worst case.
+31. **The bound on late-kill records against `id` reuse is checked on the
+    model only.** The first item built on a segment that reuses an `id` is
+    read at least 52 BX after the last kill of the old segment, above the
+    record life of 48 BX (output chapter, Late-kill table). The model tests
+    run the worst case, a killer 1 to 32 entries after its victim and the
+    `id` back 128 entries after it, at three entry rates, and show that a
+    rival 33 or 55 entries later no longer finds the victim. The ghost
+    filter's RTL is compared with the model on history depths of 31 and 32
+    entries, but no RTL bench runs the whole case through the late-kill
+    table.
 32. **The scheduler can lose a primitive to a late-killed item, in both
     images.** At the input the late-kill table is asked about the
     arriving item only, never about the held one. An entry whose held
