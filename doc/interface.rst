@@ -12,11 +12,13 @@ Time base
 ---------
 
 One BX counter (``bx_count``, 12 bits) runs on ``bx_ref``. It is cleared when
-``PLL_BX`` locks and is then aligned once, before the core is released, so
-that the frame-pattern phase received on group 0 plus that group's
-programmed offset equals the counter's low three bits. No domain reset
-touches the counter. The specification's clocking section gives the
-sequence.
+``PLL_BX`` locks and is then aligned once, so that the frame-pattern phase
+received on group 0 plus that group's programmed offset equals the
+counter's low three bits. The core and the outputs are held in reset until
+the alignment. Where group 0 takes more than 2 ms to align, they are
+released unaligned and held in reset again while the alignment is made. No
+domain reset touches the counter. The specification's clocking section
+gives the sequence.
 
 An input frame is assigned to a BX by its pattern phase plus the group's
 offset, never by the moment it is presented inside the receiver. Each

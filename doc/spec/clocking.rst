@@ -162,9 +162,24 @@ its low three bits. From then on a frame of group 0 whose pattern phase plus
 offset is ``n`` modulo 8 is presented in the rx BX whose count is ``n`` plus
 ``RX_LATENCY`` (3), so the receiver assigns it the count of the BX in which
 its last bit reached the input pins. ``RX_LATENCY`` is the receiver's age of
-a frame (see the links chapter's section Output timing). The offsets are held on ``sys_clk``, so a link reset leaves them. If
-group 0 does not align within 2 ms the core is released without this step,
-and the supervisor reports ``count_aligned`` low.
+a frame (see the links chapter's section Output timing). The offsets are held on ``sys_clk``, so a link reset leaves them.
+
+The request (``align_request``) rises only once the core and framer resets
+are asserted, because the alignment moves the count under them. They stay
+in reset for 64 ``sys_clk`` cycles (20 BX, ``FLUSH_CYCLES``) after the
+counter reports the alignment done. Both BX-indexed buffers write one slot
+per BX whether or not their writer has data, so in that time every slot is
+rewritten under the new count, and no slot written before the alignment
+can match a BX count after it.
+
+If group 0 does not align within 2 ms, the core and the framers are
+released without the alignment and the supervisor reports
+``count_aligned`` low. When group 0 aligns later, the supervisor goes from
+``S_RUN`` to ``S_LATE_ALIGN``. It puts the core and the framers back in
+reset, aligns the counter in the same way and releases them again, while
+the receivers run on. The counter aligns only on a rising request, and the
+request is low from the time-out until then. This late alignment happens
+at most once per recovery and is not counted as a recovery.
 
 Divider phase check
 ~~~~~~~~~~~~~~~~~~~
@@ -248,7 +263,9 @@ When the clock returns the supervisor goes through these steps:
    within 16 ms does it pulse the PLL reset for 1 ms and wait again.
 #. It starts both dividers and repeats the phase check until both pass.
 #. It releases the receivers and waits for group 0 to align.
-#. It aligns the counter, then releases the core and the framers.
+#. It aligns the counter, then releases the core and the framers. After
+   2 ms without group 0 it releases them unaligned and aligns them later
+   (see `BX time base`_).
 
 A lost lock at any step after the relock starts the sequence again.
 

@@ -8,6 +8,7 @@ module supervisor #(
     parameter integer PLL_RESET_CYCLES = 125000,  // 1 ms
     parameter integer SETTLE_CYCLES = 64,         // divider start to phase check, 20 BX
     parameter integer ALIGN_TIMEOUT = 250000,     // 2 ms for group 0 to align
+    parameter integer FLUSH_CYCLES = 64,          // 20 BX in reset after the counter moves
     parameter integer DOMAIN_RESET_CYCLES = 16
 ) (
     input  wire       sys_clk,
@@ -144,6 +145,7 @@ module supervisor #(
     localparam [3:0] S_RX_ALIGN    = 4'd6;   // receivers released, waiting for group 0
     localparam [3:0] S_COUNT_ALIGN = 4'd7;   // counter alignment handshake
     localparam [3:0] S_RUN         = 4'd8;
+    localparam [3:0] S_LATE_ALIGN  = 4'd9;   // counter alignment after the time-out
 
     reg [20:0] timer;
     reg        rx_checked;       // left divider found in the wanted phase
@@ -264,7 +266,7 @@ module supervisor #(
                 S_RX_ALIGN: begin
                     if (aligned_sync[1]) begin
                         state <= S_COUNT_ALIGN;
-                        align_request <= 1'b1;
+                        timer <= 21'd2;
                     end else if (timer_done) begin
                         state <= S_RUN;
                         running <= 1'b1;
@@ -273,18 +275,34 @@ module supervisor #(
                     end
                 end
 
-                S_COUNT_ALIGN: begin
-                    if (align_done) begin
+                // The request rises two cycles after entry, once the core
+                // and framer resets are asserted. They stay asserted for
+                // FLUSH_CYCLES after the counter has moved, so that every
+                // slot of both BX buffers is rewritten under the new count
+                // before it is read.
+                S_COUNT_ALIGN, S_LATE_ALIGN: begin
+                    if (!align_request && !count_aligned) begin
+                        align_request <= timer_done;
+                    end else if (align_request && align_done) begin
                         align_request <= 1'b0;
                         count_aligned <= 1'b1;
+                        timer <= FLUSH_CYCLES[20:0];
+                    end else if (count_aligned && timer_done) begin
                         state <= S_RUN;
                         running <= 1'b1;
-                        if (recoveries != 8'hFF)
+                        if (state == S_COUNT_ALIGN && recoveries != 8'hFF)
                             recoveries <= recoveries + 8'd1;
                     end
                 end
 
+                // A group 0 that aligns after the time-out still aligns the
+                // counter, with the core and the framers held in reset.
                 S_RUN: begin
+                    if (!count_aligned && aligned_sync[1] && !align_done) begin
+                        state <= S_LATE_ALIGN;
+                        timer <= 21'd2;
+                        running <= 1'b0;
+                    end
                 end
 
                 default: state <= S_DOWN;

@@ -127,8 +127,16 @@ module tb_supervisor;
         bx_clk_pin = bx_run ? ~bx_clk_pin : 1'b0;
     end
 
-    // sender pattern phase, not checked here
-    always @(posedge bx_ref) frame_phase <= frame_phase + 3'd1;
+    // Sender pattern phase. Its lead of the counter is compared between
+    // alignments.
+    reg [2:0] count_lead = 3'd0;
+    reg [2:0] late_lead = 3'd0;
+    reg [2:0] phase_step = 3'd0;
+    always @(posedge bx_ref) frame_phase <= frame_phase + 3'd1 + phase_step;
+    always @(posedge bx_ref) begin
+        #10;
+        count_lead = bx_count[2:0] - frame_phase;
+    end
 
     // GROUP 0 RECEIVER
     // Aligns 2.5 us after its domain leaves reset, unless disabled.
@@ -267,7 +275,11 @@ module tb_supervisor;
         end
     endtask
 
-    always @(negedge core_reset_request) if (!sys_reset && !command_active) check_late_release("core");
+    integer core_releases = 0;
+    always @(negedge core_reset_request) if (!sys_reset && !command_active) begin
+        core_releases = core_releases + 1;
+        check_late_release("core");
+    end
     always @(negedge tx_reset_request) if (!sys_reset && !command_active) check_late_release("framers");
 
     // TIME BASE UNTOUCHED BY DOMAIN RESETS
@@ -443,14 +455,32 @@ module tb_supervisor;
             wait_running(400, "power-up without group 0");
             check(!count_aligned, "count_aligned high without group 0");
 
-            // loss and return with a PLL that relocks only after a reset
+            // group 0 aligns after the time-out: the core and the framers
+            // go back to reset while the counter aligns
+            #5000000;
+            core_releases = 0;
+            @(posedge bx_ref) phase_step <= 3'd3;   // the sender starts at another phase
+            @(posedge bx_ref) phase_step <= 3'd0;
             receiver_enable = 1'b1;
             expect_alignment = 1'b1;
+            start = $time;
+            while (!(running && count_aligned) && now() - start < 100000000)
+                @(posedge sys_clk);
+            repeat (4) @(posedge sys_clk);
+            check(running && count_aligned, "late group 0: counter not aligned within 100 us");
+            check(core_releases == 1, $sformatf("late group 0: core released %0d times, expected once", core_releases));
+            late_lead = count_lead;
+            $display("late group 0: counter leads the pattern by %0d", late_lead);
+
+            // loss and return with a PLL that relocks only after a reset
             #5000000;
             expect_pll_reset = 1'b1;
             lose_bx(20);
             wait_running(600, "return with a PLL reset");
             check(count_aligned, "return: counter not aligned");
+            check(count_lead == late_lead,
+                  $sformatf("counter leads the pattern by %0d after the late alignment, by %0d after a recovery",
+                            late_lead, count_lead));
             check(pll_reset_pulses == 1, $sformatf("%0d PLL reset pulses, expected one", pll_reset_pulses));
             check(releases == 2, $sformatf("%0d receiver releases for two recoveries", releases));
         end
