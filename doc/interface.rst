@@ -127,8 +127,11 @@ slot's arrival BX count modulo 8. Bits 1 to 11 of the four pairs form a
 no final inversion, over the 40 slot bits fed from bit 39 down to bit 0. The
 seed is non-zero, so a line held low fails the check.
 
-While the BX clock is lost the outputs stop toggling. A receiver checks the
-frame bits on every BX and counts pattern errors with CRC errors.
+While the BX clock is lost the outputs stop toggling. While the output
+logic is in reset every pair sends zeros, and after its release the pairs
+stay at zero until the first whole frame, whose frame bits follow the
+pattern. A receiver checks the frame bits on every BX and counts pattern
+errors with CRC errors.
 
 Primitive slot
 --------------

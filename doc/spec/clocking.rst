@@ -239,8 +239,9 @@ flip-flops in its own domain.
    * - tx (framers, output gearing)
      - supervisor, recovery or register command
      - The outputs send all zero words, which fail CRC and frame checks
-       downstream. On release the framers resume at the time base's pattern
-       phase.
+       downstream. After release they stay zero until the core-to-framer
+       reader has loaded its first slot, so the first frame that leaves is
+       at the time base's pattern phase.
 
 A register command resets its domain for 16 ``sys_clk`` cycles and touches
 no other domain.

@@ -317,8 +317,12 @@ to 3 hold no CRC bit. Bit 0 of the frame leaves the pin from the end of
 phase 2, one cycle after the edge that ends phase 1.
 
 While ``tx_rst`` is high the ODDRX2F inputs are zero, so the pairs send
-zeros, which fail both the frame-bit check and the CRC-4. The first frame
-after release is the slot shown in the first phase 1.
+zeros, which fail both the frame-bit check and the CRC-4. After release
+they stay zero until the end of the first phase 0 (``started`` low). The
+slot register ahead of the framer loads at the end of phase 0, so a frame
+built in an earlier phase 1 would carry that register's reset value. The
+first frame after release is the slot shown in the first phase 1 that
+follows a phase 0.
 
 BX-indexed buffers
 ~~~~~~~~~~~~~~~~~~

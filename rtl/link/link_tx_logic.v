@@ -26,6 +26,7 @@ module link_tx_logic (
                               valid_bits[21:11], 1'b1, valid_bits[10:0],  1'b1};
     reg  [31:0] later;                          // bits 4 to 11, pair q on [8q+7:8q]
     reg  [31:0] later_kept;
+    reg         started;                        // a phase 0 has ended since reset
     integer     q;
     integer     k;
 
@@ -61,6 +62,17 @@ module link_tx_logic (
         end
     endgenerate
 
+    // FIRST FRAME
+    // The slot register ahead of the framer loads at the end of phase 0, so
+    // a frame built in the first phase 1 after a release that comes later
+    // would carry its reset value. The output stays zero until that load.
+    always @(posedge tx_clk) begin
+        if (tx_rst)
+            started <= 1'b0;
+        else if (tx_phase == 2'd0)
+            started <= 1'b1;
+    end
+
     // SERIALIZER FEED
 
     // The gearing cells register their inputs at the end of each phase and
@@ -75,7 +87,7 @@ module link_tx_logic (
                 2'd2:    oddr_d[4 * k +: 4] = later[8 * k +: 4];
                 default: oddr_d[4 * k +: 4] = later[8 * k + 4 +: 4];
             endcase
-        if (tx_rst)
+        if (tx_rst || !started)
             oddr_d = 16'd0;
     end
 

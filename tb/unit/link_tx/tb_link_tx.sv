@@ -119,15 +119,16 @@ module tb_link_tx;
 
     // Bits 0 to 3, 4 to 7 and 8 to 11 of each pair reach the gearing cells
     // at the edges ending phase 1, the next phase 2 and the next phase 0.
-    // A reset seen at the edge that takes the slot or at any edge up to a
-    // group's load zeroes that group.
+    // A reset seen at the edge that ends phase 0, where the slot register
+    // ahead of the framer loads, or at any edge up to a group's load zeroes
+    // that group.
     function automatic [11:0] expected_word(input integer n, input integer q);
         longint c;
         reg [11:0] word;
         bit cleared;
         c = 3 * (n + FIRST_BX) + 1;
         word = field(n, 3 + q);
-        cleared = rst_of_cycle[c];
+        cleared = rst_of_cycle[c - 1] || rst_of_cycle[c];
         for (int g = 0; g < 3; g++) begin
             cleared = cleared || rst_of_cycle[c + g];
             if (cleared)
