@@ -246,6 +246,18 @@ flip-flops in its own domain.
 A register command resets its domain for 16 ``sys_clk`` cycles and touches
 no other domain.
 
+A domain reset reaches the write port of a BX-indexed buffer only through
+one register of the write clock (``wr_reset_seen``). The reset is asserted
+at any moment, and without that register a reset edge inside the setup
+window of a write could give the slot address and the stored valid bit
+different values, so that one slot holds parts of two writes. In the first
+cycle of a reset the buffer therefore still takes the write that the
+writer presented before its reset. From the next edge on it accepts
+nothing and marks the slot of its own BX empty, until one cycle after the
+release. The writers' valid outputs (``valid`` of the receiver,
+``slot_valid`` of the output scheduler) are registers cleared by the same
+reset, so they are low in that cycle in any case.
+
 Loss of the BX clock
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -98,7 +98,8 @@ check uses 5.2 ns.
      - every domain
      - resets
      - asserted asynchronously, released through a two-flop synchronizer in
-       the domain
+       the domain. A BX-indexed buffer's write port sees the reset only
+       through one more register of the write clock
    * - ``bx_clk_p``
      - ``sys_clk``
      - BX clock divided by eight

@@ -374,13 +374,18 @@ Write
 ^^^^^
 
 The buffer writes exactly once per writer BX, at the edge that ends writer
-phase 0. With ``wr_valid`` high and ``wr_rst`` low it stores
+phase 0. With ``wr_valid`` high and ``wr_reset_seen`` low it stores
 ``{1, wr_bx, wr_data}`` in the slot of ``wr_bx``. Otherwise it marks the
 slot of the writer's own BX count ``wr_now`` empty. This clears a slot
 within ``2^SLOT_BITS`` BX of a gap or a reset, so stale data is never read
 as valid when the 12-bit count comes round 4,096 BX later. A write whose
 age ``wr_now - wr_bx``, taken as a signed 12-bit number, is ``LATE_AGE`` or
-more raises ``wr_late`` for one cycle. While ``wr_rst`` is high nothing is accepted.
+more raises ``wr_late`` for one cycle.
+
+``wr_reset_seen`` is ``wr_rst`` registered on ``wr_clk``, so a write
+follows the reset one cycle late, on assertion and on release. The
+clocking chapter's section Resets gives the reason and what this means in
+the first cycle of a reset.
 
 Read
 ^^^^

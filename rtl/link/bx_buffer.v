@@ -30,13 +30,23 @@ module bx_buffer #(
 
     // WRITE
 
+    // wr_rst is asserted asynchronously, so it reaches the memory only
+    // through a register of the write clock. A reset edge inside the setup
+    // window of a write could otherwise give the address and the valid bit
+    // different values. The write at the edge that first sees the reset is
+    // therefore still taken.
+    reg wr_reset_seen;
+
+    always @(posedge wr_clk)
+        wr_reset_seen <= wr_rst;
+
     // Exactly one write per writer BX, at the end of phase 0. Without valid
     // data the slot of the present BX is marked empty, so a slot left from
     // before a gap or a reset never reads as valid 4096 BX later. The data
     // and BX of an empty slot are written as they come, since the read
     // clears the data of an empty slot and the slot number holds the low BX
     // bits of a valid one.
-    wire              accept = wr_valid && !wr_rst;
+    wire              accept = wr_valid && !wr_reset_seen;
     wire [11:0]       age    = wr_now - wr_bx;
     wire [SLOT_BITS-1:0] wr_slot = accept ? wr_bx[SLOT_BITS-1:0] : wr_now[SLOT_BITS-1:0];
 

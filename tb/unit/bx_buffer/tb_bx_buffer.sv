@@ -141,13 +141,17 @@ module tb_bx_buffer #(
     initial for (int i = 0; i < 4096; i++) pending[i] = 0;
     initial for (int i = 0; i < SLOTS; i++) mem_valid[i] = 0;
 
+    // The buffer sees wr_rst through a register, so a write follows the
+    // reset of the cycle before it.
+    reg              wr_rst_before = 1;
+
     always @(posedge wr_clk) begin : write_model
         reg [11:0] age;
         if (wr_cycle >= 0) begin
             want_late = 0;
             if (wr_phase == 0) begin
                 age = wr_now - wr_bx;
-                if (wr_valid && !wr_rst) begin
+                if (wr_valid && !wr_rst_before) begin
                     mem_valid[wr_bx[SLOT_BITS-1:0]] = 1;
                     mem_bx[wr_bx[SLOT_BITS-1:0]]    = wr_bx;
                     mem_data[wr_bx[SLOT_BITS-1:0]]  = wr_data;
@@ -166,6 +170,7 @@ module tb_bx_buffer #(
             if (wr_rst)
                 want_late = 0;
         end
+        wr_rst_before = wr_rst;
     end
 
     always @(posedge rd_clk) begin : read_model
