@@ -12,11 +12,13 @@ Time base
 ---------
 
 One BX counter (``bx_count``, 12 bits) runs on ``bx_ref``. It is cleared when
-``PLL_BX`` locks and is then aligned once, before the core is released, so
-that the frame-pattern phase received on group 0 plus that group's
-programmed offset equals the counter's low three bits. No domain reset
-touches the counter. The specification's clocking section gives the
-sequence.
+``PLL_BX`` locks and is then aligned once, so that the frame-pattern phase
+received on group 0 plus that group's programmed offset equals the
+counter's low three bits. The core and the outputs are held in reset until
+the alignment. Where group 0 takes more than 2 ms to align, they are
+released unaligned and held in reset again while the alignment is made. No
+domain reset touches the counter. The specification's clocking section
+gives the sequence.
 
 An input frame is assigned to a BX by its pattern phase plus the group's
 offset, never by the moment it is presented inside the receiver. Each
@@ -125,8 +127,11 @@ slot's arrival BX count modulo 8. Bits 1 to 11 of the four pairs form a
 no final inversion, over the 40 slot bits fed from bit 39 down to bit 0. The
 seed is non-zero, so a line held low fails the check.
 
-While the BX clock is lost the outputs stop toggling. A receiver checks the
-frame bits on every BX and counts pattern errors with CRC errors.
+While the BX clock is lost the outputs stop toggling. While the output
+logic is in reset every pair sends zeros, and after its release the pairs
+stay at zero until the first whole frame, whose frame bits follow the
+pattern. A receiver checks the frame bits on every BX and counts pattern
+errors with CRC errors.
 
 Primitive slot
 --------------
