@@ -8,6 +8,7 @@ HISTORY = 16
 CID_BITS = 5
 EXPIRY_BX = 32
 VERDICT_DELAY = 2                     # verdict of the input of cycle c takes effect in c + 2
+DUE_AGE_BX = 28                       # a loser's kill is picked from phase 1 of this age on
 LATENCY = 1 + global_coords.LATENCY   # input to scheduler input
 
 # COORDINATE ITEM (chamber filter or two-chamber selection to global coordinates)
@@ -62,35 +63,106 @@ class ChamberFilter(Unit):
         self.bx_at_release = bx_at_release
         self.history = [dict(valid=False) for _ in range(HISTORY)]
         self.stages = [None] * VERDICT_DELAY       # entered candidates before their verdict
+        # deferred kills, by history slot
+        self.pending = [False] * HISTORY
+        self.due = [False] * HISTORY
+        self.verdict = [0] * HISTORY               # slot of the verdict that killed the entry
+        self.killers = [(0, 0)] * HISTORY          # killer record of the verdict in the slot
+        self.killer_stamps = [()] * HISTORY        # model figures only
+        self.pick = None                           # slot picked in the previous cycle
+        self.read = None                           # kill read in the previous cycle
+        self.checks = []                           # sent kills whose killers are still open
         self.entered = 0
         self.out_item = None
         self.out_kills = []
         self.counters = dict(candidates=0, late_drops=0, entry_late_kills=0, entered=0,
-                             killed_on_entry=0, entries_killed=0, expired=0)
+                             killed_on_entry=0, entries_killed=0, expired=0, reprieved=0,
+                             killer_cancelled_after_kill=0)
+
+    def _named(self, cycle, read):
+        return any(self.kill_table.killed(cycle, stream, read["ids"][stream]) for stream in (0, 1))
+
+    def _check_later(self, cycle, bx, phase, read):
+        """A killer whose slot is later than the loser's can still be cancelled at
+        its own handoff. Its table reading is made in phase 1 of BX stamp + 29."""
+        ahead = [29 - (bx - stamp) % 64 for stamp in read["killer_stamps"]]
+        if ahead and max(ahead) > 0:
+            self.checks.append((cycle + 2 * max(ahead) + 1 - phase, read))
+
+    def _run_checks(self, cycle):
+        due = [read for at, read in self.checks if at == cycle]
+        self.checks = [(at, read) for at, read in self.checks if at > cycle]
+        for read in due:
+            if self._named(cycle, read):
+                self.counters["killer_cancelled_after_kill"] += 1
 
     def clock(self, cycle, candidate=None):
         outputs = dict(item=self.out_item, kills=self.out_kills)
         bx = bx_of(cycle, self.bx_at_release)
+        phase = phase_of(cycle)
+
+        # deferred kill: asked of the table, read, picked
+        self.out_kills = []
+        if self.read is not None:
+            if self._named(cycle, self.read):
+                self.counters["reprieved"] += 1
+            else:
+                self.out_kills.append(dict(stamp=self.read["stamp"], cid=self.read["cid"]))
+                self._check_later(cycle, bx, phase, self.read)
+        self._run_checks(cycle)
+        self.read = None
+        if self.pick is not None:
+            verdict = self.verdict[self.pick]
+            self.read = dict(stamp=self.history[self.pick]["stamp"],
+                             cid=self.history[self.pick]["cid"], ids=self.killers[verdict],
+                             killer_stamps=self.killer_stamps[verdict])
+        ready = [slot for slot in range(HISTORY) if self.pending[slot] and self.due[slot]]
+        self.pick = ready[0] if ready else None
+
+        # slot ages on the stamps at the start of the cycle, five bits as in the RTL
+        def age_is(entry, age):
+            return "stamp" in entry and (bx - entry["stamp"] - age) % 32 == 0
+        aged = [age_is(entry, EXPIRY_BX) for entry in self.history]
+        for slot in range(HISTORY):
+            self.pending[slot] = self.pending[slot] and slot != self.pick and not aged[slot]
+            self.due[slot] = self.due[slot] or (phase == 0 and age_is(self.history[slot], DUE_AGE_BX))
 
         # verdict, on the state at the start of the cycle
-        kills = []
         pending = self.stages[-1]
         if pending is not None:
-            sharing = [entry for entry in self.history if entry["valid"]
+            slot = pending["cid"] % HISTORY
+            sharing = [(n, entry) for n, entry in enumerate(self.history) if entry["valid"]
                        and (entry["ids"][0] == pending["ids"][0]
                             or entry["ids"][1] == pending["ids"][1])]
             assert len(sharing) <= 2
-            if any(not strictly_better(pending, entry) for entry in sharing):
+            # an entry that shares both segments is the SL1 sharer
+            by_sl1 = [(n, e) for n, e in sharing if e["ids"][0] == pending["ids"][0]]
+            by_sl3 = [(n, e) for n, e in sharing if (n, e) not in by_sl1]
+            better1 = bool(by_sl1) and not strictly_better(pending, by_sl1[0][1])
+            better3 = bool(by_sl3) and not strictly_better(pending, by_sl3[0][1])
+            # The killer record of the verdict: the candidate's ids, with each id
+            # that a better sharer shares replaced by that sharer's other id.
+            self.killers[slot] = (by_sl3[0][1]["ids"][0] if better3 else pending["ids"][0],
+                                  by_sl1[0][1]["ids"][1] if better1 else pending["ids"][1])
+            if better1 or better3:
                 self.counters["killed_on_entry"] += 1
-                kills = [pending]
+                self.killer_stamps[slot] = tuple(e["stamp"] for better, sharers in
+                                                 ((better1, by_sl1), (better3, by_sl3))
+                                                 if better for n, e in sharers)
+                self.pending[slot] = True
                 pending = dict(pending, valid=False)
             else:
                 self.counters["entries_killed"] += len(sharing)
-                kills = sharing
-                for entry in sharing:
+                self.killer_stamps[slot] = (pending["stamp"],)
+                for n, entry in sharing:
                     entry["valid"] = False
-            self.history[pending["cid"] % HISTORY] = pending
-        self.out_kills = [dict(stamp=k["stamp"], cid=k["cid"]) for k in kills]
+                    if n != slot:
+                        self.verdict[n] = slot
+                        self.pending[n] = not aged[n]
+                self.pending[slot] = False
+            self.verdict[slot] = slot
+            self.due[slot] = phase == 0 and (bx - pending["stamp"] - DUE_AGE_BX) % 32 == 0
+            self.history[slot] = pending
 
         # expiry
         if phase_of(cycle) == 0:

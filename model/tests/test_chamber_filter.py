@@ -19,6 +19,11 @@ def cycle_at(bx, phase=0):
     return 2 * bx + phase
 
 
+def kill_cycle(stamp):
+    """A loser's kill is on the ports in the handoff cycle of its slot."""
+    return cycle_at(stamp + 30)
+
+
 def late_vector(stream, ident):
     vector = [(0, 0), (0, 0)]
     vector[stream] = (1 << (ident & 0x1F), (ident >> 5) << (2 * (ident & 0x1F)))
@@ -59,7 +64,7 @@ def test_segment_kept_only_in_best_candidate():
     second = candidate(31, 5, 60, 1, 3)
     chain = Chain().run({cycle_at(52): first, cycle_at(54): second}, 200)
     assert chain.sent_t0() == [(31, 5)]
-    assert chain.kills == [(cycle_at(54) + 3, 30, 0)]
+    assert chain.kills == [(kill_cycle(30), 30, 0)]
     assert chain.filter.counters["entries_killed"] == 1
     assert chain.scheduler.counters["filter_cancels"] == 1
 
@@ -70,7 +75,7 @@ def test_worse_or_equal_newcomer_dies():
         second = candidate(31, quality, chi2, 7, 2)
         chain = Chain().run({cycle_at(52): first, cycle_at(54): second}, 200)
         assert chain.sent_t0() == [(30, 5)], (quality, chi2)
-        assert chain.kills == [(cycle_at(54) + 3, 31, 1)]
+        assert chain.kills == [(kill_cycle(31), 31, 1)]
         assert chain.filter.counters["killed_on_entry"] == 1
 
 
@@ -93,7 +98,7 @@ def test_back_to_back_candidates_see_each_other():
     second = candidate(30, 5, 5, 4, 2)
     third = candidate(31, 4, 5, 1, 6)
     chain = Chain().run({100: first, 101: second, 102: third}, 300)
-    assert chain.kills == [(104, 30, 0)]
+    assert chain.kills == [(kill_cycle(30), 30, 0)]
     # the third shares only SL1 with the first, which is already dead
     assert sorted(chain.sent_t0()) == [(30, 5), (31, 4)]
 
@@ -101,15 +106,18 @@ def test_back_to_back_candidates_see_each_other():
 def test_one_kill_per_shared_segment():
     chain = Chain().run({100: candidate(30, 3, 5, 1, 2), 101: candidate(31, 3, 5, 3, 4),
                          102: candidate(32, 5, 5, 1, 4)}, 300)
-    assert sorted(chain.kills) == [(105, 30, 0), (105, 31, 1)]
+    assert sorted(chain.kills) == [(kill_cycle(30), 30, 0), (kill_cycle(31), 31, 1)]
     assert chain.sent_t0() == [(32, 5)]
 
 
 # REFERENCE: ONE CANDIDATE AT A TIME
 
 def reference_survivors(entered, history=16, expiry=32, delay=2):
-    """entered: list of (cycle, item) in entry order. Returns the set of entry numbers alive."""
+    """entered: list of (cycle, item) in entry order. Returns the set of entry numbers alive
+    and the set of those killed at or after their handoff cycle, whose kill the filter
+    need not send."""
     alive = set()
+    overdue = set()
     for n, (cycle, item) in enumerate(entered):
         verdict = cycle + delay
         # the last phase 0 before the verdict cycle decides expiry
@@ -125,19 +133,23 @@ def reference_survivors(entered, history=16, expiry=32, delay=2):
             continue
         alive -= set(sharing)
         alive.add(n)
-    return alive
+        overdue |= {m for m in sharing
+                    if 2 * ((verdict // 2 - entered[m][1]["stamp"]) % 64) + verdict % 2 >= 60}
+    return alive, overdue
 
 
 def test_random_stream_matches_one_at_a_time_reference():
     rng = random.Random(23)
     for trial in range(20):
         candidates = {}
-        for cycle in range(40, 400):
-            if rng.random() < 0.6:
+        for bx in range(20, 200):
+            if rng.random() < 0.8:
                 age = rng.randrange(14, 26)
-                candidates[cycle] = candidate(cycle // 2 - age, rng.randrange(3, 6), rng.randrange(8),
-                                              rng.randrange(10), rng.randrange(10))
+                candidates[cycle_at(bx, rng.randrange(2))] = candidate(
+                    bx - age, rng.randrange(3, 6), rng.randrange(8), rng.randrange(10),
+                    rng.randrange(10))
         chain = Chain().run(candidates, 500)
+        assert chain.filter.counters["reprieved"] == 0
         entered = [(cycle, cf.candidate_item(c, n % 32))
                    for n, (cycle, c) in enumerate(sorted(candidates.items()))]
         assert chain.filter.counters["entered"] == len(entered)
@@ -147,31 +159,99 @@ def test_random_stream_matches_one_at_a_time_reference():
                        if item["stamp"] == stamp and item["cid"] == cid and cycle < kill_cycle]
             killed.add(matches[-1])
         survivors = set(range(len(entered))) - killed
-        assert survivors == reference_survivors(entered), trial
+        alive, overdue = reference_survivors(entered)
+        assert survivors - overdue == alive - overdue, trial
 
 
 # LATE KILLS, EXPIRY AND DEADLINES
 
-def test_late_killed_entry_still_duels_and_is_cancelled():
+def test_late_killed_entry_loses_its_kill():
     first = candidate(30, 5, 5, 1, 2)
     second = candidate(32, 4, 5, 1, 7)
+    # the better entry's SL3 segment is late-killed before the duel
     chain = Chain().run({cycle_at(50): first, cycle_at(53): second}, 300,
                         late={cycle_at(51): late_vector(1, 2)})
-    assert chain.sent == []
-    assert chain.kills == [(cycle_at(53) + 3, 32, 1)]
+    assert chain.sent_t0() == [(32, 4)]
+    assert chain.kills == []
+    assert chain.filter.counters["killed_on_entry"] == 1
+    assert chain.filter.counters["reprieved"] == 1
     assert chain.scheduler.counters["late_cancels"] == 1
 
 
 def test_late_kill_at_entry():
     first = candidate(30, 3, 5, 1, 2)
     second = candidate(31, 5, 5, 1, 3)
-    # a kill raised in the entry cycle is seen only at the scheduler, after the verdict
-    for raised, sent, entry_kills in ((109, [(30, 3)], 1), (110, [], 0)):
+    # A kill raised before the entry cycle refuses the second candidate. One
+    # raised in the entry cycle lets it enter and beat the first, whose kill
+    # is then withheld.
+    for raised, entry_kills, reprieved in ((109, 1, 0), (110, 0, 1)):
         chain = Chain().run({cycle_at(50): first, 110: second}, 300,
                             late={raised: late_vector(1, 3)})
-        assert chain.sent_t0() == sent, raised
+        assert chain.sent_t0() == [(30, 3)], raised
         assert chain.filter.counters["entry_late_kills"] == entry_kills, raised
-        assert chain.kills == ([] if entry_kills else [(113, 30, 0)]), raised
+        assert chain.filter.counters["reprieved"] == reprieved, raised
+        assert chain.kills == [], raised
+
+
+def test_killer_late_killed_after_the_verdict():
+    first = candidate(30, 3, 5, 1, 2)
+    second = candidate(31, 5, 5, 1, 3)
+    # The first is picked at phase 1 of BX 58 and the table is asked two
+    # cycles later, on the records written up to cycle 118.
+    for raised, sent, kills in ((106, [(30, 3)], []), (118, [(30, 3)], []),
+                                (119, [], [(kill_cycle(30), 30, 0)]), (None, [(31, 5)],
+                                                                        [(kill_cycle(30), 30, 0)])):
+        late = {} if raised is None else {raised: late_vector(1, 3)}
+        chain = Chain().run({100: first, 102: second}, 300, late=late)
+        assert chain.sent_t0() == sent, raised
+        assert chain.kills == kills, raised
+        assert chain.filter.counters["entries_killed"] == 1
+        # the second's own slot, one BX later, is cancelled after the first's has left
+        lost = chain.filter.counters["killer_cancelled_after_kill"]
+        assert lost == (1 if raised == 119 else 0), raised
+
+
+def test_killed_shared_segment_cancels_both():
+    # A late kill of the segment that both share reprieves the loser and
+    # cancels both items.
+    first = candidate(30, 3, 5, 1, 2)
+    second = candidate(31, 5, 5, 1, 3)
+    chain = Chain().run({100: first, 102: second}, 300, late={110: late_vector(0, 1)})
+    assert chain.sent_t0() == []
+    assert chain.kills == []
+    assert chain.filter.counters["reprieved"] == 1
+    assert chain.scheduler.counters["late_cancels"] == 2
+
+
+def test_loser_of_two_sharers_is_reprieved_by_either():
+    sl1_sharer = candidate(29, 5, 5, 1, 2)
+    sl3_sharer = candidate(30, 5, 5, 3, 4)
+    loser = candidate(31, 3, 5, 1, 4)
+    entries = {100: sl1_sharer, 102: sl3_sharer, 104: loser}
+    one = late_vector(1, 2)
+    both = (late_vector(0, 3)[0], one[1])
+    # The killer record names both sharers by their other segments, so one
+    # late kill reprieves the loser even if the other sharer still beats it.
+    for late, sent in (({}, [(29, 5), (30, 5)]), ({110: one}, [(30, 5), (31, 3)]),
+                       ({110: both}, [(31, 3)])):
+        chain = Chain().run(entries, 300, late=late)
+        assert chain.sent_t0() == sent
+        assert chain.filter.counters["killed_on_entry"] == 1
+        assert chain.filter.counters["reprieved"] == (1 if late else 0)
+
+
+def test_losers_of_one_stamp_share_the_kill_port():
+    # Three losers of one stamp are due together. The first kill goes out in
+    # the handoff cycle, the others after the slot has left.
+    best = candidate(30, 5, 5, 1, 2)
+    entries = {100: best}
+    for n, sl3 in enumerate((3, 4, 5)):
+        entries[102 + 2 * n] = candidate(30, 3, 5, 1, sl3)
+    chain = Chain().run(entries, 300)
+    assert chain.kills == [(kill_cycle(30), 30, 1), (kill_cycle(30) + 1, 30, 2),
+                           (kill_cycle(30) + 2, 30, 3)]
+    assert chain.sent_t0() == [(30, 5)]
+    assert chain.scheduler.counters["filter_kill_misses"] == 0
 
 
 def test_refit_word_is_accepted():

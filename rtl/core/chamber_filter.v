@@ -14,6 +14,9 @@ module chamber_filter (
     output reg         item_valid,
     output reg  [88:0] item,
 
+    output wire [13:0] killer_ids,       // {sl3_id, sl1_id} to the late-kill table
+    input  wire        killer_named,
+
     output reg  [1:0]  kill_valid,
     output reg  [11:0] kill_stamp,       // port p at [6p+5:6p]
     output reg  [9:0]  kill_cid,         // port p at [5p+4:5p]
@@ -29,9 +32,10 @@ module chamber_filter (
 
     localparam H = 16;
     localparam [6:0] LAST_ENTRY_AGE = 7'd54;   // last arrival 59 less 5 cycles to the scheduler
+    localparam [4:0] DUE_AHEAD      = 5'd4;    // stamp of age 28, core_bx - 28 modulo 32
 
     integer i, j, k, n;
-    genvar  e;
+    genvar  e, k2;
 
     // ENTRY
     wire [14:0] cand_t0       = cand[14:0];
@@ -80,7 +84,8 @@ module chamber_filter (
     reg  [H*7-1:0] history_id0, history_id1;
     reg  [H*5-1:0] history_stamp;            // stamp[4:0], for the expiry check
 
-    // {cid[4], stamp, key} by slot, one copy per victim port
+    // {unshared id, key} by slot, one copy per sharer: the SL3 id for the
+    // SL1 sharer and the SL1 id for the SL3 sharer
     reg  [21:0]    record0 [0:H-1];
     reg  [21:0]    record1 [0:H-1];
 
@@ -94,6 +99,7 @@ module chamber_filter (
     reg  [14:0]    s2_key;
     reg  [5:0]     s2_stamp;
     reg  [4:0]     s2_cid;
+    reg  [13:0]    s2_ids;                   // {sl3_id, sl1_id}
     reg  [H-1:0]   s2_match0, s2_match1;
     reg  [H-1:0]   s2_either;                // either segment shared, valid candidate only
     reg  [H-1:0]   s2_own;                   // slot cid[3:0], valid candidate only
@@ -116,6 +122,7 @@ module chamber_filter (
         s2_key    <= s1_key;
         s2_stamp  <= s1_stamp;
         s2_cid    <= s1_cid;
+        s2_ids    <= {s1_id1, s1_id0};
         s2_match0 <= match0;
         s2_match1 <= match1;
         s2_either <= (match0 | match1) & {H{item_valid && !rst}};
@@ -148,8 +155,8 @@ module chamber_filter (
     end
 
     // An entry that shares both segments is named once, as the SL1 sharer.
-    wire        victim0 = s2_valid && |share0;
-    wire        victim1 = s2_valid && |share1 && !(victim0 && index0 == index1);
+    wire        sharer0_valid = s2_valid && |share0;
+    wire        sharer1_valid = s2_valid && |share1 && !(sharer0_valid && index0 == index1);
     wire [21:0] sharer0 = record0[index0];
     wire [21:0] sharer1 = record1[index1];
 
@@ -163,7 +170,7 @@ module chamber_filter (
     wire        not_better1 = !margin1[15];
     // Kept as one signal, so that synthesis does not fold the duel into the
     // valid-bit logic behind it.
-    (* keep *) wire dies = (victim0 && not_better0) || (victim1 && not_better1);
+    (* keep *) wire dies = (sharer0_valid && not_better0) || (sharer1_valid && not_better1);
 
     // Both outcomes of the valid bits are formed ahead of the duel, which
     // then only selects. Every entry is written at most 28 BX after its stamp
@@ -195,30 +202,125 @@ module chamber_filter (
 
     wire [H-1:0] expire = (dies ? left_if_dies : kept_if_lives) & expiring;
 
-    // Port 0 names the candidate or the SL1 sharer and port 1 the SL3
-    // sharer. Both consumers treat the ports alike, so the model's history
-    // order of the victims is not kept.
     always @(posedge clk) begin
-        if (rst) begin
-            valid      <= {H{1'b0}};
-            kill_valid <= 2'b00;
-        end else begin
-            valid      <= next_valid;
-            kill_valid <= {!dies && victim1, dies || victim0};
-        end
-        kill_stamp[5:0]  <= dies ? s2_stamp : sharer0[20:15];
-        kill_cid[4:0]    <= dies ? s2_cid : {sharer0[21], index0};
-        kill_stamp[11:6] <= sharer1[20:15];
-        kill_cid[9:5]    <= {sharer1[21], index1};
+        if (rst)
+            valid <= {H{1'b0}};
+        else
+            valid <= next_valid;
 
         if (s2_valid) begin
-            record0[s2_cid[3:0]] <= {s2_cid[4], s2_stamp, s2_key};
-            record1[s2_cid[3:0]] <= {s2_cid[4], s2_stamp, s2_key};
+            record0[s2_cid[3:0]] <= {s2_ids[13:7], s2_key};
+            record1[s2_cid[3:0]] <= {s2_ids[6:0], s2_key};
         end
 
         for (i = 0; i < H; i = i + 1)
             if (own[i])
                 history_stamp[5*i +: 5] <= s2_stamp[4:0];
+    end
+
+    // DEFERRED KILLS
+    // A loser's kill waits until the loser is 28 BX old and is dropped if the
+    // late-kill table then names its killer. Each verdict writes one killer
+    // record at its own slot, which all its losers point to. A late kill of a
+    // segment that the loser shares cancels the loser too, so the record may
+    // hold every id of the killer.
+    reg  [H-1:0]   pending;                  // kill waiting for its slot
+    reg  [H-1:0]   due;                      // reached 28 BX at a phase 0
+    reg  [H*4-1:0] verdict;                  // slot of the verdict that killed it
+
+    reg  [13:0]    killers [0:H-1];          // {sl3_id, sl1_id}
+    reg  [6:0]     victims [0:H-1];          // {cid[4], stamp}
+
+    initial
+        for (k = 0; k < H; k = k + 1) begin
+            killers[k] = 14'd0;
+            victims[k] = 7'd0;
+        end
+
+    wire [4:0]   due_bx  = core_bx[4:0] + DUE_AHEAD;
+    wire         lives   = s2_valid && !dies;
+    wire [H-1:0] beaten  = share0 | (share1 & {H{sharer1_valid}});
+    wire [H-1:0] ready   = pending & due;
+    wire         own_due = s2_stamp[4:0] == due_bx && !phase;
+    wire [13:0]  killer  = {sharer0_valid && not_better0 ? sharer0[21:15] : s2_ids[13:7],
+                            sharer1_valid && not_better1 ? sharer1[21:15] : s2_ids[6:0]};
+
+    // The lowest ready slot is picked.
+    wire [H-1:0] picked      = ready & (~ready + 16'd1);
+    wire         first_valid = |ready;
+    wire [3:0]   first;
+
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : encode
+            wire [H-1:0] odd;
+
+            for (k2 = 0; k2 < H; k2 = k2 + 1) begin : bit_of
+                assign odd[k2] = k2[e];
+            end
+
+            assign first[e] = |(picked & odd);
+        end
+    endgenerate
+
+    generate
+        for (e = 0; e < H; e = e + 1) begin : defer
+            (* keep *) wire reaches_due;
+
+            assign reaches_due = history_stamp[5*e +: 5] == due_bx && !phase;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    pending[e] <= 1'b0;
+                    due[e]     <= 1'b0;
+                end else if (own[e]) begin
+                    pending[e] <= dies;
+                    due[e]     <= own_due;
+                end else begin
+                    pending[e] <= ((pending[e] && !picked[e]) || (lives && beaten[e])) && !expiring[e];
+                    due[e]     <= due[e] || reaches_due;
+                end
+
+                if (own[e] || beaten[e])
+                    verdict[4*e +: 4] <= s2_cid[3:0];
+            end
+        end
+    endgenerate
+
+    always @(posedge clk)
+        if (s2_valid) begin
+            killers[s2_cid[3:0]] <= killer;
+            victims[s2_cid[3:0]] <= {s2_cid[4], s2_stamp};
+        end
+
+    // Picked in cycle u, read in u + 1, asked of the table in u + 2 and on
+    // kill port 0 in u + 3. A slot 28 BX old at phase 1 is picked in time
+    // for the scheduler's last cycle before the handoff, and the table is
+    // asked in the same cycle as for the handoff. Port 1 is not used.
+    reg         pick_valid, read_valid;
+    reg  [3:0]  pick_slot, read_slot;
+    wire [3:0]  pick_verdict = verdict[4*pick_slot +: 4];
+    reg  [6:0]  read_victim;                 // {cid[4], stamp}
+    reg  [13:0] read_ids;
+
+    assign killer_ids = read_ids;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pick_valid <= 1'b0;
+            read_valid <= 1'b0;
+            kill_valid <= 2'b00;
+        end else begin
+            pick_valid <= first_valid;
+            read_valid <= pick_valid;
+            kill_valid <= {1'b0, read_valid && !killer_named};
+        end
+        pick_slot   <= first;
+        read_slot   <= pick_slot;
+        read_victim <= victims[pick_slot];
+        read_ids    <= killers[pick_verdict];
+
+        kill_stamp <= {6'd0, read_victim[5:0]};
+        kill_cid   <= {5'd0, read_victim[6], read_slot};
     end
 
     // COUNTERS
@@ -247,7 +349,7 @@ module chamber_filter (
             count_entries_killed   <= 16'd0;
             count_expired          <= 16'd0;
         end else begin
-            event_entry            <= {dies, !dies && victim1, !dies && victim0, accept,
+            event_entry            <= {dies, !dies && sharer1_valid, !dies && sharer0_valid, accept,
                                        cand_valid && !entry_killed && !in_time,
                                        cand_valid && entry_killed, cand_valid};
             event_expired          <= expire;
