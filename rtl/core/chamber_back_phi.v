@@ -36,17 +36,19 @@ module chamber_back_phi #(
     wire [1:0]  kill_valid;
     wire [11:0] kill_stamp;
     wire [9:0]  kill_cid;
+    wire [13:0] killer_ids;
+    wire        killer_named;
 
     // LATE KILLS
     // Queries: filter entry, next handoff or last look, scheduler input one
-    // cycle ahead
-    late_kill_table #(.QUERIES(3), .EARLY(3'b100)) table_of_kills (
+    // cycle ahead, and the killer of the filter's next kill
+    late_kill_table #(.QUERIES(4), .EARLY(4'b0100)) table_of_kills (
         .clk(clk), .rst(rst), .core_bx(core_bx),
         .late_kill_mask0(late_kill_mask0), .late_kill_gen0(late_kill_gen0),
         .late_kill_mask1(late_kill_mask1), .late_kill_gen1(late_kill_gen1),
-        .query_ids({primitive_query[13:0], look_ids, entry_ids}),
-        .query_uses({primitive_query[15:14], look_uses, 2'b11}),
-        .query_killed({input_killed, look_killed, entry_killed}),
+        .query_ids({killer_ids, primitive_query[13:0], look_ids, entry_ids}),
+        .query_uses({2'b11, primitive_query[15:14], look_uses, 2'b11}),
+        .query_killed({killer_named, input_killed, look_killed, entry_killed}),
         .count_recorded(counters[18*16 +: 16]), .count_overwrites(counters[19*16 +: 16])
     );
 
@@ -55,6 +57,7 @@ module chamber_back_phi #(
         .clk(clk), .rst(rst), .phase(phase), .core_bx(core_bx),
         .cand_valid(cand_valid), .cand(cand),
         .entry_ids(entry_ids), .entry_killed(entry_killed),
+        .killer_ids(killer_ids), .killer_named(killer_named),
         .item_valid(item_valid), .item(item),
         .kill_valid(kill_valid), .kill_stamp(kill_stamp), .kill_cid(kill_cid),
         .count_candidates(counters[0*16 +: 16]), .count_entry_late_kills(counters[1*16 +: 16]),
