@@ -11,7 +11,9 @@ The filter accepts one chamber candidate per core cycle. The refit delivers
 at most one per BX, so the second cycle of every BX is spare. The filter
 forwards every candidate it accepts at once and decides its fate two cycles
 later. A candidate that loses, or an older one that it beats, is then
-cancelled downstream by a kill message.
+cancelled downstream by a kill message. The kill waits until the loser's
+slot is about to leave, and is withheld if the late-kill table names the
+candidate that beat it by then.
 
 Entry
 ~~~~~
@@ -54,20 +56,13 @@ c + 2 on the history as it stands at the start of that cycle:
 - Otherwise it survives. Its slot is written valid, the sharing entries
   become invalid, and one kill names each of them.
 
-The kills appear on the kill ports in cycle c + 3.
+Every kill is sent as described under Kills below.
 
 At phase 0 of every BX an entry becomes invalid once ``core_bx - stamp``,
 modulo 64, is 32 or more. No entry therefore outlives its slot, and an SL id
 that the ghost filter has reused after 64 BX is never taken for the old
 segment. An entry that reaches 32 BX in a phase 0 cycle still takes part in
 a verdict taken in that cycle.
-
-Late kills do not change the history. A candidate whose segment is killed
-after its entry still duels until it expires, and is removed at the
-scheduler. We accept this because a late kill means a better SL segment
-exists. The candidate built on that segment normally beats the killed one
-and takes its place, and the rare case where the killed candidate wins costs
-one primitive.
 
 In the RTL the comparison runs in cycle c + 1 and the verdict in c + 2. The
 candidate in the verdict stage is not yet in the history when the next one
@@ -89,9 +84,12 @@ the candidate ahead.
    * - ``item_valid``, ``item``
      - 1, 89
      - coordinate item to the global coordinates, cycle c + 1
+   * - ``killer_ids``, ``killer_named``
+     - 14, 1
+     - killer record of the kill being decided, and the table's answer
    * - ``kill_valid[1:0]``
      - 2
-     - kill ports 0 and 1, cycle c + 3
+     - kill ports 0 and 1, three cycles after the pick, port 1 low
    * - ``kill_stamp[1:0]``, ``kill_cid[1:0]``
      - 2 × 6, 2 × 5
      - stamp and ``cid`` of the killed candidate
@@ -99,6 +97,73 @@ the candidate ahead.
 A kill names a candidate by its ``stamp`` and its ``cid``. The global
 coordinates and the scheduler cancel a matching item in the cycle the kill is
 on their kill input.
+
+Kills
+~~~~~
+
+A late kill can come after the verdict in which its segment's candidate won,
+so a kill is not sent at the verdict. It waits in the loser's history slot,
+which points to a killer record written by the verdict in the verdict's own
+slot. The record holds the candidate's SL1 and SL3 ids, except that when
+the candidate dies each id that a better sharer shares with it is replaced
+by that sharer's other id. Every id in the record is therefore an id of a
+candidate that beat the loser. An id that the loser shares needs no
+exception, because a late kill of it cancels the loser as well.
+
+A kill is due from phase 1 of BX ``stamp + 28`` of the loser. In every
+cycle the filter picks the lowest due slot, reads its stamp, ``cid`` and
+killer record in the next cycle, and asks the late-kill table about the
+record's two ids in the cycle after. The kill is sent on kill port 0 in the
+following cycle unless the table names one of them, and the model counts a
+withheld kill in ``reprieved``. A loser picked in its first due cycle is
+asked about in phase 1 of BX ``stamp + 29``, on the same records as the
+scheduler's handoff reading of its slot, and its kill is on the kill port at
+phase 0 of BX ``stamp + 30``, the last cycle in which the scheduler cancels
+a held entry. A waiting kill is dropped when its slot is written by a new
+candidate or the loser becomes 32 BX old. Kill port 1 stays low.
+
+Late kills do not change the history. A late-killed entry still duels, and
+a reprieved loser stays invalid.
+
+Limits
+~~~~~~
+
+Every duel that the late-kill table can settle before the loser's slot
+leaves is settled by it. The following cases remain. The bounds use the
+entry times, 23 BX after the stamp at the earliest (see the latency table in
+the output section) and 27 BX at the latest.
+
+- A killer whose stamp is later than the loser's can be late-killed after
+  the loser's slot has left. The loser is lost, and the killer is cancelled
+  at its own handoff. When a newer candidate kills an older entry, the
+  entry is at most 32 BX old and the candidate at least 23, so the killer's
+  stamp is at most 9 BX later. When an entry kills a newer candidate, the
+  candidate is at most 28 BX old at its verdict and the entry at least
+  23.5, so the killer's stamp is at most 4.5 BX later. The late kill must
+  therefore fall in the last 9 BX before the killer's handoff reading. The
+  model counts these kills in ``killer_cancelled_after_kill`` at the
+  killer's handoff reading. At a fixed latency they cannot be reprieved,
+  because the loser's slot leaves before the killer's fate is known.
+- A loser that two better sharers beat is reprieved when either of them is
+  late-killed. It then comes out next to the other sharer.
+- Losers of one stamp share the kill port, so a second one has its kill one
+  cycle after the handoff, and is sent as well if the scheduler still holds
+  it. The refit's single candidate per BX keeps this rare.
+- A loser whose slot is written again before its kill is due is sent as
+  well. With one candidate per BX this takes 16 BX, when the loser is at
+  least 39 BX old.
+- An entry killed from phase 1 of BX ``stamp + 28`` on has its kill after
+  the handoff, and is sent as well. Without the wait this held only from
+  phase 1 of BX ``stamp + 29``.
+- The history keeps a late-killed winner and not the reprieved loser, so a
+  later candidate can duel the wrong one. This gives an extra primitive or
+  a further reprieve.
+
+All cases but the first give an extra primitive, not a lost one. A loser
+and its killer with the same stamp meet in one scheduler entry, and a
+waiting loser stays in the scheduler until the handoff cycle, so whether
+such a loser comes out also depends on the scheduler keeping the second
+item of an entry (see the output section).
 
 Coordinate item
 ~~~~~~~~~~~~~~~
@@ -164,6 +229,9 @@ same 89-bit item to the global coordinates.
      - history entries killed by a newer candidate
    * - ``expired``
      - entries invalidated by age
+
+The model also counts ``reprieved`` and ``killer_cancelled_after_kill``
+(see Kills and Limits), which have no counter in the RTL.
 
 Two-chamber selection
 ---------------------
