@@ -48,8 +48,8 @@ A query is made for an item's ``{id1, id0}`` and ``uses``. Every query
 answers in its own cycle on the records written before it and costs two
 32-way selections of three bits (set bit and generation):
 
-- phi: the filter entry, the scheduler's next handoff or last look, and the
-  scheduler input,
+- phi: the filter entry, the killer of the filter's next kill, the
+  scheduler's next handoff or last look, and the scheduler input,
 - theta: the selection entry of each stream (one stream each), the next
   handoff or last look, and the scheduler input.
 
@@ -140,10 +140,8 @@ For a candidate on ``cand`` in cycle c:
      - ``item_valid`` and ``item``; SL1 and SL3 ids compared with the 16
        history slots, ids written to slot ``cid[3:0]``
    * - c + 2
-     - verdict on the valid bits, record of slot ``cid[3:0]`` written,
-       expiry at phase 0
-   * - c + 3
-     - ``kill_valid``, ``kill_stamp``, ``kill_cid``
+     - verdict on the valid bits, record and killer record of slot
+       ``cid[3:0]`` written, losers marked, expiry at phase 0
 
 Only the ids, a valid bit and the low five bits of the stamp of every slot
 are flip-flops. The compare stage registers separate SL1 and SL3 match
@@ -154,9 +152,9 @@ bit stay until the verdict.
 
 Valid entries never share an SL1 id or an SL3 id with each other, so each
 match vector has at most one valid bit, and its slot is encoded from the
-one-hot vector. The record of each slot (``cid[4]``, stamp and the key
-``{quality, ~chi2}``) is held in distributed RAM, one copy per sharer, and
-read at the sharer's slot. The key orders candidates as the duel does, so
+one-hot vector. The record of each slot (the key ``{quality, ~chi2}`` and
+one segment id) is held in distributed RAM, one copy per sharer, and read
+at the sharer's slot. The key orders candidates as the duel does, so
 one magnitude comparison per sharer decides the duel. An entry that shares
 both segments is named once, as the SL1 sharer. The next valid bits are
 formed for both outcomes ahead of the duel, which then only selects. The
@@ -165,10 +163,19 @@ the OR of the two match vectors, both zero without a valid candidate, so
 each entry's next valid bit takes six LUT4 (two stamp pairs, the expiry,
 one term for each outcome and the selection).
 
-Port 0 names the losing candidate or the SL1 sharer, and port 1 the SL3
-sharer. The global coordinates and the scheduler treat both ports alike, so
-the back end does not depend on the order. The model lists the victims in
-history order, which the filter alone then does not follow.
+The SL1 sharer's copy holds the slot's SL3 id and the SL3 sharer's copy its
+SL1 id, so the verdict forms the killer record of the chamber filter section
+without reading the id flip-flops.
+The killer record and the loser's ``{cid[4], stamp}`` are kept in
+distributed RAM by slot. Each slot has flip-flops for a waiting kill, for
+having reached 28 BX at a phase 0, and for the 4-bit slot of the verdict
+that made it a loser, which is written for the candidate's slot and its
+sharers at every verdict. The lowest slot with a waiting kill that is due
+is isolated as ``ready & (~ready + 1)`` and registered. In the next cycle
+its stamp, ``cid`` and killer record are read, the record through the
+verdict slot, and in the cycle after the record is the late-kill query
+``killer_ids`` with ``uses`` 3. The kill port is loaded unless
+``killer_named`` is set.
 
 Every candidate enters at most 28 BX after its stamp, and every entry is
 checked at each phase 0 from the BX after its verdict on. Its age at a
@@ -189,12 +196,17 @@ cycle a valid entry is 1 to 31 BX old, so it never matches.
    * - ``entry_ids``, ``entry_killed``
      - 14, 1
      - same-cycle late-kill query with ``uses`` 3
+   * - ``killer_ids``, ``killer_named``
+     - 14, 1
+     - same-cycle late-kill query with ``uses`` 3, for the kill of the
+       next cycle
    * - ``item_valid``, ``item``
      - 1, 89
      - coordinate item, cycle c + 1, ``item`` meaningful with valid only
    * - ``kill_valid``, ``kill_stamp``, ``kill_cid``
      - 2, 12, 10
-     - port p at bit p, ``[6p+5:6p]`` and ``[5p+4:5p]``, cycle c + 3
+     - port p at bit p, ``[6p+5:6p]`` and ``[5p+4:5p]``, three cycles after
+       the pick, port 1 zero
    * - ``count_candidates`` to ``count_expired``
      - 7 × 16
      - candidates, entry_late_kills, late_drops, entered, killed_on_entry,
@@ -1037,3 +1049,51 @@ out or overwritten in the cycle before turned off. Left without
 ``changed``, the table failed it in Verilator. Left without ``written``,
 it failed the model comparison of both back ends in Icarus and Verilator.
 The full top-level run of both images passed, with no latency error.
+
+Deferred filter kills
+~~~~~~~~~~~~~~~~~~~~~
+
+The chamber filter now holds each kill until the loser's handoff and asks
+the late-kill table about the killer (see the chamber filter section). A
+first version kept both segment ids and two need bits per history slot and
+decided two kills per cycle with one single-stream query per port and
+stream. Its 16-way multiplexers of flip-flops and the query selections that
+synthesis could not remove made the back end too large and too slow. The
+present version keeps one killer record per verdict in distributed RAM, a
+4-bit verdict pointer per slot and one kill port, and asks one query on
+both streams.
+
+.. list-table:: Phi back end out of context, seed 1
+   :header-rows: 1
+
+   * - Version
+     - LUT4
+     - FF
+     - MHz
+   * - start
+     - 3,006
+     - 1,913
+     - 115.61
+   * - two kill ports, ids per slot
+     - 4,377
+     - 2,268
+     - 100.94
+   * - two kill ports, verdict pointers
+     - 3,721
+     - 2,072
+     - 103.80
+   * - one kill port, verdict pointers (present)
+     - 3,274
+     - 2,027
+     - 111.69
+
+The present version reaches 113.06 MHz on seed 2. Kill port 1 is
+constant, so the global coordinates and the scheduler lose
+their port 1 logic in the phi back end, which offsets part of the growth.
+
+The unit testbench passed in Icarus and Verilator with the default vectors
+and in Verilator with vector seeds 11 to 14. The random streams of the
+default vectors withhold 161 kills and send 854. Each of these made the
+comparison fail: the due BX one later, the kill sent whatever the
+table answers, the verdict pointer not written for the candidate's own
+slot, and the filter before this change.
