@@ -344,9 +344,12 @@ figures of `scripts/ooc.sh`.
     live item for the same slot, and the held item is cancelled at the
     handoff, so an empty slot leaves. The same loss follows in the other
     order, when the live item loses first and the held item's segment is
-    killed later. The phi chamber filter accepts the same kind of loss
-    when a candidate built on a segment that is killed later wins a duel
-    (chamber filter chapter, Duel). In theta this happens when two muons
+    killed later. The phi chamber filter no longer adds to this: it holds
+    each kill until the loser's handoff and withholds it when the killer is
+    late-killed by then (chamber filter chapter, Kills). A killer with a
+    later stamp that is late-killed after the loser's slot has left still
+    costs the loser, at most 9 BX before the killer's handoff (chamber
+    filter chapter, Limits). In theta this happens when two muons
     cross the two chambers of a group in the same BX and one of them has a
     three-hit segment that is released, held and then killed. Found by
     reasoning through the output chapter's steps. Not mended, and no bench
