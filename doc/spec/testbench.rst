@@ -82,6 +82,35 @@ figure must stay below one bit.
 
 Sixteen consecutive bad frames drop the lock, and the group hunts again.
 
+First frames after a tx release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocking chapter has the framers resume at the time base's pattern
+phase when ``tx_rst`` is released, and the downstream receiver counts every
+frame bit off the pattern as an error. The lock rule above cannot see the
+first frames, because the bench is in frame only 16 BX later at power-up
+and the frames around a reset are excused in the disturbance modes. The
+bench therefore logs every change of the output pins and notes each fall of
+a group's ``tx_rst``. Once the group is in frame and 26 BX have passed, it
+reads the 24 frame positions from the one that holds the release:
+
+- every frame before the first one with a set bit must be all zero,
+- the first such frame and the five after it must carry the four frame
+  bits of the pattern at the phase of the BX count and a good CRC-4.
+
+This covers the release at power-up, after every recovery and after every
+tx reset command. A release that is never read back by the end of the run,
+or fewer than four of them in a run, is an error. The bench reports how
+many frame positions after the release the first frame came.
+
+Whether a fault after a release shows depends on the ``tx_clk`` edge of the
+release, so the ``tx_release`` mode repeats tx reset commands until group 0
+has been released in every one of the 24 ``tx_clk`` cycles of 8 BX, told
+apart by the rotated phase of the first cycle and ``tx_bx`` modulo 8. The
+commands are 52 ``sys_clk`` cycles apart. Eight BX are 25 ``sys_clk``
+cycles, so successive releases step through all of them, and the mode fails
+if 100 commands leave a cycle out.
+
 Slot comparison
 ~~~~~~~~~~~~~~~
 
@@ -149,6 +178,10 @@ Modes
      - only the tx domain is reset, the outputs go low and fail their
        checks for at most 2 BX after release, then the next frame is
        correct
+   * - ``tx_release``
+     - as above, tx reset commands repeated until group 0 was released in
+       every ``tx_clk`` cycle of 8 BX
+     - as ``reset_tx``, and every release was reached
    * - ``reset_sys``
      - the crystal stops for 2 µs, so ``PLL_SYS`` loses lock
      - the ``sys_clk`` domain is reset, the rx, core and tx domains are
@@ -167,7 +200,8 @@ a constant driver on release.
 
 In the disturbance modes, frame and phase errors are excused from the BX
 before the disturbance, whose frame is still on the pins when it starts, to
-40 BX after recovery (2 BX after release for ``reset_tx``).
+40 BX after recovery (2 BX after the last release for ``reset_tx`` and
+``tx_release``).
 They are never excused in ``reset_rx`` and ``reset_core``, because the
 framers keep running. Slots whose arrival lies from 40 BX before the
 disturbance to 24 BX after recovery are not compared, since a muon's hits
@@ -183,7 +217,7 @@ Running it
 and runs in parallel (four at a time):
 
 - every case of the image in ``tests/cases/``,
-- the five disturbance modes on the image's ``clean`` case,
+- the six disturbance modes on the image's ``clean`` case,
 - two self-test cases made from rows 0 to 7 of the ``clean`` case: an
   all-empty case that must pass, and the same case with one planted
   expected slot that must fail with exactly one mismatch.

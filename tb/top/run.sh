@@ -175,7 +175,7 @@ for image in "${images[@]}"; do
     [ $found -eq 1 ] || { echo "FAIL: no $lower cases"; failed=1; }
     add_run "$image" "${lower}_selftest_empty" case "$top_build/$image/selftest/${lower}_empty"
     add_run "$image" "${lower}_selftest_planted" planted "$top_build/$image/selftest/${lower}_planted"
-    for mode in reset_rx reset_core reset_tx reset_sys bx_loss; do
+    for mode in reset_rx reset_core reset_tx tx_release reset_sys bx_loss; do
         add_run "$image" "${lower}_$mode" $mode "tests/cases/${lower}_clean"
     done
 done

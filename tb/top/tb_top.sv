@@ -254,8 +254,8 @@ module tb_top #(
     endfunction
 
     // TEST PLAN
-    // Modes: case, reset_rx, reset_core, reset_tx, reset_sys, bx_loss. The
-    // reset and loss modes play the case in a loop.
+    // Modes: case, reset_rx, reset_core, reset_tx, tx_release, reset_sys,
+    // bx_loss. The reset and loss modes play the case in a loop.
     bit     stream_set = 1'b0;                      // stream_start decided
     longint stream_start;                           // BX of row 0, a multiple of 8
     bit     loop_case = 1'b0;
@@ -452,6 +452,9 @@ module tb_top #(
     wire        probe_rx_rst = dut.rx_rst;
     wire        probe_core_rst = dut.core_rst_copy[0];
     wire        probe_tx_rst = dut.tx_rst[0];
+    wire [3:0]  probe_tx_rst_group = dut.tx_rst;
+    wire [7:0]  probe_tx_phase = dut.tx_phase;
+    wire [47:0] probe_tx_bx = dut.tx_bx;
     wire        probe_sys_clk = dut.sys_clk;
     wire        probe_bx_ref = dut.bx_ref;
     wire [11:0] probe_bx_count = dut.bx_count;
@@ -822,6 +825,160 @@ module tb_top #(
         end
     endtask
 
+    // FIRST FRAMES AFTER A TX RELEASE
+    // From every release of a group's tx reset its pairs must stay low until
+    // a complete frame, and from then on every frame must carry the pattern
+    // at the phase of the BX count and a good CRC. The output grid and the
+    // frame position are known only once the group is in frame, so the pins
+    // are logged and the frames after a release are read back from the log
+    // later.
+    localparam integer RELEASE_FRAMES = 24;        // frames read after a release
+    localparam integer FRAMES_AFTER_FIRST = 6;
+
+    real    log_time [$];
+    logic [15:0] log_value [$];
+    real    release_time [$];
+    integer release_group [$];
+    integer release_phase [$];                      // rotated tx phase of the first cycle
+    integer releases_checked = 0;
+    integer release_errors = 0;
+    integer first_frame_delay [RELEASE_FRAMES] = '{default: 0};
+    bit     release_coverage [3][8] = '{default: '{default: 1'b0}};  // rotated phase, count modulo 8, group 0
+
+    always @(link_out) begin
+        log_time.push_back($realtime);
+        log_value.push_back(link_out);
+    end
+
+    function automatic logic [15:0] pins_at(input real when);
+        integer low, high, middle;
+        low = 0;
+        high = log_time.size() - 1;
+        if (high < 0 || log_time[0] > when)
+            return 16'hxxxx;
+        while (low < high) begin
+            middle = (low + high + 1) / 2;
+            if (log_time[middle] <= when)
+                low = middle;
+            else
+                high = middle - 1;
+        end
+        return log_value[low];
+    endfunction
+
+    generate
+        for (gi = 0; gi < 4; gi = gi + 1) begin : release_watch
+            always @(negedge probe_tx_rst_group[gi]) begin : noted
+                integer rotated;
+                #1;
+                rotated = (probe_tx_phase[2 * gi +: 2] == 2'd0) ? 2 : probe_tx_phase[2 * gi +: 2] - 1;
+                log_time.push_back($realtime);
+                log_value.push_back(link_out);
+                release_time.push_back($realtime - 1.0);
+                release_group.push_back(gi);
+                release_phase.push_back(rotated);
+                if (gi == 0 && rotated >= 0 && rotated < 3)
+                    release_coverage[rotated][probe_tx_bx[2:0]] = 1'b1;
+            end
+        end
+    endgenerate
+
+    task automatic check_release(input integer g, input real released, input integer rotated);
+        longint m, j, kb;
+        integer n, q, b, expected_phase, frames, zero_frames;
+        logic [15:0] pins;
+        logic [3:0]  frame_bits;
+        logic [43:0] payload;
+        bit          framing, nonzero;
+
+        framing = 1'b0;
+        frames = 0;
+        zero_frames = 0;
+        m = floor_div(released - t0 - sample_phase - out_position[g] * bit_period, 12.0 * bit_period);
+        for (n = 0; n < RELEASE_FRAMES && frames < FRAMES_AFTER_FIRST; n = n + 1) begin
+            j = 12 * (m + n) + out_position[g];
+            nonzero = 1'b0;
+            for (b = 0; b < 12; b = b + 1) begin
+                pins = pins_at(t0 + (j + b) * bit_period + sample_phase);
+                for (q = 0; q < 4; q = q + 1) begin
+                    if (b == 0)
+                        frame_bits[q] = pins[4 * g + q];
+                    else
+                        payload[11 * q + b - 1] = pins[4 * g + q];
+                    if (pins[4 * g + q] !== 1'b0)
+                        nonzero = 1'b1;
+                end
+            end
+            kb = floor_div(j * bit_period + sample_phase - bit_period / 2.0, bx_period);
+            expected_phase = modulo(kb + offset_field[0], 8);
+            if (!framing && !nonzero) begin
+                zero_frames = zero_frames + 1;
+                continue;
+            end
+            if (!framing)
+                first_frame_delay[n] = first_frame_delay[n] + 1;
+            framing = 1'b1;
+            frames = frames + 1;
+            if (frame_bits !== {4{FRAME_PATTERN[expected_phase]}} || crc4(payload[39:0]) !== payload[43:40]) begin
+                release_errors = release_errors + 1;
+                fail_counted(release_errors, 8,
+                             $sformatf("group %0d, tx release at %0.3f us (rotated phase %0d): frame %0d in BX %0d has frame bits %b and CRC %s, expected frame bit %0d of pattern phase %0d",
+                                       g, released / 1.0e6, rotated, frames, kb, frame_bits,
+                                       crc4(payload[39:0]) === payload[43:40] ? "good" : "bad",
+                                       FRAME_PATTERN[expected_phase], expected_phase));
+            end
+        end
+        if (!framing) begin
+            release_errors = release_errors + 1;
+            fail_counted(release_errors, 8, $sformatf("group %0d sent no frame in the %0d BX after its tx release at %0.3f us",
+                                                      g, RELEASE_FRAMES, released / 1.0e6));
+        end
+        releases_checked = releases_checked + 1;
+    endtask
+
+    // A release is read back once its group is in frame and the frames after
+    // it are on the log. The log is kept from two BX before the oldest
+    // release that waits.
+    initial begin : release_reader
+        integer g;
+        real    keep_from;
+        wait (settings_ready);
+        forever begin
+            @(bx_index);
+            while (release_time.size() > 0) begin
+                g = release_group[0];
+                if (!(out_calibrated && out_locked[g]
+                      && $realtime > release_time[0] + (RELEASE_FRAMES + 2) * bx_period))
+                    break;
+                check_release(g, release_time[0], release_phase[0]);
+                void'(release_time.pop_front());
+                void'(release_group.pop_front());
+                void'(release_phase.pop_front());
+            end
+            keep_from = (release_time.size() > 0 ? release_time[0] : $realtime) - 2.0 * bx_period;
+            while (log_time.size() > 1 && log_time[1] <= keep_from) begin
+                void'(log_time.pop_front());
+                void'(log_value.pop_front());
+            end
+        end
+    end
+
+    task automatic report_releases;
+        integer n;
+        string  line;
+        line = "";
+        for (n = 0; n < RELEASE_FRAMES; n = n + 1)
+            if (first_frame_delay[n] != 0)
+                line = {line, $sformatf(" %0d: %0d,", n, first_frame_delay[n])};
+        note($sformatf("%0d group tx releases checked, %0d errors, first frame at frame index after the release:%s",
+                       releases_checked, release_errors, line));
+        if (release_time.size() != 0)
+            fail($sformatf("%0d group tx releases never checked, the first at %0.3f us",
+                           release_time.size(), release_time[0] / 1.0e6));
+        if (releases_checked < 4)
+            fail("no tx release checked on all four groups");
+    endtask
+
     // DOMAIN WATCH
     // Counts the rising edges of every domain reset, and checks that the BX
     // count steps by one on every bx_ref edge while PLL_BX is locked.
@@ -991,8 +1148,8 @@ module tb_top #(
         real    latency_before_min, latency_before_max;
 
         loop_case = 1'b1;
-        excuse_frames = (mode == "reset_tx" || mode == "reset_sys" || mode == "bx_loss");
-        if (mode == "reset_tx")
+        excuse_frames = (mode == "reset_tx" || mode == "tx_release" || mode == "reset_sys" || mode == "bx_loss");
+        if (mode == "reset_tx" || mode == "tx_release")
             excuse_margin = 2;
         start_stream();
         wait_bx(stream_start + rows + LATENCY_BX + 8);
@@ -1031,6 +1188,30 @@ module tb_top #(
                     wait (!probe_tx_rst);
                     note("tx reset released");
                 end
+                disturbance_end = bx_index;
+            end
+
+            // Repeated tx resets, 52 sys_clk cycles apart. 8 BX are 25
+            // sys_clk cycles, so the releases walk through every tx cycle
+            // of 8 BX, until group 0 has been released in every rotated
+            // phase at every count modulo 8.
+            "tx_release": begin
+                integer pulses, phase, count, missing;
+                missing = 24;
+                for (pulses = 0; pulses < 100 && missing != 0; pulses = pulses + 1) begin
+                    pulse_command("tx");
+                    repeat (50) @(posedge probe_sys_clk);
+                    if (probe_tx_rst)
+                        fail("tx reset not released 50 sys_clk cycles after its command");
+                    missing = 0;
+                    for (phase = 0; phase < 3; phase = phase + 1)
+                        for (count = 0; count < 8; count = count + 1)
+                            if (!release_coverage[phase][count])
+                                missing = missing + 1;
+                end
+                note($sformatf("%0d tx resets, %0d of 24 release phases not reached", pulses, missing));
+                if (missing != 0)
+                    fail($sformatf("tx releases missed %0d of the 24 tx cycles of 8 BX", missing));
                 disturbance_end = bx_index;
             end
 
@@ -1088,8 +1269,9 @@ module tb_top #(
 
         // Which domains went through reset
         check_resets("rx", rx_resets - rx_before, mode == "reset_rx" || mode == "reset_sys" || mode == "bx_loss");
-        check_resets("core", core_resets - core_before, mode != "reset_rx" && mode != "reset_tx");
-        check_resets("tx", tx_resets - tx_before, mode == "reset_tx" || mode == "reset_sys" || mode == "bx_loss");
+        check_resets("core", core_resets - core_before, mode != "reset_rx" && mode != "reset_tx" && mode != "tx_release");
+        check_resets("tx", tx_resets - tx_before, mode == "reset_tx" || mode == "tx_release" || mode == "reset_sys"
+                     || mode == "bx_loss");
         check_resets("sys_clk", sys_resets - sys_before, mode == "reset_sys");
         if ((lock_drops - drops_before != 0) != (mode == "bx_loss"))
             fail($sformatf("PLL_BX lost lock %0d times", lock_drops - drops_before));
@@ -1214,7 +1396,7 @@ module tb_top #(
                     wait_ready("start-up");
                     if (mode == "case")
                         run_case();
-                    else if (mode == "reset_rx" || mode == "reset_core" || mode == "reset_tx"
+                    else if (mode == "reset_rx" || mode == "reset_core" || mode == "reset_tx" || mode == "tx_release"
                              || mode == "reset_sys" || mode == "bx_loss")
                         run_disturbance();
                     else
@@ -1238,6 +1420,7 @@ module tb_top #(
                 fail("latency spread of a bit or more");
         end
         report_latency();
+        report_releases();
         verdict = (failures == 0) ? "PASS" : "FAIL";
         if (tolerated_frame_errors + tolerated_latency_errors + tolerated_timing != 0)
             note($sformatf("excused in the disturbance: %0d bad frames, %0d phase errors, %0d timing errors",
