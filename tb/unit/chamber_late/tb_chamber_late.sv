@@ -83,10 +83,10 @@ module tb_chamber_late;
     reg  [80:0] cand_b;
 
     // SCENARIO
-    // From a reset, A enters at phase 0 of BX STAMP_A + 22. A late kill of
-    // one of A's segments (kill_stream 0 for SL1, 1 for SL3, -1 for none)
-    // comes kill_after cycles after A's entry, and B enters b_after cycles
-    // after A. The slots of both stamps are returned.
+    // From a reset, A enters at phase 0 of BX STAMP_A + 23, the refit's
+    // earliest. A late kill of one of A's segments (kill_stream 0 for SL1,
+    // 1 for SL3, -1 for none) comes kill_after cycles after A's entry, and B
+    // enters b_after cycles after A. The slots of both stamps are returned.
     task automatic scenario(input bit send_a, input integer kill_stream, input integer kill_after,
                             input integer b_after, output reg [39:0] slot_a, output reg [39:0] slot_b,
                             output reg taken_a, output reg taken_b);
@@ -96,7 +96,7 @@ module tb_chamber_late;
             slot_taken[i] = 1'b0;
         repeat (8) step;
         rst = 1'b0;
-        while (!(core_bx == STAMP_A + 6'd21 && phase == 1'b1))
+        while (!(core_bx == STAMP_A + 6'd22 && phase == 1'b1))
             step;
 
         for (cycle = 0; cycle < 2 * 50; cycle = cycle + 1) begin
@@ -165,7 +165,7 @@ module tb_chamber_late;
                     if (kill_after == 1 || b_after == 10 || (b_after >= kill_after - 1 && b_after <= kill_after + 1))
                         late_case(shared, kill_after, b_after);
 
-            // killed after B lost its duel, up to B's age of 26 BX
+            // killed after B lost its duel, up to B's age of 27 BX
             for (kill_after = 4; kill_after <= 10; kill_after = kill_after + 2)
                 late_case(shared, kill_after, 2);
         end
