@@ -24,8 +24,6 @@ module tb_late_align;
     wire [11:0] bx_count, core_bx, rx_bx, tx_bx;
     wire core_phase;
     wire [1:0] rx_phase, tx_phase;
-    wire [3:0] state;
-    wire [7:0] recoveries;
 
     reg  [2:0] group0_offset = 3'd0;
     reg  [2:0] frame_phase = 3'd0;
@@ -67,7 +65,7 @@ module tb_late_align;
         .rx_reset_request(rx_reset_request), .core_reset_request(core_reset_request),
         .tx_reset_request(tx_reset_request), .align_request(align_request),
         .bx_clock_ok(bx_clock_ok), .running(running), .count_aligned(count_aligned),
-        .state(state), .divider_restarts(), .pll_resets(), .recoveries(recoveries)
+        .state(), .divider_restarts(), .pll_resets(), .recoveries()
     );
 
     // DOMAIN RESETS
@@ -323,7 +321,6 @@ module tb_late_align;
         check(aligned_checks - checked_before > 100, {what, ": alignment checked on too few BX"});
     endtask
 
-    reg [11:0] count_mark;
     integer    core_pulses = 0, tx_pulses = 0;
     always @(posedge core_reset) core_pulses = core_pulses + 1;
     always @(posedge tx_reset) tx_pulses = tx_pulses + 1;
