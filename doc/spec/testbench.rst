@@ -107,9 +107,11 @@ Whether a fault after a release shows depends on the ``tx_clk`` edge of the
 release, so the ``tx_release`` mode repeats tx reset commands until group 0
 has been released in every one of the 24 ``tx_clk`` cycles of 8 BX, told
 apart by the rotated phase of the first cycle and ``tx_bx`` modulo 8. The
-commands are 52 ``sys_clk`` cycles apart. Eight BX are 25 ``sys_clk``
-cycles, so successive releases step through all of them, and the mode fails
-if 100 commands leave a cycle out.
+commands are 76 ``sys_clk`` cycles apart, which is 72.96 ``tx_clk``
+cycles, so each release lands a little less than one ``tx_clk`` cycle later
+in the 8-BX pattern than the one before and none is skipped. Without clock
+offsets 25 commands reach all 24 cycles. The mode fails if 150 commands
+leave a cycle out.
 
 Slot comparison
 ~~~~~~~~~~~~~~~

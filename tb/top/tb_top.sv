@@ -1191,18 +1191,19 @@ module tb_top #(
                 disturbance_end = bx_index;
             end
 
-            // Repeated tx resets, 52 sys_clk cycles apart. 8 BX are 25
-            // sys_clk cycles, so the releases walk through every tx cycle
-            // of 8 BX, until group 0 has been released in every rotated
-            // phase at every count modulo 8.
+            // Repeated tx resets until group 0 has been released in every
+            // rotated phase at every count modulo 8. 76 sys_clk cycles are
+            // 72.96 tx_clk cycles, so each release lands a little less than
+            // one tx_clk cycle later in the 8 BX pattern than the one before
+            // and no cycle is skipped.
             "tx_release": begin
                 integer pulses, phase, count, missing;
                 missing = 24;
-                for (pulses = 0; pulses < 100 && missing != 0; pulses = pulses + 1) begin
+                for (pulses = 0; pulses < 150 && missing != 0; pulses = pulses + 1) begin
                     pulse_command("tx");
-                    repeat (50) @(posedge probe_sys_clk);
+                    repeat (74) @(posedge probe_sys_clk);
                     if (probe_tx_rst)
-                        fail("tx reset not released 50 sys_clk cycles after its command");
+                        fail("tx reset not released 74 sys_clk cycles after its command");
                     missing = 0;
                     for (phase = 0; phase < 3; phase = phase + 1)
                         for (count = 0; count < 8; count = count + 1)
