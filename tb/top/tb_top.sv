@@ -885,7 +885,7 @@ module tb_top #(
 
     task automatic check_release(input integer g, input real released, input integer rotated);
         longint m, j, kb;
-        integer n, q, b, expected_phase, frames, zero_frames;
+        integer n, q, b, expected_phase, frames;
         logic [15:0] pins;
         logic [3:0]  frame_bits;
         logic [43:0] payload;
@@ -893,7 +893,6 @@ module tb_top #(
 
         framing = 1'b0;
         frames = 0;
-        zero_frames = 0;
         m = floor_div(released - t0 - sample_phase - out_position[g] * bit_period, 12.0 * bit_period);
         for (n = 0; n < RELEASE_FRAMES && frames < FRAMES_AFTER_FIRST; n = n + 1) begin
             j = 12 * (m + n) + out_position[g];
@@ -911,10 +910,8 @@ module tb_top #(
             end
             kb = floor_div(j * bit_period + sample_phase - bit_period / 2.0, bx_period);
             expected_phase = modulo(kb + offset_field[0], 8);
-            if (!framing && !nonzero) begin
-                zero_frames = zero_frames + 1;
+            if (!framing && !nonzero)
                 continue;
-            end
             if (!framing)
                 first_frame_delay[n] = first_frame_delay[n] + 1;
             framing = 1'b1;
