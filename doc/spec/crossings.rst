@@ -106,9 +106,8 @@ check uses 5.2 ns.
    * - ``rx_clk``
      - ``bx_ref``
      - pattern phase lead of group 0
-     - quasi-static once group 0 is aligned. The first stages (``lead_meta``,
-       ``offset_meta``, ``request_sync[0]``) also feed the alignment logic, so
-       this is not a two-flop synchronizer, and the path is not bounded yet
+     - two-flop synchronizer (``lead_meta``, ``lead_sync``), static while
+       the alignment is requested
 
 Of these, the register bus, the spy FIFO, the Ethernet receive FIFO and the
 status synchronizers are not built yet.

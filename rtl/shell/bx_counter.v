@@ -47,30 +47,37 @@ module bx_counter #(
     reset_sync tx_reset_sync (.clk(tx_clk), .reset_in(lock_lost), .reset_out(tx_reset));
 
     // ALIGNMENT REQUEST INTO BX_REF
-    reg [1:0] request_sync;
+    // The first stages feed only the second, and the alignment logic reads
+    // the second and third stages, because ahead_next has to know one edge
+    // early what count_next will add.
+    reg [2:0] request_sync;
     reg       request_seen;
-    reg [2:0] offset_meta, offset_sync;
-    reg [2:0] lead_meta, lead_sync;
+    reg [2:0] offset_meta, offset_sync, offset_held;
+    reg [2:0] lead_meta, lead_sync, lead_held;
     reg [2:0] rx_lead;
     reg       bx_toggle;
 
-    wire align_now = request_sync[1] & ~request_seen;
+    wire align_now = request_sync[2] & ~request_seen;
 
     always @(posedge bx_ref or posedge bx_reset) begin
         if (bx_reset) begin
-            request_sync <= 2'b00;
+            request_sync <= 3'b000;
             request_seen <= 1'b0;
             offset_meta <= 3'd0;
             offset_sync <= 3'd0;
+            offset_held <= 3'd0;
             lead_meta <= 3'd0;
             lead_sync <= 3'd0;
+            lead_held <= 3'd0;
         end else begin
-            request_sync <= {request_sync[0], align_request};
-            request_seen <= request_sync[1];
+            request_sync <= {request_sync[1:0], align_request};
+            request_seen <= request_sync[2];
             offset_meta <= group0_offset;
             offset_sync <= offset_meta;
+            offset_held <= offset_sync;
             lead_meta <= rx_lead;
             lead_sync <= lead_meta;
+            lead_held <= lead_sync;
         end
     end
 
@@ -78,11 +85,11 @@ module bx_counter #(
     // The alignment moves only the low three bits, so that from then on the
     // pattern phase received on group 0 plus its offset equals them at the
     // input pins.
-    wire        align_next = request_sync[0] & ~request_sync[1];
-    wire [11:0] count_next = align_now ? {bx_count[11:3], bx_count[2:0] + 3'd1 + lead_sync + offset_sync}
+    wire        align_next = request_sync[1] & ~request_sync[2];
+    wire [11:0] count_next = align_now ? {bx_count[11:3], bx_count[2:0] + 3'd1 + lead_held + offset_held}
                                        : bx_count + 12'd1;
     // What bx_count becomes on the edge after the next one
-    wire [11:0] ahead_next = align_next ? {count_next[11:3], count_next[2:0] + 3'd1 + lead_meta + offset_meta}
+    wire [11:0] ahead_next = align_next ? {count_next[11:3], count_next[2:0] + 3'd1 + lead_sync + offset_sync}
                                         : count_next + 12'd1;
 
     always @(posedge bx_ref or posedge bx_reset) begin
