@@ -61,8 +61,6 @@ def table(tables, title, columns, path):
 
 
 def clock_names(cell):
-    if cell.strip() == "every domain":
-        return ["*"]
     names = re.findall(r"``([^`]+)``", cell)
     if not names:
         raise Miss("no clock name in '%s'" % cell)
@@ -96,7 +94,9 @@ def load_specification(chapter, clocking):
     for row in table(tables, "Asynchronous crossings", ["From", "To", "Signals", "Method"], chapter):
         unrelated.append({
             "from": clock_names(row[0]), "to": clock_names(row[1]), "signals": row[2],
-            "both": "both ways" in row[3],
+            "both": "both ways" in row[3], "reset": "asserted asynchronously" in row[3],
+            "free release": "released without a synchronizer" in row[3],
+            "fifo": "asynchronous FIFO" in row[3],
         })
     allowance = {}
     for row in table(tables, "Clock uncertainty", ["Clocks", "Allowance (ns)"], chapter):
@@ -131,6 +131,12 @@ class Netlist:
                 if cell["port_directions"].get(port) == "output":
                     for bit in bits:
                         self.driver[bit] = (name, port)
+        self.sinks = collections.defaultdict(list)
+        for name, cell in self.cells.items():
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) == "input":
+                    for bit in bits:
+                        self.sinks[bit].append((name, port))
         self.names = collections.defaultdict(list)
         for name, net in top["netnames"].items():
             if len(net["bits"]) == 1:
@@ -566,11 +572,130 @@ def crossing_groups(checks, arrival):
     return groups
 
 
-def matches(names, clock, everything):
-    return "*" in names and clock in everything or clock in names
+# SYNCHRONIZERS
+
+DATA_PINS = ("M", "DI")
+LUT_INPUTS = ("A", "B", "C", "D")
 
 
-def crossing_checks(groups, trees, related, unrelated, allowance, everything):
+def constant(netlist, bit):
+    """An unconnected or constant bit, or the output of a LUT without inputs."""
+    if bit is None or isinstance(bit, str):
+        return True
+    source = netlist.driver.get(bit)
+    if source is None:
+        return False
+    info = netlist.cells[source[0]]
+    if info["type"] in ("GND", "VCC"):
+        return True
+    return info["type"] == "TRELLIS_COMB" and source[1] == "F" and not any(
+        info["connections"].get(pin) for pin in LUT_INPUTS + ("FCI", "M", "WCK"))
+
+
+def data_bit(netlist, cell):
+    bits = netlist.cells[cell]["connections"].get("M") or netlist.cells[cell]["connections"].get("DI") or [None]
+    return bits[0]
+
+
+def buffer_input(netlist, cell):
+    """The one input bit of a LUT that only passes or inverts it, or None."""
+    info = netlist.cells[cell]
+    if info["type"] != "TRELLIS_COMB" or info["parameters"].get("MODE", "LOGIC") != "LOGIC":
+        return None
+    used = [bit for pin in LUT_INPUTS for bit in info["connections"].get(pin, []) if not constant(netlist, bit)]
+    others = [pin for pin, bits in info["connections"].items()
+              if bits and info["port_directions"].get(pin) == "input" and pin not in LUT_INPUTS]
+    return used[0] if len(used) == 1 and not others else None
+
+
+def data_driver(netlist, cell, pin):
+    """The register output behind a register's data pin, through one buffer LUT at most."""
+    bit = netlist.bit(cell, pin)
+    if constant(netlist, bit):
+        return None, bit
+    source, port = netlist.driver.get(bit, (None, None))
+    if source is not None and netlist.cells[source]["type"] == "TRELLIS_COMB":
+        inner = buffer_input(netlist, source)
+        if inner is None:
+            return None, bit
+        source, port = netlist.driver.get(inner, (None, None))
+    if source is None or netlist.cells[source]["type"] != "TRELLIS_FF" or port != "Q":
+        return None, bit
+    return source, bit
+
+
+def register_loads(netlist, cell):
+    """Registers that the output of a register feeds, through one buffer LUT at most, and any other load."""
+    registers = []
+    other = []
+    for sink, port in netlist.sinks.get(netlist.bit(cell, "Q"), []):
+        kind = netlist.cells[sink]["type"]
+        if kind == "TRELLIS_FF" and port in DATA_PINS:
+            registers.append(sink)
+        elif kind == "TRELLIS_COMB" and buffer_input(netlist, sink) is not None:
+            loads = netlist.sinks.get(netlist.bit(sink, "F"), [])
+            if len(loads) == 1 and netlist.cells[loads[0][0]]["type"] == "TRELLIS_FF" and loads[0][1] == "DI":
+                registers.append(loads[0][0])
+            else:
+                other.append("%s/%s" % (sink, port))
+        else:
+            other.append("%s/%s" % (sink, port))
+    return registers, other
+
+
+def clock_of(domains, cell):
+    clock = domains.get((cell, "CLK"))
+    return clock["name"] if clock else None
+
+
+def synchronizer_fault(netlist, domains, arrival, check, launch, capture, via, rules):
+    """Why an end point of an asynchronous crossing is not the first stage the crossing tables allow, or None."""
+    cell, pin = check["cell"], check["pin"]
+    if via == "ram":
+        return None if any(r["fifo"] for r in rules) else "crosses through LUT RAM, which only a FIFO row allows"
+    if netlist.cells[cell]["type"] != "TRELLIS_FF":
+        return "ends at %s/%s, which is not a register" % (cell, pin)
+    sources = sorted({key[0] for key in arrival[check["node"]] if key[0] != launch})
+    if sources:
+        return "%s/%s is also fed from %s" % (cell, pin, ", ".join(sources))
+
+    if pin == "LSR":
+        if not any(r["reset"] for r in rules):
+            return "reaches the reset pin %s/LSR, which only a reset row allows" % cell
+        if netlist.cells[cell]["parameters"].get("SRMODE") != "ASYNC":
+            return "reaches %s/LSR, which is a synchronous reset" % cell
+        if any(r["free release"] for r in rules):
+            return None
+        reset = netlist.bit(cell, "LSR")
+        first = cell
+        if not constant(netlist, data_bit(netlist, cell)):
+            pin = "M" if netlist.cells[cell]["connections"].get("M") else "DI"
+            first, _ = data_driver(netlist, cell, pin)
+            if first is None or netlist.bit(first, "LSR") != reset or clock_of(domains, first) != capture:
+                return "reset synchronizer stage %s does not take its data from a stage of the same reset" % cell
+            if not constant(netlist, data_bit(netlist, first)):
+                return "first reset synchronizer stage %s has no constant data input" % first
+        stages, other = register_loads(netlist, first)
+        if other or any(netlist.bit(s, "LSR") != reset or clock_of(domains, s) != capture for s in stages):
+            return "first reset synchronizer stage %s feeds more than the next stages" % first
+        return None
+
+    if pin not in DATA_PINS:
+        return "reaches %s/%s, which is not the data input of a synchronizer" % (cell, pin)
+    source, bit = data_driver(netlist, cell, pin)
+    if source is None:
+        return "logic between the source and the first stage %s/%s" % (cell, pin)
+    if clock_of(domains, source) != launch:
+        return "first stage %s/%s is fed from %s, not from a %s register" % (cell, pin, source, launch)
+    stages, other = register_loads(netlist, cell)
+    if other or len(stages) != 1:
+        return "first stage %s feeds %s" % (cell, ", ".join(other + stages) or "nothing")
+    if clock_of(domains, stages[0]) != capture:
+        return "first stage %s feeds %s, which is not a %s register" % (cell, stages[0], capture)
+    return None
+
+
+def crossing_checks(groups, trees, related, unrelated, allowance, netlist, domains, arrival):
     rows = []
     misses = []
     seen_related = collections.Counter()
@@ -603,13 +728,23 @@ def crossing_checks(groups, trees, related, unrelated, allowance, everything):
                 misses.append("%s to %s (%s) misses its bound" % (launch, capture, rule["signals"]))
         else:
             rules = [r for r in unrelated
-                     if matches(r["from"], launch, everything) and matches(r["to"], capture, everything)
-                     or r["both"] and matches(r["to"], launch, everything) and matches(r["from"], capture, everything)]
+                     if launch in r["from"] and capture in r["to"]
+                     or r["both"] and launch in r["to"] and capture in r["from"]]
             if rules:
                 for rule in rules:
                     seen_unrelated[id(rule)].add((launch, capture))
-                row["rule"] = rules[0]["signals"]
-                row["ok"] = True
+                row["rule"] = "; ".join(r["signals"] for r in rules)
+                faults = {}
+                for check, key, early, late in paths:
+                    place = (check["cell"], check["pin"])
+                    if place not in faults:
+                        faults[place] = synchronizer_fault(netlist, domains, arrival, check, launch, capture,
+                                                           via, rules)
+                faults = sorted(f for f in faults.values() if f)
+                row["synchronizers"] = len({p[0]["cell"] for p in paths})
+                row["ok"] = not faults
+                for fault in faults:
+                    misses.append("%s to %s (%s): %s" % (launch, capture, row["rule"], fault))
             else:
                 row["rule"] = "not listed"
                 row["ok"] = False
@@ -629,7 +764,7 @@ def crossing_checks(groups, trees, related, unrelated, allowance, everything):
                                   % (launch, capture, rule["signals"]))
     for rule in unrelated:
         seen = seen_unrelated[id(rule)]
-        wanted = [(a, b) for a in rule["from"] for b in rule["to"] if "*" not in (a, b)]
+        wanted = [(a, b) for a in rule["from"] for b in rule["to"]]
         if rule["both"]:
             wanted += [(b, a) for a, b in wanted]
         missing = [pair for pair in wanted if pair not in seen]
@@ -670,7 +805,7 @@ def main():
         related, unrelated, allowance, periods = load_specification(args.chapter, args.clocking)
         known = set(periods)
         for rule in related + unrelated:
-            known.update(n for n in rule["from"] + rule["to"] if n != "*")
+            known.update(rule["from"] + rule["to"])
         for name in ("routed.json", "report.json", "nextpnr.log"):
             if not (args.run / name).is_file():
                 raise Miss("%s: missing" % (args.run / name))
@@ -753,7 +888,7 @@ def main():
 
     # CROSSINGS
     groups = crossing_groups(checks, arrival)
-    rows, crossing_misses = crossing_checks(groups, trees, related, unrelated, allowance, set(trees))
+    rows, crossing_misses = crossing_checks(groups, trees, related, unrelated, allowance, netlist, domains, arrival)
     misses += crossing_misses
     print()
     print("CROSSINGS (uncertainty: %s)" % ", ".join("%s %.2f ns" % item for item in allowance.items()))

@@ -14,15 +14,17 @@ SOURCES = ["rtl/shell/clocking.v", "rtl/shell/reset_sync.v", "rtl/link/bx_buffer
            "tests/cases/crossings/crossings_top.v"]
 
 
-def route(name, extra_crossing, write_sdf):
+def route(name, parameters, write_sdf):
     run = BUILD / name
     if run.exists():
         shutil.rmtree(run)
     run.mkdir(parents=True)
     subprocess.run(["yosys", "-q", "-l", str(run / "yosys.log"), "-p",
-                    "read_verilog -sv %s; chparam -set EXTRA_CROSSING %d crossings_top; "
+                    "read_verilog -sv %s; %s"
                     "synth_ecp5 -nowidelut -top crossings_top -json %s"
-                    % (" ".join(SOURCES), extra_crossing, run / "crossings.json")],
+                    % (" ".join(SOURCES), "".join("chparam -set %s %d crossings_top; " % item
+                                                  for item in parameters.items()),
+                       run / "crossings.json")],
                    cwd=ROOT, check=True, timeout=600)
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
                "--lpf", str(CASE / "crossings.lpf"), "--json", str(run / "crossings.json"),
@@ -55,8 +57,9 @@ def edited_chapter(name, base, old, new):
 
 def main():
     BUILD.mkdir(parents=True, exist_ok=True)
-    good = route("good", 0, True)
-    bad = route("unlisted", 1, False)
+    good = route("good", {}, True)
+    bad = route("unlisted", {"EXTRA_CROSSING": 1}, False)
+    bad_synchronizer = route("bad-synchronizer", {"BAD_SYNCHRONIZER": 1}, False)
 
     # The assumed clock uncertainty leaves the same-edge and divider mark paths
     # of a design this small within tens of picoseconds of their bounds, so
@@ -93,24 +96,29 @@ def main():
     for name in ("routed.json", "nextpnr.log", "routed.sdf"):
         shutil.copy(good / name, no_report / name)
 
+    # Each wanted line must appear, and every miss must be one of them.
     cases = [
-        ("good design", good, chapter, 0, r"^routed check: PASS"),
-        ("unlisted crossing", bad, chapter, 1, r"^miss: posedge tx_clk to rx_clk is in the netlist but in no table"),
+        ("good design", good, chapter, 0, [r"^routed check: PASS"]),
+        ("unlisted crossing", bad, chapter, 1, [r"^miss: posedge tx_clk to rx_clk is in the netlist but in no table"]),
         ("setup bound too tight", good, tight_setup, 1,
-         r"^miss: core_clk to tx_clk \(core-to-framer buffer, per group\) misses its bound"),
-        ("hold allowance too large", good, tight_hold, 1, r"^miss: \d+ hold misses on "),
+         [r"^miss: core_clk to tx_clk \(core-to-framer buffer, per group\) misses its bound"]),
+        ("hold allowance too large", good, tight_hold, 1, [r"^miss: \d+ hold misses on "]),
         ("listed crossing absent", good, absent, 1,
-         r"^miss: asynchronous crossing tx_clk to eth_rx_clk \(spare\) is not in the netlist"),
-        ("report missing", no_report, chapter, 1, r"^routed check: FAIL, .*report.json: missing"),
+         [r"^miss: asynchronous crossing tx_clk to eth_rx_clk \(spare\) is not in the netlist"]),
+        ("bad synchronizers", bad_synchronizer, chapter, 1,
+         [r"^miss: rx_clk to bx_ref \(pattern phase lead of group 0\): first stage \S+ feeds ",
+          r"^miss: sys_clk to core_clk \(register bus; domain resets\): logic between the source "
+          r"and the first stage "]),
+        ("report missing", no_report, chapter, 1, [r"^routed check: FAIL, .*report.json: missing"]),
     ]
     failed = 0
-    for name, run, chapter, want_status, want_line in cases:
+    for name, run, chapter, want_status, want_lines in cases:
         work = BUILD / ("check-" + re.sub(r"\W+", "-", name))
         work.mkdir(exist_ok=True)
         status, output = check(run, work, chapter)
         misses = [line for line in output.splitlines() if line.startswith("miss: ")]
-        ok = (status == want_status and re.search(want_line, output, re.M) is not None
-              and all(re.match(want_line, line) for line in misses))
+        ok = (status == want_status and all(re.search(line, output, re.M) for line in want_lines)
+              and all(any(re.match(want, line) for want in want_lines) for line in misses))
         print("%-26s exit %d  %s" % (name, status, "ok" if ok else "WRONG, see %s" % (work / "check.out")))
         failed += not ok
     print("routed check test: %s" % ("FAIL" if failed else "PASS"))

@@ -95,10 +95,15 @@ check uses 5.2 ns.
      - count alignment request and its done flag
      - level held until acknowledged, two-flop synchronizers both ways
    * - ``sys_clk``
-     - every domain
-     - resets
-     - asserted asynchronously, released through a two-flop synchronizer in
-       the domain
+     - ``core_clk``, ``rx_clk``, ``tx_clk``
+     - domain resets
+     - asserted asynchronously on every stage of a two-flop synchronizer in
+       the domain, released through it
+   * - ``sys_clk``
+     - ``bx_clk_p``
+     - BX clock divider reset
+     - asserted asynchronously, released without a synchronizer, because
+       only the divider's edges are counted
    * - ``bx_clk_p``
      - ``sys_clk``
      - BX clock divided by eight
@@ -123,11 +128,18 @@ results per clock and one line per crossing, and ends with a verdict line.
 It exits non-zero on any miss, and also on a missing or unreadable input, an
 unknown clock or a combinational loop.
 
-For a row marked asynchronous the check only confirms that paths between
-the two clocks exist. It does not look at the path, so a missing or wrong
-synchronizer cannot fail it, and the row ``every domain`` matches every
-clock. Confirming each listed synchronizer (the first stage in the
-destination clock feeding only the second) is not built yet.
+For a row marked asynchronous the check confirms the synchronizer at every
+end point of the crossing. The first stage must be a register of the
+destination clock whose data input comes straight from one register of the
+source clock, through a LUT with a single input at most, and that no other
+clock reaches. Its output must feed exactly one register of the destination
+clock, the second stage, and nothing else. A row whose method asserts a
+reset asynchronously also accepts the asynchronous reset pin of a reset
+synchronizer stage (a register whose data is a constant, or the output of
+the first stage of the same reset, which feeds only such stages). Where the
+method says the release is not synchronized, any register with an
+asynchronous reset is accepted. A FIFO row accepts paths through the
+FIFO's LUT RAM. Any other end point is a miss, reported with its reason.
 
 We take every delay from an SDF that nextpnr writes from the routed design.
 If the run folder holds no ``routed.sdf``, the check loads ``routed.json``
@@ -205,9 +217,8 @@ names a BX-indexed buffer covers the paths through LUT RAM, a row whose
 method names the falling edge covers direct paths launched on the falling
 edge, and every other related row covers direct paths from the rising edge.
 An asynchronous row covers every path between its clocks, and in both
-directions when its method says both ways. Every domain stands for every
-clock of the netlist. An asynchronous crossing gets no delay bound, because
-its synchronizer absorbs the timing.
+directions when its method says both ways. An asynchronous crossing gets no
+delay bound, because its synchronizer absorbs the timing.
 
 A crossing in the netlist that no row covers is a miss, and so is a row, or
 a clock pair of a row, that the netlist does not show. The clock of a
@@ -274,6 +285,9 @@ must fail with exactly its own miss:
 - the core-to-framer separation cut to 3.00 ns,
 - a hold allowance of 1.50 ns within one clock,
 - an asynchronous row that the netlist does not show,
+- a first stage of the pattern phase lead that also feeds the count logic,
+  and a two-input LUT before the first stage of a register bus level, both
+  planted in one more route of the design,
 - a run folder without ``report.json``.
 
-The test takes about half a minute on two cores.
+The test takes about a minute and a half on two cores.

@@ -1,7 +1,8 @@
 // Small two-PLL design with one instance of every clock crossing of the shell, for the routed timing check.
 /* verilator lint_off PINCONNECTEMPTY */
 module crossings_top #(
-    parameter integer EXTRA_CROSSING = 0      // 1 adds a tx_clk to rx_clk path that no table lists
+    parameter integer EXTRA_CROSSING = 0,     // 1 adds a tx_clk to rx_clk path that no table lists
+    parameter integer BAD_SYNCHRONIZER = 0    // 1 adds logic after one first stage and before another
 ) (
     input  wire       bx_clk_p,               // 40 MHz, LLC PLL input pair
     input  wire       xtal_clk,               // 125 MHz, ULC PLL input pin
@@ -97,7 +98,7 @@ module crossings_top #(
             lead_sync <= 3'd0;
         end else begin
             bx_toggle <= ~bx_toggle;
-            bx_count <= bx_count + {9'd0, lead_sync} + 12'd1;
+            bx_count <= bx_count + {9'd0, lead_sync} + (BAD_SYNCHRONIZER != 0 ? {9'd0, lead_meta} : 12'd0) + 12'd1;
             request_sync <= {request_sync[0], align_request};
             lead_meta <= rx_lead;
             lead_sync <= lead_meta;
@@ -138,6 +139,7 @@ module crossings_top #(
     reg [1:0]  rx_phase, tx_phase;
     reg [11:0] rx_bx, tx_bx;
     reg        rx_mark_rise, rx_mark_fall, tx_mark_rise, tx_mark_fall;
+    reg        rx_div_ok, tx_div_ok;
 
     always @(posedge rx_clk or posedge rx_rst) begin
         if (rx_rst) begin
@@ -145,6 +147,7 @@ module crossings_top #(
             rx_phase <= 2'd0;
             rx_bx <= 12'd0;
             rx_mark_rise <= 1'b0;
+            rx_div_ok <= 1'b0;
             rx_lead <= 3'd0;
         end else begin
             rx_sample <= bx_toggle;
@@ -152,6 +155,7 @@ module crossings_top #(
             if (bx_toggle != rx_sample)
                 rx_bx <= bx_count;
             rx_mark_rise <= rx_mark_source;
+            rx_div_ok <= rx_mark_rise ^ rx_mark_fall;
             rx_lead <= rx_bx[2:0] ^ {rx_mark_rise, rx_mark_fall, frame_valid};
         end
     end
@@ -169,12 +173,14 @@ module crossings_top #(
             tx_phase <= 2'd0;
             tx_bx <= 12'd0;
             tx_mark_rise <= 1'b0;
+            tx_div_ok <= 1'b0;
         end else begin
             tx_sample <= bx_toggle;
             tx_phase <= bx_toggle != tx_sample ? 2'd0 : tx_phase + 2'd1;
             if (bx_toggle != tx_sample)
                 tx_bx <= bx_count;
             tx_mark_rise <= tx_mark_source;
+            tx_div_ok <= tx_mark_rise ^ tx_mark_fall;
         end
     end
 
@@ -188,8 +194,6 @@ module crossings_top #(
     // ALIGNMENT DONE AND DIVIDER STATUS INTO SYS_CLK
     reg [1:0] done_sync;
     wire      align_done = done_sync[1];
-    wire      rx_div_ok = rx_mark_rise ^ rx_mark_fall;
-    wire      tx_div_ok = tx_mark_rise ^ tx_mark_fall;
 
     always @(posedge sys_clk or posedge sys_reset) begin
         if (sys_reset)
@@ -200,6 +204,7 @@ module crossings_top #(
 
     // RX DOMAIN
     reg [3:0] rx_data;
+    wire [3:0] rx_stray;                      // tx_clk capture of the unlisted crossing
     reg [1:0] rx_bus_sync;
 
     always @(posedge rx_clk or posedge rx_rst) begin
@@ -209,7 +214,7 @@ module crossings_top #(
             rx_bus_sync <= 2'd0;
         end else begin
             frame_valid <= data_in[0];
-            rx_data <= data_in ^ {4{rx_bus_sync[1]}};
+            rx_data <= data_in ^ {4{rx_bus_sync[1]}} ^ rx_stray;
             rx_bus_sync <= {rx_bus_sync[0], bus_level};
         end
     end
@@ -255,7 +260,7 @@ module crossings_top #(
         end else begin
             core_slot <= core_data ^ core_read_bx[3:0] ^ {3'd0, ^core_read_bx[11:4]} ^ {4{core_bus_sync[1]}};
             core_slot_valid <= core_valid;
-            core_bus_sync <= {core_bus_sync[0], bus_level};
+            core_bus_sync <= {core_bus_sync[0], BAD_SYNCHRONIZER != 0 ? bus_level ^ align_request : bus_level};
         end
     end
 
@@ -288,21 +293,22 @@ module crossings_top #(
 
     // TX DOMAIN
     reg [3:0] tx_slot;
+    reg       tx_parity;
     reg [1:0] tx_bus_sync;
 
     always @(posedge tx_clk or posedge tx_rst) begin
         if (tx_rst) begin
             tx_slot <= 4'd0;
+            tx_parity <= 1'b0;
             tx_bus_sync <= 2'd0;
         end else begin
             tx_slot <= (tx_valid ? tx_data : 4'd0) ^ {4{tx_bus_sync[1]}};
+            tx_parity <= ^tx_slot;
             tx_bus_sync <= {tx_bus_sync[0], bus_level};
         end
     end
 
     // UNLISTED CROSSING
-    wire [3:0] rx_stray;
-
     generate
         if (EXTRA_CROSSING != 0) begin : stray
             reg [3:0] capture;
@@ -327,11 +333,11 @@ module crossings_top #(
     end
 
     // RECEIVED FRAMES AND SDRAM CAPTURE
-    reg [3:0] eth_data;
+    reg       eth_parity;
     reg [3:0] sdram_capture;
 
     always @(posedge eth_rx_clk)
-        eth_data <= data_in;
+        eth_parity <= ^data_in;
 
     always @(posedge sdram_rd_clk)
         sdram_capture <= data_in;
@@ -340,6 +346,7 @@ module crossings_top #(
     reg [1:0] core_status_sync;
     reg [1:0] rx_status_sync;
     reg [1:0] tx_status_sync;
+    reg [1:0] tx_parity_sync;
     reg [1:0] spy_sync;
     reg [1:0] eth_sync;
     reg [2:0] bx_sync;
@@ -350,6 +357,7 @@ module crossings_top #(
             core_status_sync <= 2'd0;
             rx_status_sync <= 2'd0;
             tx_status_sync <= 2'd0;
+            tx_parity_sync <= 2'd0;
             spy_sync <= 2'd0;
             eth_sync <= 2'd0;
             bx_sync <= 3'd0;
@@ -359,12 +367,13 @@ module crossings_top #(
             core_status_sync <= {core_status_sync[0], core_slot_valid};
             rx_status_sync <= {rx_status_sync[0], rx_div_ok};
             tx_status_sync <= {tx_status_sync[0], tx_div_ok};
+            tx_parity_sync <= {tx_parity_sync[0], tx_parity};
             spy_sync <= {spy_sync[0], rx_data[3]};
-            eth_sync <= {eth_sync[0], ^eth_data};
+            eth_sync <= {eth_sync[0], eth_parity};
             bx_sync <= {bx_sync[1:0], bx_divider[2]};
             sdram_word <= sdram_capture;
-            data_out <= sdram_word ^ tx_slot ^ rx_stray ^ {core_status_sync[1], rx_status_sync[1],
-                        tx_status_sync[1] ^ spy_sync[1] ^ eth_sync[1] ^ bx_sync[2], align_done ^ ^bx_count};
+            data_out <= sdram_word ^ {core_status_sync[1], rx_status_sync[1] ^ tx_parity_sync[1],
+                        tx_status_sync[1] ^ spy_sync[1] ^ eth_sync[1] ^ bx_sync[2], align_done};
         end
     end
 
