@@ -148,6 +148,91 @@ and ``theta_<case>``. The others are phi only.
      - that the aligner finds every pair's frame bit and deskews the pairs,
        so the outputs equal those of a case without delays
 
+Reset structure check
+~~~~~~~~~~~~~~~~~~~~~
+
+Every domain reset is asserted asynchronously (clocking chapter, section
+Resets), so it can rise inside the setup window of any register or memory
+write of its domain. Where it is a logic term of a memory write, the
+address, the data and the enable of one write can each see a different
+value of the reset, and the memory keeps the torn word after the reset
+ends. Simulation cannot show this, so ``python3 scripts/reset_check.py PHI``
+(and ``THETA``) checks the structure of each image instead. It reads the RTL
+into Yosys and stops at the coarse netlist (``proc``, ``flatten``,
+``opt -mux_undef``, memories collected into ``$mem_v2`` cells), which takes
+one to two minutes per image.
+
+The check starts from two kinds of net:
+
+- the output of every reset synchronizer stage, a register with an
+  asynchronous set or reset whose data input is a constant or the output of
+  another such stage,
+- every net that drives an asynchronous set, reset or load, or the reset of
+  a PLL, clock divider, edge clock or gearing cell.
+
+It follows their fan-out through logic and stops at every register. It
+fails where that fan-out reaches
+
+- the address, data or enable of a memory write port, when the net is
+  asserted asynchronously or comes from registers of another clock,
+- a synchronous input of a register, or of a registered memory read port,
+  of a clock that none of the net's source registers has.
+
+A register that takes the net straight into its data input, and whose
+output feeds only one register of its own clock, is the first stage of a
+synchronizer and is accepted. Each miss is printed with one path from the
+reset to the pin. The check also fails when Yosys fails, on a latch or a
+cell it does not know, and when an image shows no reset or no memory write
+port.
+
+``python3 tests/reset_check.py`` runs the check on the designs in
+``tests/cases/reset_check``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Expected result
+   * - ``write_registered``, the reset passes a register of the write clock
+       before the write logic
+     - pass
+   * - ``write_gated``, the reset is a term of the write address and the
+       stored valid bit, as in the BX-indexed buffers
+     - misses at ``WR_ADDR`` and ``WR_DATA`` only
+   * - ``other_clock``, another clock takes the reset once through a
+       synchronizer and once as a synchronous reset
+     - one miss, at the synchronous reset
+   * - a top module that does not exist
+     - fail on the Yosys error
+
+Neither image passes at this commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories reached
+     - Pins
+     - Phi
+     - Theta
+   * - link-to-core and core-to-framer buffers of every group
+     - write address, stored valid bit
+     - 16
+     - 16
+   * - grouping readout and own-hit memories, laterality list, ghost
+       filter payload, scheduler memories
+     - write enable
+     - 72
+     - 72
+   * - matcher hit stores
+     - write enable
+     - 16
+     - none
+
+The BX-indexed buffers take the domain reset into ``accept``, which selects
+the write slot and is stored as the valid bit. In the core units the core
+reset is a term of the write enable only, so a reset in the setup window
+can write some LUT RAM slices of a word and not others.
+
 Grouping decode equivalence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
