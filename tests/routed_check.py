@@ -12,19 +12,21 @@ BUILD = ROOT / "build" / "routed-check" / "test"
 CASE = ROOT / "tests" / "cases" / "crossings"
 SOURCES = ["rtl/shell/clocking.v", "rtl/shell/reset_sync.v", "rtl/link/bx_buffer.v",
            "tests/cases/crossings/crossings_top.v"]
+TIME_BASE = ["rtl/shell/clocking.v", "rtl/shell/reset_sync.v", "rtl/shell/bx_counter.v",
+             "tests/cases/crossings/time_base_top.v"]
 
 
-def route(name, parameters, write_sdf):
+def route(name, parameters, write_sdf, sources=SOURCES, top="crossings_top"):
     run = BUILD / name
     if run.exists():
         shutil.rmtree(run)
     run.mkdir(parents=True)
     subprocess.run(["yosys", "-q", "-l", str(run / "yosys.log"), "-p",
                     "read_verilog -sv %s; %s"
-                    "synth_ecp5 -nowidelut -top crossings_top -json %s"
-                    % (" ".join(SOURCES), "".join("chparam -set %s %d crossings_top; " % item
+                    "synth_ecp5 -nowidelut -top %s -json %s"
+                    % (" ".join(sources), "".join("chparam -set %s %d %s; " % (item + (top,))
                                                   for item in parameters.items()),
-                       run / "crossings.json")],
+                       top, run / "crossings.json")],
                    cwd=ROOT, check=True, timeout=600)
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
                "--lpf", str(CASE / "crossings.lpf"), "--json", str(run / "crossings.json"),
@@ -60,6 +62,7 @@ def main():
     good = route("good", {}, True)
     bad = route("unlisted", {"EXTRA_CROSSING": 1}, False)
     bad_synchronizer = route("bad-synchronizer", {"BAD_SYNCHRONIZER": 1}, False)
+    time_base = route("time-base", {}, False, TIME_BASE, "time_base_top")
 
     # The assumed clock uncertainty leaves the same-edge and divider mark paths
     # of a design this small within tens of picoseconds of their bounds, so
@@ -121,6 +124,23 @@ def main():
               and all(any(re.match(want, line) for want in want_lines) for line in misses))
         print("%-26s exit %d  %s" % (name, status, "ok" if ok else "WRONG, see %s" % (work / "check.out")))
         failed += not ok
+
+    # The BX counter alone shows only some rows, so its run fails on the
+    # absent ones. Its own three crossings into bx_ref must be listed and
+    # confirmed, and no other miss may name a synchronizer.
+    work = BUILD / "check-time-base"
+    work.mkdir(exist_ok=True)
+    status, output = check(time_base, work, chapter)
+    confirmed = [r"^  rx_clk pos +bx_ref .* pattern phase lead of group 0$",
+                 r"^  sys_clk pos +bx_ref .* count alignment request and its done flag$",
+                 r"^  bx_ref pos +sys_clk .* count alignment request and its done flag$"]
+    misses = [line for line in output.splitlines() if line.startswith("miss: ")]
+    ok = (all(re.search(line, output, re.M) for line in confirmed)
+          and all(re.match(r"^miss: (related|asynchronous) crossing .* is not in the netlist$", line)
+                  for line in misses))
+    print("%-26s exit %d  %s" % ("BX counter synchronizers", status,
+                                  "ok" if ok else "WRONG, see %s" % (work / "check.out")))
+    failed += not ok
     print("routed check test: %s" % ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 

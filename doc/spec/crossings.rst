@@ -290,4 +290,7 @@ must fail with exactly its own miss:
   planted in one more route of the design,
 - a run folder without ``report.json``.
 
-The test takes about a minute and a half on two cores.
+It also routes the BX counter on its own (``time_base_top``). That run
+shows only some rows, so it fails on the absent ones, but its crossings
+into and out of ``bx_ref`` must be listed and confirmed, and no other miss
+may occur. The test takes about a minute and a half on two cores.
