@@ -399,9 +399,10 @@ def label_of(netlist, cell):
             return re.sub(r"\[\d+\]$", "", netlist.name(bits[0]))
     return cell
 
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("image", nargs="?", help="PHI or THETA, synthesized from the RTL list of scripts/sources.py")
+    parser.add_argument("image", nargs="?", help="PHI or THETA, built from every RTL file outside sim/")
     parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl", help="RTL folder for an image")
     parser.add_argument("--top", help="top module of the files given")
     parser.add_argument("--files", type=pathlib.Path, nargs="*", default=[])
