@@ -97,7 +97,7 @@ module dttp_top #(
     reset_sync sys_reset_sync (.clk(sys_clk), .reset_in(~pll_sys_lock), .reset_out(sys_reset));
     reset_sync rx_reset_sync (.clk(rx_clk), .reset_in(rx_reset_request), .reset_out(rx_rst));
     reset_sync #(.COPIES(4)) rx_gear_reset_sync (.clk(rx_clk), .reset_in(rx_reset_request), .reset_out(rx_gear_rst));
-    reset_sync #(.COPIES(CORE_COPIES)) core_reset_sync (
+    reset_sync #(.COPIES(CORE_COPIES), .SYNC_ASSERT(1)) core_reset_sync (
         .clk(core_clk), .reset_in(core_reset_request), .reset_out(core_rst_copy));
     reset_sync #(.COPIES(4)) tx_reset_sync (.clk(tx_clk), .reset_in(tx_reset_request), .reset_out(tx_rst));
     reset_sync #(.COPIES(4)) tx_gear_reset_sync (.clk(tx_clk), .reset_in(tx_reset_request), .reset_out(tx_gear_rst));

@@ -207,8 +207,14 @@ probability above 0.998.
 Resets
 ~~~~~~
 
-Every domain reset is asserted asynchronously and released through two
-flip-flops in its own domain.
+The rx, tx and ``sys_clk`` resets are asserted asynchronously and released
+through two flip-flops in their own domain. The core reset is asserted and
+released through two flip-flops of ``core_clk`` and then one register per
+copy, three edges in all, because the core's memories take it as a term of
+their write enable. Asserted at any moment, it could rise inside the setup
+window of a write and leave a word with some LUT RAM slices written and
+others not. The request is a ``sys_clk`` level of at least 16 cycles, which
+spans more than two ``core_clk`` edges, so it is never missed.
 
 .. list-table:: Resets
    :header-rows: 1

@@ -95,11 +95,15 @@ check uses 5.2 ns.
      - count alignment request and its done flag
      - level held until acknowledged, two-flop synchronizers both ways
    * - ``sys_clk``
-     - ``core_clk``, ``rx_clk``, ``tx_clk``
+     - ``rx_clk``, ``tx_clk``
      - domain resets
      - asserted asynchronously on every stage of a two-flop synchronizer in
        the domain, released through it. A BX-indexed buffer's write port
        sees the reset only through one more register of the write clock
+   * - ``sys_clk``
+     - ``core_clk``
+     - core reset
+     - two-flop synchronizer, both edges, then one register per copy
    * - ``sys_clk``
      - ``bx_clk_p``
      - BX clock divider reset

@@ -151,9 +151,9 @@ and ``theta_<case>``. The others are phi only.
 Reset structure check
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every domain reset is asserted asynchronously (clocking chapter, section
-Resets), so it can rise inside the setup window of any register or memory
-write of its domain. Where it is a logic term of a memory write, the
+The rx, tx and ``sys_clk`` resets are asserted asynchronously (clocking
+chapter, section Resets), so they can rise inside the setup window of any
+register or memory write of their domain. Where it is a logic term of a memory write, the
 address, the data and the enable of one write can each see a different
 value of the reset, and the memory keeps the torn word after the reset
 ends. Simulation cannot show this, so ``python3 scripts/reset_check.py PHI``
@@ -205,33 +205,12 @@ port.
    * - a top module that does not exist
      - fail on the Yosys error
 
-Neither image passes at this commit:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Memories reached
-     - Pins
-     - Phi
-     - Theta
-   * - link-to-core and core-to-framer buffers of every group
-     - write address, stored valid bit
-     - 16
-     - 16
-   * - grouping readout and own-hit memories, laterality list, ghost
-       filter payload, scheduler memories
-     - write enable
-     - 72
-     - 72
-   * - matcher hit stores
-     - write enable
-     - 16
-     - none
-
-The BX-indexed buffers take the domain reset into ``accept``, which selects
-the write slot and is stored as the valid bit. In the core units the core
-reset is a term of the write enable only, so a reset in the setup window
-can write some LUT RAM slices of a word and not others.
+Both images pass. Before the BX-indexed buffers took the reset through
+``wr_reset_seen`` and the core reset was synchronized on ``core_clk``, the
+check found 104 misses in phi and 88 in theta: the write address and stored
+valid bit of all 8 buffers, and the write enables of the grouping readout
+and own-hit memories, the laterality list, the ghost filter payload, the
+scheduler memories and, in phi, the matcher hit stores.
 
 Grouping decode equivalence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -17,4 +17,5 @@ run_case() {
 
 run_case bx_counter "$RTL/shell/bx_counter.v" "$RTL/shell/reset_sync.v" || status=1
 run_case reset_sync "$RTL/shell/reset_sync.v" || status=1
+run_case reset_sync_core "$RTL/shell/reset_sync.v" || status=1
 exit $status
