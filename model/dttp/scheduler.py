@@ -117,16 +117,21 @@ def unpack_primitive_item(word):
 
 
 class Scheduler(Unit):
-    """One per output group. Accepts one primitive item per core cycle."""
+    """One per output group. Accepts one primitive item per core cycle.
+
+    Each entry keeps up to two items for its slot in two banks, and ``best``
+    names the bank of the better one while both are held. The runner-up is
+    sent when the best item is cancelled before its handoff."""
 
     def __init__(self, kill_table, bx_at_release=0):
         self.kill_table = kill_table
         self.bx_at_release = bx_at_release
-        self.entries = [dict(state=EMPTY) for _ in range(TABLE_ENTRIES)]
+        self.entries = [dict(banks=[None, None], best=0, crowded=False)
+                        for _ in range(TABLE_ENTRIES)]
         self.output = dict(slot_valid=0, slot=0, slot_bx=0)
         self.counters = dict(received=0, late_drops=0, slot_drops=0, filter_cancels=0,
                              late_cancels=0, sent=0, empty_slots=0, filter_kill_misses=0,
-                             late_kill_misses=0)
+                             late_kill_misses=0, crowded_losses=0)
 
     def clock(self, cycle, item=None, kills=()):
         outputs = self.output
@@ -138,14 +143,17 @@ class Scheduler(Unit):
         # see the records as they stood in the previous cycle.
         look_killed = lambda entry: self.kill_table.item_killed(cycle - 1, entry)
 
-        # filter kills on held and sent entries, and on the input
-        for entry in self.entries:
-            if entry["state"] != EMPTY and any(kill_matches(kill, entry) for kill in kills):
-                if entry["state"] == HELD:
+        # filter kills on held and sent items, one count per kill port
+        for kill in kills:
+            banks = self.entries[kill["stamp"] % TABLE_ENTRIES]["banks"]
+            victims = [b for b in (0, 1) if banks[b] is not None and kill_matches(kill, banks[b])]
+            if victims:
+                if banks[victims[0]]["state"] == HELD:
                     self.counters["filter_cancels"] += 1
                 else:
                     self.counters["filter_kill_misses"] += 1
-                entry["state"] = EMPTY
+                for b in victims:
+                    banks[b] = None
         if item is not None:
             self.counters["received"] += 1
             if any(kill_matches(kill, item) for kill in kills):
@@ -155,43 +163,63 @@ class Scheduler(Unit):
                 self.counters["late_cancels"] += 1
                 item = None
 
-        # handoff to the framer
+        # handoff to the framer: the best held item that no late kill names
         if phase == 0:
             entry = self.entries[(bx - HANDOFF_BX) % TABLE_ENTRIES]
+            banks = entry["banks"]
+            held = [banks[b] is not None and banks[b]["state"] == HELD for b in (0, 1)]
+            killed = [held[b] and look_killed(banks[b]) for b in (0, 1)]
+            for b in (0, 1):
+                if held[b]:
+                    assert banks[b]["stamp"] == (bx - HANDOFF_BX) & 0x3F
+            order = (entry["best"], 1 - entry["best"])
+            chosen = next((b for b in order if held[b] and not killed[b]), None)
             slot = 0
-            if entry["state"] == HELD:
-                assert entry["stamp"] == (bx - HANDOFF_BX) & 0x3F
-                if look_killed(entry):
-                    self.counters["late_cancels"] += 1
-                    entry["state"] = EMPTY
-                else:
-                    slot = entry["slot"]
-                    entry["state"] = SENT
-                    self.counters["sent"] += 1
+            for b in (0, 1):
+                if held[b] and b != chosen:
+                    self.counters["late_cancels" if killed[b] else "slot_drops"] += 1
+                    banks[b] = None
+            if chosen is not None:
+                slot = banks[chosen]["slot"]
+                banks[chosen] = dict(banks[chosen], state=SENT)
+                self.counters["sent"] += 1
+            elif entry["crowded"]:
+                self.counters["crowded_losses"] += 1
             if not slot:
                 self.counters["empty_slots"] += 1
+            entry["crowded"] = False
             self.output = dict(slot_valid=1, slot=slot, slot_bx=(bx + 2) & 0x3F)
 
-        # last look at a sent entry
+        # last look at a sent item
         if phase == 1:
-            entry = self.entries[(bx - HANDOFF_BX - SENT_HOLD_BX) % TABLE_ENTRIES]
-            if entry["state"] == SENT:
-                if look_killed(entry):
-                    self.counters["late_kill_misses"] += 1
-                entry["state"] = EMPTY
+            banks = self.entries[(bx - HANDOFF_BX - SENT_HOLD_BX) % TABLE_ENTRIES]["banks"]
+            for b in (0, 1):
+                if banks[b] is not None and banks[b]["state"] == SENT:
+                    if look_killed(banks[b]):
+                        self.counters["late_kill_misses"] += 1
+                    banks[b] = None
 
-        # write
+        # write: the entry keeps the two best items and drops a third
         if item is not None:
             if age_cycles(cycle, item["stamp"], self.bx_at_release) > LAST_ARRIVAL:
                 self.counters["late_drops"] += 1
             else:
-                index = item["stamp"] % TABLE_ENTRIES
-                entry = self.entries[index]
-                if entry["state"] == HELD:
-                    assert entry["stamp"] == item["stamp"]
+                entry = self.entries[item["stamp"] % TABLE_ENTRIES]
+                banks = entry["banks"]
+                held = [banks[b] is not None and banks[b]["state"] == HELD for b in (0, 1)]
+                for b in (0, 1):
+                    if held[b]:
+                        assert banks[b]["stamp"] == item["stamp"]
+                # The item goes to a free bank, or else to the runner-up's bank.
+                target = 1 if held[0] and not (held[1] and entry["best"] == 1) else 0
+                other = 1 - target
+                if held[0] and held[1]:
                     self.counters["slot_drops"] += 1
-                    if better(item, entry):
-                        self.entries[index] = dict(item, state=HELD)
-                else:
-                    self.entries[index] = dict(item, state=HELD)
+                    entry["crowded"] = True
+                if not held[target] or better(item, banks[target]):
+                    entry["best"] = other if held[other] and not better(item, banks[other]) \
+                        else target
+                    banks[target] = dict(item, state=HELD)
+                    if not held[other]:
+                        banks[other] = None
         return outputs

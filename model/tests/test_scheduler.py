@@ -162,6 +162,93 @@ def test_kill_after_send_is_a_miss():
         assert bool([slot for _, _, slot in sent if slot]) == (delay >= 1), delay
 
 
+# RUNNER-UP
+
+def test_live_item_beats_holder_killed_before_it_arrives():
+    better_one = item(10, 4, 5, ids=(37, 90), uses=1, position=1)
+    worse_one = item(10, 3, 5, ids=(38, 91), uses=2, position=2)
+    held_at = cycle_at(10 + 16, 0)
+    unit = new_scheduler()
+    sent = run(unit, {held_at: better_one, held_at + 14: worse_one}, 200,
+               late={held_at + 8: late_vector(0, 37)})
+    assert [(cycle, slot) for cycle, _, slot in sent if slot] \
+        == [(cycle_at(10 + scheduler.HANDOFF_BX, 1), worse_one["slot"])]
+    assert unit.counters["late_cancels"] == 1 and unit.counters["slot_drops"] == 0
+    assert unit.counters["sent"] == 1
+
+
+def test_live_item_follows_holder_killed_after_it_arrives():
+    worse_one = item(10, 3, 5, ids=(38, 91), uses=2, position=2)
+    better_one = item(10, 4, 5, ids=(37, 90), uses=1, position=1)
+    first = cycle_at(10 + 16, 0)
+    for kill_at in (first + 6, cycle_at(10 + scheduler.HANDOFF_BX, 0) - 2):
+        unit = new_scheduler()
+        sent = run(unit, {first: worse_one, first + 3: better_one}, 200,
+                   late={kill_at: late_vector(0, 37)})
+        assert [slot for _, _, slot in sent if slot] == [worse_one["slot"]], kill_at
+        assert unit.counters["late_cancels"] == 1 and unit.counters["slot_drops"] == 0
+
+
+def test_kill_one_cycle_too_late_for_the_handoff_is_a_miss():
+    worse_one = item(10, 3, 5, ids=(38, 91), uses=2, position=2)
+    better_one = item(10, 4, 5, ids=(37, 90), uses=1, position=1)
+    first = cycle_at(10 + 16, 0)
+    unit = new_scheduler()
+    sent = run(unit, {first: worse_one, first + 3: better_one}, 200,
+               late={cycle_at(10 + scheduler.HANDOFF_BX, 0) - 1: late_vector(0, 37)})
+    assert [slot for _, _, slot in sent if slot] == [better_one["slot"]]
+    assert unit.counters["late_kill_misses"] == 1 and unit.counters["slot_drops"] == 1
+
+
+def test_runner_up_killed_leaves_holder():
+    better_one = item(10, 4, 5, ids=(37, 90), uses=1, position=1)
+    worse_one = item(10, 3, 5, ids=(38, 91), uses=2, position=2)
+    first = cycle_at(10 + 16, 0)
+    unit = new_scheduler()
+    sent = run(unit, {first: better_one, first + 3: worse_one}, 200,
+               late={first + 6: late_vector(1, 91)})
+    assert [slot for _, _, slot in sent if slot] == [better_one["slot"]]
+    assert unit.counters["late_cancels"] == 1 and unit.counters["slot_drops"] == 0
+
+
+def test_filter_kill_of_holder_promotes_runner_up():
+    better_one = item(12, 4, 30, cid=9, position=1)
+    worse_one = item(12, 3, 30, cid=10, position=2)
+    first = cycle_at(12 + 16, 0)
+    for kill_at in (first + 1, first + 5):
+        unit = new_scheduler()
+        sent = run(unit, {first: better_one, first + 1: worse_one}, 300,
+                   kills={kill_at: [dict(stamp=12, cid=9)]})
+        assert [slot for _, _, slot in sent if slot] == [worse_one["slot"]], kill_at
+        assert unit.counters["filter_cancels"] == 1 and unit.counters["slot_drops"] == 0
+
+
+def test_third_item_lost_when_both_kept_items_die():
+    items = [item(10, 5, 5, ids=(37, 90), uses=1, position=1),
+             item(10, 4, 5, ids=(38, 91), uses=1, position=2),
+             item(10, 3, 5, ids=(39, 92), uses=1, position=3)]
+    first = cycle_at(10 + 16, 0)
+    late = {first + 8: late_vector(0, 37), first + 9: late_vector(0, 38)}
+    unit = new_scheduler()
+    sent = run(unit, {first: items[0], first + 2: items[1], first + 4: items[2]}, 200, late=late)
+    assert not any(slot for _, _, slot in sent)
+    assert unit.counters["slot_drops"] == 1 and unit.counters["late_cancels"] == 2
+    assert unit.counters["crowded_losses"] == 1
+    # the input compares with the kept items whatever the table says of them
+    unit = new_scheduler()
+    late = {first + 1: late_vector(0, 37), first + 9: late_vector(0, 38)}
+    sent = run(unit, {first: items[0], first + 2: items[1], first + 4: items[2]}, 200, late=late)
+    assert not any(slot for _, _, slot in sent)
+    assert unit.counters["crowded_losses"] == 1
+    # one kill leaves the better survivor
+    unit = new_scheduler()
+    sent = run(unit, {first: items[0], first + 2: items[1], first + 4: items[2]}, 200,
+               late={first + 8: late_vector(0, 37)})
+    assert [slot for _, _, slot in sent if slot] == [items[1]["slot"]]
+    assert unit.counters["crowded_losses"] == 0 and unit.counters["slot_drops"] == 1
+    assert unit.counters["late_cancels"] == 1
+
+
 def test_filter_kill_by_stamp_and_cid():
     held = item(12, 4, 30, cid=9)
     other = item(13, 4, 30, cid=9)

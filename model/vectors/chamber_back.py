@@ -46,7 +46,7 @@ SHARED_COUNTERS = ["coords converted", "coords filter_kills", "scheduler receive
                    "scheduler late_drops", "scheduler slot_drops", "scheduler filter_cancels",
                    "scheduler late_cancels", "scheduler sent", "scheduler empty_slots",
                    "scheduler filter_kill_misses", "scheduler late_kill_misses",
-                   "table recorded", "table overwrites"]
+                   "table recorded", "table overwrites", "scheduler crowded_losses"]
 
 
 class Back:

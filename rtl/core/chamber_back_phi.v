@@ -20,14 +20,15 @@ module chamber_back_phi #(
     output wire [39:0]  slot,
     output wire [5:0]   slot_bx,
 
-    output wire [319:0] counters            // counter n at [16n+15:16n]
+    output wire [335:0] counters            // counter n at [16n+15:16n]
 );
 
     wire [13:0] entry_ids;
-    wire        entry_killed, input_killed, look_killed;
+    wire        entry_killed, input_killed;
+    wire [1:0]  look_killed;
     wire [4:0]  next_address;
-    wire [13:0] look_ids;
-    wire [1:0]  look_uses;
+    wire [27:0] look_ids;
+    wire [3:0]  look_uses;
 
     wire        item_valid, primitive_valid;
     wire [88:0] item;
@@ -38,9 +39,9 @@ module chamber_back_phi #(
     wire [9:0]  kill_cid;
 
     // LATE KILLS
-    // Queries: filter entry, next handoff or last look, scheduler input one
-    // cycle ahead
-    late_kill_table #(.QUERIES(3), .EARLY(3'b100)) table_of_kills (
+    // Queries: filter entry, both banks of the next handoff or last look,
+    // scheduler input one cycle ahead
+    late_kill_table #(.QUERIES(4), .EARLY(4'b1000)) table_of_kills (
         .clk(clk), .rst(rst), .core_bx(core_bx),
         .late_kill_mask0(late_kill_mask0), .late_kill_gen0(late_kill_gen0),
         .late_kill_mask1(late_kill_mask1), .late_kill_gen1(late_kill_gen1),
@@ -85,7 +86,7 @@ module chamber_back_phi #(
         .count_slot_drops(counters[11*16 +: 16]), .count_filter_cancels(counters[12*16 +: 16]),
         .count_late_cancels(counters[13*16 +: 16]), .count_sent(counters[14*16 +: 16]),
         .count_empty_slots(counters[15*16 +: 16]), .count_filter_kill_misses(counters[16*16 +: 16]),
-        .count_late_kill_misses(counters[17*16 +: 16])
+        .count_late_kill_misses(counters[17*16 +: 16]), .count_crowded_losses(counters[20*16 +: 16])
     );
 
 endmodule

@@ -22,15 +22,16 @@ module chamber_back_theta #(
     output wire [39:0]  slot,
     output wire [5:0]   slot_bx,
 
-    output wire [303:0] counters            // counter n at [16n+15:16n]
+    output wire [319:0] counters            // counter n at [16n+15:16n]
 );
 
     wire [13:0] entry_ids;                  // {id of seg1, id of seg0}
     wire [1:0]  entry_killed;
-    wire        input_killed, look_killed;
+    wire        input_killed;
+    wire [1:0]  look_killed;
     wire [4:0]  next_address;
-    wire [13:0] look_ids;
-    wire [1:0]  look_uses;
+    wire [27:0] look_ids;
+    wire [3:0]  look_uses;
 
     wire        item_valid, primitive_valid;
     wire [88:0] item;
@@ -38,9 +39,9 @@ module chamber_back_theta #(
     wire [15:0] primitive_query;
 
     // LATE KILLS
-    // Queries: stream 0 and stream 1 at the selection, next handoff or last
-    // look, scheduler input one cycle ahead
-    late_kill_table #(.QUERIES(4), .DIRECT(4'b0011), .EARLY(4'b1000)) table_of_kills (
+    // Queries: stream 0 and stream 1 at the selection, both banks of the
+    // next handoff or last look, scheduler input one cycle ahead
+    late_kill_table #(.QUERIES(5), .DIRECT(5'b00011), .EARLY(5'b10000)) table_of_kills (
         .clk(clk), .rst(rst), .core_bx(core_bx),
         .late_kill_mask0(late_kill_mask0), .late_kill_gen0(late_kill_gen0),
         .late_kill_mask1(late_kill_mask1), .late_kill_gen1(late_kill_gen1),
@@ -83,7 +84,7 @@ module chamber_back_theta #(
         .count_slot_drops(counters[10*16 +: 16]), .count_filter_cancels(counters[11*16 +: 16]),
         .count_late_cancels(counters[12*16 +: 16]), .count_sent(counters[13*16 +: 16]),
         .count_empty_slots(counters[14*16 +: 16]), .count_filter_kill_misses(counters[15*16 +: 16]),
-        .count_late_kill_misses(counters[16*16 +: 16])
+        .count_late_kill_misses(counters[16*16 +: 16]), .count_crowded_losses(counters[19*16 +: 16])
     );
 
 endmodule

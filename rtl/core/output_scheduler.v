@@ -15,9 +15,9 @@ module output_scheduler (
     input  wire [4:0]  next_address,     // stamp[4:0] of the item due on the input in the next cycle
     input  wire        input_killed,     // late-kill answer for the input item, from a register
 
-    output wire [13:0] look_ids,         // late-kill query for the next cycle's handoff or last look
-    output wire [1:0]  look_uses,
-    input  wire        look_killed,      // its answer, same cycle
+    output wire [27:0] look_ids,         // late-kill queries for the next cycle's handoff or last look,
+    output wire [3:0]  look_uses,        // bank b at [14b+13:14b] and [2b+1:2b]
+    input  wire [1:0]  look_killed,      // their answers, same cycle
 
     output reg         slot_valid,
     output reg  [39:0] slot,
@@ -31,7 +31,8 @@ module output_scheduler (
     output reg  [15:0] count_sent,
     output reg  [15:0] count_empty_slots,
     output reg  [15:0] count_filter_kill_misses,
-    output reg  [15:0] count_late_kill_misses
+    output reg  [15:0] count_late_kill_misses,
+    output reg  [15:0] count_crowded_losses
 );
 
     localparam [6:0] LAST_ARRIVAL = 7'd59;
@@ -47,124 +48,174 @@ module output_scheduler (
     wire [1:0]  in_uses    = item[73:72];
     wire [4:0]  in_cid     = item[78:74];
     wire [4:0]  in_address = in_stamp[4:0];
+    wire [14:0] in_key     = {in_slot[39:37], ~in_chi2};
 
     // ENTRIES
-    // An occupied entry is held until its handoff and sent until its last
-    // look. The input, the handoff and the last look each expect one stamp at
-    // their address, so stamp[5] tells a held entry from a sent one. Only the
-    // occupied bits are flip-flops.
-    reg  [31:0] occupied;
+    // Each entry keeps up to two items in two banks, and best names the bank
+    // of the better one while both are held. An occupied item is held until
+    // its handoff and sent until its last look. The input, the handoff and
+    // the last look each expect one stamp at their address, so stamp[5] tells
+    // a held item from a sent one. Only the occupied, best and crowded bits
+    // are flip-flops.
+    reg  [63:0] occupied;                        // bank b at [32b+31:32b]
+    reg  [31:0] best;
+    reg  [31:0] crowded;                         // an item was dropped from the full entry
 
-    reg  [15:0] rank_ram [0:31];                 // {stamp[5], quality, chi2}
-    reg  [39:0] slot_ram [0:31];
-    reg  [15:0] id_ram [0:31];                   // {uses, ids}
-    reg  [5:0]  tag_ram [0:31];                  // {stamp[5], cid}
+    reg  [15:0] rank_ram0 [0:31];                // {stamp[5], quality, chi2}
+    reg  [39:0] slot_ram0 [0:31];
+    reg  [15:0] id_ram0 [0:31];                  // {uses, ids}
+    reg  [5:0]  tag_ram0 [0:31];                 // {stamp[5], cid}
+    reg  [15:0] rank_ram1 [0:31];
+    reg  [39:0] slot_ram1 [0:31];
+    reg  [15:0] id_ram1 [0:31];
+    reg  [5:0]  tag_ram1 [0:31];
+
+    wire        take;
+    wire        target;                          // bank written by the input
+    wire        take_best;                       // best bit of the input entry after the write
+    wire [1:0]  write_bank = {take && target, take && !target};
 
     // ADDRESSES AHEAD
     // The handoff and last-look entry is known three cycles ahead from the BX
     // count, which advances by one after every phase 1 cycle. Three cycles
     // ahead of a handoff is a phase 1 cycle.
     reg  [5:0]  look_stamp, next_look, later_look;
-    reg  [15:0] later_look_ids;                  // {uses, ids} of the entry of later_look
+    reg  [31:0] later_look_ids;                  // {uses, ids} of both banks at later_look
 
-    wire        take;
     wire [4:0]  look_address = look_stamp[4:0];
 
-    // The ids are read one cycle before the query and taken from the write of
-    // that cycle where it hits the same entry, so the query starts from a register.
+    // The ids are read one cycle before the queries and taken from the write
+    // of that cycle where it hits the same entry, so the queries start from a
+    // register.
     always @(posedge clk) begin
         later_look     <= core_bx + (phase ? HANDOFF_AHEAD : LOOK_AHEAD);
         next_look      <= later_look;
         look_stamp     <= next_look;
-        later_look_ids <= take && in_address == later_look[4:0] ? {in_uses, in_ids}
-                                                                : id_ram[later_look[4:0]];
+        later_look_ids <= {write_bank[1] && in_address == later_look[4:0] ? {in_uses, in_ids}
+                                                                          : id_ram1[later_look[4:0]],
+                           write_bank[0] && in_address == later_look[4:0] ? {in_uses, in_ids}
+                                                                          : id_ram0[later_look[4:0]]};
     end
 
-    assign look_ids  = later_look_ids[13:0];
-    assign look_uses = later_look_ids[15:14];
+    assign look_ids  = {later_look_ids[29:16], later_look_ids[13:0]};
+    assign look_uses = {later_look_ids[31:30], later_look_ids[15:14]};
 
     // FILTER KILLS
-    // A kill can only name the entry of its stamp, so that entry's tag is read.
-    wire [1:0] kill_match, kill_held, kill_sent;
+    // A kill can only name the entry of its stamp, so that entry's tags are
+    // read. Both banks hold one item each, so a kill names at most one.
+    wire [1:0] kill_held, kill_sent;
+    wire [3:0] kill_bank;                        // port p names bank b at [2p+b]
     wire [1:0] kill_at_input, kill_at_look;      // kill address is the input or look entry
-    genvar p;
+    genvar p, k;
 
     generate
         for (p = 0; p < 2; p = p + 1) begin : port
             wire [5:0] stamp = kill_stamp[6*p +: 6];
-            wire [5:0] tag   = tag_ram[stamp[4:0]];
             wire [5:0] delay = core_bx - stamp;
-            wire       victim_occupied;
+            wire [11:0] tag = {tag_ram1[stamp[4:0]], tag_ram0[stamp[4:0]]};
+            wire [1:0]  victim_occupied;
 
-            back_mux32 occupied_select (.data(occupied), .select(stamp[4:0]), .out(victim_occupied));
+            for (k = 0; k < 2; k = k + 1) begin : bank
+                back_mux32 occupied_select (.data(occupied[32*k +: 32]), .select(stamp[4:0]),
+                                            .out(victim_occupied[k]));
+                assign kill_bank[2*p+k] = kill_valid[p] && tag[6*k +: 6] == {stamp[5], kill_cid[5*p +: 5]};
+            end
 
-            assign kill_match[p]    = kill_valid[p] && tag == {stamp[5], kill_cid[5*p +: 5]};
-            assign kill_held[p]     = kill_match[p] && victim_occupied && {delay, phase} <= LAST_HELD;
-            assign kill_sent[p]     = kill_match[p] && victim_occupied && {delay, phase} > LAST_HELD;
+            wire named = |(kill_bank[2*p +: 2] & victim_occupied);
+
+            assign kill_held[p]     = named && {delay, phase} <= LAST_HELD;
+            assign kill_sent[p]     = named && {delay, phase} > LAST_HELD;
             assign kill_at_input[p] = stamp[4:0] == in_address;
             assign kill_at_look[p]  = stamp[4:0] == look_address;
         end
     endgenerate
 
-    // The input entry's fields are selected one cycle ahead and taken from the
-    // write of this cycle where it hits the same entry.
+    wire [1:0] kill_input_bank = (kill_bank[1:0] & {2{kill_at_input[0]}})
+                               | (kill_bank[3:2] & {2{kill_at_input[1]}});
+    wire [1:0] kill_look_bank  = (kill_bank[1:0] & {2{kill_at_look[0]}})
+                               | (kill_bank[3:2] & {2{kill_at_look[1]}});
+
+    // INPUT ENTRY AHEAD
+    // The input entry's fields are selected one cycle ahead and taken from
+    // the write of this cycle where it hits the same entry. The ranks are
+    // registered with chi2 inverted, as keys that order like the item rule.
+    // Synthesis would otherwise turn the registers into read ports with an
+    // address register and move the RAM reads into the next cycle.
     wire [4:0]  next_in   = next_address;
-    wire [15:0] next_rank = rank_ram[next_in];
-    wire        next_occupied, look_occupied;
+    wire        next_same = take && in_address == next_in;
+    wire [31:0] next_rank = {rank_ram1[next_in], rank_ram0[next_in]};
+    wire [1:0]  next_occupied, look_occupied;
+    wire        next_best, look_best, look_crowded;
+    wire [1:0]  live;                            // input entry's banks hold items of the input stamp
+    wire [1:0]  look_clear;
 
-    back_mux32 next_select (.data(occupied), .select(next_in), .out(next_occupied));
-    back_mux32 look_select (.data(occupied), .select(look_address), .out(look_occupied));
+    back_mux32 next_best_select (.data(best), .select(next_in), .out(next_best));
+    back_mux32 look_best_select (.data(best), .select(look_address), .out(look_best));
+    back_mux32 look_crowded_select (.data(crowded), .select(look_address), .out(look_crowded));
 
-    reg         in_held;                         // the input entry is occupied
-    reg         in_high;                         // stamp[5] of the input entry
-    reg  [14:0] holder_key;                      // {quality, ~chi2} of the input entry
-    reg         look_late, look_forward;
+    reg  [1:0]  in_held;                         // bank occupied
+    reg  [1:0]  in_high;                         // stamp[5] of the bank
+    reg  [29:0] bank_key;                        // {quality, ~chi2} of bank b at [15b+14:15b]
+    reg         in_best;
+    reg  [1:0]  look_late, look_forward;
 
-    wire        look_clear;
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : ahead
+            back_mux32 next_select (.data(occupied[32*k +: 32]), .select(next_in),
+                                    .out(next_occupied[k]));
+            back_mux32 look_select (.data(occupied[32*k +: 32]), .select(look_address),
+                                    .out(look_occupied[k]));
 
-    // The holder is registered with chi2 inverted, as a key that orders like
-    // the item rule. Synthesis would otherwise turn the register into a read
-    // port with an address register and move the RAM read into the next cycle.
-    wire next_cleared = (kill_match[0] && kill_stamp[4:0] == next_in)
-                        || (kill_match[1] && kill_stamp[10:6] == next_in)
-                        || (look_clear && look_address == next_in);
+            wire next_cleared = (kill_bank[k] && kill_stamp[4:0] == next_in)
+                                || (kill_bank[2+k] && kill_stamp[10:6] == next_in)
+                                || (look_clear[k] && look_address == next_in);
+            wire chosen = target == k;
+
+            always @(posedge clk) begin
+                in_held[k]  <= !rst && (next_same ? chosen || live[k] : next_occupied[k] && !next_cleared);
+                in_high[k]  <= next_same && chosen ? in_stamp[5] : next_rank[16*k+15];
+                bank_key[15*k +: 15] <= next_same && chosen ? in_key
+                                        : {next_rank[16*k+12 +: 3], ~next_rank[16*k +: 12]};
+                // An item written in this cycle passed the same records at the input.
+                look_forward[k] <= write_bank[k] && in_address == next_look[4:0];
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
-        in_held      <= !rst && ((take && in_address == next_in) || (next_occupied && !next_cleared));
-        in_high      <= take && in_address == next_in ? in_stamp[5] : next_rank[15];
-        holder_key   <= take && in_address == next_in ? {in_slot[39:37], ~in_chi2}
-                                                      : {next_rank[14:12], ~next_rank[11:0]};
-        // An item written in this cycle passed the same records at the input.
-        look_forward <= take && in_address == next_look[4:0];
-        look_late    <= look_killed;
+        in_best   <= next_same ? take_best : next_best;
+        look_late <= look_killed;
     end
 
     // HANDOFF AND LAST LOOK
-    wire        look_high = tag_ram[look_address][5];
-    wire [39:0] look_slot = slot_ram[look_address];
-    // A kill at the look address has read the look entry's tag, so its match
-    // tells whether it names that entry.
-    wire        look_match = look_occupied && look_high == look_stamp[5];
-    wire        look_live  = look_match && !(|(kill_match & kill_at_look));
-    wire        look_kill = look_late && !look_forward;
+    // The best item that no kill names is sent, otherwise the other one.
+    // A kill at the look address has read the look entry's tags, so its
+    // match tells whether it names one of them.
+    wire [1:0]  look_high  = {tag_ram1[look_address][5], tag_ram0[look_address][5]};
+    wire [1:0]  look_match = look_occupied & ~(look_high ^ {2{look_stamp[5]}});
+    wire [1:0]  look_live  = look_match & ~kill_look_bank;
+    wire [1:0]  look_kill  = look_late & ~look_forward;
+    wire [1:0]  sendable   = look_live & ~look_kill;
+    wire        look_bank  = sendable[look_best] ? look_best : !look_best;
+    wire [39:0] look_slot  = look_bank ? slot_ram1[look_address] : slot_ram0[look_address];
 
-    wire handoff_held = !phase && look_live;
-    wire handoff_send = handoff_held && !look_kill;
-    wire handoff_kill = handoff_held && look_kill;
-    wire last_look    = phase && look_live;
+    wire handoff      = !phase;
+    wire handoff_send = handoff && |sendable;
+    wire [1:0] handoff_kill = {2{handoff}} & look_live & look_kill;
+    wire handoff_drop = handoff && &sendable;
+    wire last_look_kill = phase && |(look_live & look_kill);
 
-    assign look_clear = look_match && (phase || look_kill);
+    // A handoff clears every item of the entry but the one it sends.
+    assign look_clear = look_match & ({2{phase}} | ~({2{handoff_send}} & {look_bank, !look_bank}));
 
     // WRITE
     // The input item is matched on its cid alone, as in the global
     // coordinates. It and every victim of the filter were accepted within 17
     // candidates of each other, so their cids differ unless they are the
-    // same candidate. A kill at the input address has read the holder's tag.
-    // Take is written out in its two kill terms, which synthesis otherwise
-    // chains behind the event logic.
-    (* keep *) wire kill_input  = (kill_valid[0] && kill_cid[4:0] == in_cid)
-                                  || (kill_valid[1] && kill_cid[9:5] == in_cid);
-    (* keep *) wire kill_holder = |(kill_match & kill_at_input);
+    // same candidate. Take is written out in its kill terms, which synthesis
+    // otherwise chains behind the event logic.
+    (* keep *) wire kill_input = (kill_valid[0] && kill_cid[4:0] == in_cid)
+                                 || (kill_valid[1] && kill_cid[9:5] == in_cid);
 
     wire [5:0] in_delay  = core_bx - in_stamp;
     wire       in_late   = {in_delay, phase} > LAST_ARRIVAL;
@@ -172,41 +223,76 @@ module output_scheduler (
     wire       in_late_kill = item_valid && !in_cancelled && input_killed;
     wire       arriving  = item_valid && !in_cancelled && !in_late_kill;
     wire       written   = arriving && !in_late;
-    wire       wins      = {in_slot[39:37], ~in_chi2} > holder_key;
 
-    wire       holder     = in_held && in_high == in_stamp[5];
-    wire       still_held = holder && !kill_holder;
-    // The late-kill answer is a register of the table, placed with the
-    // table, so it meets only the final gate.
+    // The input goes to a free bank, or else to the runner-up's bank if it
+    // beats that item. A held item that a kill names in this cycle is not
+    // live, and its bank is free.
+    assign live = in_held & ~(in_high ^ {2{in_stamp[5]}}) & ~kill_input_bank;
+
+    wire [1:0] wins = {in_key > bank_key[29:15], in_key > bank_key[14:0]};
+    wire       crowd = &live;
+
+    assign target    = live[0] && !(live[1] && in_best);
+    assign take_best = live[!target] && !wins[!target] ? !target : target;
+
     (* keep *) wire take_unless_killed = !rst && item_valid && !in_late && !kill_input
-                                         && (!holder || kill_holder || wins);
+                                         && (!live[target] || wins[target]);
 
     assign take = take_unless_killed && !input_killed;
 
     always @(posedge clk) begin
-        if (take) begin
-            rank_ram[in_address] <= {in_stamp[5], in_slot[39:37], in_chi2};
-            slot_ram[in_address] <= in_slot;
-            id_ram[in_address]   <= {in_uses, in_ids};
-            tag_ram[in_address]  <= {in_stamp[5], in_cid};
+        if (write_bank[0]) begin
+            rank_ram0[in_address] <= {in_stamp[5], in_slot[39:37], in_chi2};
+            slot_ram0[in_address] <= in_slot;
+            id_ram0[in_address]   <= {in_uses, in_ids};
+            tag_ram0[in_address]  <= {in_stamp[5], in_cid};
+        end
+        if (write_bank[1]) begin
+            rank_ram1[in_address] <= {in_stamp[5], in_slot[39:37], in_chi2};
+            slot_ram1[in_address] <= in_slot;
+            id_ram1[in_address]   <= {in_uses, in_ids};
+            tag_ram1[in_address]  <= {in_stamp[5], in_cid};
         end
     end
 
-    // A cleared entry that is written in the same cycle takes the new item.
+    // A cleared bit that is written in the same cycle takes the new item.
     // Each bit is enabled by its set or clear and loads the set, so the
-    // decoded addresses meet only at the flip-flop enables.
-    wire [31:0] set_entry   = {31'd0, take} << in_address;
-    wire [31:0] clear_entry = ({31'd0, kill_match[0]} << kill_stamp[4:0])
-                            | ({31'd0, kill_match[1]} << kill_stamp[10:6])
-                            | ({31'd0, look_clear} << look_address);
+    // decoded addresses meet only at the flip-flop enables. A write clears
+    // the other bank unless it holds a live item.
+    // The input address is unknown in simulation until the first item, so
+    // the drop decoder is gated by its enable rather than shifted from it.
+    wire [31:0] in_entry   = {31'd0, take} << in_address;
+    wire [31:0] look_entry = {31'd0, handoff} << look_address;
+    wire [31:0] drop_entry = written && crowd ? 32'd1 << in_address : 32'd0;
     integer e;
 
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : bits
+            wire [31:0] set_entry   = {31'd0, write_bank[k]} << in_address;
+            wire [31:0] clear_entry = ({31'd0, kill_bank[k]} << kill_stamp[4:0])
+                                    | ({31'd0, kill_bank[2+k]} << kill_stamp[10:6])
+                                    | ({31'd0, look_clear[k]} << look_address)
+                                    | ({31'd0, take && !live[k]} << in_address);
+            integer i;
+
+            always @(posedge clk)
+                for (i = 0; i < 32; i = i + 1)
+                    if (rst)
+                        occupied[32*k+i] <= 1'b0;
+                    else if (set_entry[i] || clear_entry[i])
+                        occupied[32*k+i] <= set_entry[i];
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        for (e = 0; e < 32; e = e + 1)
+        for (e = 0; e < 32; e = e + 1) begin
+            if (in_entry[e])
+                best[e] <= take_best;
             if (rst)
-                occupied[e] <= 1'b0;
-            else if (set_entry[e] || clear_entry[e])
-                occupied[e] <= set_entry[e];
+                crowded[e] <= 1'b0;
+            else if (drop_entry[e] || look_entry[e])
+                crowded[e] <= drop_entry[e];
+        end
     end
 
     // OUTPUT
@@ -223,11 +309,11 @@ module output_scheduler (
     end
 
     // COUNTERS
-    reg  [12:0] events;
+    reg  [15:0] events;
 
     always @(posedge clk) begin
         if (rst) begin
-            events                   <= 13'd0;
+            events                   <= 16'd0;
             count_received           <= 16'd0;
             count_late_drops         <= 16'd0;
             count_slot_drops         <= 16'd0;
@@ -237,22 +323,26 @@ module output_scheduler (
             count_empty_slots        <= 16'd0;
             count_filter_kill_misses <= 16'd0;
             count_late_kill_misses   <= 16'd0;
+            count_crowded_losses     <= 16'd0;
         end else begin
-            events <= {kill_sent, kill_held, last_look && look_kill,
-                       !phase && (!handoff_send || look_slot == 40'd0),
-                       handoff_send, handoff_kill, in_late_kill, in_cancelled,
-                       written && still_held, arriving && in_late, item_valid};
+            events <= {handoff && !(|sendable) && look_crowded, handoff_drop, handoff_kill[1],
+                       kill_sent, kill_held, last_look_kill,
+                       handoff && (!handoff_send || look_slot == 40'd0),
+                       handoff_send, handoff_kill[0], in_late_kill, in_cancelled,
+                       written && crowd, arriving && in_late, item_valid};
             count_received           <= count_received + {15'd0, events[0]};
             count_late_drops         <= count_late_drops + {15'd0, events[1]};
-            count_slot_drops         <= count_slot_drops + {15'd0, events[2]};
+            count_slot_drops         <= count_slot_drops + {15'd0, events[2]} + {15'd0, events[14]};
             count_filter_cancels     <= count_filter_cancels + {15'd0, events[3]}
                                         + {15'd0, events[9]} + {15'd0, events[10]};
-            count_late_cancels       <= count_late_cancels + {15'd0, events[4]} + {15'd0, events[5]};
+            count_late_cancels       <= count_late_cancels + {15'd0, events[4]} + {15'd0, events[5]}
+                                        + {15'd0, events[13]};
             count_sent               <= count_sent + {15'd0, events[6]};
             count_empty_slots        <= count_empty_slots + {15'd0, events[7]};
             count_filter_kill_misses <= count_filter_kill_misses + {15'd0, events[11]}
                                         + {15'd0, events[12]};
             count_late_kill_misses   <= count_late_kill_misses + {15'd0, events[8]};
+            count_crowded_losses     <= count_crowded_losses + {15'd0, events[15]};
         end
     end
 
