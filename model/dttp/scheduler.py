@@ -220,6 +220,4 @@ class Scheduler(Unit):
                     entry["best"] = other if held[other] and not better(item, banks[other]) \
                         else target
                     banks[target] = dict(item, state=HELD)
-                    if not held[other]:
-                        banks[other] = None
         return outputs

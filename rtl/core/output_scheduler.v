@@ -46,7 +46,7 @@ module output_scheduler (
     wire [5:0]  in_stamp   = item[57:52];
     wire [13:0] in_ids     = item[71:58];
     wire [1:0]  in_uses    = item[73:72];
-    wire [4:0]  in_cid     = item[78:74];
+    wire [4:0]  in_cid = item[78:74];
     wire [4:0]  in_address = in_stamp[4:0];
     wire [14:0] in_key     = {in_slot[39:37], ~in_chi2};
 
@@ -70,10 +70,13 @@ module output_scheduler (
     reg  [15:0] id_ram1 [0:31];
     reg  [5:0]  tag_ram1 [0:31];
 
-    wire        take;
+    wire        take, written;
     wire        target;                          // bank written by the input
     wire        take_best;                       // best bit of the input entry after the write
     wire [1:0]  write_bank = {take && target, take && !target};
+    // An input that loses to both items leaves its target bank occupied and
+    // best unchanged, so these are updated on every written input.
+    wire [1:0]  fill_bank  = {written && target, written && !target};
 
     // ADDRESSES AHEAD
     // The handoff and last-look entry is known three cycles ahead from the BX
@@ -105,7 +108,9 @@ module output_scheduler (
     // read. Both banks hold one item each, so a kill names at most one.
     wire [1:0] kill_held, kill_sent;
     wire [3:0] kill_bank;                        // port p names bank b at [2p+b]
-    wire [1:0] kill_at_input, kill_at_look;      // kill address is the input or look entry
+    wire [3:0] kill_at_input, kill_at_look;      // the same at the input and look entries
+    reg  [9:0] held_cid;                         // cid of input entry bank b at [5b+4:5b]
+    reg  [11:0] look_tag;                        // tag of bank b at [6b+5:6b]
     genvar p, k;
 
     generate
@@ -123,17 +128,21 @@ module output_scheduler (
 
             wire named = |(kill_bank[2*p +: 2] & victim_occupied);
 
-            assign kill_held[p]     = named && {delay, phase} <= LAST_HELD;
-            assign kill_sent[p]     = named && {delay, phase} > LAST_HELD;
-            assign kill_at_input[p] = stamp[4:0] == in_address;
-            assign kill_at_look[p]  = stamp[4:0] == look_address;
+            assign kill_held[p] = named && {delay, phase} <= LAST_HELD;
+            assign kill_sent[p] = named && {delay, phase} > LAST_HELD;
+
+            // The input and look entries compare with their registered tags.
+            for (k = 0; k < 2; k = k + 1) begin : entry
+                assign kill_at_input[2*p+k] = kill_valid[p] && stamp == in_stamp
+                                           && kill_cid[5*p +: 5] == held_cid[5*k +: 5];
+                assign kill_at_look[2*p+k]  = kill_valid[p] && stamp[4:0] == look_address
+                                           && {stamp[5], kill_cid[5*p +: 5]} == look_tag[6*k +: 6];
+            end
         end
     endgenerate
 
-    wire [1:0] kill_input_bank = (kill_bank[1:0] & {2{kill_at_input[0]}})
-                               | (kill_bank[3:2] & {2{kill_at_input[1]}});
-    wire [1:0] kill_look_bank  = (kill_bank[1:0] & {2{kill_at_look[0]}})
-                               | (kill_bank[3:2] & {2{kill_at_look[1]}});
+    wire [1:0] kill_input_bank = kill_at_input[1:0] | kill_at_input[3:2];
+    wire [1:0] kill_look_bank  = kill_at_look[1:0] | kill_at_look[3:2];
 
     // INPUT ENTRY AHEAD
     // The input entry's fields are selected one cycle ahead and taken from
@@ -141,41 +150,49 @@ module output_scheduler (
     // registered with chi2 inverted, as keys that order like the item rule.
     // Synthesis would otherwise turn the registers into read ports with an
     // address register and move the RAM reads into the next cycle.
-    wire [4:0]  next_in   = next_address;
-    wire        next_same = take && in_address == next_in;
-    wire [31:0] next_rank = {rank_ram1[next_in], rank_ram0[next_in]};
-    wire [1:0]  next_occupied, look_occupied;
-    wire        next_best, look_best, look_crowded;
+    wire [4:0]  next_in    = next_address;
+    wire        next_same  = take && in_address == next_in;
+    wire        next_fill  = written && in_address == next_in;
+    wire [31:0] next_rank  = {rank_ram1[next_in], rank_ram0[next_in]};
+    wire [9:0]  next_cid   = {tag_ram1[next_in][4:0], tag_ram0[next_in][4:0]};
+    wire [1:0]  next_occupied, ahead_occupied;
+    wire        next_best, ahead_best, ahead_crowded;
     wire [1:0]  live;                            // input entry's banks hold items of the input stamp
     wire [1:0]  look_clear;
 
     back_mux32 next_best_select (.data(best), .select(next_in), .out(next_best));
-    back_mux32 look_best_select (.data(best), .select(look_address), .out(look_best));
-    back_mux32 look_crowded_select (.data(crowded), .select(look_address), .out(look_crowded));
+    back_mux32 ahead_best_select (.data(best), .select(next_look[4:0]), .out(ahead_best));
+    back_mux32 ahead_crowded_select (.data(crowded), .select(next_look[4:0]), .out(ahead_crowded));
 
     reg  [1:0]  in_held;                         // bank occupied
     reg  [1:0]  in_high;                         // stamp[5] of the bank
-    reg  [29:0] bank_key;                        // {quality, ~chi2} of bank b at [15b+14:15b]
+    reg  [14:0] best_key, runner_key;            // {quality, ~chi2} of the best bank and the other
     reg         in_best;
+    wire [29:0] next_key;                        // bank b at [15b+14:15b]
+    wire        next_in_best = next_fill ? take_best : next_best;
     reg  [1:0]  look_late, look_forward;
+    reg  [1:0]  look_occupied;                   // the same of the look entry
+    reg         look_best, look_crowded;
 
     generate
         for (k = 0; k < 2; k = k + 1) begin : ahead
             back_mux32 next_select (.data(occupied[32*k +: 32]), .select(next_in),
                                     .out(next_occupied[k]));
-            back_mux32 look_select (.data(occupied[32*k +: 32]), .select(look_address),
-                                    .out(look_occupied[k]));
+            back_mux32 ahead_select (.data(occupied[32*k +: 32]), .select(next_look[4:0]),
+                                     .out(ahead_occupied[k]));
 
             wire next_cleared = (kill_bank[k] && kill_stamp[4:0] == next_in)
                                 || (kill_bank[2+k] && kill_stamp[10:6] == next_in)
                                 || (look_clear[k] && look_address == next_in);
             wire chosen = target == k;
 
+            assign next_key[15*k +: 15] = next_same && chosen ? in_key
+                                          : {next_rank[16*k+12 +: 3], ~next_rank[16*k +: 12]};
+
             always @(posedge clk) begin
-                in_held[k]  <= !rst && (next_same ? chosen || live[k] : next_occupied[k] && !next_cleared);
-                in_high[k]  <= next_same && chosen ? in_stamp[5] : next_rank[16*k+15];
-                bank_key[15*k +: 15] <= next_same && chosen ? in_key
-                                        : {next_rank[16*k+12 +: 3], ~next_rank[16*k +: 12]};
+                in_held[k]  <= !rst && ((next_fill && chosen) || (next_occupied[k] && !next_cleared));
+                in_high[k]  <= next_fill && chosen ? in_stamp[5] : next_rank[16*k+15];
+                held_cid[5*k +: 5] <= next_same && chosen ? in_cid : next_cid[5*k +: 5];
                 // An item written in this cycle passed the same records at the input.
                 look_forward[k] <= write_bank[k] && in_address == next_look[4:0];
             end
@@ -183,16 +200,15 @@ module output_scheduler (
     endgenerate
 
     always @(posedge clk) begin
-        in_best   <= next_same ? take_best : next_best;
-        look_late <= look_killed;
+        in_best    <= next_in_best;
+        best_key   <= next_in_best ? next_key[29:15] : next_key[14:0];
+        runner_key <= next_in_best ? next_key[14:0] : next_key[29:15];
+        look_late  <= look_killed;
     end
 
     // HANDOFF AND LAST LOOK
     // The best item that no kill names is sent, otherwise the other one.
-    // A kill at the look address has read the look entry's tags, so its
-    // match tells whether it names one of them.
-    wire [1:0]  look_high  = {tag_ram1[look_address][5], tag_ram0[look_address][5]};
-    wire [1:0]  look_match = look_occupied & ~(look_high ^ {2{look_stamp[5]}});
+    wire [1:0]  look_match = look_occupied & ~({look_tag[11], look_tag[5]} ^ {2{look_stamp[5]}});
     wire [1:0]  look_live  = look_match & ~kill_look_bank;
     wire [1:0]  look_kill  = look_late & ~look_forward;
     wire [1:0]  sendable   = look_live & ~look_kill;
@@ -222,21 +238,25 @@ module output_scheduler (
     wire       in_cancelled = item_valid && kill_input;
     wire       in_late_kill = item_valid && !in_cancelled && input_killed;
     wire       arriving  = item_valid && !in_cancelled && !in_late_kill;
-    wire       written   = arriving && !in_late;
+    assign     written   = arriving && !in_late;
 
     // The input goes to a free bank, or else to the runner-up's bank if it
     // beats that item. A held item that a kill names in this cycle is not
     // live, and its bank is free.
     assign live = in_held & ~(in_high ^ {2{in_stamp[5]}}) & ~kill_input_bank;
 
-    wire [1:0] wins = {in_key > bank_key[29:15], in_key > bank_key[14:0]};
-    wire       crowd = &live;
+    // The keys are registered as best and runner-up, so that the write
+    // decision meets one comparison. Only the best bit needs the other.
+    wire       wins_best   = in_key > best_key;
+    wire       wins_runner = in_key > runner_key;
+    wire [1:0] wins        = in_best ? {wins_best, wins_runner} : {wins_runner, wins_best};
+    wire       crowd       = &live;
 
     assign target    = live[0] && !(live[1] && in_best);
     assign take_best = live[!target] && !wins[!target] ? !target : target;
 
     (* keep *) wire take_unless_killed = !rst && item_valid && !in_late && !kill_input
-                                         && (!live[target] || wins[target]);
+                                         && (!crowd || wins_runner);
 
     assign take = take_unless_killed && !input_killed;
 
@@ -255,24 +275,51 @@ module output_scheduler (
         end
     end
 
+    // LOOK ENTRY AHEAD
+    // The look entry's occupied bits, stamp[5], best and crowded bits are
+    // registered one cycle ahead in the same way, so the handoff starts from
+    // registers. The look entries of two cycles in a row are 8 or 9 apart,
+    // so the look entry is never the one ahead, and its clear is left out.
+    wire [4:0]  ahead_address = next_look[4:0];
+    wire [11:0] ahead_tag     = {tag_ram1[ahead_address], tag_ram0[ahead_address]};
+    wire        ahead_fill    = written && in_address == ahead_address;
+
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : look_ahead
+            wire set     = fill_bank[k] && in_address == ahead_address;
+            wire cleared = (kill_bank[k] && kill_stamp[4:0] == ahead_address)
+                           || (kill_bank[2+k] && kill_stamp[10:6] == ahead_address);
+
+            always @(posedge clk) begin
+                look_occupied[k]    <= !rst && (set || (ahead_occupied[k] && !cleared));
+                look_tag[6*k +: 6]  <= write_bank[k] && in_address == ahead_address
+                                       ? {in_stamp[5], in_cid} : ahead_tag[6*k +: 6];
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        look_best    <= ahead_fill ? take_best : ahead_best;
+        look_crowded <= !rst && ((written && crowd && in_address == ahead_address) || ahead_crowded);
+    end
+
     // A cleared bit that is written in the same cycle takes the new item.
     // Each bit is enabled by its set or clear and loads the set, so the
     // decoded addresses meet only at the flip-flop enables. A write clears
     // the other bank unless it holds a live item.
+    wire [31:0] in_entry   = {31'd0, written} << in_address;
+    wire [31:0] look_entry = {31'd0, handoff} << look_address;
     // The input address is unknown in simulation until the first item, so
     // the drop decoder is gated by its enable rather than shifted from it.
-    wire [31:0] in_entry   = {31'd0, take} << in_address;
-    wire [31:0] look_entry = {31'd0, handoff} << look_address;
     wire [31:0] drop_entry = written && crowd ? 32'd1 << in_address : 32'd0;
     integer e;
 
     generate
         for (k = 0; k < 2; k = k + 1) begin : bits
-            wire [31:0] set_entry   = {31'd0, write_bank[k]} << in_address;
+            wire [31:0] set_entry   = {31'd0, fill_bank[k]} << in_address;
             wire [31:0] clear_entry = ({31'd0, kill_bank[k]} << kill_stamp[4:0])
                                     | ({31'd0, kill_bank[2+k]} << kill_stamp[10:6])
-                                    | ({31'd0, look_clear[k]} << look_address)
-                                    | ({31'd0, take && !live[k]} << in_address);
+                                    | ({31'd0, look_clear[k]} << look_address);
             integer i;
 
             always @(posedge clk)
@@ -309,11 +356,13 @@ module output_scheduler (
     end
 
     // COUNTERS
-    reg  [15:0] events;
+    // An empty slot is counted from the output register, which is one cycle
+    // behind the handoff like the event register.
+    reg  [14:0] events;
 
     always @(posedge clk) begin
         if (rst) begin
-            events                   <= 16'd0;
+            events                   <= 15'd0;
             count_received           <= 16'd0;
             count_late_drops         <= 16'd0;
             count_slot_drops         <= 16'd0;
@@ -326,23 +375,21 @@ module output_scheduler (
             count_crowded_losses     <= 16'd0;
         end else begin
             events <= {handoff && !(|sendable) && look_crowded, handoff_drop, handoff_kill[1],
-                       kill_sent, kill_held, last_look_kill,
-                       handoff && (!handoff_send || look_slot == 40'd0),
-                       handoff_send, handoff_kill[0], in_late_kill, in_cancelled,
-                       written && crowd, arriving && in_late, item_valid};
+                       kill_sent, kill_held, last_look_kill, handoff_send, handoff_kill[0],
+                       in_late_kill, in_cancelled, written && crowd, arriving && in_late, item_valid};
             count_received           <= count_received + {15'd0, events[0]};
             count_late_drops         <= count_late_drops + {15'd0, events[1]};
-            count_slot_drops         <= count_slot_drops + {15'd0, events[2]} + {15'd0, events[14]};
+            count_slot_drops         <= count_slot_drops + {15'd0, events[2]} + {15'd0, events[13]};
             count_filter_cancels     <= count_filter_cancels + {15'd0, events[3]}
-                                        + {15'd0, events[9]} + {15'd0, events[10]};
+                                        + {15'd0, events[8]} + {15'd0, events[9]};
             count_late_cancels       <= count_late_cancels + {15'd0, events[4]} + {15'd0, events[5]}
-                                        + {15'd0, events[13]};
-            count_sent               <= count_sent + {15'd0, events[6]};
-            count_empty_slots        <= count_empty_slots + {15'd0, events[7]};
-            count_filter_kill_misses <= count_filter_kill_misses + {15'd0, events[11]}
                                         + {15'd0, events[12]};
-            count_late_kill_misses   <= count_late_kill_misses + {15'd0, events[8]};
-            count_crowded_losses     <= count_crowded_losses + {15'd0, events[15]};
+            count_sent               <= count_sent + {15'd0, events[6]};
+            count_empty_slots        <= count_empty_slots + {15'd0, slot_valid && slot == 40'd0};
+            count_filter_kill_misses <= count_filter_kill_misses + {15'd0, events[10]}
+                                        + {15'd0, events[11]};
+            count_late_kill_misses   <= count_late_kill_misses + {15'd0, events[7]};
+            count_crowded_losses     <= count_crowded_losses + {15'd0, events[14]};
         end
     end
 
