@@ -11,7 +11,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from dttp import chain, formats, geometry, global_coords, sender  # noqa: E402
+from dttp import chain, formats, geometry, global_coords, scheduler, sender  # noqa: E402
 from dttp import generators as gen  # noqa: E402
 from dttp.core import LINK_GROUPS, unpack_segment  # noqa: E402
 
@@ -352,6 +352,65 @@ def figure_ghosts(quick=False):
 
 # OUTPUT
 
+# FIGURE: RUNNER-UP AND FULL ENTRIES AT THE SCHEDULER
+
+class WatchedScheduler(scheduler.Scheduler):
+    """Counts handoffs that send the runner-up and handoffs of entries that
+    dropped a third item."""
+
+    runner_sent = 0
+    crowded = 0
+
+    def clock(self, cycle, item=None, kills=()):
+        if cycle % 2 == 0:
+            bx = (cycle // 2 + self.bx_at_release) & 0xFFF
+            entry = self.entries[(bx - scheduler.HANDOFF_BX) % scheduler.TABLE_ENTRIES]
+            best, sent = entry["best"], self.counters["sent"]
+            WatchedScheduler.crowded += entry["crowded"]
+            out = super().clock(cycle, item, kills)
+            if self.counters["sent"] > sent and entry["banks"][best] is None:
+                WatchedScheduler.runner_sent += 1
+            return out
+        return super().clock(cycle, item, kills)
+
+
+def figure_crowding(quick=False):
+    bx_count = 1500 if quick else 6000
+    settings = [("pileup 0.05 per chamber per BX", dict(pileup_rate=0.05)),
+                ("noise 100 kHz per cell", dict(noise_rate=100e3)),
+                ("both, muons every 10 BX", dict(pileup_rate=0.05, noise_rate=100e3, spacing=10))]
+    rows = []
+    for image in ("phi", "theta"):
+        for label, options in settings:
+            options = dict(options)
+            spacing = options.pop("spacing", 20)
+            rng = np.random.default_rng(11)
+            signal = []
+            for bx in range(16, bx_count - 64 - spacing, spacing):
+                for chamber in range(len(gen.chambers(image))):
+                    shift = spacing // 2 if image == "theta" and chamber % 2 else 0
+                    signal.append(gen.random_track(image, chamber, bx + shift, rng, margin=2))
+            event = gen.generate(image, bx_count, int(rng.integers(1 << 31)), muons=signal,
+                                 first_bx=16, last_bx=bx_count - 64, **options)
+            words, _ = sender.send_hits(event.hits, bx_count)
+            WatchedScheduler.runner_sent = WatchedScheduler.crowded = 0
+            chain.Scheduler = WatchedScheduler
+            try:
+                result = chain.run(image, words)
+            finally:
+                chain.Scheduler = scheduler.Scheduler
+            totals = {}
+            for name, value in result.counters:
+                if " scheduler " in name:
+                    key = name.rsplit(" ", 1)[1]
+                    totals[key] = totals.get(key, 0) + value
+            rows.append([image, label, str(totals["received"]), str(totals["late_cancels"]),
+                         str(totals["sent"]), str(WatchedScheduler.runner_sent),
+                         str(WatchedScheduler.crowded), str(totals["crowded_losses"])])
+    return dict(header=["Image", "Run", "Items", "Late cancels", "Sent", "Sent by the runner-up",
+                        "Handoffs after a third item", "crowded_losses"], rows=rows)
+
+
 def pct(part, whole):
     return f"{100.0 * part / whole:.1f}%" if whole else "-"
 
@@ -379,6 +438,7 @@ FIGURES = {
     "matcher": ("Matcher with SL1 and SL3 segments 0 to 8 BX apart", figure_matcher),
     "64bx": ("Muons repeated 64 and 128 BX later", figure_64bx),
     "ghosts": ("Twin hypotheses and overlapping muons", figure_ghosts),
+    "crowding": ("Runner-up and full entries at the scheduler", figure_crowding),
 }
 
 

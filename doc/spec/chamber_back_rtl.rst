@@ -48,10 +48,10 @@ A query is made for an item's ``{id1, id0}`` and ``uses``. Every query
 answers in its own cycle on the records written before it and costs two
 32-way selections of three bits (set bit and generation):
 
-- phi: the filter entry, the scheduler's next handoff or last look, and the
-  scheduler input,
-- theta: the selection entry of each stream (one stream each), the next
-  handoff or last look, and the scheduler input.
+- phi: the filter entry, the two items of the scheduler's next handoff or
+  last look, and the scheduler input,
+- theta: the selection entry of each stream (one stream each), the two
+  items of the next handoff or last look, and the scheduler input.
 
 Each selection (``late_kill_lookup``) is a tree of 4:1 multiplexers on
 ``id[1:0]`` and then ``id[3:2]``, 60 LUT4 for the three bits. The
@@ -72,7 +72,7 @@ tree is two LUT levels deeper than the selection that Yosys maps. The
 parameter ``DIRECT`` leaves those two queries to synthesis. They use one
 stream each, so this costs little area.
 
-The scheduler registers the handoff answer for the next cycle, so the
+The scheduler registers the two handoff answers for the next cycle, so the
 handoff and the last look see the records of the cycle before.
 
 The scheduler input query is asked one cycle ahead (bit q of ``EARLY``)
@@ -313,40 +313,75 @@ from a copy of the stamps in distributed RAM with a ring of ``DEPTH`` words.
 Output scheduler
 ~~~~~~~~~~~~~~~~
 
-Only an occupied bit per entry is a flip-flop. The quality and chi-square,
-the slot word, the ids and the tag ``{stamp[5], cid}`` are distributed RAMs
-written at the input's address. An occupied entry is held until its handoff
-and sent until its last look. The input, the handoff and the last look each
-expect one stamp at their address, so the tag's ``stamp[5]`` tells a held
-entry from a sent one (an item younger than 11 BX can meet a sent entry of
-the same address, and then takes it as the model does).
+Each entry has two banks, and each bank has its own distributed RAMs for
+the quality and chi-square, the slot word, the ids and the tag
+``{stamp[5], cid}``, written at the input's address. The flip-flops are an
+occupied bit per entry and bank, a ``best`` bit per entry that names the
+bank of the better item while both are held, and a ``crowded`` bit per
+entry that is set when an item is dropped from a full entry and cleared at
+the entry's handoff. An occupied item is held until its handoff and sent
+until its last look. The input, the handoff and the last look each expect
+one stamp at their address, so the tag's ``stamp[5]`` tells a held item
+from a sent one (an item younger than 11 BX can meet a sent item of the
+same address, and then treats its bank as free, as the model does).
+
+At the input a bank is live when it is occupied, its ``stamp[5]`` is the
+input's and no kill of this cycle names it. The input goes to bank 1 if
+bank 0 is live and bank 1 is not the live best, and to bank 0 otherwise.
+It is written if its bank is not live or it beats the item there.
+``best`` then names the other bank if that is live and the input does not
+beat it, and the written bank otherwise. Every input that meets two live
+banks drops one item, the input or the runner-up, and sets ``crowded``.
+An input that loses to both leaves its target bank occupied and ``best``
+unchanged, so the occupied bits and ``best`` are updated on every input
+that reaches the write step, and only the RAM writes wait for the
+comparison.
+
+At the handoff each occupied bank whose stamp matches and that no kill of
+this cycle names is a candidate. A candidate is cancelled if its late-kill
+answer is set and it was not written in the cycle before. The ``best``
+bank is sent if it is a candidate that is not cancelled, otherwise the
+other bank under the same condition. Every matching bank but the one sent
+is cleared. The last look clears the matching bank and counts a miss if
+its answer is set.
 
 A filter kill can only name the entry of its own stamp, so each kill port
-reads the tag at ``kill_stamp[4:0]`` and clears that entry if the tag
-matches. Whether the victim was held or sent follows from the kill's stamp
-and the BX count. A kill in the cycle of a handoff, a last look or an input
-with a holder is tested with the same match and an equality of
-``kill_stamp[4:0]`` with that entry's address, since the kill then read
-that entry's tag. The input item itself is matched on ``cid`` alone, as in
-the global coordinates. It and every victim of the filter were accepted
-within 17 candidates of each other. Only ``stamp[5]`` of the tag is read at
-the input and look addresses. At the input it is the top bit of the rank
-RAM, which had a free bit in its last DPR16X4. The input entry's rank,
-``stamp[5]`` and occupied bit are selected one cycle ahead from
-``next_address`` and forwarded from a write to the same entry in that
-cycle. The handoff and last-look address is registered three
-cycles ahead from the BX count. The entry's ids are read from the id RAM
-two cycles ahead into a register, forwarded from a write to the same entry
-in that cycle, and the late-kill query for them is made one cycle ahead. An
-item written into that entry in the query's cycle has passed the same
-records at the input, so it counts as not killed.
+reads both banks' tags at ``kill_stamp[4:0]`` and clears the bank whose
+tag matches. Whether the victim was held or sent follows from the kill's
+stamp and the BX count. The input item itself is matched on ``cid`` alone,
+as in the global coordinates. It and every victim of the filter were
+accepted within 17 candidates of each other.
 
-An occupied bit is enabled only in a cycle that sets or clears its entry,
-and then loads the set. The four decoded addresses (input, two kill ports
-and look) therefore meet at the flip-flop enables, and a write wins over a
-clear of the same entry as before. The occupied bits are selected at the
+The input entry's fields are selected one cycle ahead from
+``next_address`` and forwarded from a write to the same entry in that
+cycle: the occupied bits, ``best``, the ranks with their ``stamp[5]`` (the
+top bit of the rank RAM, which had a free bit in its last DPR16X4) and the
+``cid`` of both banks. The ranks are registered as the keys of the best
+bank and of the other one, so the write decision meets only the
+comparison with the runner-up, and the comparison with the best item feeds
+only ``best``. The handoff and last-look address is registered three
+cycles ahead from the BX count, and the look entry's occupied bits, tags,
+``best`` and ``crowded`` are registered one cycle ahead in the same way.
+The look entries of two cycles in a row are 8 or 9 entries apart, so a
+look clear never needs forwarding. A kill in the cycle of an input or a
+handoff is compared with these registered tags, so the write and handoff
+decisions do not wait for the tag RAMs.
+
+Both banks' ids are read from the id RAMs two cycles ahead into a
+register, forwarded from a write to the same entry in that cycle, and the
+two late-kill queries for them are made one cycle ahead. An item written
+into that entry in the queries' cycle has passed the same records at the
+input, so it counts as not killed. The empty slots are counted from the
+output register, which is one cycle after the handoff like the event
+register.
+
+An occupied bit is enabled only in a cycle that sets or clears it, and
+then loads the set. The decoded addresses (input, two kill ports and look)
+therefore meet at the flip-flop enables, and a write wins over a clear of
+the same bit. The occupied bits of each bank are selected at the next
 input and look addresses (and at the kill addresses for the counters)
-through ``back_mux32``, 21 LUT4 each.
+through ``back_mux32``, 21 LUT4 each, as are ``best`` at the next input
+and look addresses and ``crowded`` at the next look address.
 
 .. list-table:: ``output_scheduler`` ports
    :header-rows: 1
@@ -368,18 +403,19 @@ through ``back_mux32``, 21 LUT4 each.
      - late-kill answer for the item on the input in this cycle, from
        the table's register
    * - ``look_ids``, ``look_uses``
-     - 14, 2
-     - query for the entry of the next cycle's handoff or last look
+     - 28, 4
+     - queries for the two banks of the entry of the next cycle's handoff
+       or last look, bank b at ``[14b+13:14b]`` and ``[2b+1:2b]``
    * - ``look_killed``
-     - 1
-     - its answer, same cycle
+     - 2
+     - their answers, same cycle
    * - ``slot_valid``, ``slot``, ``slot_bx``
      - 1, 40, 6
      - phase 1 cycle of every BX, zero otherwise
-   * - ``count_received`` to ``count_late_kill_misses``
-     - 9 × 16
+   * - ``count_received`` to ``count_crowded_losses``
+     - 10 × 16
      - received, late_drops, slot_drops, filter_cancels, late_cancels, sent,
-       empty_slots, filter_kill_misses, late_kill_misses
+       empty_slots, filter_kill_misses, late_kill_misses, crowded_losses
 
 Wrappers and counters
 ~~~~~~~~~~~~~~~~~~~~~
@@ -399,8 +435,8 @@ The wrapper's ``counters`` bus holds counter n at ``[16n+15:16n]``:
    :header-rows: 1
 
    * - n
-     - Phi (320 bits)
-     - Theta (304 bits)
+     - Phi (336 bits)
+     - Theta (320 bits)
    * - 0 to 6
      - filter, in the order of its ports
      - 0 to 5 selection, in the order of its ports
@@ -408,11 +444,14 @@ The wrapper's ``counters`` bus holds counter n at ``[16n+15:16n]``:
      - converted, filter_kills
      - 6, 7
    * - 9 to 17
-     - scheduler, in the order of its ports
+     - scheduler, received to late_kill_misses
      - 8 to 16
    * - 18, 19
      - recorded, overwrites
      - 17, 18
+   * - 20
+     - scheduler, crowded_losses
+     - 19
 
 Verification
 ~~~~~~~~~~~~
@@ -1037,3 +1076,71 @@ out or overwritten in the cycle before turned off. Left without
 ``changed``, the table failed it in Verilator. Left without ``written``,
 it failed the model comparison of both back ends in Icarus and Verilator.
 The full top-level run of both images passed, with no latency error.
+
+Runner-up
+~~~~~~~~~
+
+The scheduler's second bank doubles its distributed RAMs and adds one
+late-kill query per back end, the ``best`` and ``crowded`` bits and their
+selections, and one counter. Out of context on seed 1, with the commands
+above:
+
+.. list-table:: Back ends out of context, seed 1
+   :header-rows: 1
+
+   * - Back end
+     - LUT4
+     - FF
+     - DPR16X4
+     - MHz
+   * - phi, one item per entry
+     - 3,006
+     - 1,913
+     - 58
+     - 115.61
+   * - phi, runner-up
+     - 4,343
+     - 2,077
+     - 116
+     - 114.06
+   * - theta, one item per entry
+     - 2,470
+     - 1,390
+     - 46
+     - 116.78
+   * - theta, runner-up
+     - 3,396
+     - 1,528
+     - 84
+     - 117.15
+
+The first version of the runner-up reached 86.4 MHz in phi and 92.5 MHz
+in theta. Its worst paths selected the look entry's occupied bits through
+``back_mux32``, then the bank to send, the slot word and the empty-slot
+test, and in phi ran from the kill ports through the tag RAMs and the
+input decision to the RAM write enables::
+
+    scheduler.occupied -> ahead[1].look_select -> look_best_select
+        -> look_slot -> handoff_send -> events            10.81 ns
+
+Four changes brought both back ends above 107 MHz:
+
+- The look entry's occupied bits, tags, ``best`` and ``crowded`` are
+  registered one cycle ahead, and the empty slots are counted from the
+  output register.
+- The input keys are registered as best and runner-up, so ``take`` waits
+  for one comparison and no bank selection.
+- The occupied and ``best`` bits are updated on every written input. Only
+  the RAM write enables wait for the comparison.
+- Kills at the input and look entries are compared with registered tags.
+
+In the phi image the four back ends take about 5,300 LUT4 more, and in
+the theta image about 3,700.
+
+The unit testbench's random streams hold several items per slot and kill
+held items often, so they exercise the runner-up: the model sends a
+runner-up 43 times in the phi streams and 29 times in the theta streams.
+Both back ends passed it in Icarus and Verilator. The back ends with one
+item per entry failed it against the same vectors in Verilator, in phi
+first with an empty slot where the model sends the runner-up, and in
+theta first in the late-cancel and slot-drop counters.

@@ -10,18 +10,28 @@ whose arrival count is s + 32, whatever the item's path through the core.
 Table
 ~~~~~
 
-The scheduler has 32 entries addressed by ``stamp[4:0]``. An entry is
-``EMPTY``, ``HELD`` or ``SENT`` and keeps the primitive item. Held items are
-0 to 29 BX old and an entry stays ``SENT`` until its last look at 38 BX.
-Items reach the scheduler at least 11 BX after their stamp (the core entry
-and the ghost filter's hold alone take that long), so a held entry never
-meets a newer item for its address, and a sent entry gets its last look
-before an item for stamp s + 32 can take the address.
+The scheduler has 32 entries addressed by ``stamp[4:0]``. An entry keeps
+up to two items of its slot, each ``EMPTY``, ``HELD`` or ``SENT``: the best
+one and the runner-up. Held items are 0 to 29 BX old and a sent item stays
+``SENT`` until its last look at 38 BX. Items reach the scheduler at least
+11 BX after their stamp (the core entry and the ghost filter's hold alone
+take that long), so a held item never meets a newer item for its address,
+and a sent item gets its last look before an item for stamp s + 32 can
+take the address.
 
-The item fields can sit in distributed RAM with one read port at the input's
-address, for the comparison, and one at the handoff or last-look address. A
-kill names a stamp, so it can only hit the entry of that stamp, and one more
-read port per kill port gives that entry's ``cid``.
+The runner-up is kept because a held item can still be cancelled before
+its handoff, by a filter kill or by a late kill of one of its segments. A
+cancelled item is no longer a candidate, and the runner-up then takes its
+slot. A cancelled item therefore never costs a second item for the same
+slot its place, whether the kill comes before or after that item arrives.
+The one case that can still lose a primitive, a third item, is described
+below.
+
+The item fields can sit in distributed RAM in two banks, each with one
+read port at the input's address, for the comparison, and one at the
+handoff or last-look address. A bit per entry names the bank of the best
+item. A kill names a stamp, so it can only hit the entry of that stamp, and
+one more read port per kill port and bank gives that entry's ``cid``.
 
 An item is better than another when its quality is higher, or the qualities
 are equal and its ``chi2`` is lower. On a tie the item that reached the
@@ -34,24 +44,49 @@ The scheduler takes one primitive item per core cycle. In every cycle, in
 this order:
 
 1. A kill from the chamber filter that matches the ``stamp`` and ``cid`` of
-   a held entry cancels it (``filter_cancels``), and of a sent entry counts
-   a miss (``filter_kill_misses``). Either way the entry becomes empty.
+   a held item cancels it (``filter_cancels``), and of a sent item counts a
+   miss (``filter_kill_misses``). Either way the item is removed, and a
+   runner-up left alone in its entry becomes the best item.
 2. The input item is dropped if a kill on the same ports names it
    (``filter_cancels``), or if the late-kill table names one of its segments
    (``late_cancels``).
 3. At phase 0 of core BX b, entry ``(b - 30) mod 32`` is handed off. A held
-   entry whose segments the late-kill table named in the previous cycle is
-   cancelled (``late_cancels``) and an empty slot is sent. Otherwise the
-   entry's slot is sent and the entry becomes ``SENT``. An empty entry sends
-   an empty slot.
+   item whose segments the late-kill table named in the previous cycle is
+   cancelled (``late_cancels``). The best held item that is not cancelled
+   is sent and becomes ``SENT``. The other held item, if it is not
+   cancelled, is dropped (``slot_drops``). An entry with nothing left to
+   send sends an empty slot.
 4. At phase 1 of core BX b, entry ``(b - 38) mod 32`` is looked at once
-   more. If it is ``SENT`` and the late-kill table named one of its segments
-   in the previous cycle, the kill came after the slot left, and it is
-   counted in ``late_kill_misses``. The entry becomes empty.
+   more. If its item is ``SENT`` and the late-kill table named one of its
+   segments in the previous cycle, the kill came after the slot left, and
+   it is counted in ``late_kill_misses``. The entry becomes empty.
 5. The input item is written. If ``(2 * (core_bx - stamp) + phase) mod 128``
    exceeds 59 it is too late for its slot and is dropped (``late_drops``).
-   If its entry is held, the better of the two stays and the other is
-   counted in ``slot_drops``. Otherwise the item takes the entry.
+   If the entry holds fewer than two held items the input item joins them.
+   Otherwise it replaces the runner-up if it is better, and the worse of the
+   two is dropped (``slot_drops``). The best item is then the better of the
+   two held items.
+
+The input does not ask the table about the items that the entry already
+holds, so a late-killed item can still keep a third item out of a full
+entry. That third item is lost when both kept items are then cancelled
+before the handoff. The handoff counts an empty slot of an entry that has
+dropped an item since its last handoff in ``crowded_losses``. The dropped
+item may have been cancelled as well, so the counter is an upper bound on
+the primitives lost this way.
+
+A loss needs a third item for one slot of one group that is worse than
+both kept items, and then a cancellation of both. A late kill means that
+the ghost filter found a better segment, and the item built on it normally
+beats the killed one, so it replaces the runner-up instead of being
+dropped. In the model's runs (``python3 model/figures.py crowding``, 6,000
+BX each, single muons with pileup of 0.05 per chamber per BX, with noise of
+100 kHz per cell, or with both and a muon every 10 BX) no entry dropped a
+third item in either image, and ``crowded_losses`` stayed at zero. In the
+same runs about one theta item in five was late-cancelled, and the
+runner-up was sent 3 times among 2,612 primitives with noise and 18 times
+among 5,825 with both, in slots that an entry of one item would have left
+empty.
 
 Handoff
 ~~~~~~~
@@ -102,9 +137,10 @@ The table is read at four points: the entry of the chamber filter or of the
 two-chamber selection, and the input, handoff and last look of the
 scheduler. An item carries the ids of its segments (``id0``, ``id1``,
 ``uses``), so each reading is two lookups by id. The handoff and the last
-look alternate, so they share one reading, which is made one cycle ahead
-and sees the records of that cycle. An item written in that cycle to the
-same entry has passed the same records at the input.
+look alternate, so they share one reading for each of the entry's two
+items, which is made one cycle ahead and sees the records of that cycle.
+An item written in that cycle to the same entry has passed the same
+records at the input.
 
 We chose the table over checking every held item in every cycle because of
 the cost. Per group, the chamber filter's history, the global coordinates'
@@ -112,7 +148,7 @@ stages and the scheduler's entries hold about 110 segment ids. Each check
 selects one bit and one generation out of the 32-slot vectors, about 60
 LUT4s, so checking them all would take several thousand LUT4s per group.
 The table takes 288 flip-flops per stream, one age comparison per record and
-six lookups.
+eight lookups.
 
 The memory of 48 BX is chosen between two bounds:
 
@@ -187,10 +223,13 @@ The 32 BX from pin to pin are exact in both images.
    * - ``late_drops``
      - items that came after their slot's last input cycle
    * - ``slot_drops``
-     - items that lost their slot to a better one
+     - items that lost their slot to a better one, counted when dropped at
+       the input or at the handoff
    * - ``filter_cancels``, ``late_cancels``
      - held or arriving items cancelled by a filter kill or a late kill
    * - ``filter_kill_misses``, ``late_kill_misses``
      - kills that came after the slot was sent
    * - ``sent``, ``empty_slots``
      - slots sent with a primitive and without
+   * - ``crowded_losses``
+     - empty slots of an entry that dropped an item since its last handoff
