@@ -1099,20 +1099,20 @@ above:
      - 58
      - 115.61
    * - phi, runner-up
-     - 4,343
-     - 2,077
+     - 4,355
+     - 2,079
      - 116
-     - 114.06
+     - 113.75
    * - theta, one item per entry
      - 2,470
      - 1,390
      - 46
      - 116.78
    * - theta, runner-up
-     - 3,396
-     - 1,528
+     - 3,418
+     - 1,530
      - 84
-     - 117.15
+     - 116.02
 
 The first version of the runner-up reached 86.4 MHz in phi and 92.5 MHz
 in theta. Its worst paths selected the look entry's occupied bits through
@@ -1123,7 +1123,7 @@ input decision to the RAM write enables::
     scheduler.occupied -> ahead[1].look_select -> look_best_select
         -> look_slot -> handoff_send -> events            10.81 ns
 
-Four changes brought both back ends above 107 MHz:
+Five changes brought both back ends above 107 MHz:
 
 - The look entry's occupied bits, tags, ``best`` and ``crowded`` are
   registered one cycle ahead, and the empty slots are counted from the
@@ -1133,6 +1133,12 @@ Four changes brought both back ends above 107 MHz:
 - The occupied and ``best`` bits are updated on every written input. Only
   the RAM write enables wait for the comparison.
 - Kills at the input and look entries are compared with registered tags.
+- The input's deadline test is registered one cycle ahead for both values
+  of ``stamp[5]``, from ``next_address`` and the next cycle's BX count.
+  This relies on ``core_bx`` advancing after every phase 1 cycle.
+
+The worst paths on seed 1 are now the chamber filter's sharer record in
+phi and the table's early input query in theta, as before the runner-up.
 
 In the phi image the four back ends take about 5,300 LUT4 more, and in
 the theta image about 3,700.
@@ -1144,3 +1150,12 @@ Both back ends passed it in Icarus and Verilator. The back ends with one
 item per entry failed it against the same vectors in Verilator, in phi
 first with an empty slot where the model sends the runner-up, and in
 theta first in the late-cancel and slot-drop counters.
+
+The selection and the chamber filter drop late items before the
+scheduler's deadline, so those benches cannot see the scheduler's own
+deadline test. ``tb_scheduler_deadline`` drives the scheduler alone with
+an item of random stamp in every cycle, announced on ``next_address``, and
+compares ``count_late_drops`` with the late items counted in the bench,
+20,000 cycles in Icarus. The deadline formed with this cycle's
+``core_bx`` in place of the next cycle's passed the back-end benches but
+failed this one.

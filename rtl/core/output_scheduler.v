@@ -15,8 +15,8 @@ module output_scheduler (
     input  wire [4:0]  next_address,     // stamp[4:0] of the item due on the input in the next cycle
     input  wire        input_killed,     // late-kill answer for the input item, from a register
 
-    output wire [27:0] look_ids,         // late-kill queries for the next cycle's handoff or last look,
-    output wire [3:0]  look_uses,        // bank b at [14b+13:14b] and [2b+1:2b]
+    output wire [27:0] look_ids,         // queries for the next handoff or last look, bank b
+    output wire [3:0]  look_uses,        // at [14b+13:14b] and [2b+1:2b]
     input  wire [1:0]  look_killed,      // their answers, same cycle
 
     output reg         slot_valid,
@@ -46,7 +46,7 @@ module output_scheduler (
     wire [5:0]  in_stamp   = item[57:52];
     wire [13:0] in_ids     = item[71:58];
     wire [1:0]  in_uses    = item[73:72];
-    wire [4:0]  in_cid = item[78:74];
+    wire [4:0]  in_cid     = item[78:74];
     wire [4:0]  in_address = in_stamp[4:0];
     wire [14:0] in_key     = {in_slot[39:37], ~in_chi2};
 
@@ -105,7 +105,7 @@ module output_scheduler (
 
     // FILTER KILLS
     // A kill can only name the entry of its stamp, so that entry's tags are
-    // read. Both banks hold one item each, so a kill names at most one.
+    // read in both banks.
     wire [1:0] kill_held, kill_sent;
     wire [3:0] kill_bank;                        // port p names bank b at [2p+b]
     wire [3:0] kill_at_input, kill_at_look;      // the same at the input and look entries
@@ -123,7 +123,8 @@ module output_scheduler (
             for (k = 0; k < 2; k = k + 1) begin : bank
                 back_mux32 occupied_select (.data(occupied[32*k +: 32]), .select(stamp[4:0]),
                                             .out(victim_occupied[k]));
-                assign kill_bank[2*p+k] = kill_valid[p] && tag[6*k +: 6] == {stamp[5], kill_cid[5*p +: 5]};
+                assign kill_bank[2*p+k] = kill_valid[p]
+                                          && tag[6*k +: 6] == {stamp[5], kill_cid[5*p +: 5]};
             end
 
             wire named = |(kill_bank[2*p +: 2] & victim_occupied);
@@ -134,9 +135,9 @@ module output_scheduler (
             // The input and look entries compare with their registered tags.
             for (k = 0; k < 2; k = k + 1) begin : entry
                 assign kill_at_input[2*p+k] = kill_valid[p] && stamp == in_stamp
-                                           && kill_cid[5*p +: 5] == held_cid[5*k +: 5];
+                                              && kill_cid[5*p +: 5] == held_cid[5*k +: 5];
                 assign kill_at_look[2*p+k]  = kill_valid[p] && stamp[4:0] == look_address
-                                           && {stamp[5], kill_cid[5*p +: 5]} == look_tag[6*k +: 6];
+                                              && {stamp[5], kill_cid[5*p +: 5]} == look_tag[6*k +: 6];
             end
         end
     endgenerate
@@ -233,8 +234,18 @@ module output_scheduler (
     (* keep *) wire kill_input = (kill_valid[0] && kill_cid[4:0] == in_cid)
                                  || (kill_valid[1] && kill_cid[9:5] == in_cid);
 
-    wire [5:0] in_delay  = core_bx - in_stamp;
-    wire       in_late   = {in_delay, phase} > LAST_ARRIVAL;
+    // The deadline test is made one cycle ahead for both values of
+    // stamp[5], from next_address and the next cycle's BX count, so the
+    // write decision does not wait for the age subtraction.
+    wire [5:0] next_bx   = phase ? core_bx + 6'd1 : core_bx;
+    wire [5:0] age_low   = next_bx - {1'b0, next_address};
+    wire [5:0] age_high  = next_bx - {1'b1, next_address};
+    reg  [1:0] late_by_high;
+
+    always @(posedge clk)
+        late_by_high <= {{age_high, !phase} > LAST_ARRIVAL, {age_low, !phase} > LAST_ARRIVAL};
+
+    wire       in_late   = late_by_high[in_stamp[5]];
     wire       in_cancelled = item_valid && kill_input;
     wire       in_late_kill = item_valid && !in_cancelled && input_killed;
     wire       arriving  = item_valid && !in_cancelled && !in_late_kill;

@@ -32,6 +32,20 @@ for image in phi theta; do
     check_result "$image verilator" "$out/verilator.log" || status=1
 done
 
+# Scheduler deadline formed one cycle ahead, which the back ends' own
+# deadlines hide from the benches above
+out=$BUILD/scheduler_deadline
+top=tb_scheduler_deadline
+mkdir -p "$out"
+if iverilog -g2012 -o "$out/tb.vvp" -s $top "$TB/$top.sv" "$RTL/core/output_scheduler.v" \
+        "$RTL/core/late_kill_table.v" >"$out/icarus_build.log" 2>&1; then
+    (cd "$out" && vvp -n tb.vvp) >"$out/icarus.log" 2>&1 || true
+else
+    echo "ERROR icarus build" >"$out/icarus.log"
+    head -5 "$out/icarus_build.log"
+fi
+check_result "scheduler deadline icarus" "$out/icarus.log" || status=1
+
 # Early late-kill queries against same-cycle queries
 out=$BUILD/late_kill_early
 top=tb_late_kill_early
