@@ -1,6 +1,7 @@
 `timescale 1ns / 1ps
 module tb_scheduler_kill;
 
+    parameter IMAGE   = "THETA";
     parameter ROM_DIR = "rtl/rom/";
 
     localparam THETA_GROUP = 2;
@@ -39,14 +40,19 @@ module tb_scheduler_kill;
     wire [5:0]   theta_slot_bx;
     wire [303:0] theta_counters;
 
-    chamber_back_theta #(.GROUP(THETA_GROUP), .ROM_DIR(ROM_DIR)) theta (
-        .clk(clk), .rst(rst), .phase(phase), .core_bx(core_bx),
-        .seg_valid(seg_valid), .seg0(seg0), .seg1(seg1),
-        .late_kill_mask0(theta_mask0), .late_kill_gen0(theta_gen0),
-        .late_kill_mask1(theta_mask1), .late_kill_gen1(theta_gen1),
-        .slot_valid(theta_slot_valid), .slot(theta_slot), .slot_bx(theta_slot_bx),
-        .counters(theta_counters)
-    );
+    // Only the image under test is built, which halves the run time.
+    generate
+        if (IMAGE == "THETA") begin : theta_image
+            chamber_back_theta #(.GROUP(THETA_GROUP), .ROM_DIR(ROM_DIR)) theta (
+                .clk(clk), .rst(rst), .phase(phase), .core_bx(core_bx),
+                .seg_valid(seg_valid), .seg0(seg0), .seg1(seg1),
+                .late_kill_mask0(theta_mask0), .late_kill_gen0(theta_gen0),
+                .late_kill_mask1(theta_mask1), .late_kill_gen1(theta_gen1),
+                .slot_valid(theta_slot_valid), .slot(theta_slot), .slot_bx(theta_slot_bx),
+                .counters(theta_counters)
+            );
+        end
+    endgenerate
 
     // PHI BACK END
     reg          cand_valid = 1'b0;
@@ -58,14 +64,18 @@ module tb_scheduler_kill;
     wire [5:0]   phi_slot_bx;
     wire [319:0] phi_counters;
 
-    chamber_back_phi #(.GROUP(PHI_GROUP), .ROM_DIR(ROM_DIR)) phi (
-        .clk(clk), .rst(rst), .phase(phase), .core_bx(core_bx),
-        .cand_valid(cand_valid), .cand(cand),
-        .late_kill_mask0(phi_mask0), .late_kill_gen0(phi_gen0),
-        .late_kill_mask1(phi_mask1), .late_kill_gen1(phi_gen1),
-        .slot_valid(phi_slot_valid), .slot(phi_slot), .slot_bx(phi_slot_bx),
-        .counters(phi_counters)
-    );
+    generate
+        if (IMAGE == "PHI") begin : phi_image
+            chamber_back_phi #(.GROUP(PHI_GROUP), .ROM_DIR(ROM_DIR)) phi (
+                .clk(clk), .rst(rst), .phase(phase), .core_bx(core_bx),
+                .cand_valid(cand_valid), .cand(cand),
+                .late_kill_mask0(phi_mask0), .late_kill_gen0(phi_gen0),
+                .late_kill_mask1(phi_mask1), .late_kill_gen1(phi_gen1),
+                .slot_valid(phi_slot_valid), .slot(phi_slot), .slot_bx(phi_slot_bx),
+                .counters(phi_counters)
+            );
+        end
+    endgenerate
 
     // ARCTANGENT TABLES
     localparam [7:0] THETA_DIGIT = "0" + THETA_GROUP;
@@ -423,59 +433,20 @@ module tb_scheduler_kill;
         phi_c_word   = slot_word(1'b1, 3'd5, 1'b0, PHI_C_T0, PHI_C_X, PHI_C_SLOPE);
         $display("expected theta A %h B %h, phi A %h B %h C %h", theta_a_word, theta_b_word,
                  phi_a_word, phi_b_word, phi_c_word);
-        check_angles("theta A word", theta_a_word, THETA_A_X, THETA_A_SLOPE, THETA_RADIUS0, THETA_CENTRE);
-        check_angles("theta B word", theta_b_word, THETA_B_X, THETA_B_SLOPE, THETA_RADIUS1, THETA_CENTRE);
-        check_angles("phi A word", phi_a_word, PHI_A_X, PHI_A_SLOPE, PHI_RADIUS, PHI_CENTRE);
-        check_angles("phi B word", phi_b_word, PHI_B_X, PHI_B_SLOPE, PHI_RADIUS, PHI_CENTRE);
-        check_angles("phi C word", phi_c_word, PHI_C_X, PHI_C_SLOPE, PHI_RADIUS, PHI_CENTRE);
-
-        // THETA, DIRECTED
-        theta_case("theta A killed before B arrives", 32, 39, 40, 0, -1, theta_b_word, 0, 1, 0);
-        theta_case("theta B loses, then A killed", 32, 39, 50, 0, -1, theta_b_word, 0, 1, 0);
-        theta_case("theta B first, A wins, A killed", 32, 28, 45, 0, -1, theta_b_word, 0, 1, 0);
-        theta_case("theta no kill", 32, 39, -1, 0, -1, theta_a_word, 1, 0, 0);
-        theta_case("theta both killed", 32, 39, 45, 0, 50, 40'd0, -1, 2, 0);
-        theta_case("theta A alone killed", 32, -1, 45, 0, -1, 40'd0, 0, 1, 0);
-        theta_case("theta kill of next generation", 32, 39, 45, 1, -1, theta_a_word, 1, 0, 0);
-        theta_case("theta kill on the other stream", 32, 39, 45, 2, -1, theta_a_word, 1, 0, 0);
-        theta_case("theta kill after the handoff read", 32, 39, 59, 0, -1, theta_a_word, 1, 0, 1);
-
-        // THETA, SWEEP
-        // B released before, with or after A, up to the last release that
-        // reaches the slot (cycle 53), and A killed in flight or held.
-        for (k = 0; k < 5; k = k + 1) begin
-            release_b = k == 0 ? 28 : k == 1 ? 32 : k == 2 ? 39 : k == 3 ? 45 : 53;
-            for (kill = 33; kill <= 58; kill = kill + 1) begin
-                $sformat(name, "theta sweep B %0d kill %0d", release_b, kill);
-                theta_case(name, 32, release_b, kill, 0, -1, theta_b_word, 0, 1, 0);
-            end
-        end
-
-        // PHI, DIRECTED
-        phi_case("phi A killed before B arrives", 40, 42, 46, 0, -1, -1, 0, phi_b_word, 0, 1, 0);
-        phi_case("phi B loses, then A killed", 40, 42, 50, 0, -1, -1, 0, phi_b_word, 0, 1, 0);
-        phi_case("phi B loses, then C kills A", 40, 42, -1, 0, -1, 46, 1, phi_b_word, 0, 0, 0);
-        phi_case("phi no kill", 40, 42, -1, 0, -1, -1, 0, phi_a_word, 1, 0, 0);
-        phi_case("phi both killed", 40, 42, 50, 0, 52, -1, 0, 40'd0, -1, 2, 0);
-        phi_case("phi kill of next generation", 40, 42, 50, 1, -1, -1, 0, phi_a_word, 1, 0, 0);
-        phi_case("phi kill on the SL3 stream", 40, 42, 50, 2, -1, -1, 0, phi_a_word, 1, 0, 0);
-        phi_case("phi C loses to A", 40, 42, -1, 0, -1, 46, 2, phi_a_word, 1, 0, 0);
-        phi_case("phi kill after the handoff read", 40, 42, 59, 0, -1, -1, 0, phi_a_word, 1, 0, 1);
-
-        // PHI, SWEEP
-        for (k = 0; k < 3; k = k + 1) begin
-            enter_b = k == 0 ? 38 : k == 1 ? 42 : 50;
-            for (kill = 40; kill <= 58; kill = kill + 1) begin
-                $sformat(name, "phi sweep B %0d kill %0d", enter_b, kill);
-                phi_case(name, 40, enter_b, kill, 0, -1, -1, 0, phi_b_word, 0, 1, 0);
-            end
-        end
-        for (k = 0; k < 2; k = k + 1) begin
-            enter_b = k == 0 ? 38 : 42;
-            for (enter_c = 44; enter_c <= 56; enter_c = enter_c + 2) begin
-                $sformat(name, "phi sweep B %0d C %0d", enter_b, enter_c);
-                phi_case(name, 40, enter_b, -1, 0, -1, enter_c, 1, phi_b_word, 0, 0, 0);
-            end
+        if (IMAGE == "THETA") begin
+            check_angles("theta A word", theta_a_word, THETA_A_X, THETA_A_SLOPE, THETA_RADIUS0,
+                         THETA_CENTRE);
+            check_angles("theta B word", theta_b_word, THETA_B_X, THETA_B_SLOPE, THETA_RADIUS1,
+                         THETA_CENTRE);
+            theta_scenarios;
+        end else if (IMAGE == "PHI") begin
+            check_angles("phi A word", phi_a_word, PHI_A_X, PHI_A_SLOPE, PHI_RADIUS, PHI_CENTRE);
+            check_angles("phi B word", phi_b_word, PHI_B_X, PHI_B_SLOPE, PHI_RADIUS, PHI_CENTRE);
+            check_angles("phi C word", phi_c_word, PHI_C_X, PHI_C_SLOPE, PHI_RADIUS, PHI_CENTRE);
+            phi_scenarios;
+        end else begin
+            $display("ERROR image %0s unknown", IMAGE);
+            errors = errors + 1;
         end
 
         $display("%0d scenarios, %0d failed", scenarios, failed);
@@ -485,5 +456,62 @@ module tb_scheduler_kill;
             $display("RESULT fail errors=%0d checks=%0d", errors, checks);
         $finish;
     end
+
+    task theta_scenarios;
+        begin
+            // THETA, DIRECTED
+            theta_case("theta A killed before B arrives", 32, 39, 40, 0, -1, theta_b_word, 0, 1, 0);
+            theta_case("theta B loses, then A killed", 32, 39, 50, 0, -1, theta_b_word, 0, 1, 0);
+            theta_case("theta B first, A wins, A killed", 32, 28, 45, 0, -1, theta_b_word, 0, 1, 0);
+            theta_case("theta no kill", 32, 39, -1, 0, -1, theta_a_word, 1, 0, 0);
+            theta_case("theta both killed", 32, 39, 45, 0, 50, 40'd0, -1, 2, 0);
+            theta_case("theta A alone killed", 32, -1, 45, 0, -1, 40'd0, 0, 1, 0);
+            theta_case("theta kill of next generation", 32, 39, 45, 1, -1, theta_a_word, 1, 0, 0);
+            theta_case("theta kill on the other stream", 32, 39, 45, 2, -1, theta_a_word, 1, 0, 0);
+            theta_case("theta kill after the handoff read", 32, 39, 59, 0, -1, theta_a_word, 1, 0, 1);
+
+            // THETA, SWEEP
+            // B released before, with or after A, up to the last release that
+            // reaches the slot (cycle 53), and A killed in flight or held.
+            for (k = 0; k < 5; k = k + 1) begin
+                release_b = k == 0 ? 28 : k == 1 ? 32 : k == 2 ? 39 : k == 3 ? 45 : 53;
+                for (kill = 33; kill <= 58; kill = kill + 1) begin
+                    $sformat(name, "theta sweep B %0d kill %0d", release_b, kill);
+                    theta_case(name, 32, release_b, kill, 0, -1, theta_b_word, 0, 1, 0);
+                end
+            end
+        end
+    endtask
+
+    task phi_scenarios;
+        begin
+            // PHI, DIRECTED
+            phi_case("phi A killed before B arrives", 40, 42, 46, 0, -1, -1, 0, phi_b_word, 0, 1, 0);
+            phi_case("phi B loses, then A killed", 40, 42, 50, 0, -1, -1, 0, phi_b_word, 0, 1, 0);
+            phi_case("phi B loses, then C kills A", 40, 42, -1, 0, -1, 46, 1, phi_b_word, 0, 0, 0);
+            phi_case("phi no kill", 40, 42, -1, 0, -1, -1, 0, phi_a_word, 1, 0, 0);
+            phi_case("phi both killed", 40, 42, 50, 0, 52, -1, 0, 40'd0, -1, 2, 0);
+            phi_case("phi kill of next generation", 40, 42, 50, 1, -1, -1, 0, phi_a_word, 1, 0, 0);
+            phi_case("phi kill on the SL3 stream", 40, 42, 50, 2, -1, -1, 0, phi_a_word, 1, 0, 0);
+            phi_case("phi C loses to A", 40, 42, -1, 0, -1, 46, 2, phi_a_word, 1, 0, 0);
+            phi_case("phi kill after the handoff read", 40, 42, 59, 0, -1, -1, 0, phi_a_word, 1, 0, 1);
+
+            // PHI, SWEEP
+            for (k = 0; k < 3; k = k + 1) begin
+                enter_b = k == 0 ? 38 : k == 1 ? 42 : 50;
+                for (kill = 40; kill <= 58; kill = kill + 1) begin
+                    $sformat(name, "phi sweep B %0d kill %0d", enter_b, kill);
+                    phi_case(name, 40, enter_b, kill, 0, -1, -1, 0, phi_b_word, 0, 1, 0);
+                end
+            end
+            for (k = 0; k < 2; k = k + 1) begin
+                enter_b = k == 0 ? 38 : 42;
+                for (enter_c = 44; enter_c <= 56; enter_c = enter_c + 2) begin
+                    $sformat(name, "phi sweep B %0d C %0d", enter_b, enter_c);
+                    phi_case(name, 40, enter_b, -1, 0, -1, enter_c, 1, phi_b_word, 0, 0, 0);
+                end
+            end
+        end
+    endtask
 
 endmodule
