@@ -450,6 +450,36 @@ was a function that read the kill ports as module signals, and a
 continuous assignment calling it was not re-evaluated when only the kill
 ports changed. The kill ports are now arguments of the function.
 
+Killed items and their slot
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The model comparison can only show that the RTL follows the model's rules.
+A directed bench (``tb/unit/scheduler_kill``) therefore checks the slot of a
+live item that meets a killed one, with expected words of its own. It
+drives each back end alone in Icarus and computes those words from
+the primitive slot format and the arithmetic of the global coordinates on
+the committed tables. It also checks that those words lie within the
+specification's error bounds of the exact angles. Every slot of a case and
+every counter at its end are compared, with reset before each case.
+
+In theta, chamber 4's four-hit segment A and chamber 5's three-hit
+segment B share stamp s (group 2). A late kill of A that the handoff sees
+must leave B in BX s + 32, counted as one ``late_cancels`` and no
+``slot_drops``. We sweep B's release from before A's to the last release
+that reaches the slot, and A's kill over every cycle from A in flight to
+the last cycle that the handoff reads. In phi (group 1) the same is done
+with chamber candidates and a late kill of A's SL1 segment. A third
+candidate C of stamp s + 1 shares A's SL1 segment and beats A in the
+chamber filter after B has lost to A, so B must leave in BX s + 32 and C in
+s + 33.
+
+The controls are no kill, both killed, A killed alone, a kill with the next
+generation or on the other stream, and a kill in the last cycle before the
+handoff, which the handoff does not see. Then A is sent and the kill is
+counted in ``late_kill_misses``. With both items killed the bench checks
+only that ``slot_drops`` and ``late_cancels`` add up to two. The two runs
+take 139 and 80 cases and about 20 s together.
+
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
