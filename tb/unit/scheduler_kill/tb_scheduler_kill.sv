@@ -38,7 +38,7 @@ module tb_scheduler_kill;
     wire         theta_slot_valid;
     wire [39:0]  theta_slot;
     wire [5:0]   theta_slot_bx;
-    wire [303:0] theta_counters;
+    wire [319:0] theta_counters;
 
     // Only the image under test is built, which halves the run time.
     generate
@@ -62,7 +62,7 @@ module tb_scheduler_kill;
     wire         phi_slot_valid;
     wire [39:0]  phi_slot;
     wire [5:0]   phi_slot_bx;
-    wire [319:0] phi_counters;
+    wire [335:0] phi_counters;
 
     generate
         if (IMAGE == "PHI") begin : phi_image
@@ -325,6 +325,7 @@ module tb_scheduler_kill;
             check_counter(name, "late_kill_misses", theta_counters[16*16 +: 16], late_kill_misses);
             check_counter(name, "recorded", theta_counters[17*16 +: 16], recorded);
             check_counter(name, "overwrites", theta_counters[18*16 +: 16], 0);
+            check_counter(name, "crowded_losses", theta_counters[19*16 +: 16], 0);
             end_scenario(name);
         end
     endtask
@@ -414,6 +415,7 @@ module tb_scheduler_kill;
             check_counter(name, "late_kill_misses", phi_counters[17*16 +: 16], late_kill_misses);
             check_counter(name, "recorded", phi_counters[18*16 +: 16], recorded);
             check_counter(name, "overwrites", phi_counters[19*16 +: 16], 0);
+            check_counter(name, "crowded_losses", phi_counters[20*16 +: 16], 0);
             end_scenario(name);
         end
     endtask
