@@ -25,8 +25,11 @@ for half, (x0, y0, x1, y1) in HALVES.items():
 counts = {0: 0, 1: 0}
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
+# Shell cells keep their own regions, so this script runs after
+# floorplan_shell.py. The copies of the core reset and BX count carry the
+# names of the units they feed.
 for name, cell in ctx.cells:
-    if str(cell.type) not in LOGIC:
+    if str(cell.type) not in LOGIC or "SHELL_REGION" in cell.attrs:
         continue
     for half, prefixes in UNITS.items():
         if any(name.startswith(prefix) for prefix in prefixes):

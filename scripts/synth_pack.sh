@@ -24,7 +24,12 @@ python3 scripts/control_sets.py "$out/dttp_top.json" --min-srst "$ECP5_MIN_SRST"
     || { cat "$out/control_sets.txt"; exit 1; }
 head -1 "$out/control_sets.txt"
 
-# PACK
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/dttp.lpf \
-    --json "$out/dttp_top.json" --pack-only --log "$out/pack.log"
+# PACK AND SHELL REGIONS
+# The shell floorplan classifies the packed cells and stops before placement.
+SHELL_REGIONS_CHECK=1 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/dttp.lpf \
+    --json "$out/dttp_top.json" --pre-place constraints/floorplan_shell.py --log "$out/pack.log" \
+    > "$out/shell_regions.txt" || status=$?
+grep "^shell regions\|^  \|^ERROR" "$out/shell_regions.txt" || true
+[ "${status:-0}" -eq 0 ] || exit 1
+grep -q "check passed" "$out/shell_regions.txt" || { echo "shell region check did not run"; exit 1; }
 grep -A30 "Device utilisation" "$out/pack.log" | head -40

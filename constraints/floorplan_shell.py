@@ -1,0 +1,236 @@
+import os
+import sys
+from collections import Counter, defaultdict
+
+# SHELL REGIONS
+# Tiles x0, y0, x1, y1, inclusive, the same in both images. Logic tiles run
+# from column 2 to 124 and row 2 to 93, without the EBR and multiplier rows
+# 10, 22, 34, 46, 58, 70 and 82.
+REGIONS = {
+    "link_in0": (2, 50, 37, 60),
+    "link_in1": (2, 61, 37, 71),
+    "link_in2": (2, 72, 37, 82),
+    "link_in3": (2, 83, 37, 93),
+    "rx_base": (2, 47, 5, 49),
+    "link_out0": (119, 47, 124, 57),
+    "link_out1": (119, 59, 124, 69),
+    "link_out2": (119, 71, 124, 81),
+    "link_out3": (119, 83, 124, 93),
+    "tx_base": (121, 43, 124, 45),
+    "clocking": (57, 41, 68, 53),
+}
+
+# Held for units that have no logic yet. No cell is constrained to them.
+RESERVED = {
+    "sdram": (35, 2, 64, 23),
+    "ethernet": (88, 77, 117, 93),
+}
+
+# Clock primitives, one site each. The edge clock buffers carry the names
+# that the packer gives them.
+CLOCK_SITES = {
+    "clocks.pll_bx": "X2/Y94/EHXPLL_LL",
+    "clocks.pll_sys": "X1/Y4/EHXPLL_UL",
+    "clocks.rx_eclk_sync": "X0/Y47/ECLKSYNC0_BK6",
+    "clocks.rx_divider": "X0/Y46/CLKDIV0",
+    "rx_eclk$eclk6_0$buffer": "X0/Y47/ECLKBUF0",
+    "clocks.tx_bridge": "X0/Y46/ECLKBRIDGECS1",
+    "clocks.tx_eclk_sync": "X0/Y46/BRGECLKSYNC1",
+    "clocks.tx_divider": "X126/Y46/CLKDIV1",
+    "tx_eclk$eclk3_1$buffer": "X126/Y47/ECLKBUF1",
+}
+
+# Name rules, first match wins. Every rule must match at least one cell.
+RULES = []
+for group in range(4):
+    RULES += [
+        ("input_group[%d]." % group, "link_in%d" % group),
+        ("time_base.rx_count[%d]." % group, "link_in%d" % group),
+        ("time_base.core_count[%d]." % (18 + group), "link_in%d" % group),
+        ("output_group[%d]." % group, "link_out%d" % group),
+        ("time_base.tx_count[%d]." % group, "link_out%d" % group),
+        ("time_base.core_count[%d]." % (22 + group), "link_out%d" % group),
+    ]
+RULES += [
+    ("time_base.core_count[", "unit"),
+    ("time_base.core_mark_rx", "rx_base"),
+    ("time_base.rx_", "rx_base"),
+    ("rx_reset_sync.", "rx_base"),
+    ("rx_gear_reset_sync.", "rx_base"),
+    ("time_base.core_mark_tx", "tx_base"),
+    ("time_base.tx_", "tx_base"),
+    ("tx_reset_sync.", "tx_base"),
+    ("time_base.", "clocking"),
+    ("supervision.", "clocking"),
+    ("clocks.", "clocking"),
+    ("sys_reset_sync.", "clocking"),
+    ("core_reset_sync.", "clocking"),
+]
+
+# Shell cells named after a net of another unit, with no neighbour in a region
+SOURCE_REGIONS = {
+    "rtl/shell/reset_sync.v": "clocking",
+    "rtl/shell/bx_counter.v": "clocking",
+    "rtl/shell/supervisor.v": "clocking",
+}
+
+LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+FILL_LIMIT = 0.7          # of the sites of each type
+VOTE_FANOUT = 64          # wider nets are clocks, resets and constants
+CORE = "core"
+
+# The copies of the core reset and BX count that feed the trigger core are
+# left to the placer, which puts each beside the units it feeds. From one
+# central region they would add a long route to every unit's worst path.
+# Yosys names them after their loads (core.ghost[0].filter.rst).
+FOLLOW = "unit"
+
+
+def source_side(cell):
+    if "src" not in cell.attrs:
+        return None, None
+    files = [part.split(":")[0] for part in str(cell.attrs["src"]).split("|")]
+    files = [name for name in files if name.startswith("rtl/")]
+    if not files:
+        return None, None
+    return (CORE if files[0].startswith("rtl/core/") else "shell"), files[0]
+
+
+def rule_region(name):
+    for prefix, region in RULES:
+        if name.startswith(prefix):
+            return prefix, region
+    return None, None
+
+
+def neighbours(cell):
+    for port_name, port in cell.ports:
+        net = port.net
+        if net is None or port_name == "CLK" or len(net.users) > VOTE_FANOUT:
+            continue
+        if net.driver.cell is not None:
+            yield net.driver.cell.name
+        for user in net.users:
+            if user.cell is not None:
+                yield user.cell.name
+
+
+def classify(cells):
+    """Region name or CORE of every logic cell, the cells matched by each rule."""
+    label = {}
+    matched = Counter()
+    pending = {}
+    names = set()
+    for name, cell in cells:
+        names.add(name)
+        if str(cell.type) not in LOGIC:
+            continue
+        side, source = source_side(cell)
+        prefix, region = rule_region(name)
+        if side == CORE or (side is None and name.startswith("core.")):
+            label[name] = CORE
+        elif name.startswith("core."):
+            label[name] = FOLLOW
+            matched["core."] += 1
+        elif region is not None:
+            label[name] = region
+            matched[prefix] += 1
+        else:
+            pending[name] = (side, source)
+
+    # Cells named after a net of another unit take the region of their neighbours
+    while pending:
+        settled = {}
+        for name, (side, source) in pending.items():
+            votes = Counter(label[other] for other in neighbours(cells[name])
+                            if other != name and other in label)
+            if side == "shell":
+                del votes[CORE]
+                del votes[FOLLOW]
+            if votes:
+                settled[name] = votes.most_common(1)[0][0]
+        if not settled:
+            break
+        for name, region in settled.items():
+            label[name] = region
+            del pending[name]
+
+    unplaced = []
+    for name, (side, source) in pending.items():
+        if side == "shell" and source in SOURCE_REGIONS:
+            label[name] = SOURCE_REGIONS[source]
+        elif side == "shell":
+            unplaced.append(name)
+    return names, label, matched, unplaced, [name for name in pending if name not in label]
+
+
+def sites(rectangles):
+    counts = {region: Counter() for region in rectangles}
+    for bel in ctx.getBels():
+        kind = str(ctx.getBelType(bel))
+        if kind not in LOGIC:
+            continue
+        loc = ctx.getBelLocation(bel)
+        for region, (x0, y0, x1, y1) in rectangles.items():
+            if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+                counts[region][kind] += 1
+    return counts
+
+
+def main():
+    errors = []
+    names, label, matched, unplaced, free = classify(ctx.cells)
+
+    for prefix, region in RULES:
+        if matched[prefix] == 0:
+            errors.append("rule %s (%s) matches no cell" % (prefix, region))
+    for name in unplaced[:20]:
+        errors.append("shell cell without a region: %s" % name)
+    if len(unplaced) > 20:
+        errors.append("%d more shell cells without a region" % (len(unplaced) - 20))
+
+    used = defaultdict(Counter)
+    for name, region in label.items():
+        if region in REGIONS:
+            used[region][str(ctx.cells[name].type)] += 1
+    capacity = sites(REGIONS)
+    print("shell regions: region, tiles, cells COMB FF RAMW, fill of the fullest type")
+    for region, (x0, y0, x1, y1) in REGIONS.items():
+        fill = max(used[region][kind] / capacity[region][kind] for kind in LOGIC if capacity[region][kind])
+        print("  %-10s (%3d,%2d)-(%3d,%2d) %5d tiles %6d %6d %4d  %3.0f%%" % (
+            region, x0, y0, x1, y1, capacity[region]["TRELLIS_RAMW"], used[region]["TRELLIS_COMB"],
+            used[region]["TRELLIS_FF"], used[region]["TRELLIS_RAMW"], 100 * fill))
+        if not used[region]:
+            errors.append("region %s holds no cell" % region)
+        if fill > FILL_LIMIT:
+            errors.append("region %s is %.0f%% full, limit %.0f%%" % (region, 100 * fill, 100 * FILL_LIMIT))
+    for region, (x0, y0, x1, y1) in RESERVED.items():
+        print("  %-10s (%3d,%2d)-(%3d,%2d) reserved, no logic yet" % (region, x0, y0, x1, y1))
+    print("shell regions: %d shell cells follow the core units they feed" % list(label.values()).count(FOLLOW))
+    print("shell regions: %d logic cells free, neither shell nor core by source, name or neighbours" % len(free))
+
+    for name in CLOCK_SITES:
+        if name not in names:
+            errors.append("clock primitive %s not in the netlist" % name)
+
+    if errors:
+        for error in errors:
+            print("ERROR: shell regions: " + error)
+        sys.exit(1)
+    if os.environ.get("SHELL_REGIONS_CHECK"):
+        print("shell regions: check passed, stopping before placement")
+        sys.exit(0)
+
+    # REGIONS AND CONSTRAINTS
+    for region, (x0, y0, x1, y1) in REGIONS.items():
+        ctx.createRectangularRegion("shell_" + region, x0, y0, x1, y1)
+    for name, region in label.items():
+        if region in REGIONS:
+            ctx.constrainCellToRegion(name, "shell_" + region)
+            ctx.cells[name].setAttr("SHELL_REGION", region)
+    for name, site in CLOCK_SITES.items():
+        ctx.cells[name].setAttr("BEL", site)
+        ctx.cells[name].setAttr("SHELL_REGION", site)
+
+if __name__ == "__main__":
+    main()
