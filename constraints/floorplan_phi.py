@@ -1,3 +1,6 @@
+import importlib.util
+import os
+
 # Region constraints of the phi image, run by nextpnr before placement.
 # Each chamber pair keeps its SL fronts, ghost filters, matchers, refits and
 # back ends in one half of the die, so that the segment buses between them
@@ -19,17 +22,31 @@ UNITS = {
         "core.phi.chamber_pair[1].", "core.phi.chamber_back[2].", "core.phi.chamber_back[3]."],
 }
 
-for half, (x0, y0, x1, y1) in HALVES.items():
-    ctx.createRectangularRegion("half%d" % half, x0, y0, x1, y1)
+# The halves leave out the shell regions, which hold shell cells only.
+spec = importlib.util.spec_from_file_location(
+    "floorplan_shell", os.path.join(os.path.dirname(os.path.abspath(__file__)), "floorplan_shell.py"))
+shell = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(shell)
+
+for half in HALVES:
+    ctx.createRectangularRegion("half%d" % half, 1, 1, 0, 0)
+for bel in ctx.getBels():
+    loc = ctx.getBelLocation(bel)
+    if shell.in_shell(loc.x, loc.y):
+        continue
+    for half, (x0, y0, x1, y1) in HALVES.items():
+        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+            ctx.addBelToRegion("half%d" % half, bel)
 
 counts = {0: 0, 1: 0}
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 # Shell cells keep their own regions, so this script runs after
 # floorplan_shell.py. The copies of the core reset and BX count carry the
-# names of the units they feed.
+# names of the units they feed. LUTs that the shell script left free stay
+# free, since their FF lies in another region.
 for name, cell in ctx.cells:
-    if str(cell.type) not in LOGIC or "SHELL_REGION" in cell.attrs:
+    if str(cell.type) not in LOGIC or "SHELL_REGION" in cell.attrs or "SHELL_LOOSE" in cell.attrs:
         continue
     for half, prefixes in UNITS.items():
         if any(name.startswith(prefix) for prefix in prefixes):

@@ -7,17 +7,17 @@ from collections import Counter, defaultdict
 # from column 2 to 124 and row 2 to 93, without the EBR and multiplier rows
 # 10, 22, 34, 46, 58, 70 and 82.
 REGIONS = {
-    "link_in0": (2, 50, 37, 60),
-    "link_in1": (2, 61, 37, 71),
-    "link_in2": (2, 72, 37, 82),
-    "link_in3": (2, 83, 37, 93),
-    "rx_base": (2, 47, 5, 49),
-    "link_out0": (119, 47, 124, 57),
-    "link_out1": (119, 59, 124, 69),
-    "link_out2": (119, 71, 124, 81),
-    "link_out3": (119, 83, 124, 93),
-    "tx_base": (121, 43, 124, 45),
-    "clocking": (57, 41, 68, 53),
+    "link_in0": (2, 50, 26, 60),
+    "link_in1": (2, 61, 26, 71),
+    "link_in2": (2, 72, 26, 82),
+    "link_in3": (2, 83, 26, 93),
+    "rx_base": (2, 47, 3, 48),
+    "link_out0": (122, 47, 124, 57),
+    "link_out1": (122, 59, 124, 69),
+    "link_out2": (122, 71, 124, 81),
+    "link_out3": (122, 83, 124, 93),
+    "tx_base": (123, 44, 124, 44),
+    "clocking": (58, 42, 65, 49),
 }
 
 # Held for units that have no logic yet. No cell is constrained to them.
@@ -75,7 +75,7 @@ SOURCE_REGIONS = {
 }
 
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
-FILL_LIMIT = 0.7          # of the sites of each type
+FILL_LIMIT = 0.8          # of the sites of each type
 VOTE_FANOUT = 64          # wider nets are clocks, resets and constants
 CORE = "core"
 
@@ -164,6 +164,60 @@ def classify(cells):
     return names, label, matched, unplaced, [name for name in pending if name not in label]
 
 
+def align_chains(cells, label):
+    """Give every carry chain the region of most of its cells."""
+    root = {}
+
+    def find(name):
+        while root.get(name, name) != name:
+            name = root[name]
+        return name
+
+    for name, cell in cells:
+        if str(cell.type) != "TRELLIS_COMB":
+            continue
+        for port_name, port in cell.ports:
+            if port_name != "FCO" or port.net is None:
+                continue
+            for user in port.net.users:
+                if user.cell is not None:
+                    root[find(user.cell.name)] = find(name)
+
+    members = defaultdict(list)
+    for name in root:
+        members[find(name)].append(name)
+    for head, chain in members.items():
+        chain.append(head)
+        votes = Counter(label[name] for name in chain if name in label)
+        if len(votes) > 1:
+            region = votes.most_common(1)[0][0]
+            for name in chain:
+                label[name] = region
+
+
+def paired_apart(cells, label):
+    """LUTs that drive the D input of an FF in another region."""
+    def place(name):
+        region = label.get(name)
+        return CORE if region == FOLLOW else region
+
+    loose = set()
+    for name, cell in cells:
+        if str(cell.type) != "TRELLIS_FF":
+            continue
+        for port_name, port in cell.ports:
+            if port_name != "DI" or port.net is None or port.net.driver.cell is None:
+                continue
+            driver = port.net.driver.cell
+            if str(driver.type) == "TRELLIS_COMB" and place(driver.name) != place(name):
+                loose.add(driver.name)
+    return loose
+
+
+def in_shell(x, y):
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in REGIONS.values())
+
+
 def sites(rectangles):
     counts = {region: Counter() for region in rectangles}
     for bel in ctx.getBels():
@@ -224,10 +278,30 @@ def main():
     # REGIONS AND CONSTRAINTS
     for region, (x0, y0, x1, y1) in REGIONS.items():
         ctx.createRectangularRegion("shell_" + region, x0, y0, x1, y1)
+
+    # Core logic is kept out of the shell regions. Both placers legalise the
+    # largest clusters first and rip up only single cells, so core LUT and FF
+    # pairs that settle in a shell region leave its own cells no site.
+    ctx.createRectangularRegion("core", 1, 1, 0, 0)
+    for bel in ctx.getBels():
+        loc = ctx.getBelLocation(bel)
+        if str(ctx.getBelType(bel)) in LOGIC and not in_shell(loc.x, loc.y):
+            ctx.addBelToRegion("core", bel)
+
+    # The packer pairs a LUT with the FF it feeds, and a pair lies in one
+    # slice. A LUT whose FF is in another region is left unconstrained, so
+    # that the pair can go where the FF must.
+    align_chains(ctx.cells, label)
+    loose = paired_apart(ctx.cells, label)
+    print("shell regions: %d LUTs left free beside an FF of another region" % len(loose))
     for name, region in label.items():
-        if region in REGIONS:
+        if name in loose:
+            ctx.cells[name].setAttr("SHELL_LOOSE", "1")
+        elif region in REGIONS:
             ctx.constrainCellToRegion(name, "shell_" + region)
             ctx.cells[name].setAttr("SHELL_REGION", region)
+        else:
+            ctx.constrainCellToRegion(name, "core")
     for name, site in CLOCK_SITES.items():
         ctx.cells[name].setAttr("BEL", site)
         ctx.cells[name].setAttr("SHELL_REGION", site)
