@@ -188,3 +188,163 @@ The pin plan uses 147 pins for 110 ports: 40 for the four input groups and
 2 for the BX clock in bank 6, 32 for the output groups in bank 3, 57 for the
 SDRAM in banks 0 and 1, 15 for RGMII and the PHY in bank 4, and the crystal.
 ``doc/interface.rst`` lists every port.
+
+Floorplan
+~~~~~~~~~
+
+The shell has fixed regions, the same in both images.
+``constraints/floorplan_shell.py`` creates them before placement (nextpnr
+``--pre-place``) and constrains each shell cell to its region. No placement
+with the regions has finished yet: the static placer stayed in its strict
+legalisation and HeAP gave up on a shell cell (run record "Shell regions,
+first placement of both images"). ``scripts/pnr.sh`` therefore does not
+pass the script, and the regions are not met. Each input group sits beside its
+pins on the left edge and each output group beside its pins on the right
+edge. The time base and the supervisor are in the middle of the die, where
+the BX count reaches the copies on both edges and in the core alike.
+Coordinates are nextpnr tiles, column x and row y from the top left,
+inclusive. Logic tiles span columns 2 to 124 and rows 2 to 93, less the EBR
+and multiplier rows 10, 22, 34, 46, 58, 70 and 82.
+
+.. list-table:: Shell regions (logic cells of the phi image; theta differs by a few)
+   :header-rows: 1
+
+   * - Region
+     - Tiles
+     - Contents
+     - LUT4
+     - FF
+     - RAMW
+     - Fullest type
+   * - ``link_in0`` to ``link_in3``
+     - (2,50)-(26,60), (2,61)-(26,71), (2,72)-(26,82), (2,83)-(26,93)
+     - ``input_group[g]`` (``receiver``, ``link_to_core``), the group's rx
+       count and link-to-core count copies of ``time_base``, the group's
+       reset copies
+     - 1,024
+     - 1,564
+     - 20
+     - FF 78% (71% in ``link_in3``)
+   * - ``rx_base``
+     - (2,47)-(3,48)
+     - rx divider check with its core mark, pattern phase lead, rx reset
+       synchronizers
+     - 8
+     - 15
+     - 0
+     - FF 47%
+   * - ``link_out0`` to ``link_out3``
+     - (122,47)-(124,57), (122,59)-(124,69), (122,71)-(124,81),
+       (122,83)-(124,93)
+     - ``output_group[g]`` (``core_to_link``, ``framer``), the group's tx
+       count and core-to-link count copies
+     - 195
+     - 117
+     - 13
+     - LUT 74%
+   * - ``tx_base``
+     - (123,44)-(124,44)
+     - tx divider check with its core mark, tx reset synchronizers
+     - 2
+     - 9
+     - 0
+     - FF 56%
+   * - ``clocking``
+     - (58,42)-(65,49)
+     - ``time_base`` counter and alignment, ``supervision``, system and
+       core reset synchronizers, PLL lock inputs
+     - 298
+     - 118
+     - 0
+     - LUT 67%
+   * - ``sdram``
+     - (35,2)-(64,23)
+     - reserved for the spy buffer and SDRAM controller
+     - none yet
+     -
+     -
+     -
+   * - ``ethernet``
+     - (88,77)-(117,93)
+     - reserved for the Ethernet port and the register bus
+     - none yet
+     -
+     -
+     -
+
+The clock primitives are fixed to one site each: ``PLL_BX`` at (2,94),
+``PLL_SYS`` at (1,4), the left edge clock, its buffer and divider, the
+bridge and the bridged edge clock at column 0, rows 46 and 47, and the right
+edge buffer and divider at column 126, rows 46 and 47. These are the sites
+the placer chose without constraints. The packer puts the global buffers
+(DCCA) at the same sites in both images.
+
+The shell regions hold shell cells only, and every other logic cell is
+constrained to the rest of the die. Both placers legalise the largest
+clusters first and rip up only single cells, so core LUT and FF pairs that
+settle in a shell region would leave its own cells no site. The unused
+sites of the shell regions are therefore lost to the core: 4,576 LUT4
+sites, 5.5% of the device. The phi core fills 90.3% of the LUT4 sites left
+to it, against 85.9% of the device without the regions.
+
+A logic tile holds 8 LUT4, 8 FFs and one distributed-RAM write port. No
+type may fill more than 80% of its sites in a region, which leaves the
+placer some room to pack FFs by clock, reset and enable, and the floorplan
+script stops the run otherwise. The regions are sized close to that limit
+to keep the loss to the core small:
+
+- An input group is bound by its FFs, 1,564 of 2,000 sites. Out of context
+  ``link_rx_logic`` has 1,710 FFs with the status counters, which the
+  images trim while the register bus is missing. With the buffer and the
+  copies that is about 1,810 FFs, 90% of the region, so the input regions
+  must grow by about a tenth when the register bus reads the counters.
+- An output group needs 195 LUT4 and 13 write ports, and gets 33 tiles.
+- ``rx_base`` and ``tx_base`` hold only the divider checks and the rx and
+  tx reset synchronizers. The core mark of the divider check may spend
+  only about 1.1 ns on its way to the rx or tx sampler (section Clock
+  crossings), so mark and samplers must stay within a tile or two.
+- ``clocking`` has 298 LUT4 in 448 sites.
+- The reserved regions are sized from the customer's estimates, which are
+  assumed figures. The spy buffer and SDRAM controller get the 3,200 LUTs
+  of the output framers, spy buffer and SDRAM controller less the 780 LUTs
+  of the four output groups, about 2,400 LUTs. Their 600 tiles (4,800 LUTs)
+  include 14 EBR sites of row 22 for the 8 EBRs of the spy FIFO. The
+  Ethernet port and the register bus get the 2,800 LUTs of Ethernet,
+  register bus, clock and link supervisor less the 300 LUTs of
+  ``clocking``, about 2,500 LUTs, in 480 tiles (3,840 LUTs). Until their
+  units exist, core logic may use them.
+
+A cell belongs to the unit of the source file that Yosys recorded for it
+(``rtl/core`` is the core, ``rtl/shell``, ``rtl/link`` and the top level
+are the shell), and otherwise to the unit its name gives. Yosys names a
+LUT or FF after the net it drives, so a cell at a unit's output can carry
+the name of the next unit. A shell cell whose name does not place it
+takes the region that most of its neighbours have, over nets of at most
+64 loads. Every name rule of the script must match at least one cell.
+
+Two kinds of shell cell are left out of the shell regions:
+
+- The copies of the core reset and of the BX count that feed the trigger
+  core (112 FFs in theta, 128 in phi). The placer puts each beside the
+  units it feeds. From one fixed region they would add a long route to
+  every unit's worst path, which is what the copies exist to avoid
+  (section Clocks, resets and recovery).
+- A LUT that drives the D input of an FF in another region (27 LUTs in
+  theta, shell and core together). The packer pairs such a LUT with its FF
+  in one slice, and a pair with two regions has no legal site, so the LUT
+  stays free and goes where its FF must.
+
+The phi image's half-die regions (``constraints/floorplan_phi.py``) run
+after the shell script. They leave out the shell regions and every cell
+that already has a shell region.
+
+Two checks hold the floorplan:
+
+- ``scripts/synth_pack.sh`` runs the floorplan script on the packed netlist
+  of each image in CI and stops before placement. A name rule that
+  matches no cell, a shell cell without a region, a region over 80% or a
+  missing clock primitive fails it.
+- ``scripts/shell_placement.py`` checks a placed netlist: every cell
+  constrained to a shell region must lie in it, and every clock primitive
+  must be on its site. ``scripts/pnr.sh`` does not run it, since it does not
+  apply the regions.
