@@ -35,6 +35,7 @@ class Case:
     muon_rate: float = 0.0
     pileup_rate: float = 0.0
     noise_rate: float = 0.0
+    noise_per_sl: float = 0.0
     efficiency: float = 1.0
     faults: list = field(default_factory=list)
 
@@ -135,8 +136,8 @@ def build_hits(case, rng):
     fixed = case.tracks(rng, case.rows) if case.tracks else []
     return gen.generate(case.image, case.rows, int(rng.integers(1 << 31)), muons=fixed,
                         muon_rate=case.muon_rate, pileup_rate=case.pileup_rate,
-                        noise_rate=case.noise_rate, efficiency=case.efficiency,
-                        first_bx=LEAD_IN, last_bx=case.rows - LEAD_OUT)
+                        noise_rate=case.noise_rate, noise_per_sl=case.noise_per_sl,
+                        efficiency=case.efficiency, first_bx=LEAD_IN, last_bx=case.rows - LEAD_OUT)
 
 
 def empty_frames(count, first_bx):

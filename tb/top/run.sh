@@ -1,5 +1,6 @@
 #!/bin/bash
 # Usage: tb/top/run.sh [--quick] [--image PHI|THETA] [--jobs N] [--only NAME] [--override FILE]
+#        [--case DIR] [--coverage]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -9,6 +10,8 @@ jobs=4
 images=(PHI THETA)
 only=""
 overrides=()
+long_case=""
+coverage=0
 while [ $# -gt 0 ]; do
     case "$1" in
         --quick) quick=1 ;;
@@ -16,6 +19,8 @@ while [ $# -gt 0 ]; do
         --jobs) jobs=$2; shift ;;
         --only) only=$2; shift ;;
         --override) overrides+=("$2"); shift ;;
+        --case) long_case=$2; shift ;;
+        --coverage) coverage=1 ;;
         *) echo "unknown option $1"; exit 2 ;;
     esac
     shift
@@ -54,6 +59,18 @@ if [ ${#sources[@]} -eq 0 ] || [ ${#models[@]} -eq 0 ]; then
     exit 1
 fi
 
+# LONG CASE
+# A case of its own folder, run alone, with the row limit and the time-out
+# set from its length.
+max_rows=2048
+run_limit=900
+if [ -n "$long_case" ]; then
+    rows=$(grep -vc '^//' "$long_case/slot_g0.hex") || { echo "FAIL: no case in $long_case"; exit 1; }
+    max_rows=$(( rows > 2048 ? rows : 2048 ))
+    timeout_us=$(( 3000 + rows / 20 ))
+    run_limit=$(( 900 + rows / 10 ))
+fi
+
 # BUILD
 # One binary per image. The build is skipped when the sources and flags are
 # unchanged since the last one. -O1 builds in about 60% of the time of -O2,
@@ -66,6 +83,8 @@ build_image() {
                  -Irtl -Irtl/rom --top-module tb_top -GIMAGE="\"$image\""
                  -CFLAGS -O1 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O1
                  --Mdir "$dir/obj" -o tb_top)
+    [ -z "$long_case" ] || flags+=(-GMAX_ROWS="$max_rows")
+    [ $coverage -eq 0 ] || flags+=(--coverage-line +define+TB_COVERAGE)
     local stamp
     mkdir -p "$dir"
     stamp=$(cat "${models[@]}" "${sources[@]}" tb/top/tb_top.sv | sha1sum | cut -c1-40)
@@ -151,11 +170,18 @@ add_run() {
         k=0
         ppm=1975
     fi
-    runs+=("$image|$name|$mode|$case_dir|+bx_ppm=$ppm +xtal_ppm=${xtal_ppm[$k]} +rxc_ppm=${rxc_ppm[$k]} +jitter_ps=${jitter[$k]} +pair_skew_ps=${skew[$k]} +verilator+seed+$((index + 1)) +verilator+rand+reset+2")
+    local extra=""
+    [ -z "$long_case" ] || extra+=" +timeout_us=$timeout_us"
+    [ $coverage -eq 0 ] || extra+=" +verilator+coverage+file+$top_build/$image/$name.dat"
+    runs+=("$image|$name|$mode|$case_dir|+bx_ppm=$ppm +xtal_ppm=${xtal_ppm[$k]} +rxc_ppm=${rxc_ppm[$k]} +jitter_ps=${jitter[$k]} +pair_skew_ps=${skew[$k]} +verilator+seed+$((index + 1)) +verilator+rand+reset+2$extra")
 }
 
 for image in "${images[@]}"; do
     lower=${image,,}
+    if [ -n "$long_case" ]; then
+        add_run "$image" "$(basename "$long_case")" case "$long_case"
+        continue
+    fi
     if [ ! -d "tests/cases/${lower}_clean" ]; then
         echo "FAIL: tests/cases/${lower}_clean missing"
         failed=1
@@ -191,7 +217,7 @@ run_one() {
     local tb_mode=$mode
     [ "$mode" = planted ] && tb_mode=case
     # shellcheck disable=SC2086
-    timeout 900 $top_build/$image/obj/tb_top +case="$case_dir" +mode=$tb_mode \
+    timeout $run_limit $top_build/$image/obj/tb_top +case="$case_dir" +mode=$tb_mode \
         $options >"$log" 2>&1
     local status=$?
     local summary
@@ -211,7 +237,7 @@ run_one() {
     [ $verdict = pass ]
 }
 export -f run_one
-export top_build
+export top_build run_limit
 
 printf '%s\n' "${runs[@]}" | xargs -d '\n' -P "$jobs" -I{} bash -c 'run_one "$1"' _ {} \
     > $top_build/results.txt

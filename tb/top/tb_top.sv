@@ -2,14 +2,14 @@
 
 // Top-level testbench: plays a model case into the link pins and checks every output frame bit for bit.
 module tb_top #(
-    parameter IMAGE = "PHI"
+    parameter IMAGE = "PHI",
+    parameter integer MAX_ROWS = 2048               // longest case
 );
 
     import "DPI-C" function void exit(input int code);
 
     localparam [7:0]   FRAME_PATTERN = 8'b0010_0111;
     localparam integer LATENCY_BX = 32;
-    localparam integer MAX_ROWS = 2048;
     localparam integer HISTORY = 384;               // output samples kept, 32 BX
     localparam integer LOCK_FRAMES = 16;            // good frames to lock on an output group
     localparam integer UNLOCK_FRAMES = 16;          // consecutive bad frames to drop the lock
@@ -398,9 +398,13 @@ module tb_top #(
     wire [3:0]  rgmii_txd;
     wire        phy_mdc, phy_mdio, phy_reset_n;
 
+`ifdef NETLIST
+    dttp_top dut (
+`else
     dttp_top #(
         .IMAGE(IMAGE)
     ) dut (
+`endif
         .link_in_p    (link_in),
         .bx_clk_p     (bx_clk),
         .link_out_p   (link_out),
@@ -443,6 +447,44 @@ module tb_top #(
     // STATUS PROBES
     // Hierarchical until the register bus exists. Every name inside the
     // design that the bench reads is in this section.
+`ifdef NETLIST
+    // The synthesized netlist keeps few of these names. The supervisor's core
+    // reset request stands for running, a group counts as aligned once it has
+    // delivered a frame. The receiver counters are trimmed away and hit_valid
+    // is left without a driver, so neither the counters nor the hits offered
+    // in core reset are checked.
+    logic [3:0] frames_seen = 4'd0;
+    always @(posedge dut.rx_clk)
+        frames_seen <= dut.rx_rst ? 4'd0 : frames_seen | dut.frame_valid;
+
+    wire        probe_running = !dut.\supervision.core_reset_request ;
+    wire        probe_count_aligned = probe_running;
+    wire        probe_bx_clock_ok = 1'b1;
+    wire [11:0] probe_link_state = {frames_seen[3] ? 3'd5 : 3'd0, frames_seen[2] ? 3'd5 : 3'd0,
+                                    frames_seen[1] ? 3'd5 : 3'd0, frames_seen[0] ? 3'd5 : 3'd0};
+    wire        probe_pll_bx_lock = dut.pll_bx_lock;
+    wire        probe_sys_reset = dut.sys_reset;
+    wire        probe_rx_rst = dut.rx_rst;
+    wire        probe_core_rst = dut.core_rst_copy[0];
+    wire        probe_tx_rst = dut.tx_rst[0];
+    wire        probe_sys_clk = dut.sys_clk;
+    wire        probe_bx_ref = dut.bx_ref;
+    wire [11:0] probe_bx_count = dut.bx_count;
+    wire [15:0] probe_crc_errors [4] = '{default: 16'd0};
+    wire [15:0] probe_pattern_errors [4] = '{default: 16'd0};
+    wire [15:0] probe_bad_frames [4] = '{default: 16'd0};
+    wire [15:0] probe_restarts [4] = '{default: 16'd0};
+    wire [34:0] probe_eye_centre [4];
+    wire [39:0] probe_eye_width [4];
+    assign probe_eye_centre[0] = dut.\input_group[0].eye_centre ;
+    assign probe_eye_centre[1] = dut.\input_group[1].eye_centre ;
+    assign probe_eye_centre[2] = dut.\input_group[2].eye_centre ;
+    assign probe_eye_centre[3] = dut.\input_group[3].eye_centre ;
+    assign probe_eye_width[0] = dut.\input_group[0].eye_width ;
+    assign probe_eye_width[1] = dut.\input_group[1].eye_width ;
+    assign probe_eye_width[2] = dut.\input_group[2].eye_width ;
+    assign probe_eye_width[3] = dut.\input_group[3].eye_width ;
+`else
     wire        probe_running = dut.running;
     wire        probe_count_aligned = dut.count_aligned;
     wire        probe_bx_clock_ok = dut.bx_clock_ok;
@@ -473,11 +515,15 @@ module tb_top #(
             assign probe_eye_width[gi] = dut.input_group[gi].eye_width;
         end
     endgenerate
+`endif
 
     // Register commands do not exist yet, so the supervisor's command inputs
     // are forced. A forced constant is never released, because the tie-off
     // would not come back.
     task automatic pulse_command(input string domain);
+`ifdef NETLIST
+        fail("the netlist has no reset commands, only mode case runs on it");
+`else
         @(posedge probe_sys_clk);
         #1;
         case (domain)
@@ -492,14 +538,20 @@ module tb_top #(
             "core": force dut.supervision.core_reset_command = 1'b0;
             default: force dut.supervision.tx_reset_command = 1'b0;
         endcase
+`endif
     endtask
 
     bit offsets_ready = 1'b0;
 
     initial begin
         wait (offsets_ready);
+`ifdef NETLIST
+        if (programmed_offsets() != 12'd0)
+            fail("the netlist has its group offsets tied to 0");
+`else
         if (programmed_offsets() != 12'd0)
             force dut.group_offset = programmed_offsets();
+`endif
     end
 
     wire all_aligned = (probe_link_state == {4{3'd5}});
@@ -945,6 +997,10 @@ module tb_top #(
         names[1] = "pattern errors";
         names[2] = "bad frames";
         names[3] = "alignment restarts";
+`ifdef NETLIST
+        note("receiver counters not checked, the netlist has none");
+        return;
+`endif
         for (g = 0; g < 4; g = g + 1) begin
             check_counter(g, names[0], probe_crc_errors[g] - counter_base[g][0], expect_value[2 + 4 * g]);
             check_counter(g, names[1], probe_pattern_errors[g] - counter_base[g][1], expect_value[3 + 4 * g]);
@@ -1166,6 +1222,7 @@ module tb_top #(
         rx_reset_cycles = probe_rx_rst ? rx_reset_cycles + 1 : 0;
     end
 
+`ifndef NETLIST
     always @(posedge dut.core_clk) begin
         if (probe_core_rst && core_reset_cycles > 2 && dut.hit_valid != 8'd0) begin
             held_transfers = held_transfers + 1;
@@ -1174,6 +1231,7 @@ module tb_top #(
         end
         core_reset_cycles = probe_core_rst ? core_reset_cycles + 1 : 0;
     end
+`endif
 
     // The framer sends zeros one word after tx reset reaches it
     integer tx_reset_cycles = 0;
@@ -1246,6 +1304,10 @@ module tb_top #(
                  verdict, mode, case_dir, compared, mismatches, frame_errors, latency_errors,
                  failures - mismatches - frame_errors - latency_errors);
         $fflush;
+`ifdef TB_COVERAGE
+        // exit() leaves without the coverage write of Verilator's main
+        $c("vlSymsp->_vm_contextp__->coveragep()->write();");
+`endif
         exit(failures == 0 ? 0 : 1);
     end
 
