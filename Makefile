@@ -28,7 +28,7 @@ pnr:
 	bash scripts/pnr.sh $(IMAGE) $(SEED) $(PNR_FLAGS)
 
 release:
-	bash scripts/release.sh
+	SEED=$(SEED) bash scripts/release.sh
 
 clean:
 	rm -rf build/ci build/pnr

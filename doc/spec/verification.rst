@@ -203,3 +203,91 @@ Every check failed on a planted input in a copy of the RTL or the table:
      - t0 path, 90,070 of 262,144 near sums
    * - early drift limit moved by 32 instead of 33
      - drift limit of ``min(d)``, 513 inputs
+
+Release checks
+~~~~~~~~~~~~~~
+
+A release is made from a clean checkout with ``make release``, which runs
+``scripts/release.sh``. The script refuses a working tree with changes or
+untracked files, runs each step below into ``build/release/<step>/`` and
+collects the figures of every step in ``build/release/summary.txt``. It
+exits non-zero if any step misses, and a step whose report is missing
+counts as missed. ``scripts/release.sh --dry-run`` prints the commands
+instead of running them. Each step also runs on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Bar
+   * - pins
+     - ``python3 scripts/gen_lpf.py --check``
+     - every port on its pin with its I/O standard, LPF and port table
+       current
+   * - four-state start-up
+     - ``tb/fourstate/run.sh``
+     - no output pin unknown in Icarus for 400 BX after the last domain
+       reset ends, both images
+   * - netlist smoke test
+     - ``tb/netlist/run.sh``
+     - the ``clean`` case of each image passes the top-level testbench on
+       the synthesized netlist
+   * - line coverage
+     - ``scripts/coverage.sh``
+     - 90% of the RTL lines, over every run of the top-level testbench
+   * - rated input
+     - ``tb/rates/write_case.py``, then ``tb/top/run.sh --case``
+     - 40,000 BX with every SL of the link at one hit per BX (40 Mhits/s),
+       every slot equal to the model's
+   * - place and route
+     - ``scripts/pnr.sh`` on four seeds of each image
+     - every clock, hold and every listed crossing met and the bitstream
+       packed on the first seed and on one other at least, all four
+       reported
+
+The four-state bench (``tb_fourstate``) runs ``dttp_top`` with the
+primitive models of ``rtl/sim`` and sends the empty frames of rows 0 to 7
+of the image's ``clean`` case, so that the receivers align and the
+supervisor reaches its run state. Once every domain reset has been low for
+16 cycles of its clock, every output pin must be 0 or 1 on each edge of
+``tx_eclk`` and at every change. ``sdram_dq`` and ``phy_mdio`` are left
+out because they are released (Z) until their units exist.
+
+The netlist smoke test synthesizes each image with the map and carry
+clean-up of the image build, writes the netlist with ``write_verilog`` and
+runs it in Verilator under the top-level testbench, built with ``NETLIST``
+defined. The LUT, FF, carry and LUT RAM cells come from the ECP5 models
+that Yosys installs (``common_sim.vh``, ``ccu2c_sim.vh``), read from its
+install folder. Yosys installs DP16KD only as a black box and no MULT18X18D
+model, so the netlist takes ``tb/netlist/dp16kd_model.v`` (the modes that
+Yosys's block RAM map produces) and the multiplier model of the DSP proofs.
+The netlist keeps few internal names, so the bench takes the supervisor's
+core reset request for ``running`` and counts a group as aligned once it has
+delivered a frame. The receiver counters are trimmed away and are not
+checked, only the ``case`` mode runs, and the group offsets stay at their
+tie-off of 0.
+
+Line coverage comes from the same runs as ``tb/top/run.sh`` with
+``--coverage``, which builds the bench with Verilator's line coverage and
+has every run write its own data file. ``verilator_coverage`` merges them,
+and ``scripts/coverage_report.py`` gives the lines and hits of every file
+of ``rtl/`` outside ``rtl/sim``. A file without coverage data is a miss.
+Branches under ``ifdef SYNTHESIS`` are not compiled, so they are not
+counted. The equivalence checks of the unit benches cover them.
+
+The rated-input case is written by the model when the step runs and is not
+committed. Muons at 0.05 per chamber per BX and noise offer 2 hits per BX
+to every SL, so the sender fills every BX and drops about half the hits.
+Few muons keep enough hits for a primitive at that load, so the run shows
+the rate and the bit-exact slots, not the efficiency. Every SL must carry
+at least 0.999 hits per BX over the run.
+
+Place and route uses seeds ``SEED`` to ``SEED + 3`` (``SEED`` from make, 1
+by default) and runs the eight layouts side by side. The seeds of one image
+share the synthesis folder of ``pnr.sh``, so the first seed runs alone
+until its nextpnr starts. nextpnr is reached through a wrapper that refuses
+``--timing-allow-fail``, ``--lpf-allow-unconstrained``, ``--ignore-loops``,
+``--ignore-rel-clk``, ``--no-tmdriv`` and a random seed, and keeps the
+command line in the run folder. The phi image runs with the region
+constraints of ``constraints/floorplan_phi.py``.

@@ -44,6 +44,7 @@ Verilator, Icarus Verilog, SymbiYosys and Python 3 with numpy and pytest.
 | `make figures` | reruns the model's figures and puts their tables into the specification |
 | `make model` | runs the Murphi protocol models (installs `rumur`; outside CI) |
 | `make pnr IMAGE=PHI SEED=1` | full place and route of one image (outside CI) |
+| `make release SEED=1` | every release check from a clean checkout, seeds `SEED` to `SEED + 3`, figures in `build/release/summary.txt` (outside CI) |
 
 `make test` is the test command that `.ci/run` calls.
 
