@@ -4,6 +4,7 @@
 import argparse
 import collections
 import pathlib
+import re
 import sys
 
 
@@ -39,7 +40,11 @@ def main():
         return 1
     lines = read_info(args.info)
     wanted = [str(p) for p in args.sources]
-    missing = [p for p in wanted if p not in lines]
+    # Verilator counts lines of procedural code only, so a file of instances
+    # and continuous assignments has no data. Any other file without data
+    # was not run.
+    procedural = {p for p in wanted if re.search(r"\b(always\w*|initial)\b", pathlib.Path(p).read_text())}
+    missing = [p for p in wanted if p not in lines and p in procedural]
 
     total_hit = total_found = 0
     rows = []
@@ -52,7 +57,10 @@ def main():
 
     print("%-40s %7s %7s %7s" % ("file", "lines", "hit", "percent"))
     for path, hit, found in rows:
-        percent = "%6.1f%%" % (100.0 * hit / found) if found else "   none"
+        if found:
+            percent = "%6.1f%%" % (100.0 * hit / found)
+        else:
+            percent = "   none" if path in procedural else "   none, no procedural code"
         print("%-40s %7d %7d %s" % (path, found, hit, percent))
     percent = 100.0 * total_hit / total_found if total_found else 0.0
     print("%-40s %7d %7d %6.1f%%" % ("total", total_found, total_hit, percent))
