@@ -272,9 +272,13 @@ Line coverage comes from the same runs as ``tb/top/run.sh`` with
 ``--coverage``, which builds the bench with Verilator's line coverage and
 has every run write its own data file. ``verilator_coverage`` merges them,
 and ``scripts/coverage_report.py`` gives the lines and hits of every file
-of ``rtl/`` outside ``rtl/sim``. A file without coverage data is a miss.
-Branches under ``ifdef SYNTHESIS`` are not compiled, so they are not
-counted. The equivalence checks of the unit benches cover them.
+of ``rtl/`` outside ``rtl/sim``. Verilator counts lines of procedural code
+only. A file of instances and continuous assignments therefore has no
+data and is listed so, while any other file without data is a miss. The
+functions of ``crc4.v`` are called from continuous assignments and show no
+hit although every frame passes through them. Branches under ``ifdef
+SYNTHESIS`` are not compiled, so they are not counted. The equivalence
+checks of the unit benches cover them.
 
 The rated-input case is written by the model when the step runs and is not
 committed. Muons at 0.05 per chamber per BX and noise offer 2 hits per BX

@@ -101,7 +101,7 @@ section, and simulation results from the last commit.
 | CI (`make test`) | 16 checks; a clean clone of 73fb10b passed all 16 in 13 min 0 s on an idle machine (phi synthesis and pack 743 s, planted faults 573 s); a clean clone of cba715b took 27 min 18 s in an earlier session (known issue 30) |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
 | Shell in identical fixed regions in both images | **open**: no constraint of the flow places a shell cell (known issue 36) |
-| Full-size runs as one make target | **open**: `make release` calls `scripts/release.sh`, which does not exist (known issue 37) |
+| Full-size runs as one make target | built (`make release`); not yet run as a whole, so no four-seed place and route exists (known issues 8 and 37) |
 | 10 ms recovery after BX clock loss | **open** with the data sheet's maximum PLL lock time |
 
 ## Known issues
@@ -181,10 +181,20 @@ figures of `scripts/ooc.sh`.
    offsets and domain reset commands are tied off in the top level until
    the register bus exists. The top-level bench checks only that the
    SDRAM and Ethernet outputs hold their inactive levels.
-8. **Release checks not run:** full-length Verilator runs at 40 Mhits/s per
-   SL, line coverage, the netlist smoke test, the four-state Icarus run, and
-   place and route on four seeds without `--timing-allow-fail`. The
-   release target itself is missing (see 37).
+8. **Release checks run one by one only.** `make release` has not run as
+   a whole. On the RTL of 4013db5, run step by step: the four-state start-up
+   passes both images (every domain out of reset at 332 µs, 4,799 samples of
+   57 output pins over 400 BX, none unknown, 18 and 21 minutes in Icarus);
+   the netlist smoke test passes the theta image (1,280 slots, no
+   mismatch) and was not run on the phi image, whose synthesis and
+   Verilator build take over an hour; the line coverage of the 31 top-level
+   runs is 98.2% of 2,216 RTL lines (`supervisor.v` 91.0%, `crc4.v` 0%
+   because Verilator counts no line in its functions). The rated input
+   passes on both images for the release's 40,000 BX (every SL at 1.0000
+   hits per BX, 40.00 Mhits/s, 160,000 slots each, no mismatch). No place
+   and route without
+   `--timing-allow-fail` has been run on four seeds, and the phi image has
+   never routed (see 1).
 9. **Routed crossings miss their bounds by chance of placement.** nextpnr
    does not time the crossings between the BX clock and the link and core
    clocks, so each route lands them where the placement puts the
@@ -271,8 +281,10 @@ figures of `scripts/ooc.sh`.
     the SL front vectors put a random word on an SL without a hit.
 24. **The images are not proven equal to their RTL.** The flow folds small
     synchronous resets and one-FF clock enables into logic with Yosys's
-    `dfflegalize`; its test proves the folding on a small design only, and no netlist of either
-    image is simulated or proved against the RTL.
+    `dfflegalize`; its test proves the folding on a small design only. The
+    theta netlist passes the `clean` case in simulation (netlist smoke test,
+    see 8), which is not a proof, and the phi netlist has not been
+    simulated.
 25. **The theta image misses 80 MHz on `core_clk` and 120 MHz on
     `rx_clk`.** Its route of 7d91b96 reaches 67.39 and 112.75 MHz
     (71.86 and 128.42 at bbd6b4d, `runs/theta-pnr-4.md`). The worst
@@ -386,11 +398,20 @@ figures of `scripts/ooc.sh`.
     identical fixed regions in both images. The LPF holds pins only,
     `scripts/pnr.sh` passes no region for the shell, and
     `constraints/floorplan_phi.py` covers phi core units only.
-37. **`make release` does not run.** It calls `scripts/release.sh`, which
-    is not in the tree, so none of the full-size runs (four seeds of both
-    images without an allow-fail option, full-length runs, coverage, the
-    netlist smoke test, the four-state run, the crossing and pin checks,
-    the packed bitstream) has one command yet.
+37. **The release checks rest on our own models and a reduced bench.** The
+    netlist smoke test needs DP16KD and MULT18X18D models, which Yosys does
+    not install, so it uses `tb/netlist/dp16kd_model.v` and the multiplier
+    model of the DSP proofs; both were written by the project and are
+    checked only through the netlist runs. On a netlist the bench finds
+    no receiver counters and no driven `hit_valid`, so those checks are
+    left out, and it runs the `clean` case only. The rated-input case
+    offers 2 hits per BX per SL, so the sender drops about half the hits
+    and few muons make a primitive (11,962 theta and 229 phi primitives in
+    40,000 BX); it
+    shows the rate and the bit-exact slots, not the efficiency. The
+    release's place-and-route step passes the phi image the region
+    constraints of `constraints/floorplan_phi.py`, and was checked with
+    `--dry-run` only.
 38. **The routed crossing check cannot fail an asynchronous crossing.**
     `scripts/routed_check.py` only confirms that paths exist between the
     clocks of an asynchronous row and does not look at them, and the row
