@@ -84,7 +84,7 @@ Architecture review
        rank order.
      - Model fit rate and drop count at 40 Mhits/s per SL; the full-length
        Verilator run at the same rate.
-     - model figure; full run open
+     - model figure; the 40,000-BX run of the release passes both images
    * - 7
      - A 32-entry filter core takes about 2,070 LUTs and a 2,048 x 16
        laterality table about 3,700, against 1,200 each.
