@@ -211,6 +211,95 @@ Interface review
      - Register-bus protocol model with loss, duplication and reordering.
      - model checked; RTL open
 
+Faults found after the theta layout
+-----------------------------------
+
+These faults were found by working cases through the documents and the RTL
+after the theta image had been placed and routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 4 30 22 10
+
+   * - No.
+     - Failing case
+     - Sev.
+     - Fix
+     - Test or run
+     - Status
+   * - 19
+     - A killer 55 entries after its victim late-kills it, and the segment
+       that gets the victim's ``id`` back is refused by the late-kill table.
+     - S
+     - None needed: a rival 33 or more entries later no longer finds the
+       victim in the ghost filter's history. The output chapter's bound is
+       corrected to 32 entries and 52 BX, above the 48-BX record life.
+     - Model tests of every killer position at three entry rates; the ghost
+       filter vectors at history depths 31 and 32.
+     - pass; no RTL bench runs the whole case
+   * - 20
+     - In a theta group, chamber 0's segment A is held for slot s, then
+       late-killed, and chamber 1's segment B for the same slot loses to it
+       at the scheduler input. An empty slot leaves. The same follows when
+       B loses first and A is killed later.
+     - S
+     - Each scheduler entry keeps the best item and a runner-up. Both are
+       asked of the late-kill table at the handoff, and the runner-up is
+       sent when the best is cancelled. A third item dropped at a full
+       entry whose two items are both cancelled is still lost and counted
+       in ``crowded_losses``.
+     - ``tb/unit/scheduler_kill`` drives both back ends with its own
+       expected words; model tests; back-end vectors.
+     - pass
+   * - 21
+     - In phi, candidate A beats candidate B in the chamber filter, and A's
+       SL segment is then late-killed. B's primitive is lost.
+     - S
+     - A loser's kill waits until its slot is due and is withheld when the
+       late-kill table names its killer. A later-stamped killer that is
+       killed after the loser's slot has left still costs the loser.
+     - ``tb/unit/chamber_late``; model tests; back-end vectors.
+     - pass
+   * - 22
+     - Group 0 aligns after the supervisor's 2 ms time-out. The core runs
+       without the counter alignment, and primitives leave 33 or 34 BX
+       after their newest hit until the BX clock is next lost.
+     - M
+     - The supervisor goes back to the counter alignment from ``S_RUN``
+       when group 0 aligns late, holding the core and tx in reset.
+     - ``tb/unit/late_align``; supervisor unit testbench.
+     - pass
+   * - 23
+     - ``tx_rst`` is released so that the next rotated phase is 1. Every
+       output group sends an empty frame with frame bit 1 before the first
+       frame at the time base's pattern phase.
+     - M
+     - The framer sends zeros until the reader's first load after reset.
+     - Top-level bench: every release in every run, and a run that
+       releases tx in each of the 24 ``tx_clk`` cycles of 8 BX.
+     - pass
+   * - 24
+     - A domain reset rises inside the setup window of a BX buffer write.
+       The slot address and the stored valid bit see different values, and
+       the framer sends a primitive 6 BX late with a valid CRC.
+     - M
+     - The buffers take the write-side reset through a register of the
+       write clock, and the core reset is asserted on ``core_clk``.
+     - ``scripts/reset_check.py`` on both images, with its own test
+       designs.
+     - pass
+   * - 25
+     - A crossing without a synchronizer, or with logic behind its first
+       stage, passes the routed crossing check. The pattern phase lead of
+       group 0 feeds its first stages into the alignment logic.
+     - L
+     - The routed check confirms the first stage of every asynchronous
+       crossing. The BX counter's alignment inputs pass two flops before
+       any logic.
+     - ``tests/routed_check.py`` with planted faults; routed check of the
+       theta layouts.
+     - test passes; layouts below
+
 Changes after the review
 ------------------------
 
