@@ -110,7 +110,7 @@ def main():
          [r"^miss: asynchronous crossing tx_clk to eth_rx_clk \(spare\) is not in the netlist"]),
         ("bad synchronizers", bad_synchronizer, chapter, 1,
          [r"^miss: rx_clk to bx_ref \(pattern phase lead of group 0\): first stage \S+ feeds ",
-          r"^miss: sys_clk to core_clk \(register bus; domain resets\): logic between the source "
+          r"^miss: sys_clk to core_clk \(register bus; core reset\): logic between the source "
           r"and the first stage "]),
         ("report missing", no_report, chapter, 1, [r"^routed check: FAIL, .*report.json: missing"]),
     ]

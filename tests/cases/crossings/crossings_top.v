@@ -56,7 +56,7 @@ module crossings_top #(
     reg  domain_reset_request;
 
     reset_sync sys_reset_sync (.clk(sys_clk), .reset_in(~pll_sys_lock), .reset_out(sys_reset));
-    reset_sync core_reset_sync (.clk(core_clk), .reset_in(domain_reset_request), .reset_out(core_rst));
+    reset_sync #(.SYNC_ASSERT(1)) core_reset_sync (.clk(core_clk), .reset_in(domain_reset_request), .reset_out(core_rst));
     reset_sync rx_reset_sync (.clk(rx_clk), .reset_in(domain_reset_request), .reset_out(rx_rst));
     reset_sync tx_reset_sync (.clk(tx_clk), .reset_in(domain_reset_request), .reset_out(tx_rst));
 
