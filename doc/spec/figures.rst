@@ -109,7 +109,7 @@ scored.
      - 0.760
      - 1560
      - 99.5%
-     - 12.4%
+     - 12.5%
      - 33
    * - theta
      - pileup 0.02 per chamber per BX
@@ -219,7 +219,7 @@ BX over the 3,000 BX of the run, and the worst SL is given in parentheses.
      - 6.6%
      - 0.078
      - 77.2%
-     - 76.7%
+     - 76.9%
    * - theta
      - 1.26
      - 0.99

@@ -51,15 +51,18 @@ Verilator, Icarus Verilog, SymbiYosys and Python 3 with numpy and pytest.
 ## Model figures
 
 The model owns the efficiency and ghost-rate figures. These come from
-`make figures` at commit 3b82896; the specification's figures section has
-the full tables, the definitions and the command behind each one.
+`make figures` on the model of commit 8489ea6; the specification's
+figures section has the full tables, the definitions and the command behind
+each one. The scheduler's runner-up raised the theta ghosts at 100 kHz of
+noise from 12.4% to 12.5%, because a slot that a late kill used to leave
+empty now carries the runner-up.
 
 | Run (`python3 model/figures.py efficiency`) | Phi efficiency | Theta efficiency | Theta ghosts per muon |
 |---|---|---|---|
 | single muons | 100.0% | 99.9% | 0.1% |
 | 95% hit efficiency | 87.8% | 95.0% | 5.0% |
 | noise 20 kHz per cell | 99.6% | 99.9% | 0.3% |
-| noise 100 kHz per cell | 87.9% | 99.5% | 12.4% |
+| noise 100 kHz per cell | 87.9% | 99.5% | 12.5% |
 | pileup 0.02 per chamber per BX | 98.7% | 98.3% | 0.2% |
 | pileup 0.05 per chamber per BX | 97.1% | 96.3% | 0.5% |
 
