@@ -175,8 +175,17 @@ sharers at every verdict. The lowest slot with a waiting kill that is due
 is isolated as ``ready & (~ready + 1)`` and registered. In the next cycle
 its stamp, ``cid`` and killer record are read, the record through the
 verdict slot, and in the cycle after the record is the late-kill query
-``killer_ids`` with ``uses`` 3. The kill port is loaded unless
+``killer_ids`` with ``uses`` 3. Kill port 0 is loaded unless
 ``killer_named`` is set.
+
+A sharer whose due flip-flop is set when the candidate wins is not made to
+wait. Its ``{cid[4], stamp}`` is read at the sharer's slot in the verdict
+stage, by one more read port per sharer, and the kill ports are loaded
+with it at the end of that cycle. The port words are selected from the
+held kill and the two sharers before the duel is decided, and the duel
+only gates the valid bits. One 11-bit register holds the fast kill that
+waits a cycle. The next waiting-kill bit is formed for both outcomes ahead
+of the duel, as the valid bits are.
 
 Every candidate enters at most 28 BX after its stamp, and every entry is
 checked at each phase 0 from the BX after its verdict on. Its age at a
@@ -206,8 +215,8 @@ cycle a valid entry is 1 to 31 BX old, so it never matches.
      - coordinate item, cycle c + 1, ``item`` meaningful with valid only
    * - ``kill_valid``, ``kill_stamp``, ``kill_cid``
      - 2, 12, 10
-     - port p at bit p, ``[6p+5:6p]`` and ``[5p+4:5p]``, three cycles after
-       the pick, port 1 zero
+     - port p at bit p, ``[6p+5:6p]`` and ``[5p+4:5p]``, port 0 three
+       cycles after the pick or a fast kill, port 1 a fast kill
    * - ``count_candidates`` to ``count_expired``
      - 7 × 16
      - candidates, entry_late_kills, late_drops, entered, killed_on_entry,

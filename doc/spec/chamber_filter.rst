@@ -13,7 +13,8 @@ forwards every candidate it accepts at once and decides its fate two cycles
 later. A candidate that loses, or an older one that it beats, is then
 cancelled downstream by a kill message. The kill waits until the loser's
 slot is about to leave, and is withheld if the late-kill table names the
-candidate that beat it by then.
+candidate that beat it by then. A loser beaten after that point has its
+kill sent at once.
 
 Entry
 ~~~~~
@@ -89,7 +90,8 @@ the candidate ahead.
      - killer record of the kill being decided, and the table's answer
    * - ``kill_valid[1:0]``
      - 2
-     - kill ports 0 and 1, three cycles after the pick, port 1 low
+     - kill ports 0 and 1, deferred kills on port 0, fast kills on port 1
+       and on a free port 0
    * - ``kill_stamp[1:0]``, ``kill_cid[1:0]``
      - 2 × 6, 2 × 5
      - stamp and ``cid`` of the killed candidate
@@ -120,7 +122,24 @@ asked about in phase 1 of BX ``stamp + 29``, on the same records as the
 scheduler's handoff reading of its slot, and its kill is on the kill port at
 phase 0 of BX ``stamp + 30``, the last cycle in which the scheduler cancels
 a held entry. A waiting kill is dropped when its slot is written by a new
-candidate or the loser becomes 32 BX old. Kill port 1 stays low.
+candidate or the loser becomes 32 BX old.
+
+An entry that is already due when a verdict beats it has missed its pick.
+Its kill takes the fast path and is sent in the cycle after the verdict,
+without asking the table. A killer with a later stamp than the loser's
+beats it this late (a killer one BX newer has its verdict up to phase 0 of
+BX ``stamp + 29`` of the loser). The fast kills of a cycle are, in this
+order, one held from the previous cycle, the SL1 sharer and the SL3
+sharer:
+
+- The first goes on kill port 1.
+- The second goes on kill port 0 when no deferred kill is on it, and is
+  otherwise held for the next cycle.
+- The third is held when port 0 is free, and is otherwise dropped.
+
+A fast kill from a verdict up to phase 1 of BX ``stamp + 29`` of the
+loser, or a held one from a verdict up to phase 0 of that BX, reaches the
+scheduler by phase 0 of BX ``stamp + 30``.
 
 Late kills do not change the history. A late-killed entry still duels, and
 a reprieved loser stays invalid.
@@ -128,8 +147,8 @@ a reprieved loser stays invalid.
 Limits
 ~~~~~~
 
-Every duel that the late-kill table can settle before the loser's slot
-leaves is settled by it. The following cases remain. The bounds use the
+Every duel that the late-kill table can settle before the loser is picked
+is settled by it. The following cases remain. The bounds use the
 entry times, 23 BX after the stamp at the earliest (see the latency table in
 the output section) and 27 BX at the latest.
 
@@ -146,24 +165,33 @@ the output section) and 27 BX at the latest.
   because the loser's slot leaves before the killer's fate is known.
 - A loser that two better sharers beat is reprieved when either of them is
   late-killed. It then comes out next to the other sharer.
+- A fast kill is never reprieved. A late kill of its killer that the
+  killer's entry check missed and the loser's handoff reading would have
+  seen (recorded in the at most 4 cycles from the killer's entry to phase 0
+  of BX ``stamp + 29`` of the loser) then costs the loser as well as the
+  killer. The model counts these fast kills in ``fast_not_reprieved``.
 - Losers of one stamp share the kill port, so a second one has its kill one
   cycle after the handoff, and is sent as well if the scheduler still holds
   it. The refit's single candidate per BX keeps this rare.
 - A loser whose slot is written again before its kill is due is sent as
   well. With one candidate per BX this takes 16 BX, when the loser is at
   least 39 BX old.
-- An entry killed from phase 1 of BX ``stamp + 28`` on has its kill after
-  the handoff, and is sent as well. Without the wait this held only from
-  phase 1 of BX ``stamp + 29``.
+- An entry beaten from phase 0 of BX ``stamp + 30`` on, which needs a
+  killer at least 2 BX newer, has its kill after the handoff, and is sent
+  as well. So is one whose fast kill is held from a verdict in phase 1 of
+  BX ``stamp + 29``, and one whose fast kill is dropped. A drop needs two
+  verdicts in a row that each beat two due entries, beside two deferred
+  kills. The model counts drops in ``fast_kills_dropped``.
 - The history keeps a late-killed winner and not the reprieved loser, so a
   later candidate can duel the wrong one. This gives an extra primitive or
   a further reprieve.
 
-All cases but the first give an extra primitive, not a lost one. A loser
-and its killer with the same stamp meet in one scheduler entry, and a
-waiting loser stays in the scheduler until the handoff cycle, so whether
-such a loser comes out also depends on the scheduler keeping the second
-item of an entry (see the output section).
+All cases but the first two give an extra primitive. An extra primitive
+that is better than another item of its slot takes the slot from it, so
+that item is lost. A loser and its killer with the same stamp meet in one
+scheduler entry, and a waiting loser stays in the scheduler until the
+handoff cycle, so whether such a loser comes out also depends on the
+scheduler keeping the second item of an entry (see the output section).
 
 Coordinate item
 ~~~~~~~~~~~~~~~
@@ -230,8 +258,9 @@ same 89-bit item to the global coordinates.
    * - ``expired``
      - entries invalidated by age
 
-The model also counts ``reprieved`` and ``killer_cancelled_after_kill``
-(see Kills and Limits), which have no counter in the RTL.
+The model also counts ``reprieved``, ``killer_cancelled_after_kill``,
+``fast_kills``, ``fast_not_reprieved`` and ``fast_kills_dropped`` (see Kills
+and Limits), which have no counter in the RTL.
 
 Two-chamber selection
 ---------------------

@@ -71,30 +71,42 @@ class ChamberFilter(Unit):
         self.killer_stamps = [()] * HISTORY        # model figures only
         self.pick = None                           # slot picked in the previous cycle
         self.read = None                           # kill read in the previous cycle
+        self.held = None                           # fast kill that found no port
         self.checks = []                           # sent kills whose killers are still open
         self.entered = 0
         self.out_item = None
         self.out_kills = []
         self.counters = dict(candidates=0, late_drops=0, entry_late_kills=0, entered=0,
                              killed_on_entry=0, entries_killed=0, expired=0, reprieved=0,
-                             killer_cancelled_after_kill=0)
+                             killer_cancelled_after_kill=0, fast_kills=0, fast_not_reprieved=0,
+                             fast_kills_dropped=0)
 
     def _named(self, cycle, read):
         return any(self.kill_table.killed(cycle, stream, read["ids"][stream]) for stream in (0, 1))
+
+    def _run_checks(self, cycle):
+        due = [(counter, read) for at, counter, read in self.checks if at <= cycle]
+        self.checks = [check for check in self.checks if check[0] > cycle]
+        for counter, read in due:
+            if self._named(cycle, read):
+                self.counters[counter] += 1
 
     def _check_later(self, cycle, bx, phase, read):
         """A killer whose slot is later than the loser's can still be cancelled at
         its own handoff. Its table reading is made in phase 1 of BX stamp + 29."""
         ahead = [29 - (bx - stamp) % 64 for stamp in read["killer_stamps"]]
         if ahead and max(ahead) > 0:
-            self.checks.append((cycle + 2 * max(ahead) + 1 - phase, read))
+            self.checks.append((cycle + 2 * max(ahead) + 1 - phase,
+                                "killer_cancelled_after_kill", read))
 
-    def _run_checks(self, cycle):
-        due = [read for at, read in self.checks if at == cycle]
-        self.checks = [(at, read) for at, read in self.checks if at > cycle]
-        for read in due:
-            if self._named(cycle, read):
-                self.counters["killer_cancelled_after_kill"] += 1
+    def _fast_kill(self, cycle, bx, phase, read):
+        """A fast kill is not reprieved. The deferred kill would have asked the
+        table in phase 1 of BX stamp + 29 of the loser, and a kill that it names
+        then is counted."""
+        self.counters["fast_kills"] += 1
+        ahead = 29 - (bx - read["stamp"]) % 64
+        self.checks.append((cycle + 2 * ahead + 1 - phase, "fast_not_reprieved", read))
+        self._check_later(cycle, bx, phase, read)
 
     def clock(self, cycle, candidate=None):
         outputs = dict(item=self.out_item, kills=self.out_kills)
@@ -109,7 +121,6 @@ class ChamberFilter(Unit):
             else:
                 self.out_kills.append(dict(stamp=self.read["stamp"], cid=self.read["cid"]))
                 self._check_later(cycle, bx, phase, self.read)
-        self._run_checks(cycle)
         self.read = None
         if self.pick is not None:
             verdict = self.verdict[self.pick]
@@ -123,11 +134,13 @@ class ChamberFilter(Unit):
         def age_is(entry, age):
             return "stamp" in entry and (bx - entry["stamp"] - age) % 32 == 0
         aged = [age_is(entry, EXPIRY_BX) for entry in self.history]
+        due_at_start = list(self.due)
         for slot in range(HISTORY):
             self.pending[slot] = self.pending[slot] and slot != self.pick and not aged[slot]
             self.due[slot] = self.due[slot] or (phase == 0 and age_is(self.history[slot], DUE_AGE_BX))
 
         # verdict, on the state at the start of the cycle
+        fast = []
         pending = self.stages[-1]
         if pending is not None:
             slot = pending["cid"] % HISTORY
@@ -154,15 +167,31 @@ class ChamberFilter(Unit):
             else:
                 self.counters["entries_killed"] += len(sharing)
                 self.killer_stamps[slot] = (pending["stamp"],)
-                for n, entry in sharing:
+                # An entry that is already due has missed its pick, so its kill
+                # goes on the fast path, SL1 sharer first.
+                for n, entry in by_sl1 + by_sl3:
                     entry["valid"] = False
-                    if n != slot:
-                        self.verdict[n] = slot
+                    self.verdict[n] = slot
+                    if due_at_start[n]:
+                        fast.append(dict(slot=n, stamp=entry["stamp"], cid=entry["cid"],
+                                         ids=self.killers[slot],
+                                         killer_stamps=(pending["stamp"],)))
+                    elif n != slot:
                         self.pending[n] = not aged[n]
                 self.pending[slot] = False
             self.verdict[slot] = slot
             self.due[slot] = phase == 0 and (bx - pending["stamp"] - DUE_AGE_BX) % 32 == 0
             self.history[slot] = pending
+
+        # fast kills on port 1, and on port 0 when the deferred kill leaves it free
+        queue = ([] if self.held is None else [self.held]) + fast
+        free = 1 if self.out_kills else 2
+        for kill in queue[:free]:
+            self.out_kills.append(dict(stamp=kill["stamp"], cid=kill["cid"]))
+            self._fast_kill(cycle, bx, phase, kill)
+        self.held = queue[free] if len(queue) > free else None
+        self.counters["fast_kills_dropped"] += len(queue[free + 1:])
+        self._run_checks(cycle)
 
         # expiry
         if phase_of(cycle) == 0:

@@ -254,6 +254,87 @@ def test_losers_of_one_stamp_share_the_kill_port():
     assert chain.scheduler.counters["filter_kill_misses"] == 0
 
 
+def test_entry_beaten_after_its_pick_point():
+    # A (stamp 30) holds its slot over B. A verdict in cycle 116 is in time
+    # for A's pick in cycle 117. A killer that beats A after that sends A's
+    # kill at the verdict + 1, in time for the handoff in cycle 120, so B
+    # comes out. Verdicts up to cycle 119 make it, one in cycle 120 does not.
+    loser = candidate(30, 5, 200, 1, 2)
+    runner_up = candidate(30, 3, 30, 5, 6)
+    for stamp, entry, sent, kills in ((31, 114, [(30, 3), (31, 5)], 0),
+                                      (31, 115, [(30, 3), (31, 5)], 0),
+                                      (31, 116, [(30, 3), (31, 5)], 0),
+                                      (32, 117, [(30, 3), (32, 5)], 0),
+                                      (32, 118, [(30, 5), (32, 5)], 1)):
+        killer = candidate(stamp, 5, 100, 1, 9)
+        chain = Chain().run({80: loser, 82: runner_up, entry: killer}, 300)
+        assert chain.sent_t0() == sent, entry
+        assert chain.kills == [(entry + 3 if entry >= 115 else 120, 30, 0)], entry
+        assert chain.filter.counters["fast_kills"] == (entry >= 115), entry
+        assert chain.scheduler.counters["filter_cancels"] == 1 - kills, entry
+        assert chain.scheduler.counters["filter_kill_misses"] == kills, entry
+
+
+def test_fast_kill_is_not_reprieved():
+    # The killer's SL3 segment is late-killed after the fast kill has left.
+    # The deferred kill would have been withheld, so the case is counted.
+    loser = candidate(30, 5, 200, 1, 2)
+    runner_up = candidate(30, 3, 30, 5, 6)
+    killer = candidate(31, 5, 100, 1, 9)
+    for raised, counted in ((118, 1), (119, 0)):
+        chain = Chain().run({80: loser, 82: runner_up, 116: killer}, 300,
+                            late={raised: late_vector(1, 9)})
+        assert chain.sent_t0() == [(30, 3)], raised
+        assert chain.filter.counters["fast_kills"] == 1
+        assert chain.filter.counters["fast_not_reprieved"] == counted, raised
+        assert chain.filter.counters["killer_cancelled_after_kill"] == 1, raised
+
+
+def test_two_losers_of_one_verdict_after_their_pick_point():
+    # Both take the fast path, SL1 sharer on port 1 and SL3 sharer on port 0.
+    first = candidate(30, 3, 5, 1, 2)
+    second = candidate(30, 3, 5, 3, 4)
+    killer = candidate(31, 5, 5, 1, 4)
+    chain = Chain().run({80: first, 82: second, 116: killer}, 300)
+    assert sorted(chain.kills) == [(119, 30, 0), (119, 30, 1)]
+    assert chain.sent_t0() == [(31, 5)]
+    assert chain.filter.counters["fast_kills"] == 2
+    assert chain.scheduler.counters["filter_cancels"] == 2
+
+
+def test_fast_kills_around_a_deferred_kill():
+    # A loser of stamp 29 has its deferred kill on port 0 in cycle 118. The
+    # verdict of cycle 117 beats two due entries, so the second waits for
+    # port 1 in cycle 119, still in time for the handoff in cycle 120.
+    loser = candidate(29, 3, 5, 7, 8)
+    winner = candidate(29, 5, 5, 7, 10)
+    first = candidate(30, 3, 5, 1, 2)
+    second = candidate(30, 3, 5, 3, 4)
+    killer = candidate(31, 5, 5, 1, 4)
+    chain = Chain().run({78: winner, 79: loser, 80: first, 82: second, 115: killer}, 300)
+    assert sorted(chain.kills) == [(118, 29, 1), (118, 30, 2), (119, 30, 3)]
+    assert chain.sent_t0() == [(29, 5), (31, 5)]
+    assert chain.filter.counters["fast_kills"] == 2
+    assert chain.scheduler.counters["filter_kill_misses"] == 0
+
+
+def test_third_fast_kill_is_dropped():
+    # Two losers of stamp 29 hold port 0 in cycles 118 and 119. The verdicts
+    # of cycles 117 and 118 beat two due entries each. The second of cycle
+    # 117 waits a cycle, the first of cycle 118 waits a cycle, and the
+    # second of cycle 118 has no port left before its handoff in cycle 120.
+    entries = {81: candidate(29, 5, 1, 40, 41), 82: candidate(29, 3, 5, 40, 42),
+               83: candidate(29, 3, 5, 43, 41), 115: candidate(31, 5, 5, 50, 53),
+               116: candidate(31, 5, 5, 54, 57)}
+    for n, ids in enumerate(((50, 51), (52, 53), (54, 55), (56, 57))):
+        entries[84 + n] = candidate(30, 3, 5, *ids)
+    chain = Chain().run(entries, 300)
+    assert sorted(chain.kills) == [(118, 29, 1), (118, 30, 3), (119, 29, 2), (119, 30, 4),
+                                   (120, 30, 5)]
+    assert chain.filter.counters["fast_kills"] == 3
+    assert chain.filter.counters["fast_kills_dropped"] == 1
+
+
 def test_refit_word_is_accepted():
     fields = candidate(30, 4, 50, 1, 2, position=-1234, slope=-300)
     by_word = Chain().run({cycle_at(52): refit.pack_candidate(fields)}, 200)

@@ -198,6 +198,18 @@ def directed(run, image, rng):
                       2 + gap: dict(cand_valid=1, cand=candidate(rng, stamp + 1, (11, 13), 5, 30)),
                       3 + gap: dict(cand_valid=1, cand=candidate(rng, stamp, (14, 12), 3, 1))}
             play(run, events, 100)
+        # fast kills of due entries beside deferred kills on port 0, one held a
+        # cycle and one deferred
+        run.to_phase0()
+        stamp = run.bx - 10
+        events = {1: dict(cand_valid=1, cand=candidate(rng, stamp - 1, (40, 41), 5, 1)),
+                  2: dict(cand_valid=1, cand=candidate(rng, stamp - 1, (40, 42), 3, 5)),
+                  3: dict(cand_valid=1, cand=candidate(rng, stamp - 1, (43, 41), 3, 5)),
+                  35: dict(cand_valid=1, cand=candidate(rng, stamp + 1, (50, 53), 5, 5)),
+                  36: dict(cand_valid=1, cand=candidate(rng, stamp + 1, (54, 57), 5, 5))}
+        for n, ids in enumerate(((50, 51), (52, 53), (54, 55), (56, 57))):
+            events[4 + n] = dict(cand_valid=1, cand=candidate(rng, stamp, ids, 3, 5))
+        play(run, events, 120)
         # entries expire 32 BX after their stamp
         run.to_phase0()
         stamp = run.bx - 13

@@ -238,12 +238,54 @@ module chamber_filter (
         end
 
     wire [4:0]   due_bx  = core_bx[4:0] + DUE_AHEAD;
-    wire         lives   = s2_valid && !dies;
     wire [H-1:0] beaten  = share0 | (share1 & {H{sharer1_valid}});
     wire [H-1:0] ready   = pending & due;
     wire         own_due = s2_stamp[4:0] == due_bx && !phase;
     wire [13:0]  killer  = {sharer0_valid && not_better0 ? sharer0[21:15] : s2_ids[13:7],
                             sharer1_valid && not_better1 ? sharer1[21:15] : s2_ids[6:0]};
+
+    // Picked in cycle u, read in u + 1, asked of the table in u + 2 and on
+    // kill port 0 in u + 3. A slot 28 BX old at phase 1 is picked in time
+    // for the scheduler's last cycle before the handoff, and the table is
+    // asked in the same cycle as for the handoff.
+    reg         pick_valid, read_valid;
+    reg  [3:0]  pick_slot, read_slot;
+    wire [3:0]  pick_verdict = verdict[4*pick_slot +: 4];
+    reg  [6:0]  read_victim;                 // {cid[4], stamp}
+    reg  [13:0] read_ids;
+
+    assign killer_ids = read_ids;
+
+    // FAST KILLS
+    // An entry that is already due when it is beaten has missed its pick, so
+    // its kill leaves at the verdict + 1 without asking the table. Port 1
+    // takes a held kill first, then the SL1 and the SL3 sharer, and port 0
+    // takes the next one when no deferred kill is on it. One more waits a
+    // cycle, and a third is dropped, as any kill of it would come after its
+    // handoff. The kill words are chosen ahead of the duel.
+    reg         held_valid;
+    reg  [10:0] held_kill;
+
+    wire        due0 = |(share0 & due);
+    wire        due1 = sharer1_valid && |(share1 & due);
+    (* keep *) wire fast_any  = s2_valid && (due0 || due1);
+    (* keep *) wire fast_more = s2_valid && ((held_valid && (due0 || due1)) || (due0 && due1));
+    (* keep *) wire fast_full = s2_valid && held_valid && due0 && due1;
+    wire [10:0] fast0_kill = {victims[index0], index0};    // {cid[4], stamp, cid[3:0]}
+    wire [10:0] fast1_kill = {victims[index1], index1};
+    wire        deferred_kill = read_valid && !killer_named;
+
+    wire        second_valid = !dies && fast_more;
+    wire [10:0] first_kill   = held_valid ? held_kill : due0 ? fast0_kill : fast1_kill;
+    wire [10:0] second_kill  = held_valid && due0 ? fast0_kill : fast1_kill;
+
+    always @(posedge clk) begin
+        if (rst)
+            held_valid <= 1'b0;
+        else
+            held_valid <= deferred_kill ? second_valid : !dies && fast_full;
+        held_kill <= deferred_kill ? second_kill : fast1_kill;
+    end
 
     // The lowest ready slot is picked.
     wire [H-1:0] picked      = ready & (~ready + 16'd1);
@@ -265,19 +307,21 @@ module chamber_filter (
     generate
         for (e = 0; e < H; e = e + 1) begin : defer
             (* keep *) wire reaches_due;
+            (* keep *) wire pending_if_dies, pending_if_lives;
+            wire            kept = pending[e] && !picked[e] && !expiring[e];
 
-            assign reaches_due = history_stamp[5*e +: 5] == due_bx && !phase;
+            assign reaches_due      = history_stamp[5*e +: 5] == due_bx && !phase;
+            assign pending_if_dies  = own[e] || kept;
+            assign pending_if_lives = !own[e] && (kept || (s2_valid && beaten[e] && !due[e]
+                                                           && !expiring[e]));
 
             always @(posedge clk) begin
                 if (rst) begin
                     pending[e] <= 1'b0;
                     due[e]     <= 1'b0;
-                end else if (own[e]) begin
-                    pending[e] <= dies;
-                    due[e]     <= own_due;
                 end else begin
-                    pending[e] <= ((pending[e] && !picked[e]) || (lives && beaten[e])) && !expiring[e];
-                    due[e]     <= due[e] || reaches_due;
+                    pending[e] <= dies ? pending_if_dies : pending_if_lives;
+                    due[e]     <= own[e] ? own_due : due[e] || reaches_due;
                 end
 
                 if (own[e] || beaten[e])
@@ -292,18 +336,6 @@ module chamber_filter (
             victims[s2_cid[3:0]] <= {s2_cid[4], s2_stamp};
         end
 
-    // Picked in cycle u, read in u + 1, asked of the table in u + 2 and on
-    // kill port 0 in u + 3. A slot 28 BX old at phase 1 is picked in time
-    // for the scheduler's last cycle before the handoff, and the table is
-    // asked in the same cycle as for the handoff. Port 1 is not used.
-    reg         pick_valid, read_valid;
-    reg  [3:0]  pick_slot, read_slot;
-    wire [3:0]  pick_verdict = verdict[4*pick_slot +: 4];
-    reg  [6:0]  read_victim;                 // {cid[4], stamp}
-    reg  [13:0] read_ids;
-
-    assign killer_ids = read_ids;
-
     always @(posedge clk) begin
         if (rst) begin
             pick_valid <= 1'b0;
@@ -312,15 +344,17 @@ module chamber_filter (
         end else begin
             pick_valid <= first_valid;
             read_valid <= pick_valid;
-            kill_valid <= {1'b0, read_valid && !killer_named};
+            kill_valid <= {held_valid || (!dies && fast_any), deferred_kill || second_valid};
         end
         pick_slot   <= first;
         read_slot   <= pick_slot;
         read_victim <= victims[pick_slot];
         read_ids    <= killers[pick_verdict];
 
-        kill_stamp <= {6'd0, read_victim[5:0]};
-        kill_cid   <= {5'd0, read_victim[6], read_slot};
+        kill_stamp[11:6] <= first_kill[9:4];
+        kill_cid[9:5]    <= {first_kill[10], first_kill[3:0]};
+        kill_stamp[5:0]  <= deferred_kill ? read_victim[5:0] : second_kill[9:4];
+        kill_cid[4:0]    <= deferred_kill ? {read_victim[6], read_slot} : {second_kill[10], second_kill[3:0]};
     end
 
     // COUNTERS
