@@ -389,7 +389,8 @@ module tb_scheduler_kill;
             end
 
             // Every entry outlives its expiry at BX stamp + 32 inside the scenario
-            // unless C kills it. A losing C is cancelled in the coordinates.
+            // unless C kills it. Every filter kill waits for its slot's handoff,
+            // so a losing C is cancelled in the scheduler.
             check_counter(name, "candidates", phi_counters[0*16 +: 16], entered);
             check_counter(name, "filter entry_late_kills", phi_counters[1*16 +: 16], 0);
             check_counter(name, "filter late_drops", phi_counters[2*16 +: 16], 0);
@@ -398,8 +399,8 @@ module tb_scheduler_kill;
             check_counter(name, "entries_killed", phi_counters[5*16 +: 16], c_wins);
             check_counter(name, "expired", phi_counters[6*16 +: 16], entered - 1 * (enter_c >= 0));
             check_counter(name, "converted", phi_counters[7*16 +: 16], entered);
-            check_counter(name, "coordinates filter_kills", phi_counters[8*16 +: 16], c_loses);
-            check_counter(name, "received", phi_counters[9*16 +: 16], entered - c_loses);
+            check_counter(name, "coordinates filter_kills", phi_counters[8*16 +: 16], 0);
+            check_counter(name, "received", phi_counters[9*16 +: 16], entered);
             check_counter(name, "scheduler late_drops", phi_counters[10*16 +: 16], 0);
             if (slot_drops >= 0) begin
                 check_counter(name, "slot_drops", phi_counters[11*16 +: 16], slot_drops);
@@ -408,7 +409,7 @@ module tb_scheduler_kill;
                 check_counter(name, "slot_drops + late_cancels",
                               phi_counters[11*16 +: 16] + phi_counters[13*16 +: 16], late_cancels);
             end
-            check_counter(name, "filter_cancels", phi_counters[12*16 +: 16], c_wins);
+            check_counter(name, "filter_cancels", phi_counters[12*16 +: 16], c_wins + c_loses);
             check_counter(name, "sent", phi_counters[14*16 +: 16], sent);
             check_counter(name, "empty_slots", phi_counters[15*16 +: 16], slots - sent);
             check_counter(name, "filter_kill_misses", phi_counters[16*16 +: 16], 0);
@@ -508,7 +509,7 @@ module tb_scheduler_kill;
             end
             for (k = 0; k < 2; k = k + 1) begin
                 enter_b = k == 0 ? 38 : 42;
-                for (enter_c = 44; enter_c <= 56; enter_c = enter_c + 2) begin
+                for (enter_c = 44; enter_c <= 56; enter_c = enter_c + (enter_c < 54 ? 2 : 1)) begin
                     $sformat(name, "phi sweep B %0d C %0d", enter_b, enter_c);
                     phi_case(name, 40, enter_b, -1, 0, -1, enter_c, 1, phi_b_word, 0, 0, 0);
                 end
