@@ -587,14 +587,21 @@ The wrappers were run with their five source files each::
      - 2,290
      - 3,021
      - 1,591
-   * - area round (present)
+   * - area round
      - 3,371
      - 1,974
      - 2,574
      - 1,484
+   * - runner-up, deferred and fast filter kills (present)
+     - 4,958
+     - 2,219
+     - 3,418
+     - 1,530
 
-The present version reaches 117.7, 113.5 and 115.3 MHz in phi (seeds 1, 2
-and 3) and 114.2 and 117.4 MHz in theta (seeds 1 and 2). The phi back end
+The present version reaches 107.3, 113.3 and 111.3 MHz in phi (seeds 1, 2
+and 3) and 116.0 and 118.7 MHz in theta (seeds 1 and 2). The area round
+version reached 117.7, 113.5 and 115.3 MHz in phi and 114.2 and 117.4 MHz
+in theta. The phi back end
 takes 2 EBR and the theta back end 6, both 2 MULT18X18D. The targets are
 3,000 LUT4 for the phi back end and 2,500 for the theta back end, and
 107 MHz on seed 1 and on one of seeds 2 and 3. The timing target is met,
