@@ -353,76 +353,68 @@ figures of `scripts/ooc.sh`.
     filter's RTL is compared with the model on history depths of 31 and 32
     entries, but no RTL bench runs the whole case through the late-kill
     table.
-32. **The scheduler can lose a primitive to a late-killed item, in both
-    images.** At the input the late-kill table is asked about the
-    arriving item only, never about the held one. An entry whose held
-    item's segment has already been late-killed therefore still beats a
-    live item for the same slot, and the held item is cancelled at the
-    handoff, so an empty slot leaves. The same loss follows in the other
-    order, when the live item loses first and the held item's segment is
-    killed later. The phi chamber filter no longer adds to this: it holds
-    each kill until the loser's handoff and withholds it when the killer is
-    late-killed by then (chamber filter chapter, Kills). A killer with a
-    later stamp that is late-killed after the loser's slot has left still
-    costs the loser, at most 9 BX before the killer's handoff (chamber
-    filter chapter, Limits). In theta this happens when two muons
-    cross the two chambers of a group in the same BX and one of them has a
-    three-hit segment that is released, held and then killed. Found by
-    reasoning through the output chapter's steps. Not mended, and no bench
-    shows it yet.
-33. **A group 0 that aligns after the 2 ms time-out leaves the BX counter
-    unaligned.** When the supervisor's `S_RX_ALIGN` times out before group
-    0 has aligned, the core and the framers are released without the
-    counter alignment, and nothing requests it later. Primitives then
-    leave 33 or 34 BX after their newest hit, or not at all where the
-    frame age at the link-to-core buffer comes out above 3, until the BX
-    clock is next lost. Cables that come up after about 1.9 ms can cause
-    it. Found by reading `supervisor.v` and `bx_counter.v`. Not mended,
-    and no bench shows it yet.
-34. **The first output frame after a `tx_clk` release can carry the
-    wrong frame bit.** The core-to-framer reader and the framer run on the
-    rotated phase. When `tx_rst` is released so that the next phase is 1,
-    the framer builds a frame before the reader's first load, and takes
-    its frame bit from the reset value of the read BX. One empty frame
-    with frame bit 1 then leaves just before the first frame at the time
-    base's pattern phase, and where that phase's frame bit is 0 a
-    receiver counts a pattern error at every release. Found by reading
-    `dttp_top.v`, `bx_buffer.v` and `link_tx_logic.v`. Not mended, and no
-    bench shows it yet.
-35. **A domain reset alone could corrupt a BX buffer write once the
-    reset commands are connected.** Each domain reset is asserted
-    asynchronously and, in the core-to-framer buffer and the
-    link-to-core buffer, reaches the write address and the stored valid
-    bit as a synchronous term without a register of the writer's clock.
-    A reset that rises in a write's setup window could write a slot valid
-    with the tag of another BX. Today every domain reset is asserted
-    together and the commands are tied off, so the images are not hurt.
-    Found by reading `bx_buffer.v` and `reset_sync.v`. No structural check
-    of this exists yet.
+32. **A killed item can still cost a live primitive in three rare
+    cases.** Each scheduler entry keeps the best item and a runner-up and
+    sends the runner-up when the best is cancelled at the handoff, and the
+    phi chamber filter holds each loser's kill until its slot is due and
+    withholds it when the killer has been late-killed by then. What is
+    left:
+    - a third item for one slot, worse than both held items, is dropped
+      and lost when both held items are cancelled later (counted in
+      `crowded_losses`; the model's crowding runs of 6,000 BX never drop
+      a third item);
+    - a phi killer with a later stamp that is late-killed after the
+      loser's slot has left still costs the loser, at most 9 BX before the
+      killer's handoff (chamber filter chapter, Limits);
+    - a phi loser beaten after its pick point gets a fast kill on port 1
+      without the reprieve, so a killer late-killed in the following four
+      cycles costs both (the model counts it as `fast_not_reprieved`, 7
+      times in the unit vectors' random streams, never in the physics-like
+      runs).
+    The runner-up costs about 950 LUT4 per theta back end and, with the
+    filter's deferred and fast kills, about 1,950 per phi back end
+    (out of context, back-end RTL chapter). The phi back end keeps
+    107.25 MHz on seed 1, 0.25 MHz above its target.
+33. **The late group-0 alignment is shown at unit level only.** The
+    supervisor now goes back to the counter alignment when group 0 aligns
+    after the 2 ms time-out, holding the core and tx in reset for the
+    alignment and 64 `sys_clk` cycles after it. `tb/unit/late_align`
+    checks it with a receiver model. No top-level run has group 0 arriving
+    after 2 ms, and no bench aborts a recovery during `S_LATE_ALIGN`.
+34. **The first-frame check sees half of the bad frames by itself.** The
+    framer sends zeros until the reader's first load after a tx release,
+    and the top-level bench checks every release. A wrong early frame
+    whose frame bit happens to match the pattern (phases 0, 1, 2 and 5)
+    looks right, so the `tx_release` runs release tx in every one of the
+    24 `tx_clk` cycles of 8 BX to reach the other phases.
+35. **The reset structure check is conservative and looks at assertion
+    only.** `scripts/reset_check.py` passes on both images since the BX
+    buffers take their write-side reset through a register of the write
+    clock and the core reset is asserted on `core_clk`. It follows resets
+    through arithmetic and multipliers as if every input reached every
+    output, judges a multi-bit synchronizer cell bit by bit, and does not
+    look at how the resets are released.
 36. **The shell is not placed in fixed regions.** The requirements ask
     for the shell (links, clocking, SDRAM, Ethernet, register bus) in
-    identical fixed regions in both images. The LPF holds pins only,
-    `scripts/pnr.sh` passes no region for the shell, and
-    `constraints/floorplan_phi.py` covers phi core units only.
-37. **The release checks rest on our own models and a reduced bench.** The
-    netlist smoke test needs DP16KD and MULT18X18D models, which Yosys does
-    not install, so it uses `tb/netlist/dp16kd_model.v` and the multiplier
-    model of the DSP proofs; both were written by the project and are
-    checked only through the netlist runs. On a netlist the bench finds
-    no receiver counters and no driven `hit_valid`, so those checks are
-    left out, and it runs the `clean` case only. The rated-input case
-    offers 2 hits per BX per SL, so the sender drops about half the hits
-    and few muons make a primitive (11,962 theta and 229 phi primitives in
-    40,000 BX); it
-    shows the rate and the bit-exact slots, not the efficiency. The
-    release's place-and-route step passes the phi image the region
-    constraints of `constraints/floorplan_phi.py`, and was checked with
-    `--dry-run` only.
-38. **The routed crossing check cannot fail an asynchronous crossing.**
-    `scripts/routed_check.py` only confirms that paths exist between the
-    clocks of an asynchronous row and does not look at them, and the row
-    `every domain` matches every clock, so a missing or wrong synchronizer
-    passes. The row for the pattern phase lead of group 0 (`rx_clk` to
-    `bx_ref`) feeds its first stages `lead_meta`, `offset_meta` and
-    `request_sync[0]` into the alignment logic, so it is not the two-flop
-    synchronizer it was listed as, and its path is not bounded.
+    identical fixed regions in both images. `constraints/floorplan_shell.py`
+    defines them, the same for both images, and CI checks it against each
+    packed netlist, but no placement with the regions has finished: the
+    static placer never left legalisation in ten runs, and HeAP stopped on
+    LUT and FF pairs split between a region and the core (run record
+    "Shell regions, first placement of both images"). `scripts/pnr.sh`
+    therefore does not apply them. Keeping the core out of the shell
+    regions would also leave the phi core 90.3% of the logic sites left
+    to it.
+37. **`make release` has not run as a whole.** Its steps ran one by one:
+    coverage, the four-state run and the full-rate runs pass on both
+    images, the netlist smoke test on theta only (the phi netlist build
+    takes over an hour), and four theta seeds were placed and routed at
+    a49b10d's theta RTL without an allow-fail option (run record "Theta
+    image, sixth place and route"). The phi image does not route (known
+    issue 1), so the release cannot pass.
+38. **The routed crossing check accepts a buffer LUT at a synchronizer.**
+    It now confirms the first stage of every asynchronous crossing (fed
+    straight from the source clock, feeding only its second stage), with
+    explicit rows in place of the old catch-all, and the BX counter's
+    alignment inputs pass two flops before any logic. It still accepts a
+    single-input LUT (a buffer or inverter) before or after a first stage.
