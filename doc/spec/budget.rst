@@ -192,15 +192,15 @@ SDRAM in banks 0 and 1, 15 for RGMII and the PHY in bank 4, and the crystal.
 Floorplan
 ~~~~~~~~~
 
-The shell has fixed regions, the same in both images.
+We define fixed shell regions, the same in both images.
 ``constraints/floorplan_shell.py`` creates them before placement (nextpnr
 ``--pre-place``) and constrains each shell cell to its region. No placement
 with the regions has finished yet: the static placer stayed in its strict
 legalisation and HeAP gave up on a shell cell (run record "Shell regions,
 first placement of both images"). ``scripts/pnr.sh`` therefore does not
-pass the script, and the regions are not met. Each input group sits beside its
-pins on the left edge and each output group beside its pins on the right
-edge. The time base and the supervisor are in the middle of the die, where
+pass the script, and the regions are not met. Each input group's region is
+beside its pins on the left edge and each output group's beside its pins on
+the right edge. The time base and the supervisor are in the middle of the die, where
 the BX count reaches the copies on both edges and in the core alike.
 Coordinates are nextpnr tiles, column x and row y from the top left,
 inclusive. Logic tiles span columns 2 to 124 and rows 2 to 93, less the EBR
