@@ -41,6 +41,8 @@ CLOCK_SITES = {
 }
 
 # Name rules, first match wins. Every rule must match at least one cell.
+# The two reset synchronizers of a side share their first stage, which
+# synthesis keeps under either name, so they share one rule.
 RULES = []
 for group in range(4):
     RULES += [
@@ -55,11 +57,10 @@ RULES += [
     ("time_base.core_count[", "unit"),
     ("time_base.core_mark_rx", "rx_base"),
     ("time_base.rx_", "rx_base"),
-    ("rx_reset_sync.", "rx_base"),
-    ("rx_gear_reset_sync.", "rx_base"),
+    (("rx_reset_sync.", "rx_gear_reset_sync."), "rx_base"),
     ("time_base.core_mark_tx", "tx_base"),
     ("time_base.tx_", "tx_base"),
-    ("tx_reset_sync.", "tx_base"),
+    (("tx_reset_sync.", "tx_gear_reset_sync."), "tx_base"),
     ("time_base.", "clocking"),
     ("supervision.", "clocking"),
     ("clocks.", "clocking"),
