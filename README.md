@@ -82,29 +82,30 @@ deadline of the SL front, not from the slot count.
 ## Status
 
 Image figures below come from the place-and-route runs recorded in
-`runs/`, phi from the RTL of 7d91b96 (`runs/phi-pnr-4.md`) and theta from
-fce6267 (`runs/theta-pnr-5.md`), both with the flow of 3005624, unit
+`runs/`, phi from the RTL of 974d6d6 (`runs/phi-pnr-5.md`, placement
+only) and 7d91b96 (`runs/phi-pnr-4.md`, routing) and theta from 14d3bce
+(`runs/theta-pnr-6.md`), with the flow of 12802b1 and 3005624, unit
 figures from the out-of-context runs named in the specification's budget
 section, and simulation results from the last commit.
 
 | Requirement or deliverable | State |
 |---|---|
-| Bit-exact model of every unit in both images, ROM generators, stimulus writer | met; 172 model tests pass |
-| Top-level testbench against the model, both images | met; 31 of 31 runs pass, every slot compared bit for bit |
-| Fixed pin-to-pin latency of 32 BX | met in simulation on every case run, after each domain's reset and after a BX clock loss; **open** where group 0 aligns after the supervisor's 2 ms time-out (known issue 33) |
+| Bit-exact model of every unit in both images, ROM generators, stimulus writer | met; 190 model tests pass |
+| Top-level testbench against the model, both images | met; 33 of 33 runs pass, every slot compared bit for bit, every tx release checked for zeros until the first frame at the pattern phase |
+| Fixed pin-to-pin latency of 32 BX | met in simulation on every case run, after each domain's reset and after a BX clock loss; a group 0 that aligns after the supervisor's 2 ms time-out now aligns the counter, shown at unit level (known issue 33) |
 | Every unit's unit testbench, written apart from the unit | met for the links, BX buffers, time base, supervisor, SL front, SL fit, ghost filter, matcher with refit, refit proofs and back ends |
 | Ghost filter equivalence with a one-segment reference | bounded check to 17 cycles at reduced size passes; unbounded proof open |
 | Register-bus and SDRAM protocols model-checked | met (`make model`, three rumur models, 17 planted faults caught) |
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
-| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and at fce6267 the back ends reach 115.6 and 116.8 MHz; the other units were not timed again with the folding |
-| Phi image fits the LFE5U-85F | logic fits and places: 70,886 logic cells (84.75%), 62,255 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 7d91b96 with the flow of 3005624 (`runs/phi-pnr-4.md`), 1.35 times the customer's estimate; 71,870 logic cells (85.9%) and 62,324 FFs at fce6267, whose registered late-kill answer adds about 230 LUT4 per back end (pack of the CI run of a1d33ac) |
-| Theta image fits the LFE5U-85F | 52,739 logic cells (63.1%) at fce6267; placed and routed on seeds 1 and 2, `tx_clk`, `sys_clk` and `bx_ref` met, **`core_clk` 70.12 and 74.05 MHz against 80**, `rx_clk` 123.96 and **116.10** MHz against 120 (exploratory runs with `--timing-allow-fail`, `runs/theta-pnr-5.md`; 67.39 and 112.75 MHz at 7d91b96, `runs/theta-pnr-4.md`) |
+| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and at a49b10d, with the runner-up and the filter kills, the back ends reach 107.25 (phi) and 116.02 MHz (theta) on seed 1; the other units were not timed again with the folding |
+| Phi image fits the LFE5U-85F | logic fits and legalises without regions, not routed: 79,007 logic cells (94.5%), 63,355 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 974d6d6, 1.51 times the customer's estimate; with the chamber-pair regions it no longer places (`runs/phi-pnr-5.md`) |
+| Theta image fits the LFE5U-85F | 55,945 logic cells (66.9%) at 14d3bce; routed without `--timing-allow-fail` on seeds 1 and 3 (seeds 2 and 4 unfinished), `rx_clk`, `tx_clk` and `bx_ref` met, **`core_clk` 66.27 and 61.18 MHz against 80**, `sys_clk` 152.51 and **122.49** MHz against 125 (`runs/theta-pnr-6.md`; 70.12 and 74.05 MHz on `core_clk` at fce6267 before the repairs, `runs/theta-pnr-5.md`) |
 | Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in four rounds: at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
-| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`); on the theta routes of fce6267 hold is met (worst 0.058 ns), and each seed misses some related crossing bounds: seed 1 the `bx_ref` to `rx_clk` count (3.96 against 3.17 ns), the divider-check mark to `rx_clk` (1.11 against 1.08 ns) and the link-to-core buffer (7.38 against 7.33 ns), seed 2 the `bx_ref` to `tx_clk` count (3.74 against 3.17 ns) |
-| CI (`make test`) | 16 checks; a clean clone of 73fb10b passed all 16 in 13 min 0 s on an idle machine (phi synthesis and pack 743 s, planted faults 573 s); a clean clone of cba715b took 27 min 18 s in an earlier session (known issue 30) |
+| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the theta routes of 14d3bce every synchronizer is confirmed and hold is met (worst 0.059 ns); seed 3 meets every related bound, seed 1 misses the divider-check mark to `rx_clk` (1.90 against 1.08 ns) and the link-to-core buffer (7.67 against 7.33 ns) (known issue 9) |
+| CI (`make test`) | 19 checks; a clean clone of 12802b1 passed all 19 in 39 min 48 s while four theta routes and a phi placement ran on the same machine (phi synthesis and pack 2,215 s, planted faults 1,383 s); a clean clone of 73fb10b, 16 checks, took 13 min 0 s on an idle machine (known issue 30) |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
-| Shell in identical fixed regions in both images | **open**: no constraint of the flow places a shell cell (known issue 36) |
-| Full-size runs as one make target | built (`make release`); not yet run as a whole, so no four-seed place and route exists (known issues 8 and 37) |
+| Shell in identical fixed regions in both images | **open**: regions defined for both images and checked against each packed netlist in CI, not applied, because no placement with them has finished (known issue 36) |
+| Full-size runs as one make target | built (`make release`); not yet run as a whole; two of four theta seeds routed before the runs were stopped (known issues 8 and 37) |
 | 10 ms recovery after BX clock loss | **open** with the data sheet's maximum PLL lock time |
 
 ## Known issues
@@ -136,7 +137,10 @@ figures of `scripts/ooc.sh`.
    with 247,941 arcs left after 68 minutes, but its rate was down to 14
    arcs per second, about five more hours. Not tried: tighter regions
    (one per SL pair and its ghost filters), and the model-changing area
-   cuts of the units' chapters. No phi routing, timing, hold or crossing
+   cuts of the units' chapters. The repairs of the fifth round took the
+   image to 94.5% (see 2): with the chamber-pair regions it no longer
+   places, and without them it legalises but was not routed
+   (`runs/phi-pnr-5.md`). No phi routing, timing, hold or crossing
    figure exists.
 2. **The phi image is 1.35 times the customer's estimate.** Three area
    rounds brought it from 213,531 logic cells (255% of the device) to
@@ -144,7 +148,11 @@ figures of `scripts/ooc.sh`.
    only and let FFs grow, to 71,203 (85.1%) and 60,983 FFs at f696232,
    against 52,400 LUTs estimated. With the receiver's round and the
    enable folding it is 70,886 logic cells (84.75%) at 7d91b96, and the
-   registered late-kill answer of fce6267 adds about 900 LUT4. Every unit is above its estimate; the
+   registered late-kill answer of fce6267 adds about 900 LUT4. The
+   scheduler's runner-up and the chamber filter's deferred and fast kills,
+   which stop killed items from costing live primitives (see 32), take it
+   to 79,007 logic cells (94.5%) and 63,355 FFs at 974d6d6
+   (`runs/phi-pnr-5.md`), 1.51 times the estimate. Every unit is above its estimate; the
    specification's budget section has the figures and each unit's chapter
    what limits it. A cut of the
    grouping's compares over the two core phases (about 450 LUTs per SL)
@@ -194,10 +202,9 @@ figures of `scripts/ooc.sh`.
    runs is 98.2% of 2,216 RTL lines (`supervisor.v` 91.0%, `crc4.v` 0%
    because Verilator counts no line in its functions). The rated input
    passes on both images for the release's 40,000 BX (every SL at 1.0000
-   hits per BX, 40.00 Mhits/s, 160,000 slots each, no mismatch). No place
-   and route without
-   `--timing-allow-fail` has been run on four seeds, and the phi image has
-   never routed (see 1).
+   hits per BX, 40.00 Mhits/s, 160,000 slots each, no mismatch). Of four
+   theta seeds without `--timing-allow-fail`, two routed and two had not
+   finished (see 37), and the phi image has never routed (see 1).
 9. **Routed crossings miss their bounds by chance of placement.** nextpnr
    does not time the crossings between the BX clock and the link and core
    clocks, so each route lands them where the placement puts the
@@ -206,7 +213,11 @@ figures of `scripts/ooc.sh`.
    `bx_ref` to `rx_clk` count (3.96 against 3.17 ns), the divider-check
    mark to `rx_clk` (1.11 against 1.08 ns) and the link-to-core buffer
    (7.38 against 7.33 ns), seed 2 the `bx_ref` to `tx_clk` count (3.74
-   against 3.17 ns) (`runs/theta-pnr-5.md`). The check's clock uncertainty
+   against 3.17 ns) (`runs/theta-pnr-5.md`). On the routes of 14d3bce hold
+   is met (worst 0.059 ns), seed 3 meets every bound, and seed 1 misses
+   the divider-check mark to `rx_clk` (1.90 against 1.08 ns) and the
+   link-to-core buffer (7.67 against 7.33 ns) (`runs/theta-pnr-6.md`).
+   The check's clock uncertainty
    allowances (0.30, 0.50 and 1.00 ns) are assumed, because no skew figure
    could be read from the data sheet, and the check reports the SDRAM,
    Ethernet and status crossings of the specification as missing until
@@ -302,7 +313,13 @@ figures of `scripts/ooc.sh`.
     123.96 and 116.10 MHz on `rx_clk` (`runs/theta-pnr-5.md`). The worst
     `core_clk` path now runs from a link-to-core buffer's hit register
     through a route of 4.2 to 5.3 ns into an SL front's grouping, as on
-    the route of bbd6b4d.
+    the route of bbd6b4d. The repairs of 14d3bce add 3,206 logic cells,
+    and its routes without `--timing-allow-fail` reach 66.27 and 61.18 MHz
+    on `core_clk` on seeds 1 and 3, on the same path (5.81 and 6.33 ns of
+    routing), and 122.49 MHz on `sys_clk` on seed 3, from the count
+    alignment's done flag in the middle of the die to the supervisor at
+    the left edge (`runs/theta-pnr-6.md`). Seeds 2 and 4 had not finished
+    routing when the runs were stopped.
 26. **Logic-cell round, what rests on checks outside simulation.** The
     refit's 21-bit residual path rests on a bound over the coefficient
     table for hit values within the input rule, and the SL fit's narrowed
@@ -342,7 +359,10 @@ figures of `scripts/ooc.sh`.
     27 min 18 s against the twenty minutes aimed at, with the phi
     synthesis and pack (1,511 s, Yosys on one thread, see 21) and the
     planted faults (1,507 s) the longest checks. The cause of the
-    difference was not traced. Neither check was shortened.
+    difference was not traced. Neither check was shortened. This round
+    added three reset structure checks (90 to 200 s each) and four unit
+    benches, and its only clean-clone run, on a machine loaded with place
+    and route, took 39 min 48 s. No idle figure of the 19 checks exists.
 31. **The bound on late-kill records against `id` reuse is checked on the
     model only.** The first item built on a segment that reuses an `id` is
     read at least 52 BX after the last kill of the old segment, above the
@@ -405,13 +425,12 @@ figures of `scripts/ooc.sh`.
     therefore does not apply them. Keeping the core out of the shell
     regions would also leave the phi core 90.3% of the logic sites left
     to it.
-37. **`make release` has not run as a whole.** Its steps ran one by one:
-    coverage, the four-state run and the full-rate runs pass on both
-    images, the netlist smoke test on theta only (the phi netlist build
-    takes over an hour), and four theta seeds were placed and routed at
-    a49b10d's theta RTL without an allow-fail option (run record "Theta
-    image, sixth place and route"). The phi image does not route (known
-    issue 1), so the release cannot pass.
+37. **`make release` has not run as a whole.** Its steps ran one by one
+    (see 8). Four theta seeds were started without an allow-fail option
+    at the theta RTL of 14d3bce: seeds 1 and 3 routed and miss
+    `core_clk` (see 25), seeds 2 and 4 had not finished when the runs
+    were stopped (`runs/theta-pnr-6.md`). The phi image does not route
+    (see 1), so the release cannot pass.
 38. **The routed crossing check accepts a buffer LUT at a synchronizer.**
     It now confirms the first stage of every asynchronous crossing (fed
     straight from the source clock, feeding only its second stage), with
