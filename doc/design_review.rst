@@ -298,7 +298,8 @@ after the theta image had been placed and routed.
        any logic.
      - ``tests/routed_check.py`` with planted faults; routed check of the
        theta layouts.
-     - test passes; layouts below
+     - test passes; every synchronizer confirmed on theta seeds 1 and 3
+       of 14d3bce
 
 Changes after the review
 ------------------------
