@@ -6,7 +6,7 @@ machine shared with four theta routes and CI runs.
 | Run | RTL | Logic cells | FFs | Regions | Outcome |
 |---|---|---|---|---|---|
 | 1 | 24cfdd6 (runner-up, deferred filter kills) | 77,504 (92.7%) | 63,259 | chamber-pair halves (`constraints/floorplan_phi.py`) | strict legalisation failed, 62 min after the start with synthesis: "Unable to find legal placement for all cells, design is probably at utilisation limit" |
-| 2 | 974d6d6 (and the filter's fast kills) | 79,007 (94.5%) | 63,355 | none | legalised; still in the annealing refinement when the runs were stopped, so never routed |
+| 2 | 974d6d6 (and the filter's fast kills) | 79,007 (94.5%) | 63,355 | none | legalised; stopped in the annealing refinement, never routed |
 
 Both runs: `make pnr IMAGE=PHI SEED=1`, run 1 with
 `PNR_FLAGS="--pre-place constraints/floorplan_phi.py"`. 200 of 208 EBRs and

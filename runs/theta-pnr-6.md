@@ -33,9 +33,8 @@ runner-up costs four back ends out of context (948 LUT4 each).
 Seed 1 routed in 3,126 s and seed 3 in 6,366 s of router1. nextpnr
 stopped with an error on the missed clocks after writing the route, as
 intended without the allow-fail option, so no bitstream was packed. Seeds 2
-and 4 had not finished when the session's runs were stopped: seed 2 with
-about 20,000 and seed 4 with about 54,000 arcs left after 6,400 and
-7,000 s of routing.
+and 4 were stopped unfinished, seed 2 with 4,265 arcs left after 7,988 s
+of routing and seed 4 with 33,741 after 8,618 s.
 
 The worst `core_clk` path is the same as in the fifth route on both seeds:
 a hit register of a link-to-core buffer at the left edge, by the
