@@ -102,7 +102,7 @@ section, and simulation results from the last commit.
 | Theta image fits the LFE5U-85F | 55,945 logic cells (66.9%) at 14d3bce; routed without `--timing-allow-fail` on seeds 1 and 3 (seeds 2 and 4 unfinished), `rx_clk`, `tx_clk` and `bx_ref` met, **`core_clk` 66.27 and 61.18 MHz against 80**, `sys_clk` 152.51 and **122.49** MHz against 125 (`runs/theta-pnr-6.md`; 70.12 and 74.05 MHz on `core_clk` at fce6267 before the repairs, `runs/theta-pnr-5.md`) |
 | Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in four rounds: at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
 | Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the theta routes of 14d3bce every synchronizer is confirmed and hold is met (worst 0.059 ns); seed 3 meets every related bound, seed 1 misses the divider-check mark to `rx_clk` (1.90 against 1.08 ns) and the link-to-core buffer (7.67 against 7.33 ns) (known issue 9) |
-| CI (`make test`) | 19 checks; a clean clone of 12802b1 passed all 19 in 39 min 48 s while four theta routes and a phi placement ran on the same machine (phi synthesis and pack 2,215 s, planted faults 1,383 s); a clean clone of 73fb10b, 16 checks, took 13 min 0 s on an idle machine (known issue 30) |
+| CI (`make test`) | 19 checks; a clean clone of a3cbbdf passed all 19 in 31 min 44 s on an otherwise idle machine, above the twenty minutes aimed at (known issue 30); a clean clone of 12802b1 took 39 min 48 s with place and route on the same machine |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
 | Shell in identical fixed regions in both images | **open**: regions defined for both images and checked against each packed netlist in CI, not applied, because no placement with them has finished (known issue 36) |
 | Full-size runs as one make target | built (`make release`); not yet run as a whole; two of four theta seeds routed before the runs were stopped (known issues 8 and 37) |
@@ -361,8 +361,10 @@ figures of `scripts/ooc.sh`.
     planted faults (1,507 s) the longest checks. The cause of the
     difference was not traced. Neither check was shortened. This round
     added three reset structure checks (90 to 200 s each) and four unit
-    benches, and its only clean-clone run, on a machine loaded with place
-    and route, took 39 min 48 s. No idle figure of the 19 checks exists.
+    benches, and a clean clone of a3cbbdf took 31 min 44 s on an otherwise idle
+    machine (39 min 48 s for 12802b1 with place and route beside it).
+    The phi and theta synthesis and pack, each running Yosys on one
+    thread, and the planted faults are the longest checks.
 31. **The bound on late-kill records against `id` reuse is checked on the
     model only.** The first item built on a segment that reuses an `id` is
     read at least 52 BX after the last kill of the old segment, above the
