@@ -1,0 +1,551 @@
+`timescale 1ns / 1ps
+module tb_filter_port;
+
+    parameter ROM_DIR = "rtl/rom/";
+    parameter SET     = "FAST";        // FAST, SHARED or DENSE
+
+    localparam GROUP = 1;
+    localparam SHOW  = 24;
+
+    // Scenario cycles are counted from phase 0 of core BX s. Reset is
+    // asserted in the first four cycles, and the last slot of a case
+    // (stamp s + 2) leaves in cycle 65.
+    localparam START = 20;
+    localparam STOP  = 80;
+
+    // Station radius and sector centre (counts) for the sanity check
+    localparam real RADIUS = 119500.0;   // station 2
+    localparam real CENTRE = 30464.0;
+
+    reg clk = 1'b1;
+    always #5 clk = ~clk;
+
+    // CORE TIME
+    integer   now = 100;
+    reg       rst = 1'b1;
+    reg       phase = 1'b0;
+    reg [5:0] core_bx = 6'd50;
+
+    // DUT
+    reg          cand_valid = 1'b0;
+    reg  [80:0]  cand = 81'd0;
+    reg  [31:0]  mask0 = 32'd0, mask1 = 32'd0;
+    reg  [63:0]  gen0 = 64'd0, gen1 = 64'd0;
+    wire         slot_valid;
+    wire [39:0]  slot;
+    wire [5:0]   slot_bx;
+    wire [335:0] counters;
+
+    chamber_back_phi #(.GROUP(GROUP), .ROM_DIR(ROM_DIR)) dut (
+        .clk(clk), .rst(rst), .phase(phase), .core_bx(core_bx),
+        .cand_valid(cand_valid), .cand(cand),
+        .late_kill_mask0(mask0), .late_kill_gen0(gen0),
+        .late_kill_mask1(mask1), .late_kill_gen1(gen1),
+        .slot_valid(slot_valid), .slot(slot), .slot_bx(slot_bx),
+        .counters(counters)
+    );
+
+    // ARCTANGENT TABLES
+    localparam [7:0] DIGIT = "0" + GROUP;
+
+    reg [35:0] position_rom [0:511];
+    reg [35:0] slope_rom [0:511];
+
+    initial begin
+        $readmemh({ROM_DIR, "atan_position_phi_g", DIGIT, ".hex"}, position_rom);
+        $readmemh({ROM_DIR, "atan_slope.hex"}, slope_rom);
+    end
+
+    // CHECKS
+    integer checks = 0, errors = 0, case_errors = 0, failed = 0, cases = 0;
+    reg [8*64-1:0] name;
+
+    task check(input ok, input [8*48-1:0] what, input [39:0] got, input [39:0] want);
+        begin
+            checks = checks + 1;
+            if (!ok) begin
+                errors      = errors + 1;
+                case_errors = case_errors + 1;
+                if (errors <= SHOW)
+                    $display("ERROR %0s: %0s = %h, expected %h", name, what, got, want);
+            end
+        end
+    endtask
+
+    // CANDIDATE GEOMETRY
+    // Candidate n of a case has its own crossing time, position and slope,
+    // so every expected word tells which candidate left.
+    localparam GEOMETRIES = 12;
+
+    function [14:0] cand_t0(input integer n);
+        cand_t0 = 15'h0400 + n * 15'h0731;
+    endfunction
+
+    function [17:0] cand_x(input integer n);
+        cand_x = 30464 + (n - 5) * 1700;
+    endfunction
+
+    function [12:0] cand_slope(input integer n);
+        cand_slope = -200 + 45 * n;
+    endfunction
+
+    // PRIMITIVE SLOT
+    // The slot word as the interface's primitive slot defines it, with the
+    // angles from the table rows by the arithmetic of the global coordinates.
+    reg [35:0] position_row, slope_row;
+    integer    a_position, b_position, a_slope, b_slope;
+    integer    y_position, y_slope, angle, bend;
+
+    function [39:0] slot_word(input [2:0] quality, input [14:0] t0, input [17:0] position,
+                              input [12:0] slope);
+        begin
+            position_row = position_rom[{1'b0, position[17:10]}];
+            slope_row    = slope_rom[{1'b0, slope[12:5]}];
+            a_position   = $signed(position_row[35:18]);
+            b_position   = $signed(position_row[17:0]);
+            a_slope      = $signed(slope_row[35:18]);
+            b_slope      = $signed(slope_row[17:0]);
+            y_position   = a_position + ((b_position * $signed({22'd0, position[9:0]})) >>> 17);
+            y_slope      = a_slope + ((b_slope * $signed({27'd0, slope[4:0]})) >>> 10);
+            angle        = (y_position + 4) >>> 3;
+            bend         = (y_slope - y_position + 64) >>> 7;
+            if (angle > 4095) angle = 4095;
+            if (angle < -4096) angle = -4096;
+            if (bend > 1023) bend = 1023;
+            if (bend < -1024) bend = -1024;
+            slot_word = {quality, 1'b0, t0[11:0], angle[12:0], bend[10:0]};
+        end
+    endfunction
+
+    // The table result must lie within the specification's error bounds of
+    // the exact angles, so a wrong row, shift or rounding in this bench is seen.
+    task check_angles(input [39:0] word, input [17:0] position, input [12:0] slope);
+        real x, exact_position, exact_bending, got_position, got_bending;
+        begin
+            x              = $signed(position);
+            exact_position = $atan((x - CENTRE) / RADIUS) * 8192.0;
+            exact_bending  = ($atan($signed(slope) / 1024.0) - $atan((x - CENTRE) / RADIUS)) * 512.0;
+            got_position   = $signed(word[23:11]);
+            got_bending    = $signed(word[10:0]);
+            check(got_position - exact_position <= 0.648 && exact_position - got_position <= 0.648,
+                  "position against the exact angle", word[23:11], $rtoi(exact_position));
+            check(got_bending - exact_bending <= 0.535 && exact_bending - got_bending <= 0.535,
+                  "bending against the exact angle", word[10:0], $rtoi(exact_bending));
+            check(^word !== 1'bx, "expected word known", word, 40'd0);
+        end
+    endtask
+
+    // CASE TABLES
+    localparam MAX_KILLS = 4;
+
+    integer    candidates, kills;
+    integer    cand_cycle [0:GEOMETRIES-1];
+    reg [80:0] cand_word [0:GEOMETRIES-1];
+    reg [39:0] item_word [0:GEOMETRIES-1];
+    integer    kill_cycle [0:MAX_KILLS-1];
+    integer    kill_stream [0:MAX_KILLS-1];
+    reg [6:0]  kill_id [0:MAX_KILLS-1];
+    reg [39:0] due [0:63];                  // slot word by BX after s
+    integer    trial;
+
+    task new_case;
+        integer i;
+        begin
+            candidates = 0;
+            kills      = 0;
+            for (i = 0; i < 64; i = i + 1)
+                due[i] = 40'd0;
+        end
+    endtask
+
+    // Segment ids differ in every case and trial, generation included.
+    // Stream 0 carries the SL1 segments and stream 1 the SL3 segments.
+    function [6:0] id_of(input integer segment);
+        id_of = {segment[1:0] + trial[1:0], segment[4:0] * 5'd5 + trial[4:0] * 5'd3 + 5'd1};
+    endfunction
+
+    // Candidate n enters in cycle r, with its stamp given as BX after s.
+    // Six hits give quality 3, seven give 4.
+    task candidate(input integer r, input integer sl1, input integer sl3, input integer stamp,
+                   input integer hits, input [11:0] chi2);
+        reg [5:0] stamp_bits;
+        reg [2:0] quality;
+        integer   n;
+        begin
+            n             = candidates;
+            quality       = hits - 3;
+            stamp_bits    = stamp;        // s is added when the case runs
+            cand_cycle[n] = r;
+            cand_word[n]  = {id_of(sl3), id_of(sl1), stamp_bits, quality, chi2, cand_slope(n),
+                             cand_x(n), cand_t0(n)};
+            item_word[n]  = slot_word(quality, cand_t0(n), cand_x(n), cand_slope(n));
+            candidates    = candidates + 1;
+        end
+    endtask
+
+    // A late kill of segment id_of(segment) on a stream, raised in cycle r
+    task late_kill(input integer r, input integer stream, input integer segment);
+        begin
+            kill_cycle[kills]  = r;
+            kill_stream[kills] = stream;
+            kill_id[kills]     = id_of(segment);
+            kills              = kills + 1;
+        end
+    endtask
+
+    // Candidate n is expected in the slot of BX s + bx.
+    task due_in(input integer bx, input integer n);
+        due[bx] = item_word[n];
+    endtask
+
+    // RUN
+    integer base, r, s;
+
+    task next_cycle;
+        begin
+            @(negedge clk);
+            now     = now + 1;
+            phase   = now[0];
+            core_bx = now / 2;
+        end
+    endtask
+
+    // Phase 1 cycles carry the slot of the phase 0 handoff before.
+    task check_slot;
+        reg [5:0] want_bx;
+        begin
+            if (r > START + 4 && phase) begin
+                want_bx = s + (r - 1) / 2 + 2;
+                check(slot_valid === 1'b1 && slot_bx === want_bx && slot === due[want_bx - s[5:0]],
+                      "slot", slot, due[want_bx - s[5:0]]);
+                if (slot !== due[want_bx - s[5:0]] || slot_bx !== want_bx)
+                    $display("      in BX s + %0d (slot_bx s + %0d)", (r - 1) / 2 + 2,
+                             slot_bx - s[5:0]);
+            end else if (r > START) begin
+                check(slot_valid === 1'b0 && slot === 40'd0, "idle slot port", slot, 40'd0);
+            end
+        end
+    endtask
+
+    task run_case(input [8*64-1:0] case_name);
+        integer i;
+        begin
+            name        = case_name;
+            case_errors = 0;
+            cases       = cases + 1;
+            if (now % 2 == 0)
+                next_cycle;
+            base = now + 1 - START;
+            s    = (base / 2) % 64;
+
+            for (r = START; r <= STOP; r = r + 1) begin
+                next_cycle;
+                check_slot;
+
+                rst        = r < START + 4;
+                cand_valid = 1'b0;
+                cand       = 81'd0;
+                mask0      = 32'd0;
+                gen0       = 64'd0;
+                mask1      = 32'd0;
+                gen1       = 64'd0;
+                for (i = 0; i < candidates; i = i + 1)
+                    if (cand_cycle[i] == r) begin
+                        if (cand_valid)
+                            check(1'b0, "one candidate per cycle in the case", i, 0);
+                        cand_valid   = 1'b1;
+                        cand         = cand_word[i];
+                        cand[66:61]  = cand_word[i][66:61] + s[5:0];
+                    end
+                for (i = 0; i < kills; i = i + 1)
+                    if (kill_cycle[i] == r) begin
+                        if (kill_stream[i] == 0) begin
+                            mask0[kill_id[i][4:0]]       = 1'b1;
+                            gen0[2*kill_id[i][4:0] +: 2] = kill_id[i][6:5];
+                        end else begin
+                            mask1[kill_id[i][4:0]]       = 1'b1;
+                            gen1[2*kill_id[i][4:0] +: 2] = kill_id[i][6:5];
+                        end
+                    end
+            end
+
+            if (case_errors > 0) begin
+                failed = failed + 1;
+                $display("FAIL case %0s (%0d errors)", name, case_errors);
+            end
+        end
+    endtask
+
+    // SEGMENTS
+    // Every case names its segments by small numbers, which id_of turns
+    // into ids. A candidate's SL1 and SL3 numbers are the segments it uses.
+    localparam A1 = 0, A2 = 1, A3 = 2, A4 = 3, A5 = 4, A6 = 5;
+    localparam B1 = 8, B2 = 9, B3 = 10, B4 = 11, B5 = 12, B6 = 13;
+    localparam K1 = 16, K2 = 17, K3 = 18, K4 = 19;
+
+    // FAST KILL OF A LATE-KILLED KILLER
+    // L (six hits, stamp s) enters in cycle enter_l and K (seven hits,
+    // stamp s + k_stamp) in cycle enter_k. K shares L's SL3 segment
+    // (shared 1) or its SL1 segment (shared 0). The kill of K's other
+    // segment is raised in cycle kill, on the stream of that segment, or
+    // of L's unshared segment (kind 1), or of K's segment with the next
+    // generation (kind 2). With a deferred loser, D (six hits, stamp s)
+    // enters in cycle 46 and a live J (seven hits, stamp s + 1) beats it
+    // in cycle 50.
+    task fast(input [8*64-1:0] case_name, input integer enter_l, input integer enter_k,
+              input integer k_stamp, input integer shared, input integer kill, input integer kind,
+              input integer deferred, input integer l_due, input integer k_due);
+        integer l, k, j;
+        begin
+            new_case;
+            if (deferred) begin
+                candidate(46, A3, B3, 0, 6, 12'd90);
+                j = candidates;
+                candidate(50, K3, B3, 1, 7, 12'd200);
+            end
+            l = candidates;
+            candidate(enter_l, A1, B1, 0, 6, 12'd120);
+            k = candidates;
+            if (shared)
+                candidate(enter_k, K1, B1, k_stamp, 7, 12'd300);
+            else
+                candidate(enter_k, A1, B2, k_stamp, 7, 12'd300);
+            if (kill >= 0 && kind == 0)
+                late_kill(kill, shared ? 0 : 1, shared ? K1 : B2);
+            if (kill >= 0 && kind == 1)
+                late_kill(kill, shared ? 0 : 1, shared ? A1 : B1);
+            if (kill >= 0 && kind == 2) begin
+                late_kill(kill, shared ? 0 : 1, shared ? K1 : B2);
+                kill_id[0][6:5] = kill_id[0][6:5] + 2'd1;
+            end
+            if (l_due)
+                due_in(32, l);
+            if (k_due)
+                due_in(32 + k_stamp, k);
+            if (deferred)
+                due_in(33, j);
+            run_case(case_name);
+        end
+    endtask
+
+    task fast_cases;
+        integer enter_l, shared, kill, k_stamp;
+        begin
+            // The case as reported: L in BX s + 24, K (stamp s + 1) in
+            // BX s + 28, K's SL1 segment late-killed in phase 1 of BX s + 28
+            for (trial = 0; trial < 4; trial = trial + 1) begin
+                $sformat(name, "reported case, trial %0d", trial);
+                fast(name, 48, 56, 1, 1, 57, 0, 0, 1, 0);
+            end
+
+            // L from BX s + 23 to s + 27, the late kill raised in K's entry
+            // cycle or the next, both SL shared, K one or two BX newer
+            for (enter_l = 46; enter_l <= 54; enter_l = enter_l + 2)
+                for (shared = 0; shared < 2; shared = shared + 1)
+                    for (kill = 56; kill <= 57; kill = kill + 1)
+                        for (k_stamp = 1; k_stamp <= 2; k_stamp = k_stamp + 1) begin
+                            trial = enter_l + 3 * shared + kill + k_stamp;
+                            $sformat(name, "L %0d, K %0d of stamp s + %0d, SL%0d shared, kill %0d",
+                                     enter_l, 56, k_stamp, shared ? 3 : 1, kill);
+                            fast(name, enter_l, 56, k_stamp, shared, kill, 0, 0, 1, 0);
+                        end
+
+            // Beside a loser of the same stamp whose killer lives
+            for (shared = 0; shared < 2; shared = shared + 1)
+                for (kill = 56; kill <= 57; kill = kill + 1) begin
+                    trial = 2 * shared + kill;
+                    $sformat(name, "with a deferred loser, SL%0d shared, kill %0d", shared ? 3 : 1,
+                             kill);
+                    fast(name, 48, 56, 1, shared, kill, 0, 1, 1, 0);
+                end
+
+            // Controls: no kill, K refused at its entry, L's own segment
+            // killed, the next generation killed, and a deferred loser alone
+            trial = 1;
+            fast("control, no kill", 48, 56, 1, 1, -1, 0, 0, 0, 1);
+            fast("control, no kill, SL1 shared", 50, 56, 2, 0, -1, 0, 0, 0, 1);
+            fast("control, K killed before its entry", 48, 56, 1, 1, 55, 0, 0, 1, 0);
+            fast("control, L's unshared segment killed", 48, 56, 1, 1, 57, 1, 0, 0, 1);
+            fast("control, next generation killed", 48, 56, 1, 0, 57, 2, 0, 0, 1);
+            fast("control, deferred loser, no kill", 48, 56, 1, 1, -1, 0, 1, 0, 1);
+        end
+    endtask
+
+    // LOSERS OF ONE STAMP
+    // Two losers L1 and L2 (six hits, stamp s) enter in BX s + 23 and
+    // s + 24, and their killers K1 and K2 (seven hits, stamp s + 1) in
+    // BX s + 25 and s + 26. Every loser's kill is deferred, and all are due
+    // from phase 1 of BX s + 28. The better killer leaves in BX s + 33.
+    task two_losers(input [8*64-1:0] case_name, input integer shared1, input integer shared2,
+                    input [11:0] chi2_l1, input [11:0] chi2_l2, input [11:0] chi2_k1,
+                    input [11:0] chi2_k2);
+        begin
+            new_case;
+            candidate(46, A1, B1, 0, 6, chi2_l1);
+            candidate(48, A2, B2, 0, 6, chi2_l2);
+            candidate(50, shared1 ? K1 : A1, shared1 ? B1 : B3, 1, 7, chi2_k1);
+            candidate(52, shared2 ? K2 : A2, shared2 ? B2 : B4, 1, 7, chi2_k2);
+            due_in(33, chi2_k2 < chi2_k1 ? 3 : 2);
+            run_case(case_name);
+        end
+    endtask
+
+    task shared_cases;
+        integer shared1, shared2, order;
+        begin
+            // The case as reported, with both segments and both orders of
+            // the losers and the killers. Equal killers leave the one that
+            // reached the scheduler first.
+            for (trial = 0; trial < 3; trial = trial + 1)
+                for (shared1 = 0; shared1 < 2; shared1 = shared1 + 1)
+                    for (shared2 = 0; shared2 < 2; shared2 = shared2 + 1)
+                        for (order = 0; order < 3; order = order + 1) begin
+                            $sformat(name, "two losers, trial %0d, SL%0d and SL%0d shared, order %0d",
+                                     trial, shared1 ? 3 : 1, shared2 ? 3 : 1, order);
+                            two_losers(name, shared1, shared2,
+                                       order == 1 ? 12'd80 : 12'd40, order == 1 ? 12'd40 : 12'd80,
+                                       order == 0 ? 12'd150 : 12'd250, order == 1 ? 12'd150
+                                       : order == 2 ? 12'd250 : 12'd250);
+                        end
+
+            // Three losers of stamp s, K1 beating L1 by SL1 and L2 by SL3
+            for (trial = 0; trial < 4; trial = trial + 1) begin
+                new_case;
+                candidate(46, A1, B1, 0, 6, 12'd60 + 20 * trial);
+                candidate(48, A2, B2, 0, 6, 12'd70);
+                candidate(50, A3, B3, 0, 6, 12'd130 - 20 * trial);
+                candidate(52, A1, B2, 1, 7, trial[0] ? 12'd300 : 12'd100);
+                candidate(54, K2, B3, 1, 7, 12'd200);
+                due_in(33, trial[0] ? 4 : 3);
+                $sformat(name, "three losers, one killer of two, trial %0d", trial);
+                run_case(name);
+            end
+
+            // Losers that die on entry against older killers (stamp s - 1),
+            // alone and beside a loser of a newer killer
+            for (trial = 0; trial < 4; trial = trial + 1) begin
+                new_case;
+                candidate(44, A1, K1, -1, 7, trial[0] ? 12'd90 : 12'd190);
+                candidate(46, A1, B1, 0, 6, 12'd50);
+                candidate(48, K2, B2, -1, 7, 12'd140);
+                candidate(50, A2, B2, 0, 6, 12'd60);
+                due_in(31, trial[0] ? 0 : 2);
+                $sformat(name, "two losers of older killers, trial %0d", trial);
+                run_case(name);
+
+                new_case;
+                candidate(44, K1, B1, -1, 7, 12'd100);
+                candidate(46, A1, B1, 0, 6, trial[1] ? 12'd30 : 12'd90);
+                candidate(48, A2, B2, 0, 6, 12'd60);
+                candidate(52, A2, K2, 1, 7, 12'd100);
+                due_in(31, 0);
+                due_in(33, 3);
+                $sformat(name, "losers of an older and a newer killer, trial %0d", trial);
+                run_case(name);
+            end
+
+            // Controls: one loser alone, and two losers whose killers are
+            // late-killed before the kills are due, so both leave
+            trial = 2;
+            new_case;
+            candidate(48, A2, B2, 0, 6, 12'd80);
+            candidate(52, K2, B2, 1, 7, 12'd150);
+            due_in(33, 1);
+            run_case("control, one loser");
+
+            new_case;
+            candidate(46, A1, B1, 0, 6, 12'd40);
+            candidate(48, A2, B2, 0, 6, 12'd80);
+            candidate(50, K1, B1, 1, 7, 12'd150);
+            candidate(52, K2, B2, 1, 7, 12'd250);
+            late_kill(54, 0, K1);
+            late_kill(55, 0, K2);
+            due_in(32, 0);
+            run_case("control, both killers late-killed");
+        end
+    endtask
+
+    // CANDIDATES IN PHASE 1
+    // The filter takes a candidate in every cycle. These cases need two in
+    // one BX, which the refit never delivers.
+    task dense_cases;
+        integer kill;
+        begin
+            // Fast kill of a late-killed killer, K (stamp s + 1) in phase 1 of
+            // BX s + 27 and its verdict in phase 1 of BX s + 28
+            for (trial = 0; trial < 2; trial = trial + 1)
+                for (kill = 55; kill <= 56; kill = kill + 1) begin
+                    $sformat(name, "K in phase 1, kill %0d, trial %0d", kill, trial);
+                    fast(name, 48, 55, 1, trial, kill, 0, 0, 1, 0);
+                end
+
+            // A fast kill held at the busy port 0 from a verdict in phase 1 of
+            // BX s + 29. L1 waits for its deferred kill, and K (stamp s + 2,
+            // in phase 1 of BX s + 28) beats L2 by SL1 and L3 by SL3. L3 is
+            // better than L2, so the scheduler keeps it.
+            for (trial = 0; trial < 4; trial = trial + 1) begin
+                new_case;
+                candidate(46, A1, B1, 0, 6, 12'd60);
+                candidate(48, A2, B2, 0, 6, 12'd90);
+                candidate(50, A3, B3, 0, 6, 12'd30);
+                candidate(52, K1, B1, 1, 7, 12'd100);
+                candidate(57, A2, B3, 2, 7, 12'd100);
+                due_in(33, 3);
+                due_in(34, 4);
+                $sformat(name, "fast kill held at a busy port, trial %0d", trial);
+                run_case(name);
+            end
+
+            // A fast kill dropped. D1 and D2 (stamp s - 1) wait for their
+            // kills from J (stamp s - 1), which take port 0 in cycles 58 and
+            // 59. X (stamp s + 1, cycle 55) beats P1 by SL1 and P2 by SL3,
+            // and Y (stamp s + 1, cycle 56) beats Q1 by SL1 and Q2 by SL3, all
+            // of stamp s and due. Q2 is the best of them.
+            for (trial = 0; trial < 4; trial = trial + 1) begin
+                new_case;
+                candidate(44, A1, B1, -1, 6, 12'd50);
+                candidate(45, A2, B2, -1, 6, 12'd50);
+                candidate(46, A3, B3, 0, 6, 12'd90);
+                candidate(47, A4, B4, 0, 6, 12'd80);
+                candidate(48, A5, B5, 0, 6, 12'd70);
+                candidate(49, A6, B6, 0, 6, 12'd20);
+                candidate(50, A1, B2, -1, 7, 12'd100);
+                candidate(55, A3, B4, 1, 7, trial[0] ? 12'd150 : 12'd250);
+                candidate(56, A5, B6, 1, 7, 12'd200);
+                due_in(31, 6);
+                due_in(33, trial[0] ? 7 : 8);
+                $sformat(name, "fast kill dropped, trial %0d", trial);
+                run_case(name);
+            end
+        end
+    endtask
+
+    // CASES
+    integer n;
+
+    initial begin
+        name = "expected words";
+        for (n = 0; n < GEOMETRIES; n = n + 1)
+            check_angles(slot_word(3'd4, cand_t0(n), cand_x(n), cand_slope(n)), cand_x(n),
+                         cand_slope(n));
+
+        if (SET == "FAST")
+            fast_cases;
+        else if (SET == "SHARED")
+            shared_cases;
+        else if (SET == "DENSE")
+            dense_cases;
+        else begin
+            $display("ERROR set %0s unknown", SET);
+            errors = errors + 1;
+        end
+
+        $display("%0d cases, %0d failed", cases, failed);
+        if (errors == 0 && cases > 0)
+            $display("RESULT pass checks=%0d", checks);
+        else
+            $display("RESULT fail errors=%0d checks=%0d", errors, checks);
+        $finish;
+    end
+
+endmodule
