@@ -541,6 +541,27 @@ counted in ``late_kill_misses``. With both items killed the bench checks
 only that ``slot_drops`` and ``late_cancels`` add up to two. The two runs
 take 139 and 80 cases and about 20 s together.
 
+Two more directed benches give every case its expected slots in the same
+way, and check only the slots, so that they do not depend on the kill
+ports or the counters:
+
+- ``tb/unit/crowded_kill`` (theta, group 2) holds A and B of stamp s in one
+  entry and brings a worse third item C to the input. When the late-kill
+  table names both held items at C's input, or names one and the other is
+  killed before the handoff reading, C must leave in BX s + 32. C's
+  release is swept from cycle 39 to 49 of the case, on both streams.
+- ``tb/unit/filter_port`` (phi, group 1) has three sets. ``FAST`` beats a
+  due loser L with a killer K whose other segment is late-killed in K's
+  entry cycle or the next, so L must leave in BX s + 32. ``SHARED`` gives
+  two or three losers of stamp s deferred kills, with newer or older
+  killers, so the slot of BX s + 32 must be empty and the better killer
+  must leave in its own slot. ``DENSE`` uses the filter's second cycle of
+  a BX for a fast kill held at a busy port 0 and for a dropped fast kill.
+
+Their controls (no kill, a killer refused at its entry, the next
+generation killed, both killers late-killed) check that each case works
+as set up.
+
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
