@@ -69,17 +69,16 @@ class ChamberFilter(Unit):
         self.verdict = [0] * HISTORY               # slot of the verdict that killed the entry
         self.killers = [(0, 0)] * HISTORY          # killer record of the verdict in the slot
         self.killer_stamps = [()] * HISTORY        # model figures only
-        self.pick = None                           # slot picked in the previous cycle
-        self.read = None                           # kill read in the previous cycle
-        self.held = None                           # fast kill that found no port
+        self.picks = []                            # slots picked in the previous cycle
+        self.lanes = [None, None]                  # kills read in the previous cycle
         self.checks = []                           # sent kills whose killers are still open
         self.entered = 0
         self.out_item = None
         self.out_kills = []
         self.counters = dict(candidates=0, late_drops=0, entry_late_kills=0, entered=0,
                              killed_on_entry=0, entries_killed=0, expired=0, reprieved=0,
-                             killer_cancelled_after_kill=0, fast_kills=0, fast_not_reprieved=0,
-                             fast_kills_dropped=0)
+                             killer_cancelled_after_kill=0, fast_kills=0, lanes_full=0,
+                             kills_unasked=0)
 
     def _named(self, cycle, read):
         return any(self.kill_table.killed(cycle, stream, read["ids"][stream]) for stream in (0, 1))
@@ -99,36 +98,33 @@ class ChamberFilter(Unit):
             self.checks.append((cycle + 2 * max(ahead) + 1 - phase,
                                 "killer_cancelled_after_kill", read))
 
-    def _fast_kill(self, cycle, bx, phase, read):
-        """A fast kill is not reprieved. The deferred kill would have asked the
-        table in phase 1 of BX stamp + 29 of the loser, and a kill that it names
-        then is counted."""
-        self.counters["fast_kills"] += 1
-        ahead = 29 - (bx - read["stamp"]) % 64
-        self.checks.append((cycle + 2 * ahead + 1 - phase, "fast_not_reprieved", read))
-        self._check_later(cycle, bx, phase, read)
-
     def clock(self, cycle, candidate=None):
         outputs = dict(item=self.out_item, kills=self.out_kills)
         bx = bx_of(cycle, self.bx_at_release)
         phase = phase_of(cycle)
 
-        # deferred kill: asked of the table, read, picked
+        # kill lanes asked of the table: lane 0 on its own query, lane 1 on the
+        # entry query, which a candidate on the input takes first
         self.out_kills = []
-        if self.read is not None:
-            if self._named(cycle, self.read):
+        for lane, read in enumerate(self.lanes):
+            if read is None:
+                continue
+            if lane == 1 and candidate is not None:
+                self.counters["kills_unasked"] += 1
+            elif self._named(cycle, read):
                 self.counters["reprieved"] += 1
-            else:
-                self.out_kills.append(dict(stamp=self.read["stamp"], cid=self.read["cid"]))
-                self._check_later(cycle, bx, phase, self.read)
-        self.read = None
-        if self.pick is not None:
-            verdict = self.verdict[self.pick]
-            self.read = dict(stamp=self.history[self.pick]["stamp"],
-                             cid=self.history[self.pick]["cid"], ids=self.killers[verdict],
-                             killer_stamps=self.killer_stamps[verdict])
+                continue
+            self.out_kills.append(dict(stamp=read["stamp"], cid=read["cid"]))
+            self._check_later(cycle, bx, phase, read)
+
+        # reads of the slots picked in the previous cycle, then the picks
+        reads = []
+        for pick in self.picks:
+            verdict = self.verdict[pick]
+            reads.append(dict(stamp=self.history[pick]["stamp"], cid=self.history[pick]["cid"],
+                              ids=self.killers[verdict], killer_stamps=self.killer_stamps[verdict]))
         ready = [slot for slot in range(HISTORY) if self.pending[slot] and self.due[slot]]
-        self.pick = ready[0] if ready else None
+        self.picks = ready[:2]
 
         # slot ages on the stamps at the start of the cycle, five bits as in the RTL
         def age_is(entry, age):
@@ -136,7 +132,7 @@ class ChamberFilter(Unit):
         aged = [age_is(entry, EXPIRY_BX) for entry in self.history]
         due_at_start = list(self.due)
         for slot in range(HISTORY):
-            self.pending[slot] = self.pending[slot] and slot != self.pick and not aged[slot]
+            self.pending[slot] = self.pending[slot] and slot not in self.picks and not aged[slot]
             self.due[slot] = self.due[slot] or (phase == 0 and age_is(self.history[slot], DUE_AGE_BX))
 
         # verdict, on the state at the start of the cycle
@@ -168,29 +164,26 @@ class ChamberFilter(Unit):
                 self.counters["entries_killed"] += len(sharing)
                 self.killer_stamps[slot] = (pending["stamp"],)
                 # An entry that is already due has missed its pick, so its kill
-                # goes on the fast path, SL1 sharer first.
+                # takes a lane that the reads leave free, SL1 sharer first. One
+                # that finds none waits for a pick like any other.
                 for n, entry in by_sl1 + by_sl3:
                     entry["valid"] = False
                     self.verdict[n] = slot
-                    if due_at_start[n]:
+                    if due_at_start[n] and len(reads) + len(fast) < 2:
                         fast.append(dict(slot=n, stamp=entry["stamp"], cid=entry["cid"],
                                          ids=self.killers[slot],
                                          killer_stamps=(pending["stamp"],)))
                     elif n != slot:
+                        self.counters["lanes_full"] += due_at_start[n]
                         self.pending[n] = not aged[n]
                 self.pending[slot] = False
             self.verdict[slot] = slot
             self.due[slot] = phase == 0 and (bx - pending["stamp"] - DUE_AGE_BX) % 32 == 0
             self.history[slot] = pending
 
-        # fast kills on port 1, and on port 0 when the deferred kill leaves it free
-        queue = ([] if self.held is None else [self.held]) + fast
-        free = 1 if self.out_kills else 2
-        for kill in queue[:free]:
-            self.out_kills.append(dict(stamp=kill["stamp"], cid=kill["cid"]))
-            self._fast_kill(cycle, bx, phase, kill)
-        self.held = queue[free] if len(queue) > free else None
-        self.counters["fast_kills_dropped"] += len(queue[free + 1:])
+        self.counters["fast_kills"] += len(fast)
+        lanes = reads + fast
+        self.lanes = lanes + [None] * (2 - len(lanes))
         self._run_checks(cycle)
 
         # expiry

@@ -240,99 +240,100 @@ def test_loser_of_two_sharers_is_reprieved_by_either():
         assert chain.filter.counters["reprieved"] == (1 if late else 0)
 
 
-def test_losers_of_one_stamp_share_the_kill_port():
-    # Three losers of one stamp are due together. The first kill goes out in
-    # the handoff cycle, the others after the slot has left.
+def test_two_losers_of_one_stamp_have_their_kills_at_the_handoff():
+    # L1 and L2 (stamp 30) lose to K1 and K2 (stamp 31), each on its SL3
+    # segment. Both kills are due together and take the two lanes, so the slot
+    # of stamp 30 leaves empty and the better killer has the slot of stamp 31.
+    entries = {cycle_at(53): candidate(30, 3, 5, 1, 2), cycle_at(54): candidate(30, 3, 5, 3, 4),
+               cycle_at(55): candidate(31, 4, 5, 5, 2), cycle_at(56): candidate(31, 4, 3, 6, 4)}
+    chain = Chain().run(entries, 300)
+    assert chain.sent_t0() == [(31, 4)]
+    assert chain.kills == [(kill_cycle(30), 30, 0), (kill_cycle(30), 30, 1)]
+    assert chain.scheduler.counters["filter_cancels"] == 2
+    assert chain.scheduler.counters["filter_kill_misses"] == 0
+
+
+def test_third_loser_of_one_stamp_waits_a_cycle():
+    # Three losers of one stamp are due together. Two kills go out in the
+    # handoff cycle, the third one cycle later, after the slot has left.
     best = candidate(30, 5, 5, 1, 2)
     entries = {100: best}
     for n, sl3 in enumerate((3, 4, 5)):
         entries[102 + 2 * n] = candidate(30, 3, 5, 1, sl3)
     chain = Chain().run(entries, 300)
-    assert chain.kills == [(kill_cycle(30), 30, 1), (kill_cycle(30) + 1, 30, 2),
-                           (kill_cycle(30) + 2, 30, 3)]
+    assert chain.kills == [(kill_cycle(30), 30, 1), (kill_cycle(30), 30, 2),
+                           (kill_cycle(30) + 1, 30, 3)]
     assert chain.sent_t0() == [(30, 5)]
     assert chain.scheduler.counters["filter_kill_misses"] == 0
 
 
 def test_entry_beaten_after_its_pick_point():
     # A (stamp 30) holds its slot over B. A verdict in cycle 116 is in time
-    # for A's pick in cycle 117. A killer that beats A after that sends A's
-    # kill at the verdict + 1, in time for the handoff in cycle 120, so B
-    # comes out. Verdicts up to cycle 119 make it, one in cycle 120 does not.
+    # for A's pick in cycle 117. A killer that beats A after that puts A's
+    # kill in a lane, which asks the table in the cycle after the verdict and
+    # sends it in the next. Verdicts up to cycle 118 make the handoff in cycle
+    # 120, so B comes out, and one in cycle 119 does not.
     loser = candidate(30, 5, 200, 1, 2)
     runner_up = candidate(30, 3, 30, 5, 6)
     for stamp, entry, sent, kills in ((31, 114, [(30, 3), (31, 5)], 0),
                                       (31, 115, [(30, 3), (31, 5)], 0),
                                       (31, 116, [(30, 3), (31, 5)], 0),
-                                      (32, 117, [(30, 3), (32, 5)], 0),
+                                      (32, 117, [(30, 5), (32, 5)], 1),
                                       (32, 118, [(30, 5), (32, 5)], 1)):
         killer = candidate(stamp, 5, 100, 1, 9)
         chain = Chain().run({80: loser, 82: runner_up, entry: killer}, 300)
         assert chain.sent_t0() == sent, entry
-        assert chain.kills == [(entry + 3 if entry >= 115 else 120, 30, 0)], entry
+        assert chain.kills == [(entry + 4 if entry >= 115 else 120, 30, 0)], entry
         assert chain.filter.counters["fast_kills"] == (entry >= 115), entry
         assert chain.scheduler.counters["filter_cancels"] == 1 - kills, entry
         assert chain.scheduler.counters["filter_kill_misses"] == kills, entry
 
 
-def test_fast_kill_is_not_reprieved():
-    # The killer's SL3 segment is late-killed after the fast kill has left.
-    # The deferred kill would have been withheld, so the case is counted.
-    loser = candidate(30, 5, 200, 1, 2)
-    runner_up = candidate(30, 3, 30, 5, 6)
-    killer = candidate(31, 5, 100, 1, 9)
-    for raised, counted in ((118, 1), (119, 0)):
-        chain = Chain().run({80: loser, 82: runner_up, 116: killer}, 300,
-                            late={raised: late_vector(1, 9)})
-        assert chain.sent_t0() == [(30, 3)], raised
-        assert chain.filter.counters["fast_kills"] == 1
-        assert chain.filter.counters["fast_not_reprieved"] == counted, raised
-        assert chain.filter.counters["killer_cancelled_after_kill"] == 1, raised
+def test_fast_kill_asks_the_table_about_its_killer():
+    # L (stamp 30) has been due since phase 1 of BX 58 when K (stamp 31)
+    # beats it at phase 0 of BX 59. The table asked in phase 1 of BX 59, with
+    # the scheduler's handoff reading, withholds the kill if it names K's
+    # segment by then, and L comes out in BX 62.
+    loser = candidate(30, 3, 5, 10, 20)
+    killer = candidate(31, 4, 5, 11, 20)
+    for raised, sent, kills in ((cycle_at(58, 1), [(30, 3)], []),
+                                (cycle_at(59, 0), [(30, 3)], []),
+                                (cycle_at(59, 1), [], [(kill_cycle(30), 30, 0)]),
+                                (None, [(31, 4)], [(kill_cycle(30), 30, 0)])):
+        late = {} if raised is None else {raised: late_vector(0, 11)}
+        chain = Chain().run({cycle_at(54): loser, cycle_at(58): killer}, 300, late=late)
+        assert chain.sent_t0() == sent, raised
+        assert chain.kills == kills, raised
+        assert chain.filter.counters["fast_kills"] == 1, raised
+        assert chain.filter.counters["reprieved"] == (raised is not None
+                                                      and raised < cycle_at(59, 1)), raised
 
 
 def test_two_losers_of_one_verdict_after_their_pick_point():
-    # Both take the fast path, SL1 sharer on port 1 and SL3 sharer on port 0.
+    # Both take a lane, SL1 sharer on port 0 and SL3 sharer on port 1.
     first = candidate(30, 3, 5, 1, 2)
     second = candidate(30, 3, 5, 3, 4)
     killer = candidate(31, 5, 5, 1, 4)
     chain = Chain().run({80: first, 82: second, 116: killer}, 300)
-    assert sorted(chain.kills) == [(119, 30, 0), (119, 30, 1)]
+    assert chain.kills == [(120, 30, 0), (120, 30, 1)]
     assert chain.sent_t0() == [(31, 5)]
     assert chain.filter.counters["fast_kills"] == 2
     assert chain.scheduler.counters["filter_cancels"] == 2
 
 
 def test_fast_kills_around_a_deferred_kill():
-    # A loser of stamp 29 has its deferred kill on port 0 in cycle 118. The
-    # verdict of cycle 117 beats two due entries, so the second waits for
-    # port 1 in cycle 119, still in time for the handoff in cycle 120.
-    loser = candidate(29, 3, 5, 7, 8)
-    winner = candidate(29, 5, 5, 7, 10)
-    first = candidate(30, 3, 5, 1, 2)
-    second = candidate(30, 3, 5, 3, 4)
-    killer = candidate(31, 5, 5, 1, 4)
-    chain = Chain().run({78: winner, 79: loser, 80: first, 82: second, 115: killer}, 300)
-    assert sorted(chain.kills) == [(118, 29, 1), (118, 30, 2), (119, 30, 3)]
-    assert chain.sent_t0() == [(29, 5), (31, 5)]
-    assert chain.filter.counters["fast_kills"] == 2
-    assert chain.scheduler.counters["filter_kill_misses"] == 0
-
-
-def test_third_fast_kill_is_dropped():
-    # Two losers of stamp 29 hold port 0 in cycles 118 and 119. The verdicts
-    # of cycles 117 and 118 beat two due entries each. The second of cycle
-    # 117 waits a cycle, the first of cycle 118 waits a cycle, and the
-    # second of cycle 118 has no port left before its handoff in cycle 120.
-    entries = {81: candidate(29, 5, 1, 40, 41), 82: candidate(29, 3, 5, 40, 42),
-               83: candidate(29, 3, 5, 43, 41), 115: candidate(31, 5, 5, 50, 53),
-               116: candidate(31, 5, 5, 54, 57)}
-    for n, ids in enumerate(((50, 51), (52, 53), (54, 55), (56, 57))):
-        entries[84 + n] = candidate(30, 3, 5, *ids)
+    # A loser of stamp 29 has its deferred kill in lane 0, on the ports in
+    # cycle 118. The verdict of cycle 116 beats two due entries of the same
+    # stamp. One takes lane 1 beside the deferred kill, and the other waits
+    # for the pick of cycle 117, so its kill comes after the handoff.
+    entries = {78: candidate(29, 5, 5, 7, 10), 79: candidate(29, 3, 5, 7, 8),
+               80: candidate(29, 3, 5, 1, 2), 82: candidate(29, 3, 5, 3, 4),
+               114: candidate(30, 5, 5, 1, 4)}
     chain = Chain().run(entries, 300)
-    assert sorted(chain.kills) == [(118, 29, 1), (118, 30, 3), (119, 29, 2), (119, 30, 4),
-                                   (120, 30, 5)]
-    assert chain.filter.counters["fast_kills"] == 3
-    assert chain.filter.counters["fast_kills_dropped"] == 1
+    assert chain.kills == [(118, 29, 1), (118, 29, 2), (120, 29, 3)]
+    assert chain.sent_t0() == [(29, 5), (30, 5)]
+    assert chain.filter.counters["fast_kills"] == 1
+    assert chain.filter.counters["lanes_full"] == 1
 
 
 def test_refit_word_is_accepted():

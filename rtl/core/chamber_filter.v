@@ -47,8 +47,6 @@ module chamber_filter (
     wire [6:0]  cand_sl1      = cand[73:67];
     wire [6:0]  cand_sl3      = cand[80:74];
 
-    assign entry_ids = {cand_sl3, cand_sl1};
-
     wire [5:0] entry_delay = core_bx - cand_stamp;
     wire       in_time     = {entry_delay, phase} <= LAST_ENTRY_AGE;
     wire       accept      = cand_valid && !entry_killed && in_time;
@@ -244,53 +242,15 @@ module chamber_filter (
     wire [13:0]  killer  = {sharer0_valid && not_better0 ? sharer0[21:15] : s2_ids[13:7],
                             sharer1_valid && not_better1 ? sharer1[21:15] : s2_ids[6:0]};
 
-    // Picked in cycle u, read in u + 1, asked of the table in u + 2 and on
-    // kill port 0 in u + 3. A slot 28 BX old at phase 1 is picked in time
-    // for the scheduler's last cycle before the handoff, and the table is
-    // asked in the same cycle as for the handoff.
-    reg         pick_valid, read_valid;
-    reg  [3:0]  pick_slot, read_slot;
-    wire [3:0]  pick_verdict = verdict[4*pick_slot +: 4];
-    reg  [6:0]  read_victim;                 // {cid[4], stamp}
-    reg  [13:0] read_ids;
-
-    assign killer_ids = read_ids;
-
-    // FAST KILLS
-    // An entry that is already due when it is beaten has missed its pick, so
-    // its kill leaves at the verdict + 1 without asking the table. Port 1
-    // takes a held kill first, then the SL1 and the SL3 sharer, and port 0
-    // takes the next one when no deferred kill is on it. One more waits a
-    // cycle, and a third is dropped, as any kill of it would come after its
-    // handoff. The kill words are chosen ahead of the duel.
-    reg         held_valid;
-    reg  [10:0] held_kill;
-
-    wire        due0 = |(share0 & due);
-    wire        due1 = sharer1_valid && |(share1 & due);
-    (* keep *) wire fast_any  = s2_valid && (due0 || due1);
-    (* keep *) wire fast_more = s2_valid && ((held_valid && (due0 || due1)) || (due0 && due1));
-    (* keep *) wire fast_full = s2_valid && held_valid && due0 && due1;
-    wire [10:0] fast0_kill = {victims[index0], index0};    // {cid[4], stamp, cid[3:0]}
-    wire [10:0] fast1_kill = {victims[index1], index1};
-    wire        deferred_kill = read_valid && !killer_named;
-
-    wire        second_valid = !dies && fast_more;
-    wire [10:0] first_kill   = held_valid ? held_kill : due0 ? fast0_kill : fast1_kill;
-    wire [10:0] second_kill  = held_valid && due0 ? fast0_kill : fast1_kill;
-
-    always @(posedge clk) begin
-        if (rst)
-            held_valid <= 1'b0;
-        else
-            held_valid <= deferred_kill ? second_valid : !dies && fast_full;
-        held_kill <= deferred_kill ? second_kill : fast1_kill;
-    end
-
-    // The lowest ready slot is picked.
-    wire [H-1:0] picked      = ready & (~ready + 16'd1);
-    wire         first_valid = |ready;
-    wire [3:0]   first;
+    // The two lowest ready slots are picked in cycle u, read in u + 1 into
+    // the two kill lanes, asked of the table in u + 2 and on the kill ports
+    // in u + 3. Slots 28 BX old at phase 1 are picked in time for the
+    // scheduler's last cycle before the handoff, and the table is asked in
+    // the same cycle as for the handoff.
+    wire [H-1:0] picked0 = ready & (~ready + 16'd1);
+    wire [H-1:0] rest    = ready & ~picked0;
+    wire [H-1:0] picked1 = rest & (~rest + 16'd1);
+    wire [3:0]   first0, first1;
 
     generate
         for (e = 0; e < 4; e = e + 1) begin : encode
@@ -300,19 +260,80 @@ module chamber_filter (
                 assign odd[k2] = k2[e];
             end
 
-            assign first[e] = |(picked & odd);
+            assign first0[e] = |(picked0 & odd);
+            assign first1[e] = |(picked1 & odd);
         end
     endgenerate
+
+    reg  [1:0]  pick_valid;                  // pick 1 only beside pick 0
+    reg  [3:0]  pick_slot0, pick_slot1;
+    wire [3:0]  pick_verdict0 = verdict[4*pick_slot0 +: 4];
+    wire [3:0]  pick_verdict1 = verdict[4*pick_slot1 +: 4];
+    wire [10:0] read0_kill    = {victims[pick_slot0], pick_slot0};    // {cid[4], stamp, cid[3:0]}
+    wire [10:0] read1_kill    = {victims[pick_slot1], pick_slot1};
+
+    // FAST KILLS
+    // An entry that is already due when it is beaten has missed its pick.
+    // Its kill goes into a lane that the reads leave free, SL1 sharer first,
+    // with the candidate as its killer, and asks the table in the next cycle
+    // like a deferred kill. A kill that finds no free lane waits for a pick.
+    // The lane words are chosen ahead of the duel, which only gates the
+    // valid bits.
+    wire        due0 = |(share0 & due);
+    wire        due1 = sharer1_valid && |(share1 & due);
+    (* keep *) wire fast_any  = s2_valid && (due0 || due1);
+    (* keep *) wire fast_both = s2_valid && due0 && due1;
+    wire [10:0] fast0_kill  = {victims[index0], index0};
+    wire [10:0] fast1_kill  = {victims[index1], index1};
+    wire [10:0] fast_first  = due0 ? fast0_kill : fast1_kill;
+
+    // KILL LANES
+    // Lane 0 asks the killer query. Lane 1 asks the entry query, which is
+    // free in every cycle without a candidate, and the refit gives its
+    // candidates only in phase 0 cycles. A lane 1 kill in a cycle with a
+    // candidate is sent without an answer.
+    reg  [1:0]  lane_valid;
+    reg  [10:0] lane0_kill, lane1_kill;
+    reg  [13:0] lane0_ids, lane1_ids;
+
+    assign killer_ids = lane0_ids;
+    assign entry_ids  = cand_valid ? {cand_sl3, cand_sl1} : lane1_ids;
+
+    wire lane1_named = !cand_valid && entry_killed;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pick_valid <= 2'b00;
+            lane_valid <= 2'b00;
+            kill_valid <= 2'b00;
+        end else begin
+            pick_valid <= {|rest, |ready};
+            lane_valid <= {pick_valid[1] || (!dies && (pick_valid[0] ? fast_any : fast_both)),
+                           pick_valid[0] || (!dies && fast_any)};
+            kill_valid <= {lane_valid[1] && !lane1_named, lane_valid[0] && !killer_named};
+        end
+        pick_slot0 <= first0;
+        pick_slot1 <= first1;
+
+        lane0_kill <= pick_valid[0] ? read0_kill : fast_first;
+        lane0_ids  <= pick_valid[0] ? killers[pick_verdict0] : s2_ids;
+        lane1_kill <= pick_valid[1] ? read1_kill : pick_valid[0] ? fast_first : fast1_kill;
+        lane1_ids  <= pick_valid[1] ? killers[pick_verdict1] : s2_ids;
+
+        kill_stamp <= {lane1_kill[9:4], lane0_kill[9:4]};
+        kill_cid   <= {lane1_kill[10], lane1_kill[3:0], lane0_kill[10], lane0_kill[3:0]};
+    end
 
     generate
         for (e = 0; e < H; e = e + 1) begin : defer
             (* keep *) wire reaches_due;
             (* keep *) wire pending_if_dies, pending_if_lives;
-            wire            kept = pending[e] && !picked[e] && !expiring[e];
+            wire            kept = pending[e] && !picked0[e] && !picked1[e] && !expiring[e];
+            wire            lane = share0[e] ? !pick_valid[1] : due0 ? !pick_valid[0] : !pick_valid[1];
 
             assign reaches_due      = history_stamp[5*e +: 5] == due_bx && !phase;
             assign pending_if_dies  = own[e] || kept;
-            assign pending_if_lives = !own[e] && (kept || (s2_valid && beaten[e] && !due[e]
+            assign pending_if_lives = !own[e] && (kept || (s2_valid && beaten[e] && !(due[e] && lane)
                                                            && !expiring[e]));
 
             always @(posedge clk) begin
@@ -335,27 +356,6 @@ module chamber_filter (
             killers[s2_cid[3:0]] <= killer;
             victims[s2_cid[3:0]] <= {s2_cid[4], s2_stamp};
         end
-
-    always @(posedge clk) begin
-        if (rst) begin
-            pick_valid <= 1'b0;
-            read_valid <= 1'b0;
-            kill_valid <= 2'b00;
-        end else begin
-            pick_valid <= first_valid;
-            read_valid <= pick_valid;
-            kill_valid <= {held_valid || (!dies && fast_any), deferred_kill || second_valid};
-        end
-        pick_slot   <= first;
-        read_slot   <= pick_slot;
-        read_victim <= victims[pick_slot];
-        read_ids    <= killers[pick_verdict];
-
-        kill_stamp[11:6] <= first_kill[9:4];
-        kill_cid[9:5]    <= {first_kill[10], first_kill[3:0]};
-        kill_stamp[5:0]  <= deferred_kill ? read_victim[5:0] : second_kill[9:4];
-        kill_cid[4:0]    <= deferred_kill ? {read_victim[6], read_slot} : {second_kill[10], second_kill[3:0]};
-    end
 
     // COUNTERS
     function [4:0] ones;
