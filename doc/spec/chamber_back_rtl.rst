@@ -48,9 +48,9 @@ A query is made for an item's ``{id1, id0}`` and ``uses``. Every query
 answers in its own cycle on the records written before it and costs two
 32-way selections of three bits (set bit and generation):
 
-- phi: the filter entry, the killer of the filter's next kill, the two
-  items of the scheduler's next handoff or last look, and the scheduler
-  input,
+- phi: the filter entry (or the killer of lane 1's next kill in a cycle
+  without a candidate), the killer of lane 0's next kill, the two items of
+  the scheduler's next handoff or last look, and the scheduler input,
 - theta: the selection entry of each stream (one stream each), the two
   items of the next handoff or last look, and the scheduler input.
 
@@ -172,20 +172,24 @@ distributed RAM by slot. Each slot has flip-flops for a waiting kill, for
 having reached 28 BX at a phase 0, and for the 4-bit slot of the verdict
 that made it a loser, which is written for the candidate's slot and its
 sharers at every verdict. The lowest slot with a waiting kill that is due
-is isolated as ``ready & (~ready + 1)`` and registered. In the next cycle
-its stamp, ``cid`` and killer record are read, the record through the
-verdict slot, and in the cycle after the record is the late-kill query
-``killer_ids`` with ``uses`` 3. Kill port 0 is loaded unless
-``killer_named`` is set.
+is isolated as ``ready & (~ready + 1)``, the next one in the same way from
+the rest, and both are registered. In the next cycle their stamp, ``cid``
+and killer record are read into the two lane registers, each record
+through its verdict slot, so the distributed RAMs have one read port per
+lane. In the cycle after, lane 0's record is the late-kill query
+``killer_ids`` and lane 1's record is the entry query ``entry_ids`` when
+``cand_valid`` is low, both with ``uses`` 3. Each kill port is loaded from
+its lane unless the lane's answer is set.
 
 A sharer whose due flip-flop is set when the candidate wins is not made to
-wait. Its ``{cid[4], stamp}`` is read at the sharer's slot in the verdict
-stage, by one more read port per sharer, and the kill ports are loaded
-with it at the end of that cycle. The port words are selected from the
-held kill and the two sharers before the duel is decided, and the duel
-only gates the valid bits. One 11-bit register holds the fast kill that
-waits a cycle. The next waiting-kill bit is formed for both outcomes ahead
-of the duel, as the valid bits are.
+wait for a pick. Its ``{cid[4], stamp}`` is read at the sharer's slot in
+the verdict stage, by one more read port per sharer, and goes into a lane
+that the reads leave free at the end of that cycle, with the candidate's
+ids as its record. The lane words are selected from the reads and the two
+sharers before the duel is decided, and the duel only gates the valid
+bits. A due sharer that finds no free lane keeps its waiting-kill bit and
+is picked in the next cycle. The next waiting-kill bit is formed for both
+outcomes ahead of the duel, as the valid bits are.
 
 Every candidate enters at most 28 BX after its stamp, and every entry is
 checked at each phase 0 from the BX after its verdict on. Its age at a
@@ -205,18 +209,19 @@ cycle a valid entry is 1 to 31 BX old, so it never matches.
      - chamber candidate of the refit
    * - ``entry_ids``, ``entry_killed``
      - 14, 1
-     - same-cycle late-kill query with ``uses`` 3
+     - same-cycle late-kill query with ``uses`` 3, for the candidate, or
+       without one for lane 1's kill of the next cycle
    * - ``killer_ids``, ``killer_named``
      - 14, 1
-     - same-cycle late-kill query with ``uses`` 3, for the kill of the
-       next cycle
+     - same-cycle late-kill query with ``uses`` 3, for lane 0's kill of
+       the next cycle
    * - ``item_valid``, ``item``
      - 1, 89
      - coordinate item, cycle c + 1, ``item`` meaningful with valid only
    * - ``kill_valid``, ``kill_stamp``, ``kill_cid``
      - 2, 12, 10
-     - port p at bit p, ``[6p+5:6p]`` and ``[5p+4:5p]``, port 0 three
-       cycles after the pick or a fast kill, port 1 a fast kill
+     - port p at bit p, ``[6p+5:6p]`` and ``[5p+4:5p]``, lane p's kill
+       three cycles after the pick or two after the verdict
    * - ``count_candidates`` to ``count_expired``
      - 7 × 16
      - candidates, entry_late_kills, late_drops, entered, killed_on_entry,

@@ -14,7 +14,7 @@ later. A candidate that loses, or an older one that it beats, is then
 cancelled downstream by a kill message. The kill waits until the loser's
 slot is about to leave, and is withheld if the late-kill table names the
 candidate that beat it by then. A loser beaten after that point has its
-kill sent at once.
+kill sent after the same question to the table.
 
 Entry
 ~~~~~
@@ -87,11 +87,10 @@ the candidate ahead.
      - coordinate item to the global coordinates, cycle c + 1
    * - ``killer_ids``, ``killer_named``
      - 14, 1
-     - killer record of the kill being decided, and the table's answer
+     - killer record of lane 0, and the table's answer
    * - ``kill_valid[1:0]``
      - 2
-     - kill ports 0 and 1, deferred kills on port 0, fast kills on port 1
-       and on a free port 0
+     - kill ports 0 and 1, one per lane
    * - ``kill_stamp[1:0]``, ``kill_cid[1:0]``
      - 2 × 6, 2 × 5
      - stamp and ``cid`` of the killed candidate
@@ -112,34 +111,40 @@ by that sharer's other id. Every id in the record is therefore an id of a
 candidate that beat the loser. An id that the loser shares needs no
 exception, because a late kill of it cancels the loser as well.
 
-A kill is due from phase 1 of BX ``stamp + 28`` of the loser. In every
-cycle the filter picks the lowest due slot, reads its stamp, ``cid`` and
-killer record in the next cycle, and asks the late-kill table about the
-record's two ids in the cycle after. The kill is sent on kill port 0 in the
-following cycle unless the table names one of them, and the model counts a
-withheld kill in ``reprieved``. A loser picked in its first due cycle is
-asked about in phase 1 of BX ``stamp + 29``, on the same records as the
-scheduler's handoff reading of its slot, and its kill is on the kill port at
-phase 0 of BX ``stamp + 30``, the last cycle in which the scheduler cancels
-a held entry. A waiting kill is dropped when its slot is written by a new
-candidate or the loser becomes 32 BX old.
+Kills leave through two lanes, one per kill port, and each lane asks the
+late-kill table about its own killer record. A kill is due from phase 1 of
+BX ``stamp + 28`` of the loser. In every cycle the filter picks the two
+lowest due slots and reads their stamp, ``cid`` and killer record into the
+two lanes in the next cycle. Each lane asks the table about its record's
+two ids in the cycle after, and its kill is sent on its port in the
+following cycle unless the table names one of them. The model counts a
+withheld kill in ``reprieved``. Two losers picked in their first due cycle
+are asked about in phase 1 of BX ``stamp + 29``, on the same records as the
+scheduler's handoff reading of their slot, and their kills are on the kill
+ports at phase 0 of BX ``stamp + 30``, the last cycle in which the
+scheduler cancels a held entry.
+
+Lane 0 asks on the filter's killer query and lane 1 on its entry query,
+which a candidate on the input takes first. A lane 1 kill in a cycle with
+a candidate is sent without an answer, and the model counts it in
+``kills_unasked``. The refit gives candidates only in phase 0 cycles, and
+every kill that reaches its handoff in time is asked about in a phase 1
+cycle, so such a kill is always asked.
+
+A waiting kill is dropped when its slot is written by a new candidate or
+the loser becomes 32 BX old. A slot is written again 16 accepted candidates
+later, which with one candidate per BX is after the loser's handoff.
 
 An entry that is already due when a verdict beats it has missed its pick.
-Its kill takes the fast path and is sent in the cycle after the verdict,
-without asking the table. A killer with a later stamp than the loser's
-beats it this late (a killer one BX newer has its verdict up to phase 0 of
-BX ``stamp + 29`` of the loser). The fast kills of a cycle are, in this
-order, one held from the previous cycle, the SL1 sharer and the SL3
-sharer:
-
-- The first goes on kill port 1.
-- The second goes on kill port 0 when no deferred kill is on it, and is
-  otherwise held for the next cycle.
-- The third is held when port 0 is free, and is otherwise dropped.
-
-A fast kill from a verdict up to phase 1 of BX ``stamp + 29`` of the
-loser, or a held one from a verdict up to phase 0 of that BX, reaches the
-scheduler by phase 0 of BX ``stamp + 30``.
+Its kill takes a lane that the reads of that cycle leave free, the SL1
+sharer first, with the candidate's ids as its killer record. It is asked
+about in the next cycle and sent in the one after, as a read kill is. The
+model counts these kills in ``fast_kills``. A kill that finds no free lane
+waits in its slot and is picked in the next cycle, and the model counts it
+in ``lanes_full``. A killer with a later stamp than the loser's beats it
+this late. A killer one BX newer enters at phase 0 of BX ``stamp + 28`` of
+the loser at the latest, so its verdict at phase 0 of BX ``stamp + 29`` is
+asked about with the handoff reading and reaches the handoff.
 
 Late kills do not change the history. A late-killed entry still duels, and
 a reprieved loser stays invalid.
@@ -147,10 +152,11 @@ a reprieved loser stays invalid.
 Limits
 ~~~~~~
 
-Every duel that the late-kill table can settle before the loser is picked
-is settled by it. The following cases remain. The bounds use the
-entry times, 23 BX after the stamp at the earliest (see the latency table in
-the output section) and 27 BX at the latest.
+Every duel that the late-kill table can settle before the loser's handoff
+is settled by it, as long as at most two kills are due for one handoff. The
+following cases remain. The bounds use the entry times, 23 BX after the
+stamp at the earliest (see the latency table in the output section) and 27
+BX at the latest.
 
 - A killer whose stamp is later than the loser's can be late-killed after
   the loser's slot has left. The loser is lost, and the killer is cancelled
@@ -165,23 +171,16 @@ the output section) and 27 BX at the latest.
   because the loser's slot leaves before the killer's fate is known.
 - A loser that two better sharers beat is reprieved when either of them is
   late-killed. It then comes out next to the other sharer.
-- A fast kill is never reprieved. A late kill of its killer that the
-  killer's entry check missed and the loser's handoff reading would have
-  seen (recorded in the at most 4 cycles from the killer's entry to phase 0
-  of BX ``stamp + 29`` of the loser) then costs the loser as well as the
-  killer. The model counts these fast kills in ``fast_not_reprieved``.
-- Losers of one stamp share the kill port, so a second one has its kill one
-  cycle after the handoff, and is sent as well if the scheduler still holds
-  it. The refit's single candidate per BX keeps this rare.
-- A loser whose slot is written again before its kill is due is sent as
-  well. With one candidate per BX this takes 16 BX, when the loser is at
-  least 39 BX old.
+- The lanes carry two kills per cycle. A third loser of one stamp that is
+  due with two others, or beaten at phase 0 of BX ``stamp + 29`` while both
+  lanes carry kills, has its kill one or more cycles after the handoff, and
+  is sent as well if the scheduler still holds it. This needs three losers
+  of one stamp, which enter within 5 BX of each other with one candidate
+  per BX.
 - An entry beaten from phase 0 of BX ``stamp + 30`` on, which needs a
-  killer at least 2 BX newer, has its kill after the handoff, and is sent
-  as well. So is one whose fast kill is held from a verdict in phase 1 of
-  BX ``stamp + 29``, and one whose fast kill is dropped. A drop needs two
-  verdicts in a row that each beat two due entries, beside two deferred
-  kills. The model counts drops in ``fast_kills_dropped``.
+  killer at least 2 BX newer, is beaten at or after its handoff and is sent
+  as well. So is one beaten in phase 1 of BX ``stamp + 29``, which needs a
+  candidate in a phase 1 cycle.
 - The history keeps a late-killed winner and not the reprieved loser, so a
   later candidate can duel the wrong one. This gives an extra primitive or
   a further reprieve.
@@ -258,9 +257,9 @@ same 89-bit item to the global coordinates.
    * - ``expired``
      - entries invalidated by age
 
-The model also counts ``reprieved``, ``killer_cancelled_after_kill``,
-``fast_kills``, ``fast_not_reprieved`` and ``fast_kills_dropped`` (see Kills
-and Limits), which have no counter in the RTL.
+The model also counts ``reprieved``, ``kills_unasked``, ``fast_kills``,
+``lanes_full`` and ``killer_cancelled_after_kill`` (see Kills and Limits),
+which have no counter in the RTL.
 
 Two-chamber selection
 ---------------------

@@ -198,8 +198,8 @@ def directed(run, image, rng):
                       2 + gap: dict(cand_valid=1, cand=candidate(rng, stamp + 1, (11, 13), 5, 30)),
                       3 + gap: dict(cand_valid=1, cand=candidate(rng, stamp, (14, 12), 3, 1))}
             play(run, events, 100)
-        # fast kills of due entries beside deferred kills on port 0, one held a
-        # cycle and one deferred
+        # fast kills of due entries beside deferred kills, in free lanes or
+        # waiting for a pick
         run.to_phase0()
         stamp = run.bx - 10
         events = {1: dict(cand_valid=1, cand=candidate(rng, stamp - 1, (40, 41), 5, 1)),
@@ -210,6 +210,30 @@ def directed(run, image, rng):
         for n, ids in enumerate(((50, 51), (52, 53), (54, 55), (56, 57))):
             events[4 + n] = dict(cand_valid=1, cand=candidate(rng, stamp, ids, 3, 5))
         play(run, events, 120)
+        # a due sharer that finds both lanes taken waits for a pick, and its
+        # kill reaches the sent best item after the handoff
+        run.to_phase0()
+        stamp = run.bx - 10
+        events = {0: dict(cand_valid=1, cand=candidate(rng, stamp, (7, 10), 4, 9)),
+                  1: dict(cand_valid=1, cand=candidate(rng, stamp, (7, 8), 3, 5)),
+                  2: dict(cand_valid=1, cand=candidate(rng, stamp, (1, 2), 3, 5)),
+                  4: dict(cand_valid=1, cand=candidate(rng, stamp, (3, 4), 4, 1)),
+                  36: dict(cand_valid=1, cand=candidate(rng, stamp + 1, (1, 4), 5, 5))}
+        play(run, events, 120)
+        # two losers of one stamp with their kills at the handoff, and a fast
+        # kill withheld or sent as the table names its killer
+        for late in (None, 15, 16, 17):
+            run.to_phase0()
+            stamp = run.bx - 23
+            events = {0: dict(cand_valid=1, cand=candidate(rng, stamp, (20, 21), 3, 5)),
+                      2: dict(cand_valid=1, cand=candidate(rng, stamp, (22, 23), 3, 5)),
+                      4: dict(cand_valid=1, cand=candidate(rng, stamp + 1, (24, 21), 4, 5)),
+                      6: dict(cand_valid=1, cand=candidate(rng, stamp + 1, (25, 23), 4, 3)),
+                      8: dict(cand_valid=1, cand=candidate(rng, stamp + 2, (26, 27), 3, 5)),
+                      14: dict(cand_valid=1, cand=candidate(rng, stamp + 3, (28, 27), 4, 5))}
+            if late is not None:
+                events[late] = kill_inputs(0, 28)
+            play(run, events, 120)
         # entries expire 32 BX after their stamp
         run.to_phase0()
         stamp = run.bx - 13

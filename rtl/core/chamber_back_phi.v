@@ -41,8 +41,9 @@ module chamber_back_phi #(
     wire        killer_named;
 
     // LATE KILLS
-    // Queries: filter entry, both banks of the next handoff or last look,
-    // scheduler input one cycle ahead, and the killer of the filter's next kill
+    // Queries: filter entry or the killer of lane 1, both banks of the next
+    // handoff or last look, scheduler input one cycle ahead, and the killer
+    // of lane 0
     late_kill_table #(.QUERIES(5), .EARLY(5'b01000)) table_of_kills (
         .clk(clk), .rst(rst), .core_bx(core_bx),
         .late_kill_mask0(late_kill_mask0), .late_kill_gen0(late_kill_gen0),
