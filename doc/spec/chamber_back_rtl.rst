@@ -597,20 +597,27 @@ The wrappers were run with their five source files each::
      - 1,974
      - 2,574
      - 1,484
-   * - runner-up, deferred and fast filter kills (present)
+   * - runner-up, deferred and fast filter kills
      - 4,958
      - 2,219
      - 3,418
      - 1,530
+   * - filter kill lanes (present)
+     - 5,189
+     - 2,238
+     - 3,418
+     - 1,530
 
-The present version reaches 107.3, 113.3 and 111.3 MHz in phi (seeds 1, 2
-and 3) and 116.0 and 118.7 MHz in theta (seeds 1 and 2). The area round
-version reached 117.7, 113.5 and 115.3 MHz in phi and 114.2 and 117.4 MHz
-in theta. The phi back end
+The present version reaches 107.4, 104.3 and 106.9 MHz in phi (seeds 1, 2
+and 3) and 116.0 and 118.7 MHz in theta (seeds 1 and 2). The version
+before the kill lanes reached 107.3, 113.3 and 111.3 MHz in phi, and the
+area round version 117.7, 113.5 and 115.3 MHz in phi and 114.2 and 117.4
+MHz in theta. The phi back end
 takes 2 EBR and the theta back end 6, both 2 MULT18X18D. The targets are
 3,000 LUT4 for the phi back end and 2,500 for the theta back end, and
-107 MHz on seed 1 and on one of seeds 2 and 3. The timing target is met,
-and neither LUT target is.
+107 MHz on seed 1 and on one of seeds 2 and 3. The timing target is met
+in theta and missed in phi, where only seed 1 meets it, and neither LUT
+target is met.
 
 The reduction from the first version came from these changes:
 
@@ -1150,9 +1157,9 @@ first version kept both segment ids and two need bits per history slot and
 decided two kills per cycle with one single-stream query per port and
 stream. Its 16-way multiplexers of flip-flops and the query selections that
 synthesis could not remove made the back end too large and too slow. The
-present version keeps one killer record per verdict in distributed RAM, a
-4-bit verdict pointer per slot and one kill port, and asks one query on
-both streams.
+version that replaced it keeps one killer record per verdict in distributed
+RAM, a 4-bit verdict pointer per slot and one kill port, and asks one query
+on both streams.
 
 .. list-table:: Phi back end out of context, seed 1
    :header-rows: 1
@@ -1173,14 +1180,15 @@ both streams.
      - 3,721
      - 2,072
      - 103.80
-   * - one kill port, verdict pointers (present)
+   * - one kill port, verdict pointers
      - 3,274
      - 2,027
      - 111.69
 
-The present version reaches 113.06 MHz on seed 2. Kill port 1 is
-constant, so the global coordinates and the scheduler lose
-their port 1 logic in the phi back end, which offsets part of the growth.
+That version reached 113.06 MHz on seed 2. Its kill port 1 was
+constant, so the global coordinates and the scheduler lost
+their port 1 logic in the phi back end, which offset part of the growth.
+The fast kills and then the kill lanes (below) use port 1 again.
 
 The unit testbench passed in Icarus and Verilator with the default vectors
 and in Verilator with vector seeds 11 to 14. The random streams of the
@@ -1271,3 +1279,50 @@ compares ``count_late_drops`` with the late items counted in the bench,
 20,000 cycles in Icarus. The deadline formed with this cycle's
 ``core_bx`` in place of the next cycle's passed the back-end benches but
 failed this one.
+
+Filter kill lanes
+~~~~~~~~~~~~~~~~~
+
+The filter's kills now leave through two lanes (see the chamber filter
+sections). The second lane adds a second pick, one more read port on the
+verdict pointers, the killer records and the victims, and the lane
+registers. Its table query is the filter's entry query, which the refit
+leaves free in every phase 1 cycle, so the table keeps five queries. The
+fast kills lose their held-kill register and their port selection.
+
+.. list-table:: Phi back end out of context, seed 1
+   :header-rows: 1
+
+   * - Version
+     - LUT4
+     - FF
+     - DPR16X4
+     - MHz
+   * - fast kills on port 1
+     - 4,958
+     - 2,219
+     - 126
+     - 107.25
+   * - kill lanes
+     - 5,189
+     - 2,238
+     - 132
+     - 107.38
+
+The lanes cost 231 LUT4 per phi back end (179 LUT4 cells, 8 carry cells
+and 6 DPR16X4 in the Yosys count), about 920 in the phi image. Seeds 2
+and 3 reach 104.25 and 106.87 MHz, against 113.3 and 111.3 before. On all
+three seeds the worst path is the one that was already the worst, from
+the registered match vector through the sharer's slot, its record and the
+key comparison to ``dies``, which now ends at a waiting-kill bit or the
+event register::
+
+    filter.s2_match0 -> index0 -> record0 (DPR16X4) -> key compare (CCU2C)
+        -> dies -> pending / event_entry
+
+The unit testbench passed in Icarus and Verilator for both images. Its
+default phi vectors send two kills in one cycle 115 times and withhold 5
+lane 1 kills on the entry query. Planted one at a time, lane 1 never
+asking the table, a due sharer that finds no lane left without its waiting
+bit, and lane 0 ignoring the table while no pick is in flight each made
+the phi comparison fail in Verilator.
