@@ -300,6 +300,38 @@ after the theta image had been placed and routed.
        theta layouts.
      - test passes; every synchronizer confirmed on theta seeds 1 and 3
        of 14d3bce
+   * - 26
+     - In a theta group, A and B hold slot s and are both late-killed
+       before a worse item C for the same slot arrives. C loses to the
+       runner-up at the input and is dropped, and an empty slot leaves.
+     - S
+     - The scheduler asks the late-kill table about the two held items of
+       the input's entry one cycle ahead, and a named item frees its bank.
+       A third item dropped beside two live items that are both cancelled
+       later is still lost and counted in ``crowded_losses``.
+     - ``tb/unit/crowded_kill``; model tests; back-end vectors.
+     - pass
+   * - 27
+     - In phi, L is due when K beats it at phase 0 of BX s + 29, and K's
+       SL1 segment was late-killed a cycle earlier. The fast kill is sent
+       without asking the table, and both slots leave empty.
+     - S
+     - Every kill, fast or deferred, goes through one of two kill lanes,
+       and each lane asks the table about its killer together with the
+       scheduler's handoff reading.
+     - ``tb/unit/filter_port`` (fast-kill set); model tests; back-end
+       vectors.
+     - pass
+   * - 28
+     - In phi, two losers of stamp s are due from the same cycle and share
+       one kill port. The second kill reaches the scheduler after the
+       handoff, and that loser is sent beside its live killer.
+     - S
+     - The two kill lanes pick two due losers per cycle, each sent on its
+       own port. A third loser of one stamp due at the same handoff is
+       still sent.
+     - ``tb/unit/filter_port`` (shared-port and dense sets); model tests.
+     - see README known issue 32
 
 Changes after the review
 ------------------------

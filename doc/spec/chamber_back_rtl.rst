@@ -76,25 +76,29 @@ stream each, so this costs little area.
 The scheduler registers the two handoff answers for the next cycle, so the
 handoff and the last look see the records of the cycle before.
 
-The scheduler input query is asked one cycle ahead (bit q of ``EARLY``)
-and answered from a flip-flop of the table, so the scheduler's write
-decision starts from a register. It reads ``next_query`` of the global
-coordinates, the ids and ``uses`` of the item that will be on ``out_item``
-in the next cycle. The answer must be the one of the records as they stand
-in that cycle, so for each stream the query makes, with the same id, three
-selections:
+The scheduler's input queries are asked one cycle ahead (bit q of
+``EARLY``) and answered from a flip-flop of the table, so the scheduler's
+write decision starts from a register. There are four of them:
 
-- ``named``, the selection of the records as above,
-- ``written``, the same selection from ``late_kill_mask`` and
-  ``late_kill_gen``, which write the record at the end of the cycle,
-- ``changed``, the record's set-bit enable (mask bit, or all three BX
-  pairs equal), a 32:1 selection through ``back_mux32``.
+- the item that will be on ``out_item`` of the global coordinates in the
+  next cycle (``next_query``),
+- the two held items of that item's entry, whose ids the scheduler reads
+  from its id RAMs at ``next_address`` (``held_ids``, ``held_uses``),
+- the item on the scheduler's input in this cycle, whose answer stands in
+  for the bank that it is written to, since the RAM read of the cycle
+  ahead cannot see that write (``written_killed``).
 
-The register loads ``!rst && (written || (named && !changed))``, ORed over
-the two streams. A record that is written answers from the vector, and a
-record that ages out or is written with another generation no longer
-names the item, so the register holds exactly the same-cycle answer of the
-next cycle. The two extra selections cost about 115 LUT4 per stream.
+The answer must be the one of the records as they stand in the next cycle.
+The table therefore forms, once for all early queries, the next set bit of
+every record (``late_kill_mask | (set & ~change)``, where ``change`` is the
+set-bit enable: mask bit, or all three BX pairs equal) and its next
+generation (from ``late_kill_gen`` where the mask bit is raised). Each
+early query is then an ordinary selection of these vectors into its
+register. A record that is written answers from the vector, and a record
+that ages out or is written with another generation no longer names the
+item, so the register holds exactly the same-cycle answer of the next
+cycle. The shared vectors cost one LUT4 per set bit and per generation
+bit, 192 per table.
 
 .. list-table:: ``late_kill_table`` ports
    :header-rows: 1

@@ -24,8 +24,8 @@ its handoff, by a filter kill or by a late kill of one of its segments. A
 cancelled item is no longer a candidate, and the runner-up then takes its
 slot. A cancelled item therefore never costs a second item for the same
 slot its place, whether the kill comes before or after that item arrives.
-The one case that can still lose a primitive, a third item, is described
-below.
+The one case that can still lose a primitive, a third item dropped before
+both kept items are cancelled, is described below.
 
 The item fields can sit in distributed RAM in two banks, each with one
 read port at the input's address, for the comparison, and one at the
@@ -62,21 +62,28 @@ this order:
    it is counted in ``late_kill_misses``. The entry becomes empty.
 5. The input item is written. If ``(2 * (core_bx - stamp) + phase) mod 128``
    exceeds 59 it is too late for its slot and is dropped (``late_drops``).
-   If the entry holds fewer than two held items the input item joins them.
-   Otherwise it replaces the runner-up if it is better, and the worse of the
-   two is dropped (``slot_drops``). The best item is then the better of the
-   two held items.
+   A held item is live unless a kill of step 1 or the late-kill table names
+   it in this cycle. If the entry holds fewer than two live items the input
+   item joins them, in the bank of an item that is not live where there is
+   one, and that item is cancelled (``late_cancels``). Otherwise the input
+   replaces the runner-up if it is better, and the worse of the two is
+   dropped (``slot_drops``). The best item is then the better of the two
+   live items.
 
-The input does not ask the table about the items that the entry already
-holds, so a late-killed item can still keep a third item out of a full
-entry. That third item is lost when both kept items are then cancelled
-before the handoff. The handoff counts an empty slot of an entry that has
-dropped an item since its last handoff in ``crowded_losses``. The dropped
-item may have been cancelled as well, so the counter is an upper bound on
-the primitives lost this way.
+The table is asked about the entry's held items one cycle ahead of the
+input, like the input item, so it answers for the records of the input
+cycle. An item written to the same entry in the cycle ahead is not yet in
+the RAM that the ids are read from, and the answer for the previous input
+item stands in for its bank.
+
+A third item can still be lost when it is dropped beside two live items
+and both are cancelled after that, before the handoff. The handoff counts
+an empty slot of an entry that has dropped an item since its last handoff
+in ``crowded_losses``. The dropped item may have been cancelled as well,
+so the counter is an upper bound on the primitives lost this way.
 
 A loss needs a third item for one slot of one group that is worse than
-both kept items, and then a cancellation of both. A late kill means that
+both kept items, and then a cancellation of both after it arrived. A late kill means that
 the ghost filter found a better segment, and the item built on it normally
 beats the killed one, so it replaces the runner-up instead of being
 dropped. In the model's runs (``python3 model/figures.py crowding``, 6,000
@@ -136,19 +143,22 @@ bit is cleared when that age reaches 48, so a record never wraps round.
 The table is read at four points: the entry of the chamber filter or of the
 two-chamber selection, and the input, handoff and last look of the
 scheduler. An item carries the ids of its segments (``id0``, ``id1``,
-``uses``), so each reading is two lookups by id. The handoff and the last
-look alternate, so they share one reading for each of the entry's two
-items, which is made one cycle ahead and sees the records of that cycle.
-An item written in that cycle to the same entry has passed the same
-records at the input.
+``uses``), so each reading is two lookups by id. The input reads the
+table for the input item and for the two held items of its entry. The
+handoff and the last look alternate, so they share one reading for each of
+the entry's two items, which is made one cycle ahead and sees the records
+of that cycle. An item written in that cycle to the same entry has passed
+the same records at the input.
 
 We chose the table over checking every held item in every cycle because of
 the cost. Per group, the chamber filter's history, the global coordinates'
 stages and the scheduler's entries hold about 110 segment ids. Each check
 selects one bit and one generation out of the 32-slot vectors, about 60
 LUT4s, so checking them all would take several thousand LUT4s per group.
-The table takes 288 flip-flops per stream, one age comparison per record and
-eight lookups.
+The table takes 288 flip-flops per stream, one age comparison per record,
+two lookups per query and, for the queries made one cycle ahead, one copy
+of the records as they will stand in the next cycle. Each image asks eight
+queries per group.
 
 The memory of 48 BX is chosen between two bounds:
 

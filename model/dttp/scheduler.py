@@ -210,14 +210,18 @@ class Scheduler(Unit):
                 for b in (0, 1):
                     if held[b]:
                         assert banks[b]["stamp"] == item["stamp"]
+                # A held item that the table names is no longer a candidate.
+                live = [held[b] and not late_killed(banks[b]) for b in (0, 1)]
                 # The item goes to a free bank, or else to the runner-up's bank.
-                target = 1 if held[0] and not (held[1] and entry["best"] == 1) else 0
+                target = 1 if live[0] and not (live[1] and entry["best"] == 1) else 0
                 other = 1 - target
-                if held[0] and held[1]:
+                if live[0] and live[1]:
                     self.counters["slot_drops"] += 1
                     entry["crowded"] = True
-                if not held[target] or better(item, banks[target]):
-                    entry["best"] = other if held[other] and not better(item, banks[other]) \
+                if not live[target] or better(item, banks[target]):
+                    if held[target] and not live[target]:
+                        self.counters["late_cancels"] += 1
+                    entry["best"] = other if live[other] and not better(item, banks[other]) \
                         else target
                     banks[target] = dict(item, state=HELD)
         return outputs

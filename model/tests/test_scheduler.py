@@ -234,12 +234,13 @@ def test_third_item_lost_when_both_kept_items_die():
     assert not any(slot for _, _, slot in sent)
     assert unit.counters["slot_drops"] == 1 and unit.counters["late_cancels"] == 2
     assert unit.counters["crowded_losses"] == 1
-    # the input compares with the kept items whatever the table says of them
+    # a kept item that the table names when the next item arrives frees its bank
     unit = new_scheduler()
     late = {first + 1: late_vector(0, 37), first + 9: late_vector(0, 38)}
     sent = run(unit, {first: items[0], first + 2: items[1], first + 4: items[2]}, 200, late=late)
-    assert not any(slot for _, _, slot in sent)
-    assert unit.counters["crowded_losses"] == 1
+    assert [slot for _, _, slot in sent if slot] == [items[2]["slot"]]
+    assert unit.counters["crowded_losses"] == 0 and unit.counters["slot_drops"] == 0
+    assert unit.counters["late_cancels"] == 2
     # one kill leaves the better survivor
     unit = new_scheduler()
     sent = run(unit, {first: items[0], first + 2: items[1], first + 4: items[2]}, 200,
@@ -247,6 +248,46 @@ def test_third_item_lost_when_both_kept_items_die():
     assert [slot for _, _, slot in sent if slot] == [items[1]["slot"]]
     assert unit.counters["crowded_losses"] == 0 and unit.counters["slot_drops"] == 1
     assert unit.counters["late_cancels"] == 1
+
+
+def test_third_item_takes_the_bank_of_a_named_item():
+    # Both kept items are named by the table before the third arrives, in
+    # either bank and from the cycle before its input on.
+    for kill_gap in (1, 2, 5):
+        for order in ((0, 1), (1, 0)):
+            items = [item(10, 5, 5, ids=(37, 90), uses=1, position=1),
+                     item(10, 4, 5, ids=(38, 91), uses=2, position=2),
+                     item(10, 2, 5, ids=(39, 92), uses=1, position=3)]
+            first = cycle_at(10 + 16, 0)
+            arrival = first + 4
+            kills = (late_vector(0, 37), late_vector(1, 91))
+            late = {arrival - kill_gap - 1: kills[order[0]], arrival - kill_gap: kills[order[1]]}
+            unit = new_scheduler()
+            sent = run(unit, {first: items[0], first + 2: items[1], arrival: items[2]}, 200,
+                       late=late)
+            assert [(slot_bx, slot) for _, slot_bx, slot in sent if slot] == \
+                [((10 + 32) & 0x3F, items[2]["slot"])]
+            assert unit.counters["late_cancels"] == 2
+            assert unit.counters["slot_drops"] == 0 and unit.counters["crowded_losses"] == 0
+
+
+def test_third_item_beside_one_named_item_keeps_the_live_one():
+    # The best item is named; the third is worse than the runner-up and
+    # takes the named item's bank, and the runner-up is sent.
+    items = [item(10, 5, 5, ids=(37, 90), uses=1, position=1),
+             item(10, 4, 5, ids=(38, 91), uses=1, position=2),
+             item(10, 3, 5, ids=(39, 92), uses=1, position=3)]
+    first = cycle_at(10 + 16, 0)
+    unit = new_scheduler()
+    sent = run(unit, {first: items[0], first + 2: items[1], first + 4: items[2]}, 200,
+               late={first + 3: late_vector(0, 37)})
+    assert [slot for _, _, slot in sent if slot] == [items[1]["slot"]]
+    assert unit.counters["slot_drops"] == 1 and unit.counters["late_cancels"] == 1
+    # and the third comes out when the runner-up is named later as well
+    unit = new_scheduler()
+    sent = run(unit, {first: items[0], first + 2: items[1], first + 4: items[2]}, 200,
+               late={first + 3: late_vector(0, 37), first + 9: late_vector(0, 38)})
+    assert [slot for _, _, slot in sent if slot] == [items[2]["slot"]]
 
 
 def test_filter_kill_by_stamp_and_cid():

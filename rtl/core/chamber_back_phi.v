@@ -26,7 +26,11 @@ module chamber_back_phi #(
     wire [13:0] entry_ids;
     wire        entry_killed, input_killed;
     wire [1:0]  look_killed;
-    wire [4:0]  next_address;
+    wire [27:0] held_ids;
+    wire [3:0]  held_uses;
+    wire [1:0]  held_killed;
+    wire        written_killed;
+    wire [4:0]  next_address, later_address;
     wire [27:0] look_ids;
     wire [3:0]  look_uses;
 
@@ -42,15 +46,19 @@ module chamber_back_phi #(
 
     // LATE KILLS
     // Queries: filter entry or the killer of lane 1, both banks of the next
-    // handoff or last look, scheduler input one cycle ahead, and the killer
-    // of lane 0
-    late_kill_table #(.QUERIES(5), .EARLY(5'b01000)) table_of_kills (
+    // handoff or last look, scheduler input one cycle ahead, the killer of
+    // lane 0, then one cycle ahead both banks of the scheduler input's entry
+    // and the item written before it
+    late_kill_table #(.QUERIES(8), .EARLY(8'b11101000)) table_of_kills (
         .clk(clk), .rst(rst), .core_bx(core_bx),
         .late_kill_mask0(late_kill_mask0), .late_kill_gen0(late_kill_gen0),
         .late_kill_mask1(late_kill_mask1), .late_kill_gen1(late_kill_gen1),
-        .query_ids({killer_ids, primitive_query[13:0], look_ids, entry_ids}),
-        .query_uses({2'b11, primitive_query[15:14], look_uses, 2'b11}),
-        .query_killed({killer_named, input_killed, look_killed, entry_killed}),
+        .query_ids({primitive_item[71:58], held_ids, killer_ids, primitive_query[13:0], look_ids,
+                    entry_ids}),
+        .query_uses({primitive_item[73:72], held_uses, 2'b11, primitive_query[15:14], look_uses,
+                     2'b11}),
+        .query_killed({written_killed, held_killed, killer_named, input_killed, look_killed,
+                       entry_killed}),
         .count_recorded(counters[18*16 +: 16]), .count_overwrites(counters[19*16 +: 16])
     );
 
@@ -74,7 +82,7 @@ module chamber_back_phi #(
         .in_valid(item_valid), .in_item(item),
         .kill_valid(kill_valid), .kill_stamp(kill_stamp), .kill_cid(kill_cid),
         .out_valid(primitive_valid), .out_item(primitive_item),
-        .next_address(next_address), .next_query(primitive_query),
+        .next_address(next_address), .later_address(later_address), .next_query(primitive_query),
         .count_converted(counters[7*16 +: 16]), .count_filter_kills(counters[8*16 +: 16])
     );
 
@@ -83,7 +91,9 @@ module chamber_back_phi #(
         .clk(clk), .rst(rst), .phase(phase), .core_bx(core_bx),
         .item_valid(primitive_valid), .item(primitive_item),
         .kill_valid(kill_valid), .kill_stamp(kill_stamp), .kill_cid(kill_cid),
-        .next_address(next_address), .input_killed(input_killed),
+        .next_address(next_address), .later_address(later_address), .input_killed(input_killed),
+        .held_ids(held_ids), .held_uses(held_uses), .held_killed(held_killed),
+        .written_killed(written_killed),
         .look_ids(look_ids), .look_uses(look_uses), .look_killed(look_killed),
         .slot_valid(slot_valid), .slot(slot), .slot_bx(slot_bx),
         .count_received(counters[9*16 +: 16]), .count_late_drops(counters[10*16 +: 16]),

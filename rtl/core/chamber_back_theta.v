@@ -29,7 +29,11 @@ module chamber_back_theta #(
     wire [1:0]  entry_killed;
     wire        input_killed;
     wire [1:0]  look_killed;
-    wire [4:0]  next_address;
+    wire [27:0] held_ids;
+    wire [3:0]  held_uses;
+    wire [1:0]  held_killed;
+    wire        written_killed;
+    wire [4:0]  next_address, later_address;
     wire [27:0] look_ids;
     wire [3:0]  look_uses;
 
@@ -40,14 +44,16 @@ module chamber_back_theta #(
 
     // LATE KILLS
     // Queries: stream 0 and stream 1 at the selection, both banks of the
-    // next handoff or last look, scheduler input one cycle ahead
-    late_kill_table #(.QUERIES(5), .DIRECT(5'b00011), .EARLY(5'b10000)) table_of_kills (
+    // next handoff or last look, then one cycle ahead the scheduler input,
+    // both banks of its entry and the item written before it
+    late_kill_table #(.QUERIES(8), .DIRECT(8'b00000011), .EARLY(8'b11110000)) table_of_kills (
         .clk(clk), .rst(rst), .core_bx(core_bx),
         .late_kill_mask0(late_kill_mask0), .late_kill_gen0(late_kill_gen0),
         .late_kill_mask1(late_kill_mask1), .late_kill_gen1(late_kill_gen1),
-        .query_ids({primitive_query[13:0], look_ids, entry_ids[13:7], 7'd0, 7'd0, entry_ids[6:0]}),
-        .query_uses({primitive_query[15:14], look_uses, 2'b10, 2'b01}),
-        .query_killed({input_killed, look_killed, entry_killed}),
+        .query_ids({primitive_item[71:58], held_ids, primitive_query[13:0], look_ids,
+                    entry_ids[13:7], 7'd0, 7'd0, entry_ids[6:0]}),
+        .query_uses({primitive_item[73:72], held_uses, primitive_query[15:14], look_uses, 2'b10, 2'b01}),
+        .query_killed({written_killed, held_killed, input_killed, look_killed, entry_killed}),
         .count_recorded(counters[17*16 +: 16]), .count_overwrites(counters[18*16 +: 16])
     );
 
@@ -68,7 +74,7 @@ module chamber_back_theta #(
         .in_valid(item_valid), .in_item(item),
         .kill_valid(2'b00), .kill_stamp(12'd0), .kill_cid(10'd0),
         .out_valid(primitive_valid), .out_item(primitive_item),
-        .next_address(next_address), .next_query(primitive_query),
+        .next_address(next_address), .later_address(later_address), .next_query(primitive_query),
         .count_converted(counters[6*16 +: 16]), .count_filter_kills(counters[7*16 +: 16])
     );
 
@@ -77,7 +83,9 @@ module chamber_back_theta #(
         .clk(clk), .rst(rst), .phase(phase), .core_bx(core_bx),
         .item_valid(primitive_valid), .item(primitive_item),
         .kill_valid(2'b00), .kill_stamp(12'd0), .kill_cid(10'd0),
-        .next_address(next_address), .input_killed(input_killed),
+        .next_address(next_address), .later_address(later_address), .input_killed(input_killed),
+        .held_ids(held_ids), .held_uses(held_uses), .held_killed(held_killed),
+        .written_killed(written_killed),
         .look_ids(look_ids), .look_uses(look_uses), .look_killed(look_killed),
         .slot_valid(slot_valid), .slot(slot), .slot_bx(slot_bx),
         .count_received(counters[8*16 +: 16]), .count_late_drops(counters[9*16 +: 16]),

@@ -83,42 +83,52 @@ module late_kill_table #(
         end
     endgenerate
 
+    // RECORDS AHEAD
+    // The records as they stand in the next cycle, shared by the early
+    // queries. A record that changes takes the vector that writes it, and
+    // one that ages out is cleared.
+    wire [63:0]  next_set = {late_kill_mask1, late_kill_mask0} | (fresh & ~change);
+    wire [127:0] next_gen;
+
+    generate
+        for (r = 0; r < 64; r = r + 1) begin : ahead
+            wire written = r < 32 ? late_kill_mask0[r % 32] : late_kill_mask1[r % 32];
+            wire [1:0] vector_gen = r < 32 ? late_kill_gen0[2*(r % 32) +: 2] : late_kill_gen1[2*(r % 32) +: 2];
+
+            assign next_gen[2*r +: 2] = written ? vector_gen : record_gen[2*r +: 2];
+        end
+    endgenerate
+
     // LOOKUPS
     generate
         for (r = 0; r < QUERIES; r = r + 1) begin : query
-            wire hit0, hit1;
-
-            late_kill_lookup #(.DIRECT(DIRECT[r])) lookup0 (
-                .set(fresh[31:0]), .generation(record_gen[63:0]),
-                .id(query_ids[14*r +: 7]), .used(query_uses[2*r]), .named(hit0));
-            late_kill_lookup #(.DIRECT(DIRECT[r])) lookup1 (
-                .set(fresh[63:32]), .generation(record_gen[127:64]),
-                .id(query_ids[14*r+7 +: 7]), .used(query_uses[2*r+1]), .named(hit1));
-
             if (EARLY[r]) begin : early
-                // The answer is registered for the next cycle, so it must see
-                // the records as they stand then. A record that changes at
-                // the end of this cycle is answered from the vector that
-                // writes it, and a record that ages out is not named.
-                wire written0, written1, changed0, changed1;
+                // The answer is registered for the next cycle, so it is
+                // looked up in the records as they will stand then.
+                wire hit_next0, hit_next1;
                 reg  answer;
 
-                late_kill_lookup #(.DIRECT(DIRECT[r])) vector0 (
-                    .set(late_kill_mask0), .generation(late_kill_gen0),
-                    .id(query_ids[14*r +: 7]), .used(query_uses[2*r]), .named(written0));
-                late_kill_lookup #(.DIRECT(DIRECT[r])) vector1 (
-                    .set(late_kill_mask1), .generation(late_kill_gen1),
-                    .id(query_ids[14*r+7 +: 7]), .used(query_uses[2*r+1]), .named(written1));
-                back_mux32 change_select0 (.data(change[31:0]), .select(query_ids[14*r +: 5]),
-                                           .out(changed0));
-                back_mux32 change_select1 (.data(change[63:32]), .select(query_ids[14*r+7 +: 5]),
-                                           .out(changed1));
+                late_kill_lookup #(.DIRECT(DIRECT[r])) next0 (
+                    .set(next_set[31:0]), .generation(next_gen[63:0]),
+                    .id(query_ids[14*r +: 7]), .used(query_uses[2*r]), .named(hit_next0));
+                late_kill_lookup #(.DIRECT(DIRECT[r])) next1 (
+                    .set(next_set[63:32]), .generation(next_gen[127:64]),
+                    .id(query_ids[14*r+7 +: 7]), .used(query_uses[2*r+1]), .named(hit_next1));
 
                 always @(posedge clk)
-                    answer <= !rst && (written0 || (hit0 && !changed0) || written1 || (hit1 && !changed1));
+                    answer <= !rst && (hit_next0 || hit_next1);
 
                 assign query_killed[r] = answer;
             end else begin : same_cycle
+                wire hit0, hit1;
+
+                late_kill_lookup #(.DIRECT(DIRECT[r])) lookup0 (
+                    .set(fresh[31:0]), .generation(record_gen[63:0]),
+                    .id(query_ids[14*r +: 7]), .used(query_uses[2*r]), .named(hit0));
+                late_kill_lookup #(.DIRECT(DIRECT[r])) lookup1 (
+                    .set(fresh[63:32]), .generation(record_gen[127:64]),
+                    .id(query_ids[14*r+7 +: 7]), .used(query_uses[2*r+1]), .named(hit1));
+
                 assign query_killed[r] = hit0 || hit1;
             end
         end

@@ -13,7 +13,13 @@ module output_scheduler (
     input  wire [9:0]  kill_cid,
 
     input  wire [4:0]  next_address,     // stamp[4:0] of the item due on the input in the next cycle
+    input  wire [4:0]  later_address,    // the same two cycles ahead
     input  wire        input_killed,     // late-kill answer for the input item, from a register
+
+    output wire [27:0] held_ids,         // queries for the input entry's items one cycle ahead, bank b
+    output wire [3:0]  held_uses,        // at [14b+13:14b] and [2b+1:2b]
+    input  wire [1:0]  held_killed,      // their answers, from a register
+    input  wire        written_killed,   // answer for the previous input item, from a register
 
     output wire [27:0] look_ids,         // queries for the next handoff or last look, bank b
     output wire [3:0]  look_uses,        // at [14b+13:14b] and [2b+1:2b]
@@ -166,6 +172,7 @@ module output_scheduler (
     back_mux32 ahead_crowded_select (.data(crowded), .select(next_look[4:0]), .out(ahead_crowded));
 
     reg  [1:0]  in_held;                         // bank occupied
+    reg  [1:0]  in_forward;                      // bank written in the previous cycle
     reg  [1:0]  in_high;                         // stamp[5] of the bank
     reg  [14:0] best_key, runner_key;            // {quality, ~chi2} of the best bank and the other
     reg         in_best;
@@ -194,11 +201,32 @@ module output_scheduler (
                 in_held[k]  <= !rst && ((next_fill && chosen) || (next_occupied[k] && !next_cleared));
                 in_high[k]  <= next_fill && chosen ? in_stamp[5] : next_rank[16*k+15];
                 held_cid[5*k +: 5] <= next_same && chosen ? in_cid : next_cid[5*k +: 5];
+                in_forward[k] <= next_same && chosen;
                 // An item written in this cycle passed the same records at the input.
                 look_forward[k] <= write_bank[k] && in_address == next_look[4:0];
             end
         end
     endgenerate
+
+    // HELD ITEMS NAMED BY THE TABLE
+    // The table is asked about the input entry's items one cycle ahead and
+    // answers for the records of the input cycle. Their ids are read two
+    // cycles ahead into a register, which takes the write of that cycle. An
+    // item written to the entry in the cycle ahead is too late for the
+    // query, so the answer for the previous input item stands in for its
+    // bank.
+    reg  [31:0] next_ids;                        // {uses, ids} of both banks at next_address
+
+    always @(posedge clk)
+        next_ids <= {write_bank[1] && in_address == later_address ? {in_uses, in_ids}
+                                                                  : id_ram1[later_address],
+                     write_bank[0] && in_address == later_address ? {in_uses, in_ids}
+                                                                  : id_ram0[later_address]};
+
+    assign held_ids  = {next_ids[29:16], next_ids[13:0]};
+    assign held_uses = {next_ids[31:30], next_ids[15:14]};
+
+    wire [1:0] held_named = (in_forward & {2{written_killed}}) | (~in_forward & held_killed);
 
     always @(posedge clk) begin
         in_best    <= next_in_best;
@@ -252,9 +280,11 @@ module output_scheduler (
     assign     written   = arriving && !in_late;
 
     // The input goes to a free bank, or else to the runner-up's bank if it
-    // beats that item. A held item that a kill names in this cycle is not
-    // live, and its bank is free.
-    assign live = in_held & ~(in_high ^ {2{in_stamp[5]}}) & ~kill_input_bank;
+    // beats that item. A held item that a kill or the table names in this
+    // cycle is not live, and its bank is free.
+    wire [1:0] matching = in_held & ~(in_high ^ {2{in_stamp[5]}}) & ~kill_input_bank;
+    wire [1:0] replaced = matching & held_named;
+    assign live = matching & ~held_named;
 
     // The keys are registered as best and runner-up, so that the write
     // decision meets one comparison. Only the best bit needs the other.
@@ -369,11 +399,11 @@ module output_scheduler (
     // COUNTERS
     // An empty slot is counted from the output register, which is one cycle
     // behind the handoff like the event register.
-    reg  [14:0] events;
+    reg  [15:0] events;
 
     always @(posedge clk) begin
         if (rst) begin
-            events                   <= 15'd0;
+            events                   <= 16'd0;
             count_received           <= 16'd0;
             count_late_drops         <= 16'd0;
             count_slot_drops         <= 16'd0;
@@ -385,7 +415,8 @@ module output_scheduler (
             count_late_kill_misses   <= 16'd0;
             count_crowded_losses     <= 16'd0;
         end else begin
-            events <= {handoff && !(|sendable) && look_crowded, handoff_drop, handoff_kill[1],
+            events <= {written && replaced[target], handoff && !(|sendable) && look_crowded,
+                       handoff_drop, handoff_kill[1],
                        kill_sent, kill_held, last_look_kill, handoff_send, handoff_kill[0],
                        in_late_kill, in_cancelled, written && crowd, arriving && in_late, item_valid};
             count_received           <= count_received + {15'd0, events[0]};
@@ -394,7 +425,7 @@ module output_scheduler (
             count_filter_cancels     <= count_filter_cancels + {15'd0, events[3]}
                                         + {15'd0, events[8]} + {15'd0, events[9]};
             count_late_cancels       <= count_late_cancels + {15'd0, events[4]} + {15'd0, events[5]}
-                                        + {15'd0, events[12]};
+                                        + {15'd0, events[12]} + {15'd0, events[15]};
             count_sent               <= count_sent + {15'd0, events[6]};
             count_empty_slots        <= count_empty_slots + {15'd0, slot_valid && slot == 40'd0};
             count_filter_kill_misses <= count_filter_kill_misses + {15'd0, events[10]}
