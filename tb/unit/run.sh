@@ -57,7 +57,7 @@ for unit in "${units[@]}"; do
         continue
     fi
     cat "$status_file"
-    grep -E '^(pass|FAIL) ' "$results/$unit.log" | sed 's/^/    /' || true
+    grep -E '^(pass|FAIL|MISS) ' "$results/$unit.log" | sed 's/^/    /' || true
     if ! grep -q ' pass ' "$status_file"; then
         failed=$((failed + 1))
         grep -E '^(ERROR|error)' "$results/$unit.log" | head -10 | sed 's/^/    | /'

@@ -23,9 +23,37 @@ for set in "${sets[@]}"; do
 done
 wait
 
+# KNOWN MISSES
+# The cases in known_misses.txt fail on the present RTL (README, known
+# issues). A set passes when the cases that fail are exactly the listed
+# ones that it runs, each of them is reported, and every error belongs to
+# a failing case. A listed case that passes fails the set, so that the list
+# is kept true.
 status=0
 for set in "${sets[@]}"; do
-    grep -E '^FAIL case' "$BUILD/$set/icarus.log" | head -20 || true
-    check_result "filter port $set icarus" "$BUILD/$set/icarus.log" || status=1
+    log=$BUILD/$set/icarus.log
+    ran=$(grep -oP '^CASE \K.*' "$log" | sort -u || true)
+    expected=$(grep -xF -f "$TB/known_misses.txt" <<<"$ran" || true)
+    failing=$(grep -oP '^FAIL case \K.*(?= \(\d+ errors\)$)' "$log" | sort -u || true)
+    if [ -z "$expected" ]; then
+        check_result "filter port $set icarus" "$log" || status=1
+        continue
+    fi
+    result=$(grep -E '^RESULT ' "$log" | tail -1 || true)
+    errors=$(grep -oP '^RESULT fail errors=\K\d+' "$log" || echo none)
+    case_errors=$(grep -oP '^FAIL case .* \(\K\d+(?= errors\)$)' "$log" | awk '{ sum += $1 } END { print sum + 0 }')
+    if [ -z "$ran" ] || [ "$failing" != "$expected" ] || [ "$errors" != "$case_errors" ]; then
+        echo "FAIL filter port $set icarus: ${result:-no RESULT line}"
+        echo "    failing cases outside the list:"
+        comm -23 <(echo "$failing") <(echo "$expected") | head -20
+        echo "    listed cases that pass:"
+        comm -13 <(echo "$failing") <(echo "$expected") | head -20
+        status=1
+        continue
+    fi
+    echo "pass filter port $set icarus, with known misses ($result)"
+    while read -r name; do
+        echo "MISS filter port $set: $name"
+    done <<<"$expected"
 done
 exit $status

@@ -233,6 +233,7 @@ module tb_filter_port;
             name        = case_name;
             case_errors = 0;
             cases       = cases + 1;
+            $display("CASE %0s", name);
             if (now % 2 == 0)
                 next_cycle;
             base = now + 1 - START;
