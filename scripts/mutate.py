@@ -11,6 +11,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "planted_faults.tsv"
@@ -57,7 +58,7 @@ UNIT_CHECKS = [
     ("rtl/core/chamber_refit", "bash tb/unit/matcher_refit/run.sh && bash tb/unit/refit_checks/run.sh"),
     ("rtl/core/chamber_fit_rom", "bash tb/unit/matcher_refit/run.sh"),
     ("rtl/core/chamber_match_refit", "bash tb/unit/matcher_refit/run.sh"),
-    ("rtl/core/chamber_pair_phi", "bash tb/top/run.sh --quick"),
+    ("rtl/core/chamber_pair_phi", "bash tb/top/run.sh --quick --image PHI"),
     ("rtl/core/dttp_core", "bash tb/top/run.sh --quick"),
     ("rtl/core/", "bash tb/unit/chamber_back/run.sh"),
     ("rtl/link/link_rx", "bash tb/unit/link_rx/run.sh"),
@@ -68,8 +69,19 @@ UNIT_CHECKS = [
     ("rtl/shell/supervisor", "bash tb/unit/supervisor/run.sh"),
     ("rtl/shell/bx_counter", "bash tb/unit/bx_counter/run.sh"),
     ("rtl/shell/reset_sync", "bash tb/unit/bx_counter/run.sh"),
-    ("rtl/", "bash tb/top/run.sh --quick"),
+    ("rtl/", "bash tb/top/run.sh --quick --image THETA"),
 ]
+
+# The shell, the links and the top level are the same logic in both images,
+# so their faults are judged on the theta image, whose bench builds and runs
+# in about two thirds of the phi time.
+
+# Checks that take longest start first.
+SLOW_CHECKS = ["tb/top/", "tb/unit/matcher_refit/", "tb/unit/sl_front/", "tb/unit/ghost_filter/"]
+
+
+def cost_rank(command):
+    return next((rank for rank, part in enumerate(SLOW_CHECKS) if part in command), len(SLOW_CHECKS))
 
 
 def check_of(relative):
@@ -157,16 +169,21 @@ def copy_tree(name):
     return tree
 
 
+def line_present(row, root=ROOT):
+    lines = (root / row["file"]).read_text().splitlines(keepends=True)
+    number = int(row["line"])
+    return (number <= len(lines) and lines[number - 1].strip() == row["original"]
+            and apply(lines[number - 1], row["operator"]) is not None)
+
+
 def run_row(row):
+    if not line_present(row):
+        return "line gone"
     tree = copy_tree("row%s" % row["row"])
     path = tree / row["file"]
     lines = path.read_text().splitlines(keepends=True)
     number = int(row["line"])
-    if number > len(lines) or lines[number - 1].strip() != row["original"]:
-        return "line gone"
     mutated = apply(lines[number - 1], row["operator"])
-    if mutated is None:
-        return "line gone"
     lines[number - 1] = mutated
     path.write_text("".join(lines))
     proc = subprocess.run(check_of(row["file"]), shell=True, cwd=tree, capture_output=True, text=True)
@@ -189,23 +206,41 @@ def ci(jobs):
 
     # A check that fails on the clean tree cannot catch anything. Every run
     # works in a copy of its own, because the checks build into build/ and
-    # must not meet the other CI checks there.
-    checks = sorted({check_of(r["file"]) for r in rows})
-    trees = {c: copy_tree("baseline%d" % n) for n, c in enumerate(checks)}
-    with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
-        baseline = dict(zip(checks, pool.map(lambda c: run_check(c, trees[c]), checks)))
-    for command, status in baseline.items():
-        print("baseline %-40s %s" % (command, "pass" if status == 0 else "FAIL"))
+    # must not meet the other CI checks there. The clean runs and the rows
+    # share one pool, longest first. A check whose rows have all lost their
+    # line judges nothing, so it gets no clean run.
+    checks = sorted({check_of(r["file"]) for r in rows if line_present(r)})
+    tasks = [("baseline", n, c) for n, c in enumerate(checks)] + [("row", r, check_of(r["file"])) for r in rows]
+    tasks.sort(key=lambda task: cost_rank(task[2]))
+
+    def perform(task):
+        kind, item, command = task
+        start = time.time()
+        if kind == "baseline":
+            result = run_check(command, copy_tree("baseline%d" % item))
+        else:
+            result = run_row(item)
+        return result, time.time() - start
 
     with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
-        outcomes = list(pool.map(run_row, rows))
+        results = list(pool.map(perform, tasks))
+    baseline, outcomes, seconds = {}, {}, {}
+    for (kind, item, command), (result, elapsed) in zip(tasks, results):
+        if kind == "baseline":
+            baseline[command] = result
+            print("baseline %-40s %-4s %5.0f s" % (command, "pass" if result == 0 else "FAIL", elapsed))
+        else:
+            outcomes[item["row"]] = result
+            seconds[item["row"]] = elapsed
 
     failed = counted = 0
-    for row, outcome in zip(rows, outcomes):
-        if outcome in ("caught", "missed") and baseline[check_of(row["file"])] != 0:
+    for row in rows:
+        outcome = outcomes[row["row"]]
+        if outcome in ("caught", "missed") and baseline.get(check_of(row["file"])) != 0:
             outcome = "no baseline"
-        print("row %-3s %-40s %-14s %-10s %s" % (row["row"], "%s:%s" % (row["file"], row["line"]),
-                                                 row["operator"], outcome, check_of(row["file"])))
+        print("row %-3s %-40s %-14s %-10s %5.0f s  %s" % (row["row"], "%s:%s" % (row["file"], row["line"]),
+                                                         row["operator"], outcome, seconds[row["row"]],
+                                                         check_of(row["file"])))
         if outcome == "line gone" or row["equivalent"] != "no":
             continue
         counted += 1

@@ -239,7 +239,11 @@ run_one() {
 export -f run_one
 export top_build run_limit
 
-printf '%s\n' "${runs[@]}" | xargs -d '\n' -P "$jobs" -I{} bash -c 'run_one "$1"' _ {} \
+# The reset and clock-loss runs are the longest, so they start first. Each
+# run keeps the settings of its place in the list.
+mapfile -t ordered < <(printf '%s\n' "${runs[@]}" | grep -v '|case|\||planted|'
+                       printf '%s\n' "${runs[@]}" | grep '|case|\||planted|')
+printf '%s\n' "${ordered[@]}" | xargs -d '\n' -P "$jobs" -I{} bash -c 'run_one "$1"' _ {} \
     > $top_build/results.txt
 status=$?
 sort -k3 $top_build/results.txt

@@ -13,6 +13,11 @@ if [ $# -gt 0 ]; then
 else
     mapfile -t units < <(find tb/unit -mindepth 1 -maxdepth 1 -type d -printf '%f\n' | sort)
 fi
+
+# The longest benches start first.
+slow=(chamber_back matcher_refit link_rx sl_fit sl_front refit_checks ghost_filter)
+mapfile -t units < <(printf '%s\n' "${slow[@]}" | grep -Fx -f <(printf '%s\n' "${units[@]}")
+                     printf '%s\n' "${units[@]}" | grep -Fxv -f <(printf '%s\n' "${slow[@]}"))
 if [ ${#units[@]} -eq 0 ]; then
     echo "FAIL no unit testbench found under tb/unit"
     exit 1
