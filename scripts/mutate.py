@@ -11,6 +11,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -206,32 +207,37 @@ def ci(jobs):
 
     # A check that fails on the clean tree cannot catch anything. Every run
     # works in a copy of its own, because the checks build into build/ and
-    # must not meet the other CI checks there. The clean runs and the rows
-    # share one pool, longest first. A check whose rows have all lost their
-    # line judges nothing, so it gets no clean run.
-    checks = sorted({check_of(r["file"]) for r in rows if line_present(r)})
-    tasks = [("baseline", n, c) for n, c in enumerate(checks)] + [("row", r, check_of(r["file"])) for r in rows]
-    tasks.sort(key=lambda task: cost_rank(task[2]))
+    # must not meet the other CI checks there. A check whose rows have all
+    # lost their line judges nothing, so it gets no clean run.
+    live = [r for r in rows if line_present(r)]
+    checks = sorted({check_of(r["file"]) for r in live}, key=lambda c: (cost_rank(c), c))
 
-    def perform(task):
-        kind, item, command = task
-        start = time.time()
-        if kind == "baseline":
-            result = run_check(command, copy_tree("baseline%d" % item))
-        else:
-            result = run_row(item)
-        return result, time.time() - start
+    # Each check runs clean first and then its rows, longest check first, so
+    # that the rows take the compiled objects of the clean run from the cache.
+    slots = threading.BoundedSemaphore(jobs)
+    baseline, clean_seconds, outcomes, seconds = {}, {}, {}, {}
 
-    with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
-        results = list(pool.map(perform, tasks))
-    baseline, outcomes, seconds = {}, {}, {}
-    for (kind, item, command), (result, elapsed) in zip(tasks, results):
-        if kind == "baseline":
-            baseline[command] = result
-            print("baseline %-40s %-4s %5.0f s" % (command, "pass" if result == 0 else "FAIL", elapsed))
-        else:
-            outcomes[item["row"]] = result
-            seconds[item["row"]] = elapsed
+    def timed(function, *arguments):
+        with slots:
+            start = time.time()
+            result = function(*arguments)
+            return result, time.time() - start
+
+    def chain(number, command):
+        baseline[command], clean_seconds[command] = timed(run_check, command, copy_tree("baseline%d" % number))
+        mine = [r for r in live if check_of(r["file"]) == command]
+        with concurrent.futures.ThreadPoolExecutor(len(mine)) as pool:
+            for row, (outcome, elapsed) in zip(mine, pool.map(lambda r: timed(run_row, r), mine)):
+                outcomes[row["row"]], seconds[row["row"]] = outcome, elapsed
+
+    with concurrent.futures.ThreadPoolExecutor(len(checks)) as pool:
+        list(pool.map(chain, range(len(checks)), checks))
+    for command in checks:
+        print("baseline %-40s %-4s %5.0f s" % (command, "pass" if baseline[command] == 0 else "FAIL",
+                                               clean_seconds[command]))
+    for row in rows:
+        if row not in live:
+            outcomes[row["row"]], seconds[row["row"]] = "line gone", 0
 
     failed = counted = 0
     for row in rows:
