@@ -27,20 +27,22 @@ if shutil.which("ccache"):
 
 def checks():
     # name, command, time limit in seconds, cores it keeps busy
-    # Longest first, so that the image syntheses start at once.
+    # Longest first, so that the image syntheses start at once. The ghost
+    # formal check goes ahead of the benches because its solver runs against
+    # a fixed time-out of its own.
     return [
         ("tables-current", "python3 scripts/check_generated.py", 300, 1),
         ("synth-pack-phi", "bash scripts/synth_pack.sh PHI", 2400, 1),
         ("synth-pack-theta", "bash scripts/synth_pack.sh THETA", 2400, 1),
-        ("planted-faults", "python3 scripts/mutate.py --ci --jobs 4", 2400, 4),
-        ("unit-tests", "UNIT_JOBS=3 bash tb/unit/run.sh", 1200, 3),
-        ("top-tests", "bash tb/top/run.sh --jobs 4", 1800, 4),
+        ("planted-faults", "python3 scripts/mutate.py --ci --jobs 4", 2400, 5),
         ("ghost-formal", "bash formal/ghost/run.sh", 1200, 6),
+        ("unit-tests", "UNIT_JOBS=4 bash tb/unit/run.sh", 1200, 4),
+        ("top-tests", "bash tb/top/run.sh --jobs 4", 1800, 4),
         ("reset-check-phi", "python3 scripts/reset_check.py PHI", 300, 1),
         ("routed-check", "python3 tests/routed_check.py", 600, 2),
         ("reset-check-theta", "python3 scripts/reset_check.py THETA", 300, 1),
         ("alu-map", "python3 tests/alu_map_check.py", 600, 1),
-        ("figures-current", "python3 scripts/update_figures.py --check", 900, 1),
+        ("figures-current", "python3 scripts/update_figures.py --check", 900, 3),
         ("lint-phi", "bash scripts/lint.sh PHI", 300, 1),
         ("lint-theta", "bash scripts/lint.sh THETA", 300, 1),
         ("model-tests", "python3 -m pytest -q -p no:cacheprovider model/tests", 900, 1),
