@@ -93,7 +93,7 @@ def main():
     def report(name, status, seconds, cpu, log):
         results.append((name, status))
         print("%-18s %-28s %6.0f s %7.0f cpu-s" % (name, status, seconds, cpu), flush=True)
-        if status != "pass":
+        if status != "pass" and log is not None:
             tail = log.read_text(errors="replace").splitlines()[-25:]
             print("\n".join("    | " + line for line in tail), flush=True)
 
@@ -103,15 +103,19 @@ def main():
     for name, command, limit, _ in first:
         report(*run(name, command, limit))
 
-    # Each check starts, in list order, once its cores are free. A check
-    # wider than the whole budget still starts when nothing else runs.
+    # The first check in list order whose cores are free starts next, so
+    # short checks fill the gaps. A check wider than the whole budget
+    # still starts when nothing else runs.
     pending = [c for c in selected if c not in first]
     free = [args.cores]
     running = [0]
 
     def worker(check):
         name, command, limit, cores = check
-        outcome = run(name, command, limit)
+        try:
+            outcome = run(name, command, limit)
+        except OSError as error:
+            outcome = name, "FAIL (%s)" % error, 0, 0, None
         with lock:
             report(*outcome)
             free[0] += cores

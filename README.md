@@ -34,11 +34,12 @@ and the efficiency figures, and writes the testbench cases.
 
 The machine needs Yosys (with `read_slang`), nextpnr-ecp5, ecppack,
 Verilator, Icarus Verilog, SymbiYosys and Python 3 with numpy and pytest.
-`.ci/run` installs the Python packages and checks that the tools are there.
+`.ci/run` installs make, ccache and the Python packages and checks that
+the tools are there.
 
 | Command | What it does |
 |---|---|
-| `make test` | every CI check in parallel, ending with a line `N passed, N failed` |
+| `make test` | every CI check in parallel, ending with a line `N passed, N failed in T s` |
 | `make tables` | regenerates the ROM contents in `rtl/rom/` |
 | `make cases` | regenerates the testbench cases in `tests/cases/` |
 | `make figures` | reruns the model's figures and puts their tables into the specification |
@@ -102,7 +103,7 @@ section, and simulation results from the last commit.
 | Theta image fits the LFE5U-85F | 55,945 logic cells (66.9%) at 14d3bce; routed without `--timing-allow-fail` on seeds 1 and 3 (seeds 2 and 4 unfinished), `rx_clk`, `tx_clk` and `bx_ref` met, **`core_clk` 66.27 and 61.18 MHz against 80**, `sys_clk` 152.51 and **122.49** MHz against 125 (`runs/theta-pnr-6.md`; 70.12 and 74.05 MHz on `core_clk` at fce6267 before the repairs, `runs/theta-pnr-5.md`) |
 | Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in four rounds: at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
 | Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the theta routes of 14d3bce every synchronizer is confirmed and hold is met (worst 0.059 ns); seed 3 meets every related bound, seed 1 misses the divider-check mark to `rx_clk` (1.90 against 1.08 ns) and the link-to-core buffer (7.67 against 7.33 ns) (known issue 9) |
-| CI (`make test`) | 19 checks; a clean clone of a3cbbdf passed all 19 in 31 min 44 s on an otherwise idle machine, above the twenty minutes aimed at (known issue 30); a clean clone of 12802b1 took 39 min 48 s with place and route on the same machine |
+| CI (`make test`) | 19 checks; a clean clone of b626edb passed all 19 in 31 min 25 s on a machine loaded by other runs, set by the phi synthesis alone (1,868 s), above the twenty minutes aimed at (known issue 30, `runs/ci-time-1.md`) |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
 | Shell in identical fixed regions in both images | **open**: regions defined for both images and checked against each packed netlist in CI, not applied, because no placement with them has finished (known issue 36) |
 | Full-size runs as one make target | built (`make release`); not yet run as a whole; two of four theta seeds routed before the runs were stopped (known issues 8 and 37) |
@@ -353,18 +354,16 @@ figures of `scripts/ooc.sh`.
     time-base copies, were written with the change rather than apart from
     it. The copy check failed on a planted difference in the count of
     copy 2 (run by hand, not in the planted-fault table).
-30. **CI time varies between runs.** A clean clone of 73fb10b passed
-    all 16 checks in 13 min 0 s on an idle machine. A clean clone of
-    cba715b, on a machine of the same kind in an earlier session, took
-    27 min 18 s against the twenty minutes aimed at, with the phi
-    synthesis and pack (1,511 s, Yosys on one thread, see 21) and the
-    planted faults (1,507 s) the longest checks. The cause of the
-    difference was not traced. Neither check was shortened. This round
-    added three reset structure checks (90 to 200 s each) and four unit
-    benches, and a clean clone of a3cbbdf took 31 min 44 s on an otherwise idle
-    machine (39 min 48 s for 12802b1 with place and route beside it).
-    The phi and theta synthesis and pack, each running Yosys on one
-    thread, and the planted faults are the longest checks.
+30. **CI takes about 31 minutes, not twenty.** The phi synthesis and pack
+    is the longest check (1,868 s in the last clean-clone run, one core
+    throughout), and every other check ends before it since the checks
+    start longest first within a budget of cores (`runs/ci-time-1.md`).
+    Yosys's `memory_libmap` takes 942 of the synthesis's 1,775 CPU
+    seconds, because it rebuilds its index of the flattened image after
+    each of the 328 memories it maps. Mapping the memories unit by unit
+    was about three times faster on the theta image but gave a different
+    netlist (16 fewer FFs, every cell name prefixed), so it is not used.
+    Yosys runs on one thread (see 21).
 31. **The bound on late-kill records against `id` reuse is checked on the
     model only.** The first item built on a segment that reuses an `id` is
     read at least 52 BX after the last kill of the old segment, above the
