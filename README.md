@@ -374,28 +374,33 @@ figures of `scripts/ooc.sh`.
     filter's RTL is compared with the model on history depths of 31 and 32
     entries, but no RTL bench runs the whole case through the late-kill
     table.
-32. **A killed item can still cost a live primitive in three rare
-    cases.** Each scheduler entry keeps the best item and a runner-up and
-    sends the runner-up when the best is cancelled at the handoff, and the
-    phi chamber filter holds each loser's kill until its slot is due and
-    withholds it when the killer has been late-killed by then. What is
-    left:
+32. **A killed item can still cost a live primitive, or send an extra
+    one, in rare cases.** Each scheduler entry keeps the best item and a
+    runner-up, sends the runner-up when the best is cancelled at the
+    handoff, and asks the late-kill table about both held items whenever
+    an input arrives, so that an item the table already names frees its
+    bank. The phi chamber filter sends its kills through two lanes, each
+    on its own kill port, and each lane asks the table about the loser's
+    killer together with the scheduler's handoff reading and withholds the
+    kill when the table names the killer. What is left:
     - a third item for one slot, worse than both held items, is dropped
-      and lost when both held items are cancelled later (counted in
-      `crowded_losses`; the model's crowding runs of 6,000 BX never drop
-      a third item);
+      and lost when both held items are cancelled after it arrived
+      (counted in `crowded_losses`);
     - a phi killer with a later stamp that is late-killed after the
       loser's slot has left still costs the loser, at most 9 BX before the
       killer's handoff (chamber filter chapter, Limits);
-    - a phi loser beaten after its pick point gets a fast kill on port 1
-      without the reprieve, so a killer late-killed in the following four
-      cycles costs both (the model counts it as `fast_not_reprieved`, 7
-      times in the unit vectors' random streams, never in the physics-like
-      runs).
-    The runner-up costs about 950 LUT4 per theta back end and, with the
-    filter's deferred and fast kills, about 1,950 per phi back end
-    (out of context, back-end RTL chapter). The phi back end keeps
-    107.25 MHz on seed 1, 0.25 MHz above its target.
+    - a phi loser that two better sharers beat is reprieved when either is
+      late-killed, and comes out next to the other;
+    - a third phi loser of one stamp due at the same handoff has its kill
+      after the handoff and is sent beside its killer (the model counts
+      kills that wait for a lane in `lanes_full`); `tb/unit/filter_port`
+      lists its two failing cases of this kind as known misses;
+    - a phi loser beaten at or after its handoff, by a killer at least
+      2 BX newer, is sent as well;
+    - a verdict in a phase 1 cycle, which the refit never produces, has its
+      kill one cycle late when it comes in phase 1 of BX `stamp + 29`;
+      `tb/unit/filter_port` lists its four failing cases of this kind
+      (fast kill held at a busy port) as known misses.
 33. **The late group-0 alignment is shown at unit level only.** The
     supervisor now goes back to the counter alignment when group 0 aligns
     after the 2 ms time-out, holding the core and tx in reset for the
