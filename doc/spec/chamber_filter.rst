@@ -69,9 +69,12 @@ In the RTL the comparison runs in cycle c + 1 and the verdict in c + 2. The
 candidate in the verdict stage is not yet in the history when the next one
 is compared, so for history slot ``cid[3:0]`` of the candidate ahead the
 compare stage takes the result of a comparison with the verdict stage
-instead of the table. The valid bits
-are applied in the verdict stage, where they already include the verdict of
-the candidate ahead.
+instead of the table. The compare stage also finds the slot of each
+sharer, so that the verdict reads the sharer's rank at a registered
+address. That slot is the one of the candidate ahead when the candidate
+ahead survives and shares the segment, and otherwise the valid entry of
+another slot that shares it. The valid bits are applied in the verdict stage,
+where they already include the verdict of the candidate ahead.
 
 .. list-table:: Ports
    :header-rows: 1

@@ -253,6 +253,31 @@ def directed(run, image, rng):
     run.idle(SETTLE, extra_last=run.idle_compare)
 
 
+def duels_back_to_back(run, rng):
+    """Phi duels of a candidate with the one entered a cycle ahead of it, which
+    is not yet in the history, alone and beside an older sharer."""
+    cases = (
+        ((), ((90, 91), 4, 10), ((90, 91), 5, 5)),
+        ((), ((90, 91), 4, 10), ((90, 91), 3, 5)),
+        ((), ((90, 91), 4, 10), ((90, 98), 4, 10)),
+        (((90, 92), 5, 5), ((90, 91), 4, 10), ((90, 91), 4, 1)),
+        (((90, 92), 3, 5), ((90, 91), 4, 10), ((90, 93), 5, 1)),
+        (((90, 92), 5, 5), ((90, 91), 4, 10), ((90, 93), 4, 1)),
+        (((94, 91), 4, 3), ((90, 95), 3, 5), ((90, 91), 4, 3)),
+        (((90, 91), 4, 5), ((96, 97), 3, 5), ((90, 91), 5, 1)),
+    )
+    for older, ahead, last in cases:
+        for first in (6, 7):
+            run.to_phase0()
+            stamp = run.bx - 15
+            events = {first: dict(cand_valid=1, cand=candidate(rng, stamp, *ahead)),
+                      first + 1: dict(cand_valid=1, cand=candidate(rng, stamp, *last))}
+            if older:
+                events[2] = dict(cand_valid=1, cand=candidate(rng, stamp, *older))
+            play(run, events, 100)
+    run.idle(SETTLE, extra_last=run.idle_compare)
+
+
 # SL PIPELINES OF GENERATED MUONS
 
 def pipeline_inputs(image, group, event, rows, bx_at_release, rng):
@@ -375,6 +400,8 @@ def build(image, seed=SEED):
 
     random_traffic(run, image, rng, 4000, 0.6 if image == "phi" else 0.45, reset_at=2222)
     random_traffic(run, image, rng, 1500, 1.0)
+    if image == "phi":
+        duels_back_to_back(run, rng)
     return vectors, run
 
 

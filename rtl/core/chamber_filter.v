@@ -102,6 +102,10 @@ module chamber_filter (
     reg  [H-1:0]   s2_either;                // either segment shared, valid candidate only
     reg  [H-1:0]   s2_own;                   // slot cid[3:0], valid candidate only
 
+    // Kept as one signal, so that synthesis does not fold the duel into the
+    // valid-bit logic behind it.
+    (* keep *) wire dies;
+
     // COMPARE
     wire [H-1:0] match0, match1;
 
@@ -133,28 +137,51 @@ module chamber_filter (
             end
     end
 
+    // SHARER SLOTS
+    // The sharers' slots are found in the compare stage, so that the verdict
+    // reads the records at a registered address. The verdict of the
+    // candidate ahead can only clear entries or validate its own slot, so a
+    // sharer is either that slot, when the candidate ahead survives, or the
+    // entry found here. That slot is left out of the search because its ids
+    // are already the new ones while its valid bit is still the old entry's.
+    wire [H-1:0] settled = valid & ~s2_own;
+    wire [H-1:0] early0  = match0 & settled;
+    wire [H-1:0] early1  = match1 & settled;
+
+    reg  [3:0] early_index0, early_index1;
+
+    always @(*) begin
+        early_index0 = 4'd0;
+        early_index1 = 4'd0;
+        for (n = 0; n < H; n = n + 1) begin
+            early_index0 = early_index0 | ({4{early0[n]}} & n[3:0]);
+            early_index1 = early_index1 | ({4{early1[n]}} & n[3:0]);
+        end
+    end
+
+    wire       ahead_lives = s2_valid && !dies;
+    wire       ahead0      = ahead_lives && s2_ids[6:0] == s1_id0;
+    wire       ahead1      = ahead_lives && s2_ids[13:7] == s1_id1;
+
+    reg  [3:0] index0, index1;
+    reg        same_entry;                   // one entry would share both segments
+
+    always @(posedge clk) begin
+        index0     <= ahead0 ? s2_cid[3:0] : early_index0;
+        index1     <= ahead1 ? s2_cid[3:0] : early_index1;
+        same_entry <= ahead0 ? ahead1 : !ahead1 && early_index0 == early_index1;
+    end
+
     // VERDICT
     // Valid entries never share an SL1 id or an SL3 id with each other, so at
-    // most one entry shares each of the candidate's segments, and its slot is
-    // encoded from the one-hot vector.
+    // most one entry shares each of the candidate's segments.
     wire [H-1:0] own    = s2_own;
     wire [H-1:0] share0 = s2_match0 & valid;
     wire [H-1:0] share1 = s2_match1 & valid;
 
-    reg  [3:0] index0, index1;
-
-    always @(*) begin
-        index0 = 4'd0;
-        index1 = 4'd0;
-        for (n = 0; n < H; n = n + 1) begin
-            index0 = index0 | ({4{share0[n]}} & n[3:0]);
-            index1 = index1 | ({4{share1[n]}} & n[3:0]);
-        end
-    end
-
     // An entry that shares both segments is named once, as the SL1 sharer.
     wire        sharer0_valid = s2_valid && |share0;
-    wire        sharer1_valid = s2_valid && |share1 && !(sharer0_valid && index0 == index1);
+    wire        sharer1_valid = s2_valid && |share1 && !(sharer0_valid && same_entry);
     wire [21:0] sharer0 = record0[index0];
     wire [21:0] sharer1 = record1[index1];
 
@@ -166,9 +193,7 @@ module chamber_filter (
     /* verilator lint_on UNUSEDSIGNAL */
     wire        not_better0 = !margin0[15];
     wire        not_better1 = !margin1[15];
-    // Kept as one signal, so that synthesis does not fold the duel into the
-    // valid-bit logic behind it.
-    (* keep *) wire dies = (sharer0_valid && not_better0) || (sharer1_valid && not_better1);
+    assign dies = (sharer0_valid && not_better0) || (sharer1_valid && not_better1);
 
     // Both outcomes of the valid bits are formed ahead of the duel, which
     // then only selects. Every entry is written at most 28 BX after its stamp
