@@ -504,6 +504,12 @@ order, the early query made on the records of its own cycle or without
 this cycle's generations, and the handoff ids read without the forward of
 the write) each made the comparison fail.
 
+The phi unit vectors end with duels of a candidate against the one
+entered a cycle ahead of it, in either phase, sharing one or both
+segments, alone and beside an older sharer that the candidate ahead beats
+or loses to. A filter that names the candidate ahead twice when it shares
+both segments fails only these cases.
+
 The area round's version was compared in the same way with the filter and
 the selection units (with their table) and with both wrappers in all four
 groups, 18 streams of 20,000 cycles, and passed the unit testbench in
@@ -627,22 +633,50 @@ The wrappers were run with their five source files each::
      - 2,219
      - 3,418
      - 1,530
-   * - filter kill lanes (present)
+   * - filter kill lanes
      - 5,189
      - 2,238
      - 3,418
      - 1,530
+   * - scheduler queries of the held items
+     - 5,611
+     - 2,276
+     - 3,824
+     - 1,536
+   * - filter sharer slots in the compare stage (present)
+     - 5,641
+     - 2,285
+     - 3,824
+     - 1,536
 
-The present version reaches 107.4, 104.3 and 106.9 MHz in phi (seeds 1, 2
-and 3) and 116.0 and 118.7 MHz in theta (seeds 1 and 2). The version
-before the kill lanes reached 107.3, 113.3 and 111.3 MHz in phi, and the
-area round version 117.7, 113.5 and 115.3 MHz in phi and 114.2 and 117.4
-MHz in theta. The phi back end
-takes 2 EBR and the theta back end 6, both 2 MULT18X18D. The targets are
-3,000 LUT4 for the phi back end and 2,500 for the theta back end, and
-107 MHz on seed 1 and on one of seeds 2 and 3. The timing target is met
-in theta and missed in phi, where only seed 1 meets it, and neither LUT
-target is met.
+The present version reaches 116.5, 101.7 and 111.2 MHz in phi (seeds 1, 2
+and 3) and 111.3 and 111.7 MHz in theta (seeds 1 and 2). The phi back end
+reached 105.0, 105.7 and 103.2 MHz with the held-item queries, 107.4, 104.3
+and 106.9 MHz with the kill lanes, 107.3, 113.3 and 111.3 MHz before them,
+and 117.7, 113.5 and 115.3 MHz in the area round, when theta reached 114.2
+and 117.4 MHz. The phi back end takes 2 EBR and the theta back end 6, both
+2 MULT18X18D. The targets are 3,000 LUT4 for the phi back end and 2,500
+for the theta back end, and 107 MHz on seed 1 and on one of seeds 2 and 3.
+The timing target is met in both back ends, in phi on seeds 1 and 3, and
+neither LUT target is met.
+
+With the kill lanes and the held-item queries, the worst phi path on all
+three seeds ran again through the duel of the chamber filter. The sharer's
+slot was encoded from the valid bits and the registered match vector and
+then addressed the record RAM, 9.53 ns on seed 1::
+
+    filter.valid_TRELLIS_FF_Q_5.Q -> index1 -> record1 DPRAM
+        -> CCU2C chain -> dies -> next_valid -> filter.valid_TRELLIS_FF_Q.DI
+
+The compare stage now finds the slot of each sharer and registers it, so
+the record read starts from a flip-flop. The search leaves out the slot of
+the candidate ahead, and the register takes that slot instead when the
+candidate ahead survives and shares the segment, which its ``dies`` tells
+within the cycle. This cost 30 LUT4 and 9 flip-flops. The worst paths are
+now the filter's entry query through the late-kill table to ``accept``
+(seed 3, 8.99 ns), the scheduler's handoff from ``look_stamp`` through the
+tag RAM to the reset of ``slot`` (seed 2, 9.83 ns) and the filter's pick
+of the second due slot (seed 1, 8.58 ns).
 
 The reduction from the first version came from these changes:
 
