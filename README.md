@@ -98,7 +98,7 @@ section, and simulation results from the last commit.
 | Ghost filter equivalence with a one-segment reference | bounded check to 17 cycles at reduced size passes; unbounded proof open |
 | Register-bus and SDRAM protocols model-checked | met (`make model`, three rumur models, 17 planted faults caught) |
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
-| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and at a49b10d, with the runner-up and the filter kills, the back ends reach 107.25 (phi) and 116.02 MHz (theta) on seed 1; the other units were not timed again with the folding |
+| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and with the held-item queries, the filter's kill lanes and the registered sharer slots (efef559) the back ends reach 116.50, 101.69 and 111.21 MHz (phi, 5,641 LUT4, seeds 1 to 3) and 111.32 and 111.71 MHz (theta, 3,824 LUT4, seeds 1 and 2) (`runs/phi-back-ooc-1.md`); the other units were not timed again with the folding |
 | Phi image fits the LFE5U-85F | logic fits and legalises without regions, not routed: 79,007 logic cells (94.5%), 63,355 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 974d6d6, 1.51 times the customer's estimate; with the chamber-pair regions it no longer places (`runs/phi-pnr-5.md`) |
 | Theta image fits the LFE5U-85F | 55,945 logic cells (66.9%) at 14d3bce; routed without `--timing-allow-fail` on seeds 1 and 3 (seeds 2 and 4 unfinished), `rx_clk`, `tx_clk` and `bx_ref` met, **`core_clk` 66.27 and 61.18 MHz against 80**, `sys_clk` 152.51 and **122.49** MHz against 125 (`runs/theta-pnr-6.md`; 70.12 and 74.05 MHz on `core_clk` at fce6267 before the repairs, `runs/theta-pnr-5.md`) |
 | Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in four rounds: at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
