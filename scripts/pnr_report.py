@@ -65,6 +65,26 @@ def picture(routed, out, scale=4):
     write_png(out, columns * scale, rows * scale, pixels)
 
 
+def placement_estimates(log):
+    """Wire length and clock estimates that nextpnr logs after placement."""
+    lines = []
+    legalised = re.findall(r"HPWL after legalise: ([\d.]+)", log)
+    annealed = re.findall(r"at iteration #\d+: temp = [\d.]+, timing cost = \d+, wirelen = (\d+)", log)
+    placed = log.split("SA placement time")
+    placed = [placed[0]] + [part.split("Info: Routing")[0] for part in placed[1:]]
+    lines.append("HPWL after the last legalisation %d" % float(legalised[-1]) if legalised
+                 else "missing: no legalisation figure in the log")
+    lines.append("wire length after annealing %d" % int(annealed[-1]) if annealed
+                 else "missing: no annealing figure in the log")
+    clocks = re.findall(r"Max frequency for clock +'([^']+)': ([\d.]+) MHz", placed[1]) if len(placed) > 1 else []
+    if not clocks:
+        lines.append("missing: no clock estimate after placement in the log")
+    for clock, achieved in clocks:
+        target = target_of(clock)
+        lines.append("%-40s %8s MHz  target %7s" % (clock[:40], achieved, "%.1f" % target if target else "?"))
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run")
@@ -87,12 +107,14 @@ def main():
             if use["used"]:
                 lines.append("  %-12s %7d / %7d  %5.1f%%" % (bel, use["used"], use["available"],
                                                            100.0 * use["used"] / use["available"]))
+        estimates = placement_estimates((run / "nextpnr.log").read_text(errors="replace"))
+        lines += ["", "placement estimates:"] + ["  " + line for line in estimates]
         text = "\n".join(lines)
         (run / "summary.txt").write_text(text + "\n")
         print(text)
         picture(placed, run / "placement.png")
         print("placement picture:", run / "placement.png")
-        return 0
+        return 1 if any(line.startswith("missing") for line in estimates) else 0
 
     report_path = run / "report.json"
     if not report_path.exists():

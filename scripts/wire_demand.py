@@ -47,12 +47,14 @@ def main():
         sys.exit("wire_demand: no placed cells in %s" % args.placed)
 
     pins = collections.defaultdict(list)
+    units = collections.defaultdict(set)
     for name, cell in module["cells"].items():
         if name in place:
             for bits in cell["connections"].values():
                 for bit in bits:
                     if isinstance(bit, int):
                         pins[bit].append(place[name])
+                        units[bit].add(unit_of(name))
 
     # DEMAND PER TILE
     columns = max(x for x, _ in place.values()) + 1
@@ -88,6 +90,14 @@ def main():
             total[unit] += count * demand[x][y]
             if demand[x][y] >= hot:
                 in_hot[unit] += count
+    # NETS BETWEEN UNITS
+    spans = [max(x for x, _ in pins[bit]) - min(x for x, _ in pins[bit])
+             + max(y for _, y in pins[bit]) - min(y for _, y in pins[bit])
+             for bit in pins if len(units[bit]) > 1 and 2 <= len(pins[bit]) <= args.global_pins]
+    if spans:
+        print("nets between units %d  mean half-perimeter %.1f  total %d tiles"
+              % (len(spans), statistics.mean(spans), sum(spans)))
+
     print("%-32s %8s %14s %12s" % ("unit", "cells", "in hottest 10%", "mean demand"))
     for unit, count in cells.most_common():
         if count < 100:
