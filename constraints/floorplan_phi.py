@@ -1,56 +1,84 @@
 import importlib.util
 import os
+import sys
+from collections import Counter
 
 # Region constraints of the phi image, run by nextpnr before placement.
 # Each chamber pair keeps its SL fronts, ghost filters, matchers, refits and
-# back ends in one half of the die, so that the segment buses between them
-# stay short. The halves overlap by five rows to leave the placer slack.
-# Only logic cells are constrained: the EBRs and multipliers fill 96% of
-# their sites, and the halves hold too few of them.
+# back ends in one half of the die's rows. The halves overlap by 16 rows,
+# which leaves the placer room for the clusters it legalises last. Only
+# logic cells are constrained: the EBRs and multipliers fill 96% of their
+# sites, and a half holds too few of them.
 
-HALVES = {
-    0: (0, 0, 126, 50),
-    1: (0, 45, 126, 95),
+# Rows y0 to y1 over every column, inclusive
+REGIONS = {
+    "half0": (0, 55),
+    "half1": (40, 95),
 }
 
-UNITS = {
-    0: ["core.sl_pair[0].", "core.sl_pair[1].",
-        "core.ghost[0].", "core.ghost[1].", "core.ghost[2].", "core.ghost[3].",
-        "core.phi.chamber_pair[0].", "core.phi.chamber_back[0].", "core.phi.chamber_back[1]."],
-    1: ["core.sl_pair[2].", "core.sl_pair[3].",
-        "core.ghost[4].", "core.ghost[5].", "core.ghost[6].", "core.ghost[7].",
-        "core.phi.chamber_pair[1].", "core.phi.chamber_back[2].", "core.phi.chamber_back[3]."],
-}
+UNITS = []
+for pair in range(2):
+    UNITS += [("core.sl_pair[%d]." % chamber, "half%d" % pair) for chamber in (2 * pair, 2 * pair + 1)]
+    UNITS += [("core.ghost[%d]." % sl, "half%d" % pair) for sl in range(4 * pair, 4 * pair + 4)]
+    UNITS += [("core.phi.chamber_pair[%d]." % pair, "half%d" % pair)]
+    UNITS += [("core.phi.chamber_back[%d]." % chamber, "half%d" % pair) for chamber in (2 * pair, 2 * pair + 1)]
 
-# The halves leave out the shell regions, which hold shell cells only.
+LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+FILL_LIMIT = 0.85         # of the sites of each type in a region
+
+# The regions leave out the shell regions only where floorplan_shell.py has
+# applied them, since the shell regions hold shell cells only.
 spec = importlib.util.spec_from_file_location(
     "floorplan_shell", os.path.join(os.path.dirname(os.path.abspath(__file__)), "floorplan_shell.py"))
 shell = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(shell)
+shell_applied = False
+for _, cell in ctx.cells:
+    shell_applied = shell_applied or "SHELL_REGION" in cell.attrs
 
-for half in HALVES:
-    ctx.createRectangularRegion("half%d" % half, 1, 1, 0, 0)
+# REGIONS
+sites = {region: Counter() for region in REGIONS}
+for region in REGIONS:
+    ctx.createRectangularRegion("phi_" + region, 1, 1, 0, 0)
 for bel in ctx.getBels():
-    loc = ctx.getBelLocation(bel)
-    if shell.in_shell(loc.x, loc.y):
+    kind = str(ctx.getBelType(bel))
+    if kind not in LOGIC:
         continue
-    for half, (x0, y0, x1, y1) in HALVES.items():
-        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
-            ctx.addBelToRegion("half%d" % half, bel)
+    loc = ctx.getBelLocation(bel)
+    if shell_applied and shell.in_shell(loc.x, loc.y):
+        continue
+    for region, (y0, y1) in REGIONS.items():
+        if y0 <= loc.y <= y1:
+            ctx.addBelToRegion("phi_" + region, bel)
+            sites[region][kind] += 1
 
-counts = {0: 0, 1: 0}
-LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
-
+# CONSTRAINTS
 # Shell cells keep their own regions, so this script runs after
-# floorplan_shell.py. The copies of the core reset and BX count carry the
-# names of the units they feed. LUTs that the shell script left free stay
-# free, since their FF lies in another region.
+# floorplan_shell.py where both are used. The copies of the core reset and
+# BX count carry the names of the units they feed. LUTs that the shell
+# script left free stay free, since their FF lies in another region.
+used = {region: Counter() for region in REGIONS}
 for name, cell in ctx.cells:
     if str(cell.type) not in LOGIC or "SHELL_REGION" in cell.attrs or "SHELL_LOOSE" in cell.attrs:
         continue
-    for half, prefixes in UNITS.items():
-        if any(name.startswith(prefix) for prefix in prefixes):
-            ctx.constrainCellToRegion(name, "half%d" % half)
-            counts[half] += 1
+    for prefix, region in UNITS:
+        if name.startswith(prefix):
+            ctx.constrainCellToRegion(name, "phi_" + region)
+            used[region][str(cell.type)] += 1
             break
-print("floorplan: %d cells in half 0, %d in half 1" % (counts[0], counts[1]))
+
+errors = []
+print("floorplan: region, rows, COMB FF RAMW, fill of the fullest type")
+for region, (y0, y1) in REGIONS.items():
+    fill = max(used[region][kind] / sites[region][kind] for kind in LOGIC if sites[region][kind])
+    print("  %-9s %2d-%2d %6d %6d %4d  %3.0f%%" % (region, y0, y1, used[region]["TRELLIS_COMB"],
+                                                 used[region]["TRELLIS_FF"], used[region]["TRELLIS_RAMW"],
+                                                 100 * fill))
+    if not used[region]:
+        errors.append("region %s holds no cell" % region)
+    if fill > FILL_LIMIT:
+        errors.append("region %s is %.0f%% full, limit %.0f%%" % (region, 100 * fill, 100 * FILL_LIMIT))
+for error in errors:
+    print("ERROR: floorplan: " + error)
+if errors:
+    sys.exit(1)

@@ -334,9 +334,15 @@ Two kinds of shell cell are left out of the shell regions:
   in one slice, and a pair with two regions has no legal site, so the LUT
   stays free and goes where its FF must.
 
-The phi image's half-die regions (``constraints/floorplan_phi.py``) run
-after the shell script. They leave out the shell regions and every cell
-that already has a shell region.
+The phi image keeps the logic cells of each chamber pair's SL fronts,
+ghost filters, matchers, refits and back ends in one half of the die's
+rows, rows 0 to 55 for pair 0 and 40 to 95 for pair 1
+(``constraints/floorplan_phi.py``). The overlap of 16 rows leaves the
+static placer room for the clusters that it legalises last. After the
+shell script, the halves leave out the shell regions and every cell that
+already has a shell region. At 79,007 logic cells the shell regions cannot
+be applied in any case, because the core would need about 73,800 of the
+73,888 LUT4 sites outside them.
 
 Two checks hold the floorplan:
 
