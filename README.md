@@ -98,7 +98,7 @@ section, and simulation results from the last commit.
 | Register-bus and SDRAM protocols model-checked | met (`make model`, three rumur models, 17 planted faults caught) |
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
 | Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and at a49b10d, with the runner-up and the filter kills, the back ends reach 107.25 (phi) and 116.02 MHz (theta) on seed 1; the other units were not timed again with the folding |
-| Phi image fits the LFE5U-85F | logic fits and legalises without regions, not routed: 79,007 logic cells (94.5%), 63,355 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 974d6d6, 1.51 times the customer's estimate; with the chamber-pair regions it no longer places (`runs/phi-pnr-5.md`) |
+| Phi image fits the LFE5U-85F | logic fits and legalises without regions, not routed: 79,007 logic cells (94.5%), 63,355 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 974d6d6, 1.51 times the customer's estimate; legalises with the chamber-pair halves of `constraints/floorplan_phi.py`, placement only (`runs/phi-area-1.md`) |
 | Theta image fits the LFE5U-85F | 55,945 logic cells (66.9%) at 14d3bce; routed without `--timing-allow-fail` on seeds 1 and 3 (seeds 2 and 4 unfinished), `rx_clk`, `tx_clk` and `bx_ref` met, **`core_clk` 66.27 and 61.18 MHz against 80**, `sys_clk` 152.51 and **122.49** MHz against 125 (`runs/theta-pnr-6.md`; 70.12 and 74.05 MHz on `core_clk` at fce6267 before the repairs, `runs/theta-pnr-5.md`) |
 | Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in four rounds: at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
 | Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the theta routes of 14d3bce every synchronizer is confirmed and hold is met (worst 0.059 ns); seed 3 meets every related bound, seed 1 misses the divider-check mark to `rx_clk` (1.90 against 1.08 ns) and the link-to-core buffer (7.67 against 7.33 ns) (known issue 9) |
@@ -135,13 +135,16 @@ figures of `scripts/ooc.sh`.
    of the die. Region constraints that keep each chamber pair's units in
    one half of the die (`constraints/floorplan_phi.py`) helped router1,
    with 247,941 arcs left after 68 minutes, but its rate was down to 14
-   arcs per second, about five more hours. Not tried: tighter regions
-   (one per SL pair and its ghost filters), and the model-changing area
-   cuts of the units' chapters. The repairs of the fifth round took the
-   image to 94.5% (see 2): with the chamber-pair regions it no longer
-   places, and without them it legalises but was not routed
-   (`runs/phi-pnr-5.md`). No phi routing, timing, hold or crossing
-   figure exists.
+   arcs per second, about five more hours. The repairs of the fifth round
+   took the image to 94.5% (see 2), where those halves no longer placed,
+   because they left out the tiles of the shell regions that the flow
+   does not apply (`runs/phi-pnr-5.md`). The halves now hold every row
+   they name and overlap by 16 rows, and they legalise at 94.5%, with a
+   little less wire than no regions. A region per chamber legalises as
+   well, and regions by unit kind from the input to the output edge did
+   not legalise (`runs/phi-area-1.md`). None of these placements was
+   routed. Not tried: the model-changing area cuts of the units'
+   chapters. No phi routing, timing, hold or crossing figure exists.
 2. **The phi image is 1.35 times the customer's estimate.** Three area
    rounds brought it from 213,531 logic cells (255% of the device) to
    80,610 (96.4%) at bbd6b4d, and a fourth round, which cut logic cells
