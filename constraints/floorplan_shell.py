@@ -7,16 +7,16 @@ from collections import Counter, defaultdict
 # from column 2 to 124 and row 2 to 93, without the EBR and multiplier rows
 # 10, 22, 34, 46, 58, 70 and 82.
 REGIONS = {
-    "link_in0": (2, 50, 26, 60),
-    "link_in1": (2, 61, 26, 71),
-    "link_in2": (2, 72, 26, 82),
-    "link_in3": (2, 83, 26, 93),
-    "rx_base": (2, 47, 3, 48),
+    "link_in0": (2, 50, 30, 60),
+    "link_in1": (2, 61, 30, 71),
+    "link_in2": (2, 72, 30, 82),
+    "link_in3": (2, 83, 30, 93),
+    "rx_base": (2, 47, 4, 49),
     "link_out0": (122, 47, 124, 57),
     "link_out1": (122, 59, 124, 69),
     "link_out2": (122, 71, 124, 81),
     "link_out3": (122, 83, 124, 93),
-    "tx_base": (123, 44, 124, 44),
+    "tx_base": (122, 43, 124, 45),
     "clocking": (58, 42, 65, 49),
 }
 
@@ -76,7 +76,8 @@ SOURCE_REGIONS = {
 }
 
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
-FILL_LIMIT = 0.8          # of the sites of each type
+FILL_LIMIT = 0.8          # of the sites of each type, and of the tiles
+TILE_FFS = 8
 VOTE_FANOUT = 64          # wider nets are clocks, resets and constants
 CORE = "core"
 
@@ -215,6 +216,29 @@ def paired_apart(cells, label):
     return loose
 
 
+def control_set(cell):
+    """The FF settings that every FF of a logic tile must share."""
+    nets = {}
+    for port_name, port in cell.ports:
+        nets[str(port_name)] = None if port.net is None else str(port.net.name)
+    params = {}
+    for key, value in cell.params:
+        params[str(key)] = str(value).strip()
+    return (nets.get("CLK"), nets.get("LSR"), params.get("CLKMUX", "CLK"), params.get("LSRMUX", "LSR"),
+            params.get("SRMODE", "LSR_OVER_CE"))
+
+
+def tiles_for_ffs(cells, label):
+    """Logic tiles that the FFs of each region need, one control set per tile."""
+    counts = defaultdict(Counter)
+    for name, region in label.items():
+        cell = cells[name]
+        if region in REGIONS and str(cell.type) == "TRELLIS_FF":
+            counts[region][control_set(cell)] += 1
+    return {region: (sum(-(-count // TILE_FFS) for count in sets.values()), len(sets))
+            for region, sets in counts.items()}
+
+
 def in_shell(x, y):
     return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in REGIONS.values())
 
@@ -249,16 +273,24 @@ def main():
         if region in REGIONS:
             used[region][str(ctx.cells[name].type)] += 1
     capacity = sites(REGIONS)
-    print("shell regions: region, tiles, cells COMB FF RAMW, fill of the fullest type")
+    ff_tiles = tiles_for_ffs(ctx.cells, label)
+    print("shell regions: region, tiles, cells COMB FF RAMW, fill of the fullest type, FF control sets, tiles they need")
     for region, (x0, y0, x1, y1) in REGIONS.items():
+        tiles = capacity[region]["TRELLIS_RAMW"]
         fill = max(used[region][kind] / capacity[region][kind] for kind in LOGIC if capacity[region][kind])
-        print("  %-10s (%3d,%2d)-(%3d,%2d) %5d tiles %6d %6d %4d  %3.0f%%" % (
-            region, x0, y0, x1, y1, capacity[region]["TRELLIS_RAMW"], used[region]["TRELLIS_COMB"],
-            used[region]["TRELLIS_FF"], used[region]["TRELLIS_RAMW"], 100 * fill))
+        needed, control_sets = ff_tiles.get(region, (0, 0))
+        print("  %-10s (%3d,%2d)-(%3d,%2d) %5d tiles %6d %6d %4d  %3.0f%%  %3d sets %4d tiles" % (
+            region, x0, y0, x1, y1, tiles, used[region]["TRELLIS_COMB"],
+            used[region]["TRELLIS_FF"], used[region]["TRELLIS_RAMW"], 100 * fill, control_sets, needed))
         if not used[region]:
             errors.append("region %s holds no cell" % region)
         if fill > FILL_LIMIT:
             errors.append("region %s is %.0f%% full, limit %.0f%%" % (region, 100 * fill, 100 * FILL_LIMIT))
+        # The placers never leave legalisation when a region has fewer tiles
+        # than its FF control sets need, so this is checked apart from the fill.
+        if needed > FILL_LIMIT * tiles:
+            errors.append("region %s needs %d of its %d tiles for %d FF control sets, limit %.0f%%" % (
+                region, needed, tiles, control_sets, 100 * FILL_LIMIT))
     for region, (x0, y0, x1, y1) in RESERVED.items():
         print("  %-10s (%3d,%2d)-(%3d,%2d) reserved, no logic yet" % (region, x0, y0, x1, y1))
     print("shell regions: %d shell cells follow the core units they feed" % list(label.values()).count(FOLLOW))
