@@ -41,7 +41,10 @@ if [ ! -s "$synth/dttp_top.json" ]; then
 fi
 
 # PLACE AND ROUTE
-lpf_key=$(sha256sum constraints/dttp.lpf | cut -c1-8)
+# The shell regions come first. The image's own regions leave out every
+# cell that already has a shell region.
+floorplans=(constraints/floorplan_shell.py "constraints/floorplan_${image,,}.py")
+lpf_key=$(cat constraints/dttp.lpf "${floorplans[@]}" | sha256sum | cut -c1-8)
 placer=${PLACER:-static}
 flags_key=$( (echo "$placer ${extra[*]:-}"; for arg in "${extra[@]}"; do [ ! -f "$arg" ] || cat "$arg"; done) \
     | sha256sum | cut -c1-8)
@@ -49,6 +52,7 @@ run=$synth/seed$seed-$lpf_key-$flags_key
 mkdir -p "$run"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --lpf constraints/dttp.lpf --json "$synth/dttp_top.json" \
+    --pre-place "${floorplans[0]}" --pre-place "${floorplans[1]}" \
     --placer "$placer" --seed "$seed" "${extra[@]}" \
     --report "$run/report.json" --detailed-timing-report \
     --write "$run/routed.json" --sdf "$run/routed.sdf" --textcfg "$run/dttp_top.config" \
@@ -61,7 +65,9 @@ for flag in "${extra[@]}"; do
     [ "$flag" = "--no-route" ] && placed_only=1
 done
 if [ "$placed_only" -eq 1 ]; then
-    python3 scripts/pnr_report.py "$run" --image "$image" --seed "$seed" --placed-only
+    python3 scripts/pnr_report.py "$run" --image "$image" --seed "$seed" --placed-only || status=$((${status:-0} | 4))
+    python3 scripts/shell_placement.py "$run/routed.json" > "$run/shell_placement.txt" 2>&1 || status=$((${status:-0} | 8))
+    tail -1 "$run/shell_placement.txt"
     exit "${status:-0}"
 fi
 
@@ -76,4 +82,8 @@ python3 scripts/pnr_report.py "$run" --image "$image" --seed "$seed" || status=$
 # CROSSINGS AND HOLD
 python3 scripts/routed_check.py "$run" > "$run/routed_check.txt" 2>&1 || status=$((${status:-0} | 2))
 tail -3 "$run/routed_check.txt"
+
+# SHELL REGIONS
+python3 scripts/shell_placement.py "$run/routed.json" > "$run/shell_placement.txt" 2>&1 || status=$((${status:-0} | 8))
+tail -1 "$run/shell_placement.txt"
 exit "${status:-0}"

@@ -81,7 +81,7 @@ done
 # the command line in the run folder.
 first_seed=${SEED:-1}
 seeds=("$first_seed" $((first_seed + 1)) $((first_seed + 2)) $((first_seed + 3)))
-declare -A pnr_flags=([PHI]="--pre-place constraints/floorplan_phi.py" [THETA]="")
+declare -A pnr_flags=([PHI]="" [THETA]="")
 bin=$out/pnr/bin
 mkdir -p "$bin"
 nextpnr=$(command -v nextpnr-ecp5)
