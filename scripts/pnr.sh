@@ -42,8 +42,18 @@ fi
 
 # PLACE AND ROUTE
 # The shell regions come first. The image's own regions leave out every
-# cell that already has a shell region.
-floorplans=(constraints/floorplan_shell.py "constraints/floorplan_${image,,}.py")
+# cell that already has a shell region. The phi core needs nearly every
+# logic site outside the shell regions, so the phi image places without
+# them (README, known issues).
+if [ "$image" = PHI ]; then
+    floorplans=(constraints/floorplan_phi.py)
+else
+    floorplans=(constraints/floorplan_shell.py constraints/floorplan_theta.py)
+fi
+pre_place=()
+for script in "${floorplans[@]}"; do
+    pre_place+=(--pre-place "$script")
+done
 lpf_key=$(cat constraints/dttp.lpf "${floorplans[@]}" | sha256sum | cut -c1-8)
 placer=${PLACER:-static}
 flags_key=$( (echo "$placer ${extra[*]:-}"; for arg in "${extra[@]}"; do [ ! -f "$arg" ] || cat "$arg"; done) \
@@ -52,7 +62,7 @@ run=$synth/seed$seed-$lpf_key-$flags_key
 mkdir -p "$run"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --lpf constraints/dttp.lpf --json "$synth/dttp_top.json" \
-    --pre-place "${floorplans[0]}" --pre-place "${floorplans[1]}" \
+    "${pre_place[@]}" \
     --placer "$placer" --seed "$seed" "${extra[@]}" \
     --report "$run/report.json" --detailed-timing-report \
     --write "$run/routed.json" --sdf "$run/routed.sdf" --textcfg "$run/dttp_top.config" \
