@@ -5,11 +5,9 @@ The segment finder is one Verilog source that builds two images for the
 LFE5U-85F (speed grade 8, CABGA756). The top-level parameter ``IMAGE``
 selects ``PHI`` or ``THETA``. Both images share the shell (links, clocking,
 SDRAM, Ethernet, register bus and supervisor) with identical hierarchy
-names and pins. The requirements also ask for identical fixed placement
-regions of the shell. They are defined and checked against both netlists
-(section Floorplan), but no placement with them has finished, so the flow
-does not apply them yet. Only the trigger core between the link receivers
-and the output framers differs.
+names, pins and fixed placement regions, which the flow applies to both
+images (section Floorplan). Only the trigger core between the link
+receivers and the output framers differs.
 
 We follow the processing of the reference talk "FPGA implementation of the
 HL-LHC CMS Drift Tubes Level-1 Trigger Algorithm" (sections Grouping,

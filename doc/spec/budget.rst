@@ -194,17 +194,15 @@ Floorplan
 
 We define fixed shell regions, the same in both images.
 ``constraints/floorplan_shell.py`` creates them before placement (nextpnr
-``--pre-place``) and constrains each shell cell to its region. No placement
-with the regions has finished yet: the static placer stayed in its strict
-legalisation and HeAP gave up on a shell cell (run record "Shell regions,
-first placement of both images"). ``scripts/pnr.sh`` therefore does not
-pass the script, and the regions are not met. Each input group's region is
-beside its pins on the left edge and each output group's beside its pins on
-the right edge. The time base and the supervisor are in the middle of the die, where
-the BX count reaches the copies on both edges and in the core alike.
-Coordinates are nextpnr tiles, column x and row y from the top left,
-inclusive. Logic tiles span columns 2 to 124 and rows 2 to 93, less the EBR
-and multiplier rows 10, 22, 34, 46, 58, 70 and 82.
+``--pre-place``) and constrains each shell cell to its region, and
+``scripts/pnr.sh`` runs it for both images, followed by the image's own
+regions. Each input group's region is beside its pins on the left edge and
+each output group's beside its pins on the right edge. The time base and the
+supervisor are in the middle of the die, where the BX count reaches the
+copies on both edges and in the core alike. Coordinates are nextpnr tiles,
+column x and row y from the top left, inclusive. Logic tiles span columns 2
+to 124 and rows 2 to 93, less the EBR and multiplier rows 10, 22, 34, 46,
+58, 70 and 82.
 
 .. list-table:: Shell regions (logic cells of the phi image; theta differs by a few)
    :header-rows: 1
@@ -217,22 +215,22 @@ and multiplier rows 10, 22, 34, 46, 58, 70 and 82.
      - RAMW
      - Fullest type
    * - ``link_in0`` to ``link_in3``
-     - (2,50)-(26,60), (2,61)-(26,71), (2,72)-(26,82), (2,83)-(26,93)
+     - (2,50)-(30,60), (2,61)-(30,71), (2,72)-(30,82), (2,83)-(30,93)
      - ``input_group[g]`` (``receiver``, ``link_to_core``), the group's rx
        count and link-to-core count copies of ``time_base``, the group's
        reset copies
      - 1,024
      - 1,564
      - 20
-     - FF 78% (71% in ``link_in3``)
+     - FF 67% (61% in ``link_in3``)
    * - ``rx_base``
-     - (2,47)-(3,48)
+     - (2,47)-(4,49)
      - rx divider check with its core mark, pattern phase lead, rx reset
        synchronizers
      - 8
      - 15
      - 0
-     - FF 47%
+     - FF 21%
    * - ``link_out0`` to ``link_out3``
      - (122,47)-(124,57), (122,59)-(124,69), (122,71)-(124,81),
        (122,83)-(124,93)
@@ -243,12 +241,12 @@ and multiplier rows 10, 22, 34, 46, 58, 70 and 82.
      - 13
      - LUT 74%
    * - ``tx_base``
-     - (123,44)-(124,44)
+     - (122,43)-(124,45)
      - tx divider check with its core mark, tx reset synchronizers
      - 2
      - 9
      - 0
-     - FF 56%
+     - FF 12%
    * - ``clocking``
      - (58,42)-(65,49)
      - ``time_base`` counter and alignment, ``supervision``, system and
@@ -283,24 +281,37 @@ The shell regions hold shell cells only, and every other logic cell is
 constrained to the rest of the die. Both placers legalise the largest
 clusters first and rip up only single cells, so core LUT and FF pairs that
 settle in a shell region would leave its own cells no site. The unused
-sites of the shell regions are therefore lost to the core: 4,576 LUT4
-sites, 5.5% of the device. The phi core fills 90.3% of the LUT4 sites left
-to it, against 85.9% of the device without the regions.
+sites of the shell regions are therefore lost to the core: 5,976 LUT4
+sites, 7.1% of the device. The theta core fills about 70% of the LUT4
+sites left to it. The phi core of 974d6d6 (about 73,800 LUT4) does not fit
+the 72,480 sites left to it, so the phi image needs its core let into the
+unused shell sites or a smaller core.
 
-A logic tile holds 8 LUT4, 8 FFs and one distributed-RAM write port. No
-type may fill more than 80% of its sites in a region, which leaves the
-placer some room to pack FFs by clock, reset and enable, and the floorplan
-script stops the run otherwise. The regions are sized close to that limit
-to keep the loss to the core small:
+A logic tile holds 8 LUT4, 8 FFs and one distributed-RAM write port. Its
+eight FFs share one clock and one LSR signal, with one inversion and one
+reset mode, so FFs that differ in any of these (an FF control set) never
+share a tile. Two limits hold in every region, and the floorplan script
+stops the run when either is broken:
 
-- An input group is bound by its FFs, 1,564 of 2,000 sites. Out of context
-  ``link_rx_logic`` has 1,710 FFs with the status counters, which the
-  images trim while the register bus is missing. With the buffer and the
-  copies that is about 1,810 FFs, 90% of the region, so the input regions
-  must grow by about a tenth when the register bus reads the counters.
+- no type fills more than 80% of its sites;
+- the tiles that the FFs need, one control set per tile and eight FFs to
+  a tile, are at most 80% of the region's tiles.
+
+A region that breaks the second limit has no legal placement, whatever
+its fill. The static placer's strict legaliser then never ends, because it
+has no limit on the attempts for one cell. The regions are sized close to
+these limits to keep the loss to the core small:
+
+- An input group has 1,564 FFs in 20 control sets, which need 201 tiles,
+  69% of its 290. Out of context ``link_rx_logic`` has 1,710 FFs with the
+  status counters, which the images trim while the register bus is
+  missing. With the buffer and the copies that is about 1,810 FFs, 78% of
+  the region's FF sites.
 - An output group needs 195 LUT4 and 13 write ports, and gets 33 tiles.
+  Its FFs need 19 of them.
 - ``rx_base`` and ``tx_base`` hold only the divider checks and the rx and
-  tx reset synchronizers. The core mark of the divider check may spend
+  tx reset synchronizers, with 15 and 9 FFs in five control sets each.
+  They get 9 tiles each. The core mark of the divider check may spend
   only about 1.1 ns on its way to the rx or tx sampler (section Clock
   crossings), so mark and samplers must stay within a tile or two.
 - ``clocking`` has 298 LUT4 in 448 sites.
@@ -334,17 +345,26 @@ Two kinds of shell cell are left out of the shell regions:
   in one slice, and a pair with two regions has no legal site, so the LUT
   stays free and goes where its FF must.
 
-The phi image's half-die regions (``constraints/floorplan_phi.py``) run
-after the shell script. They leave out the shell regions and every cell
-that already has a shell region.
+Each image's own regions run after the shell script and leave out the
+shell regions and every cell that already has a shell region:
+
+- The phi image keeps each chamber pair's units in one half of the die
+  (``constraints/floorplan_phi.py``).
+- The theta image keeps each group's two groupings beside the group's
+  input region (``constraints/floorplan_theta.py``), because the core-side
+  hit register of the link-to-core buffer drives every compare chain of
+  both groupings. Group 0's groupings are above its input region, in
+  (2,28)-(40,49), and those of groups 1 to 3 to the right of theirs, in
+  (31,50)-(85,66), (31,67)-(85,79) and (31,80)-(85,93). The rest of the
+  theta core is left to the placer.
 
 Two checks hold the floorplan:
 
 - ``scripts/synth_pack.sh`` runs the floorplan script on the packed netlist
   of each image in CI and stops before placement. A name rule that
-  matches no cell, a shell cell without a region, a region over 80% or a
-  missing clock primitive fails it.
+  matches no cell, a shell cell without a region, a region over either
+  limit or a missing clock primitive fails it.
 - ``scripts/shell_placement.py`` checks a placed netlist: every cell
   constrained to a shell region must lie in it, and every clock primitive
-  must be on its site. ``scripts/pnr.sh`` does not run it, since it does not
-  apply the regions.
+  must be on its site. ``scripts/pnr.sh`` runs it after every placement
+  and fails the run otherwise.

@@ -357,5 +357,6 @@ share the synthesis folder of ``pnr.sh``, so the first seed runs alone
 until its nextpnr starts. nextpnr is reached through a wrapper that refuses
 ``--timing-allow-fail``, ``--lpf-allow-unconstrained``, ``--ignore-loops``,
 ``--ignore-rel-clk``, ``--no-tmdriv`` and a random seed, and keeps the
-command line in the run folder. The phi image runs with the region
-constraints of ``constraints/floorplan_phi.py``.
+command line in the run folder. ``scripts/pnr.sh`` applies the shell
+regions and each image's own regions (section Floorplan) and checks the
+shell cells of every placement against their regions.

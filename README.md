@@ -83,8 +83,9 @@ deadline of the SL front, not from the slot count.
 
 Image figures below come from the place-and-route runs recorded in
 `runs/`, phi from the RTL of 974d6d6 (`runs/phi-pnr-5.md`, placement
-only) and 7d91b96 (`runs/phi-pnr-4.md`, routing) and theta from 14d3bce
-(`runs/theta-pnr-6.md`), with the flow of 12802b1 and 3005624, unit
+only) and 7d91b96 (`runs/phi-pnr-4.md`, routing) with the flow of 12802b1
+and 3005624, theta from 73e0b4d with the flow of cd6935f, which applies the
+shell regions (`runs/theta-pnr-7.md`), unit
 figures from the out-of-context runs named in the specification's budget
 section, and simulation results from the last commit.
 
@@ -99,12 +100,12 @@ section, and simulation results from the last commit.
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
 | Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and at a49b10d, with the runner-up and the filter kills, the back ends reach 107.25 (phi) and 116.02 MHz (theta) on seed 1; the other units were not timed again with the folding |
 | Phi image fits the LFE5U-85F | logic fits and legalises without regions, not routed: 79,007 logic cells (94.5%), 63,355 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 974d6d6, 1.51 times the customer's estimate; with the chamber-pair regions it no longer places (`runs/phi-pnr-5.md`) |
-| Theta image fits the LFE5U-85F | 55,945 logic cells (66.9%) at 14d3bce; routed without `--timing-allow-fail` on seeds 1 and 3 (seeds 2 and 4 unfinished), `rx_clk`, `tx_clk` and `bx_ref` met, **`core_clk` 66.27 and 61.18 MHz against 80**, `sys_clk` 152.51 and **122.49** MHz against 125 (`runs/theta-pnr-6.md`; 70.12 and 74.05 MHz on `core_clk` at fce6267 before the repairs, `runs/theta-pnr-5.md`) |
+| Theta image fits the LFE5U-85F | 55,980 logic cells (66.9%) at 73e0b4d; with the shell regions and the grouping regions, routed without `--timing-allow-fail` on seed 1 (seeds 2 to 4 unfinished), `rx_clk`, `tx_clk`, `sys_clk` (159.31 MHz) and `bx_ref` met, **`core_clk` 79.68 MHz against 80** (`runs/theta-pnr-7.md`; 66.27 and 61.18 MHz on seeds 1 and 3 without regions at 14d3bce, `runs/theta-pnr-6.md`) |
 | Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in four rounds: at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
-| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the theta routes of 14d3bce every synchronizer is confirmed and hold is met (worst 0.059 ns); seed 3 meets every related bound, seed 1 misses the divider-check mark to `rx_clk` (1.90 against 1.08 ns) and the link-to-core buffer (7.67 against 7.33 ns) (known issue 9) |
+| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the theta route of 73e0b4d (seed 1) every synchronizer is confirmed and hold is met (worst 0.017 ns), and the `bx_ref` to `rx_clk` count misses its bound (4.56 against 3.17 ns) and the shortest `bx_ref` to `core_clk` path its lower bound (0.64 against 0.73 ns) (known issue 9) |
 | CI (`make test`) | 19 checks; a clean clone of a3cbbdf passed all 19 in 31 min 44 s on an otherwise idle machine, above the twenty minutes aimed at (known issue 30); a clean clone of 12802b1 took 39 min 48 s with place and route on the same machine |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
-| Shell in identical fixed regions in both images | **open**: regions defined for both images and checked against each packed netlist in CI, not applied, because no placement with them has finished (known issue 36) |
+| Shell in identical fixed regions in both images | met for theta: `scripts/pnr.sh` applies the regions to both images, and every theta placement of 73e0b4d legalised with them, all 12,199 shell cells in their regions on seed 1; **open** for phi, whose core does not fit beside them (known issue 36) |
 | Full-size runs as one make target | built (`make release`); not yet run as a whole; two of four theta seeds routed before the runs were stopped (known issues 8 and 37) |
 | 10 ms recovery after BX clock loss | **open** with the data sheet's maximum PLL lock time |
 
@@ -217,7 +218,12 @@ figures of `scripts/ooc.sh`.
    is met (worst 0.059 ns), seed 3 meets every bound, and seed 1 misses
    the divider-check mark to `rx_clk` (1.90 against 1.08 ns) and the
    link-to-core buffer (7.67 against 7.33 ns) (`runs/theta-pnr-6.md`).
-   The check's clock uncertainty
+   With the shell regions (73e0b4d, seed 1) hold is met (worst 0.017 ns),
+   the marks and the buffers are well within their bounds, and the
+   `bx_ref` to `rx_clk` count misses (4.56 against 3.17 ns) inside
+   `link_in0`, whose receiver spreads over the wider region, and the
+   shortest `bx_ref` to `core_clk` path misses its lower bound (0.64
+   against 0.73 ns) (`runs/theta-pnr-7.md`). The check's clock uncertainty
    allowances (0.30, 0.50 and 1.00 ns) are assumed, because no skew figure
    could be read from the data sheet, and the check reports the SDRAM,
    Ethernet and status crossings of the specification as missing until
@@ -299,27 +305,22 @@ figures of `scripts/ooc.sh`.
     theta netlist passes the `clean` case in simulation (netlist smoke test,
     see 8), which is not a proof, and the phi netlist has not been
     simulated.
-25. **The theta image misses 80 MHz on `core_clk` and 120 MHz on
-    `rx_clk`.** Its route of 7d91b96 reaches 67.39 and 112.75 MHz
-    (71.86 and 128.42 at bbd6b4d, `runs/theta-pnr-4.md`). The worst
-    `core_clk` path had 2.28 ns of logic and 12.56 ns of routing inside
-    one back end, from its late-kill lookup to the scheduler's identifier
-    RAM, which the placer spread over most of the die's height. The worst
-    `rx_clk` path ran from the rx phase register of the time base through
-    group 0's aligner to the lane aligners of group 3 (7.03 ns of
-    routing). fce6267 answers the scheduler's late-kill query from a
-    register and gives each input group its own rx phase and count. Its
-    routes on seeds 1 and 2 reach 70.12 and 74.05 MHz on `core_clk` and
-    123.96 and 116.10 MHz on `rx_clk` (`runs/theta-pnr-5.md`). The worst
-    `core_clk` path now runs from a link-to-core buffer's hit register
-    through a route of 4.2 to 5.3 ns into an SL front's grouping, as on
-    the route of bbd6b4d. The repairs of 14d3bce add 3,206 logic cells,
-    and its routes without `--timing-allow-fail` reach 66.27 and 61.18 MHz
-    on `core_clk` on seeds 1 and 3, on the same path (5.81 and 6.33 ns of
-    routing), and 122.49 MHz on `sys_clk` on seed 3, from the count
-    alignment's done flag in the middle of the die to the supervisor at
-    the left edge (`runs/theta-pnr-6.md`). Seeds 2 and 4 had not finished
-    routing when the runs were stopped.
+25. **The theta image misses 80 MHz on `core_clk`.** Its route of
+    7d91b96 reached 67.39 MHz (71.86 at bbd6b4d, `runs/theta-pnr-4.md`),
+    limited inside one back end, which fce6267 cut with a registered
+    late-kill answer (70.12 and 74.05 MHz, `runs/theta-pnr-5.md`). The
+    worst path then ran from a link-to-core buffer's hit register at the
+    left edge into an SL front's grouping at the right, and the repairs of
+    14d3bce took the image to 66.27 and 61.18 MHz on that path
+    (`runs/theta-pnr-6.md`). With the shell regions and the groupings kept
+    beside their input regions (`constraints/floorplan_theta.py`), seed 1
+    of 73e0b4d reaches 79.68 MHz (`runs/theta-pnr-7.md`). The path is the
+    same, with the hit's route down from 5.81 to 2.19 ns, and the rest is
+    the spread of the grouping along its 13-row region. A second hit
+    register at the SL front's input, with the buffer read one core cycle
+    earlier, would take the route out of the compare path without changing
+    the latency. This was not built. Seeds 2 to 4 had not finished routing
+    when the runs were stopped.
 26. **Logic-cell round, what rests on checks outside simulation.** The
     refit's 21-bit residual path rests on a bound over the coefficient
     table for hit values within the input rule, and the SL fit's narrowed
@@ -416,22 +417,21 @@ figures of `scripts/ooc.sh`.
     through arithmetic and multipliers as if every input reached every
     output, judges a multi-bit synchronizer cell bit by bit, and does not
     look at how the resets are released.
-36. **The shell is not placed in fixed regions.** The requirements ask
-    for the shell (links, clocking, SDRAM, Ethernet, register bus) in
-    identical fixed regions in both images. `constraints/floorplan_shell.py`
-    defines them, the same for both images, and CI checks it against each
-    packed netlist, but no placement with the regions has finished: the
-    static placer never left legalisation in ten runs, and HeAP stopped on
-    LUT and FF pairs split between a region and the core (run record
-    "Shell regions, first placement of both images"). `scripts/pnr.sh`
-    therefore does not apply them. Keeping the core out of the shell
-    regions would also leave the phi core 90.3% of the logic sites left
-    to it.
+36. **The phi core does not fit beside the shell regions.** The
+    requirements ask for the shell in identical fixed regions in both
+    images. `scripts/pnr.sh` applies `constraints/floorplan_shell.py` to
+    both, and every theta placement of 73e0b4d legalised with it. Earlier
+    placements never left legalisation because `rx_base` and `tx_base` had
+    fewer tiles than their FF control sets need (run record "Theta image,
+    seventh place and route"). The core is kept out of the shell regions,
+    which leaves it 72,480 LUT4 sites, and the phi core of 974d6d6 has
+    about 73,800 LUT4. The phi image was not placed with the present
+    regions.
 37. **`make release` has not run as a whole.** Its steps ran one by one
     (see 8). Four theta seeds were started without an allow-fail option
-    at the theta RTL of 14d3bce: seeds 1 and 3 routed and miss
-    `core_clk` (see 25), seeds 2 and 4 had not finished when the runs
-    were stopped (`runs/theta-pnr-6.md`). The phi image does not route
+    at the theta RTL of 73e0b4d with the shell regions: seed 1 routed and
+    misses `core_clk` (see 25), and seeds 2 to 4 had not finished when the
+    runs were stopped (`runs/theta-pnr-7.md`). The phi image does not route
     (see 1), so the release cannot pass.
 38. **The routed crossing check accepts a buffer LUT at a synchronizer.**
     It now confirms the first stage of every asynchronous crossing (fed
