@@ -220,8 +220,9 @@ figures of `scripts/ooc.sh`.
    link-to-core buffer (7.67 against 7.33 ns) (`runs/theta-pnr-6.md`).
    With the shell regions (73e0b4d, seed 1) hold is met (worst 0.017 ns),
    the marks and the buffers are well within their bounds, and the
-   `bx_ref` to `rx_clk` count misses (4.56 against 3.17 ns) inside
-   `link_in0`, whose receiver spreads over the wider region, and the
+   `bx_ref` to `rx_clk` count misses (4.56 against 3.17 ns) on a clock
+   enable of group 0's rx count that spans from `rx_base` to the far side
+   of `link_in0`, and the
    shortest `bx_ref` to `core_clk` path misses its lower bound (0.64
    against 0.73 ns) (`runs/theta-pnr-7.md`). The check's clock uncertainty
    allowances (0.30, 0.50 and 1.00 ns) are assumed, because no skew figure

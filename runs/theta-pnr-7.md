@@ -122,9 +122,10 @@ Hold is met on seed 1 (worst 0.017 ns, a DP16KD input, after the assumed
 | `core_clk` to `tx_clk`, divider check mark | 1.080 | 0.937 | 0.936 | 0.941 |
 | `rx_clk` to `core_clk`, link-to-core buffer | 7.330 | **7.673** | 6.380 | 4.663 |
 
-The `bx_ref` to `rx_clk` miss runs from group 0's rx count toggle to a clock
-enable in the same group's aligner, both inside `link_in0`, which the wider
-region lets the receiver spread over. The shortest `bx_ref` to `core_clk`
+The `bx_ref` to `rx_clk` miss runs from group 0's rx count toggle at
+(22,56) through one LUT to 16 clock enables that span columns 4 to 27, from
+`rx_base` to the far side of `link_in0`, and ends in the aligner at (27,53).
+The shortest `bx_ref` to `core_clk`
 path misses its lower bound by 0.09 ns. The check's other three misses are
 the SDRAM, Ethernet and status crossings, which the image does not contain
 yet.
