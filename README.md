@@ -100,12 +100,12 @@ section, and simulation results from the last commit.
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
 | Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and at a49b10d, with the runner-up and the filter kills, the back ends reach 107.25 (phi) and 116.02 MHz (theta) on seed 1; the other units were not timed again with the folding |
 | Phi image fits the LFE5U-85F | logic fits and legalises without regions, not routed: 79,007 logic cells (94.5%), 63,355 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 974d6d6, 1.51 times the customer's estimate; with the chamber-pair regions it no longer places (`runs/phi-pnr-5.md`) |
-| Theta image fits the LFE5U-85F | 55,980 logic cells (66.9%) at 73e0b4d; with the shell regions and the grouping regions, routed without `--timing-allow-fail` on seed 1 (seeds 2 to 4 unfinished), `rx_clk`, `tx_clk`, `sys_clk` (159.31 MHz) and `bx_ref` met, **`core_clk` 79.68 MHz against 80** (`runs/theta-pnr-7.md`; 66.27 and 61.18 MHz on seeds 1 and 3 without regions at 14d3bce, `runs/theta-pnr-6.md`) |
+| Theta image fits the LFE5U-85F | 55,980 logic cells (66.9%) at 73e0b4d; with the shell regions and the grouping regions, routed without `--timing-allow-fail` on seeds 1 and 2 (seeds 3 and 4 unfinished), `rx_clk`, `tx_clk`, `sys_clk` (159.31 and 169.55 MHz) and `bx_ref` met, **`core_clk` 79.68 and 75.17 MHz against 80** (`runs/theta-pnr-7.md`; 66.27 and 61.18 MHz on seeds 1 and 3 without regions at 14d3bce, `runs/theta-pnr-6.md`) |
 | Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in four rounds: at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
-| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the theta route of 73e0b4d (seed 1) every synchronizer is confirmed and hold is met (worst 0.017 ns), and the `bx_ref` to `rx_clk` count misses its bound (4.56 against 3.17 ns) and the shortest `bx_ref` to `core_clk` path its lower bound (0.64 against 0.73 ns) (known issue 9) |
+| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the theta routes of 73e0b4d (seeds 1 and 2) every synchronizer is confirmed and hold is met (worst 0.017 ns), the `bx_ref` to `rx_clk` count misses its bound on both (4.56 and 3.85 against 3.17 ns) and the shortest `bx_ref` to `core_clk` path its lower bound on seed 1 (0.64 against 0.73 ns) (known issue 9) |
 | CI (`make test`) | 19 checks; a clean clone of a3cbbdf passed all 19 in 31 min 44 s on an otherwise idle machine, above the twenty minutes aimed at (known issue 30); a clean clone of 12802b1 took 39 min 48 s with place and route on the same machine |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
-| Shell in identical fixed regions in both images | met for theta: `scripts/pnr.sh` applies the regions to both images, and every theta placement of 73e0b4d legalised with them, all 12,199 shell cells in their regions on seed 1; **open** for phi, whose core does not fit beside them (known issue 36) |
+| Shell in identical fixed regions in both images | met for theta: `scripts/pnr.sh` applies the regions to both images, and every theta placement of 73e0b4d legalised with them, all 12,199 shell cells in their regions on the routed seeds 1 and 2; **open** for phi, whose core does not fit beside them (known issue 36) |
 | Full-size runs as one make target | built (`make release`); not yet run as a whole; two of four theta seeds routed before the runs were stopped (known issues 8 and 37) |
 | 10 ms recovery after BX clock loss | **open** with the data sheet's maximum PLL lock time |
 
@@ -218,13 +218,14 @@ figures of `scripts/ooc.sh`.
    is met (worst 0.059 ns), seed 3 meets every bound, and seed 1 misses
    the divider-check mark to `rx_clk` (1.90 against 1.08 ns) and the
    link-to-core buffer (7.67 against 7.33 ns) (`runs/theta-pnr-6.md`).
-   With the shell regions (73e0b4d, seed 1) hold is met (worst 0.017 ns),
-   the marks and the buffers are well within their bounds, and the
-   `bx_ref` to `rx_clk` count misses (4.56 against 3.17 ns) on a clock
+   With the shell regions (73e0b4d, seeds 1 and 2) hold is met (worst
+   0.017 ns), the marks and the buffers are well within their bounds, and
+   the `bx_ref` to `rx_clk` count misses (4.56 and 3.85 against 3.17 ns),
+   on seed 1 on a clock
    enable of group 0's rx count that spans from `rx_base` to the far side
    of `link_in0`, and the
-   shortest `bx_ref` to `core_clk` path misses its lower bound (0.64
-   against 0.73 ns) (`runs/theta-pnr-7.md`). The check's clock uncertainty
+   shortest `bx_ref` to `core_clk` path misses its lower bound on seed 1
+   (0.64 against 0.73 ns) (`runs/theta-pnr-7.md`). The check's clock uncertainty
    allowances (0.30, 0.50 and 1.00 ns) are assumed, because no skew figure
    could be read from the data sheet, and the check reports the SDRAM,
    Ethernet and status crossings of the specification as missing until
@@ -314,14 +315,16 @@ figures of `scripts/ooc.sh`.
     left edge into an SL front's grouping at the right, and the repairs of
     14d3bce took the image to 66.27 and 61.18 MHz on that path
     (`runs/theta-pnr-6.md`). With the shell regions and the groupings kept
-    beside their input regions (`constraints/floorplan_theta.py`), seed 1
-    of 73e0b4d reaches 79.68 MHz (`runs/theta-pnr-7.md`). The path is the
-    same, with the hit's route down from 5.81 to 2.19 ns, and the rest is
-    the spread of the grouping along its 13-row region. A second hit
-    register at the SL front's input, with the buffer read one core cycle
-    earlier, would take the route out of the compare path without changing
-    the latency. This was not built. Seeds 2 to 4 had not finished routing
-    when the runs were stopped.
+    beside their input regions (`constraints/floorplan_theta.py`), seeds 1
+    and 2 of 73e0b4d reach 79.68 and 75.17 MHz (`runs/theta-pnr-7.md`). On
+    seed 1 the path is the same, with the hit's route down from 5.81 to
+    2.19 ns, and the rest is the spread of the grouping along its 13-row
+    region. A second hit register at the SL front's input, with the buffer
+    read one core cycle earlier, would take the route out of the compare
+    path without changing the latency. This was not built. On seed 2 the
+    worst path runs from a ghost filter to its back end, which have no
+    regions and which the placer spread over most of the die's height.
+    Seeds 3 and 4 had not finished routing when the runs were stopped.
 26. **Logic-cell round, what rests on checks outside simulation.** The
     refit's 21-bit residual path rests on a bound over the coefficient
     table for hit values within the input rule, and the SL fit's narrowed
@@ -430,9 +433,9 @@ figures of `scripts/ooc.sh`.
     regions.
 37. **`make release` has not run as a whole.** Its steps ran one by one
     (see 8). Four theta seeds were started without an allow-fail option
-    at the theta RTL of 73e0b4d with the shell regions: seed 1 routed and
-    misses `core_clk` (see 25), and seeds 2 to 4 had not finished when the
-    runs were stopped (`runs/theta-pnr-7.md`). The phi image does not route
+    at the theta RTL of 73e0b4d with the shell regions: seeds 1 and 2
+    routed and miss `core_clk` (see 25), and seeds 3 and 4 had not finished
+    when the runs were stopped (`runs/theta-pnr-7.md`). The phi image does not route
     (see 1), so the release cannot pass.
 38. **The routed crossing check accepts a buffer LUT at a synchronizer.**
     It now confirms the first stage of every asynchronous crossing (fed

@@ -53,7 +53,7 @@ ERROR: shell regions: region tx_base needs 5 of its 2 tiles for 5 FF control set
 
 Every placement of this round legalised, seeds 1 to 4 and the placement-only
 run, and `scripts/shell_placement.py` finds all 12,199 shell cells in their
-regions on seed 1 (it was seen to fail on a copy of the placement with one
+regions on seeds 1 and 2 (it was seen to fail on a copy of the placement with one
 `tx_base` FF moved out). The count alignment's done flag and the
 supervisor are both in `clocking` now.
 
@@ -71,18 +71,19 @@ back ends green, receivers purple, rest grey).
 
 ## Clocks
 
-Seed 1 routed in 3,349 s of router1. nextpnr stopped on the missed clock
-after writing the route, so no bitstream was packed.
+Seeds 1 and 2 routed in 3,349 s and 5,932 s of router1. nextpnr stopped
+on the missed clock after writing the route, so no bitstream was packed.
 
-| Clock | Target (MHz) | 14d3bce, seed 1 | 14d3bce, seed 3 | seed 1 |
-|---|---|---|---|---|
-| `core_clk` | 80 | 66.27 | 61.18 | **79.68** |
-| `rx_clk` | 120 | 131.42 | 122.58 | 134.66 |
-| `tx_clk` | 120 | 153.00 | 166.36 | 172.86 |
-| `sys_clk` | 125 | 152.51 | 122.49 | 159.31 |
-| `bx_ref` | 40 | 107.19 | 101.92 | 52.52 |
+| Clock | Target (MHz) | 14d3bce, seed 1 | 14d3bce, seed 3 | seed 1 | seed 2 |
+|---|---|---|---|---|---|
+| `core_clk` | 80 | 66.27 | 61.18 | **79.68** | **75.17** |
+| `rx_clk` | 120 | 131.42 | 122.58 | 134.66 | 132.24 |
+| `tx_clk` | 120 | 153.00 | 166.36 | 172.86 | 183.12 |
+| `sys_clk` | 125 | 152.51 | 122.49 | 159.31 | 169.55 |
+| `bx_ref` | 40 | 107.19 | 101.92 | 52.52 | 51.54 |
 
-The worst `core_clk` path is still the hit into a grouping, now 12.55 ns:
+On seed 1 the worst `core_clk` path is still the hit into a grouping, now
+12.55 ns:
 
 ```
 clk-to-q  0.40  0.40 Source input_group[3].link_to_core.rd_data_TRELLIS_FF_Q_45.Q
@@ -101,8 +102,16 @@ hit register at the SL front's input that the placer puts inside the
 grouping, keeps the hit's timing at the grouping and takes the route out of
 the compare path.
 
-`sys_clk` now ends inside `clocking` (the supervisor's own logic, 6.28 ns).
-`bx_ref` fell to 52.52 MHz, still above its 40 MHz target. Its worst path
+On seed 2 the hit path is no longer the worst. Its worst path (13.30 ns,
+2.19 ns of logic) runs from ghost filter 6's released segment at (93,71) to
+back end 3's selection at (92,23) (3.01 ns) and on to (96,80) (2.88 ns). The
+ghost filters and back ends have no regions, and the placer spread group
+3's over most of the die's height. Keeping each group's ghost filters and
+back end together is the next region to try.
+
+`sys_clk` now ends inside `clocking` on both seeds (the supervisor's own
+logic, 6.28 ns on seed 1). `bx_ref` fell to about 52 MHz, still above its
+40 MHz target. Its worst path
 runs from the tx count copy at the right edge to the time base in
 `clocking`, back to the right edge, to `clocking` and to an input region
 (16.81 ns of routing). The name and neighbour rules put a few `time_base`
@@ -110,29 +119,31 @@ LUTs of the count alignment into the edge regions.
 
 ## Hold and crossings
 
-Hold is met on seed 1 (worst 0.017 ns, a DP16KD input, after the assumed
-0.30 ns uncertainty). Every synchronizer is confirmed.
+Hold is met on both seeds (worst 0.017 ns on seed 1, a DP16KD input, and
+0.059 ns on seed 2, after the assumed 0.30 ns uncertainty). Every
+synchronizer is confirmed.
 
-| Crossing | Bound (ns) | 14d3bce, seed 1 | 14d3bce, seed 3 | seed 1 |
-|---|---|---|---|---|
-| `bx_ref` to `rx_clk`, BX toggle and count | 3.170 | 2.865 | 2.668 | **4.555** |
-| `bx_ref` to `tx_clk`, BX toggle and count | 3.170 | 2.742 | 2.702 | 2.457 |
-| `bx_ref` to `core_clk`, shortest | 0.731 | not recorded | 0.771 | **0.640** |
-| `core_clk` to `rx_clk`, divider check mark | 1.080 | **1.901** | 0.927 | 0.957 |
-| `core_clk` to `tx_clk`, divider check mark | 1.080 | 0.937 | 0.936 | 0.941 |
-| `rx_clk` to `core_clk`, link-to-core buffer | 7.330 | **7.673** | 6.380 | 4.663 |
+| Crossing | Bound (ns) | 14d3bce, seed 1 | 14d3bce, seed 3 | seed 1 | seed 2 |
+|---|---|---|---|---|---|
+| `bx_ref` to `rx_clk`, BX toggle and count | 3.170 | 2.865 | 2.668 | **4.555** | **3.845** |
+| `bx_ref` to `tx_clk`, BX toggle and count | 3.170 | 2.742 | 2.702 | 2.457 | 2.365 |
+| `bx_ref` to `core_clk`, shortest | 0.731 | not recorded | 0.771 | **0.640** | 0.779 |
+| `core_clk` to `rx_clk`, divider check mark | 1.080 | **1.901** | 0.927 | 0.957 | 0.941 |
+| `core_clk` to `tx_clk`, divider check mark | 1.080 | 0.937 | 0.936 | 0.941 | 0.922 |
+| `rx_clk` to `core_clk`, link-to-core buffer | 7.330 | **7.673** | 6.380 | 4.663 | 4.508 |
 
 The `bx_ref` to `rx_clk` miss runs from group 0's rx count toggle at
 (22,56) through one LUT to 16 clock enables that span columns 4 to 27, from
-`rx_base` to the far side of `link_in0`, and ends in the aligner at (27,53).
+`rx_base` to the far side of `link_in0`, and ends in the aligner at (27,53) on seed 1.
 The shortest `bx_ref` to `core_clk`
-path misses its lower bound by 0.09 ns. The check's other three misses are
+path misses its lower bound by 0.09 ns on seed 1. The check's other three misses are
 the SDRAM, Ethernet and status crossings, which the image does not contain
 yet.
 
 ## Not run
 
-Seeds 2, 3 and 4 had not finished routing when this record was written
-(seed 2 with 20,534 arcs left after 3,881 s, seed 3 with 24,444 after
-4,111 s, seed 4 with 78,413 after 3,716 s). The phi image was not placed
-with the new shell regions here.
+Seeds 3 and 4 were stopped unfinished, seed 3 with 4,360 arcs left after
+6,376 s of routing and seed 4 with 42,244 after 5,945 s. No bitstream was
+packed, since no seed met `core_clk`. The phi image was not placed with the
+new shell regions here, and the old region sizes were not placed again to
+show the loop a second time.
