@@ -106,7 +106,7 @@ section, and simulation results from the last commit.
 | Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the theta routes of 73e0b4d (seeds 1 and 2) every synchronizer is confirmed and hold is met (worst 0.017 ns), the `bx_ref` to `rx_clk` count misses its bound on both (4.56 and 3.85 against 3.17 ns) and the shortest `bx_ref` to `core_clk` path its lower bound on seed 1 (0.64 against 0.73 ns) (known issue 9) |
 | CI (`make test`) | 19 checks; a clean clone of b626edb passed all 19 in 31 min 25 s on a machine loaded by other runs, set by the phi synthesis alone (1,868 s), above the twenty minutes aimed at (known issue 30, `runs/ci-time-1.md`) |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
-| Shell in identical fixed regions in both images | met for theta: `scripts/pnr.sh` applies the regions to both images, and every theta placement of 73e0b4d legalised with them, all 12,199 shell cells in their regions on the routed seeds 1 and 2; **open** for phi, whose core does not fit beside them (known issue 36) |
+| Shell in identical fixed regions in both images | met for theta: `scripts/pnr.sh` applies the regions to the theta image, and every theta placement of 73e0b4d legalised with them, all 12,199 shell cells in their regions on the routed seeds 1 and 2; **open** for phi, whose core does not fit beside them (known issue 36) |
 | Full-size runs as one make target | built (`make release`); not yet run as a whole; two of four theta seeds routed before the runs were stopped (known issues 8 and 37) |
 | 10 ms recovery after BX clock loss | **open** with the data sheet's maximum PLL lock time |
 
@@ -431,13 +431,17 @@ figures of `scripts/ooc.sh`.
 36. **The phi core does not fit beside the shell regions.** The
     requirements ask for the shell in identical fixed regions in both
     images. `scripts/pnr.sh` applies `constraints/floorplan_shell.py` to
-    both, and every theta placement of 73e0b4d legalised with it. Earlier
-    placements never left legalisation because `rx_base` and `tx_base` had
-    fewer tiles than their FF control sets need (run record "Theta image,
-    seventh place and route"). The core is kept out of the shell regions,
-    which leaves it 72,480 LUT4 sites, and the phi core of 974d6d6 has
-    about 73,800 LUT4. The phi image was not placed with the present
-    regions.
+    the theta image, and every theta placement of 73e0b4d legalised with
+    it. Earlier placements never left legalisation because `rx_base` and
+    `tx_base` had fewer tiles than their FF control sets need (run record
+    "Theta image, seventh place and route"). The core is kept out of the
+    shell regions, which leaves it 72,480 LUT4 sites, and the phi core of
+    974d6d6 already had about 73,800 LUT4; the phi image of 2907dbd has
+    81,858 logic cells in all. `scripts/pnr.sh` therefore places the phi
+    image with its chamber-pair halves alone, and `shell_placement.py`
+    fails every phi placement for the shell cells outside their regions.
+    Letting the core use the free sites of the shell regions would give up
+    the fixed regions, so it was not done.
 37. **`make release` has not run as a whole.** Its steps ran one by one
     (see 8). Four theta seeds were started without an allow-fail option
     at the theta RTL of 73e0b4d with the shell regions: seeds 1 and 2
