@@ -332,6 +332,24 @@ after the theta image had been placed and routed.
        still sent.
      - ``tb/unit/filter_port`` (shared-port and dense sets); model tests.
      - see README known issue 32
+   * - 29
+     - The repairs of rows 20 to 28 cost timing and area. Theta fell from
+       70.12 and 74.05 MHz on ``core_clk`` to 66.27 and 61.18 MHz, and
+       ``sys_clk`` missed on one seed. Phi grew to 79,007 logic cells and
+       no longer placed with its chamber-pair halves, and the held-item
+       queries add about 1,650 cells to each image.
+     - M
+     - The shell regions are legalised (each region sized for its FF
+       control sets) and applied to theta with grouping regions beside the
+       input regions. The early queries share one copy of the next
+       cycle's records. The filter finds its sharer slots a cycle earlier.
+       The phi halves cover every row they name. Phi, now 81,858 logic
+       cells, cannot take the shell regions.
+     - Run records of the seventh and eighth theta routes and the sixth
+       phi place and route; back-end out-of-context runs.
+     - theta ``core_clk`` 77.71 and 72.63 MHz on seeds 1 and 2 of
+       2907dbd, ``sys_clk`` met; phi not routed (README known issues 1,
+       2, 25, 36)
 
 Changes after the review
 ------------------------

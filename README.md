@@ -83,10 +83,10 @@ deadline of the SL front, not from the slot count.
 ## Status
 
 Image figures below come from the place-and-route runs recorded in
-`runs/`, phi from the RTL of 974d6d6 (`runs/phi-pnr-5.md`, placement
-only) and 7d91b96 (`runs/phi-pnr-4.md`, routing) with the flow of 12802b1
-and 3005624, theta from 73e0b4d with the flow of cd6935f, which applies the
-shell regions (`runs/theta-pnr-7.md`), unit
+`runs/`, phi from the RTL and flow of 2907dbd (`runs/phi-pnr-6.md`,
+placement only) and from 7d91b96 (`runs/phi-pnr-4.md`, routing), theta
+from the RTL and flow of 2907dbd, which apply the shell regions to theta
+(`runs/theta-pnr-8.md`), unit
 figures from the out-of-context runs named in the specification's budget
 section, and simulation results from the last commit.
 
@@ -100,14 +100,14 @@ section, and simulation results from the last commit.
 | Register-bus and SDRAM protocols model-checked | met (`make model`, three rumur models, 17 planted faults caught) |
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
 | Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and with the held-item queries, the filter's kill lanes and the registered sharer slots (efef559) the back ends reach 116.50, 101.69 and 111.21 MHz (phi, 5,641 LUT4, seeds 1 to 3) and 111.32 and 111.71 MHz (theta, 3,824 LUT4, seeds 1 and 2) (`runs/phi-back-ooc-1.md`); the other units were not timed again with the folding |
-| Phi image fits the LFE5U-85F | logic fits and legalises without regions, not routed: 79,007 logic cells (94.5%), 63,355 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 974d6d6, 1.51 times the customer's estimate; legalises with the chamber-pair halves of `constraints/floorplan_phi.py`, placement only (`runs/phi-area-1.md`) |
-| Theta image fits the LFE5U-85F | 55,980 logic cells (66.9%) at 73e0b4d; with the shell regions and the grouping regions, routed without `--timing-allow-fail` on seeds 1 and 2 (seeds 3 and 4 unfinished), `rx_clk`, `tx_clk`, `sys_clk` (159.31 and 169.55 MHz) and `bx_ref` met, **`core_clk` 79.68 and 75.17 MHz against 80** (`runs/theta-pnr-7.md`; 66.27 and 61.18 MHz on seeds 1 and 3 without regions at 14d3bce, `runs/theta-pnr-6.md`) |
-| Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in four rounds: at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
-| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the theta routes of 73e0b4d (seeds 1 and 2) every synchronizer is confirmed and hold is met (worst 0.017 ns), the `bx_ref` to `rx_clk` count misses its bound on both (4.56 and 3.85 against 3.17 ns) and the shortest `bx_ref` to `core_clk` path its lower bound on seed 1 (0.64 against 0.73 ns) (known issue 9) |
+| Phi image fits the LFE5U-85F | logic fits, not routed: 81,858 logic cells (97.9%), 63,615 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 2907dbd, 1.56 times the customer's estimate; seeds 1 and 2 legalise with the chamber-pair halves of `constraints/floorplan_phi.py` (`runs/phi-pnr-6.md`) |
+| Theta image fits the LFE5U-85F | 57,636 logic cells (68.9%) at 2907dbd; with the shell regions and the grouping regions, routed without `--timing-allow-fail` on seeds 1 and 2 (seeds 3 and 4 still routing, with 40,461 and 23,564 arcs left, when the runs had to end), `rx_clk`, `tx_clk`, `sys_clk` (171.67 and 176.27 MHz) and `bx_ref` met, **`core_clk` 77.71 and 72.63 MHz against 80** (`runs/theta-pnr-8.md`; 79.68 and 75.17 MHz at 73e0b4d before the held-item queries, `runs/theta-pnr-7.md`; 70.12 and 74.05 MHz at fce6267 before the two rounds of repairs, `runs/theta-pnr-5.md`) |
+| Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in five rounds (the fifth, at 97.9% with the halves, in `runs/phi-pnr-6.md`): at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
+| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the theta routes of 2907dbd (seeds 1 and 2) every synchronizer is confirmed and hold is met (worst 0.059 ns), the `bx_ref` to `rx_clk` count misses its bound on both (4.37 and 3.97 against 3.17 ns) and the shortest `bx_ref` to `core_clk` path its lower bound on seed 1 (0.64 against 0.73 ns) (known issue 9) |
 | CI (`make test`) | 19 checks; a clean clone of b626edb passed all 19 in 31 min 25 s on a machine loaded by other runs, set by the phi synthesis alone (1,868 s), above the twenty minutes aimed at (known issue 30, `runs/ci-time-1.md`) |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
-| Shell in identical fixed regions in both images | met for theta: `scripts/pnr.sh` applies the regions to the theta image, and every theta placement of 73e0b4d legalised with them, all 12,199 shell cells in their regions on the routed seeds 1 and 2; **open** for phi, whose core does not fit beside them (known issue 36) |
-| Full-size runs as one make target | built (`make release`); not yet run as a whole; two of four theta seeds routed before the runs were stopped (known issues 8 and 37) |
+| Shell in identical fixed regions in both images | met for theta: `scripts/pnr.sh` applies the regions to the theta image, and every theta placement of 73e0b4d and 2907dbd legalised with them, all shell cells in their regions on every routed seed (12,194 at 2907dbd); **open** for phi, whose core does not fit beside them (known issue 36) |
+| Full-size runs as one make target | built (`make release`); not yet run as a whole; of the four theta seeds of 2907dbd seeds 1 and 2 routed and seeds 3 and 4 were still routing when the runs had to end, and no phi seed routed (known issues 8 and 37) |
 | 10 ms recovery after BX clock loss | **open** with the data sheet's maximum PLL lock time |
 
 ## Known issues
@@ -144,10 +144,11 @@ figures of `scripts/ooc.sh`.
    they name and overlap by 16 rows, and they legalise at 94.5%, with a
    little less wire than no regions. A region per chamber legalises as
    well, and regions by unit kind from the input to the output edge did
-   not legalise (`runs/phi-area-1.md`). None of these placements was
-   routed. Not tried: the model-changing area cuts of the units'
+   not legalise (`runs/phi-area-1.md`). At 97.9% (2907dbd) the halves
+   legalise on seeds 1 and 2, and router1 had 315,754 and 344,724 of about 406,700 arcs left after about an hour of routing, when the runs had to end
+   (`runs/phi-pnr-6.md`). Not tried: the model-changing area cuts of the units'
    chapters. No phi routing, timing, hold or crossing figure exists.
-2. **The phi image is 1.35 times the customer's estimate.** Three area
+2. **The phi image is 1.56 times the customer's estimate.** Three area
    rounds brought it from 213,531 logic cells (255% of the device) to
    80,610 (96.4%) at bbd6b4d, and a fourth round, which cut logic cells
    only and let FFs grow, to 71,203 (85.1%) and 60,983 FFs at f696232,
@@ -157,7 +158,13 @@ figures of `scripts/ooc.sh`.
    scheduler's runner-up and the chamber filter's deferred and fast kills,
    which stop killed items from costing live primitives (see 32), take it
    to 79,007 logic cells (94.5%) and 63,355 FFs at 974d6d6
-   (`runs/phi-pnr-5.md`), 1.51 times the estimate. Every unit is above its estimate; the
+   (`runs/phi-pnr-5.md`), 1.51 times the estimate. The held-item queries
+   of the scheduler, the filter's kill lanes and its registered sharer
+   slots, which mend the remaining kill-path losses, take it to 81,858
+   logic cells (97.9%) and 63,615 FFs at 2907dbd, 1.56 times the estimate
+   (`runs/phi-pnr-6.md`). A search of the synthesized image for logic that
+   could go without changing any unit's function (duplicates, kept
+   registers, shared RAM read ports) found none (`runs/phi-area-1.md`). Every unit is above its estimate; the
    specification's budget section has the figures and each unit's chapter
    what limits it. A cut of the
    grouping's compares over the two core phases (about 450 LUTs per SL)
@@ -229,7 +236,9 @@ figures of `scripts/ooc.sh`.
    enable of group 0's rx count that spans from `rx_base` to the far side
    of `link_in0`, and the
    shortest `bx_ref` to `core_clk` path misses its lower bound on seed 1
-   (0.64 against 0.73 ns) (`runs/theta-pnr-7.md`). The check's clock uncertainty
+   (0.64 against 0.73 ns) (`runs/theta-pnr-7.md`). The routes of 2907dbd
+   miss the same two bounds (4.37 and 3.97 ns on seeds 1 and 2, and 0.64
+   ns on seed 1, `runs/theta-pnr-8.md`). The check's clock uncertainty
    allowances (0.30, 0.50 and 1.00 ns) are assumed, because no skew figure
    could be read from the data sheet, and the check reports the SDRAM,
    Ethernet and status crossings of the specification as missing until
@@ -328,7 +337,15 @@ figures of `scripts/ooc.sh`.
     path without changing the latency. This was not built. On seed 2 the
     worst path runs from a ghost filter to its back end, which have no
     regions and which the placer spread over most of the die's height.
-    Seeds 3 and 4 had not finished routing when the runs were stopped.
+    The scheduler's held-item queries of 2907dbd add 1,656 logic cells,
+    and its seeds 1 and 2 reach 77.71 and 72.63 MHz (`runs/theta-pnr-8.md`),
+    above the 70.12 MHz of seed 1 before the repairs but below its 74.05
+    MHz on seed 2. Both now start at a copy of the core BX count that the
+    placer put at the right edge, with a ghost filter or a back end at the
+    left (4.5 to 4.7 ns of route). Regions per group for the ghost
+    filters, the back end and the count copies that feed them are the
+    next step; they were not tried.
+    Seeds 3 and 4 were still routing when the runs had to end.
 26. **Logic-cell round, what rests on checks outside simulation.** The
     refit's 21-bit residual path rests on a bound over the coefficient
     table for hit values within the input rule, and the SL fit's narrowed
