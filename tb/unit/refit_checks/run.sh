@@ -4,8 +4,9 @@ command -v yosys >/dev/null || { echo "FAIL missing tool: yosys"; exit 1; }
 command -v yosys-config >/dev/null || { echo "FAIL missing tool: yosys-config"; exit 1; }
 
 # Exhaustive SAT proofs on the chamber refit: the carry chain functions, the
-# kill selections, the output slope rounding, and the residual range test with
-# its square table. A bound over the coefficient table checks the widths.
+# kill selections of the refit and the matcher, the output slope rounding, and
+# the residual range test with its square table. A bound over the coefficient
+# table checks the widths.
 refit=$RTL/core/chamber_refit.v
 status=0
 
@@ -62,11 +63,16 @@ prove "residual range and squares" 1 "$refit_flat;
 
 # KILL SELECTIONS
 # The LUT and multiplexer cells of the synthesis branch, with the Yosys models
-# of the cells, against the indexed read of the simulation branch.
-for module in chamber_refit_select16 chamber_refit_select32; do
-    prove "$module" 1 "read_verilog -sv $refit; read_verilog $cells/common_sim.vh; hierarchy -top $module;
+# of the cells, against the simulation branch. The matcher keeps its own
+# copies.
+matcher=$RTL/core/matcher.v
+for entry in "$refit:chamber_refit_select16" "$refit:chamber_refit_select32" \
+             "$matcher:matcher_select16" "$matcher:matcher_select32" "$matcher:matcher_kill32"; do
+    file=${entry%:*}
+    module=${entry##*:}
+    prove "$module" 1 "read_verilog -sv $file; read_verilog $cells/common_sim.vh; hierarchy -top $module;
         select -assert-min 1 t:L6MUX21; proc; flatten; opt_clean; rename $module gate; design -stash gate;
-        read_verilog -sv -nosynthesis $refit; hierarchy -top $module; proc; flatten; opt_clean;
+        read_verilog -sv -nosynthesis $file; hierarchy -top $module; proc; flatten; opt_clean;
         rename $module gold; design -stash gold;
         design -copy-from gold -as gold gold; design -copy-from gate -as gate gate;
         miter -equiv -flatten -make_assert gold gate miter; hierarchy -top miter;
