@@ -36,7 +36,7 @@ module chamber_refit (
     localparam [15:0] CHAIN_CARRY        = 16'h000A;   // carry a into the next field, c and d high
 
     integer k;
-    genvar  h, m, n;
+    genvar  h, m;
 
     // KILLS OF THE PREVIOUS CYCLE
     reg [63:0]  kill_mask;
@@ -160,30 +160,17 @@ module chamber_refit (
     assign group_ids[3] = ids[41:28];
     assign group_ids[4] = ids[55:42];
 
-    // Each lookup selects the mask bit and the two generation bits of the
-    // item's slot in both SLs.
+    // Each lookup tests the item's slot in both SLs.
     generate
         for (h = 0; h < 5; h = h + 1) begin : lookup
-            wire [5:0] picked;             // {gen1, gen0, mask} of SL1, then SL3
+            wire [1:0] named;
 
-            for (m = 0; m < 6; m = m + 1) begin : column
-                wire [31:0] bits;
+            chamber_refit_kill32 sl1 (.mask(kill_mask[31:0]), .gen(kill_gen[63:0]),
+                .id(group_ids[h][6:0]), .named(named[0]));
+            chamber_refit_kill32 sl3 (.mask(kill_mask[63:32]), .gen(kill_gen[127:64]),
+                .id(group_ids[h][13:7]), .named(named[1]));
 
-                for (n = 0; n < 32; n = n + 1) begin : slot
-                    if (m % 3 == 0) begin : mask_bit
-                        assign bits[n] = kill_mask[32*(m/3) + n];
-                    end else begin : gen_bit
-                        assign bits[n] = kill_gen[64*(m/3) + 2*n + (m%3) - 1];
-                    end
-                end
-
-                chamber_refit_select32 selection (
-                    .data(bits), .select(m < 3 ? group_ids[h][4:0] : group_ids[h][11:7]),
-                    .picked(picked[m]));
-            end
-
-            assign group_killed[h] = picked[0] && picked[2:1] == group_ids[h][6:5]
-                                  || picked[3] && picked[5:4] == group_ids[h][13:12];
+            assign group_killed[h] = named != 2'd0;
         end
     endgenerate
 
@@ -643,33 +630,62 @@ module chamber_refit_adder #(
 
 endmodule
 
-// 32-way selection in two 16-way groups and a 2-way step.
-module chamber_refit_select32 (
-    input  wire [31:0] data,
-    input  wire [4:0]  select,
-    output wire        picked
+// Kill test of one id against the kill vectors of its SL: the mask bit of
+// its slot, set with the same generation.
+module chamber_refit_kill32 (
+    input  wire [31:0] mask,
+    input  wire [63:0] gen,                 // slot n at [2n+1:2n]
+    input  wire [6:0]  id,
+    output wire        named
 );
 
-    wire [1:0] group_picked;
+    wire [31:0] gen_low, gen_high;
+    wire [1:0]  set, low_equal, high_equal;
 
     genvar n;
     generate
+        for (n = 0; n < 32; n = n + 1) begin : slot
+            assign gen_low[n]  = gen[2*n];
+            assign gen_high[n] = gen[2*n+1];
+        end
+
+        // The generation bits are compared in the first LUT of their
+        // selection, whose fourth input is free.
         for (n = 0; n < 2; n = n + 1) begin : group
-            chamber_refit_select16 step (.data(data[16*n +: 16]), .select(select[3:0]),
-                .picked(group_picked[n]));
+            chamber_refit_select16 mask_bit (.data(mask[16*n +: 16]), .select(id[3:0]), .against(1'b1),
+                .picked(set[n]));
+            chamber_refit_select16 low_bit (.data(gen_low[16*n +: 16]), .select(id[3:0]), .against(id[5]),
+                .picked(low_equal[n]));
+            chamber_refit_select16 high_bit (.data(gen_high[16*n +: 16]), .select(id[3:0]), .against(id[6]),
+                .picked(high_equal[n]));
         end
     endgenerate
 
-    assign picked = select[4] ? group_picked[1] : group_picked[0];
+`ifdef SYNTHESIS
+    wire [1:0] found;
+
+    generate
+        for (n = 0; n < 2; n = n + 1) begin : both
+            LUT4 #(.INIT(16'h8080)) lut (.A(set[n]), .B(low_equal[n]), .C(high_equal[n]), .D(1'b0),
+                .Z(found[n]));
+        end
+    endgenerate
+
+    PFUMX last (.ALUT(found[1]), .BLUT(found[0]), .C0(id[4]), .Z(named));
+`else
+    assign named = id[4] ? set[1] && low_equal[1] && high_equal[1] : set[0] && low_equal[0] && high_equal[0];
+`endif
 
 endmodule
 
-// 16-way selection in the eight LUTs of a logic tile and its multiplexers.
-// Synthesis maps without wide LUTs, so the multiplexers are instantiated.
-// nextpnr packs them with their LUTs and counts no further logic cells.
+// 16-way selection in the eight LUTs of a logic tile and its multiplexers,
+// compared with against: picked is data[select] == against. Synthesis maps
+// without wide LUTs, so the multiplexers are instantiated. nextpnr packs
+// them with their LUTs and counts no further logic cells.
 module chamber_refit_select16 (
     input  wire [15:0] data,
     input  wire [3:0]  select,
+    input  wire        against,
     output wire        picked
 );
 
@@ -681,8 +697,8 @@ module chamber_refit_select16 (
     genvar n;
     generate
         for (n = 0; n < 8; n = n + 1) begin : two_way
-            LUT4 #(.INIT(16'hCACA)) lut (
-                .A(data[2*n]), .B(data[2*n+1]), .C(select[0]), .D(1'b0), .Z(two[n]));
+            LUT4 #(.INIT(16'hCA35)) lut (
+                .A(data[2*n]), .B(data[2*n+1]), .C(select[0]), .D(against), .Z(two[n]));
         end
         for (n = 0; n < 4; n = n + 1) begin : four_way
             PFUMX mux (.ALUT(two[2*n+1]), .BLUT(two[2*n]), .C0(select[1]), .Z(four[n]));
@@ -694,7 +710,7 @@ module chamber_refit_select16 (
 
     L6MUX21 sixteen_way (.D0(eight[0]), .D1(eight[1]), .SD(select[3]), .Z(picked));
 `else
-    assign picked = data[select];
+    assign picked = data[select] == against;
 `endif
 
 endmodule

@@ -4,7 +4,7 @@ command -v yosys >/dev/null || { echo "FAIL missing tool: yosys"; exit 1; }
 command -v yosys-config >/dev/null || { echo "FAIL missing tool: yosys-config"; exit 1; }
 
 # Exhaustive SAT proofs on the chamber refit: the carry chain functions, the
-# kill selections of the refit and the matcher, the output slope rounding, and
+# kill tests of the refit and the matcher, the output slope rounding, and
 # the residual range test with its square table. A bound over the coefficient
 # table checks the widths.
 refit=$RTL/core/chamber_refit.v
@@ -66,7 +66,7 @@ prove "residual range and squares" 1 "$refit_flat;
 # of the cells, against the simulation branch. The matcher keeps its own
 # copies.
 matcher=$RTL/core/matcher.v
-for entry in "$refit:chamber_refit_select16" "$refit:chamber_refit_select32" \
+for entry in "$refit:chamber_refit_select16" "$refit:chamber_refit_kill32" \
              "$matcher:matcher_select16" "$matcher:matcher_select32" "$matcher:matcher_kill32"; do
     file=${entry%:*}
     module=${entry##*:}
