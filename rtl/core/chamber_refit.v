@@ -447,7 +447,7 @@ module chamber_refit (
     wire         exact   = slope_f[11:0] == 12'd0;
     wire         correct = invert && exact;
     wire [39:0]  square_addr;              // lane k at [10k+9:10k], {present, ~q[8:0]}
-    reg  [67:0]  residual_high;            // lane k at [17k+16:17k], ~q[20:8] sign extended
+    reg  [51:0]  residual_high;            // lane k at [13k+12:13k], ~q[20:8]
     reg  [31:0]  residual_low;             // lane k at [8k+7:8k], ~q[7:0]
     reg  [3:0]   residual_present;
 
@@ -488,7 +488,7 @@ module chamber_refit (
             assign square_addr[10*h +: 10] = {lane_present[h], sum[30:22]};
 
             always @(posedge clk) begin
-                residual_high[17*h +: 17] <= {{4{sum[42]}}, sum[42:30]};
+                residual_high[13*h +: 13] <= sum[42:30];
                 residual_low[8*h +: 8]    <= sum[29:22];
                 residual_present[h]       <= lane_present[h];
             end
@@ -511,11 +511,16 @@ module chamber_refit (
     // A residual of 256 or more saturates the chi-square on its own.
     generate
         for (h = 0; h < 4; h = h + 1) begin : range
-            wire [16:0] high = ~residual_high[17*h +: 17];
-            wire [7:0]  low  = ~residual_low[8*h +: 8];
+            wire [12:0] high = residual_high[13*h +: 13];
+            wire [7:0]  low  = residual_low[8*h +: 8];
 
-            assign above[h] = residual_present[h]
-                           && (high[16] ? !(&high) || low == 8'd0 : |high[15:0]);
+            // ~q[20:8] not all equal to its sign, or q = -256. Each LUT
+            // compares three bits with the sign.
+            (* keep *)
+            wire [3:0]  differ = {high[11:9] != {3{high[12]}}, high[8:6] != {3{high[12]}},
+                                  high[5:3] != {3{high[12]}}, high[2:0] != {3{high[12]}}};
+
+            assign above[h] = residual_present[h] && (differ != 4'd0 || !high[12] && &low);
         end
     endgenerate
 

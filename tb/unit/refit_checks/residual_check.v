@@ -16,7 +16,7 @@ module residual_check (
     output wire         ok
 );
 
-    wire [67:0] residual_high;
+    wire [51:0] residual_high;
     wire [31:0] residual_low;
     wire [3:0]  residual_present, oversize;
     wire [63:0] square_read;
@@ -35,7 +35,8 @@ module residual_check (
     genvar h;
     generate
         for (h = 0; h < 4; h = h + 1) begin : lane
-            wire signed [24:0] q = ~{residual_high[17*h +: 17], residual_low[8*h +: 8]};
+            wire signed [20:0] q_low = ~{residual_high[13*h +: 13], residual_low[8*h +: 8]};
+            wire signed [24:0] q = q_low;
             wire        [24:0] magnitude = q[24] ? -q : q;
             wire        [49:0] square = magnitude * magnitude;
             wire        [15:0] read = square_read[16*h +: 16];
