@@ -418,15 +418,15 @@ module matcher #(
     // the end of that cycle, so its kills no longer matter.
     generate
         for (s = 0; s < 2; s = s + 1) begin : slot_claim
-            wire [6:0] id = seg[103*s + 96 +: 7];
+            wire [4:0] slot = seg[103*s + 96 +: 5];
 
             wire claim = seg_valid[s] && !rst && !arrival_named[s];
 
             // slot decoded in two parts
             (* keep *)
-            wire [3:0] claim_low = claim ? 4'd1 << id[1:0] : 4'd0;
+            wire [3:0] claim_low = claim ? 4'd1 << slot[1:0] : 4'd0;
             (* keep *)
-            wire [7:0] claim_high = 8'd1 << id[4:2];
+            wire [7:0] claim_high = 8'd1 << slot[4:2];
 
             for (j = 0; j < 32; j = j + 1) begin : decode
                 assign claim_slot[32*s + j] = claim_low[j%4] && claim_high[j/4];
