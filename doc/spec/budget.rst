@@ -104,7 +104,7 @@ the two SL fronts were timed together on the committed RTL. Out of context
 the units keep their counters, which the image trims while the register bus
 is missing.
 
-.. list-table:: Out-of-context figures of the units as they stand (RTL of commit 03f900e)
+.. list-table:: Out-of-context figures of the units as they stand
    :header-rows: 1
 
    * - Unit
@@ -132,16 +132,16 @@ is missing.
      - 18,784
      - 9,600
    * - ``matcher``
-     - 2,520
+     - 2,416
      - 1,927
-     - 112.0, 114.7
-     - 10,080
+     - 114.1, 114.7
+     - 9,664
      - 8,000 with the refit
    * - ``chamber_refit``
-     - 1,998
+     - 1,971
      - 1,654
-     - 110.8, 108.3
-     - 7,992
+     - 116.0, 116.7
+     - 7,884
      -
    * - ``chamber_back_phi``
      - 3,006
@@ -156,14 +156,17 @@ is missing.
      - (theta) 9,880
      -
 
+The matcher and refit rows are from their fourth area round, with the
+present flow (section Matcher and refit RTL), which cut 104 cells from each
+matcher and 27 from each refit without a change at their ports.
 The two back-end rows are from the registered input answer (see the
 section Chamber back end RTL), commit fce6267, on seeds 1
 and 2, with the flow's enable folding (section FF control sets). It added
-about 230 LUT4 to each back end. The other rows were timed at 03f900e
-before the enable folding and were not timed again. The folding alone
+about 230 LUT4 to each back end. The link, SL front and ghost filter rows
+were timed at 03f900e before the enable folding and were not timed again. The folding alone
 moved the theta back end, at unchanged RTL, from 113.3 to 106.45 MHz on
 seed 1, below the 107 MHz of the rule. The sum for the phi image
-is about 82,500 LUTs with the counters. The phi
+is about 82,000 LUTs with the counters. The phi
 image of commit f696232 (every unit of the round but the link receiver)
 packs to 71,203 logic cells and 60,983 FFs, 85.1% and 72.9% of the device,
 against 80,610 and 61,839 for bbd6b4d. FFs were allowed to grow where they

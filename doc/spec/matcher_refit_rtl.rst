@@ -196,8 +196,11 @@ the offset and of the slope term goes into the carry cells. The low nine
 bits of ``~q`` and the presence of the layer address a square table in
 block RAM. Entry ``{1, ~q[8:0]}`` holds ``q^2`` and the other half is zero.
 The two tables of 1K x 16 have two read ports each, and their output is
-registered in the fabric. The high bits of ``~q`` are registered, and the
+registered in the fabric. Bits 20 to 8 of ``~q`` are registered, and the
 next cycle tests ``|q| >= 256``, which saturates the chi-square by itself.
+The test holds when any of bits 19 to 8 differs from the sign bit 20, or
+when ``q = -256``. Four kept LUTs each compare three of the bits with the
+sign.
 
 The residuals are formed modulo 2^21. For every row of the table and
 every present layer ``i``, ``q_i`` is a linear function of the hit values,
@@ -261,15 +264,22 @@ and with the slope terms in two joined chains the refit reached only
      - ``000A``
      - separator between two fields
 
-Each of the five kill lookups selects the mask bit and the two generation
-bits of the item's slot in both SLs. Lookup 0 serves the arriving record
-and lookup ``g`` the item in stage ``2g - 1`` or ``2g``, whose ids are
-loaded when the item enters stage ``2g - 1``. A 32-way selection takes two
-16-way groups and a 2-way step, 17 LUTs in all. A group is the eight LUTs
-of a logic tile, each a 2-way selection, with the four ``PFUMX`` and three
-``L6MUX21`` multiplexers of the tile, which nextpnr packs with their LUTs
-and counts as no further logic cells. The flow maps without wide LUTs, so
-the group instantiates them for synthesis.
+Each of the five kill lookups tests the item's slot in both SLs. Lookup 0
+serves the arriving record and lookup ``g`` the item in stage ``2g - 1`` or
+``2g``, whose ids are loaded when the item enters stage ``2g - 1``. The test
+of one SL (``chamber_refit_kill32``) selects the mask bit and the two
+generation bits of the slot, each in two 16-way groups. A group is the eight
+LUTs of a logic tile, each a 2-way selection, with the four ``PFUMX`` and
+three ``L6MUX21`` multiplexers of the tile, which nextpnr packs with their
+LUTs and counts as no further logic cells. The flow maps without wide LUTs,
+so the group instantiates them for synthesis. The first LUT of a generation
+group compares the selected bit with the item's generation bit on its
+otherwise unused fourth input, so the group gives the equality directly.
+For each group half a LUT joins the mask bit and the two equalities, and a
+``PFUMX`` on ``id[4]`` picks the half, so one SL costs 50 LUTs. The matcher
+makes its arrival kill tests with the same structure (``matcher_kill32``)
+and reads the alive flags of the record cycle with 32-way selections of two
+groups and a 2-way step (``matcher_select32``).
 
 Ports
 ~~~~~
@@ -508,23 +518,28 @@ distributed RAM cells.
      - MULT18X18D
      - Fmax (MHz)
    * - ``chamber_refit``
-     - 1,998
+     - 1,971
      - 1,654
      - 2
      - 12
-     - 110.8
+     - 116.0
    * - ``matcher``
-     - 2,520
+     - 2,416
      - 1,927
      - 8
      - 0
-     - 112.0
+     - 114.1
    * - ``chamber_pair_phi`` (synthesis only)
-     - 14,800 LUT4, 2,554 carry and 344 RAM cells
-     - 10,428
-     - 30
+     - 4,655 LUT4, 1,991 carry and 40 RAM cells
+     - 7,102
+     - 50
      - 24
      - not routed
+
+The pair row is a Yosys synthesis of ``chamber_pair_phi`` with the flow of
+``scripts/ooc.sh``, counters included. Before the fourth area round of the
+matcher and refit it gave 4,927 LUT4 with the same carry, RAM and FF
+counts, 9,149 logic cells against 8,877.
 
 The refit meets 107 MHz. Its first run reached 100.3 MHz, limited by the
 drop counter that summed the kill tests of all stages in one cycle. The
@@ -842,6 +857,43 @@ removed shows what remains:
 - the position and slope arithmetic on arrival, 65 carry cells;
 - the counters, about 135, which the phi image leaves open.
 
+A fourth round cut the matcher from 2,520 to 2,416 logic cells with the
+same ports, latency and function. Synthesis had built each of the six
+32-way selections of the arrival kill tests and the two alive-flag reads
+of the record cycle from about 28 LUT4. They now use the 16-way groups of
+the refit's kill lookups (see `Refit pipeline`_), so an arrival test takes
+50 LUTs and an alive read 17. The figures come from the command above, at
+seeds 1 and 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - LUT
+     - FF
+     - Fmax (MHz)
+   * - before
+     - 2,520
+     - 1,927
+     - 112.0 (114.7 on seed 2)
+   * - arrival kill tests and alive reads in 16-way groups
+     - 2,416
+     - 1,927
+     - 114.1 (114.7 on seed 2)
+
+The worst path now runs from the record store through the alive reads
+into the record's valid bit::
+
+    clk-to-q  4.26  4.26 Source record_store[0].store.0.1.DOB2
+    ...
+    setup     0.00  8.77 Source rec_valid_TRELLIS_FF_Q.DI
+    5.16 ns logic, 3.60 ns routing
+
+The zero tests of the compare units, kept in groups of three and four
+bits, took 18 instead of 20 LUTs in a compare unit alone but 3 LUTs more
+in the matcher, where the mapper merges the tests with the candidate
+reductions, and were dropped.
+
 Refit resources
 ~~~~~~~~~~~~~~~
 
@@ -978,12 +1030,39 @@ still the slope path::
     setup     0.20  9.03 Source square_table_b.0.0.ADA11
     3.48 ns logic, 5.54 ns routing
 
+A fourth round cut the refit from 1,998 to 1,971 logic cells with the
+same ports, latency and function, at seeds 1 and 2 of the same command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - LUT
+     - FF
+     - Fmax (MHz)
+   * - before
+     - 1,998
+     - 1,654
+     - 110.8 (108.3 on seed 2)
+   * - generation bits compared in the first LUT of their kill groups
+     - 1,983
+     - 1,654
+     - 115.8 (116.8 on seed 2)
+   * - range test on bits 20 to 8 of ``~q`` against the sign
+     - 1,971
+     - 1,654
+     - 116.0 (116.7 on seed 2)
+
+The range test had taken 12 LUTs per lane on a register of 17 bits, four of
+them copies of the sign. With the four kept sign compares it takes 9. The
+same test written as one expression without the kept compares took about 13.
+
 With the matcher the refit is still above the estimate of 2,000 LUTs per
 chamber for both. What remains of the refit is:
 
-- the five kill lookups (about 530 LUTs), six 32-way selections of 17 LUTs
-  each, whose number follows from up to five items in nine stages that
-  must each be checked in every cycle
+- the five kill lookups (about 500 LUTs), ten SL tests of 50 LUTs each,
+  whose number follows from up to five items in nine stages that must each
+  be checked in every cycle
 - the three adder trees, one chain of four 31-bit to 34-bit fields each
   (about 400)
 - the slope terms, ten adders of 25 to 33 bits (about 310)
@@ -1038,7 +1117,7 @@ are proved by the refit checks (``tb/unit/refit_checks/run.sh``) with
 Yosys ``sat`` on the RTL itself:
 
 - the output slope rounding and saturation over every 23-bit ``slopef``
-- the range test and the square table over every 25-bit residual
+- the range test and the square table over every 21-bit residual
 - each carry-chain function, as carry cells with Yosys's cell model and as
   the simulation model, against its arithmetic at 18 and 25 bits
 
@@ -1076,7 +1155,30 @@ Planted faults in a copy of the RTL were caught as follows:
 
 The 21-bit width of the lanes and the widths behind them rest on the bound
 given in `Refit pipeline`_, not on the testbench. The testbench runs the
-simulation branch of the 16-way selection. Its synthesis branch, with the
-Yosys models of ``LUT4``, ``PFUMX`` and ``L6MUX21``, was proved equal to it
-once with a Yosys miter and ``sat``, and a wrong LUT ``INIT`` and swapped
-``PFUMX`` inputs each failed that proof. The refit checks do not run it.
+simulation branch of the kill tests and selections. The refit checks prove
+the synthesis branch of ``chamber_refit_select16``,
+``chamber_refit_kill32``, ``matcher_select16``, ``matcher_select32`` and
+``matcher_kill32``, with the Yosys models of ``LUT4``, ``PFUMX`` and
+``L6MUX21``, equal to the simulation branch with a Yosys miter and ``sat``.
+A wrong LUT ``INIT`` and swapped ``PFUMX`` inputs each failed that proof
+when it was first written.
+
+Faults planted in a copy of the RTL of the fourth area round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Caught by
+   * - matcher: first generation group compared with ``id[6]`` instead of ``id[5]``
+     - testbench, 12 mismatches in the matcher's pipeline vectors
+   * - refit: the same fault in ``chamber_refit_kill32``
+     - testbench (Verilator), 34 mismatches
+   * - matcher: ``INIT`` of the 2-way LUT ``CA53`` instead of ``CA35``
+     - proofs of ``matcher_select16`` and ``matcher_kill32``
+       (``matcher_select32`` holds the fourth input high, where the
+       ``INIT`` is unchanged)
+   * - range test without ``q = -256``
+     - range check (the testbench passes, as above)
+   * - range test comparing one group with bit 11 instead of the sign
+     - range check
