@@ -267,7 +267,7 @@ and with the slope terms in two joined chains the refit reached only
 Each of the five kill lookups tests the item's slot in both SLs. Lookup 0
 serves the arriving record and lookup ``g`` the item in stage ``2g - 1`` or
 ``2g``, whose ids are loaded when the item enters stage ``2g - 1``. The test
-of one SL (``chamber_refit_kill32``) selects the mask bit and the two
+of one SL (``tile_kill32``) selects the mask bit and the two
 generation bits of the slot, each in two 16-way groups. A group is the eight
 LUTs of a logic tile, each a 2-way selection, with the four ``PFUMX`` and
 three ``L6MUX21`` multiplexers of the tile, which nextpnr packs with their
@@ -277,9 +277,10 @@ group compares the selected bit with the item's generation bit on its
 otherwise unused fourth input, so the group gives the equality directly.
 For each group half a LUT joins the mask bit and the two equalities, and a
 ``PFUMX`` on ``id[4]`` picks the half, so one SL costs 50 LUTs. The matcher
-makes its arrival kill tests with the same structure (``matcher_kill32``)
-and reads the alive flags of the record cycle with 32-way selections of two
-groups and a 2-way step (``matcher_select32``).
+makes its arrival kill tests with the same module and reads the alive
+flags of the record cycle with 32-way selections of two groups and a 2-way
+step (``tile_select32``). The modules are in ``rtl/core/tile_select.v``,
+which the late-kill table of the back ends uses as well.
 
 Ports
 ~~~~~
@@ -750,7 +751,7 @@ same ports, latency and function. The first figure is the version above,
 run with the present flow. Every step passed the unit testbench in Icarus and Verilator, and every
 figure comes from::
 
-    OOC_SEED=1 bash scripts/ooc.sh matcher OUT 107 rtl/core/matcher.v
+    OOC_SEED=1 bash scripts/ooc.sh matcher OUT 107 rtl/core/matcher.v rtl/core/tile_select.v
 
 .. list-table::
    :header-rows: 1
@@ -901,7 +902,8 @@ The refit was reduced from 6,651 to 4,373 LUTs in a first round, to 2,462
 LUTs in a second and to 1,998 in a third, with the same function, latency
 and ports. Every figure comes from the same command at seed 1::
 
-    OOC_SEED=1 bash scripts/ooc.sh chamber_refit OUT 107 rtl/core/chamber_refit.v
+    OOC_SEED=1 bash scripts/ooc.sh chamber_refit OUT 107 rtl/core/chamber_refit.v \
+        rtl/core/tile_select.v
 
 .. list-table::
    :header-rows: 1
@@ -1156,14 +1158,15 @@ Planted faults in a copy of the RTL were caught as follows:
 The 21-bit width of the lanes and the widths behind them rest on the bound
 given in `Refit pipeline`_, not on the testbench. The testbench runs the
 simulation branch of the kill tests and selections. The refit checks prove
-the synthesis branch of ``chamber_refit_select16``,
-``chamber_refit_kill32``, ``matcher_select16``, ``matcher_select32`` and
-``matcher_kill32``, with the Yosys models of ``LUT4``, ``PFUMX`` and
+the synthesis branch of ``tile_select16``, ``tile_select32`` and
+``tile_kill32``, with the Yosys models of ``LUT4``, ``PFUMX`` and
 ``L6MUX21``, equal to the simulation branch with a Yosys miter and ``sat``.
 A wrong LUT ``INIT`` and swapped ``PFUMX`` inputs each failed that proof
 when it was first written.
 
-Faults planted in a copy of the RTL of the fourth area round:
+Faults planted in a copy of the RTL of the fourth area round, when the
+matcher and the refit each kept a copy of these modules (``matcher_*`` and
+``chamber_refit_*``):
 
 .. list-table::
    :header-rows: 1

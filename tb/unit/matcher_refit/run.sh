@@ -25,12 +25,12 @@ for unit in matcher refit; do
     python3 "$ROOT/model/vectors/matcher.py" "$out" --unit "$unit"
     if [ $unit = matcher ]; then
         top=tb_matcher
-        sources=("$TB/tb_matcher.sv" "$RTL/core/matcher.v")
+        sources=("$TB/tb_matcher.sv" "$RTL/core/matcher.v" "$RTL/core/tile_select.v")
         params=()
     else
         top=tb_match_refit
         sources=("$TB/tb_match_refit.sv" "$RTL/core/chamber_match_refit.v" "$RTL/core/matcher.v"
-                 "$RTL/core/chamber_refit.v" "$RTL/core/chamber_fit_rom.v")
+                 "$RTL/core/chamber_refit.v" "$RTL/core/chamber_fit_rom.v" "$RTL/core/tile_select.v")
         params=(ROM_DIR "\"$RTL/rom/\"")
     fi
 

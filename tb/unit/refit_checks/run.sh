@@ -8,6 +8,7 @@ command -v yosys-config >/dev/null || { echo "FAIL missing tool: yosys-config"; 
 # the residual range test with its square table. A bound over the coefficient
 # table checks the widths.
 refit=$RTL/core/chamber_refit.v
+tile=$RTL/core/tile_select.v
 status=0
 
 # Passes when Yosys ends cleanly with one SUCCESS per proof.
@@ -53,7 +54,7 @@ prove "carry chains as model" ${#proofs[@]} "read_verilog -sv -nosynthesis $refi
 # SLOPE ROUNDING AND RESIDUALS
 # The registers under test become ports of the flattened refit. The proof runs
 # two cycles from a free state and is checked in the second.
-refit_flat="read_verilog -sv -nosynthesis $refit; hierarchy -top chamber_refit; setattr -mod -unset keep_hierarchy; proc; flatten"
+refit_flat="read_verilog -sv -nosynthesis $refit $tile; hierarchy -top chamber_refit; setattr -mod -unset keep_hierarchy; proc; flatten"
 prove "slope rounding" 1 "$refit_flat; expose w:slope_f w:slope_7; read_verilog -sv $TB/slope_check.v;
     hierarchy -top slope_check; proc; flatten; opt_clean; sat -seq 2 -prove-skip 1 -verify -prove ok 1"
 prove "residual range and squares" 1 "$refit_flat;
@@ -63,11 +64,8 @@ prove "residual range and squares" 1 "$refit_flat;
 
 # KILL SELECTIONS
 # The LUT and multiplexer cells of the synthesis branch, with the Yosys models
-# of the cells, against the simulation branch. The matcher keeps its own
-# copies.
-matcher=$RTL/core/matcher.v
-for entry in "$refit:chamber_refit_select16" "$refit:chamber_refit_kill32" \
-             "$matcher:matcher_select16" "$matcher:matcher_select32" "$matcher:matcher_kill32"; do
+# of the cells, against the simulation branch.
+for entry in "$tile:tile_select16" "$tile:tile_select32" "$tile:tile_kill32"; do
     file=${entry%:*}
     module=${entry##*:}
     prove "$module" 1 "read_verilog -sv $file; read_verilog $cells/common_sim.vh; hierarchy -top $module;
