@@ -361,17 +361,17 @@ class WatchedScheduler(scheduler.Scheduler):
     runner_sent = 0
     crowded = 0
 
-    def clock(self, cycle, item=None, kills=()):
+    def clock(self, cycle, item=None):
         if cycle % 2 == 0:
             bx = (cycle // 2 + self.bx_at_release) & 0xFFF
             entry = self.entries[(bx - scheduler.HANDOFF_BX) % scheduler.TABLE_ENTRIES]
             best, sent = entry["best"], self.counters["sent"]
             WatchedScheduler.crowded += entry["crowded"]
-            out = super().clock(cycle, item, kills)
+            out = super().clock(cycle, item)
             if self.counters["sent"] > sent and entry["banks"][best] is None:
                 WatchedScheduler.runner_sent += 1
             return out
-        return super().clock(cycle, item, kills)
+        return super().clock(cycle, item)
 
 
 def figure_crowding(quick=False):

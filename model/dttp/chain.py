@@ -48,7 +48,8 @@ class Chain:
                                         bx_at_release=bx_at_release)
                             for g in range(LINK_GROUPS)]
         self.coords = [GlobalCoords(image, g, bx_at_release) for g in range(LINK_GROUPS)]
-        self.schedulers = [Scheduler(self.kill_tables[g], bx_at_release)
+        self.schedulers = [Scheduler(self.kill_tables[g], bx_at_release,
+                                     self.filters[g] if image == "phi" else None)
                            for g in range(LINK_GROUPS)]
         self.segments = []
         self.candidates = []
@@ -87,15 +88,13 @@ class Chain:
                 refit = self.matchers[g].clock(cycle, segments=pair, kills=kills,
                                                hits=(store[2 * g], store[2 * g + 1]))
                 candidate = refit["word"] if refit["valid"] else None
-                filtered = self.filters[g].clock(cycle, candidate=candidate)
-                item, filter_kills = filtered["item"], filtered["kills"]
+                item = self.filters[g].clock(cycle, candidate=candidate)["item"]
             else:
                 item = self.selects[g].clock(cycle, segments=pair)["item"]
-                filter_kills = []
-            primitive = self.coords[g].clock(cycle, item=item, kills=filter_kills)["item"]
+            primitive = self.coords[g].clock(cycle, item=item)["item"]
             if primitive is not None:
                 self.candidates.append((cycle, g, primitive))
-            outputs.append(self.schedulers[g].clock(cycle, item=primitive, kills=filter_kills))
+            outputs.append(self.schedulers[g].clock(cycle, item=primitive))
             self.kill_tables[g].update(cycle, kills)
         return outputs
 

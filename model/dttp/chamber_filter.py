@@ -8,7 +8,6 @@ HISTORY = 16
 CID_BITS = 5
 EXPIRY_BX = 32
 VERDICT_DELAY = 2                     # verdict of the input of cycle c takes effect in c + 2
-DUE_AGE_BX = 28                       # a loser's kill is picked from phase 1 of this age on
 LATENCY = 1 + global_coords.LATENCY   # input to scheduler input
 
 # COORDINATE ITEM (chamber filter or two-chamber selection to global coordinates)
@@ -55,143 +54,127 @@ def strictly_better(challenger, holder):
 
 class ChamberFilter(Unit):
     """Accepts one chamber candidate per core cycle and behaves as if it took
-    them one at a time in entry order."""
+    them one at a time in entry order. A loser is not cancelled by the filter.
+    The scheduler reads its fate at the handoff with ``dead``."""
 
     def __init__(self, group, kill_table, bx_at_release=0):
         self.group = group
         self.kill_table = kill_table
         self.bx_at_release = bx_at_release
-        self.history = [dict(valid=False) for _ in range(HISTORY)]
+        self.history = [dict(valid=False, present=False, loser=False) for _ in range(HISTORY)]
+        self.reading = list(self.history)          # history at the start of the cycle
         self.stages = [None] * VERDICT_DELAY       # entered candidates before their verdict
-        # deferred kills, by history slot
-        self.pending = [False] * HISTORY
-        self.due = [False] * HISTORY
-        self.verdict = [0] * HISTORY               # slot of the verdict that killed the entry
-        self.killers = [(0, 0)] * HISTORY          # killer record of the verdict in the slot
-        self.killer_stamps = [()] * HISTORY        # model figures only
-        self.picks = []                            # slots picked in the previous cycle
-        self.lanes = [None, None]                  # kills read in the previous cycle
-        self.checks = []                           # sent kills whose killers are still open
+        self.checks = []                           # losers whose killers are still open
         self.entered = 0
+        self.losers = set()                        # entry numbers of losers, model tests only
         self.out_item = None
-        self.out_kills = []
         self.counters = dict(candidates=0, late_drops=0, entry_late_kills=0, entered=0,
                              killed_on_entry=0, entries_killed=0, expired=0, reprieved=0,
-                             killer_cancelled_after_kill=0, fast_kills=0, lanes_full=0,
-                             kills_unasked=0)
+                             reprieves_blocked=0, killer_cancelled_after_kill=0)
 
-    def _named(self, cycle, read):
-        return any(self.kill_table.killed(cycle, stream, read["ids"][stream]) for stream in (0, 1))
+    # READING
+
+    def _named_all(self, cycle, entry):
+        """The table names every recorded better sharer: k0 is an SL3 id, k1 an SL1 id."""
+        return ((not entry["k0_set"] or self.kill_table.killed(cycle, 1, entry["k0"]))
+                and (not entry["k1_set"] or self.kill_table.killed(cycle, 0, entry["k1"])))
+
+    def _reprieved(self, cycle, entry):
+        return (not entry["over0"] and not entry["over1"] and (entry["k0_set"] or entry["k1_set"])
+                and self._named_all(cycle, entry))
+
+    def dead(self, cycle, cid, handoff=False):
+        """Reading for the scheduler in ``cycle``: the candidate ``cid`` lost its duel
+        and is not reprieved, on the history as it stood at the start of the cycle
+        and the late-kill table of the cycle. ``handoff`` marks the reading of a held
+        item before its handoff, which the model's own counters follow."""
+        entry = self.reading[cid % HISTORY]
+        if entry.get("cid") != cid or not entry["loser"]:
+            return False
+        if self._reprieved(cycle, entry):
+            self.counters["reprieved"] += handoff
+            return False
+        if handoff:
+            if (entry["over0"] or entry["over1"]) and self._named_all(cycle, entry):
+                self.counters["reprieves_blocked"] += 1
+            # A killer with a later slot can still be late-killed after this one.
+            ahead = [(stamp - entry["stamp"]) % 64 for stamp in entry["killer_stamps"]]
+            ahead = max([a for a in ahead if 0 < a < 32], default=0)
+            if ahead and not entry["over0"] and not entry["over1"]:
+                self.checks.append((cycle + 2 * ahead, entry))
+        return True
 
     def _run_checks(self, cycle):
-        due = [(counter, read) for at, counter, read in self.checks if at <= cycle]
+        due = [entry for at, entry in self.checks if at == cycle]
         self.checks = [check for check in self.checks if check[0] > cycle]
-        for counter, read in due:
-            if self._named(cycle, read):
-                self.counters[counter] += 1
+        for entry in due:
+            if self._named_all(cycle, entry):
+                self.counters["killer_cancelled_after_kill"] += 1
 
-    def _check_later(self, cycle, bx, phase, read):
-        """A killer whose slot is later than the loser's can still be cancelled at
-        its own handoff. Its table reading is made in phase 1 of BX stamp + 29."""
-        ahead = [29 - (bx - stamp) % 64 for stamp in read["killer_stamps"]]
-        if ahead and max(ahead) > 0:
-            self.checks.append((cycle + 2 * max(ahead) + 1 - phase,
-                                "killer_cancelled_after_kill", read))
+    # VERDICT
+
+    def _verdict(self, pending):
+        slot = pending["cid"] % HISTORY
+        ids = pending["ids"]
+        history = self.history
+        sharing = [n for n, e in enumerate(history) if e["valid"]
+                   and (e["ids"][0] == ids[0] or e["ids"][1] == ids[1])]
+        assert len(sharing) <= 2
+        dies = any(not strictly_better(pending, history[n]) for n in sharing)
+
+        # better-sharer records of the present entries and of the candidate
+        own = dict(k0=0, k0_set=False, over0=False, k1=0, k1_set=False, over1=False)
+        killer_stamps = []
+        for n, entry in enumerate(history):
+            if n == slot or not entry["present"]:
+                continue
+            entry = dict(entry)
+            for stream in (0, 1):
+                if entry["ids"][stream] != ids[stream]:
+                    continue
+                other = entry["ids"][1 - stream]
+                if strictly_better(pending, entry):
+                    if entry[f"k{stream}_set"]:
+                        entry[f"over{stream}"] = True
+                    else:
+                        entry[f"k{stream}"] = ids[1 - stream]
+                        entry[f"k{stream}_set"] = True
+                    entry["killer_stamps"] = entry["killer_stamps"] + (pending["stamp"],)
+                else:
+                    if own[f"k{stream}_set"]:
+                        own[f"over{stream}"] = True
+                    own[f"k{stream}"] = other
+                    own[f"k{stream}_set"] = True
+                    killer_stamps.append(entry["stamp"])
+            history[n] = entry
+
+        if dies:
+            self.counters["killed_on_entry"] += 1
+            self.losers.add(pending["serial"])
+        else:
+            self.counters["entries_killed"] += len(sharing)
+            for n in sharing:
+                self.losers.add(history[n]["serial"])
+                history[n] = dict(history[n], valid=False, loser=True)
+        history[slot] = dict(pending, **own, valid=not dies, present=True, loser=dies,
+                             killer_stamps=tuple(killer_stamps))
 
     def clock(self, cycle, candidate=None):
-        outputs = dict(item=self.out_item, kills=self.out_kills)
+        outputs = dict(item=self.out_item)
         bx = bx_of(cycle, self.bx_at_release)
-        phase = phase_of(cycle)
-
-        # kill lanes asked of the table: lane 0 on its own query, lane 1 on the
-        # entry query, which a candidate on the input takes first
-        self.out_kills = []
-        for lane, read in enumerate(self.lanes):
-            if read is None:
-                continue
-            if lane == 1 and candidate is not None:
-                self.counters["kills_unasked"] += 1
-            elif self._named(cycle, read):
-                self.counters["reprieved"] += 1
-                continue
-            self.out_kills.append(dict(stamp=read["stamp"], cid=read["cid"]))
-            self._check_later(cycle, bx, phase, read)
-
-        # reads of the slots picked in the previous cycle, then the picks
-        reads = []
-        for pick in self.picks:
-            verdict = self.verdict[pick]
-            reads.append(dict(stamp=self.history[pick]["stamp"], cid=self.history[pick]["cid"],
-                              ids=self.killers[verdict], killer_stamps=self.killer_stamps[verdict]))
-        ready = [slot for slot in range(HISTORY) if self.pending[slot] and self.due[slot]]
-        self.picks = ready[:2]
-
-        # slot ages on the stamps at the start of the cycle, five bits as in the RTL
-        def age_is(entry, age):
-            return "stamp" in entry and (bx - entry["stamp"] - age) % 32 == 0
-        aged = [age_is(entry, EXPIRY_BX) for entry in self.history]
-        due_at_start = list(self.due)
-        for slot in range(HISTORY):
-            self.pending[slot] = self.pending[slot] and slot not in self.picks and not aged[slot]
-            self.due[slot] = self.due[slot] or (phase == 0 and age_is(self.history[slot], DUE_AGE_BX))
-
-        # verdict, on the state at the start of the cycle
-        fast = []
-        pending = self.stages[-1]
-        if pending is not None:
-            slot = pending["cid"] % HISTORY
-            sharing = [(n, entry) for n, entry in enumerate(self.history) if entry["valid"]
-                       and (entry["ids"][0] == pending["ids"][0]
-                            or entry["ids"][1] == pending["ids"][1])]
-            assert len(sharing) <= 2
-            # an entry that shares both segments is the SL1 sharer
-            by_sl1 = [(n, e) for n, e in sharing if e["ids"][0] == pending["ids"][0]]
-            by_sl3 = [(n, e) for n, e in sharing if (n, e) not in by_sl1]
-            better1 = bool(by_sl1) and not strictly_better(pending, by_sl1[0][1])
-            better3 = bool(by_sl3) and not strictly_better(pending, by_sl3[0][1])
-            # The killer record of the verdict: the candidate's ids, with each id
-            # that a better sharer shares replaced by that sharer's other id.
-            self.killers[slot] = (by_sl3[0][1]["ids"][0] if better3 else pending["ids"][0],
-                                  by_sl1[0][1]["ids"][1] if better1 else pending["ids"][1])
-            if better1 or better3:
-                self.counters["killed_on_entry"] += 1
-                self.killer_stamps[slot] = tuple(e["stamp"] for better, sharers in
-                                                 ((better1, by_sl1), (better3, by_sl3))
-                                                 if better for n, e in sharers)
-                self.pending[slot] = True
-                pending = dict(pending, valid=False)
-            else:
-                self.counters["entries_killed"] += len(sharing)
-                self.killer_stamps[slot] = (pending["stamp"],)
-                # An entry that is already due has missed its pick, so its kill
-                # takes a lane that the reads leave free, SL1 sharer first. One
-                # that finds none waits for a pick like any other.
-                for n, entry in by_sl1 + by_sl3:
-                    entry["valid"] = False
-                    self.verdict[n] = slot
-                    if due_at_start[n] and len(reads) + len(fast) < 2:
-                        fast.append(dict(slot=n, stamp=entry["stamp"], cid=entry["cid"],
-                                         ids=self.killers[slot],
-                                         killer_stamps=(pending["stamp"],)))
-                    elif n != slot:
-                        self.counters["lanes_full"] += due_at_start[n]
-                        self.pending[n] = not aged[n]
-                self.pending[slot] = False
-            self.verdict[slot] = slot
-            self.due[slot] = phase == 0 and (bx - pending["stamp"] - DUE_AGE_BX) % 32 == 0
-            self.history[slot] = pending
-
-        self.counters["fast_kills"] += len(fast)
-        lanes = reads + fast
-        self.lanes = lanes + [None] * (2 - len(lanes))
+        self.reading = list(self.history)
         self._run_checks(cycle)
+
+        # verdict, on the history at the start of the cycle
+        if self.stages[-1] is not None:
+            self._verdict(self.stages[-1])
 
         # expiry
         if phase_of(cycle) == 0:
-            for entry in self.history:
-                if entry["valid"] and (bx - entry["stamp"]) & 0x3F >= EXPIRY_BX:
-                    entry["valid"] = False
-                    self.counters["expired"] += 1
+            for n, entry in enumerate(self.history):
+                if entry["present"] and (bx - entry["stamp"]) & 0x3F >= EXPIRY_BX:
+                    self.counters["expired"] += entry["valid"]
+                    self.history[n] = dict(entry, valid=False, present=False)
 
         # entry
         item = None
@@ -205,9 +188,10 @@ class ChamberFilter(Unit):
                 self.counters["late_drops"] += 1
                 item = None
             else:
-                self.entered += 1
                 self.counters["entered"] += 1
+                entered = dict(item, serial=self.entered)
+                self.entered += 1
 
-        self.stages = [None if item is None else dict(item, valid=True)] + self.stages[:-1]
+        self.stages = [None if item is None else entered] + self.stages[:-1]
         self.out_item = item
         return outputs

@@ -7,7 +7,6 @@ import numpy as np
 from . import geometry
 from .core import Unit, signed
 from .formats import pack_primitive
-from .scheduler import kill_matches
 
 LATENCY = 4                 # coordinate item on the input in cycle k leaves in cycle k + 4
 
@@ -171,19 +170,12 @@ class GlobalCoords(Unit):
         self.group = group
         self.bx_at_release = bx_at_release
         self.stages = [None] * LATENCY
-        self.counters = dict(converted=0, filter_kills=0)
+        self.counters = dict(converted=0)
         tables(image, group)
 
-    def clock(self, cycle, item=None, kills=()):
+    def clock(self, cycle, item=None):
         outputs = dict(item=self.stages[-1])
-
-        # filter kills on the input and the stages that move on this cycle
         moving = [item] + self.stages[:-1]
-        for index, entry in enumerate(moving):
-            if entry is not None and any(kill_matches(kill, entry) for kill in kills):
-                self.counters["filter_kills"] += 1
-                moving[index] = None
-
         entry = moving[0]
         if entry is not None:
             self.counters["converted"] += 1

@@ -24,12 +24,6 @@ def in_time(cycle, stamp, latency, bx_at_release=0):
     return age_cycles(cycle, stamp, bx_at_release) + latency <= LAST_ARRIVAL
 
 
-# KILLS
-
-def kill_matches(kill, item):
-    return kill["stamp"] == item["stamp"] and kill["cid"] == item["cid"]
-
-
 class LateKillTable:
     """Late kills of the group's two ghost filters, one record per stream and
     ghost-filter slot. The vectors raised in cycle k are recorded at the end of
@@ -121,63 +115,71 @@ class Scheduler(Unit):
 
     Each entry keeps up to two items for its slot in two banks, and ``best``
     names the bank of the better one while both are held. The runner-up is
-    sent when the best item is cancelled before its handoff."""
+    sent when the best item is cancelled at its handoff. In phi the chamber
+    filter is read about both items before the handoff and the last look."""
 
-    def __init__(self, kill_table, bx_at_release=0):
+    def __init__(self, kill_table, bx_at_release=0, chamber_filter=None):
         self.kill_table = kill_table
         self.bx_at_release = bx_at_release
+        self.chamber_filter = chamber_filter
         self.entries = [dict(banks=[None, None], best=0, crowded=False)
                         for _ in range(TABLE_ENTRIES)]
+        self.look_dead = [False, False]     # filter reading of the previous cycle, by bank
         self.output = dict(slot_valid=0, slot=0, slot_bx=0)
         self.counters = dict(received=0, late_drops=0, slot_drops=0, filter_cancels=0,
                              late_cancels=0, sent=0, empty_slots=0, filter_kill_misses=0,
                              late_kill_misses=0, crowded_losses=0)
 
-    def clock(self, cycle, item=None, kills=()):
+    def _read_filter(self, cycle, bx, phase):
+        """Filter reading for the handoff or last look of the next cycle."""
+        self.look_dead = [False, False]
+        if self.chamber_filter is None:
+            return
+        if phase:
+            entry, state = (bx + 1 - HANDOFF_BX) % TABLE_ENTRIES, HELD
+        else:
+            entry, state = (bx - HANDOFF_BX - SENT_HOLD_BX) % TABLE_ENTRIES, SENT
+        for b, held in enumerate(self.entries[entry]["banks"]):
+            if held is not None:
+                # the filter's own counters follow the readings that decide a handoff
+                deciding = held["state"] == state == HELD \
+                    and not self.kill_table.item_killed(cycle, held)
+                self.look_dead[b] = self.chamber_filter.dead(cycle, held["cid"], handoff=deciding)
+
+    def clock(self, cycle, item=None):
         outputs = self.output
         self.output = dict(slot_valid=0, slot=0, slot_bx=0)
         bx = bx_of(cycle, self.bx_at_release)
         phase = phase_of(cycle)
         late_killed = lambda entry: self.kill_table.item_killed(cycle, entry)
-        # The handoff and the last look ask the table one cycle ahead, so they
-        # see the records as they stood in the previous cycle.
+        # The handoff and the last look ask the table and the filter one cycle
+        # ahead, so they see the records as they stood in the previous cycle.
         look_killed = lambda entry: self.kill_table.item_killed(cycle - 1, entry)
+        look_dead = self.look_dead
 
-        # filter kills on held and sent items, one count per kill port
-        for kill in kills:
-            banks = self.entries[kill["stamp"] % TABLE_ENTRIES]["banks"]
-            victims = [b for b in (0, 1) if banks[b] is not None and kill_matches(kill, banks[b])]
-            if victims:
-                if banks[victims[0]]["state"] == HELD:
-                    self.counters["filter_cancels"] += 1
-                else:
-                    self.counters["filter_kill_misses"] += 1
-                for b in victims:
-                    banks[b] = None
         if item is not None:
             self.counters["received"] += 1
-            if any(kill_matches(kill, item) for kill in kills):
-                self.counters["filter_cancels"] += 1
-                item = None
-            elif late_killed(item):
+            if late_killed(item):
                 self.counters["late_cancels"] += 1
                 item = None
 
-        # handoff to the framer: the best held item that no late kill names
+        # handoff to the framer: the best held item that no kill names
         if phase == 0:
             entry = self.entries[(bx - HANDOFF_BX) % TABLE_ENTRIES]
             banks = entry["banks"]
             held = [banks[b] is not None and banks[b]["state"] == HELD for b in (0, 1)]
-            killed = [held[b] and look_killed(banks[b]) for b in (0, 1)]
+            late = [held[b] and look_killed(banks[b]) for b in (0, 1)]
+            dead = [held[b] and not late[b] and look_dead[b] for b in (0, 1)]
             for b in (0, 1):
                 if held[b]:
                     assert banks[b]["stamp"] == (bx - HANDOFF_BX) & 0x3F
             order = (entry["best"], 1 - entry["best"])
-            chosen = next((b for b in order if held[b] and not killed[b]), None)
+            chosen = next((b for b in order if held[b] and not late[b] and not dead[b]), None)
             slot = 0
             for b in (0, 1):
                 if held[b] and b != chosen:
-                    self.counters["late_cancels" if killed[b] else "slot_drops"] += 1
+                    self.counters["late_cancels" if late[b] else
+                                  "filter_cancels" if dead[b] else "slot_drops"] += 1
                     banks[b] = None
             if chosen is not None:
                 slot = banks[chosen]["slot"]
@@ -197,6 +199,8 @@ class Scheduler(Unit):
                 if banks[b] is not None and banks[b]["state"] == SENT:
                     if look_killed(banks[b]):
                         self.counters["late_kill_misses"] += 1
+                    elif look_dead[b]:
+                        self.counters["filter_kill_misses"] += 1
                     banks[b] = None
 
         # write: the entry keeps the two best items and drops a third
@@ -224,4 +228,6 @@ class Scheduler(Unit):
                     entry["best"] = other if live[other] and not better(item, banks[other]) \
                         else target
                     banks[target] = dict(item, state=HELD)
+
+        self._read_filter(cycle, bx, phase)
         return outputs

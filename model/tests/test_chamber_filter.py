@@ -19,15 +19,14 @@ def cycle_at(bx, phase=0):
     return 2 * bx + phase
 
 
-def kill_cycle(stamp):
-    """A loser's kill is on the ports in the handoff cycle of its slot."""
-    return cycle_at(stamp + 30)
-
-
 def late_vector(stream, ident):
     vector = [(0, 0), (0, 0)]
     vector[stream] = (1 << (ident & 0x1F), (ident >> 5) << (2 * (ident & 0x1F)))
     return tuple(vector)
+
+
+def merge(*vectors):
+    return tuple((sum(v[s][0] for v in vectors), sum(v[s][1] for v in vectors)) for s in (0, 1))
 
 
 class Chain:
@@ -37,24 +36,34 @@ class Chain:
         self.table = LateKillTable()
         self.filter = ChamberFilter(group, self.table)
         self.coords = GlobalCoords("phi", group)
-        self.scheduler = Scheduler(self.table)
+        self.scheduler = Scheduler(self.table, chamber_filter=self.filter)
         self.sent = []
-        self.kills = []
+        self.slots = {}
 
     def run(self, candidates, cycles, late=None):
         late = late or {}
         for cycle in range(cycles):
             self.table.update(cycle, late.get(cycle))
             out = self.filter.clock(cycle, candidate=candidates.get(cycle))
-            self.kills += [(cycle, kill["stamp"], kill["cid"]) for kill in out["kills"]]
-            coords = self.coords.clock(cycle, item=out["item"], kills=out["kills"])
-            slot = self.scheduler.clock(cycle, item=coords["item"], kills=out["kills"])
-            if slot["slot_valid"] and slot["slot"]:
-                self.sent.append(formats.unpack_primitive(slot["slot"]))
+            coords = self.coords.clock(cycle, item=out["item"])
+            slot = self.scheduler.clock(cycle, item=coords["item"])
+            if slot["slot_valid"]:
+                # the slot handed off in BX b leaves the pins in BX b + 2
+                self.slots[(cycle - 1) // 2 + 2] = slot["slot"]
+                if slot["slot"]:
+                    self.sent.append(formats.unpack_primitive(slot["slot"]))
         return self
 
     def sent_t0(self):
         return [(p["t0_bx"], p["quality"]) for p in self.sent]
+
+    def pin(self, bx):
+        """(t0 BX, quality) of the slot on the pins in ``bx``, None when empty."""
+        word = self.slots[bx]
+        if not word:
+            return None
+        fields = formats.unpack_primitive(word)
+        return fields["t0_bx"], fields["quality"]
 
 
 # DUELS
@@ -64,7 +73,6 @@ def test_segment_kept_only_in_best_candidate():
     second = candidate(31, 5, 60, 1, 3)
     chain = Chain().run({cycle_at(52): first, cycle_at(54): second}, 200)
     assert chain.sent_t0() == [(31, 5)]
-    assert chain.kills == [(kill_cycle(30), 30, 0)]
     assert chain.filter.counters["entries_killed"] == 1
     assert chain.scheduler.counters["filter_cancels"] == 1
 
@@ -75,8 +83,8 @@ def test_worse_or_equal_newcomer_dies():
         second = candidate(31, quality, chi2, 7, 2)
         chain = Chain().run({cycle_at(52): first, cycle_at(54): second}, 200)
         assert chain.sent_t0() == [(30, 5)], (quality, chi2)
-        assert chain.kills == [(kill_cycle(31), 31, 1)]
         assert chain.filter.counters["killed_on_entry"] == 1
+        assert chain.scheduler.counters["filter_cancels"] == 1
 
 
 def test_lower_chi2_wins_at_equal_quality():
@@ -90,7 +98,7 @@ def test_disjoint_candidates_both_survive():
     chain = Chain().run({cycle_at(52): candidate(30, 4, 60, 1, 2),
                          cycle_at(54): candidate(31, 5, 10, 3, 4)}, 200)
     assert chain.sent_t0() == [(30, 4), (31, 5)]
-    assert chain.kills == []
+    assert chain.scheduler.counters["filter_cancels"] == 0
 
 
 def test_back_to_back_candidates_see_each_other():
@@ -98,26 +106,25 @@ def test_back_to_back_candidates_see_each_other():
     second = candidate(30, 5, 5, 4, 2)
     third = candidate(31, 4, 5, 1, 6)
     chain = Chain().run({100: first, 101: second, 102: third}, 300)
-    assert chain.kills == [(kill_cycle(30), 30, 0)]
     # the third shares only SL1 with the first, which is already dead
     assert sorted(chain.sent_t0()) == [(30, 5), (31, 4)]
+    assert chain.filter.losers == {0}
 
 
-def test_one_kill_per_shared_segment():
+def test_one_loser_per_shared_segment():
     chain = Chain().run({100: candidate(30, 3, 5, 1, 2), 101: candidate(31, 3, 5, 3, 4),
                          102: candidate(32, 5, 5, 1, 4)}, 300)
-    assert sorted(chain.kills) == [(kill_cycle(30), 30, 0), (kill_cycle(31), 31, 1)]
+    assert chain.filter.losers == {0, 1}
     assert chain.sent_t0() == [(32, 5)]
+    assert chain.scheduler.counters["filter_cancels"] == 2
 
 
 # REFERENCE: ONE CANDIDATE AT A TIME
 
 def reference_survivors(entered, history=16, expiry=32, delay=2):
-    """entered: list of (cycle, item) in entry order. Returns the set of entry numbers alive
-    and the set of those killed at or after their handoff cycle, whose kill the filter
-    need not send."""
+    """entered: list of (cycle, item) in entry order. Returns the set of entry
+    numbers that never lose a duel."""
     alive = set()
-    overdue = set()
     for n, (cycle, item) in enumerate(entered):
         verdict = cycle + delay
         # the last phase 0 before the verdict cycle decides expiry
@@ -133,9 +140,7 @@ def reference_survivors(entered, history=16, expiry=32, delay=2):
             continue
         alive -= set(sharing)
         alive.add(n)
-        overdue |= {m for m in sharing
-                    if 2 * ((verdict // 2 - entered[m][1]["stamp"]) % 64) + verdict % 2 >= 60}
-    return alive, overdue
+    return alive
 
 
 def test_random_stream_matches_one_at_a_time_reference():
@@ -149,191 +154,197 @@ def test_random_stream_matches_one_at_a_time_reference():
                     bx - age, rng.randrange(3, 6), rng.randrange(8), rng.randrange(10),
                     rng.randrange(10))
         chain = Chain().run(candidates, 500)
-        assert chain.filter.counters["reprieved"] == 0
         entered = [(cycle, cf.candidate_item(c, n % 32))
                    for n, (cycle, c) in enumerate(sorted(candidates.items()))]
         assert chain.filter.counters["entered"] == len(entered)
-        killed = set()
-        for kill_cycle, stamp, cid in chain.kills:
-            matches = [n for n, (cycle, item) in enumerate(entered)
-                       if item["stamp"] == stamp and item["cid"] == cid and cycle < kill_cycle]
-            killed.add(matches[-1])
-        survivors = set(range(len(entered))) - killed
-        alive, overdue = reference_survivors(entered)
-        assert survivors - overdue == alive - overdue, trial
+        assert chain.filter.counters["reprieved"] == 0
+        alive = reference_survivors(entered)
+        assert chain.filter.losers == set(range(len(entered))) - alive, trial
 
 
 # LATE KILLS, EXPIRY AND DEADLINES
 
-def test_late_killed_entry_loses_its_kill():
+def test_late_killed_entry_reprieves_its_loser():
     first = candidate(30, 5, 5, 1, 2)
     second = candidate(32, 4, 5, 1, 7)
     # the better entry's SL3 segment is late-killed before the duel
     chain = Chain().run({cycle_at(50): first, cycle_at(53): second}, 300,
                         late={cycle_at(51): late_vector(1, 2)})
     assert chain.sent_t0() == [(32, 4)]
-    assert chain.kills == []
     assert chain.filter.counters["killed_on_entry"] == 1
     assert chain.filter.counters["reprieved"] == 1
     assert chain.scheduler.counters["late_cancels"] == 1
+    assert chain.scheduler.counters["filter_cancels"] == 0
 
 
 def test_late_kill_at_entry():
     first = candidate(30, 3, 5, 1, 2)
     second = candidate(31, 5, 5, 1, 3)
     # A kill raised before the entry cycle refuses the second candidate. One
-    # raised in the entry cycle lets it enter and beat the first, whose kill
-    # is then withheld.
+    # raised in the entry cycle lets it enter and beat the first, which is
+    # then reprieved.
     for raised, entry_kills, reprieved in ((109, 1, 0), (110, 0, 1)):
         chain = Chain().run({cycle_at(50): first, 110: second}, 300,
                             late={raised: late_vector(1, 3)})
         assert chain.sent_t0() == [(30, 3)], raised
         assert chain.filter.counters["entry_late_kills"] == entry_kills, raised
         assert chain.filter.counters["reprieved"] == reprieved, raised
-        assert chain.kills == [], raised
+        assert chain.scheduler.counters["filter_cancels"] == 0, raised
 
 
-def test_killer_late_killed_after_the_verdict():
+def test_killer_late_killed_after_the_reading():
     first = candidate(30, 3, 5, 1, 2)
     second = candidate(31, 5, 5, 1, 3)
-    # The first is picked at phase 1 of BX 58 and the table is asked two
-    # cycles later, on the records written up to cycle 118.
-    for raised, sent, kills in ((106, [(30, 3)], []), (118, [(30, 3)], []),
-                                (119, [], [(kill_cycle(30), 30, 0)]), (None, [(31, 5)],
-                                                                        [(kill_cycle(30), 30, 0)])):
+    # The loser's handoff reading is in phase 1 of BX 59, cycle 119, on the
+    # records written up to cycle 118.
+    for raised, sent in ((106, [(30, 3)]), (118, [(30, 3)]), (119, []), (None, [(31, 5)])):
         late = {} if raised is None else {raised: late_vector(1, 3)}
         chain = Chain().run({100: first, 102: second}, 300, late=late)
         assert chain.sent_t0() == sent, raised
-        assert chain.kills == kills, raised
         assert chain.filter.counters["entries_killed"] == 1
+        assert chain.scheduler.counters["filter_cancels"] == (raised is None or raised >= 119)
         # the second's own slot, one BX later, is cancelled after the first's has left
         lost = chain.filter.counters["killer_cancelled_after_kill"]
         assert lost == (1 if raised == 119 else 0), raised
 
 
 def test_killed_shared_segment_cancels_both():
-    # A late kill of the segment that both share reprieves the loser and
-    # cancels both items.
+    # A late kill of the segment that both share cancels both items.
     first = candidate(30, 3, 5, 1, 2)
     second = candidate(31, 5, 5, 1, 3)
     chain = Chain().run({100: first, 102: second}, 300, late={110: late_vector(0, 1)})
     assert chain.sent_t0() == []
-    assert chain.kills == []
-    assert chain.filter.counters["reprieved"] == 1
     assert chain.scheduler.counters["late_cancels"] == 2
+    assert chain.scheduler.counters["filter_cancels"] == 0
 
 
-def test_loser_of_two_sharers_is_reprieved_by_either():
+def test_loser_of_two_sharers_needs_both_late_killed():
     sl1_sharer = candidate(29, 5, 5, 1, 2)
     sl3_sharer = candidate(30, 5, 5, 3, 4)
     loser = candidate(31, 3, 5, 1, 4)
     entries = {100: sl1_sharer, 102: sl3_sharer, 104: loser}
     one = late_vector(1, 2)
-    both = (late_vector(0, 3)[0], one[1])
-    # The killer record names both sharers by their other segments, so one
-    # late kill reprieves the loser even if the other sharer still beats it.
-    for late, sent in (({}, [(29, 5), (30, 5)]), ({110: one}, [(30, 5), (31, 3)]),
-                       ({110: both}, [(31, 3)])):
+    both = merge(late_vector(0, 3), one)
+    for late, sent, reprieved in (({}, [(29, 5), (30, 5)], 0), ({110: one}, [(30, 5)], 0),
+                                  ({110: both}, [(31, 3)], 1)):
         chain = Chain().run(entries, 300, late=late)
         assert chain.sent_t0() == sent
         assert chain.filter.counters["killed_on_entry"] == 1
-        assert chain.filter.counters["reprieved"] == (1 if late else 0)
+        assert chain.filter.counters["reprieved"] == reprieved
 
 
-def test_two_losers_of_one_stamp_have_their_kills_at_the_handoff():
-    # L1 and L2 (stamp 30) lose to K1 and K2 (stamp 31), each on its SL3
-    # segment. Both kills are due together and take the two lanes, so the slot
-    # of stamp 30 leaves empty and the better killer has the slot of stamp 31.
-    entries = {cycle_at(53): candidate(30, 3, 5, 1, 2), cycle_at(54): candidate(30, 3, 5, 3, 4),
-               cycle_at(55): candidate(31, 4, 5, 5, 2), cycle_at(56): candidate(31, 4, 3, 6, 4)}
+def test_two_better_sharers_of_one_segment_block_the_reprieve():
+    # L loses to K1 and then to K2, both on its SL1 segment. The record keeps
+    # K1 only, so L stays dead even when both are late-killed.
+    entries = {cycle_at(53): candidate(30, 3, 5, 1, 2), cycle_at(54): candidate(30, 4, 5, 1, 3),
+               cycle_at(55): candidate(30, 5, 5, 1, 4)}
+    late = {cycle_at(57): merge(late_vector(1, 3), late_vector(1, 4))}
+    chain = Chain().run(entries, 300, late=late)
+    assert chain.sent_t0() == []
+    assert chain.filter.counters["reprieves_blocked"] == 1
+    assert chain.filter.counters["reprieved"] == 0
     chain = Chain().run(entries, 300)
-    assert chain.sent_t0() == [(31, 4)]
-    assert chain.kills == [(kill_cycle(30), 30, 0), (kill_cycle(30), 30, 1)]
-    assert chain.scheduler.counters["filter_cancels"] == 2
-    assert chain.scheduler.counters["filter_kill_misses"] == 0
-
-
-def test_third_loser_of_one_stamp_waits_a_cycle():
-    # Three losers of one stamp are due together. Two kills go out in the
-    # handoff cycle, the third one cycle later, after the slot has left.
-    best = candidate(30, 5, 5, 1, 2)
-    entries = {100: best}
-    for n, sl3 in enumerate((3, 4, 5)):
-        entries[102 + 2 * n] = candidate(30, 3, 5, 1, sl3)
-    chain = Chain().run(entries, 300)
-    assert chain.kills == [(kill_cycle(30), 30, 1), (kill_cycle(30), 30, 2),
-                           (kill_cycle(30) + 1, 30, 3)]
     assert chain.sent_t0() == [(30, 5)]
-    assert chain.scheduler.counters["filter_kill_misses"] == 0
+    assert chain.filter.counters["reprieves_blocked"] == 0
 
 
-def test_entry_beaten_after_its_pick_point():
-    # A (stamp 30) holds its slot over B. A verdict in cycle 116 is in time
-    # for A's pick in cycle 117. A killer that beats A after that puts A's
-    # kill in a lane, which asks the table in the cycle after the verdict and
-    # sends it in the next. Verdicts up to cycle 118 make the handoff in cycle
-    # 120, so B comes out, and one in cycle 119 does not.
-    loser = candidate(30, 5, 200, 1, 2)
-    runner_up = candidate(30, 3, 30, 5, 6)
-    for stamp, entry, sent, kills in ((31, 114, [(30, 3), (31, 5)], 0),
-                                      (31, 115, [(30, 3), (31, 5)], 0),
-                                      (31, 116, [(30, 3), (31, 5)], 0),
-                                      (32, 117, [(30, 5), (32, 5)], 1),
-                                      (32, 118, [(30, 5), (32, 5)], 1)):
-        killer = candidate(stamp, 5, 100, 1, 9)
-        chain = Chain().run({80: loser, 82: runner_up, entry: killer}, 300)
-        assert chain.sent_t0() == sent, entry
-        assert chain.kills == [(entry + 4 if entry >= 115 else 120, 30, 0)], entry
-        assert chain.filter.counters["fast_kills"] == (entry >= 115), entry
-        assert chain.scheduler.counters["filter_cancels"] == 1 - kills, entry
-        assert chain.scheduler.counters["filter_kill_misses"] == kills, entry
+# FAULTS OF THE KILL LANES
 
-
-def test_fast_kill_asks_the_table_about_its_killer():
-    # L (stamp 30) has been due since phase 1 of BX 58 when K (stamp 31)
-    # beats it at phase 0 of BX 59. The table asked in phase 1 of BX 59, with
-    # the scheduler's handoff reading, withholds the kill if it names K's
-    # segment by then, and L comes out in BX 62.
-    loser = candidate(30, 3, 5, 10, 20)
-    killer = candidate(31, 4, 5, 11, 20)
-    for raised, sent, kills in ((cycle_at(58, 1), [(30, 3)], []),
-                                (cycle_at(59, 0), [(30, 3)], []),
-                                (cycle_at(59, 1), [], [(kill_cycle(30), 30, 0)]),
-                                (None, [(31, 4)], [(kill_cycle(30), 30, 0)])):
-        late = {} if raised is None else {raised: late_vector(0, 11)}
-        chain = Chain().run({cycle_at(54): loser, cycle_at(58): killer}, 300, late=late)
-        assert chain.sent_t0() == sent, raised
-        assert chain.kills == kills, raised
-        assert chain.filter.counters["fast_kills"] == 1, raised
-        assert chain.filter.counters["reprieved"] == (raised is not None
-                                                      and raised < cycle_at(59, 1)), raised
-
-
-def test_two_losers_of_one_verdict_after_their_pick_point():
-    # Both take a lane, SL1 sharer on port 0 and SL3 sharer on port 1.
-    first = candidate(30, 3, 5, 1, 2)
-    second = candidate(30, 3, 5, 3, 4)
-    killer = candidate(31, 5, 5, 1, 4)
-    chain = Chain().run({80: first, 82: second, 116: killer}, 300)
-    assert chain.kills == [(120, 30, 0), (120, 30, 1)]
-    assert chain.sent_t0() == [(31, 5)]
-    assert chain.filter.counters["fast_kills"] == 2
+def test_three_losers_of_one_stamp_beaten_by_newer_killers():
+    # L1, L2 and L3 (six hits, stamp s) lose at s + 26 to s + 28 to K1, K2
+    # and K3 (seven hits, stamp s + 1), each sharing one segment with one
+    # loser. Each loser is better than the one before, so the scheduler
+    # holds L2 and L3. The slot of stamp s leaves empty and the best killer
+    # has its own.
+    s = 30
+    entries = {cycle_at(s + 23): candidate(s, 3, 7, 1, 2), cycle_at(s + 24): candidate(s, 3, 6, 3, 4),
+               cycle_at(s + 25): candidate(s, 3, 5, 5, 6),
+               cycle_at(s + 26): candidate(s + 1, 4, 7, 1, 12),
+               cycle_at(s + 27): candidate(s + 1, 4, 6, 13, 4),
+               cycle_at(s + 28): candidate(s + 1, 4, 3, 5, 16)}
+    chain = Chain().run(entries, 300)
+    assert chain.pin(s + 32) is None
+    assert chain.pin(s + 33) == (s + 1, 4)
+    assert chain.filter.losers == {0, 1, 2}
     assert chain.scheduler.counters["filter_cancels"] == 2
 
 
-def test_fast_kills_around_a_deferred_kill():
-    # A loser of stamp 29 has its deferred kill in lane 0, on the ports in
-    # cycle 118. The verdict of cycle 116 beats two due entries of the same
-    # stamp. One takes lane 1 beside the deferred kill, and the other waits
-    # for the pick of cycle 117, so its kill comes after the handoff.
-    entries = {78: candidate(29, 5, 5, 7, 10), 79: candidate(29, 3, 5, 7, 8),
-               80: candidate(29, 3, 5, 1, 2), 82: candidate(29, 3, 5, 3, 4),
-               114: candidate(30, 5, 5, 1, 4)}
+def test_three_losers_of_one_stamp_beaten_by_older_killers():
+    # K1, L1, K2, L2, K3, L3 enter at s + 22 to s + 27, the killers with
+    # stamp s - 1 and the losers with stamp s, each better than the one before.
+    s = 30
+    entries = {}
+    for n in range(3):
+        entries[cycle_at(s + 22 + 2 * n)] = candidate(s - 1, 4, 5 + n, 1 + 2 * n, 20 + n)
+        entries[cycle_at(s + 23 + 2 * n)] = candidate(s, 3, 7 - n, 1 + 2 * n, 30 + n)
     chain = Chain().run(entries, 300)
-    assert chain.kills == [(118, 29, 1), (118, 29, 2), (120, 29, 3)]
-    assert chain.sent_t0() == [(29, 5), (30, 5)]
-    assert chain.filter.counters["fast_kills"] == 1
-    assert chain.filter.counters["lanes_full"] == 1
+    assert chain.pin(s + 32) is None
+    assert chain.pin(s + 31) == (s - 1, 4)
+    assert chain.filter.losers == {1, 3, 5}
+
+
+def test_third_and_fourth_loser_of_one_stamp():
+    # Four losers of stamp s, each better than the one before, so the
+    # scheduler holds the last two. Their killers (stamp s - 1) enter ahead.
+    s = 30
+    entries = {}
+    for n in range(4):
+        entries[cycle_at(s + 19 + 2 * n)] = candidate(s - 1, 5, 1 + n, 1 + n, 20 + n)
+        entries[cycle_at(s + 20 + 2 * n)] = candidate(s, 3, 20 - n, 1 + n, 30 + n)
+    chain = Chain().run(entries, 300)
+    assert chain.pin(s + 32) is None
+    assert chain.pin(s + 31) == (s - 1, 5)
+    assert chain.filter.losers == {1, 3, 5, 7}
+    assert chain.scheduler.counters["filter_cancels"] == 2
+    assert chain.scheduler.counters["slot_drops"] == 2 + 3
+
+
+def test_loser_beaten_in_the_last_verdict_before_the_reading():
+    # L1 and L2 (stamp s) lose at s + 25 and s + 26, and L3, the best of
+    # them, is beaten at phase 0 of s + 29, the last verdict that counts for
+    # the reading.
+    s = 30
+    entries = {cycle_at(s + 21): candidate(s, 3, 7, 1, 2), cycle_at(s + 22): candidate(s, 3, 6, 3, 4),
+               cycle_at(s + 23): candidate(s, 3, 5, 5, 6),
+               cycle_at(s + 24): candidate(s + 1, 4, 9, 1, 12),
+               cycle_at(s + 25): candidate(s + 1, 4, 8, 13, 4),
+               cycle_at(s + 28): candidate(s + 1, 5, 5, 5, 16)}
+    chain = Chain().run(entries, 300)
+    assert chain.pin(s + 32) is None
+    assert chain.pin(s + 33) == (s + 1, 5)
+    assert chain.filter.losers == {0, 1, 2}
+
+
+def test_loser_of_two_killers_stays_dead_when_one_is_late_killed():
+    # K1 (stamp s - 1, SL1 a, SL3 c) and K2 (stamp s + 1, SL1 d, SL3 b) both
+    # beat L (stamp s, SL1 a, SL3 b), in two entry orders. A late kill of c
+    # or d at phase 0 of s + 27 cancels one killer, and L stays dead.
+    s, a, b, c, d = 30, 1, 2, 3, 4
+    k1 = candidate(s - 1, 4, 5, a, c)
+    k2 = candidate(s + 1, 4, 5, d, b)
+    loser = candidate(s, 3, 5, a, b)
+    orders = ({cycle_at(s + 22): k1, cycle_at(s + 24): k2, cycle_at(s + 25): loser},
+              {cycle_at(s + 23): loser, cycle_at(s + 24): k1, cycle_at(s + 25): k2})
+    for entries in orders:
+        for stream, ident, gone, live in ((1, c, s + 31, (s + 33, s + 1)),
+                                          (0, d, s + 33, (s + 31, s - 1))):
+            chain = Chain().run(entries, 300, late={cycle_at(s + 27): late_vector(stream, ident)})
+            assert chain.pin(s + 32) is None, (stream, ident)
+            assert chain.pin(gone) is None, (stream, ident)
+            assert chain.pin(live[0]) == (live[1], 4), (stream, ident)
+            assert chain.filter.counters["reprieved"] == 0
+
+
+def test_loser_beaten_in_the_reading_cycle_is_sent():
+    # A verdict in phase 1 of BX s + 29, which the refit never gives, comes
+    # after the reading, and the loser keeps its slot.
+    s = 30
+    loser = candidate(s, 3, 5, 1, 2)
+    for entry, sent in ((cycle_at(s + 28, 0), []), (cycle_at(s + 28, 1), [(s, 3)])):
+        killer = candidate(s + 2, 4, 5, 1, 9)
+        chain = Chain().run({cycle_at(s + 20): loser, entry: killer}, 300)
+        assert [t for t in chain.sent_t0() if t[0] == s] == sent, entry
+        assert chain.scheduler.counters["filter_kill_misses"] == len(sent), entry
 
 
 def test_refit_word_is_accepted():

@@ -129,23 +129,6 @@ def test_unit_latency_and_primitive_fields():
     assert (out["chi2"], out["stamp"], out["ids"], out["uses"], out["cid"]) == (77, 20, (5, 6), 2, 3)
 
 
-def test_unit_cancels_items_in_flight():
-    entry = coord_item()
-    for delay in range(gc.LATENCY):
-        unit = GlobalCoords("phi", 0)
-        kills = {10 + delay: [dict(stamp=20, cid=3)]}
-        outputs = [unit.clock(cycle, item=entry if cycle == 10 else None,
-                              kills=kills.get(cycle, ()))["item"] for cycle in range(20)]
-        assert all(out is None for out in outputs), delay
-        assert unit.counters["filter_kills"] == 1
-
-    unit = GlobalCoords("phi", 0)
-    kills = {10 + gc.LATENCY: [dict(stamp=20, cid=3)], 12: [dict(stamp=20, cid=2)]}
-    outputs = [unit.clock(cycle, item=entry if cycle == 10 else None,
-                          kills=kills.get(cycle, ()))["item"] for cycle in range(20)]
-    assert outputs[10 + gc.LATENCY] is not None and unit.counters["filter_kills"] == 0
-
-
 def test_sign_and_centre():
     radius, centre = gc.chamber_constants("phi", 0, 0)
     assert gc.convert("phi", 0, 0, centre, 0) == (0, 0)

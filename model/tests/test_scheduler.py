@@ -17,16 +17,30 @@ def cycle_at(bx, phase, bx_at_release=0):
     return 2 * (bx - bx_at_release) + phase
 
 
-def new_scheduler(bx_at_release=0):
-    return Scheduler(LateKillTable(bx_at_release), bx_at_release=bx_at_release)
+class Losers:
+    """Stands in for the chamber filter: ``losers`` maps a cid to the first cycle
+    from whose reading on it is dead."""
+
+    def __init__(self, losers):
+        self.losers = losers
+        self.readings = []
+
+    def dead(self, cycle, cid, handoff=False):
+        self.readings.append((cycle, cid, handoff))
+        return cid in self.losers and cycle >= self.losers[cid]
 
 
-def run(unit, inputs, cycles, kills=None, late=None):
-    """Clock the scheduler; inputs, kills and late kills are dicts keyed by cycle."""
+def new_scheduler(bx_at_release=0, losers=None):
+    return Scheduler(LateKillTable(bx_at_release), bx_at_release=bx_at_release,
+                     chamber_filter=None if losers is None else Losers(losers))
+
+
+def run(unit, inputs, cycles, late=None):
+    """Clock the scheduler; inputs and late kills are dicts keyed by cycle."""
     sent = []
     for cycle in range(cycles):
         unit.kill_table.update(cycle, (late or {}).get(cycle))
-        out = unit.clock(cycle, item=inputs.get(cycle), kills=(kills or {}).get(cycle, ()))
+        out = unit.clock(cycle, item=inputs.get(cycle))
         if out["slot_valid"]:
             sent.append((cycle, out["slot_bx"], out["slot"]))
     return sent
@@ -211,16 +225,52 @@ def test_runner_up_killed_leaves_holder():
     assert unit.counters["late_cancels"] == 1 and unit.counters["slot_drops"] == 0
 
 
-def test_filter_kill_of_holder_promotes_runner_up():
+def test_dead_holder_gives_its_slot_to_the_runner_up():
+    # The filter is read in phase 1 of BX s + 29 about both held items, and a
+    # dead one is cancelled at the handoff one cycle later.
     better_one = item(12, 4, 30, cid=9, position=1)
     worse_one = item(12, 3, 30, cid=10, position=2)
     first = cycle_at(12 + 16, 0)
-    for kill_at in (first + 1, first + 5):
-        unit = new_scheduler()
-        sent = run(unit, {first: better_one, first + 1: worse_one}, 300,
-                   kills={kill_at: [dict(stamp=12, cid=9)]})
-        assert [slot for _, _, slot in sent if slot] == [worse_one["slot"]], kill_at
-        assert unit.counters["filter_cancels"] == 1 and unit.counters["slot_drops"] == 0
+    reading = cycle_at(12 + 29, 1)
+    for dead_from, sent_item, cancels in ((first, worse_one, 1), (reading, worse_one, 1),
+                                          (reading + 1, better_one, 0)):
+        unit = new_scheduler(losers={9: dead_from})
+        sent = run(unit, {first: better_one, first + 1: worse_one}, 300)
+        assert [slot for _, _, slot in sent if slot] == [sent_item["slot"]], dead_from
+        assert unit.counters["filter_cancels"] == cancels, dead_from
+        assert unit.counters["slot_drops"] == 1 - cancels, dead_from
+        handoff = [(c, cid) for c, cid, h in unit.chamber_filter.readings if h]
+        assert handoff == [(reading, 9), (reading, 10)]
+
+
+def test_dead_items_leave_an_empty_slot():
+    held = [item(12, 4, 30, cid=9, position=1), item(12, 3, 30, cid=10, position=2)]
+    first = cycle_at(12 + 20, 0)
+    unit = new_scheduler(losers={9: 0, 10: 0})
+    sent = run(unit, {first: held[0], first + 1: held[1]}, 300)
+    assert not any(slot for _, _, slot in sent)
+    assert unit.counters["filter_cancels"] == 2 and unit.counters["empty_slots"] > 0
+
+
+def test_item_written_in_the_last_input_cycle_is_read():
+    last = cycle_at(12 + 29, 1)
+    for dead in (False, True):
+        unit = new_scheduler(losers={9: 0} if dead else {})
+        sent = run(unit, {last: item(12, 4, 30, cid=9)}, 300)
+        assert bool([slot for _, _, slot in sent if slot]) != dead, dead
+        assert unit.counters["filter_cancels"] == dead
+
+
+def test_dead_sent_item_is_a_miss_at_its_last_look():
+    # The last look in phase 1 of BX s + 38 reads the filter in phase 0.
+    held = item(12, 4, 30, cid=9)
+    first = cycle_at(12 + 20, 0)
+    for dead_from, misses in ((cycle_at(12 + 38, 0), 1), (cycle_at(12 + 38, 1), 0)):
+        unit = new_scheduler(losers={9: dead_from})
+        sent = run(unit, {first: held}, 300)
+        assert [slot for _, _, slot in sent if slot] == [held["slot"]]
+        assert unit.counters["filter_kill_misses"] == misses, dead_from
+        assert unit.counters["filter_cancels"] == 0
 
 
 def test_third_item_lost_when_both_kept_items_die():
@@ -288,17 +338,6 @@ def test_third_item_beside_one_named_item_keeps_the_live_one():
     sent = run(unit, {first: items[0], first + 2: items[1], first + 4: items[2]}, 200,
                late={first + 3: late_vector(0, 37), first + 9: late_vector(0, 38)})
     assert [slot for _, _, slot in sent if slot] == [items[2]["slot"]]
-
-
-def test_filter_kill_by_stamp_and_cid():
-    held = item(12, 4, 30, cid=9)
-    other = item(13, 4, 30, cid=9)
-    arrive = cycle_at(12 + 20, 0)
-    unit = new_scheduler()
-    kills = {arrive + 3: [dict(stamp=12, cid=8), dict(stamp=13, cid=9)]}
-    sent = run(unit, {arrive: held, arrive + 1: other}, 300, kills=kills)
-    assert [slot for _, _, slot in sent if slot] == [held["slot"]]
-    assert unit.counters["filter_cancels"] == 1
 
 
 def test_killed_input_is_not_written():

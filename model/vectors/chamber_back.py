@@ -42,7 +42,7 @@ PHI_COUNTERS = ["filter candidates", "filter entry_late_kills", "filter late_dro
                 "filter expired"]
 THETA_COUNTERS = ["select segments", "select entry_late_kills", "queues pushed", "queues popped",
                   "queues overflow_drops", "queues late_drops"]
-SHARED_COUNTERS = ["coords converted", "coords filter_kills", "scheduler received",
+SHARED_COUNTERS = ["coords converted", "scheduler received",
                    "scheduler late_drops", "scheduler slot_drops", "scheduler filter_cancels",
                    "scheduler late_cancels", "scheduler sent", "scheduler empty_slots",
                    "scheduler filter_kill_misses", "scheduler late_kill_misses",
@@ -60,22 +60,21 @@ class Back:
         else:
             self.front = ThetaSelect(group, self.table, bx_at_release=bx_at_release)
         self.coords = GlobalCoords(image, group, bx_at_release)
-        self.scheduler = Scheduler(self.table, bx_at_release)
+        self.scheduler = Scheduler(self.table, bx_at_release,
+                                   self.front if image == "phi" else None)
 
     def clock(self, cycle, inputs):
         kills = ((inputs.get("late_kill_mask0", 0), inputs.get("late_kill_gen0", 0)),
                  (inputs.get("late_kill_mask1", 0), inputs.get("late_kill_gen1", 0)))
         if self.image == "phi":
             candidate = inputs["cand"] if inputs.get("cand_valid") else None
-            out = self.front.clock(cycle, candidate=candidate)
-            item, filter_kills = out["item"], out["kills"]
+            item = self.front.clock(cycle, candidate=candidate)["item"]
         else:
             segments = tuple(inputs.get(f"seg{s}", 0) if inputs.get("seg_valid", 0) >> s & 1
                              else None for s in (0, 1))
             item = self.front.clock(cycle, segments=segments)["item"]
-            filter_kills = []
-        primitive = self.coords.clock(cycle, item=item, kills=filter_kills)["item"]
-        out = self.scheduler.clock(cycle, item=primitive, kills=filter_kills)
+        primitive = self.coords.clock(cycle, item=item)["item"]
+        out = self.scheduler.clock(cycle, item=primitive)
         self.table.update(cycle, kills)
         return out
 
@@ -147,7 +146,7 @@ def play(run, events, length):
 
 def directed(run, image, rng):
     """Exact hold, best of a slot, late kills before and after the handoff,
-    filter kills, late arrivals and entries that expire."""
+    filter losers, late arrivals and entries that expire."""
     sides = (0, 1) if image == "theta" else (0,)
     quality = dict(phi=(3, 5), theta=(1, 2))[image]
 
@@ -198,8 +197,8 @@ def directed(run, image, rng):
                       2 + gap: dict(cand_valid=1, cand=candidate(rng, stamp + 1, (11, 13), 5, 30)),
                       3 + gap: dict(cand_valid=1, cand=candidate(rng, stamp, (14, 12), 3, 1))}
             play(run, events, 100)
-        # fast kills of due entries beside deferred kills, in free lanes or
-        # waiting for a pick
+        # several losers of one stamp, some beaten in the last cycles before
+        # their handoff reading
         run.to_phase0()
         stamp = run.bx - 10
         events = {1: dict(cand_valid=1, cand=candidate(rng, stamp - 1, (40, 41), 5, 1)),
@@ -210,8 +209,8 @@ def directed(run, image, rng):
         for n, ids in enumerate(((50, 51), (52, 53), (54, 55), (56, 57))):
             events[4 + n] = dict(cand_valid=1, cand=candidate(rng, stamp, ids, 3, 5))
         play(run, events, 120)
-        # a due sharer that finds both lanes taken waits for a pick, and its
-        # kill reaches the sent best item after the handoff
+        # a held item beaten after its handoff reading, read again at its last
+        # look
         run.to_phase0()
         stamp = run.bx - 10
         events = {0: dict(cand_valid=1, cand=candidate(rng, stamp, (7, 10), 4, 9)),
@@ -220,8 +219,8 @@ def directed(run, image, rng):
                   4: dict(cand_valid=1, cand=candidate(rng, stamp, (3, 4), 4, 1)),
                   36: dict(cand_valid=1, cand=candidate(rng, stamp + 1, (1, 4), 5, 5))}
         play(run, events, 120)
-        # two losers of one stamp with their kills at the handoff, and a fast
-        # kill withheld or sent as the table names its killer
+        # two losers of one stamp at the handoff, and a loser reprieved or not
+        # as the table names its killer
         for late in (None, 15, 16, 17):
             run.to_phase0()
             stamp = run.bx - 23
@@ -311,6 +310,8 @@ def pipeline_inputs(image, group, event, rows, bx_at_release, rng):
         if image == "phi":
             refit = matcher.clock(cycle, segments=tuple(released), kills=kills, hits=tuple(stores))
             if refit["valid"]:
+                # the filter's handoff reading counts on verdicts in phase 0 cycles only
+                assert cycle % 2 == 0, "refit candidate in a phase 1 cycle"
                 inputs.update(cand_valid=1, cand=refit["word"])
         else:
             for k in (0, 1):
