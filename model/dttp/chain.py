@@ -88,6 +88,8 @@ class Chain:
                 refit = self.matchers[g].clock(cycle, segments=pair, kills=kills,
                                                hits=(store[2 * g], store[2 * g + 1]))
                 candidate = refit["word"] if refit["valid"] else None
+                # the filter's handoff reading counts on verdicts in phase 0 cycles only
+                assert candidate is None or phase_of(cycle) == 0, "refit candidate in phase 1"
                 item = self.filters[g].clock(cycle, candidate=candidate)["item"]
             else:
                 item = self.selects[g].clock(cycle, segments=pair)["item"]

@@ -22,7 +22,7 @@ module chamber_back_theta #(
     output wire [39:0]  slot,
     output wire [5:0]   slot_bx,
 
-    output wire [319:0] counters            // counter n at [16n+15:16n]
+    output wire [303:0] counters            // counter n at [16n+15:16n]
 );
 
     wire [13:0] entry_ids;                  // {id of seg1, id of seg0}
@@ -41,6 +41,12 @@ module chamber_back_theta #(
     wire [88:0] item;
     wire [78:0] primitive_item;
     wire [15:0] primitive_query;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [4:0]  next_cid;                   // filter readings of phi only
+    wire [9:0]  look_cids;
+    wire [41:0] filter_ids;
+    wire [5:0]  filter_uses;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // LATE KILLS
     // Queries: stream 0 and stream 1 at the selection, both banks of the
@@ -54,7 +60,7 @@ module chamber_back_theta #(
                     entry_ids[13:7], 7'd0, 7'd0, entry_ids[6:0]}),
         .query_uses({primitive_item[73:72], held_uses, primitive_query[15:14], look_uses, 2'b10, 2'b01}),
         .query_killed({written_killed, held_killed, input_killed, look_killed, entry_killed}),
-        .count_recorded(counters[17*16 +: 16]), .count_overwrites(counters[18*16 +: 16])
+        .count_recorded(counters[16*16 +: 16]), .count_overwrites(counters[17*16 +: 16])
     );
 
     // TWO-CHAMBER SELECTION
@@ -72,27 +78,28 @@ module chamber_back_theta #(
     global_coords #(.IMAGE("THETA"), .GROUP(GROUP), .ROM_DIR(ROM_DIR)) coords (
         .clk(clk), .rst(rst),
         .in_valid(item_valid), .in_item(item),
-        .kill_valid(2'b00), .kill_stamp(12'd0), .kill_cid(10'd0),
         .out_valid(primitive_valid), .out_item(primitive_item),
-        .next_address(next_address), .later_address(later_address), .next_query(primitive_query),
-        .count_converted(counters[6*16 +: 16]), .count_filter_kills(counters[7*16 +: 16])
+        .next_address(next_address), .later_address(later_address), .next_cid(next_cid),
+        .next_query(primitive_query),
+        .count_converted(counters[6*16 +: 16])
     );
 
     // SCHEDULER
     output_scheduler scheduler (
         .clk(clk), .rst(rst), .phase(phase), .core_bx(core_bx),
         .item_valid(primitive_valid), .item(primitive_item),
-        .kill_valid(2'b00), .kill_stamp(12'd0), .kill_cid(10'd0),
         .next_address(next_address), .later_address(later_address), .input_killed(input_killed),
         .held_ids(held_ids), .held_uses(held_uses), .held_killed(held_killed),
         .written_killed(written_killed),
         .look_ids(look_ids), .look_uses(look_uses), .look_killed(look_killed),
+        .look_cids(look_cids), .filter_records(72'd0), .filter_ids(filter_ids),
+        .filter_uses(filter_uses), .filter_named(3'b000),
         .slot_valid(slot_valid), .slot(slot), .slot_bx(slot_bx),
-        .count_received(counters[8*16 +: 16]), .count_late_drops(counters[9*16 +: 16]),
-        .count_slot_drops(counters[10*16 +: 16]), .count_filter_cancels(counters[11*16 +: 16]),
-        .count_late_cancels(counters[12*16 +: 16]), .count_sent(counters[13*16 +: 16]),
-        .count_empty_slots(counters[14*16 +: 16]), .count_filter_kill_misses(counters[15*16 +: 16]),
-        .count_late_kill_misses(counters[16*16 +: 16]), .count_crowded_losses(counters[19*16 +: 16])
+        .count_received(counters[7*16 +: 16]), .count_late_drops(counters[8*16 +: 16]),
+        .count_slot_drops(counters[9*16 +: 16]), .count_filter_cancels(counters[10*16 +: 16]),
+        .count_late_cancels(counters[11*16 +: 16]), .count_sent(counters[12*16 +: 16]),
+        .count_empty_slots(counters[13*16 +: 16]), .count_filter_kill_misses(counters[14*16 +: 16]),
+        .count_late_kill_misses(counters[15*16 +: 16]), .count_crowded_losses(counters[18*16 +: 16])
     );
 
 endmodule

@@ -122,7 +122,7 @@ module dttp_core #(
 
             for (g = 0; g < 4; g = g + 1) begin : chamber_back
                 /* verilator lint_off UNUSEDSIGNAL */
-                wire [335:0] counters;
+                wire [319:0] counters;
                 /* verilator lint_on UNUSEDSIGNAL */
 
                 chamber_back_phi #(
@@ -147,7 +147,7 @@ module dttp_core #(
         end else begin : theta
             for (g = 0; g < 4; g = g + 1) begin : chamber_back
                 /* verilator lint_off UNUSEDSIGNAL */
-                wire [319:0] counters;
+                wire [303:0] counters;
                 /* verilator lint_on UNUSEDSIGNAL */
 
                 chamber_back_theta #(

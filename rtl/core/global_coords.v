@@ -10,20 +10,14 @@ module global_coords #(
     input  wire        in_valid,
     input  wire [88:0] in_item,          // coordinate item
 
-    input  wire [1:0]  kill_valid,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [11:0] kill_stamp,       // not needed to tell the items apart
-    /* verilator lint_on UNUSEDSIGNAL */
-    input  wire [9:0]  kill_cid,
-
     output reg         out_valid,
     output reg  [78:0] out_item,         // primitive item
     output wire [4:0]  next_address,     // stamp[4:0] of the item due on the output in the next cycle
     output wire [4:0]  later_address,    // the same two cycles ahead
+    output wire [4:0]  next_cid,         // cid of the next cycle's out_item
     output reg  [15:0] next_query,       // {uses, id1, id0} of the next cycle's out_item, for the late-kill query
 
-    output reg  [15:0] count_converted,
-    output reg  [15:0] count_filter_kills
+    output reg  [15:0] count_converted
 );
 
     localparam [7:0] DIGIT = "0" + GROUP;
@@ -35,20 +29,6 @@ module global_coords #(
     localparam POSITION_ROM = IMAGE == "PHI" ? PHI_ROM : THETA_ROM;
     /* verilator lint_on WIDTHEXPAND */
     localparam SLOPE_ROM    = {ROM_DIR, "atan_slope.hex"};
-
-    // Kill match on the cid alone. The items in flight and the filter's
-    // victims were all accepted within 20 candidates of each other, so their
-    // cids differ unless they are the same candidate. The kill ports are
-    // arguments, so a continuous assignment that calls the function is
-    // sensitive to them in every simulator.
-    function killed;
-        input [1:0]  valid;
-        input [9:0]  cids;
-        input [4:0]  cid;
-        begin
-            killed = (valid[0] && cids[4:0] == cid) || (valid[1] && cids[9:5] == cid);
-        end
-    endfunction
 
     // COEFFICIENT ROMS
     (* ram_style = "block" *)
@@ -85,10 +65,8 @@ module global_coords #(
     reg  [9:0]       d_position0;
     reg  [4:0]       d_slope0;
 
-    wire in_killed = killed(kill_valid, kill_cid, in_item[88:84]);
-
     always @(posedge clk) begin
-        v0          <= in_valid && !in_killed && !rst;
+        v0          <= in_valid && !rst;
         carry0      <= in_item[88:50];
         head0       <= {in_item[2:0], in_chamber, in_t0[11:0]};
         d_position0 <= in_position[9:0];
@@ -99,8 +77,7 @@ module global_coords #(
     reg  signed [17:0] a_position1, a_slope1;
 
     always @(posedge clk) begin
-        v1          <= v0 && !killed(kill_valid, kill_cid, carry0[38:34])
-                       && !rst;
+        v1          <= v0 && !rst;
         carry1      <= carry0;
         head1       <= head0;
         a_position1 <= position_row[35:18];
@@ -123,8 +100,7 @@ module global_coords #(
     reg  signed [19:0] base_slope2;            // A_slope + 68
 
     always @(posedge clk) begin
-        v2                <= v1 && !killed(kill_valid, kill_cid, carry1[38:34])
-                             && !rst;
+        v2                <= v1 && !rst;
         carry2            <= carry1;
         head2             <= head1;
         base_position2    <= {{2{a_position1[17]}}, a_position1} + 20'sd4;
@@ -134,6 +110,7 @@ module global_coords #(
     // STAGE 3, SUMS AND CLAMPS
     assign next_address  = carry2[16:12];
     assign later_address = carry1[16:12];
+    assign next_cid      = carry2[38:34];
 
     wire signed [11:0] step_position = step_position2;
     wire signed [13:0] step_slope    = step_slope2;
@@ -159,7 +136,7 @@ module global_coords #(
         if (rst)
             out_valid <= 1'b0;
         else
-            out_valid <= v2 && !killed(kill_valid, kill_cid, carry2[38:34]);
+            out_valid <= v2;
         if (v2)
             out_item <= {carry2, head2, phi, bending};
     end
@@ -171,23 +148,15 @@ module global_coords #(
         next_query <= carry1[33:18];
 
     // COUNTERS
-    wire [3:0] kill_events = {v2 && killed(kill_valid, kill_cid, carry2[38:34]),
-                              v1 && killed(kill_valid, kill_cid, carry1[38:34]),
-                              v0 && killed(kill_valid, kill_cid, carry0[38:34]),
-                              in_valid && in_killed};
-
-    reg  [4:0] events;               // {kills, converted}
+    reg converted;
 
     always @(posedge clk) begin
         if (rst) begin
-            events             <= 5'd0;
-            count_converted    <= 16'd0;
-            count_filter_kills <= 16'd0;
+            converted       <= 1'b0;
+            count_converted <= 16'd0;
         end else begin
-            events             <= {kill_events, in_valid && !in_killed};
-            count_converted    <= count_converted + {15'd0, events[0]};
-            count_filter_kills <= count_filter_kills + {15'd0, events[1]} + {15'd0, events[2]}
-                                  + {15'd0, events[3]} + {15'd0, events[4]};
+            converted       <= in_valid;
+            count_converted <= count_converted + {15'd0, converted};
         end
     end
 

@@ -2,7 +2,8 @@
 module late_kill_table #(
     parameter QUERIES = 3,
     parameter [QUERIES-1:0] DIRECT = 0,  // queries left to synthesis, which maps them shallower
-    parameter [QUERIES-1:0] EARLY  = 0   // queries asked one cycle ahead, answered from a register
+    parameter [QUERIES-1:0] EARLY  = 0,  // queries asked one cycle ahead, answered from a register
+    parameter [QUERIES-1:0] ALL    = 0   // queries that need every used id named, same cycle only
 ) (
     input  wire                   clk,
     input  wire                   rst,
@@ -119,6 +120,20 @@ module late_kill_table #(
                     answer <= !rst && (hit_next0 || hit_next1);
 
                 assign query_killed[r] = answer;
+            end else if (ALL[r]) begin : every
+                // Each id is looked up whether it is used or not, and an id
+                // that is not used counts as named.
+                wire       hit0, hit1;
+                wire [1:0] used = query_uses[2*r +: 2];
+
+                late_kill_lookup #(.DIRECT(DIRECT[r])) lookup0 (
+                    .set(fresh[31:0]), .generation(record_gen[63:0]),
+                    .id(query_ids[14*r +: 7]), .used(1'b1), .named(hit0));
+                late_kill_lookup #(.DIRECT(DIRECT[r])) lookup1 (
+                    .set(fresh[63:32]), .generation(record_gen[127:64]),
+                    .id(query_ids[14*r+7 +: 7]), .used(1'b1), .named(hit1));
+
+                assign query_killed[r] = |used && (hit0 || !used[0]) && (hit1 || !used[1]);
             end else begin : same_cycle
                 wire hit0, hit1;
 

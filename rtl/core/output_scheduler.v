@@ -1,5 +1,7 @@
 // Output scheduler holding every primitive until its slot 32 BX after its stamp.
-module output_scheduler (
+module output_scheduler #(
+    parameter FILTER = 0                 // phi: read the chamber filter before the handoff
+) (
     input  wire        clk,
     input  wire        rst,
     input  wire        phase,
@@ -7,10 +9,6 @@ module output_scheduler (
 
     input  wire        item_valid,
     input  wire [78:0] item,             // primitive item
-
-    input  wire [1:0]  kill_valid,
-    input  wire [11:0] kill_stamp,
-    input  wire [9:0]  kill_cid,
 
     input  wire [4:0]  next_address,     // stamp[4:0] of the item due on the input in the next cycle
     input  wire [4:0]  later_address,    // the same two cycles ahead
@@ -24,6 +22,17 @@ module output_scheduler (
     output wire [27:0] look_ids,         // queries for the next handoff or last look, bank b
     output wire [3:0]  look_uses,        // at [14b+13:14b] and [2b+1:2b]
     input  wire [1:0]  look_killed,      // their answers, same cycle
+
+    // chamber filter readings, phi only
+    output wire [9:0]  look_cids,        // cids of both banks of the handoff or last look two cycles ahead
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [71:0] filter_records,   // records of bank 0, bank 1, the input item and the next item
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire [41:0] filter_ids,       // queries for bank 0, bank 1 and the next item, every id named
+    output wire [5:0]  filter_uses,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [2:0]  filter_named,     // their answers, same cycle
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output reg         slot_valid,
     output reg  [39:0] slot,
@@ -42,7 +51,6 @@ module output_scheduler (
 );
 
     localparam [6:0] LAST_ARRIVAL = 7'd59;
-    localparam [6:0] LAST_HELD    = 7'd60;       // phase 0 of BX s + 30, before the handoff
     localparam [5:0] HANDOFF_AHEAD = 6'd36;      // stamp b + 2 - 30, three cycles ahead of phase 0
     localparam [5:0] LOOK_AHEAD    = 6'd27;      // stamp b + 1 - 38, three cycles ahead of phase 1
 
@@ -109,47 +117,8 @@ module output_scheduler (
     assign look_ids  = {later_look_ids[29:16], later_look_ids[13:0]};
     assign look_uses = {later_look_ids[31:30], later_look_ids[15:14]};
 
-    // FILTER KILLS
-    // A kill can only name the entry of its stamp, so that entry's tags are
-    // read in both banks.
-    wire [1:0] kill_held, kill_sent;
-    wire [3:0] kill_bank;                        // port p names bank b at [2p+b]
-    wire [3:0] kill_at_input, kill_at_look;      // the same at the input and look entries
-    reg  [9:0] held_cid;                         // cid of input entry bank b at [5b+4:5b]
-    reg  [11:0] look_tag;                        // tag of bank b at [6b+5:6b]
-    genvar p, k;
-
-    generate
-        for (p = 0; p < 2; p = p + 1) begin : port
-            wire [5:0] stamp = kill_stamp[6*p +: 6];
-            wire [5:0] delay = core_bx - stamp;
-            wire [11:0] tag = {tag_ram1[stamp[4:0]], tag_ram0[stamp[4:0]]};
-            wire [1:0]  victim_occupied;
-
-            for (k = 0; k < 2; k = k + 1) begin : bank
-                back_mux32 occupied_select (.data(occupied[32*k +: 32]), .select(stamp[4:0]),
-                                            .out(victim_occupied[k]));
-                assign kill_bank[2*p+k] = kill_valid[p]
-                                          && tag[6*k +: 6] == {stamp[5], kill_cid[5*p +: 5]};
-            end
-
-            wire named = |(kill_bank[2*p +: 2] & victim_occupied);
-
-            assign kill_held[p] = named && {delay, phase} <= LAST_HELD;
-            assign kill_sent[p] = named && {delay, phase} > LAST_HELD;
-
-            // The input and look entries compare with their registered tags.
-            for (k = 0; k < 2; k = k + 1) begin : entry
-                assign kill_at_input[2*p+k] = kill_valid[p] && stamp == in_stamp
-                                              && kill_cid[5*p +: 5] == held_cid[5*k +: 5];
-                assign kill_at_look[2*p+k]  = kill_valid[p] && stamp[4:0] == look_address
-                                              && {stamp[5], kill_cid[5*p +: 5]} == look_tag[6*k +: 6];
-            end
-        end
-    endgenerate
-
-    wire [1:0] kill_input_bank = kill_at_input[1:0] | kill_at_input[3:2];
-    wire [1:0] kill_look_bank  = kill_at_look[1:0] | kill_at_look[3:2];
+    reg  [1:0]  look_high;                       // stamp[5] of bank b
+    genvar k;
 
     // INPUT ENTRY AHEAD
     // The input entry's fields are selected one cycle ahead and taken from
@@ -161,7 +130,6 @@ module output_scheduler (
     wire        next_same  = take && in_address == next_in;
     wire        next_fill  = written && in_address == next_in;
     wire [31:0] next_rank  = {rank_ram1[next_in], rank_ram0[next_in]};
-    wire [9:0]  next_cid   = {tag_ram1[next_in][4:0], tag_ram0[next_in][4:0]};
     wire [1:0]  next_occupied, ahead_occupied;
     wire        next_best, ahead_best, ahead_crowded;
     wire [1:0]  live;                            // input entry's banks hold items of the input stamp
@@ -189,9 +157,7 @@ module output_scheduler (
             back_mux32 ahead_select (.data(occupied[32*k +: 32]), .select(next_look[4:0]),
                                      .out(ahead_occupied[k]));
 
-            wire next_cleared = (kill_bank[k] && kill_stamp[4:0] == next_in)
-                                || (kill_bank[2+k] && kill_stamp[10:6] == next_in)
-                                || (look_clear[k] && look_address == next_in);
+            wire next_cleared = look_clear[k] && look_address == next_in;
             wire chosen = target == k;
 
             assign next_key[15*k +: 15] = next_same && chosen ? in_key
@@ -200,7 +166,6 @@ module output_scheduler (
             always @(posedge clk) begin
                 in_held[k]  <= !rst && ((next_fill && chosen) || (next_occupied[k] && !next_cleared));
                 in_high[k]  <= next_fill && chosen ? in_stamp[5] : next_rank[16*k+15];
-                held_cid[5*k +: 5] <= next_same && chosen ? in_cid : next_cid[5*k +: 5];
                 in_forward[k] <= next_same && chosen;
                 // An item written in this cycle passed the same records at the input.
                 look_forward[k] <= write_bank[k] && in_address == next_look[4:0];
@@ -235,33 +200,83 @@ module output_scheduler (
         look_late  <= look_killed;
     end
 
+    // FILTER READINGS
+    // In phi the filter is read about both items of the next handoff or last
+    // look with the records as they stand one cycle ahead of it, in phase 1
+    // of BX s + 29 for a handoff. The cids are read three cycles ahead and
+    // the filter's records two cycles ahead, where its register takes the
+    // verdict of that cycle, so the table queries start from registers. An
+    // item written in either of the last two input cycles has its own
+    // reading: the filter reads the input item beside the banks, and the
+    // item that comes next.
+    wire [1:0] look_dead;
+
+    generate
+        if (FILTER) begin : reading
+            reg  [4:0]  early_look;              // address of the handoff or last look three cycles ahead
+            reg  [9:0]  early_cids;              // cids of both banks at early_look
+            reg  [1:0]  read_written;            // bank written by the input item that the filter read
+            reg  [1:0]  dead_bank;
+            reg         dead_next;
+
+            always @(posedge clk) begin
+                early_look   <= core_bx[4:0] + (phase ? 5'd28 : 5'd4);
+                early_cids   <= {write_bank[1] && in_address == early_look ? in_cid : tag_ram1[early_look][4:0],
+                                 write_bank[0] && in_address == early_look ? in_cid : tag_ram0[early_look][4:0]};
+                read_written <= {write_bank[1] && in_address == later_look[4:0],
+                                 write_bank[0] && in_address == later_look[4:0]};
+            end
+
+            assign look_cids = early_cids;
+
+            wire [17:0] record0 = read_written[0] ? filter_records[36 +: 18] : filter_records[0 +: 18];
+            wire [17:0] record1 = read_written[1] ? filter_records[36 +: 18] : filter_records[18 +: 18];
+            wire [17:0] record2 = filter_records[54 +: 18];
+
+            // Record {k1, k0, k1 set, k0 set, blocked, loser}. The queries take
+            // {id1, id0} = {k0, k1}, since k0 is an SL3 id and k1 an SL1 id.
+            assign filter_ids  = {record2[10:4], record2[17:11], record1[10:4], record1[17:11],
+                                  record0[10:4], record0[17:11]};
+            assign filter_uses = {record2[2], record2[3], record1[2], record1[3], record0[2], record0[3]};
+
+            wire [2:0] dead = {record2[0], record1[0], record0[0]}
+                              & ~({!record2[1], !record1[1], !record0[1]} & filter_named);
+
+            always @(posedge clk) begin
+                dead_bank <= dead[1:0];
+                dead_next <= dead[2];
+            end
+
+            assign look_dead = (look_forward & {2{dead_next}}) | (~look_forward & dead_bank);
+        end else begin : no_reading
+            assign look_cids   = 10'd0;
+            assign filter_ids  = 42'd0;
+            assign filter_uses = 6'd0;
+            assign look_dead   = 2'b00;
+        end
+    endgenerate
+
     // HANDOFF AND LAST LOOK
-    // The best item that no kill names is sent, otherwise the other one.
-    wire [1:0]  look_match = look_occupied & ~({look_tag[11], look_tag[5]} ^ {2{look_stamp[5]}});
-    wire [1:0]  look_live  = look_match & ~kill_look_bank;
+    // The best item that neither the table names nor the filter reads dead
+    // is sent, otherwise the other one.
+    wire [1:0]  look_live  = look_occupied & ~(look_high ^ {2{look_stamp[5]}});
     wire [1:0]  look_kill  = look_late & ~look_forward;
-    wire [1:0]  sendable   = look_live & ~look_kill;
+    wire [1:0]  sendable   = look_live & ~look_kill & ~look_dead;
     wire        look_bank  = sendable[look_best] ? look_best : !look_best;
     wire [39:0] look_slot  = look_bank ? slot_ram1[look_address] : slot_ram0[look_address];
 
     wire handoff      = !phase;
     wire handoff_send = handoff && |sendable;
     wire [1:0] handoff_kill = {2{handoff}} & look_live & look_kill;
+    wire [1:0] handoff_dead = {2{handoff}} & look_live & ~look_kill & look_dead;
     wire handoff_drop = handoff && &sendable;
     wire last_look_kill = phase && |(look_live & look_kill);
+    wire last_look_dead = phase && |(look_live & ~look_kill & look_dead);
 
     // A handoff clears every item of the entry but the one it sends.
-    assign look_clear = look_match & ({2{phase}} | ~({2{handoff_send}} & {look_bank, !look_bank}));
+    assign look_clear = look_live & ({2{phase}} | ~({2{handoff_send}} & {look_bank, !look_bank}));
 
     // WRITE
-    // The input item is matched on its cid alone, as in the global
-    // coordinates. It and every victim of the filter were accepted within 17
-    // candidates of each other, so their cids differ unless they are the
-    // same candidate. Take is written out in its kill terms, which synthesis
-    // otherwise chains behind the event logic.
-    (* keep *) wire kill_input = (kill_valid[0] && kill_cid[4:0] == in_cid)
-                                 || (kill_valid[1] && kill_cid[9:5] == in_cid);
-
     // The deadline test is made one cycle ahead for both values of
     // stamp[5], from next_address and the next cycle's BX count, so the
     // write decision does not wait for the age subtraction.
@@ -274,15 +289,14 @@ module output_scheduler (
         late_by_high <= {{age_high, !phase} > LAST_ARRIVAL, {age_low, !phase} > LAST_ARRIVAL};
 
     wire       in_late   = late_by_high[in_stamp[5]];
-    wire       in_cancelled = item_valid && kill_input;
-    wire       in_late_kill = item_valid && !in_cancelled && input_killed;
-    wire       arriving  = item_valid && !in_cancelled && !in_late_kill;
+    wire       in_late_kill = item_valid && input_killed;
+    wire       arriving  = item_valid && !in_late_kill;
     assign     written   = arriving && !in_late;
 
     // The input goes to a free bank, or else to the runner-up's bank if it
-    // beats that item. A held item that a kill or the table names in this
-    // cycle is not live, and its bank is free.
-    wire [1:0] matching = in_held & ~(in_high ^ {2{in_stamp[5]}}) & ~kill_input_bank;
+    // beats that item. A held item that the table names in this cycle is
+    // not live, and its bank is free.
+    wire [1:0] matching = in_held & ~(in_high ^ {2{in_stamp[5]}});
     wire [1:0] replaced = matching & held_named;
     assign live = matching & ~held_named;
 
@@ -296,8 +310,7 @@ module output_scheduler (
     assign target    = live[0] && !(live[1] && in_best);
     assign take_best = live[!target] && !wins[!target] ? !target : target;
 
-    (* keep *) wire take_unless_killed = !rst && item_valid && !in_late && !kill_input
-                                         && (!crowd || wins_runner);
+    (* keep *) wire take_unless_killed = !rst && item_valid && !in_late && (!crowd || wins_runner);
 
     assign take = take_unless_killed && !input_killed;
 
@@ -322,19 +335,17 @@ module output_scheduler (
     // registers. The look entries of two cycles in a row are 8 or 9 apart,
     // so the look entry is never the one ahead, and its clear is left out.
     wire [4:0]  ahead_address = next_look[4:0];
-    wire [11:0] ahead_tag     = {tag_ram1[ahead_address], tag_ram0[ahead_address]};
+    wire [1:0]  ahead_high    = {tag_ram1[ahead_address][5], tag_ram0[ahead_address][5]};
     wire        ahead_fill    = written && in_address == ahead_address;
 
     generate
         for (k = 0; k < 2; k = k + 1) begin : look_ahead
-            wire set     = fill_bank[k] && in_address == ahead_address;
-            wire cleared = (kill_bank[k] && kill_stamp[4:0] == ahead_address)
-                           || (kill_bank[2+k] && kill_stamp[10:6] == ahead_address);
+            wire set = fill_bank[k] && in_address == ahead_address;
 
             always @(posedge clk) begin
-                look_occupied[k]    <= !rst && (set || (ahead_occupied[k] && !cleared));
-                look_tag[6*k +: 6]  <= write_bank[k] && in_address == ahead_address
-                                       ? {in_stamp[5], in_cid} : ahead_tag[6*k +: 6];
+                look_occupied[k]    <= !rst && (set || ahead_occupied[k]);
+                look_high[k]        <= write_bank[k] && in_address == ahead_address
+                                       ? in_stamp[5] : ahead_high[k];
             end
         end
     endgenerate
@@ -358,9 +369,7 @@ module output_scheduler (
     generate
         for (k = 0; k < 2; k = k + 1) begin : bits
             wire [31:0] set_entry   = {31'd0, fill_bank[k]} << in_address;
-            wire [31:0] clear_entry = ({31'd0, kill_bank[k]} << kill_stamp[4:0])
-                                    | ({31'd0, kill_bank[2+k]} << kill_stamp[10:6])
-                                    | ({31'd0, look_clear[k]} << look_address);
+            wire [31:0] clear_entry = {31'd0, look_clear[k]} << look_address;
             integer i;
 
             always @(posedge clk)
@@ -399,11 +408,11 @@ module output_scheduler (
     // COUNTERS
     // An empty slot is counted from the output register, which is one cycle
     // behind the handoff like the event register.
-    reg  [15:0] events;
+    reg  [13:0] events;
 
     always @(posedge clk) begin
         if (rst) begin
-            events                   <= 16'd0;
+            events                   <= 14'd0;
             count_received           <= 16'd0;
             count_late_drops         <= 16'd0;
             count_slot_drops         <= 16'd0;
@@ -416,22 +425,20 @@ module output_scheduler (
             count_crowded_losses     <= 16'd0;
         end else begin
             events <= {written && replaced[target], handoff && !(|sendable) && look_crowded,
-                       handoff_drop, handoff_kill[1],
-                       kill_sent, kill_held, last_look_kill, handoff_send, handoff_kill[0],
-                       in_late_kill, in_cancelled, written && crowd, arriving && in_late, item_valid};
+                       handoff_drop, handoff_kill[1], last_look_dead, handoff_dead,
+                       last_look_kill, handoff_send, handoff_kill[0], in_late_kill,
+                       written && crowd, arriving && in_late, item_valid};
             count_received           <= count_received + {15'd0, events[0]};
             count_late_drops         <= count_late_drops + {15'd0, events[1]};
-            count_slot_drops         <= count_slot_drops + {15'd0, events[2]} + {15'd0, events[13]};
-            count_filter_cancels     <= count_filter_cancels + {15'd0, events[3]}
-                                        + {15'd0, events[8]} + {15'd0, events[9]};
-            count_late_cancels       <= count_late_cancels + {15'd0, events[4]} + {15'd0, events[5]}
-                                        + {15'd0, events[12]} + {15'd0, events[15]};
-            count_sent               <= count_sent + {15'd0, events[6]};
+            count_slot_drops         <= count_slot_drops + {15'd0, events[2]} + {15'd0, events[11]};
+            count_filter_cancels     <= count_filter_cancels + {15'd0, events[7]} + {15'd0, events[8]};
+            count_late_cancels       <= count_late_cancels + {15'd0, events[3]} + {15'd0, events[4]}
+                                        + {15'd0, events[10]} + {15'd0, events[13]};
+            count_sent               <= count_sent + {15'd0, events[5]};
             count_empty_slots        <= count_empty_slots + {15'd0, slot_valid && slot == 40'd0};
-            count_filter_kill_misses <= count_filter_kill_misses + {15'd0, events[10]}
-                                        + {15'd0, events[11]};
-            count_late_kill_misses   <= count_late_kill_misses + {15'd0, events[7]};
-            count_crowded_losses     <= count_crowded_losses + {15'd0, events[14]};
+            count_filter_kill_misses <= count_filter_kill_misses + {15'd0, events[9]};
+            count_late_kill_misses   <= count_late_kill_misses + {15'd0, events[6]};
+            count_crowded_losses     <= count_crowded_losses + {15'd0, events[12]};
         end
     end
 

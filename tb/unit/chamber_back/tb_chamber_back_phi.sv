@@ -5,8 +5,8 @@ module tb_chamber_back_phi;
     parameter ROM_DIR = "rtl/rom/";
 
     localparam IN_PORTS     = 9;
-    localparam OUT_PORTS    = 24;
-    localparam COUNTER_BITS = 336;
+    localparam OUT_PORTS    = 23;
+    localparam COUNTER_BITS = 320;
     localparam MAX_ROWS     = 16384;
     localparam SHOW         = 12;
 

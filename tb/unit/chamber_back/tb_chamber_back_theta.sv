@@ -5,8 +5,8 @@ module tb_chamber_back_theta;
     parameter ROM_DIR = "rtl/rom/";
 
     localparam IN_PORTS     = 10;
-    localparam OUT_PORTS    = 23;
-    localparam COUNTER_BITS = 320;
+    localparam OUT_PORTS    = 22;
+    localparam COUNTER_BITS = 304;
     localparam MAX_ROWS     = 16384;
     localparam SHOW         = 12;
 

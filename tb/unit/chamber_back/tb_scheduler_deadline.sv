@@ -24,10 +24,10 @@ module tb_scheduler_deadline;
     output_scheduler dut (
         .clk(clk), .rst(rst), .phase(phase), .core_bx(core_bx),
         .item_valid(item_valid), .item(item),
-        .kill_valid(2'b00), .kill_stamp(12'd0), .kill_cid(10'd0),
         .next_address(next_address), .later_address(5'd0), .input_killed(1'b0),
         .held_ids(), .held_uses(), .held_killed(2'b00), .written_killed(1'b0),
         .look_ids(look_ids), .look_uses(look_uses), .look_killed(2'b00),
+        .look_cids(), .filter_records(72'd0), .filter_ids(), .filter_uses(), .filter_named(3'b000),
         .slot_valid(slot_valid), .slot(slot), .slot_bx(slot_bx),
         .count_received(received), .count_late_drops(late_drops), .count_slot_drops(slot_drops),
         .count_filter_cancels(filter_cancels), .count_late_cancels(late_cancels), .count_sent(sent),

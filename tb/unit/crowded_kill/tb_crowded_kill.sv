@@ -34,7 +34,7 @@ module tb_crowded_kill;
     wire         slot_valid;
     wire [39:0]  slot;
     wire [5:0]   slot_bx;
-    wire [319:0] counters;
+    wire [303:0] counters;
 
     chamber_back_theta #(.GROUP(GROUP), .ROM_DIR(ROM_DIR)) dut (
         .clk(clk), .rst(rst), .phase(phase), .core_bx(core_bx),

@@ -34,7 +34,7 @@ module tb_filter_port;
     wire         slot_valid;
     wire [39:0]  slot;
     wire [5:0]   slot_bx;
-    wire [335:0] counters;
+    wire [319:0] counters;
 
     chamber_back_phi #(.GROUP(GROUP), .ROM_DIR(ROM_DIR)) dut (
         .clk(clk), .rst(rst), .phase(phase), .core_bx(core_bx),

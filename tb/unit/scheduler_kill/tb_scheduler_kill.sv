@@ -38,7 +38,7 @@ module tb_scheduler_kill;
     wire         theta_slot_valid;
     wire [39:0]  theta_slot;
     wire [5:0]   theta_slot_bx;
-    wire [319:0] theta_counters;
+    wire [303:0] theta_counters;
 
     // Only the image under test is built, which halves the run time.
     generate
@@ -62,7 +62,7 @@ module tb_scheduler_kill;
     wire         phi_slot_valid;
     wire [39:0]  phi_slot;
     wire [5:0]   phi_slot_bx;
-    wire [335:0] phi_counters;
+    wire [319:0] phi_counters;
 
     generate
         if (IMAGE == "PHI") begin : phi_image
@@ -308,24 +308,23 @@ module tb_scheduler_kill;
             check_counter(name, "overflow_drops", theta_counters[4*16 +: 16], 0);
             check_counter(name, "selection late_drops", theta_counters[5*16 +: 16], 0);
             check_counter(name, "converted", theta_counters[6*16 +: 16], released);
-            check_counter(name, "coordinates filter_kills", theta_counters[7*16 +: 16], 0);
-            check_counter(name, "received", theta_counters[8*16 +: 16], released);
-            check_counter(name, "scheduler late_drops", theta_counters[9*16 +: 16], 0);
+            check_counter(name, "received", theta_counters[7*16 +: 16], released);
+            check_counter(name, "scheduler late_drops", theta_counters[8*16 +: 16], 0);
             if (slot_drops >= 0) begin
-                check_counter(name, "slot_drops", theta_counters[10*16 +: 16], slot_drops);
-                check_counter(name, "late_cancels", theta_counters[12*16 +: 16], late_cancels);
+                check_counter(name, "slot_drops", theta_counters[9*16 +: 16], slot_drops);
+                check_counter(name, "late_cancels", theta_counters[11*16 +: 16], late_cancels);
             end else begin
                 check_counter(name, "slot_drops + late_cancels",
-                              theta_counters[10*16 +: 16] + theta_counters[12*16 +: 16], late_cancels);
+                              theta_counters[9*16 +: 16] + theta_counters[11*16 +: 16], late_cancels);
             end
-            check_counter(name, "filter_cancels", theta_counters[11*16 +: 16], 0);
-            check_counter(name, "sent", theta_counters[13*16 +: 16], sent);
-            check_counter(name, "empty_slots", theta_counters[14*16 +: 16], slots - sent);
-            check_counter(name, "filter_kill_misses", theta_counters[15*16 +: 16], 0);
-            check_counter(name, "late_kill_misses", theta_counters[16*16 +: 16], late_kill_misses);
-            check_counter(name, "recorded", theta_counters[17*16 +: 16], recorded);
-            check_counter(name, "overwrites", theta_counters[18*16 +: 16], 0);
-            check_counter(name, "crowded_losses", theta_counters[19*16 +: 16], 0);
+            check_counter(name, "filter_cancels", theta_counters[10*16 +: 16], 0);
+            check_counter(name, "sent", theta_counters[12*16 +: 16], sent);
+            check_counter(name, "empty_slots", theta_counters[13*16 +: 16], slots - sent);
+            check_counter(name, "filter_kill_misses", theta_counters[14*16 +: 16], 0);
+            check_counter(name, "late_kill_misses", theta_counters[15*16 +: 16], late_kill_misses);
+            check_counter(name, "recorded", theta_counters[16*16 +: 16], recorded);
+            check_counter(name, "overwrites", theta_counters[17*16 +: 16], 0);
+            check_counter(name, "crowded_losses", theta_counters[18*16 +: 16], 0);
             end_scenario(name);
         end
     endtask
@@ -389,8 +388,8 @@ module tb_scheduler_kill;
             end
 
             // Every entry outlives its expiry at BX stamp + 32 inside the scenario
-            // unless C kills it. Every filter kill waits for its slot's handoff,
-            // so a losing C is cancelled in the scheduler.
+            // unless C kills it. The loser of A and C is cancelled at its own
+            // handoff, when the scheduler reads the filter about it.
             check_counter(name, "candidates", phi_counters[0*16 +: 16], entered);
             check_counter(name, "filter entry_late_kills", phi_counters[1*16 +: 16], 0);
             check_counter(name, "filter late_drops", phi_counters[2*16 +: 16], 0);
@@ -399,24 +398,23 @@ module tb_scheduler_kill;
             check_counter(name, "entries_killed", phi_counters[5*16 +: 16], c_wins);
             check_counter(name, "expired", phi_counters[6*16 +: 16], entered - 1 * (enter_c >= 0));
             check_counter(name, "converted", phi_counters[7*16 +: 16], entered);
-            check_counter(name, "coordinates filter_kills", phi_counters[8*16 +: 16], 0);
-            check_counter(name, "received", phi_counters[9*16 +: 16], entered);
-            check_counter(name, "scheduler late_drops", phi_counters[10*16 +: 16], 0);
+            check_counter(name, "received", phi_counters[8*16 +: 16], entered);
+            check_counter(name, "scheduler late_drops", phi_counters[9*16 +: 16], 0);
             if (slot_drops >= 0) begin
-                check_counter(name, "slot_drops", phi_counters[11*16 +: 16], slot_drops);
-                check_counter(name, "late_cancels", phi_counters[13*16 +: 16], late_cancels);
+                check_counter(name, "slot_drops", phi_counters[10*16 +: 16], slot_drops);
+                check_counter(name, "late_cancels", phi_counters[12*16 +: 16], late_cancels);
             end else begin
                 check_counter(name, "slot_drops + late_cancels",
-                              phi_counters[11*16 +: 16] + phi_counters[13*16 +: 16], late_cancels);
+                              phi_counters[10*16 +: 16] + phi_counters[12*16 +: 16], late_cancels);
             end
-            check_counter(name, "filter_cancels", phi_counters[12*16 +: 16], c_wins + c_loses);
-            check_counter(name, "sent", phi_counters[14*16 +: 16], sent);
-            check_counter(name, "empty_slots", phi_counters[15*16 +: 16], slots - sent);
-            check_counter(name, "filter_kill_misses", phi_counters[16*16 +: 16], 0);
-            check_counter(name, "late_kill_misses", phi_counters[17*16 +: 16], late_kill_misses);
-            check_counter(name, "recorded", phi_counters[18*16 +: 16], recorded);
-            check_counter(name, "overwrites", phi_counters[19*16 +: 16], 0);
-            check_counter(name, "crowded_losses", phi_counters[20*16 +: 16], 0);
+            check_counter(name, "filter_cancels", phi_counters[11*16 +: 16], c_wins + c_loses);
+            check_counter(name, "sent", phi_counters[13*16 +: 16], sent);
+            check_counter(name, "empty_slots", phi_counters[14*16 +: 16], slots - sent);
+            check_counter(name, "filter_kill_misses", phi_counters[15*16 +: 16], 0);
+            check_counter(name, "late_kill_misses", phi_counters[16*16 +: 16], late_kill_misses);
+            check_counter(name, "recorded", phi_counters[17*16 +: 16], recorded);
+            check_counter(name, "overwrites", phi_counters[18*16 +: 16], 0);
+            check_counter(name, "crowded_losses", phi_counters[19*16 +: 16], 0);
             end_scenario(name);
         end
     endtask
