@@ -350,6 +350,40 @@ after the theta image had been placed and routed.
      - theta ``core_clk`` 77.71 and 72.63 MHz on seeds 1 and 2 of
        2907dbd, ``sys_clk`` met; phi not routed (README known issues 1,
        2, 25, 36)
+   * - 30
+     - In phi, three losers L1 to L3 of stamp s (six hits, no common
+       segment) enter at s + 23 to s + 25 and lose at s + 26 to s + 28 to
+       K1 to K3 of stamp s + 1, each sharing one segment with one of them.
+       The two kill lanes carry the first two kills, the third arrives
+       after the handoff, and a loser is sent in BX s + 32 beside its live
+       killer. Older killers (K1, L1, K2, L2, K3, L3 at s + 22 to s + 27)
+       and a loser beaten at phase 0 of s + 29 while both lanes are busy
+       fail in the same way.
+     - S
+     - The filter no longer sends kills. Each history slot keeps a loser
+       bit, and the scheduler reads the filter about both held items of
+       the entry in phase 1 of BX s + 29, by ``cid``, and cancels a dead
+       one at the handoff. Any number of losers of one stamp is covered.
+     - model tests (three and four losers of one stamp, the last verdict
+       before the reading); back-end vectors; ``tb/unit/filter_port``
+       (shared set)
+     - pass
+   * - 31
+     - In phi, L (stamp s, SL1 a, SL3 b) loses to K1 (stamp s - 1, SL1 a,
+       SL3 c) and K2 (stamp s + 1, SL1 d, SL3 b), in either entry order.
+       The one killer record of L's verdict names c and d, and a late kill
+       of either at phase 0 of s + 27 reprieves L beside the other, live,
+       killer.
+     - S
+     - Each slot keeps a better-sharer record per segment (the other id
+       of the first better candidate sharing it, and an over bit for a
+       second one), updated by every later verdict. A loser is reprieved
+       only when the late-kill table names every recorded id and no over
+       bit is set. A loser with two better candidates on one segment is
+       never reprieved (chamber filter section, Limits).
+     - model tests (both orders, either killer late-killed); back-end
+       vectors
+     - pass
 
 Changes after the review
 ------------------------

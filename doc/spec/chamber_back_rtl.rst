@@ -7,7 +7,7 @@ late-kill table, the chamber filter (``chamber_filter``), the global
 coordinates (``global_coords``) and the output scheduler
 (``output_scheduler``). ``chamber_back_theta`` holds the same units with the
 two-chamber selection (``theta_select``) in place of the filter, and the
-filter kill ports of the coordinates and the scheduler tied off.
+scheduler's filter reading left off (``FILTER`` 0).
 
 Every unit runs on ``core_clk`` with a synchronous active-high ``rst``.
 While ``rst`` is asserted no input is accepted, and from the cycle after
@@ -48,9 +48,9 @@ A query is made for an item's ``{id1, id0}`` and ``uses``. Every query
 answers in its own cycle on the records written before it and costs two
 32-way selections of three bits (set bit and generation):
 
-- phi: the filter entry (or the killer of lane 1's next kill in a cycle
-  without a candidate), the killer of lane 0's next kill, the two items of
-  the scheduler's next handoff or last look, and the scheduler input,
+- phi: the filter entry, the two items of the scheduler's next handoff or
+  last look, the scheduler input, and the recorded better sharers of the
+  filter readings (below),
 - theta: the selection entry of each stream (one stream each), the two
   items of the next handoff or last look, and the scheduler input.
 
@@ -75,6 +75,12 @@ stream each, so this costs little area.
 
 The scheduler registers the two handoff answers for the next cycle, so the
 handoff and the last look see the records of the cycle before.
+
+The phi filter readings need the table to name every recorded better
+sharer. A query with its bit of ``ALL`` set looks both ids up whatever
+their ``uses`` bits, and answers ``(hit0 or not uses0) and (hit1 or not
+uses1)``, and only when at least one id is used. Its lookups are the same
+trees as those of the other same-cycle queries.
 
 The scheduler's input queries are asked one cycle ahead (bit q of
 ``EARLY``) and answered from a flip-flop of the table, so the scheduler's
@@ -112,6 +118,9 @@ bit, 192 per table.
    * - ``EARLY``
      - parameter
      - queries q with bit q set asked one cycle ahead
+   * - ``ALL``
+     - parameter
+     - queries q with bit q set answer whether every used id is named
    * - ``late_kill_mask0``, ``late_kill_gen0``
      - 32, 64
      - stream 0 ghost filter (phi SL1, theta chamber 2g)
@@ -142,65 +151,58 @@ For a candidate on ``cand`` in cycle c:
      - entry checks on the late-kill query and the deadline, ``cid``
        assigned, coordinate item registered
    * - c + 1
-     - ``item_valid`` and ``item``; SL1 and SL3 ids compared with the 16
-       history slots, ids written to slot ``cid[3:0]``
+     - ``item_valid`` and ``item``; SL1 and SL3 ids and the key compared
+       with the 16 history slots, ids and key written to slot ``cid[3:0]``,
+       the candidate's own better-sharer record formed
    * - c + 2
-     - verdict on the valid bits, record and killer record of slot
-       ``cid[3:0]`` written, losers marked, expiry at phase 0
+     - verdict on the valid bits, records, loser bits and present bits of
+       every slot written, expiry at phase 0
 
-Only the ids, a valid bit and the low five bits of the stamp of every slot
-are flip-flops. The compare stage registers separate SL1 and SL3 match
-vectors. It writes the candidate's ids into its slot at the end of the
-cycle, so the candidate behind compares with them without a bypass. The old
-entry of that slot was compared in the same cycle, and its record and valid
-bit stay until the verdict.
+Every slot keeps in flip-flops its ids, its key ``{quality, ~chi2}``, the
+low five bits of its stamp, its valid, present and loser bits, ``cid[4]``
+and the two better-sharer records. The compare stage registers three
+vectors: the slots with the candidate's SL1 id, those with its SL3 id, and
+those that the candidate beats (its key above theirs). It writes the
+candidate's ids and key into its slot at the end of the cycle, so the
+candidate behind compares with them without a bypass. The old entry of
+that slot was compared in the same cycle, and its stamp and its bits stay
+until the verdict.
 
-Valid entries never share an SL1 id or an SL3 id with each other, so each
-match vector has at most one valid bit, and its slot is encoded from the
-one-hot vector. The record of each slot (the key ``{quality, ~chi2}`` and
-one segment id) is held in distributed RAM, one copy per sharer, and read
-at the sharer's slot. The key orders candidates as the duel does, so
-one magnitude comparison per sharer decides the duel. An entry that shares
-both segments is named once, as the SL1 sharer. The next valid bits are
-formed for both outcomes ahead of the duel, which then only selects. The
-compare stage also registers the candidate's slot as a one-hot vector and
-the OR of the two match vectors, both zero without a valid candidate, so
-each entry's next valid bit takes six LUT4 (two stamp pairs, the expiry,
-one term for each outcome and the selection).
+The verdict needs no look-up. The candidate dies when a valid slot shares
+a segment with it and is not beaten, an OR over the 16 slots of registered
+terms. Valid entries never share an SL1 id or an SL3 id with each other,
+so at most two terms are set. The next valid bits are formed for both
+outcomes ahead of the duel, which then only selects, as are the next loser
+bits.
 
-The SL1 sharer's copy holds the slot's SL3 id and the SL3 sharer's copy its
-SL1 id, so the verdict forms the killer record of the chamber filter section
-without reading the id flip-flops.
-The killer record and the loser's ``{cid[4], stamp}`` are kept in
-distributed RAM by slot. Each slot has flip-flops for a waiting kill, for
-having reached 28 BX at a phase 0, and for the 4-bit slot of the verdict
-that made it a loser, which is written for the candidate's slot and its
-sharers at every verdict. The lowest slot with a waiting kill that is due
-is isolated as ``ready & (~ready + 1)``, the next one in the same way from
-the rest, and both are registered. In the next cycle their stamp, ``cid``
-and killer record are read into the two lane registers, each record
-through its verdict slot, so the distributed RAMs have one read port per
-lane. In the cycle after, lane 0's record is the late-kill query
-``killer_ids`` and lane 1's record is the entry query ``entry_ids`` when
-``cand_valid`` is low, both with ``uses`` 3. Each kill port is loaded from
-its lane unless the lane's answer is set.
+The candidate's own record is formed in the compare stage from the slots
+that will be present at the verdict (the present bits as the verdict of
+the candidate ahead writes them) other than its own, that share a segment
+and that it does not beat. For each segment the OR of those slots' other
+ids, whether there is one and whether there are two or more are
+registered. A record is only used when it has a single sharer, so the OR
+is that sharer's id. At the verdict every other present slot that shares
+a segment and that the candidate beats takes the candidate's other id if
+its set bit is clear, and sets its over bit otherwise.
 
-A sharer whose due flip-flop is set when the candidate wins is not made to
-wait for a pick. Its ``{cid[4], stamp}`` is read at the sharer's slot in
-the verdict stage, by one more read port per sharer, and goes into a lane
-that the reads leave free at the end of that cycle, with the candidate's
-ids as its record. The lane words are selected from the reads and the two
-sharers before the duel is decided, and the duel only gates the valid
-bits. A due sharer that finds no free lane keeps its waiting-kill bit and
-is picked in the next cycle. The next waiting-kill bit is formed for both
-outcomes ahead of the duel, as the valid bits are.
+A reading names a ``cid`` in one cycle and gets the slot's record from a
+register in the next. The register is loaded from the next state of the
+slot, that is from the inputs of its flip-flops, so the reading includes
+the verdict of its own cycle and the answer stands for the start of the
+next cycle, as in the model. The loser bit is selected for both outcomes
+of the duel and then by ``dies``. The record is {``k1``, ``k0``,
+``k1_set``, ``k0_set``, blocked, dead candidate}, where blocked is set by
+either over bit or when no sharer is recorded, and the last bit is the
+loser bit when ``cid[4]`` matches the slot's. There are four readings, all
+16-way selections of 18 bits.
 
 Every candidate enters at most 28 BX after its stamp, and every entry is
 checked at each phase 0 from the BX after its verdict on. Its age at a
 check is therefore 1 to 32, and an entry expires when ``stamp[4:0]`` equals
 ``core_bx[4:0]``. This gives the same result as the age comparison of the
-chamber filter section. The compare is made in every cycle. In a phase 1
-cycle a valid entry is 1 to 31 BX old, so it never matches.
+chamber filter section, for the valid and the present bits. The compare
+is made in every cycle. In a phase 1 cycle a present entry is 1 to 31 BX
+old, so it never matches.
 
 .. list-table:: ``chamber_filter`` ports
    :header-rows: 1
@@ -213,19 +215,18 @@ cycle a valid entry is 1 to 31 BX old, so it never matches.
      - chamber candidate of the refit
    * - ``entry_ids``, ``entry_killed``
      - 14, 1
-     - same-cycle late-kill query with ``uses`` 3, for the candidate, or
-       without one for lane 1's kill of the next cycle
-   * - ``killer_ids``, ``killer_named``
-     - 14, 1
-     - same-cycle late-kill query with ``uses`` 3, for lane 0's kill of
-       the next cycle
+     - same-cycle late-kill query with ``uses`` 3 for the candidate
    * - ``item_valid``, ``item``
      - 1, 89
      - coordinate item, cycle c + 1, ``item`` meaningful with valid only
-   * - ``kill_valid``, ``kill_stamp``, ``kill_cid``
-     - 2, 12, 10
-     - port p at bit p, ``[6p+5:6p]`` and ``[5p+4:5p]``, lane p's kill
-       three cycles after the pick or two after the verdict
+   * - ``read_cid``
+     - 4 × 5
+     - reading r at ``[5r+4:5r]``
+   * - ``read_record``
+     - 4 × 18
+     - its record in the next cycle at ``[18r+17:18r]``: bit 0 dead
+       candidate, 1 blocked, 2 ``k0_set``, 3 ``k1_set``, [10:4] ``k0``,
+       [17:11] ``k1``
    * - ``count_candidates`` to ``count_expired``
      - 7 × 16
      - candidates, entry_late_kills, late_drops, entered, killed_on_entry,
@@ -249,15 +250,10 @@ bending sum is the difference of the two. This equals
 ``A_slope - A_position + 64 + step_slope - step_position`` and takes five
 carry chains instead of six.
 
-``next_address`` is a combinational copy of ``stamp[4:0]`` of the item in
-the last stage before the output register, that is of the item on
-``out_item`` in the next cycle. It feeds the scheduler's entry selection.
-
-A filter kill is matched on ``cid`` alone. The items in the pipeline and
-the filter's victims were all accepted within 20 candidates of each other,
-and ``cid`` counts accepted candidates modulo 32, so two of them share a
-``cid`` only if they are the same candidate. In theta the kill ports are
-tied off.
+``next_address`` and ``next_cid`` are combinational copies of
+``stamp[4:0]`` and ``cid`` of the item in the last stage before the output
+register, that is of the item on ``out_item`` in the next cycle. The first
+feeds the scheduler's entry selection and the second a filter reading.
 
 The output register is loaded only when the last stage holds an item, and
 ``out_item`` is meaningful with ``out_valid`` only. Its flip-flops then
@@ -281,22 +277,19 @@ which drives the output register.
    * - ``in_valid``, ``in_item``
      - 1, 89
      - coordinate item in cycle k
-   * - ``kill_valid``, ``kill_stamp``, ``kill_cid``
-     - 2, 12, 10
-     - filter kills, applied to the input and stages k to k + 2
    * - ``out_valid``, ``out_item``
      - 1, 79
      - primitive item in cycle k + 4
-   * - ``next_address``
-     - 5
-     - ``stamp[4:0]`` of the next cycle's ``out_item``
+   * - ``next_address``, ``next_cid``
+     - 5, 5
+     - ``stamp[4:0]`` and ``cid`` of the next cycle's ``out_item``
    * - ``next_query``
      - 16
      - ``{uses, id1, id0}`` of the next cycle's ``out_item``, for the
        early late-kill query
-   * - ``count_converted``, ``count_filter_kills``
-     - 16, 16
-     - counters
+   * - ``count_converted``
+     - 16
+     - counter
 
 Two-chamber selection
 ~~~~~~~~~~~~~~~~~~~~~
@@ -357,7 +350,7 @@ from a sent one (an item younger than 11 BX can meet a sent item of the
 same address, and then treats its bank as free, as the model does).
 
 At the input a bank is live when it is occupied, its ``stamp[5]`` is the
-input's and no kill of this cycle names it. The input goes to bank 1 if
+input's and the late-kill table does not name it. The input goes to bank 1 if
 bank 0 is live and bank 1 is not the live best, and to bank 0 otherwise.
 It is written if its bank is not live or it beats the item there.
 ``best`` then names the other bank if that is live and the input does not
@@ -368,35 +361,57 @@ unchanged, so the occupied bits and ``best`` are updated on every input
 that reaches the write step, and only the RAM writes wait for the
 comparison.
 
-At the handoff each occupied bank whose stamp matches and that no kill of
-this cycle names is a candidate. A candidate is cancelled if its late-kill
-answer is set and it was not written in the cycle before. The ``best``
-bank is sent if it is a candidate that is not cancelled, otherwise the
-other bank under the same condition. Every matching bank but the one sent
-is cleared. The last look clears the matching bank and counts a miss if
-its answer is set.
+At the handoff each occupied bank whose stamp matches is a candidate. A
+candidate is cancelled if its late-kill answer is set and it was not
+written in the cycle before, and otherwise, in phi, if the filter reading
+says it is dead. The ``best`` bank is sent if it is a candidate that is
+not cancelled, otherwise the other bank under the same condition. Every
+matching bank but the one sent is cleared. The last look clears the
+matching bank and counts a late-kill miss if its answer is set, and
+otherwise a filter miss if the reading says it is dead.
 
-A filter kill can only name the entry of its own stamp, so each kill port
-reads both banks' tags at ``kill_stamp[4:0]`` and clears the bank whose
-tag matches. Whether the victim was held or sent follows from the kill's
-stamp and the BX count. The input item itself is matched on ``cid`` alone,
-as in the global coordinates. It and every victim of the filter were
-accepted within 17 candidates of each other.
+The filter reading (``FILTER`` 1, phi) is pipelined over three cycles
+ahead of the handoff or last look in cycle h:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - h - 3
+     - the ``cid`` of both banks of the look entry read from the tag RAMs
+       into ``early_cids``, forwarded from a write to that entry in this
+       cycle
+   * - h - 2
+     - the filter reads ``early_cids``, the input item's ``cid`` and the
+       ``cid`` of the item behind it (``next_cid`` of the coordinates);
+       ``read_written`` registers which bank the input item is written to
+       in this cycle, if any, at the look entry
+   * - h - 1
+     - each bank takes the input item's record where ``read_written`` is
+       set; three table queries with ``ALL`` for both banks and the item
+       behind; a record is dead when its dead-candidate bit is set and it is
+       not (not blocked and named); registered
+   * - h
+     - a bank written in h - 1 (the ``look_forward`` bit of the late-kill
+       answers) takes the answer of the item behind, the others their own
+
+The table queries of cycle h - 1 start from the filter's register, so the
+path is the same as the handoff's own late-kill query. The last look's
+reading is made in the same way in the phase 0 cycle before it. Its entry
+takes no items, so the input and next readings do not matter there.
 
 The input entry's fields are selected one cycle ahead from
 ``next_address`` and forwarded from a write to the same entry in that
-cycle: the occupied bits, ``best``, the ranks with their ``stamp[5]`` (the
-top bit of the rank RAM, which had a free bit in its last DPR16X4) and the
-``cid`` of both banks. The ranks are registered as the keys of the best
+cycle: the occupied bits, ``best`` and the ranks with their ``stamp[5]``
+(the top bit of the rank RAM, which had a free bit in its last DPR16X4). The ranks are registered as the keys of the best
 bank and of the other one, so the write decision meets only the
 comparison with the runner-up, and the comparison with the best item feeds
 only ``best``. The handoff and last-look address is registered three
-cycles ahead from the BX count, and the look entry's occupied bits, tags,
-``best`` and ``crowded`` are registered one cycle ahead in the same way.
-The look entries of two cycles in a row are 8 or 9 entries apart, so a
-look clear never needs forwarding. A kill in the cycle of an input or a
-handoff is compared with these registered tags, so the write and handoff
-decisions do not wait for the tag RAMs.
+cycles ahead from the BX count, and the look entry's occupied bits,
+``stamp[5]`` of both banks, ``best`` and ``crowded`` are registered one
+cycle ahead in the same way. The look entries of two cycles in a row are
+8 or 9 entries apart, so a look clear never needs forwarding.
 
 Both banks' ids are read from the id RAMs two cycles ahead into a
 register, forwarded from a write to the same entry in that cycle, and the
@@ -407,12 +422,11 @@ output register, which is one cycle after the handoff like the event
 register.
 
 An occupied bit is enabled only in a cycle that sets or clears it, and
-then loads the set. The decoded addresses (input, two kill ports and look)
-therefore meet at the flip-flop enables, and a write wins over a clear of
-the same bit. The occupied bits of each bank are selected at the next
-input and look addresses (and at the kill addresses for the counters)
-through ``back_mux32``, 21 LUT4 each, as are ``best`` at the next input
-and look addresses and ``crowded`` at the next look address.
+then loads the set. The decoded input and look addresses therefore meet at
+the flip-flop enables, and a write wins over a clear of the same bit. The
+occupied bits of each bank are selected at the next input and look
+addresses through ``back_mux32``, 21 LUT4 each, as are ``best`` at the
+next input and look addresses and ``crowded`` at the next look address.
 
 .. list-table:: ``output_scheduler`` ports
    :header-rows: 1
@@ -423,9 +437,9 @@ and look addresses and ``crowded`` at the next look address.
    * - ``item_valid``, ``item``
      - 1, 79
      - primitive item
-   * - ``kill_valid``, ``kill_stamp``, ``kill_cid``
-     - 2, 12, 10
-     - filter kills, zero in theta
+   * - ``FILTER``
+     - parameter
+     - 1 in phi, where the filter is read before the handoff
    * - ``next_address``
      - 5
      - ``stamp[4:0]`` of the next cycle's item
@@ -439,6 +453,21 @@ and look addresses and ``crowded`` at the next look address.
        or last look, bank b at ``[14b+13:14b]`` and ``[2b+1:2b]``
    * - ``look_killed``
      - 2
+     - their answers, same cycle
+   * - ``look_cids``
+     - 2 × 5
+     - ``cid`` of both banks of the look entry two cycles ahead, to the
+       filter readings 0 and 1
+   * - ``filter_records``
+     - 4 × 18
+     - the filter's records of the two banks, the input item and the item
+       behind it
+   * - ``filter_ids``, ``filter_uses``
+     - 3 × 14, 3 × 2
+     - ``ALL`` queries for bank 0, bank 1 and the item behind, ``{k0, k1}``
+       with uses ``{k0_set, k1_set}``
+   * - ``filter_named``
+     - 3
      - their answers, same cycle
    * - ``slot_valid``, ``slot``, ``slot_bx``
      - 1, 40, 6
@@ -466,23 +495,23 @@ The wrapper's ``counters`` bus holds counter n at ``[16n+15:16n]``:
    :header-rows: 1
 
    * - n
-     - Phi (336 bits)
-     - Theta (320 bits)
+     - Phi (320 bits)
+     - Theta (304 bits)
    * - 0 to 6
      - filter, in the order of its ports
      - 0 to 5 selection, in the order of its ports
-   * - 7, 8
-     - converted, filter_kills
-     - 6, 7
-   * - 9 to 17
+   * - 7
+     - converted
+     - 6
+   * - 8 to 16
      - scheduler, received to late_kill_misses
-     - 8 to 16
-   * - 18, 19
+     - 7 to 15
+   * - 17, 18
      - recorded, overwrites
-     - 17, 18
-   * - 20
+     - 16, 17
+   * - 19
      - scheduler, crowded_losses
-     - 19
+     - 18
 
 Verification
 ~~~~~~~~~~~~
@@ -510,6 +539,20 @@ segments, alone and beside an older sharer that the candidate ahead beats
 or loses to. A filter that names the candidate ahead twice when it shares
 both segments fails only these cases.
 
+The phi unit vectors exercise the filter readings through the random
+streams, in which candidates come in both phases and share segments often.
+In the model's run of the default vectors the scheduler cancels 672 dead
+items at their handoff and counts 62 dead items at their last look, 27
+held losers are reprieved and 12 readings are blocked by an over bit.
+Planted one at a time, each of these made the phi comparison fail in
+Verilator: the ``ALL`` queries answering the OR of their lookups, bank 0
+read without the input item's record where ``read_written`` is set, the
+blocked bit without the over bits, the loser bit read from the flip-flops
+instead of their next state, and the handoff ignoring the answer for the
+item behind. The pipeline sections of the vectors, which come from the
+model's refit, assert that no candidate arrives in a phase 1 cycle, as
+does the whole-image model.
+
 The area round's version was compared in the same way with the filter and
 the selection units (with their table) and with both wrappers in all four
 groups, 18 streams of 20,000 cycles, and passed the unit testbench in
@@ -521,10 +564,10 @@ returning all ones, since the block RAM does not guarantee that read. The
 same read model passes with the ring of ``2 * DEPTH`` words, which shows
 that the present ring never reads the word being written.
 
-Icarus once disagreed with Verilator on the phi back end. The kill compare
-was a function that read the kill ports as module signals, and a
-continuous assignment calling it was not re-evaluated when only the kill
-ports changed. The kill ports are now arguments of the function.
+Icarus once disagreed with Verilator on the phi back end. A compare
+function read ports as module signals, and a continuous assignment calling
+it was not re-evaluated when only those ports changed. Such functions take
+their ports as arguments.
 
 Killed items and their slot
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -566,12 +609,13 @@ ports or the counters:
   killed before the handoff reading, C must leave in BX s + 32. C's
   release is swept from cycle 39 to 49 of the case, on both streams.
 - ``tb/unit/filter_port`` (phi, group 1) has three sets. ``FAST`` beats a
-  due loser L with a killer K whose other segment is late-killed in K's
+  loser L late, with a killer K whose other segment is late-killed in K's
   entry cycle or the next, so L must leave in BX s + 32. ``SHARED`` gives
-  two or three losers of stamp s deferred kills, with newer or older
-  killers, so the slot of BX s + 32 must be empty and the better killer
-  must leave in its own slot. ``DENSE`` uses the filter's second cycle of
-  a BX for a fast kill held at a busy port 0 and for a dropped fast kill.
+  two or three losers of stamp s newer or older killers, so the slot of
+  BX s + 32 must be empty and the better killer must leave in its own
+  slot. ``DENSE`` uses the filter's second cycle of a BX. Its four cases
+  with a verdict in phase 1 of BX s + 29, after the handoff reading, are
+  listed as known misses (chamber filter section, Limits).
 
 Their controls (no kill, a killer refused at its entry, the next
 generation killed, both killers late-killed) check that each case works

@@ -10,11 +10,10 @@ segment, named by the ghost filters' ``id``.
 The filter accepts one chamber candidate per core cycle. The refit delivers
 at most one per BX, so the second cycle of every BX is spare. The filter
 forwards every candidate it accepts at once and decides its fate two cycles
-later. A candidate that loses, or an older one that it beats, is then
-cancelled downstream by a kill message. The kill waits until the loser's
-slot is about to leave, and is withheld if the late-kill table names the
-candidate that beat it by then. A loser beaten after that point has its
-kill sent after the same question to the table.
+later. It never cancels a candidate itself. Each history slot remembers
+whether its candidate lost and which better candidates share its segments,
+and the scheduler reads that record about both items of a slot just before
+the slot leaves (see Losers below).
 
 Entry
 ~~~~~
@@ -52,29 +51,82 @@ c + 2 on the history as it stands at the start of that cycle:
   SL3 id as its SL3 id, shares a segment with it. At most two entries can
   share, one per SL, because any two candidates sharing a segment have
   already duelled.
-- If any sharing entry is better, the candidate dies. Its slot is written
-  invalid and one kill names the candidate itself.
-- Otherwise it survives. Its slot is written valid, the sharing entries
-  become invalid, and one kill names each of them.
-
-Every kill is sent as described under Kills below.
+- If any sharing entry is better, the candidate dies and its slot is
+  written invalid.
+- Otherwise it survives. Its slot is written valid and the sharing entries
+  become invalid.
 
 At phase 0 of every BX an entry becomes invalid once ``core_bx - stamp``,
 modulo 64, is 32 or more. No entry therefore outlives its slot, and an SL id
 that the ghost filter has reused after 64 BX is never taken for the old
 segment. An entry that reaches 32 BX in a phase 0 cycle still takes part in
-a verdict taken in that cycle.
+a verdict taken in that cycle. An entry is present from its verdict until
+it expires, whether it is valid or not.
 
-In the RTL the comparison runs in cycle c + 1 and the verdict in c + 2. The
-candidate in the verdict stage is not yet in the history when the next one
-is compared, so for history slot ``cid[3:0]`` of the candidate ahead the
-compare stage takes the result of a comparison with the verdict stage
-instead of the table. The compare stage also finds the slot of each
-sharer, so that the verdict reads the sharer's rank at a registered
-address. That slot is the one of the candidate ahead when the candidate
-ahead survives and shares the segment, and otherwise the valid entry of
-another slot that shares it. The valid bits are applied in the verdict stage,
-where they already include the verdict of the candidate ahead.
+Losers
+~~~~~~
+
+Each history slot holds, beside the entry, a loser bit and one
+better-sharer record per segment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``loser``
+     - 1
+     - the candidate died at its verdict, or a newer candidate made it
+       invalid
+   * - ``k0``, ``k0_set``, ``over0``
+     - 7, 1, 1
+     - SL1 segment: the SL3 id of the first better candidate sharing it,
+       and whether a second one exists
+   * - ``k1``, ``k1_set``, ``over1``
+     - 7, 1, 1
+     - SL3 segment: the SL1 id of the first better candidate sharing it,
+       and whether a second one exists
+
+At the verdict of candidate C in slot ``c``, every present entry e other
+than slot ``c`` that has C's SL1 id is updated when C is better than e. If
+``k0_set`` is set, ``over0`` is set, and otherwise ``k0`` takes C's SL3 id
+and ``k0_set`` is set. An entry with C's SL3 id is updated in the same way
+with ``k1``, C's SL1 id and ``over1``. This is done whatever the outcome of
+the duel. Slot ``c`` itself is written with the record of the present
+entries other than its old entry that share a segment with C and are
+better than C. Through the SL1 segment ``k0`` is such an entry's SL3 id,
+and ``over0`` is set when two or more of them share that segment. Through
+the SL3 segment ``k1`` and ``over1`` follow in the same way. ``loser`` of
+slot ``c`` is set when C dies and cleared otherwise, and ``loser`` is set
+in every valid entry that C makes invalid.
+
+A record holds only the other id of a better candidate. The id that the
+better candidate shares with the loser names the loser as well, so a late
+kill of it cancels the loser by the loser's own ids.
+
+The filter is read by ``cid``. A reading answers from slot ``cid[3:0]``,
+on the slot as it stands at the start of the reading's cycle and the
+late-kill records of that cycle. The candidate is dead when the slot still
+holds it (its ``cid[4]`` is the slot's), ``loser`` is set, and it is not
+reprieved. It is reprieved when ``over0`` and ``over1`` are clear, at
+least one of ``k0_set`` and ``k1_set`` is set, and the late-kill table
+names every recorded id (``k0`` on the SL3 stream if ``k0_set``, ``k1`` on
+the SL1 stream if ``k1_set``). A loser therefore comes out only when every
+better candidate that shares a segment with it has been late-killed, so a
+late-killed candidate never makes a live one lose, and each segment stays
+only in its best live candidate.
+
+The scheduler reads both items of a slot in phase 1 of BX ``stamp + 29``,
+the cycle before the handoff, and again at the last look (see the output
+section). The refit gives candidates only in phase 0 cycles, so every
+verdict up to phase 0 of BX ``stamp + 29``, the last that can beat a
+loser in time, counts for the handoff reading. A slot is written again 16
+accepted candidates later, which with one candidate per BX is after the
+last look at BX ``stamp + 38``.
+
+Late kills do not change the history. A late-killed entry still duels, and
+a reprieved loser stays invalid.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -88,111 +140,51 @@ where they already include the verdict of the candidate ahead.
    * - ``item_valid``, ``item``
      - 1, 89
      - coordinate item to the global coordinates, cycle c + 1
-   * - ``killer_ids``, ``killer_named``
-     - 14, 1
-     - killer record of lane 0, and the table's answer
-   * - ``kill_valid[1:0]``
-     - 2
-     - kill ports 0 and 1, one per lane
-   * - ``kill_stamp[1:0]``, ``kill_cid[1:0]``
-     - 2 × 6, 2 × 5
-     - stamp and ``cid`` of the killed candidate
-
-A kill names a candidate by its ``stamp`` and its ``cid``. The global
-coordinates and the scheduler cancel a matching item in the cycle the kill is
-on their kill input.
-
-Kills
-~~~~~
-
-A late kill can come after the verdict in which its segment's candidate won,
-so a kill is not sent at the verdict. It waits in the loser's history slot,
-which points to a killer record written by the verdict in the verdict's own
-slot. The record holds the candidate's SL1 and SL3 ids, except that when
-the candidate dies each id that a better sharer shares with it is replaced
-by that sharer's other id. Every id in the record is therefore an id of a
-candidate that beat the loser. An id that the loser shares needs no
-exception, because a late kill of it cancels the loser as well.
-
-Kills leave through two lanes, one per kill port, and each lane asks the
-late-kill table about its own killer record. A kill is due from phase 1 of
-BX ``stamp + 28`` of the loser. In every cycle the filter picks the two
-lowest due slots and reads their stamp, ``cid`` and killer record into the
-two lanes in the next cycle. Each lane asks the table about its record's
-two ids in the cycle after, and its kill is sent on its port in the
-following cycle unless the table names one of them. The model counts a
-withheld kill in ``reprieved``. Two losers picked in their first due cycle
-are asked about in phase 1 of BX ``stamp + 29``, on the same records as the
-scheduler's handoff reading of their slot, and their kills are on the kill
-ports at phase 0 of BX ``stamp + 30``, the last cycle in which the
-scheduler cancels a held entry.
-
-Lane 0 asks on the filter's killer query and lane 1 on its entry query,
-which a candidate on the input takes first. A lane 1 kill in a cycle with
-a candidate is sent without an answer, and the model counts it in
-``kills_unasked``. The refit gives candidates only in phase 0 cycles, and
-every kill that reaches its handoff in time is asked about in a phase 1
-cycle, so such a kill is always asked.
-
-A waiting kill is dropped when its slot is written by a new candidate or
-the loser becomes 32 BX old. A slot is written again 16 accepted candidates
-later, which with one candidate per BX is after the loser's handoff.
-
-An entry that is already due when a verdict beats it has missed its pick.
-Its kill takes a lane that the reads of that cycle leave free, the SL1
-sharer first, with the candidate's ids as its killer record. It is asked
-about in the next cycle and sent in the one after, as a read kill is. The
-model counts these kills in ``fast_kills``. A kill that finds no free lane
-waits in its slot and is picked in the next cycle, and the model counts it
-in ``lanes_full``. A killer with a later stamp than the loser's beats it
-this late. A killer one BX newer enters at phase 0 of BX ``stamp + 28`` of
-the loser at the latest, so its verdict at phase 0 of BX ``stamp + 29`` is
-asked about with the handoff reading and reaches the handoff.
-
-Late kills do not change the history. A late-killed entry still duels, and
-a reprieved loser stays invalid.
+   * - ``read_cid``, ``read_record``
+     - 4 × 5, 4 × 18
+     - readings for the scheduler, each answered in the next cycle with
+       the slot's loser bit for that ``cid``, whether it can be reprieved,
+       and its recorded ids with their set bits
 
 Limits
 ~~~~~~
 
-Every duel that the late-kill table can settle before the loser's handoff
-is settled by it, as long as at most two kills are due for one handoff. The
-following cases remain. The bounds use the entry times, 23 BX after the
-stamp at the earliest (see the latency table in the output section) and 27
-BX at the latest.
+The following cases remain. The bounds use the entry times, 23 BX after
+the stamp at the earliest (see the latency table in the output section)
+and 27 BX at the latest.
 
+- A loser with two or more better sharers on one segment is never
+  reprieved, even when all of them are late-killed, and the slot loses a
+  primitive. The model counts a handoff reading of such a loser whose
+  recorded ids are all named in ``reprieves_blocked``, an upper bound on
+  these losses.
 - A killer whose stamp is later than the loser's can be late-killed after
-  the loser's slot has left. The loser is lost, and the killer is cancelled
-  at its own handoff. When a newer candidate kills an older entry, the
-  entry is at most 32 BX old and the candidate at least 23, so the killer's
+  the loser's reading. The loser is lost, and the killer is cancelled at
+  its own handoff. When a newer candidate kills an older entry, the entry
+  is at most 32 BX old and the candidate at least 23, so the killer's
   stamp is at most 9 BX later. When an entry kills a newer candidate, the
   candidate is at most 28 BX old at its verdict and the entry at least
-  23.5, so the killer's stamp is at most 4.5 BX later. The late kill must
-  therefore fall in the last 9 BX before the killer's handoff reading. The
-  model counts these kills in ``killer_cancelled_after_kill`` at the
-  killer's handoff reading. At a fixed latency they cannot be reprieved,
-  because the loser's slot leaves before the killer's fate is known.
-- A loser that two better sharers beat is reprieved when either of them is
-  late-killed. It then comes out next to the other sharer.
-- The lanes carry two kills per cycle. A third loser of one stamp that is
-  due with two others, or beaten at phase 0 of BX ``stamp + 29`` while both
-  lanes carry kills, has its kill one or more cycles after the handoff, and
-  is sent as well if the scheduler still holds it. This needs three losers
-  of one stamp, which enter within 5 BX of each other with one candidate
-  per BX.
-- An entry beaten from phase 0 of BX ``stamp + 30`` on, which needs a
-  killer at least 2 BX newer, is beaten at or after its handoff and is sent
-  as well. So is one beaten in phase 1 of BX ``stamp + 29``, which needs a
-  candidate in a phase 1 cycle.
+  23.5, so the killer's stamp is at most 4.5 BX later. The model counts a
+  dead loser whose recorded killers are all named by the reading of the
+  latest one in ``killer_cancelled_after_kill``. At a fixed latency such a
+  loser cannot be reprieved, because its slot leaves before the killer's
+  fate is known.
+- A record also names better candidates that are themselves dead, since it
+  is written whether or not the better candidate wins its own duel. Such a
+  loser needs those candidates late-killed as well.
+- An entry beaten after phase 0 of BX ``stamp + 29``, which needs a killer
+  at least 2 BX newer or a verdict in a phase 1 cycle, is sent as well. The
+  last look counts it in ``filter_kill_misses``.
+- With more than one candidate per BX a slot can be written again before
+  the loser's handoff, and the loser is then sent.
 - The history keeps a late-killed winner and not the reprieved loser, so a
   later candidate can duel the wrong one. This gives an extra primitive or
-  a further reprieve.
+  a loss.
 
-All cases but the first two give an extra primitive. An extra primitive
-that is better than another item of its slot takes the slot from it, so
-that item is lost. A loser and its killer with the same stamp meet in one
-scheduler entry, and a waiting loser stays in the scheduler until the
-handoff cycle, so whether such a loser comes out also depends on the
+An extra primitive that is better than another item of its slot takes the
+slot from it, so that item is lost. A loser and its killer with the same
+stamp meet in one scheduler entry, and a loser stays in the scheduler until
+the handoff, so whether such a loser's killer comes out also depends on the
 scheduler keeping the second item of an entry (see the output section).
 
 Coordinate item
@@ -260,9 +252,11 @@ same 89-bit item to the global coordinates.
    * - ``expired``
      - entries invalidated by age
 
-The model also counts ``reprieved``, ``kills_unasked``, ``fast_kills``,
-``lanes_full`` and ``killer_cancelled_after_kill`` (see Kills and Limits),
-which have no counter in the RTL.
+The model also counts ``reprieved`` (handoff readings of a held loser
+that is reprieved), ``reprieves_blocked`` and
+``killer_cancelled_after_kill`` (see Limits), which have no counter in the
+RTL. It counts only readings that decide a handoff, that is of held items
+that the late-kill table does not name.
 
 Two-chamber selection
 ---------------------

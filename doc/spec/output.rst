@@ -20,18 +20,19 @@ and a sent item gets its last look before an item for stamp s + 32 can
 take the address.
 
 The runner-up is kept because a held item can still be cancelled before
-its handoff, by a filter kill or by a late kill of one of its segments. A
-cancelled item is no longer a candidate, and the runner-up then takes its
-slot. A cancelled item therefore never costs a second item for the same
-slot its place, whether the kill comes before or after that item arrives.
+its handoff, by a late kill of one of its segments or, in phi, because the
+chamber filter reads it dead at the handoff. A cancelled item is no longer
+a candidate, and the runner-up then takes its slot. A cancelled item
+therefore never costs a second item for the same slot its place, whether
+the kill comes before or after that item arrives.
 The one case that can still lose a primitive, a third item dropped before
 both kept items are cancelled, is described below.
 
 The item fields can sit in distributed RAM in two banks, each with one
 read port at the input's address, for the comparison, and one at the
 handoff or last-look address. A bit per entry names the bank of the best
-item. A kill names a stamp, so it can only hit the entry of that stamp, and
-one more read port per kill port and bank gives that entry's ``cid``.
+item. In phi one more read port per bank gives the ``cid`` of the handoff
+or last-look entry for the filter reading.
 
 An item is better than another when its quality is higher, or the qualities
 are equal and its ``chi2`` is lower. On a tie the item that reached the
@@ -43,32 +44,37 @@ Cycle
 The scheduler takes one primitive item per core cycle. In every cycle, in
 this order:
 
-1. A kill from the chamber filter that matches the ``stamp`` and ``cid`` of
-   a held item cancels it (``filter_cancels``), and of a sent item counts a
-   miss (``filter_kill_misses``). Either way the item is removed, and a
-   runner-up left alone in its entry becomes the best item.
-2. The input item is dropped if a kill on the same ports names it
-   (``filter_cancels``), or if the late-kill table names one of its segments
-   (``late_cancels``).
-3. At phase 0 of core BX b, entry ``(b - 30) mod 32`` is handed off. A held
+1. The input item is dropped if the late-kill table names one of its
+   segments (``late_cancels``).
+2. At phase 0 of core BX b, entry ``(b - 30) mod 32`` is handed off. A held
    item whose segments the late-kill table named in the previous cycle is
-   cancelled (``late_cancels``). The best held item that is not cancelled
-   is sent and becomes ``SENT``. The other held item, if it is not
-   cancelled, is dropped (``slot_drops``). An entry with nothing left to
-   send sends an empty slot.
-4. At phase 1 of core BX b, entry ``(b - 38) mod 32`` is looked at once
+   cancelled (``late_cancels``). In phi a held item that the chamber
+   filter read dead in the previous cycle is cancelled otherwise
+   (``filter_cancels``). The best held item that is not cancelled is sent
+   and becomes ``SENT``. The other held item, if it is not cancelled, is
+   dropped (``slot_drops``). An entry with nothing left to send sends an
+   empty slot.
+3. At phase 1 of core BX b, entry ``(b - 38) mod 32`` is looked at once
    more. If its item is ``SENT`` and the late-kill table named one of its
    segments in the previous cycle, the kill came after the slot left, and
-   it is counted in ``late_kill_misses``. The entry becomes empty.
-5. The input item is written. If ``(2 * (core_bx - stamp) + phase) mod 128``
+   it is counted in ``late_kill_misses``. Otherwise, in phi, a ``SENT``
+   item that the filter read dead in the previous cycle is counted in
+   ``filter_kill_misses``. The entry becomes empty.
+4. The input item is written. If ``(2 * (core_bx - stamp) + phase) mod 128``
    exceeds 59 it is too late for its slot and is dropped (``late_drops``).
-   A held item is live unless a kill of step 1 or the late-kill table names
-   it in this cycle. If the entry holds fewer than two live items the input
-   item joins them, in the bank of an item that is not live where there is
-   one, and that item is cancelled (``late_cancels``). Otherwise the input
-   replaces the runner-up if it is better, and the worse of the two is
-   dropped (``slot_drops``). The best item is then the better of the two
-   live items.
+   A held item is live unless the late-kill table names it in this cycle.
+   If the entry holds fewer than two live items the input item joins them,
+   in the bank of an item that is not live where there is one, and that
+   item is cancelled (``late_cancels``). Otherwise the input replaces the
+   runner-up if it is better, and the worse of the two is dropped
+   (``slot_drops``). The best item is then the better of the two live
+   items.
+5. In phi the chamber filter is read (see the chamber filter section) about
+   every item of the entry of the next cycle's handoff or last look, after
+   the write of step 4, on the filter's history at the start of this cycle
+   and the late-kill records of this cycle. The reading for the handoff of
+   stamp s is therefore made in phase 1 of BX s + 29, the last input cycle
+   for the slot, and covers an item written in that cycle.
 
 The table is asked about the entry's held items one cycle ahead of the
 input, like the input item, so it answers for the records of the input
@@ -114,9 +120,9 @@ BX s + 32.
    * - ``item_valid``, ``item``
      - 1, 79
      - primitive item from the global coordinates
-   * - ``kill_valid[1:0]``, ``kill_stamp``, ``kill_cid``
-     - 2, 2 × 6, 2 × 5
-     - kill ports of the chamber filter, tied off in theta
+   * - ``look_cids``, ``filter_records``
+     - 2 × 5, 4 × 18
+     - phi filter reading, tied off in theta (see the back-end RTL)
    * - ``slot_valid``
      - 1
      - asserted in the phase 1 cycle of every BX
@@ -143,12 +149,16 @@ bit is cleared when that age reaches 48, so a record never wraps round.
 The table is read at four points: the entry of the chamber filter or of the
 two-chamber selection, and the input, handoff and last look of the
 scheduler. An item carries the ids of its segments (``id0``, ``id1``,
-``uses``), so each reading is two lookups by id. The input reads the
-table for the input item and for the two held items of its entry. The
-handoff and the last look alternate, so they share one reading for each of
-the entry's two items, which is made one cycle ahead and sees the records
-of that cycle. An item written in that cycle to the same entry has passed
-the same records at the input.
+``uses``), so each reading is two lookups by id, and the answer is set when
+either names its segment. The input reads the table for the input item and
+for the two held items of its entry. The handoff and the last look
+alternate, so they share one reading for each of the entry's two items,
+which is made one cycle ahead and sees the records of that cycle. An item
+written in that cycle to the same entry has passed the same records at the
+input. In phi the filter reading of step 5 asks the table about the
+recorded better sharers of the entry's two items and of an item written in
+the reading's cycle. These three queries are set only when every recorded
+id is named.
 
 We chose the table over checking every held item in every cycle because of
 the cost. Per group, the chamber filter's history, the global coordinates'
@@ -157,8 +167,8 @@ selects one bit and one generation out of the 32-slot vectors, about 60
 LUT4s, so checking them all would take several thousand LUT4s per group.
 The table takes 288 flip-flops per stream, one age comparison per record,
 two lookups per query and, for the queries made one cycle ahead, one copy
-of the records as they will stand in the next cycle. Each image asks eight
-queries per group.
+of the records as they will stand in the next cycle. Each group asks ten
+queries in phi and eight in theta.
 
 The memory of 48 BX is chosen between two bounds:
 
@@ -237,10 +247,14 @@ The 32 BX from pin to pin are exact in both images.
    * - ``slot_drops``
      - items that lost their slot to a better one, counted when dropped at
        the input or at the handoff
-   * - ``filter_cancels``, ``late_cancels``
-     - held or arriving items cancelled by a filter kill or a late kill
-   * - ``filter_kill_misses``, ``late_kill_misses``
-     - kills that came after the slot was sent
+   * - ``filter_cancels``
+     - held items that the chamber filter read dead at the handoff (phi)
+   * - ``late_cancels``
+     - held or arriving items cancelled by a late kill
+   * - ``filter_kill_misses``
+     - sent items that the filter read dead at the last look (phi)
+   * - ``late_kill_misses``
+     - late kills that came after the slot was sent
    * - ``sent``, ``empty_slots``
      - slots sent with a primitive and without
    * - ``crowded_losses``

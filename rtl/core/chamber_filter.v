@@ -31,7 +31,7 @@ module chamber_filter #(
     localparam H = 16;
     localparam [6:0] LAST_ENTRY_AGE = 7'd54;   // last arrival 59 less 5 cycles to the scheduler
 
-    integer j, n;
+    integer i, j, n;
     genvar  e, r;
 
     // ENTRY
@@ -106,18 +106,19 @@ module chamber_filter #(
     (* keep *) wire dies;
     wire [H-1:0] next_present;
 
-    // At least two bits set
+    // At least two bits set, in groups of four so that it maps as a tree
     function several;
         input [H-1:0] bits;
-        integer b;
-        reg     any;
+        integer g;
+        reg [3:0] any, two;
         begin
-            any     = 1'b0;
-            several = 1'b0;
-            for (b = 0; b < H; b = b + 1) begin
-                several = several | (any & bits[b]);
-                any     = any | bits[b];
+            for (g = 0; g < 4; g = g + 1) begin
+                any[g] = |bits[4*g +: 4];
+                two[g] = (bits[4*g] & bits[4*g+1]) | (bits[4*g+2] & bits[4*g+3])
+                         | ((bits[4*g] | bits[4*g+1]) & (bits[4*g+2] | bits[4*g+3]));
             end
+            several = |two | (any[0] & any[1]) | (any[2] & any[3])
+                      | ((any[0] | any[1]) & (any[2] | any[3]));
         end
     endfunction
 
@@ -222,9 +223,9 @@ module chamber_filter #(
             present <= next_present;
         end
 
-        for (j = 0; j < H; j = j + 1)
-            if (own[j])
-                history_stamp[5*j +: 5] <= s2_stamp;
+        for (i = 0; i < H; i = i + 1)
+            if (own[i])
+                history_stamp[5*i +: 5] <= s2_stamp;
     end
 
     // RECORDS

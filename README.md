@@ -404,28 +404,24 @@ figures of `scripts/ooc.sh`.
     runner-up, sends the runner-up when the best is cancelled at the
     handoff, and asks the late-kill table about both held items whenever
     an input arrives, so that an item the table already names frees its
-    bank. The phi chamber filter sends its kills through two lanes, each
-    on its own kill port, and each lane asks the table about the loser's
-    killer together with the scheduler's handoff reading and withholds the
-    kill when the table names the killer. What is left:
+    bank. In phi the scheduler reads the chamber filter about both held
+    items in phase 1 of BX `stamp + 29` and cancels a loser there unless
+    every better candidate sharing a segment with it has been late-killed,
+    so any number of losers of one stamp is cancelled. What is left:
     - a third item for one slot, worse than both held items, is dropped
       and lost when both held items are cancelled after it arrived
       (counted in `crowded_losses`);
     - a phi killer with a later stamp that is late-killed after the
-      loser's slot has left still costs the loser, at most 9 BX before the
+      loser's reading still costs the loser, at most 9 BX before the
       killer's handoff (chamber filter chapter, Limits);
-    - a phi loser that two better sharers beat is reprieved when either is
-      late-killed, and comes out next to the other;
-    - a third phi loser of one stamp due at the same handoff has its kill
-      after the handoff and is sent beside its killer (the model counts
-      kills that wait for a lane in `lanes_full`); `tb/unit/filter_port`
-      lists its two failing cases of this kind as known misses;
-    - a phi loser beaten at or after its handoff, by a killer at least
-      2 BX newer, is sent as well;
-    - a verdict in a phase 1 cycle, which the refit never produces, has its
-      kill one cycle late when it comes in phase 1 of BX `stamp + 29`;
-      `tb/unit/filter_port` lists its four failing cases of this kind
-      (fast kill held at a busy port) as known misses.
+    - a phi loser with two or more better candidates on one segment is
+      never reprieved, and one whose record names a better candidate that
+      is itself dead needs that one late-killed as well (the model counts
+      the first kind in `reprieves_blocked`);
+    - a phi loser beaten after phase 0 of BX `stamp + 29`, by a killer at
+      least 2 BX newer or by a verdict in a phase 1 cycle, which the refit
+      never produces, is sent as well; `tb/unit/filter_port` lists its
+      four cases of the second kind as known misses.
 33. **The late group-0 alignment is shown at unit level only.** The
     supervisor now goes back to the counter alignment when group 0 aligns
     after the 2 ms time-out, holding the core and tx in reset for the
