@@ -233,6 +233,18 @@ def directed(run, image, rng):
             if late is not None:
                 events[late] = kill_inputs(0, 28)
             play(run, events, 120)
+        # a loser in the last two input cycles of its slot that a second
+        # better candidate on its SL1 segment beats on its way to the
+        # scheduler, with the first one's other segment late-killed or not
+        for first, late in ((0, None), (0, 3), (1, None), (1, 4)):
+            run.to_phase0()
+            stamp = run.bx - 27 + first
+            events = {first: dict(cand_valid=1, cand=candidate(rng, stamp, (60, 61), 3, 5)),
+                      first + 1: dict(cand_valid=1, cand=candidate(rng, stamp + 1, (60, 62), 4, 5)),
+                      first + 2: dict(cand_valid=1, cand=candidate(rng, stamp + 1, (60, 63), 5, 5))}
+            if late is not None:
+                events[late] = kill_inputs(1, 62)
+            play(run, events, 120)
         # entries expire 32 BX after their stamp
         run.to_phase0()
         stamp = run.bx - 13

@@ -38,7 +38,6 @@ module chamber_back_phi #(
     wire [88:0] item;
     wire [78:0] primitive_item;
     wire [15:0] primitive_query;
-    wire [4:0]  next_cid;
     wire [9:0]  look_cids;
     wire [71:0] filter_records;
     wire [41:0] filter_ids;
@@ -69,7 +68,8 @@ module chamber_back_phi #(
         .cand_valid(cand_valid), .cand(cand),
         .entry_ids(entry_ids), .entry_killed(entry_killed),
         .item_valid(item_valid), .item(item),
-        .read_cid({next_cid, primitive_item[78:74], look_cids}), .read_record(filter_records),
+        .read_cid(look_cids), .read_record(filter_records[35:0]),
+        .flight_record(filter_records[71:36]),
         .count_candidates(counters[0*16 +: 16]), .count_entry_late_kills(counters[1*16 +: 16]),
         .count_late_drops(counters[2*16 +: 16]), .count_entered(counters[3*16 +: 16]),
         .count_killed_on_entry(counters[4*16 +: 16]), .count_entries_killed(counters[5*16 +: 16]),
@@ -81,8 +81,7 @@ module chamber_back_phi #(
         .clk(clk), .rst(rst),
         .in_valid(item_valid), .in_item(item),
         .out_valid(primitive_valid), .out_item(primitive_item),
-        .next_address(next_address), .later_address(later_address), .next_cid(next_cid),
-        .next_query(primitive_query),
+        .next_address(next_address), .later_address(later_address), .next_query(primitive_query),
         .count_converted(counters[7*16 +: 16])
     );
 

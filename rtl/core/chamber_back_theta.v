@@ -42,8 +42,7 @@ module chamber_back_theta #(
     wire [78:0] primitive_item;
     wire [15:0] primitive_query;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [4:0]  next_cid;                   // filter readings of phi only
-    wire [9:0]  look_cids;
+    wire [9:0]  look_cids;                  // filter readings of phi only
     wire [41:0] filter_ids;
     wire [5:0]  filter_uses;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -79,8 +78,7 @@ module chamber_back_theta #(
         .clk(clk), .rst(rst),
         .in_valid(item_valid), .in_item(item),
         .out_valid(primitive_valid), .out_item(primitive_item),
-        .next_address(next_address), .later_address(later_address), .next_cid(next_cid),
-        .next_query(primitive_query),
+        .next_address(next_address), .later_address(later_address), .next_query(primitive_query),
         .count_converted(counters[6*16 +: 16])
     );
 

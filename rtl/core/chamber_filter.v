@@ -1,6 +1,6 @@
 // Phi chamber filter keeping every SL segment only in its best chamber candidate.
 module chamber_filter #(
-    parameter READS = 4
+    parameter READS = 2
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -18,6 +18,7 @@ module chamber_filter #(
 
     input  wire [READS*5-1:0]  read_cid,     // reading r at [5r+4:5r]
     output reg  [READS*18-1:0] read_record,  // its record in the next cycle, at [18r+17:18r]
+    output wire [35:0] flight_record,    // records of the scheduler's input item and of the next, in the next cycle
 
     output reg  [15:0] count_candidates,
     output reg  [15:0] count_entry_late_kills,
@@ -100,6 +101,7 @@ module chamber_filter #(
     reg  [H-1:0]   s2_own;                   // slot cid[3:0], valid candidate only
     reg  [6:0]     s2_killer0, s2_killer1;   // the candidate's own record
     reg  [1:0]     s2_killer_set, s2_over;
+    reg  [14:0]    s2_key;
 
     // Kept as one signal, so that synthesis does not fold the duel into the
     // valid-bit logic behind it.
@@ -156,6 +158,7 @@ module chamber_filter #(
         s2_stamp      <= s1_stamp;
         s2_high       <= s1_cid[4];
         s2_ids        <= {s1_id1, s1_id0};
+        s2_key        <= s1_key;
         s2_match0     <= match0;
         s2_match1     <= match1;
         s2_better     <= better;
@@ -289,6 +292,58 @@ module chamber_filter #(
                                             same && lost};
         end
     endgenerate
+
+    // IN FLIGHT
+    // A candidate reaches the scheduler's input three cycles after its
+    // verdict. Its record is carried beside it from the verdict on and
+    // updated by every later verdict as its slot is, so the scheduler's
+    // input item and the one behind it need no reading of the slots. Its
+    // slot is not written again and it does not expire in that time.
+    // Stage k holds the candidate of the verdict k cycles ago: {valid,
+    // loser, over1, over0, k1_set, k0_set, k1, k0, key, id1, id0}.
+    localparam F = 49;
+
+    reg  [F-1:0] flight [1:4];
+
+    function [F-1:0] later;
+        input [F-1:0] held;
+        reg   [6:0]  id0, id1, k0, k1;
+        reg   [14:0] key;
+        reg          set0, set1, over0_held, over1_held, lost, live;
+        reg          up0, up1, beaten;
+        begin
+            {live, lost, over1_held, over0_held, set1, set0, k1, k0, key, id1, id0} = held;
+            up0    = s2_valid && s2_ids[6:0] == id0 && s2_key > key;
+            up1    = s2_valid && s2_ids[13:7] == id1 && s2_key > key;
+            beaten = s2_valid && live && (s2_ids[6:0] == id0 || s2_ids[13:7] == id1) && !dies;
+            later  = {live && !beaten, lost || beaten,
+                      over1_held || (up1 && set1), over0_held || (up0 && set0),
+                      set1 || up1, set0 || up0,
+                      up1 && !set1 ? s2_ids[6:0] : k1, up0 && !set0 ? s2_ids[13:7] : k0,
+                      key, id1, id0};
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        flight[1] <= {s2_valid && !dies, s2_valid && dies, s2_over, s2_killer_set, s2_killer1,
+                      s2_killer0, s2_key, s2_ids};
+        flight[2] <= later(flight[1]);
+        flight[3] <= later(flight[2]);
+        flight[4] <= later(flight[3]);
+    end
+
+    // The valid bit, key and ids only serve the updates.
+    function [17:0] reading_of;
+        /* verilator lint_off UNUSEDSIGNAL */
+        input [F-1:0] held;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            reading_of = {held[42:36], held[35:29], held[44:43],
+                          held[46] || held[45] || !(held[44] || held[43]), held[47]};
+        end
+    endfunction
+
+    assign flight_record = {reading_of(flight[3]), reading_of(flight[4])};
 
     // COUNTERS
     function [4:0] ones;

@@ -14,7 +14,6 @@ module global_coords #(
     output reg  [78:0] out_item,         // primitive item
     output wire [4:0]  next_address,     // stamp[4:0] of the item due on the output in the next cycle
     output wire [4:0]  later_address,    // the same two cycles ahead
-    output wire [4:0]  next_cid,         // cid of the next cycle's out_item
     output reg  [15:0] next_query,       // {uses, id1, id0} of the next cycle's out_item, for the late-kill query
 
     output reg  [15:0] count_converted
@@ -110,7 +109,6 @@ module global_coords #(
     // STAGE 3, SUMS AND CLAMPS
     assign next_address  = carry2[16:12];
     assign later_address = carry1[16:12];
-    assign next_cid      = carry2[38:34];
 
     wire signed [11:0] step_position = step_position2;
     wire signed [13:0] step_slope    = step_slope2;
