@@ -193,8 +193,27 @@ next cycle, as in the model. The loser bit is selected for both outcomes
 of the duel and then by ``dies``. The record is {``k1``, ``k0``,
 ``k1_set``, ``k0_set``, blocked, dead candidate}, where blocked is set by
 either over bit or when no sharer is recorded, and the last bit is the
-loser bit when ``cid[4]`` matches the slot's. There are four readings, all
-16-way selections of 18 bits.
+loser bit when ``cid[4]`` matches the slot's. There are two readings, each
+a 16-way selection of 18 bits, for the two banks of the scheduler's look
+entry.
+
+The item on the scheduler's input and the item behind it need a record as
+well, because either can be written into the look entry in the last two
+input cycles. Their candidates had their verdicts three and two cycles
+before, and a candidate's slot is neither written again nor expires that
+soon. The filter therefore carries every candidate's record from its
+verdict on through three stages, with its valid bit, key and ids, and
+updates it at each stage with the verdict of that cycle by the same rules
+as its slot: a better candidate sharing a segment sets the other id or the
+over bit, and a surviving candidate sharing a segment makes it a loser.
+Stage 3 is the record of the item behind the input item
+(``next_record``). The same stage updated with this cycle's verdict is the
+input item's record for the next cycle, and a bank's reading register
+takes it instead of the slot when the scheduler writes the input item to
+that bank (``read_input``). The scheduler's write decision then only
+selects at the register, and the table queries of the next cycle start
+from it. Each stage takes two id compares and one key comparison instead
+of a 16-way selection.
 
 Every candidate enters at most 28 BX after its stamp, and every entry is
 checked at each phase 0 from the BX after its verdict on. Its age at a
@@ -220,13 +239,20 @@ old, so it never matches.
      - 1, 89
      - coordinate item, cycle c + 1, ``item`` meaningful with valid only
    * - ``read_cid``
-     - 4 × 5
+     - 2 × 5
      - reading r at ``[5r+4:5r]``
    * - ``read_record``
-     - 4 × 18
+     - 2 × 18
      - its record in the next cycle at ``[18r+17:18r]``: bit 0 dead
        candidate, 1 blocked, 2 ``k0_set``, 3 ``k1_set``, [10:4] ``k0``,
        [17:11] ``k1``
+   * - ``read_input``
+     - 2
+     - reading r takes the scheduler's input item instead of its slot
+   * - ``next_record``
+     - 18
+     - the same for the item behind the scheduler's input item, as it
+       stands in the next cycle
    * - ``count_candidates`` to ``count_expired``
      - 7 × 16
      - candidates, entry_late_kills, late_drops, entered, killed_on_entry,
@@ -250,10 +276,9 @@ bending sum is the difference of the two. This equals
 ``A_slope - A_position + 64 + step_slope - step_position`` and takes five
 carry chains instead of six.
 
-``next_address`` and ``next_cid`` are combinational copies of
-``stamp[4:0]`` and ``cid`` of the item in the last stage before the output
-register, that is of the item on ``out_item`` in the next cycle. The first
-feeds the scheduler's entry selection and the second a filter reading.
+``next_address`` is a combinational copy of ``stamp[4:0]`` of the item in
+the last stage before the output register, that is of the item on
+``out_item`` in the next cycle. It feeds the scheduler's entry selection.
 
 The output register is loaded only when the last stage holds an item, and
 ``out_item`` is meaningful with ``out_valid`` only. Its flip-flops then
@@ -280,9 +305,9 @@ which drives the output register.
    * - ``out_valid``, ``out_item``
      - 1, 79
      - primitive item in cycle k + 4
-   * - ``next_address``, ``next_cid``
-     - 5, 5
-     - ``stamp[4:0]`` and ``cid`` of the next cycle's ``out_item``
+   * - ``next_address``
+     - 5
+     - ``stamp[4:0]`` of the next cycle's ``out_item``
    * - ``next_query``
      - 16
      - ``{uses, id1, id0}`` of the next cycle's ``out_item``, for the
@@ -383,13 +408,11 @@ ahead of the handoff or last look in cycle h:
        into ``early_cids``, forwarded from a write to that entry in this
        cycle
    * - h - 2
-     - the filter reads ``early_cids``, the input item's ``cid`` and the
-       ``cid`` of the item behind it (``next_cid`` of the coordinates);
-       ``read_written`` registers which bank the input item is written to
-       in this cycle, if any, at the look entry
+     - the filter reads ``early_cids``, or takes the input item's record
+       for a bank that the input item is written to in this cycle
+       (``look_input``), and carries the record of the item behind it
    * - h - 1
-     - each bank takes the input item's record where ``read_written`` is
-       set; three table queries with ``ALL`` for both banks and the item
+     - three table queries with ``ALL`` for both banks and the item
        behind; a record is dead when its dead-candidate bit is set and it is
        not (not blocked and named); registered
    * - h
@@ -454,14 +477,15 @@ next input and look addresses and ``crowded`` at the next look address.
    * - ``look_killed``
      - 2
      - their answers, same cycle
-   * - ``look_cids``
-     - 2 × 5
-     - ``cid`` of both banks of the look entry two cycles ahead, to the
-       filter readings 0 and 1
+   * - ``look_cids``, ``look_input``
+     - 2 × 5, 2
+     - ``cid`` of both banks of the look entry two cycles ahead, and the
+       banks of it that the input item is written to, to the filter's
+       readings
    * - ``filter_records``
-     - 4 × 18
-     - the filter's records of the two banks, the input item and the item
-       behind it
+     - 3 × 18
+     - the filter's records of the two banks and of the item behind the
+       input item
    * - ``filter_ids``, ``filter_uses``
      - 3 × 14, 3 × 2
      - ``ALL`` queries for bank 0, bank 1 and the item behind, ``{k0, k1}``
@@ -545,11 +569,17 @@ In the model's run of the default vectors the scheduler cancels 672 dead
 items at their handoff and counts 62 dead items at their last look, 27
 held losers are reprieved and 12 readings are blocked by an over bit.
 Planted one at a time, each of these made the phi comparison fail in
-Verilator: the ``ALL`` queries answering the OR of their lookups, bank 0
-read without the input item's record where ``read_written`` is set, the
+Verilator: the ``ALL`` queries answering the OR of their lookups, a bank's
+reading without the input item's record where ``read_input`` is set, the
 blocked bit without the over bits, the loser bit read from the flip-flops
-instead of their next state, and the handoff ignoring the answer for the
-item behind. The pipeline sections of the vectors, which come from the
+instead of their next state, the handoff ignoring the answer for the item
+behind, the record of the item behind taken a stage early, a
+record in flight made a loser by a candidate that dies, and a record in
+flight without its over bit. The last needed a directed section of losers
+in the last two input cycles that a second better candidate beats on
+their way to the scheduler, which the random streams had missed.
+
+The pipeline sections of the vectors, which come from the
 model's refit, assert that no candidate arrives in a phase 1 cycle, as
 does the whole-image model.
 

@@ -140,11 +140,15 @@ a reprieved loser stays invalid.
    * - ``item_valid``, ``item``
      - 1, 89
      - coordinate item to the global coordinates, cycle c + 1
-   * - ``read_cid``, ``read_record``
-     - 4 × 5, 4 × 18
+   * - ``read_cid``, ``read_input``, ``read_record``
+     - 2 × 5, 2, 2 × 18
      - readings for the scheduler, each answered in the next cycle with
        the slot's loser bit for that ``cid``, whether it can be reprieved,
-       and its recorded ids with their set bits
+       and its recorded ids with their set bits, or with the same for the
+       scheduler's input item where ``read_input`` is set
+   * - ``next_record``
+     - 18
+     - the same for the item behind the scheduler's input item
 
 Limits
 ~~~~~~

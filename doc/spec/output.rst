@@ -97,7 +97,7 @@ BX each, single muons with pileup of 0.05 per chamber per BX, with noise of
 100 kHz per cell, or with both and a muon every 10 BX) no entry dropped a
 third item in either image, and ``crowded_losses`` stayed at zero. In the
 same runs about one theta item in five was late-cancelled, and the
-runner-up was sent 3 times among 2,612 primitives with noise and 18 times
+runner-up was sent twice among 2,612 primitives with noise and 15 times
 among 5,825 with both, in slots that an entry of one item would have left
 empty.
 
@@ -120,8 +120,8 @@ BX s + 32.
    * - ``item_valid``, ``item``
      - 1, 79
      - primitive item from the global coordinates
-   * - ``look_cids``, ``filter_records``
-     - 2 × 5, 4 × 18
+   * - ``look_cids``, ``look_input``, ``filter_records``
+     - 2 × 5, 2, 3 × 18
      - phi filter reading, tied off in theta (see the back-end RTL)
    * - ``slot_valid``
      - 1

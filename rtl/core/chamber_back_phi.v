@@ -39,7 +39,8 @@ module chamber_back_phi #(
     wire [78:0] primitive_item;
     wire [15:0] primitive_query;
     wire [9:0]  look_cids;
-    wire [71:0] filter_records;
+    wire [1:0]  look_input;
+    wire [53:0] filter_records;
     wire [41:0] filter_ids;
     wire [5:0]  filter_uses;
     wire [2:0]  filter_named;
@@ -68,8 +69,8 @@ module chamber_back_phi #(
         .cand_valid(cand_valid), .cand(cand),
         .entry_ids(entry_ids), .entry_killed(entry_killed),
         .item_valid(item_valid), .item(item),
-        .read_cid(look_cids), .read_record(filter_records[35:0]),
-        .flight_record(filter_records[71:36]),
+        .read_cid(look_cids), .read_input(look_input), .read_record(filter_records[35:0]),
+        .next_record(filter_records[53:36]),
         .count_candidates(counters[0*16 +: 16]), .count_entry_late_kills(counters[1*16 +: 16]),
         .count_late_drops(counters[2*16 +: 16]), .count_entered(counters[3*16 +: 16]),
         .count_killed_on_entry(counters[4*16 +: 16]), .count_entries_killed(counters[5*16 +: 16]),
@@ -93,7 +94,8 @@ module chamber_back_phi #(
         .held_ids(held_ids), .held_uses(held_uses), .held_killed(held_killed),
         .written_killed(written_killed),
         .look_ids(look_ids), .look_uses(look_uses), .look_killed(look_killed),
-        .look_cids(look_cids), .filter_records(filter_records), .filter_ids(filter_ids),
+        .look_cids(look_cids), .look_input(look_input), .filter_records(filter_records),
+        .filter_ids(filter_ids),
         .filter_uses(filter_uses), .filter_named(filter_named),
         .slot_valid(slot_valid), .slot(slot), .slot_bx(slot_bx),
         .count_received(counters[8*16 +: 16]), .count_late_drops(counters[9*16 +: 16]),

@@ -43,6 +43,7 @@ module chamber_back_theta #(
     wire [15:0] primitive_query;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [9:0]  look_cids;                  // filter readings of phi only
+    wire [1:0]  look_input;
     wire [41:0] filter_ids;
     wire [5:0]  filter_uses;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -90,7 +91,8 @@ module chamber_back_theta #(
         .held_ids(held_ids), .held_uses(held_uses), .held_killed(held_killed),
         .written_killed(written_killed),
         .look_ids(look_ids), .look_uses(look_uses), .look_killed(look_killed),
-        .look_cids(look_cids), .filter_records(72'd0), .filter_ids(filter_ids),
+        .look_cids(look_cids), .look_input(look_input), .filter_records(54'd0),
+        .filter_ids(filter_ids),
         .filter_uses(filter_uses), .filter_named(3'b000),
         .slot_valid(slot_valid), .slot(slot), .slot_bx(slot_bx),
         .count_received(counters[7*16 +: 16]), .count_late_drops(counters[8*16 +: 16]),

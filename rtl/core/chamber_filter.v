@@ -17,8 +17,9 @@ module chamber_filter #(
     output reg  [88:0] item,
 
     input  wire [READS*5-1:0]  read_cid,     // reading r at [5r+4:5r]
+    input  wire [READS-1:0]    read_input,   // reading r takes the scheduler's input item instead
     output reg  [READS*18-1:0] read_record,  // its record in the next cycle, at [18r+17:18r]
-    output wire [35:0] flight_record,    // records of the scheduler's input item and of the next, in the next cycle
+    output wire [17:0] next_record,      // the same for the item behind the input item
 
     output reg  [15:0] count_candidates,
     output reg  [15:0] count_entry_late_kills,
@@ -275,24 +276,6 @@ module chamber_filter #(
         end
     endgenerate
 
-    // READINGS
-    // Reading r names a candidate by its cid and answers in the next cycle
-    // from the slot as it stands then: loser, blocked (over bit, or no better
-    // sharer recorded), the two set bits and the two ids. A slot written by
-    // another candidate since is no loser of that cid.
-    generate
-        for (r = 0; r < READS; r = r + 1) begin : reading
-            wire [3:0] at   = read_cid[5*r +: 4];
-            wire       same = next_high[at] == read_cid[5*r+4];
-            wire       lost = dies ? loser_if_dies[at] : loser_if_lives[at];
-
-            always @(posedge clk)
-                read_record[18*r +: 18] <= {next_killer1[7*at +: 7], next_killer0[7*at +: 7],
-                                            next_set1[at], next_set0[at], next_blocked[at],
-                                            same && lost};
-        end
-    endgenerate
-
     // IN FLIGHT
     // A candidate reaches the scheduler's input three cycles after its
     // verdict. Its record is carried beside it from the verdict on and
@@ -300,26 +283,33 @@ module chamber_filter #(
     // input item and the one behind it need no reading of the slots. Its
     // slot is not written again and it does not expire in that time.
     // Stage k holds the candidate of the verdict k cycles ago: {valid,
-    // loser, over1, over0, k1_set, k0_set, k1, k0, key, id1, id0}.
+    // loser, over1, over0, k1_set, k0_set, k1, k0, key, id1, id0}. The
+    // input item's record for the next cycle is stage 3 after this verdict.
     localparam F = 49;
 
-    reg  [F-1:0] flight [1:4];
+    reg  [F-1:0] flight [1:3];
 
+    // The verdict's signals are arguments, so that a continuous assignment
+    // that calls the function follows them in every simulator.
     function [F-1:0] later;
         input [F-1:0] held;
+        input         valid_in;
+        input [13:0]  ids_in;
+        input [14:0]  key_in;
+        input         dies_in;
         reg   [6:0]  id0, id1, k0, k1;
         reg   [14:0] key;
         reg          set0, set1, over0_held, over1_held, lost, live;
         reg          up0, up1, beaten;
         begin
             {live, lost, over1_held, over0_held, set1, set0, k1, k0, key, id1, id0} = held;
-            up0    = s2_valid && s2_ids[6:0] == id0 && s2_key > key;
-            up1    = s2_valid && s2_ids[13:7] == id1 && s2_key > key;
-            beaten = s2_valid && live && (s2_ids[6:0] == id0 || s2_ids[13:7] == id1) && !dies;
+            up0    = valid_in && ids_in[6:0] == id0 && key_in > key;
+            up1    = valid_in && ids_in[13:7] == id1 && key_in > key;
+            beaten = valid_in && live && (ids_in[6:0] == id0 || ids_in[13:7] == id1) && !dies_in;
             later  = {live && !beaten, lost || beaten,
                       over1_held || (up1 && set1), over0_held || (up0 && set0),
                       set1 || up1, set0 || up0,
-                      up1 && !set1 ? s2_ids[6:0] : k1, up0 && !set0 ? s2_ids[13:7] : k0,
+                      up1 && !set1 ? ids_in[6:0] : k1, up0 && !set0 ? ids_in[13:7] : k0,
                       key, id1, id0};
         end
     endfunction
@@ -327,9 +317,8 @@ module chamber_filter #(
     always @(posedge clk) begin
         flight[1] <= {s2_valid && !dies, s2_valid && dies, s2_over, s2_killer_set, s2_killer1,
                       s2_killer0, s2_key, s2_ids};
-        flight[2] <= later(flight[1]);
-        flight[3] <= later(flight[2]);
-        flight[4] <= later(flight[3]);
+        flight[2] <= later(flight[1], s2_valid, s2_ids, s2_key, dies);
+        flight[3] <= later(flight[2], s2_valid, s2_ids, s2_key, dies);
     end
 
     // The valid bit, key and ids only serve the updates.
@@ -343,7 +332,28 @@ module chamber_filter #(
         end
     endfunction
 
-    assign flight_record = {reading_of(flight[3]), reading_of(flight[4])};
+    assign next_record = reading_of(flight[3]);
+    wire [17:0] input_record = reading_of(later(flight[3], s2_valid, s2_ids, s2_key, dies));
+
+    // READINGS
+    // Reading r names a candidate by its cid and answers in the next cycle
+    // from the slot as it stands then: loser, blocked (over bit, or no better
+    // sharer recorded), the two set bits and the two ids. A slot written by
+    // another candidate since is no loser of that cid. The scheduler's input
+    // item takes the reading's place when it is written to that bank.
+    generate
+        for (r = 0; r < READS; r = r + 1) begin : reading
+            wire [3:0] at   = read_cid[5*r +: 4];
+            wire       same = next_high[at] == read_cid[5*r+4];
+            wire       lost = dies ? loser_if_dies[at] : loser_if_lives[at];
+
+            always @(posedge clk)
+                read_record[18*r +: 18] <= read_input[r] ? input_record
+                                           : {next_killer1[7*at +: 7], next_killer0[7*at +: 7],
+                                              next_set1[at], next_set0[at], next_blocked[at],
+                                              same && lost};
+        end
+    endgenerate
 
     // COUNTERS
     function [4:0] ones;

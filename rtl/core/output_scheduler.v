@@ -25,8 +25,9 @@ module output_scheduler #(
 
     // chamber filter readings, phi only
     output wire [9:0]  look_cids,        // cids of both banks of the handoff or last look two cycles ahead
+    output wire [1:0]  look_input,       // the input item is written to that bank of it
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [71:0] filter_records,   // records of bank 0, bank 1, the input item and the next item
+    input  wire [53:0] filter_records,   // records of bank 0, bank 1 and the next item
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [41:0] filter_ids,       // queries for bank 0, bank 1 and the next item, every id named
     output wire [5:0]  filter_uses,
@@ -215,7 +216,6 @@ module output_scheduler #(
         if (FILTER) begin : reading
             reg  [4:0]  early_look;              // address of the handoff or last look three cycles ahead
             reg  [9:0]  early_cids;              // cids of both banks at early_look
-            reg  [1:0]  read_written;            // bank written by the input item that the filter read
             reg  [1:0]  dead_bank;
             reg         dead_next;
 
@@ -223,15 +223,15 @@ module output_scheduler #(
                 early_look   <= core_bx[4:0] + (phase ? 5'd28 : 5'd4);
                 early_cids   <= {write_bank[1] && in_address == early_look ? in_cid : tag_ram1[early_look][4:0],
                                  write_bank[0] && in_address == early_look ? in_cid : tag_ram0[early_look][4:0]};
-                read_written <= {write_bank[1] && in_address == later_look[4:0],
-                                 write_bank[0] && in_address == later_look[4:0]};
             end
 
-            assign look_cids = early_cids;
+            assign look_cids  = early_cids;
+            assign look_input = {write_bank[1] && in_address == later_look[4:0],
+                                 write_bank[0] && in_address == later_look[4:0]};
 
-            wire [17:0] record0 = read_written[0] ? filter_records[36 +: 18] : filter_records[0 +: 18];
-            wire [17:0] record1 = read_written[1] ? filter_records[36 +: 18] : filter_records[18 +: 18];
-            wire [17:0] record2 = filter_records[54 +: 18];
+            wire [17:0] record0 = filter_records[0 +: 18];
+            wire [17:0] record1 = filter_records[18 +: 18];
+            wire [17:0] record2 = filter_records[36 +: 18];
 
             // Record {k1, k0, k1 set, k0 set, blocked, loser}. The queries take
             // {id1, id0} = {k0, k1}, since k0 is an SL3 id and k1 an SL1 id.
@@ -250,6 +250,7 @@ module output_scheduler #(
             assign look_dead = (look_forward & {2{dead_next}}) | (~look_forward & dead_bank);
         end else begin : no_reading
             assign look_cids   = 10'd0;
+            assign look_input  = 2'b00;
             assign filter_ids  = 42'd0;
             assign filter_uses = 6'd0;
             assign look_dead   = 2'b00;

@@ -27,7 +27,7 @@ module tb_scheduler_deadline;
         .next_address(next_address), .later_address(5'd0), .input_killed(1'b0),
         .held_ids(), .held_uses(), .held_killed(2'b00), .written_killed(1'b0),
         .look_ids(look_ids), .look_uses(look_uses), .look_killed(2'b00),
-        .look_cids(), .filter_records(72'd0), .filter_ids(), .filter_uses(), .filter_named(3'b000),
+        .look_cids(), .look_input(), .filter_records(54'd0), .filter_ids(), .filter_uses(), .filter_named(3'b000),
         .slot_valid(slot_valid), .slot(slot), .slot_bx(slot_bx),
         .count_received(received), .count_late_drops(late_drops), .count_slot_drops(slot_drops),
         .count_filter_cancels(filter_cancels), .count_late_cancels(late_cancels), .count_sent(sent),
