@@ -171,12 +171,14 @@ replaced logic, because the image has about 22,000 FF sites free and the
 logic cells are what the router runs short of (run record "Phi image, third
 place-and-route round"). Every unit is still above the customer's estimate,
 the ghost filter and the phi back end by the most. The kill-path repairs
-since then (runner-up, held-item queries, kill lanes) take the back ends
-to 5,641 LUT4 (phi) and 3,824 LUT4 (theta) out of context at efef559
-(section Chamber back end RTL), and the images of 2907dbd pack to 81,858
-logic cells in phi (97.9%) and 57,636 in theta (68.9%) (run records
-"Phi image, sixth place and route" and "Theta image, eighth place and
-route").
+since then (runner-up, held-item queries, kill lanes) took the back ends
+to 5,641 LUT4 (phi) and 3,824 LUT4 (theta) out of context at efef559,
+and the images of 2907dbd pack to 81,858 logic cells in phi (97.9%) and
+57,636 in theta (68.9%) (run records "Phi image, sixth place and route"
+and "Theta image, eighth place and route"). The scheduler's filter
+readings, which replace the kill lanes, take the phi back end to 6,776
+LUT4 (section Chamber back end RTL), about 4,500 LUT4 more in the phi
+image, which has not been packed with them.
 
 nextpnr adds a feed-in cell of two LUTs to every carry chain that starts
 from a constant carry, and a feed-out cell to every chain whose top carry

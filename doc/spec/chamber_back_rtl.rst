@@ -717,22 +717,29 @@ The wrappers were run with their five source files each::
      - 2,276
      - 3,824
      - 1,536
-   * - filter sharer slots in the compare stage (present)
+   * - filter sharer slots in the compare stage
      - 5,641
      - 2,285
      - 3,824
      - 1,536
+   * - filter readings by the scheduler (present)
+     - 6,776
+     - 2,840
+     - 3,833
+     - 1,506
 
-The present version reaches 116.5, 101.7 and 111.2 MHz in phi (seeds 1, 2
-and 3) and 111.3 and 111.7 MHz in theta (seeds 1 and 2). The phi back end
+The present version reaches 114.4, 114.3 and 115.9 MHz in phi (seeds 1, 2
+and 3) and 108.8 MHz in theta (seed 1). With the filter's kill lanes the
+phi back end reached 116.5, 101.7 and 111.2 MHz and theta 111.3 and
+111.7 MHz (seeds 1 and 2). The phi back end
 reached 105.0, 105.7 and 103.2 MHz with the held-item queries, 107.4, 104.3
 and 106.9 MHz with the kill lanes, 107.3, 113.3 and 111.3 MHz before them,
 and 117.7, 113.5 and 115.3 MHz in the area round, when theta reached 114.2
 and 117.4 MHz. The phi back end takes 2 EBR and the theta back end 6, both
 2 MULT18X18D. The targets are 3,000 LUT4 for the phi back end and 2,500
 for the theta back end, and 107 MHz on seed 1 and on one of seeds 2 and 3.
-The timing target is met in both back ends, in phi on seeds 1 and 3, and
-neither LUT target is met.
+The timing target is met in phi on all three seeds, and neither LUT target
+is met.
 
 With the kill lanes and the held-item queries, the worst phi path on all
 three seeds ran again through the duel of the chamber filter. The sharer's
@@ -746,11 +753,11 @@ The compare stage now finds the slot of each sharer and registers it, so
 the record read starts from a flip-flop. The search leaves out the slot of
 the candidate ahead, and the register takes that slot instead when the
 candidate ahead survives and shares the segment, which its ``dies`` tells
-within the cycle. This cost 30 LUT4 and 9 flip-flops. The worst paths are
-now the filter's entry query through the late-kill table to ``accept``
-(seed 3, 8.99 ns), the scheduler's handoff from ``look_stamp`` through the
-tag RAM to the reset of ``slot`` (seed 2, 9.83 ns) and the filter's pick
-of the second due slot (seed 1, 8.58 ns).
+within the cycle. This cost 30 LUT4 and 9 flip-flops. With the filter
+readings (section Filter readings below) the duel needs no sharer slot.
+The worst phi paths are now the compare stage's key comparison to the
+candidate's own record (seeds 1 and 3, 8.74 and 8.63 ns) and the table's
+next-cycle records to an early query (seed 2, 8.75 ns).
 
 The reduction from the first version came from these changes:
 
@@ -1281,55 +1288,6 @@ out or overwritten in the cycle before turned off. Left without
 it failed the model comparison of both back ends in Icarus and Verilator.
 The full top-level run of both images passed, with no latency error.
 
-Deferred filter kills
-~~~~~~~~~~~~~~~~~~~~~
-
-The chamber filter now holds each kill until the loser's handoff and asks
-the late-kill table about the killer (see the chamber filter section). A
-first version kept both segment ids and two need bits per history slot and
-decided two kills per cycle with one single-stream query per port and
-stream. Its 16-way multiplexers of flip-flops and the query selections that
-synthesis could not remove made the back end too large and too slow. The
-version that replaced it keeps one killer record per verdict in distributed
-RAM, a 4-bit verdict pointer per slot and one kill port, and asks one query
-on both streams.
-
-.. list-table:: Phi back end out of context, seed 1
-   :header-rows: 1
-
-   * - Version
-     - LUT4
-     - FF
-     - MHz
-   * - start
-     - 3,006
-     - 1,913
-     - 115.61
-   * - two kill ports, ids per slot
-     - 4,377
-     - 2,268
-     - 100.94
-   * - two kill ports, verdict pointers
-     - 3,721
-     - 2,072
-     - 103.80
-   * - one kill port, verdict pointers
-     - 3,274
-     - 2,027
-     - 111.69
-
-That version reached 113.06 MHz on seed 2. Its kill port 1 was
-constant, so the global coordinates and the scheduler lost
-their port 1 logic in the phi back end, which offset part of the growth.
-The fast kills and then the kill lanes (below) use port 1 again.
-
-The unit testbench passed in Icarus and Verilator with the default vectors
-and in Verilator with vector seeds 11 to 14. The random streams of the
-default vectors withhold 161 kills and send 854. Each of these made the
-comparison fail: the due BX one later, the kill sent whatever the
-table answers, the verdict pointer not written for the candidate's own
-slot, and the filter before this change.
-
 Runner-up
 ~~~~~~~~~
 
@@ -1413,49 +1371,64 @@ compares ``count_late_drops`` with the late items counted in the bench,
 ``core_bx`` in place of the next cycle's passed the back-end benches but
 failed this one.
 
-Filter kill lanes
-~~~~~~~~~~~~~~~~~
+Filter readings
+~~~~~~~~~~~~~~~
 
-The filter's kills now leave through two lanes (see the chamber filter
-sections). The second lane adds a second pick, one more read port on the
-verdict pointers, the killer records and the victims, and the lane
-registers. Its table query is the filter's entry query, which the refit
-leaves free in every phase 1 cycle, so the table keeps five queries. The
-fast kills lose their held-kill register and their port selection.
+The chamber filter no longer sends kills. The scheduler reads it before
+each handoff and last look (see the chamber filter and scheduler sections
+above). The kill lanes, their picks and fast kills, the killer and victim
+RAMs, the verdict pointers, the kill compares of the coordinates and the
+scheduler's kill ports with their tag reads and clears are gone. The
+filter gained a key and a record per slot in flip-flops, 16 key
+comparisons in the compare stage, two 16-way readings and three stages of
+records in flight, and the table three ``ALL`` queries in place of the
+killer query. Out of context, with the commands above:
 
-.. list-table:: Phi back end out of context, seed 1
+.. list-table:: Phi back end out of context
    :header-rows: 1
 
    * - Version
      - LUT4
      - FF
-     - DPR16X4
-     - MHz
-   * - fast kills on port 1
-     - 4,958
-     - 2,219
-     - 126
-     - 107.25
-   * - kill lanes
-     - 5,189
-     - 2,238
-     - 132
-     - 107.38
+     - MHz, seeds 1, 2, 3
+   * - kill lanes (efef559)
+     - 5,641
+     - 2,285
+     - 116.50, 101.69, 111.21
+   * - four slot readings
+     - 7,093
+     - 2,753
+     - 109.02, 107.11, 111.36
+   * - two slot readings and records in flight
+     - 6,776
+     - 2,840
+     - 114.42, 114.34, 115.92
 
-The lanes cost 231 LUT4 per phi back end (179 LUT4 cells, 8 carry cells
-and 6 DPR16X4 in the Yosys count), about 920 in the phi image. Seeds 2
-and 3 reach 104.25 and 106.87 MHz, against 113.3 and 111.3 before. On all
-three seeds the worst path is the one that was already the worst, from
-the registered match vector through the sharer's slot, its record and the
-key comparison to ``dies``, which now ends at a waiting-kill bit or the
-event register::
+The readings cost 1,135 LUT4 and 555 flip-flops per phi back end, about
+4,500 LUT4 in the phi image. Each 16-way reading of 18 bits takes about
+190 LUT4 in Yosys. Carrying the records of the two items nearest the
+scheduler costs three stages of two id compares and one key comparison,
+and saved 317 LUT4 against two more readings for a gain of 87 flip-flops.
 
-    filter.s2_match0 -> index0 -> record0 (DPR16X4) -> key compare (CCU2C)
-        -> dies -> pending / event_entry
+The first version missed 107 MHz with the over bit of the candidate's own
+record, a chain over the 16 slots behind the key comparison, and then,
+with a tree for it, passed on all three seeds. With the records in flight
+the scheduler selected a bank's record before the table queries, and
+seed 1 fell to 105.15 MHz on that path::
 
-The unit testbench passed in Icarus and Verilator for both images. Its
-default phi vectors send two kills in one cycle 115 times and withhold 5
-lane 1 kills on the entry query. Planted one at a time, lane 1 never
-asking the table, a due sharer that finds no lane left without its waiting
-bit, and lane 0 ignoring the table while no pick is in flight each made
-the phi comparison fail in Verilator.
+    filter.read_record -> scheduler.reading.record0 -> lookup0 gen_select
+        -> half_select -> same_generation -> found -> reading.dead
+        -> reading.dead_bank                                   9.51 ns
+
+The selection now happens at the filter's reading register, where the
+scheduler's write decision meets only a multiplexer in front of a
+flip-flop, as its forward of the look entry's ids does.
+
+Theta's scheduler leaves the reading off, and its kill ports were tied off
+before. Its netlist differs only where the kill ports' dead logic was
+kept: the scheduler's ``filter_cancels`` and ``filter_kill_misses``
+counters, held at zero in theta, no longer take flip-flops, and the
+coordinates lose ``filter_kills``. Out of context on seed 1 the theta back
+end gives 3,833 LUT4, 1,506 FF and 108.79 MHz, against 3,824 LUT4, 1,536 FF
+and 111.32 MHz before. The table and the selection are identical cell for
+cell, and the scheduler has 9 LUT4 more and 14 FF fewer.

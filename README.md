@@ -92,14 +92,14 @@ section, and simulation results from the last commit.
 
 | Requirement or deliverable | State |
 |---|---|
-| Bit-exact model of every unit in both images, ROM generators, stimulus writer | met; 190 model tests pass |
+| Bit-exact model of every unit in both images, ROM generators, stimulus writer | met; 194 model tests pass |
 | Top-level testbench against the model, both images | met; 33 of 33 runs pass, every slot compared bit for bit, every tx release checked for zeros until the first frame at the pattern phase |
 | Fixed pin-to-pin latency of 32 BX | met in simulation on every case run, after each domain's reset and after a BX clock loss; a group 0 that aligns after the supervisor's 2 ms time-out now aligns the counter, shown at unit level (known issue 33) |
 | Every unit's unit testbench, written apart from the unit | met for the links, BX buffers, time base, supervisor, SL front, SL fit, ghost filter, matcher with refit, refit proofs and back ends |
 | Ghost filter equivalence with a one-segment reference | bounded check to 17 cycles at reduced size passes; unbounded proof open |
 | Register-bus and SDRAM protocols model-checked | met (`make model`, three rumur models, 17 planted faults caught) |
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
-| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and with the held-item queries, the filter's kill lanes and the registered sharer slots (efef559) the back ends reach 116.50, 101.69 and 111.21 MHz (phi, 5,641 LUT4, seeds 1 to 3) and 111.32 and 111.71 MHz (theta, 3,824 LUT4, seeds 1 and 2) (`runs/phi-back-ooc-1.md`); the other units were not timed again with the folding |
+| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and with the scheduler's filter readings (559565a) the back ends reach 114.42, 114.34 and 115.92 MHz (phi, 6,776 LUT4, seeds 1 to 3) and 108.79 MHz (theta, 3,833 LUT4, seed 1) (`runs/phi-back-ooc-2.md`); the other units were not timed again with the folding |
 | Phi image fits the LFE5U-85F | logic fits, not routed: 81,858 logic cells (97.9%), 63,615 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 2907dbd, 1.56 times the customer's estimate; seeds 1 and 2 legalise with the chamber-pair halves of `constraints/floorplan_phi.py` (`runs/phi-pnr-6.md`) |
 | Theta image fits the LFE5U-85F | 57,636 logic cells (68.9%) at 2907dbd; with the shell regions and the grouping regions, routed without `--timing-allow-fail` on seeds 1 and 2 (seeds 3 and 4 still routing, with 40,461 and 23,564 arcs left, when the runs had to end), `rx_clk`, `tx_clk`, `sys_clk` (171.67 and 176.27 MHz) and `bx_ref` met, **`core_clk` 77.71 and 72.63 MHz against 80** (`runs/theta-pnr-8.md`; 79.68 and 75.17 MHz at 73e0b4d before the held-item queries, `runs/theta-pnr-7.md`; 70.12 and 74.05 MHz at fce6267 before the two rounds of repairs, `runs/theta-pnr-5.md`) |
 | Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in five rounds (the fifth, at 97.9% with the halves, in `runs/phi-pnr-6.md`): at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
@@ -162,7 +162,11 @@ figures of `scripts/ooc.sh`.
    of the scheduler, the filter's kill lanes and its registered sharer
    slots, which mend the remaining kill-path losses, take it to 81,858
    logic cells (97.9%) and 63,615 FFs at 2907dbd, 1.56 times the estimate
-   (`runs/phi-pnr-6.md`). A search of the synthesized image for logic that
+   (`runs/phi-pnr-6.md`). The scheduler's filter readings, which replace
+   the kill lanes, add 1,135 LUT4 and 555 FFs to each phi back end out of
+   context (`runs/phi-back-ooc-2.md`), about 4,500 LUT4 in the image, more
+   than the 1,782 logic cells left at 2907dbd; the image has not been
+   synthesized with them. A search of the synthesized image for logic that
    could go without changing any unit's function (duplicates, kept
    registers, shared RAM read ports) found none (`runs/phi-area-1.md`). Every unit is above its estimate; the
    specification's budget section has the figures and each unit's chapter
