@@ -54,19 +54,19 @@ answers in its own cycle on the records written before it and costs two
 - theta: the selection entry of each stream (one stream each), the two
   items of the next handoff or last look, and the scheduler input.
 
-Each selection (``late_kill_lookup``) is a tree of 4:1 multiplexers on
-``id[1:0]`` and then ``id[3:2]``, 60 LUT4 for the three bits. The
-generation of each half is then compared with ``id[6:5]`` and combined with
-``id[4]`` and the stream's ``uses`` bit, so the two streams of a query meet
-in one OR. Yosys maps a 32:1 multiplexer to 26 LUT4 and the whole selection
-to about 97, because ABC9 maps for depth. The 4:1 multiplexer
-(``back_mux4``) is therefore built from two LUT4 cells. The first passes
-``select[0]`` on when ``select[1]`` is high, and the second then picks
-``data[3]`` or ``data[2]``. Simulation evaluates the same two tables
-through the tree of the LUT4 model, so the testbench checks the tables and
-an unknown input that a table ignores gives a known output. ``back_mux4``
-and ``back_mux32`` are kept in ``late_kill_table.v``, which both back ends
-read.
+Each selection (``late_kill_lookup``) is the kill test of the matcher and
+the refit (``tile_kill32`` in ``rtl/core/tile_select.v``). The set bit and
+each generation bit of the slot are picked in two 16-way groups, each the
+eight LUT4 of a logic tile with the tile's ``PFUMX`` and ``L6MUX21``
+multiplexers, which nextpnr packs with the LUTs and counts as no further
+logic cells. The first LUT of a generation group compares the picked bit
+with the id's generation bit on its free fourth input. One LUT per half
+joins the three bits and a ``PFUMX`` on ``id[4]`` picks the half, 50 LUT4
+in all, and the stream's ``uses`` bit meets the other stream's answer in
+the LUT that combines them. The earlier tree of 4:1 multiplexers took 60
+LUT4 and Yosys's own map of the selection about 97, because ABC9 maps for
+depth. The scheduler reads its occupied, best and crowded bits with the
+32-way selection of the same file (``tile_select32``).
 
 The entry queries of the theta back end feed the queue update, and the
 tree is two LUT levels deeper than the selection that Yosys maps. The
@@ -659,19 +659,19 @@ Out-of-context figures from
 then ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context
 --freq 107 --placer static``, ``OOC_SEED`` 1 to 3). LUT4 is nextpnr's count
 of ``TRELLIS_COMB`` cells, which includes carry and distributed RAM cells.
-The wrappers were run with their five source files each::
+The wrappers were run with their six source files each::
 
     for n in 1 2 3; do
         OOC_SEED=$n bash scripts/ooc.sh chamber_back_phi build/ooc/phi_s$n 107 \
             rtl/core/chamber_back_phi.v rtl/core/chamber_filter.v \
             rtl/core/global_coords.v rtl/core/late_kill_table.v \
-            rtl/core/output_scheduler.v
+            rtl/core/output_scheduler.v rtl/core/tile_select.v
     done
     for n in 1 2; do
         OOC_SEED=$n bash scripts/ooc.sh chamber_back_theta build/ooc/theta_s$n 107 \
             rtl/core/chamber_back_theta.v rtl/core/theta_select.v \
             rtl/core/global_coords.v rtl/core/late_kill_table.v \
-            rtl/core/output_scheduler.v
+            rtl/core/output_scheduler.v rtl/core/tile_select.v
     done
 
 .. list-table:: Back ends, out of context

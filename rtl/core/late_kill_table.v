@@ -170,7 +170,7 @@ module late_kill_table #(
 
 endmodule
 
-// Whether a stream's records name a segment id, through 4:1 multiplexers.
+// Whether a stream's records name a segment id.
 module late_kill_lookup #(
     parameter DIRECT = 0
 ) (
@@ -181,109 +181,16 @@ module late_kill_lookup #(
     output wire        named
 );
 
-    genvar g, b;
-
     generate
         if (DIRECT) begin : direct
             assign named = used && set[id[4:0]] && generation[2*id[4:0] +: 2] == id[6:5];
         end else begin : tree
-            // Records 4g to 4g+3, then 16h to 16h+15
-            wire [23:0] quarter;         // {gen[1], gen[0], set} of group g at [3g+2:3g]
-            wire [5:0]  half;
+            wire hit;
 
-            for (g = 0; g < 8; g = g + 1) begin : group
-                back_mux4 set_select (.data(set[4*g +: 4]), .select(id[1:0]), .out(quarter[3*g]));
-                for (b = 0; b < 2; b = b + 1) begin : column
-                    back_mux4 gen_select (.data({generation[8*g+6+b], generation[8*g+4+b],
-                                                generation[8*g+2+b], generation[8*g+b]}),
-                                         .select(id[1:0]), .out(quarter[3*g+1+b]));
-                end
-            end
+            tile_kill32 select (.mask(set), .gen(generation), .id(id), .named(hit));
 
-            for (g = 0; g < 2; g = g + 1) begin : side
-                for (b = 0; b < 3; b = b + 1) begin : column
-                    back_mux4 half_select (.data({quarter[3*(4*g+3)+b], quarter[3*(4*g+2)+b],
-                                                 quarter[3*(4*g+1)+b], quarter[3*(4*g)+b]}),
-                                          .select(id[3:2]), .out(half[3*g+b]));
-                end
-            end
-
-            // The generation is compared in each half before id[4] picks
-            // one, which saves a LUT level.
-            (* keep *) wire [1:0] same_generation;
-            (* keep *) wire [1:0] found;
-
-            for (g = 0; g < 2; g = g + 1) begin : pick
-                assign same_generation[g] = half[3*g+2 -: 2] == id[6:5];
-                assign found[g]           = used && half[3*g] && same_generation[g] && id[4] == g;
-            end
-
-            assign named = |found;
+            assign named = used && hit;
         end
     endgenerate
 
 endmodule
-
-// 4:1 multiplexer in two LUT4s. The first LUT passes select[0] on when
-// select[1] is high, which the second LUT then uses to pick data[3] or data[2].
-module back_mux4 (
-    input  wire [3:0] data,
-    input  wire [1:0] select,
-    output wire       out
-);
-
-    localparam [15:0] FIRST  = 16'hd9c8;     // A select[1], B select[0], C data[1], D data[0]
-    localparam [15:0] SECOND = 16'he6c4;     // A select[1], B first, C data[3], D data[2]
-
-    wire first;
-
-`ifdef SYNTHESIS
-    LUT4 #(.INIT(FIRST)) low (.A(select[1]), .B(select[0]), .C(data[1]), .D(data[0]), .Z(first));
-    LUT4 #(.INIT(SECOND)) high (.A(select[1]), .B(first), .C(data[3]), .D(data[2]), .Z(out));
-`else
-    // Same tree as the LUT4 model, so an unknown input that the table does
-    // not depend on gives a known output.
-    function lut;
-        input [15:0] init;
-        input        pin_a, pin_b, pin_c, pin_d;
-        reg   [7:0]  by_d;
-        reg   [3:0]  by_c;
-        reg   [1:0]  by_b;
-        begin
-            by_d = pin_d ? init[15:8] : init[7:0];
-            by_c = pin_c ? by_d[7:4] : by_d[3:0];
-            by_b = pin_b ? by_c[3:2] : by_c[1:0];
-            lut  = pin_a ? by_b[1] : by_b[0];
-        end
-    endfunction
-
-    assign first = lut(FIRST, select[1], select[0], data[1], data[0]);
-    assign out   = lut(SECOND, select[1], first, data[3], data[2]);
-`endif
-
-endmodule
-
-// 32:1 multiplexer from 4:1 multiplexers.
-module back_mux32 (
-    input  wire [31:0] data,
-    input  wire [4:0]  select,
-    output wire        out
-);
-
-    wire [7:0] quarter;
-    wire [1:0] half;
-    genvar g;
-
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : group
-            back_mux4 low (.data(data[4*g +: 4]), .select(select[1:0]), .out(quarter[g]));
-        end
-        for (g = 0; g < 2; g = g + 1) begin : side
-            back_mux4 high (.data(quarter[4*g +: 4]), .select(select[3:2]), .out(half[g]));
-        end
-    endgenerate
-
-    assign out = select[4] ? half[1] : half[0];
-
-endmodule
-

@@ -136,9 +136,10 @@ module output_scheduler #(
     wire [1:0]  live;                            // input entry's banks hold items of the input stamp
     wire [1:0]  look_clear;
 
-    back_mux32 next_best_select (.data(best), .select(next_in), .out(next_best));
-    back_mux32 ahead_best_select (.data(best), .select(next_look[4:0]), .out(ahead_best));
-    back_mux32 ahead_crowded_select (.data(crowded), .select(next_look[4:0]), .out(ahead_crowded));
+    tile_select32 next_best_select (.data(best), .select(next_in), .picked(next_best));
+    tile_select32 ahead_best_select (.data(best), .select(next_look[4:0]), .picked(ahead_best));
+    tile_select32 ahead_crowded_select (.data(crowded), .select(next_look[4:0]),
+                                        .picked(ahead_crowded));
 
     reg  [1:0]  in_held;                         // bank occupied
     reg  [1:0]  in_forward;                      // bank written in the previous cycle
@@ -153,10 +154,10 @@ module output_scheduler #(
 
     generate
         for (k = 0; k < 2; k = k + 1) begin : ahead
-            back_mux32 next_select (.data(occupied[32*k +: 32]), .select(next_in),
-                                    .out(next_occupied[k]));
-            back_mux32 ahead_select (.data(occupied[32*k +: 32]), .select(next_look[4:0]),
-                                     .out(ahead_occupied[k]));
+            tile_select32 next_select (.data(occupied[32*k +: 32]), .select(next_in),
+                                       .picked(next_occupied[k]));
+            tile_select32 ahead_select (.data(occupied[32*k +: 32]), .select(next_look[4:0]),
+                                        .picked(ahead_occupied[k]));
 
             wire next_cleared = look_clear[k] && look_address == next_in;
             wire chosen = target == k;

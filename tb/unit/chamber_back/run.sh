@@ -15,7 +15,7 @@ for image in phi theta; do
         front=("$RTL/core/theta_select.v")
     fi
     sources=("$TB/$top.sv" "$RTL/core/chamber_back_$image.v" "${front[@]}" "$RTL/core/global_coords.v"
-             "$RTL/core/late_kill_table.v" "$RTL/core/output_scheduler.v")
+             "$RTL/core/late_kill_table.v" "$RTL/core/output_scheduler.v" "$RTL/core/tile_select.v")
 
     if iverilog -g2012 -o "$out/tb.vvp" -s $top -P$top.ROM_DIR=\"$RTL/rom/\" "${sources[@]}" >"$out/icarus_build.log" 2>&1; then
         (cd "$out" && vvp -n tb.vvp) >"$out/icarus.log" 2>&1 || true
@@ -38,7 +38,7 @@ out=$BUILD/scheduler_deadline
 top=tb_scheduler_deadline
 mkdir -p "$out"
 if iverilog -g2012 -o "$out/tb.vvp" -s $top "$TB/$top.sv" "$RTL/core/output_scheduler.v" \
-        "$RTL/core/late_kill_table.v" >"$out/icarus_build.log" 2>&1; then
+        "$RTL/core/late_kill_table.v" "$RTL/core/tile_select.v" >"$out/icarus_build.log" 2>&1; then
     (cd "$out" && vvp -n tb.vvp) >"$out/icarus.log" 2>&1 || true
 else
     echo "ERROR icarus build" >"$out/icarus.log"
@@ -50,7 +50,7 @@ check_result "scheduler deadline icarus" "$out/icarus.log" || status=1
 out=$BUILD/late_kill_early
 top=tb_late_kill_early
 mkdir -p "$out"
-sources=("$TB/$top.sv" "$RTL/core/late_kill_table.v")
+sources=("$TB/$top.sv" "$RTL/core/late_kill_table.v" "$RTL/core/tile_select.v")
 # Icarus takes about 17 ms per cycle here, so it runs a shorter stretch.
 if iverilog -g2012 -o "$out/tb.vvp" -s $top -P $top.CYCLES=12000 "${sources[@]}" >"$out/icarus_build.log" 2>&1; then
     (cd "$out" && vvp -n tb.vvp) >"$out/icarus.log" 2>&1 || true

@@ -3,7 +3,8 @@ source "$(dirname "$0")/../common.sh"
 rm -f "$BUILD"/*.log
 
 sources=("$TB/tb_chamber_late.sv" "$RTL/core/chamber_back_phi.v" "$RTL/core/chamber_filter.v"
-    "$RTL/core/global_coords.v" "$RTL/core/late_kill_table.v" "$RTL/core/output_scheduler.v")
+    "$RTL/core/global_coords.v" "$RTL/core/late_kill_table.v" "$RTL/core/output_scheduler.v"
+         "$RTL/core/tile_select.v")
 
 if iverilog -g2012 -o "$BUILD/chamber_late.vvp" -s tb_chamber_late -Ptb_chamber_late.ROM_DIR=\"$RTL/rom/\" \
         "${sources[@]}" >"$BUILD/build.log" 2>&1; then

@@ -4,7 +4,8 @@ source "$(dirname "$0")/../common.sh"
 # Theta third item beside two held items that the late-kill table names
 top=tb_crowded_kill
 sources=("$TB/$top.sv" "$RTL/core/chamber_back_theta.v" "$RTL/core/theta_select.v"
-         "$RTL/core/global_coords.v" "$RTL/core/late_kill_table.v" "$RTL/core/output_scheduler.v")
+         "$RTL/core/global_coords.v" "$RTL/core/late_kill_table.v" "$RTL/core/output_scheduler.v"
+         "$RTL/core/tile_select.v")
 
 rm -f "$BUILD"/*.log
 if iverilog -g2012 -o "$BUILD/tb.vvp" -s $top -P$top.ROM_DIR=\"$RTL/rom/\" "${sources[@]}" \

@@ -6,7 +6,8 @@ source "$(dirname "$0")/../common.sh"
 # cases with candidates in phase 1
 top=tb_filter_port
 sources=("$TB/$top.sv" "$RTL/core/chamber_back_phi.v" "$RTL/core/chamber_filter.v"
-         "$RTL/core/global_coords.v" "$RTL/core/late_kill_table.v" "$RTL/core/output_scheduler.v")
+         "$RTL/core/global_coords.v" "$RTL/core/late_kill_table.v" "$RTL/core/output_scheduler.v"
+         "$RTL/core/tile_select.v")
 sets=(fast shared dense)
 
 for set in "${sets[@]}"; do

@@ -6,7 +6,8 @@ top=tb_scheduler_kill
 sources=("$TB/$top.sv"
          "$RTL/core/chamber_back_theta.v" "$RTL/core/theta_select.v"
          "$RTL/core/chamber_back_phi.v" "$RTL/core/chamber_filter.v"
-         "$RTL/core/global_coords.v" "$RTL/core/late_kill_table.v" "$RTL/core/output_scheduler.v")
+         "$RTL/core/global_coords.v" "$RTL/core/late_kill_table.v" "$RTL/core/output_scheduler.v"
+         "$RTL/core/tile_select.v")
 
 for image in THETA PHI; do
     out=$BUILD/${image,,}
