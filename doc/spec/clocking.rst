@@ -99,10 +99,13 @@ One 12-bit counter (``bx_count``) counts on ``bx_ref``. Only the
 domains below are held at zero while the PLL is unlocked, and no domain
 reset reaches them.
 
-Each of ``rx_clk``, ``tx_clk`` and ``core_clk`` samples a toggle of
-``bx_ref`` on every rising edge. In the core and tx domains the first edge
-that sees the toggle change starts phase 0 of that domain's BX and loads the
-count into the domain's copy (``core_bx``, ``tx_bx``). In the rx domain that
+Each of ``rx_clk`` and ``tx_clk`` samples a toggle of ``bx_ref`` on every
+rising edge. ``core_clk`` takes the toggle and the count on its falling
+edge, 6.25 ns from every ``bx_ref`` edge, because a rising core edge falls
+on each ``bx_ref`` edge and would need the route to outlast the hold time.
+In the core and tx domains the first rising edge that sees the toggle
+change starts phase 0 of that domain's BX and loads the count into the
+domain's copy (``core_bx``, ``tx_bx``). In the rx domain that
 edge starts phase 1, and phase 0 starts one cycle before the next
 ``bx_ref`` edge with the count that edge will bring (``rx_bx``). The
 receiver then assembles the word that holds the last bits of a pin BX one
@@ -133,9 +136,14 @@ the lane aligners of group 3 across the left edge. That was the worst
 had the ``bx_ref`` to ``rx_clk`` crossing 0.35 ns over its bound, from the
 single toggle, which also fed the core's sampler, to the enables of the rx
 count. Each rx toggle and count copy on ``bx_ref`` now feeds only its own
-sampler and phase finder, so it can be placed beside its receiver, and
-the crossing path is the toggle's clock to out, the change test in one
-LUT and two local routes. The routed crossing check bounds every copy.
+sampler and phase finder, so it can be placed beside its receiver. The
+rx count register follows the ``bx_ref`` count on every rx edge and the rx
+copy loads it in phase 2 alone, so the toggle reaches only its sampler and
+the phase register. With a load enable that also tested the toggle, the
+enable LUT was named after the pattern phase lead and kept in the
+``rx_base`` region, and the eighth theta place and route took 4.37 ns on
+the crossing from beside ``link_in0`` to ``rx_base`` and back. The routed
+crossing check bounds every copy.
 
 .. list-table:: BX phases
    :header-rows: 1

@@ -27,8 +27,9 @@ with its bound.
    * - ``bx_ref``
      - ``core_clk``
      - BX toggle, count
-     - toggle sampled, count loaded at the phase found
-     - 12.5 ns
+     - toggle and count taken on the falling core edge, count loaded at
+       the phase found
+     - 6.25 ns either way
    * - ``bx_ref``
      - ``rx_clk``, ``tx_clk``
      - BX toggle, count
@@ -204,8 +205,11 @@ uncertainty below, the check requires
 
 ``S`` and ``H`` come from the column Edge separation of the related-clock
 table. A single figure is ``S``, with ``H`` zero, which takes the launch and
-capture edges as coincident. This is the case of the ``bx_ref`` toggle
-sampled by the core edge on the same ``bx_ref`` edge. The BX-indexed
+capture edges as coincident (the SDRAM read data). The ``bx_ref`` toggle and
+count are taken on the falling core edge, which lies 6.25 ns from every
+``bx_ref`` edge. A rising core edge falls on each ``bx_ref`` edge, and a
+sample there held only while its route stayed above the hold time plus the
+allowance (0.73 ns). The BX-indexed
 buffers have 150 ns for hold, because a slot is not written again until at
 least 150 ns after its capture (see `BX-indexed buffers`_).
 

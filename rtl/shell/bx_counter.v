@@ -116,19 +116,34 @@ module bx_counter #(
     end
 
     // CORE DOMAIN
-    // bx_toggle and bx_count change just after the bx_ref edge, which the
-    // core edge on that same edge does not see. The first core edge after it
-    // starts phase 0 and takes the count.
-    reg core_sample;
-    reg core_mark_rx, core_mark_tx;
+    // The falling core edge takes bx_toggle and bx_count 6.25 ns after the
+    // bx_ref edge and 6.25 ns before the next one. A rising core edge falls
+    // on every bx_ref edge, and sampling there would rest on the route
+    // being longer than the hold time. The first rising core edge after the
+    // fall capture starts phase 0 and takes the count, exactly as a rising
+    // sample would.
+    reg        core_fall_toggle;
+    reg [11:0] core_fall_count;
+    reg        core_sample;
+    reg        core_mark_rx, core_mark_tx;
 
-    wire core_load = bx_toggle != core_sample;
+    wire core_load = core_fall_toggle != core_sample;
+
+    always @(negedge core_clk or posedge core_reset) begin
+        if (core_reset) begin
+            core_fall_toggle <= 1'b0;
+            core_fall_count <= 12'd0;
+        end else begin
+            core_fall_toggle <= bx_toggle;
+            core_fall_count <= bx_count;
+        end
+    end
 
     always @(posedge core_clk or posedge core_reset) begin
         if (core_reset)
             core_sample <= 1'b0;
         else
-            core_sample <= bx_toggle;
+            core_sample <= core_fall_toggle;
     end
 
     // Each copy feeds one group of units, so that no single register drives
@@ -147,7 +162,7 @@ module bx_counter #(
                     count <= 12'd0;
                 end else if (core_load) begin
                     phase <= 1'b0;
-                    count <= bx_count;
+                    count <= core_fall_count;
                 end else begin
                     phase <= 1'b1;
                 end
@@ -181,6 +196,10 @@ module bx_counter #(
     // 4.17 ns later. One copy per input group, each with its own toggle and
     // count on bx_ref, so that no phase decode is shared between groups and
     // the 4.17 ns crossing stays short beside each receiver.
+    // next follows source on every rx edge and count loads on phase 2 alone,
+    // so the toggle reaches only sample and phase. source holds still from
+    // the toggle edge until after phase 2, so next carries the same value
+    // that a load on the toggle would.
     reg        rx_mark_fall;
     reg        rx_mark_rise, rx_mark_prev, rx_fall_before;
 
@@ -213,15 +232,15 @@ module bx_counter #(
                     count <= 12'd0;
                 end else begin
                     sample <= toggle;
-                    if (toggle != sample) begin
+                    next <= source;
+                    if (toggle != sample)
                         phase <= 2'd1;
-                        next <= source;
-                    end else if (phase == 2'd1) begin
+                    else if (phase == 2'd1)
                         phase <= 2'd2;
-                    end else if (phase == 2'd2) begin
+                    else if (phase == 2'd2)
                         phase <= 2'd0;
+                    if (phase == 2'd2)
                         count <= next;
-                    end
                 end
             end
 

@@ -106,10 +106,22 @@ module crossings_top #(
     end
 
     // CORE PHASE AND DIVIDER MARKS
+    reg        core_fall_toggle;
+    reg [11:0] core_fall_count;
     reg        core_sample;
     reg        core_phase;
     reg [11:0] core_bx;
     reg        rx_mark_source, tx_mark_source;
+
+    always @(negedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            core_fall_toggle <= 1'b0;
+            core_fall_count <= 12'd0;
+        end else begin
+            core_fall_toggle <= bx_toggle;
+            core_fall_count <= bx_count;
+        end
+    end
 
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
@@ -117,10 +129,10 @@ module crossings_top #(
             core_phase <= 1'b1;
             core_bx <= 12'd0;
         end else begin
-            core_sample <= bx_toggle;
-            core_phase <= bx_toggle == core_sample;
-            if (bx_toggle != core_sample)
-                core_bx <= bx_count;
+            core_sample <= core_fall_toggle;
+            core_phase <= core_fall_toggle == core_sample;
+            if (core_fall_toggle != core_sample)
+                core_bx <= core_fall_count;
         end
     end
 
