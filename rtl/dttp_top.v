@@ -81,7 +81,7 @@ module dttp_top #(
     // RESETS
     // The core reset, phase and BX count come in identical copies: 0 to 17
     // for the trigger core's units, 18 to 21 for the link-to-core buffers
-    // and 22 to 25 for the core-to-link buffers.
+    // and 22 to 25 for the core-to-link buffers and the slot BX beside them.
     localparam integer CORE_COPIES = 26;
 
     wire sys_reset;
@@ -312,6 +312,7 @@ module dttp_top #(
         .core_rst   (core_rst_copy[17:0]),
         .core_phase (core_phase_copy[17:0]),
         .core_bx    (core_bx_copy[215:0]),
+        .slot_now   (core_bx_copy[12 * 22 +: 48]),
         .hit_valid  (hit_valid),
         .hit        (hit),
         .hit_tag    (hit_tag),

@@ -11,6 +11,7 @@ module dttp_core #(
     input  wire [17:0]   core_phase,
     input  wire [215:0]  core_bx,       // copy c on [12c+11:12c]
     /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [47:0]   slot_now,      // copy beside output group g on [12g+11:12g]
 
     input  wire [7:0]    hit_valid,     // SL s on bit s
     input  wire [191:0]  hit,           // SL s on [24s+23:24s]
@@ -175,10 +176,12 @@ module dttp_core #(
 
     // SLOT BX
     // The scheduler names the slot's BX modulo 64, two BX ahead of the
-    // present one, so the full count is rebuilt from the core's count.
+    // present one, so the full count is rebuilt from the core's count. The
+    // count copy of the output group is used, so that the back end's copy
+    // has no load at the output edge.
     generate
         for (g = 0; g < 4; g = g + 1) begin : slot_count
-            wire [11:0] now = core_bx[12 * (14 + g) +: 12];
+            wire [11:0] now = slot_now[12 * g +: 12];
             wire [5:0]  ahead = group_slot_bx[6 * g +: 6] - now[5:0];
 
             assign slot_bx[12 * g +: 12] = now + {6'd0, ahead};
