@@ -2,14 +2,19 @@
 source "$(dirname "$0")/../common.sh"
 
 # Phi losers whose kills are decided before their handoff, one Icarus run per
-# set of cases: fast kills of late-killed killers, losers of one stamp, and
-# cases with candidates in phase 1
+# set of cases: fast kills of late-killed killers, losers of one stamp,
+# cases with candidates in phase 1, three and four losers of one stamp, and
+# losers of one or two better sharers that are late-killed
 top=tb_filter_port
 sources=("$TB/$top.sv" "$RTL/core/chamber_back_phi.v" "$RTL/core/chamber_filter.v"
          "$RTL/core/global_coords.v" "$RTL/core/late_kill_table.v" "$RTL/core/output_scheduler.v")
-sets=(fast shared dense)
+sets=(fast shared dense stamp sharers)
 
+# At most three runs at once
 for set in "${sets[@]}"; do
+    while [ "$(jobs -rp | wc -l)" -ge 3 ]; do
+        wait -n || true
+    done
     out=$BUILD/$set
     mkdir -p "$out"
     rm -f "$out"/*.log

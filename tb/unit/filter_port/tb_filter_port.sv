@@ -2,7 +2,7 @@
 module tb_filter_port;
 
     parameter ROM_DIR = "rtl/rom/";
-    parameter SET     = "FAST";        // FAST, SHARED or DENSE
+    parameter SET     = "FAST";        // FAST, SHARED, DENSE, STAMP or SHARERS
 
     localparam GROUP = 1;
     localparam SHOW  = 24;
@@ -146,13 +146,16 @@ module tb_filter_port;
     integer    kill_stream [0:MAX_KILLS-1];
     reg [6:0]  kill_id [0:MAX_KILLS-1];
     reg [39:0] due [0:63];                  // slot word by BX after s
+    integer    cancels, cancels_max;        // filter_cancels, -1 unchecked
     integer    trial;
 
     task new_case;
         integer i;
         begin
-            candidates = 0;
-            kills      = 0;
+            candidates  = 0;
+            kills       = 0;
+            cancels     = -1;
+            cancels_max = -1;
             for (i = 0; i < 64; i = i + 1)
                 due[i] = 40'd0;
         end
@@ -199,7 +202,10 @@ module tb_filter_port;
     endtask
 
     // RUN
-    integer base, r, s;
+    integer base, r, s, slots, filled;
+
+    // Scheduler counters on the wrapper's bus
+    localparam FILTER_CANCELS = 12, SENT = 14, EMPTY_SLOTS = 15;
 
     task next_cycle;
         begin
@@ -213,14 +219,21 @@ module tb_filter_port;
     // Phase 1 cycles carry the slot of the phase 0 handoff before.
     task check_slot;
         reg [5:0] want_bx;
+        integer   i;
         begin
             if (r > START + 4 && phase) begin
                 want_bx = s + (r - 1) / 2 + 2;
                 check(slot_valid === 1'b1 && slot_bx === want_bx && slot === due[want_bx - s[5:0]],
                       "slot", slot, due[want_bx - s[5:0]]);
-                if (slot !== due[want_bx - s[5:0]] || slot_bx !== want_bx)
+                if (slot !== due[want_bx - s[5:0]] || slot_bx !== want_bx) begin
                     $display("      in BX s + %0d (slot_bx s + %0d)", (r - 1) / 2 + 2,
                              slot_bx - s[5:0]);
+                    for (i = 0; i < candidates; i = i + 1)
+                        if (slot === item_word[i] && slot !== 40'd0)
+                            $display("      slot word of candidate %0d", i);
+                end
+                slots  = slots + 1;
+                filled = filled + (due[want_bx - s[5:0]] != 40'd0);
             end else if (r > START) begin
                 check(slot_valid === 1'b0 && slot === 40'd0, "idle slot port", slot, 40'd0);
             end
@@ -236,8 +249,10 @@ module tb_filter_port;
             $display("CASE %0s", name);
             if (now % 2 == 0)
                 next_cycle;
-            base = now + 1 - START;
-            s    = (base / 2) % 64;
+            base   = now + 1 - START;
+            s      = (base / 2) % 64;
+            slots  = 0;
+            filled = 0;
 
             for (r = START; r <= STOP; r = r + 1) begin
                 next_cycle;
@@ -268,6 +283,19 @@ module tb_filter_port;
                             gen1[2*kill_id[i][4:0] +: 2] = kill_id[i][6:5];
                         end
                     end
+            end
+
+            // A slot seen in cycle STOP - 1 or earlier is in the counters
+            // at STOP.
+            if (cancels >= 0) begin
+                if (cancels_max < cancels)
+                    cancels_max = cancels;
+                check(counters[SENT*16 +: 16] === filled, "sent", counters[SENT*16 +: 16], filled);
+                check(counters[EMPTY_SLOTS*16 +: 16] === slots - filled, "empty_slots",
+                      counters[EMPTY_SLOTS*16 +: 16], slots - filled);
+                check(counters[FILTER_CANCELS*16 +: 16] >= cancels &&
+                      counters[FILTER_CANCELS*16 +: 16] <= cancels_max, "filter_cancels",
+                      counters[FILTER_CANCELS*16 +: 16], cancels);
             end
 
             if (case_errors > 0) begin
@@ -521,6 +549,307 @@ module tb_filter_port;
         end
     endtask
 
+    // THREE AND FOUR LOSERS OF ONE STAMP
+    // Losers L1 to L3 (six hits, stamp s) share no segment. Killer Kn (seven
+    // hits, stamp s + k_stamp) shares the SL3 segment of Ln when bit n - 1 of
+    // shared is set, and its SL1 segment otherwise. The order names the six
+    // candidates in consecutive BX from cycle first on. The chi-squares of
+    // L1 and K1 are in the low bits. With a reprieved loser n, the other
+    // segment of Kn is late-killed in cycle kill, before the handoff reading
+    // of the loser's slot in cycle 59.
+    integer loser_of [0:3], killer_of [0:3];
+
+    task one_stamp(input [8*64-1:0] case_name, input [8*6-1:0] order, input integer first,
+                   input integer k_stamp, input [2:0] shared, input [35:0] chi2_l,
+                   input [35:0] chi2_k, input integer reprieved, input integer kill);
+        integer    i, losers, killers, rank, best;
+        reg [11:0] chi2;
+        begin
+            new_case;
+            losers  = 0;
+            killers = 0;
+            for (i = 0; i < 6; i = i + 1)
+                if (order[8*(5-i) +: 8] == "L") begin
+                    loser_of[losers] = candidates;
+                    candidate(first + 2 * i, A1 + losers, B1 + losers, 0, 6,
+                              chi2_l[12*losers +: 12]);
+                    losers = losers + 1;
+                end else begin
+                    killer_of[killers] = candidates;
+                    chi2 = chi2_k[12*killers +: 12];
+                    if (shared[killers])
+                        candidate(first + 2 * i, K1 + killers, B1 + killers, k_stamp, 7, chi2);
+                    else
+                        candidate(first + 2 * i, A1 + killers, K1 + killers, k_stamp, 7, chi2);
+                    killers = killers + 1;
+                end
+
+            // A reprieved loser must be one of the two best of its stamp, or
+            // the scheduler drops it beside the other two. When it is the
+            // best, the runner-up beside it is either cancelled or dropped.
+            cancels = 2;
+            if (reprieved >= 0) begin
+                late_kill(kill, shared[reprieved] ? 0 : 1, K1 + reprieved);
+                due_in(32, loser_of[reprieved]);
+                rank = 0;
+                for (i = 0; i < 3; i = i + 1)
+                    if (chi2_l[12*i +: 12] < chi2_l[12*reprieved +: 12])
+                        rank = rank + 1;
+                cancels     = rank == 0 ? 0 : 1;
+                cancels_max = 1;
+            end
+
+            // Best live killer
+            best = -1;
+            for (i = 0; i < 3; i = i + 1)
+                if (!(i == reprieved && kill <= 58 + 2 * k_stamp) &&
+                    (best < 0 || chi2_k[12*i +: 12] < chi2_k[12*best +: 12]))
+                    best = i;
+            due_in(32 + k_stamp, killer_of[best]);
+            run_case(case_name);
+        end
+    endtask
+
+    // Four losers L1 to L4 of stamp s in BX s + 23 to s + 26 or s + 23 to
+    // s + 27, beaten by killers of stamps s - 1 and s + 1 of which at least
+    // one beats two of them. The better killer of each stamp leaves.
+    task four_losers(input [8*64-1:0] case_name, input integer variant, input [47:0] chi2_l,
+                     input [11:0] chi2_1, input [11:0] chi2_2);
+        begin
+            new_case;
+            if (variant == 0)
+                candidate(44, A1, K1, -1, 7, 12'd100);
+            if (variant == 2)
+                candidate(44, A1, B2, -1, 7, 12'd100);
+            candidate(46, A1, B1, 0, 6, chi2_l[11:0]);
+            if (variant == 1)
+                candidate(48, A1, B2, -1, 7, 12'd100);
+            candidate(variant == 1 ? 50 : 48, A2, B2, 0, 6, chi2_l[23:12]);
+            candidate(variant == 1 ? 52 : 50, A3, B3, 0, 6, chi2_l[35:24]);
+            candidate(variant == 1 ? 54 : 52, A4, B4, 0, 6, chi2_l[47:36]);
+            if (variant == 0)
+                candidate(54, A2, B3, 1, 7, chi2_1);
+            if (variant == 1)
+                candidate(56, A3, B4, 1, 7, chi2_1);
+            if (variant == 2)
+                candidate(54, A3, K2, 1, 7, chi2_1);
+            if (variant != 1)
+                candidate(56, K3, B4, 1, 7, chi2_2);
+            due_in(31, variant == 1 ? 1 : 0);
+            due_in(33, variant == 1 || chi2_1 < chi2_2 ? 5 : 6);
+            cancels = 2;
+            run_case(case_name);
+        end
+    endtask
+
+    task stamp_cases;
+        integer    order, killed;
+        reg [47:0] orders [0:4];
+        reg [2:0]  shared;
+        reg [35:0] chi2_l, chi2_k;
+        begin
+            // Newer killers, L1 first and K3 last in BX s + 23 to s + 28
+            orders[0] = "LLLKKK";
+            orders[1] = "LKLKLK";
+            orders[2] = "LLKLKK";
+            orders[3] = "LLKKLK";
+            for (order = 0; order < 4; order = order + 1)
+                for (trial = 0; trial < 4; trial = trial + 1) begin
+                    shared = trial == 0 ? 3'b000 : trial == 1 ? 3'b111
+                           : trial == 2 ? 3'b010 : 3'b101;
+                    chi2_l = trial == 0 ? {12'd100, 12'd70, 12'd40}
+                           : trial == 1 ? {12'd40, 12'd70, 12'd100}
+                           : trial == 2 ? {12'd40, 12'd100, 12'd70} : {12'd70, 12'd100, 12'd40};
+                    chi2_k = trial == 0 ? {12'd200, 12'd250, 12'd150}
+                           : trial == 1 ? {12'd200, 12'd150, 12'd250}
+                           : trial == 2 ? {12'd150, 12'd250, 12'd200} : {12'd250, 12'd200, 12'd150};
+                    $sformat(name, "newer killers %0s, trial %0d", orders[order], trial);
+                    one_stamp(name, orders[order], 46, 1, shared, chi2_l, chi2_k, -1, -1);
+                end
+
+            // Older killers, K1 first and L3 last in BX s + 22 to s + 27
+            orders[0] = "KLKLKL";
+            orders[1] = "KKLLKL";
+            orders[2] = "KKKLLL";
+            orders[3] = "KLKKLL";
+            orders[4] = "KLLKKL";
+            for (order = 0; order < 5; order = order + 1)
+                for (trial = 0; trial < 4; trial = trial + 1) begin
+                    shared = trial == 0 ? 3'b111 : trial == 1 ? 3'b000
+                           : trial == 2 ? 3'b101 : 3'b010;
+                    chi2_l = trial == 0 ? {12'd40, 12'd70, 12'd100}
+                           : trial == 1 ? {12'd100, 12'd70, 12'd40}
+                           : trial == 2 ? {12'd70, 12'd40, 12'd100} : {12'd40, 12'd100, 12'd70};
+                    chi2_k = trial == 0 ? {12'd250, 12'd150, 12'd200}
+                           : trial == 1 ? {12'd150, 12'd200, 12'd250}
+                           : trial == 2 ? {12'd200, 12'd250, 12'd150} : {12'd250, 12'd200, 12'd150};
+                    $sformat(name, "older killers %0s, trial %0d", orders[order], trial);
+                    one_stamp(name, orders[order], 44, -1, shared, chi2_l, chi2_k, -1, -1);
+                end
+
+            // One of three losers reprieved, as the best of its stamp (order
+            // 0) or the second beside a better one that dies. The late kill
+            // comes after the last entry and before the handoff reading of
+            // the killer's own slot.
+            for (order = 0; order < 2; order = order + 1)
+                for (killed = 0; killed < 3; killed = killed + 1) begin
+                    trial  = killed + order;
+                    chi2_l = ({12'd90, 12'd60, 12'd30} << (12 * killed)) |
+                             ({12'd90, 12'd60, 12'd30} >> (12 * (3 - killed)));
+                    if (order)
+                        chi2_l = ({12'd90, 12'd30, 12'd60} << (12 * killed)) |
+                                 ({12'd90, 12'd30, 12'd60} >> (12 * (3 - killed)));
+                    $sformat(name, "newer killers LLLKKK, L%0d reprieved, %0s", killed + 1,
+                             order ? "second" : "best");
+                    one_stamp(name, "LLLKKK", 46, 1, 3'b010, chi2_l, {12'd150, 12'd200, 12'd250},
+                              killed, 57);
+                    $sformat(name, "newer killers LKLKLK, L%0d reprieved, %0s", killed + 1,
+                             order ? "second" : "best");
+                    one_stamp(name, "LKLKLK", 46, 1, 3'b101, chi2_l, {12'd250, 12'd150, 12'd200},
+                              killed, 57);
+                    $sformat(name, "older killers KLKLKL, L%0d reprieved, %0s", killed + 1,
+                             order ? "second" : "best");
+                    one_stamp(name, "KLKLKL", 44, -1, 3'b011, chi2_l, {12'd150, 12'd200, 12'd250},
+                              killed, 56);
+                    $sformat(name, "older killers KKKLLL, L%0d reprieved, %0s", killed + 1,
+                             order ? "second" : "best");
+                    one_stamp(name, "KKKLLL", 44, -1, 3'b100, chi2_l, {12'd200, 12'd250, 12'd150},
+                              killed, 56);
+                end
+
+            // Four losers, each of them the best in one trial
+            for (order = 0; order < 3; order = order + 1)
+                for (trial = 0; trial < 4; trial = trial + 1) begin
+                    $sformat(name, "four losers, variant %0d, trial %0d", order, trial);
+                    four_losers(name, order, {12'd120, 12'd90, 12'd60, 12'd30, 12'd120, 12'd90,
+                                12'd60} >> (12 * trial), trial[0] ? 12'd250 : 12'd150, 12'd200);
+                end
+
+            // Control: killers that share no segment leave every candidate
+            // in its duel, so the best loser and the best killer leave.
+            trial = 1;
+            new_case;
+            candidate(46, A1, B1, 0, 6, 12'd70);
+            candidate(48, A2, B2, 0, 6, 12'd40);
+            candidate(50, A3, B3, 0, 6, 12'd100);
+            candidate(52, K1, B4, 1, 7, 12'd200);
+            candidate(54, A4, K2, 1, 7, 12'd150);
+            candidate(56, K3, K4, 1, 7, 12'd250);
+            due_in(32, 1);
+            due_in(33, 4);
+            cancels = 0;
+            run_case("control, killers apart");
+        end
+    endtask
+
+    // BETTER SHARERS AND LATE KILLS
+    // L (six hits, stamp s) shares its SL1 segment with K1 (seven hits,
+    // stamp s - 1) and its SL3 segment with K2 (seven hits, stamp s + 1), or
+    // the other way round when mirrored. In cycle 54 (phase 0 of BX s + 27)
+    // the other segment of K1 is late-killed when bit 0 of killed is set,
+    // and that of K2 when bit 1 is set. L leaves only when both are.
+    task two_sharers(input [8*64-1:0] case_name, input integer enter_l, input integer enter_1,
+                     input integer enter_2, input integer mirror, input [1:0] killed);
+        begin
+            new_case;
+            candidate(enter_l, A1, B1, 0, 6, 12'd60);
+            if (mirror) begin
+                candidate(enter_1, K1, B1, -1, 7, 12'd150);
+                candidate(enter_2, A1, K2, 1, 7, 12'd250);
+            end else begin
+                candidate(enter_1, A1, K1, -1, 7, 12'd150);
+                candidate(enter_2, K2, B1, 1, 7, 12'd250);
+            end
+            if (killed[0])
+                late_kill(54, mirror ? 0 : 1, K1);
+            if (killed[1])
+                late_kill(54, mirror ? 1 : 0, K2);
+            if (killed == 2'b11)
+                due_in(32, 0);
+            if (!killed[0])
+                due_in(31, 1);
+            if (!killed[1])
+                due_in(33, 2);
+            cancels = killed != 2'b11;
+            run_case(case_name);
+        end
+    endtask
+
+    // K (seven hits, stamp s + k_stamp) beats L (six hits, stamp s) through
+    // L's SL3 segment (shared 1) or its SL1 segment, and K's other segment
+    // is late-killed in cycle kill. The handoff reading of L's slot in cycle
+    // 59 (phase 1 of BX s + 29) and that of K's in cycle 59 + 2 * k_stamp see
+    // the kills raised in the cycles before them.
+    task one_sharer(input [8*64-1:0] case_name, input integer enter_l, input integer enter_k,
+                    input integer k_stamp, input integer shared, input integer kill);
+        begin
+            new_case;
+            candidate(enter_l, A1, B1, 0, 6, 12'd80);
+            if (shared)
+                candidate(enter_k, K1, B1, k_stamp, 7, 12'd200);
+            else
+                candidate(enter_k, A1, K1, k_stamp, 7, 12'd200);
+            late_kill(kill, shared ? 0 : 1, K1);
+            if (kill <= 58)
+                due_in(32, 0);
+            if (kill > 58 + 2 * k_stamp)
+                due_in(32 + k_stamp, 1);
+            cancels = kill > 58;
+            run_case(case_name);
+        end
+    endtask
+
+    task sharer_cases;
+        integer order, mirror, killed, k_stamp, shared, kill, enter_l;
+        integer enter [0:14];
+        begin
+            // Entry cycles of L, K1 and K2 for five orders
+            enter[0]  = 50; enter[1]  = 44; enter[2]  = 48;
+            enter[3]  = 46; enter[4]  = 48; enter[5]  = 50;
+            enter[6]  = 46; enter[7]  = 44; enter[8]  = 50;
+            enter[9]  = 46; enter[10] = 50; enter[11] = 48;
+            enter[12] = 50; enter[13] = 52; enter[14] = 48;
+            for (order = 0; order < 5; order = order + 1)
+                for (mirror = 0; mirror < 2; mirror = mirror + 1)
+                    for (killed = 0; killed < 4; killed = killed + 1) begin
+                        trial = order + 2 * mirror + 3 * killed;
+                        $sformat(name, "two sharers, order %0d, K1 by SL%0d, %0s late-killed",
+                                 order + 1, mirror ? 3 : 1, killed == 0 ? "none"
+                                 : killed == 1 ? "K1" : killed == 2 ? "K2" : "both");
+                        two_sharers(name, enter[3*order], enter[3*order+1], enter[3*order+2],
+                                    mirror, killed);
+                    end
+
+            // One sharer, L first (L 48, K 52) or K first (K 50, L 52), K's
+            // other segment killed before or after L's reading
+            for (order = 0; order < 2; order = order + 1)
+                for (k_stamp = -1; k_stamp <= 2; k_stamp = k_stamp + 1)
+                    for (shared = 0; shared < 2; shared = shared + 1)
+                        for (kill = 56; kill <= 62; kill = kill + 1)
+                            if (k_stamp != 0 && kill != 57 && kill != 61) begin
+                                trial = order + k_stamp + 2 * shared + kill;
+                                $sformat(name,
+                                         "one sharer, %0s first, K of s %0s %0d, SL%0d, kill %0d",
+                                         order ? "K" : "L", k_stamp < 0 ? "-" : "+",
+                                         k_stamp < 0 ? -k_stamp : k_stamp, shared ? 3 : 1, kill);
+                                one_sharer(name, order ? 52 : 48, order ? 50 : 52, k_stamp, shared,
+                                           kill);
+                            end
+
+            // L beaten in phase 0 of BX s + 29 by K (stamp s + 1 or s + 2,
+            // cycle 56) whose other segment is killed in the next cycles
+            for (enter_l = 46; enter_l <= 54; enter_l = enter_l + 4)
+                for (k_stamp = 1; k_stamp <= 2; k_stamp = k_stamp + 1)
+                    for (shared = 0; shared < 2; shared = shared + 1)
+                        for (kill = 57; kill <= 59; kill = kill + 1) begin
+                            trial = enter_l + k_stamp + 2 * shared + kill;
+                            $sformat(name, "beaten at s + 29, L %0d, K of s + %0d, SL%0d, kill %0d",
+                                     enter_l, k_stamp, shared ? 3 : 1, kill);
+                            one_sharer(name, enter_l, 56, k_stamp, shared, kill);
+                        end
+        end
+    endtask
+
     // CASES
     integer n;
 
@@ -536,6 +865,10 @@ module tb_filter_port;
             shared_cases;
         else if (SET == "DENSE")
             dense_cases;
+        else if (SET == "STAMP")
+            stamp_cases;
+        else if (SET == "SHARERS")
+            sharer_cases;
         else begin
             $display("ERROR set %0s unknown", SET);
             errors = errors + 1;
