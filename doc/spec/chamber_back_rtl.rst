@@ -557,21 +557,36 @@ only that ``slot_drops`` and ``late_cancels`` add up to two. The two runs
 take 139 and 80 cases and about 20 s together.
 
 Two more directed benches give every case its expected slots in the same
-way, and check only the slots, so that they do not depend on the kill
-ports or the counters:
+way. Except in two sets of the filter bench they check only the slots, so
+that they do not depend on the kill ports or the counters:
 
 - ``tb/unit/crowded_kill`` (theta, group 2) holds A and B of stamp s in one
   entry and brings a worse third item C to the input. When the late-kill
   table names both held items at C's input, or names one and the other is
   killed before the handoff reading, C must leave in BX s + 32. C's
   release is swept from cycle 39 to 49 of the case, on both streams.
-- ``tb/unit/filter_port`` (phi, group 1) has three sets. ``FAST`` beats a
+- ``tb/unit/filter_port`` (phi, group 1) has five sets. ``FAST`` beats a
   due loser L with a killer K whose other segment is late-killed in K's
   entry cycle or the next, so L must leave in BX s + 32. ``SHARED`` gives
   two or three losers of stamp s deferred kills, with newer or older
   killers, so the slot of BX s + 32 must be empty and the better killer
   must leave in its own slot. ``DENSE`` uses the filter's second cycle of
   a BX for a fast kill held at a busy port 0 and for a dropped fast kill.
+  ``STAMP`` has three or four losers of stamp s, one candidate per BX in
+  every order that the entry times allow, beaten by killers of stamp
+  s - 1 or s + 1. The slot of BX s + 32 must be empty, unless one killer
+  is late-killed before the handoff reading and its loser leaves, and the
+  best live killer of each stamp must leave in its slot. ``SHARERS`` beats
+  L with K1 of stamp s - 1 on one segment and K2 of stamp s + 1 on the
+  other, in five orders. A late kill of one of them leaves L's slot empty
+  and only both free it. It also sweeps the late kill of a single killer's
+  other segment across L's handoff reading (phase 1 of BX s + 29) and the
+  killer's own, for killers of stamp s - 1, s + 1 and s + 2 and for a
+  killer whose verdict falls in phase 0 of BX s + 29. These two sets also
+  check ``sent``, ``empty_slots`` and ``filter_cancels`` at the end of
+  each case. A dead runner-up beside a sent item can be cancelled or
+  dropped with the same slot, so there ``filter_cancels`` may be one
+  higher than the cancellations that the slot needs.
 
 Their controls (no kill, a killer refused at its entry, the next
 generation killed, both killers late-killed) check that each case works

@@ -415,11 +415,12 @@ figures of `scripts/ooc.sh`.
       loser's slot has left still costs the loser, at most 9 BX before the
       killer's handoff (chamber filter chapter, Limits);
     - a phi loser that two better sharers beat is reprieved when either is
-      late-killed, and comes out next to the other;
+      late-killed, and comes out next to the other; `tb/unit/filter_port`
+      lists its 12 failing cases of this kind as known misses;
     - a third phi loser of one stamp due at the same handoff has its kill
       after the handoff and is sent beside its killer (the model counts
       kills that wait for a lane in `lanes_full`); `tb/unit/filter_port`
-      lists its two failing cases of this kind as known misses;
+      lists its 42 failing cases of this kind as known misses;
     - a phi loser beaten at or after its handoff, by a killer at least
       2 BX newer, is sent as well;
     - a verdict in a phase 1 cycle, which the refit never produces, has its
