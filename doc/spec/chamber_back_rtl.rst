@@ -582,7 +582,8 @@ that they do not depend on the kill ports or the counters:
   and only both free it. It also sweeps the late kill of a single killer's
   other segment across L's handoff reading (phase 1 of BX s + 29) and the
   killer's own, for killers of stamp s - 1, s + 1 and s + 2 and for a
-  killer whose verdict falls in phase 0 of BX s + 29. These two sets also
+  killer whose verdict falls in phase 0 of BX s + 29, and kills it before
+  L enters while it still duels in the history. These two sets also
   check ``sent``, ``empty_slots`` and ``filter_cancels`` at the end of
   each case. A dead runner-up beside a sent item can be cancelled or
   dropped with the same slot, so there ``filter_cancels`` may be one

@@ -836,6 +836,39 @@ module tb_filter_port;
                                            kill);
                             end
 
+            // K's other segment killed between K's entry and L's, while K
+            // still duels in the history
+            for (k_stamp = -1; k_stamp <= 2; k_stamp = k_stamp + 1)
+                for (shared = 0; shared < 2; shared = shared + 1)
+                    if (k_stamp != 0) begin
+                        trial = k_stamp + 2 * shared;
+                        enter_l = k_stamp < 0 ? 46 : 46 + 2 * k_stamp;
+                        $sformat(name, "one sharer, killed before L, K of s %0s %0d, SL%0d",
+                                 k_stamp < 0 ? "-" : "+", k_stamp < 0 ? -k_stamp : k_stamp,
+                                 shared ? 3 : 1);
+                        one_sharer(name, enter_l + 4, enter_l, k_stamp, shared, enter_l + 2);
+                    end
+
+            // Controls: the shared segment itself late-killed, which cancels
+            // L and K alike. L's item may be cancelled by the table or by a
+            // kill from the filter, whichever comes first.
+            for (order = 0; order < 2; order = order + 1)
+                for (shared = 0; shared < 2; shared = shared + 1) begin
+                    trial = 5 + order + 2 * shared;
+                    new_case;
+                    candidate(order ? 52 : 48, A1, B1, 0, 6, 12'd80);
+                    if (shared)
+                        candidate(order ? 50 : 52, K1, B1, 1, 7, 12'd200);
+                    else
+                        candidate(order ? 50 : 52, A1, K1, 1, 7, 12'd200);
+                    late_kill(56, shared, shared ? B1 : A1);
+                    cancels     = 0;
+                    cancels_max = 1;
+                    $sformat(name, "control, %0s first, shared SL%0d segment killed",
+                             order ? "K" : "L", shared ? 3 : 1);
+                    run_case(name);
+                end
+
             // L beaten in phase 0 of BX s + 29 by K (stamp s + 1 or s + 2,
             // cycle 56) whose other segment is killed in the next cycles
             for (enter_l = 46; enter_l <= 54; enter_l = enter_l + 4)
