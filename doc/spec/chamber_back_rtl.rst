@@ -579,7 +579,9 @@ that they do not depend on the kill ports or the counters:
   best live killer of each stamp must leave in its slot. ``SHARERS`` beats
   L with K1 of stamp s - 1 on one segment and K2 of stamp s + 1 on the
   other, in five orders. A late kill of one of them leaves L's slot empty
-  and only both free it. It also sweeps the late kill of a single killer's
+  and only both free it. The same holds when K1 and K3 (stamp s + 1) share
+  one segment of L and duel each other, where the loser of that duel
+  leaves only if the winner is late-killed. It also sweeps the late kill of a single killer's
   other segment across L's handoff reading (phase 1 of BX s + 29) and the
   killer's own, for killers of stamp s - 1, s + 1 and s + 2 and for a
   killer whose verdict falls in phase 0 of BX s + 29, and kills it before

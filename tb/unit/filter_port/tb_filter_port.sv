@@ -775,6 +775,45 @@ module tb_filter_port;
         end
     endtask
 
+    // L (six hits, stamp s) shares its SL1 segment, or its SL3 segment when
+    // mirrored, with K1 (seven hits, stamp s - 1) and K3 (seven hits, stamp
+    // s + 1), which share it with each other and duel. Bits 0 and 1 of
+    // killed late-kill the other segment of K1 and of K3 in cycle 54, before
+    // every handoff reading. Each candidate leaves only when every better
+    // sharer is late-killed and it is not. A late-killed loser of the duel
+    // can be cancelled by the table or as a loser, so it may add to
+    // filter_cancels.
+    task one_segment(input [8*64-1:0] case_name, input integer k1_first, input integer mirror,
+                     input integer k3_better, input [1:0] killed);
+        integer k1_dead, k3_dead;
+        begin
+            new_case;
+            candidate(46, A1, B1, 0, 6, 12'd60);
+            if (mirror) begin
+                candidate(k1_first ? 44 : 48, K1, B1, -1, 7, 12'd150);
+                candidate(50, K2, B1, 1, 7, k3_better ? 12'd100 : 12'd200);
+            end else begin
+                candidate(k1_first ? 44 : 48, A1, K1, -1, 7, 12'd150);
+                candidate(50, A1, K2, 1, 7, k3_better ? 12'd100 : 12'd200);
+            end
+            if (killed[0])
+                late_kill(54, mirror ? 0 : 1, K1);
+            if (killed[1])
+                late_kill(54, mirror ? 0 : 1, K2);
+            k1_dead = !killed[0] && k3_better && !killed[1];
+            k3_dead = !killed[1] && !k3_better && !killed[0];
+            if (killed == 2'b11)
+                due_in(32, 0);
+            if (!killed[0] && !k1_dead)
+                due_in(31, 1);
+            if (!killed[1] && !k3_dead)
+                due_in(33, 2);
+            cancels     = (killed != 2'b11) + k1_dead + k3_dead;
+            cancels_max = cancels + (killed[0] && k3_better) + (killed[1] && !k3_better);
+            run_case(case_name);
+        end
+    endtask
+
     // K (seven hits, stamp s + k_stamp) beats L (six hits, stamp s) through
     // L's SL3 segment (shared 1) or its SL1 segment, and K's other segment
     // is late-killed in cycle kill. The handoff reading of L's slot in cycle
@@ -819,6 +858,20 @@ module tb_filter_port;
                         two_sharers(name, enter[3*order], enter[3*order+1], enter[3*order+2],
                                     mirror, killed);
                     end
+
+            // Two better sharers of one segment
+            for (order = 0; order < 2; order = order + 1)
+                for (mirror = 0; mirror < 2; mirror = mirror + 1)
+                    for (shared = 0; shared < 2; shared = shared + 1)
+                        for (killed = 0; killed < 4; killed = killed + 1) begin
+                            trial = order + 2 * mirror + shared + 3 * killed;
+                            $sformat(name,
+                                     "one segment, %0s first, SL%0d, K%0d better, %0s late-killed",
+                                     order ? "K1" : "L", mirror ? 3 : 1, shared ? 3 : 1,
+                                     killed == 0 ? "none" : killed == 1 ? "K1" : killed == 2 ? "K3"
+                                     : "both");
+                            one_segment(name, order, mirror, shared, killed);
+                        end
 
             // One sharer, L first (L 48, K 52) or K first (K 50, L 52), K's
             // other segment killed before or after L's reading

@@ -416,7 +416,7 @@ figures of `scripts/ooc.sh`.
       killer's handoff (chamber filter chapter, Limits);
     - a phi loser that two better sharers beat is reprieved when either is
       late-killed, and comes out next to the other; `tb/unit/filter_port`
-      lists its 12 failing cases of this kind as known misses;
+      lists its 20 failing cases of this kind as known misses;
     - a third phi loser of one stamp due at the same handoff has its kill
       after the handoff and is sent beside its killer (the model counts
       kills that wait for a lane in `lanes_full`); `tb/unit/filter_port`
