@@ -46,7 +46,8 @@ for set in "${sets[@]}"; do
     fi
     result=$(grep -E '^RESULT ' "$log" | tail -1 || true)
     errors=$(grep -oP '^RESULT fail errors=\K\d+' "$log" || echo none)
-    case_errors=$(grep -oP '^FAIL case .* \(\K\d+(?= errors\)$)' "$log" | awk '{ sum += $1 } END { print sum + 0 }')
+    case_errors=$({ grep -oP '^FAIL case .* \(\K\d+(?= errors\)$)' "$log" || true; } |
+                  awk '{ sum += $1 } END { print sum + 0 }')
     if [ -z "$ran" ] || [ "$failing" != "$expected" ] || [ "$errors" != "$case_errors" ]; then
         echo "FAIL filter port $set icarus: ${result:-no RESULT line}"
         echo "    failing cases outside the list:"
