@@ -2,15 +2,20 @@
 source "$(dirname "$0")/../common.sh"
 
 # Phi losers whose kills are decided before their handoff, one Icarus run per
-# set of cases: fast kills of late-killed killers, losers of one stamp, and
-# cases with candidates in phase 1
+# set of cases: fast kills of late-killed killers, losers of one stamp,
+# cases with candidates in phase 1, three and four losers of one stamp, and
+# losers of one or two better sharers that are late-killed
 top=tb_filter_port
 sources=("$TB/$top.sv" "$RTL/core/chamber_back_phi.v" "$RTL/core/chamber_filter.v"
          "$RTL/core/global_coords.v" "$RTL/core/late_kill_table.v" "$RTL/core/output_scheduler.v"
          "$RTL/core/tile_select.v")
-sets=(fast shared dense)
+sets=(fast shared dense stamp sharers)
 
+# At most three runs at once
 for set in "${sets[@]}"; do
+    while [ "$(jobs -rp | wc -l)" -ge 3 ]; do
+        wait -n || true
+    done
     out=$BUILD/$set
     mkdir -p "$out"
     rm -f "$out"/*.log
@@ -42,7 +47,8 @@ for set in "${sets[@]}"; do
     fi
     result=$(grep -E '^RESULT ' "$log" | tail -1 || true)
     errors=$(grep -oP '^RESULT fail errors=\K\d+' "$log" || echo none)
-    case_errors=$(grep -oP '^FAIL case .* \(\K\d+(?= errors\)$)' "$log" | awk '{ sum += $1 } END { print sum + 0 }')
+    case_errors=$({ grep -oP '^FAIL case .* \(\K\d+(?= errors\)$)' "$log" || true; } |
+                  awk '{ sum += $1 } END { print sum + 0 }')
     if [ -z "$ran" ] || [ "$failing" != "$expected" ] || [ "$errors" != "$case_errors" ]; then
         echo "FAIL filter port $set icarus: ${result:-no RESULT line}"
         echo "    failing cases outside the list:"

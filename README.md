@@ -421,7 +421,10 @@ figures of `scripts/ooc.sh`.
     - a phi loser with two or more better candidates on one segment is
       never reprieved, and one whose record names a better candidate that
       is itself dead needs that one late-killed as well (the model counts
-      the first kind in `reprieves_blocked`);
+      the first kind in `reprieves_blocked`); `tb/unit/filter_port` lists
+      its eight cases of the first kind, where both better candidates of
+      one segment are late-killed and the loser should leave, as known
+      misses;
     - a phi loser beaten after phase 0 of BX `stamp + 29`, by a killer at
       least 2 BX newer or by a verdict in a phase 1 cycle, which the refit
       never produces, is sent as well; `tb/unit/filter_port` lists its
