@@ -61,7 +61,7 @@ modulo 64, is 32 or more. No entry therefore outlives its slot, and an SL id
 that the ghost filter has reused after 64 BX is never taken for the old
 segment. An entry that reaches 32 BX in a phase 0 cycle still takes part in
 a verdict taken in that cycle. An entry is present from its verdict until
-it expires, whether it is valid or not.
+the phase 0 at which it reaches that age, whether it is valid or not.
 
 Losers
 ~~~~~~
