@@ -366,7 +366,8 @@ after the theta image had been placed and routed.
        one at the handoff. Any number of losers of one stamp is covered.
      - model tests (three and four losers of one stamp, the last verdict
        before the reading); back-end vectors; ``tb/unit/filter_port``
-       (shared set)
+       (shared and stamp sets, every order of case A and case B, four
+       losers)
      - pass
    * - 31
      - In phi, L (stamp s, SL1 a, SL3 b) loses to K1 (stamp s - 1, SL1 a,
@@ -382,8 +383,10 @@ after the theta image had been placed and routed.
        bit is set. A loser with two better candidates on one segment is
        never reprieved (chamber filter section, Limits).
      - model tests (both orders, either killer late-killed); back-end
-       vectors
-     - pass
+       vectors; ``tb/unit/filter_port`` (sharers set, five orders)
+     - pass; the eight sharers cases in which both better candidates of
+       one segment are late-killed fail and are listed as known misses
+       (README known issue 32)
 
 Changes after the review
 ------------------------
