@@ -85,20 +85,23 @@ module chamber_filter #(
     reg  [H*15-1:0] history_key;             // {quality, ~chi2}
     reg  [H*5-1:0]  history_stamp;           // stamp[4:0], for the expiry check
 
-    // Loser and better-sharer records: the other id of the first better
-    // candidate sharing each segment, and whether a second one exists
-    reg  [H-1:0]    loser, cid_high;         // cid_high is cid[4] of the slot's candidate
-    reg  [H*7-1:0]  killer0, killer1;        // k0 an SL3 id, k1 an SL1 id
-    reg  [H-1:0]    killer0_set, killer1_set;
-    reg  [H-1:0]    over0, over1;
+    // Loser bits and the better-sharer records. A slot's record is split in
+    // the part written at its own verdict, held in distributed RAM, and the
+    // part that later, better candidates give it, held in flip-flops
+    // (received). The two are joined only at the readings.
+    reg  [H-1:0]    loser;
+    reg  [H*7-1:0]  received0, received1;    // other id of the first later better sharer
+    reg  [H-1:0]    received0_set, received1_set;
+    reg  [H-1:0]    received0_over, received1_over;
 
     reg            s2_valid;                 // verdict stage
     reg  [4:0]     s2_stamp;                 // stamp[4:0]
     reg            s2_high;                  // cid[4]
+    reg  [3:0]     s2_slot;                  // cid[3:0]
     reg  [13:0]    s2_ids;                   // {sl3_id, sl1_id}
-    reg  [H-1:0]   s2_match0, s2_match1;
-    reg  [H-1:0]   s2_better;                // candidate better than the entry
     reg  [H-1:0]   s2_either;                // either segment shared, valid candidate only
+    reg  [H-1:0]   s2_beaten;                // sharing and not worse, valid candidate only
+    reg  [H-1:0]   s2_give0, s2_give1;       // present, worse and sharing SL1 or SL3, not own slot
     reg  [H-1:0]   s2_own;                   // slot cid[3:0], valid candidate only
     reg  [6:0]     s2_killer0, s2_killer1;   // the candidate's own record
     reg  [1:0]     s2_killer_set, s2_over;
@@ -158,12 +161,13 @@ module chamber_filter #(
         s2_valid      <= item_valid && !rst;
         s2_stamp      <= s1_stamp;
         s2_high       <= s1_cid[4];
+        s2_slot       <= s1_cid[3:0];
         s2_ids        <= {s1_id1, s1_id0};
         s2_key        <= s1_key;
-        s2_match0     <= match0;
-        s2_match1     <= match1;
-        s2_better     <= better;
         s2_either     <= (match0 | match1) & {H{item_valid && !rst}};
+        s2_beaten     <= (match0 | match1) & ~better & {H{item_valid && !rst}};
+        s2_give0      <= match0 & better & next_present & ~slot & {H{item_valid && !rst}};
+        s2_give1      <= match1 & better & next_present & ~slot & {H{item_valid && !rst}};
         s2_own        <= slot;
         s2_killer0    <= own_killer0;
         s2_killer1    <= own_killer1;
@@ -185,7 +189,7 @@ module chamber_filter #(
     wire [H-1:0] own    = s2_own;
     wire [H-1:0] sharer = s2_either & valid;
 
-    assign dies = |(sharer & ~s2_better);
+    assign dies = |(s2_beaten & valid);
 
     // Both outcomes of the valid bits are formed ahead of the duel, which
     // then only selects. Every entry is written at most 28 BX after its stamp
@@ -235,46 +239,50 @@ module chamber_filter #(
     // RECORDS
     // A better candidate is recorded in every present entry that it shares a
     // segment with, the duel's outcome aside. The first one of a segment
-    // gives its other id, and a second one sets the over bit. The next
-    // state of every slot is formed here, so that a reading sees the verdict
-    // of its own cycle.
-    wire [H*7-1:0] next_killer0, next_killer1;
-    wire [H-1:0]   next_set0, next_set1, next_blocked, next_high;
-    wire [H-1:0]   loser_if_dies, loser_if_lives;
+    // after the entry's own verdict gives its other id, and a second one
+    // sets the over bit. The verdict clears the received part of its own
+    // slot.
+    wire [H-1:0] loser_next;
+    wire [H-1:0] take0 = s2_give0 & ~received0_set;
+    wire [H-1:0] take1 = s2_give1 & ~received1_set;
+    wire [H-1:0] received0_set_next  = ~s2_own & (received0_set | s2_give0);
+    wire [H-1:0] received1_set_next  = ~s2_own & (received1_set | s2_give1);
+    wire [H-1:0] received0_over_next = ~s2_own & (received0_over | (s2_give0 & received0_set));
+    wire [H-1:0] received1_over_next = ~s2_own & (received1_over | (s2_give1 & received1_set));
 
     generate
         for (e = 0; e < H; e = e + 1) begin : record
-            wire up0 = s2_match0[e] && s2_better[e] && present[e] && !own[e] && s2_valid;
-            wire up1 = s2_match1[e] && s2_better[e] && present[e] && !own[e] && s2_valid;
-            wire take0 = up0 && !killer0_set[e];
-            wire take1 = up1 && !killer1_set[e];
-            wire next_over0 = own[e] ? s2_over[0] : over0[e] || (up0 && killer0_set[e]);
-            wire next_over1 = own[e] ? s2_over[1] : over1[e] || (up1 && killer1_set[e]);
-
-            assign next_killer0[7*e +: 7] = own[e] ? s2_killer0 : take0 ? s2_ids[13:7] : killer0[7*e +: 7];
-            assign next_killer1[7*e +: 7] = own[e] ? s2_killer1 : take1 ? s2_ids[6:0] : killer1[7*e +: 7];
-            assign next_set0[e]      = own[e] ? s2_killer_set[0] : killer0_set[e] || up0;
-            assign next_set1[e]      = own[e] ? s2_killer_set[1] : killer1_set[e] || up1;
-            assign next_blocked[e]   = next_over0 || next_over1 || !(next_set0[e] || next_set1[e]);
-            assign next_high[e]      = own[e] ? s2_high : cid_high[e];
-            assign loser_if_dies[e]  = own[e] || loser[e];
-            assign loser_if_lives[e] = !own[e] && (loser[e] || sharer[e]);
+            assign loser_next[e] = dies ? own[e] || loser[e] : !own[e] && (loser[e] || sharer[e]);
 
             always @(posedge clk) begin
                 if (rst)
                     loser[e] <= 1'b0;
                 else
-                    loser[e] <= dies ? loser_if_dies[e] : loser_if_lives[e];
-                killer0[7*e +: 7] <= next_killer0[7*e +: 7];
-                killer1[7*e +: 7] <= next_killer1[7*e +: 7];
-                killer0_set[e]    <= next_set0[e];
-                killer1_set[e]    <= next_set1[e];
-                over0[e]          <= next_over0;
-                over1[e]          <= next_over1;
-                cid_high[e]       <= next_high[e];
+                    loser[e] <= loser_next[e];
+                if (take0[e])
+                    received0[7*e +: 7] <= s2_ids[13:7];
+                if (take1[e])
+                    received1[7*e +: 7] <= s2_ids[6:0];
             end
         end
     endgenerate
+
+    always @(posedge clk) begin
+        received0_set  <= received0_set_next;
+        received1_set  <= received1_set_next;
+        received0_over <= received0_over_next;
+        received1_over <= received1_over_next;
+    end
+
+    // Own record of every slot, {cid[4], over1, over0, k1_set, k0_set, k1, k0},
+    // one write per verdict
+    (* ram_style = "distributed" *)
+    reg  [18:0] own_record [0:H-1];
+    wire [18:0] s2_record = {s2_high, s2_over, s2_killer_set, s2_killer1, s2_killer0};
+
+    always @(posedge clk)
+        if (s2_valid)
+            own_record[s2_slot] <= s2_record;
 
     // IN FLIGHT
     // A candidate reaches the scheduler's input three cycles after its
@@ -340,18 +348,46 @@ module chamber_filter #(
     // from the slot as it stands then: loser, blocked (over bit, or no better
     // sharer recorded), the two set bits and the two ids. A slot written by
     // another candidate since is no loser of that cid. The scheduler's input
-    // item takes the reading's place when it is written to that bank.
+    // item takes the reading's place when it is written to that bank. The
+    // own record of a slot that takes its verdict in this cycle comes from
+    // the verdict stage, as the RAM holds it only from the next cycle.
+    // Every slot term is selected by a one-hot AND-OR, which maps to about
+    // 12 LUT4 a bit where the indexed part-select takes several times that.
     generate
         for (r = 0; r < READS; r = r + 1) begin : reading
-            wire [3:0] at   = read_cid[5*r +: 4];
-            wire       same = next_high[at] == read_cid[5*r+4];
-            wire       lost = dies ? loser_if_dies[at] : loser_if_lives[at];
+            wire [3:0]   at      = read_cid[5*r +: 4];
+            wire [H-1:0] hot     = {{H-1{1'b0}}, 1'b1} << at;
+            wire         written = s2_valid && s2_slot == at;
+            wire [18:0]  stored  = written ? s2_record : own_record[at];
+            wire         got0    = |(hot & received0_set_next);
+            wire         got1    = |(hot & received1_set_next);
+            wire         more    = |(hot & (received0_over_next | received1_over_next));
+            wire         first0  = |(hot & take0);
+            wire         first1  = |(hot & take1);
+            wire         lost    = |(hot & loser_next);
+            reg  [6:0]   held0, held1;
+
+            always @(*) begin
+                held0 = 7'd0;
+                held1 = 7'd0;
+                for (n = 0; n < H; n = n + 1) begin
+                    held0 = held0 | ({7{hot[n]}} & received0[7*n +: 7]);
+                    held1 = held1 | ({7{hot[n]}} & received1[7*n +: 7]);
+                end
+            end
+
+            wire [6:0] id0   = first0 ? s2_ids[13:7] : held0;
+            wire [6:0] id1   = first1 ? s2_ids[6:0] : held1;
+            wire       set0  = stored[14] || got0;
+            wire       set1  = stored[15] || got1;
+            wire       over  = stored[16] || stored[17] || (stored[14] && got0) || (stored[15] && got1) || more;
+            wire [6:0] killer0 = stored[6:0] | ({7{!stored[14] && got0}} & id0);
+            wire [6:0] killer1 = stored[13:7] | ({7{!stored[15] && got1}} & id1);
 
             always @(posedge clk)
                 read_record[18*r +: 18] <= read_input[r] ? input_record
-                                           : {next_killer1[7*at +: 7], next_killer0[7*at +: 7],
-                                              next_set1[at], next_set0[at], next_blocked[at],
-                                              same && lost};
+                                           : {killer1, killer0, set1, set0, over || !(set0 || set1),
+                                              stored[18] == read_cid[5*r+4] && lost};
         end
     endgenerate
 
