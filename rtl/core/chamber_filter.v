@@ -90,7 +90,7 @@ module chamber_filter #(
     // part that later, better candidates give it, held in flip-flops
     // (received). The two are joined only at the readings.
     reg  [H-1:0]    loser;
-    reg  [H*7-1:0]  received0, received1;    // other id of the first later better sharer
+    reg  [H*4-1:0]  received0, received1;    // slot of the first later better sharer
     reg  [H-1:0]    received0_set, received1_set;
     reg  [H-1:0]    received0_over, received1_over;
 
@@ -260,9 +260,9 @@ module chamber_filter #(
                 else
                     loser[e] <= loser_next[e];
                 if (take0[e])
-                    received0[7*e +: 7] <= s2_ids[13:7];
+                    received0[4*e +: 4] <= s2_slot;
                 if (take1[e])
-                    received1[7*e +: 7] <= s2_ids[6:0];
+                    received1[4*e +: 4] <= s2_slot;
             end
         end
     endgenerate
@@ -280,9 +280,21 @@ module chamber_filter #(
     reg  [18:0] own_record [0:H-1];
     wire [18:0] s2_record = {s2_high, s2_over, s2_killer_set, s2_killer1, s2_killer0};
 
+    // Ids of every slot's candidate, for the records that name it. A
+    // received record names a candidate at most 15 entries newer than the
+    // entry, and that slot is written again only after the entry's own, so
+    // the ids are still those of the better sharer while the entry is read.
+    (* ram_style = "distributed" *)
+    reg  [6:0]  sl1_of_slot [0:H-1];
+    (* ram_style = "distributed" *)
+    reg  [6:0]  sl3_of_slot [0:H-1];
+
     always @(posedge clk)
-        if (s2_valid)
-            own_record[s2_slot] <= s2_record;
+        if (s2_valid) begin
+            own_record[s2_slot]  <= s2_record;
+            sl1_of_slot[s2_slot] <= s2_ids[6:0];
+            sl3_of_slot[s2_slot] <= s2_ids[13:7];
+        end
 
     // IN FLIGHT
     // A candidate reaches the scheduler's input three cycles after its
@@ -365,19 +377,19 @@ module chamber_filter #(
             wire         first0  = |(hot & take0);
             wire         first1  = |(hot & take1);
             wire         lost    = |(hot & loser_next);
-            reg  [6:0]   held0, held1;
+            reg  [3:0]   from0, from1;
 
             always @(*) begin
-                held0 = 7'd0;
-                held1 = 7'd0;
+                from0 = 4'd0;
+                from1 = 4'd0;
                 for (n = 0; n < H; n = n + 1) begin
-                    held0 = held0 | ({7{hot[n]}} & received0[7*n +: 7]);
-                    held1 = held1 | ({7{hot[n]}} & received1[7*n +: 7]);
+                    from0 = from0 | ({4{hot[n]}} & received0[4*n +: 4]);
+                    from1 = from1 | ({4{hot[n]}} & received1[4*n +: 4]);
                 end
             end
 
-            wire [6:0] id0   = first0 ? s2_ids[13:7] : held0;
-            wire [6:0] id1   = first1 ? s2_ids[6:0] : held1;
+            wire [6:0] id0   = first0 ? s2_ids[13:7] : sl3_of_slot[from0];
+            wire [6:0] id1   = first1 ? s2_ids[6:0] : sl1_of_slot[from1];
             wire       set0  = stored[14] || got0;
             wire       set1  = stored[15] || got1;
             wire       over  = stored[16] || stored[17] || (stored[14] && got0) || (stored[15] && got1) || more;
