@@ -146,16 +146,37 @@ module chamber_filter #(
     // other than its own slot that share a segment and are not worse
     wire [H-1:0] above0 = match0 & ~better & next_present & ~slot;
     wire [H-1:0] above1 = match1 & ~better & next_present & ~slot;
-    reg  [6:0]   own_killer0, own_killer1;
+    reg  [3:0]   above0_at, above1_at;
 
     always @(*) begin
-        own_killer0 = 7'd0;
-        own_killer1 = 7'd0;
+        above0_at = 4'd0;
+        above1_at = 4'd0;
         for (n = 0; n < H; n = n + 1) begin
-            own_killer0 = own_killer0 | ({7{above0[n]}} & history_id1[7*n +: 7]);
-            own_killer1 = own_killer1 | ({7{above1[n]}} & history_id0[7*n +: 7]);
+            above0_at = above0_at | ({4{above0[n]}} & n[3:0]);
+            above1_at = above1_at | ({4{above1[n]}} & n[3:0]);
         end
     end
+
+    // Copies of the history ids in distributed RAM, written with them. The
+    // own record takes the other id of the sharer that it names from here.
+    // An id is exact only with a single sharer, which is the only case in
+    // which a record is used, and one whose set bit is clear is undefined.
+    // A received record names a candidate at most 15 entries newer than the
+    // entry, so that slot is written again only after the entry's own and
+    // still holds the better sharer's ids while the entry is read.
+    (* ram_style = "distributed" *)
+    reg  [6:0]  sl1_of_slot [0:H-1];
+    (* ram_style = "distributed" *)
+    reg  [6:0]  sl3_of_slot [0:H-1];
+
+    always @(posedge clk)
+        if (item_valid && !rst) begin
+            sl1_of_slot[s1_cid[3:0]] <= s1_id0;
+            sl3_of_slot[s1_cid[3:0]] <= s1_id1;
+        end
+
+    wire [6:0] own_killer0 = sl3_of_slot[above0_at];
+    wire [6:0] own_killer1 = sl1_of_slot[above1_at];
 
     always @(posedge clk) begin
         s2_valid      <= item_valid && !rst;
@@ -280,21 +301,9 @@ module chamber_filter #(
     reg  [18:0] own_record [0:H-1];
     wire [18:0] s2_record = {s2_high, s2_over, s2_killer_set, s2_killer1, s2_killer0};
 
-    // Ids of every slot's candidate, for the records that name it. A
-    // received record names a candidate at most 15 entries newer than the
-    // entry, and that slot is written again only after the entry's own, so
-    // the ids are still those of the better sharer while the entry is read.
-    (* ram_style = "distributed" *)
-    reg  [6:0]  sl1_of_slot [0:H-1];
-    (* ram_style = "distributed" *)
-    reg  [6:0]  sl3_of_slot [0:H-1];
-
     always @(posedge clk)
-        if (s2_valid) begin
-            own_record[s2_slot]  <= s2_record;
-            sl1_of_slot[s2_slot] <= s2_ids[6:0];
-            sl3_of_slot[s2_slot] <= s2_ids[13:7];
-        end
+        if (s2_valid)
+            own_record[s2_slot] <= s2_record;
 
     // IN FLIGHT
     // A candidate reaches the scheduler's input three cycles after its
@@ -388,13 +397,13 @@ module chamber_filter #(
                 end
             end
 
-            wire [6:0] id0   = first0 ? s2_ids[13:7] : sl3_of_slot[from0];
-            wire [6:0] id1   = first1 ? s2_ids[6:0] : sl1_of_slot[from1];
+            wire [6:0] id0   = sl3_of_slot[first0 ? s2_slot : from0];
+            wire [6:0] id1   = sl1_of_slot[first1 ? s2_slot : from1];
             wire       set0  = stored[14] || got0;
             wire       set1  = stored[15] || got1;
             wire       over  = stored[16] || stored[17] || (stored[14] && got0) || (stored[15] && got1) || more;
-            wire [6:0] killer0 = stored[6:0] | ({7{!stored[14] && got0}} & id0);
-            wire [6:0] killer1 = stored[13:7] | ({7{!stored[15] && got1}} & id1);
+            wire [6:0] killer0 = stored[14] ? stored[6:0] : id0;
+            wire [6:0] killer1 = stored[15] ? stored[13:7] : id1;
 
             always @(posedge clk)
                 read_record[18*r +: 18] <= read_input[r] ? input_record
