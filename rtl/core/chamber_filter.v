@@ -105,7 +105,6 @@ module chamber_filter #(
     reg  [H-1:0]   s2_own;                   // slot cid[3:0], valid candidate only
     reg  [6:0]     s2_killer0, s2_killer1;   // the candidate's own record
     reg  [1:0]     s2_killer_set, s2_over;
-    reg  [14:0]    s2_key;
 
     // Kept as one signal, so that synthesis does not fold the duel into the
     // valid-bit logic behind it.
@@ -184,7 +183,6 @@ module chamber_filter #(
         s2_high       <= s1_cid[4];
         s2_slot       <= s1_cid[3:0];
         s2_ids        <= {s1_id1, s1_id0};
-        s2_key        <= s1_key;
         s2_either     <= (match0 | match1) & {H{item_valid && !rst}};
         s2_beaten     <= (match0 | match1) & ~better & {H{item_valid && !rst}};
         s2_give0      <= match0 & better & next_present & ~slot & {H{item_valid && !rst}};
@@ -260,9 +258,9 @@ module chamber_filter #(
     // RECORDS
     // A better candidate is recorded in every present entry that it shares a
     // segment with, the duel's outcome aside. The first one of a segment
-    // after the entry's own verdict gives its other id, and a second one
-    // sets the over bit. The verdict clears the received part of its own
-    // slot.
+    // after the entry's own verdict gives its slot, whose ids the readings
+    // look up, and a second one sets the over bit. The verdict clears the
+    // received part of its own slot.
     wire [H-1:0] loser_next;
     wire [H-1:0] take0 = s2_give0 & ~received0_set;
     wire [H-1:0] take1 = s2_give1 & ~received1_set;
@@ -310,11 +308,12 @@ module chamber_filter #(
     // verdict. Its record is carried beside it from the verdict on and
     // updated by every later verdict as its slot is, so the scheduler's
     // input item and the one behind it need no reading of the slots. Its
-    // slot is not written again and it does not expire in that time.
-    // Stage k holds the candidate of the verdict k cycles ago: {valid,
-    // loser, over1, over0, k1_set, k0_set, k1, k0, key, id1, id0}. The
-    // input item's record for the next cycle is stage 3 after this verdict.
-    localparam F = 49;
+    // slot is not written again and it does not expire in that time, so the
+    // verdict's compare vectors at that slot tell the update. Stage k holds
+    // the candidate of the verdict k cycles ago: {valid, loser, over1, over0,
+    // k1_set, k0_set, k1, k0, one-hot slot}. The input item's record for the
+    // next cycle is stage 3 after this verdict.
+    localparam F = 36;
 
     reg  [F-1:0] flight [1:3];
 
@@ -322,47 +321,45 @@ module chamber_filter #(
     // that calls the function follows them in every simulator.
     function [F-1:0] later;
         input [F-1:0] held;
-        input         valid_in;
+        input [H-1:0] give0_in, give1_in, either_in;
         input [13:0]  ids_in;
-        input [14:0]  key_in;
         input         dies_in;
-        reg   [6:0]  id0, id1, k0, k1;
-        reg   [14:0] key;
-        reg          set0, set1, over0_held, over1_held, lost, live;
-        reg          up0, up1, beaten;
+        reg   [H-1:0] at;
+        reg   [6:0]   k0, k1;
+        reg           set0, set1, over0_held, over1_held, lost, live;
+        reg           up0, up1, beaten;
         begin
-            {live, lost, over1_held, over0_held, set1, set0, k1, k0, key, id1, id0} = held;
-            up0    = valid_in && ids_in[6:0] == id0 && key_in > key;
-            up1    = valid_in && ids_in[13:7] == id1 && key_in > key;
-            beaten = valid_in && live && (ids_in[6:0] == id0 || ids_in[13:7] == id1) && !dies_in;
+            {live, lost, over1_held, over0_held, set1, set0, k1, k0, at} = held;
+            up0    = |(at & give0_in);
+            up1    = |(at & give1_in);
+            beaten = live && |(at & either_in) && !dies_in;
             later  = {live && !beaten, lost || beaten,
                       over1_held || (up1 && set1), over0_held || (up0 && set0),
                       set1 || up1, set0 || up0,
-                      up1 && !set1 ? ids_in[6:0] : k1, up0 && !set0 ? ids_in[13:7] : k0,
-                      key, id1, id0};
+                      up1 && !set1 ? ids_in[6:0] : k1, up0 && !set0 ? ids_in[13:7] : k0, at};
         end
     endfunction
 
     always @(posedge clk) begin
         flight[1] <= {s2_valid && !dies, s2_valid && dies, s2_over, s2_killer_set, s2_killer1,
-                      s2_killer0, s2_key, s2_ids};
-        flight[2] <= later(flight[1], s2_valid, s2_ids, s2_key, dies);
-        flight[3] <= later(flight[2], s2_valid, s2_ids, s2_key, dies);
+                      s2_killer0, s2_own};
+        flight[2] <= later(flight[1], s2_give0, s2_give1, s2_either, s2_ids, dies);
+        flight[3] <= later(flight[2], s2_give0, s2_give1, s2_either, s2_ids, dies);
     end
 
-    // The valid bit, key and ids only serve the updates.
+    // The valid bit and the slot only serve the updates.
     function [17:0] reading_of;
         /* verilator lint_off UNUSEDSIGNAL */
         input [F-1:0] held;
         /* verilator lint_on UNUSEDSIGNAL */
         begin
-            reading_of = {held[42:36], held[35:29], held[44:43],
-                          held[46] || held[45] || !(held[44] || held[43]), held[47]};
+            reading_of = {held[29:16], held[31:30],
+                          held[33] || held[32] || !(held[31] || held[30]), held[34]};
         end
     endfunction
 
     assign next_record = reading_of(flight[3]);
-    wire [17:0] input_record = reading_of(later(flight[3], s2_valid, s2_ids, s2_key, dies));
+    wire [17:0] input_record = reading_of(later(flight[3], s2_give0, s2_give1, s2_either, s2_ids, dies));
 
     // READINGS
     // Reading r names a candidate by its cid and answers in the next cycle
@@ -372,8 +369,7 @@ module chamber_filter #(
     // item takes the reading's place when it is written to that bank. The
     // own record of a slot that takes its verdict in this cycle comes from
     // the verdict stage, as the RAM holds it only from the next cycle.
-    // Every slot term is selected by a one-hot AND-OR, which maps to about
-    // 12 LUT4 a bit where the indexed part-select takes several times that.
+    // Slot terms by one-hot AND-OR
     generate
         for (r = 0; r < READS; r = r + 1) begin : reading
             wire [3:0]   at      = read_cid[5*r +: 4];
