@@ -159,61 +159,83 @@ For a candidate on ``cand`` in cycle c:
        every slot written, expiry at phase 0
 
 Every slot keeps in flip-flops its ids, its key ``{quality, ~chi2}``, the
-low five bits of its stamp, its valid, present and loser bits, ``cid[4]``
-and the two better-sharer records. The compare stage registers three
-vectors: the slots with the candidate's SL1 id, those with its SL3 id, and
-those that the candidate beats (its key above theirs). It writes the
-candidate's ids and key into its slot at the end of the cycle, so the
-candidate behind compares with them without a bypass. The old entry of
-that slot was compared in the same cycle, and its stamp and its bits stay
-until the verdict.
+low five bits of its stamp, its valid, present and loser bits and the
+received part of its two better-sharer records. Distributed RAM holds the
+own part of the records with ``cid[4]``, and a copy of the ids. The compare
+stage registers, per slot, whether it shares a segment, whether it shares
+one and is not beaten, and for each segment whether it is present, shares
+that segment and is beaten. It writes the candidate's ids and key into its
+slot at the end of the cycle, so the candidate behind compares with them
+without a bypass. The copy of the ids is written with them. The old entry
+of that slot was compared in the same cycle, and its stamp and its bits
+stay until the verdict.
 
 The verdict needs no look-up. The candidate dies when a valid slot shares
 a segment with it and is not beaten, an OR over the 16 slots of registered
 terms. Valid entries never share an SL1 id or an SL3 id with each other,
 so at most two terms are set. The next valid bits are formed for both
-outcomes ahead of the duel, which then only selects, as are the next loser
-bits.
+outcomes ahead of the duel, which then only selects.
+
+A slot's record is held in two parts, joined only at the readings:
+
+- The own part is written at the slot's verdict, one RAM word of 19 bits
+  (``{cid[4], over1, over0, k1_set, k0_set, k1, k0}``) per slot and one
+  write per cycle.
+- The received part records the later, better candidates that share a
+  segment with the entry. At the verdict every other present slot that
+  shares a segment and that the candidate beats loads the candidate's slot
+  number from a shared bus with a clock enable if its received set bit is
+  clear, and sets its received over bit otherwise. The verdict clears the
+  received part of its own slot.
+
+Joined, a segment's set bit is the OR of both set bits, and its over bit
+is set by either over bit or by both set bits. The id is the own one when
+the own set bit is set, and otherwise the id that the received slot number
+names in the copy. That slot holds a candidate at most 15 entries newer
+than the entry, so it is written again only after the entry's own slot and
+still holds the better sharer's ids while the entry can be read.
 
 The candidate's own record is formed in the compare stage from the slots
 that will be present at the verdict (the present bits as the verdict of
 the candidate ahead writes them) other than its own, that share a segment
-and that it does not beat. For each segment the OR of those slots' other
-ids, whether there is one and whether there are two or more are
-registered. A record is only used when it has a single sharer, so the OR
-is that sharer's id. At the verdict every other present slot that shares
-a segment and that the candidate beats takes the candidate's other id if
-its set bit is clear, and sets its over bit otherwise.
+and that it does not beat. For each segment the OR of those slots'
+numbers reads the other id from the copy, and whether there is one and
+whether there are two or more are registered. A record is only used when
+it has a single sharer, so the id read is that sharer's. The id of a
+segment whose set bit is clear is undefined, because the late-kill table
+ignores an id that is not used.
 
 A reading names a ``cid`` in one cycle and gets the slot's record from a
-register in the next. The register is loaded from the next state of the
-slot, that is from the inputs of its flip-flops, so the reading includes
-the verdict of its own cycle and the answer stands for the start of the
-next cycle, as in the model. The loser bit is selected for both outcomes
-of the duel and then by ``dies``. The record is {``k1``, ``k0``,
+register in the next. The register is loaded from the slot as the verdict
+of its own cycle leaves it, so the answer stands for the start of the next
+cycle, as in the model. The own part comes from the verdict stage when
+that verdict writes the slot and from the RAM otherwise. The received part
+comes from the next state of its flip-flops, and a slot number loaded in
+this cycle is the verdict's own. The record is {``k1``, ``k0``,
 ``k1_set``, ``k0_set``, blocked, dead candidate}, where blocked is set by
 either over bit or when no sharer is recorded, and the last bit is the
-loser bit when ``cid[4]`` matches the slot's. There are two readings, each
-a 16-way selection of 18 bits, for the two banks of the scheduler's look
-entry.
+next loser bit when ``cid[4]`` matches the slot's. There are two readings,
+for the two banks of the scheduler's look entry. Each selects 14 bits of
+the 16 slots with a one-hot AND-OR and reads the RAM three times.
 
 The item on the scheduler's input and the item behind it need a record as
 well, because either can be written into the look entry in the last two
 input cycles. Their candidates had their verdicts three and two cycles
 before, and a candidate's slot is neither written again nor expires that
 soon. The filter therefore carries every candidate's record from its
-verdict on through three stages, with its valid bit, key and ids, and
-updates it at each stage with the verdict of that cycle by the same rules
-as its slot: a better candidate sharing a segment sets the other id or the
-over bit, and a surviving candidate sharing a segment makes it a loser.
+verdict on through three stages, with its valid bit and its slot as a
+one-hot vector, and updates it at each stage with the verdict of that
+cycle by the same rules as its slot: a better candidate sharing a segment
+sets the other id or the over bit, and a surviving candidate sharing a
+segment makes it a loser. The verdict stage's compare vectors at that
+slot tell which applies.
 Stage 3 is the record of the item behind the input item
 (``next_record``). The same stage updated with this cycle's verdict is the
 input item's record for the next cycle, and a bank's reading register
 takes it instead of the slot when the scheduler writes the input item to
 that bank (``read_input``). The scheduler's write decision then only
 selects at the register, and the table queries of the next cycle start
-from it. Each stage takes two id compares and one key comparison instead
-of a 16-way selection.
+from it. Each stage selects three bits of the verdict stage's vectors.
 
 Every candidate enters at most 28 BX after its stamp, and every entry is
 checked at each phase 0 from the BX after its verdict on. Its age at a
@@ -245,7 +267,7 @@ old, so it never matches.
      - 2 × 18
      - its record in the next cycle at ``[18r+17:18r]``: bit 0 dead
        candidate, 1 blocked, 2 ``k0_set``, 3 ``k1_set``, [10:4] ``k0``,
-       [17:11] ``k1``
+       [17:11] ``k1``, an id undefined while its set bit is clear
    * - ``read_input``
      - 2
      - reading r takes the scheduler's input item instead of its slot
@@ -744,14 +766,21 @@ The wrappers were run with their six source files each::
      - 2,285
      - 3,824
      - 1,536
-   * - filter readings by the scheduler (present)
+   * - filter readings by the scheduler
      - 6,776
      - 2,840
      - 3,833
      - 1,506
+   * - filter records in distributed RAM (present)
+     - 5,856
+     - 2,711
+     - 3,833
+     - 1,506
 
-The present version reaches 114.4, 114.3 and 115.9 MHz in phi (seeds 1, 2
-and 3) and 108.8 MHz in theta (seed 1). With the filter's kill lanes the
+The present version reaches 114.0, 119.9 and 116.0 MHz in phi (seeds 1, 2
+and 3) and 108.8 MHz in theta (seed 1, theta unchanged since the filter
+readings). With the filter readings before the records moved to RAM, phi
+reached 114.4, 114.3 and 115.9 MHz. With the filter's kill lanes the
 phi back end reached 116.5, 101.7 and 111.2 MHz and theta 111.3 and
 111.7 MHz (seeds 1 and 2). The phi back end
 reached 105.0, 105.7 and 103.2 MHz with the held-item queries, 107.4, 104.3
@@ -1425,6 +1454,22 @@ killer query. Out of context, with the commands above:
      - 6,776
      - 2,840
      - 114.42, 114.34, 115.92
+   * - own record in RAM, received record by bus
+     - 6,196
+     - 2,824
+     - 116.01, not run, not run
+   * - received records by slot
+     - 6,080
+     - 2,728
+     - 116.27, not run, not run
+   * - own record id by slot
+     - 5,882
+     - 2,728
+     - 113.86, 116.67, 117.52
+   * - records in flight from the slot vectors
+     - 5,856
+     - 2,711
+     - 113.99, 119.88, 116.04
 
 The readings cost 1,135 LUT4 and 555 flip-flops per phi back end, about
 4,500 LUT4 in the phi image. Each 16-way reading of 18 bits takes about
@@ -1454,3 +1499,64 @@ coordinates lose ``filter_kills``. Out of context on seed 1 the theta back
 end gives 3,833 LUT4, 1,506 FF and 108.79 MHz, against 3,824 LUT4, 1,536 FF
 and 111.32 MHz before. The table and the selection are identical cell for
 cell, and the scheduler has 9 LUT4 more and 14 FF fewer.
+
+We then cut the filter at unchanged function, in four steps, each with
+the phi benches and the three seeds (the middle two on seed 1 only):
+
+- The own part of every record moved to distributed RAM, written at the
+  verdict, and the received part to flip-flops that load a shared bus with
+  an enable. This removed the 2:1 and 3:1 multiplexers in front of the
+  record flip-flops of every slot.
+- A received record holds the better sharer's slot number instead of its
+  id, and the readings look the id up in a RAM copy of the ids. Each
+  reading selects 6 bits fewer of the 16 slots.
+- The own record takes the sharer's id from the same copy, addressed by
+  the OR of the sharers' slot numbers, in place of two 16-way AND-OR trees
+  of 7 bits.
+- The records in flight take their updates from the verdict stage's slot
+  vectors, in place of three key comparisons and six id compares.
+
+.. list-table:: Chamber filter alone in Yosys (``-noflatten``)
+   :header-rows: 1
+
+   * - Version
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+   * - two slot readings and records in flight
+     - 2,496
+     - 198
+     - 0
+     - 1,439
+   * - own record in RAM, received record by bus
+     - 2,118
+     - 198
+     - 10
+     - 1,427
+   * - received records by slot
+     - 1,932
+     - 198
+     - 18
+     - 1,331
+   * - own record id by slot
+     - 1,776
+     - 198
+     - 22
+     - 1,331
+   * - records in flight from the slot vectors
+     - 1,796
+     - 177
+     - 22
+     - 1,277
+
+The phi back end fell by 920 ``TRELLIS_COMB`` and 129 flip-flops, about
+3,700 cells over the four back ends. Its ``TRELLIS_RAMW`` count, which
+nextpnr lists apart from ``TRELLIS_COMB``, rose from 100 (the Yosys
+``DPR16X4`` count of the version before) to 122. The last step gained 21
+carry cells and 54 flip-flops, while ABC gave it 20 LUT4 more, within the
+variation of the mapping: removing one unused register from the same
+source moved the count by 24 LUT4. The worst path on seed 1 is the
+own record's over bit behind the key comparison (8.77 ns). The theta back
+end maps to the same cells as before, name for name, because none of its
+sources changed.

@@ -62,3 +62,59 @@ counters, at zero in theta, were kept alive by the kill ports' kept
 wires before. The theta unit testbench passes on vectors that differ from
 those of 4200cde only by the dropped counter. Seeds 2 and 3 of theta were
 not run.
+
+## Filter area at unchanged function
+
+The filter's growth sat in the next state of the record flip-flops,
+where the candidate's own record and the received ids were multiplexed
+in front of every slot, and in the two 16-way readings. We measured the
+parts by mapping the filter alone with one part tied off: after the
+first step the readings with the received records took about 960 LUT4,
+the received ids in them 365, and later the own record's two id trees
+205 and the updates of the records in flight 138 LUT4 and 21 CCU2C. We
+split each slot's record into the own part, one 19-bit distributed RAM
+word per slot written at the verdict, and the received part, flip-flops
+that load the verdict's bus with an enable, and join the two only at the
+readings. A received record then holds the better sharer's slot number
+and the readings look its id up in a RAM copy of the ids, which the own
+record also reads by the encoded slot of its sharer in place of two
+AND-OR trees. Last, the records in flight take their updates from the
+verdict stage's slot vectors instead of comparing keys and ids.
+
+Each step passed `bash tb/unit/run.sh chamber_back filter_port
+chamber_late crowded_kill scheduler_kill` with only the listed misses of
+filter_port (four dense and eight sharers cases), and `scripts/lint.sh
+PHI` was clean. Planted in copies of the design (the first four at
+007bece, the rest at 1000c9b), these faults failed the benches: no
+bypass of a slot number loaded in the reading's cycle (filter_port), no
+over bit on a second received sharer (chamber_back and filter_port), no
+bypass of the own record written in the reading's cycle (chamber_back),
+the SL3 sharer's slot in place of the SL1 one for the own id
+(chamber_back and filter_port), the SL1 id copy read for a received SL1
+record (chamber_back and filter_port), SL1 and SL3 swapped in a flight
+update (filter_port) and a flight update that ignores the duel
+(chamber_back and filter_port). Letting a second received sharer
+overwrite the first slot number passed every bench, and is equivalent,
+because the over bit it sets blocks the record.
+
+```
+clk-to-q  0.40  0.40 Source filter.item_TRELLIS_FF_Q_48.Q
+logic     0.18  7.87 filter.above0_at_LUT4_Z_1_C_LUT4_B.F
+logic     0.18  8.65 filter.s2_over_TRELLIS_FF_Q_DI_LUT4_Z_1.F
+setup     0.00  8.77 filter.s2_over_TRELLIS_FF_Q_1.DI
+```
+
+| RTL | LUT4 | FF | RAMW | Seed 1 MHz | Seed 2 MHz | Seed 3 MHz |
+|---|---|---|---|---|---|---|
+| phi, 559565a | 6,776 | 2,840 | 100 | 114.42 | 114.34 | 115.92 |
+| phi, 08e50a0 (own record in RAM) | 6,196 | 2,824 | 110 | 116.01 | not run | not run |
+| phi, 769d5fc (received by slot) | 6,080 | 2,728 | 118 | 116.27 | not run | not run |
+| phi, 007bece (own id by slot) | 5,882 | 2,728 | 122 | 113.86 | 116.67 | 117.52 |
+| phi, 1000c9b (flight by slot vectors) | 5,856 | 2,711 | 122 | 113.99 | 119.88 | 116.04 |
+
+LUT4 is `TRELLIS_COMB`. The RAMW figure of 559565a is the `DPR16X4`
+count of its Yosys map, not a nextpnr report. The filter alone maps to
+1,796 LUT4, 177 CCU2C, 22 DPR16X4 and 1,277 FF, against 2,496, 198, 0
+and 1,439. The phi back end loses 920 LUT4, about 3,700 in the image.
+The phi image was not synthesized or placed, and theta was not run again
+because its map is the same cell for cell.
