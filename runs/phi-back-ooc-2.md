@@ -95,7 +95,9 @@ record (chamber_back and filter_port), SL1 and SL3 swapped in a flight
 update (filter_port) and a flight update that ignores the duel
 (chamber_back and filter_port). Letting a second received sharer
 overwrite the first slot number passed every bench, and is equivalent,
-because the over bit it sets blocks the record.
+because the over bit it sets blocks the record. At 1000c9b the phi
+back-end vectors of three more seeds (`model/vectors/chamber_back.py OUT
+--image phi --seed n`, n 11 to 13) also passed in Verilator.
 
 ```
 clk-to-q  0.40  0.40 Source filter.item_TRELLIS_FF_Q_48.Q
