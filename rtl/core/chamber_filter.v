@@ -85,24 +85,26 @@ module chamber_filter #(
     reg  [H*15-1:0] history_key;             // {quality, ~chi2}
     reg  [H*5-1:0]  history_stamp;           // stamp[4:0], for the expiry check
 
-    // Loser and better-sharer records: the other id of the first better
-    // candidate sharing each segment, and whether a second one exists
-    reg  [H-1:0]    loser, cid_high;         // cid_high is cid[4] of the slot's candidate
-    reg  [H*7-1:0]  killer0, killer1;        // k0 an SL3 id, k1 an SL1 id
-    reg  [H-1:0]    killer0_set, killer1_set;
-    reg  [H-1:0]    over0, over1;
+    // Loser bits and the better-sharer records. A slot's record is split in
+    // the part written at its own verdict, held in distributed RAM, and the
+    // part that later, better candidates give it, held in flip-flops
+    // (received). The two are joined only at the readings.
+    reg  [H-1:0]    loser;
+    reg  [H*4-1:0]  received0, received1;    // slot of the first later better sharer
+    reg  [H-1:0]    received0_set, received1_set;
+    reg  [H-1:0]    received0_over, received1_over;
 
     reg            s2_valid;                 // verdict stage
     reg  [4:0]     s2_stamp;                 // stamp[4:0]
     reg            s2_high;                  // cid[4]
+    reg  [3:0]     s2_slot;                  // cid[3:0]
     reg  [13:0]    s2_ids;                   // {sl3_id, sl1_id}
-    reg  [H-1:0]   s2_match0, s2_match1;
-    reg  [H-1:0]   s2_better;                // candidate better than the entry
     reg  [H-1:0]   s2_either;                // either segment shared, valid candidate only
+    reg  [H-1:0]   s2_beaten;                // sharing and not worse, valid candidate only
+    reg  [H-1:0]   s2_give0, s2_give1;       // present, worse and sharing SL1 or SL3, not own slot
     reg  [H-1:0]   s2_own;                   // slot cid[3:0], valid candidate only
     reg  [6:0]     s2_killer0, s2_killer1;   // the candidate's own record
     reg  [1:0]     s2_killer_set, s2_over;
-    reg  [14:0]    s2_key;
 
     // Kept as one signal, so that synthesis does not fold the duel into the
     // valid-bit logic behind it.
@@ -143,27 +145,48 @@ module chamber_filter #(
     // other than its own slot that share a segment and are not worse
     wire [H-1:0] above0 = match0 & ~better & next_present & ~slot;
     wire [H-1:0] above1 = match1 & ~better & next_present & ~slot;
-    reg  [6:0]   own_killer0, own_killer1;
+    reg  [3:0]   above0_at, above1_at;
 
     always @(*) begin
-        own_killer0 = 7'd0;
-        own_killer1 = 7'd0;
+        above0_at = 4'd0;
+        above1_at = 4'd0;
         for (n = 0; n < H; n = n + 1) begin
-            own_killer0 = own_killer0 | ({7{above0[n]}} & history_id1[7*n +: 7]);
-            own_killer1 = own_killer1 | ({7{above1[n]}} & history_id0[7*n +: 7]);
+            above0_at = above0_at | ({4{above0[n]}} & n[3:0]);
+            above1_at = above1_at | ({4{above1[n]}} & n[3:0]);
         end
     end
+
+    // Copies of the history ids in distributed RAM, written with them. The
+    // own record takes the other id of the sharer that it names from here.
+    // An id is exact only with a single sharer, which is the only case in
+    // which a record is used, and one whose set bit is clear is undefined.
+    // A received record names a candidate at most 15 entries newer than the
+    // entry, so that slot is written again only after the entry's own and
+    // still holds the better sharer's ids while the entry is read.
+    (* ram_style = "distributed" *)
+    reg  [6:0]  sl1_of_slot [0:H-1];
+    (* ram_style = "distributed" *)
+    reg  [6:0]  sl3_of_slot [0:H-1];
+
+    always @(posedge clk)
+        if (item_valid && !rst) begin
+            sl1_of_slot[s1_cid[3:0]] <= s1_id0;
+            sl3_of_slot[s1_cid[3:0]] <= s1_id1;
+        end
+
+    wire [6:0] own_killer0 = sl3_of_slot[above0_at];
+    wire [6:0] own_killer1 = sl1_of_slot[above1_at];
 
     always @(posedge clk) begin
         s2_valid      <= item_valid && !rst;
         s2_stamp      <= s1_stamp;
         s2_high       <= s1_cid[4];
+        s2_slot       <= s1_cid[3:0];
         s2_ids        <= {s1_id1, s1_id0};
-        s2_key        <= s1_key;
-        s2_match0     <= match0;
-        s2_match1     <= match1;
-        s2_better     <= better;
         s2_either     <= (match0 | match1) & {H{item_valid && !rst}};
+        s2_beaten     <= (match0 | match1) & ~better & {H{item_valid && !rst}};
+        s2_give0      <= match0 & better & next_present & ~slot & {H{item_valid && !rst}};
+        s2_give1      <= match1 & better & next_present & ~slot & {H{item_valid && !rst}};
         s2_own        <= slot;
         s2_killer0    <= own_killer0;
         s2_killer1    <= own_killer1;
@@ -185,7 +208,7 @@ module chamber_filter #(
     wire [H-1:0] own    = s2_own;
     wire [H-1:0] sharer = s2_either & valid;
 
-    assign dies = |(sharer & ~s2_better);
+    assign dies = |(s2_beaten & valid);
 
     // Both outcomes of the valid bits are formed ahead of the duel, which
     // then only selects. Every entry is written at most 28 BX after its stamp
@@ -235,57 +258,62 @@ module chamber_filter #(
     // RECORDS
     // A better candidate is recorded in every present entry that it shares a
     // segment with, the duel's outcome aside. The first one of a segment
-    // gives its other id, and a second one sets the over bit. The next
-    // state of every slot is formed here, so that a reading sees the verdict
-    // of its own cycle.
-    wire [H*7-1:0] next_killer0, next_killer1;
-    wire [H-1:0]   next_set0, next_set1, next_blocked, next_high;
-    wire [H-1:0]   loser_if_dies, loser_if_lives;
+    // after the entry's own verdict gives its slot, whose ids the readings
+    // look up, and a second one sets the over bit. The verdict clears the
+    // received part of its own slot.
+    wire [H-1:0] loser_next;
+    wire [H-1:0] take0 = s2_give0 & ~received0_set;
+    wire [H-1:0] take1 = s2_give1 & ~received1_set;
+    wire [H-1:0] received0_set_next  = ~s2_own & (received0_set | s2_give0);
+    wire [H-1:0] received1_set_next  = ~s2_own & (received1_set | s2_give1);
+    wire [H-1:0] received0_over_next = ~s2_own & (received0_over | (s2_give0 & received0_set));
+    wire [H-1:0] received1_over_next = ~s2_own & (received1_over | (s2_give1 & received1_set));
 
     generate
         for (e = 0; e < H; e = e + 1) begin : record
-            wire up0 = s2_match0[e] && s2_better[e] && present[e] && !own[e] && s2_valid;
-            wire up1 = s2_match1[e] && s2_better[e] && present[e] && !own[e] && s2_valid;
-            wire take0 = up0 && !killer0_set[e];
-            wire take1 = up1 && !killer1_set[e];
-            wire next_over0 = own[e] ? s2_over[0] : over0[e] || (up0 && killer0_set[e]);
-            wire next_over1 = own[e] ? s2_over[1] : over1[e] || (up1 && killer1_set[e]);
-
-            assign next_killer0[7*e +: 7] = own[e] ? s2_killer0 : take0 ? s2_ids[13:7] : killer0[7*e +: 7];
-            assign next_killer1[7*e +: 7] = own[e] ? s2_killer1 : take1 ? s2_ids[6:0] : killer1[7*e +: 7];
-            assign next_set0[e]      = own[e] ? s2_killer_set[0] : killer0_set[e] || up0;
-            assign next_set1[e]      = own[e] ? s2_killer_set[1] : killer1_set[e] || up1;
-            assign next_blocked[e]   = next_over0 || next_over1 || !(next_set0[e] || next_set1[e]);
-            assign next_high[e]      = own[e] ? s2_high : cid_high[e];
-            assign loser_if_dies[e]  = own[e] || loser[e];
-            assign loser_if_lives[e] = !own[e] && (loser[e] || sharer[e]);
+            assign loser_next[e] = dies ? own[e] || loser[e] : !own[e] && (loser[e] || sharer[e]);
 
             always @(posedge clk) begin
                 if (rst)
                     loser[e] <= 1'b0;
                 else
-                    loser[e] <= dies ? loser_if_dies[e] : loser_if_lives[e];
-                killer0[7*e +: 7] <= next_killer0[7*e +: 7];
-                killer1[7*e +: 7] <= next_killer1[7*e +: 7];
-                killer0_set[e]    <= next_set0[e];
-                killer1_set[e]    <= next_set1[e];
-                over0[e]          <= next_over0;
-                over1[e]          <= next_over1;
-                cid_high[e]       <= next_high[e];
+                    loser[e] <= loser_next[e];
+                if (take0[e])
+                    received0[4*e +: 4] <= s2_slot;
+                if (take1[e])
+                    received1[4*e +: 4] <= s2_slot;
             end
         end
     endgenerate
+
+    always @(posedge clk) begin
+        received0_set  <= received0_set_next;
+        received1_set  <= received1_set_next;
+        received0_over <= received0_over_next;
+        received1_over <= received1_over_next;
+    end
+
+    // Own record of every slot, {cid[4], over1, over0, k1_set, k0_set, k1, k0},
+    // one write per verdict
+    (* ram_style = "distributed" *)
+    reg  [18:0] own_record [0:H-1];
+    wire [18:0] s2_record = {s2_high, s2_over, s2_killer_set, s2_killer1, s2_killer0};
+
+    always @(posedge clk)
+        if (s2_valid)
+            own_record[s2_slot] <= s2_record;
 
     // IN FLIGHT
     // A candidate reaches the scheduler's input three cycles after its
     // verdict. Its record is carried beside it from the verdict on and
     // updated by every later verdict as its slot is, so the scheduler's
     // input item and the one behind it need no reading of the slots. Its
-    // slot is not written again and it does not expire in that time.
-    // Stage k holds the candidate of the verdict k cycles ago: {valid,
-    // loser, over1, over0, k1_set, k0_set, k1, k0, key, id1, id0}. The
-    // input item's record for the next cycle is stage 3 after this verdict.
-    localparam F = 49;
+    // slot is not written again and it does not expire in that time, so the
+    // verdict's compare vectors at that slot tell the update. Stage k holds
+    // the candidate of the verdict k cycles ago: {valid, loser, over1, over0,
+    // k1_set, k0_set, k1, k0, one-hot slot}. The input item's record for the
+    // next cycle is stage 3 after this verdict.
+    localparam F = 36;
 
     reg  [F-1:0] flight [1:3];
 
@@ -293,65 +321,90 @@ module chamber_filter #(
     // that calls the function follows them in every simulator.
     function [F-1:0] later;
         input [F-1:0] held;
-        input         valid_in;
+        input [H-1:0] give0_in, give1_in, either_in;
         input [13:0]  ids_in;
-        input [14:0]  key_in;
         input         dies_in;
-        reg   [6:0]  id0, id1, k0, k1;
-        reg   [14:0] key;
-        reg          set0, set1, over0_held, over1_held, lost, live;
-        reg          up0, up1, beaten;
+        reg   [H-1:0] at;
+        reg   [6:0]   k0, k1;
+        reg           set0, set1, over0_held, over1_held, lost, live;
+        reg           up0, up1, beaten;
         begin
-            {live, lost, over1_held, over0_held, set1, set0, k1, k0, key, id1, id0} = held;
-            up0    = valid_in && ids_in[6:0] == id0 && key_in > key;
-            up1    = valid_in && ids_in[13:7] == id1 && key_in > key;
-            beaten = valid_in && live && (ids_in[6:0] == id0 || ids_in[13:7] == id1) && !dies_in;
+            {live, lost, over1_held, over0_held, set1, set0, k1, k0, at} = held;
+            up0    = |(at & give0_in);
+            up1    = |(at & give1_in);
+            beaten = live && |(at & either_in) && !dies_in;
             later  = {live && !beaten, lost || beaten,
                       over1_held || (up1 && set1), over0_held || (up0 && set0),
                       set1 || up1, set0 || up0,
-                      up1 && !set1 ? ids_in[6:0] : k1, up0 && !set0 ? ids_in[13:7] : k0,
-                      key, id1, id0};
+                      up1 && !set1 ? ids_in[6:0] : k1, up0 && !set0 ? ids_in[13:7] : k0, at};
         end
     endfunction
 
     always @(posedge clk) begin
         flight[1] <= {s2_valid && !dies, s2_valid && dies, s2_over, s2_killer_set, s2_killer1,
-                      s2_killer0, s2_key, s2_ids};
-        flight[2] <= later(flight[1], s2_valid, s2_ids, s2_key, dies);
-        flight[3] <= later(flight[2], s2_valid, s2_ids, s2_key, dies);
+                      s2_killer0, s2_own};
+        flight[2] <= later(flight[1], s2_give0, s2_give1, s2_either, s2_ids, dies);
+        flight[3] <= later(flight[2], s2_give0, s2_give1, s2_either, s2_ids, dies);
     end
 
-    // The valid bit, key and ids only serve the updates.
+    // The valid bit and the slot only serve the updates.
     function [17:0] reading_of;
         /* verilator lint_off UNUSEDSIGNAL */
         input [F-1:0] held;
         /* verilator lint_on UNUSEDSIGNAL */
         begin
-            reading_of = {held[42:36], held[35:29], held[44:43],
-                          held[46] || held[45] || !(held[44] || held[43]), held[47]};
+            reading_of = {held[29:16], held[31:30],
+                          held[33] || held[32] || !(held[31] || held[30]), held[34]};
         end
     endfunction
 
     assign next_record = reading_of(flight[3]);
-    wire [17:0] input_record = reading_of(later(flight[3], s2_valid, s2_ids, s2_key, dies));
+    wire [17:0] input_record = reading_of(later(flight[3], s2_give0, s2_give1, s2_either, s2_ids, dies));
 
     // READINGS
     // Reading r names a candidate by its cid and answers in the next cycle
     // from the slot as it stands then: loser, blocked (over bit, or no better
     // sharer recorded), the two set bits and the two ids. A slot written by
     // another candidate since is no loser of that cid. The scheduler's input
-    // item takes the reading's place when it is written to that bank.
+    // item takes the reading's place when it is written to that bank. The
+    // own record of a slot that takes its verdict in this cycle comes from
+    // the verdict stage, as the RAM holds it only from the next cycle.
+    // Slot terms by one-hot AND-OR
     generate
         for (r = 0; r < READS; r = r + 1) begin : reading
-            wire [3:0] at   = read_cid[5*r +: 4];
-            wire       same = next_high[at] == read_cid[5*r+4];
-            wire       lost = dies ? loser_if_dies[at] : loser_if_lives[at];
+            wire [3:0]   at      = read_cid[5*r +: 4];
+            wire [H-1:0] hot     = {{H-1{1'b0}}, 1'b1} << at;
+            wire         written = s2_valid && s2_slot == at;
+            wire [18:0]  stored  = written ? s2_record : own_record[at];
+            wire         got0    = |(hot & received0_set_next);
+            wire         got1    = |(hot & received1_set_next);
+            wire         more    = |(hot & (received0_over_next | received1_over_next));
+            wire         first0  = |(hot & take0);
+            wire         first1  = |(hot & take1);
+            wire         lost    = |(hot & loser_next);
+            reg  [3:0]   from0, from1;
+
+            always @(*) begin
+                from0 = 4'd0;
+                from1 = 4'd0;
+                for (n = 0; n < H; n = n + 1) begin
+                    from0 = from0 | ({4{hot[n]}} & received0[4*n +: 4]);
+                    from1 = from1 | ({4{hot[n]}} & received1[4*n +: 4]);
+                end
+            end
+
+            wire [6:0] id0   = sl3_of_slot[first0 ? s2_slot : from0];
+            wire [6:0] id1   = sl1_of_slot[first1 ? s2_slot : from1];
+            wire       set0  = stored[14] || got0;
+            wire       set1  = stored[15] || got1;
+            wire       over  = stored[16] || stored[17] || (stored[14] && got0) || (stored[15] && got1) || more;
+            wire [6:0] killer0 = stored[14] ? stored[6:0] : id0;
+            wire [6:0] killer1 = stored[15] ? stored[13:7] : id1;
 
             always @(posedge clk)
                 read_record[18*r +: 18] <= read_input[r] ? input_record
-                                           : {next_killer1[7*at +: 7], next_killer0[7*at +: 7],
-                                              next_set1[at], next_set0[at], next_blocked[at],
-                                              same && lost};
+                                           : {killer1, killer0, set1, set0, over || !(set0 || set1),
+                                              stored[18] == read_cid[5*r+4] && lost};
         end
     endgenerate
 
