@@ -99,7 +99,7 @@ section, and simulation results from the last commit.
 | Ghost filter equivalence with a one-segment reference | bounded check to 17 cycles at reduced size passes; unbounded proof open |
 | Register-bus and SDRAM protocols model-checked | met (`make model`, three rumur models, 17 planted faults caught) |
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
-| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and with the scheduler's filter readings (559565a) the back ends reach 114.42, 114.34 and 115.92 MHz (phi, 6,776 LUT4, seeds 1 to 3) and 108.79 MHz (theta, 3,833 LUT4, seed 1) (`runs/phi-back-ooc-2.md`); the other units were not timed again with the folding |
+| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and with the scheduler's filter readings and the filter records in distributed RAM (1000c9b) the back ends reach 113.99, 119.88 and 116.04 MHz (phi, 5,856 LUT4, seeds 1 to 3) and 114.81 MHz (theta, 3,632 LUT4, seed 1, with the tile lookups of 4c1aeab) (`runs/phi-back-ooc-2.md`); the matcher and refit reach 114.09 and 114.69 MHz (2,416 LUT) and 115.96 and 116.67 MHz (1,971 LUT) on seeds 1 and 2 after the kill tests in tile groups (`runs/phi-area-2.md`); the other units were not timed again with the folding |
 | Phi image fits the LFE5U-85F | logic fits, not routed: 81,858 logic cells (97.9%), 63,615 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 2907dbd, 1.56 times the customer's estimate; seeds 1 and 2 legalise with the chamber-pair halves of `constraints/floorplan_phi.py` (`runs/phi-pnr-6.md`) |
 | Theta image fits the LFE5U-85F | 57,636 logic cells (68.9%) at 2907dbd; with the shell regions and the grouping regions, routed without `--timing-allow-fail` on seeds 1 and 2 (seeds 3 and 4 still routing, with 40,461 and 23,564 arcs left, when the runs had to end), `rx_clk`, `tx_clk`, `sys_clk` (171.67 and 176.27 MHz) and `bx_ref` met, **`core_clk` 77.71 and 72.63 MHz against 80** (`runs/theta-pnr-8.md`; 79.68 and 75.17 MHz at 73e0b4d before the held-item queries, `runs/theta-pnr-7.md`; 70.12 and 74.05 MHz at fce6267 before the two rounds of repairs, `runs/theta-pnr-5.md`) |
 | Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in five rounds (the fifth, at 97.9% with the halves, in `runs/phi-pnr-6.md`): at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
@@ -179,9 +179,11 @@ figures of `scripts/ooc.sh`.
 3. **Units over their estimate** (*unit*, seed 1, RTL of 03f900e):
    `sl_front_pair` 7,474 LUTs against 5,200 for two SLs (112.9 MHz);
    `sl_ghost_filter` 2,348 against 1,200, where the exact 32-slot compare
-   alone needs about 1,500; `matcher` 2,520 and `chamber_refit` 1,998
-   against 2,000 per chamber for both; `chamber_back_phi` 2,743 against
-   1,200; `link_rx_logic` 931 against 800. The ghost filter keeps its
+   alone needs about 1,500; `matcher` 2,416 and `chamber_refit` 1,971
+   against 2,000 per chamber for both (seed 1 after the tile-group kill
+   tests, `runs/phi-area-2.md`); `chamber_back_phi` 5,856 against 1,200
+   (1000c9b, with the filter readings, `runs/phi-back-ooc-2.md`);
+   `link_rx_logic` 931 against 800. The ghost filter keeps its
    96-bit payload in three EBRs against two in the architecture. The units'
    chapters list further cuts that need model changes, the largest being
    the grouping's compares shared over the two core phases (about 3,500

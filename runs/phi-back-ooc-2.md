@@ -48,6 +48,7 @@ rtl/core/output_scheduler.v`, and the same with `chamber_back_theta` and
 | phi, 559565a | 6,776 | 2,840 | 114.42 | 114.34 | 115.92 |
 | theta, main at 4200cde | 3,824 | 1,536 | 111.32 | | |
 | theta, 559565a | 3,833 | 1,506 | 108.79 | | |
+| theta, 4c1aeab (tile lookups) | 3,632 | 1,506 | 114.81 | | |
 
 The phi back end meets 107 MHz on all three seeds and grows by 1,135
 LUT4 and 555 FF, about 4,500 LUT4 in the phi image, which was at 97.9% of
