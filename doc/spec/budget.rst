@@ -179,9 +179,14 @@ to 5,641 LUT4 (phi) and 3,824 LUT4 (theta) out of context at efef559,
 and the images of 2907dbd pack to 81,858 logic cells in phi (97.9%) and
 57,636 in theta (68.9%) (run records "Phi image, sixth place and route"
 and "Theta image, eighth place and route"). The scheduler's filter
-readings, which replace the kill lanes, take the phi back end to 6,776
-LUT4 (section Chamber back end RTL), about 4,500 LUT4 more in the phi
-image, which has not been packed with them.
+readings, which replace the kill lanes, took the phi back end to 6,776
+LUT4, and the filter's records in distributed RAM and the tile lookups of
+the late-kill table brought it back to 5,856 (section Chamber back end
+RTL). With them and the matcher and refit cuts of the fourth round
+(section Matcher and refit RTL), the images of 82a5670 pack to 82,479
+logic cells in phi (98.6%) and 56,783 in theta (67.9%) (run records "Phi
+image, seventh place and route" and "Theta image, tenth place and
+route").
 
 nextpnr adds a feed-in cell of two LUTs to every carry chain that starts
 from a constant carry, and a feed-out cell to every chain whose top carry

@@ -148,34 +148,43 @@ figures of `scripts/ooc.sh`.
    legalise on seeds 1 and 2, and router1 had 315,754 and 344,724 of about 406,700 arcs left after about an hour of routing, when the runs had to end
    (`runs/phi-pnr-6.md`). Not tried: the model-changing area cuts of the units'
    chapters. No phi routing, timing, hold or crossing figure exists.
-2. **The phi image is 1.56 times the customer's estimate.** Three area
+2. **The phi image is 1.57 times the customer's estimate.** Three area
    rounds brought it from 213,531 logic cells (255% of the device) to
    80,610 (96.4%) at bbd6b4d, and a fourth round, which cut logic cells
    only and let FFs grow, to 71,203 (85.1%) and 60,983 FFs at f696232,
    against 52,400 LUTs estimated. With the receiver's round and the
    enable folding it is 70,886 logic cells (84.75%) at 7d91b96, and the
    registered late-kill answer of fce6267 adds about 900 LUT4. The
-   scheduler's runner-up and the chamber filter's deferred and fast kills,
-   which stop killed items from costing live primitives (see 32), take it
-   to 79,007 logic cells (94.5%) and 63,355 FFs at 974d6d6
-   (`runs/phi-pnr-5.md`), 1.51 times the estimate. The held-item queries
-   of the scheduler, the filter's kill lanes and its registered sharer
-   slots, which mend the remaining kill-path losses, take it to 81,858
-   logic cells (97.9%) and 63,615 FFs at 2907dbd, 1.56 times the estimate
-   (`runs/phi-pnr-6.md`). The scheduler's filter readings, which replace
-   the kill lanes, add 1,135 LUT4 and 555 FFs to each phi back end out of
-   context (`runs/phi-back-ooc-2.md`), about 4,500 LUT4 in the image, more
-   than the 1,782 logic cells left at 2907dbd; the image has not been
-   synthesized with them. A search of the synthesized image for logic that
-   could go without changing any unit's function (duplicates, kept
-   registers, shared RAM read ports) found none (`runs/phi-area-1.md`). Every unit is above its estimate; the
-   specification's budget section has the figures and each unit's chapter
-   what limits it. A cut of the
+   kill-path repairs since then (the scheduler's runner-up and held-item
+   queries, and the chamber filter's better-sharer records read by the
+   scheduler at the handoff, see 32) take it to 82,479 logic cells
+   (98.6%), 65,432 FFs and 1,164 distributed-RAM write cells at 82a5670
+   (`runs/phi-pnr-7.md`), 1.57 times the estimate and 10,609 cells above
+   the 71,870 of the RTL before those repairs. Three attempts to win the
+   cells back at unchanged function have missed that figure:
+   - a search of the synthesized image for logic that could go
+     (duplicates, kept registers, shared RAM read ports) found none
+     (`runs/phi-area-1.md`);
+   - the matcher's and refit's kill tests and selections in tile groups
+     and the refit's range test against the sign saved about 540 cells
+     (`runs/phi-area-2.md`);
+   - the late-kill lookups in tile groups (about 1,000 cells in phi) and
+     the filter's records in distributed RAM and by slot took the phi
+     back end from 6,776 to 5,856 LUT4 out of context
+     (`runs/phi-back-ooc-2.md`).
+   What limits it is the exact kill path: each phi back end is 5,856 LUT4
+   against 3,006 before the repairs, and the filter's two readings and
+   their received records are still its largest part. Every unit is
+   above its estimate; the specification's budget section has the
+   figures and each unit's chapter what limits it. A cut of the
    grouping's compares over the two core phases (about 450 LUTs per SL)
    needs the model's first path-finder step one cycle later, which cost
    0.64 point of phi efficiency at a pileup of 0.05 per chamber per BX on
    the specification's seed (0.21 point on average over eight seeds), so
-   it was not made.
+   it was not made. The refit could take its kill tests from the
+   matcher's alive flags (about 1,600 cells in phi), but a ghost filter
+   can give a slot to a new segment while the pair is in the refit, so
+   the outputs would change.
 3. **Units over their estimate** (*unit*, seed 1, RTL of 03f900e):
    `sl_front_pair` 7,474 LUTs against 5,200 for two SLs (112.9 MHz);
    `sl_ghost_filter` 2,348 against 1,200, where the exact 32-slot compare
