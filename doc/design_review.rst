@@ -387,6 +387,26 @@ after the theta image had been placed and routed.
      - pass; the eight sharers cases in which both better candidates of
        one segment are late-killed fail and are listed as known misses
        (README known issue 32)
+   * - 32
+     - The exact kill path of rows 30 and 31 costs area and the shell
+       regions cost crossings: each phi back end grew from 5,641 to 6,776
+       LUT4 and the phi image over the device, and on the theta routes of
+       2907dbd the ``bx_ref`` to ``rx_clk`` count took 4.37 ns against
+       3.17 and the shortest ``bx_ref`` to ``core_clk`` path 0.64 ns
+       against 0.73.
+     - M
+     - The filter's records moved into distributed RAM and name the
+       better candidate by slot, the late-kill lookups and the matcher's
+       and refit's kill tests use the logic tile's multiplexers, the core
+       takes the BX toggle and count on its falling edge and the rx count
+       loads in phase 2 alone.
+     - Back-end out-of-context runs; run records of the ninth and tenth
+       theta and the seventh phi place and route;
+       ``scripts/netlist_compare.py``.
+     - theta crossings within their bounds on all four seeds of 291bf63,
+       but ``core_clk`` on seed 1 falls to 76.36 MHz through the
+       falling-edge sample; phi at 98.6% does not legalise; the phi area
+       and theta ``core_clk`` stay open (README known issues 1, 2, 25)
 
 Changes after the review
 ------------------------

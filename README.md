@@ -83,12 +83,13 @@ deadline of the SL front, not from the slot count.
 ## Status
 
 Image figures below come from the place-and-route runs recorded in
-`runs/`, phi from the RTL and flow of 2907dbd (`runs/phi-pnr-6.md`,
+`runs/`, phi from the RTL and flow of 82a5670 (`runs/phi-pnr-7.md`,
 placement only) and from 7d91b96 (`runs/phi-pnr-4.md`, routing), theta
-from the RTL and flow of 2907dbd, which apply the shell regions to theta
-(`runs/theta-pnr-8.md`), unit
+from the RTL and flow of 291bf63, whose theta netlist equals that of the
+last commit (`scripts/netlist_compare.py`, `runs/theta-pnr-10.md`), unit
 figures from the out-of-context runs named in the specification's budget
-section, and simulation results from the last commit.
+section and in `runs/phi-back-ooc-2.md`, and simulation results from the
+last commit.
 
 | Requirement or deliverable | State |
 |---|---|
@@ -100,14 +101,14 @@ section, and simulation results from the last commit.
 | Register-bus and SDRAM protocols model-checked | met (`make model`, three rumur models, 17 planted faults caught) |
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
 | Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and with the scheduler's filter readings and the filter records in distributed RAM (1000c9b) the back ends reach 113.99, 119.88 and 116.04 MHz (phi, 5,856 LUT4, seeds 1 to 3) and 114.81 MHz (theta, 3,632 LUT4, seed 1, with the tile lookups of 4c1aeab) (`runs/phi-back-ooc-2.md`); the matcher and refit reach 114.09 and 114.69 MHz (2,416 LUT) and 115.96 and 116.67 MHz (1,971 LUT) on seeds 1 and 2 after the kill tests in tile groups (`runs/phi-area-2.md`); the other units were not timed again with the folding |
-| Phi image fits the LFE5U-85F | logic fits, not routed: 81,858 logic cells (97.9%), 63,615 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 2907dbd, 1.56 times the customer's estimate; seeds 1 and 2 legalise with the chamber-pair halves of `constraints/floorplan_phi.py` (`runs/phi-pnr-6.md`) |
-| Theta image fits the LFE5U-85F | 57,636 logic cells (68.9%) at 2907dbd; with the shell regions and the grouping regions, routed without `--timing-allow-fail` on seeds 1 and 2 (seeds 3 and 4 still routing, with 40,461 and 23,564 arcs left, when the runs had to end), `rx_clk`, `tx_clk`, `sys_clk` (171.67 and 176.27 MHz) and `bx_ref` met, **`core_clk` 77.71 and 72.63 MHz against 80** (`runs/theta-pnr-8.md`; 79.68 and 75.17 MHz at 73e0b4d before the held-item queries, `runs/theta-pnr-7.md`; 70.12 and 74.05 MHz at fce6267 before the two rounds of repairs, `runs/theta-pnr-5.md`) |
-| Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in five rounds (the fifth, at 97.9% with the halves, in `runs/phi-pnr-6.md`): at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
-| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the theta routes of 2907dbd (seeds 1 and 2) every synchronizer is confirmed and hold is met (worst 0.059 ns), the `bx_ref` to `rx_clk` count misses its bound on both (4.37 and 3.97 against 3.17 ns) and the shortest `bx_ref` to `core_clk` path its lower bound on seed 1 (0.64 against 0.73 ns) (known issue 9) |
-| CI (`make test`) | 19 checks; a clean clone of b626edb passed all 19 in 31 min 25 s on a machine loaded by other runs, set by the phi synthesis alone (1,868 s), above the twenty minutes aimed at (known issue 30, `runs/ci-time-1.md`) |
+| Phi image fits the LFE5U-85F | logic fits, not placed: 82,479 logic cells (98.6%), 65,432 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 82a5670, 1.57 times the customer's estimate; no seed left strict legalisation with the chamber-pair halves in 76 minutes (`runs/phi-pnr-7.md`); at 97.9% (2907dbd) seeds 1 and 2 legalised (`runs/phi-pnr-6.md`) |
+| Theta image fits the LFE5U-85F | 56,783 logic cells (67.9%) at 291bf63; with the shell regions and the grouping regions, all four seeds routed without `--timing-allow-fail`, `rx_clk`, `tx_clk`, `sys_clk` (168.15, 169.41, 174.98 and 159.85 MHz) and `bx_ref` met, **`core_clk` 76.36, 74.78, 74.62 and 71.10 MHz against 80**, seed 1 below the 77.71 MHz of 2907dbd (`runs/theta-pnr-10.md`; `runs/theta-pnr-8.md`; 76.26 to 68.66 MHz at 5fcb288, `runs/theta-pnr-9.md`) |
+| Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in six rounds (the fifth, at 97.9% with the halves, in `runs/phi-pnr-6.md`; the sixth, at 98.6%, did not legalise, `runs/phi-pnr-7.md`): at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
+| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the four theta routes of 291bf63 every synchronizer is confirmed and every crossing of the image is within its bound, the `bx_ref` to `rx_clk` count and the shortest `bx_ref` to `core_clk` path among them; hold is met on seeds 2 and 3 and missed by 0.037 ns on seeds 1 and 4 (known issue 9) |
+| CI (`make test`) | 19 checks; a clean clone of 2ce1d2d passed all 19 in 1,600 s (26 min 40 s) on a machine that also ran eight place-and-route jobs, set by the phi synthesis and pack (1,586 s), above the twenty minutes aimed at (known issue 30, `runs/ci-time-1.md`) |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
-| Shell in identical fixed regions in both images | met for theta: `scripts/pnr.sh` applies the regions to the theta image, and every theta placement of 73e0b4d and 2907dbd legalised with them, all shell cells in their regions on every routed seed (12,194 at 2907dbd); **open** for phi, whose core does not fit beside them (known issue 36) |
-| Full-size runs as one make target | built (`make release`); not yet run as a whole; of the four theta seeds of 2907dbd seeds 1 and 2 routed and seeds 3 and 4 were still routing when the runs had to end, and no phi seed routed (known issues 8 and 37) |
+| Shell in identical fixed regions in both images | met for theta: `scripts/pnr.sh` applies the regions to the theta image, and every theta placement since 73e0b4d legalised with them, all shell cells in their regions on every routed seed (12,203 at 291bf63); **open** for phi, whose core does not fit beside them (known issue 36) |
+| Full-size runs as one make target | built (`make release`); not yet run as a whole; the four theta seeds of 291bf63 routed and miss `core_clk`, and no phi seed routed (known issues 8 and 37) |
 | 10 ms recovery after BX clock loss | **open** with the data sheet's maximum PLL lock time |
 
 ## Known issues
@@ -146,7 +147,9 @@ figures of `scripts/ooc.sh`.
    well, and regions by unit kind from the input to the output edge did
    not legalise (`runs/phi-area-1.md`). At 97.9% (2907dbd) the halves
    legalise on seeds 1 and 2, and router1 had 315,754 and 344,724 of about 406,700 arcs left after about an hour of routing, when the runs had to end
-   (`runs/phi-pnr-6.md`). Not tried: the model-changing area cuts of the units'
+   (`runs/phi-pnr-6.md`). At 98.6% (82a5670, with the exact kill path)
+   none of four seeds left strict legalisation in 76 minutes
+   (`runs/phi-pnr-7.md`). Not tried: the model-changing area cuts of the units'
    chapters. No phi routing, timing, hold or crossing figure exists.
 2. **The phi image is 1.57 times the customer's estimate.** Three area
    rounds brought it from 213,531 logic cells (255% of the device) to
@@ -253,7 +256,14 @@ figures of `scripts/ooc.sh`.
    shortest `bx_ref` to `core_clk` path misses its lower bound on seed 1
    (0.64 against 0.73 ns) (`runs/theta-pnr-7.md`). The routes of 2907dbd
    miss the same two bounds (4.37 and 3.97 ns on seeds 1 and 2, and 0.64
-   ns on seed 1, `runs/theta-pnr-8.md`). The check's clock uncertainty
+   ns on seed 1, `runs/theta-pnr-8.md`). The BX counter of 5dffa66 takes
+   the toggle and count on the falling core edge and loads the rx count in
+   phase 2 alone, and every crossing is within its bound on the routed
+   seeds of 291bf63 (`bx_ref` to `rx_clk` at most 2.15 ns against 3.17,
+   shortest `bx_ref` to `core_clk` path at least 0.78 ns against -5.52,
+   `runs/theta-pnr-10.md`). Seeds 1 and 4 miss hold inside `core_clk` by
+   0.037 ns, after the assumed uncertainty, on write addresses of
+   distributed RAMs. The check's clock uncertainty
    allowances (0.30, 0.50 and 1.00 ns) are assumed, because no skew figure
    could be read from the data sheet, and the check reports the SDRAM,
    Ethernet and status crossings of the specification as missing until
@@ -360,7 +370,17 @@ figures of `scripts/ooc.sh`.
     left (4.5 to 4.7 ns of route). Regions per group for the ghost
     filters, the back end and the count copies that feed them are the
     next step; they were not tried.
-    Seeds 3 and 4 were still routing when the runs had to end.
+    The routes of 5fcb288 took the count copies out of the worst paths
+    (`runs/theta-pnr-9.md`). The routes of 291bf63, the RTL of this
+    landing for theta (`runs/theta-pnr-10.md`), reach 76.36, 74.78, 74.62
+    and 71.10 MHz on seeds 1 to 4, so the committed seed is 1.35 MHz below
+    the 77.71 MHz of 2907dbd. On seeds 1, 3 and 4 the worst path is the
+    load enable of the core count copies, formed from the falling-edge
+    sample of the BX toggle that mends the crossings (see 9), which has
+    half a core period to reach copies across the die (6.55 to 7.03 ns
+    against 6.25). A falling-edge register and compare beside each
+    group of copies would keep it local; it was not built. Seed 2 is
+    limited by the hit from the link-to-core buffer into a grouping.
 26. **Logic-cell round, what rests on checks outside simulation.** The
     refit's 21-bit residual path rests on a bound over the coefficient
     table for hit values within the input rule, and the SL fit's narrowed
@@ -394,9 +414,9 @@ figures of `scripts/ooc.sh`.
     time-base copies, were written with the change rather than apart from
     it. The copy check failed on a planted difference in the count of
     copy 2 (run by hand, not in the planted-fault table).
-30. **CI takes about 31 minutes, not twenty.** The phi synthesis and pack
-    is the longest check (1,868 s in the last clean-clone run, one core
-    throughout), and every other check ends before it since the checks
+30. **CI takes about 27 minutes, not twenty.** The phi synthesis and pack
+    is the longest check (1,586 s in the last clean-clone run, of 1,600 s
+    in all, one core throughout), and every other check ends before it since the checks
     start longest first within a budget of cores (`runs/ci-time-1.md`).
     Yosys's `memory_libmap` takes 942 of the synthesis's 1,775 CPU
     seconds, because it rebuilds its index of the flattened image after
@@ -467,18 +487,17 @@ figures of `scripts/ooc.sh`.
     `tx_base` had fewer tiles than their FF control sets need (run record
     "Theta image, seventh place and route"). The core is kept out of the
     shell regions, which leaves it 72,480 LUT4 sites, and the phi core of
-    974d6d6 already had about 73,800 LUT4; the phi image of 2907dbd has
-    81,858 logic cells in all. `scripts/pnr.sh` therefore places the phi
+    974d6d6 already had about 73,800 LUT4; the phi image of 82a5670 has
+    82,479 logic cells in all. `scripts/pnr.sh` therefore places the phi
     image with its chamber-pair halves alone, and `shell_placement.py`
     fails every phi placement for the shell cells outside their regions.
     Letting the core use the free sites of the shell regions would give up
     the fixed regions, so it was not done.
 37. **`make release` has not run as a whole.** Its steps ran one by one
-    (see 8). Four theta seeds were started without an allow-fail option
-    at the theta RTL of 73e0b4d with the shell regions: seeds 1 and 2
-    routed and miss `core_clk` (see 25), and seeds 3 and 4 had not finished
-    when the runs were stopped (`runs/theta-pnr-7.md`). The phi image does not route
-    (see 1), so the release cannot pass.
+    (see 8). Four theta seeds of 291bf63 ran without an allow-fail option
+    with the shell regions: all four routed and miss `core_clk` (see 25,
+    `runs/theta-pnr-10.md`). The phi image does not route (see 1), so the
+    release cannot pass.
 38. **The routed crossing check accepts a buffer LUT at a synchronizer.**
     It now confirms the first stage of every asynchronous crossing (fed
     straight from the source clock, feeding only its second stage), with
