@@ -90,7 +90,9 @@ class Chain:
                 candidate = refit["word"] if refit["valid"] else None
                 # the filter's handoff reading counts on verdicts in phase 0 cycles only
                 assert candidate is None or phase_of(cycle) == 0, "refit candidate in phase 1"
-                item = self.filters[g].clock(cycle, candidate=candidate)["item"]
+                ids = tuple(None if word is None else word >> 96 & 0x7F for word in pair)
+                item = self.filters[g].clock(cycle, candidate=candidate, kills=kills,
+                                             released=ids)["item"]
             else:
                 item = self.selects[g].clock(cycle, segments=pair)["item"]
             primitive = self.coords[g].clock(cycle, item=item)["item"]

@@ -7,7 +7,6 @@ from .scheduler import in_time
 HISTORY = 16
 CID_BITS = 5
 EXPIRY_BX = 32
-VERDICT_DELAY = 2                     # verdict of the input of cycle c takes effect in c + 2
 LATENCY = 1 + global_coords.LATENCY   # input to scheduler input
 
 # COORDINATE ITEM (chamber filter or two-chamber selection to global coordinates)
@@ -52,132 +51,235 @@ def strictly_better(challenger, holder):
     return challenger["chi2"] < holder["chi2"]
 
 
+def vector_names(kills, stream, ident, stale):
+    """A late-kill vector of this cycle names the id by its ghost-filter slot,
+    unless the id is stale."""
+    if kills is None or kills[stream] is None or stale:
+        return False
+    mask, _ = kills[stream]
+    return bool((mask >> (ident & 0x1F)) & 1)
+
+
+def stale_against(last_released, ident):
+    """At entry: the ghost filter has released an id 32 or more past this one.
+    Ids are given in entry order, so a newer segment has taken its slot, and
+    every later kill of that slot is of another segment. Before the first
+    release nothing is stale."""
+    return last_released is not None and (last_released - ident) & 0x60 != 0
+
+
+def same_slot_released(released, ident):
+    """After entry: the ghost filter releases another generation of its slot."""
+    return released is not None and released & 0x1F == ident & 0x1F and released != ident
+
+
 class ChamberFilter(Unit):
-    """Accepts one chamber candidate per core cycle and behaves as if it took
-    them one at a time in entry order. A loser is not cancelled by the filter.
-    The scheduler reads its fate at the handoff with ``dead``."""
+    """Accepts one chamber candidate per core cycle. It keeps, for every history
+    slot, which older candidates share a segment with it and which of them are
+    better, and whether a late kill has named it. From these it replays the
+    history in entry order without the late-killed candidates, one step per
+    core cycle, and the scheduler reads the result by cid."""
 
     def __init__(self, group, kill_table, bx_at_release=0):
         self.group = group
         self.kill_table = kill_table
         self.bx_at_release = bx_at_release
-        self.history = [dict(valid=False, present=False, loser=False) for _ in range(HISTORY)]
-        self.reading = list(self.history)          # history at the start of the cycle
-        self.stages = [None] * VERDICT_DELAY       # entered candidates before their verdict
-        self.checks = []                           # losers whose killers are still open
+        self.slots = [None] * HISTORY          # occupant: serial, cid, ids, key, stamp, present
+        self.relations = [{} for _ in range(HISTORY)]   # older sharer serial -> it is better
+        self.named = [False] * HISTORY         # a late kill has named the occupant
+        self.stale = [[False, False] for _ in range(HISTORY)]
+        self.last_released = [None, None]      # latest id released by each ghost filter
+        self.surv = [False] * HISTORY          # occupant survives its entry in the replay
+        self.fresh = [False] * HISTORY         # written in the previous cycle
+        self.frozen = [False] * HISTORY        # a better older sharer's slot was written again
+        self.written_before = [False] * HISTORY
+        self.entering = None                   # accepted candidate, before its write
+        self.snapshots = {}
         self.entered = 0
-        self.losers = set()                        # entry numbers of losers, model tests only
         self.out_item = None
+        self.alive_before = [False] * HISTORY
+        self.dead_at_handoff = {}
+        self.evaluated = [False] * HISTORY
+        self.losers = set()                    # serials read dead after their entry, tests only
         self.counters = dict(candidates=0, late_drops=0, entry_late_kills=0, entered=0,
-                             killed_on_entry=0, entries_killed=0, expired=0, reprieved=0,
-                             reprieves_blocked=0, killer_cancelled_after_kill=0)
+                             killed_on_entry=0, entries_killed=0, expired=0,
+                             reprieved=0, revived_after_handoff=0)
 
-    # READING
+    # REPLAY
 
-    def _named_all(self, cycle, entry):
-        """The table names every recorded better sharer: k0 is an SL3 id, k1 an SL1 id."""
-        return ((not entry["k0_set"] or self.kill_table.killed(cycle, 1, entry["k0"]))
-                and (not entry["k1_set"] or self.kill_table.killed(cycle, 0, entry["k1"])))
+    def _occupant(self, serial):
+        slot = self.slots[serial % HISTORY]
+        return slot is not None and slot["serial"] == serial
 
-    def _reprieved(self, cycle, entry):
-        return (not entry["over0"] and not entry["over1"] and (entry["k0_set"] or entry["k1_set"])
-                and self._named_all(cycle, entry))
+    def _newer_beaters(self, n):
+        """Slots whose occupants are newer than slot n's and beat it on a shared
+        segment. The first newer sharer that survives while n is valid beats it,
+        so only these can end n's validity."""
+        serial = self.slots[n]["serial"]
+        return [g for g in range(HISTORY)
+                if self.slots[g] is not None and self.relations[g].get(serial) is False]
+
+    def _killed_before(self, f, e, surv):
+        """An occupant between slots f and e in entry order beats f and survives,
+        so f is no longer valid when e enters."""
+        low, high = self.slots[f]["serial"], self.slots[e]["serial"]
+        return any(surv[g] and low < self.slots[g]["serial"] < high
+                   for g in self._newer_beaters(f))
+
+    def _alive(self, surv, n):
+        return surv[n] and not any(surv[g] for g in self._newer_beaters(n))
+
+    def _replay_step(self, named_next):
+        """Survival of every occupant from the state at the start of the cycle. The
+        late kills of this cycle already count for the candidate itself and for its
+        better older sharers, and every other part of the replay moves by one
+        step, so a chain of n candidates settles n - 2 cycles after a late kill."""
+        surv = self.surv
+        out = [False] * HISTORY
+        for e in range(HISTORY):
+            if self.slots[e] is None or named_next[e]:
+                continue
+            if self.frozen[e]:
+                out[e] = surv[e]
+                continue
+            out[e] = not any(
+                better and surv[f % HISTORY] and not named_next[f % HISTORY]
+                and not self._killed_before(f % HISTORY, e, surv)
+                for f, better in self.relations[e].items() if self._occupant(f))
+        return out
+
+    # READINGS
+
+    def _snapshot(self):
+        alive = [self.slots[n] is not None and self._alive(self.surv, n) for n in range(HISTORY)]
+        cids = [None if s is None else s["cid"] for s in self.slots]
+        serials = [None if s is None else s["serial"] for s in self.slots]
+        return dict(alive=alive, named=list(self.named), cids=cids, serials=serials)
+
+    def _reading(self, cycle):
+        snapshot = self.snapshots.get(cycle)
+        assert snapshot is not None, f"no filter state for cycle {cycle}"
+        return snapshot
+
+    def named_cid(self, cycle, cid):
+        """A late kill raised before ``cycle`` names the candidate ``cid``. A slot
+        written by a newer candidate since answers for nobody."""
+        state = self._reading(cycle)
+        return state["cids"][cid % HISTORY] == cid and state["named"][cid % HISTORY]
 
     def dead(self, cycle, cid, handoff=False):
-        """Reading for the scheduler in ``cycle``: the candidate ``cid`` lost its duel
-        and is not reprieved, on the history as it stood at the start of the cycle
-        and the late-kill table of the cycle. ``handoff`` marks the reading of a held
-        item before its handoff, which the model's own counters follow."""
-        entry = self.reading[cid % HISTORY]
-        if entry.get("cid") != cid or not entry["loser"]:
+        """The candidate ``cid`` is no longer live in the replay as it stood at the
+        start of ``cycle``. ``handoff`` marks the reading of a held item before its
+        handoff, which the model's own counters follow."""
+        state = self._reading(cycle)
+        if state["cids"][cid % HISTORY] != cid:
             return False
-        if self._reprieved(cycle, entry):
-            self.counters["reprieved"] += handoff
-            return False
-        if handoff:
-            if (entry["over0"] or entry["over1"]) and self._named_all(cycle, entry):
-                self.counters["reprieves_blocked"] += 1
-            # A killer with a later slot can still be late-killed after this one.
-            ahead = [(stamp - entry["stamp"]) % 64 for stamp in entry["killer_stamps"]]
-            ahead = max([a for a in ahead if 0 < a < 32], default=0)
-            if ahead and not entry["over0"] and not entry["over1"]:
-                self.checks.append((cycle + 2 * ahead, entry))
-        return True
+        dead = not state["alive"][cid % HISTORY]
+        if handoff and dead:
+            self.dead_at_handoff[cid] = cycle
+        elif handoff and state["serials"][cid % HISTORY] in self.losers:
+            self.counters["reprieved"] += 1
+        return dead
 
-    def _run_checks(self, cycle):
-        due = [entry for at, entry in self.checks if at == cycle]
-        self.checks = [check for check in self.checks if check[0] > cycle]
-        for entry in due:
-            if self._named_all(cycle, entry):
-                self.counters["killer_cancelled_after_kill"] += 1
+    # CYCLE
 
-    # VERDICT
-
-    def _verdict(self, pending):
-        slot = pending["cid"] % HISTORY
-        ids = pending["ids"]
-        history = self.history
-        sharing = [n for n, e in enumerate(history) if e["valid"]
-                   and (e["ids"][0] == ids[0] or e["ids"][1] == ids[1])]
-        assert len(sharing) <= 2
-        dies = any(not strictly_better(pending, history[n]) for n in sharing)
-
-        # better-sharer records of the present entries and of the candidate
-        own = dict(k0=0, k0_set=False, over0=False, k1=0, k1_set=False, over1=False)
-        killer_stamps = []
-        for n, entry in enumerate(history):
-            if n == slot or not entry["present"]:
-                continue
-            entry = dict(entry)
-            for stream in (0, 1):
-                if entry["ids"][stream] != ids[stream]:
-                    continue
-                other = entry["ids"][1 - stream]
-                if strictly_better(pending, entry):
-                    if entry[f"k{stream}_set"]:
-                        entry[f"over{stream}"] = True
-                    else:
-                        entry[f"k{stream}"] = ids[1 - stream]
-                        entry[f"k{stream}_set"] = True
-                    entry["killer_stamps"] = entry["killer_stamps"] + (pending["stamp"],)
-                else:
-                    if own[f"k{stream}_set"]:
-                        own[f"over{stream}"] = True
-                    own[f"k{stream}"] = other
-                    own[f"k{stream}_set"] = True
-                    killer_stamps.append(entry["stamp"])
-            history[n] = entry
-
-        if dies:
-            self.counters["killed_on_entry"] += 1
-            self.losers.add(pending["serial"])
-        else:
-            self.counters["entries_killed"] += len(sharing)
-            for n in sharing:
-                self.losers.add(history[n]["serial"])
-                history[n] = dict(history[n], valid=False, loser=True)
-        history[slot] = dict(pending, **own, valid=not dies, present=True, loser=dies,
-                             killer_stamps=tuple(killer_stamps))
-
-    def clock(self, cycle, candidate=None):
+    def clock(self, cycle, candidate=None, kills=None, released=(None, None)):
         outputs = dict(item=self.out_item)
         bx = bx_of(cycle, self.bx_at_release)
-        self.reading = list(self.history)
-        self._run_checks(cycle)
+        snapshot = self._snapshot()
+        self.snapshots[cycle] = snapshot
+        self.snapshots.pop(cycle - 3, None)
 
-        # verdict, on the history at the start of the cycle
-        if self.stages[-1] is not None:
-            self._verdict(self.stages[-1])
+        # readings of dead handoff items that come alive again, model counter only
+        for cid, at in list(self.dead_at_handoff.items()):
+            n = cid % HISTORY
+            if snapshot["cids"][n] != cid or cycle - at > 2 * 9:
+                del self.dead_at_handoff[cid]
+            elif snapshot["alive"][n]:
+                self.counters["revived_after_handoff"] += 1
+                del self.dead_at_handoff[cid]
 
-        # expiry
+        # named bits: the vectors of this cycle, on the ids as they stand
+        named_next = list(self.named)
+        for n, slot in enumerate(self.slots):
+            if slot is not None:
+                named_next[n] = self.named[n] or any(
+                    vector_names(kills, s, slot["ids"][s], self.stale[n][s]) for s in (0, 1))
+        surv_next = self._replay_step(named_next)
+
+        # counters of the replay, from the state at the start of the cycle
+        alive = snapshot["alive"]
+        for n in range(HISTORY):
+            if self.written_before[n]:
+                self.counters["killed_on_entry"] += not self.surv[n] and not self.named[n]
+            if not self.fresh[n] and self.slots[n] is not None and self.alive_before[n] \
+                    and not alive[n] and not self.named[n]:
+                self.counters["entries_killed"] += 1
+        self.alive_before = [alive[n] and not self.fresh[n] for n in range(HISTORY)]
+        for n, slot in enumerate(self.slots):
+            if slot is not None and not self.fresh[n] and self.evaluated[n] and not alive[n]:
+                self.losers.add(slot["serial"])
+        self.evaluated = [self.slots[n] is not None and not self.fresh[n] for n in range(HISTORY)]
+
+        # expiry of the entries that take part in new duels
+        expiring = [False] * HISTORY
         if phase_of(cycle) == 0:
-            for n, entry in enumerate(self.history):
-                if entry["present"] and (bx - entry["stamp"]) & 0x3F >= EXPIRY_BX:
-                    self.counters["expired"] += entry["valid"]
-                    self.history[n] = dict(entry, valid=False, present=False)
+            for n, slot in enumerate(self.slots):
+                if slot is not None and slot["present"] and (bx - slot["stamp"]) & 0x3F >= EXPIRY_BX:
+                    expiring[n] = True
+                    self.counters["expired"] += 1
+
+        # write: the candidate accepted in the previous cycle takes its slot, with
+        # the older present entries that share a segment with it
+        fresh = [False] * HISTORY
+        if self.entering is not None:
+            new = self.entering
+            slot = new["cid"] % HISTORY
+            relations = {}
+            for n, entry in enumerate(self.slots):
+                if n == slot or entry is None or not entry["present"] or expiring[n]:
+                    continue
+                if entry["ids"][0] == new["ids"][0] or entry["ids"][1] == new["ids"][1]:
+                    relations[entry["serial"]] = not strictly_better(new, entry)
+            old = self.slots[slot]
+            # The old entry of the slot still duels, on its state in this cycle.
+            beaten_by_old = old is not None and old["present"] and not expiring[slot] \
+                and snapshot["alive"][slot] and not strictly_better(new, old) \
+                and (old["ids"][0] == new["ids"][0] or old["ids"][1] == new["ids"][1])
+            if old is not None and old["present"] and not expiring[slot] and snapshot["alive"][slot] \
+                    and not beaten_by_old \
+                    and (old["ids"][0] == new["ids"][0] or old["ids"][1] == new["ids"][1]):
+                self.losers.add(old["serial"])
+            if old is not None:
+                for n in range(HISTORY):
+                    if n != slot and self.relations[n].get(old["serial"]) and self._occupant(
+                            self.slots[n]["serial"]):
+                        self.frozen[n] = True
+            self.frozen[slot] = beaten_by_old
+            self.slots[slot] = dict(new, present=True)
+            self.relations[slot] = relations
+            named_next[slot] = new["named"] or any(
+                vector_names(kills, s, new["ids"][s], new["stale"][s]) for s in (0, 1))
+            self.stale[slot] = list(new["stale"])
+            surv_next[slot] = False
+            fresh[slot] = True
+        for n in range(HISTORY):
+            if expiring[n] and not fresh[n]:
+                self.slots[n] = dict(self.slots[n], present=False)
+
+        last_released = list(self.last_released)
+
+        # stale ids, by the releases of each ghost filter
+        for s in (0, 1):
+            if released[s] is not None:
+                self.last_released[s] = released[s]
+            for n, slot in enumerate(self.slots):
+                if slot is not None and same_slot_released(released[s], slot["ids"][s]):
+                    self.stale[n][s] = True
 
         # entry
         item = None
+        entering = None
         if candidate is not None:
             self.counters["candidates"] += 1
             item = candidate_item(candidate, self.entered % (1 << CID_BITS))
@@ -189,9 +291,18 @@ class ChamberFilter(Unit):
                 item = None
             else:
                 self.counters["entered"] += 1
-                entered = dict(item, serial=self.entered)
+                stale = [stale_against(last_released[s], item["ids"][s])
+                         or same_slot_released(released[s], item["ids"][s]) for s in (0, 1)]
+                named = any(vector_names(kills, s, item["ids"][s],
+                                         stale_against(last_released[s], item["ids"][s]))
+                            for s in (0, 1))
+                entering = dict(item, serial=self.entered, named=named, stale=stale)
                 self.entered += 1
 
-        self.stages = [None if item is None else entered] + self.stages[:-1]
+        self.named = named_next
+        self.surv = surv_next
+        self.written_before = self.fresh
+        self.fresh = fresh
+        self.entering = entering
         self.out_item = item
         return outputs

@@ -130,6 +130,17 @@ class Scheduler(Unit):
                              late_cancels=0, sent=0, empty_slots=0, filter_kill_misses=0,
                              late_kill_misses=0, crowded_losses=0)
 
+    def _killed(self, cycle, item):
+        """A late kill raised before ``cycle`` names the item. In phi the chamber
+        filter answers by the item's cid, elsewhere the table by its ids."""
+        if self.chamber_filter is not None:
+            return self.chamber_filter.named_cid(cycle, item["cid"])
+        return self.kill_table.item_killed(cycle, item)
+
+    def _filter_dead(self, cycle, item):
+        """In phi, the chamber filter read the item dead in the previous cycle."""
+        return self.chamber_filter is not None and self.chamber_filter.dead(cycle - 1, item["cid"])
+
     def _read_filter(self, cycle, bx, phase):
         """Filter reading for the handoff or last look of the next cycle."""
         self.look_dead = [False, False]
@@ -142,8 +153,7 @@ class Scheduler(Unit):
         for b, held in enumerate(self.entries[entry]["banks"]):
             if held is not None:
                 # the filter's own counters follow the readings that decide a handoff
-                deciding = held["state"] == state == HELD \
-                    and not self.kill_table.item_killed(cycle, held)
+                deciding = held["state"] == state == HELD and not self._killed(cycle, held)
                 self.look_dead[b] = self.chamber_filter.dead(cycle, held["cid"], handoff=deciding)
 
     def clock(self, cycle, item=None):
@@ -151,10 +161,10 @@ class Scheduler(Unit):
         self.output = dict(slot_valid=0, slot=0, slot_bx=0)
         bx = bx_of(cycle, self.bx_at_release)
         phase = phase_of(cycle)
-        late_killed = lambda entry: self.kill_table.item_killed(cycle, entry)
+        late_killed = lambda entry: self._killed(cycle, entry)
         # The handoff and the last look ask the table and the filter one cycle
         # ahead, so they see the records as they stood in the previous cycle.
-        look_killed = lambda entry: self.kill_table.item_killed(cycle - 1, entry)
+        look_killed = lambda entry: self._killed(cycle - 1, entry)
         look_dead = self.look_dead
 
         if item is not None:
@@ -214,15 +224,22 @@ class Scheduler(Unit):
                 for b in (0, 1):
                     if held[b]:
                         assert banks[b]["stamp"] == item["stamp"]
-                # A held item that the table names is no longer a candidate.
+                # A held item that the table names is no longer a candidate. In
+                # phi an item that the filter read dead ranks below every other.
                 live = [held[b] and not late_killed(banks[b]) for b in (0, 1)]
-                # The item goes to a free bank, or else to the runner-up's bank.
-                target = 1 if live[0] and not (live[1] and entry["best"] == 1) else 0
+                dead = [live[b] and self._filter_dead(cycle, banks[b]) for b in (0, 1)]
+                item_dead = self._filter_dead(cycle, item)
+                # The item goes to a free bank, or else to the bank of the item
+                # that ranks lower.
+                lower = entry["best"] if dead[entry["best"]] and not dead[1 - entry["best"]] \
+                    else 1 - entry["best"]
+                target = 1 if live[0] and not (live[1] and lower == 0) else 0
                 other = 1 - target
                 if live[0] and live[1]:
                     self.counters["slot_drops"] += 1
                     entry["crowded"] = True
-                if not live[target] or better(item, banks[target]):
+                if not live[target] or (not item_dead and dead[target]) or \
+                        (item_dead == dead[target] and better(item, banks[target])):
                     if held[target] and not live[target]:
                         self.counters["late_cancels"] += 1
                     entry["best"] = other if live[other] and not better(item, banks[other]) \

@@ -44,7 +44,7 @@ class Chain:
         late = late or {}
         for cycle in range(cycles):
             self.table.update(cycle, late.get(cycle))
-            out = self.filter.clock(cycle, candidate=candidates.get(cycle))
+            out = self.filter.clock(cycle, candidate=candidates.get(cycle), kills=late.get(cycle))
             coords = self.coords.clock(cycle, item=out["item"])
             slot = self.scheduler.clock(cycle, item=coords["item"])
             if slot["slot_valid"]:
@@ -171,8 +171,9 @@ def test_late_killed_entry_reprieves_its_loser():
     chain = Chain().run({cycle_at(50): first, cycle_at(53): second}, 300,
                         late={cycle_at(51): late_vector(1, 2)})
     assert chain.sent_t0() == [(32, 4)]
-    assert chain.filter.counters["killed_on_entry"] == 1
-    assert chain.filter.counters["reprieved"] == 1
+    # the late-killed entry takes no part in the replay, so the second never loses
+    assert chain.filter.counters["killed_on_entry"] == 0
+    assert chain.filter.counters["reprieved"] == 0
     assert chain.scheduler.counters["late_cancels"] == 1
     assert chain.scheduler.counters["filter_cancels"] == 0
 
@@ -181,9 +182,9 @@ def test_late_kill_at_entry():
     first = candidate(30, 3, 5, 1, 2)
     second = candidate(31, 5, 5, 1, 3)
     # A kill raised before the entry cycle refuses the second candidate. One
-    # raised in the entry cycle lets it enter and beat the first, which is
-    # then reprieved.
-    for raised, entry_kills, reprieved in ((109, 1, 0), (110, 0, 1)):
+    # raised in the entry cycle lets it enter, but it takes no part in the
+    # replay, so the first never loses.
+    for raised, entry_kills, reprieved in ((109, 1, 0), (110, 0, 0)):
         chain = Chain().run({cycle_at(50): first, 110: second}, 300,
                             late={raised: late_vector(1, 3)})
         assert chain.sent_t0() == [(30, 3)], raised
@@ -204,7 +205,7 @@ def test_killer_late_killed_after_the_reading():
         assert chain.filter.counters["entries_killed"] == 1
         assert chain.scheduler.counters["filter_cancels"] == (raised is None or raised >= 119)
         # the second's own slot, one BX later, is cancelled after the first's has left
-        lost = chain.filter.counters["killer_cancelled_after_kill"]
+        lost = chain.filter.counters["revived_after_handoff"]
         assert lost == (1 if raised == 119 else 0), raised
 
 
@@ -233,19 +234,17 @@ def test_loser_of_two_sharers_needs_both_late_killed():
         assert chain.filter.counters["reprieved"] == reprieved
 
 
-def test_two_better_sharers_of_one_segment_block_the_reprieve():
-    # L loses to K1 and then to K2, both on its SL1 segment. The record keeps
-    # K1 only, so L stays dead even when both are late-killed.
+def test_two_better_sharers_of_one_segment_both_late_killed():
+    # L loses to K1 and then K2 beats K1, all on the SL1 segment. With both
+    # killers late-killed L comes out, with one of them the other does.
     entries = {cycle_at(53): candidate(30, 3, 5, 1, 2), cycle_at(54): candidate(30, 4, 5, 1, 3),
                cycle_at(55): candidate(30, 5, 5, 1, 4)}
-    late = {cycle_at(57): merge(late_vector(1, 3), late_vector(1, 4))}
-    chain = Chain().run(entries, 300, late=late)
-    assert chain.sent_t0() == []
-    assert chain.filter.counters["reprieves_blocked"] == 1
-    assert chain.filter.counters["reprieved"] == 0
-    chain = Chain().run(entries, 300)
-    assert chain.sent_t0() == [(30, 5)]
-    assert chain.filter.counters["reprieves_blocked"] == 0
+    for late, sent in (({cycle_at(57): merge(late_vector(1, 3), late_vector(1, 4))}, [(30, 3)]),
+                       ({cycle_at(57): late_vector(1, 4)}, [(30, 4)]),
+                       ({cycle_at(57): late_vector(1, 3)}, [(30, 5)]), ({}, [(30, 5)])):
+        chain = Chain().run(entries, 300, late=late)
+        assert chain.sent_t0() == sent, late
+        assert chain.filter.counters["reprieved"] == (sent != [(30, 5)]), late
 
 
 # FAULTS OF THE KILL LANES
@@ -355,7 +354,7 @@ def test_refit_word_is_accepted():
 
 
 def test_expired_entry_does_not_duel():
-    for gap, sent, expired in ((24, [(40, 5)], 1), (33, [(40, 5), (72, 3)], 2)):
+    for gap, sent, expired in ((24, [(40, 5)], 2), (33, [(40, 5), (72, 3)], 2)):
         first = candidate(40, 5, 5, 1, 2)
         second = candidate(40 + gap - 1, 3, 5, 1, 8)
         chain = Chain().run({cycle_at(41): first, cycle_at(41 + gap): second}, 400)

@@ -25,6 +25,9 @@ class Losers:
         self.losers = losers
         self.readings = []
 
+    def named_cid(self, cycle, cid):
+        return False
+
     def dead(self, cycle, cid, handoff=False):
         self.readings.append((cycle, cid, handoff))
         return cid in self.losers and cycle >= self.losers[cid]

@@ -32,7 +32,7 @@ SETTLE = 100            # idle cycles after which every slot has been sent and l
 KILL_INPUTS = [("late_kill_mask0", 32), ("late_kill_gen0", 64), ("late_kill_mask1", 32),
                ("late_kill_gen1", 64)]
 PHI_INPUTS = [("rst", 1), ("phase", 1), ("core_bx", 6), ("cand_valid", 1), ("cand", 81)] \
-    + KILL_INPUTS
+    + KILL_INPUTS + [("released_valid", 2), ("released_id0", 7), ("released_id1", 7)]
 THETA_INPUTS = [("rst", 1), ("phase", 1), ("core_bx", 6), ("seg_valid", 2), ("seg0", 103),
                 ("seg1", 103)] + KILL_INPUTS
 SLOT_OUTPUTS = [("slot_valid", 1), ("slot", 40), ("slot_bx", 6)]
@@ -68,7 +68,10 @@ class Back:
                  (inputs.get("late_kill_mask1", 0), inputs.get("late_kill_gen1", 0)))
         if self.image == "phi":
             candidate = inputs["cand"] if inputs.get("cand_valid") else None
-            item = self.front.clock(cycle, candidate=candidate)["item"]
+            released = tuple(inputs.get(f"released_id{s}", 0)
+                             if inputs.get("released_valid", 0) >> s & 1 else None for s in (0, 1))
+            item = self.front.clock(cycle, candidate=candidate, kills=kills,
+                                    released=released)["item"]
         else:
             segments = tuple(inputs.get(f"seg{s}", 0) if inputs.get("seg_valid", 0) >> s & 1
                              else None for s in (0, 1))
@@ -320,6 +323,10 @@ def pipeline_inputs(image, group, event, rows, bx_at_release, rng):
         kills = ((inputs["late_kill_mask0"], inputs["late_kill_gen0"]),
                  (inputs["late_kill_mask1"], inputs["late_kill_gen1"]))
         if image == "phi":
+            for k in (0, 1):
+                if released[k] is not None:
+                    inputs["released_valid"] = inputs.get("released_valid", 0) | 1 << k
+                    inputs[f"released_id{k}"] = released[k] >> 96 & 0x7F
             refit = matcher.clock(cycle, segments=tuple(released), kills=kills, hits=tuple(stores))
             if refit["valid"]:
                 # the filter's handoff reading counts on verdicts in phase 0 cycles only

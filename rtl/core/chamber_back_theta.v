@@ -41,12 +41,6 @@ module chamber_back_theta #(
     wire [88:0] item;
     wire [78:0] primitive_item;
     wire [15:0] primitive_query;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [9:0]  look_cids;                  // filter readings of phi only
-    wire [1:0]  look_input;
-    wire [41:0] filter_ids;
-    wire [5:0]  filter_uses;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // LATE KILLS
     // Queries: stream 0 and stream 1 at the selection, both banks of the
@@ -91,9 +85,9 @@ module chamber_back_theta #(
         .held_ids(held_ids), .held_uses(held_uses), .held_killed(held_killed),
         .written_killed(written_killed),
         .look_ids(look_ids), .look_uses(look_uses), .look_killed(look_killed),
-        .look_cids(look_cids), .look_input(look_input), .filter_records(54'd0),
-        .filter_ids(filter_ids),
-        .filter_uses(filter_uses), .filter_named(3'b000),
+        .filter_occupied(16'd0), .filter_high(16'd0), .filter_alive(16'd0), .filter_named(16'd0),
+        .filter_named_next(16'd0), .filter_occupied_next(16'd0), .filter_high_next(16'd0),
+        .arriving_valid(1'b0), .arriving_cid(5'd0),
         .slot_valid(slot_valid), .slot(slot), .slot_bx(slot_bx),
         .count_received(counters[7*16 +: 16]), .count_late_drops(counters[8*16 +: 16]),
         .count_slot_drops(counters[9*16 +: 16]), .count_filter_cancels(counters[10*16 +: 16]),

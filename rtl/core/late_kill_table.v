@@ -88,8 +88,11 @@ module late_kill_table #(
     // The records as they stand in the next cycle, shared by the early
     // queries. A record that changes takes the vector that writes it, and
     // one that ages out is cleared.
+    // Unused where no query is early.
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [63:0]  next_set = {late_kill_mask1, late_kill_mask0} | (fresh & ~change);
     wire [127:0] next_gen;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     generate
         for (r = 0; r < 64; r = r + 1) begin : ahead

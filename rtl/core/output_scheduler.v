@@ -12,27 +12,34 @@ module output_scheduler #(
 
     input  wire [4:0]  next_address,     // stamp[4:0] of the item due on the input in the next cycle
     input  wire [4:0]  later_address,    // the same two cycles ahead
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire        input_killed,     // late-kill answer for the input item, from a register
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output wire [27:0] held_ids,         // queries for the input entry's items one cycle ahead, bank b
     output wire [3:0]  held_uses,        // at [14b+13:14b] and [2b+1:2b]
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [1:0]  held_killed,      // their answers, from a register
     input  wire        written_killed,   // answer for the previous input item, from a register
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output wire [27:0] look_ids,         // queries for the next handoff or last look, bank b
     output wire [3:0]  look_uses,        // at [14b+13:14b] and [2b+1:2b]
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [1:0]  look_killed,      // their answers, same cycle
-
-    // chamber filter readings, phi only
-    output wire [9:0]  look_cids,        // cids of both banks of the handoff or last look two cycles ahead
-    output wire [1:0]  look_input,       // the input item is written to that bank of it
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [53:0] filter_records,   // records of bank 0, bank 1 and the next item
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [41:0] filter_ids,       // queries for bank 0, bank 1 and the next item, every id named
-    output wire [5:0]  filter_uses,
+
+    // chamber filter by slot cid[3:0], phi only, in place of the late-kill answers
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [2:0]  filter_named,     // their answers, same cycle
+    input  wire [15:0] filter_occupied,
+    input  wire [15:0] filter_high,      // cid[4] of the occupant
+    input  wire [15:0] filter_alive,
+    input  wire [15:0] filter_named,
+    input  wire [15:0] filter_named_next,
+    input  wire [15:0] filter_occupied_next,
+    input  wire [15:0] filter_high_next,
+    input  wire        arriving_valid,   // cid of the next cycle's input item
+    input  wire [4:0]  arriving_cid,
     /* verilator lint_on UNUSEDSIGNAL */
 
     output reg         slot_valid,
@@ -193,70 +200,98 @@ module output_scheduler #(
     assign held_ids  = {next_ids[29:16], next_ids[13:0]};
     assign held_uses = {next_ids[31:30], next_ids[15:14]};
 
-    wire [1:0] held_named = (in_forward & {2{written_killed}}) | (~in_forward & held_killed);
+    // FILTER READINGS
+    // In phi the chamber filter answers by slot in place of the table, and
+    // every answer is taken one cycle ahead into a register: for the next
+    // handoff or last look, both banks of the look entry and the item written
+    // in this cycle; for the next input, both banks of its entry, this
+    // cycle's item and the next item. A slot that holds another cid answers
+    // for nobody. In phi an item that the filter reads dead at the input
+    // ranks below every other item.
+    wire       input_named;                      // the answers of the table's ports in theta
+    wire [1:0] held_answer;
+    wire       written_answer;
+    wire [1:0] look_answer;
+    wire [1:0] look_dead;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [1:0] held_dead;                        // held items of the input entry read dead
+    wire       input_dead;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    generate
+        if (FILTER) begin : reading
+            wire [4:0] look_tag0 = tag_ram0[next_look[4:0]][4:0];
+            wire [4:0] look_tag1 = tag_ram1[next_look[4:0]][4:0];
+            wire [4:0] in_tag0   = tag_ram0[next_in][4:0];
+            wire [4:0] in_tag1   = tag_ram1[next_in][4:0];
+
+            reg  [1:0] dead_bank, held_named_q, in_dead_q;
+            reg        written_named_q, written_dead_q, input_named_q, input_dead_q;
+
+            always @(posedge clk) begin
+                dead_bank       <= {holds(look_tag1) && !pick(filter_alive, look_tag1[3:0]),
+                                    holds(look_tag0) && !pick(filter_alive, look_tag0[3:0])};
+                held_named_q    <= {holds_next(in_tag1) && pick(filter_named_next, in_tag1[3:0]),
+                                    holds_next(in_tag0) && pick(filter_named_next, in_tag0[3:0])};
+                in_dead_q       <= {holds(in_tag1) && !pick(filter_alive, in_tag1[3:0]),
+                                    holds(in_tag0) && !pick(filter_alive, in_tag0[3:0])};
+                written_named_q <= holds_next(in_cid) && pick(filter_named_next, in_cid[3:0]);
+                written_dead_q  <= holds(in_cid) && !pick(filter_alive, in_cid[3:0]);
+                input_named_q   <= !rst && arriving_valid && holds_next(arriving_cid)
+                                   && pick(filter_named_next, arriving_cid[3:0]);
+                input_dead_q    <= holds(arriving_cid) && !pick(filter_alive, arriving_cid[3:0]);
+            end
+
+            assign input_named    = input_named_q;
+            assign held_answer    = held_named_q;
+            assign written_answer = written_named_q;
+            assign look_answer    = {holds(look_tag1) && pick(filter_named, look_tag1[3:0]),
+                                     holds(look_tag0) && pick(filter_named, look_tag0[3:0])};
+            assign look_dead      = (look_forward & {2{written_dead_q}}) | (~look_forward & dead_bank);
+            assign held_dead      = (in_forward & {2{written_dead_q}}) | (~in_forward & in_dead_q);
+            assign input_dead     = input_dead_q;
+        end else begin : no_reading
+            assign input_named    = input_killed;
+            assign held_answer    = held_killed;
+            assign written_answer = written_killed;
+            assign look_answer    = look_killed;
+            assign look_dead      = 2'b00;
+            assign held_dead      = 2'b00;
+            assign input_dead     = 1'b0;
+        end
+    endgenerate
+
+    function holds;
+        input [4:0] cid;
+        begin
+            holds = filter_occupied[cid[3:0]] && filter_high[cid[3:0]] == cid[4];
+        end
+    endfunction
+
+    // The answers for the next cycle take the slots as they will stand then.
+    function holds_next;
+        input [4:0] cid;
+        begin
+            holds_next = filter_occupied_next[cid[3:0]] && filter_high_next[cid[3:0]] == cid[4];
+        end
+    endfunction
+
+    function pick;
+        input [15:0] vector;
+        input [3:0]  at;
+        begin
+            pick = vector[at];
+        end
+    endfunction
+
+    wire [1:0] held_named = (in_forward & {2{written_answer}}) | (~in_forward & held_answer);
 
     always @(posedge clk) begin
         in_best    <= next_in_best;
         best_key   <= next_in_best ? next_key[29:15] : next_key[14:0];
         runner_key <= next_in_best ? next_key[14:0] : next_key[29:15];
-        look_late  <= look_killed;
+        look_late  <= look_answer;
     end
-
-    // FILTER READINGS
-    // In phi the filter is read about both items of the next handoff or last
-    // look with the records as they stand one cycle ahead of it, in phase 1
-    // of BX s + 29 for a handoff. The cids are read three cycles ahead and
-    // the filter's records two cycles ahead, where its register takes the
-    // verdict of that cycle, so the table queries start from registers. An
-    // item written in either of the last two input cycles has its own
-    // reading: the filter reads the input item beside the banks, and the
-    // item that comes next.
-    wire [1:0] look_dead;
-
-    generate
-        if (FILTER) begin : reading
-            reg  [4:0]  early_look;              // address of the handoff or last look three cycles ahead
-            reg  [9:0]  early_cids;              // cids of both banks at early_look
-            reg  [1:0]  dead_bank;
-            reg         dead_next;
-
-            always @(posedge clk) begin
-                early_look   <= core_bx[4:0] + (phase ? 5'd28 : 5'd4);
-                early_cids   <= {write_bank[1] && in_address == early_look ? in_cid : tag_ram1[early_look][4:0],
-                                 write_bank[0] && in_address == early_look ? in_cid : tag_ram0[early_look][4:0]};
-            end
-
-            assign look_cids  = early_cids;
-            assign look_input = {write_bank[1] && in_address == later_look[4:0],
-                                 write_bank[0] && in_address == later_look[4:0]};
-
-            wire [17:0] record0 = filter_records[0 +: 18];
-            wire [17:0] record1 = filter_records[18 +: 18];
-            wire [17:0] record2 = filter_records[36 +: 18];
-
-            // Record {k1, k0, k1 set, k0 set, blocked, loser}. The queries take
-            // {id1, id0} = {k0, k1}, since k0 is an SL3 id and k1 an SL1 id.
-            assign filter_ids  = {record2[10:4], record2[17:11], record1[10:4], record1[17:11],
-                                  record0[10:4], record0[17:11]};
-            assign filter_uses = {record2[2], record2[3], record1[2], record1[3], record0[2], record0[3]};
-
-            wire [2:0] dead = {record2[0], record1[0], record0[0]}
-                              & ~({!record2[1], !record1[1], !record0[1]} & filter_named);
-
-            always @(posedge clk) begin
-                dead_bank <= dead[1:0];
-                dead_next <= dead[2];
-            end
-
-            assign look_dead = (look_forward & {2{dead_next}}) | (~look_forward & dead_bank);
-        end else begin : no_reading
-            assign look_cids   = 10'd0;
-            assign look_input  = 2'b00;
-            assign filter_ids  = 42'd0;
-            assign filter_uses = 6'd0;
-            assign look_dead   = 2'b00;
-        end
-    endgenerate
 
     // HANDOFF AND LAST LOOK
     // The best item that neither the table names nor the filter reads dead
@@ -291,7 +326,7 @@ module output_scheduler #(
         late_by_high <= {{age_high, !phase} > LAST_ARRIVAL, {age_low, !phase} > LAST_ARRIVAL};
 
     wire       in_late   = late_by_high[in_stamp[5]];
-    wire       in_late_kill = item_valid && input_killed;
+    wire       in_late_kill = item_valid && input_named;
     wire       arriving  = item_valid && !in_late_kill;
     assign     written   = arriving && !in_late;
 
@@ -309,12 +344,30 @@ module output_scheduler #(
     wire [1:0] wins        = in_best ? {wins_best, wins_runner} : {wins_runner, wins_best};
     wire       crowd       = &live;
 
-    assign target    = live[0] && !(live[1] && in_best);
-    assign take_best = live[!target] && !wins[!target] ? !target : target;
+    wire       ranks_higher;
 
-    (* keep *) wire take_unless_killed = !rst && item_valid && !in_late && (!crowd || wins_runner);
+    generate
+        if (FILTER) begin : ranking
+            // A dead item is the lower of two whose other item is not dead.
+            wire [1:0] dead  = live & held_dead;
+            wire       lower = dead[in_best] && !dead[!in_best] ? in_best : !in_best;
 
-    assign take = take_unless_killed && !input_killed;
+            assign target       = live[0] && !(live[1] && !lower);
+            assign ranks_higher = (!input_dead && dead[target])
+                                  || (input_dead == dead[target] && (target == in_best ? wins_best : wins_runner));
+            // A dead input can beat the best item by key and still be dropped.
+            assign take_best    = crowd && !ranks_higher ? in_best
+                                  : live[!target] && !wins[!target] ? !target : target;
+        end else begin : by_key
+            assign target       = live[0] && !(live[1] && in_best);
+            assign ranks_higher = wins_runner;
+            assign take_best    = live[!target] && !wins[!target] ? !target : target;
+        end
+    endgenerate
+
+    (* keep *) wire take_unless_killed = !rst && item_valid && !in_late && (!crowd || ranks_higher);
+
+    assign take = take_unless_killed && !input_named;
 
     always @(posedge clk) begin
         if (write_bank[0]) begin

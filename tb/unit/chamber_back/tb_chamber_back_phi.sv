@@ -4,7 +4,7 @@ module tb_chamber_back_phi;
     parameter GROUP   = 1;
     parameter ROM_DIR = "rtl/rom/";
 
-    localparam IN_PORTS     = 9;
+    localparam IN_PORTS     = 12;
     localparam OUT_PORTS    = 23;
     localparam COUNTER_BITS = 320;
     localparam MAX_ROWS     = 16384;
@@ -21,6 +21,8 @@ module tb_chamber_back_phi;
     reg  [80:0]  cand = 81'd0;
     reg  [31:0]  late_kill_mask0 = 32'd0, late_kill_mask1 = 32'd0;
     reg  [63:0]  late_kill_gen0 = 64'd0, late_kill_gen1 = 64'd0;
+    reg  [1:0]   released_valid = 2'd0;
+    reg  [6:0]   released_id0 = 7'd0, released_id1 = 7'd0;
     wire         slot_valid;
     wire [39:0]  slot;
     wire [5:0]   slot_bx;
@@ -31,6 +33,7 @@ module tb_chamber_back_phi;
         .cand_valid(cand_valid), .cand(cand),
         .late_kill_mask0(late_kill_mask0), .late_kill_gen0(late_kill_gen0),
         .late_kill_mask1(late_kill_mask1), .late_kill_gen1(late_kill_gen1),
+        .released_valid(released_valid), .released_id0(released_id0), .released_id1(released_id1),
         .slot_valid(slot_valid), .slot(slot), .slot_bx(slot_bx), .counters(counters)
     );
 
@@ -107,6 +110,9 @@ module tb_chamber_back_phi;
             late_kill_gen0  = stimulus[base + 7][63:0];
             late_kill_mask1 = stimulus[base + 8][31:0];
             late_kill_gen1  = stimulus[base + 9][63:0];
+            released_valid  = stimulus[base + 10][1:0];
+            released_id0    = stimulus[base + 11][6:0];
+            released_id1    = stimulus[base + 12][6:0];
         end
 
         if (checks != size[1]) begin

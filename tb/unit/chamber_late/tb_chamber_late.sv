@@ -32,6 +32,7 @@ module tb_chamber_late;
         .cand_valid(cand_valid), .cand(cand),
         .late_kill_mask0(late_kill_mask0), .late_kill_gen0(late_kill_gen0),
         .late_kill_mask1(late_kill_mask1), .late_kill_gen1(late_kill_gen1),
+        .released_valid(2'b00), .released_id0(7'd0), .released_id1(7'd0),
         .slot_valid(slot_valid), .slot(slot), .slot_bx(slot_bx), .counters(counters)
     );
 

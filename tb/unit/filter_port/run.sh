@@ -3,13 +3,14 @@ source "$(dirname "$0")/../common.sh"
 
 # Phi losers whose kills are decided before their handoff, one Icarus run per
 # set of cases: fast kills of late-killed killers, losers of one stamp,
-# cases with candidates in phase 1, three and four losers of one stamp, and
-# losers of one or two better sharers that are late-killed
+# cases with candidates in phase 1, three and four losers of one stamp,
+# losers of one or two better sharers that are late-killed, and chains of
+# late-killed sharers decided one candidate at a time
 top=tb_filter_port
 sources=("$TB/$top.sv" "$RTL/core/chamber_back_phi.v" "$RTL/core/chamber_filter.v"
          "$RTL/core/global_coords.v" "$RTL/core/late_kill_table.v" "$RTL/core/output_scheduler.v"
          "$RTL/core/tile_select.v")
-sets=(fast shared dense stamp sharers)
+sets=(fast shared dense stamp sharers chains)
 
 # At most three runs at once
 for set in "${sets[@]}"; do

@@ -2,7 +2,7 @@
 module tb_filter_port;
 
     parameter ROM_DIR = "rtl/rom/";
-    parameter SET     = "FAST";        // FAST, SHARED, DENSE, STAMP or SHARERS
+    parameter SET     = "FAST";        // FAST, SHARED, DENSE, STAMP, SHARERS or CHAINS
 
     localparam GROUP = 1;
     localparam SHOW  = 24;
@@ -30,6 +30,8 @@ module tb_filter_port;
     reg          cand_valid = 1'b0;
     reg  [80:0]  cand = 81'd0;
     reg  [31:0]  mask0 = 32'd0, mask1 = 32'd0;
+    reg  [1:0]   released_valid = 2'b00;
+    reg  [6:0]   released_id0 = 7'd0, released_id1 = 7'd0;
     reg  [63:0]  gen0 = 64'd0, gen1 = 64'd0;
     wire         slot_valid;
     wire [39:0]  slot;
@@ -41,6 +43,7 @@ module tb_filter_port;
         .cand_valid(cand_valid), .cand(cand),
         .late_kill_mask0(mask0), .late_kill_gen0(gen0),
         .late_kill_mask1(mask1), .late_kill_gen1(gen1),
+        .released_valid(released_valid), .released_id0(released_id0), .released_id1(released_id1),
         .slot_valid(slot_valid), .slot(slot), .slot_bx(slot_bx),
         .counters(counters)
     );
@@ -142,6 +145,8 @@ module tb_filter_port;
     integer    cand_cycle [0:GEOMETRIES-1];
     reg [80:0] cand_word [0:GEOMETRIES-1];
     reg [39:0] item_word [0:GEOMETRIES-1];
+    integer    release_cycle, release_stream;   // one release of a ghost-filter id
+    reg [6:0]  release_id;
     integer    kill_cycle [0:MAX_KILLS-1];
     integer    kill_stream [0:MAX_KILLS-1];
     reg [6:0]  kill_id [0:MAX_KILLS-1];
@@ -154,6 +159,7 @@ module tb_filter_port;
         begin
             candidates  = 0;
             kills       = 0;
+            release_cycle = -1;
             cancels     = -1;
             cancels_max = -1;
             for (i = 0; i < 64; i = i + 1)
@@ -265,6 +271,14 @@ module tb_filter_port;
                 gen0       = 64'd0;
                 mask1      = 32'd0;
                 gen1       = 64'd0;
+                released_valid = 2'b00;
+                if (release_cycle == r) begin
+                    released_valid[release_stream] = 1'b1;
+                    if (release_stream == 0)
+                        released_id0 = release_id;
+                    else
+                        released_id1 = release_id;
+                end
                 for (i = 0; i < candidates; i = i + 1)
                     if (cand_cycle[i] == r) begin
                         if (cand_valid)
@@ -343,9 +357,14 @@ module tb_filter_port;
                 late_kill(kill, shared ? 0 : 1, shared ? K1 : B2);
             if (kill >= 0 && kind == 1)
                 late_kill(kill, shared ? 0 : 1, shared ? A1 : B1);
+            // A segment is late-killed only after its release, so the next
+            // generation is released in the cycle before its kill.
             if (kill >= 0 && kind == 2) begin
                 late_kill(kill, shared ? 0 : 1, shared ? K1 : B2);
                 kill_id[0][6:5] = kill_id[0][6:5] + 2'd1;
+                release_cycle   = kill - 1;
+                release_stream  = shared ? 0 : 1;
+                release_id      = kill_id[0];
             end
             if (l_due)
                 due_in(32, l);
@@ -508,10 +527,10 @@ module tb_filter_port;
                     fast(name, 48, 55, 1, trial, kill, 0, 0, 1, 0);
                 end
 
-            // A fast kill held at the busy port 0 from a verdict in phase 1 of
-            // BX s + 29. L1 waits for its deferred kill, and K (stamp s + 2,
-            // in phase 1 of BX s + 28) beats L2 by SL1 and L3 by SL3. L3 is
-            // better than L2, so the scheduler keeps it.
+            // A verdict in a phase 1 cycle. L1 loses to J (stamp s + 1), and
+            // K (stamp s + 2, in phase 1 of BX s + 28) beats L2 by SL1 and L3
+            // by SL3, which the handoff reading of stamp s does not see yet.
+            // The rule leaves stamp s empty.
             for (trial = 0; trial < 4; trial = trial + 1) begin
                 new_case;
                 candidate(46, A1, B1, 0, 6, 12'd60);
@@ -521,7 +540,7 @@ module tb_filter_port;
                 candidate(57, A2, B3, 2, 7, 12'd100);
                 due_in(33, 3);
                 due_in(34, 4);
-                $sformat(name, "fast kill held at a busy port, trial %0d", trial);
+                $sformat(name, "verdict in a phase 1 cycle, trial %0d", trial);
                 run_case(name);
             end
 
@@ -936,6 +955,434 @@ module tb_filter_port;
         end
     endtask
 
+    // EXPECTED FATES
+    // Every case gives each candidate its fate by the one-at-a-time rule,
+    // and the slot of each stamp expects the best live candidate of it.
+    localparam LIVE = 0, DEAD = 1, KILLED = 2;
+
+    integer fate [0:GEOMETRIES-1];
+
+    function integer stamp_of(input integer n);
+        stamp_of = $signed(cand_word[n][66:61]);
+    endfunction
+
+    // Candidate m is ahead of candidate n in their slot.
+    function ahead(input integer m, input integer n);
+        ahead = cand_word[m][60:58] > cand_word[n][60:58] ||
+                cand_word[m][60:58] == cand_word[n][60:58] &&
+                (cand_word[m][57:46] < cand_word[n][57:46] ||
+                 cand_word[m][57:46] == cand_word[n][57:46] && cand_cycle[m] < cand_cycle[n]);
+    endfunction
+
+    // First cycle in which a late kill of either segment of candidate n is raised
+    function integer first_kill(input integer n);
+        integer i;
+        begin
+            first_kill = STOP + 1;
+            for (i = 0; i < kills; i = i + 1)
+                if (kill_id[i] == (kill_stream[i] ? cand_word[n][80:74] : cand_word[n][73:67]) &&
+                    kill_cycle[i] < first_kill)
+                    first_kill = kill_cycle[i];
+        end
+    endfunction
+
+    // filter_cancels is checked only where the rule fixes it, which is when
+    // every dead candidate is held at its handoff with nothing live beside
+    // it. A late-killed candidate held at its handoff can be cancelled by the
+    // table or as a loser, so it leaves the count open. An item reaches the
+    // scheduler 5 cycles after its entry, and a kill raised up to 3 cycles
+    // after the entry has it dropped at the input, one cycle to spare.
+    task settle;
+        integer i, j, best, beside, fixed, dead;
+        begin
+            fixed = 1;
+            dead  = 0;
+            for (i = 0; i < candidates; i = i + 1) begin
+                if (fate[i] !== LIVE && fate[i] !== DEAD && fate[i] !== KILLED)
+                    check(1'b0, "fate of every candidate set", i, 0);
+                best   = fate[i] == LIVE;
+                beside = 0;
+                for (j = 0; j < candidates; j = j + 1)
+                    if (j != i && stamp_of(j) == stamp_of(i)) begin
+                        beside = beside + 1;
+                        if (fate[i] == LIVE && fate[j] == LIVE && ahead(j, i))
+                            best = 0;
+                        if (fate[i] == LIVE && fate[j] == DEAD)
+                            fixed = 0;
+                    end
+                if (best)
+                    due_in(32 + stamp_of(i), i);
+                if (beside > 1 || fate[i] == KILLED && first_kill(i) > cand_cycle[i] + 3)
+                    fixed = 0;
+                dead = dead + (fate[i] == DEAD);
+            end
+            cancels = fixed ? dead : -1;
+            for (i = 0; i < GEOMETRIES; i = i + 1)
+                fate[i] = -1;
+        end
+    endtask
+
+    // Late-killed sharers in a case name
+    function [8*12-1:0] kill_list(input [2:0] killed);
+        case (killed)
+            3'b000:  kill_list = "none";
+            3'b001:  kill_list = "K1";
+            3'b010:  kill_list = "K2";
+            3'b011:  kill_list = "K1 K2";
+            3'b100:  kill_list = "K3";
+            3'b101:  kill_list = "K1 K3";
+            3'b110:  kill_list = "K2 K3";
+            default: kill_list = "K1 K2 K3";
+        endcase
+    endfunction
+
+    // LATE-KILLED SHARERS OF ONE SEGMENT
+    // L (six hits, stamp s) shares its SL1 segment, or its SL3 segment when
+    // mirrored, with two or three seven-hit sharers. The other segment of Kn
+    // is late-killed in cycle 54 when bit n - 1 of killed is set. On a
+    // segment that all of them share, only the best candidate that is not
+    // late-killed stays valid, so L lives only when every Kn is killed.
+    task one_segment_killed(input [8*64-1:0] case_name, input integer order, input integer mirror,
+                            input [35:0] chi2_k, input [2:0] killed);
+        integer n, sharers, best;
+        integer enter [0:3], stamp [0:3];
+        begin
+            new_case;
+
+            // Entry cycles and stamps of L, K1, K2 and K3
+            enter[0] = 46; stamp[0] = 0;
+            case (order)
+                0: begin
+                    enter[1] = 44; stamp[1] = -1;
+                    enter[2] = 50; stamp[2] = 1;
+                end
+                1: begin
+                    enter[1] = 48; stamp[1] = 0;
+                    enter[2] = 50; stamp[2] = 1;
+                end
+                2: begin
+                    enter[1] = 44; stamp[1] = -1;
+                    enter[2] = 48; stamp[2] = 0;
+                    enter[3] = 50; stamp[3] = 1;
+                end
+                default: begin
+                    enter[1] = 48; stamp[1] = -1;
+                    enter[2] = 50; stamp[2] = 1;
+                    enter[3] = 52; stamp[3] = 1;
+                end
+            endcase
+            sharers = order < 2 ? 2 : 3;
+
+            candidate(enter[0], A1, B1, stamp[0], 6, 12'd60);
+            best = -1;
+            for (n = 0; n < sharers; n = n + 1) begin
+                if (mirror)
+                    candidate(enter[n+1], K1 + n, B1, stamp[n+1], 7, chi2_k[12*n +: 12]);
+                else
+                    candidate(enter[n+1], A1, K1 + n, stamp[n+1], 7, chi2_k[12*n +: 12]);
+                if (killed[n])
+                    late_kill(54, mirror ? 0 : 1, K1 + n);
+                else if (best < 0 || chi2_k[12*n +: 12] < chi2_k[12*best +: 12])
+                    best = n;
+            end
+
+            fate[0] = best < 0 ? LIVE : DEAD;
+            for (n = 0; n < sharers; n = n + 1)
+                fate[n+1] = killed[n] ? KILLED : n == best ? LIVE : DEAD;
+            settle;
+            run_case(case_name);
+        end
+    endtask
+
+    // A BETTER SHARER THAT DIED
+    // K2 (stamp s - 1) beats L (six hits, stamp s) through segment b, or
+    // through segment a when mirrored. Kx (stamp s + 1) shares L's other
+    // segment and dies to K0 (stamp s - 1), whose chi2 is lower. Bit 0 of
+    // killed late-kills K2's other segment d and bit 1 K0's other segment x
+    // in cycle 54.
+    task dead_sharer(input [8*64-1:0] case_name, input integer mirror, input [1:0] killed,
+                     input [11:0] chi2_k2);
+        begin
+            new_case;
+            if (mirror) begin
+                candidate(44, A1, B2, -1, 7, chi2_k2);       // K2, d on SL3
+                candidate(46, A1, B1, 0, 6, 12'd60);         // L
+                candidate(48, A2, B3, -1, 7, 12'd200);       // K0, x on SL3
+                candidate(50, A2, B1, 1, 7, 12'd300);        // Kx
+            end else begin
+                candidate(44, A2, B1, -1, 7, chi2_k2);
+                candidate(46, A1, B1, 0, 6, 12'd60);
+                candidate(48, A3, B2, -1, 7, 12'd200);
+                candidate(50, A1, B2, 1, 7, 12'd300);
+            end
+            if (killed[0])
+                late_kill(54, mirror, mirror ? B2 : A2);
+            if (killed[1])
+                late_kill(54, mirror, mirror ? B3 : A3);
+
+            // Kx dies to K0 unless K0 is killed, and it then beats L. L lives
+            // when K2 is killed and Kx has died.
+            fate[0] = killed[0] ? KILLED : LIVE;
+            fate[1] = killed == 2'b01 ? LIVE : DEAD;
+            fate[2] = killed[1] ? KILLED : LIVE;
+            fate[3] = killed[1] ? LIVE : DEAD;
+            settle;
+            run_case(case_name);
+        end
+    endtask
+
+    // A LIVE CANDIDATE BESIDE TWO LOSERS OF ITS STAMP
+    // L1 and L2 (six hits, stamp s) lose to K1 and K2 (seven hits), Kn sharing
+    // the SL3 segment of Ln when bit n - 1 of shared is set and its SL1
+    // segment otherwise. C (six hits, stamp s) shares nothing and has the
+    // highest chi2 of its stamp. Nothing is late-killed.
+    task live_beside_losers(input [8*64-1:0] case_name, input integer order, input [1:0] shared,
+                            input [11:0] chi2_l1, input [11:0] chi2_l2, input [11:0] chi2_c,
+                            input [11:0] chi2_k1, input [11:0] chi2_k2);
+        integer    n, killer_stamp;
+        integer    enter [0:4];
+        reg [11:0] chi2;
+        begin
+            new_case;
+
+            // Entry cycles of L1, L2, K1, K2 and C, and the stamp of K1 and K2
+            case (order)
+                0: begin
+                    enter[0] = 46; enter[1] = 50; enter[2] = 44; enter[3] = 48; enter[4] = 52;
+                    killer_stamp = -1;
+                end
+                1: begin
+                    enter[0] = 46; enter[1] = 48; enter[2] = 50; enter[3] = 52; enter[4] = 54;
+                    killer_stamp = 1;
+                end
+                2: begin
+                    enter[0] = 48; enter[1] = 50; enter[2] = 52; enter[3] = 54; enter[4] = 46;
+                    killer_stamp = 1;
+                end
+                default: begin
+                    enter[0] = 50; enter[1] = 54; enter[2] = 48; enter[3] = 52; enter[4] = 46;
+                    killer_stamp = -1;
+                end
+            endcase
+
+            candidate(enter[0], A1, B1, 0, 6, chi2_l1);
+            candidate(enter[1], A2, B2, 0, 6, chi2_l2);
+            for (n = 0; n < 2; n = n + 1) begin
+                chi2 = n ? chi2_k2 : chi2_k1;
+                if (shared[n])
+                    candidate(enter[n+2], K1 + n, B1 + n, killer_stamp, 7, chi2);
+                else
+                    candidate(enter[n+2], A1 + n, K1 + n, killer_stamp, 7, chi2);
+            end
+            candidate(enter[4], A3, B3, 0, 6, chi2_c);
+
+            fate[0] = DEAD;
+            fate[1] = DEAD;
+            fate[2] = LIVE;
+            fate[3] = LIVE;
+            fate[4] = LIVE;
+            settle;
+            run_case(case_name);
+        end
+    endtask
+
+    // A WORSE SHARER OF A REPRIEVED LOSER
+    // K1 (seven hits, stamp s - 1 ahead of L, or stamp s after it) beats L
+    // (six hits, stamp s) through segment a, or segment b when mirrored. M
+    // (six hits, higher chi2 than L, stamp s + m_stamp) shares L's other
+    // segment and enters in BX s + 25. The other segment of K1 is
+    // late-killed in cycle 54 when kill is set.
+    task worse_sharer(input [8*64-1:0] case_name, input integer k1_first, input integer m_stamp,
+                      input integer mirror, input integer kill, input [11:0] chi2_l,
+                      input [11:0] chi2_m);
+        begin
+            new_case;
+            candidate(46, A1, B1, 0, 6, chi2_l);
+            if (mirror) begin
+                candidate(k1_first ? 44 : 48, K1, B1, k1_first ? -1 : 0, 7, 12'd150);
+                candidate(50, A1, B2, m_stamp, 6, chi2_m);
+            end else begin
+                candidate(k1_first ? 44 : 48, A1, K1, k1_first ? -1 : 0, 7, 12'd150);
+                candidate(50, A2, B1, m_stamp, 6, chi2_m);
+            end
+            if (kill)
+                late_kill(54, mirror ? 0 : 1, K1);
+
+            fate[0] = kill ? LIVE : DEAD;
+            fate[1] = kill ? KILLED : LIVE;
+            fate[2] = kill ? DEAD : LIVE;
+            settle;
+            run_case(case_name);
+        end
+    endtask
+
+    // CHAINS OF THREE
+    // K (seven hits, stamp s - 1) beats L1 (six hits, stamp s) through
+    // segment a, or b when mirrored. L2 (stamp s + 1) shares L1's other
+    // segment and L3 (stamp s + 2) shares L2's other segment, each worse
+    // than the one before. K's other segment is late-killed in cycle kill,
+    // which counts for a candidate when raised before its handoff reading in
+    // cycle 59 + 2 * stamp. Without K, L1 lives, L2 dies and L3 lives.
+    task newer_chain(input [8*64-1:0] case_name, input integer mirror, input integer kill);
+        begin
+            new_case;
+            if (mirror) begin
+                candidate(44, K1, B1, -1, 7, 12'd150);
+                candidate(46, A1, B1, 0, 6, 12'd100);
+                candidate(48, A1, B2, 1, 6, 12'd1000);
+                candidate(50, A2, B2, 2, 6, 12'd2000);
+            end else begin
+                candidate(44, A1, K1, -1, 7, 12'd150);
+                candidate(46, A1, B1, 0, 6, 12'd100);
+                candidate(48, A2, B1, 1, 6, 12'd1000);
+                candidate(50, A2, B2, 2, 6, 12'd2000);
+            end
+            if (kill >= 0)
+                late_kill(kill, mirror ? 0 : 1, K1);
+
+            // A kill from cycle 57 on is too late for K's own reading.
+            fate[0] = kill < 0 || kill >= 57 ? LIVE : KILLED;
+            fate[1] = kill < 0 ? DEAD : LIVE;
+            fate[2] = kill < 0 ? LIVE : DEAD;
+            fate[3] = kill < 0 ? DEAD : LIVE;
+            settle;
+            run_case(case_name);
+        end
+    endtask
+
+    // O (six hits, stamp s - 2) shares segment b of L (six hits, stamp s),
+    // or segment a when mirrored, and has a higher chi2. K (seven hits,
+    // stamp s - 1) beats L through L's other segment. P (six hits, stamp
+    // s + 1) shares O's other segment and has a higher chi2 than O. K's other
+    // segment is late-killed in cycle kill. Without K, L takes O's segment
+    // and P lives.
+    task older_chain(input [8*64-1:0] case_name, input integer mirror, input integer kill);
+        begin
+            new_case;
+            if (mirror) begin
+                candidate(44, A1, B2, -2, 6, 12'd2000);
+                candidate(46, K1, B1, -1, 7, 12'd150);
+            end else begin
+                candidate(44, A2, B1, -2, 6, 12'd2000);
+                candidate(46, A1, K1, -1, 7, 12'd150);
+            end
+            candidate(48, A1, B1, 0, 6, 12'd100);
+            candidate(50, A2, B2, 1, 6, 12'd2500);
+            if (kill >= 0)
+                late_kill(kill, mirror ? 0 : 1, K1);
+
+            // The readings of O and K are in cycles 55 and 57.
+            fate[0] = kill >= 0 && kill < 55 ? DEAD : LIVE;
+            fate[1] = kill >= 0 && kill < 57 ? KILLED : LIVE;
+            fate[2] = kill < 0 ? DEAD : LIVE;
+            fate[3] = kill < 0 ? DEAD : LIVE;
+            settle;
+            run_case(case_name);
+        end
+    endtask
+
+    task chain_cases;
+        integer       order, mirror, better, killed, kill, shared, first, m_stamp, point, t;
+        integer       kill_at [0:4];
+        reg [35:0]    chi2_k;
+        reg [8*8-1:0] kill_name;
+        begin
+            // Two sharers of one segment, K1 first (stamp s - 1) or L first
+            // (K1 of stamp s), K2 (stamp s + 1) better or worse than K1
+            for (order = 0; order < 2; order = order + 1)
+                for (mirror = 0; mirror < 2; mirror = mirror + 1)
+                    for (better = 0; better < 2; better = better + 1)
+                        for (killed = 0; killed < 4; killed = killed + 1)
+                            for (t = 0; t < 2; t = t + 1) begin
+                                trial  = t + 2 * killed + 8 * better + 3 * mirror + order;
+                                chi2_k = {12'd0, better ? 12'd100 : 12'd250, 12'd150};
+                                $sformat(name, "2 sharers of SL%0d, %0s first, K2 %0s, kill %0s, trial %0d",
+                                         mirror ? 3 : 1, order ? "L" : "K1", better ? "better" : "worse",
+                                         kill_list(killed), trial);
+                                one_segment_killed(name, order, mirror, chi2_k, killed);
+                            end
+
+            // Three sharers of one segment, each the best in turn
+            for (order = 2; order < 4; order = order + 1)
+                for (mirror = 0; mirror < 2; mirror = mirror + 1)
+                    for (better = 0; better < 3; better = better + 1)
+                        for (killed = 0; killed < 8; killed = killed + 1) begin
+                            trial  = killed + 8 * better + 5 * mirror + order;
+                            chi2_k = better == 0 ? {12'd250, 12'd200, 12'd150}
+                                   : better == 1 ? {12'd200, 12'd150, 12'd250}
+                                   : {12'd150, 12'd250, 12'd200};
+                            $sformat(name, "3 sharers of SL%0d, %0s first, K%0d best, kill %0s, trial %0d",
+                                     mirror ? 3 : 1, order == 3 ? "L" : "K1", better + 1,
+                                     kill_list(killed), trial);
+                            one_segment_killed(name, order, mirror, chi2_k, killed);
+                        end
+
+            // A better sharer that died at its own verdict, with K2 or K0
+            // the better of the two when both live
+            for (mirror = 0; mirror < 2; mirror = mirror + 1)
+                for (killed = 0; killed < 4; killed = killed + 1)
+                    for (better = 0; better < 2; better = better + 1)
+                        for (t = 0; t < 2; t = t + 1) begin
+                            trial = t + 2 * better + 4 * killed + mirror;
+                            $sformat(name, "died sharer, L beaten on SL%0d, %0s best, kill %0s, trial %0d",
+                                     mirror ? 1 : 3, better ? "K0" : "K2",
+                                     killed == 0 ? "none" : killed == 1 ? "d" : killed == 2 ? "x"
+                                     : "d x", trial);
+                            dead_sharer(name, mirror, killed, better ? 12'd250 : 12'd150);
+                        end
+
+            // One live candidate beside two losers of its stamp
+            for (order = 0; order < 4; order = order + 1)
+                for (shared = 0; shared < 4; shared = shared + 1)
+                    for (t = 0; t < 2; t = t + 1) begin
+                        trial = t + 2 * shared + order;
+                        $sformat(name, "live beside 2 losers, %0s, SL%0d SL%0d, trial %0d",
+                                 order == 0 ? "older killers" : order == 1 ? "newer killers"
+                                 : order == 2 ? "C first, newer killers" : "C first, older killers",
+                                 shared[0] ? 3 : 1, shared[1] ? 3 : 1, trial);
+                        live_beside_losers(name, order, shared, 12'd100 + 40 * t, 12'd180 - 50 * t,
+                                           12'd2000 + 50 * shared[0], 12'd150 + 100 * t,
+                                           12'd250 - 100 * t);
+                    end
+
+            // A worse sharer after a reprieved loser, with M of stamp s + 1,
+            // s or s - 1
+            for (first = 0; first < 2; first = first + 1)
+                for (m_stamp = -1; m_stamp <= 1; m_stamp = m_stamp + 1)
+                    for (mirror = 0; mirror < 2; mirror = mirror + 1)
+                        for (kill = 0; kill < 2; kill = kill + 1)
+                            for (t = 0; t < 2; t = t + 1) begin
+                                trial = t + 2 * kill + 4 * mirror + m_stamp + first;
+                                $sformat(name, "worse sharer, %0s first, M of s%0s, SL%0d, %0s, trial %0d",
+                                         first ? "K1" : "L", m_stamp < 0 ? "-1" : m_stamp > 0 ? "+1" : "",
+                                         mirror ? 3 : 1, kill ? "K1 killed" : "no kill", trial);
+                                worse_sharer(name, first, m_stamp, mirror, kill, 12'd100 + 100 * t,
+                                             12'd2000 + 100 * t);
+                            end
+
+            // Chains of three, the kill raised early, between the readings
+            // of stamps s - 2 and s - 1, in the last cycle that counts for
+            // stamp s, or not at all
+            kill_at[0] = -1; kill_at[1] = 46; kill_at[2] = 50; kill_at[3] = 56; kill_at[4] = 58;
+            for (point = 0; point < 5; point = point + 1)
+                for (mirror = 0; mirror < 2; mirror = mirror + 1)
+                    for (t = 0; t < 2; t = t + 1) begin
+                        trial = t + 2 * mirror + point;
+                        kill  = kill_at[point];
+                        if (kill < 0)
+                            kill_name = "no kill";
+                        else
+                            $sformat(kill_name, "kill %0d", kill);
+                        $sformat(name, "chain through newer losers, SL%0d, %0s, trial %0d",
+                                 mirror ? 3 : 1, kill_name, trial);
+                        newer_chain(name, mirror, kill);
+                        $sformat(name, "chain through an older sharer, SL%0d, %0s, trial %0d",
+                                 mirror ? 3 : 1, kill_name, trial);
+                        older_chain(name, mirror, kill);
+                    end
+        end
+    endtask
+
     // CASES
     integer n;
 
@@ -955,6 +1402,8 @@ module tb_filter_port;
             stamp_cases;
         else if (SET == "SHARERS")
             sharer_cases;
+        else if (SET == "CHAINS")
+            chain_cases;
         else begin
             $display("ERROR set %0s unknown", SET);
             errors = errors + 1;

@@ -58,6 +58,8 @@ module tb_scheduler_kill;
     reg          cand_valid = 1'b0;
     reg  [80:0]  cand = 81'd0;
     reg  [31:0]  phi_mask0 = 32'd0, phi_mask1 = 32'd0;
+    reg          phi_released = 1'b0;
+    reg  [6:0]   phi_released_id = 7'd0;
     reg  [63:0]  phi_gen0 = 64'd0, phi_gen1 = 64'd0;
     wire         phi_slot_valid;
     wire [39:0]  phi_slot;
@@ -71,6 +73,8 @@ module tb_scheduler_kill;
                 .cand_valid(cand_valid), .cand(cand),
                 .late_kill_mask0(phi_mask0), .late_kill_gen0(phi_gen0),
                 .late_kill_mask1(phi_mask1), .late_kill_gen1(phi_gen1),
+                .released_valid({1'b0, phi_released}), .released_id0(phi_released_id),
+                .released_id1(7'd0),
                 .slot_valid(phi_slot_valid), .slot(phi_slot), .slot_bx(phi_slot_bx),
                 .counters(phi_counters)
             );
@@ -373,6 +377,10 @@ module tb_scheduler_kill;
                 phi_mask1  = 32'd0;
                 phi_gen1   = 64'd0;
                 generation = PHI_A_SL1[6:5] + (kill_kind == 1);
+                // A segment is late-killed only after its release, so the next
+                // generation of A's slot is released in the cycle before its kill.
+                phi_released    = kill_kind == 1 && r == kill_a - 1;
+                phi_released_id = {generation, PHI_A_SL1[4:0]};
                 if (r == kill_a && kill_kind != 2) begin
                     phi_mask0[PHI_A_SL1[4:0]]       = 1'b1;
                     phi_gen0[2*PHI_A_SL1[4:0] +: 2] = generation;
@@ -387,16 +395,16 @@ module tb_scheduler_kill;
                 end
             end
 
-            // Every entry outlives its expiry at BX stamp + 32 inside the scenario
-            // unless C kills it. The loser of A and C is cancelled at its own
-            // handoff, when the scheduler reads the filter about it.
+            // Every entry ages out at BX stamp + 32 inside the scenario. The
+            // loser of A and C is cancelled at its own handoff, when the
+            // scheduler reads the filter about it.
             check_counter(name, "candidates", phi_counters[0*16 +: 16], entered);
             check_counter(name, "filter entry_late_kills", phi_counters[1*16 +: 16], 0);
             check_counter(name, "filter late_drops", phi_counters[2*16 +: 16], 0);
             check_counter(name, "entered", phi_counters[3*16 +: 16], entered);
             check_counter(name, "killed_on_entry", phi_counters[4*16 +: 16], c_loses);
             check_counter(name, "entries_killed", phi_counters[5*16 +: 16], c_wins);
-            check_counter(name, "expired", phi_counters[6*16 +: 16], entered - 1 * (enter_c >= 0));
+            check_counter(name, "expired", phi_counters[6*16 +: 16], entered);
             check_counter(name, "converted", phi_counters[7*16 +: 16], entered);
             check_counter(name, "received", phi_counters[8*16 +: 16], entered);
             check_counter(name, "scheduler late_drops", phi_counters[9*16 +: 16], 0);
