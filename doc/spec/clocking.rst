@@ -117,7 +117,13 @@ that feeds every unit of the device puts a long route into each unit's
 worst path (the first theta place and route lost 5.9 ns there). The core
 has 26 identical copies of its phase and count, one per SL front pair,
 ghost filter, chamber pair, back end and BX-indexed buffer, and the core
-reset synchronizer has its last stage copied the same way. The tx domain
+reset synchronizer has its last stage copied the same way. Each core copy
+has its own toggle and count on ``bx_ref``, its own falling-edge capture
+and its own compare, because the load enable that the compare forms has
+half a core period (6.25 ns) to reach the copy. With one capture and
+compare for every copy, that enable crossed the die and was the worst
+``core_clk`` path of three of the four tenth theta routes (6.55 to 7.03 ns,
+run record "Theta image, tenth place and route"). The tx domain
 has one copy of its phase finder, count and reset per output group, and
 each copy reads its own copy of the toggle and count on ``bx_ref``, so that
 the 4.17 ns crossing stays short at the far edge of the device. The rx

@@ -55,7 +55,6 @@ module bx_counter #(
     reg [2:0] offset_meta, offset_sync, offset_held;
     reg [2:0] lead_meta, lead_sync, lead_held;
     reg [2:0] rx_lead;
-    reg       bx_toggle;
 
     wire align_now = request_sync[2] & ~request_seen;
 
@@ -93,13 +92,10 @@ module bx_counter #(
                                         : count_next + 12'd1;
 
     always @(posedge bx_ref or posedge bx_reset) begin
-        if (bx_reset) begin
+        if (bx_reset)
             bx_count <= 12'd0;
-            bx_toggle <= 1'b0;
-        end else begin
-            bx_toggle <= ~bx_toggle;
+        else
             bx_count <= count_next;
-        end
     end
 
     // ALIGNMENT DONE, SYS_CLK
@@ -116,55 +112,65 @@ module bx_counter #(
     end
 
     // CORE DOMAIN
-    // The falling core edge takes bx_toggle and bx_count 6.25 ns after the
+    // The falling core edge takes the toggle and count 6.25 ns after the
     // bx_ref edge and 6.25 ns before the next one. A rising core edge falls
     // on every bx_ref edge, and sampling there would rest on the route
     // being longer than the hold time. The first rising core edge after the
     // fall capture starts phase 0 and takes the count, exactly as a rising
     // sample would.
-    reg        core_fall_toggle;
-    reg [11:0] core_fall_count;
-    reg        core_sample;
-    reg        core_mark_rx, core_mark_tx;
-
-    wire core_load = core_fall_toggle != core_sample;
-
-    always @(negedge core_clk or posedge core_reset) begin
-        if (core_reset) begin
-            core_fall_toggle <= 1'b0;
-            core_fall_count <= 12'd0;
-        end else begin
-            core_fall_toggle <= bx_toggle;
-            core_fall_count <= bx_count;
-        end
-    end
-
-    always @(posedge core_clk or posedge core_reset) begin
-        if (core_reset)
-            core_sample <= 1'b0;
-        else
-            core_sample <= core_fall_toggle;
-    end
-
     // Each copy feeds one group of units, so that no single register drives
-    // the whole core. The copies share their inputs, so keep stops synthesis
-    // from merging them.
+    // the whole core. Every copy has its own toggle and count on bx_ref, its
+    // own fall capture and its own compare, so both the crossing and the
+    // half-period load enable stay beside the copy wherever it is placed.
+    // The copies share their inputs, so keep stops synthesis from merging
+    // them.
     genvar copy;
     generate
         for (copy = 0; copy < CORE_COPIES; copy = copy + 1) begin : core_count
+            reg        toggle;
+            reg [11:0] source;
+            reg        fall_toggle;
+            reg [11:0] fall_count;
+            reg        sample;
             reg [11:0] count;
             reg        phase;
 
             (* keep *)
+            always @(posedge bx_ref or posedge bx_reset) begin
+                if (bx_reset) begin
+                    toggle <= 1'b0;
+                    source <= 12'd0;
+                end else begin
+                    toggle <= ~toggle;
+                    source <= count_next;
+                end
+            end
+
+            (* keep *)
+            always @(negedge core_clk or posedge core_reset) begin
+                if (core_reset) begin
+                    fall_toggle <= 1'b0;
+                    fall_count <= 12'd0;
+                end else begin
+                    fall_toggle <= toggle;
+                    fall_count <= source;
+                end
+            end
+
+            (* keep *)
             always @(posedge core_clk or posedge core_reset) begin
                 if (core_reset) begin
+                    sample <= 1'b0;
                     phase <= 1'b1;
                     count <= 12'd0;
-                end else if (core_load) begin
-                    phase <= 1'b0;
-                    count <= core_fall_count;
                 end else begin
-                    phase <= 1'b1;
+                    sample <= fall_toggle;
+                    if (fall_toggle != sample) begin
+                        phase <= 1'b0;
+                        count <= fall_count;
+                    end else begin
+                        phase <= 1'b1;
+                    end
                 end
             end
 
@@ -177,6 +183,8 @@ module bx_counter #(
     // every edge of rx_clk and tx_clk, whichever way their dividers started.
     // The rx and tx edges get a copy each, placed near their samplers, since
     // the mark's route counts against that half period.
+    reg core_mark_rx, core_mark_tx;
+
     (* keep *)
     always @(negedge core_clk or posedge core_reset) begin
         if (core_reset) begin
@@ -287,7 +295,7 @@ module bx_counter #(
     // TX DOMAIN
     // One copy per output group, kept apart as in the core domain. The
     // crossing from bx_ref has only 4.17 ns, so each copy also has its own
-    // toggle and count on bx_ref, loaded like bx_toggle and bx_count, which
+    // toggle and count on bx_ref, loaded like those of the core copies, which
     // can sit beside it at the far edge of the device.
     reg       tx_mark_fall;
     reg       tx_mark_rise, tx_mark_prev, tx_fall_before;

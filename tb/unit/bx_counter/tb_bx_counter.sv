@@ -24,24 +24,30 @@ module tb_bx_counter;
 
     wire        align_done;
     localparam integer RX_COPIES = 4;
+    localparam integer CORE_COPIES = 3;
 
     wire [11:0] bx_count, core_bx, rx_bx, tx_bx;
     wire        core_phase;
     wire [1:0]  rx_phase, tx_phase;
     wire [12*RX_COPIES-1:0] rx_bx_copies;
     wire [2*RX_COPIES-1:0]  rx_phase_copies;
+    wire [12*CORE_COPIES-1:0] core_bx_copies;
+    wire [CORE_COPIES-1:0]    core_phase_copies;
+
+    assign core_bx    = core_bx_copies[11:0];
+    assign core_phase = core_phase_copies[0];
 
     assign rx_bx    = rx_bx_copies[11:0];
     assign rx_phase = rx_phase_copies[1:0];
     wire        rx_div_ok, tx_div_ok;
 
-    bx_counter #(.RX_LATENCY(RX_LATENCY), .RX_COPIES(RX_COPIES)) dut (
+    bx_counter #(.RX_LATENCY(RX_LATENCY), .RX_COPIES(RX_COPIES), .CORE_COPIES(CORE_COPIES)) dut (
         .bx_ref(bx_ref), .core_clk(core_clk), .rx_clk(rx_clk), .tx_clk(tx_clk),
         .bx_lock(bx_lock),
         .sys_clk(sys_clk), .sys_reset(sys_reset),
         .align_request(align_request), .align_done(align_done), .group0_offset(group0_offset),
         .frame_valid(frame_valid), .frame_phase(frame_phase),
-        .bx_count(bx_count), .core_bx(core_bx), .core_phase(core_phase),
+        .bx_count(bx_count), .core_bx(core_bx_copies), .core_phase(core_phase_copies),
         .rx_bx(rx_bx_copies), .rx_phase(rx_phase_copies), .tx_bx(tx_bx), .tx_phase(tx_phase),
         .rx_div_ok(rx_div_ok), .tx_div_ok(tx_div_ok)
     );
@@ -216,6 +222,16 @@ module tb_bx_counter;
             check(rx_bx_copies[12*c +: 12] === rx_bx && rx_phase_copies[2*c +: 2] === rx_phase,
                   $sformatf("rx copy %0d at %0d/%0d, first at %0d/%0d", c, rx_bx_copies[12*c +: 12],
                             rx_phase_copies[2*c +: 2], rx_bx, rx_phase));
+    end
+
+    // Every core copy equals the first on every edge, locked or not.
+    always @(posedge core_clk) begin : core_copy_check
+        integer c;
+        #10;
+        for (c = 1; c < CORE_COPIES; c = c + 1)
+            check(core_bx_copies[12*c +: 12] === core_bx && core_phase_copies[c] === core_phase,
+                  $sformatf("core copy %0d at %0d/%0d, first at %0d/%0d", c, core_bx_copies[12*c +: 12],
+                            core_phase_copies[c], core_bx, core_phase));
     end
 
     always @(posedge bx_ref) begin
