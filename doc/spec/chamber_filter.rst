@@ -7,13 +7,15 @@ candidate, in the same way as the SL ghost filter keeps every hit only in its
 best segment. Two candidates duel when they share the SL1 segment or the SL3
 segment, named by the ghost filters' ``id``.
 
-The filter accepts one chamber candidate per core cycle. The refit delivers
-at most one per BX, so the second cycle of every BX is spare. The filter
-forwards every candidate it accepts at once and decides its fate two cycles
-later. It never cancels a candidate itself. Each history slot remembers
-whether its candidate lost and which better candidates share its segments,
-and the scheduler reads that record about both items of a slot just before
-the slot leaves (see Losers below).
+The filter behaves as if it took the candidates one at a time in entry
+order, and a candidate that a late kill names is no candidate at all: it
+never makes a live one lose. Since late kills arrive after the duels, the
+filter does not decide a duel once. It keeps, for every history slot, which
+older candidates share a segment with it and which of them are better, and
+whether a late kill has named it, and it replays the history from these in
+every cycle. It forwards every candidate it accepts at once and never
+cancels one itself. The scheduler reads the replay by ``cid`` before the
+handoff and at its input.
 
 Entry
 ~~~~~
@@ -31,102 +33,79 @@ holds, in this order:
 
 An accepted candidate gets the candidate identity ``cid``, which is the
 number of accepted candidates modulo 32, and occupies history slot
-``cid[3:0]`` whether it survives or not. It leaves as a coordinate item
+``cid[3:0]`` from the end of cycle c + 1. It leaves as a coordinate item
 (below) in cycle c + 1.
 
-Duel
-~~~~
+History
+~~~~~~~
 
-The history holds the last 16 accepted candidates with their SL ids,
-``quality``, ``chi2``, ``stamp``, ``cid`` and a valid bit. Candidate A is
-better than candidate B when its quality is higher, or the qualities are
-equal and its ``chi2`` is lower. On equal quality and ``chi2`` the older
-candidate is better.
+Each slot holds its candidate's SL ids, ``quality``, ``chi2``, ``stamp`` and
+``cid``, a present bit, a late-kill bit and one stale bit per id. When a
+candidate is written to slot n, every present entry m that shares its SL1 id
+or its SL3 id is recorded in column n: as better when its quality is higher,
+or the qualities are equal and its ``chi2`` is lower or equal, and as worse
+otherwise. On a full tie the older candidate is better. A recorded bit
+counts while the entry of slot m is older than that of slot n, which the
+slot order tells from the newest slot.
 
-The filter behaves as if it took the candidates one at a time in entry
-order. The verdict of the candidate accepted in cycle c is taken in cycle
-c + 2 on the history as it stands at the start of that cycle:
+At phase 0 of every BX an entry stops being present once ``core_bx -
+stamp``, modulo 64, is 32 or more. An entry that is not present takes part
+in no new relation, and an SL id that the ghost filter has reused after 64
+BX is never taken for the old segment. An entry that reaches 32 BX in a
+phase 0 cycle is not recorded by a candidate written in that cycle.
 
-- Every valid entry that has the candidate's SL1 id as its SL1 id, or its
-  SL3 id as its SL3 id, shares a segment with it. At most two entries can
-  share, one per SL, because any two candidates sharing a segment have
-  already duelled.
-- If any sharing entry is better, the candidate dies and its slot is
-  written invalid.
-- Otherwise it survives. Its slot is written valid and the sharing entries
-  become invalid.
+The late-kill bit of a slot is set when a ghost filter's late-kill vector
+has the bit of the ghost-filter slot ``id[4:0]`` of one of its ids, unless
+that id is stale. The vectors of cycle k are taken at the end of cycle k,
+so the bit in cycle v says that a late kill raised before v names the
+candidate, as the late-kill table would. For the entering candidate the
+vectors of cycles c and c + 1 are taken on the way to its slot. An id is
+stale when the ghost filter has released an id 32 or more past it before
+the entry, or releases another generation of its ghost-filter slot after
+it. Ids are given in entry order, so a newer segment then holds that
+ghost-filter slot, and every later kill of the slot is of another segment.
+The filter therefore takes the ids released by the two ghost filters and
+does not use the generations of the vectors.
 
-At phase 0 of every BX an entry becomes invalid once ``core_bx - stamp``,
-modulo 64, is 32 or more. No entry therefore outlives its slot, and an SL id
-that the ghost filter has reused after 64 BX is never taken for the old
-segment. An entry that reaches 32 BX in a phase 0 cycle still takes part in
-a verdict taken in that cycle. An entry is present from its verdict until
-the phase 0 at which it reaches that age, whether it is valid or not.
-
-Losers
+Replay
 ~~~~~~
 
-Each history slot holds, beside the entry, a loser bit and one
-better-sharer record per segment:
+A candidate survives its entry when no older entry that is better and
+shares a segment with it is still valid when it enters. An entry stops
+being valid at the entry of the first newer sharer that survives, which
+beats it. A candidate is live when it survives and no newer candidate that
+beats it survives. Late-killed candidates neither survive nor end another's
+validity.
 
-.. list-table::
-   :header-rows: 1
+The survival bits are registers, updated in every cycle from the bits of
+the previous cycle:
 
-   * - Field
-     - Width
-     - Meaning
-   * - ``loser``
-     - 1
-     - the candidate died at its verdict, or a newer candidate made it
-       invalid
-   * - ``k0``, ``k0_set``, ``over0``
-     - 7, 1, 1
-     - SL1 segment: the SL3 id of the first better candidate sharing it,
-       and whether a second one exists
-   * - ``k1``, ``k1_set``, ``over1``
-     - 7, 1, 1
-     - SL3 segment: the SL1 id of the first better candidate sharing it,
-       and whether a second one exists
+- A slot written in the cycle does not survive in the next one, so a
+  candidate accepted in cycle c takes part from cycle c + 3 on.
+- A late kill of this cycle counts at once for the candidate itself and for
+  the older entries that beat it. Every other part of the replay moves by
+  one step per cycle, so a late kill raised in cycle k is seen through a
+  chain of n candidates in the reading of cycle k + n - 1 at the latest.
+- When a slot is written, every entry that its old entry beat keeps its
+  survival bit from then on, unless a late kill names it. If the old entry
+  is still present, valid and better than the candidate that takes its
+  slot, that candidate never survives.
 
-At the verdict of candidate C in slot ``c``, every present entry e other
-than slot ``c`` that has C's SL1 id is updated when C is better than e. If
-``k0_set`` is set, ``over0`` is set, and otherwise ``k0`` takes C's SL3 id
-and ``k0_set`` is set. An entry with C's SL3 id is updated in the same way
-with ``k1``, C's SL1 id and ``over1``. This is done whatever the outcome of
-the duel. Slot ``c`` itself is written with the record of the present
-entries other than its old entry that share a segment with C and are
-better than C. Through the SL1 segment ``k0`` is such an entry's SL3 id,
-and ``over0`` is set when two or more of them share that segment. Through
-the SL3 segment ``k1`` and ``over1`` follow in the same way. ``loser`` of
-slot ``c`` is set when C dies and cleared otherwise, and ``loser`` is set
-in every valid entry that C makes invalid.
-
-A record holds only the other id of a better candidate. The id that the
-better candidate shares with the loser names the loser as well, so a late
-kill of it cancels the loser by the loser's own ids.
-
-The filter is read by ``cid``. A reading answers from slot ``cid[3:0]``,
-on the slot as it stands at the start of the reading's cycle and the
-late-kill records of that cycle. The candidate is dead when the slot still
-holds it (its ``cid[4]`` is the slot's), ``loser`` is set, and it is not
-reprieved. It is reprieved when ``over0`` and ``over1`` are clear, at
-least one of ``k0_set`` and ``k1_set`` is set, and the late-kill table
-names every recorded id (``k0`` on the SL3 stream if ``k0_set``, ``k1`` on
-the SL1 stream if ``k1_set``). A loser therefore comes out only when every
-better candidate that shares a segment with it has been late-killed, so a
-late-killed candidate never makes a live one lose, and each segment stays
-only in its best live candidate.
+The scheduler's reading of ``cid`` in cycle v answers from the bits at the
+start of v. The candidate is dead when the slot still holds it (its
+``cid[4]`` is the slot's) and it is not live. A late-killed candidate is
+not live. The scheduler also takes the late-kill bit by ``cid`` in place of
+the late-kill table, with the slots as they will stand in cycle v + 1 for
+the answers that it registers for that cycle. A slot written by another
+candidate since answers for nobody.
 
 The scheduler reads both items of a slot in phase 1 of BX ``stamp + 29``,
-the cycle before the handoff, and again at the last look (see the output
-section). The refit gives candidates only in phase 0 cycles, so every
-verdict up to phase 0 of BX ``stamp + 29``, the last that can beat a
-loser in time, counts for the handoff reading. A slot is written again 16
-accepted candidates later, which with one candidate per BX is after the
-last look at BX ``stamp + 38``.
-
-Late kills do not change the history. A late-killed entry still duels, and
-a reprieved loser stays invalid.
+the cycle before the handoff, so a late kill raised up to phase 0 of BX
+``stamp + 29`` counts for the candidate and for its better sharers. The
+refit gives candidates only in phase 0 cycles, so every candidate accepted
+up to phase 0 of BX ``stamp + 28`` counts for the reading. A slot is written
+again 16 accepted candidates later, which with one candidate per BX is after
+the last look at BX ``stamp + 38``.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -137,18 +116,24 @@ a reprieved loser stays invalid.
    * - ``cand_valid``, ``cand``
      - 1, 81
      - chamber candidate from the refit
+   * - ``late_kill_mask0``, ``late_kill_mask1``
+     - 2 × 32
+     - late-kill vectors of the SL1 and SL3 ghost filters
+   * - ``released_valid``, ``released_ids``
+     - 2, 2 × 7
+     - ids released by the SL1 and SL3 ghost filters
    * - ``item_valid``, ``item``
      - 1, 89
      - coordinate item to the global coordinates, cycle c + 1
-   * - ``read_cid``, ``read_input``, ``read_record``
-     - 2 × 5, 2, 2 × 18
-     - readings for the scheduler, each answered in the next cycle with
-       the slot's loser bit for that ``cid``, whether it can be reprieved,
-       and its recorded ids with their set bits, or with the same for the
-       scheduler's input item where ``read_input`` is set
-   * - ``next_record``
-     - 18
-     - the same for the item behind the scheduler's input item
+   * - ``slot_occupied``, ``slot_high``, ``slot_alive``, ``slot_named``
+     - 4 × 16
+     - per slot: written since reset, ``cid[4]``, live, late-killed
+   * - ``slot_occupied_next``, ``slot_high_next``, ``slot_named_next``
+     - 3 × 16
+     - the same as they will stand in the next cycle
+   * - ``arriving_valid``, ``arriving_cid``
+     - 1, 5
+     - ``cid`` of the item on the scheduler's input in the next cycle
 
 Limits
 ~~~~~~
@@ -157,33 +142,27 @@ The following cases remain. The bounds use the entry times, 23 BX after
 the stamp at the earliest (see the latency table in the output section)
 and 27 BX at the latest.
 
-- A loser with two or more better sharers on one segment is never
-  reprieved, even when all of them are late-killed, and the slot loses a
-  primitive. The model counts a handoff reading of such a loser whose
-  recorded ids are all named in ``reprieves_blocked``, an upper bound on
-  these losses.
 - A killer whose stamp is later than the loser's can be late-killed after
   the loser's reading. The loser is lost, and the killer is cancelled at
   its own handoff. When a newer candidate kills an older entry, the entry
   is at most 32 BX old and the candidate at least 23, so the killer's
   stamp is at most 9 BX later. When an entry kills a newer candidate, the
-  candidate is at most 28 BX old at its verdict and the entry at least
+  candidate is at most 28 BX old at its reading and the entry at least
   23.5, so the killer's stamp is at most 4.5 BX later. The model counts a
-  dead loser whose recorded killers are all named by the reading of the
-  latest one in ``killer_cancelled_after_kill``. At a fixed latency such a
-  loser cannot be reprieved, because its slot leaves before the killer's
-  fate is known.
-- A record also names better candidates that are themselves dead, since it
-  is written whether or not the better candidate wins its own duel. Such a
-  loser needs those candidates late-killed as well.
-- An entry beaten after phase 0 of BX ``stamp + 29``, which needs a killer
-  at least 2 BX newer or a verdict in a phase 1 cycle, is sent as well. The
-  last look counts it in ``filter_kill_misses``.
+  candidate read dead at its handoff that is live again within 9 BX in
+  ``revived_after_handoff``. At a fixed latency such a loser cannot be
+  reprieved, because its slot leaves before the killer's fate is known.
+- A late kill raised in the cycle before a reading reaches that reading
+  through two candidates, the killed one and one it beats or is beaten by.
+  A revived candidate that must in turn end a third one's validity shows
+  this one cycle later, and so on.
+- A candidate accepted after phase 0 of BX ``stamp + 28``, which needs a
+  killer at least 2 BX newer or a candidate in a phase 1 cycle, is not
+  seen by the reading, and the loser is sent as well. The last look counts
+  it in ``filter_kill_misses``.
 - With more than one candidate per BX a slot can be written again before
-  the loser's handoff, and the loser is then sent.
-- The history keeps a late-killed winner and not the reprieved loser, so a
-  later candidate can duel the wrong one. This gives an extra primitive or
-  a loss.
+  the loser's handoff. The entries that its old entry beat keep their
+  state, and the item of the old entry gets no further late-kill answer.
 
 An extra primitive that is better than another item of its slot takes the
 slot from it, so that item is lost. A loser and its killer with the same
@@ -250,17 +229,16 @@ same 89-bit item to the global coordinates.
    * - ``late_drops``
      - candidates refused at the deadline
    * - ``killed_on_entry``
-     - accepted candidates that lost their duel
+     - accepted candidates that do not survive their first replay step and
+       are not late-killed
    * - ``entries_killed``
-     - history entries killed by a newer candidate
+     - live candidates that stop being live without a late kill of their own
    * - ``expired``
-     - entries invalidated by age
+     - entries that stop being present by age
 
-The model also counts ``reprieved`` (handoff readings of a held loser
-that is reprieved), ``reprieves_blocked`` and
-``killer_cancelled_after_kill`` (see Limits), which have no counter in the
-RTL. It counts only readings that decide a handoff, that is of held items
-that the late-kill table does not name.
+The model also counts ``reprieved`` (handoff readings of a held item that
+was read dead before and is live) and ``revived_after_handoff`` (see
+Limits), which have no counter in the RTL.
 
 Two-chamber selection
 ---------------------

@@ -31,8 +31,8 @@ both kept items are cancelled, is described below.
 The item fields can sit in distributed RAM in two banks, each with one
 read port at the input's address, for the comparison, and one at the
 handoff or last-look address. A bit per entry names the bank of the best
-item. In phi one more read port per bank gives the ``cid`` of the handoff
-or last-look entry for the filter reading.
+item. In phi the ``cid`` of both addresses is read as well, for the chamber
+filter's answers.
 
 An item is better than another when its quality is higher, or the qualities
 are equal and its ``chi2`` is lower. On a tie the item that reached the
@@ -66,21 +66,24 @@ this order:
    If the entry holds fewer than two live items the input item joins them,
    in the bank of an item that is not live where there is one, and that
    item is cancelled (``late_cancels``). Otherwise the input replaces the
-   runner-up if it is better, and the worse of the two is dropped
-   (``slot_drops``). The best item is then the better of the two live
-   items.
+   item that ranks lower if it ranks higher, and the other of the two is
+   dropped (``slot_drops``). Items rank by the item order above, except
+   that in phi an item that the chamber filter read dead in the previous
+   cycle ranks below every item that it did not. The best item is then the
+   better of the two live items by the item order.
 5. In phi the chamber filter is read (see the chamber filter section) about
    every item of the entry of the next cycle's handoff or last look, after
-   the write of step 4, on the filter's history at the start of this cycle
-   and the late-kill records of this cycle. The reading for the handoff of
-   stamp s is therefore made in phase 1 of BX s + 29, the last input cycle
-   for the slot, and covers an item written in that cycle.
+   the write of step 4, on the replay at the start of this cycle. The
+   reading for the handoff of stamp s is therefore made in phase 1 of BX
+   s + 29, the last input cycle for the slot, and covers an item written in
+   that cycle.
 
 The table is asked about the entry's held items one cycle ahead of the
 input, like the input item, so it answers for the records of the input
 cycle. An item written to the same entry in the cycle ahead is not yet in
 the RAM that the ids are read from, and the answer for the previous input
-item stands in for its bank.
+item stands in for its bank. In phi the chamber filter's late-kill bits
+answer in place of the table, by ``cid``, at the same points and cycles.
 
 A third item can still be lost when it is dropped beside two live items
 and both are cancelled after that, before the handoff. The handoff counts
@@ -120,9 +123,16 @@ BX s + 32.
    * - ``item_valid``, ``item``
      - 1, 79
      - primitive item from the global coordinates
-   * - ``look_cids``, ``look_input``, ``filter_records``
-     - 2 × 5, 2, 3 × 18
-     - phi filter reading, tied off in theta (see the back-end RTL)
+   * - ``filter_occupied``, ``filter_high``, ``filter_alive``, ``filter_named``
+     - 4 × 16
+     - phi chamber filter by slot, tied off in theta (see the chamber filter
+       section)
+   * - ``filter_occupied_next``, ``filter_high_next``, ``filter_named_next``
+     - 3 × 16
+     - the same for the next cycle
+   * - ``arriving_valid``, ``arriving_cid``
+     - 1, 5
+     - ``cid`` of the next cycle's input item, phi
    * - ``slot_valid``
      - 1
      - asserted in the phase 1 cycle of every BX
@@ -146,19 +156,18 @@ cycle v when it is set, it was written before v, its generation equals
 ``id[6:5]``, and ``core_bx - record_bx`` modulo 64 is below 48. The set
 bit is cleared when that age reaches 48, so a record never wraps round.
 
-The table is read at four points: the entry of the chamber filter or of the
-two-chamber selection, and the input, handoff and last look of the
-scheduler. An item carries the ids of its segments (``id0``, ``id1``,
-``uses``), so each reading is two lookups by id, and the answer is set when
-either names its segment. The input reads the table for the input item and
-for the two held items of its entry. The handoff and the last look
-alternate, so they share one reading for each of the entry's two items,
-which is made one cycle ahead and sees the records of that cycle. An item
-written in that cycle to the same entry has passed the same records at the
-input. In phi the filter reading of step 5 asks the table about the
-recorded better sharers of the entry's two items and of an item written in
-the reading's cycle. These three queries are set only when every recorded
-id is named.
+In theta the table is read at four points: the entry of the two-chamber
+selection, and the input, handoff and last look of the scheduler. An item
+carries the ids of its segments (``id0``, ``id1``, ``uses``), so each
+reading is two lookups by id, and the answer is set when either names its
+segment. The input reads the table for the input item and for the two held
+items of its entry. The handoff and the last look alternate, so they share
+one reading for each of the entry's two items, which is made one cycle
+ahead and sees the records of that cycle. An item written in that cycle to
+the same entry has passed the same records at the input. In phi the table
+answers the chamber filter's entry alone. Every later phi item is a
+candidate in the filter's history, whose late-kill bits answer the
+scheduler by ``cid``.
 
 We chose the table over checking every held item in every cycle because of
 the cost. Per group, the chamber filter's history, the global coordinates'
@@ -167,8 +176,10 @@ selects one bit and one generation out of the 32-slot vectors, about 60
 LUT4s, so checking them all would take several thousand LUT4s per group.
 The table takes 288 flip-flops per stream, one age comparison per record,
 two lookups per query and, for the queries made one cycle ahead, one copy
-of the records as they will stand in the next cycle. Each group asks ten
-queries in phi and eight in theta.
+of the records as they will stand in the next cycle. Each group asks one
+query in phi and eight in theta. The chamber filter's late-kill bits cost
+two 32-way selections per history slot, which the phi image can afford for
+its 16 slots.
 
 The memory of 48 BX is chosen between two bounds:
 
