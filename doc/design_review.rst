@@ -385,8 +385,8 @@ after the theta image had been placed and routed.
      - model tests (both orders, either killer late-killed); back-end
        vectors; ``tb/unit/filter_port`` (sharers set, five orders)
      - pass; the eight sharers cases in which both better candidates of
-       one segment are late-killed fail and are listed as known misses
-       (README known issue 32)
+       one segment are late-killed failed with the record and pass since
+       the replay of row 33
    * - 32
      - The exact kill path of rows 30 and 31 costs area and the shell
        regions cost crossings: each phi back end grew from 5,641 to 6,776
@@ -407,6 +407,57 @@ after the theta image had been placed and routed.
        but ``core_clk`` on seed 1 falls to 76.36 MHz through the
        falling-edge sample; phi at 98.6% does not legalise; the phi area
        and theta ``core_clk`` stay open (README known issues 1, 2, 25)
+   * - 33
+     - In phi, L (six hits, stamp s, SL1 a, SL3 b) loses to K1 (seven hits,
+       SL1 a, SL3 c) and K2 (seven hits, stamp s + 1, SL1 a, SL3 e) shares a
+       as well. A late kill of c and e at phase 0 of s + 27 leaves every
+       slot empty, because the record's over bit blocks the reprieve.
+     - S
+     - The filter keeps, per slot, which older candidates share a segment
+       with it and which of them are better, and a late-kill bit, and
+       replays the history in entry order without the late-killed
+       candidates (chamber filter section, Replay). There is no record to
+       fill up.
+     - model tests and ``tb/unit/filter_port`` CHAINS set (two and three
+       better sharers of one segment, every subset late-killed, both
+       mirrors); the sharers set's eight former misses; back-end vectors
+     - pass
+   * - 34
+     - In phi, L (stamp s) dies to K2 (stamp s - 1, SL1 d, SL3 b); Kx
+       (stamp s + 1, SL1 a, SL3 c) beats L on a but dies to K0 (stamp
+       s - 1, SL1 x, SL3 c). A late kill of d leaves L dead, because its
+       record names Kx, which is itself dead.
+     - S
+     - The replay of row 33: a better sharer ends L's validity only when it
+       survives its own entry, which Kx does not while K0 lives.
+     - model tests and CHAINS set (both mirrors, and the reverse case with
+       x late-killed as well, where Kx comes out and L does not)
+     - pass
+   * - 35
+     - In phi, L1 and L2 (stamp s) lose to K1 and K2 before C (stamp s,
+       worse than both) reaches the scheduler. C is dropped as the third
+       item of the slot and both losers are cancelled at the handoff, so
+       stamp s leaves empty.
+     - S
+     - The scheduler reads the filter's replay by ``cid`` at its input, and
+       an item read dead ranks below every item that is not, so C takes a
+       loser's bank.
+     - model tests and CHAINS set (older and newer killers, and C first
+       with older killers)
+     - pass; with C first and newer killers both losers are still live when
+       the second arrives and C is dropped, the third-item loss of the
+       output section (eight listed CHAINS misses, model tests marked as
+       expected failures)
+   * - 36
+     - In phi, K1 beats L (stamp s, SL3 b), M (stamp s + 1, worse than L)
+       shares b and enters while L is invalid. A late kill of K1's other
+       segment reprieves L, and M comes out beside it.
+     - S
+     - The replay of row 33: with K1 gone L stays valid and M dies at its
+       entry, in the replay of every later cycle.
+     - model tests and CHAINS set (K1 before or after L, M of stamp s - 1,
+       s and s + 1, both mirrors)
+     - pass
 
 Changes after the review
 ------------------------

@@ -228,6 +228,8 @@ same 89-bit item to the global coordinates.
      - candidates refused because the late-kill table names a segment
    * - ``late_drops``
      - candidates refused at the deadline
+   * - ``entered``
+     - candidates accepted
    * - ``killed_on_entry``
      - accepted candidates that do not survive their first replay step and
        are not late-killed

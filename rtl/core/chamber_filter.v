@@ -142,31 +142,11 @@ module chamber_filter (
     reg  [H-1:0]    newest_below;            // slot n at or below the newest slot
 
     // Relations, column n written when slot n is: row m is set when the entry
-    // of slot m was present then, shares a segment with the occupant of n and
-    // is not worse (beats) or is worse (loses). A bit is meaningful while the
+    // of slot m was present then and shares a segment with the occupant of n
+    // (shared), and also is not worse (beats). A bit is meaningful while the
     // entry of slot m is older than that of slot n.
-    reg  [H-1:0]    beats [0:H-1];           // beats[n][m]
-    reg  [H-1:0]    loses [0:H-1];
-
-    function [3:0] distance;
-        input integer slots;
-        begin
-            distance = slots[3:0];
-        end
-    endfunction
-
-    // Distance to the first killer, 15 when there is none or it is the
-    // farthest slot
-    function [3:0] first_killer;
-        input [H-2:0] killers;
-        integer k;
-        begin
-            first_killer = 4'd15;
-            for (k = H - 2; k >= 0; k = k - 1)
-                if (killers[k])
-                    first_killer = k[3:0] + 4'd1;
-        end
-    endfunction
+    reg  [H-1:0]    shared [0:H-1];          // shared[n][m]
+    reg  [H-1:0]    beats  [0:H-1];
 
     // The thermometer of the newest slot gives the entry order of two slots.
     function older;
@@ -232,7 +212,7 @@ module chamber_filter (
     // it. Taking only newer entries that beat it keeps a revived entry from
     // waiting a cycle for the worse ones it kills.
     wire [H-1:0] killer [0:H-1];             // killer[m][n]: n is newer, beats m, survives
-    wire [3:0]   reach_of [0:H-1];           // slots after m up to its first killer, 0 if m does not survive
+    wire [H-1:0] valid_at [0:H-1];           // valid_at[n][m]: m is valid when n enters, late kills aside
     wire [H-1:0] surv_next, alive;
 
     generate
@@ -241,37 +221,40 @@ module chamber_filter (
                 if (f == g) begin : self
                     assign killer[f][g] = 1'b0;
                 end else begin : other
-                    assign killer[f][g] = loses[g][f] && older(f, g, newest_below) && surv[g];
+                    assign killer[f][g] = shared[g][f] && !beats[g][f] && older(f, g, newest_below) && surv[g];
+                end
+            end
+        end
+
+        // The killers of m between m and n in the cyclic slot order
+        for (e = 0; e < H; e = e + 1) begin : entering
+            for (f = 0; f < H; f = f + 1) begin : older_entry
+                if (f == e) begin : self
+                    assign valid_at[e][f] = 1'b0;
+                end else begin : other
+                    wire [H-1:0] between;
+
+                    for (g = 0; g < H; g = g + 1) begin : slot_between
+                        assign between[g] = ((g - f + H) % H) != 0 && ((g - f + H) % H) < ((e - f + H) % H);
+                    end
+
+                    assign valid_at[e][f] = surv[f] && !(|(killer[f] & between));
                 end
             end
 
-            // The killers in the cyclic slot order from m on, the first one
-            // at distance 1
-            wire [H-2:0] in_order;
+            wire [H-1:0] earlier;
 
-            for (g = 1; g < H; g = g + 1) begin : after
-                assign in_order[g-1] = killer[f][(f + g) % H];
-            end
-
-            assign reach_of[f] = surv[f] ? first_killer(in_order) : 4'd0;
-        end
-
-        for (e = 0; e < H; e = e + 1) begin : entering
-            // Older entry m is still valid when n enters if its first killer
-            // is no nearer than n in the cyclic slot order.
-            wire [H-1:0] reach;
-
-            for (f = 0; f < H; f = f + 1) begin : older_entry
+            for (f = 0; f < H; f = f + 1) begin : order
                 if (f == e) begin : self
-                    assign reach[f] = 1'b0;
+                    assign earlier[f] = 1'b0;
                 end else begin : other
-                    assign reach[f] = beats[e][f] && older(f, e, newest_below)
-                                      && reach_of[f] >= distance((e - f + H) % H);
+                    assign earlier[f] = older(f, e, newest_below);
                 end
             end
 
             // The late kills of this cycle come last, so they meet one
             // AND-OR tree of the history's own registers.
+            (* keep *) wire [H-1:0] reach = beats[e] & valid_at[e] & earlier;
             wire beaten = |(reach & ~hit);
 
             assign surv_next[e] = !slot[e] && (frozen[e] ? surv[e] && !hit[e]
@@ -306,8 +289,8 @@ module chamber_filter (
                 history_key[15*i +: 15] <= s1_key;
                 history_stamp[5*i +: 5] <= s1_stamp;
                 high[i]                 <= s1_cid[4];
+                shared[i]               <= sharing;
                 beats[i]                <= sharing & ~better;
-                loses[i]                <= sharing & better;
                 frozen[i]               <= beaten_by_old;
                 stale0[i]               <= item_stale[0] || same_slot(released_valid[0], released_ids[6:0], s1_id0);
                 stale1[i]               <= item_stale[1] || same_slot(released_valid[1], released_ids[13:7], s1_id1);

@@ -227,26 +227,29 @@ module output_scheduler #(
 
             reg  [1:0] dead_bank, held_named_q, in_dead_q;
             reg        written_named_q, written_dead_q, input_named_q, input_dead_q;
+            wire [1:0] ram_dead  = {dead_of(filter_occupied, filter_high, filter_alive, in_tag1),
+                                    dead_of(filter_occupied, filter_high, filter_alive, in_tag0)};
+            wire       item_dead = dead_of(filter_occupied, filter_high, filter_alive, in_cid);
 
             always @(posedge clk) begin
-                dead_bank       <= {holds(look_tag1) && !pick(filter_alive, look_tag1[3:0]),
-                                    holds(look_tag0) && !pick(filter_alive, look_tag0[3:0])};
-                held_named_q    <= {holds_next(in_tag1) && pick(filter_named_next, in_tag1[3:0]),
-                                    holds_next(in_tag0) && pick(filter_named_next, in_tag0[3:0])};
-                in_dead_q       <= {holds(in_tag1) && !pick(filter_alive, in_tag1[3:0]),
-                                    holds(in_tag0) && !pick(filter_alive, in_tag0[3:0])};
-                written_named_q <= holds_next(in_cid) && pick(filter_named_next, in_cid[3:0]);
-                written_dead_q  <= holds(in_cid) && !pick(filter_alive, in_cid[3:0]);
-                input_named_q   <= !rst && arriving_valid && holds_next(arriving_cid)
-                                   && pick(filter_named_next, arriving_cid[3:0]);
-                input_dead_q    <= holds(arriving_cid) && !pick(filter_alive, arriving_cid[3:0]);
+                dead_bank       <= {dead_of(filter_occupied, filter_high, filter_alive, look_tag1),
+                                    dead_of(filter_occupied, filter_high, filter_alive, look_tag0)};
+                held_named_q    <= {named_of(filter_occupied_next, filter_high_next, filter_named_next, in_tag1),
+                                    named_of(filter_occupied_next, filter_high_next, filter_named_next, in_tag0)};
+                in_dead_q       <= ram_dead;
+                written_named_q <= named_of(filter_occupied_next, filter_high_next, filter_named_next, in_cid);
+                written_dead_q  <= item_dead;
+                input_named_q   <= !rst && arriving_valid
+                                   && named_of(filter_occupied_next, filter_high_next, filter_named_next,
+                                               arriving_cid);
+                input_dead_q    <= dead_of(filter_occupied, filter_high, filter_alive, arriving_cid);
             end
 
             assign input_named    = input_named_q;
             assign held_answer    = held_named_q;
             assign written_answer = written_named_q;
-            assign look_answer    = {holds(look_tag1) && pick(filter_named, look_tag1[3:0]),
-                                     holds(look_tag0) && pick(filter_named, look_tag0[3:0])};
+            assign look_answer    = {named_of(filter_occupied, filter_high, filter_named, look_tag1),
+                                     named_of(filter_occupied, filter_high, filter_named, look_tag0)};
             assign look_dead      = (look_forward & {2{written_dead_q}}) | (~look_forward & dead_bank);
             assign held_dead      = (in_forward & {2{written_dead_q}}) | (~in_forward & in_dead_q);
             assign input_dead     = input_dead_q;
@@ -261,26 +264,22 @@ module output_scheduler #(
         end
     endgenerate
 
-    function holds;
-        input [4:0] cid;
+    // The slot vectors are arguments, so that a continuous assignment that
+    // calls the function follows them in every simulator. A slot that holds
+    // another cid answers for nobody.
+    function dead_of;
+        input [15:0] occupied_slots, high_slots, alive_slots;
+        input [4:0]  cid;
         begin
-            holds = filter_occupied[cid[3:0]] && filter_high[cid[3:0]] == cid[4];
+            dead_of = occupied_slots[cid[3:0]] && high_slots[cid[3:0]] == cid[4] && !alive_slots[cid[3:0]];
         end
     endfunction
 
-    // The answers for the next cycle take the slots as they will stand then.
-    function holds_next;
-        input [4:0] cid;
+    function named_of;
+        input [15:0] occupied_slots, high_slots, named_slots;
+        input [4:0]  cid;
         begin
-            holds_next = filter_occupied_next[cid[3:0]] && filter_high_next[cid[3:0]] == cid[4];
-        end
-    endfunction
-
-    function pick;
-        input [15:0] vector;
-        input [3:0]  at;
-        begin
-            pick = vector[at];
+            named_of = occupied_slots[cid[3:0]] && high_slots[cid[3:0]] == cid[4] && named_slots[cid[3:0]];
         end
     endfunction
 
