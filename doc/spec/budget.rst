@@ -173,20 +173,16 @@ against 80,610 and 61,839 for bbd6b4d. FFs were allowed to grow where they
 replaced logic, because the image has about 22,000 FF sites free and the
 logic cells are what the router runs short of (run record "Phi image, third
 place-and-route round"). Every unit is still above the customer's estimate,
-the ghost filter and the phi back end by the most. The kill-path repairs
-since then (runner-up, held-item queries, kill lanes) took the back ends
-to 5,641 LUT4 (phi) and 3,824 LUT4 (theta) out of context at efef559,
-and the images of 2907dbd pack to 81,858 logic cells in phi (97.9%) and
-57,636 in theta (68.9%) (run records "Phi image, sixth place and route"
-and "Theta image, eighth place and route"). The scheduler's filter
-readings, which replace the kill lanes, took the phi back end to 6,776
-LUT4, and the filter's records in distributed RAM and the tile lookups of
-the late-kill table brought it back to 5,856 (section Chamber back end
-RTL). With them and the matcher and refit cuts of the fourth round
-(section Matcher and refit RTL), the images of 82a5670 pack to 82,479
-logic cells in phi (98.6%) and 56,783 in theta (67.9%) (run records "Phi
-image, seventh place and route" and "Theta image, tenth place and
-route").
+the ghost filter and the phi back end by the most. Since fce6267 the
+scheduler keeps a runner-up per entry and asks about the held items, and
+the phi scheduler takes its late-kill answers and dead readings from the
+chamber filter's replay. The theta back end took 3,632 LUT4 out of context
+at 4c1aeab (section Chamber back end RTL). The phi back end's figure with
+the replay is not yet final. With the matcher and refit cuts of the fourth
+round (section Matcher and refit RTL), the images of 82a5670, before the
+replay, pack to 82,479 logic cells in phi (98.6%) and 56,783 in theta
+(67.9%) (run records "Phi image, seventh place and route" and "Theta
+image, tenth place and route").
 
 nextpnr adds a feed-in cell of two LUTs to every carry chain that starts
 from a constant carry, and a feed-out cell to every chain whose top carry
