@@ -192,10 +192,10 @@ Every history slot keeps its state in flip-flops:
    * - ``named``, ``stale0``, ``stale1``
      - 1, 1, 1
      - late-killed, SL1 or SL3 id no longer names the segment
-   * - ``beats[n]``, ``loses[n]``
+   * - ``shared[n]``, ``beats[n]``
      - 16, 16
      - bit m: the entry of slot m shared a segment with the candidate of
-       slot n when n was written, and was not worse or was worse
+       slot n when n was written, and also was not worse
    * - ``surv``, ``frozen``
      - 1, 1
      - survives its entry, takes no further replay step
@@ -237,13 +237,15 @@ Replay
 ``surv`` is advanced by one step in every cycle, from the registers of the
 cycle. For every pair of slots the step forms:
 
-- ``killer[m][n]``, set when slot n is newer than slot m, beat it
-  (``loses[n][m]``) and survives,
-- ``reach_of[m]``, the distance in slot order from m to its first killer,
-  15 when there is none and 0 when m does not survive,
-- ``reach[f]`` for slot e, set when slot f is older than e, beat it
-  (``beats[e][f]``) and ``reach_of[f]`` is not below the distance from f to
-  e, so that f was still valid when e entered.
+- ``killer[m][n]``, set when slot n is newer than slot m, shares a segment
+  with it without being worse (``shared[n][m]`` and not ``beats[n][m]``)
+  and survives,
+- ``valid_at[e][f]``, set when slot f survives and none of its killers lies
+  strictly between f and e in slot order, so that f was still valid when e
+  entered (a fixed mask of the slots between f and e per pair),
+- ``reach[f]`` for slot e, set when slot f is older than e, beats it
+  (``beats[e][f]``) and ``valid_at[e][f]`` is set. It is kept as a net of
+  its own, which kept synthesis from folding the late kills into it.
 
 Slot e is ``beaten`` when a slot in ``reach`` is not hit in this cycle. The
 late kills of the cycle meet the registered terms only in that last AND-OR
