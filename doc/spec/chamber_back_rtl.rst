@@ -208,10 +208,10 @@ older than slot n.
 The compare stage compares the registered item's SL1 and SL3 ids with
 those of every slot and its key with every slot's key on a carry chain
 (``better`` is set when the item's key is strictly higher). A slot takes
-part when it is present and does not age out in this cycle. The item's
-slot is left out of the column, and its old entry is compared with the item
-only for ``frozen`` (below). The ids and key are written at the end of the
-cycle, so the candidate behind compares with them without a bypass.
+part when it is present, does not age out in this cycle and is one of the
+``W`` slots before the item's own. The ids and key are written at the end
+of the cycle, so the candidate behind compares with them without a
+bypass.
 
 Late-kill bits
 ^^^^^^^^^^^^^^
@@ -252,12 +252,13 @@ otherwise set when the slot is occupied, neither named nor hit, and not
 beaten. A frozen slot keeps its ``surv`` and loses it only to a hit. A slot
 is live (``alive``) when it survives and has no killer.
 
-The old entry of the slot being written still duels on the state of this
-cycle. If it takes part, shares a segment with the candidate, is live and
-is not worse, the slot is written frozen with ``surv`` clear, so the
-candidate never survives. Every occupied slot whose column has the old
-entry's bit set in ``beats`` is frozen from then on, so that the new
-occupant of that slot does not change its past.
+A column takes only the rows of the ``W`` = 10 slots before its own in slot
+order, so the pairs of the replay that can be set are fixed by the slot
+numbers, and synthesis leaves out the other 80 of the 240. The old entry of
+the slot being written is 16 candidates older and takes no relation. Every
+occupied slot whose column has the old entry's bit set in ``beats`` is
+frozen from then on, so that the new occupant of that slot does not change
+its past.
 
 Every candidate enters at most 27 BX after its stamp and is written one
 cycle later, so a present entry is 1 to 32 BX old at every phase 0 and 1

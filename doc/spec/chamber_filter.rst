@@ -41,12 +41,18 @@ History
 
 Each slot holds its candidate's SL ids, ``quality``, ``chi2``, ``stamp`` and
 ``cid``, a present bit, a late-kill bit and one stale bit per id. When a
-candidate is written to slot n, every present entry m that shares its SL1 id
-or its SL3 id is recorded in column n: as better when its quality is higher,
-or the qualities are equal and its ``chi2`` is lower or equal, and as worse
+candidate is written to slot n, every present entry m among the 10
+candidates accepted before it that shares its SL1 id or its SL3 id is
+recorded in column n: as better when its quality is higher, or the
+qualities are equal and its ``chi2`` is lower or equal, and as worse
 otherwise. On a full tie the older candidate is better. A recorded bit
 counts while the entry of slot m is older than that of slot n, which the
 slot order tells from the newest slot.
+
+A present entry is at most 9 BX past its entry, since it entered at least
+23 BX after its stamp and leaves at 32, so with one candidate per BX every
+present entry is among the 10 before. The window keeps the replay's pairs
+of slots to 160 of 240.
 
 At phase 0 of every BX an entry stops being present once ``core_bx -
 stamp``, modulo 64, is 32 or more. An entry that is not present takes part
@@ -87,9 +93,7 @@ the previous cycle:
   one step per cycle, so a late kill raised in cycle k is seen through a
   chain of n candidates in the reading of cycle k + n - 1 at the latest.
 - When a slot is written, every entry that its old entry beat keeps its
-  survival bit from then on, unless a late kill names it. If the old entry
-  is still present, valid and better than the candidate that takes its
-  slot, that candidate never survives.
+  survival bit from then on, unless a late kill names it.
 
 The scheduler's reading of ``cid`` in cycle v answers from the bits at the
 start of v. The candidate is dead when the slot still holds it (its
@@ -163,6 +167,8 @@ and 27 BX at the latest.
 - With more than one candidate per BX a slot can be written again before
   the loser's handoff. The entries that its old entry beat keep their
   state, and the item of the old entry gets no further late-kill answer.
+  A present entry more than 10 candidates back then takes no part in a
+  new candidate's duel.
 
 An extra primitive that is better than another item of its slot takes the
 slot from it, so that item is lost. A loser and its killer with the same

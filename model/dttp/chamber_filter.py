@@ -5,6 +5,7 @@ from . import global_coords, refit
 from .scheduler import in_time
 
 HISTORY = 16
+WINDOW = 10                           # a candidate's relations reach this many entries back
 CID_BITS = 5
 EXPIRY_BX = 32
 LATENCY = 1 + global_coords.LATENCY   # input to scheduler input
@@ -237,25 +238,18 @@ class ChamberFilter(Unit):
             slot = new["cid"] % HISTORY
             relations = {}
             for n, entry in enumerate(self.slots):
-                if n == slot or entry is None or not entry["present"] or expiring[n]:
+                if n == slot or entry is None or not entry["present"] or expiring[n] \
+                        or new["serial"] - entry["serial"] > WINDOW:
                     continue
                 if entry["ids"][0] == new["ids"][0] or entry["ids"][1] == new["ids"][1]:
                     relations[entry["serial"]] = not strictly_better(new, entry)
             old = self.slots[slot]
-            # The old entry of the slot still duels, on its state in this cycle.
-            beaten_by_old = old is not None and old["present"] and not expiring[slot] \
-                and snapshot["alive"][slot] and not strictly_better(new, old) \
-                and (old["ids"][0] == new["ids"][0] or old["ids"][1] == new["ids"][1])
-            if old is not None and old["present"] and not expiring[slot] and snapshot["alive"][slot] \
-                    and not beaten_by_old \
-                    and (old["ids"][0] == new["ids"][0] or old["ids"][1] == new["ids"][1]):
-                self.losers.add(old["serial"])
             if old is not None:
                 for n in range(HISTORY):
                     if n != slot and self.relations[n].get(old["serial"]) and self._occupant(
                             self.slots[n]["serial"]):
                         self.frozen[n] = True
-            self.frozen[slot] = beaten_by_old
+            self.frozen[slot] = False
             self.slots[slot] = dict(new, present=True)
             self.relations[slot] = relations
             named_next[slot] = new["named"] or any(

@@ -121,7 +121,7 @@ def test_one_loser_per_shared_segment():
 
 # REFERENCE: ONE CANDIDATE AT A TIME
 
-def reference_survivors(entered, history=16, expiry=32, delay=2):
+def reference_survivors(entered, window=cf.WINDOW, expiry=32, delay=2):
     """entered: list of (cycle, item) in entry order. Returns the set of entry
     numbers that never lose a duel."""
     alive = set()
@@ -130,7 +130,7 @@ def reference_survivors(entered, history=16, expiry=32, delay=2):
         # the last phase 0 before the verdict cycle decides expiry
         last_phase0_bx = verdict // 2 if verdict % 2 else verdict // 2 - 1
         sharing = []
-        for m in range(max(0, n - history), n):
+        for m in range(max(0, n - window), n):
             other = entered[m][1]
             if m not in alive or (last_phase0_bx - other["stamp"]) % 64 >= expiry:
                 continue

@@ -40,6 +40,7 @@ module chamber_filter (
 );
 
     localparam H = 16;
+    localparam W = 10;                         // relations reach this many slots back
     localparam [6:0] LAST_ENTRY_AGE = 7'd54;   // last arrival 59 less 5 cycles to the scheduler
 
     integer i, j;
@@ -218,7 +219,7 @@ module chamber_filter (
     generate
         for (f = 0; f < H; f = f + 1) begin : kills_of
             for (g = 0; g < H; g = g + 1) begin : by
-                if (f == g) begin : self
+                if (f == g || (g - f + H) % H > W) begin : apart
                     assign killer[f][g] = 1'b0;
                 end else begin : other
                     assign killer[f][g] = shared[g][f] && !beats[g][f] && older(f, g, newest_below) && surv[g];
@@ -229,7 +230,7 @@ module chamber_filter (
         // The killers of m between m and n in the cyclic slot order
         for (e = 0; e < H; e = e + 1) begin : entering
             for (f = 0; f < H; f = f + 1) begin : older_entry
-                if (f == e) begin : self
+                if (f == e || (e - f + H) % H > W) begin : apart
                     assign valid_at[e][f] = 1'b0;
                 end else begin : other
                     wire [H-1:0] between;
@@ -264,11 +265,18 @@ module chamber_filter (
     endgenerate
 
     // WRITE
-    // The old entry of the written slot still duels, on its state in this
-    // cycle: if it is valid and beats the candidate, the candidate never
-    // survives. Every entry that the old entry beat keeps its state from
-    // then on, so that the slot's new occupant does not change its past.
-    wire beaten_by_old = |(slot & (match0 | match1) & taking_part & ~better & alive);
+    // A candidate takes relations with the W slots before its own only. The
+    // old entry of its slot is 16 candidates older and never among them.
+    // Every entry that the old entry beat keeps its state from then on, so
+    // that the slot's new occupant does not change its past.
+    function [H-1:0] window;
+        input integer newer;
+        integer m;
+        begin
+            for (m = 0; m < H; m = m + 1)
+                window[m] = m != newer && (newer - m + H) % H <= W;
+        end
+    endfunction
 
     always @(posedge clk) begin
         if (rst) begin
@@ -289,9 +297,9 @@ module chamber_filter (
                 history_key[15*i +: 15] <= s1_key;
                 history_stamp[5*i +: 5] <= s1_stamp;
                 high[i]                 <= s1_cid[4];
-                shared[i]               <= sharing;
-                beats[i]                <= sharing & ~better;
-                frozen[i]               <= beaten_by_old;
+                shared[i]               <= sharing & window(i);
+                beats[i]                <= sharing & ~better & window(i);
+                frozen[i]               <= 1'b0;
                 stale0[i]               <= item_stale[0] || same_slot(released_valid[0], released_ids[6:0], s1_id0);
                 stale1[i]               <= item_stale[1] || same_slot(released_valid[1], released_ids[13:7], s1_id1);
             end else begin
