@@ -93,7 +93,7 @@ last commit.
 
 | Requirement or deliverable | State |
 |---|---|
-| Bit-exact model of every unit in both images, ROM generators, stimulus writer | met; 194 model tests pass |
+| Bit-exact model of every unit in both images, ROM generators, stimulus writer | met; 506 model tests, of which 498 pass and 8 are listed third-item misses (known issue 32) |
 | Top-level testbench against the model, both images | met; 33 of 33 runs pass, every slot compared bit for bit, every tx release checked for zeros until the first frame at the pattern phase |
 | Fixed pin-to-pin latency of 32 BX | met in simulation on every case run, after each domain's reset and after a BX clock loss; a group 0 that aligns after the supervisor's 2 ms time-out now aligns the counter, shown at unit level (known issue 33) |
 | Every unit's unit testbench, written apart from the unit | met for the links, BX buffers, time base, supervisor, SL front, SL fit, ghost filter, matcher with refit, refit proofs and back ends |
@@ -288,8 +288,10 @@ figures of `scripts/ooc.sh`.
     the real one; theta sends an extra three-hit primitive for about one
     muon in eight at 100 kHz of noise per cell.
 14. **Late-kill table:** if the same ghost-filter slot is late-killed twice
-    within about 25 BX, the first record is overwritten and a primitive
-    built on that segment is not cancelled. This is counted.
+    within about 25 BX, the first record is overwritten and a theta
+    primitive built on that segment is not cancelled. This is counted. In
+    phi only the chamber filter's entry asks the table; the filter keeps
+    the late kills of its own slots, which no second kill overwrites.
 15. **No spare cycle in the phi latency.** A pair issued at the matcher's
     deadline reaches the output scheduler in its last input cycle (0.5 BX
     of margin). The two BX-indexed crossings have 8.33 ns each; on the
@@ -436,30 +438,31 @@ figures of `scripts/ooc.sh`.
     table.
 32. **A killed item can still cost a live primitive, or send an extra
     one, in rare cases.** Each scheduler entry keeps the best item and a
-    runner-up, sends the runner-up when the best is cancelled at the
-    handoff, and asks the late-kill table about both held items whenever
-    an input arrives, so that an item the table already names frees its
-    bank. In phi the scheduler reads the chamber filter about both held
-    items in phase 1 of BX `stamp + 29` and cancels a loser there unless
-    every better candidate sharing a segment with it has been late-killed,
-    so any number of losers of one stamp is cancelled. What is left:
+    runner-up and sends the runner-up when the best is cancelled at the
+    handoff. In phi the chamber filter replays its history in every cycle
+    without the late-killed candidates, and the scheduler reads the replay
+    by `cid` at the handoff, at the last look and at its input, where an
+    item read dead ranks below every item that is not. What is left:
     - a third item for one slot, worse than both held items, is dropped
       and lost when both held items are cancelled after it arrived
-      (counted in `crowded_losses`);
+      (counted in `crowded_losses`); in phi this includes a live item that
+      arrives before two losers whose killers come later, eight cases of
+      the CHAINS set of `tb/unit/filter_port`, listed as known misses and
+      marked as expected failures in the model tests;
     - a phi killer with a later stamp that is late-killed after the
       loser's reading still costs the loser, at most 9 BX before the
-      killer's handoff (chamber filter chapter, Limits);
-    - a phi loser with two or more better candidates on one segment is
-      never reprieved, and one whose record names a better candidate that
-      is itself dead needs that one late-killed as well (the model counts
-      the first kind in `reprieves_blocked`); `tb/unit/filter_port` lists
-      its eight cases of the first kind, where both better candidates of
-      one segment are late-killed and the loser should leave, as known
-      misses;
-    - a phi loser beaten after phase 0 of BX `stamp + 29`, by a killer at
-      least 2 BX newer or by a verdict in a phase 1 cycle, which the refit
-      never produces, is sent as well; `tb/unit/filter_port` lists its
-      four cases of the second kind as known misses.
+      killer's handoff (counted in the model's `revived_after_handoff`);
+    - a late kill raised in the cycle before a phi reading reaches it
+      through two candidates, and through each further candidate of a
+      chain one cycle later;
+    - a phi loser beaten by a candidate accepted after phase 0 of BX
+      `stamp + 28`, by a killer at least 2 BX newer or by a candidate in a
+      phase 1 cycle, which the refit never produces, is sent as well;
+      `tb/unit/filter_port` lists four such cases as known misses;
+    - with more than one phi candidate per BX, which the refit never
+      produces, a filter slot can be written again while its item is
+      still in the scheduler, and a present entry more than 10 candidates
+      back takes no part in a duel (chamber filter chapter, Limits).
 33. **The late group-0 alignment is shown at unit level only.** The
     supervisor now goes back to the counter alignment when group 0 aligns
     after the 2 ms time-out, holding the core and tx in reset for the
