@@ -45,16 +45,21 @@ fi
 # cell that already has a shell region. The phi core needs nearly every
 # logic site outside the shell regions, so the phi image places without
 # them (README, known issues).
+# The theta image also moves the FFs that address a LUT RAM from inside
+# its tile before routing, because nextpnr does not repair hold
+# (constraints/ram_address_hold.py).
 if [ "$image" = PHI ]; then
     floorplans=(constraints/floorplan_phi.py)
+    pre_route=()
 else
     floorplans=(constraints/floorplan_shell.py constraints/floorplan_theta.py)
+    pre_route=(--pre-route constraints/ram_address_hold.py)
 fi
 pre_place=()
 for script in "${floorplans[@]}"; do
     pre_place+=(--pre-place "$script")
 done
-lpf_key=$(cat constraints/dttp.lpf "${floorplans[@]}" | sha256sum | cut -c1-8)
+lpf_key=$(cat constraints/dttp.lpf "${floorplans[@]}" "${pre_route[@]:1}" | sha256sum | cut -c1-8)
 placer=${PLACER:-static}
 flags_key=$( (echo "$placer ${extra[*]:-}"; for arg in "${extra[@]}"; do [ ! -f "$arg" ] || cat "$arg"; done) \
     | sha256sum | cut -c1-8)
@@ -62,7 +67,7 @@ run=$synth/seed$seed-$lpf_key-$flags_key
 mkdir -p "$run"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --lpf constraints/dttp.lpf --json "$synth/dttp_top.json" \
-    "${pre_place[@]}" \
+    "${pre_place[@]}" "${pre_route[@]}" \
     --placer "$placer" --seed "$seed" "${extra[@]}" \
     --report "$run/report.json" --detailed-timing-report \
     --write "$run/routed.json" --sdf "$run/routed.sdf" --textcfg "$run/dttp_top.config" \
