@@ -51,7 +51,6 @@ for group in range(4):
         ("time_base.core_count[%d]." % (18 + group), "link_in%d" % group),
         ("output_group[%d]." % group, "link_out%d" % group),
         ("time_base.tx_count[%d]." % group, "link_out%d" % group),
-        ("time_base.core_count[%d]." % (22 + group), "link_out%d" % group),
     ]
 RULES += [
     ("time_base.core_count[", "unit"),
@@ -291,6 +290,12 @@ def main():
         if needed > FILL_LIMIT * tiles:
             errors.append("region %s needs %d of its %d tiles for %d FF control sets, limit %.0f%%" % (
                 region, needed, tiles, control_sets, 100 * FILL_LIMIT))
+        # The theta placement legalised with 19 FF tiles beside 13 LUT RAM
+        # tiles in a region of 33 and never left legalisation with 23, so a
+        # tile that holds a LUT RAM is counted as taking no FF control set.
+        if needed + used[region]["TRELLIS_RAMW"] > tiles:
+            errors.append("region %s needs %d FF tiles and %d LUT RAM tiles of its %d" % (
+                region, needed, used[region]["TRELLIS_RAMW"], tiles))
     for region, (x0, y0, x1, y1) in RESERVED.items():
         print("  %-10s (%3d,%2d)-(%3d,%2d) reserved, no logic yet" % (region, x0, y0, x1, y1))
     print("shell regions: %d shell cells follow the core units they feed" % list(label.values()).count(FOLLOW))
