@@ -177,12 +177,15 @@ the ghost filter and the phi back end by the most. Since fce6267 the
 scheduler keeps a runner-up per entry and asks about the held items, and
 the phi scheduler takes its late-kill answers and dead readings from the
 chamber filter's replay. The theta back end took 3,632 LUT4 out of context
-at 4c1aeab (section Chamber back end RTL). The phi back end's figure with
-the replay is not yet final. With the matcher and refit cuts of the fourth
-round (section Matcher and refit RTL), the images of 82a5670, before the
-replay, pack to 82,479 logic cells in phi (98.6%) and 56,783 in theta
-(67.9%) (run records "Phi image, seventh place and route" and "Theta
-image, tenth place and route").
+at 4c1aeab (section Chamber back end RTL), and the phi back end with the
+replay 5,717 LUT4 at 49caa6c, with 115.17, 115.21 and 117.79 MHz on seeds
+1 to 3 (run record "Back ends out of context, chamber filter replay").
+With the matcher and refit cuts of the fourth round (section Matcher and
+refit RTL), the images of 82a5670, before the replay, packed to 82,479
+logic cells in phi (98.6%) and 56,783 in theta (67.9%) (run records "Phi
+image, seventh place and route" and "Theta image, tenth place and
+route"). The phi image of 1fe1eb9, with the replay, packs to 81,580 logic
+cells (97.5%) and 65,425 FFs.
 
 nextpnr adds a feed-in cell of two LUTs to every carry chain that starts
 from a constant carry, and a feed-out cell to every chain whose top carry

@@ -100,8 +100,8 @@ last commit.
 | Ghost filter equivalence with a one-segment reference | bounded check to 17 cycles at reduced size passes; unbounded proof open |
 | Register-bus and SDRAM protocols model-checked | met (`make model`, three rumur models, 17 planted faults caught) |
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
-| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and with the scheduler's filter readings and the filter records in distributed RAM (1000c9b) the back ends reach 113.99, 119.88 and 116.04 MHz (phi, 5,856 LUT4, seeds 1 to 3) and 114.81 MHz (theta, 3,632 LUT4, seed 1, with the tile lookups of 4c1aeab) (`runs/phi-back-ooc-2.md`); the matcher and refit reach 114.09 and 114.69 MHz (2,416 LUT) and 115.96 and 116.67 MHz (1,971 LUT) on seeds 1 and 2 after the kill tests in tile groups (`runs/phi-area-2.md`); the other units were not timed again with the folding |
-| Phi image fits the LFE5U-85F | logic fits, not placed: 82,479 logic cells (98.6%), 65,432 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 82a5670, 1.57 times the customer's estimate; no seed left strict legalisation with the chamber-pair halves in 76 minutes (`runs/phi-pnr-7.md`); at 97.9% (2907dbd) seeds 1 and 2 legalised (`runs/phi-pnr-6.md`) |
+| Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and with the chamber filter's replay (49caa6c) the phi back end reaches 115.17, 115.21 and 117.79 MHz (5,717 LUT4, seeds 1 to 3, `runs/phi-back-ooc-3.md`) and the theta back end 114.81 MHz (3,632 LUT4, seed 1, with the tile lookups of 4c1aeab, `runs/phi-back-ooc-2.md`); the matcher and refit reach 114.09 and 114.69 MHz (2,416 LUT) and 115.96 and 116.67 MHz (1,971 LUT) on seeds 1 and 2 after the kill tests in tile groups (`runs/phi-area-2.md`); the other units were not timed again with the folding |
+| Phi image fits the LFE5U-85F | logic fits: 81,580 logic cells (97.5%), 65,425 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 1fe1eb9, 1.56 times the customer's estimate and above the 71,870 of the RTL before the kill-path repairs (known issue 2); @@PHIPLACE |
 | Theta image fits the LFE5U-85F | 56,783 logic cells (67.9%) at 291bf63; with the shell regions and the grouping regions, all four seeds routed without `--timing-allow-fail`, `rx_clk`, `tx_clk`, `sys_clk` (168.15, 169.41, 174.98 and 159.85 MHz) and `bx_ref` met, **`core_clk` 76.36, 74.78, 74.62 and 71.10 MHz against 80**, seed 1 below the 77.71 MHz of 2907dbd (`runs/theta-pnr-10.md`; `runs/theta-pnr-8.md`; 76.26 to 68.66 MHz at 5fcb288, `runs/theta-pnr-9.md`) |
 | Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in six rounds (the fifth, at 97.9% with the halves, in `runs/phi-pnr-6.md`; the sixth, at 98.6%, did not legalise, `runs/phi-pnr-7.md`): at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
 | Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the four theta routes of 291bf63 every synchronizer is confirmed and every crossing of the image is within its bound, the `bx_ref` to `rx_clk` count and the shortest `bx_ref` to `core_clk` path among them; hold is met on seeds 2 and 3 and missed by 0.037 ns on seeds 1 and 4 (known issue 9) |
@@ -151,7 +151,7 @@ figures of `scripts/ooc.sh`.
    none of four seeds left strict legalisation in 76 minutes
    (`runs/phi-pnr-7.md`). Not tried: the model-changing area cuts of the units'
    chapters. No phi routing, timing, hold or crossing figure exists.
-2. **The phi image is 1.57 times the customer's estimate.** Three area
+2. **The phi image is 1.56 times the customer's estimate.** Three area
    rounds brought it from 213,531 logic cells (255% of the device) to
    80,610 (96.4%) at bbd6b4d, and a fourth round, which cut logic cells
    only and let FFs grow, to 71,203 (85.1%) and 60,983 FFs at f696232,
@@ -159,12 +159,12 @@ figures of `scripts/ooc.sh`.
    enable folding it is 70,886 logic cells (84.75%) at 7d91b96, and the
    registered late-kill answer of fce6267 adds about 900 LUT4. The
    kill-path repairs since then (the scheduler's runner-up and held-item
-   queries, and the chamber filter's better-sharer records read by the
-   scheduler at the handoff, see 32) take it to 82,479 logic cells
-   (98.6%), 65,432 FFs and 1,164 distributed-RAM write cells at 82a5670
-   (`runs/phi-pnr-7.md`), 1.57 times the estimate and 10,609 cells above
-   the 71,870 of the RTL before those repairs. Three attempts to win the
-   cells back at unchanged function have missed that figure:
+   queries, the chamber filter's records of 82a5670 and now its replay,
+   see 32) take it to 81,580 logic cells (97.5%), 65,425 FFs and 964
+   distributed-RAM write cells at 1fe1eb9 (`scripts/synth_pack.sh PHI`),
+   1.56 times the estimate and 9,710 cells above the 71,870 of the RTL
+   before those repairs. Four attempts to win the cells back have missed
+   that figure:
    - a search of the synthesized image for logic that could go
      (duplicates, kept registers, shared RAM read ports) found none
      (`runs/phi-area-1.md`);
@@ -174,27 +174,32 @@ figures of `scripts/ooc.sh`.
    - the late-kill lookups in tile groups (about 1,000 cells in phi) and
      the filter's records in distributed RAM and by slot took the phi
      back end from 6,776 to 5,856 LUT4 out of context
-     (`runs/phi-back-ooc-2.md`).
-   What limits it is the exact kill path: each phi back end is 5,856 LUT4
-   against 3,006 before the repairs, and the filter's two readings and
-   their received records are still its largest part. Every unit is
-   above its estimate; the specification's budget section has the
-   figures and each unit's chapter what limits it. A cut of the
-   grouping's compares over the two core phases (about 450 LUTs per SL)
-   needs the model's first path-finder step one cycle later, which cost
-   0.64 point of phi efficiency at a pileup of 0.05 per chamber per BX on
-   the specification's seed (0.21 point on average over eight seeds), so
-   it was not made. The refit could take its kill tests from the
-   matcher's alive flags (about 1,600 cells in phi), but a ghost filter
-   can give a slot to a new segment while the pair is in the refit, so
-   the outputs would change.
+     (`runs/phi-back-ooc-2.md`);
+   - the replay in place of the records, with the scheduler's late-kill
+     answers taken from the filter and relations reaching 10 candidates
+     back, took the back end to 5,717 LUT4 and the image from 82,479 to
+     81,580 logic cells (`runs/phi-back-ooc-3.md`).
+   What limits it is the exact kill path: each phi back end is 5,717 LUT4
+   against 3,006 before the repairs, of which the late-kill bits of the
+   16 history slots (two 32-way selections each) and the replay's 160
+   slot pairs are the largest parts. Every unit is above its estimate;
+   the specification's budget section has the figures and each unit's
+   chapter what limits it. A cut of the grouping's compares over the two
+   core phases (about 450 LUTs per SL) needs the model's first
+   path-finder step one cycle later, which cost 0.64 point of phi
+   efficiency at a pileup of 0.05 per chamber per BX on the
+   specification's seed (0.21 point on average over eight seeds), so it
+   was not made. The refit could take its kill tests from the matcher's
+   alive flags (about 1,600 cells in phi), but a ghost filter can give a
+   slot to a new segment while the pair is in the refit, so the outputs
+   would change.
 3. **Units over their estimate** (*unit*, seed 1, RTL of 03f900e):
    `sl_front_pair` 7,474 LUTs against 5,200 for two SLs (112.9 MHz);
    `sl_ghost_filter` 2,348 against 1,200, where the exact 32-slot compare
    alone needs about 1,500; `matcher` 2,416 and `chamber_refit` 1,971
    against 2,000 per chamber for both (seed 1 after the tile-group kill
-   tests, `runs/phi-area-2.md`); `chamber_back_phi` 5,856 against 1,200
-   (1000c9b, with the filter readings, `runs/phi-back-ooc-2.md`);
+   tests, `runs/phi-area-2.md`); `chamber_back_phi` 5,717 against 1,200
+   (49caa6c, with the filter's replay, `runs/phi-back-ooc-3.md`);
    `link_rx_logic` 931 against 800. The ghost filter keeps its
    96-bit payload in three EBRs against two in the architecture. The units'
    chapters list further cuts that need model changes, the largest being
