@@ -326,13 +326,13 @@ module tb_filter_port;
     localparam B1 = 8, B2 = 9, B3 = 10, B4 = 11, B5 = 12, B6 = 13;
     localparam K1 = 16, K2 = 17, K3 = 18, K4 = 19;
 
-    // FAST KILL OF A LATE-KILLED KILLER
+    // A LATE-KILLED KILLER
     // L (six hits, stamp s) enters in cycle enter_l and K (seven hits,
     // stamp s + k_stamp) in cycle enter_k. K shares L's SL3 segment
     // (shared 1) or its SL1 segment (shared 0). The kill of K's other
     // segment is raised in cycle kill, on the stream of that segment, or
     // of L's unshared segment (kind 1), or of K's segment with the next
-    // generation (kind 2). With a deferred loser, D (six hits, stamp s)
+    // generation (kind 2). With a second loser, D (six hits, stamp s)
     // enters in cycle 46 and a live J (seven hits, stamp s + 1) beats it
     // in cycle 50.
     task fast(input [8*64-1:0] case_name, input integer enter_l, input integer enter_k,
@@ -422,8 +422,8 @@ module tb_filter_port;
     // LOSERS OF ONE STAMP
     // Two losers L1 and L2 (six hits, stamp s) enter in BX s + 23 and
     // s + 24, and their killers K1 and K2 (seven hits, stamp s + 1) in
-    // BX s + 25 and s + 26. Every loser's kill is deferred, and all are due
-    // from phase 1 of BX s + 28. The better killer leaves in BX s + 33.
+    // BX s + 25 and s + 26. Both losers are dead at the handoff reading of
+    // stamp s. The better killer leaves in BX s + 33.
     task two_losers(input [8*64-1:0] case_name, input integer shared1, input integer shared2,
                     input [11:0] chi2_l1, input [11:0] chi2_l2, input [11:0] chi2_k1,
                     input [11:0] chi2_k2);
@@ -544,9 +544,9 @@ module tb_filter_port;
                 run_case(name);
             end
 
-            // A fast kill dropped. D1 and D2 (stamp s - 1) wait for their
-            // kills from J (stamp s - 1), which take port 0 in cycles 58 and
-            // 59. X (stamp s + 1, cycle 55) beats P1 by SL1 and P2 by SL3,
+            // Losers of three stamps. D1 and D2 (stamp s - 1) lose to J
+            // (stamp s - 1) before their reading in cycle 57. X (stamp
+            // s + 1, cycle 55) beats P1 by SL1 and P2 by SL3,
             // and Y (stamp s + 1, cycle 56) beats Q1 by SL1 and Q2 by SL3, all
             // of stamp s and due. Q2 is the best of them.
             for (trial = 0; trial < 4; trial = trial + 1) begin
@@ -562,7 +562,7 @@ module tb_filter_port;
                 candidate(56, A5, B6, 1, 7, 12'd200);
                 due_in(31, 6);
                 due_in(33, trial[0] ? 7 : 8);
-                $sformat(name, "fast kill dropped, trial %0d", trial);
+                $sformat(name, "losers of three stamps, trial %0d", trial);
                 run_case(name);
             end
         end

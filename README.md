@@ -105,7 +105,7 @@ last commit.
 | Theta image fits the LFE5U-85F | 56,783 logic cells (67.9%) at 291bf63; with the shell regions and the grouping regions, all four seeds routed without `--timing-allow-fail`, `rx_clk`, `tx_clk`, `sys_clk` (168.15, 169.41, 174.98 and 159.85 MHz) and `bx_ref` met, **`core_clk` 76.36, 74.78, 74.62 and 71.10 MHz against 80**, seed 1 below the 77.71 MHz of 2907dbd (`runs/theta-pnr-10.md`; `runs/theta-pnr-8.md`; 76.26 to 68.66 MHz at 5fcb288, `runs/theta-pnr-9.md`) |
 | Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in six rounds (the fifth, at 97.9% with the halves, in `runs/phi-pnr-6.md`; the sixth, at 98.6%, did not legalise, `runs/phi-pnr-7.md`): at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
 | Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the four theta routes of 291bf63 every synchronizer is confirmed and every crossing of the image is within its bound, the `bx_ref` to `rx_clk` count and the shortest `bx_ref` to `core_clk` path among them; hold is met on seeds 2 and 3 and missed by 0.037 ns on seeds 1 and 4 (known issue 9) |
-| CI (`make test`) | 19 checks; a clean clone of 2ce1d2d passed all 19 in 1,600 s (26 min 40 s) on a machine that also ran eight place-and-route jobs, set by the phi synthesis and pack (1,586 s), above the twenty minutes aimed at (known issue 30, `runs/ci-time-1.md`) |
+| CI (`make test`) | 19 checks; a clean clone of f0373d6 passed all 19 in 1,116 s (18 min 36 s) on a machine that also ran eight place-and-route jobs, set by the phi synthesis and pack (1,107 s) (known issue 30) |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
 | Shell in identical fixed regions in both images | met for theta: `scripts/pnr.sh` applies the regions to the theta image, and every theta placement since 73e0b4d legalised with them, all shell cells in their regions on every routed seed (12,203 at 291bf63); **open** for phi, whose core does not fit beside them (known issue 36) |
 | Full-size runs as one make target | built (`make release`); not yet run as a whole; the four theta seeds of 291bf63 routed and miss `core_clk`, and no phi seed routed (known issues 8 and 37) |
@@ -421,16 +421,17 @@ figures of `scripts/ooc.sh`.
     time-base copies, were written with the change rather than apart from
     it. The copy check failed on a planted difference in the count of
     copy 2 (run by hand, not in the planted-fault table).
-30. **CI takes about 27 minutes, not twenty.** The phi synthesis and pack
-    is the longest check (1,586 s in the last clean-clone run, of 1,600 s
-    in all, one core throughout), and every other check ends before it since the checks
-    start longest first within a budget of cores (`runs/ci-time-1.md`).
-    Yosys's `memory_libmap` takes 942 of the synthesis's 1,775 CPU
-    seconds, because it rebuilds its index of the flattened image after
-    each of the 328 memories it maps. Mapping the memories unit by unit
-    was about three times faster on the theta image but gave a different
-    netlist (16 fewer FFs, every cell name prefixed), so it is not used.
-    Yosys runs on one thread (see 21).
+30. **CI stays near twenty minutes only while the phi synthesis is
+    short.** A clean clone of f0373d6 passed all 19 checks in 1,116 s,
+    with the phi synthesis and pack the longest check (1,107 s, one core
+    throughout), on a machine that also ran eight place-and-route jobs.
+    The clean clone of 2ce1d2d took 1,600 s, 1,586 of them in the phi
+    synthesis and pack; the chamber filter's replay has fewer memories
+    for Yosys's `memory_libmap`, which rebuilds its index of the
+    flattened image after each memory it maps (`runs/ci-time-1.md`).
+    Mapping the memories unit by unit was about three times faster on the
+    theta image but gave a different netlist (16 fewer FFs, every cell
+    name prefixed), so it is not used. Yosys runs on one thread (see 21).
 31. **The bound on late-kill records against `id` reuse is checked on the
     model only.** The first item built on a segment that reuses an `id` is
     read at least 52 BX after the last kill of the old segment, above the
