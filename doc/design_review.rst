@@ -458,6 +458,24 @@ after the theta image had been placed and routed.
      - model tests and CHAINS set (K1 before or after L, M of stamp s - 1,
        s and s + 1, both mirrors)
      - pass
+   * - 37
+     - The repairs cost area and timing: the phi image of 82a5670 had
+       82,479 logic cells against 71,870 before the kill-path repairs, and
+       the theta routes of 291bf63 reached 76.36 MHz on the committed seed
+       against 77.71 at 2907dbd, with hold missed by 0.037 ns on LUT RAM
+       write addresses.
+     - M
+     - The filter's replay with relations 10 candidates back and the
+       scheduler's answers by ``cid`` replace the records and nine table
+       queries; each core count copy takes its own falling-edge sample; the
+       flow moves the FFs that address a LUT RAM out of its tile before
+       routing.
+     - Back-end out-of-context runs; run records of the twelfth theta and
+       eighth phi place and route.
+     - phi back end 5,717 LUT4 at 115 MHz and more on three seeds, the
+       image 81,580 logic cells, still above 71,870 and not placed; theta
+       hold and every crossing met, ``core_clk`` 80.37 MHz on seed 3 but
+       71.11 on the committed seed 1 (README known issues 1, 2, 25)
 
 Changes after the review
 ------------------------
