@@ -40,6 +40,7 @@ def checks():
         ("top-tests", "bash tb/top/run.sh --jobs 4", 1800, 4),
         ("reset-check-phi", "python3 scripts/reset_check.py PHI", 300, 1),
         ("routed-check", "python3 tests/routed_check.py", 600, 2),
+        ("ram-address-hold", "python3 tests/ram_address_hold.py", 900, 1),
         ("reset-check-theta", "python3 scripts/reset_check.py THETA", 300, 1),
         ("alu-map", "python3 tests/alu_map_check.py", 600, 1),
         ("figures-current", "python3 scripts/update_figures.py --check", 900, 3),

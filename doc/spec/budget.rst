@@ -251,7 +251,7 @@ to 124 and rows 2 to 93, less the EBR and multiplier rows 10, 22, 34, 46,
      - (122,47)-(124,57), (122,59)-(124,69), (122,71)-(124,81),
        (122,83)-(124,93)
      - ``output_group[g]`` (``core_to_link``, ``framer``), the group's tx
-       count and core-to-link count copies
+       count copy
      - 195
      - 117
      - 13
@@ -306,15 +306,21 @@ unused shell sites or a smaller core.
 A logic tile holds 8 LUT4, 8 FFs and one distributed-RAM write port. Its
 eight FFs share one clock and one LSR signal, with one inversion and one
 reset mode, so FFs that differ in any of these (an FF control set) never
-share a tile. Two limits hold in every region, and the floorplan script
-stops the run when either is broken:
+share a tile. Three limits hold in every region, and the floorplan script
+stops the run when one is broken:
 
 - no type fills more than 80% of its sites;
 - the tiles that the FFs need, one control set per tile and eight FFs to
-  a tile, are at most 80% of the region's tiles.
+  a tile, are at most 80% of the region's tiles;
+- those tiles and the tiles with a LUT RAM write port together are at
+  most the region's tiles.
 
-A region that breaks the second limit has no legal placement, whatever
-its fill. The static placer's strict legaliser then never ends, because it
+A region that breaks the second or third limit has no legal placement,
+whatever its fill. The third was added when each core count copy got its
+own ``bx_ref`` count and falling-edge capture. The output regions then
+needed 23 FF tiles beside 13 LUT RAM tiles of 33, below the second limit,
+and none of three theta seeds left strict legalisation in 18 minutes. With
+19 FF tiles, as before, every seed legalised. The static placer's strict legaliser then never ends, because it
 has no limit on the attempts for one cell. The regions are sized close to
 these limits to keep the loss to the core small:
 
@@ -324,7 +330,8 @@ these limits to keep the loss to the core small:
   missing. With the buffer and the copies that is about 1,810 FFs, 78% of
   the region's FF sites.
 - An output group needs 195 LUT4 and 13 write ports, and gets 33 tiles.
-  Its FFs need 19 of them.
+  Its FFs need 19 of them, so it has no room for the core count copy of
+  its group, which the placer puts beside the region.
 - ``rx_base`` and ``tx_base`` hold only the divider checks and the rx and
   tx reset synchronizers, with 15 and 9 FFs in five control sets each.
   They get 9 tiles each. The core mark of the divider check may spend
@@ -390,3 +397,26 @@ Two checks hold the floorplan:
   constrained to a shell region must lie in it, and every clock primitive
   must be on its site. ``scripts/pnr.sh`` runs it after every placement
   and fails the run otherwise.
+
+Hold on LUT RAM write addresses
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The write address pins of a LUT RAM need up to 0.28 ns of hold in speed
+grade 8, more than any other input of a logic tile, and nextpnr neither
+times nor repairs hold. An FF that the placer puts into the RAM's own
+write port slice reaches the address pin over the tile's local routing.
+On seeds 1 and 4 of 291bf63 such paths missed hold by 0.037 ns after the
+routed check's 0.30 ns allowance (grouping list RAMs fed from
+``forming_slot`` on seed 4), and a design of 480 LUT RAMs
+(``tests/ram_address_hold.py``) misses by the same amount from an FF in
+slice C of the RAM tile to its ``C0`` input (``WAD2``).
+
+Before routing, ``scripts/pnr.sh`` runs ``constraints/ram_address_hold.py``
+(nextpnr ``--pre-route``) on the theta image. It moves every FF that lies
+in the tile of a RAM whose write address it drives to the nearest free FF
+site outside those tiles, in the same shell and grouping regions as
+before, with the LUT that feeds its DI pin in the same slice. It prints
+every move and every FF that it could not move, and the routed check
+decides the result. Whether a path keeps its hold then still depends on
+the route, since nextpnr does not time hold. The phi image does not run
+it, because no phi seed routes.
