@@ -22,8 +22,8 @@ here = os.path.dirname(os.path.abspath(__file__))
 
 # REGIONS
 # A target tile must lie in exactly the rectangles that hold the old tile,
-# which keeps a shell cell in its shell region and a grouping, ghost filter
-# or back-end cell in its region. The theta script creates its regions when it is loaded,
+# which keeps a shell cell in its shell region and a grouping cell in its
+# grouping region. The theta script creates its regions when it is loaded,
 # so only its table is read here.
 spec = importlib.util.spec_from_file_location("floorplan_shell", os.path.join(here, "floorplan_shell.py"))
 shell = importlib.util.module_from_spec(spec)
@@ -31,7 +31,7 @@ spec.loader.exec_module(shell)
 rectangles = list(shell.REGIONS.values())
 with open(os.path.join(here, "floorplan_theta.py")) as source:
     for node in ast.parse(source.read()).body:
-        if isinstance(node, ast.Assign) and getattr(node.targets[0], "id", "").endswith("REGIONS"):
+        if isinstance(node, ast.Assign) and getattr(node.targets[0], "id", None) == "REGIONS":
             rectangles += list(ast.literal_eval(node.value).values())
 
 
