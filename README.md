@@ -85,8 +85,8 @@ deadline of the SL front, not from the slot count.
 Image figures below come from the place-and-route runs recorded in
 `runs/`, phi from the RTL and flow of 82a5670 (`runs/phi-pnr-7.md`,
 placement only) and from 7d91b96 (`runs/phi-pnr-4.md`, routing), theta
-from the RTL and flow of 291bf63, whose theta netlist equals that of the
-last commit (`scripts/netlist_compare.py`, `runs/theta-pnr-10.md`), unit
+from the RTL of 59466bc and the flow of 85a1022, the last change to
+either (`runs/theta-pnr-11.md`), unit
 figures from the out-of-context runs named in the specification's budget
 section and in `runs/phi-back-ooc-2.md`, and simulation results from the
 last commit.
@@ -102,13 +102,13 @@ last commit.
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
 | Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and with the scheduler's filter readings and the filter records in distributed RAM (1000c9b) the back ends reach 113.99, 119.88 and 116.04 MHz (phi, 5,856 LUT4, seeds 1 to 3) and 114.81 MHz (theta, 3,632 LUT4, seed 1, with the tile lookups of 4c1aeab) (`runs/phi-back-ooc-2.md`); the matcher and refit reach 114.09 and 114.69 MHz (2,416 LUT) and 115.96 and 116.67 MHz (1,971 LUT) on seeds 1 and 2 after the kill tests in tile groups (`runs/phi-area-2.md`); the other units were not timed again with the folding |
 | Phi image fits the LFE5U-85F | logic fits, not placed: 82,479 logic cells (98.6%), 65,432 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 82a5670, 1.57 times the customer's estimate; no seed left strict legalisation with the chamber-pair halves in 76 minutes (`runs/phi-pnr-7.md`); at 97.9% (2907dbd) seeds 1 and 2 legalised (`runs/phi-pnr-6.md`) |
-| Theta image fits the LFE5U-85F | 56,783 logic cells (67.9%) at 291bf63; with the shell regions and the grouping regions, all four seeds routed without `--timing-allow-fail`, `rx_clk`, `tx_clk`, `sys_clk` (168.15, 169.41, 174.98 and 159.85 MHz) and `bx_ref` met, **`core_clk` 76.36, 74.78, 74.62 and 71.10 MHz against 80**, seed 1 below the 77.71 MHz of 2907dbd (`runs/theta-pnr-10.md`; `runs/theta-pnr-8.md`; 76.26 to 68.66 MHz at 5fcb288, `runs/theta-pnr-9.md`) |
+| Theta image fits the LFE5U-85F | 56,916 logic cells (68.0%) at 59466bc; with the shell regions, the grouping regions and the LUT RAM address hold repair, seeds 1, 2 and 4 routed without `--timing-allow-fail` (seed 3 had not finished routing when the round ended), `rx_clk`, `tx_clk`, `sys_clk` (151.72, 152.37 and 155.45 MHz) and `bx_ref` met, **`core_clk` 76.88, 79.18 and 76.21 MHz against 80**, seed 1 below the 77.71 MHz of 2907dbd (`runs/theta-pnr-11.md`; `runs/theta-pnr-8.md`; 76.36 to 71.10 MHz at 291bf63, `runs/theta-pnr-10.md`) |
 | Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in six rounds (the fifth, at 97.9% with the halves, in `runs/phi-pnr-6.md`; the sixth, at 98.6%, did not legalise, `runs/phi-pnr-7.md`): at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
-| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the four theta routes of 291bf63 every synchronizer is confirmed and every crossing of the image is within its bound, the `bx_ref` to `rx_clk` count and the shortest `bx_ref` to `core_clk` path among them; hold is met on seeds 2 and 3 and missed by 0.037 ns on seeds 1 and 4 (known issue 9) |
-| CI (`make test`) | 19 checks; a clean clone of 2ce1d2d passed all 19 in 1,600 s (26 min 40 s) on a machine that also ran eight place-and-route jobs, set by the phi synthesis and pack (1,586 s), above the twenty minutes aimed at (known issue 30, `runs/ci-time-1.md`) |
+| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the three finished theta routes of 59466bc every synchronizer is confirmed, every crossing of the image is within its bound and hold is met (worst 0.059 ns, 0.078 ns on LUT RAM write pins) with the flow's LUT RAM address hold repair (known issue 9) |
+| CI (`make test`) | 20 checks, with the LUT RAM address hold test of 85a1022 (about 2 min on one core); a clean clone of 2ce1d2d passed its 19 in 1,600 s (26 min 40 s) on a machine that also ran eight place-and-route jobs, set by the phi synthesis and pack (1,586 s), above the twenty minutes aimed at (known issue 30, `runs/ci-time-1.md`) |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
-| Shell in identical fixed regions in both images | met for theta: `scripts/pnr.sh` applies the regions to the theta image, and every theta placement since 73e0b4d legalised with them, all shell cells in their regions on every routed seed (12,203 at 291bf63); **open** for phi, whose core does not fit beside them (known issue 36) |
-| Full-size runs as one make target | built (`make release`); not yet run as a whole; the four theta seeds of 291bf63 routed and miss `core_clk`, and no phi seed routed (known issues 8 and 37) |
+| Shell in identical fixed regions in both images | met for theta: `scripts/pnr.sh` applies the regions to the theta image, and every theta placement since 73e0b4d legalised with them, all shell cells in their regions on every routed seed (12,311 at 59466bc, without the output groups' core count copies since 20fe013); **open** for phi, whose core does not fit beside them (known issue 36) |
+| Full-size runs as one make target | built (`make release`); not yet run as a whole; three theta seeds of 59466bc routed and miss `core_clk`, the fourth did not finish routing, and no phi seed routed (known issues 8 and 37) |
 | 10 ms recovery after BX clock loss | **open** with the data sheet's maximum PLL lock time |
 
 ## Known issues
@@ -261,9 +261,19 @@ figures of `scripts/ooc.sh`.
    phase 2 alone, and every crossing is within its bound on the routed
    seeds of 291bf63 (`bx_ref` to `rx_clk` at most 2.15 ns against 3.17,
    shortest `bx_ref` to `core_clk` path at least 0.78 ns against -5.52,
-   `runs/theta-pnr-10.md`). Seeds 1 and 4 miss hold inside `core_clk` by
-   0.037 ns, after the assumed uncertainty, on write addresses of
-   distributed RAMs. The check's clock uncertainty
+   `runs/theta-pnr-10.md`). Seeds 1 and 4 of 291bf63 missed hold inside
+   `core_clk` by 0.037 ns, after the assumed uncertainty, on write
+   addresses of distributed RAMs. The LUT RAM write address pins need more hold than
+   any other logic tile input, and a test design reproduces the 0.037 ns
+   from an FF in the RAM tile's write port slice to that port
+   (`tests/ram_address_hold.py`). Since 5706695 the theta flow moves every
+   FF that the placer put in the tile of a LUT RAM whose write address it
+   drives out of that tile before routing, and the three finished routes
+   of 59466bc meet hold (`runs/theta-pnr-11.md`). nextpnr still does not time hold,
+   so the routed check decides every run. A rerun of the tenth route's
+   seed 4 on the netlist of 85d5e73, which has other names, missed the
+   divider check mark to `rx_clk` (1.112 against 1.080 ns) instead. The
+   check's clock uncertainty
    allowances (0.30, 0.50 and 1.00 ns) are assumed, because no skew figure
    could be read from the data sheet, and the check reports the SDRAM,
    Ethernet and status crossings of the specification as missing until
@@ -378,9 +388,17 @@ figures of `scripts/ooc.sh`.
     load enable of the core count copies, formed from the falling-edge
     sample of the BX toggle that mends the crossings (see 9), which has
     half a core period to reach copies across the die (6.55 to 7.03 ns
-    against 6.25). A falling-edge register and compare beside each
-    group of copies would keep it local; it was not built. Seed 2 is
-    limited by the hit from the link-to-core buffer into a grouping.
+    against 6.25). Since 59466bc every copy has its own toggle and count
+    on `bx_ref`, its own falling-edge capture and its own compare, and no
+    count copy path is among the worst on the routes of 59466bc
+    (`runs/theta-pnr-11.md`), which reach 76.88, 79.18 and 76.21 MHz on
+    seeds 1, 2 and 4 (seed 3 did not finish routing). Seed 1 is limited by ghost filter 7 and back
+    end 3, which the placer spread over the die (10.81 ns of routing in
+    13.01 ns), and seeds 2 and 4 by the hit from the link-to-core buffer
+    into a grouping (12.63 and 13.12 ns). One region per group for the
+    ghost filters and the back end (5beaeb3) left no seed out of strict
+    legalisation in 15 minutes. Regions that keep the rest of the core out
+    of them, and the second hit register, were not tried.
 26. **Logic-cell round, what rests on checks outside simulation.** The
     refit's 21-bit residual path rests on a bound over the coefficient
     table for hit values within the input rule, and the SL fit's narrowed
@@ -494,9 +512,10 @@ figures of `scripts/ooc.sh`.
     Letting the core use the free sites of the shell regions would give up
     the fixed regions, so it was not done.
 37. **`make release` has not run as a whole.** Its steps ran one by one
-    (see 8). Four theta seeds of 291bf63 ran without an allow-fail option
-    with the shell regions: all four routed and miss `core_clk` (see 25,
-    `runs/theta-pnr-10.md`). The phi image does not route (see 1), so the
+    (see 8). Four theta seeds of 59466bc ran without an allow-fail option
+    with the shell regions: seeds 1, 2 and 4 routed and miss `core_clk`,
+    and seed 3 did not finish routing in the round (see 25,
+    `runs/theta-pnr-11.md`). The phi image does not route (see 1), so the
     release cannot pass.
 38. **The routed crossing check accepts a buffer LUT at a synchronizer.**
     It now confirms the first stage of every asynchronous crossing (fed
