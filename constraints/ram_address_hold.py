@@ -118,7 +118,7 @@ def candidates(x, y, keep_out, regions):
 
 
 def try_site(cell, lut, bel):
-    """Bind the FF (and its LUT) at a free FF site; keep it if the tile stays legal."""
+    """Bind the FF and its LUT at a free FF site, and keep them there if the tile stays legal."""
     lut_bel = None
     if lut is not None:
         x, y = tile(bel)

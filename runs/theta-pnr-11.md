@@ -140,8 +140,11 @@ not make nextpnr time hold, so the routed check still decides each run.
 ## Not run
 
 No bitstream was packed. Seed 3 did not finish routing in the time of
-the round, so it has no timing, hold or crossing figures. The top-level bench, the unit benches and the
-crossing check test ran on this RTL (README, status). The phi image was
-not placed.
+the round, so it has no timing, hold or crossing figures. On the RTL and
+flow of this record the theta top-level bench (14 of 14 runs), the unit
+benches of the BX counter, the supervisor and the late alignment, the
+routed crossing check test, the RAM address hold test and the theta
+synthesis and pack with its region check pass. The phi bench cases, the
+phi image and the rest of CI were not run.
 
 The placement of seed 1 is in `runs/theta-pnr-11-placement.png`.
