@@ -58,8 +58,9 @@ seeds were stopped after 18 minutes of strict legalisation and rerun.
 | `bx_ref` | 40 | 52.31 | 46.39 | 50.26 | 49.82 | routing | 49.79 |
 
 Router1 took 2,535, 2,438 and 2,217 s on seeds 1, 2 and 4. On seed 3 it
-still had 39,583 arcs to route after 5,502 s, falling by about 200 in
-the last 20 minutes, while other place-and-route jobs shared the machine.
+still had 29,777 arcs to route after 8,799 s (39,583 after 5,502 s),
+while other place-and-route jobs shared the machine, and the run was
+stopped at the end of the round.
 No finished seed meets `core_clk`, so nextpnr stopped after writing each
 route and no bitstream was packed. Seed 1 stays below the 77.71 MHz of 2907dbd.
 
