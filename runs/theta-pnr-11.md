@@ -51,11 +51,11 @@ seeds were stopped after 18 minutes of strict legalisation and rerun.
 
 | Clock | Target (MHz) | 2907dbd, seed 1 | tenth, seed 1 | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|---|---|
-| `core_clk` | 80 | 77.71 | 76.36 | **76.88** | **79.18** | routing | **76.21** |
-| `rx_clk` | 120 | 126.47 | 125.91 | 131.15 | 129.23 | routing | 136.71 |
-| `tx_clk` | 120 | 143.70 | 185.56 | 146.07 | 143.23 | routing | 143.60 |
-| `sys_clk` | 125 | 171.67 | 168.15 | 151.72 | 152.37 | routing | 155.45 |
-| `bx_ref` | 40 | 52.31 | 46.39 | 50.26 | 49.82 | routing | 49.79 |
+| `core_clk` | 80 | 77.71 | 76.36 | **76.88** | **79.18** | not finished | **76.21** |
+| `rx_clk` | 120 | 126.47 | 125.91 | 131.15 | 129.23 | not finished | 136.71 |
+| `tx_clk` | 120 | 143.70 | 185.56 | 146.07 | 143.23 | not finished | 143.60 |
+| `sys_clk` | 125 | 171.67 | 168.15 | 151.72 | 152.37 | not finished | 155.45 |
+| `bx_ref` | 40 | 52.31 | 46.39 | 50.26 | 49.82 | not finished | 49.79 |
 
 Router1 took 2,535, 2,438 and 2,217 s on seeds 1, 2 and 4. On seed 3 it
 still had 29,777 arcs to route after 8,799 s (39,583 after 5,502 s),
@@ -100,12 +100,12 @@ regions that keep the rest of the core out were not tried.
 | `bx_ref` to `tx_clk`, BX toggle and count | 3.170 | 2.493 | 2.170 | 2.187 | routingTX | 2.190 |
 | `bx_ref` to `core_clk`, longest | 5.750 | 4.744 | 1.413 | 1.401 | routingCL | 1.355 |
 | `bx_ref` to `core_clk`, shortest | -5.519 | 0.779 | 0.633 | 0.633 | routingCS | 0.633 |
-| `core_clk` to `rx_clk`, divider check mark | 1.080 | 0.957 | 0.941 | 0.941 | routing | 0.941 |
-| `core_clk` to `tx_clk`, divider check mark | 1.080 | 0.973 | 0.914 | 0.973 | routing | 0.967 |
-| `rx_clk` to `core_clk`, link-to-core buffer | 7.330 | 5.653 | 6.755 | 6.573 | routing | 6.341 |
-| `core_clk` to `tx_clk`, core-to-framer buffer | 7.330 | 3.184 | 4.650 | 5.073 | routing | 4.951 |
-| Hold within one clock, worst slack | 0 | **-0.037** | 0.059 | 0.059 | routing | 0.059 |
-| Hold on LUT RAM write pins, worst slack | 0 | **-0.037** | 0.078 | 0.078 | routing | 0.083 |
+| `core_clk` to `rx_clk`, divider check mark | 1.080 | 0.957 | 0.941 | 0.941 | not finished | 0.941 |
+| `core_clk` to `tx_clk`, divider check mark | 1.080 | 0.973 | 0.914 | 0.973 | not finished | 0.967 |
+| `rx_clk` to `core_clk`, link-to-core buffer | 7.330 | 5.653 | 6.755 | 6.573 | not finished | 6.341 |
+| `core_clk` to `tx_clk`, core-to-framer buffer | 7.330 | 3.184 | 4.650 | 5.073 | not finished | 4.951 |
+| Hold within one clock, worst slack | 0 | **-0.037** | 0.059 | 0.059 | not finished | 0.059 |
+| Hold on LUT RAM write pins, worst slack | 0 | **-0.037** | 0.078 | 0.078 | not finished | 0.083 |
 
 Every crossing of the image is within its bound on every routed seed and
 every synchronizer is confirmed. The check's other misses are the SDRAM,
