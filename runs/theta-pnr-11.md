@@ -96,10 +96,10 @@ regions that keep the rest of the core out were not tried.
 
 | Crossing | Bound (ns) | tenth, seed 1 | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|---|
-| `bx_ref` to `rx_clk`, BX toggle and count | 3.170 | 1.967 | 2.000 | 2.057 | routingRX | 2.012 |
-| `bx_ref` to `tx_clk`, BX toggle and count | 3.170 | 2.493 | 2.170 | 2.187 | routingTX | 2.190 |
-| `bx_ref` to `core_clk`, longest | 5.750 | 4.744 | 1.413 | 1.401 | routingCL | 1.355 |
-| `bx_ref` to `core_clk`, shortest | -5.519 | 0.779 | 0.633 | 0.633 | routingCS | 0.633 |
+| `bx_ref` to `rx_clk`, BX toggle and count | 3.170 | 1.967 | 2.000 | 2.057 | not finished | 2.012 |
+| `bx_ref` to `tx_clk`, BX toggle and count | 3.170 | 2.493 | 2.170 | 2.187 | not finished | 2.190 |
+| `bx_ref` to `core_clk`, longest | 5.750 | 4.744 | 1.413 | 1.401 | not finished | 1.355 |
+| `bx_ref` to `core_clk`, shortest | -5.519 | 0.779 | 0.633 | 0.633 | not finished | 0.633 |
 | `core_clk` to `rx_clk`, divider check mark | 1.080 | 0.957 | 0.941 | 0.941 | not finished | 0.941 |
 | `core_clk` to `tx_clk`, divider check mark | 1.080 | 0.973 | 0.914 | 0.973 | not finished | 0.967 |
 | `rx_clk` to `core_clk`, link-to-core buffer | 7.330 | 5.653 | 6.755 | 6.573 | not finished | 6.341 |
