@@ -474,8 +474,9 @@ after the theta image had been placed and routed.
        eighth phi place and route.
      - phi back end 5,717 LUT4 at 115 MHz and more on three seeds, the
        image 81,580 logic cells, still above 71,870 and not placed; theta
-       hold and every crossing met, ``core_clk`` 80.37 MHz on seed 3 but
-       71.11 on the committed seed 1 (README known issues 1, 2, 25)
+       hold met on four seeds and every crossing on three, ``core_clk``
+       80.37 MHz on seed 3 but 71.11 on the committed seed 1 (README known
+       issues 1, 2, 9, 25)
 
 Changes after the review
 ------------------------

@@ -102,9 +102,9 @@ the out-of-context runs named in the specification's budget section and in
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
 | Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and with the chamber filter's replay (49caa6c) the phi back end reaches 115.17, 115.21 and 117.79 MHz (5,717 LUT4, seeds 1 to 3, `runs/phi-back-ooc-3.md`) and the theta back end 114.81 MHz (3,632 LUT4, seed 1, with the tile lookups of 4c1aeab, `runs/phi-back-ooc-2.md`); the matcher and refit reach 114.09 and 114.69 MHz (2,416 LUT) and 115.96 and 116.67 MHz (1,971 LUT) on seeds 1 and 2 after the kill tests in tile groups (`runs/phi-area-2.md`); the other units were not timed again with the folding |
 | Phi image fits the LFE5U-85F | logic fits: 81,580 logic cells (97.5%), 65,425 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 1fe1eb9, 1.56 times the customer's estimate and above the 71,870 of the RTL before the kill-path repairs (known issue 2); @@PHIPLACE |
-| Theta image fits the LFE5U-85F | 56,890 logic cells (68.0%) at 38e8e33, whose theta netlist equals that of the last commit; with the shell regions and the grouping regions, seeds 1, 3 and 4 routed without `--timing-allow-fail`, `rx_clk`, `tx_clk`, `sys_clk` and `bx_ref` met, `core_clk` **71.11** (seed 1), 80.37 (seed 3, every clock met, bitstream packed) and **79.10** MHz (seed 4) against 80, the committed seed 1 below the 77.71 MHz of 2907dbd; @@THETAS2 (`runs/theta-pnr-12.md`; 76.36 to 71.10 MHz at 291bf63, `runs/theta-pnr-10.md`) |
+| Theta image fits the LFE5U-85F | 56,890 logic cells (68.0%) at 38e8e33, whose theta netlist equals that of the last commit; with the shell regions and the grouping regions, all four seeds routed without `--timing-allow-fail`, `rx_clk`, `tx_clk`, `sys_clk` and `bx_ref` met, `core_clk` **71.11**, **79.38**, 80.37 and **79.10** MHz on seeds 1 to 4 against 80, seed 3 meeting every clock, crossing and hold with its bitstream packed, the committed seed 1 below the 77.71 MHz of 2907dbd (`runs/theta-pnr-12.md`; the netlist of 59466bc reached 76.88, 79.18 and 76.21 MHz on seeds 1, 2 and 4, `runs/theta-pnr-11.md`; 76.36 to 71.10 MHz at 291bf63, `runs/theta-pnr-10.md`) |
 | Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in six rounds (the fifth, at 97.9% with the halves, in `runs/phi-pnr-6.md`; the sixth, at 98.6%, did not legalise, `runs/phi-pnr-7.md`): at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
-| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the theta routes of 38e8e33 every synchronizer is confirmed, every crossing of the image is within its bound and hold is met (worst 0.059 ns after the assumed uncertainty, 0.078 ns on a LUT RAM write address, since the flow moves the FFs that address a LUT RAM out of its tile) on seeds 1, 3 and 4 (`runs/theta-pnr-12.md`) |
+| Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the four theta routes of 38e8e33 every synchronizer is confirmed and hold is met (worst 0.059 ns after the assumed uncertainty, 0.078 ns on a LUT RAM write address, since the flow moves the FFs that address a LUT RAM out of its tile), and every crossing is within its bound on seeds 1, 3 and 4; on seed 2 one link-to-core buffer takes 7.425 ns against 7.33 (known issue 9, `runs/theta-pnr-12.md`) |
 | CI (`make test`) | 19 checks; a clean clone of f0373d6 passed all 19 in 1,116 s (18 min 36 s) on a machine that also ran eight place-and-route jobs, set by the phi synthesis and pack (1,107 s) (known issue 30) |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
 | Shell in identical fixed regions in both images | met for theta: `scripts/pnr.sh` applies the regions to the theta image, and every theta placement since 73e0b4d legalised with them, all shell cells in their regions on every routed seed (12,203 at 291bf63); **open** for phi, whose core does not fit beside them (known issue 36) |
@@ -271,10 +271,12 @@ figures of `scripts/ooc.sh`.
    addresses of distributed RAMs. Since the flow moves every FF that sits
    in the tile of a LUT RAM whose write address it drives before routing
    (`constraints/ram_address_hold.py`), hold is met on the routed seeds of
-   38e8e33 (worst 0.059 ns, 0.078 ns on a write address), and every
-   crossing is within its bound there (`runs/theta-pnr-12.md`). The
-   crossings still rest on the placement, since nextpnr does not time
-   them. The check's clock uncertainty
+   38e8e33 (worst 0.059 ns, 0.078 ns on a write address; the repair is
+   checked by `tests/ram_address_hold.py`, which routes 480 LUT RAMs with
+   and without it). Every crossing is within its bound on seeds 1, 3 and
+   4 of 38e8e33, and on seed 2 one link-to-core buffer takes 7.425 ns
+   against 7.33 (`runs/theta-pnr-12.md`). The crossings still rest on the
+   placement, since nextpnr does not time them. The check's clock uncertainty
    allowances (0.30, 0.50 and 1.00 ns) are assumed, because no skew figure
    could be read from the data sheet, and the check reports the SDRAM,
    Ethernet and status crossings of the specification as missing until
@@ -391,8 +393,7 @@ figures of `scripts/ooc.sh`.
     period to reach copies across the die. Each count copy now takes its
     own falling-edge sample and forms its own load, and the routes of
     38e8e33, whose theta netlist is that of the last commit, reach 71.11,
-    80.37 and 79.10 MHz on seeds 1, 3 and 4 (@@THETAS2B,
-    `runs/theta-pnr-12.md`). Seed 3 meets every clock; the committed seed
+    79.38, 80.37 and 79.10 MHz on seeds 1 to 4 (`runs/theta-pnr-12.md`). Seed 3 meets every clock; the committed seed
     1 is 6.6 MHz below the 77.71 MHz of 2907dbd. On every seed the worst
     path is the hit from a link-to-core buffer at the left edge into a
     grouping compare 30 to 40 columns away (2.0 to 2.8 ns of route for
@@ -515,7 +516,7 @@ figures of `scripts/ooc.sh`.
 37. **`make release` has not run as a whole.** Its steps ran one by one
     (see 8). Four theta seeds of 38e8e33 ran without an allow-fail option
     with the shell regions: seed 3 meets every clock and was packed,
-    seeds 1 and 4 miss `core_clk` (see 25, `runs/theta-pnr-12.md`). The
+    seeds 1, 2 and 4 miss `core_clk` (see 25, `runs/theta-pnr-12.md`). The
     phi image does not route (see 1), so the release cannot pass.
 38. **The routed crossing check accepts a buffer LUT at a synchronizer.**
     It now confirms the first stage of every asynchronous crossing (fed
