@@ -101,11 +101,11 @@ the out-of-context runs named in the specification's budget section and in
 | Register-bus and SDRAM protocols model-checked | met (`make model`, three rumur models, 17 planted faults caught) |
 | Every port on its pin with its I/O standard | met; the pin plan is checked against the Trellis database |
 | Each unit at 107 MHz out of context (160 MHz for the link logic) | met by every unit on seeds 1 and 2 at 03f900e with the flow of that commit (specification, budget section); with the enable folding of 3005624 the theta back end fell to 106.45 MHz on seed 1, and with the chamber filter's replay (49caa6c) the phi back end reaches 115.17, 115.21 and 117.79 MHz (5,717 LUT4, seeds 1 to 3, `runs/phi-back-ooc-3.md`) and the theta back end 114.81 MHz (3,632 LUT4, seed 1, with the tile lookups of 4c1aeab, `runs/phi-back-ooc-2.md`); the matcher and refit reach 114.09 and 114.69 MHz (2,416 LUT) and 115.96 and 116.67 MHz (1,971 LUT) on seeds 1 and 2 after the kill tests in tile groups (`runs/phi-area-2.md`); the other units were not timed again with the folding |
-| Phi image fits the LFE5U-85F | logic fits: 81,580 logic cells (97.5%), 65,425 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 1fe1eb9, 1.56 times the customer's estimate and above the 71,870 of the RTL before the kill-path repairs (known issue 2); @@PHIPLACE |
+| Phi image fits the LFE5U-85F | logic fits: 81,580 logic cells (97.5%), 65,425 FFs, 200 of 208 EBRs, 152 of 156 multipliers at 1fe1eb9, 1.56 times the customer's estimate and above the 71,870 of the RTL before the kill-path repairs (known issue 2); no seed left strict legalisation with the chamber-pair halves in 127 minutes (`runs/phi-pnr-8.md`); at 97.9% (2907dbd) seeds 1 and 2 legalised (`runs/phi-pnr-6.md`) |
 | Theta image fits the LFE5U-85F | 56,890 logic cells (68.0%) at 38e8e33, whose theta netlist equals that of the last commit; with the shell regions and the grouping regions, all four seeds routed without `--timing-allow-fail`, `rx_clk`, `tx_clk`, `sys_clk` and `bx_ref` met, `core_clk` **71.11**, **79.38**, 80.37 and **79.10** MHz on seeds 1 to 4 against 80, seed 3 meeting every clock, crossing and hold with its bitstream packed, the committed seed 1 below the 77.71 MHz of 2907dbd (`runs/theta-pnr-12.md`; the netlist of 59466bc reached 76.88, 79.18 and 76.21 MHz on seeds 1, 2 and 4, `runs/theta-pnr-11.md`; 76.36 to 71.10 MHz at 291bf63, `runs/theta-pnr-10.md`) |
-| Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in six rounds (the fifth, at 97.9% with the halves, in `runs/phi-pnr-6.md`; the sixth, at 98.6%, did not legalise, `runs/phi-pnr-7.md`): at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
+| Place and route of the phi image at 80 MHz | **open**: the image places, but no router has finished it in seven rounds (the fifth, at 97.9% with the halves, in `runs/phi-pnr-6.md`; the sixth, at 98.6%, and the seventh, at 97.5% with the filter's replay, did not legalise, `runs/phi-pnr-7.md`, `runs/phi-pnr-8.md`): at 96.4% of the logic (`runs/phi-pnr-2.md`), at 85.1% (`runs/phi-pnr-3.md`), and at 84.75 to 85.9% with the enable folding (`runs/phi-pnr-4.md`), where the best router1 run without region constraints had 266,339 of 361,574 arcs left after 4.0 h of routing, the best with one region per chamber pair 247,941 after 68 minutes and falling at 14 arcs per second, and router2's overuse rose again in its fourth iteration; no phi timing, hold or crossing figure exists |
 | Routed hold and crossing check | built (`scripts/routed_check.py`, run by `make pnr`), and it confirms the synchronizer of every asynchronous crossing; on the four theta routes of 38e8e33 every synchronizer is confirmed and hold is met (worst 0.059 ns after the assumed uncertainty, 0.078 ns on a LUT RAM write address, since the flow moves the FFs that address a LUT RAM out of its tile), and every crossing is within its bound on seeds 1, 3 and 4; on seed 2 one link-to-core buffer takes 7.425 ns against 7.33 (known issue 9, `runs/theta-pnr-12.md`) |
-| CI (`make test`) | 19 checks; a clean clone of f0373d6 passed all 19 in 1,116 s (18 min 36 s) on a machine that also ran eight place-and-route jobs, set by the phi synthesis and pack (1,107 s) (known issue 30) |
+| CI (`make test`) | 20 checks; a clean clone of d35e041 passed all 20 in 1,558 s (26 min) on a machine that also ran four phi placements, and one of f0373d6 (19 checks) in 1,116 s beside eight place-and-route jobs, set by the phi synthesis and pack (1,549 and 1,107 s), so twenty minutes is met only on the lighter load (known issue 30) |
 | SDRAM spy buffer, Ethernet, register bus | **open**: not built; pins held inactive and checked so in the top-level bench |
 | Shell in identical fixed regions in both images | met for theta: `scripts/pnr.sh` applies the regions to the theta image, and every theta placement since 73e0b4d legalised with them, all shell cells in their regions on every routed seed (12,203 at 291bf63); **open** for phi, whose core does not fit beside them (known issue 36) |
 | Full-size runs as one make target | built (`make release`); not yet run as a whole; the four theta seeds of 291bf63 routed and miss `core_clk`, and no phi seed routed (known issues 8 and 37) |
@@ -149,7 +149,8 @@ figures of `scripts/ooc.sh`.
    legalise on seeds 1 and 2, and router1 had 315,754 and 344,724 of about 406,700 arcs left after about an hour of routing, when the runs had to end
    (`runs/phi-pnr-6.md`). At 98.6% (82a5670, with the exact kill path)
    none of four seeds left strict legalisation in 76 minutes
-   (`runs/phi-pnr-7.md`). Not tried: the model-changing area cuts of the units'
+   (`runs/phi-pnr-7.md`), and at 97.5% (1fe1eb9, with the filter's
+   replay) none in 127 minutes (`runs/phi-pnr-8.md`). Not tried: the model-changing area cuts of the units'
    chapters. No phi routing, timing, hold or crossing figure exists.
 2. **The phi image is 1.56 times the customer's estimate.** Three area
    rounds brought it from 213,531 logic cells (255% of the device) to
@@ -432,17 +433,18 @@ figures of `scripts/ooc.sh`.
     time-base copies, were written with the change rather than apart from
     it. The copy check failed on a planted difference in the count of
     copy 2 (run by hand, not in the planted-fault table).
-30. **CI stays near twenty minutes only while the phi synthesis is
-    short.** A clean clone of f0373d6 passed all 19 checks in 1,116 s,
-    with the phi synthesis and pack the longest check (1,107 s, one core
-    throughout), on a machine that also ran eight place-and-route jobs.
-    The clean clone of 2ce1d2d took 1,600 s, 1,586 of them in the phi
-    synthesis and pack; the chamber filter's replay has fewer memories
-    for Yosys's `memory_libmap`, which rebuilds its index of the
-    flattened image after each memory it maps (`runs/ci-time-1.md`).
-    Mapping the memories unit by unit was about three times faster on the
-    theta image but gave a different netlist (16 fewer FFs, every cell
-    name prefixed), so it is not used. Yosys runs on one thread (see 21).
+30. **CI takes 19 to 26 minutes, not twenty.** A clean clone of d35e041
+    passed all 20 checks in 1,558 s beside four phi placements, and one of
+    f0373d6 (19 checks, before the LUT RAM hold test) in 1,116 s beside
+    eight place-and-route jobs. The phi synthesis and pack is the longest
+    check in both (1,549 and 1,107 s, one core throughout), and the spread
+    is the load of the machine. The clean clone of 2ce1d2d took 1,600 s,
+    1,586 of them in the phi synthesis and pack. Yosys's `memory_libmap`
+    rebuilds its index of the flattened image after each memory it maps
+    (`runs/ci-time-1.md`). Mapping the memories unit by unit was about
+    three times faster on the theta image but gave a different netlist (16
+    fewer FFs, every cell name prefixed), so it is not used. Yosys runs on
+    one thread (see 21).
 31. **The bound on late-kill records against `id` reuse is checked on the
     model only.** The first item built on a segment that reuses an `id` is
     read at least 52 BX after the last kill of the old segment, above the
@@ -507,8 +509,8 @@ figures of `scripts/ooc.sh`.
     `tx_base` had fewer tiles than their FF control sets need (run record
     "Theta image, seventh place and route"). The core is kept out of the
     shell regions, which leaves it 72,480 LUT4 sites, and the phi core of
-    974d6d6 already had about 73,800 LUT4; the phi image of 82a5670 has
-    82,479 logic cells in all. `scripts/pnr.sh` therefore places the phi
+    974d6d6 already had about 73,800 LUT4; the phi image of 1fe1eb9 has
+    81,580 logic cells in all. `scripts/pnr.sh` therefore places the phi
     image with its chamber-pair halves alone, and `shell_placement.py`
     fails every phi placement for the shell cells outside their regions.
     Letting the core use the free sites of the shell regions would give up

@@ -38,7 +38,10 @@ and the image 899 cells below that of 82a5670, still 9,710 above the
 
 All four seeds finished global placement and entered strict legalisation
 of 95,125 cells at about 02:57, with an HPWL after the first legalisation
-of 1,100,000 to 1,143,000. @@PHIEND
+of 1,100,000 to 1,143,000. They were stopped at 05:04, when none had
+left it after 127 minutes, and none had reached detailed placement or
+routing. The seventh route's seeds had been stopped in the same state
+after 76 minutes, and the sixth route's halves legalised at 97.9%.
 
 ## Not run
 
