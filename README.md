@@ -421,14 +421,16 @@ figures of `scripts/ooc.sh`.
     exhaustively against the model outside the bench (matcher chapter);
     the receiver's faults case does not exercise the bad-frame window
     length (the align case does).
-29. **The registered late-kill answer also costs the phi image.** It adds
-    about 230 LUT4 to each back end of both images (about 900 in phi, at
-    84.75% of the logic). Both images share the code, although no phi
-    route exists to show that phi has the theta path, and out of context
-    it did not raise the phi back end (116.85 and 113.87 MHz before,
-    115.61 and 117.92 after, seeds 1 and 2). The ghost filters' late-kill
-    vectors now pass two selections before the answer register, a path
-    that a routed image still has to show. The bench that compares the
+29. **The registered late-kill answer is theta's alone now.** The late-kill
+    table's early queries, with their copy of the next cycle's records,
+    added about 230 LUT4 to each back end of both images (fce6267). In phi
+    the scheduler now takes its registered answers from the chamber
+    filter's late-kill bits of the next cycle, and the table keeps the
+    filter's entry query only. The ghost filters' late-kill vectors pass a
+    32-way selection per history slot into the filter's replay and its
+    late-kill bits, a path that out of context meets 107 MHz
+    (`runs/phi-back-ooc-3.md`) and that a routed phi image still has to
+    show. The bench that compares the
     early answers with the same-cycle ones, and the copy check of the rx
     time-base copies, were written with the change rather than apart from
     it. The copy check failed on a planted difference in the count of
